@@ -1,0 +1,538 @@
+MEAM tile specification
+=======================
+
+The MEAM tile computes the angular partial densities, the embedding terms and
+the angular forces of one interaction tile of the molecular-dynamics die. It is
+one flat block, ``meam_tile``, hardened on ASAP7 for 1.125 GHz and placed 32
+times on the die. The neighbor-list engine abuts it on the west and streams
+pairs and triplets in. Forces leave on the east side toward the force-reduction
+ring. A 32-bit AHB-Lite slave on the fabric clock loads the tables, runs the
+control and reads the counters and results.
+
+A time step has three phases.
+
+- Density pass. The scheduler streams every pair of the tile, sorted by home
+  atom, with its triplets. The lanes accumulate 24 partial-density words per
+  home atom and the commit unit writes them into the density banks.
+- Atom phase. The per-atom unit turns each home atom's densities into the
+  background density, the embedding energy and its slope, and replaces the
+  densities in the banks by the 24 force coefficients of the atom.
+- Force pass. The scheduler replays the pairs and triplets. The lanes scatter
+  the force of each pair onto the neighbor and, once per home atom, the sum of
+  the opposite forces onto the home atom. A drain command then streams all 256
+  force records east.
+
+The lane count L is a parameter of ``meam_tile`` (1 to 3). Its value is set in
+the section `Size and lane count`_.
+
+
+Notation
+--------
+
+All arithmetic is on integers. A value is given with its width and type
+(``s24`` is a 24-bit two's-complement value, ``u16`` an unsigned one) and, where
+it helps, its fixed-point reading (``Q4.20``: 4 integer bits including the sign
+and 20 fractional bits).
+
+- ``RNE(x, s)`` is ``x / 2^s`` rounded to the nearest integer, ties to even.
+  ``RNE(x, 0) = x``. It is defined for negative ``x`` as well.
+- ``SAT_s24(x)`` clamps ``x`` into ``[-2^23, 2^23 - 1]``; likewise for other widths.
+- ``SATSYM_s16(x)`` clamps ``x`` into ``[-32767, 32767]``.
+- ``WRAP_s40(x)`` keeps the low 40 bits of ``x`` as a two's-complement value.
+- Sums are exact unless a step says otherwise. Accumulators wrap.
+
+Every product that feeds a narrower register is rounded half-even with ``RNE``.
+All accumulation is exact, so results do not depend on the order of pairs,
+triplets or lanes.
+
+
+Beats
+-----
+
+Pair stream
+~~~~~~~~~~~
+
+The pair stream carries pair beats and command beats, told apart by the kind
+field. Bits not listed are ignored.
+
+.. list-table:: Pair beat (kind 0)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 23:0
+     - ``dx``
+     - displacement x of neighbor from home atom, s24 Q8.16 in angstroms
+   * - 47:24
+     - ``dy``
+     - displacement y
+   * - 71:48
+     - ``dz``
+     - displacement z
+   * - 78:72
+     - ``home``
+     - home atom index i, 0 to 127
+   * - 86:79
+     - ``nbr``
+     - neighbor index j, 0 to 127 home atoms, 128 to 255 halo atoms
+   * - 87
+     - ``pass``
+     - 0 density pass, 1 force pass
+   * - 88
+     - ``none``
+     - 1 for a pair without third atoms; it sends no triplet beat
+   * - 96:89
+     - ``tag``
+     - pair tag, repeated by the pair's triplet beats
+   * - 100:97
+     - ``step``
+     - step number of the step start that opened the step
+   * - 127:126
+     - ``kind``
+     - 0
+
+.. list-table:: Command beat (kind 1)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - ``op``
+     - 1 step start, 2 start atom phase, 3 drain forces
+   * - 11:8
+     - ``step``
+     - new step number (step start only)
+   * - 127:126
+     - ``kind``
+     - 1
+
+Kinds 2 and 3 and other opcodes are taken and discarded, and counted in
+``COUNT_DISCARD``.
+
+Triplet stream
+~~~~~~~~~~~~~~
+
+.. list-table:: Triplet beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - ``rik2``
+     - squared distance home to third atom, u16 Q6.10 in square angstroms
+   * - 31:16
+     - ``rjk2``
+     - squared distance neighbor to third atom, u16 Q6.10
+   * - 32
+     - ``last``
+     - last triplet of the pair
+   * - 40:33
+     - ``tag``
+     - tag of the pair
+   * - 44:41
+     - ``step``
+     - step number
+
+The scheduler saturates a squared distance at 0xFFFF.
+
+Force output
+~~~~~~~~~~~~
+
+.. list-table:: Force beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - atom index, 0 to 255
+   * - 47:8
+     - force x, s40
+   * - 87:48
+     - force y, s40
+   * - 127:88
+     - force z, s40
+
+A drain sends exactly 256 beats, atoms 0 to 255 in order, and leaves every
+force record at zero.
+
+
+Arithmetic
+----------
+
+Front end
+~~~~~~~~~
+
+Each pair's displacement is scaled to the normalized unit of 8 angstroms, in
+which every monomial of a pair inside the cutoff lies within plus and minus one.
+
+.. code-block:: text
+
+   e_a  = SATSYM_s16(RNE(d_a, 4))            a = x, y, z      s16 Q1.15, d/8 A
+   r2n  = e_x*e_x + e_y*e_y + e_z*e_z                         u32 Q2.30
+
+A pair is inside the radial table when ``r2n < 2^29`` (r below 5.657
+angstroms). Otherwise every radial value and slope of the pair is zero, and the
+pair adds nothing to densities or forces, although its triplets are screened
+as usual.
+
+.. code-block:: text
+
+   idx  = r2n[28:23]                          table row, 0 to 63
+   fr   = r2n[22:7]                           u16 position in the interval
+
+Radial table
+~~~~~~~~~~~~
+
+Row ``n`` of the radial table covers ``r2n`` in ``[n, n+1) * 2^-7``. It holds,
+for the four channels ``l = 0..3``, a value ``v_l`` and a slope ``s_l`` (the
+change over the whole interval), both s32 in the unit of the value:
+
+.. code-block:: text
+
+   bits 32*(2l)+31   : 32*(2l)      v_l
+   bits 32*(2l+1)+31 : 32*(2l+1)    s_l
+
+The host loads the channel functions ``h_l = f_l / r^l`` of the potential, in
+normalized units, with 20 fractional bits. Dividing the angular channels by
+``r^l`` lets the lanes work with monomials of the displacement in place of the
+unit vector, so no square root or division is needed.
+
+.. code-block:: text
+
+   h_l  = SAT_s24(v_l + RNE(s_l * fr, 16))     s24 Q4.20
+   h_l  = 0, s_l = 0                          outside the table
+
+Monomials
+~~~~~~~~~
+
+.. code-block:: text
+
+   q_ab  = RNE(e_a * e_b, 15)                 ab = xx yy zz xy xz yz
+   c_xxx = RNE(q_xx * e_x, 15)    c_yyy = RNE(q_yy * e_y, 15)    c_zzz = RNE(q_zz * e_z, 15)
+   c_xxy = RNE(q_xx * e_y, 15)    c_xxz = RNE(q_xx * e_z, 15)    c_xyy = RNE(q_yy * e_x, 15)
+   c_yyz = RNE(q_yy * e_z, 15)    c_xzz = RNE(q_zz * e_x, 15)    c_yzz = RNE(q_zz * e_y, 15)
+   c_xyz = RNE(q_xy * e_z, 15)
+   t2    = min(RNE(r2n, 15), 32767)
+   t3_a  = RNE(t2 * e_a, 15)                  a = x, y, z
+
+All monomials are s16 Q1.15.
+
+Density words
+~~~~~~~~~~~~~
+
+The 24 words of a home atom, their channel ``l(k)`` and monomial ``m_k``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - word
+     - l
+     - m_k
+     - weight class
+   * - 0
+     - rho0
+     - 0
+     - 1
+     - 0
+   * - 1 to 3
+     - rho1 x, y, z
+     - 1
+     - e_x, e_y, e_z
+     - 1
+   * - 4 to 6
+     - rho2 xx, yy, zz
+     - 2
+     - q_xx, q_yy, q_zz
+     - 2
+   * - 7 to 9
+     - rho2 xy, xz, yz
+     - 2
+     - q_xy, q_xz, q_yz
+     - 3
+   * - 10
+     - rho2 trace
+     - 2
+     - t2
+     - 4
+   * - 11 to 13
+     - rho3 xxx, yyy, zzz
+     - 3
+     - c_xxx, c_yyy, c_zzz
+     - 5
+   * - 14 to 19
+     - rho3 xxy, xxz, xyy, yyz, xzz, yzz
+     - 3
+     - c of the same name
+     - 6
+   * - 20
+     - rho3 xyz
+     - 3
+     - c_xyz
+     - 7
+   * - 21 to 23
+     - rho3 trace x, y, z
+     - 3
+     - t3_x, t3_y, t3_z
+     - 8
+
+Density pass, for each pair with screening factor ``S`` (u24 Q1.23, see
+`Screening`_):
+
+.. code-block:: text
+
+   phi_0 = h_0
+   phi_k = RNE(h_l(k) * m_k, 15)              k = 1..23, s24
+   rho_k = rho_k + RNE(S * phi_k, 23)         s32 Q12.20, wraps
+
+``rho_k`` starts at zero for every home atom in every step.
+
+Screening
+~~~~~~~~~
+
+The screening factor of pair (i, j) is the product of the smooth cutoff
+``f_c`` over its third atoms. To keep the result independent of the order of
+the third atoms, the logarithms of the factors are summed exactly and the
+product is formed once by an exponential. The ellipse parameter
+``C = N / D`` is never divided out. With the pair's own squared distance
+
+.. code-block:: text
+
+   R  = min(RNE(r2n, 14), 65535)              u16 Q6.10 in square angstroms
+
+each triplet with ``A = rik2`` and ``B = rjk2`` gives
+
+.. code-block:: text
+
+   E  = (A - B)^2
+   N  = 2*R*(A + B) - E - R*R                 C times R^4
+   D  = R*R - E                               denominator times R^4
+   P  = 256*N - CMIN*D                        (C - Cmin) D, scaled by 256
+   Q  = CRANGE*D                              (Cmax - Cmin) D, scaled by 256
+
+``CMIN`` and ``CRANGE`` (``Cmax - Cmin``) are u12 Q4.8 registers. Each triplet
+then does exactly one of these:
+
+- ``D <= 0``: the third atom lies outside the screening region and adds nothing.
+- ``P <= 0``: the pair is fully screened; the pair's zero flag is set.
+- ``P >= Q``: the third atom does not screen; it adds nothing.
+- otherwise ``x = P / Q`` lies in (0, 1), and
+
+  .. code-block:: text
+
+     u = max(LOG2(Q) - LOG2(P), 0)            u18 Q6.12, u = -log2 x
+     if u >= 16*4096:  zero flag
+     else:
+       gi = u >> 10                            0..63
+       gf = u & 1023
+       g  = GV[gi] + RNE((GV[gi+1] - GV[gi]) * gf, 10)
+       sum = min(sum + g, 2^20 - 1)            u20 Q8.12
+
+``g`` is ``-log2 f_c(x)`` with ``f_c(x) = (1 - (1 - x)^4)^2``, interpolated over
+64 intervals of a quarter in ``u``.
+
+``LOG2`` of a positive integer ``y`` below ``2^47``:
+
+.. code-block:: text
+
+   p  = position of the leading one of y      0..46
+   z  = y << (46 - p)                          leading one at bit 46
+   li = z[45:41]                               0..31
+   lf = z[40:31]                               10 bits
+   LOG2(y) = 4096*p + LV[li] + RNE((LV[li+1] - LV[li]) * lf, 10)
+
+The pair's factor, once its last triplet has been screened:
+
+.. code-block:: text
+
+   if no third atoms:             S = 2^23
+   elif zero flag or sum >= 24*4096: S = 0
+   else:
+     n  = sum >> 12
+     f  = sum & 4095
+     ei = f >> 7                               0..31
+     ef = f & 127
+     m  = EV[ei] - RNE((EV[ei] - EV[ei+1]) * ef, 7)
+     S  = RNE(m, n)                            u24 Q1.23
+
+The three constant tables are fixed in the design:
+
+.. code-block:: text
+
+   GV[k] = round(4096 * -2*log2(1 - (1 - 2^(-k/4))^4))   k = 0..64
+   LV[k] = round(4096 * log2(1 + k/32))                  k = 0..32
+   EV[k] = round(2^23 * 2^(-k/32))                       k = 0..32
+
+``round`` here is to nearest with ties away from zero, evaluated in double
+precision by the table generator, whose output is committed with the model and
+the RTL.
+
+Per-atom unit
+~~~~~~~~~~~~~
+
+For each home atom ``i`` from 0 to 127 in order:
+
+.. code-block:: text
+
+   rho_k  = 0 if atom i was not written in this step's density pass
+   r16_k  = SAT_s24(RNE(rho_k, 4))             s24 Q8.16
+   w_k    = WEIGHT[class(k)]                   s16 Q4.12
+   v_k    = RNE(w_k * r16_k, 12)
+   rb     = sum over k of RNE(v_k * r16_k, 16) exact
+   rb2    = min(max(rb, 0), 2^32 - 1)          u32 Q16.16, background density squared
+   rbc    = min(rb2, 2^22 - 1)
+   ni     = rbc[21:15]                         embedding row, 0..127
+   nf     = rbc[14:0]
+   Fv, Fs = embedding row ni                   bits 31:0 and 63:32, s32 each
+   E      = WRAP_s32(Fv + RNE(Fs * nf, 15))    embedding energy
+   a_k    = SAT_s24(-RNE(Fs * v_k, 20))        force coefficient
+
+The weights carry the channel weights ``t_l`` of the potential together with
+each word's multiplicity in the squared norm and the trace corrections, so that
+``rb`` is ``rho0^2 + t1 rho1^2 + t2 rho2^2 + t3 rho3^2``. The embedding table is
+taken over ``rb2`` in intervals of one half, so no square root is needed either.
+``a_k`` is ``-2 F'(rb2) w_k rho_k`` in the table's units: the derivative of the
+atom's energy by its density word ``k``, with the sign of a force.
+
+The atom unit writes ``a_k``, sign-extended to 32 bits, over ``rho_k`` in the
+density banks, and the derivative bank gets ``{Fs, E}`` at address ``{i, 0}``
+and ``{32'b0, rb2}`` at address ``{i, 1}`` (low half first).
+
+Force pass
+~~~~~~~~~~
+
+Each force-pass pair uses the coefficients ``a_k`` (s24) of its home atom, read
+from the density banks, with the same front end, table row and monomials as in
+the density pass. The force on the neighbor j is the gradient of the home
+atom's energy by the displacement, with the screening factor held constant:
+``f = S * sum_k a_k * d(h_l(k) m_k)/de``.
+
+.. code-block:: text
+
+   pa_0  = a_0
+   pa_k  = RNE(a_k * m_k, 15)                  k = 1..23
+   P_l   = SAT_s24(sum of pa_k with l(k) = l)
+   Gs    = SAT_s32(sum over l of RNE(s_l * P_l, 20))
+   A_c   = RNE(Gs * e_c, 7)                    radial part, c = x, y, z
+
+The angular part, with ``a[name]`` the coefficient of the word of that name:
+
+.. code-block:: text
+
+   Q1_c = a[rho1 c]
+
+   Q2_x = 2*RNE(a[xx]*e_x,15) + RNE(a[xy]*e_y,15) + RNE(a[xz]*e_z,15) + 2*RNE(a[t2]*e_x,15)
+   Q2_y = 2*RNE(a[yy]*e_y,15) + RNE(a[xy]*e_x,15) + RNE(a[yz]*e_z,15) + 2*RNE(a[t2]*e_y,15)
+   Q2_z = 2*RNE(a[zz]*e_z,15) + RNE(a[xz]*e_x,15) + RNE(a[yz]*e_y,15) + 2*RNE(a[t2]*e_z,15)
+
+   T3   = SAT_s24(RNE(a[t3x]*e_x,15) + RNE(a[t3y]*e_y,15) + RNE(a[t3z]*e_z,15))
+
+   Q3_x = 3*RNE(a[xxx]*q_xx,15) + 2*RNE(a[xxy]*q_xy,15) + 2*RNE(a[xxz]*q_xz,15)
+        +   RNE(a[xyy]*q_yy,15) +   RNE(a[xzz]*q_zz,15) +   RNE(a[xyz]*q_yz,15)
+        + 2*RNE(T3*e_x,15) + RNE(a[t3x]*t2,15)
+   Q3_y = 3*RNE(a[yyy]*q_yy,15) +   RNE(a[xxy]*q_xx,15) + 2*RNE(a[xyy]*q_xy,15)
+        + 2*RNE(a[yyz]*q_yz,15) +   RNE(a[yzz]*q_zz,15) +   RNE(a[xyz]*q_xz,15)
+        + 2*RNE(T3*e_y,15) + RNE(a[t3y]*t2,15)
+   Q3_z = 3*RNE(a[zzz]*q_zz,15) +   RNE(a[xxz]*q_xx,15) +   RNE(a[yyz]*q_yy,15)
+        + 2*RNE(a[xzz]*q_xz,15) + 2*RNE(a[yzz]*q_yz,15) +   RNE(a[xyz]*q_xy,15)
+        + 2*RNE(T3*e_z,15) + RNE(a[t3z]*t2,15)
+
+   B_c  = sum over l = 1..3 of RNE(h_l * SAT_s24(Ql_c), 20)
+   V_c  = WRAP_s40(A_c + B_c)
+   f_c  = WRAP_s40(RNE(S * V_c, 23))           force on j
+
+The force bank adds ``f`` to the record of atom j and ``-f`` to that of home
+atom i. The opposite forces of all pairs of one home atom, over all lanes, are
+summed and added to atom i once. All force sums wrap at 40 bits.
+
+
+Sequencing
+----------
+
+Phases
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - entered by
+     - takes
+   * - IDLE
+     - core reset
+     - command beats only; pair beats and triplet beats are discarded
+   * - DENSITY
+     - step start
+     - density pairs of the current step, their triplets, and the atom-phase command
+   * - ATOM
+     - atom-phase command, once every density pair has reached its accumulator and the last atom is committed
+     - nothing: ``pair_ready`` stays low until the per-atom unit has finished
+   * - FORCE
+     - end of the atom phase
+     - force pairs of the current step, their triplets, and the drain command
+   * - DRAIN
+     - drain command, once every force pair has been written into the force bank
+     - nothing until the 256th force beat has been accepted at the east port
+   * - DONE
+     - end of the drain
+     - step start
+
+A command beat is taken only in a phase that lists it. In any other phase it
+waits at the head of the pair stream with ``pair_ready`` low, so a command that
+comes early is held, never lost or reordered. A step start waits in every phase
+but IDLE and DONE. In particular a step start that follows a drain is taken only
+after the drain's last force beat has been accepted, so no undelivered force is
+cleared.
+
+Step start sets the current step number, clears the written-atom bitmap and the
+force-valid bitmap (all 256 force records read as zero), and enters DENSITY.
+
+A pair beat is discarded (taken and counted in ``COUNT_DISCARD``) when its step
+differs from the current step or its pass from the current phase. A triplet beat
+is taken only while a pair is in screening. It is discarded when its step
+differs from the current step or its tag from the tag of the pair in screening.
+Triplets that arrive while no pair is in screening wait with ``trip_ready`` low.
+
+Atom phase
+~~~~~~~~~~
+
+The per-atom unit processes atoms 0 to 127 in order, each in a fixed number of
+cycles. The atom phase lasts ``ATOM_PHASE_CYCLES`` (stated in `Latency and
+throughput`_) from the cycle the command is taken to the first cycle in which a
+force pair can be taken.
+
+Host hold
+~~~~~~~~~
+
+Setting ``CTRL.hold`` makes the tile stop before its next step start. The step
+start then waits at the head of the pair stream and ``STATUS.held`` is set.
+Table writes, configuration writes and memory reads are accepted only while
+``STATUS.held`` is 1, and get an ERROR response otherwise, with no effect.
+Clearing ``CTRL.hold`` lets the step start through.
+
+
+Latency and throughput
+----------------------
+
+The latency of a pair counts from the cycle in which its last triplet is
+accepted at the west port, or its pair beat for a pair without third atoms. It
+ends, in the density pass, in the cycle in which the lane's accumulator takes
+the pair's last density words, and in the force pass in the cycle in which the
+pair's force on j is written into the force bank. The limits are 24 and 28
+cycles. Each lane has one register for a screening factor that waits for its
+lane, so ``trip_ready`` falls only when that register would be full.
+
+Pair k of a pass goes to lane ``k mod L``. L lanes take L pairs every four
+cycles. With enough triplets, the screening unit takes one triplet per cycle.
+
+``ATOM_PHASE_CYCLES`` is given by the per-atom unit's design; see the unit's
+section.
+
+
+Size and lane count
+-------------------
+
+L is set from the first synthesis; the figures are in the runs table.

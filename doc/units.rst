@@ -1,0 +1,250 @@
+MEAM tile units
+===============
+
+This note fixes the units of ``meam_tile``, their ports and the timing that one
+unit may rely on in another. The arithmetic each unit performs is in the
+specification. Every unit is clocked on ``clk_core`` (behind its root clock
+gate) unless stated, and takes a synchronous active-high reset ``rst``.
+
+Cycle numbering below counts clk_core cycles. ``t_last`` is the cycle in which
+a pair's last triplet is accepted at the west port, or its pair beat for a pair
+without third atoms.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   pair_* -> stream_skid -> lane_dispatch --(pair in screening)--> screen_unit --(S)--> density_lane[L]
+   trip_* -> stream_skid -> lane_dispatch --(triplets)-----------> screen_unit
+                            lane_dispatch --(prep_start, pair)---> density_lane[L] <-> radial_table
+                            lane_dispatch <--(coefficients)------- density_commit (force pass)
+   density_lane[L] --(closed accumulator sets)--> density_commit --> density banks (3)
+   density_lane[L] --(pair forces, home sums)---> force_bank --> force_out -> force_*
+   tile_ctrl: phases, commands, hold, counters, root-gate enables, register file
+   atom_unit: density banks, embedding table, derivative bank (atom phase)
+   ahb_slave (clk_fab) <-> cdc_ahb <-> core register and memory access
+
+Frame and slots
+---------------
+
+A free-running two-bit counter ``frame`` (in ``tile_ctrl``) divides time into
+four-cycle frames. Lane ``n`` may start a pair only in cycles with
+``frame == n``. Its radial-table read then falls in a fixed slot of the frame,
+different for every lane, so the lanes share the single-port table without
+arbitration. The slot ``frame == 3`` is never used by a lane and serves the
+host's table accesses when no pass runs.
+
+Pair life in the front end
+--------------------------
+
+1. A pair beat is accepted and assigned to lane ``k mod L`` (k counts the pairs
+   of the pass from 0). It enters the pair queue of ``lane_dispatch`` (depth 4).
+2. The oldest queued pair whose predecessor has taken its last triplet becomes
+   the pair in screening: ``lane_dispatch`` pulses ``scr_pair_load`` to
+   ``screen_unit`` in that cycle or later, at least one cycle before the pair's
+   first triplet reaches ``screen_unit``.
+3. Triplets are accepted while a pair is in screening. The last one (or the
+   pair beat of a pair without third atoms) marks ``t_last``.
+4. ``lane_dispatch`` starts the pair in its lane with ``prep_start`` in the first
+   cycle after ``t_last`` with ``frame == lane``, so between ``t_last + 1`` and
+   ``t_last + 4``.
+5. ``screen_unit`` delivers ``S`` at exactly ``t_last + 14`` to the pair's lane.
+6. The lane multiplies by ``S`` once its preparation has reached that point and
+   updates its accumulators (density) or emits the pair's force (force pass).
+
+The trip_ready rule. ``trip_ready`` (a register) is low in a cycle when the
+pair in screening could not start in time if the triplet taken in that cycle
+were its last: that is when its lane already has a pair waiting for
+``prep_start``. A pair without third atoms is accepted only when no pair is in
+screening and its lane has no pair waiting for ``prep_start``. Both rules keep
+the wait between ``t_last`` and ``prep_start`` at three cycles or less.
+
+Units
+-----
+
+stream_skid
+~~~~~~~~~~~
+
+A two-entry valid/ready skid buffer whose ``in_ready`` and ``out_valid`` come
+from registers. Parameter ``WIDTH``. Ports ``in_valid, in_ready, in_data,
+out_valid, out_ready, out_data``. ``in_ready`` is low while ``rst`` is high.
+
+screen_unit
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``cmin[11:0], crange[11:0]``
+     - in
+     - registers, stable during a pass
+   * - ``pair_load``
+     - in
+     - a new pair enters screening
+   * - ``pair_d[71:0]``
+     - in
+     - its displacement, as in the pair beat
+   * - ``pair_none``
+     - in
+     - pair without third atoms; its factor is 1.0 and leaves at load + 14
+   * - ``pair_lane[1:0]``
+     - in
+     - the pair's lane, returned with its factor
+   * - ``trip_valid``
+     - in
+     - a triplet accepted in this cycle, for the pair in screening
+   * - ``trip_rik2[15:0], trip_rjk2[15:0], trip_last``
+     - in
+     - its fields
+   * - ``factor_valid``
+     - out
+     - exactly 14 cycles after the last triplet (or the load of a pair without third atoms)
+   * - ``factor[23:0], factor_lane[1:0]``
+     - out
+     - ``S`` and the lane
+
+The unit takes one triplet per cycle with no stall. Its first stage is the
+triplet register.
+
+density_lane
+~~~~~~~~~~~~
+
+Parameter ``LANE``. Instance ``g_lane[n].u_lane`` in ``meam_tile``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``prep_start``
+     - in
+     - start a pair; only in cycles with ``frame == LANE``, at most one per frame
+   * - ``prep_d[71:0], prep_pass, prep_home[6:0], prep_nbr[7:0], prep_coef_sel``
+     - in
+     - the pair's fields and the coefficient buffer of its home atom (force pass)
+   * - ``coef0[575:0], coef1[575:0]``
+     - in
+     - the two coefficient buffers of ``lane_dispatch``, 24 words of s24, word k at bits 24k+23:24k; the selected one is stable from ``prep_start`` for 12 cycles
+   * - ``tbl_req, tbl_idx[5:0]``
+     - out
+     - radial-table read, at a fixed offset after ``prep_start``; an out-of-range pair still reads (its values are then forced to zero)
+   * - ``tbl_rdata[255:0]``
+     - in
+     - row, exactly two cycles after ``tbl_req``
+   * - ``factor_valid, factor[23:0]``
+     - in
+     - ``S`` of the lane's oldest pair without one; the lane keeps up to two
+   * - ``flush``
+     - in
+     - one-cycle pulse after the pass's last pair has finished: close the open set or home sum
+   * - ``acc_valid, acc_home[6:0], acc_data[767:0], acc_ready``
+     - out/in
+     - closed density set, word k at bits 32k+31:32k; the lane has two sets and closes one when a pair of another home atom reaches its accumulators, or on ``flush``
+   * - ``open_valid, open_home[6:0], busy``
+     - out
+     - the open set's atom, and whether any pair is in the lane
+   * - ``frc_valid, frc_nbr[7:0], frc_data[119:0]``
+     - out
+     - force of a pair on j (x at 39:0, y at 79:40, z at 119:80)
+   * - ``home_valid, home_idx[6:0], home_data[119:0]``
+     - out
+     - the lane's summed opposite force on a home atom, when it closes that atom
+   * - ``acc_done``
+     - out
+     - probe: pulse in the cycle the pair's last density words are added
+
+Latency inside the lane: ``acc_done`` at most 19 cycles after ``prep_start``,
+``frc_valid`` at most 20 cycles after ``prep_start``. A closed set must be taken
+(``acc_ready``) before the lane needs a third set; the commit unit guarantees
+this at full rate.
+
+radial_table
+~~~~~~~~~~~~
+
+Wraps the 64x256 macro. Serves lane reads in their slots and host read-modify-
+write accesses in slot 3 when no pass runs. Output rows are registered next to
+the macro, so data arrive two cycles after the request.
+
+lane_dispatch
+~~~~~~~~~~~~~
+
+Decodes beats, assigns lanes, keeps the pair queue and the pair in screening,
+applies the trip_ready rule, starts pairs in their lanes, routes factors from
+``screen_unit`` to lanes, and in the force pass fetches each home atom's 24
+coefficients from the density banks into one of two buffers before the atom's
+first pair is accepted. A buffer is refilled only after every pair that uses it
+has started and 12 cycles have passed. Command beats go to ``tile_ctrl``, which
+decides when they are taken.
+
+density_commit
+~~~~~~~~~~~~~~
+
+Owns the three density banks. In the density pass it adds the L lanes' closed
+sets of one home atom (a lane with no pair of that atom contributes zero) and
+writes the atom's six rows in two cycles, with no read. An atom is committed
+once no lane can still add to it. It keeps the written-atom bitmap. It serves
+the atom unit's reads and writes in the atom phase, the coefficient fetches of
+the force pass, and host reads while held. Read data are registered next to the
+macros.
+
+atom_unit
+~~~~~~~~~
+
+Runs the per-atom computation for atoms 0 to 127 on one two-stage multiplier,
+reading the density banks and the embedding table and writing the density banks
+and the derivative bank. Ports ``start, done`` to ``tile_ctrl``. It holds the
+embedding table and derivative bank macros and serves host accesses to them
+while held.
+
+force_bank
+~~~~~~~~~~
+
+Four 128x64 two-port macros hold 256 records of 120 bits: word 0 of atom a in
+macro ``{a[7], 0}`` and word 1 (bits 119:64, written with a mask) in macro
+``{a[7], 1}``, both at address ``a[6:0]``. A 256-bit force-valid bitmap makes
+records read as zero after a step start. Pair forces and home sums are added by
+read, add and write-back, with address compare and forwarding for updates in
+flight. The drain reads atoms 0 to 255 in order, passes them to ``force_out``
+and clears their valid bits. Probes: ``pair_wr`` (a pair's force on j is written
+into the bank or its forwarding register in this cycle) and ``pair_wr_lane``.
+
+force_out
+~~~~~~~~~
+
+Registered 128-bit valid/ready output stage with two entries, next to the east
+pins.
+
+tile_ctrl
+~~~~~~~~~
+
+Phase machine, command acceptance, hold, step number, abort status, counters,
+configuration registers, the register part of the host map, the frame counter,
+and the registered enables of the root clock gates. Every root-gate enable is 1
+while ``rst`` is high, so every unit sees clock edges during reset.
+
+ahb_slave, cdc_ahb
+~~~~~~~~~~~~~~~~~~
+
+``ahb_slave`` (clk_fab) decodes transfers and holds each one in registers while
+``cdc_ahb`` carries a request bit to clk_core through ``sync_2ff`` and the
+acknowledge back. On the core side the request appears as a one-cycle
+``host_req`` with ``host_write, host_addr[15:0], host_wdata[31:0]``, and the
+core answers with one-cycle ``host_ack`` with ``host_rdata[31:0], host_err``.
+The fabric side resets while ``rst_fab_n`` and its synchronized copy are both
+low, so a reset takes effect on every flop in the same cycle and its release is
+immediate. The crossing's held address and data registers have no reset.
+
+Wrappers
+~~~~~~~~
+
+``clock_gate`` (ICG with ``scan_en`` as test enable), ``sync_2ff``,
+``reset_sync`` (the raw reset through two flops, so that assertion and
+release both reach the domain on a clock edge; ``test_mode`` selects the pin
+directly), and ``sram_1p`` style wrappers, one per macro type:
+``sram_64x256``, ``sram_256x128``, ``sram_128x64``, ``sram_256x64``,
+``sram_rf_128x64``.
