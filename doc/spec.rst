@@ -463,7 +463,7 @@ Phases
      - takes
    * - IDLE
      - core reset
-     - command beats only; pair beats and triplet beats are discarded
+     - command beats; pair beats are discarded, triplet beats wait
    * - DENSITY
      - step start
      - density pairs of the current step, their triplets, and the atom-phase command
@@ -478,9 +478,10 @@ Phases
      - nothing until the 256th force beat has been accepted at the east port
    * - DONE
      - end of the drain
-     - step start
+     - step start; pair beats are discarded, triplet beats wait
 
-A command beat is taken only in a phase that lists it. In any other phase it
+Home atoms arrive in ascending order within a pass, and all pairs of one home
+atom are consecutive. A command beat is taken only in a phase that lists it. In any other phase it
 waits at the head of the pair stream with ``pair_ready`` low, so a command that
 comes early is held, never lost or reordered. A step start waits in every phase
 but IDLE and DONE. In particular a step start that follows a drain is taken only

@@ -1,0 +1,298 @@
+MEAM tile test cases
+====================
+
+The testbench drives ``meam_tile`` from cases that the reference model computes
+in advance. Each case is a folder under ``tests/cases/`` written by
+``tests/gen_cases.py`` from fixed seeds, so a new run of the generator gives the
+same files. The model lives in ``model/`` and follows the specification bit for
+bit, sections Beats, Arithmetic and Sequencing. It does not model cycles, so
+every expected value holds for any lane count and any timing of the streams.
+
+
+Files
+-----
+
+Every file is hex for ``$readmemh``, one value per line, most significant digit
+first, zero-padded to a fixed width, without a prefix. The first line of every
+file is a ``//`` comment naming the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lines
+     - digits
+     - content
+   * - ``pairs.hex``
+     - any
+     - 32
+     - the whole pair stream in order, command beats included
+   * - ``trips.hex``
+     - any
+     - 32
+     - the whole triplet stream in order
+   * - ``radial.hex``
+     - 64
+     - 64
+     - radial table rows 0 to 63
+   * - ``embed.hex``
+     - 128
+     - 16
+     - embedding table rows 0 to 127 (``Fs`` in the upper half, ``Fv`` in the lower)
+   * - ``config.hex``
+     - 11
+     - 8
+     - ``CMIN``, ``CRANGE``, ``WEIGHT0`` to ``WEIGHT8``, each as its register reads
+   * - ``forces.hex``
+     - 256 per drain
+     - 32
+     - every force beat of the case in order
+   * - ``deriv.hex``
+     - 256
+     - 16
+     - derivative bank after the last atom phase, addresses 0 to 255
+   * - ``banks.hex``
+     - 768
+     - 32
+     - density banks 0, 1 and 2 after the last atom phase, addresses 0 to 255 each
+   * - ``counts.hex``
+     - 6
+     - 8
+     - see below
+
+.. list-table:: Lines of counts.hex
+   :header-rows: 1
+
+   * - line
+     - value
+   * - 0
+     - pair beats in ``pairs.hex``
+   * - 1
+     - triplet beats in ``trips.hex``
+   * - 2
+     - force beats expected (``COUNT_FORCES``)
+   * - 3
+     - step starts (``COUNT_STEPS``)
+   * - 4
+     - pair beats taken into a pass (``COUNT_PAIRS``)
+   * - 5
+     - beats discarded (``COUNT_DISCARD``)
+
+The counters are those of a case run straight after a core reset.
+
+
+Running a case
+--------------
+
+The testbench loads the tables and registers of ``radial.hex``, ``embed.hex``
+and ``config.hex`` while the tile is held, then streams ``pairs.hex`` and
+``trips.hex`` as they are. The step, atom-phase and drain commands are already
+in the pair stream, so the streams need no other control.
+
+Both sources may offer their beats at any time, since triplets wait until a
+pair is in screening, in IDLE as well. Every case keeps home atoms in ascending
+order within a pass.
+
+
+Potential
+---------
+
+The tables come from a MEAM-like parameter set typed into the generator. The
+lattice is bcc, and the screening limits are the usual bcc choice that screens
+second neighbors heavily but not first neighbors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+   * - lattice constant, nearest-neighbor distance
+     - 2.87 A, 2.485 A
+   * - radial decay ``beta_0`` to ``beta_3``
+     - 4.15, 1.0, 1.0, 1.0
+   * - ``t_1``, ``t_2``, ``t_3``
+     - 2.6, 1.8, -4.0
+   * - ``A``, ``E_c``
+     - 0.585, 4.29 eV
+   * - ``C_min``, ``C_max``
+     - 2.0, 2.8
+   * - radial cutoff, cutoff width
+     - 3.6 A, 0.4 A
+   * - inner radius
+     - 1.6 A
+
+Each channel function is ``exp(-beta_l (r/r_e - 1))`` times the smooth cutoff,
+divided by ``r^l`` in the normalized unit of 8 A, and held constant inside the
+inner radius. Its amplitude is set so that the channel reaches 6.0 there, which
+uses three quarters of the Q4.20 range. The weights are ``t_l`` times each
+word's multiplicity, with -1/3 and -3/5 for the two traces, all times one scale
+(0.2004) that puts the perfect lattice at ``rb2 = 24``. The embedding function
+``A E_c x ln x`` with ``x = sqrt(rb2 / 24)`` is tabulated at ``2^29`` per eV.
+
+In the workload the largest values reach these fractions of their formats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - largest magnitude
+     - limit
+   * - ``h_l``
+     - 2^21.8
+     - 2^23
+   * - ``rho_k``
+     - 2^23.7
+     - 2^31
+   * - ``rb2``
+     - 2^21.1
+     - 2^22 (end of the embedding table)
+   * - ``E``
+     - 2^27.9
+     - 2^31
+   * - ``a_k``
+     - 2^21.1
+     - 2^23
+   * - pair force
+     - 2^25.4
+     - 2^39
+
+Densities and forces of real atoms sit far below their accumulator limits, as
+the formats intend. Only ``small_atoms`` reaches those limits.
+
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - pair beats
+     - triplet beats
+     - steps
+     - pairs taken
+     - discarded
+     - force beats
+   * - ``workload``
+     - 7174
+     - 27140
+     - 2
+     - 7168
+     - 0
+     - 512
+   * - ``small_atoms``
+     - 1889
+     - 176
+     - 3
+     - 1880
+     - 0
+     - 768
+   * - ``collisions``
+     - 187
+     - 700
+     - 1
+     - 184
+     - 0
+     - 256
+   * - ``stale``
+     - 100
+     - 337
+     - 2
+     - 54
+     - 165
+     - 512
+
+workload
+~~~~~~~~
+
+We take 128 home atoms in a bcc block of 4 by 4 by 4 cells, periodic in x and y,
+with two halo layers above and below (64 halo atoms at odd indices from 129 to
+255). Every home atom has its 14 first and second neighbors, in random order.
+The scheduler sends the third atoms that can screen the pair, one atom outside
+the screening region for about a third of the pairs, and at most eight. The
+second step moves every atom a little and runs again right after the first
+drain.
+
+- Third atoms per pair, 0 to 8: 141, 266, 311, 317, 1425, 778, 281, 65, 0.
+- Third atoms by outcome: 1037 outside, 2960 fully screening, 6366 not screening, 3207 partly screening.
+- Screening factors: 1304 zero, 264 between zero and one, 2016 one.
+
+.. list-table:: Pairs and triplets per pass
+   :header-rows: 1
+
+   * - step
+     - pass
+     - P
+     - T
+   * - 1
+     - density
+     - 1792
+     - 6793
+   * - 1
+     - force
+     - 1792
+     - 6793
+   * - 2
+     - density
+     - 1792
+     - 6777
+   * - 2
+     - force
+     - 1792
+     - 6777
+
+The triplets set the rate of every pass at L = 2 and 3. At L = 1 the pairs set
+it, since 4P is 7168.
+
+small_atoms
+~~~~~~~~~~~
+
+Step 7 holds home atoms with one, two and three pairs, a quarter of them
+without third atoms, and pairs at 4.5 A (inside the table but past the cutoff),
+6 A (past the table), full-scale displacements of minus and plus 128 A, interval
+63 (``r2n`` of 536848900 and of ``2^29 - 2``), ``r2n`` of exactly ``2^29``, and
+one pair with eight third atoms. Home atom 127 has neighbors 255, 128 and 0.
+
+The same step carries the accumulator extremes, all pairs without third atoms:
+
+- atom 100, 256 pairs reading radial row 63: ``rho0`` ends at 2081389184,
+- atom 101, 256 pairs reading row 62: ``rho0`` ends at exactly ``-2^31``,
+- atom 102, 300 pairs reading row 63: ``rho0`` wraps once,
+- atoms 103 and 104, 40 and 24 pairs reading rows 2 and 1.
+
+Rows 1, 2, 62 and 63 of this case's radial table, and embedding rows 100 to 127,
+hold stress values in place of the potential. No lattice pair reads them. They
+saturate ``h_l``, ``a_k``, ``P_l`` and ``Gs`` and bring single pair forces to
+2^36. The force sums of home atoms 100 and 102 wrap, and drained components
+reach 95% of the s40 limit. Step 8 has one home atom (127,
+three pairs) and step 9 has no pairs at all.
+
+collisions
+~~~~~~~~~~
+
+One step of 92 pairs on the lattice of the workload, arranged so that force-bank
+updates meet on one address:
+
+- the eight nearest neighbors of atom 37 each have one pair, onto atom 37, in
+  consecutive pairs (so consecutive lanes write the same record),
+- a chain of home atoms 64, 65, 66, 67, 71, 75, 79, 90 in which each atom's
+  last pair goes to the next atom and that atom's first pair comes back, so a
+  home atom's own sum follows its writes as a neighbor,
+- full neighbor lists of atoms 100 to 102,
+- five home atoms in a row with one pair each onto halo atom 223.
+
+stale
+~~~~~
+
+Two steps (5 and 6) of a few atoms with beats that the tile must discard:
+
+- a pair beat and a beat of kind 2 before the first step start,
+- pair beats of step 4 and pair beats of the other pass, some with triplets,
+- triplet beats of step 4 with the tag of the next pair, and of step 5 with a
+  wrong tag,
+- command beats with opcodes 0, 7, 9 and 14, and pair beats of kind 3,
+- after the first drain, pair beats of step 5 in both passes, which arrive in
+  DONE,
+- triplet beats of step 5 with tag 0 ahead of the first pair of step 6 (tag 0).
+
+Pair beats in DONE are discarded like those in IDLE, because no pass is open.
