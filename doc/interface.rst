@@ -308,3 +308,203 @@ A reset of one domain leaves the other running. While the core is in reset the
 streams hold their ready outputs low and ``force_valid`` is low, and AHB
 transfers get ERROR. The first transfer after ``rst_fab_n`` rises is taken
 normally.
+
+
+Collisions and ordering
+-----------------------
+
+Requests meet on one address or resource in the cases below. Each row gives
+the outcome, or states that the order is free. A request that waits does so
+with the ready output of its stream low, or with ``ahb_hreadyout`` low, and is
+never lost or reordered within its stream.
+
+Force bank
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - Pairs in flight add to the same neighbor j: consecutive pairs in one
+       lane, pairs in different lanes, or two lanes in the same cycle.
+     - Every force is added once. The bank compares addresses and forwards
+       the pending sum, so the record ends with the exact sum, wrapped at 40
+       bits. The order is free.
+   * - A home atom's summed opposite force arrives while pair forces on the
+       same atom, as a neighbor j of earlier pairs, are still in flight.
+     - As above. The record holds the exact sum of all of them, in any order.
+   * - Several lanes close the same home atom and each adds its own sum.
+     - Each sum is added once. The order is free.
+   * - The drain command arrives while pair forces or home sums are in flight.
+     - The command waits at the head of the pair stream until every pair
+       force and every home sum of the pass is in the bank.
+   * - A step start follows a drain that ``force_ready`` holds back.
+     - The step start waits until the 256th force beat has been accepted. No
+       record is cleared before it has left.
+   * - A step start is taken.
+     - The force-valid bitmap clears, and every record reads as zero until
+       its first update in the new step.
+
+Density banks and atom phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - A pair beat of the next home atom arrives while the previous atom's
+       commit is pending.
+     - The beat is taken. Its lane closes the previous atom's set and opens
+       its second set, and the commit writes the previous atom once no lane
+       can still add to it. If a lane would need a third set, ``pair_ready``
+       falls until the commit takes a closed set. Densities are exact.
+   * - The pairs of one home atom are spread over the lanes.
+     - The commit adds the closed sets of every lane for that atom, zero from
+       a lane without one, and writes the atom once.
+   * - The atom-phase command arrives while the last density atom's commit
+       is pending.
+     - The command waits at the head of the pair stream until every density
+       pair has reached its accumulator, the lanes have closed their sets and
+       the last atom is written. The per-atom unit reads committed values only.
+   * - A pair of a home atom follows pairs of a higher home atom in the same
+       pass.
+     - Not allowed. The stream must be sorted by home atom, and that atom's
+       densities are not defined.
+   * - Coefficient fetches of the force pass and the per-atom unit's writes.
+     - They cannot meet. The force pass starts only when the per-atom unit
+       has finished.
+
+Streams and commands
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - A command beat arrives before the pipeline has drained, or in a phase
+       that does not take it.
+     - It waits at the head of the pair stream with ``pair_ready`` low, and
+       the beats behind it wait too. It is never lost or reordered.
+   * - Triplets arrive before their pair beat, or while no pair is in
+       screening, in any phase (IDLE and DONE included).
+     - They wait with ``trip_ready`` low. Discarding them instead would lose
+       a valid triplet that runs ahead of its pair beat and hang the pass.
+   * - A triplet's step or tag differs from that of the pair in screening.
+     - The triplet is discarded and counted in ``COUNT_DISCARD``.
+   * - A pair beat's step differs from the current step, or its pass from the
+       current phase.
+     - The beat is discarded and counted in ``COUNT_DISCARD``.
+   * - A pair beat and a triplet beat are discarded in the same cycle.
+     - Both are counted.
+   * - A pair without third atoms arrives while another pair is in screening.
+     - It waits until no pair is in screening and its lane has no pair waiting
+       to start.
+   * - Stale beats remain in the sources after a core reset.
+     - Pair beats are discarded in IDLE. Triplets wait until a pair is in
+       screening, and stale ones are then discarded by step or tag. All are
+       counted. This holds when the first step start after
+       the reset carries a step number other than the aborted step's.
+   * - ``CTRL.hold`` reaches the core side in the cycle in which a step start
+       would be taken.
+     - The order is free. Either the step start waits, or the step runs and
+       the tile holds before the following one. ``STATUS.held`` tells the host
+       which.
+   * - ``CTRL.hold`` is set during a step.
+     - The step runs to its end. ``STATUS.held`` rises in DONE.
+   * - ``CTRL.hold`` is 1 in IDLE or DONE with no step start waiting.
+     - ``STATUS.held`` is 1, so the host can load tables before the first step.
+
+Host accesses
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - A table write, a configuration write or a memory read while
+       ``STATUS.held`` is 0.
+     - ERROR, with no effect.
+   * - The same accesses while ``STATUS.held`` is 1.
+     - Carried out. No pass and no atom phase runs while the tile is held, so
+       they never meet lane reads, commit writes, per-atom accesses or force
+       updates. Radial-table accesses use slot 3 of the frame.
+   * - Register reads, and writes of ``CTRL`` and ``STATUS_CLEAR``.
+     - Carried out at any time, held or not.
+   * - Two AHB transfers back to back.
+     - The second is taken only when the first completes, and its crossing
+       starts after the first's handshake has ended. Effects follow bus order,
+       so a read after a write of the same word returns the new value.
+   * - Two table writes to different words of one radial-table row.
+     - Each is a read, modify and write of the row, in bus order. The row
+       ends with both words.
+   * - A counter is read while beats are counted.
+     - The value is that of one clk_core cycle. A beat that moves in that cycle
+       may or may not be included.
+   * - ``CTRL.hold`` is cleared and a table write follows.
+     - The write gets ERROR, because it is carried out after the hold write
+       has taken effect.
+
+Reset cases
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - during the reset
+     - after the release
+   * - ``rst_core_n`` alone, at least 8 clk_core cycles
+     - The step is aborted. Pipelines, counters, configuration registers and
+       ``CTRL.hold`` clear, the phase is IDLE and ``STATUS.abort`` is set. SRAM
+       contents are kept. ``pair_ready``, ``trip_ready`` and ``force_valid``
+       are low, even in the middle of a drain, so the ring may see fewer than
+       256 force beats. An AHB transfer taken while the core is in reset, or
+       cut by the reset, gets ERROR. A write that the core side carried out
+       before the reset may still have changed its word.
+     - The ready outputs rise within four clk_core cycles after
+       ``rst_core_n`` rises. The tile takes command beats and discards pair
+       beats until a step start. Triplets wait for a pair in screening. An AHB transfer taken in the
+       first five clk_fab cycles after ``rst_core_n`` rises may get ERROR,
+       with no effect. Later transfers complete normally.
+   * - ``rst_fab_n`` alone, at least 4 clk_fab cycles
+     - The AHB slave and the fabric side of the crossing return to idle, with
+       ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. A transfer in progress
+       gets no response. The core side keeps running, and the streams and the
+       step go on. A write whose request had reached the core side is carried
+       out, and one whose request had not is dropped. No other word changes,
+       because the held address and data registers have no reset.
+     - A transfer in the first cycle after ``rst_fab_n`` rises is taken
+       normally. Its crossing starts once the crossing is idle, so
+       ``ahb_hreadyout`` may stay low a few cycles longer than usual.
+   * - both together, each at least its own length
+     - As for the core reset on the core side, and the fabric reset on the
+       fabric side. No transfer survives.
+     - As after the core reset alone. A transfer taken in the first five
+       clk_fab cycles after ``rst_core_n`` rises may get ERROR, with no
+       effect, and later transfers complete normally.
+
+The minimum lengths cover every clock edge, pipeline and handshake that each
+reset must clear.
+
+- For ``rst_core_n``, two cycles pass through ``reset_sync``, one more sets
+  every root-gate enable to 1, and one clock edge then resets every flop, gated
+  or not. The rest covers the crossing's return to idle, which takes the
+  two-flop synchronizer's two cycles and one more edge. A transfer cut by the
+  reset is answered with ERROR and never carried out after the release. Eight
+  clk_core cycles (7.1 ns) also span at least three clk_fab edges, so the
+  fabric side sees the reset whatever the phase of the clocks.
+- For ``rst_fab_n``, two clk_fab edges bring the synchronized copy low, one
+  more sets the fabric side's root-gate enable to 1, and one clock edge then
+  resets every fabric flop. The fabric side's request returns to idle with
+  the reset, and the core side sees it within two clk_core cycles, well inside
+  the reset. A late acknowledge of a cut transfer is never taken for a new
+  transfer.

@@ -1,0 +1,337 @@
+MEAM tile design review
+=======================
+
+This is the record of the faults found in the plan, each shown by a concrete
+case, with its severity, its fix or the reason for none, and the test or run
+that covers it. No requirement was eased. Changes to the architecture that the
+specification made later are listed after the faults, each with its reason.
+
+The bench runs named below are the testbench's workload, small atoms and
+command spacing, collisions, stale beats, force backpressure, AHB and resets
+runs, and the latency test. The flow runs are the cell count of the first
+synthesis and the placed timing per stage.
+
+
+Faults
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 30 7 25 18
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Density commit too slow for small home atoms
+     - Each lane read, added and wrote back two rows per single-port bank, four
+       port cycles per atom. At L = 2 with one pair per atom that is four port
+       cycles every two cycles, so the pass ran at 50%.
+     - high
+     - The commit adds the L lanes' sets of an atom and writes its rows once,
+       with no read. A written-atom bitmap makes atoms without pairs read as
+       zero.
+     - Workload run with 1-, 2- and 3-pair atoms (bit-exact densities and the
+       pass-rate figure)
+   * - DR-2
+     - Last atom's commit meets the per-atom unit
+     - The last atom's sums left the lanes only after the atom-phase command,
+       so its commit and the per-atom unit's first reads used the same banks
+       in the same cycles. A step with one home atom read stale densities.
+     - high
+     - The atom-phase command is taken only when every density pair has
+       reached its accumulator and the last atom is committed.
+     - Small atoms and command spacing run (one-atom step, command exactly 24
+       cycles after the last triplet)
+   * - DR-3
+     - Lane preparation started too late
+     - A lone pair with one third atom on idle lanes reached its lane 16 cycles
+       after the triplet. Table read, interpolation and products then put the
+       accumulator update at 27 cycles or more, above 24.
+     - high
+     - The pair is assigned when its beat is accepted, and the lane prepares
+       everything except the products with S while the pair is screened.
+     - Latency test (lone one-triplet pairs on idle lanes, both passes)
+   * - DR-4
+     - Wait for a busy lane missing from the latency budget
+     - Five one-triplet pairs in a row at L = 2. The third waited two cycles
+       for lane 0 (25 cycles), the fifth reached 27 in the density pass and 30
+       in the force pass.
+     - high
+     - ``trip_ready`` falls, from a register, while the pair's lane could not
+       start it in time. No queue of screened pairs exists.
+     - Latency test (bursts of one-triplet and zero-triplet pairs, largest
+       latency against 24 and 28)
+   * - DR-5
+     - Screening pipeline deeper than budgeted
+     - C by reciprocal and a Newton step, three squarings for ``f_c`` and a
+       logarithm needed 13 cycles with one-stage multiplies and 22 with
+       two-stage ones. The density pass reached 24 to 33 cycles.
+     - high
+     - C is kept as numerator and denominator in units of ``r^2``, with no
+       division, and ``log2 f_c`` is read from an interpolated table of the
+       logarithm of their ratio. Screening takes 11 cycles.
+     - Latency test, placed timing per stage (screening stages at SS)
+   * - DR-6
+     - Stage split misses 889 ps and the 150 ps balance
+     - A one-stage 16 x 16 product takes about 950 ps in LVT at SS. Splitting
+       only at the final adder left that stage, and a separate accumulate
+       stage, with 300 to 400 ps of slack.
+     - medium
+     - Only products of about 10 x 10 bits take one stage, and rounding and
+       accumulation are folded into the final addition.
+     - Placed timing per stage, every lane stage after placement and after
+       routing
+   * - DR-7
+     - Cell budget does not close at L = 2
+     - A front end for one pair per cycle, 10 screening multipliers, at least
+       12 per lane, hold buffers on 1,145 driven macro inputs and about 0.28
+       cells per scan flop gave at least 54,000 cells.
+     - medium
+     - Each lane runs its own front end at one pair per four cycles. Hold
+       buffers count in the budget, and the per-unit counts of the first
+       synthesis set L.
+     - First synthesis cell count (per unit, and the L chosen)
+   * - DR-8
+     - L = 3 exceeds the bank ports
+     - At L = 3 with one-pair atoms the commit needed two cycles every 4/3
+       cycles, and home-neighbor pairs put six read, add and write-backs per
+       four cycles on force-bank macros {0,0} and {0,1}.
+     - medium
+     - A lane sums each home atom's own force and writes it once. Full rate at
+       L = 3 needs two pairs per atom for the commit and three for the force
+       bank. With fewer, ``pair_ready`` falls and results stay exact.
+     - Small atoms and command spacing run at the chosen L
+   * - DR-9
+     - Core reset mid-pass puts the streams out of step
+     - A reset with half of pair n's triplets taken. The triplet source resumed
+       at n's third triplet and the pair source at n+3, so every later pair
+       took another pair's factor and the pass hung at its end.
+     - high
+     - Pass in the pair beat, pair tag in the triplet beats, beats discarded
+       after a core reset until a step start, and a sticky abort bit.
+     - Resets runs (core reset in each phase, in mid-traffic, then a full
+       step that must be bit-exact), stale beats run
+   * - DR-10
+     - First AHB access after the fabric reset lost
+     - HRESETn rises in step with HCLK. A two-flop synchronizer kept the slave
+       in reset two more cycles, and a transfer in that window completed OKAY
+       with no effect.
+     - medium
+     - The release of ``rst_fab_n`` takes effect at once (see DR-17), and the
+       pin is timed as an AHB input.
+     - Resets runs (write and read in the first cycle after ``rst_fab_n``
+       rises), AHB run
+   * - DR-11
+     - Table reload overlaps a pass
+     - 512 writes of about 16 ns each (8 us) overlapped the next step, stalled
+       the bus for 8,000 cycles, or changed the table between the density and
+       force passes.
+     - medium
+     - A host hold bit stops the tile before its next step start. Table writes
+       without hold get ERROR.
+     - AHB run (reload between steps, a table write without hold returns
+       ERROR and changes nothing)
+   * - DR-12
+     - Pair without third atoms has no encoding
+     - With no triplet beat, screening took the next pair's group and the pass
+       hung. A zero-filled triplet beat gave a factor of 0 instead of 1.
+     - high
+     - A flag in the pair beat marks a pair without third atoms. It sends no
+       triplet beat, its factor is 1, and its latency counts from its pair
+       beat.
+     - Workload run (zero-triplet pairs included), latency test
+   * - DR-13
+     - ``trip_ready`` rule stalls almost every pair at L = 1
+     - L = 1 with four triplets per pair. The factor had to meet the lane's
+       product slot in the cycle it arrived. ``trip_ready`` comes from a
+       register and cannot see the last flag, so it fell in every cycle in
+       which a last triplet would miss the slot, three cycles in four. A pair
+       took 16 cycles instead of 4.
+     - medium
+     - One factor register per lane, in which the factor waits up to three
+       cycles for its slot, and ``prep_start`` in the lane's frame slot.
+       ``trip_ready`` falls only when the lane already has a pair waiting to
+       start.
+     - Workload run (pass-rate figure), latency test
+   * - DR-14
+     - Step start clears forces not yet drained
+     - The ring holds ``force_ready`` low during a drain and the next step
+       start follows the drain command. The step start cleared the force bank
+       at once, and the records not yet sent were lost.
+     - high
+     - A step start is taken only after the drain's 256th beat has been
+       accepted.
+     - Force backpressure run
+   * - DR-15
+     - Stale triplets taken by a new pair with a reused tag
+     - A core reset falls after pair n (tag 5) has taken two of its four
+       triplets. The source still holds the other two. The first pair after
+       the reset again carries tag 5, so the tag check took the stale triplets
+       and its factor was wrong.
+     - high
+     - A step number in the step start, pair and triplet beats. Triplets wait
+       until a pair is in screening, and are then discarded when their step or
+       tag differs, and counted.
+     - Stale beats run
+   * - DR-16
+     - Units behind closed root gates never reset
+     - A core reset while the lanes are idle. Their gate enables are 0, the
+       gated clocks stand still, and the synchronous resets never reach the
+       lanes' valid flags, which keep their power-up values.
+     - high
+     - Every root-gate enable is 1 while ``rst`` is high, and the minimum reset
+       length covers the synchronizer, the enable and one edge.
+     - Resets runs (minimum length from a random start state), four-state
+       reset simulation
+   * - DR-17
+     - Asynchronous assertion of ``rst_fab_n`` corrupts a crossing request
+     - ``rst_fab_n`` falls just before the clk_fab edge at which a table
+       write's request is held. Used directly, it meets setup at some fabric
+       flops and not at others, so the held address can clear while the
+       request stays, and the core side writes the word to address 0 (CTRL).
+     - high
+     - The fabric side resets while ``rst_fab_n`` and its synchronized copy are
+       both low, so assertion reaches every flop in the same cycle and release
+       stays immediate. The held address and data registers have no reset.
+     - Resets runs (``rst_fab_n`` asserted in each cycle of a crossing
+       transfer), clock-domain crossing check of the sign-off
+   * - DR-18
+     - Triplets of a new step lost in IDLE
+     - After a core reset the source offers the step start on the pair stream
+       and the first pair's triplets on the triplet stream in the same cycle.
+       If the tile discarded triplet beats in IDLE, the pair would wait for
+       triplets that never come and the pass would hang.
+     - high
+     - Triplets wait while no pair is in screening, in IDLE as in every other
+       phase. The aborted step's triplets are discarded by step number or tag
+       once a pair of the new step is in screening.
+     - Stale beats run, resets runs (triplets offered right after the step
+       start)
+   * - DR-19
+     - Hold never granted while no step start waits
+     - After a core reset the host must load the tables before the first step,
+       so the scheduler sends no step start. If ``STATUS.held`` is set only
+       when a step start waits, it stays 0 and every table write gets ERROR.
+     - medium
+     - ``STATUS.held`` is 1 whenever ``CTRL.hold`` is 1 and the phase is IDLE
+       or DONE, whether or not a step start waits.
+     - AHB run (table load after a core reset with an empty pair stream)
+   * - DR-20
+     - Coefficient buffers limit the force pass for small atoms
+     - Force pass at L = 2 with one pair per home atom. A buffer is refilled
+       only 12 cycles after its last pair starts, and a start comes at least
+       one cycle after acceptance, so with two buffers the atom after next is
+       accepted at least 15 cycles after the first (including the two-cycle
+       fetch). Two pairs per 15 cycles is about 27% of the rate. Full rate
+       needs about seven pairs per atom at L = 2 and three at L = 1, more when
+       triplets delay the starts.
+     - medium
+     - None yet. Results stay exact because ``pair_ready`` falls. More buffers
+       or a shorter hold time are decided with the lane design, and the
+       minimum atom size for full rate is then stated next to DR-8's.
+     - Small atoms and command spacing run (exact forces, rate printed),
+       workload run (pass-rate figure)
+   * - DR-21
+     - Drain can read a home atom before its home sum
+     - One-atom force pass with the drain command right behind the last pair.
+       The drain waits for every pair force, but the lanes add the home atom's
+       summed opposite force only on the flush that follows. Atom 0 is read
+       first and can leave without it.
+     - low
+     - The drain command is taken only after every pair force and every home
+       sum has been written into the force bank.
+     - Small atoms and command spacing run, collisions run
+   * - DR-22
+     - ERROR with no effect cannot hold across a core reset
+     - A table write is carried out on the core side, and the core reset
+       falls before the acknowledge crosses back. The host gets ERROR, but the
+       SRAM keeps the new word, since a core reset does not touch SRAM
+       contents.
+     - low
+     - The transfer gets ERROR, and the word holds either its old or its new
+       value. The host reloads the tables after every core reset, which it
+       must do anyway because ``CTRL.hold`` and the configuration clear.
+     - Resets runs (core reset in each cycle of a crossing table write)
+   * - DR-23
+     - An unscaled potential saturates ``h_l``
+     - The host loads ``h_3 = f_3 / r^3`` as the specification words it. A
+       neighbor at 2.485 angstroms (0.311 in normalized units) with
+       ``f_3 = 1`` gives ``h_3 = 33``, which ``SAT_s24`` clamps to 8, so every
+       nearest-neighbor pair is wrong while staying bit-exact with the model.
+     - low
+     - The host scales each channel so that ``h_l`` stays inside Q4.20 over
+       the table and carries the inverse squares of the scales, times one
+       common factor, in the weights. The embedding table is tabulated over
+       the scaled ``rb2``. The test cases' potential does this and reaches at
+       most 6 in ``h_l``. The rule belongs in the specification, section
+       Radial table.
+     - Workload run, with the largest value of every format reported in MEAM
+       tile test cases, section Potential
+
+Architecture changes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 40 24
+
+   * - id
+     - change
+     - reason
+     - covered by
+   * - AC-1
+     - Angular channels tabulated as ``h_l = f_l / r^l``
+     - The lanes multiply by monomials of the displacement in place of the unit
+       vector, so no square root, division or ``1/r`` stage is needed, in the
+       latency or in the cell count.
+     - Workload run (bit-exact against the model), first synthesis cell count
+   * - AC-2
+     - Radial table indexed by ``r^2`` in the normalized unit of 8 angstroms
+     - Row and fraction are bit fields of ``r2n``, with no square root.
+     - Workload run
+   * - AC-3
+     - The per-atom unit writes the 24 force coefficients ``a_k`` over the
+       densities in the density banks, and the derivative bank keeps the
+       energy, the slope and ``rb2``
+     - The force needs the atom's 24 coefficients, which the derivative bank's
+       four words per atom cannot hold.
+     - Workload run (forces bit-exact), AHB run (both banks read after the
+       atom phase)
+   * - AC-4
+     - Background density formed squared, embedding table indexed by its
+       square
+     - No square root in the per-atom unit.
+     - Workload run
+   * - AC-5
+     - Force formula holds the screening factor constant
+     - Triplet beats carry squared distances only, so the tile cannot form the
+       directions to third atoms. Screening derivatives are not part of the
+       tile's force.
+     - Workload run (bit-exact against the model)
+   * - AC-6
+     - Step numbers in step start, pair and triplet beats
+     - Stale beats after a core reset are told apart from the new step's
+       (DR-15).
+     - Stale beats run
+   * - AC-7
+     - Force-valid bitmap in place of clearing the force bank
+     - Clearing 128 rows of the two-port macros would take 128 cycles of the
+       write ports at every step start. The bitmap makes all 256 records read
+       as zero at once, and the drain clears the valid bits.
+     - Workload run (consecutive steps), force backpressure run
+   * - AC-8
+     - ``trip_ready`` rule with ``prep_start`` in the lane's frame slot and one
+       factor register per lane, in which the factor waits up to three cycles
+     - Keeps the bound of DR-4 without the stalls of DR-13.
+     - Latency test, workload run (pass-rate figure)
+   * - AC-9
+     - Host hold takes effect at the next step start, and table writes,
+       configuration writes and memory reads all need it
+     - Host memory traffic never meets a pass, so the radial table's slot 3
+       and the bank ports need no arbitration, and the configuration stays
+       fixed for a whole step.
+     - AHB run

@@ -1,0 +1,578 @@
+MEAM tile plan
+==============
+
+The MEAM tile is one flat block, ``meam_tile``, that computes the angular
+partial densities, the embedding terms and the angular forces of one
+interaction tile. We harden it once on ASAP7 for 1.125 GHz, and the die places
+it 32 times. The neighbor-list engine abuts it on the west and the
+force-reduction ring lies farther east. The block holds about 50,000 standard
+cells and ten SRAM macros, and the lane count L (1 to 3) is its sizing
+parameter.
+
+A time step has a density pass, an atom phase and a force pass. In the density
+pass the scheduler streams every pair of the tile, sorted by home atom, with
+its triplets, and the lanes accumulate 24 partial-density words per home atom.
+In the atom phase the per-atom unit turns each atom's densities into its
+embedding energy and 24 force coefficients. In the force pass the scheduler
+replays the pairs, the lanes scatter forces into the force bank, and a drain
+sends all 256 force records east. The arithmetic and the sequencing are fixed
+in the MEAM tile specification, the unit contracts in MEAM tile units, and the
+ports and registers in MEAM tile interface.
+
+
+Units and data flow
+-------------------
+
+Pairs and triplets enter on the west edge through two skid buffers. The
+dispatch gives pair k of a pass to lane ``k mod L`` when its beat is accepted,
+and the lane prepares the table lookup, the monomials and their products while
+the screening unit works through the pair's triplets. The screening factor
+reaches the lane 14 cycles after the last triplet. In the density pass each
+lane hands closed sets of 24 words to the commit, which adds the lanes' sets of
+one atom and writes the atom once into the three density banks. In the force
+pass each lane sends the force of every pair on its neighbor, and once per home
+atom the summed opposite force, to the force bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - zone
+     - root clock gate
+   * - stream inputs
+     - ``stream_skid`` (two)
+     - west edge
+     - none
+   * - dispatch
+     - ``lane_dispatch``
+     - west
+     - none
+   * - screening
+     - ``screen_unit``
+     - west
+     - own
+   * - lanes
+     - ``density_lane`` (L)
+     - centre bands
+     - one per lane
+   * - radial table
+     - ``radial_table``
+     - centre, west end
+     - own
+   * - density commit and banks
+     - ``density_commit``
+     - north centre
+     - own
+   * - per-atom unit, embedding table, derivative bank
+     - ``atom_unit``
+     - north east
+     - own
+   * - force bank and output stage
+     - ``force_bank``, ``force_out``
+     - east
+     - own
+   * - control
+     - ``tile_ctrl``
+     - south centre, near the clock root
+     - none
+   * - host interface
+     - ``ahb_slave``, ``cdc_ahb``
+     - north west
+     - own, on clk_fab
+
+Every unit is built at full size for the chosen L. The ten macros do not
+depend on L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - radial table
+     - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.80
+     - 1,556.1
+   * - density banks
+     - ``fakeram_256x128``
+     - 3
+     - 16.72 x 84.00
+     - 4,213.4
+   * - embedding table
+     - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.60
+     - 361.2
+   * - derivative bank
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.00
+     - 702.2
+   * - force bank
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.60
+     - 1,123.6
+   * - total
+     -
+     - 10
+     -
+     - 7,956.5
+
+The sizes are those of the macros' LEF views in the ASAP7 platform. Every
+macro has all its signal pins on its west edge in M4, and its supply rails in
+M4 across its full width.
+
+
+Arithmetic choices
+------------------
+
+Several choices keep square roots and divisions out of the datapath. They
+differ from the plan as first drawn up and are recorded as changes in MEAM tile design
+review.
+
+- The radial table holds the angular channels as ``h_l = f_l / r^l``. The
+  product of ``h_l`` with a monomial of the displacement equals ``f_l`` times
+  the same monomial of the unit vector, so the lanes never form ``1/r`` or the
+  unit vector.
+- The radial table is indexed by ``r^2`` in the normalized unit of 8
+  angstroms. The row and the fraction are bit fields of ``r2n``, so no square
+  root is needed. The rows are uniform in ``r^2``, which makes them coarser in
+  ``r`` at short range.
+- The background density is formed squared, and the embedding table is taken
+  over its square in intervals of one half.
+- The per-atom unit writes the atom's 24 force coefficients ``a_k`` over its
+  densities in the density banks. The force pass needs all 24 per home atom,
+  and the derivative bank's four words per atom could not hold them. The
+  derivative bank keeps the embedding energy, the slope and the squared
+  background density.
+- The force holds the screening factor constant. Triplet beats carry squared
+  distances only, so the tile cannot form directions to third atoms, and the
+  screening derivatives are not part of the tile's force.
+- The screening factor is formed from an exact sum of base-2 logarithms, so it
+  does not depend on the order of the third atoms.
+
+Note that the channel scaling is left to the host. The tables and weights
+have fixed formats (``h_l`` and the weights both within plus and minus 8), and
+a potential must be scaled to fit them. Each channel carries its own scale,
+and the weights carry the inverse squares of the scales times one common
+factor. MEAM tile design review records the case of an unscaled potential.
+
+
+Pipeline and latency
+--------------------
+
+A lane takes one pair every four cycles, and lane ``n`` starts a pair only in
+cycles with ``frame == n`` of the free-running four-cycle frame. Its
+radial-table read therefore falls in a slot of its own, and the lanes share the
+single-port table without arbitration. Slot 3 serves host accesses when no
+pass runs.
+
+Each lane has one factor register. The factor arrives 14 cycles after the last
+triplet and waits up to three cycles for the lane's product slot.
+``trip_ready`` falls only when the lane of the pair in screening already has a
+pair waiting to start, so no queue of screened pairs exists and the wait stays
+within three cycles. The ready outputs come straight from registers.
+
+The latency counts from the cycle in which a pair's last triplet is accepted
+(or its pair beat, for a pair without third atoms). The budget below is the
+worst case that the unit contracts allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - density pass
+     - force pass
+   * - triplet register
+     - 1
+     - 1
+   * - screening (products in ``r^2`` units, logarithms, ``log2 f_c``, exact sum)
+     - 11
+     - 11
+   * - base-2 exponential, factor into the lane's factor register
+     - 2
+     - 2
+   * - factor waits for the lane's frame slot
+     - up to 3
+     - up to 3
+   * - products with S in the lane's slots, accumulation into the open set
+     - up to 6
+     -
+   * - products with S, rounding, force register
+     -
+     - up to 7
+   * - force-bank read, add and write of j, with forwarding
+     -
+     - up to 4
+   * - worst total
+     - 23
+     - 28
+   * - limit
+     - 24
+     - 28
+
+The lane's share follows from MEAM tile units, section Pair life in the front
+end: ``prep_start`` comes at most four cycles after the last triplet,
+``acc_done`` at most 19 cycles after ``prep_start``, and ``frc_valid`` at most
+20. The force pass has no cycle of margin, so the force-bank pipeline must
+write within four cycles of ``frc_valid`` in every case, including forwarding.
+
+Each arithmetic stage is one register-to-register step of 889 ps with scan
+flops, 5% OCV and 27 ps of uncertainty. Only products of about 10 x 10 bits fit
+one stage, so wider products are split into partial products and a final
+addition, with rounding and accumulation folded into that addition. Lane stages
+are named ``s1``, ``s2`` and so on so that their slack can be reported per
+stage against the 150 ps balance target. Because the latencies are fixed, a
+long path is cut by moving logic between stages, never by adding one.
+
+The displacement operands and the pass select fan out to every multiplier of a
+lane, so each lane registers its own copy of them. Placed timing then clones
+any datapath register with more than 16 sinks, and equivalence checks the
+clones. We synthesize with LVT cells and let placed timing swap to SLVT only
+where a path needs it, to stay within the 25% SLVT share.
+
+
+Size and lane count
+-------------------
+
+The first synthesis runs the full RTL at the planned L of 2 and reports the
+cell count of every unit, hold buffers at the macro inputs and scan included.
+The lane count then follows from
+
+.. code-block:: text
+
+   cells(L) = cells(common) + L * cells(lane)
+
+and we choose the L in 1 to 3 whose total comes nearest 50,000 cells. The ten
+macros have 1,415 input pins. Without the 14 clock pins and the 256 write-mask
+pins of the force bank, which are tied, 1,145 inputs are driven from flops and
+can need hold buffers, so they are counted in the budget. The figures and the
+chosen L are in the runs table.
+
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as it is high, sized so that the
+synthesized cells and the macros fill 52% of the core.
+
+.. code-block:: text
+
+   core area = (cell area + 7,956.5 um2) / 0.52
+   height    = sqrt(core area / 1.5)
+   width     = 1.5 * height
+
+The cell area is an estimate until the first synthesis. We plan with about
+0.14 um2 per cell (one cell in five a scan flop of 0.36 um2, the rest near
+0.09 um2), so about 7,000 um2 for 50,000 cells, which gives a core of about
+28,760 um2, or 208 x 138.5 um. The first synthesis sets the figure, the run
+record gives it, and the outline is frozen at RTL freeze and never grows.
+
+Zones follow the data flow from west to east.
+
+- West strip: the skid buffers at the stream pins, the dispatch and the
+  screening unit.
+- Centre: the L lanes as horizontal bands running east. The radial table
+  stands flush with the south edge at the west end of the lanes, with its pins
+  facing east into the lanes.
+- North centre: the three density banks flush with the north edge, pins facing
+  west. The commit logic sits in the channels in front of the pins, directly
+  above the lanes' accumulators.
+- North east: the derivative bank and the embedding table along the north
+  edge, pins facing west toward the per-atom unit.
+- East: the four force-bank macros in two columns, pins facing west toward the
+  scatter logic, with a strip to the east pins for the drain and the output
+  stage.
+- North west: the AHB slave and the crossings, under the AHB pins.
+- South: clock, reset and scan pins at mid-edge, with the clock root, the root
+  gates and the control that drives their enables.
+
+.. list-table:: Macro placement at the planning outline of 208 x 138.5 um
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - pins face
+     - lower left (um)
+   * - radial table
+     - MY
+     - east
+     - 40.0, 0.0
+   * - density bank 0
+     - R0
+     - west
+     - 80.0, 54.5
+   * - density bank 1
+     - R0
+     - west
+     - 106.7, 54.5
+   * - density bank 2
+     - R0
+     - west
+     - 133.4, 54.5
+   * - derivative bank
+     - R0
+     - west
+     - 160.2, 96.5
+   * - embedding table
+     - R0
+     - west
+     - 191.3, 116.9
+   * - force bank, macros {0,0} and {0,1}
+     - R0
+     - west
+     - 167.0, 14.0 and 167.0, 47.6
+   * - force bank, macros {1,0} and {1,1}
+     - R0
+     - west
+     - 185.0, 14.0 and 185.0, 47.6
+
+The floorplan script finds the macros by master name and computes these
+positions from the outline by the rules below, so they move with the frozen
+outline. No macro is rotated by 90 degrees, because the M4 pins must stay on a
+vertical edge.
+
+- Every edge that carries pins faces a channel of 10 um. The widest row of
+  read registers (256 scan flops of about 0.36 um2 for the radial table) fills
+  about a third of such a channel along its 46.8 um edge, which leaves room for
+  pin access and hold buffers.
+- The other macro edges have a 2 um halo without cells.
+- A macro stands flush with the core edge or at least 14 um from it, so no
+  short row between macro and edge loses its tap cells.
+- The lanes take the band under the density banks, about 74 x 54 um at the
+  planning outline, and the west centre above the radial table, about
+  40 x 90 um. Together that is about 7,600 um2, enough for lanes that hold
+  half the cells.
+
+Pins are placed by script on the edges of their interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - west
+     - ``pair_*``, ``trip_*``
+     - 260
+     - M4
+   * - east
+     - ``force_*``
+     - 130
+     - M4
+   * - north
+     - ``ahb_*``
+     - 90
+     - M5
+   * - south
+     - clocks, resets, scan
+     - 14
+     - M5
+
+The west pins are grouped by stream and centred on the skid buffers. The east
+pins are centred on the output stage, and the north pins lie west of the
+density banks.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - domain
+   * - ``clk_core``
+     - 889 ps
+     - 27 ps
+     - 8 ps
+     - streams, lanes, banks, tables, control
+   * - ``clk_fab``
+     - 2.0 ns
+     - 60 ps
+     - 8 ps
+     - AHB slave and the fabric side of the crossings
+
+The clocks are asynchronous. Host transfers cross by a request and acknowledge
+handshake with held address and data, and every control bit passes a two-flop
+synchronizer. Both clocks enter at mid-south, where the clock root sits.
+
+A root clock gate serves every large unit, as listed in the unit table, and
+stands near the root. Its enable comes from a register in ``tile_ctrl`` one
+cycle ahead, placed beside the gate, with no logic between register and gate.
+Each enable rises from the earliest registered sign of work, at least one cycle
+before the unit's first needed edge. While ``rst`` is high every enable is 1,
+so every unit sees clock edges during reset. Synthesis adds register-level
+gates for groups of registers with a common enable. In scan shift ``scan_en``
+opens both kinds of gate. When idle only the root tree, the input handshakes,
+the control and the AHB address decode toggle, so that idle power can stay
+within 15% of full load.
+
+We aim for an insertion delay of about 200 ps at SS, balanced between gated and
+ungated sinks. This is a planning figure, and the port budgets below absorb it.
+The commit's root gate needs care.
+
+- The density banks' clock pins and the commit's flops hang on the same gate,
+  so the commit's write paths see no skew between gated and ungated branches.
+- The commit writes each atom once with no read. The read, add and
+  write-back of the same rows therefore happens only in the force bank, whose
+  macros and flops also share one gate.
+- The enable path of the commit's gate runs a full period from the commit's
+  control, about 80 um north of the root at the planning outline, to the enable
+  register beside the gate. It is timed like any other path, including the
+  gate's clock-gating check, and is buffered in placement.
+
+With a minimum input delay of zero, the insertion delay at the port registers
+must be repaid by hold buffers on the stream inputs. Those buffers count in the
+cell budget, like the ones at the macro inputs.
+
+
+Resets, modes and scan
+----------------------
+
+``rst_core_n`` is asynchronous and passes ``reset_sync`` in clk_core.
+``rst_fab_n`` is the AHB HRESETn. The fabric side resets while ``rst_fab_n``
+and its synchronized copy are both low, so the reset reaches every fabric flop
+in the same cycle and its release is immediate. Both resets are used
+synchronously, because the ASAP7 scan flops have no asynchronous reset. The
+minimum lengths (8 clk_core cycles and 4 clk_fab cycles) and what each side
+sees are given in MEAM tile interface, sections Resets and Collisions and
+ordering.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clk_core
+     - clk_fab
+     - use
+   * - ``func``
+     - 889 ps
+     - 2.0 ns
+     - operation
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - scan shift at 100 MHz
+
+Full scan covers every flop. Chains 0 to 2 run on clk_core and chain 3 on
+clk_fab, so no chain crosses a clock domain. They are stitched by location
+after placement and balanced within their domain. ASAP7 has no scan twin of
+``DFFHQNx1``, so a script swaps the flops to ``SDFHx1`` after synthesis. The
+SDFH output is inverted, so every chain inverts at each flop, and the shift
+simulation expects the pattern's parity to follow the chain length. With
+``test_mode`` at 1 both resets come straight from their pins.
+
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - direction
+     - role
+   * - M1, M2
+     - horizontal rails
+     - cell rails on every row boundary
+   * - M5
+     - vertical straps
+     - connect the rails and the macros' M4 rails
+   * - M6
+     - horizontal straps
+     - spread current between M5 and M7
+   * - M7
+     - vertical straps
+     - the block's supply pins, about 10.8 um pitch per net
+   * - M8, M9
+     -
+     - the chip's, nothing of the block
+
+The M5 and M6 straps run over the macros, whose obstructions stop at M4. The
+chip's M8 straps cross the block's M7 pins, and the static IR analysis feeds
+the grid at those crossings, at the M8 pitch stated in MEAM tile integration
+notes. Static IR drop must stay within 3% of the supply on VDD and on VSS.
+
+The SRAM power figures for the IR analysis are estimates on abstract models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - estimate per macro
+     - total
+   * - ``fakeram_256x128``
+     - 3
+     - 3.5 mW
+     - 10.5 mW
+   * - other macros
+     - 7
+     - 2.0 mW
+     - 14.0 mW
+   * - all macros
+     - 10
+     -
+     - 24.5 mW
+
+The standard-cell power comes from the full-load run of the testbench, and its
+figure is in the run record.
+
+
+Port timing budgets
+-------------------
+
+The external delays are the specification's. What remains of the period, after
+the external delay and the setup uncertainty, is the tile's share for its
+internal path from the pin to the first register, or from the last register to
+the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - period
+     - external delay
+     - uncertainty
+     - left for the tile
+   * - ``pair_*``, ``trip_*`` in and out
+     - west
+     - clk_core
+     - 889 ps
+     - 355 ps
+     - 27 ps
+     - 507 ps
+   * - ``force_*`` in and out
+     - east
+     - clk_core
+     - 889 ps
+     - 445 ps
+     - 27 ps
+     - 417 ps
+   * - ``ahb_*`` in and out
+     - north
+     - clk_fab
+     - 2.0 ns
+     - 900 ps
+     - 60 ps
+     - 1,040 ps
+
+Every output comes from a register next to its pin, and every input goes to a
+register next to its pin, so the tile's share is a wire, a buffer and a flop.
+On outputs the share also carries the insertion delay of the launching
+register, about 200 ps, and the clock-to-output delay, which leaves about
+250 ps on the west and 160 ps on the east for the wire to the pin at SS with
+5% OCV. On inputs the capture register's insertion delay adds to the share.
+``force_ready`` reaches only the enables of the two-entry output stage.
