@@ -1,0 +1,1 @@
+tests/cases/checks/meam_tile_unreset.sv
