@@ -1,0 +1,276 @@
+MEAM tile verification
+======================
+
+The top-level testbench ``meam_tile_tb`` drives ``meam_tile`` through its ports
+only. It was written from the specification and the interface note, and it
+takes its expected values from the test cases that the reference model
+computes (see the note MEAM tile test cases). Every run ends with ``BENCH PASS``
+or ``BENCH FAIL`` on its last line, and a failure is also raised with
+``$error``. A latency test of our own, ``latency_tb``, probes inside the design
+and is not part of sign-off.
+
+
+Testbench
+---------
+
+The bench applies ``clk_core`` at the period given by ``+period_ns`` (0.889 ns
+by default) and ``clk_fab`` at 2.0 ns, with a phase between them that follows
+from ``+seed``. Both resets are low at time zero. ``scan_en``, ``test_mode`` and
+``scan_in`` are held at 0.
+
+Every process samples the design's outputs at the clock edge and changes its
+inputs 150 ps (clk_core) or 300 ps (clk_fab) after the edge. Inputs that change
+at the design's own edge were seen to race with the design's flops under
+Verilator.
+
+The pair source and the triplet source are independent, as the specification
+allows. Each keeps a beat until it is taken. Before it offers a case, the bench
+follows the pair stream through the phases as the tile must, and so knows which
+triplets each pass takes, which beats are discarded and what every counter must
+read. Where the counts of a case file are given, the bench's count must agree
+with them before the run starts.
+
+A case runs as follows.
+
+- ``CTRL.hold`` is set, the first step start is offered, and the bench waits for
+  ``STATUS.held``. It writes ``CMIN``, ``CRANGE``, ``WEIGHT0`` to ``WEIGHT8`` and both
+  tables, reads the registers back and clears the hold.
+- With pass gating, the beats after a step start or an atom-phase command are
+  held back until ``STATUS`` shows the phase that the command opens (and the
+  step number), so that the skid buffers do not take beats of the next pass
+  early. Without it, both sources offer their beats at once and the tile must
+  hold them. Within a pass the sources never idle, except in runs that idle
+  them on purpose.
+- Commands are either sent early (right behind the last beat before them) or at
+  exactly 24 clk_core cycles (atom phase) and 28 cycles (drain) after the last
+  beat of their pass was accepted, the earliest that the scheduler may send
+  them.
+- Every force beat is compared with the case, all 128 bits, in order.
+- The case closes with a check at the next step start. The bench sets the hold,
+  offers a step start, an atom-phase command and a drain of a new step number,
+  and waits for ``STATUS.held``. It reads the derivative bank and the density
+  banks through the memory windows and compares them with the case, reads the
+  five counters and ``STATUS``, then clears the hold. That step has no pairs, so
+  its drain must give 256 zero records, atoms 0 to 255.
+
+Protocol checks run throughout:
+
+- a force beat must not change or drop before ``force_ready`` takes it,
+- an ERROR response must take two cycles with ``ahb_hreadyout`` low in the first,
+- from the fifth clk_core edge at which ``rst_core_n`` is low, ``pair_ready``,
+  ``trip_ready`` and ``force_valid`` must be low,
+- from the fifth clk_fab edge at which ``rst_fab_n`` is low, ``ahb_hreadyout``
+  must be high and ``ahb_hresp`` low.
+
+A watchdog ends a run after 1,500,000 clk_core cycles (``+watchdog_cycles``
+changes it), or when no beat and no AHB transfer has moved for 40,000 cycles.
+Every wait for a phase or for the streams to drain has its own limit of 60,000
+cycles.
+
+
+Runs
+----
+
+A run is chosen with ``+test=NAME``. ``+seed=N`` varies the random choices,
+``+lanes=N`` gives the lane count for the pass rate (2 by default, since the
+bench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - The workload case, two full steps with 7,168 pairs and 27,140
+       triplets, commands at 24 and 28 cycles, passes gated. Forces, the
+       derivative bank and the three density banks bit-exact, the counters, and
+       the step without pairs. It prints the figures below.
+   * - ``small``
+     - The small_atoms case (atoms with one to three pairs, pairs without third
+       atoms, accumulator and saturation extremes, the one-atom step and a step
+       without pairs) with every command at exactly 24 and 28 cycles. Then the
+       same case again with every command sent early and both sources idle 15%
+       of the time. Each timed command prints the cycles at which it was
+       offered and taken.
+   * - ``collisions``
+     - The collisions case, sources never idle, bit-exact.
+   * - ``stale``
+     - The stale case with passes not gated, so beats of the next step reach the
+       tile in DRAIN and DONE. Forces and all counters, ``COUNT_DISCARD``
+       included. Then the collisions case with 24 pair beats and 24 triplet
+       beats put in at random places: kinds 2 and 3, unknown opcodes, pairs of
+       another step or pass, and triplets of another step or tag inside a
+       pair's group. Results must not change, and ``COUNT_DISCARD`` must count
+       every one.
+   * - ``backpressure``
+     - The collisions case three times with ``force_ready`` high 60% of the time.
+       In the first drain ``force_ready`` is held low for 2,900 cycles after a
+       random number of beats while the next step start is offered. Meanwhile
+       ``STATUS`` must stay in DRAIN, ``COUNT_STEPS`` must not move, and
+       ``COUNT_FORCES`` must equal the beats taken. The third step runs with
+       ``force_ready`` high 30% of the time and six stretches of 300 to 1,500
+       cycles low. No force may be lost.
+   * - ``ahb``
+     - The register and memory map: reset values, ``STATUS_CLEAR``, ``CTRL``,
+       IDLE, BUSY and unselected transfers, every HSIZE but 2, unaligned
+       addresses, 20 unmapped addresses, writes to every read-only location,
+       held accesses refused without hold (and during a pass) with no effect,
+       configuration writes with random data (unused bits read 0), random
+       contents in every table word followed by single-word writes and a full
+       readback, a write and a read of the same word back to back, a transfer
+       held in its address phase by another slave's HREADY. Then the collisions
+       case, all windows after it, and all windows after the step without
+       pairs (density banks zero, derivative bank ``{Fs, Fv}`` of embedding row
+       0 at even addresses and zero at odd ones).
+   * - ``reset_core``
+     - A core reset of 8 to 40 cycles in the middle of each phase in turn
+       (density, atom, force, drain), with a STATUS read during it. After each
+       one, the checks of the next section, then the collisions case under a
+       new step number without reloading the tables, bit-exact, with
+       ``STATUS.abort`` still set.
+   * - ``reset_fab``
+     - With the tile held, ``rst_fab_n`` pulsed for 4 cycles at every cycle of a
+       read and of a write, each followed by a read in the first cycle after
+       the release, and by a write in the first cycle after a pulse over a
+       read. Then six fabric resets of 4 to 40 cycles during the density pass,
+       a fabric reset over the whole force pass and drain, and a further step.
+   * - ``reset_both``
+     - Reads and a write while the core is held in reset (all ERROR), a whole
+       step run during a fabric reset, and both resets together in the density
+       pass three times, released fabric first, core first and independently,
+       with a transfer in the first cycle after the fabric release.
+   * - ``reset_min``
+     - Power-on with resets of exactly 8 clk_core and 4 clk_fab cycles, then a
+       step. An 8-cycle core reset swept over every cycle of a CTRL read and
+       write, and a read in the first clk_fab cycle after each release. A
+       4-cycle fabric reset swept over a read. An 8-cycle core reset, then both
+       resets at their minimum lengths, at random cycles of traffic, each
+       followed by a step.
+
+The sign-off configuration runs these ten with these plusargs:
+
+.. code-block:: text
+
+   +test=workload +lanes=2
+   +test=small +seed=1
+   +test=collisions +seed=2
+   +test=stale +seed=3
+   +test=backpressure +seed=4
+   +test=ahb +seed=5
+   +test=reset_core +seed=6
+   +test=reset_fab +seed=7
+   +test=reset_both +seed=8
+   +test=reset_min +seed=9 +verilator+rand+reset+2 +verilator+seed+9
+
+The last line starts ``reset_min`` from random contents in every flop of the
+design. Without those two Verilator options the design starts from zeros.
+
+
+Reset expectations
+------------------
+
+After a core reset we expect the following, from the interface note, section
+Resets.
+
+- ``pair_ready`` is high at the fifth clk_core edge after ``rst_core_n`` rises.
+  ``trip_ready`` may stay low, because triplets wait for a pair in screening.
+- Pair beats left in the sources from the aborted step are discarded in IDLE
+  within 4,000 cycles. The bench withdraws only the command beats.
+  ``COUNT_DISCARD`` must equal the pair beats taken after the release.
+- Triplets left from the aborted step wait, and the first pair of the next step
+  discards them by their step number. ``COUNT_DISCARD`` at the end of that step
+  must include every one.
+- ``STATUS`` reads phase IDLE, ``abort`` 1 and ``held`` 0. Every counter but
+  ``COUNT_DISCARD`` reads 0, and ``CTRL``, ``CMIN``, ``CRANGE`` and the weights
+  read 0.
+- The tables are kept. The next step, under a step number other than the
+  aborted one, must be bit-exact.
+
+An AHB transfer near a core reset is judged by the clk_fab edge at which its
+address phase was taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - taken
+     - expected
+   * - two clk_core periods or more after ``rst_core_n`` falls, before it rises
+     - ERROR
+   * - earlier, and not finished before the reset
+     - ERROR, or OKAY with the value from before the reset
+   * - within five clk_fab cycles (10 ns) after ``rst_core_n`` rises
+     - ERROR, or OKAY with the value after the reset
+   * - later
+     - OKAY with the value after the reset
+
+A write of ``CTRL.hold`` cut by the reset must never leave the hold set, since a
+write carried out after the release would.
+
+After a fabric reset, a transfer whose address phase is in the first clk_fab
+cycle after ``rst_fab_n`` rises must complete OKAY with the right data, or with
+its effect for a write. A write cut by the reset leaves its word either old or
+new. The core side keeps running, so beats must keep moving during the reset.
+
+
+Figures
+-------
+
+The ``workload`` run prints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - meaning
+   * - ``pass_rate_pct``
+     - For each pass, ``100 * max(4P/L, T) / C``, with P pairs, T triplets and C
+       clk_core cycles from the first to the last beat taken in the pass, both
+       included. The lowest of the four passes is printed, each pass also on its
+       own line.
+   * - ``cycles``
+     - clk_core cycles from the first beat of the first pass to the last force
+       beat of the case.
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - the window of the two steps, for power from the run's activity
+
+
+Latency test
+------------
+
+``tests/latency/run [L]`` builds ``latency_tb`` with ``meam_tile`` at ``L`` lanes
+(2 by default) and runs it. It measures, for every pair, the clk_core cycles
+from ``t_last`` to the pulse of ``g_lane[n].u_lane.acc_done`` (density pass) and
+of ``u_bank.pair_wr`` with ``pair_wr_lane`` (force pass). Pair k of a pass runs in
+lane ``k mod L``, and each lane's probes are matched to its pairs in order.
+
+One step holds, in both passes, six lone pairs with one triplet, six with none
+and six with three (each on idle lanes), a burst of 24 one-triplet pairs, a
+burst of 24 pairs without triplets, a burst of 24 pairs with zero to two
+triplets, and 24 pairs of one home atom. The two workload steps follow. The
+test prints the largest latency of each group and pass, then
+``latency density max`` and ``latency force max``. It fails, and the runner
+exits nonzero, when these exceed 24 and 28, when a pair gets no probe, or when
+a probe comes for no pair.
+
+
+Not checked
+-----------
+
+- Scan: ``scan_en`` and ``test_mode`` stay 0 and ``scan_out`` is not read.
+- Counter wrap at 2^32, and reads of the write-only ``STATUS_CLEAR``.
+- Reserved bits of ``STATUS``.
+- The order-free cases of the interface note that need exact cycle alignment:
+  ``CTRL.hold`` reaching the core in the cycle of a step start, and two lanes
+  updating one force record in the same cycle beyond what the collisions case
+  produces.
+- A core reset during the atom phase is placed by polling ``STATUS``, so it lands
+  within about 100 cycles of the phase's start.
+- ``CTRL.hold`` set in the middle of a step (the bench sets it after the last
+  drain).
+- The length of the atom phase.
+- Unknown values: Verilator is two-state. The four-state reset simulation is a
+  separate script.
+- Power, timing and the netlists, which sign-off runs with this bench.
