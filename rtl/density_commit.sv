@@ -1,0 +1,303 @@
+// Density banks: atom commit in the density pass, then atom, fetch and host access.
+module density_commit #(
+  parameter int L = 2
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             density,
+  input  logic             closing,
+  input  logic             step_clear,
+  output logic             empty,
+
+  // lanes
+  input  logic [L-1:0]     acc_valid,
+  input  logic [7*L-1:0]   acc_home,
+  input  logic [768*L-1:0] acc_data,
+  output logic [L-1:0]     acc_ready,
+  input  logic [L-1:0]     open_valid,
+  input  logic [7*L-1:0]   open_home,
+  input  logic [L-1:0]     acc_done,
+  input  logic [L-1:0]     lane_start,
+  input  logic [7*L-1:0]   lane_start_home,
+
+  // pairs not yet started
+  input  logic             front_valid,
+  input  logic [6:0]       front_home,
+  input  logic             last_valid,
+  input  logic [6:0]       last_home,
+
+  // atom unit
+  input  logic             au_req,
+  input  logic             au_we,
+  input  logic [7:0]       au_addr,
+  input  logic [383:0]     au_wdata,
+  output logic [383:0]     au_rdata,
+
+  // coefficient fetch
+  input  logic             fetch_req,
+  input  logic [7:0]       fetch_addr,
+  output logic [383:0]     fetch_data,
+
+  // host
+  input  logic             mem_req,
+  input  logic [15:0]      mem_addr,
+  output logic             mem_ack,
+  output logic [31:0]      mem_rdata
+);
+
+  localparam int FLIGHT_DEPTH = 8;
+
+  // PAIRS IN FLIGHT PER LANE
+  // Each lane's started pairs are kept until two cycles after their words
+  // were added, which covers the lane's update of its open set.
+  logic [6:0] flight_home [L][FLIGHT_DEPTH];
+  logic [2:0] flight_read [L];
+  logic [2:0] flight_write [L];
+  logic [3:0] flight_count [L];
+  logic [L-1:0] done_delay1;
+  logic [L-1:0] done_delay2;
+  logic [L-1:0] flight_any;
+  logic [6:0]   flight_head [L];
+
+  always_ff @(posedge clk) begin
+    if (rst | ~density) begin
+      done_delay1 <= '0;
+      done_delay2 <= '0;
+      for (int n = 0; n < L; n++) begin
+        flight_read[n] <= '0;
+        flight_write[n] <= '0;
+        flight_count[n] <= '0;
+      end
+    end else begin
+      done_delay1 <= acc_done;
+      done_delay2 <= done_delay1;
+      for (int n = 0; n < L; n++) begin
+        if (lane_start[n]) begin
+          flight_write[n] <= flight_write[n] + 3'd1;
+        end
+        if (done_delay2[n]) begin
+          flight_read[n] <= flight_read[n] + 3'd1;
+        end
+        flight_count[n] <= flight_count[n] + {3'd0, lane_start[n]} - {3'd0, done_delay2[n]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      if (lane_start[n]) begin
+        flight_home[n][flight_write[n]] <= lane_start_home[7*n +: 7];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < L; n++) begin
+      flight_any[n] = flight_count[n] != 4'd0;
+      flight_head[n] = flight_home[n][flight_read[n]];
+    end
+  end
+
+  // TARGET ATOM
+  // The commit works on the oldest atom held by any lane, so a lane never
+  // waits with two closed sets for an atom behind another lane's open one.
+  logic [6:0] lane_oldest [L];
+  logic [L-1:0] lane_holds;
+  logic       oldest_valid;
+  logic [6:0] oldest_home;
+
+  always_comb begin
+    oldest_valid = 1'b0;
+    oldest_home = 7'h7f;
+    for (int n = 0; n < L; n++) begin
+      lane_holds[n] = acc_valid[n] | open_valid[n] | flight_any[n];
+      lane_oldest[n] = acc_valid[n] ? acc_home[7*n +: 7] : (open_valid[n] ? open_home[7*n +: 7] : flight_head[n]);
+      if (lane_holds[n] & (lane_oldest[n] <= oldest_home)) begin
+        oldest_home = lane_oldest[n];
+        oldest_valid = 1'b1;
+      end
+    end
+  end
+
+  // SUM OF CLOSED SETS
+  // Row 0 is written in the cycle after the atom completes, when nothing is
+  // added, and row 1 in the next cycle straight from the sum, which the first
+  // set of the next atom replaces only at the end of that cycle.
+  logic [767:0] sum_q;
+  logic         sum_valid;
+  logic [6:0]   sum_atom;
+  logic         complete;
+  logic         row1_valid;
+  logic [6:0]   row1_atom;
+  logic [6:0]   target_q;
+  logic         target_valid;
+
+  logic         sum_busy;
+  logic [6:0]   target;
+  logic         target_ok;
+  logic [L-1:0] take;
+  logic [767:0] sum_next;
+  logic         sum_valid_next;
+  logic [L-1:0] lane_may_add;
+  logic         front_may_add;
+  logic         complete_next;
+
+  assign sum_busy = sum_valid & ~complete;
+  assign target = sum_busy ? sum_atom : target_q;
+  assign target_ok = density & (sum_busy | target_valid);
+
+  // One closed set is added per cycle, from the lowest lane that offers one.
+  logic [L-1:0] offer;
+  logic [767:0] take_data;
+
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    take_data = acc_data[767:0];
+    for (int n = 0; n < L; n++) begin
+      offer[n] = target_ok & acc_valid[n] & (acc_home[7*n +: 7] == target);
+      take[n] = offer[n] & ~taken;
+      if (take[n]) begin
+        take_data = acc_data[768*n +: 768];
+      end
+      taken = taken | offer[n];
+      lane_may_add[n] = (acc_valid[n] & (acc_home[7*n +: 7] == target) & ~take[n]) |
+                        (open_valid[n] & (open_home[7*n +: 7] == target)) |
+                        (flight_any[n] & (flight_head[n] == target));
+    end
+  end
+
+  assign acc_ready = take;
+
+  always_comb begin
+    for (int k = 0; k < 24; k++) begin
+      sum_next[32*k +: 32] = (sum_busy ? sum_q[32*k +: 32] : 32'd0) + take_data[32*k +: 32];
+    end
+  end
+
+  assign sum_valid_next = sum_busy | (|take);
+  assign front_may_add = (front_valid & (front_home == target)) | (last_valid & (last_home == target) & ~closing);
+  assign complete_next = density & sum_valid_next & ~complete & ~|lane_may_add & ~front_may_add;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_valid <= 1'b0;
+      complete <= 1'b0;
+      row1_valid <= 1'b0;
+      target_valid <= 1'b0;
+    end else begin
+      sum_valid <= sum_valid_next;
+      complete <= complete_next;
+      row1_valid <= complete;
+      target_valid <= density & oldest_valid & ~complete_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|take) begin
+      sum_q <= sum_next;
+    end
+    sum_atom <= target;
+    target_q <= oldest_home;
+    if (complete) begin
+      row1_atom <= sum_atom;
+    end
+  end
+
+  // WRITTEN ATOMS
+  logic [127:0] written;
+
+  always_ff @(posedge clk) begin
+    if (rst | step_clear) begin
+      written <= '0;
+    end else if (complete) begin
+      written[sum_atom] <= 1'b1;
+    end
+  end
+
+  assign empty = ~sum_valid & ~row1_valid & ~|flight_any;
+
+  // BANK PORTS
+  logic         host_pending;
+  logic         host_issue;
+  logic         bank_ce;
+  logic         bank_we;
+  logic [7:0]   bank_addr;
+  logic [383:0] bank_wdata;
+  logic [383:0] bank_rdata;
+
+  assign host_issue = host_pending & ~complete & ~row1_valid & ~au_req & ~fetch_req;
+
+  always_comb begin
+    bank_ce = 1'b1;
+    bank_we = 1'b0;
+    bank_addr = {mem_addr[11:4]};
+    bank_wdata = au_wdata;
+    if (complete) begin
+      bank_we = 1'b1;
+      bank_addr = {sum_atom, 1'b0};
+      for (int b = 0; b < 3; b++) begin
+        bank_wdata[128*b +: 128] = sum_q[32*(8*b) +: 128];
+      end
+    end else if (row1_valid) begin
+      bank_we = 1'b1;
+      bank_addr = {row1_atom, 1'b1};
+      for (int b = 0; b < 3; b++) begin
+        bank_wdata[128*b +: 128] = sum_q[32*(8*b + 4) +: 128];
+      end
+    end else if (au_req) begin
+      bank_we = au_we;
+      bank_addr = au_addr;
+    end else if (fetch_req) begin
+      bank_addr = fetch_addr;
+    end else begin
+      bank_ce = host_issue;
+    end
+  end
+
+  for (genvar b = 0; b < 3; b++) begin : g_bank
+    sram_256x128 u_bank (
+      .clk  (clk),
+      .ce   (bank_ce),
+      .we   (bank_we),
+      .addr (bank_addr),
+      .wdata(bank_wdata[128*b +: 128]),
+      .rdata(bank_rdata[128*b +: 128])
+    );
+  end
+
+  // READ RETURN
+  logic [1:0] host_return;
+  logic [1:0] mask_return;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_pending <= 1'b0;
+      host_return <= '0;
+      mem_ack <= 1'b0;
+    end else begin
+      if (mem_req) begin
+        host_pending <= 1'b1;
+      end else if (host_issue) begin
+        host_pending <= 1'b0;
+      end
+      host_return <= {host_return[0], host_issue};
+      mem_ack <= host_return[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mask_return <= {mask_return[0], written[au_addr[7:1]]};
+    for (int b = 0; b < 3; b++) begin
+      for (int w = 0; w < 4; w++) begin
+        if (host_return[1] & (mem_addr[13:12] == b[1:0]) & (mem_addr[3:2] == w[1:0])) begin
+          mem_rdata <= bank_rdata[128*b + 32*w +: 32];
+        end
+      end
+    end
+  end
+
+  assign au_rdata = mask_return[1] ? bank_rdata : '0;
+  assign fetch_data = bank_rdata;
+
+endmodule

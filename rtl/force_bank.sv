@@ -1,0 +1,304 @@
+// Force records: read, add and write-back of lane forces, then the drain.
+module force_bank #(
+  parameter int L = 2
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             step_clear,
+  input  logic             drain_start,
+  output logic             idle,
+
+  // lanes
+  input  logic [L-1:0]     frc_valid,
+  input  logic [8*L-1:0]   frc_nbr,
+  input  logic [120*L-1:0] frc_data,
+  input  logic [L-1:0]     home_valid,
+  input  logic [7*L-1:0]   home_idx,
+  input  logic [120*L-1:0] home_data,
+
+  // drain, into the east stage without a ready
+  output logic             out_valid,
+  output logic [127:0]     out_data,
+  input  logic             east_take,
+
+  // probes
+  output logic             pair_wr,
+  output logic [1:0]       pair_wr_lane
+);
+
+  localparam int SOURCES = 2 * L;
+
+  // SOURCES
+  // Source 2n is lane n's pair force on j, source 2n+1 its home sum. Each
+  // source has one holding register, since a lane gives at most one update of
+  // each kind per four cycles and the arbiter serves every source within 2L-1
+  // cycles. The home sums of a flush come only when the bank is idle.
+  logic [SOURCES-1:0] in_valid;
+  logic [7:0]   in_atom [SOURCES];
+  logic [119:0] in_data [SOURCES];
+  logic [SOURCES-1:0] held_valid;
+  logic [7:0]   held_atom [SOURCES];
+  logic [119:0] held_data [SOURCES];
+  logic [SOURCES-1:0] request;
+  logic [SOURCES-1:0] grant;
+  logic [$clog2(SOURCES)-1:0] last_grant;
+
+  always_comb begin
+    for (int n = 0; n < L; n++) begin
+      in_valid[2*n] = frc_valid[n];
+      in_atom[2*n] = frc_nbr[8*n +: 8];
+      in_data[2*n] = frc_data[120*n +: 120];
+      in_valid[2*n + 1] = home_valid[n];
+      in_atom[2*n + 1] = {1'b0, home_idx[7*n +: 7]};
+      in_data[2*n + 1] = home_data[120*n +: 120];
+    end
+    request = held_valid | in_valid;
+  end
+
+  // Round-robin from the source after the last grant.
+  always_comb begin
+    int unsigned index;
+    logic found;
+    grant = '0;
+    found = 1'b0;
+    for (int k = 1; k <= SOURCES; k++) begin
+      index = (int'(last_grant) + k) % SOURCES;
+      if (!found && request[index]) begin
+        grant[index] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= '0;
+      last_grant <= '0;
+    end else begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (grant[s]) begin
+          last_grant <= s[$clog2(SOURCES)-1:0];
+        end
+      end
+      held_valid <= (held_valid & ~grant) | (in_valid & ~(grant & ~held_valid));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SOURCES; s++) begin
+      if (in_valid[s] & (grant[s] | ~held_valid[s])) begin
+        held_atom[s] <= in_atom[s];
+        held_data[s] <= in_data[s];
+      end
+    end
+  end
+
+  // S0 SELECT AND READ
+  logic         s0_valid;
+  logic [7:0]   s0_atom;
+  logic [119:0] s0_data;
+  logic         s0_pair;
+  logic [1:0]   s0_lane;
+
+  always_comb begin
+    s0_valid = |grant;
+    s0_atom = '0;
+    s0_data = '0;
+    s0_pair = 1'b0;
+    s0_lane = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (grant[s]) begin
+        s0_atom = held_valid[s] ? held_atom[s] : in_atom[s];
+        s0_data = held_valid[s] ? held_data[s] : in_data[s];
+        s0_pair = (s % 2) == 0;
+        s0_lane = 2'(s / 2);
+      end
+    end
+  end
+
+  // S1 MACRO READ, ADDRESS COMPARE
+  logic         s1_valid;
+  logic [7:0]   s1_atom;
+  logic [119:0] s1_data;
+  logic         s1_pair;
+  logic [1:0]   s1_lane;
+
+  // S2 ADD
+  logic         s2_valid;
+  logic [7:0]   s2_atom;
+  logic [119:0] s2_data;
+  logic         s2_pair;
+  logic [1:0]   s2_lane;
+  logic         s2_recorded;
+  logic [2:0]   s2_forward;
+
+  // S3 WRITE, S4 AND S5 FORWARDING
+  logic         s3_valid;
+  logic [7:0]   s3_atom;
+  logic [119:0] s3_sum;
+  logic         s3_pair;
+  logic [1:0]   s3_lane;
+  logic         s4_valid;
+  logic [7:0]   s4_atom;
+  logic [119:0] s4_sum;
+  logic [119:0] s5_sum;
+
+  logic [255:0] recorded;
+  logic [119:0] s2_base;
+  logic [119:0] s2_sum;
+  logic [119:0] read_record;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+    end else begin
+      s1_valid <= s0_valid;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+    end
+  end
+
+  // A read issued while up to three older updates of the same atom are still
+  // being added or written misses them, so their sums are forwarded.
+  always_ff @(posedge clk) begin
+    s1_atom <= s0_atom;
+    s1_data <= s0_data;
+    s1_pair <= s0_pair;
+    s1_lane <= s0_lane;
+    s2_atom <= s1_atom;
+    s2_data <= s1_data;
+    s2_pair <= s1_pair;
+    s2_lane <= s1_lane;
+    s2_recorded <= recorded[s1_atom];
+    s2_forward[0] <= s2_valid & (s2_atom == s1_atom);
+    s2_forward[1] <= s3_valid & (s3_atom == s1_atom);
+    s2_forward[2] <= s4_valid & (s4_atom == s1_atom);
+    s3_atom <= s2_atom;
+    s3_sum <= s2_sum;
+    s3_pair <= s2_pair;
+    s3_lane <= s2_lane;
+    s4_atom <= s3_atom;
+    s4_sum <= s3_sum;
+    s5_sum <= s4_sum;
+  end
+
+  always_comb begin
+    if (s2_forward[0]) begin
+      s2_base = s3_sum;
+    end else if (s2_forward[1]) begin
+      s2_base = s4_sum;
+    end else if (s2_forward[2]) begin
+      s2_base = s5_sum;
+    end else if (s2_recorded) begin
+      s2_base = read_record;
+    end else begin
+      s2_base = '0;
+    end
+    for (int c = 0; c < 3; c++) begin
+      s2_sum[40*c +: 40] = s2_base[40*c +: 40] + s2_data[40*c +: 40];
+    end
+  end
+
+  assign pair_wr = s3_valid & s3_pair;
+  assign pair_wr_lane = s3_lane;
+
+  // DRAIN
+  // Reads go out only against free places in the east stage, so read data
+  // never has to stall. The drain then moves two beats every four cycles.
+  logic       draining;
+  logic [8:0] drain_atom;
+  logic [1:0] outstanding;
+  logic       drain_issue;
+  logic [1:0] drain_return;
+  logic [7:0] drain_atom_d1;
+  logic [7:0] drain_atom_d2;
+  logic       drain_kept_d1;
+  logic       drain_kept_d2;
+
+  assign drain_issue = draining & (outstanding != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      draining <= 1'b0;
+      drain_atom <= '0;
+      outstanding <= '0;
+      drain_return <= '0;
+    end else begin
+      if (drain_start) begin
+        draining <= 1'b1;
+        drain_atom <= '0;
+      end else if (drain_issue) begin
+        drain_atom <= drain_atom + 9'd1;
+        if (drain_atom == 9'd255) begin
+          draining <= 1'b0;
+        end
+      end
+      outstanding <= outstanding + {1'b0, drain_issue} - {1'b0, east_take};
+      drain_return <= {drain_return[0], drain_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_atom_d1 <= drain_atom[7:0];
+    drain_atom_d2 <= drain_atom_d1;
+    drain_kept_d1 <= recorded[drain_atom[7:0]];
+    drain_kept_d2 <= drain_kept_d1;
+  end
+
+  assign out_valid = drain_return[1];
+  assign out_data = {drain_kept_d2 ? read_record : 120'd0, drain_atom_d2};
+
+  // RECORD VALID BITS
+  always_ff @(posedge clk) begin
+    if (rst | step_clear) begin
+      recorded <= '0;
+    end else begin
+      if (s3_valid) begin
+        recorded[s3_atom] <= 1'b1;
+      end
+      if (drain_issue) begin
+        recorded[drain_atom[7:0]] <= 1'b0;
+      end
+    end
+  end
+
+  assign idle = ~|held_valid & ~|in_valid & ~s1_valid & ~s2_valid & ~s3_valid & ~draining;
+
+  // MACROS
+  // Word 0 of atom a sits in macro {a[7], 0}, word 1 in {a[7], 1}.
+  logic       read_enable;
+  logic [7:0] read_atom;
+  logic       read_half_d1;
+  logic       read_half_d2;
+  logic [63:0] rdata [4];
+
+  assign read_enable = s0_valid | drain_issue;
+  assign read_atom = drain_issue ? drain_atom[7:0] : s0_atom;
+
+  always_ff @(posedge clk) begin
+    read_half_d1 <= read_atom[7];
+    read_half_d2 <= read_half_d1;
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    localparam logic HALF = 1'(m / 2);
+    localparam int WORD = m % 2;
+    sram_rf_128x64 u_macro (
+      .clk  (clk),
+      .ren  (read_enable & (read_atom[7] == HALF)),
+      .raddr(read_atom[6:0]),
+      .rdata(rdata[m]),
+      .wen  (s3_valid & (s3_atom[7] == HALF)),
+      .waddr(s3_atom[6:0]),
+      .wdata(WORD == 0 ? s3_sum[63:0] : {8'd0, s3_sum[119:64]}),
+      .wmask(WORD == 0 ? {64{1'b1}} : {8'd0, {56{1'b1}}})
+    );
+  end
+
+  assign read_record = read_half_d2 ? {rdata[3][55:0], rdata[2]} : {rdata[1][55:0], rdata[0]};
+
+endmodule

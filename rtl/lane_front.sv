@@ -1,0 +1,58 @@
+// Displacement scaling to the normalized unit and the lane's unit-vector copies.
+module lane_front (
+  input  logic        clk,
+  input  logic [19:0] stage_valid,
+  input  logic [71:0] prep_d,
+  output logic [47:0] s2_e,
+  output logic [47:0] s10_e,
+  output logic [47:0] s14_e
+);
+
+  logic [71:0] s1_d;
+  logic [47:0] e_next;
+  logic [47:0] s6_e;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[0]) begin
+      s1_d <= prep_d;
+    end
+  end
+
+  // SCALE AND CLAMP
+  for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+    logic signed [23:0] d;
+    logic signed [20:0] rounded;
+    logic               round_up;
+
+    assign d = s1_d[24*axis +: 24];
+    assign round_up = d[3] & ((|d[2:0]) | d[4]);
+    assign rounded = 21'(d >>> 4) + 21'(round_up);
+
+    always_comb begin
+      if (rounded > 21'sd32767) begin
+        e_next[16*axis +: 16] = 16'sd32767;
+      end else if (rounded < -21'sd32767) begin
+        e_next[16*axis +: 16] = -16'sd32767;
+      end else begin
+        e_next[16*axis +: 16] = rounded[15:0];
+      end
+    end
+  end
+
+  // COPIES FOR LATER OFFSETS
+  always_ff @(posedge clk) begin
+    if (stage_valid[1]) begin
+      s2_e <= e_next;
+    end
+    if (stage_valid[5]) begin
+      s6_e <= s2_e;
+    end
+    if (stage_valid[9]) begin
+      s10_e <= s6_e;
+    end
+    if (stage_valid[13]) begin
+      s14_e <= s10_e;
+    end
+  end
+
+endmodule
