@@ -35,15 +35,15 @@ module screen_unit (
   logic [17:0] power_step [32];
 
   for (genvar k = 0; k < 32; k++) begin : g_log_table
-    assign log_base[k] = 12'(LV[k]);
-    assign log_step[k] = 8'(LV[k + 1] - LV[k]);
-    assign power_base[k] = 24'(EV[k]);
-    assign power_step[k] = 18'(EV[k] - EV[k + 1]);
+    assign log_base[k] = 12'(lv_entry(k));
+    assign log_step[k] = 8'(lv_entry(k + 1) - lv_entry(k));
+    assign power_base[k] = 24'(ev_entry(k));
+    assign power_step[k] = 18'(ev_entry(k) - ev_entry(k + 1));
   end
 
   for (genvar k = 0; k < 64; k++) begin : g_screen_table
-    assign screen_base[k] = 17'(GV[k]);
-    assign screen_step[k] = 12'(GV[k + 1] - GV[k]);
+    assign screen_base[k] = 17'(gv_entry(k));
+    assign screen_step[k] = 12'(gv_entry(k + 1) - gv_entry(k));
   end
 
   // PAIR FRONT END
