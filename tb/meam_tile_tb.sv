@@ -607,6 +607,29 @@ module meam_tile_tb;
   bit case_holding = 1'b0;
   longint case_timeout = 60000;
 
+  // PIN DRIVERS
+  // The sequence class writes these copies, and module processes pass them on to
+  // the pins. Verilator does not re-evaluate continuous logic on a signal that is
+  // written only from class code, so the design would see a reset release late.
+  logic rst_fab_drive = 1'b0;
+  logic rst_core_drive = 1'b0;
+  logic other_slave_drive = 1'b0;
+
+  initial forever begin
+    @(rst_fab_drive);
+    rst_fab_n = rst_fab_drive;
+  end
+
+  initial forever begin
+    @(rst_core_drive);
+    rst_core_n = rst_core_drive;
+  end
+
+  initial forever begin
+    @(other_slave_drive);
+    other_slave_wait = other_slave_drive;
+  end
+
   // Tasks live in a class because class methods are compiled once, while
   // module tasks are inlined at every call and made the bench too large.
   class tile_sequences;
@@ -1267,18 +1290,18 @@ module meam_tile_tb;
 
     // RESETS
     static task automatic power_on_reset(int core_cycles, int fab_cycles);
-      rst_core_n = 1'b0;
-      rst_fab_n = 1'b0;
+      rst_core_drive = 1'b0;
+      rst_fab_drive = 1'b0;
       fork
         begin
           repeat (core_cycles) @(posedge clk_core);
           #(random_range(60, core_high_ps - 60) / 1000.0);
-          rst_core_n = 1'b1;
+          rst_core_drive = 1'b1;
           core_reset_rise_at = $realtime;
         end
         begin
           repeat (fab_cycles) @(posedge clk_fab);
-          #(FAB_SKEW_NS) rst_fab_n = 1'b1;
+          #(FAB_SKEW_NS) rst_fab_drive = 1'b1;
           fab_reset_rise_at = $realtime;
         end
       join
@@ -1291,14 +1314,14 @@ module meam_tile_tb;
       @(posedge clk_core);
       #(random_range(60, core_high_ps - 60) / 1000.0);
       force_ignore = 1'b1;
-      rst_core_n = 1'b0;
+      rst_core_drive = 1'b0;
       core_reset_fall_at = $realtime;
     endtask
 
     static task automatic core_reset_release_after(int cycles);
       repeat (cycles) @(posedge clk_core);
       #(random_range(60, core_high_ps - 60) / 1000.0);
-      rst_core_n = 1'b1;
+      rst_core_drive = 1'b1;
       core_reset_rise_at = $realtime;
       pair_accepts_at_release = pair_accepts;
       trip_accepts_at_release = trip_accepts;
@@ -1310,9 +1333,9 @@ module meam_tile_tb;
       ahb_op_t ops[$];
       @(posedge clk_fab);
       repeat (delay) @(posedge clk_fab);
-      #(FAB_SKEW_NS) rst_fab_n = 1'b0;
+      #(FAB_SKEW_NS) rst_fab_drive = 1'b0;
       repeat (length) @(posedge clk_fab);
-      #(FAB_SKEW_NS) rst_fab_n = 1'b1;
+      #(FAB_SKEW_NS) rst_fab_drive = 1'b1;
       fab_reset_rise_at = $realtime;
       ops_in.push_back(ahb_op(write, address, wdata));
       ahb_run(ops_in, ops, 1'b1);
@@ -1665,9 +1688,9 @@ module meam_tile_tb;
       fork
         begin
           @(posedge clk_fab);
-          #(FAB_SKEW_NS) other_slave_wait = 1'b1;
+          #(FAB_SKEW_NS) other_slave_drive = 1'b1;
           repeat (3) @(posedge clk_fab);
-          #(FAB_SKEW_NS) other_slave_wait = 1'b0;
+          #(FAB_SKEW_NS) other_slave_drive = 1'b0;
         end
         ahb_single(1'b1, ADDR_CRANGE, 32'h0000_0ABC, 3'd2, TRANS_NONSEQ, result);
       join
@@ -1881,10 +1904,10 @@ module meam_tile_tb;
 
       // a long fabric reset over the force pass and the drain
       @(posedge clk_fab);
-      #(FAB_SKEW_NS) rst_fab_n = 1'b0;
+      #(FAB_SKEW_NS) rst_fab_drive = 1'b0;
       wait_drained(case_timeout, "drain during a fabric reset");
       @(posedge clk_fab);
-      #(FAB_SKEW_NS) rst_fab_n = 1'b1;
+      #(FAB_SKEW_NS) rst_fab_drive = 1'b1;
       repeat (2) @(posedge clk_fab);
       check_config("configuration after fabric resets");
       finish_case(768, 1'b1, "fabric reset run");
@@ -1932,10 +1955,10 @@ module meam_tile_tb;
       case_continue(1);
       case_continue(-1);
       @(posedge clk_fab);
-      #(FAB_SKEW_NS) rst_fab_n = 1'b0;
+      #(FAB_SKEW_NS) rst_fab_drive = 1'b0;
       wait_drained(case_timeout, "step during a fabric reset");
       @(posedge clk_fab);
-      #(FAB_SKEW_NS) rst_fab_n = 1'b1;
+      #(FAB_SKEW_NS) rst_fab_drive = 1'b1;
       expect_abort = 1'b1;
       finish_case(96, 1'b1, "step during a fabric reset");
 
@@ -1953,10 +1976,10 @@ module meam_tile_tb;
         fork
           begin
             @(posedge clk_fab);
-            #(FAB_SKEW_NS) rst_fab_n = 1'b0;
+            #(FAB_SKEW_NS) rst_fab_drive = 1'b0;
             repeat (fab_length) @(posedge clk_fab);
             if (order == 1) while (!rst_core_n) @(posedge clk_fab);
-            #(FAB_SKEW_NS) rst_fab_n = 1'b1;
+            #(FAB_SKEW_NS) rst_fab_drive = 1'b1;
             fab_reset_rise_at = $realtime;
             ops_in.delete();
             ops_in.push_back(ahb_op(1'b0, ADDR_STATUS, '0));
@@ -2074,9 +2097,9 @@ module meam_tile_tb;
       fork
         begin
           @(posedge clk_fab);
-          #(FAB_SKEW_NS) rst_fab_n = 1'b0;
+          #(FAB_SKEW_NS) rst_fab_drive = 1'b0;
           repeat (4) @(posedge clk_fab);
-          #(FAB_SKEW_NS) rst_fab_n = 1'b1;
+          #(FAB_SKEW_NS) rst_fab_drive = 1'b1;
         end
         begin
           repeat (5) @(posedge clk_core);
