@@ -34,7 +34,7 @@ module density_lane #(
   output logic         acc_done
 );
 
-  logic [19:0]       stage_valid;
+  logic [20:0]       stage_valid;
   logic [1:0]        phase_next;
   logic [11:1]       coef_sel;
   logic [6:0]        s13_home;
@@ -55,7 +55,7 @@ module density_lane #(
   logic [23:0]       s5_p1;
   logic [2:0][26:0]  s6_q2;
   logic [2:0][23:0]  s7_t3e;
-  logic [23:0]       s7_p2;
+  logic [23:0]       s8_p2;
   logic [27:0]       s8_q3x;
   logic [27:0]       s9_q3y;
   logic [27:0]       s10_q3z;
@@ -66,14 +66,15 @@ module density_lane #(
   logic [3:0][23:0]  s14_phi;
   logic [3:0][23:0]  s15_phi;
   logic [255:0]      s7_row;
-  logic [23:0]       s8_h2;
   logic [23:0]       s9_h3;
-  logic [23:0]       s10_h1;
-  logic [23:0]       s11_h0;
+  logic [23:0]       s10_h2;
+  logic [23:0]       s11_h1;
+  logic [23:0]       s12_h0;
   logic [39:0]       v_next;
-  logic [1:0][39:0]  s13_bx;
-  logic [1:0][39:0]  s14_by;
+  logic [1:0][39:0]  s14_bx;
+  logic [1:0][39:0]  s16_by;
   logic [1:0][39:0]  s16_bz;
+  logic [2:0][27:0]  word23_rows;
   logic [5:0][2:0][31:0] density_rows;
 
   // SEQUENCING
@@ -140,10 +141,10 @@ module density_lane #(
     .s4_fr       (s4_fr),
     .tbl_rdata   (tbl_rdata),
     .s7_row      (s7_row),
-    .s8_h2       (s8_h2),
     .s9_h3       (s9_h3),
-    .s10_h1      (s10_h1),
-    .s11_h0      (s11_h0)
+    .s10_h2      (s10_h2),
+    .s11_h1      (s11_h1),
+    .s12_h0      (s12_h0)
   );
 
   // WORD PRODUCTS
@@ -158,9 +159,9 @@ module density_lane #(
     .coef1       (coef1),
     .quad_next   (quad_next),
     .s4_quad     (s4_quad),
-    .s8_h2       (s8_h2),
+    .s10_h2      (s10_h2),
     .s7_t3e      (s7_t3e),
-    .s7_p2       (s7_p2),
+    .s8_p2       (s8_p2),
     .s8_q3x      (s8_q3x),
     .s9_q3y      (s9_q3y),
     .s10_q3z     (s10_q3z),
@@ -182,7 +183,8 @@ module density_lane #(
     .s7_t3z      (s7_t3z),
     .s10_e       (s10_e),
     .s9_h3       (s9_h3),
-    .s10_h1      (s10_h1),
+    .s11_h1      (s11_h1),
+    .word23_rows (word23_rows),
     .s11_p3      (s11_p3),
     .s12_phi     (s12_phi),
     .s13_phi     (s13_phi),
@@ -200,12 +202,11 @@ module density_lane #(
     .coef1       (coef1),
     .s7_row      (s7_row),
     .s5_p1       (s5_p1),
-    .s7_p2       (s7_p2),
+    .s8_p2       (s8_p2),
     .s11_p3      (s11_p3),
-    .s10_e       (s10_e),
     .s14_e       (s14_e),
-    .s13_bx      (s13_bx),
-    .s14_by      (s14_by),
+    .s14_bx      (s14_bx),
+    .s16_by      (s16_by),
     .s16_bz      (s16_bz),
     .v_next      (v_next)
   );
@@ -222,15 +223,16 @@ module density_lane #(
     .coef0             (coef0),
     .coef1             (coef1),
     .factor_head       (factor_head),
-    .s11_h0            (s11_h0),
+    .s12_h0            (s12_h0),
     .s12_phi_q         (s12_phi_q),
     .s12_phi           (s12_phi),
     .s13_phi           (s13_phi),
     .s14_phi           (s14_phi),
     .s15_phi           (s15_phi),
-    .s8_h2             (s8_h2),
     .s9_h3             (s9_h3),
-    .s10_h1            (s10_h1),
+    .s10_h2            (s10_h2),
+    .s11_h1            (s11_h1),
+    .s7_t3z            (s7_t3z),
     .s6_q2             (s6_q2),
     .s8_q3x            (s8_q3x),
     .s9_q3y            (s9_q3y),
@@ -240,8 +242,9 @@ module density_lane #(
     .s17_nbr           (s17_nbr),
     .flush             (flush),
     .density_rows      (density_rows),
-    .s13_bx            (s13_bx),
-    .s14_by            (s14_by),
+    .word23_rows       (word23_rows),
+    .s14_bx            (s14_bx),
+    .s16_by            (s16_by),
     .s16_bz            (s16_bz),
     .frc_valid         (frc_valid),
     .frc_nbr           (frc_nbr),

@@ -3,8 +3,10 @@ module lane_booth #(
   parameter int MCAND = 24,           // multiplicand width, signed
   parameter int BOOTH = 16,           // recoded operand width, signed and even
   parameter int WIDTH = 40,           // result modulo 2^WIDTH
-  parameter int ROUND = 0             // adds half of bit ROUND for a later rounding, 0 for none
+  parameter int ROUND = 0,            // adds half of bit ROUND for a later rounding, 0 for none
+  parameter int ALTERNATE = 0         // rounding bit used while alternate is set, 0 for none
 ) (
+  input  logic                    alternate,
   input  logic signed [MCAND-1:0] mcand,
   input  logic signed [BOOTH-1:0] multiplier,
   output logic [WIDTH-1:0]        sum,
@@ -59,7 +61,11 @@ module lane_booth #(
     for (int digit = 0; digit < DIGITS; digit++) begin
       fixup = fixup - (WIDTH'(1) << (MCAND + 2 * digit));
     end
-    if (ROUND > 0) begin
+    if (alternate) begin
+      if (ALTERNATE > 0) begin
+        fixup = fixup + (WIDTH'(1) << (ALTERNATE - 1));
+      end
+    end else if (ROUND > 0) begin
       fixup = fixup + (WIDTH'(1) << (ROUND - 1));
     end
     fixup = fixup + (WIDTH'(g_digit[DIGITS-1].negative) << (BOOTH - 2));

@@ -8,7 +8,7 @@ module lane_control (
   input  logic        prep_coef_sel,
   input  logic        factor_valid,
   input  logic [23:0] factor,
-  output logic [19:0] stage_valid,       // a pair is at this offset from its start
+  output logic [20:0] stage_valid,       // a pair is at this offset from its start
   output logic [1:0]  phase_next,        // slot of the next cycle
   output logic [11:1] coef_sel,          // buffer select of the pair at each offset
   output logic [6:0]  s13_home,
@@ -18,7 +18,7 @@ module lane_control (
   output logic        busy
 );
 
-  logic [19:1] valid;
+  logic [20:1] valid;
   logic [1:0]  phase;
   logic [6:0]  s1_home;
   logic [7:0]  s1_nbr;
@@ -36,7 +36,7 @@ module lane_control (
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[18:1], prep_start};
+      valid <= {valid[19:1], prep_start};
     end
   end
 

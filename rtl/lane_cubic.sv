@@ -1,7 +1,7 @@
 // Cubic-monomial multipliers of a density lane: P3 and density words 1 to 3 and 11 to 23.
 module lane_cubic (
   input  logic              clk,
-  input  logic [19:0]       stage_valid,
+  input  logic [20:0]       stage_valid,
   input  logic [1:0]        phase_next,
   input  logic [11:1]       coef_sel,
   input  logic              prep_start,
@@ -14,7 +14,8 @@ module lane_cubic (
   input  logic [15:0]       s7_t3z,
   input  logic [47:0]       s10_e,
   input  logic [23:0]       s9_h3,
-  input  logic [23:0]       s10_h1,
+  input  logic [23:0]       s11_h1,
+  input  logic [2:0][27:0]  word23_rows, // force product of word 23, rounded, in slot 0
   output logic [23:0]       s11_p3,      // saturated
   output logic [3:0][23:0]  s12_phi,     // words 11 to 14
   output logic [3:0][23:0]  s13_phi,     // words 15 to 18
@@ -24,10 +25,11 @@ module lane_cubic (
 
   localparam int COUNT = 4;
 
-  // Multiplier j takes word WORD[j][s] in slot s; multipliers 1 to 3 have no
-  // force word in slot 1 and take e there in the density pass.
+  // Multiplier j takes word WORD[j][s] in slot s of the force pass; word 23
+  // goes to a scale multiplier. In slot 1 of the density pass multiplier 0
+  // takes word 23 and the others take e.
   localparam int WORD [COUNT][4] = '{
-    '{19, 23, 11, 15}, '{20, 0, 12, 16}, '{21, 0, 13, 17}, '{22, 0, 14, 18}};
+    '{19, 0, 11, 15}, '{20, 0, 12, 16}, '{21, 0, 13, 17}, '{22, 0, 14, 18}};
 
   logic                    force_pass;
   logic [3:0]              slot_next;
@@ -53,10 +55,11 @@ module lane_cubic (
     end
   end
 
-  assign slot_next = 4'b0001 << phase_next;
+
+  assign slot_next = {slot[2:0], slot[3]};
 
   always_ff @(posedge clk) begin
-    slot <= slot_next;
+    slot <= 4'b0001 << phase_next;
   end
 
   // MULTIPLICAND REGISTERS
@@ -90,7 +93,7 @@ module lane_cubic (
       end
     end
 
-    assign density_booth = (slot_next[1] & (j != 0)) ? s10_h1 : s9_h3;
+    assign density_booth = (slot_next[1] & (j != 0)) ? s11_h1 : s9_h3;
 
     always_ff @(posedge clk) begin
       cube_booth[j] <= force_pass ? force_booth : density_booth;
@@ -114,6 +117,7 @@ module lane_cubic (
       .WIDTH(43),
       .ROUND(15)
     ) u_booth (
+      .alternate  (1'b0),
       .mcand      (mcand[j]),
       .multiplier (cube_booth[j]),
       .sum        (product_sum[j]),
@@ -165,24 +169,22 @@ module lane_cubic (
   end
 
   // P3 ACCUMULATION
-  // The first three steps add four products each and stay in carry-save form;
-  // the last one adds the single product left and resolves the sum.
+  // Three steps of four products, the middle one with word 23 as well, stay in
+  // carry-save form; a fourth cycle resolves and saturates the sum.
+  logic [2:0][27:0] word23_pick;
+
+  assign word23_pick = {84{slot[0]}} & word23_rows;
+
   lane_compress #(
-    .ROWS(14),
+    .ROWS(17),
     .WIDTH(28)
   ) u_p3_step (
-    .rows  ({stage_valid[7] ? 56'd0 : {p3_sum, p3_carry}, rounded_rows}),
+    .rows  ({stage_valid[7] ? 56'd0 : {p3_sum, p3_carry}, rounded_rows, word23_pick}),
     .sum   (p3_next_sum),
     .carry (p3_next_carry)
   );
 
-  lane_sum #(
-    .ROWS(5),
-    .WIDTH(28)
-  ) u_p3_last (
-    .rows  ({p3_sum, p3_carry, rounded_rows[0]}),
-    .total (p3_total)
-  );
+  assign p3_total = p3_sum + p3_carry;
 
   always_ff @(posedge clk) begin
     if (force_pass & (stage_valid[7] | stage_valid[8] | stage_valid[9])) begin

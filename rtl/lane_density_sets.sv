@@ -2,7 +2,7 @@
 module lane_density_sets (
   input  logic                  clk,
   input  logic                  rst,
-  input  logic [19:0]           stage_valid,
+  input  logic [20:0]           stage_valid,
   input  logic                  prep_start,
   input  logic                  prep_pass,
   input  logic [6:0]            s13_home,

@@ -1,19 +1,18 @@
 // Radial gradient of a density lane: Gs from the slopes, then the radial force A plus B.
 module lane_gradient (
   input  logic              clk,
-  input  logic [19:0]       stage_valid,
+  input  logic [20:0]       stage_valid,
   input  logic [1:0]        phase_next,
   input  logic [11:1]       coef_sel,
   input  logic [575:0]      coef0,
   input  logic [575:0]      coef1,
   input  logic [255:0]      s7_row,
   input  logic [23:0]       s5_p1,
-  input  logic [23:0]       s7_p2,
+  input  logic [23:0]       s8_p2,
   input  logic [23:0]       s11_p3,
-  input  logic [47:0]       s10_e,
   input  logic [47:0]       s14_e,
-  input  logic [1:0][39:0]  s13_bx,         // angular force B in carry-save form
-  input  logic [1:0][39:0]  s14_by,
+  input  logic [1:0][39:0]  s14_bx,         // angular force B in carry-save form
+  input  logic [1:0][39:0]  s16_by,
   input  logic [1:0][39:0]  s16_bz,
   output logic [39:0]       v_next          // force before scaling, one component per slot
 );
@@ -28,13 +27,13 @@ module lane_gradient (
   logic [57:0] s9_g_sum;
   logic [57:0] s9_g_carry;
   logic [2:0][37:0] g_rows;
-  logic [1:0][37:0] g_base;
+  logic [75:0] g_base;
   logic [37:0] g_next_sum;
   logic [37:0] g_next_carry;
   logic [37:0] s10_g_sum;
   logic [37:0] s10_g_carry;
   logic [37:0] g_total;
-  logic [31:0] s13_gs;
+  logic [31:0] s14_gs;
   logic [15:0] a_mcand;
   logic [46:0] a_product_sum;
   logic [46:0] a_product_carry;
@@ -43,10 +42,11 @@ module lane_gradient (
   logic [2:0][39:0] a_rows;
   logic [1:0][39:0] b_pick;
 
-  assign slot_next = 4'b0001 << phase_next;
+
+  assign slot_next = {slot[2:0], slot[3]};
 
   always_ff @(posedge clk) begin
-    slot <= slot_next;
+    slot <= 4'b0001 << phase_next;
     pick_a0 <= {slot_next[1] & coef_sel[8], slot_next[1] & ~coef_sel[8]};
   end
 
@@ -67,7 +67,7 @@ module lane_gradient (
   assign g_mcand = ({24{slot[0]}} & s5_p1)
                  | ({24{pick_a0[0]}} & coef0[23:0])
                  | ({24{pick_a0[1]}} & coef1[23:0])
-                 | ({24{slot[2]}} & s7_p2)
+                 | ({24{slot[2]}} & s8_p2)
                  | ({24{slot[3]}} & s11_p3);
 
   lane_booth #(
@@ -76,6 +76,7 @@ module lane_gradient (
     .WIDTH(58),
     .ROUND(20)
   ) u_g_booth (
+    .alternate  (1'b0),
     .mcand      (g_mcand),
     .multiplier (slope_booth),
     .sum        (g_product_sum),
@@ -96,7 +97,8 @@ module lane_gradient (
     .rows  (g_rows)
   );
 
-  // The sum stays in carry-save form until the last of the four products.
+  // The sum stays in carry-save form over the four products and is resolved
+  // and saturated in a cycle of its own.
   assign g_base = stage_valid[9] ? 76'd0 : {s10_g_sum, s10_g_carry};
 
   lane_compress #(
@@ -108,34 +110,28 @@ module lane_gradient (
     .carry (g_next_carry)
   );
 
-  lane_sum #(
-    .ROWS(5),
-    .WIDTH(38)
-  ) u_g_last (
-    .rows  ({s10_g_sum, s10_g_carry, g_rows}),
-    .total (g_total)
-  );
+  assign g_total = s10_g_sum + s10_g_carry;
 
   always_ff @(posedge clk) begin
-    if (stage_valid[9] | stage_valid[10] | stage_valid[11]) begin
+    if (stage_valid[9] | stage_valid[10] | stage_valid[11] | stage_valid[12]) begin
       s10_g_sum <= g_next_sum;
       s10_g_carry <= g_next_carry;
     end
-    if (stage_valid[12]) begin
+    if (stage_valid[13]) begin
       if (signed'(g_total) > 38'sd2147483647) begin
-        s13_gs <= 32'h7FFFFFFF;
+        s14_gs <= 32'h7FFFFFFF;
       end else if (signed'(g_total) < -38'sd2147483648) begin
-        s13_gs <= 32'h80000000;
+        s14_gs <= 32'h80000000;
       end else begin
-        s13_gs <= g_total[31:0];
+        s14_gs <= g_total[31:0];
       end
     end
   end
 
   // GS TIMES E
-  assign a_mcand = ({16{slot[1]}} & s10_e[15:0])
-                 | ({16{slot[2]}} & s14_e[31:16])
-                 | ({16{slot[3]}} & s14_e[47:32]);
+  assign a_mcand = ({16{slot[2]}} & s14_e[15:0])
+                 | ({16{slot[3]}} & s14_e[31:16])
+                 | ({16{slot[0]}} & s14_e[47:32]);
 
   lane_booth #(
     .MCAND(16),
@@ -143,8 +139,9 @@ module lane_gradient (
     .WIDTH(47),
     .ROUND(7)
   ) u_a_booth (
+    .alternate  (1'b0),
     .mcand      (a_mcand),
-    .multiplier (s13_gs),
+    .multiplier (s14_gs),
     .sum        (a_product_sum),
     .carry      (a_product_carry)
   );
@@ -164,7 +161,7 @@ module lane_gradient (
   );
 
   // RADIAL PLUS ANGULAR
-  assign b_pick = ({80{slot[2]}} & s13_bx) | ({80{slot[3]}} & s14_by) | ({80{slot[0]}} & s16_bz);
+  assign b_pick = ({80{slot[3]}} & s14_bx) | ({80{slot[0]}} & s16_by) | ({80{slot[1]}} & s16_bz);
 
   lane_sum #(
     .ROWS(5),

@@ -1,7 +1,7 @@
 // Unit-vector multipliers of a density lane: table index, monomials and linear force terms.
 module lane_monomial (
   input  logic             clk,
-  input  logic [19:0]      stage_valid,
+  input  logic [20:0]      stage_valid,
   input  logic [1:0]       phase_next,
   input  logic [11:1]      coef_sel,
   input  logic [575:0]     coef0,
@@ -31,6 +31,7 @@ module lane_monomial (
   localparam int WORD3 [COUNT] = '{4, 10, 7, 8, 5, 10, 7, 9, 6, 10, 8, 9};
   localparam int QUAD0 [COUNT] = '{0, 1, 2, 6, 1, 0, 2, 6, 2, 0, 1, 3};
 
+  logic [3:0]                  slot;
   logic [3:0]                  slot_next;
   logic [23:0]                 s5_t3;
   logic                        pick_e;
@@ -55,7 +56,13 @@ module lane_monomial (
   logic [15:0]                 t2_next;
 
   // OPERAND PICKS
-  assign slot_next = 4'b0001 << phase_next;
+  // The next slot comes from the local slot register; every start falls in
+  // the same slot, so the two agree whenever a pair is in flight.
+  always_ff @(posedge clk) begin
+    slot <= 4'b0001 << phase_next;
+  end
+
+  assign slot_next = {slot[2:0], slot[3]};
 
   always_ff @(posedge clk) begin
     pick_e <= slot_next[2];
@@ -111,6 +118,7 @@ module lane_monomial (
       .WIDTH(40),
       .ROUND(15)
     ) u_booth (
+      .alternate  (1'b0),
       .mcand      (mcand[m]),
       .multiplier (s2_e[16*AXIS +: 16]),
       .sum        (product_sum[m]),
@@ -168,11 +176,15 @@ module lane_monomial (
 
   assign r2n = 32'(r2n_sum + r2n_carry);
 
+  localparam logic [32:0] T2_HALVES = 33'(-2 * (1 << 14));
+
   lane_compress #(
-    .ROWS(3),
+    .ROWS(7),
     .WIDTH(33)
-  ) u_t2_half (
-    .rows  ({r2n_sum, r2n_carry, 33'(1 << 14)}),
+  ) u_t2_rows (
+    .rows  ({s3_e_sum[0][32:0], s3_e_carry[0][32:0],
+             s3_e_sum[4][32:0], s3_e_carry[4][32:0],
+             s3_e_sum[8][32:0], s3_e_carry[8][32:0], T2_HALVES}),
     .sum   (t2_sum),
     .carry (t2_carry)
   );

@@ -1,7 +1,7 @@
 // Quadratic-monomial multipliers of a density lane: P2, the third-order force sums and density words 4 to 10.
 module lane_quadratic (
   input  logic              clk,
-  input  logic [19:0]       stage_valid,
+  input  logic [20:0]       stage_valid,
   input  logic [1:0]        phase_next,
   input  logic [11:1]       coef_sel,
   input  logic              prep_start,
@@ -10,9 +10,9 @@ module lane_quadratic (
   input  logic [575:0]      coef1,
   input  logic [6:0][15:0]  quad_next,
   input  logic [6:0][15:0]  s4_quad,
-  input  logic [23:0]       s8_h2,
+  input  logic [23:0]       s10_h2,
   input  logic [2:0][23:0]  s7_t3e,
-  output logic [23:0]       s7_p2,
+  output logic [23:0]       s8_p2,       // saturated
   output logic [27:0]       s8_q3x,
   output logic [27:0]       s9_q3y,
   output logic [27:0]       s10_q3z,
@@ -52,10 +52,11 @@ module lane_quadratic (
   end
 
   // OPERAND PICKS
-  assign slot_next = 4'b0001 << phase_next;
+
+  assign slot_next = {slot[2:0], slot[3]};
 
   always_ff @(posedge clk) begin
-    slot <= slot_next;
+    slot <= 4'b0001 << phase_next;
     for (int s = 0; s < 4; s++) begin
       pick_word[s][0] <= force_pass & slot_next[s] & ~coef_sel[s+3];
       pick_word[s][1] <= force_pass & slot_next[s] & coef_sel[s+3];
@@ -84,7 +85,7 @@ module lane_quadratic (
       end
     end
 
-    assign mcand[i] = source_word | ({24{pick_h2}} & s8_h2);
+    assign mcand[i] = source_word | ({24{pick_h2}} & s10_h2);
 
     lane_booth #(
       .MCAND(24),
@@ -92,6 +93,7 @@ module lane_quadratic (
       .WIDTH(40),
       .ROUND(15)
     ) u_booth (
+      .alternate  (1'b0),
       .mcand      (mcand[i]),
       .multiplier (quad_booth[i]),
       .sum        (product_sum[i]),
@@ -179,9 +181,15 @@ module lane_quadratic (
     .total (total)
   );
 
+  // P2 is saturated in the cycle after its sum; it is not needed before offset 10.
+  logic [27:0] s7_p2_total;
+
   always_ff @(posedge clk) begin
     if (stage_valid[6]) begin
-      s7_p2 <= saturate(total);
+      s7_p2_total <= total;
+    end
+    if (stage_valid[7]) begin
+      s8_p2 <= saturate(s7_p2_total);
     end
     if (stage_valid[7]) begin
       s8_q3x <= total;

@@ -1,16 +1,16 @@
 // Radial-table interpolation of a density lane, one channel per slot.
 module lane_radial (
   input  logic         clk,
-  input  logic [19:0]  stage_valid,
+  input  logic [20:0]  stage_valid,
   input  logic [1:0]   phase_next,
   input  logic         s4_in_range,
   input  logic [15:0]  s4_fr,
   input  logic [255:0] tbl_rdata,
   output logic [255:0] s7_row,
-  output logic [23:0]  s8_h2,
   output logic [23:0]  s9_h3,
-  output logic [23:0]  s10_h1,
-  output logic [23:0]  s11_h0
+  output logic [23:0]  s10_h2,
+  output logic [23:0]  s11_h1,
+  output logic [23:0]  s12_h0
 );
 
   logic [3:0]  slot;
@@ -24,6 +24,7 @@ module lane_radial (
   logic [2:0][32:0] rounded_rows;
   logic [31:0] value_word;
   logic [32:0] total;
+  logic [32:0] s8_i_total;
   logic [23:0] h_next;
 
   always_ff @(posedge clk) begin
@@ -41,11 +42,11 @@ module lane_radial (
     end
   end
 
-  // Channels go in the order 2, 3, 1, 0; the first one comes straight from the table.
-  assign slope_now = s4_in_range ? tbl_rdata[64*2+32 +: 32] : 32'd0;
+  // Channels go in the order 3, 2, 1, 0; the first one comes straight from the table.
+  assign slope_now = s4_in_range ? tbl_rdata[64*3+32 +: 32] : 32'd0;
 
   assign mcand = ({32{slot[2]}} & slope_now)
-               | ({32{slot[3]}} & s7_row[64*3+32 +: 32])
+               | ({32{slot[3]}} & s7_row[64*2+32 +: 32])
                | ({32{slot[0]}} & s7_row[64*1+32 +: 32])
                | ({32{slot[1]}} & s7_row[64*0+32 +: 32]);
 
@@ -56,6 +57,7 @@ module lane_radial (
     .WIDTH(49),
     .ROUND(16)
   ) u_booth (
+    .alternate  (1'b0),
     .mcand      (mcand),
     .multiplier (fr_booth),
     .sum        (product_sum),
@@ -77,8 +79,8 @@ module lane_radial (
     .rows  (rounded_rows)
   );
 
-  assign value_word = ({32{slot[3]}} & s7_row[64*2 +: 32])
-                    | ({32{slot[0]}} & s7_row[64*3 +: 32])
+  assign value_word = ({32{slot[3]}} & s7_row[64*3 +: 32])
+                    | ({32{slot[0]}} & s7_row[64*2 +: 32])
                     | ({32{slot[1]}} & s7_row[64*1 +: 32])
                     | ({32{slot[2]}} & s7_row[64*0 +: 32]);
 
@@ -90,28 +92,33 @@ module lane_radial (
     .total (total)
   );
 
+  // SATURATION STAGE
+  always_ff @(posedge clk) begin
+    s8_i_total <= total;
+  end
+
   always_comb begin
-    if (signed'(total) > 33'sd8388607) begin
+    if (signed'(s8_i_total) > 33'sd8388607) begin
       h_next = 24'h7FFFFF;
-    end else if (signed'(total) < -33'sd8388608) begin
+    end else if (signed'(s8_i_total) < -33'sd8388608) begin
       h_next = 24'h800000;
     end else begin
-      h_next = total[23:0];
+      h_next = s8_i_total[23:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[7]) begin
-      s8_h2 <= h_next;
-    end
     if (stage_valid[8]) begin
       s9_h3 <= h_next;
     end
     if (stage_valid[9]) begin
-      s10_h1 <= h_next;
+      s10_h2 <= h_next;
     end
     if (stage_valid[10]) begin
-      s11_h0 <= h_next;
+      s11_h1 <= h_next;
+    end
+    if (stage_valid[11]) begin
+      s12_h0 <= h_next;
     end
   end
 
