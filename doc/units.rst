@@ -15,10 +15,10 @@ Data flow
 
 .. code-block:: text
 
-   pair_* -> stream_skid -> lane_dispatch --(pair in screening)--> screen_unit --(S)--> density_lane[L]
-   trip_* -> stream_skid -> lane_dispatch --(triplets)-----------> screen_unit
-                            lane_dispatch --(prep_start, pair)---> density_lane[L] <-> radial_table
-                            lane_dispatch <--(coefficients)------- density_commit (force pass)
+   pair_* -> lane_dispatch --(pair in screening)--> screen_unit --(S)--> density_lane[L]
+   trip_* -> lane_dispatch --(triplets)-----------> screen_unit
+             lane_dispatch --(prep_start, pair)---> density_lane[L] <-> radial_table
+             lane_dispatch <--(coefficients)------- density_commit (force pass)
    density_lane[L] --(closed accumulator sets)--> density_commit --> density banks (3)
    density_lane[L] --(pair forces, home sums)---> force_bank --> force_out -> force_*
    tile_ctrl: phases, commands, hold, counters, root-gate enables, register file
@@ -39,26 +39,45 @@ Pair life in the front end
 --------------------------
 
 1. A pair beat is accepted and assigned to lane ``k mod L`` (k counts the pairs
-   of the pass from 0). It enters the pair queue of ``lane_dispatch`` (depth 4).
+   of the pass from 0). It enters the pair queue of ``lane_dispatch`` (depth 4),
+   or goes straight into screening when the queue is empty and screening is free.
 2. The oldest queued pair whose predecessor has taken its last triplet becomes
    the pair in screening: ``lane_dispatch`` pulses ``scr_pair_load`` to
    ``screen_unit`` in that cycle or later, at least one cycle before the pair's
    first triplet reaches ``screen_unit``.
 3. Triplets are accepted while a pair is in screening. The last one (or the
-   pair beat of a pair without third atoms) marks ``t_last``.
-4. ``lane_dispatch`` starts the pair in its lane with ``prep_start`` in the first
-   cycle after ``t_last`` with ``frame == lane``, so between ``t_last + 1`` and
-   ``t_last + 4``.
+   pair beat of a pair without third atoms) marks ``t_last``, and the pair
+   joins its lane's waiting list (two places).
+4. ``lane_dispatch`` starts the waiting pairs of a lane in order, one in each
+   cycle with ``frame == lane``, so a pair with M pairs ahead of it starts at
+   ``t_last + d + 4M``, d (1 to 4) being the distance to the lane's next slot.
 5. ``screen_unit`` delivers ``S`` at exactly ``t_last + 14`` to the pair's lane.
 6. The lane multiplies by ``S`` once its preparation has reached that point and
    updates its accumulators (density) or emits the pair's force (force pass).
 
-The trip_ready rule. ``trip_ready`` (a register) is low in a cycle when the
-pair in screening could not start in time if the triplet taken in that cycle
-were its last: that is when its lane already has a pair waiting for
-``prep_start``. A pair without third atoms is accepted only when no pair is in
-screening and its lane has no pair waiting for ``prep_start``. Both rules keep
-the wait between ``t_last`` and ``prep_start`` at three cycles or less.
+The start window. A pair starts between ``t_last + 1`` and ``t_last + 6``. The
+lane adds its density words 18 cycles after the start and the force bank
+writes its force 22 cycles after, so the latencies stay within 24 and 28
+cycles.
+
+The trip_ready rule. ``trip_ready`` (a register) is high in a cycle only when
+the pair in screening would start within the window if the triplet taken in
+that cycle were its last, that is when ``d + 4M <= 6``. A triplet that waits at
+the port with ``trip_ready`` low and has no last flag is taken in the next cycle
+in any case. A pair without third atoms is taken only when nothing is queued or
+in screening and the same rule holds for its lane. In the force pass the pair
+must also find its coefficient buffer ready at the start (see lane_dispatch).
+
+Pair port. ``pair_ready`` (a register) judges each beat of a pass once it has
+waited a cycle at the port, so a pair beat takes two cycles there. The queue
+runs ahead of screening and hides this. A pair that finds the queue empty and
+screening free goes into screening in the cycle it is taken.
+
+Atom changes. With L of 2 or more, a pair that would make its lane close a
+density set completes only when the lane has no closed set and no other such
+pair on its way, so a lane never needs a third set. At L = 3 the force pass
+likewise keeps one home sum per lane on its way, since the force bank has one
+cycle per frame without pair forces.
 
 Units
 -----
@@ -158,10 +177,11 @@ Parameter ``LANE``. Instance ``g_lane[n].u_lane`` in ``meam_tile``.
      - out
      - probe: pulse in the cycle the pair's last density words are added
 
-Latency inside the lane: ``acc_done`` at most 19 cycles after ``prep_start``,
-``frc_valid`` at most 20 cycles after ``prep_start``. A closed set must be taken
-(``acc_ready``) before the lane needs a third set; the commit unit guarantees
-this at full rate.
+Latency inside the lane: ``acc_done`` exactly 18 cycles after ``prep_start``,
+``frc_valid`` exactly 20 cycles after ``prep_start``. The start window and the
+force bank's order of service rely on these fixed offsets. A closed set must be
+taken (``acc_ready``) before the lane needs a third set. The commit unit does so
+at L = 1, and the dispatch's rule for atom changes ensures it at larger L.
 
 radial_table
 ~~~~~~~~~~~~
@@ -173,13 +193,16 @@ the macro, so data arrive two cycles after the request.
 lane_dispatch
 ~~~~~~~~~~~~~
 
-Decodes beats, assigns lanes, keeps the pair queue and the pair in screening,
-applies the trip_ready rule, starts pairs in their lanes, routes factors from
-``screen_unit`` to lanes, and in the force pass fetches each home atom's 24
-coefficients from the density banks into one of two buffers before the atom's
-first pair is accepted. A buffer is refilled only after every pair that uses it
-has started and 12 cycles have passed. Command beats go to ``tile_ctrl``, which
-decides when they are taken.
+Decodes beats, assigns lanes, keeps the pair queue, the pair in screening and
+each lane's two waiting pairs, applies the trip_ready rule, starts pairs in
+their lanes and routes factors from ``screen_unit`` to lanes. In the force pass
+it fetches each home atom's 24 coefficients from the density banks into one of
+two buffers. A pair goes into screening once a buffer holds or fetches its
+atom, and it completes only when its start will find the rows landed, five
+cycles after the fetch starts. A buffer is refilled only after every pair that
+uses it has started and 12 cycles have passed, so with two buffers an atom with
+a single pair costs a frame. Command beats go to ``tile_ctrl``, which decides
+when they are taken.
 
 density_commit
 ~~~~~~~~~~~~~~
@@ -208,10 +231,14 @@ Four 128x64 two-port macros hold 256 records of 120 bits: word 0 of atom a in
 macro ``{a[7], 0}`` and word 1 (bits 119:64, written with a mask) in macro
 ``{a[7], 1}``, both at address ``a[6:0]``. A 256-bit force-valid bitmap makes
 records read as zero after a step start. Pair forces and home sums are added by
-read, add and write-back, with address compare and forwarding for updates in
-flight. The drain reads atoms 0 to 255 in order, passes them to ``force_out``
-and clears their valid bits. Probes: ``pair_wr`` (a pair's force on j is written
-into the bank or its forwarding register in this cycle) and ``pair_wr_lane``.
+read, add and write-back: the read is issued when the update arrives, and the
+sum is written two cycles later, in the cycle it is formed. The sums of the two
+updates issued just before a read are forwarded to it. Pair forces are served
+in the cycle they arrive, since each lane sends them only in its own slot of the
+frame, and home sums take the other cycles in turn. The drain reads atoms 0 to
+255 in order, passes them to ``force_out`` and clears their valid bits. Probes:
+``pair_wr`` (a pair's force on j is written into the bank in this cycle) and
+``pair_wr_lane``.
 
 force_out
 ~~~~~~~~~

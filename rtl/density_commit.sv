@@ -48,37 +48,31 @@ module density_commit #(
   localparam int FLIGHT_DEPTH = 8;
 
   // PAIRS IN FLIGHT PER LANE
-  // Each lane's started pairs are kept until two cycles after their words
-  // were added, which covers the lane's update of its open set.
+  // Each lane's started pairs are kept until their last words are added. The
+  // lane's open or closed set shows the atom from the next cycle on.
   logic [6:0] flight_home [L][FLIGHT_DEPTH];
   logic [2:0] flight_read [L];
   logic [2:0] flight_write [L];
   logic [3:0] flight_count [L];
-  logic [L-1:0] done_delay1;
-  logic [L-1:0] done_delay2;
   logic [L-1:0] flight_any;
   logic [6:0]   flight_head [L];
 
   always_ff @(posedge clk) begin
     if (rst | ~density) begin
-      done_delay1 <= '0;
-      done_delay2 <= '0;
       for (int n = 0; n < L; n++) begin
         flight_read[n] <= '0;
         flight_write[n] <= '0;
         flight_count[n] <= '0;
       end
     end else begin
-      done_delay1 <= acc_done;
-      done_delay2 <= done_delay1;
       for (int n = 0; n < L; n++) begin
         if (lane_start[n]) begin
           flight_write[n] <= flight_write[n] + 3'd1;
         end
-        if (done_delay2[n]) begin
+        if (acc_done[n]) begin
           flight_read[n] <= flight_read[n] + 3'd1;
         end
-        flight_count[n] <= flight_count[n] + {3'd0, lane_start[n]} - {3'd0, done_delay2[n]};
+        flight_count[n] <= flight_count[n] + {3'd0, lane_start[n]} - {3'd0, acc_done[n]};
       end
     end
   end

@@ -29,10 +29,12 @@ module force_bank #(
   localparam int SOURCES = 2 * L;
 
   // SOURCES
-  // Source 2n is lane n's pair force on j, source 2n+1 its home sum. Each
-  // source has one holding register, since a lane gives at most one update of
-  // each kind per four cycles and the arbiter serves every source within 2L-1
-  // cycles. The home sums of a flush come only when the bank is idle.
+  // Source 2n is lane n's pair force on j, source 2n+1 its home sum. Pair
+  // forces never wait: each lane gives one only in its own slot of the frame,
+  // so no two meet, and they go ahead of the home sums, which take turns in
+  // the free cycles. Each source has one holding register, since a lane gives
+  // at most one update of each kind per four cycles. The home sums of a flush
+  // come only when the bank is idle.
   logic [SOURCES-1:0] in_valid;
   logic [7:0]   in_atom [SOURCES];
   logic [119:0] in_data [SOURCES];
@@ -55,15 +57,21 @@ module force_bank #(
     request = held_valid | in_valid;
   end
 
-  // Round-robin from the source after the last grant.
+  // Pair forces first, then home sums round-robin from the one after the last.
   always_comb begin
     int unsigned index;
     logic found;
     grant = '0;
     found = 1'b0;
+    for (int n = 0; n < L; n++) begin
+      if (!found && request[2*n]) begin
+        grant[2*n] = 1'b1;
+        found = 1'b1;
+      end
+    end
     for (int k = 1; k <= SOURCES; k++) begin
       index = (int'(last_grant) + k) % SOURCES;
-      if (!found && request[index]) begin
+      if (!found && (index % 2 == 1) && request[index]) begin
         grant[index] = 1'b1;
         found = 1'b1;
       end
@@ -75,7 +83,7 @@ module force_bank #(
       held_valid <= '0;
       last_grant <= '0;
     end else begin
-      for (int s = 0; s < SOURCES; s++) begin
+      for (int s = 1; s < SOURCES; s += 2) begin
         if (grant[s]) begin
           last_grant <= s[$clog2(SOURCES)-1:0];
         end
@@ -123,25 +131,20 @@ module force_bank #(
   logic         s1_pair;
   logic [1:0]   s1_lane;
 
-  // S2 ADD
+  // S2 ADD AND WRITE
   logic         s2_valid;
   logic [7:0]   s2_atom;
   logic [119:0] s2_data;
   logic         s2_pair;
   logic [1:0]   s2_lane;
   logic         s2_recorded;
-  logic [2:0]   s2_forward;
+  logic [1:0]   s2_forward;
 
-  // S3 WRITE, S4 AND S5 FORWARDING
+  // S3 AND S4 FORWARDING
   logic         s3_valid;
   logic [7:0]   s3_atom;
   logic [119:0] s3_sum;
-  logic         s3_pair;
-  logic [1:0]   s3_lane;
-  logic         s4_valid;
-  logic [7:0]   s4_atom;
   logic [119:0] s4_sum;
-  logic [119:0] s5_sum;
 
   logic [255:0] recorded;
   logic [119:0] s2_base;
@@ -153,17 +156,15 @@ module force_bank #(
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
-      s4_valid <= s3_valid;
     end
   end
 
-  // A read issued while up to three older updates of the same atom are still
-  // being added or written misses them, so their sums are forwarded.
+  // The sum is written in the cycle it is formed. A read misses the writes of
+  // the two updates issued just before it, so their sums are forwarded.
   always_ff @(posedge clk) begin
     s1_atom <= s0_atom;
     s1_data <= s0_data;
@@ -176,14 +177,9 @@ module force_bank #(
     s2_recorded <= recorded[s1_atom];
     s2_forward[0] <= s2_valid & (s2_atom == s1_atom);
     s2_forward[1] <= s3_valid & (s3_atom == s1_atom);
-    s2_forward[2] <= s4_valid & (s4_atom == s1_atom);
     s3_atom <= s2_atom;
     s3_sum <= s2_sum;
-    s3_pair <= s2_pair;
-    s3_lane <= s2_lane;
-    s4_atom <= s3_atom;
     s4_sum <= s3_sum;
-    s5_sum <= s4_sum;
   end
 
   always_comb begin
@@ -191,8 +187,6 @@ module force_bank #(
       s2_base = s3_sum;
     end else if (s2_forward[1]) begin
       s2_base = s4_sum;
-    end else if (s2_forward[2]) begin
-      s2_base = s5_sum;
     end else if (s2_recorded) begin
       s2_base = read_record;
     end else begin
@@ -203,8 +197,8 @@ module force_bank #(
     end
   end
 
-  assign pair_wr = s3_valid & s3_pair;
-  assign pair_wr_lane = s3_lane;
+  assign pair_wr = s2_valid & s2_pair;
+  assign pair_wr_lane = s2_lane;
 
   // DRAIN
   // Reads go out only against free places in the east stage, so read data
@@ -257,8 +251,8 @@ module force_bank #(
     if (rst | step_clear) begin
       recorded <= '0;
     end else begin
-      if (s3_valid) begin
-        recorded[s3_atom] <= 1'b1;
+      if (s2_valid) begin
+        recorded[s2_atom] <= 1'b1;
       end
       if (drain_issue) begin
         recorded[drain_atom[7:0]] <= 1'b0;
@@ -266,7 +260,7 @@ module force_bank #(
     end
   end
 
-  assign idle = ~|held_valid & ~|in_valid & ~s1_valid & ~s2_valid & ~s3_valid & ~draining;
+  assign idle = ~|held_valid & ~|in_valid & ~s1_valid & ~s2_valid & ~draining;
 
   // MACROS
   // Word 0 of atom a sits in macro {a[7], 0}, word 1 in {a[7], 1}.
@@ -292,9 +286,9 @@ module force_bank #(
       .ren  (read_enable & (read_atom[7] == HALF)),
       .raddr(read_atom[6:0]),
       .rdata(rdata[m]),
-      .wen  (s3_valid & (s3_atom[7] == HALF)),
-      .waddr(s3_atom[6:0]),
-      .wdata(WORD == 0 ? s3_sum[63:0] : {8'd0, s3_sum[119:64]}),
+      .wen  (s2_valid & (s2_atom[7] == HALF)),
+      .waddr(s2_atom[6:0]),
+      .wdata(WORD == 0 ? s2_sum[63:0] : {8'd0, s2_sum[119:64]}),
       .wmask(WORD == 0 ? {64{1'b1}} : {8'd0, {56{1'b1}}})
     );
   end

@@ -1,6 +1,6 @@
 // MEAM tile: angular densities, embedding terms and angular forces.
 module meam_tile #(
-  parameter int L = 2
+  parameter int L = 1
 ) (
   input  logic         clk_core,
   input  logic         clk_fab,
@@ -319,6 +319,7 @@ module meam_tile #(
     .coef1            (coef1),
     .lane_factor_valid(lane_factor_valid),
     .lane_factor      (lane_factor),
+    .lane_closed      (acc_valid),
     .fetch_req        (fetch_req),
     .fetch_addr       (fetch_addr),
     .fetch_data       (fetch_data),

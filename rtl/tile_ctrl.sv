@@ -165,6 +165,8 @@ module tile_ctrl #(
   // END OF PASS
   // A waiting atom or drain command first lets the front end empty, then
   // flushes the lanes and waits for their last sets or home sums to land.
+  // The closing sets and home sums show in the lane, commit and bank flags
+  // from the cycle after the flush on, so two cycles of settling cover them.
   typedef enum logic [1:0] {
     END_RUN,
     END_SETTLE,
@@ -198,7 +200,7 @@ module tile_ctrl #(
           END_RUN: begin
             if (end_wait & front_empty & lanes_quiet & ((phase_q == DENSITY) | bank_idle)) begin
               flush <= 1'b1;
-              settle_count <= 4'd8;
+              settle_count <= 4'd2;
               end_state <= END_SETTLE;
             end
           end

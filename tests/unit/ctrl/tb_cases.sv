@@ -214,6 +214,7 @@ module tb_cases;
   int worst_start = 0;
   int worst_density = 0;
   int worst_force = 0;
+  int start_limit = 6;
   int density_limit = 24;
   int force_limit = 28;
 
@@ -247,7 +248,7 @@ module tb_cases;
           if (!take_lane(waiting, n, t_last)) begin
             fail($sformatf("lane %0d starts with no pair waiting", n));
           end else begin
-            if (cycle - t_last < 1 || cycle - t_last > 4) fail($sformatf("lane %0d starts %0d cycles after t_last", n, cycle - t_last));
+            if (cycle - t_last < 1 || cycle - t_last > start_limit) fail($sformatf("lane %0d starts %0d cycles after t_last", n, cycle - t_last));
             if (int'(cycle - t_last) > worst_start) worst_start = int'(cycle - t_last);
             entry.t_last = t_last;
             entry.lane = n;
@@ -267,6 +268,22 @@ module tb_cases;
           if (int'(cycle - t_last) > force_limit) fail($sformatf("force latency %0d", cycle - t_last));
         end
       end
+    end
+  end
+
+  // CLOSED SETS
+  // A lane has one closed set, so a set closed while the previous one still
+  // waits for the commit replaces it and shows as a new atom under acc_valid.
+  logic [L-1:0] set_waiting = '0;
+  logic [6:0]   set_home [L];
+
+  for (genvar n = 0; n < L; n++) begin : g_set_check
+    always @(posedge clk_core) begin
+      if (rst_core_n && set_waiting[n] && dut.acc_valid[n] && dut.acc_home[7*n +: 7] != set_home[n]) begin
+        fail($sformatf("lane %0d closed the set of atom %0d over that of atom %0d", n, dut.acc_home[7*n +: 7], set_home[n]));
+      end
+      set_waiting[n] <= dut.acc_valid[n] && !dut.acc_ready[n];
+      set_home[n] <= dut.acc_home[7*n +: 7];
     end
   end
 
@@ -330,6 +347,7 @@ module tb_cases;
     logic [31:0] value;
     void'($value$plusargs("gap=%d", gap_percent));
     void'($value$plusargs("ready=%d", ready_percent));
+    void'($value$plusargs("start_limit=%d", start_limit));
     void'($value$plusargs("density_limit=%d", density_limit));
     void'($value$plusargs("force_limit=%d", force_limit));
     if (!$value$plusargs("case=%s", folder)) folder = "tests/cases/workload";

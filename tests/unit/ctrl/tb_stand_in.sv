@@ -498,7 +498,7 @@ module tb_stand_in;
           end else begin
             int wait_cycles;
             wait_cycles = int'(cycle - pairs[id].t_last);
-            if (wait_cycles < 1 || wait_cycles > 4) begin
+            if (wait_cycles < 1 || wait_cycles > 6) begin
               fail($sformatf("pair %0d started %0d cycles after its last triplet", id, wait_cycles));
             end
             if (wait_cycles > worst_start) worst_start = wait_cycles;
@@ -535,13 +535,13 @@ module tb_stand_in;
   // TRACE, with +trace
   always @(posedge clk_core) begin
     if ($test$plusargs("trace")) begin
-      if (dut.u_bank.s3_valid) $display("cycle %0d bank write atom %0d sum %h", cycle, dut.u_bank.s3_atom, dut.u_bank.s3_sum);
+      if (dut.u_bank.s2_valid) $display("cycle %0d bank write atom %0d sum %h", cycle, dut.u_bank.s2_atom, dut.u_bank.s2_sum);
       if (dut.u_bank.s0_valid) $display("cycle %0d bank read atom %0d add %h grant %b held %b", cycle, dut.u_bank.s0_atom, dut.u_bank.s0_data, dut.u_bank.grant, dut.u_bank.held_valid);
       if (dut.flush) $display("cycle %0d flush", cycle);
-      if (dut.u_dispatch.scr_pair_load | dut.u_dispatch.scr_trip_valid | (|dut.prep_start) | (|dut.u_dispatch.wait_valid))
+      if (dut.u_dispatch.scr_pair_load | dut.u_dispatch.scr_trip_valid | (|dut.prep_start) | (dut.u_dispatch.wait_count[0] != 2'd0))
         $display("cycle %0d load %b none %b trip %b last %b wait %b start %b frame %0d screen %b lane %0d", cycle,
                  dut.u_dispatch.scr_pair_load, dut.u_dispatch.scr_pair_none, dut.u_dispatch.scr_trip_valid,
-                 dut.u_dispatch.scr_trip_last, dut.u_dispatch.wait_valid, dut.prep_start, dut.frame,
+                 dut.u_dispatch.scr_trip_last, dut.u_dispatch.wait_count[0], dut.prep_start, dut.frame,
                  dut.u_dispatch.screen_valid, dut.u_dispatch.screen_lane);
       if (dut.drain_start) $display("cycle %0d drain start", cycle);
       if (dut.u_dispatch.fetch_start) $display("cycle %0d fetch atom %0d into %0d want %b guess %b hold %0d %0d use %b",

@@ -130,14 +130,17 @@ module density_lane
           pairs[index].s = factor;
           pairs[index].has_s = 1;
           pairs[index].s_time = cycle;
-          if (cycle - pairs[index].start < 10 || cycle - pairs[index].start > 13) begin
+          if (cycle - pairs[index].start < 8 || cycle - pairs[index].start > 13) begin
             $error("stand-in lane %0d: factor %0d cycles after the start", LANE, cycle - pairs[index].start);
           end
         end
       end
 
-      // Density words five cycles after the factor, the pair force six.
-      if (pairs.size() != 0 && pairs[0].has_s && !pairs[0].pass && cycle == pairs[0].s_time + 5) begin
+      // Density words 18 cycles after the start, the pair force 20, as in the lane.
+      if (pairs.size() != 0 && cycle == pairs[0].start + 13 && !pairs[0].has_s) begin
+        $error("stand-in lane %0d: no factor 13 cycles after the start", LANE);
+      end
+      if (pairs.size() != 0 && !pairs[0].pass && cycle == pairs[0].start + 17) begin
         pair_t p;
         p = pairs.pop_front();
         if (open_valid && open_home != p.home) begin
@@ -162,7 +165,7 @@ module density_lane
         if ($test$plusargs("trace")) begin
           $display("lane %0d density home %0d nbr %0d s %h h %h", LANE, p.home, p.nbr, p.s, p.h);
         end
-      end else if (pairs.size() != 0 && pairs[0].has_s && pairs[0].pass && cycle == pairs[0].s_time + 6) begin
+      end else if (pairs.size() != 0 && pairs[0].pass && cycle == pairs[0].start + 19) begin
         pair_t p;
         logic [119:0] f;
         p = pairs.pop_front();
