@@ -152,16 +152,16 @@ The sign-off configuration runs these ten with these plusargs:
 
 .. code-block:: text
 
-   +test=workload +lanes=2
-   +test=small +seed=1
-   +test=collisions +seed=2
-   +test=stale +seed=3
-   +test=backpressure +seed=4
-   +test=ahb +seed=5
-   +test=reset_core +seed=6
-   +test=reset_fab +seed=7
-   +test=reset_both +seed=8
-   +test=reset_min +seed=9 +verilator+rand+reset+2 +verilator+seed+9
+   +test=workload +lanes=1
+   +test=small +seed=1 +lanes=1
+   +test=collisions +seed=2 +lanes=1
+   +test=stale +seed=3 +lanes=1
+   +test=backpressure +seed=4 +lanes=1
+   +test=ahb +seed=5 +lanes=1
+   +test=reset_core +seed=6 +lanes=1
+   +test=reset_fab +seed=7 +lanes=1
+   +test=reset_both +seed=8 +lanes=1
+   +test=reset_min +seed=9 +lanes=1 +verilator+rand+reset+2 +verilator+seed+9
 
 The last line starts ``reset_min`` from random contents in every flop of the
 design. Without those two Verilator options the design starts from zeros.
@@ -241,7 +241,7 @@ Latency test
 ------------
 
 ``tests/latency/run [L]`` builds ``latency_tb`` with ``meam_tile`` at ``L`` lanes
-(2 by default) and runs it. It measures, for every pair, the clk_core cycles
+(1 by default, the design's own value) and runs it. It measures, for every pair, the clk_core cycles
 from ``t_last`` to the pulse of ``g_lane[n].u_lane.acc_done`` (density pass) and
 of ``u_bank.pair_wr`` with ``pair_wr_lane`` (force pass). Pair k of a pass runs in
 lane ``k mod L``, and each lane's probes are matched to its pairs in order.
