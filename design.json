@@ -13,6 +13,7 @@
     "rtl/stream_skid.sv",
     "rtl/force_out.sv",
     "rtl/screen_normalize.sv",
+    "rtl/screen_square.sv",
     "rtl/screen_unit.sv",
     "rtl/lane_booth.sv",
     "rtl/lane_compress.sv",
