@@ -271,6 +271,42 @@ Faults
        Radial table.
      - Workload run, with the largest value of every format reported in MEAM
        tile test cases, section Potential
+   * - DR-24
+     - The force kernel does not fit the cell budget
+     - The gradient of the 24 angular words needs about 100 products per pair
+       in the force pass, where the plan counted about 48. At one pair every
+       four cycles a lane needs about 28 multipliers, and the first synthesis
+       gives 115,000 cells per lane at L = 2 and 84,600 at L = 1, so the tile
+       is 148,000 cells at L = 1 against the planned 50,000.
+     - high
+     - L = 1 is chosen, which comes nearest the plan and stays within the size
+       check's bar. Meeting the plan needs a smaller force kernel or narrower
+       formats, a change to the specification that is still open.
+     - First synthesis record; size check of the sign-off
+   * - DR-25
+     - A registered ``trip_ready`` cannot see the last flag in time
+     - At L = 1 with about four triplets per pair, a pair may start only in a
+       window after its last triplet, and ``trip_ready`` must fall one cycle
+       ahead without knowing whether the next triplet is the last. With the
+       window of four cycles that the first contract gave, the workload ran at
+       75.8% of the rate.
+     - high
+     - A two-place waiting list per lane and a start window of six cycles,
+       inside the latency limits, raise the workload to 92.9%. The goal of 99%
+       needs about five cycles less between the last triplet and the lane's
+       accumulator, or a lane that starts on the pair beat and holds its
+       partial results. Open.
+     - Workload run (pass-rate figure), latency test
+   * - DR-26
+     - The placed lane misses 889 ps
+     - Timing after placement of the first lane had its worst paths from the
+       slot and select registers into the multiplier operand loads (about
+       1.9 ns before timing repair at L = 2), because flat synthesis merges the
+       per-group copies of those registers into one with a large fanout.
+     - high
+     - Stages rebalanced and select registers duplicated per multiplier group
+       in the RTL; see the placement records in the run table.
+     - Placed timing at SS, per-stage slack check
 
 Architecture changes
 --------------------
