@@ -41,17 +41,17 @@ module density_lane #(
   logic [6:0]        s17_home;
   logic [7:0]        s17_nbr;
   logic [23:0]       factor_head;
-  logic [47:0]       s2_e;
+  logic [47:0]       e_next;
   logic [47:0]       s10_e;
   logic [47:0]       s14_e;
   logic              s4_in_range;
   logic [15:0]       s4_fr;
   logic [6:0][15:0]  quad_next;
   logic [6:0][15:0]  s4_quad;
-  logic [11:0][15:0] cube_next;
-  logic [11:0][15:0] s6_cube;
-  logic [15:0]       t3z_next;
-  logic [15:0]       s7_t3z;
+  logic [9:0][15:0]  cube_next;
+  logic [9:0][15:0]  s6_cube;
+  logic [2:0][15:0]  trace_next;
+  logic [2:0][15:0]  s7_trace;
   logic [23:0]       s5_p1;
   logic [2:0][26:0]  s6_q2;
   logic [2:0][23:0]  s7_t3e;
@@ -60,19 +60,19 @@ module density_lane #(
   logic [27:0]       s9_q3y;
   logic [27:0]       s10_q3z;
   logic [6:0][23:0]  s12_phi_q;
-  logic [23:0]       s11_p3;
+  logic [23:0]       p3_next;
+  logic [23:0]       h_next;
   logic [3:0][23:0]  s12_phi;
   logic [3:0][23:0]  s13_phi;
   logic [3:0][23:0]  s14_phi;
   logic [3:0][23:0]  s15_phi;
   logic [255:0]      s7_row;
   logic [23:0]       s9_h3;
-  logic [23:0]       s10_h2;
   logic [23:0]       s11_h1;
   logic [23:0]       s12_h0;
   logic [39:0]       v_next;
   logic [1:0][39:0]  s14_bx;
-  logic [1:0][39:0]  s16_by;
+  logic [1:0][39:0]  s14_by;
   logic [1:0][39:0]  s16_bz;
   logic [2:0][27:0]  word23_rows;
   logic [5:0][2:0][31:0] density_rows;
@@ -102,7 +102,7 @@ module density_lane #(
     .clk         (clk),
     .stage_valid (stage_valid),
     .prep_d      (prep_d),
-    .s2_e        (s2_e),
+    .e_next      (e_next),
     .s10_e       (s10_e),
     .s14_e       (s14_e)
   );
@@ -114,7 +114,7 @@ module density_lane #(
     .coef_sel    (coef_sel),
     .coef0       (coef0),
     .coef1       (coef1),
-    .s2_e        (s2_e),
+    .e_next      (e_next),
     .s4_in_range (s4_in_range),
     .s4_idx      (tbl_idx),
     .s4_fr       (s4_fr),
@@ -122,8 +122,8 @@ module density_lane #(
     .s4_quad     (s4_quad),
     .cube_next   (cube_next),
     .s6_cube     (s6_cube),
-    .t3z_next    (t3z_next),
-    .s7_t3z      (s7_t3z),
+    .trace_next  (trace_next),
+    .s7_trace    (s7_trace),
     .s5_p1       (s5_p1),
     .s6_q2       (s6_q2),
     .s7_t3e      (s7_t3e)
@@ -142,9 +142,9 @@ module density_lane #(
     .tbl_rdata   (tbl_rdata),
     .s7_row      (s7_row),
     .s9_h3       (s9_h3),
-    .s10_h2      (s10_h2),
     .s11_h1      (s11_h1),
-    .s12_h0      (s12_h0)
+    .s12_h0      (s12_h0),
+    .h_next      (h_next)
   );
 
   // WORD PRODUCTS
@@ -159,7 +159,7 @@ module density_lane #(
     .coef1       (coef1),
     .quad_next   (quad_next),
     .s4_quad     (s4_quad),
-    .s10_h2      (s10_h2),
+    .h2_next     (h_next),
     .s7_t3e      (s7_t3e),
     .s8_p2       (s8_p2),
     .s8_q3x      (s8_q3x),
@@ -178,14 +178,14 @@ module density_lane #(
     .coef0       (coef0),
     .coef1       (coef1),
     .cube_next   (cube_next),
-    .t3z_next    (t3z_next),
+    .trace_next  (trace_next),
     .s6_cube     (s6_cube),
-    .s7_t3z      (s7_t3z),
+    .s7_trace    (s7_trace),
     .s10_e       (s10_e),
     .s9_h3       (s9_h3),
     .s11_h1      (s11_h1),
     .word23_rows (word23_rows),
-    .s11_p3      (s11_p3),
+    .p3_next     (p3_next),
     .s12_phi     (s12_phi),
     .s13_phi     (s13_phi),
     .s14_phi     (s14_phi),
@@ -203,10 +203,11 @@ module density_lane #(
     .s7_row      (s7_row),
     .s5_p1       (s5_p1),
     .s8_p2       (s8_p2),
-    .s11_p3      (s11_p3),
+    .p3_next     (p3_next),
+    .s10_e       (s10_e),
     .s14_e       (s14_e),
     .s14_bx      (s14_bx),
-    .s16_by      (s16_by),
+    .s14_by      (s14_by),
     .s16_bz      (s16_bz),
     .v_next      (v_next)
   );
@@ -230,9 +231,9 @@ module density_lane #(
     .s14_phi           (s14_phi),
     .s15_phi           (s15_phi),
     .s9_h3             (s9_h3),
-    .s10_h2            (s10_h2),
+    .h_next            (h_next),
     .s11_h1            (s11_h1),
-    .s7_t3z            (s7_t3z),
+    .t3z_next          (trace_next[2]),
     .s6_q2             (s6_q2),
     .s8_q3x            (s8_q3x),
     .s9_q3y            (s9_q3y),
@@ -244,7 +245,7 @@ module density_lane #(
     .density_rows      (density_rows),
     .word23_rows       (word23_rows),
     .s14_bx            (s14_bx),
-    .s16_by            (s16_by),
+    .s14_by            (s14_by),
     .s16_bz            (s16_bz),
     .frc_valid         (frc_valid),
     .frc_nbr           (frc_nbr),

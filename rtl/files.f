@@ -13,6 +13,8 @@ rtl/screen_normalize.sv
 rtl/screen_square.sv
 rtl/screen_unit.sv
 rtl/lane_booth.sv
+rtl/lane_recode.sv
+rtl/lane_booth_digits.sv
 rtl/lane_compress.sv
 rtl/lane_control.sv
 rtl/lane_cubic.sv
@@ -23,6 +25,8 @@ rtl/lane_monomial.sv
 rtl/lane_quadratic.sv
 rtl/lane_radial.sv
 rtl/lane_round.sv
+rtl/lane_rne.sv
+rtl/lane_rne_low.sv
 rtl/lane_scale.sv
 rtl/lane_sum.sv
 rtl/density_lane.sv

@@ -17,10 +17,17 @@ module lane_density_sets (
   output logic                  acc_done
 );
 
-  // Word taken by multiplier j at its n-th addition of a pair.
-  localparam int WORD [6][4] = '{
-    '{0, 9, 15, 21}, '{4, 10, 16, 22}, '{5, 11, 17, 23},
-    '{6, 12, 18, 1}, '{7, 13, 19, 2}, '{8, 14, 20, 3}};
+  // Words taken by multiplier j in the additions of a pair, the first in the low field.
+  function automatic logic [19:0] words(input int j);
+    case (j)
+      0: words = {5'd21, 5'd15, 5'd9, 5'd0};
+      1: words = {5'd22, 5'd16, 5'd10, 5'd4};
+      2: words = {5'd23, 5'd17, 5'd11, 5'd5};
+      3: words = {5'd1, 5'd18, 5'd12, 5'd6};
+      4: words = {5'd2, 5'd19, 5'd13, 5'd7};
+      default: words = {5'd3, 5'd20, 5'd14, 5'd8};
+    endcase
+  endfunction
 
   logic                  force_pass;
   logic [5:0][3:0][31:0] chain;
@@ -103,11 +110,11 @@ module lane_density_sets (
   assign acc_done = ~force_pass & stage_valid[18];
 
   // CLOSED SET OUTPUT
-  always_comb begin
-    for (int j = 0; j < 6; j++) begin
-      for (int n = 0; n < 4; n++) begin
-        acc_data[32*WORD[j][n] +: 32] = closed[j][n];
-      end
+  for (genvar j = 0; j < 6; j++) begin : g_word
+    localparam logic [19:0] WORDS = words(j);
+
+    for (genvar n = 0; n < 4; n++) begin : g_addition
+      assign acc_data[32*WORDS[5*n +: 5] +: 32] = closed[j][n];
     end
   end
 

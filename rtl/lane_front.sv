@@ -3,13 +3,13 @@ module lane_front (
   input  logic        clk,
   input  logic [20:0] stage_valid,
   input  logic [71:0] prep_d,
-  output logic [47:0] s2_e,
+  output logic [47:0] e_next,
   output logic [47:0] s10_e,
   output logic [47:0] s14_e
 );
 
   logic [71:0] s1_d;
-  logic [47:0] e_next;
+  logic [47:0] s2_e;
   logic [47:0] s6_e;
 
   always_ff @(posedge clk) begin
@@ -28,15 +28,9 @@ module lane_front (
     assign round_up = d[3] & ((|d[2:0]) | d[4]);
     assign rounded = 21'(d >>> 4) + 21'(round_up);
 
-    always_comb begin
-      if (rounded > 21'sd32767) begin
-        e_next[16*axis +: 16] = 16'sd32767;
-      end else if (rounded < -21'sd32767) begin
-        e_next[16*axis +: 16] = -16'sd32767;
-      end else begin
-        e_next[16*axis +: 16] = rounded[15:0];
-      end
-    end
+    assign e_next[16*axis +: 16] = (rounded > 21'sd32767) ? 16'sd32767
+                                 : (rounded < -21'sd32767) ? -16'sd32767
+                                 : rounded[15:0];
   end
 
   // COPIES FOR LATER OFFSETS

@@ -9,19 +9,25 @@ module lane_gradient (
   input  logic [255:0]      s7_row,
   input  logic [23:0]       s5_p1,
   input  logic [23:0]       s8_p2,
-  input  logic [23:0]       s11_p3,
+  input  logic [23:0]       p3_next,        // P3, saturated at offset 10
+  input  logic [47:0]       s10_e,
   input  logic [47:0]       s14_e,
   input  logic [1:0][39:0]  s14_bx,         // angular force B in carry-save form
-  input  logic [1:0][39:0]  s16_by,
+  input  logic [1:0][39:0]  s14_by,
   input  logic [1:0][39:0]  s16_bz,
   output logic [39:0]       v_next          // force before scaling, one component per slot
 );
 
   logic [3:0]  slot_next;
   logic [3:0]  slot;
-  logic [1:0]  pick_a0;
-  logic [31:0] slope_booth;
-  logic [23:0] g_mcand;
+  logic [23:0] p_next;
+  logic [11:0] p_one_next;
+  logic [11:0] p_two_next;
+  logic [11:0] p_negative_next;
+  logic [11:0] p_one;
+  logic [11:0] p_two;
+  logic [11:0] p_negative;
+  logic [31:0] slope;
   logic [57:0] g_product_sum;
   logic [57:0] g_product_carry;
   logic [57:0] s9_g_sum;
@@ -34,51 +40,72 @@ module lane_gradient (
   logic [37:0] s10_g_carry;
   logic [37:0] g_total;
   logic [31:0] s14_gs;
-  logic [15:0] a_mcand;
+  logic [15:0] e_next;
+  logic [7:0]  e_one_next;
+  logic [7:0]  e_two_next;
+  logic [7:0]  e_negative_next;
+  logic [7:0]  e_one;
+  logic [7:0]  e_two;
+  logic [7:0]  e_negative;
   logic [46:0] a_product_sum;
   logic [46:0] a_product_carry;
   logic [46:0] s14_a_sum;
   logic [46:0] s14_a_carry;
   logic [2:0][39:0] a_rows;
-  logic [1:0][39:0] b_pick;
+  logic [1:0][39:0] b_part;
 
+  (* keep *) always_ff @(posedge clk) begin
+    slot <= 4'b0001 << phase_next;
+  end
 
   assign slot_next = {slot[2:0], slot[3]};
 
-  always_ff @(posedge clk) begin
-    slot <= 4'b0001 << phase_next;
-    pick_a0 <= {slot_next[1] & coef_sel[8], slot_next[1] & ~coef_sel[8]};
-  end
-
   // SLOPE TIMES P
-  // Slopes go in the order 1, 0, 2, 3 so that P3 is needed last.
+  // Slopes go in the order 1, 0, 2, 3 so that P3 is needed last. The slope is
+  // the multiplicand and P the recoded operand, so the tree has 13 rows.
   always_ff @(posedge clk) begin
     if (slot_next[0]) begin
-      slope_booth <= s7_row[64*1+32 +: 32];
+      slope <= s7_row[64*1+32 +: 32];
     end else if (slot_next[1]) begin
-      slope_booth <= s7_row[64*0+32 +: 32];
+      slope <= s7_row[64*0+32 +: 32];
     end else if (slot_next[2]) begin
-      slope_booth <= s7_row[64*2+32 +: 32];
+      slope <= s7_row[64*2+32 +: 32];
     end else begin
-      slope_booth <= s7_row[64*3+32 +: 32];
+      slope <= s7_row[64*3+32 +: 32];
     end
   end
 
-  assign g_mcand = ({24{slot[0]}} & s5_p1)
-                 | ({24{pick_a0[0]}} & coef0[23:0])
-                 | ({24{pick_a0[1]}} & coef1[23:0])
-                 | ({24{slot[2]}} & s8_p2)
-                 | ({24{slot[3]}} & s11_p3);
+  assign p_next = ({24{slot_next[0]}} & s5_p1)
+                | ({24{slot_next[1]}} & (coef_sel[8] ? coef1[23:0] : coef0[23:0]))
+                | ({24{slot_next[2]}} & s8_p2)
+                | ({24{slot_next[3]}} & p3_next);
 
-  lane_booth #(
-    .MCAND(24),
-    .BOOTH(32),
+  lane_recode #(
+    .BOOTH(24)
+  ) u_p_recode (
+    .multiplier (p_next),
+    .one        (p_one_next),
+    .two        (p_two_next),
+    .negative   (p_negative_next)
+  );
+
+  always_ff @(posedge clk) begin
+    p_one <= p_one_next;
+    p_two <= p_two_next;
+    p_negative <= p_negative_next;
+  end
+
+  lane_booth_digits #(
+    .MCAND(32),
+    .BOOTH(24),
     .WIDTH(58),
     .ROUND(20)
   ) u_g_booth (
     .alternate  (1'b0),
-    .mcand      (g_mcand),
-    .multiplier (slope_booth),
+    .mcand      (slope),
+    .one        (p_one),
+    .two        (p_two),
+    .negative   (p_negative),
     .sum        (g_product_sum),
     .carry      (g_product_carry)
   );
@@ -88,13 +115,26 @@ module lane_gradient (
     s9_g_carry <= g_product_carry;
   end
 
-  lane_round #(
-    .WIDTH(58),
+  logic g_carry_in;
+  logic g_tie;
+
+  lane_rne_low #(
     .SHIFT(20)
+  ) u_g_low (
+    .sum       (s9_g_sum[19:0]),
+    .carry     (s9_g_carry[19:0]),
+    .carry_out (g_carry_in),
+    .tie       (g_tie)
+  );
+
+  lane_round #(
+    .OUT(38)
   ) u_g_round (
-    .sum   (s9_g_sum),
-    .carry (s9_g_carry),
-    .rows  (g_rows)
+    .sum      (s9_g_sum[57:20]),
+    .carry    (s9_g_carry[57:20]),
+    .carry_in (g_carry_in),
+    .tie      (g_tie),
+    .rows     (g_rows)
   );
 
   // The sum stays in carry-save form over the four products and is resolved
@@ -129,19 +169,38 @@ module lane_gradient (
   end
 
   // GS TIMES E
-  assign a_mcand = ({16{slot[2]}} & s14_e[15:0])
-                 | ({16{slot[3]}} & s14_e[31:16])
-                 | ({16{slot[0]}} & s14_e[47:32]);
+  // Gs is the multiplicand and e the recoded operand. Component x is taken
+  // while s14_e is still being loaded.
+  assign e_next = ({16{slot_next[2]}} & s10_e[15:0])
+                | ({16{slot_next[3]}} & s14_e[31:16])
+                | ({16{slot_next[0]}} & s14_e[47:32]);
 
-  lane_booth #(
-    .MCAND(16),
-    .BOOTH(32),
+  lane_recode #(
+    .BOOTH(16)
+  ) u_e_recode (
+    .multiplier (e_next),
+    .one        (e_one_next),
+    .two        (e_two_next),
+    .negative   (e_negative_next)
+  );
+
+  always_ff @(posedge clk) begin
+    e_one <= e_one_next;
+    e_two <= e_two_next;
+    e_negative <= e_negative_next;
+  end
+
+  lane_booth_digits #(
+    .MCAND(32),
+    .BOOTH(16),
     .WIDTH(47),
     .ROUND(7)
   ) u_a_booth (
     .alternate  (1'b0),
-    .mcand      (a_mcand),
-    .multiplier (s14_gs),
+    .mcand      (s14_gs),
+    .one        (e_one),
+    .two        (e_two),
+    .negative   (e_negative),
     .sum        (a_product_sum),
     .carry      (a_product_carry)
   );
@@ -151,23 +210,38 @@ module lane_gradient (
     s14_a_carry <= a_product_carry;
   end
 
-  lane_round #(
-    .WIDTH(47),
+  logic a_carry_in;
+  logic a_tie;
+
+  lane_rne_low #(
     .SHIFT(7)
+  ) u_a_low (
+    .sum       (s14_a_sum[6:0]),
+    .carry     (s14_a_carry[6:0]),
+    .carry_out (a_carry_in),
+    .tie       (a_tie)
+  );
+
+  lane_round #(
+    .OUT(40)
   ) u_a_round (
-    .sum   (s14_a_sum),
-    .carry (s14_a_carry),
-    .rows  (a_rows)
+    .sum      (s14_a_sum[46:7]),
+    .carry    (s14_a_carry[46:7]),
+    .carry_in (a_carry_in),
+    .tie      (a_tie),
+    .rows     (a_rows)
   );
 
   // RADIAL PLUS ANGULAR
-  assign b_pick = ({80{slot[3]}} & s14_bx) | ({80{slot[0]}} & s16_by) | ({80{slot[1]}} & s16_bz);
+  always_ff @(posedge clk) begin
+    b_part <= ({80{slot_next[3]}} & s14_bx) | ({80{slot_next[0]}} & s14_by) | ({80{slot_next[1]}} & s16_bz);
+  end
 
   lane_sum #(
     .ROWS(5),
     .WIDTH(40)
   ) u_v (
-    .rows  ({b_pick, a_rows}),
+    .rows  ({b_part, a_rows}),
     .total (v_next)
   );
 

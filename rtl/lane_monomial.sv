@@ -1,154 +1,220 @@
 // Unit-vector multipliers of a density lane: table index, monomials and linear force terms.
 module lane_monomial (
-  input  logic             clk,
-  input  logic [20:0]      stage_valid,
-  input  logic [1:0]       phase_next,
-  input  logic [11:1]      coef_sel,
-  input  logic [575:0]     coef0,
-  input  logic [575:0]     coef1,
-  input  logic [47:0]      s2_e,
-  output logic             s4_in_range,
-  output logic [5:0]       s4_idx,
-  output logic [15:0]      s4_fr,
-  output logic [6:0][15:0] quad_next,   // xx yy zz xy xz yz t2, words 4 to 10
-  output logic [6:0][15:0] s4_quad,
-  output logic [11:0][15:0] cube_next,  // words 11 to 22
-  output logic [11:0][15:0] s6_cube,
-  output logic [15:0]      t3z_next,    // word 23
-  output logic [15:0]      s7_t3z,
-  output logic [23:0]      s5_p1,
-  output logic [2:0][26:0] s6_q2,
-  output logic [2:0][23:0] s7_t3e
+  input  logic              clk,
+  input  logic [20:0]       stage_valid,
+  input  logic [1:0]        phase_next,
+  input  logic [11:1]       coef_sel,
+  input  logic [575:0]      coef0,
+  input  logic [575:0]      coef1,
+  input  logic [47:0]       e_next,      // unit vector, formed at offset 1
+  output logic              s4_in_range,
+  output logic [5:0]        s4_idx,
+  output logic [15:0]       s4_fr,
+  output logic [6:0][15:0]  quad_next,   // xx yy zz xy xz yz t2, words 4 to 10
+  output logic [6:0][15:0]  s4_quad,
+  output logic [9:0][15:0]  cube_next,   // words 11 to 20
+  output logic [9:0][15:0]  s6_cube,
+  output logic [2:0][15:0]  trace_next,  // words 21 to 23
+  output logic [2:0][15:0]  s7_trace,
+  output logic [23:0]       s5_p1,
+  output logic [2:0][26:0]  s6_q2,
+  output logic [2:0][23:0]  s7_t3e
 );
 
   localparam int COUNT = 12;
+  localparam int NONE = 31;               // no operand in the slot
 
-  // Multiplier m = 4 * axis + j uses e of its axis as the recoded operand.
-  // Slot 2 takes e (AXIS2) or a coefficient (WORD2), slot 3 a coefficient (WORD3),
-  // slot 0 a quadratic monomial (QUAD0), slot 1 T3 or t2 for the listed ones.
-  localparam int AXIS2 [COUNT] = '{0, 1, 0, 0, 1, 2, 0, 0, 2, 0, 0, 0};
-  localparam int WORD2 [COUNT] = '{0, 0, 21, 1, 0, 0, 22, 2, 0, 0, 23, 3};
-  localparam int WORD3 [COUNT] = '{4, 10, 7, 8, 5, 10, 7, 9, 6, 10, 8, 9};
-  localparam int QUAD0 [COUNT] = '{0, 1, 2, 6, 1, 0, 2, 6, 2, 0, 1, 3};
+  // Multiplier m = 4 * axis + j recodes e of its axis. Slot 2 takes e (axis)
+  // or a coefficient (word), slot 3 a coefficient and slot 0 a quadratic
+  // monomial. In slot 1 multipliers 0, 4 and 8 take T3, and multipliers 3, 7
+  // and 9 take t2 for the trace words. Fields from the top: slot 2 axis,
+  // slot 2 word, slot 3 word, slot 0 monomial.
+  function automatic logic [19:0] operands(input int m);
+    case (m)
+      0: operands = {5'd0, 5'd0, 5'd4, 5'd0};
+      1: operands = {5'd1, 5'd0, 5'd10, 5'd1};
+      2: operands = {5'd0, 5'd21, 5'd7, 5'd2};
+      3: operands = {5'd0, 5'd1, 5'd8, 5'(NONE)};
+      4: operands = {5'd1, 5'd0, 5'd5, 5'd1};
+      5: operands = {5'd2, 5'd0, 5'd10, 5'd0};
+      6: operands = {5'd0, 5'd22, 5'd7, 5'd2};
+      7: operands = {5'd0, 5'd2, 5'd9, 5'(NONE)};
+      8: operands = {5'd2, 5'd0, 5'd6, 5'd2};
+      9: operands = {5'd0, 5'd0, 5'd10, 5'd0};
+      10: operands = {5'd0, 5'd23, 5'd8, 5'd1};
+      default: operands = {5'd0, 5'd3, 5'd9, 5'd3};
+    endcase
+  endfunction
 
-  logic [3:0]                  slot;
-  logic [3:0]                  slot_next;
-  logic [23:0]                 s5_t3;
-  logic                        pick_e;
-  logic [1:0]                  pick_word2;
-  logic [1:0]                  pick_word3;
-  logic                        pick_quad;
-  logic                        pick_late;
-  logic [COUNT-1:0][23:0]      mcand;
-  logic [COUNT-1:0][39:0]      product_sum;
-  logic [COUNT-1:0][39:0]      product_carry;
-  logic [COUNT-1:0][39:0]      s3_e_sum;
-  logic [COUNT-1:0][39:0]      s3_e_carry;
-  logic [COUNT-1:0][23:0]      rounded;
-  logic [COUNT-1:0][23:0]      s4_e_temp;
-  logic [32:0]                 r2n_sum;
-  logic [32:0]                 r2n_carry;
-  logic [31:0]                 r2n;
-  logic [32:0]                 t2_sum;
-  logic [32:0]                 t2_carry;
-  logic [2:0][17:0]            t2_rows;
-  logic [17:0]                 t2_rounded;
-  logic [15:0]                 t2_next;
+  logic [2:0][7:0]         one_next;
+  logic [2:0][7:0]         two_next;
+  logic [2:0][7:0]         negative_next;
+  logic [5:0][7:0]         one;              // copy for multipliers 2k and 2k + 1
+  logic [5:0][7:0]         two;
+  logic [5:0][7:0]         negative;
+  logic [23:0]             t3_next;
+  logic [COUNT-1:0][39:0]  product_sum;
+  logic [COUNT-1:0][39:0]  product_carry;
+  logic [2:0][39:0]        s3_square_sum;
+  logic [2:0][39:0]        s3_square_carry;
+  logic [COUNT-1:0][23:0]  rounded;
+  logic [COUNT-1:0][23:0]  s4_e_temp;
+  logic [32:0]             r2n_sum;
+  logic [32:0]             r2n_carry;
+  logic [31:0]             r2n;
+  logic [32:0]             t2_sum;
+  logic [32:0]             t2_carry;
+  logic [17:0]             t2_rounded;
+  logic [15:0]             t2_next;
 
-  // OPERAND PICKS
-  // The next slot comes from the local slot register; every start falls in
-  // the same slot, so the two agree whenever a pair is in flight.
-  always_ff @(posedge clk) begin
-    slot <= 4'b0001 << phase_next;
-  end
+  // RECODED UNIT VECTOR
+  // Each pair of multipliers keeps its own copy, so that no register drives
+  // all four of an axis; keep stops synthesis from merging the copies.
+  for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+    lane_recode #(
+      .BOOTH(16)
+    ) u_recode (
+      .multiplier (e_next[16*axis +: 16]),
+      .one        (one_next[axis]),
+      .two        (two_next[axis]),
+      .negative   (negative_next[axis])
+    );
 
-  assign slot_next = {slot[2:0], slot[3]};
-
-  always_ff @(posedge clk) begin
-    pick_e <= slot_next[2];
-    pick_word2 <= {slot_next[2] & coef_sel[1], slot_next[2] & ~coef_sel[1]};
-    pick_word3 <= {slot_next[3] & coef_sel[2], slot_next[3] & ~coef_sel[2]};
-    pick_quad <= slot_next[0];
-    pick_late <= slot_next[1];
+    for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+      (* keep *) always_ff @(posedge clk) begin
+        if (stage_valid[1]) begin
+          one[2*axis+copy] <= one_next[axis];
+          two[2*axis+copy] <= two_next[axis];
+          negative[2*axis+copy] <= negative_next[axis];
+        end
+      end
+    end
   end
 
   // MULTIPLIERS
   for (genvar m = 0; m < COUNT; m++) begin : g_mul
     localparam int AXIS = m / 4;
-    logic [23:0] source_e;
-    logic [23:0] source_word2;
+    localparam logic [19:0] OPERANDS = operands(m);
+    localparam int AXIS2 = int'(OPERANDS[19:15]);
+    localparam int WORD2 = int'(OPERANDS[14:10]);
+    localparam int WORD3 = int'(OPERANDS[9:5]);
+    localparam int QUAD0 = int'(OPERANDS[4:0]);
+
+    logic [3:0]  slot;
+    logic [3:0]  slot_next;
+    logic [23:0] source_first;
     logic [23:0] source_word3;
     logic [23:0] source_quad;
     logic [23:0] source_late;
-    logic [23:0] word2_0;
-    logic [23:0] word2_1;
+    logic [23:0] mcand;
 
-    if (WORD2[m] == 0) begin : g_e_first
-      assign source_e = {{8{s2_e[16*AXIS2[m]+15]}}, s2_e[16*AXIS2[m] +: 16]};
-      assign word2_0 = '0;
-      assign word2_1 = '0;
-    end else begin : g_word_first
-      assign source_e = '0;
-      assign word2_0 = coef0[24*WORD2[m] +: 24];
-      assign word2_1 = coef1[24*WORD2[m] +: 24];
+    // Every multiplier keeps its own slot.
+    (* keep *) always_ff @(posedge clk) begin
+      slot <= 4'b0001 << phase_next;
     end
 
-    assign source_word2 = ({24{pick_word2[0]}} & word2_0) | ({24{pick_word2[1]}} & word2_1);
-    assign source_word3 = ({24{pick_word3[0]}} & coef0[24*WORD3[m] +: 24])
-                        | ({24{pick_word3[1]}} & coef1[24*WORD3[m] +: 24]);
-    assign source_quad = {{8{s4_quad[QUAD0[m]][15]}}, s4_quad[QUAD0[m]]};
+    assign slot_next = {slot[2:0], slot[3]};
+
+    // MULTIPLICAND FOR THE NEXT SLOT
+    if (WORD2 == 0) begin : g_e_first
+      assign source_first = 24'(signed'(e_next[16*AXIS2 +: 16]));
+    end else begin : g_word_first
+      assign source_first = coef_sel[1] ? coef1[24*WORD2 +: 24] : coef0[24*WORD2 +: 24];
+    end
+
+    assign source_word3 = coef_sel[2] ? coef1[24*WORD3 +: 24] : coef0[24*WORD3 +: 24];
+
+    if (QUAD0 == NONE) begin : g_no_quad
+      assign source_quad = '0;
+    end else begin : g_quad
+      assign source_quad = 24'(signed'(quad_next[QUAD0]));
+    end
 
     if (m == 0 || m == 4 || m == 8) begin : g_t3
-      assign source_late = s5_t3;
-    end else if (m == 9) begin : g_t2
-      assign source_late = {{8{s4_quad[6][15]}}, s4_quad[6]};
+      assign source_late = t3_next;
+    end else if (m == 3 || m == 7 || m == 9) begin : g_t2
+      assign source_late = 24'(signed'(s4_quad[6]));
     end else begin : g_idle
       assign source_late = '0;
     end
 
-    assign mcand[m] = ({24{pick_e}} & source_e)
-                    | source_word2
-                    | source_word3
-                    | ({24{pick_quad}} & source_quad)
-                    | ({24{pick_late}} & source_late);
+    always_ff @(posedge clk) begin
+      mcand <= ({24{slot_next[2]}} & source_first)
+             | ({24{slot_next[3]}} & source_word3)
+             | ({24{slot_next[0]}} & source_quad)
+             | ({24{slot_next[1]}} & source_late);
+    end
 
-    lane_booth #(
+    lane_booth_digits #(
       .MCAND(24),
       .BOOTH(16),
       .WIDTH(40),
       .ROUND(15)
     ) u_booth (
       .alternate  (1'b0),
-      .mcand      (mcand[m]),
-      .multiplier (s2_e[16*AXIS +: 16]),
+      .mcand      (mcand),
+      .one        (one[m/2]),
+      .two        (two[m/2]),
+      .negative   (negative[m/2]),
       .sum        (product_sum[m]),
       .carry      (product_carry[m])
     );
 
-    always_ff @(posedge clk) begin
-      s3_e_sum[m] <= product_sum[m];
-      s3_e_carry[m] <= product_carry[m];
+    // ROUNDING STAGE
+    // The squares keep their low bits for the squared distance. The other
+    // products resolve the bits that rounding drops in the multiply cycle.
+    logic [24:0] high_sum;
+    logic [24:0] high_carry;
+    logic        carry_in;
+    logic        tie;
+    logic [24:0] value;
+
+    if (m % 4 == 0) begin : g_square
+      always_ff @(posedge clk) begin
+        s3_square_sum[m/4] <= product_sum[m];
+        s3_square_carry[m/4] <= product_carry[m];
+      end
+
+      assign high_sum = s3_square_sum[m/4][39:15];
+      assign high_carry = s3_square_carry[m/4][39:15];
+
+      lane_rne_low #(
+        .SHIFT(15)
+      ) u_low (
+        .sum       (s3_square_sum[m/4][14:0]),
+        .carry     (s3_square_carry[m/4][14:0]),
+        .carry_out (carry_in),
+        .tie       (tie)
+      );
+    end else begin : g_other
+      logic carry_out;
+      logic low_tie;
+
+      lane_rne_low #(
+        .SHIFT(15)
+      ) u_low (
+        .sum       (product_sum[m][14:0]),
+        .carry     (product_carry[m][14:0]),
+        .carry_out (carry_out),
+        .tie       (low_tie)
+      );
+
+      always_ff @(posedge clk) begin
+        high_sum <= product_sum[m][39:15];
+        high_carry <= product_carry[m][39:15];
+        carry_in <= carry_out;
+        tie <= low_tie;
+      end
     end
 
-    // ROUNDING STAGE
-    logic [2:0][24:0] rounded_rows;
-    logic [24:0]      value;
-
-    lane_round #(
-      .WIDTH(40),
-      .SHIFT(15)
+    lane_rne #(
+      .OUT(25)
     ) u_round (
-      .sum   (s3_e_sum[m]),
-      .carry (s3_e_carry[m]),
-      .rows  (rounded_rows)
-    );
-
-    lane_sum #(
-      .ROWS(3),
-      .WIDTH(25)
-    ) u_value (
-      .rows  (rounded_rows),
-      .total (value)
+      .sum      (high_sum),
+      .carry    (high_carry),
+      .carry_in (carry_in),
+      .tie      (tie),
+      .value    (value)
     );
 
     assign rounded[m] = value[23:0];
@@ -167,9 +233,9 @@ module lane_monomial (
     .ROWS(7),
     .WIDTH(33)
   ) u_r2n (
-    .rows  ({s3_e_sum[0][32:0], s3_e_carry[0][32:0],
-             s3_e_sum[4][32:0], s3_e_carry[4][32:0],
-             s3_e_sum[8][32:0], s3_e_carry[8][32:0], HALVES}),
+    .rows  ({s3_square_sum[0][32:0], s3_square_carry[0][32:0],
+             s3_square_sum[1][32:0], s3_square_carry[1][32:0],
+             s3_square_sum[2][32:0], s3_square_carry[2][32:0], HALVES}),
     .sum   (r2n_sum),
     .carry (r2n_carry)
   );
@@ -182,28 +248,33 @@ module lane_monomial (
     .ROWS(7),
     .WIDTH(33)
   ) u_t2_rows (
-    .rows  ({s3_e_sum[0][32:0], s3_e_carry[0][32:0],
-             s3_e_sum[4][32:0], s3_e_carry[4][32:0],
-             s3_e_sum[8][32:0], s3_e_carry[8][32:0], T2_HALVES}),
+    .rows  ({s3_square_sum[0][32:0], s3_square_carry[0][32:0],
+             s3_square_sum[1][32:0], s3_square_carry[1][32:0],
+             s3_square_sum[2][32:0], s3_square_carry[2][32:0], T2_HALVES}),
     .sum   (t2_sum),
     .carry (t2_carry)
   );
 
-  lane_round #(
-    .WIDTH(33),
+  logic t2_carry_in;
+  logic t2_tie;
+
+  lane_rne_low #(
     .SHIFT(15)
-  ) u_t2 (
-    .sum   (t2_sum),
-    .carry (t2_carry),
-    .rows  (t2_rows)
+  ) u_t2_low (
+    .sum       (t2_sum[14:0]),
+    .carry     (t2_carry[14:0]),
+    .carry_out (t2_carry_in),
+    .tie       (t2_tie)
   );
 
-  lane_sum #(
-    .ROWS(3),
-    .WIDTH(18)
-  ) u_t2_value (
-    .rows  (t2_rows),
-    .total (t2_rounded)
+  lane_rne #(
+    .OUT(18)
+  ) u_t2 (
+    .sum      (t2_sum[32:15]),
+    .carry    (t2_carry[32:15]),
+    .carry_in (t2_carry_in),
+    .tie      (t2_tie),
+    .value    (t2_rounded)
   );
 
   assign t2_next = (t2_rounded[17:15] != 3'd0) ? 16'd32767 : t2_rounded[15:0];
@@ -222,17 +293,17 @@ module lane_monomial (
   end
 
   // CUBIC MONOMIALS
-  assign cube_next = {rounded[7][15:0], rounded[3][15:0], rounded[11][15:0], rounded[6][15:0],
-                      rounded[2][15:0], rounded[10][15:0], rounded[1][15:0], rounded[9][15:0],
-                      rounded[5][15:0], rounded[8][15:0], rounded[4][15:0], rounded[0][15:0]};
-  assign t3z_next = rounded[9][15:0];
+  // The trace words come from slot 1, a cycle after the others.
+  assign cube_next = {rounded[11][15:0], rounded[6][15:0], rounded[2][15:0], rounded[10][15:0], rounded[1][15:0],
+                      rounded[9][15:0], rounded[5][15:0], rounded[8][15:0], rounded[4][15:0], rounded[0][15:0]};
+  assign trace_next = {rounded[9][15:0], rounded[7][15:0], rounded[3][15:0]};
 
   always_ff @(posedge clk) begin
     if (stage_valid[5]) begin
       s6_cube <= cube_next;
     end
     if (stage_valid[6]) begin
-      s7_t3z <= t3z_next;
+      s7_trace <= trace_next;
       s7_t3e <= {rounded[8], rounded[4], rounded[0]};
     end
   end
@@ -249,6 +320,8 @@ module lane_monomial (
     .rows  ({26'(signed'(s4_e_temp[2])), 26'(signed'(s4_e_temp[6])), 26'(signed'(s4_e_temp[10]))}),
     .total (t3_total)
   );
+
+  assign t3_next = saturate(t3_total);
 
   lane_sum #(
     .ROWS(3),
@@ -285,7 +358,6 @@ module lane_monomial (
 
   always_ff @(posedge clk) begin
     if (stage_valid[4]) begin
-      s5_t3 <= saturate(t3_total);
       s5_p1 <= saturate(p1_total);
     end
     if (stage_valid[5]) begin

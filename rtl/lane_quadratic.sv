@@ -10,7 +10,7 @@ module lane_quadratic (
   input  logic [575:0]      coef1,
   input  logic [6:0][15:0]  quad_next,
   input  logic [6:0][15:0]  s4_quad,
-  input  logic [23:0]       s10_h2,
+  input  logic [23:0]       h2_next,     // h2, formed at offset 9
   input  logic [2:0][23:0]  s7_t3e,
   output logic [23:0]       s8_p2,       // saturated
   output logic [27:0]       s8_q3x,
@@ -21,116 +21,168 @@ module lane_quadratic (
 
   localparam int COUNT = 7;
 
-  // Multiplier i serves word 4 + i; per slot the coefficient it takes in the
-  // force pass, and its weight in the x, y and z third-order sums.
-  localparam int WORD [COUNT][4] = '{
-    '{4, 11, 14, 15}, '{5, 16, 12, 17}, '{6, 18, 19, 13}, '{7, 14, 16, 20},
-    '{8, 15, 20, 18}, '{9, 20, 17, 19}, '{10, 21, 22, 23}};
-  localparam int WEIGHT [COUNT][3] = '{
-    '{3, 1, 1}, '{1, 3, 1}, '{1, 1, 3}, '{2, 2, 1}, '{2, 1, 2}, '{1, 2, 2}, '{1, 1, 1}};
+  // Multiplier i serves word 4 + i. These give the coefficient it takes in
+  // each slot of the force pass (slot 0 in the low field), and its weight in
+  // the x, y and z third-order sums (x in the low field).
+  function automatic logic [19:0] words(input int i);
+    case (i)
+      0: words = {5'd15, 5'd14, 5'd11, 5'd4};
+      1: words = {5'd17, 5'd12, 5'd16, 5'd5};
+      2: words = {5'd13, 5'd19, 5'd18, 5'd6};
+      3: words = {5'd20, 5'd16, 5'd14, 5'd7};
+      4: words = {5'd18, 5'd20, 5'd15, 5'd8};
+      5: words = {5'd19, 5'd17, 5'd20, 5'd9};
+      default: words = {5'd23, 5'd22, 5'd21, 5'd10};
+    endcase
+  endfunction
+
+  function automatic logic [5:0] weights(input int i);
+    case (i)
+      0: weights = {2'd1, 2'd1, 2'd3};
+      1: weights = {2'd1, 2'd3, 2'd1};
+      2: weights = {2'd3, 2'd1, 2'd1};
+      3: weights = {2'd1, 2'd2, 2'd2};
+      4: weights = {2'd2, 2'd1, 2'd2};
+      5: weights = {2'd2, 2'd2, 2'd1};
+      default: weights = {2'd1, 2'd1, 2'd1};
+    endcase
+  endfunction
 
   logic                    force_pass;
-  logic [3:0]              slot_next;
   logic [3:0]              slot;
-  logic [3:0][1:0]         pick_word;
-  logic                    pick_h2;
-  logic [COUNT-1:0][15:0]  quad_booth;
-  logic [COUNT-1:0][23:0]  mcand;
+  logic [3:0]              slot_next;
   logic [COUNT-1:0][39:0]  product_sum;
   logic [COUNT-1:0][39:0]  product_carry;
-  logic [COUNT-1:0][39:0]  s5_q_sum;
-  logic [COUNT-1:0][39:0]  s5_q_carry;
   logic [COUNT-1:0][23:0]  rounded;
-  logic [COUNT-1:0][23:0]  s6_q_temp;
   logic [COUNT-1:0][1:0]   weight;
   logic [23:0]             t3e_pick;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (prep_start) begin
       force_pass <= prep_pass;
     end
+    slot <= 4'b0001 << phase_next;
   end
-
-  // OPERAND PICKS
 
   assign slot_next = {slot[2:0], slot[3]};
 
-  always_ff @(posedge clk) begin
-    slot <= 4'b0001 << phase_next;
-    for (int s = 0; s < 4; s++) begin
-      pick_word[s][0] <= force_pass & slot_next[s] & ~coef_sel[s+3];
-      pick_word[s][1] <= force_pass & slot_next[s] & coef_sel[s+3];
-    end
-    pick_h2 <= ~force_pass;
-  end
-
   // MULTIPLIERS
   for (genvar i = 0; i < COUNT; i++) begin : g_mul
-    logic [23:0] source_word;
+    localparam logic [19:0] WORDS = words(i);
+    localparam logic [5:0] WEIGHTS = weights(i);
+
+    logic        force_copy;
+    logic [3:0]  slot_copy;
+    logic [3:0]  copy_next;
+    logic [23:0] force_word;
+    logic [23:0] mcand;
+    logic [15:0] monomial;
+    logic [7:0]  one_next;
+    logic [7:0]  two_next;
+    logic [7:0]  negative_next;
+    logic [7:0]  one;
+    logic [7:0]  two;
+    logic [7:0]  negative;
+
+    // Each multiplier keeps its own copies of the pass and slot.
+    (* keep *) always_ff @(posedge clk) begin
+      if (prep_start) begin
+        force_copy <= prep_pass;
+      end
+      slot_copy <= 4'b0001 << phase_next;
+    end
+
+    assign copy_next = {slot_copy[2:0], slot_copy[3]};
+
+    // Force pairs take their monomial as it is formed, density pairs four
+    // cycles later, when h2 is near.
+    assign monomial = force_copy ? quad_next[i] : s4_quad[i];
+
+    lane_recode #(
+      .BOOTH(16)
+    ) u_recode (
+      .multiplier (monomial),
+      .one        (one_next),
+      .two        (two_next),
+      .negative   (negative_next)
+    );
 
     always_ff @(posedge clk) begin
-      if (force_pass & stage_valid[3]) begin
-        quad_booth[i] <= quad_next[i];
-      end else if (~force_pass & stage_valid[7]) begin
-        quad_booth[i] <= s4_quad[i];
+      if ((force_copy & stage_valid[3]) | (~force_copy & stage_valid[7])) begin
+        one <= one_next;
+        two <= two_next;
+        negative <= negative_next;
       end
     end
 
-    always_comb begin
-      source_word = '0;
-      for (int s = 0; s < 4; s++) begin
-        source_word = source_word
-                    | ({24{pick_word[s][0]}} & coef0[24*WORD[i][s] +: 24])
-                    | ({24{pick_word[s][1]}} & coef1[24*WORD[i][s] +: 24]);
-      end
+    // Multiplicand for the next slot: the coefficient of the force pass, or h2.
+    assign force_word = ({24{copy_next[0]}} & (coef_sel[3] ? coef1[24*WORDS[4:0] +: 24] : coef0[24*WORDS[4:0] +: 24]))
+                      | ({24{copy_next[1]}} & (coef_sel[4] ? coef1[24*WORDS[9:5] +: 24] : coef0[24*WORDS[9:5] +: 24]))
+                      | ({24{copy_next[2]}} & (coef_sel[5] ? coef1[24*WORDS[14:10] +: 24] : coef0[24*WORDS[14:10] +: 24]))
+                      | ({24{copy_next[3]}} & (coef_sel[6] ? coef1[24*WORDS[19:15] +: 24] : coef0[24*WORDS[19:15] +: 24]));
+
+    always_ff @(posedge clk) begin
+      mcand <= force_copy ? force_word : h2_next;
     end
 
-    assign mcand[i] = source_word | ({24{pick_h2}} & s10_h2);
-
-    lane_booth #(
+    lane_booth_digits #(
       .MCAND(24),
       .BOOTH(16),
       .WIDTH(40),
       .ROUND(15)
     ) u_booth (
       .alternate  (1'b0),
-      .mcand      (mcand[i]),
-      .multiplier (quad_booth[i]),
+      .mcand      (mcand),
+      .one        (one),
+      .two        (two),
+      .negative   (negative),
       .sum        (product_sum[i]),
       .carry      (product_carry[i])
     );
 
+    // The bits that rounding drops are resolved in the multiply cycle.
+    logic        carry_out;
+    logic        low_tie;
+    logic [24:0] high_sum;
+    logic [24:0] high_carry;
+    logic        carry_in;
+    logic        tie;
+    logic [24:0] value;
+
+    lane_rne_low #(
+      .SHIFT(15)
+    ) u_low (
+      .sum       (product_sum[i][14:0]),
+      .carry     (product_carry[i][14:0]),
+      .carry_out (carry_out),
+      .tie       (low_tie)
+    );
+
     always_ff @(posedge clk) begin
-      s5_q_sum[i] <= product_sum[i];
-      s5_q_carry[i] <= product_carry[i];
+      high_sum <= product_sum[i][39:15];
+      high_carry <= product_carry[i][39:15];
+      carry_in <= carry_out;
+      tie <= low_tie;
     end
 
     // ROUNDING STAGE
-    logic [2:0][24:0] rounded_rows;
-    logic [24:0]      value;
-
-    lane_round #(
-      .WIDTH(40),
-      .SHIFT(15)
+    lane_rne #(
+      .OUT(25)
     ) u_round (
-      .sum   (s5_q_sum[i]),
-      .carry (s5_q_carry[i]),
-      .rows  (rounded_rows)
-    );
-
-    lane_sum #(
-      .ROWS(3),
-      .WIDTH(25)
-    ) u_value (
-      .rows  (rounded_rows),
-      .total (value)
+      .sum      (high_sum),
+      .carry    (high_carry),
+      .carry_in (carry_in),
+      .tie      (tie),
+      .value    (value)
     );
 
     assign rounded[i] = value[23:0];
 
-    always_ff @(posedge clk) begin
-      s6_q_temp[i] <= rounded[i];
-    end
+    // Weight in the force sum of the next cycle.
+    assign weight[i] = slot_next[2] ? 2'd1
+                     : slot_next[3] ? WEIGHTS[1:0]
+                     : slot_next[0] ? WEIGHTS[3:2]
+                     : WEIGHTS[5:4];
   end
 
   // DENSITY WORDS
@@ -143,41 +195,52 @@ module lane_quadratic (
   // FORCE SUMS
   // One adder serves P2 in slot 2 and the x, y and z sums in slots 3, 0 and 1.
   // Weights are 1 to 3 for the first three words and 1 or 2 for the others.
+  // The weighted products are reduced to four rows in the rounding cycle.
+  logic [5:0][27:0] triple_rows;
+  logic [3:0][27:0] double_rows;
+  logic [3:0][27:0] partial_next;
+  logic [3:0][27:0] s6_partial;
+
+  for (genvar i = 0; i < 3; i++) begin : g_triple
+    assign triple_rows[2*i] = {28{weight[i][0]}} & 28'(signed'(rounded[i]));
+    assign triple_rows[2*i+1] = {28{weight[i][1]}} & (28'(signed'(rounded[i])) << 1);
+  end
+
+  for (genvar i = 3; i < COUNT; i++) begin : g_double
+    assign double_rows[i-3] = weight[i][1] ? (28'(signed'(rounded[i])) << 1) : 28'(signed'(rounded[i]));
+  end
+
+  lane_compress #(
+    .ROWS(6),
+    .WIDTH(28)
+  ) u_triple (
+    .rows  (triple_rows),
+    .sum   (partial_next[0]),
+    .carry (partial_next[1])
+  );
+
+  lane_compress #(
+    .ROWS(4),
+    .WIDTH(28)
+  ) u_double (
+    .rows  (double_rows),
+    .sum   (partial_next[2]),
+    .carry (partial_next[3])
+  );
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNT; i++) begin
-      if (slot_next[2]) begin
-        weight[i] <= 2'd1;
-      end else if (slot_next[3]) begin
-        weight[i] <= 2'(WEIGHT[i][0]);
-      end else if (slot_next[0]) begin
-        weight[i] <= 2'(WEIGHT[i][1]);
-      end else begin
-        weight[i] <= 2'(WEIGHT[i][2]);
-      end
-    end
+    s6_partial <= partial_next;
   end
 
   assign t3e_pick = ({24{slot[3]}} & s7_t3e[0]) | ({24{slot[0]}} & s7_t3e[1]) | ({24{slot[1]}} & s7_t3e[2]);
 
-  logic [10:0][27:0] sum_rows;
-  logic [27:0]       total;
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      sum_rows[2*i] = {28{weight[i][0]}} & 28'(signed'(s6_q_temp[i]));
-      sum_rows[2*i+1] = {28{weight[i][1]}} & (28'(signed'(s6_q_temp[i])) << 1);
-    end
-    for (int i = 3; i < COUNT; i++) begin
-      sum_rows[i+3] = weight[i][1] ? (28'(signed'(s6_q_temp[i])) << 1) : 28'(signed'(s6_q_temp[i]));
-    end
-    sum_rows[10] = 28'(signed'(t3e_pick)) << 1;
-  end
+  logic [27:0] total;
 
   lane_sum #(
-    .ROWS(11),
+    .ROWS(5),
     .WIDTH(28)
   ) u_total (
-    .rows  (sum_rows),
+    .rows  ({s6_partial, 28'(signed'(t3e_pick)) << 1}),
     .total (total)
   );
 

@@ -8,50 +8,88 @@ module lane_radial (
   input  logic [255:0] tbl_rdata,
   output logic [255:0] s7_row,
   output logic [23:0]  s9_h3,
-  output logic [23:0]  s10_h2,
   output logic [23:0]  s11_h1,
-  output logic [23:0]  s12_h0
+  output logic [23:0]  s12_h0,
+  output logic [23:0]  h_next         // channel of the cycle, saturated
 );
 
   logic [3:0]  slot;
-  logic [17:0] fr_booth;
+  logic [8:0]  one_next;
+  logic [8:0]  two_next;
+  logic [8:0]  negative_next;
+  logic [8:0]  one;
+  logic [8:0]  two;
+  logic [8:0]  negative;
+  logic [255:0] row_next;
+  logic [3:0]  slot_next;
+  logic [3:0]  pick_table;
   logic [31:0] slope_now;
+  logic [31:0] slope_later;
   logic [31:0] mcand;
   logic [48:0] product_sum;
   logic [48:0] product_carry;
   logic [48:0] s7_i_sum;
   logic [48:0] s7_i_carry;
   logic [2:0][32:0] rounded_rows;
-  logic [31:0] value_word;
+  logic [31:0] value;
   logic [32:0] total;
   logic [32:0] s8_i_total;
-  logic [23:0] h_next;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     slot <= 4'b0001 << phase_next;
   end
 
+  assign slot_next = {slot[2:0], slot[3]};
+
   // OPERANDS
   // A pair outside the table reads as a zero row.
+  lane_recode #(
+    .BOOTH(18)
+  ) u_recode (
+    .multiplier ({2'b00, s4_fr}),
+    .one        (one_next),
+    .two        (two_next),
+    .negative   (negative_next)
+  );
+
+  assign row_next = s4_in_range ? tbl_rdata : 256'd0;
+
   always_ff @(posedge clk) begin
     if (stage_valid[5]) begin
-      fr_booth <= {2'b00, s4_fr};
+      one <= one_next;
+      two <= two_next;
+      negative <= negative_next;
     end
     if (stage_valid[6]) begin
-      s7_row <= s4_in_range ? tbl_rdata : 256'd0;
+      s7_row <= row_next;
     end
   end
 
-  // Channels go in the order 3, 2, 1, 0; the first one comes straight from the table.
-  assign slope_now = s4_in_range ? tbl_rdata[64*3+32 +: 32] : 32'd0;
+  // Channels go in the order 3, 2, 1, 0. The first slope comes straight from
+  // the table, the others are loaded a cycle ahead.
+  assign slope_now = row_next[64*3+32 +: 32];
 
-  assign mcand = ({32{slot[2]}} & slope_now)
-               | ({32{slot[3]}} & s7_row[64*2+32 +: 32])
-               | ({32{slot[0]}} & s7_row[64*1+32 +: 32])
-               | ({32{slot[1]}} & s7_row[64*0+32 +: 32]);
+  always_ff @(posedge clk) begin
+    if (slot_next[3]) begin
+      slope_later <= row_next[64*2+32 +: 32];
+    end else if (slot_next[0]) begin
+      slope_later <= s7_row[64*1+32 +: 32];
+    end else begin
+      slope_later <= s7_row[64*0+32 +: 32];
+    end
+  end
+
+  // Each byte of the multiplexer has its own select copy.
+  for (genvar part = 0; part < 4; part++) begin : g_part
+    (* keep *) always_ff @(posedge clk) begin
+      pick_table[part] <= (phase_next == 2'd2);
+    end
+
+    assign mcand[8*part +: 8] = pick_table[part] ? slope_now[8*part +: 8] : slope_later[8*part +: 8];
+  end
 
   // MULTIPLIER
-  lane_booth #(
+  lane_booth_digits #(
     .MCAND(32),
     .BOOTH(18),
     .WIDTH(49),
@@ -59,7 +97,9 @@ module lane_radial (
   ) u_booth (
     .alternate  (1'b0),
     .mcand      (mcand),
-    .multiplier (fr_booth),
+    .one        (one),
+    .two        (two),
+    .negative   (negative),
     .sum        (product_sum),
     .carry      (product_carry)
   );
@@ -70,25 +110,46 @@ module lane_radial (
   end
 
   // ROUNDING STAGE
-  lane_round #(
-    .WIDTH(49),
+  logic carry_in;
+  logic tie;
+
+  lane_rne_low #(
     .SHIFT(16)
-  ) u_round (
-    .sum   (s7_i_sum),
-    .carry (s7_i_carry),
-    .rows  (rounded_rows)
+  ) u_low (
+    .sum       (s7_i_sum[15:0]),
+    .carry     (s7_i_carry[15:0]),
+    .carry_out (carry_in),
+    .tie       (tie)
   );
 
-  assign value_word = ({32{slot[3]}} & s7_row[64*3 +: 32])
-                    | ({32{slot[0]}} & s7_row[64*2 +: 32])
-                    | ({32{slot[1]}} & s7_row[64*1 +: 32])
-                    | ({32{slot[2]}} & s7_row[64*0 +: 32]);
+  lane_round #(
+    .OUT(33)
+  ) u_round (
+    .sum      (s7_i_sum[48:16]),
+    .carry    (s7_i_carry[48:16]),
+    .carry_in (carry_in),
+    .tie      (tie),
+    .rows     (rounded_rows)
+  );
+
+  // The value of the channel is loaded with its product.
+  always_ff @(posedge clk) begin
+    if (slot[2]) begin
+      value <= row_next[64*3 +: 32];
+    end else if (slot[3]) begin
+      value <= s7_row[64*2 +: 32];
+    end else if (slot[0]) begin
+      value <= s7_row[64*1 +: 32];
+    end else begin
+      value <= s7_row[64*0 +: 32];
+    end
+  end
 
   lane_sum #(
     .ROWS(4),
     .WIDTH(33)
   ) u_total (
-    .rows  ({33'(signed'(value_word)), rounded_rows}),
+    .rows  ({33'(signed'(value)), rounded_rows}),
     .total (total)
   );
 
@@ -97,22 +158,13 @@ module lane_radial (
     s8_i_total <= total;
   end
 
-  always_comb begin
-    if (signed'(s8_i_total) > 33'sd8388607) begin
-      h_next = 24'h7FFFFF;
-    end else if (signed'(s8_i_total) < -33'sd8388608) begin
-      h_next = 24'h800000;
-    end else begin
-      h_next = s8_i_total[23:0];
-    end
-  end
+  assign h_next = (signed'(s8_i_total) > 33'sd8388607) ? 24'h7FFFFF
+                : (signed'(s8_i_total) < -33'sd8388608) ? 24'h800000
+                : s8_i_total[23:0];
 
   always_ff @(posedge clk) begin
     if (stage_valid[8]) begin
       s9_h3 <= h_next;
-    end
-    if (stage_valid[9]) begin
-      s10_h2 <= h_next;
     end
     if (stage_valid[10]) begin
       s11_h1 <= h_next;

@@ -17,9 +17,9 @@ module lane_scale (
   input  logic [3:0][23:0]      s14_phi,       // words 19 to 22
   input  logic [3:0][23:0]      s15_phi,       // words 23, 1, 2, 3
   input  logic [23:0]           s9_h3,
-  input  logic [23:0]           s10_h2,
+  input  logic [23:0]           h_next,        // h2 at offset 9
   input  logic [23:0]           s11_h1,
-  input  logic [15:0]           s7_t3z,
+  input  logic [15:0]           t3z_next,      // at offset 6
   input  logic [2:0][26:0]      s6_q2,
   input  logic [27:0]           s8_q3x,
   input  logic [27:0]           s9_q3y,
@@ -31,7 +31,7 @@ module lane_scale (
   output logic [5:0][2:0][31:0] density_rows,  // rounded density products in carry-save form
   output logic [2:0][27:0]      word23_rows,   // force product of word 23 for P3
   output logic [1:0][39:0]      s14_bx,
-  output logic [1:0][39:0]      s16_by,
+  output logic [1:0][39:0]      s14_by,
   output logic [1:0][39:0]      s16_bz,
   output logic                  frc_valid,
   output logic [7:0]            frc_nbr,
@@ -44,16 +44,9 @@ module lane_scale (
   localparam int COUNT = 6;
 
   logic                        force_pass;
-  logic [3:0]                  slot;
-  logic [3:0]                  slot_next;
-  logic [COUNT-1:0][3:0]       pick_phi;
-  logic [1:0]                  pick_factor;   // factor of this pair, or of the pair before
-  logic [2:0]                  pick_h;        // h2, h3, h1 for the B products
-  logic                        pick_t3z;
   logic [23:0]                 s14_factor;
-  logic [23:0]                 s18_factor;
-  logic [COUNT-1:0][25:0]      scale_booth;
-  logic [COUNT-1:0][24:0]      mcand;
+  logic [COUNT-1:0][25:0]      booth_next;
+  logic [COUNT-1:0]            booth_load;
   logic [COUNT-1:0][62:0]      product_sum;
   logic [COUNT-1:0][62:0]      product_carry;
   logic [COUNT-1:0][62:0]      s10_s_sum;
@@ -66,16 +59,10 @@ module lane_scale (
   logic [39:0]                 s19_fy;
   logic [39:0]                 s20_fz;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (prep_start) begin
       force_pass <= prep_pass;
     end
-  end
-
-  assign slot_next = {slot[2:0], slot[3]};
-
-  always_ff @(posedge clk) begin
-    slot <= 4'b0001 << phase_next;
   end
 
   // DENSITY WORDS BY MULTIPLIER AND SLOT
@@ -88,29 +75,17 @@ module lane_scale (
   assign phi_source[4] = {s15_phi[2], s14_phi[0], s12_phi[2], s12_phi_q[3]};
   assign phi_source[5] = {s15_phi[3], s14_phi[1], s12_phi[3], s12_phi_q[4]};
 
-  // OPERAND PICKS
-  // The scaled force of z falls one cycle after the next pair's factor has
-  // arrived, so the factor is kept one window longer.
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < COUNT; j++) begin
-      pick_phi[j] <= {4{~force_pass}} & {slot_next[1], slot_next[0], slot_next[3], slot_next[2]};
-    end
-    pick_factor <= {force_pass & slot_next[2], force_pass & ~slot_next[2]};
-    pick_h <= {force_pass & slot_next[0], force_pass & slot_next[3], force_pass & slot_next[2]};
-    pick_t3z <= force_pass & slot_next[3];
-  end
-
+  // The scaled force of z falls in the cycle in which the next pair's factor
+  // is loaded, so its multiplicand is taken at that edge.
   always_ff @(posedge clk) begin
     if (stage_valid[13]) begin
       s14_factor <= factor_head;
-    end
-    if (stage_valid[17]) begin
-      s18_factor <= s14_factor;
     end
   end
 
   // RECODED OPERANDS
   // Force loads happen at fixed offsets of one pair, so at most one is due per cycle.
+  // Every multiplier takes the factor in the density pass.
   logic [2:0][23:0] q3_saturated;
   logic [2:0][23:0] q2_saturated;
   logic [2:0][23:0] word_linear;
@@ -127,71 +102,116 @@ module lane_scale (
 
   assign word23 = coef_sel[6] ? coef1[24*23 +: 24] : coef0[24*23 +: 24];
 
-  always_ff @(posedge clk) begin
-    if (~force_pass & stage_valid[13]) begin
-      for (int j = 0; j < COUNT; j++) begin
-        scale_booth[j] <= {2'b00, factor_head};
-      end
-    end
-    if (force_pass & (stage_valid[15] | stage_valid[16] | stage_valid[17])) begin
-      scale_booth[0] <= 26'(signed'(v_next[39:20]));
-      scale_booth[1] <= {6'd0, v_next[19:0]};
-    end
-    if (force_pass & (stage_valid[9] | stage_valid[10] | stage_valid[11])) begin
-      for (int c = 0; c < 3; c++) begin
-        scale_booth[c+2] <= 26'(signed'(({24{stage_valid[9]}} & q2_saturated[c])
-                                      | ({24{stage_valid[10]}} & q3_saturated[c])
-                                      | ({24{stage_valid[11]}} & word_linear[c])));
-      end
-    end
-    if (force_pass & stage_valid[6]) begin
-      scale_booth[5] <= 26'(signed'(word23));
-    end
+  assign booth_next[0] = force_pass ? 26'(signed'(v_next[39:20])) : {2'b00, factor_head};
+  assign booth_next[1] = force_pass ? {6'd0, v_next[19:0]} : {2'b00, factor_head};
+
+  for (genvar c = 0; c < 3; c++) begin : g_linear
+    assign booth_next[c+2] = force_pass ? 26'(signed'(({24{stage_valid[9]}} & q2_saturated[c])
+                                                     | ({24{stage_valid[10]}} & q3_saturated[c])
+                                                     | ({24{stage_valid[11]}} & word_linear[c])))
+                                        : {2'b00, factor_head};
   end
+
+  assign booth_next[5] = force_pass ? 26'(signed'(word23)) : {2'b00, factor_head};
+
+  assign booth_load[0] = force_pass ? (stage_valid[15] | stage_valid[16] | stage_valid[17]) : stage_valid[13];
+  assign booth_load[1] = booth_load[0];
+  assign booth_load[2] = force_pass ? (stage_valid[9] | stage_valid[10] | stage_valid[11]) : stage_valid[13];
+  assign booth_load[3] = booth_load[2];
+  assign booth_load[4] = booth_load[2];
+  assign booth_load[5] = force_pass ? stage_valid[6] : stage_valid[13];
 
   // MULTIPLIERS
   for (genvar j = 0; j < COUNT; j++) begin : g_mul
+    logic        force_copy;
+    logic [3:0]  slot;
+    logic [3:0]  slot_next;
     logic [23:0] phi_pick;
     logic [23:0] force_pick;
+    logic [24:0] mcand;
+    logic [12:0] one;
+    logic [12:0] two;
+    logic [12:0] negative;
 
-    assign phi_pick = ({24{pick_phi[j][0]}} & phi_source[j][0])
-                    | ({24{pick_phi[j][1]}} & phi_source[j][1])
-                    | ({24{pick_phi[j][2]}} & phi_source[j][2])
-                    | ({24{pick_phi[j][3]}} & phi_source[j][3]);
+    // Each multiplier keeps its own copies of the pass and slot.
+    (* keep *) always_ff @(posedge clk) begin
+      if (prep_start) begin
+        force_copy <= prep_pass;
+      end
+      slot <= 4'b0001 << phase_next;
+    end
+
+    assign slot_next = {slot[2:0], slot[3]};
+
+    // MULTIPLICAND FOR THE NEXT SLOT
+    assign phi_pick = ({24{slot_next[2]}} & phi_source[j][0])
+                    | ({24{slot_next[3]}} & phi_source[j][1])
+                    | ({24{slot_next[0]}} & phi_source[j][2])
+                    | ({24{slot_next[1]}} & phi_source[j][3]);
 
     // Force pass: multipliers 0 and 1 scale the two halves of V, multipliers
     // 2 to 4 form B of x, y and z from h2, h3 and h1 in slots 2, 3 and 0, and
     // multiplier 5 forms the P3 product of word 23 in slot 3.
     if (j < 2) begin : g_vector
-      assign force_pick = ({24{pick_factor[0]}} & s14_factor) | ({24{pick_factor[1]}} & s18_factor);
+      assign force_pick = s14_factor;
     end else if (j < 5) begin : g_b
-      assign force_pick = ({24{pick_h[0]}} & s10_h2) | ({24{pick_h[1]}} & s9_h3) | ({24{pick_h[2]}} & s11_h1);
+      assign force_pick = ({24{slot_next[2]}} & h_next)
+                        | ({24{slot_next[3]}} & s9_h3)
+                        | ({24{slot_next[0]}} & s11_h1);
     end else begin : g_word23
-      assign force_pick = {24{pick_t3z}} & 24'(signed'(s7_t3z));
+      assign force_pick = {24{slot_next[3]}} & 24'(signed'(t3z_next));
     end
 
     // The factor is unsigned, every other multiplicand is signed.
-    if (j < 2) begin : g_factor
-      assign mcand[j] = 25'(signed'(phi_pick)) | {1'b0, force_pick};
-    end else begin : g_signed
-      assign mcand[j] = 25'(signed'(phi_pick | force_pick));
+    always_ff @(posedge clk) begin
+      if (force_copy) begin
+        mcand <= (j < 2) ? {1'b0, force_pick} : 25'(signed'(force_pick));
+      end else begin
+        mcand <= 25'(signed'(phi_pick));
+      end
+    end
+
+    logic [12:0] one_next;
+    logic [12:0] two_next;
+    logic [12:0] negative_next;
+
+    lane_recode #(
+      .BOOTH(26)
+    ) u_recode (
+      .multiplier (booth_next[j]),
+      .one        (one_next),
+      .two        (two_next),
+      .negative   (negative_next)
+    );
+
+    always_ff @(posedge clk) begin
+      if (booth_load[j]) begin
+        one <= one_next;
+        two <= two_next;
+        negative <= negative_next;
+      end
     end
 
     // Density products round at bit 23. In the force pass the half goes to
     // bit 20 for B and bit 15 for word 23, and the high half of V takes none
     // because its product is weighted by 2^20.
     localparam int ALTERNATE = (j == 5) ? 15 : ((j >= 2) ? 20 : 0);
+    logic alternate;
 
-    lane_booth #(
+    assign alternate = force_copy & (j != 1);
+
+    lane_booth_digits #(
       .MCAND(25),
       .BOOTH(26),
       .WIDTH(63),
       .ROUND(23),
       .ALTERNATE(ALTERNATE)
     ) u_booth (
-      .alternate  (force_pass & (j != 1)),
-      .mcand      (mcand[j]),
-      .multiplier (scale_booth[j]),
+      .alternate  (alternate),
+      .mcand      (mcand),
+      .one        (one),
+      .two        (two),
+      .negative   (negative),
       .sum        (product_sum[j]),
       .carry      (product_carry[j])
     );
@@ -202,37 +222,75 @@ module lane_scale (
     end
 
     // DENSITY ROUNDING
-    lane_round #(
-      .WIDTH(55),
+    logic density_carry_in;
+    logic density_tie;
+
+    lane_rne_low #(
       .SHIFT(23)
+    ) u_density_low (
+      .sum       (s10_s_sum[j][22:0]),
+      .carry     (s10_s_carry[j][22:0]),
+      .carry_out (density_carry_in),
+      .tie       (density_tie)
+    );
+
+    lane_round #(
+      .OUT(32)
     ) u_density_round (
-      .sum   (s10_s_sum[j][54:0]),
-      .carry (s10_s_carry[j][54:0]),
-      .rows  (density_rows[j])
+      .sum      (s10_s_sum[j][54:23]),
+      .carry    (s10_s_carry[j][54:23]),
+      .carry_in (density_carry_in),
+      .tie      (density_tie),
+      .rows     (density_rows[j])
     );
   end
 
   // WORD 23 FOR P3
-  lane_round #(
-    .WIDTH(43),
+  logic word23_carry_in;
+  logic word23_tie;
+
+  lane_rne_low #(
     .SHIFT(15)
+  ) u_word23_low (
+    .sum       (s10_s_sum[5][14:0]),
+    .carry     (s10_s_carry[5][14:0]),
+    .carry_out (word23_carry_in),
+    .tie       (word23_tie)
+  );
+
+  lane_round #(
+    .OUT(28)
   ) u_word23_round (
-    .sum   (s10_s_sum[5][42:0]),
-    .carry (s10_s_carry[5][42:0]),
-    .rows  (word23_rows)
+    .sum      (s10_s_sum[5][42:15]),
+    .carry    (s10_s_carry[5][42:15]),
+    .carry_in (word23_carry_in),
+    .tie      (word23_tie),
+    .rows     (word23_rows)
   );
 
   // ANGULAR FORCE B
   for (genvar c = 0; c < 3; c++) begin : g_b
     logic [2:0][39:0] rounded_rows;
+    logic             b_carry_in;
+    logic b_tie;
+
+    lane_rne_low #(
+      .SHIFT(20)
+    ) u_b_low (
+      .sum       (s10_s_sum[c+2][19:0]),
+      .carry     (s10_s_carry[c+2][19:0]),
+      .carry_out (b_carry_in),
+      .tie       (b_tie)
+    );
 
     lane_round #(
-      .WIDTH(60),
-      .SHIFT(20)
+      .OUT(40)
     ) u_b_round (
-      .sum   (s10_s_sum[c+2][59:0]),
-      .carry (s10_s_carry[c+2][59:0]),
-      .rows  (rounded_rows)
+      .sum      (s10_s_sum[c+2][59:20]),
+      .carry    (s10_s_carry[c+2][59:20]),
+      .carry_in (b_carry_in),
+      .tie      (b_tie),
+      .rows     (rounded_rows)
     );
 
     // B stays in carry-save form; the radial stage adds it to A.
@@ -252,12 +310,12 @@ module lane_scale (
     end
   end
 
-  // B of y and z is needed after the next pair has started its own.
+  // B of z is needed after the next pair has started its own.
   assign s14_bx = b_acc[0];
+  assign s14_by = b_acc[1];
 
   always_ff @(posedge clk) begin
     if (stage_valid[15]) begin
-      s16_by <= b_acc[1];
       s16_bz <= b_acc[2];
     end
   end
@@ -265,7 +323,6 @@ module lane_scale (
   // SCALED FORCE
   logic [62:0]      f_row_sum;
   logic [62:0]      f_row_carry;
-  logic [2:0][39:0] f_rows;
 
   lane_compress #(
     .ROWS(4),
@@ -276,21 +333,26 @@ module lane_scale (
     .carry (f_row_carry)
   );
 
-  lane_round #(
-    .WIDTH(63),
+  logic f_carry_in;
+  logic f_tie;
+
+  lane_rne_low #(
     .SHIFT(23)
-  ) u_f_round (
-    .sum   (f_row_sum),
-    .carry (f_row_carry),
-    .rows  (f_rows)
+  ) u_f_low (
+    .sum       (f_row_sum[22:0]),
+    .carry     (f_row_carry[22:0]),
+    .carry_out (f_carry_in),
+    .tie       (f_tie)
   );
 
-  lane_sum #(
-    .ROWS(3),
-    .WIDTH(40)
-  ) u_f (
-    .rows  (f_rows),
-    .total (f_next)
+  lane_rne #(
+    .OUT(40)
+  ) u_f_round (
+    .sum      (f_row_sum[62:23]),
+    .carry    (f_row_carry[62:23]),
+    .carry_in (f_carry_in),
+    .tie      (f_tie),
+    .value    (f_next)
   );
 
   always_ff @(posedge clk) begin

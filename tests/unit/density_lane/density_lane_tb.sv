@@ -75,6 +75,7 @@ module density_lane_tb;
 
   // VECTORS
   logic [255:0] table_rows [64];
+  logic [767:0] expected_words;
   int           kind_q [$];
   logic         pass_q [$];
   logic [6:0]   home_q [$];
@@ -356,9 +357,10 @@ module density_lane_tb;
             errors++;
             if (errors < 6) begin
               $display("density_lane_tb: set %0d atom %0d, expected atom %0d", sets_checked, acc_home, set_home_q[0]);
+              expected_words = set_data_q[0];
               for (int k = 0; k < 24; k++) begin
-                if (acc_data[32*k +: 32] != set_data_q[0][32*k +: 32]) begin
-                  $display("  word %0d: %h, expected %h", k, acc_data[32*k +: 32], set_data_q[0][32*k +: 32]);
+                if (acc_data[32*k +: 32] != expected_words[32*k +: 32]) begin
+                  $display("  word %0d: %h, expected %h", k, acc_data[32*k +: 32], expected_words[32*k +: 32]);
                 end
               end
             end
