@@ -26,8 +26,13 @@ opt
 setundef -zero
 
 # LOGIC
-# SLVT is kept out of mapping and left to timing repair, which holds it to the cells that need it.
-abc {*}$abc_args -dont_use *_ASAP7_75t_SL
+# A plain structural mapping replaces the flow's speed script, which turned wide adders into ripple chains
+# (a lane stage went from -152 to 0 ps after placement). SLVT is kept out and left to timing repair, which
+# holds it to the cells that need it.
+set plain [open $::env(OBJECTS_DIR)/plain.abc w]
+puts $plain "strash\n&get -n\n&nf {D}\n&put"
+close $plain
+abc {*}[lreplace $abc_args 1 1 $::env(OBJECTS_DIR)/plain.abc] -dont_use *_ASAP7_75t_SL -dont_use *_ASAP7_75t_R
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
