@@ -5,9 +5,10 @@ The MEAM tile is one flat block, ``meam_tile``, that computes the angular
 partial densities, the embedding terms and the angular forces of one
 interaction tile. We harden it once on ASAP7 for 1.125 GHz, and the die places
 it 32 times. The neighbor-list engine abuts it on the west and the
-force-reduction ring lies farther east. The block holds about 50,000 standard
-cells and ten SRAM macros, and the lane count L (1 to 3) is its sizing
-parameter.
+force-reduction ring lies farther east. The plan was about 50,000 standard
+cells and ten SRAM macros, with the lane count L (1 to 3) as the sizing
+parameter. The first synthesis chose L = 1, at about 148,000 cells (see the run
+record First synthesis and the lane count, and finding DR-24).
 
 A time step has a density pass, an atom phase and a force pass. In the density
 pass the scheduler streams every pair of the tile, sorted by home atom, with
@@ -23,7 +24,7 @@ ports and registers in MEAM tile interface.
 Units and data flow
 -------------------
 
-Pairs and triplets enter on the west edge through two skid buffers. The
+Pairs and triplets enter on the west edge straight into the dispatch registers. The
 dispatch gives pair k of a pass to lane ``k mod L`` when its beat is accepted,
 and the lane prepares the table lookup, the monomials and their products while
 the screening unit works through the pair's triplets. The screening factor
@@ -41,7 +42,7 @@ atom the summed opposite force, to the force bank.
      - zone
      - root clock gate
    * - stream inputs
-     - ``stream_skid`` (two)
+     - ``lane_dispatch`` input registers
      - west edge
      - none
    * - dispatch
@@ -270,12 +271,14 @@ synthesized cells and the macros fill 52% of the core.
 The cell area is an estimate until the first synthesis. We plan with about
 0.14 um2 per cell (one cell in five a scan flop of 0.36 um2, the rest near
 0.09 um2), so about 7,000 um2 for 50,000 cells, which gives a core of about
-28,760 um2, or 208 x 138.5 um. The first synthesis sets the figure, the run
-record gives it, and the outline is frozen at RTL freeze and never grows.
+28,760 um2, or 208 x 138.5 um. The first synthesis at L = 1 gave 19,440 um2
+of cells, so the core is about 52,700 um2 (281.9 x 187.7 um inside a die of
+286.0 x 192.0 um, run record Placement runs). The outline is frozen at RTL
+freeze and never grows.
 
 Zones follow the data flow from west to east.
 
-- West strip: the skid buffers at the stream pins, the dispatch and the
+- West strip: the dispatch registers at the stream pins, the dispatch and the
   screening unit.
 - Centre: the L lanes as horizontal bands running east. The radial table
   stands flush with the south edge at the west end of the lanes, with its pins
@@ -375,7 +378,7 @@ Pins are placed by script on the edges of their interface.
      - 14
      - M5
 
-The west pins are grouped by stream and centred on the skid buffers. The east
+The west pins are grouped by stream and centred on the dispatch registers. The east
 pins are centred on the output stage, and the north pins lie west of the
 density banks.
 

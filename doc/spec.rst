@@ -523,8 +523,9 @@ accepted at the west port, or its pair beat for a pair without third atoms. It
 ends, in the density pass, in the cycle in which the lane's accumulator takes
 the pair's last density words, and in the force pass in the cycle in which the
 pair's force on j is written into the force bank. The limits are 24 and 28
-cycles. Each lane has one register for a screening factor that waits for its
-lane, so ``trip_ready`` falls only when that register would be full.
+cycles. A pair starts in its lane up to six cycles after its last triplet,
+from a waiting list of two places per lane, and ``trip_ready`` falls only when
+that list would be full. The unit contracts give the exact rule.
 
 Pair k of a pass goes to lane ``k mod L``. L lanes take L pairs every four
 cycles. With enough triplets, the screening unit takes one triplet per cycle.

@@ -1,0 +1,89 @@
+Placement runs
+==============
+
+Three placement runs decided the lane count, the synthesis script and the next
+RTL work. All are at the slow corner with the functional constraints
+(``constraints/func.sdc``), ideal clocks, 5% derates and parasitics estimated
+from placement, and with every flop already swapped to its SDFH scan twin.
+
+First placement at L = 2
+------------------------
+
+The first full synthesis gave 300,323 cells, and placement at 52% utilization
+needed a die of 363.7 x 243.8 um. Timing-driven global placement ran for over
+25 minutes in its rebuffering pass without progress, so we turned it off
+(``GPL_TIMING_DRIVEN = 0``). After detailed placement:
+
+.. code-block:: text
+
+   wns max -1943.57
+   tns max -9532605.00
+   Startpoint: g_lane[1].u_lane.u_monomial.pick_quad$_DFF_P_
+   Endpoint: g_lane[1].u_lane.s11_h0[22]$_DFF_P_
+                               -1943.6   slack (VIOLATED)
+
+Flat synthesis had merged the slot and select registers of all multiplier
+groups into one flop each, and the resizer drove their loads through long
+buffer chains. This run, with the cell count of the first synthesis, set
+L = 1.
+
+L = 1, before timing repair
+---------------------------
+
+RTL of commit 6c48844 with the lane's second round in progress (not a commit
+of its own). Synthesis 147,978 cells, die 286.0 x 192.0 um (core 281.9 x
+187.7 um), utilization 51.8% from synthesis and 55.5% after placement. Run
+times at eight threads: synthesis 6 min, floorplan 5.5, global placement 7.5,
+resizing 5, detailed placement about 9.
+
+.. code-block:: text
+
+   wns max -1129.97
+   tns max -1432128.88
+   worst slack min -10.63
+   u_commit.sum_q[237]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  838.72 1968.69 -1129.97 (VIOLATED)
+   u_atom.u_embedding.u_macro/addr_in[0] (fakeram7_128x64)   58.00   47.37  -10.63 (VIOLATED)
+
+About 3,600 endpoints failed: the density commit 1,302, screening 432,
+dispatch 325, lane monomials 315, force bank 306, the rest spread over the
+lane. The worst path is the commit's ``sum_valid`` through the target compare
+and the take select into the enable of 768 sum flops, behind a chain of about
+20 buffers. The hold misses at the embedding table's address pins are before
+any hold repair.
+
+L = 1 with timing repair
+------------------------
+
+To see how much of this the resizer can take, we ran ``repair_timing -setup``
+on the database of the previous run (script in the run folder, not part of
+the flow). After 1,320 moves in about 20 minutes the worst slack had gone from
+-1,130 to -307 ps, with the commit's sum path and the lane's quadratic stage
+still at the top. The remaining paths need RTL work: the commit path must be
+split over a register stage, and the lane needs the synthesis change below.
+
+Synthesis script
+----------------
+
+Measured on the lane alone (placement of the lane, same corner and derates,
+timing repair allowed SLVT), the flow's ABC speed script turned wide adders
+into ripple-like chains of about 30 logic levels. A plain structural mapping
+(``strash; &get -n; &nf; &put``, LVT only) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane RTL
+     - speed script
+     - plain mapping
+   * - before the second round
+     - -361 ps, 108,931 cells
+     - -23.5 ps, 79,228 cells
+   * - after the second round (commit e329283)
+     - -152 ps, 84,853 cells
+     - 0 ps, 81,140 cells
+
+Commit 36778a9 puts the plain mapping into ``flow/synth.tcl``.
+
+Not run: a placement of the whole tile with the plain mapping and the second
+lane round together (the CI run records its global placement), clock tree,
+routing, and hold repair.
