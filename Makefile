@@ -66,6 +66,7 @@ unit:
 	python3 tests/test_model.py
 	for run in $(wildcard tests/unit/*/run); do $$run || exit 1; done
 	tests/latency/run
+	python3 scripts/checks/run.py reset_x
 
 test: unit
 	signoff run signoff/meam_tile.toml --only lock,design,bench,mutants --out build/signoff_ci
