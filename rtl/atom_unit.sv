@@ -319,6 +319,7 @@ module atom_unit (
 
   // STAGE 2, PARTIAL PRODUCTS IN CARRY-SAVE FORM
   lane_booth #(.MCAND(32), .BOOTH(28), .WIDTH(60)) u_booth (
+    .alternate  (1'b0),
     .mcand      (s1_a),
     .multiplier (s1_b),
     .sum        (partial_sum),

@@ -257,6 +257,7 @@ module screen_unit (
   logic [33:0] rs_carry;
 
   lane_booth #(.MCAND(17), .BOOTH(18), .WIDTH(34)) u_rs (
+    .alternate  (1'b0),
     .mcand      ({1'b0, r}),
     .multiplier ({1'b0, s1_total}),
     .sum        (rs_sum),
@@ -332,6 +333,7 @@ module screen_unit (
   logic [46:0] crange_carry;
 
   lane_booth #(.MCAND(33), .BOOTH(14), .WIDTH(47)) u_cmin (
+    .alternate  (1'b0),
     .mcand      (s3_d),
     .multiplier ({2'b0, cmin}),
     .sum        (cmin_sum),
@@ -339,6 +341,7 @@ module screen_unit (
   );
 
   lane_booth #(.MCAND(33), .BOOTH(14), .WIDTH(47)) u_crange (
+    .alternate  (1'b0),
     .mcand      (s3_d),
     .multiplier ({2'b0, crange}),
     .sum        (crange_sum),
@@ -462,6 +465,7 @@ module screen_unit (
   logic [17:0] q_slope_carry;
 
   lane_booth #(.MCAND(9), .BOOTH(12), .WIDTH(18)) u_p_slope (
+    .alternate  (1'b0),
     .mcand      ({1'b0, log_step[s6_p_index]}),
     .multiplier ({2'b0, s6_p_fraction}),
     .sum        (p_slope_sum),
@@ -469,6 +473,7 @@ module screen_unit (
   );
 
   lane_booth #(.MCAND(9), .BOOTH(12), .WIDTH(18)) u_q_slope (
+    .alternate  (1'b0),
     .mcand      ({1'b0, log_step[s6_q_index]}),
     .multiplier ({2'b0, s6_q_fraction}),
     .sum        (q_slope_sum),
@@ -580,6 +585,7 @@ module screen_unit (
   // The rows stay 31 bits wide, so that their upper parts are exact modulo
   // the 21-bit sum.
   lane_booth #(.MCAND(13), .BOOTH(12), .WIDTH(31)) u_g_slope (
+    .alternate  (1'b0),
     .mcand      ({1'b0, s9_g_step}),
     .multiplier ({2'b0, s9_g_fraction}),
     .sum        (g_slope_sum),
@@ -681,6 +687,7 @@ module screen_unit (
   end
 
   lane_booth #(.MCAND(19), .BOOTH(8), .WIDTH(31)) u_power_slope (
+    .alternate  (1'b0),
     .mcand      ({1'b0, power_step[power_index]}),
     .multiplier ({1'b0, s11_sum[6:0]}),
     .sum        (power_slope_sum),

@@ -9,7 +9,7 @@ file mkdir $work
 foreach lib [glob $lib_dir/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*] {
   read_liberty -lib $lib
 }
-read_slang $root/rtl/meam_tables_pkg.sv $root/rtl/lane_compress.sv $root/rtl/lane_booth.sv \
+read_slang $root/rtl/meam_tables_pkg.sv $root/rtl/lane_compress.sv $root/rtl/lane_booth.sv $root/rtl/lane_recode.sv $root/rtl/lane_booth_digits.sv \
   $root/rtl/screen_square.sv $root/rtl/screen_normalize.sv $root/rtl/screen_unit.sv --top screen_unit
 
 # Stage registers keep their names so that slack can be reported by stage.
