@@ -201,6 +201,13 @@ Cases
      - 54
      - 165
      - 512
+   * - ``sparse``
+     - 265
+     - 278
+     - 1
+     - 262
+     - 0
+     - 256
 
 workload
 ~~~~~~~~
@@ -296,3 +303,23 @@ Two steps (5 and 6) of a few atoms with beats that the tile must discard:
 - triplet beats of step 5 with tag 0 ahead of the first pair of step 6 (tag 0).
 
 Pair beats in DONE are discarded like those in IDLE, because no pass is open.
+
+sparse
+~~~~~~
+
+One step of 131 pairs on the lattice of the workload, with the radial and
+embedding tables of the workload. It exercises the coefficient fetch of the
+force pass and the saturation of the scaled displacement.
+
+- 17 home atoms with a single pair each, with index steps of 1 to 46 between
+  them and atoms 125 to 127 at the end. Their pairs have no third atoms, their
+  lattice third atoms or eight random ones, in a fixed pattern.
+- Home atoms 60 to 71 with one and two pairs in turn.
+- Home atoms 110, 111 and 112, one for each axis, with 30 pairs whose scaled
+  component ``RNE(d, 4)`` is -32769, -32768, -32767, -32766, -32737, -32736,
+  -32735, 32766, 32767 or 32768, each reached exactly and from half a step on
+  either side, and two lattice pairs each.
+
+The edge pairs lie past the radial table, so they add nothing to densities or
+forces. Their screening runs as usual.
+

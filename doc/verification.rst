@@ -60,7 +60,11 @@ Protocol checks run throughout:
 - from the fifth clk_core edge at which ``rst_core_n`` is low, ``pair_ready``,
   ``trip_ready`` and ``force_valid`` must be low,
 - from the fifth clk_fab edge at which ``rst_fab_n`` is low, ``ahb_hreadyout``
-  must be high and ``ahb_hresp`` low.
+  must be high and ``ahb_hresp`` low,
+- from the cycle after a drain command is taken in FORCE until the 256th force
+  beat is accepted, no pair beat and no triplet beat may be taken. The bench
+  follows the phase from the commands taken, and a core reset returns it to
+  IDLE.
 
 A watchdog ends a run after 1,500,000 clk_core cycles (``+watchdog_cycles``
 changes it), or when no beat and no AHB transfer has moved for 40,000 cycles.
@@ -94,7 +98,12 @@ bench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
        of the time. Each timed command prints the cycles at which it was
        offered and taken.
    * - ``collisions``
-     - The collisions case, sources never idle, bit-exact.
+     - The collisions case, sources never idle, bit-exact. Then the sparse case
+       with commands at 24 and 28 cycles, passes gated, bit-exact. Its force
+       pass may take at most the cycles of its density pass plus one frame (4
+       cycles) for each home atom with a single pair and five frames for the
+       first coefficient fetch. A wrong fetch decision shows only there, since
+       the results do not change.
    * - ``stale``
      - The stale case with passes not gated, so beats of the next step reach the
        tile in DRAIN and DONE. Forces and all counters, ``COUNT_DISCARD``

@@ -114,48 +114,44 @@ module density_commit #(
   end
 
   // SUM OF CLOSED SETS
-  // Row 0 is written in the cycle after the atom completes, when nothing is
-  // added, and row 1 in the next cycle straight from the sum, which the first
-  // set of the next atom replaces only at the end of that cycle.
+  // A closed set is taken in one cycle, staged, and added in the next, so the
+  // sum holds an atom one cycle after its last set is taken. Row 0 is written
+  // in the cycle after the atom completes and row 1 in the cycle after that,
+  // straight from the sum, which the first set of the next atom replaces only
+  // at the end of that cycle.
   logic [767:0] sum_q;
   logic         sum_valid;
+  logic         sum_busy;
   logic [6:0]   sum_atom;
   logic         complete;
+  logic         row0_valid;
   logic         row1_valid;
-  logic [6:0]   row1_atom;
-  logic [6:0]   target_q;
-  logic         target_valid;
-
-  logic         sum_busy;
+  logic [6:0]   row_atom;
   logic [6:0]   target;
+  logic         target_open;
+
   logic         target_ok;
+  logic [L-1:0] match;
+  logic [L-1:0] offer;
   logic [L-1:0] take;
-  logic [767:0] sum_next;
   logic         sum_valid_next;
+  logic         sum_busy_next;
   logic [L-1:0] lane_may_add;
   logic         front_may_add;
   logic         complete_next;
 
-  assign sum_busy = sum_valid & ~complete;
-  assign target = sum_busy ? sum_atom : target_q;
-  assign target_ok = density & (sum_busy | target_valid);
+  assign target_ok = density & target_open;
 
   // One closed set is added per cycle, from the lowest lane that offers one.
-  logic [L-1:0] offer;
-  logic [767:0] take_data;
-
   always_comb begin
     logic taken;
     taken = 1'b0;
-    take_data = acc_data[767:0];
     for (int n = 0; n < L; n++) begin
-      offer[n] = target_ok & acc_valid[n] & (acc_home[7*n +: 7] == target);
+      match[n] = acc_valid[n] & (acc_home[7*n +: 7] == target);
+      offer[n] = target_ok & match[n];
       take[n] = offer[n] & ~taken;
-      if (take[n]) begin
-        take_data = acc_data[768*n +: 768];
-      end
       taken = taken | offer[n];
-      lane_may_add[n] = (acc_valid[n] & (acc_home[7*n +: 7] == target) & ~take[n]) |
+      lane_may_add[n] = (match[n] & ~take[n]) |
                         (open_valid[n] & (open_home[7*n +: 7] == target)) |
                         (flight_any[n] & (flight_head[n] == target));
     end
@@ -163,38 +159,84 @@ module density_commit #(
 
   assign acc_ready = take;
 
-  always_comb begin
-    for (int k = 0; k < 24; k++) begin
-      sum_next[32*k +: 32] = (sum_busy ? sum_q[32*k +: 32] : 32'd0) + take_data[32*k +: 32];
-    end
-  end
-
   assign sum_valid_next = sum_busy | (|take);
   assign front_may_add = (front_valid & (front_home == target)) | (last_valid & (last_home == target) & ~closing);
   assign complete_next = density & sum_valid_next & ~complete & ~|lane_may_add & ~front_may_add;
+  assign sum_busy_next = ~rst & sum_valid_next & ~complete_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_valid <= 1'b0;
       complete <= 1'b0;
+      row0_valid <= 1'b0;
       row1_valid <= 1'b0;
-      target_valid <= 1'b0;
+      target_open <= 1'b0;
     end else begin
       sum_valid <= sum_valid_next;
       complete <= complete_next;
-      row1_valid <= complete;
-      target_valid <= density & oldest_valid & ~complete_next;
+      row0_valid <= complete;
+      row1_valid <= row0_valid;
+      target_open <= sum_busy_next | (density & oldest_valid & ~complete_next);
+    end
+  end
+
+  // The next target is formed a cycle early, so the lane compares start from flops.
+  always_ff @(posedge clk) begin
+    sum_busy <= sum_busy_next;
+    sum_atom <= target;
+    if (~sum_busy_next) begin
+      target <= oldest_home;
+    end
+    if (complete) begin
+      row_atom <= sum_atom;
+    end
+  end
+
+  // STAGED SET
+  // The stage picks its lane by the match alone, which agrees with take
+  // whenever a set is taken, so the wide select skips the take logic.
+  logic [767:0] stage_data;
+  logic [767:0] pick_data;
+
+  always_comb begin
+    logic picked;
+    picked = 1'b0;
+    pick_data = acc_data[767:0];
+    for (int n = 0; n < L; n++) begin
+      if (match[n] & ~picked) begin
+        pick_data = acc_data[768*n +: 768];
+      end
+      picked = picked | match[n];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|take) begin
-      sum_q <= sum_next;
+    if (|acc_valid) begin
+      stage_data <= pick_data;
     end
-    sum_atom <= target;
-    target_q <= oldest_home;
-    if (complete) begin
-      row1_atom <= sum_atom;
+  end
+
+  // SUM WORDS
+  // Each word has its own copy of the stage flags, so that no flag drives all
+  // 768 sum flops. The keep on the process stops synthesis from merging them.
+  for (genvar k = 0; k < 24; k++) begin : g_word
+    logic word_valid;
+    logic word_first;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        word_valid <= 1'b0;
+      end else begin
+        word_valid <= |take;
+      end
+      word_first <= ~sum_busy;
+    end
+
+    always_ff @(posedge clk) begin
+      if (word_valid) begin
+        sum_q[32*k +: 32] <= (word_first ? 32'd0 : sum_q[32*k +: 32]) + stage_data[32*k +: 32];
+      end
     end
   end
 
@@ -209,7 +251,9 @@ module density_commit #(
     end
   end
 
-  assign empty = ~sum_valid & ~row1_valid & ~|flight_any;
+  // Row 1 is still written in the first empty cycle. The per-atom unit reaches
+  // the banks no sooner than four cycles later, and host reads wait for the row.
+  assign empty = ~sum_valid & ~row0_valid & ~|flight_any;
 
   // BANK PORTS
   logic         host_pending;
@@ -220,22 +264,22 @@ module density_commit #(
   logic [383:0] bank_wdata;
   logic [383:0] bank_rdata;
 
-  assign host_issue = host_pending & ~complete & ~row1_valid & ~au_req & ~fetch_req;
+  assign host_issue = host_pending & ~row0_valid & ~row1_valid & ~au_req & ~fetch_req;
 
   always_comb begin
     bank_ce = 1'b1;
     bank_we = 1'b0;
     bank_addr = {mem_addr[11:4]};
     bank_wdata = au_wdata;
-    if (complete) begin
+    if (row0_valid) begin
       bank_we = 1'b1;
-      bank_addr = {sum_atom, 1'b0};
+      bank_addr = {row_atom, 1'b0};
       for (int b = 0; b < 3; b++) begin
         bank_wdata[128*b +: 128] = sum_q[32*(8*b) +: 128];
       end
     end else if (row1_valid) begin
       bank_we = 1'b1;
-      bank_addr = {row1_atom, 1'b1};
+      bank_addr = {row_atom, 1'b1};
       for (int b = 0; b < 3; b++) begin
         bank_wdata[128*b +: 128] = sum_q[32*(8*b + 4) +: 128];
       end

@@ -454,6 +454,34 @@ module meam_tile_tb;
     end
   end
 
+  // DRAIN MONITOR
+  // The phase is followed from the commands taken. A drain command is taken
+  // only when the tile enters DRAIN, and nothing else may move at the west
+  // port until its 256th force beat has been accepted.
+  int monitor_phase = PHASE_IDLE;
+  int drain_beats = 0;
+
+  always @(posedge clk_core) begin : drain_monitor
+    if (!rst_core_n) begin
+      monitor_phase = PHASE_IDLE;
+      drain_beats = 0;
+    end else begin
+      if (monitor_phase == PHASE_DRAIN) begin
+        if (pair_valid && pair_ready) fail($sformatf("pair beat %h taken in DRAIN after %0d force beats", pair_data, drain_beats));
+        if (trip_valid && trip_ready) fail($sformatf("triplet beat %h taken in DRAIN after %0d force beats", trip_data, drain_beats));
+        if (force_valid && force_ready) drain_beats++;
+        if (drain_beats == 256) monitor_phase = PHASE_DONE;
+      end
+
+      if (pair_valid && pair_ready && is_command(pair_data, OP_STEP_START) && (monitor_phase == PHASE_IDLE || monitor_phase == PHASE_DONE)) monitor_phase = PHASE_DENSITY;
+      if (pair_valid && pair_ready && is_command(pair_data, OP_ATOM_PHASE) && monitor_phase == PHASE_DENSITY) monitor_phase = PHASE_FORCE;
+      if (pair_valid && pair_ready && is_command(pair_data, OP_DRAIN) && monitor_phase == PHASE_FORCE) begin
+        monitor_phase = PHASE_DRAIN;
+        drain_beats = 0;
+      end
+    end
+  end
+
   // AHB MONITOR
   bit ahb_error_first = 1'b0;
 
@@ -1466,6 +1494,45 @@ module meam_tile_tb;
       power_on_reset(16, 8);
       run_case(1'b1, 1'b1, PHASE_IDLE, 1'b0, 1'b1);
       finish_case(768, 1'b1, "collisions");
+
+      load_case("sparse");
+      check_plan_against_counts();
+      run_case(1'b1, 1'b1, PHASE_DONE, 1'b1, 1'b1);
+      wait_drained(case_timeout, "sparse");
+      check_fetch_cost("sparse");
+      finish_case(768, 1'b1, "sparse");
+    endtask
+
+    // Two coefficient buffers let the force pass keep the density pass's pace,
+    // except for a frame for each home atom with a single pair. Five more
+    // frames cover the first fetch and the start of the pass.
+    static task automatic check_fetch_cost(string what);
+      int density_segment = case_pass_segment(0, 0);
+      int force_segment = case_pass_segment(1, 0);
+      int single = 0;
+      int count[int];
+      longint density_cycles;
+      longint force_cycles;
+      longint allowed;
+
+      if (density_segment < 0 || force_segment < 0) abort_run({what, ": no density or force pass in the case"});
+      for (int p = (force_segment > 0 ? plan_segment_pair_end[force_segment - 1] : 0); p < plan_segment_pair_end[force_segment]; p++) begin
+        if (stream_pairs[p][127:126] == 2'd0 && stream_pairs[p][87]) begin
+          if (!count.exists(int'(stream_pairs[p][78:72]))) count[int'(stream_pairs[p][78:72])] = 0;
+          count[int'(stream_pairs[p][78:72])]++;
+        end
+      end
+      foreach (count[atom]) if (count[atom] == 1) single++;
+
+      if (!segment_first.exists(case_segment_base + density_segment) || !segment_first.exists(case_segment_base + force_segment)) begin
+        fail({what, ": a pass took no beat"});
+        return;
+      end
+      density_cycles = segment_last[case_segment_base + density_segment] - segment_first[case_segment_base + density_segment] + 1;
+      force_cycles = segment_last[case_segment_base + force_segment] - segment_first[case_segment_base + force_segment] + 1;
+      allowed = density_cycles + 4 * single + 20;
+      $display("%s: density pass %0d cycles, force pass %0d cycles, %0d of %0d home atoms with a single pair, limit %0d", what, density_cycles, force_cycles, single, count.num(), allowed);
+      if (force_cycles > allowed) fail($sformatf("%s: force pass took %0d cycles, more than %0d", what, force_cycles, allowed));
     endtask
 
     // RUN: STALE

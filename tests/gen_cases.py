@@ -553,6 +553,53 @@ def stale(tables):
     assert tile.count["triplets"] == real, "a stale triplet was taken"
 
 
+def sparse(tables):
+    lattice = Lattice(seed=47)
+    rng = random.Random(53)
+    records = []
+
+    # single pairs, guessed next atom alternately right and wrong
+    patterns = [[], None, [], None, None, [], None, []]
+    homes = [0, 1, 3, 4, 5, 9, 10, 40, 41, 42, 44, 90, 91, 100, 125, 126, 127]
+    for n, i in enumerate(homes):
+        j = min(lattice.neighbors(i), key=lambda k: norm(lattice.vector(i, k)))
+        record = lattice.pair(i, j)
+        pattern = patterns[n % len(patterns)]
+        if pattern is not None:
+            record["triplets"] = pattern
+        elif n % 3 == 0:
+            record["triplets"] = random_triplets(rng, 8)
+        records.append(record)
+
+    # one and two pairs in turn
+    for i in range(60, 72):
+        neighbors = sorted(lattice.neighbors(i), key=lambda k: norm(lattice.vector(i, k)))
+        for j in neighbors[:1 + i % 2]:
+            record = lattice.pair(i, j)
+            if i % 3 == 0:
+                record["triplets"] = []
+            records.append(record)
+
+    # scaled displacement at and around -32767 and 32767 on every axis
+    edges = [-32769, -32768, -32767, -32766, -32737, -32736, -32735, 32766, 32767, 32768]
+    for axis in range(3):
+        for n, value in enumerate(edges):
+            for offset in (0, 8, -8):
+                d = [16 * (axis + 1) * (n % 3 - 1)] * 3
+                d[axis] = 16 * value + offset
+                records.append({"home": 110 + axis, "nbr": 128 + 3 * n + (offset % 3),
+                                "d": tuple(d), "triplets": random_triplets(rng, n % 3)})
+        neighbors = sorted(lattice.neighbors(110 + axis), key=lambda k: norm(lattice.vector(110 + axis, k)))
+        records += [lattice.pair(110 + axis, j) for j in neighbors[:2]]
+
+    records.sort(key=lambda record: record["home"])
+    stream = Stream()
+    stream.full_step(records, 11)
+    write_case("sparse", stream, *tables)
+    single = sum(1 for i in set(r["home"] for r in records) if sum(r["home"] == i for r in records) == 1)
+    print(f"  {len({r['home'] for r in records})} home atoms, {single} with a single pair")
+
+
 def main():
     cmin, crange, weights = config_values()
     print(f"amplitudes {[round(a, 4) for a in AMPLITUDE]}, density scale {density_scale():.4f}")
@@ -562,6 +609,7 @@ def main():
     small_atoms()
     collisions(tables)
     stale(tables)
+    sparse(tables)
     return 0
 
 
