@@ -56,9 +56,9 @@ L = 1 with timing repair
 
 To see how much of this the resizer can take, we ran ``repair_timing -setup``
 on the database of the previous run (script in the run folder, not part of
-the flow). After 1,320 moves in about 20 minutes the worst slack had gone from
--1,130 to -307 ps, with the commit's sum path and the lane's quadratic stage
-still at the top. The remaining paths need RTL work: the commit path must be
+the flow). We stopped it after about 4,000 moves in 35 minutes, when the worst
+slack had gone from -1,130 to -209 ps, with the commit's sum path and the
+lane's accumulator chain still at the top. The remaining paths need RTL work: the commit path must be
 split over a register stage, and the lane needs the synthesis change below.
 
 Synthesis script

@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner with
+ideal clocks and estimated parasitics unless noted; area is the die. No run
+has reached routing, so overflow and DRC counts do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synthesis, L = 2
+     - before commit 425febc
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 44,668 of cells and macros
+     - First synthesis and the lane count
+   * - placement, L = 2
+     - before commit 425febc
+     - detailed placement
+     - -1,944
+     - -9,533
+     - not repaired
+     - not routed
+     - not routed
+     - 88,670 (363.7 x 243.8)
+     - Placement runs
+   * - placement, L = 1
+     - 6c48844 with the lane's second round in progress
+     - detailed placement
+     - -1,130
+     - -1,432
+     - -10.6 at FF
+     - not routed
+     - not routed
+     - 54,912 (286.0 x 192.0)
+     - Placement runs
+   * - timing repair, L = 1
+     - as above
+     - placement with repair_timing, stopped
+     - -209
+     - not recorded
+     - not repaired
+     - not routed
+     - not routed
+     - as above
+     - Placement runs
+   * - CI, L = 1
+     - b14fdb4
+     - global placement
+     - not judged (flow constraints, scan enable free)
+     -
+     -
+     - not routed
+     - not routed
+     - core 52,379 (280.4 x 186.8)
+     - this table
