@@ -84,6 +84,20 @@ into ripple-like chains of about 30 logic levels. A plain structural mapping
 
 Commit 36778a9 puts the plain mapping into ``flow/synth.tcl``.
 
-Not run: a placement of the whole tile with the plain mapping and the second
-lane round together (the CI run records its global placement), clock tree,
-routing, and hold repair.
+Commit b14fdb4
+--------------
+
+Commit b14fdb4 has the plain mapping, the lane's second round and the density
+commit's registered target and staged adder. Synthesis gave 139,841 cells
+(27,104 um2 with the macros), and the CI run placed it globally in a core of
+280.4 x 186.8 um at 51.7% (55.0% after global placement), with ``signoff run
+--early`` passing. We then ran the same commit on to detailed placement, but
+the resizer's ``repair_design`` stayed on one net for over 20 minutes at
+22,806 nets remaining, and we stopped it. Timing after global placement, before
+any buffering, is not a useful figure (a valid flop of the commit drives 787
+bank data pins unbuffered). So the whole tile's placed timing for this commit
+is not measured yet. The next run should find the net that stalls the resizer
+(most likely ``scan_en`` or a bank-write valid with several hundred loads) and
+buffer it in the RTL or before ``repair_design``.
+
+Not run: clock tree, routing and hold repair.

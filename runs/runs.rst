@@ -67,4 +67,14 @@ has reached routing, so overflow and DRC counts do not exist yet.
      - not routed
      - not routed
      - core 52,379 (280.4 x 186.8)
-     - this table
+     - Placement runs
+   * - placement, L = 1
+     - b14fdb4
+     - resizing after global placement, stopped
+     - not measured
+     -
+     -
+     - not routed
+     - not routed
+     - as above
+     - Placement runs

@@ -29,7 +29,7 @@ and are estimates.
 | L pairs every 4 cycles (pass rate at least 99%) | 92.93% at L = 1 | bench workload run, e329283 (open, DR-25) |
 | about 50,000 cells | 147,978 synthesized at L = 1 (L = 2 gave 300,323) | first synthesis, runs/first_synthesis.rst (open, DR-24) |
 | 1.5:1 outline at 52% starting utilization | die 286.0 x 192.0 um, 51.8% from synthesis, 55.5% placed | placement, L = 1, runs/placement.rst |
-| setup and hold met at SS with 5% OCV, hold also at FF | placed at SS, before timing repair: WNS -1,130 ps, TNS -1,432 ns, hold -10.6 ps; -209 ps after a trial repair | placement, L = 1 (open) |
+| setup and hold met at SS with 5% OCV, hold also at FF | placed at SS, before timing repair: WNS -1,130 ps, TNS -1,432 ns, hold -10.6 ps; -209 ps after a trial repair | placement, L = 1, RTL of 6c48844 with the lane's second round in progress (open); b14fdb4, with the commit path cut, not yet placed past global placement |
 | each lane stage under 150 ps of slack after routing | not routed; the lane alone after placement has stages from 0 to +366 ps | runs/placement.rst (open) |
 | no datapath register drives more than 16 sinks after routing | not routed; not measured | (open) |
 | SLVT at most 25% of cells | synthesis maps no SLVT; repair not run on the tile | (open) |
