@@ -292,10 +292,25 @@ Faults
        75.8% of the rate.
      - high
      - A two-place waiting list per lane and a start window of six cycles,
-       inside the latency limits, raise the workload to 92.9%. The goal of 99%
-       needs about five cycles less between the last triplet and the lane's
-       accumulator, or a lane that starts on the pair beat and holds its
-       partial results. Open.
+       inside the latency limits, raise the workload to 92.93% (bench workload
+       run, 44e1401). The window is set by the datapath. The factor reaches
+       the lane 14 cycles after the last triplet, and the lane adds its last
+       density words 5 cycles after it takes the factor (the force bank writes
+       9 cycles after), so only starts at ``t_last + 1`` to ``t_last + 6``
+       meet 24 and 28 cycles. The 5 cycles are the recoding of the factor and
+       the four slots in which six multipliers form the 24 products. In the
+       screening unit's own synthesis no triplet stage arrives before 577 ps,
+       so no two stages fit in one cycle.
+
+       Within this window the rule takes every triplet it safely can. With a
+       pair waiting, a pair that completes in the cycle after the lane's slot
+       would start 7 cycles later, so ``trip_ready`` falls there, and a triplet
+       that turns out not to be the last then costs a cycle. A trial build of
+       44e1401 with an eight-cycle window, which breaks both latency limits,
+       gave 96.80%. 99% needs about five cycles less from the last triplet to
+       the accumulator and to the force bank, together with a third waiting
+       place, or a lane that holds a started pair's partial results until its
+       factor arrives. Open.
      - Workload run (pass-rate figure), latency test
    * - DR-26
      - The placed lane misses 889 ps

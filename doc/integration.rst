@@ -207,6 +207,13 @@ ASAP7 scan flop has an inverting output, so the pattern seen at ``scan_out``
 is the input pattern inverted once per flop. The chain lengths are given with
 the netlist. In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
+``scan_en`` and ``test_mode`` are static pins: the tester changes them only
+with both clocks stopped for at least one shift period (10 ns), between shift
+and capture, and the chip holds them at 0 in function. No sign-off mode times
+a change on them at speed; each mode holds them by case analysis. The block
+bounds their paths to 2.5 ns, a quarter of the shift period, so that their
+buffer trees settle well inside the time the tester leaves.
+
 
 Power feed
 ----------

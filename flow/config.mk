@@ -44,5 +44,6 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
-export POST_GLOBAL_PLACE_TCL = flow/supplies.tcl
+# Nets of large fanout get buffer trees by location before the resizer sees them (see the script).
+export POST_GLOBAL_PLACE_TCL = flow/fanout_tree.tcl
 export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
