@@ -57,27 +57,40 @@ module atom_unit (
   logic [6:0]         density_step;
   logic [2:0]         density_group;
   logic [6:0]         coefficient_step;
+  logic [4:0]         next_slot;
   logic               issue_valid;
   operation_t         issue_op;
   logic [4:0]         issue_slot;
   logic [1:0]         issue_word;
+  logic [23:0]        issue_pick;        // one-hot read of word_store
+  logic [8:0]         weight_pick;       // one-hot weight class
+  logic [15:0]        weight_term [9];
+  logic signed [15:0] issue_weight;      // w of the slot's class
 
   logic signed [23:0] group_buffer [4];  // r16 of the group's words
   logic               group_read;
   logic [1:0]         read_bank;
   logic [2:0]         read_delay;        // group reads in flight
-  logic [1:0]         bank_delay [3];
+  logic [1:0]         bank_delay [2];
+  logic [2:0]         bank_pick [2];     // one-hot bank, two copies
+  logic signed [31:0] bank_word [4];
   logic signed [23:0] r16;
-  logic signed [15:0] weight;
-  logic signed [27:0] weight_negated;
+  logic [27:0]        pick_group [6];
+  logic [27:0]        picked_word;
   logic signed [31:0] slope;            // Fs
   logic signed [31:0] value;            // Fv
 
   logic               s1_valid;
   operation_t         s1_op;
   logic [4:0]         s1_slot;
+  logic signed [27:0] operand_b;
+  logic [13:0]        recode_one;
+  logic [13:0]        recode_two;
+  logic [13:0]        recode_negative;
   logic signed [31:0] s1_a;
-  logic signed [27:0] s1_b;
+  logic [13:0]        s1_one;           // Booth digits of the second operand
+  logic [13:0]        s1_two;
+  logic [13:0]        s1_negative;
   logic [59:0]        partial_sum;
   logic [59:0]        partial_carry;
 
@@ -114,6 +127,7 @@ module atom_unit (
   logic [6:0]         embedding_addr;
   logic [63:0]        embedding_wdata;
   logic [63:0]        embedding_rdata;
+  logic [5:0]         row_select;        // copies of au_addr[0]
   logic               derivative_write;
   logic               derivative_request;
   logic               derivative_ce;
@@ -211,6 +225,16 @@ module atom_unit (
 
   // Four weight products, then the squares of the same four words: each -v
   // leaves the multiplier just in time for its square.
+  always_comb begin
+    if (counter <= 7'(LAST_DENSITY)) begin
+      next_slot = {density_group, density_step[1:0]};
+    end else if (counter == 7'(ENERGY_ISSUE)) begin
+      next_slot = '0;
+    end else begin
+      next_slot = coefficient_step[4:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (counter <= 7'(LAST_DENSITY)) begin
       if (density_step[2]) begin
@@ -218,17 +242,35 @@ module atom_unit (
       end else begin
         issue_op <= OP_WEIGHT;
       end
-      issue_slot <= {density_group, density_step[1:0]};
       issue_word <= density_step[1:0];
     end else if (counter == 7'(ENERGY_ISSUE)) begin
       issue_op <= OP_ENERGY;
-      issue_slot <= '0;
       issue_word <= '0;
     end else begin
       issue_op <= OP_COEFFICIENT;
-      issue_slot <= coefficient_step[4:0];
       issue_word <= '0;
     end
+    issue_slot <= next_slot;
+  end
+
+  // The word select and the weight are picked here from the counter, so that
+  // the operand registers see only a short select.
+  always_comb begin
+    weight_pick = '0;
+    for (int k = 0; k < 24; k++) begin
+      weight_pick[weight_class(5'(k))] = weight_pick[weight_class(5'(k))] | (next_slot == 5'(k));
+    end
+    for (int c = 0; c < 9; c++) begin
+      weight_term[c] = weights[16 * c +: 16] & {16{weight_pick[c]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 24; k++) begin
+      issue_pick[k] <= next_slot == 5'(k);
+    end
+    issue_weight <= ((weight_term[0] | weight_term[1]) | (weight_term[2] | weight_term[3])) |
+                    ((weight_term[4] | weight_term[5]) | (weight_term[6] | weight_term[7])) | weight_term[8];
   end
 
   // GROUP BUFFER
@@ -248,7 +290,6 @@ module atom_unit (
   always_ff @(posedge clk) begin
     bank_delay[0] <= read_bank;
     bank_delay[1] <= bank_delay[0];
-    bank_delay[2] <= bank_delay[1];
   end
 
   // r16 = SAT_s24(RNE(rho, 4)). The range check runs beside the increment;
@@ -268,18 +309,49 @@ module atom_unit (
     return rounded;
   endfunction
 
+  // Two copies of the bank select, one for words 0 and 1 and one for words 2
+  // and 3, so that no select drives all 96 buffer flops. They differ in their
+  // load condition, so that synthesis does not merge them.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 3; b++) begin
+      bank_pick[0][b] <= bank_delay[1] == 2'(b);
+    end
+    if (read_delay[1]) begin
+      for (int b = 0; b < 3; b++) begin
+        bank_pick[1][b] <= bank_delay[1] == 2'(b);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      bank_word[j] = (au_rdata[32 * j +: 32] & {32{bank_pick[j / 2][0]}}) |
+                     (au_rdata[128 + 32 * j +: 32] & {32{bank_pick[j / 2][1]}}) |
+                     (au_rdata[256 + 32 * j +: 32] & {32{bank_pick[j / 2][2]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (read_delay[2]) begin
       for (int j = 0; j < 4; j++) begin
-        group_buffer[j] <= scaled_density(au_rdata[128 * bank_delay[2] + 32 * j +: 32]);
+        group_buffer[j] <= scaled_density(bank_word[j]);
       end
     end
   end
 
   // OPERANDS
+  // The stored word is picked by a balanced AND-OR of the one-hot select.
+  always_comb begin
+    for (int g = 0; g < 6; g++) begin
+      pick_group[g] = ((word_store[4 * g] & {28{issue_pick[4 * g]}}) |
+                       (word_store[4 * g + 1] & {28{issue_pick[4 * g + 1]}})) |
+                      ((word_store[4 * g + 2] & {28{issue_pick[4 * g + 2]}}) |
+                       (word_store[4 * g + 3] & {28{issue_pick[4 * g + 3]}}));
+    end
+    picked_word = (pick_group[0] | pick_group[1] | pick_group[2]) | (pick_group[3] | pick_group[4] | pick_group[5]);
+  end
+
   assign r16 = group_buffer[issue_word];
-  assign weight = weights[16 * weight_class(issue_slot) +: 16];
-  assign weight_negated = -28'(weight);
   assign value = embedding_rdata[31:0];
   assign slope = embedding_rdata[63:32];
 
@@ -292,36 +364,45 @@ module atom_unit (
     end
   end
 
+  // The second operand is Booth recoded before its register, so that the
+  // digit selects start the partial products from flops.
+  always_comb begin
+    case (issue_op)
+      OP_WEIGHT: operand_b = -28'(issue_weight);
+      OP_ENERGY: operand_b = {13'd0, fraction};
+      default:   operand_b = picked_word;
+    endcase
+  end
+
+  lane_recode #(.BOOTH(28)) u_recode (
+    .multiplier (operand_b),
+    .one        (recode_one),
+    .two        (recode_two),
+    .negative   (recode_negative)
+  );
+
   always_ff @(posedge clk) begin
     if (issue_valid) begin
       s1_op <= issue_op;
       s1_slot <= issue_slot;
-      case (issue_op)
-        OP_WEIGHT: begin
-          s1_a <= 32'(r16);
-          s1_b <= weight_negated;
-        end
-        OP_SQUARE: begin
-          s1_a <= 32'(r16);
-          s1_b <= word_store[issue_slot];
-        end
-        OP_ENERGY: begin
-          s1_a <= slope;
-          s1_b <= {13'd0, fraction};
-        end
-        default: begin
-          s1_a <= slope;
-          s1_b <= word_store[issue_slot];
-        end
-      endcase
+      if (issue_op == OP_WEIGHT || issue_op == OP_SQUARE) begin
+        s1_a <= 32'(r16);
+      end else begin
+        s1_a <= slope;
+      end
+      s1_one <= recode_one;
+      s1_two <= recode_two;
+      s1_negative <= recode_negative;
     end
   end
 
   // STAGE 2, PARTIAL PRODUCTS IN CARRY-SAVE FORM
-  lane_booth #(.MCAND(32), .BOOTH(28), .WIDTH(60)) u_booth (
+  lane_booth_digits #(.MCAND(32), .BOOTH(28), .WIDTH(60)) u_digits (
     .alternate  (1'b0),
     .mcand      (s1_a),
-    .multiplier (s1_b),
+    .one        (s1_one),
+    .two        (s1_two),
+    .negative   (s1_negative),
     .sum        (partial_sum),
     .carry      (partial_carry)
   );
@@ -454,9 +535,20 @@ module atom_unit (
     end
   end
 
+  // Copies of the row bit select the write data, two words each, so that
+  // au_addr[0] does not drive all 336 selects.
+  for (genvar c = 0; c < 6; c++) begin : g_row_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (bank_request) begin
+        row_select[c] <= bank_write ? counter == 7'(WRITE_ROW1) : counter[5:3] >= 3'd3;
+      end
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 12; j++) begin
-      au_wdata[32 * j +: 32] = 32'(word_store[12 * au_addr[0] + j]);
+      au_wdata[32 * j +: 32] = 32'(row_select[j / 2] ? word_store[12 + j] : word_store[j]);
     end
   end
 

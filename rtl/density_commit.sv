@@ -324,14 +324,28 @@ module density_commit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    mask_return <= {mask_return[0], written[au_addr[7:1]]};
+  // The host word is picked by a balanced AND-OR of a one-hot decode, since
+  // mem_addr arrives late from the tile control.
+  logic [11:0] word_pick;
+  logic [31:0] word_term [12];
+  logic [31:0] host_word;
+
+  always_comb begin
     for (int b = 0; b < 3; b++) begin
       for (int w = 0; w < 4; w++) begin
-        if (host_return[1] & (mem_addr[13:12] == b[1:0]) & (mem_addr[3:2] == w[1:0])) begin
-          mem_rdata <= bank_rdata[128*b + 32*w +: 32];
-        end
+        word_pick[4*b + w] = (mem_addr[13:12] == b[1:0]) & (mem_addr[3:2] == w[1:0]);
+        word_term[4*b + w] = bank_rdata[128*b + 32*w +: 32] & {32{word_pick[4*b + w]}};
       end
+    end
+    host_word = ((word_term[0] | word_term[1]) | (word_term[2] | word_term[3])) |
+                ((word_term[4] | word_term[5]) | (word_term[6] | word_term[7])) |
+                ((word_term[8] | word_term[9]) | (word_term[10] | word_term[11]));
+  end
+
+  always_ff @(posedge clk) begin
+    mask_return <= {mask_return[0], written[au_addr[7:1]]};
+    if (host_return[1] & (mem_addr[13:12] != 2'd3)) begin
+      mem_rdata <= host_word;
     end
   end
 

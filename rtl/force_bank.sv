@@ -137,8 +137,7 @@ module force_bank #(
   logic [119:0] s2_data;
   logic         s2_pair;
   logic [1:0]   s2_lane;
-  logic         s2_recorded;
-  logic [1:0]   s2_forward;
+  logic [3:0]   base_pick [2];  // s3 sum, s4 sum, macros 0 and 1, macros 2 and 3
 
   // S3 AND S4 FORWARDING
   logic         s3_valid;
@@ -147,9 +146,20 @@ module force_bank #(
   logic [119:0] s4_sum;
 
   logic [255:0] recorded;
+  logic         forward_s3;
+  logic         forward_s4;
+  logic         read_kept;
+  logic [3:0]   base_next;
   logic [119:0] s2_base;
   logic [119:0] s2_sum;
   logic [119:0] read_record;
+  logic         read_enable;
+  logic [7:0]   read_atom;
+  logic         read_half_d1;
+  logic         read_half_d2;
+  logic [63:0]  rdata [4];
+  logic [119:0] read_low;
+  logic [119:0] read_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -165,6 +175,13 @@ module force_bank #(
 
   // The sum is written in the cycle it is formed. A read misses the writes of
   // the two updates issued just before it, so their sums are forwarded.
+  // The base of the sum is chosen in S1 as a one-hot select, so that S2 has
+  // only an AND-OR in front of the adders.
+  assign forward_s3 = s2_valid & (s2_atom == s1_atom);
+  assign forward_s4 = s3_valid & (s3_atom == s1_atom);
+  assign read_kept = ~forward_s3 & ~forward_s4 & recorded[s1_atom];
+  assign base_next = {read_kept & read_half_d1, read_kept & ~read_half_d1, ~forward_s3 & forward_s4, forward_s3};
+
   always_ff @(posedge clk) begin
     s1_atom <= s0_atom;
     s1_data <= s0_data;
@@ -174,23 +191,27 @@ module force_bank #(
     s2_data <= s1_data;
     s2_pair <= s1_pair;
     s2_lane <= s1_lane;
-    s2_recorded <= recorded[s1_atom];
-    s2_forward[0] <= s2_valid & (s2_atom == s1_atom);
-    s2_forward[1] <= s3_valid & (s3_atom == s1_atom);
     s3_atom <= s2_atom;
     s3_sum <= s2_sum;
     s4_sum <= s3_sum;
   end
 
+  // Two copies of the select, one for bits 59:0 and one for bits 119:60, so
+  // that none drives all 120 bits. The second loads only with an update, so
+  // that synthesis does not merge them; the base is used only with one.
+  always_ff @(posedge clk) begin
+    base_pick[0] <= base_next;
+    if (s1_valid) begin
+      base_pick[1] <= base_next;
+    end
+  end
+
   always_comb begin
-    if (s2_forward[0]) begin
-      s2_base = s3_sum;
-    end else if (s2_forward[1]) begin
-      s2_base = s4_sum;
-    end else if (s2_recorded) begin
-      s2_base = read_record;
-    end else begin
-      s2_base = '0;
+    for (int h = 0; h < 2; h++) begin
+      s2_base[60*h +: 60] = (s3_sum[60*h +: 60] & {60{base_pick[h][0]}}) |
+                            (s4_sum[60*h +: 60] & {60{base_pick[h][1]}}) |
+                            (read_low[60*h +: 60] & {60{base_pick[h][2]}}) |
+                            (read_high[60*h +: 60] & {60{base_pick[h][3]}});
     end
     for (int c = 0; c < 3; c++) begin
       s2_sum[40*c +: 40] = s2_base[40*c +: 40] + s2_data[40*c +: 40];
@@ -264,12 +285,6 @@ module force_bank #(
 
   // MACROS
   // Word 0 of atom a sits in macro {a[7], 0}, word 1 in {a[7], 1}.
-  logic       read_enable;
-  logic [7:0] read_atom;
-  logic       read_half_d1;
-  logic       read_half_d2;
-  logic [63:0] rdata [4];
-
   assign read_enable = s0_valid | drain_issue;
   assign read_atom = drain_issue ? drain_atom[7:0] : s0_atom;
 
@@ -293,6 +308,8 @@ module force_bank #(
     );
   end
 
-  assign read_record = read_half_d2 ? {rdata[3][55:0], rdata[2]} : {rdata[1][55:0], rdata[0]};
+  assign read_low = {rdata[1][55:0], rdata[0]};
+  assign read_high = {rdata[3][55:0], rdata[2]};
+  assign read_record = read_half_d2 ? read_high : read_low;
 
 endmodule

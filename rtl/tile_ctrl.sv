@@ -381,9 +381,19 @@ module tile_ctrl #(
   end
 
   // CONTROL AND CONFIGURATION REGISTERS
-  logic host_write_ok;
+  // Each write strobe is decoded from the address on its own instead of
+  // through access_error, which it agrees with for every mapped register, to
+  // keep the error logic out of the enables of the 190 register flops.
+  logic register_write;
+  logic [8:0] weight_write;
 
-  assign host_write_ok = host_register & host_write & ~access_error;
+  assign register_write = host_req & ~host_waiting & host_write & addr_aligned & space_register;
+
+  always_comb begin
+    for (int w = 0; w < 9; w++) begin
+      weight_write[w] = register_write & held_q & (host_addr[7:2] == 6'(8 + w));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -397,20 +407,20 @@ module tile_ctrl #(
       end
     end else begin
       held_q <= hold_q & ((phase_q == IDLE) | (phase_q == DONE)) & ~step_ready & ~cmd_fire;
-      if (host_write_ok & is_ctrl) begin
+      if (register_write & is_ctrl) begin
         hold_q <= host_wdata[0];
       end
-      if (host_write_ok & is_status_clear & host_wdata[1]) begin
+      if (register_write & is_status_clear & host_wdata[1]) begin
         abort_q <= 1'b0;
       end
-      if (host_write_ok & is_cmin) begin
+      if (register_write & held_q & is_cmin) begin
         cmin_q <= host_wdata[11:0];
       end
-      if (host_write_ok & is_crange) begin
+      if (register_write & held_q & is_crange) begin
         crange_q <= host_wdata[11:0];
       end
       for (int w = 0; w < 9; w++) begin
-        if (host_write_ok & is_weight & (weight_index == w[3:0])) begin
+        if (weight_write[w]) begin
           weight_q[w] <= host_wdata[15:0];
         end
       end
