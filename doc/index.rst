@@ -2,7 +2,7 @@ MEAM tile documents
 ===================
 
 The MEAM tile is the angular-density and force block of the molecular-dynamics
-die, hardened on ASAP7 at 1.125 GHz. We keep its design in the documents
+die, hardened on ASAP7 at 1.125 GHz. Its design is kept in the documents
 below, the specification first.
 
 .. list-table::

@@ -88,7 +88,7 @@ input goes to a register next to its pin.
      - 355 ps
      - 507 ps
      - The abutting neighbor launches its valid and data from registers within
-       355 ps, and needs at most 355 ps from our ready pin to its capture
+       355 ps, and needs at most 355 ps from the tile's ready pin to its capture
        register.
    * - force output
      - clk_core, 889 ps
@@ -108,7 +108,7 @@ The share left for the tile is the period less the external delay and the
 setup uncertainty (27 ps on clk_core, 60 ps on clk_fab). The tile also carries
 5% OCV on its own paths. ``rst_fab_n`` is timed as an AHB input with the host
 group. ``rst_core_n`` is asynchronous and needs no timing from the chip. The budgets assume that
-the chip's clock tree keeps the skew between our ``clk_core`` pin and the
+the chip's clock tree keeps the skew between the tile's ``clk_core`` pin and the
 neighbor's small, and any skew between them comes out of the neighbor's share.
 
 .. list-table:: Drivers and loads assumed at the pins
@@ -223,7 +223,7 @@ full height at about 10.8 um pitch per net. The chip's M8 straps run east to
 west across them, and the vias where they cross are the only feeds of the
 block.
 
-We assume M8 straps at 20 um pitch per net, with VDD and VSS alternating every
+The block assumes M8 straps at 20 um pitch per net, with VDD and VSS alternating every
 10 um. Over the block's height that gives about seven feeds of each net on
 every M7 strap, and no point of a strap lies more than 10 um from a feed. The
 drop then stays in the block's own lower layers, where the block controls it.

@@ -3,7 +3,7 @@ MEAM tile plan
 
 The MEAM tile is one flat block, ``meam_tile``, that computes the angular
 partial densities, the embedding terms and the angular forces of one
-interaction tile. We harden it once on ASAP7 for 1.125 GHz, and the die places
+interaction tile. It is hardened once on ASAP7 for 1.125 GHz, and the die places
 it 32 times. The neighbor-list engine abuts it on the west and the
 force-reduction ring lies farther east. The plan was about 50,000 standard
 cells and ten SRAM macros, with the lane count L (1 to 3) as the sizing
@@ -234,7 +234,7 @@ long path is cut by moving logic between stages, never by adding one.
 The displacement operands and the pass select fan out to every multiplier of a
 lane, so each lane registers its own copy of them. Placed timing then clones
 any datapath register with more than 16 sinks, and equivalence checks the
-clones. We synthesize with LVT cells and let placed timing swap to SLVT only
+clones. Synthesis uses LVT cells and let placed timing swap to SLVT only
 where a path needs it, to stay within the 25% SLVT share.
 
 
@@ -249,7 +249,7 @@ The lane count then follows from
 
    cells(L) = cells(common) + L * cells(lane)
 
-and we choose the L in 1 to 3 whose total comes nearest 50,000 cells. The ten
+and the L chosen is the one in 1 to 3 whose total comes nearest 50,000 cells. The ten
 macros have 1,415 input pins. Without the 14 clock pins and the 256 write-mask
 pins of the force bank, which are tied, 1,145 inputs are driven from flops and
 can need hold buffers, so they are counted in the budget. The figures and the
@@ -268,7 +268,7 @@ synthesized cells and the macros fill 52% of the core.
    height    = sqrt(core area / 1.5)
    width     = 1.5 * height
 
-The cell area is an estimate until the first synthesis. We plan with about
+The cell area is an estimate until the first synthesis. The plan takes about
 0.14 um2 per cell (one cell in five a scan flop of 0.36 um2, the rest near
 0.09 um2), so about 7,000 um2 for 50,000 cells, which gives a core of about
 28,760 um2, or 208 x 138.5 um. The first synthesis at L = 1 gave 19,440 um2
@@ -420,7 +420,7 @@ opens both kinds of gate. When idle only the root tree, the input handshakes,
 the control and the AHB address decode toggle, so that idle power can stay
 within 15% of full load.
 
-We aim for an insertion delay of about 200 ps at SS, balanced between gated and
+The aim is an insertion delay of about 200 ps at SS, balanced between gated and
 ungated sinks. This is a planning figure, and the port budgets below absorb it.
 The commit's root gate needs care.
 

@@ -212,7 +212,7 @@ Cases
 workload
 ~~~~~~~~
 
-We take 128 home atoms in a bcc block of 4 by 4 by 4 cells, periodic in x and y,
+The case takes 128 home atoms in a bcc block of 4 by 4 by 4 cells, periodic in x and y,
 with two halo layers above and below (64 halo atoms at odd indices from 129 to
 255). Every home atom has its 14 first and second neighbors, in random order.
 The scheduler sends the third atoms that can screen the pair, one atom outside

@@ -6,7 +6,7 @@ only. It was written from the specification and the interface note, and it
 takes its expected values from the test cases that the reference model
 computes (see the note MEAM tile test cases). Every run ends with ``BENCH PASS``
 or ``BENCH FAIL`` on its last line, and a failure is also raised with
-``$error``. A latency test of our own, ``latency_tb``, probes inside the design
+``$error``. A latency test of the project's own, ``latency_tb``, probes inside the design
 and is not part of sign-off.
 
 
@@ -179,7 +179,7 @@ design. Without those two Verilator options the design starts from zeros.
 Reset expectations
 ------------------
 
-After a core reset we expect the following, from the interface note, section
+After a core reset the bench expects the following, from the interface note, section
 Resets.
 
 - ``pair_ready`` is high at the fifth clk_core edge after ``rst_core_n`` rises.

@@ -32,6 +32,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 2
+# The stock floorplan step repairs timing before placement: with no wires and the large-fanout nets not yet buffered
+# it read -3.2 ns, ran for over ten minutes and could only size up and swap to SLVT. Placement repair takes timing
+# instead, so that step only removes synthesis buffers here.
+export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export PDN_TCL = flow/pdn.tcl

@@ -1,7 +1,7 @@
 First synthesis and the lane count
 ==================================
 
-We synthesized the full tile with the project's synthesis script
+The full tile was synthesized with the project's synthesis script
 (``flow/synth.tcl``, ASAP7 at the slow corner, LVT first, register-level clock
 gates ahead of ``dfflibmap``) at the planned L = 2, counted cells by unit, and
 then again at L = 1. The counts are Yosys's ``stat`` after mapping, from
@@ -47,7 +47,7 @@ then again at L = 1. The counts are Yosys's ``stat`` after mapping, from
 At L = 1 the netlist has 17,140 flip-flops and 159 clock gates. Scan adds no
 cell, since every flop is swapped one for one to an SDFH flop after the
 floorplan. Hold buffers at the macro inputs are not in these counts. The kit's
-SRAM pins need about 50 ps of hold at every corner, and we estimate two to
+SRAM pins need about 50 ps of hold at every corner, and the estimate is two to
 three buffers on each of the 1,145 macro inputs that carry data, about 2,300 to
 3,500 cells. The placement runs record what the resizer adds.
 

@@ -11,7 +11,7 @@ First placement at L = 2
 
 The first full synthesis gave 300,323 cells, and placement at 52% utilization
 needed a die of 363.7 x 243.8 um. Timing-driven global placement ran for over
-25 minutes in its rebuffering pass without progress, so we turned it off
+25 minutes in its rebuffering pass without progress, so it is off
 (``GPL_TIMING_DRIVEN = 0``). After detailed placement:
 
 .. code-block:: text
@@ -54,9 +54,9 @@ any hold repair.
 L = 1 with timing repair
 ------------------------
 
-To see how much of this the resizer can take, we ran ``repair_timing -setup``
+To see how much of this the resizer can take, ``repair_timing -setup`` ran
 on the database of the previous run (script in the run folder, not part of
-the flow). We stopped it after about 4,000 moves in 35 minutes, when the worst
+the flow). It was stopped after about 4,000 moves in 35 minutes, when the worst
 slack had gone from -1,130 to -209 ps, with the commit's sum path and the
 lane's accumulator chain still at the top. The remaining paths need RTL work: the commit path must be
 split over a register stage, and the lane needs the synthesis change below.
@@ -91,9 +91,9 @@ Commit b14fdb4 has the plain mapping, the lane's second round and the density
 commit's registered target and staged adder. Synthesis gave 139,841 cells
 (27,104 um2 with the macros), and the CI run placed it globally in a core of
 280.4 x 186.8 um at 51.7% (55.0% after global placement), with ``signoff run
---early`` passing. We then ran the same commit on to detailed placement, but
+--early`` passing. The same commit then went on to detailed placement, but
 the resizer's ``repair_design`` stayed on one net for over 20 minutes at
-22,806 nets remaining, and we stopped it. Timing after global placement, before
+22,806 nets remaining, and it was stopped. Timing after global placement, before
 any buffering, is not a useful figure (a valid flop of the commit drives 787
 bank data pins unbuffered). So the whole tile's placed timing for this commit
 is not measured yet. The next run should find the net that stalls the resizer
