@@ -204,6 +204,17 @@ uses it has started and 12 cycles have passed, so with two buffers an atom with
 a single pair costs a frame. Command beats go to ``tile_ctrl``, which decides
 when they are taken.
 
+The oldest queued pair is held in registers, so ``scr_pair_d`` is either that
+register or the pair beat at the port, selected by a register. The later queued
+pairs and each lane's waiting pairs are kept in order of arrival, with place 0
+next to leave, so no read pointer selects data. The ready registers see lane
+terms formed from registers for a lane with and without a completion in the
+current cycle, and the triplet and pair taken in that cycle only select among
+them. Wide data selects are split between a state register and an inverted
+copy of it, to keep their fanout near 64. ``tests/unit/dispatch/synthesize``
+synthesizes the unit alone with the flow's mapping and reports its slack by
+path group and the nets of more than 64 loads.
+
 density_commit
 ~~~~~~~~~~~~~~
 

@@ -150,17 +150,31 @@ module lane_dispatch #(
   assign command_busy = take_command | cmd_fire;
 
   // QUEUE, SCREENING AND WAITING STATE
-  logic [71:0] queue_d    [QUEUE_DEPTH];
-  logic [6:0]  queue_home [QUEUE_DEPTH];
-  logic [7:0]  queue_nbr  [QUEUE_DEPTH];
-  logic [7:0]  queue_tag  [QUEUE_DEPTH];
-  logic [1:0]  queue_lane [QUEUE_DEPTH];
-  logic [1:0]  queue_read;
-  logic [1:0]  queue_write;
-  logic [2:0]  queue_count;
-  logic [QUEUE_DEPTH-1:0] queue_used;
+  // The oldest queued pair is held in the head registers, so screening takes
+  // it without a read select. The later pairs wait in the body in order of
+  // arrival, the oldest in place 0.
+  localparam int BODY_DEPTH = QUEUE_DEPTH - 1;
+
+  logic        head_valid;
+  // Each wide data select is split between a state register and an inverted
+  // copy of it, which synthesis cannot merge back.
+  logic        head_empty;              // inverted copy of head_valid
+  logic [71:0] head_d;
+  logic [6:0]  head_home;
+  logic [7:0]  head_nbr;
+  logic [7:0]  head_tag;
+  logic [1:0]  head_lane;
+
+  logic [71:0] body_d    [BODY_DEPTH];
+  logic [6:0]  body_home [BODY_DEPTH];
+  logic [7:0]  body_nbr  [BODY_DEPTH];
+  logic [7:0]  body_tag  [BODY_DEPTH];
+  logic [1:0]  body_lane [BODY_DEPTH];
+  logic [BODY_DEPTH-1:0] body_used;
+  logic [BODY_DEPTH-1:0] body_free;    // inverted copy of body_used
 
   logic        screen_valid;
+  logic        screen_empty;            // inverted copy of screen_valid
   logic [6:0]  screen_home;
   logic [7:0]  screen_nbr;
   logic [7:0]  screen_tag;
@@ -168,15 +182,15 @@ module lane_dispatch #(
   logic [1:0]  screen_lane;
   logic        screen_coef;
 
-  // Two waiting pairs per lane, head at wait_read.
+  // Two waiting pairs per lane, the next to start in place 0.
   logic [71:0]  wait_d    [L][2];
   logic [6:0]   wait_home [L][2];
   logic [7:0]   wait_nbr  [L][2];
   logic         wait_coef [L][2];
   logic         wait_close [L][2];
   logic [1:0]   wait_count [L];
-  logic [L-1:0] wait_read;
-  logic [L-1:0] wait_write;
+  logic [L-1:0] wait_full;              // wait_count == 2
+  logic [L-1:0] wait_room;              // inverted copy of wait_full
 
   logic [1:0]   lane_next;
   logic [1:0]   lane_after;
@@ -198,10 +212,9 @@ module lane_dispatch #(
   logic       head_sel;
   logic       beat_hit;
   logic       beat_sel;
-  logic [6:0] head_home;
   logic [2:0] due_next [2];
+  logic [2:0] due_soon [2];
 
-  assign head_home = queue_home[queue_read];
   assign head_hit = (coef_have[0] & (coef_atom[0] == head_home)) | (coef_have[1] & (coef_atom[1] == head_home));
   assign head_sel = coef_have[1] & (coef_atom[1] == head_home);
   assign beat_hit = (coef_have[0] & (coef_atom[0] == beat_home)) | (coef_have[1] & (coef_atom[1] == beat_home));
@@ -223,49 +236,78 @@ module lane_dispatch #(
   // SCREENING ORDER
   // A pair beat taken while the queue is empty goes straight into screening
   // when the screening stage is free in the same cycle.
-  logic       queue_empty;
+  logic       queue_full;
+  logic       body_empty;
+  logic       head_go;
+  logic       beat_go;
   logic       screen_free;
   logic       load_head;
   logic       load_beat;
   logic       load_queue;
   logic       push_queue;
-  logic [2:0] queue_count_next;
   logic       screen_next_valid;
-  logic [1:0] screen_next_lane;
   logic [1:0] frame_next;
 
-  assign queue_empty = queue_count == 3'd0;
+  assign queue_full = head_valid & (&body_used);
+  assign body_empty = ~|body_used;
+  assign head_go = pass_phase & head_valid & (in_density | head_hit);
+  assign beat_go = in_density | beat_hit;
   assign screen_free = ~screen_valid | last_taken;
-  assign load_head = pass_phase & screen_free & ~queue_empty & (in_density | head_hit);
-  assign load_beat = pass_phase & screen_free & queue_empty & take_pair & (in_density | beat_hit);
+  assign load_head = head_go & screen_free;
+  assign load_beat = pass_phase & screen_free & ~head_valid & take_pair & beat_go;
   assign load_queue = load_head | load_beat;
   assign push_queue = take_pair & ~load_beat;
-  assign queue_count_next = queue_count + {2'd0, push_queue} - {2'd0, load_head};
   assign screen_next_valid = load_queue | (screen_valid & ~last_taken);
-  assign screen_next_lane = load_head ? queue_lane[queue_read] : (load_beat ? lane_next : screen_lane);
   assign frame_next = frame + 2'd1;
 
   // LANE WAITING LISTS
+  // A pair completes from screening (its last triplet) or at the port (a
+  // pair without third atoms, taken only while screening is empty), so the
+  // screening register tells the two apart.
   logic [L-1:0] complete;
   logic [1:0]   wait_count_next [L];
   logic [L-1:0] start_next;
-  logic [L-1:0] lane_fits;
-  logic [3:0]   lane_start_in [L];
+  logic [6:0]   incoming_home;
+  logic         incoming_coef;
 
-  // A pair that completes in the next cycle starts at the (M+1)-th slot of
-  // its lane after it, M being the pairs still waiting then, so it fits the
-  // window when d + 4M <= WINDOW for the distance d to the lane's next slot.
+  assign incoming_home = screen_empty ? beat_home : screen_home;
+  assign incoming_coef = screen_empty ? beat_sel : screen_coef;
+
   always_comb begin
-    logic [1:0] later;
-    logic [2:0] distance;
     for (int n = 0; n < L; n++) begin
       complete[n] = (last_taken & (screen_lane == n[1:0])) | (take_none & (lane_next == n[1:0]));
       wait_count_next[n] = wait_count[n] - {1'b0, prep_start[n]} + {1'b0, complete[n]};
       start_next[n] = pass_phase & (wait_count_next[n] != 2'd0) & (frame_next == n[1:0]);
-      later = wait_count_next[n] - {1'b0, start_next[n]};
-      distance = {1'b0, 2'(n[1:0] - frame_next - 2'd1)} + 3'd1;
-      lane_start_in[n] = {1'b0, distance} + ((later == 2'd0) ? 4'd0 : 4'd4);
-      lane_fits[n] = (later == 2'd0) | ((later == 2'd1) & (int'(lane_start_in[n]) <= WINDOW));
+    end
+  end
+
+  // A pair that completes in the next cycle starts at the (M+1)-th slot of
+  // its lane after it, M being the pairs still waiting then, so it fits the
+  // window when d + 4M <= WINDOW for the distance d to the lane's next slot.
+  // The terms are formed from registers for a lane that completes no pair in
+  // this cycle (index 0) and for one that completes a pair (index 1), and the
+  // late completion only selects between them.
+  logic [L-1:0] lane_fits [2];
+  logic [L-1:0] lane_due_ok [2][2];     // start no earlier than the buffer's rows
+
+  always_comb begin
+    logic [1:0] count;
+    logic       start;
+    logic [1:0] later;
+    logic [2:0] distance;
+    logic [3:0] start_in;
+    for (int n = 0; n < L; n++) begin
+      for (int c = 0; c < 2; c++) begin
+        count = wait_count[n] - {1'b0, prep_start[n]} + 2'(c);
+        start = pass_phase & (count != 2'd0) & (frame_next == n[1:0]);
+        later = count - {1'b0, start};
+        distance = {1'b0, 2'(n[1:0] - frame_next - 2'd1)} + 3'd1;
+        start_in = {1'b0, distance} + ((later == 2'd0) ? 4'd0 : 4'd4);
+        lane_fits[c][n] = (later == 2'd0) | ((later == 2'd1) & (int'(start_in) <= WINDOW));
+        for (int b = 0; b < 2; b++) begin
+          lane_due_ok[c][b][n] = start_in >= {1'b0, due_soon[b]};
+        end
+      end
     end
   end
 
@@ -284,21 +326,17 @@ module lane_dispatch #(
   logic [L-1:0] close_wait;
   logic [4:0]   close_count [L];
   logic [L-1:0] closing_now;
-  logic [L-1:0] set_free;
   logic [L-1:0] assign_valid_next;
   logic [6:0]   assign_home_next [L];
-  logic [6:0]   complete_home;
 
   assign guard = in_density ? (L > 1) : (L > 2);
   assign close_hold = in_density ? 5'd14 : 5'd24;
-  assign complete_home = last_taken ? screen_home : beat_home;
 
   always_comb begin
     for (int n = 0; n < L; n++) begin
-      closing_now[n] = complete[n] & assign_valid[n] & (complete_home != assign_home[n]);
-      set_free[n] = ~guard | (~lane_closed[n] & ~close_wait[n] & ~closing_now[n]);
+      closing_now[n] = complete[n] & assign_valid[n] & (incoming_home != assign_home[n]);
       assign_valid_next[n] = assign_valid[n] | complete[n];
-      assign_home_next[n] = complete[n] ? complete_home : assign_home[n];
+      assign_home_next[n] = complete[n] ? incoming_home : assign_home[n];
     end
   end
 
@@ -312,7 +350,7 @@ module lane_dispatch #(
     end else begin
       assign_valid <= assign_valid_next;
       for (int n = 0; n < L; n++) begin
-        if (prep_start[n] & wait_close[n][wait_read[n]]) begin
+        if (prep_start[n] & wait_close[n][0]) begin
           close_count[n] <= close_hold;
         end else if (close_count[n] != 5'd0) begin
           close_count[n] <= close_count[n] - 5'd1;
@@ -333,41 +371,64 @@ module lane_dispatch #(
   end
 
   // NEXT-CYCLE ADMISSION
-  logic       fits_screen_lane;
-  logic       fits_beat_lane;
-  logic       none_ok;
-  logic       queue_ok;
-  logic       beat_ok;
-
-  logic       screen_next_coef;
-  logic [2:0] screen_due;
-  logic [2:0] beat_due;
-  logic [6:0] screen_next_home;
-
-  assign screen_next_home = load_head ? head_home : (load_beat ? beat_home : screen_home);
-  assign screen_next_coef = load_head ? head_sel : (load_beat ? beat_sel : screen_coef);
-  assign screen_due = due_next[screen_next_coef];
-  assign beat_due = due_next[beat_sel];
+  // A pair that may complete in the next cycle is the one in screening, the
+  // queue head or the beat at the port. Its lane completes a pair in this
+  // cycle only if that pair takes its last triplet now, so each candidate has
+  // a term for a lane without a completion (0) and one for the lane of the
+  // pair in screening when it completes (1). A buffer that a candidate uses
+  // is never refetched, so its due count only falls.
+  logic [L-1:0] lane_free [2];          // no closed set in the way
+  logic [L-1:0] screen_fits;
+  logic [L-1:0] head_fits [2];
+  logic [L-1:0] beat_fits [2];
 
   always_comb begin
-    fits_screen_lane = 1'b0;
-    fits_beat_lane = 1'b0;
     for (int n = 0; n < L; n++) begin
-      if (screen_next_lane == n[1:0]) begin
-        fits_screen_lane = lane_fits[n] & (lane_start_in[n] >= {1'b0, screen_due}) &
-                           (set_free[n] | ~assign_valid_next[n] | (screen_next_home == assign_home_next[n]));
+      lane_free[0][n] = ~guard | (~lane_closed[n] & ~close_wait[n]) | ~assign_valid[n];
+      lane_free[1][n] = ~guard | (~lane_closed[n] & ~close_wait[n] & ~(assign_valid[n] & (screen_home != assign_home[n])));
+      screen_fits[n] = lane_fits[0][n] & lane_due_ok[0][screen_coef][n] & (lane_free[0][n] | (screen_home == assign_home[n]));
+      head_fits[0][n] = lane_fits[0][n] & lane_due_ok[0][head_sel][n] & (lane_free[0][n] | (head_home == assign_home[n]));
+      head_fits[1][n] = lane_fits[1][n] & lane_due_ok[1][head_sel][n] & (lane_free[1][n] | (head_home == screen_home));
+      beat_fits[0][n] = lane_fits[0][n] & lane_due_ok[0][beat_sel][n] & (lane_free[0][n] | (beat_home == assign_home[n]));
+      beat_fits[1][n] = lane_fits[1][n] & lane_due_ok[1][beat_sel][n] & (lane_free[1][n] | (beat_home == screen_home));
+    end
+  end
+
+  logic screen_stays_ok;
+  logic head_alone_ok;
+  logic head_after_ok;
+  logic beat_alone_ok;
+  logic beat_after_ok;
+
+  always_comb begin
+    screen_stays_ok = 1'b0;
+    head_alone_ok = 1'b0;
+    head_after_ok = 1'b0;
+    beat_alone_ok = 1'b0;
+    beat_after_ok = 1'b0;
+    for (int n = 0; n < L; n++) begin
+      if (screen_lane == n[1:0]) begin
+        screen_stays_ok = screen_fits[n];
+      end
+      if (head_lane == n[1:0]) begin
+        head_alone_ok = head_fits[0][n];
+        head_after_ok = (screen_lane == n[1:0]) ? head_fits[1][n] : head_fits[0][n];
       end
       if (lane_next == n[1:0]) begin
-        fits_beat_lane = lane_fits[n] & (lane_start_in[n] >= {1'b0, beat_due}) &
-                         (set_free[n] | ~assign_valid_next[n] | (beat_home == assign_home_next[n]));
+        beat_alone_ok = beat_fits[0][n];
+        beat_after_ok = (screen_lane == n[1:0]) ? beat_fits[1][n] : beat_fits[0][n];
       end
     end
   end
 
   // A pair without third atoms is complete when it is taken, so nothing may
   // be queued or screening ahead of it and its lane must start it in time.
-  assign none_ok = ~screen_next_valid & (queue_count_next == 3'd0) & fits_beat_lane & (in_density | beat_hit);
-  assign queue_ok = queue_count_next != 3'(QUEUE_DEPTH);
+  logic none_ok;
+  logic queue_ok;
+  logic beat_ok;
+
+  assign none_ok = ~head_valid & beat_go & (screen_valid ? (last_taken & beat_after_ok) : beat_alone_ok);
+  assign queue_ok = ~queue_full | load_head;
 
   // A pass judges each beat once it has seen it, so an unseen beat is taken
   // only in IDLE without hold. The queue runs ahead of screening, so this
@@ -389,24 +450,40 @@ module lane_dispatch #(
   end
 
   // PORT READY REGISTERS
+  // A beat known at the port is not taken in this cycle.
   logic pair_ready_next;
   logic trip_ready_next;
+  logic step_ready_next;
   logic trip_seen_early;
+  logic screen_next_fits;
 
   always_comb begin
-    if (blocked_phase | command_busy) begin
+    if (blocked_phase | cmd_fire) begin
       pair_ready_next = 1'b0;
     end else if (beat_known) begin
       pair_ready_next = beat_ok;
     end else begin
-      pair_ready_next = in_idle & ~hold;
+      pair_ready_next = in_idle & ~hold & ~take_command;
     end
   end
 
+  assign step_ready_next = (in_idle | in_done) & ~cmd_fire & ~hold &
+                           (beat_known ? (beat_command & (beat_op == 4'd1)) : (in_idle & ~take_command));
+
   // A triplet that could be the last is taken only when its pair would start
   // in time. One seen at the port without the last flag is always taken.
+  always_comb begin
+    if (~screen_valid) begin
+      screen_next_fits = (head_go & head_alone_ok) | (load_beat & beat_alone_ok);
+    end else if (last_taken) begin
+      screen_next_fits = (head_go & head_after_ok) | (load_beat & beat_after_ok);
+    end else begin
+      screen_next_fits = screen_stays_ok;
+    end
+  end
+
   assign trip_seen_early = trip_valid & ~trip_ready & ~trip_data[32];
-  assign trip_ready_next = ~command_busy & pass_phase & screen_next_valid & (fits_screen_lane | trip_seen_early);
+  assign trip_ready_next = ~command_busy & pass_phase & ((screen_next_valid & trip_seen_early) | screen_next_fits);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -416,42 +493,86 @@ module lane_dispatch #(
     end else begin
       pair_ready <= pair_ready_next;
       trip_ready <= trip_ready_next;
-      step_ready <= pair_ready_next & (in_idle | in_done) & (~beat_known | (beat_command & (beat_op == 4'd1)));
+      step_ready <= step_ready_next;
     end
   end
 
   // QUEUE
-  always_ff @(posedge clk) begin
-    if (rst | ~pass_phase) begin
-      queue_read <= '0;
-      queue_write <= '0;
-      queue_count <= '0;
-    end else begin
-      if (push_queue) begin
-        queue_write <= queue_write + 2'd1;
-      end
-      if (load_head) begin
-        queue_read <= queue_read + 2'd1;
-      end
-      queue_count <= queue_count_next;
-    end
-  end
+  // A pair enters the head when the queue is empty or the head leaves with
+  // nothing behind it. Otherwise it enters the first free place of the body.
+  // A leaving head takes body place 0 and the body moves forward. The data
+  // selects depend on registers only, since a place that takes a new pair
+  // without a move has no used place behind it.
+  logic                  head_take;
+  logic                  body_push;
+  logic                  body_pop;
+  logic [BODY_DEPTH-1:0] body_free_first;
+  logic [BODY_DEPTH-1:0] body_take;
+  logic [BODY_DEPTH-1:0] body_used_next;
+  logic                  head_valid_next;
 
-  always_ff @(posedge clk) begin
-    if (push_queue) begin
-      queue_d[queue_write] <= beat_d;
-      queue_home[queue_write] <= beat_home;
-      queue_nbr[queue_write] <= beat_nbr;
-      queue_tag[queue_write] <= beat_tag;
-      queue_lane[queue_write] <= lane_next;
-    end
-  end
+  assign head_take = load_head | (~head_valid & push_queue);
+  assign body_push = push_queue & head_valid & ~(load_head & body_empty);
+  assign body_pop = load_head & ~body_empty;
+  assign head_valid_next = load_head ? (~body_empty | push_queue) : (head_valid | push_queue);
 
   always_comb begin
-    logic [1:0] offset;
-    for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      offset = 2'(k) - queue_read;
-      queue_used[k] = ({1'b0, offset} < queue_count) | (queue_count == 3'd4);
+    for (int k = 0; k < BODY_DEPTH; k++) begin
+      if (k == 0) begin
+        body_free_first[k] = ~body_used[k];
+      end else begin
+        body_free_first[k] = ~body_used[k] & body_used[k - 1];
+      end
+    end
+    body_take = ({BODY_DEPTH{body_pop}} & body_used) | ({BODY_DEPTH{body_push & ~body_pop}} & body_free_first);
+    if (body_pop & ~body_push) begin
+      body_used_next = body_used >> 1;
+    end else if (body_push & ~body_pop) begin
+      body_used_next = body_used | body_free_first;
+    end else begin
+      body_used_next = body_used;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | ~pass_phase) begin
+      head_valid <= 1'b0;
+      head_empty <= 1'b1;
+      body_used <= '0;
+      body_free <= '1;
+    end else begin
+      head_valid <= head_valid_next;
+      head_empty <= ~head_valid_next;
+      body_used <= body_used_next;
+      body_free <= ~body_used_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      head_d[35:0] <= body_used[0] ? body_d[0][35:0] : beat_d[35:0];
+      head_d[71:36] <= body_free[0] ? beat_d[71:36] : body_d[0][71:36];
+      head_home <= body_free[0] ? beat_home : body_home[0];
+      head_nbr <= body_free[0] ? beat_nbr : body_nbr[0];
+      head_tag <= body_free[0] ? beat_tag : body_tag[0];
+      head_lane <= body_free[0] ? lane_next : body_lane[0];
+    end
+    for (int k = 0; k < BODY_DEPTH - 1; k++) begin
+      if (body_take[k]) begin
+        body_d[k][35:0] <= body_used[k + 1] ? body_d[k + 1][35:0] : beat_d[35:0];
+        body_d[k][71:36] <= body_free[k + 1] ? beat_d[71:36] : body_d[k + 1][71:36];
+        body_home[k] <= body_free[k + 1] ? beat_home : body_home[k + 1];
+        body_nbr[k] <= body_free[k + 1] ? beat_nbr : body_nbr[k + 1];
+        body_tag[k] <= body_free[k + 1] ? beat_tag : body_tag[k + 1];
+        body_lane[k] <= body_free[k + 1] ? lane_next : body_lane[k + 1];
+      end
+    end
+    if (body_take[BODY_DEPTH-1]) begin
+      body_d[BODY_DEPTH-1] <= beat_d;
+      body_home[BODY_DEPTH-1] <= beat_home;
+      body_nbr[BODY_DEPTH-1] <= beat_nbr;
+      body_tag[BODY_DEPTH-1] <= beat_tag;
+      body_lane[BODY_DEPTH-1] <= lane_next;
     end
   end
 
@@ -459,10 +580,12 @@ module lane_dispatch #(
   always_ff @(posedge clk) begin
     if (rst | ~pass_phase) begin
       screen_valid <= 1'b0;
+      screen_empty <= 1'b1;
       lane_next <= '0;
       last_valid <= 1'b0;
     end else begin
       screen_valid <= screen_next_valid;
+      screen_empty <= ~screen_next_valid;
       if (take_live) begin
         lane_next <= lane_after;
         last_valid <= 1'b1;
@@ -470,21 +593,23 @@ module lane_dispatch #(
     end
   end
 
+  // A loading pair is the head when the queue holds one, else the beat.
+  logic [6:0] load_home;
+  logic [7:0] load_nbr;
+  logic [7:0] load_tag;
+
+  assign load_home = head_empty ? beat_home : head_home;
+  assign load_nbr = head_empty ? beat_nbr : head_nbr;
+  assign load_tag = head_empty ? beat_tag : head_tag;
+
   always_ff @(posedge clk) begin
-    if (load_head) begin
-      screen_d <= queue_d[queue_read];
-      screen_home <= head_home;
-      screen_nbr <= queue_nbr[queue_read];
-      screen_tag <= queue_tag[queue_read];
-      screen_lane <= queue_lane[queue_read];
-      screen_coef <= head_sel;
-    end else if (load_beat) begin
-      screen_d <= beat_d;
-      screen_home <= beat_home;
-      screen_nbr <= beat_nbr;
-      screen_tag <= beat_tag;
-      screen_lane <= lane_next;
-      screen_coef <= beat_sel;
+    if (load_queue) begin
+      screen_d <= scr_pair_d;
+      screen_home <= load_home;
+      screen_nbr <= load_nbr;
+      screen_tag <= load_tag;
+      screen_lane <= scr_pair_lane;
+      screen_coef <= head_empty ? beat_sel : head_sel;
     end
     if (take_live) begin
       last_home <= beat_home;
@@ -492,41 +617,47 @@ module lane_dispatch #(
   end
 
   // WAITING PAIRS
+  // A completing pair enters place 0 when the lane's list is empty or its
+  // only pair starts, and place 1 otherwise. A start moves place 1 forward.
+  logic [71:0] incoming_d;
+  logic [7:0]  incoming_nbr;
+
+  assign incoming_d[35:0] = screen_valid ? screen_d[35:0] : beat_d[35:0];
+  assign incoming_d[71:36] = screen_empty ? beat_d[71:36] : screen_d[71:36];
+  assign incoming_nbr = screen_empty ? beat_nbr : screen_nbr;
+
   always_ff @(posedge clk) begin
     if (rst | ~pass_phase) begin
-      wait_read <= '0;
-      wait_write <= '0;
       for (int n = 0; n < L; n++) begin
         wait_count[n] <= '0;
+        wait_full[n] <= 1'b0;
+        wait_room[n] <= 1'b1;
       end
     end else begin
       for (int n = 0; n < L; n++) begin
         wait_count[n] <= wait_count_next[n];
-        if (prep_start[n]) begin
-          wait_read[n] <= ~wait_read[n];
-        end
-        if (complete[n]) begin
-          wait_write[n] <= ~wait_write[n];
-        end
+        wait_full[n] <= wait_count_next[n] == 2'd2;
+        wait_room[n] <= wait_count_next[n] != 2'd2;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      if (last_taken & (screen_lane == n[1:0])) begin
-        wait_d[n][wait_write[n]] <= screen_d;
-        wait_home[n][wait_write[n]] <= screen_home;
-        wait_nbr[n][wait_write[n]] <= screen_nbr;
-        wait_coef[n][wait_write[n]] <= screen_coef;
-      end else if (take_none & (lane_next == n[1:0])) begin
-        wait_d[n][wait_write[n]] <= beat_d;
-        wait_home[n][wait_write[n]] <= beat_home;
-        wait_nbr[n][wait_write[n]] <= beat_nbr;
-        wait_coef[n][wait_write[n]] <= beat_sel;
+      if (prep_start[n] | (complete[n] & (wait_count[n] == 2'd0))) begin
+        wait_d[n][0][35:0] <= wait_full[n] ? wait_d[n][1][35:0] : incoming_d[35:0];
+        wait_d[n][0][71:36] <= wait_room[n] ? incoming_d[71:36] : wait_d[n][1][71:36];
+        wait_home[n][0] <= wait_room[n] ? incoming_home : wait_home[n][1];
+        wait_nbr[n][0] <= wait_room[n] ? incoming_nbr : wait_nbr[n][1];
+        wait_coef[n][0] <= wait_room[n] ? incoming_coef : wait_coef[n][1];
+        wait_close[n][0] <= wait_room[n] ? closing_now[n] : wait_close[n][1];
       end
-      if (complete[n]) begin
-        wait_close[n][wait_write[n]] <= closing_now[n];
+      if (complete[n] & (wait_count[n] == {1'b0, ~prep_start[n]})) begin
+        wait_d[n][1] <= incoming_d;
+        wait_home[n][1] <= incoming_home;
+        wait_nbr[n][1] <= incoming_nbr;
+        wait_coef[n][1] <= incoming_coef;
+        wait_close[n][1] <= closing_now[n];
       end
     end
   end
@@ -542,19 +673,20 @@ module lane_dispatch #(
 
   always_comb begin
     for (int n = 0; n < L; n++) begin
-      prep_d[72*n +: 72] = wait_d[n][wait_read[n]];
-      prep_home[7*n +: 7] = wait_home[n][wait_read[n]];
-      prep_nbr[8*n +: 8] = wait_nbr[n][wait_read[n]];
-      prep_coef_sel[n] = wait_coef[n][wait_read[n]];
+      prep_d[72*n +: 72] = wait_d[n][0];
+      prep_home[7*n +: 7] = wait_home[n][0];
+      prep_nbr[8*n +: 8] = wait_nbr[n][0];
+      prep_coef_sel[n] = wait_coef[n][0];
       prep_pass[n] = in_force;
     end
   end
 
   // SCREENING UNIT
   assign scr_pair_load = load_queue | take_none;
-  assign scr_pair_d = queue_empty ? beat_d : queue_d[queue_read];
+  assign scr_pair_d[35:0] = head_valid ? head_d[35:0] : beat_d[35:0];
+  assign scr_pair_d[71:36] = head_empty ? beat_d[71:36] : head_d[71:36];
   assign scr_pair_none = take_none;
-  assign scr_pair_lane = queue_empty ? lane_next : queue_lane[queue_read];
+  assign scr_pair_lane = head_empty ? lane_next : head_lane;
   assign scr_trip_valid = trip_take & trip_match;
   assign scr_trip_rik2 = trip_data[15:0];
   assign scr_trip_rjk2 = trip_data[31:16];
@@ -594,27 +726,39 @@ module lane_dispatch #(
       for (int n = 0; n < L; n++) begin
         for (int e = 0; e < 2; e++) begin
           coef_in_use[b] = coef_in_use[b] |
-                           ((wait_count[n] > 2'(e)) & (wait_home[n][wait_read[n] ^ e[0]] == coef_atom[b]));
+                           ((wait_count[n] > 2'(e)) & (wait_home[n][e] == coef_atom[b]));
         end
       end
-      for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        coef_in_use[b] = coef_in_use[b] | (queue_used[k] & (queue_home[k] == coef_atom[b]));
+      coef_in_use[b] = coef_in_use[b] | (head_valid & (head_home == coef_atom[b]));
+      for (int k = 0; k < BODY_DEPTH; k++) begin
+        coef_in_use[b] = coef_in_use[b] | (body_used[k] & (body_home[k] == coef_atom[b]));
       end
       coef_in_use[b] = coef_have[b] & (coef_in_use[b] | (coef_hold[b] > REFILL_HOLD));
     end
   end
 
+  // Queued pairs in order of arrival, the head first.
+  logic       order_used [QUEUE_DEPTH];
+  logic [6:0] order_home [QUEUE_DEPTH];
+
   always_comb begin
-    logic [1:0] index;
-    logic       covered;
+    order_used[0] = head_valid;
+    order_home[0] = head_home;
+    for (int k = 0; k < BODY_DEPTH; k++) begin
+      order_used[k + 1] = body_used[k];
+      order_home[k + 1] = body_home[k];
+    end
+  end
+
+  always_comb begin
+    logic covered;
     fetch_want = 1'b0;
     fetch_home = beat_home;
     for (int k = QUEUE_DEPTH - 1; k >= 0; k--) begin
-      index = queue_read + 2'(k);
-      covered = (coef_have[0] & (coef_atom[0] == queue_home[index])) | (coef_have[1] & (coef_atom[1] == queue_home[index]));
-      if ((({1'b0, 2'(k)} < queue_count) | (queue_count == 3'd4)) & ~covered) begin
+      covered = (coef_have[0] & (coef_atom[0] == order_home[k])) | (coef_have[1] & (coef_atom[1] == order_home[k]));
+      if (order_used[k] & ~covered) begin
         fetch_want = 1'b1;
-        fetch_home = queue_home[index];
+        fetch_home = order_home[k];
       end
     end
     covered = (coef_have[0] & (coef_atom[0] == beat_home)) | (coef_have[1] & (coef_atom[1] == beat_home));
@@ -712,6 +856,12 @@ module lane_dispatch #(
     end
   end
 
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      due_soon[b] = (coef_due[b] != 3'd0) ? coef_due[b] - 3'd1 : 3'd0;
+    end
+  end
+
   assign fetch_req = |fetch_issue;
   assign fetch_addr = {fetch_atom, fetch_issue[1]};
 
@@ -772,8 +922,8 @@ module lane_dispatch #(
     waiting_any = 1'b0;
     for (int n = 0; n < L; n++) begin
       waiting_any = waiting_any | (wait_count[n] != 2'd0);
-      if ((wait_count[n] != 2'd0) & (wait_home[n][wait_read[n]] <= front_min)) begin
-        front_min = wait_home[n][wait_read[n]];
+      if ((wait_count[n] != 2'd0) & (wait_home[n][0] <= front_min)) begin
+        front_min = wait_home[n][0];
         front_any = 1'b1;
       end
     end
@@ -781,13 +931,13 @@ module lane_dispatch #(
       front_min = screen_home;
       front_any = 1'b1;
     end
-    if (~queue_empty & (head_home <= front_min)) begin
+    if (head_valid & (head_home <= front_min)) begin
       front_min = head_home;
       front_any = 1'b1;
     end
   end
 
-  assign front_now = queue_empty & ~screen_valid & ~waiting_any & ~|prep_start;
+  assign front_now = ~head_valid & ~screen_valid & ~waiting_any & ~|prep_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
