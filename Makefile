@@ -1,4 +1,4 @@
-WORK = build/meam_tile
+WORK ?= build/meam_tile
 RESULTS = $(WORK)/results/asap7/meam_tile/base
 export TMPDIR = /tmp
 

@@ -183,6 +183,14 @@ force bank's order of service rely on these fixed offsets. A closed set must be
 taken (``acc_ready``) before the lane needs a third set. The commit unit does so
 at L = 1, and the dispatch's rule for atom changes ensures it at larger L.
 
+The lane compares a density pair's atom with the open set at offset 13 and
+registers the result, which is used at offset 14. It relies on starts being at
+least a frame apart, so that neither the open set nor the pair's atom changes in
+between. The accumulators are never cleared. The four additions of a pair that
+opens a set take zero in place of the words held, so a set is complete only
+after the additions of its first pair. The frame spacing of starts and the
+``flush`` rule above ensure that no set closes earlier.
+
 radial_table
 ~~~~~~~~~~~~
 

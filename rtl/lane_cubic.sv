@@ -145,30 +145,31 @@ module lane_cubic (
       .carry      (product_carry[j])
     );
 
-    // The bits that rounding drops are resolved in the multiply cycle.
-    logic        carry_out;
-    logic        low_tie;
+    // The bits that rounding drops are registered as they are and resolved in
+    // the rounding stage, which has the time to spare.
+    logic [14:0] low_sum;
+    logic [14:0] low_carry;
     logic [27:0] high_sum;
     logic [27:0] high_carry;
     logic        carry_in;
     logic        tie;
     logic [27:0] value;
 
+    always_ff @(posedge clk) begin
+      low_sum <= product_sum[j][14:0];
+      low_carry <= product_carry[j][14:0];
+      high_sum <= product_sum[j][42:15];
+      high_carry <= product_carry[j][42:15];
+    end
+
     lane_rne_low #(
       .SHIFT(15)
     ) u_low (
-      .sum       (product_sum[j][14:0]),
-      .carry     (product_carry[j][14:0]),
-      .carry_out (carry_out),
-      .tie       (low_tie)
+      .sum       (low_sum),
+      .carry     (low_carry),
+      .carry_out (carry_in),
+      .tie       (tie)
     );
-
-    always_ff @(posedge clk) begin
-      high_sum <= product_sum[j][42:15];
-      high_carry <= product_carry[j][42:15];
-      carry_in <= carry_out;
-      tie <= low_tie;
-    end
 
     // ROUNDING STAGE
     lane_round #(

@@ -30,8 +30,11 @@ module lane_density_sets (
   endfunction
 
   logic                  force_pass;
+  logic                  pass_next;
+  logic                  new_atom_next;
+  logic                  adding_next;
   logic [5:0][3:0][31:0] chain;
-  logic [5:0][3:0][31:0] chain_next;
+  logic [5:0][3:0][31:0] turned;
   logic [5:0][3:0][31:0] closed;
   logic [5:0][31:0]      total;
   logic                  adding;
@@ -44,11 +47,26 @@ module lane_density_sets (
     end
   end
 
+  assign pass_next = prep_start ? prep_pass : force_pass;
+
   // SET CONTROL
   // A pair of another atom closes the open set one cycle before its first
   // words arrive, in the cycle of the last addition of the previous pair.
-  assign new_atom = ~force_pass & stage_valid[14] & (~open_valid | (open_home != s13_home));
+  // The atom compare is made a cycle early and registered. Starts are a frame
+  // apart, so the open set and the pair's atom do not change between stage 13
+  // and stage 14, and only a flush can close the set in between.
+  assign new_atom_next = ~pass_next & stage_valid[13] & (~(open_valid & ~flush) | (open_home != s13_home));
   assign close = open_valid & (new_atom | flush);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      new_atom <= 1'b0;
+      adding <= 1'b0;
+    end else begin
+      new_atom <= new_atom_next;
+      adding <= adding_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -80,30 +98,62 @@ module lane_density_sets (
   // ACCUMULATION
   // Each multiplier owns a chain of four words that turns by one word per
   // addition, so the word being added is always at the head.
-  assign adding = ~force_pass & (stage_valid[15] | stage_valid[16] | stage_valid[17] | stage_valid[18]);
+  assign adding_next = ~pass_next & (stage_valid[14] | stage_valid[15] | stage_valid[16] | stage_valid[17]);
 
+  // The chains are never cleared. The four additions of a pair that opens a
+  // set take zero in place of the head, and they replace all four words.
   for (genvar j = 0; j < 6; j++) begin : g_add
+    logic             fresh;
+    logic [31:0]      head;
+    logic [3:0][31:0] chain_next;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (stage_valid[14]) begin
+        fresh <= new_atom;
+      end
+    end
+
+    assign head = fresh ? 32'd0 : chain[j][0];
+
     lane_sum #(
       .ROWS(4),
       .WIDTH(32)
     ) u_total (
-      .rows  ({chain[j][0], density_rows[j]}),
+      .rows  ({head, density_rows[j]}),
       .total (total[j])
     );
 
-    assign chain_next[j] = adding ? {total[j], chain[j][3:1]} : chain[j];
-  end
+    assign turned[j] = {total[j], chain[j][3:1]};
 
-  // A closing set moves to the closed copy, and a new atom starts the open
-  // chains from zero; that also clears what they held before reset.
-  always_ff @(posedge clk) begin
-    if (close) begin
-      closed <= chain_next;
+    always_ff @(posedge clk) begin
+      if (adding) begin
+        chain[j] <= turned[j];
+      end
     end
-    if (new_atom) begin
-      chain <= '0;
-    end else if (adding) begin
-      chain <= chain_next;
+
+    // A set that closes takes the chain as it will be after this cycle's
+    // addition. Each pair of words has its own copy of the adding flag, so
+    // that no flag drives all 768 closed flops.
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic turning;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          turning <= 1'b0;
+        end else begin
+          turning <= adding_next;
+        end
+      end
+
+      assign chain_next[2*h +: 2] = turning ? turned[j][2*h +: 2] : chain[j][2*h +: 2];
+    end
+
+    always_ff @(posedge clk) begin
+      if (close) begin
+        closed[j] <= chain_next;
+      end
     end
   end
 
