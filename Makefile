@@ -69,7 +69,7 @@ unit:
 	python3 scripts/checks/run.py reset_x
 
 test: unit
-	signoff run signoff/meam_tile.toml --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run signoff/meam_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # CI takes the flow through global placement only.
 ci: test $(RESULTS)/3_3_place_gp.odb

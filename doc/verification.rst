@@ -246,6 +246,64 @@ The ``workload`` run prints:
      - the window of the two steps, for power from the run's activity
 
 
+Reset testbench
+---------------
+
+A second bench of the same top, ``meam_tile_reset_tb``, covers what the main
+bench leaves out around the AHB crossing. The sign-off configuration lists it as
+an extra bench, so it counts for coverage and mutants but not at a release. It
+drives only the AHB port, the resets and ``test_mode``, and it checks only words
+that it wrote itself or read back twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - what it checks
+   * - ``windows``
+     - The tile is held. Six words of each memory window are made known
+       (table words written with random data, bank words read twice). A
+       fabric reset of 4 clk_fab cycles is then swept over the first 15
+       cycles of a transfer: reads of all four windows and writes of both
+       tables. Each reset is followed by a transfer in the first cycle after
+       the release, to another known word with a different value (a read, or
+       a table write that is read back). A swept read that completes must
+       return its word, and a cut write leaves the old word or the new one.
+       The transfer after the release must get OKAY with its own data, so a
+       late answer to the dropped transfer shows as wrong data.
+   * - ``test_mode``
+     - ``test_mode`` is 1 throughout. Power-on at the minimum reset lengths,
+       register and table accesses, a read during a core reset (ERROR),
+       8-cycle core resets at each of 8 clk_fab cycles of a ``CMIN`` read,
+       judged by the table of section Reset expectations, and 4-cycle
+       fabric resets swept over a table read, each followed by a ``CMIN`` read in the first
+       cycle after the release.
+
+The sign-off configuration runs ``+test=windows +seed=11`` and
+``+test=test_mode +seed=12``. Each takes a few tens of milliseconds. A
+watchdog ends a run after 200,000 clk_core cycles, and a transfer fails when
+``ahb_hreadyout`` stays low for 100 clk_fab cycles.
+
+Both resets come straight from their pins in scan test, so the monitors move
+their limits forward by the two synchronizer cycles when ``test_mode`` is 1.
+``pair_ready``, ``trip_ready`` and ``force_valid`` must be low from the third
+clk_core edge of a core reset, ``pair_ready`` must be high at the third edge
+after the release, and ``ahb_hreadyout`` must be high and ``ahb_hresp`` low
+from the third clk_fab edge of a fabric reset.
+
+We saw the bench fail on a bad crossing. With ``rtl/cdc_ahb.sv`` replaced by
+``tests/cases/checks/cdc_ahb_withdrawn_acknowledged.sv``, which acknowledges a
+request that a fabric reset has dropped, the runs report:
+
+.. code-block:: text
+
+   fabric reset 2 cycles into a read of 10c4: read of 175c after the release gave 14cace0d, expected db81ab37
+   test mode, read after a fabric reset 2 cycles into a read: OKAY 67b6e736, expected OKAY 00000123
+
+The ten runs of ``meam_tile_tb`` all pass with that crossing.
+
+
 Latency test
 ------------
 
@@ -265,10 +323,67 @@ exits nonzero, when these exceed 24 and 28, when a pair gets no probe, or when
 a probe comes for no pair.
 
 
+Coverage
+--------
+
+Coverage is measured by ``signoff run signoff/meam_tile.toml --only
+coverage``. It counts lines and branches (both arms of every ``if`` and ``?:``,
+every case item) of the RTL over all runs of both benches, with each module's
+instances counted once. The bar is 90% of each. ``make test`` runs it
+with the other sign-off checks, and it adds about a minute (61 to 70 s with
+four cores).
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - lines
+     - branches
+   * - the ten runs of ``meam_tile_tb``, commit 44e1401
+     - 99.32% (1742 of 1754)
+     - 99.12% (786 of 793)
+   * - the same with ``meam_tile_reset_tb`` and the exclusion below
+     - 99.66% (1744 of 1750)
+     - 99.62% (788 of 791)
+
+Both rows come from that command run on commit 44e1401, the second with this
+section's bench and exclusion added. ``meam_tile_tb`` alone, which is what
+binds at a release, gives 99.4% of lines and 99.2% of branches with the
+exclusion. The reset bench covers the crossing's dropped request
+(``cdc_ahb``, a request withdrawn while the core serves it) and the
+``test_mode`` select of ``reset_sync``.
+
+One point is excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - point
+     - reason
+   * - ``tile_ctrl``, last ``else`` of ``access_error``
+     - ``ahb_slave`` answers every address outside the register, table and
+       bank spaces with ERROR itself, so no such address reaches the core.
+
+Three branches are still not reached.
+
+- ``atom_unit``, the clamp of ``rb`` at 2^32 - 1 (specification, section
+  Per-atom unit). The cases reach the clamp of ``rbc`` at 2^22 - 1, but no
+  ``rb`` of 2^32 or more.
+- ``lane_cubic``, the upper bound of ``SAT_s24`` in ``P_3`` (specification,
+  section Force pass). The cases reach only the lower bound.
+- ``lane_control``, a factor that arrives while two factors wait and the head
+  is taken in the same cycle. No run produces it, and we have not shown
+  whether the dispatch can let two factors wait.
+
+The first two need test data beyond the extremes of the small_atoms case.
+
+
 Not checked
 -----------
 
-- Scan: ``scan_en`` and ``test_mode`` stay 0 and ``scan_out`` is not read.
+- Scan: ``scan_en`` stays 0 and ``scan_out`` is not read. ``test_mode`` is 1
+  only in the reset bench, which runs no stream traffic.
 - Counter wrap at 2^32, and reads of the write-only ``STATUS_CLEAR``.
 - Reserved bits of ``STATUS``.
 - The order-free cases of the interface note that need exact cycle alignment:

@@ -147,3 +147,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# BENCHES
+# Fabric resets over every cycle of a memory-window transfer, and both resets in scan test mode.
+[[extra_bench]]
+top = "meam_tile_reset_tb"
+files = ["tb/meam_tile_reset_tb.sv"]
+plusargs = ["+test=windows +seed=11", "+test=test_mode +seed=12"]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "tile_ctrl"
+text = ["end else if (space_deriv | space_bank)"]
+reason = "ahb_slave answers an address outside the register, table and bank spaces with ERROR itself, so no such address crosses to the core and the last else of access_error is never taken"
