@@ -219,7 +219,7 @@ next to leave, so no read pointer selects data. The ready registers see lane
 terms formed from registers for a lane with and without a completion in the
 current cycle, and the triplet and pair taken in that cycle only select among
 them. Wide data selects are split between a state register and an inverted
-copy of it, to keep their fanout near 64. ``tests/unit/dispatch/synthesize``
+copy of it, to keep their fanout near 64. ``tests/unit/synthesize dispatch``
 synthesizes the unit alone with the flow's mapping and reports its slack by
 path group and the nets of more than 64 loads.
 

@@ -373,10 +373,25 @@ Three branches are still not reached.
 - ``lane_cubic``, the upper bound of ``SAT_s24`` in ``P_3`` (specification,
   section Force pass). The cases reach only the lower bound.
 - ``lane_control``, a factor that arrives while two factors wait and the head
-  is taken in the same cycle. No run produces it, and we have not shown
+  is taken in the same cycle. No run produces it, and it is not shown
   whether the dispatch can let two factors wait.
 
 The first two need test data beyond the extremes of the small_atoms case.
+
+
+Unit synthesis
+--------------
+
+``tests/unit/synthesize UNIT`` synthesizes one unit alone with Yosys and times
+it with OpenSTA at 889 ps, on the LVT cells at the SS corner. The netlist is
+neither placed nor buffered, so nets of large fanout look worse than they will
+after placement. The RTL files, parameters, port delays and register groups of
+each unit are set in ``tests/unit/synth/units``, and the report gives the worst
+slack of every register group and of the whole unit, and the nets of more than
+64 loads. Units with macros rest on the abstract SRAM models, so their figures
+are estimates. The tool exits 0 whatever the slack, and fails when a tool or
+file is missing, synthesis fails or the report lacks a section
+(``tests/unit/synthesize tests/cases/unit_synth/missing_module.tcl`` must fail).
 
 
 Not checked
