@@ -100,4 +100,57 @@ is not measured yet. The next run should find the net that stalls the resizer
 (most likely ``scan_en`` or a bank-write valid with several hundred loads) and
 buffer it in the RTL or before ``repair_design``.
 
-Not run: clock tree, routing and hold repair.
+Buffer trees and the first RTL timing round
+-------------------------------------------
+
+The stall of the b14fdb4 run was the resizer's repair of ``scan_en``, which
+reaches about 18,000 scan flops and clock-gate test pins (a debugger showed
+``RepairDesign::repairNet`` recomputing delays on that net for over 20
+minutes). The same repair strung other wide selects into chains of buffers
+(up to 30 in a row, about 850 ps, on a lane select of 1,147 loads), because
+the loads lie spread over the die. ``flow/fanout_tree.tcl`` now builds a
+tree by location for every signal net of more than 24 loads right after
+global placement (1,416 nets, 5,250 buffers), and the resizer then sizes it.
+The flow's own constraints also stopped timing ``scan_en`` and ``test_mode``
+against the core period (they are static, and each sign-off mode holds them by
+case analysis); a quarter of the shift period bounds them instead.
+
+On the database of the b14fdb4 run, before timing repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - resizer input
+     - repair_design
+     - worst slack
+     - total slack
+     - failing endpoints
+   * - as placed (scan enable timed at 889 ps)
+     - 211 s
+     - -990 ps
+     - -3,248 ns
+     - 20,704
+   * - with the trees and the scan bound
+     - 58 s
+     - -731 ps
+     - -439 ns
+     - 2,233
+
+The worst paths then lay in the dispatch's ready logic (about 25 gate levels
+behind the queue's read pointer), the atom unit's issue select, the screening
+load from the dispatch queue, the lane's set logic and the force bank's base
+select. Commits 8ee1ac3, bd8856f and 1b00de3 rework them (one-hot selects,
+registered queue head, terms precomputed for both outcomes, a registered atom
+change in the lane). Placement of the RTL before and after, with the same flow
+(commit 1836009's flow files; run folders ``meam_tile`` and ``meam_tile2``),
+after resizing, before timing repair, at SS with ideal clocks:
+
+.. code-block:: text
+
+   RTL of b14fdb4:  worst slack max -687.71   tns max -639437.81
+   RTL of 1b00de3:  worst slack max -357.11   tns max  -55463.27
+   u_atom.issue_weight[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  818.16 1175.26 -357.11 (VIOLATED)
+   u_dispatch.wait_full$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  826.23 1163.25 -337.01 (VIOLATED)
+   u_screen.s0_entry[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  838.89 1131.26 -292.37 (VIOLATED)
+
+Not run here: clock tree, routing and hold repair.
