@@ -24,9 +24,3 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$fab_outside -max $fab_scan_budget -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports {scan_en test_mode}]
 
-# scan_en and test_mode are static: the tester changes them only with both clocks stopped for at least one shift
-# period, and the chip holds them at 0 in function (Integration notes, Scan). Each sign-off mode holds them by case
-# analysis, so only the flow's own constraints, which leave them free, time them. A quarter of the shift period bounds
-# their paths there, in place of the core period that their input delays would give, and the bound also takes the
-# place of the clk_fab to clk_core crossing bound for them. Hold keeps the input delays above.
-set_max_delay 2500 -from [get_ports {scan_en test_mode}]
