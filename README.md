@@ -29,13 +29,14 @@ and are estimates.
 | L pairs every 4 cycles (pass rate at least 99%) | 92.93% at L = 1 | bench workload run, e329283 (open, DR-25) |
 | about 50,000 cells | 147,978 synthesized at L = 1 (L = 2 gave 300,323) | first synthesis, runs/first_synthesis.rst (open, DR-24) |
 | 1.5:1 outline at 52% starting utilization | die 286.0 x 192.0 um, 51.8% from synthesis, 55.5% placed | placement, L = 1, runs/placement.rst |
-| setup and hold met at SS with 5% OCV, hold also at FF | placed at SS, before timing repair: WNS -1,130 ps, TNS -1,432 ns, hold -10.6 ps; -209 ps after a trial repair | placement, L = 1, RTL of 6c48844 with the lane's second round in progress (open); b14fdb4, with the commit path cut, not yet placed past global placement |
+| setup and hold met at SS with 5% OCV, hold also at FF | placed at SS after resizing, before timing repair: WNS -357 ps, TNS -55 ns; a trial timing repair on that placement stalls at -222 ps | placement run `meam_tile2`, RTL of 1b00de3, runs/placement.rst (open) |
 | each lane stage under 150 ps of slack after routing | not routed; the lane alone after placement has stages from 0 to +366 ps | runs/placement.rst (open) |
 | no datapath register drives more than 16 sinks after routing | not routed; not measured | (open) |
 | SLVT at most 25% of cells | synthesis maps no SLVT; repair not run on the tile | (open) |
 | idle standard-cell power at most 15% of full load | not measured | (open) |
 | static IR drop within 3% per rail | not measured | (open) |
-| mutants caught (sign-off bars) | passed, with six survivors listed in the review notes | `signoff run --only mutants`, 6c48844 |
+| mutants caught (sign-off bars) | passed: 27 of 30 and 18 of 20 in control logic, five survivors listed in the review notes | `signoff run --only mutants` on each unit change of 8ee1ac3, bd8856f and 1b00de3 |
+| 90% of lines and branches covered | lines 99.66%, branches 99.62% (the main bench alone 99.5% and 99.2%) | `signoff run --only coverage`, 1b00de3 with the reset bench |
 | CI through global placement | passes in 27 min: model, unit, latency and reset tests, bench and mutants, 139,841 synthesized cells, core 280.4 x 186.8 um at 51.7% (55.0% after global placement), `signoff --early` PASS on sdc, constrained, exceptions and taps, floorplan check passed | `.ci/run` on a clean clone with an empty HOME, b14fdb4 |
 
 ## Closed and open
@@ -47,12 +48,12 @@ specification, with ten runs that all pass; the latency test; the constraints
 by mode with a reason for every exception; the flow through detailed placement
 with the project's own synthesis, floorplan, macro, pin, power-grid and scan
 scripts; `signoff run --early` and the floorplan check on the placed database;
-CI.
+CI; coverage of lines and branches (99.66% and 99.62%, in CI).
 
 Open: placed timing (the density commit's select path and the lane's stages,
 see runs/placement.rst); the workload pass rate (92.93% against 99%); the cell
 count (about three times the plan, because the force kernel needs about 100
-products per pair); clock tree, routing and the full sign-off run; coverage;
+products per pair); clock tree, routing and the full sign-off run;
 the own checks that need a routed layout or netlist activity (stage slack,
 fanout, SLVT share, idle power, scan shift). The four-state reset simulation
 (Icarus) runs in `make test` and finds no unknown control output. The design is one flat block, so the
@@ -71,7 +72,7 @@ and installs the few Debian packages it needs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, unit tests, latency test, four-state reset simulation, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on that database and the floorplan check |
+| `make ci` | the test command: model self-tests, unit tests, latency test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database and the floorplan check |
 | `make test` | the tests without the flow |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage; a stage reruns only when the digest of its inputs changes |
 | `make early`, `make check-floorplan` | constraint and tap checks, and the floorplan and scan-target check, on the placed database |
