@@ -243,6 +243,10 @@ and the derivative bank. Ports ``start, done`` to ``tile_ctrl``. It holds the
 embedding table and derivative bank macros and serves host accesses to them
 while held.
 
+The word slot of the next multiply is kept in a register that steps with the
+cycle counter, so the word select and the weight of the slot's class are
+decoded from that register and not from compares on the counter.
+
 force_bank
 ~~~~~~~~~~
 
@@ -255,7 +259,8 @@ sum is written two cycles later, in the cycle it is formed. The sums of the two
 updates issued just before a read are forwarded to it. Pair forces are served
 in the cycle they arrive, since each lane sends them only in its own slot of the
 frame, and home sums take the other cycles in turn. The drain reads atoms 0 to
-255 in order, passes them to ``force_out`` and clears their valid bits. Probes:
+255 in order, passes them to ``force_out`` and clears their valid bits, each in
+the cycle after its read, since no update runs during the drain. Probes:
 ``pair_wr`` (a pair's force on j is written into the bank in this cycle) and
 ``pair_wr_lane``.
 
@@ -272,6 +277,11 @@ Phase machine, command acceptance, hold, step number, abort status, counters,
 configuration registers, the register part of the host map, the frame counter,
 and the registered enables of the root clock gates. Every root-gate enable is 1
 while ``rst`` is high, so every unit sees clock edges during reset.
+
+``force_take`` comes from the east ``force_ready``, late in the cycle. It only
+counts beats and ends the drain, and it enters the phase register after the
+other phase changes. The root-gate enables are formed without the end of the
+drain, so the force enable stays high one cycle longer after a drain.
 
 ahb_slave, cdc_ahb
 ~~~~~~~~~~~~~~~~~~

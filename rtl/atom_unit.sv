@@ -55,9 +55,7 @@ module atom_unit (
   logic               last_write;
 
   logic [6:0]         density_step;
-  logic [2:0]         density_group;
-  logic [6:0]         coefficient_step;
-  logic [4:0]         next_slot;
+  logic [4:0]         next_slot;         // slot of the counter's value, registered
   logic               issue_valid;
   operation_t         issue_op;
   logic [4:0]         issue_slot;
@@ -176,23 +174,44 @@ module atom_unit (
     return 4'd8;
   endfunction
 
+  // Four weight products, then the squares of the same four words: each -v
+  // leaves the multiplier just in time for its square.
+  function automatic logic [4:0] slot_of(input logic [6:0] count);
+    logic [6:0] density_offset;
+    logic [6:0] coefficient_offset;
+    density_offset = count - 7'(FIRST_DENSITY);
+    coefficient_offset = count - 7'(FIRST_COEFFICIENT);
+    if (count <= 7'(LAST_DENSITY)) begin
+      return {density_offset[5:3], density_offset[1:0]};
+    end else if (count == 7'(ENERGY_ISSUE)) begin
+      return '0;
+    end
+    return coefficient_offset[4:0];
+  endfunction
+
   // SEQUENCER
+  // The slot moves with the counter, so that the word and weight selects
+  // start from a register and not from the counter's compares.
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
       atom <= '0;
       counter <= '0;
+      next_slot <= slot_of(7'd0);
     end else if (start) begin
       running <= 1'b1;
       atom <= '0;
       counter <= '0;
+      next_slot <= slot_of(7'd0);
     end else if (running) begin
       if (counter == 7'(CYCLES_PER_ATOM - 1)) begin
         counter <= '0;
+        next_slot <= slot_of(7'd0);
         atom <= atom + 7'd1;
         running <= atom != 7'd127;
       end else begin
         counter <= counter + 7'd1;
+        next_slot <= slot_of(counter + 7'd1);
       end
     end
   end
@@ -209,8 +228,6 @@ module atom_unit (
 
   // ISSUE
   assign density_step = counter - 7'(FIRST_DENSITY);
-  assign density_group = density_step[5:3];
-  assign coefficient_step = counter - 7'(FIRST_COEFFICIENT);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -220,18 +237,6 @@ module atom_unit (
         (counter >= 7'(FIRST_DENSITY) && counter <= 7'(LAST_DENSITY)) ||
         counter == 7'(ENERGY_ISSUE) ||
         (counter >= 7'(FIRST_COEFFICIENT) && counter <= 7'(LAST_COEFFICIENT)));
-    end
-  end
-
-  // Four weight products, then the squares of the same four words: each -v
-  // leaves the multiplier just in time for its square.
-  always_comb begin
-    if (counter <= 7'(LAST_DENSITY)) begin
-      next_slot = {density_group, density_step[1:0]};
-    end else if (counter == 7'(ENERGY_ISSUE)) begin
-      next_slot = '0;
-    end else begin
-      next_slot = coefficient_step[4:0];
     end
   end
 
@@ -253,8 +258,8 @@ module atom_unit (
     issue_slot <= next_slot;
   end
 
-  // The word select and the weight are picked here from the counter, so that
-  // the operand registers see only a short select.
+  // The word select and the weight are picked here from the slot register, so
+  // that the operand registers see only a short select.
   always_comb begin
     weight_pick = '0;
     for (int k = 0; k < 24; k++) begin

@@ -28,6 +28,22 @@ module force_bank #(
 
   localparam int SOURCES = 2 * L;
 
+  // One bit of the record bitmap, picked by a row and a column one-hot, so
+  // that no atom bit selects 128 places.
+  function automatic logic record_bit(input logic [255:0] bits, input logic [7:0] atom);
+    logic [15:0] row;
+    logic [15:0] column;
+    logic [15:0] row_hit;
+    for (int k = 0; k < 16; k++) begin
+      row[k] = atom[7:4] == 4'(k);
+      column[k] = atom[3:0] == 4'(k);
+    end
+    for (int r = 0; r < 16; r++) begin
+      row_hit[r] = row[r] & |(bits[16 * r +: 16] & column);
+    end
+    return |row_hit;
+  endfunction
+
   // SOURCES
   // Source 2n is lane n's pair force on j, source 2n+1 its home sum. Pair
   // forces never wait: each lane gives one only in its own slot of the frame,
@@ -179,7 +195,7 @@ module force_bank #(
   // only an AND-OR in front of the adders.
   assign forward_s3 = s2_valid & (s2_atom == s1_atom);
   assign forward_s4 = s3_valid & (s3_atom == s1_atom);
-  assign read_kept = ~forward_s3 & ~forward_s4 & recorded[s1_atom];
+  assign read_kept = ~forward_s3 & ~forward_s4 & record_bit(recorded, s1_atom);
   assign base_next = {read_kept & read_half_d1, read_kept & ~read_half_d1, ~forward_s3 & forward_s4, forward_s3};
 
   always_ff @(posedge clk) begin
@@ -260,7 +276,7 @@ module force_bank #(
   always_ff @(posedge clk) begin
     drain_atom_d1 <= drain_atom[7:0];
     drain_atom_d2 <= drain_atom_d1;
-    drain_kept_d1 <= recorded[drain_atom[7:0]];
+    drain_kept_d1 <= record_bit(recorded, drain_atom[7:0]);
     drain_kept_d2 <= drain_kept_d1;
   end
 
@@ -268,15 +284,33 @@ module force_bank #(
   assign out_data = {drain_kept_d2 ? read_record : 120'd0, drain_atom_d2};
 
   // RECORD VALID BITS
+  // A drained record's bit is cleared in the cycle after its read, from the
+  // delayed atom, so that drain_issue does not drive all 256 bits. No update
+  // runs during the drain. Set and clear are decoded by row and column.
+  logic [15:0] set_row;
+  logic [15:0] set_column;
+  logic [15:0] clear_row;
+  logic [15:0] clear_column;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      set_row[k] = s2_valid & (s2_atom[7:4] == 4'(k));
+      set_column[k] = s2_atom[3:0] == 4'(k);
+      clear_row[k] = drain_return[0] & (drain_atom_d1[7:4] == 4'(k));
+      clear_column[k] = drain_atom_d1[3:0] == 4'(k);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst | step_clear) begin
-      recorded <= '0;
-    end else begin
-      if (s2_valid) begin
-        recorded[s2_atom] <= 1'b1;
-      end
-      if (drain_issue) begin
-        recorded[drain_atom[7:0]] <= 1'b0;
+    for (int r = 0; r < 16; r++) begin
+      for (int c = 0; c < 16; c++) begin
+        if (rst | step_clear) begin
+          recorded[16 * r + c] <= 1'b0;
+        end else if (clear_row[r] & clear_column[c]) begin
+          recorded[16 * r + c] <= 1'b0;
+        end else if (set_row[r] & set_column[c]) begin
+          recorded[16 * r + c] <= 1'b1;
+        end
       end
     end
   end

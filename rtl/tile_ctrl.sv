@@ -87,6 +87,7 @@ module tile_ctrl #(
 
   // PHASE MACHINE
   logic [2:0] phase_q;
+  logic [2:0] phase_planned;
   logic [2:0] phase_next;
   logic [3:0] step_q;
   logic       atom_running;
@@ -94,27 +95,31 @@ module tile_ctrl #(
   logic       start_step;
   logic       start_atom;
   logic       start_drain;
+  logic       drain_end;
   logic       drain_last;
 
   assign start_step = cmd_fire & (cmd_op == OP_STEP) & ((phase_q == IDLE) | (phase_q == DONE));
   assign start_atom = cmd_fire & (cmd_op == OP_ATOM) & (phase_q == DENSITY);
   assign start_drain = cmd_fire & (cmd_op == OP_DRAIN) & (phase_q == FORCE);
-  assign drain_last = (phase_q == DRAIN) & force_take & (drain_count == 8'd255);
+  assign drain_end = (phase_q == DRAIN) & (drain_count == 8'd255);
+  assign drain_last = drain_end & force_take;
 
+  // force_take arrives late from the east port. It only ends the drain, when
+  // no other phase change can happen, and enters the next phase last.
   always_comb begin
-    phase_next = phase_q;
+    phase_planned = phase_q;
     if (start_step) begin
-      phase_next = DENSITY;
+      phase_planned = DENSITY;
     end else if (start_atom) begin
-      phase_next = ATOM;
+      phase_planned = ATOM;
     end else if ((phase_q == ATOM) & atom_running & atom_done) begin
-      phase_next = FORCE;
+      phase_planned = FORCE;
     end else if (start_drain) begin
-      phase_next = DRAIN;
-    end else if (drain_last) begin
-      phase_next = DONE;
+      phase_planned = DRAIN;
     end
   end
+
+  assign phase_next = drain_last ? DONE : phase_planned;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -450,13 +455,18 @@ module tile_ctrl #(
       count_triplets <= count_triplets + {31'd0, count_triplet};
       count_discards <= count_discards + {30'd0, count_discard};
       count_steps <= count_steps + {31'd0, start_step};
-      count_forces <= count_forces + {31'd0, force_take};
+      if (force_take) begin
+        count_forces <= count_forces + 32'd1;
+      end
     end
   end
 
   // ROOT CLOCK-GATE ENABLES
   // Each enable is a register with nothing between it and its gate, so it is
-  // computed from next-cycle state. It is held high through reset.
+  // computed from next-cycle state. It is held high through reset. The enables
+  // take the phase without the end of the drain, to keep the late force_take
+  // out of them. The force enable then stays high one cycle longer after a
+  // drain.
   logic       pass_next;
   logic [3:0] linger_pass;
   logic [3:0] linger_radial;
@@ -468,12 +478,12 @@ module tile_ctrl #(
   logic       atom_next;
   logic       force_next;
 
-  assign pass_next = (phase_next == DENSITY) | (phase_next == FORCE);
+  assign pass_next = (phase_planned == DENSITY) | (phase_planned == FORCE);
   assign radial_next = pass_next | (host_memory & space_radial) | radial_pending;
-  assign commit_next = (phase_next == DENSITY) | (phase_next == ATOM) | (phase_next == FORCE) |
+  assign commit_next = (phase_planned == DENSITY) | (phase_planned == ATOM) | (phase_planned == FORCE) |
                        (host_memory & space_bank) | commit_pending;
-  assign atom_next = (phase_next == ATOM) | (host_memory & (space_embed | space_deriv)) | atom_pending;
-  assign force_next = (phase_next == FORCE) | (phase_next == DRAIN) | start_step;
+  assign atom_next = (phase_planned == ATOM) | (host_memory & (space_embed | space_deriv)) | atom_pending;
+  assign force_next = (phase_planned == FORCE) | (phase_planned == DRAIN) | start_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin

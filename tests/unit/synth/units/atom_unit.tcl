@@ -12,6 +12,7 @@ set untimed_inputs {rst}
 
 # REGISTER GROUPS
 set groups {
+  slot          cells next_slot*
   issue         cells issue_*
   s1            cells s1_*
   s2            cells s2_*
