@@ -106,7 +106,7 @@ screen_unit
      - a new pair enters screening
    * - ``pair_d[71:0]``
      - in
-     - its displacement, as in the pair beat
+     - its displacement, as in the pair beat, from a register of ``lane_dispatch``
    * - ``pair_none``
      - in
      - pair without third atoms; its factor is 1.0 and leaves at load + 14
@@ -127,7 +127,9 @@ screen_unit
      - ``S`` and the lane
 
 The unit takes one triplet per cycle with no stall. Its first stage is the
-triplet register.
+triplet register. ``trip_valid`` comes late, from the dispatch's compare of the
+beat's tag, so it enables only the triplet fields and ``s0_valid``. The entry
+flags and lane are loaded in every cycle and read under ``s0_valid``.
 
 density_lane
 ~~~~~~~~~~~~
@@ -212,13 +214,23 @@ uses it has started and 12 cycles have passed, so with two buffers an atom with
 a single pair costs a frame. Command beats go to ``tile_ctrl``, which decides
 when they are taken.
 
-The oldest queued pair is held in registers, so ``scr_pair_d`` is either that
-register or the pair beat at the port, selected by a register. The later queued
-pairs and each lane's waiting pairs are kept in order of arrival, with place 0
-next to leave, so no read pointer selects data. The ready registers see lane
+The oldest queued pair is held in registers. In a pass ``pair_ready`` rises
+only for a beat that has waited a cycle at the port, and the source holds a
+beat until it moves, so a beat taken in a pass is decoded from registers loaded
+in its waiting cycle (displacement, home atom, kind, pass, step and the flag for
+no third atoms). ``scr_pair_d`` is either the queue head or that copy, selected
+by a register. The port's data bits thus reach the queue, screening and fetch
+state only through those registers, while ``pair_ready``, ``step_ready`` and the
+command and count outputs still decode the port. A beat that needs coefficients
+starts its fetch in its second cycle at the port. The later queued pairs and
+each lane's waiting pairs are kept in order of arrival, with place 0 next to
+leave, so no read pointer selects data. The ready registers see lane
 terms formed from registers for a lane with and without a completion in the
 current cycle, and the triplet and pair taken in that cycle only select among
-them. Wide data selects are split between a state register and an inverted
+them. The queue, screening, waiting and ready registers and the queue's load
+enables are likewise formed for a cycle with and without a last triplet, and
+the port's tag compare, which decides the last triplet, only selects between
+the two. Wide data selects are split between a state register and an inverted
 copy of it, to keep their fanout near 64. ``tests/unit/synthesize dispatch``
 synthesizes the unit alone with the flow's mapping and reports its slack by
 path group and the nets of more than 64 loads.

@@ -84,6 +84,14 @@ module lane_dispatch #(
   // its force 22 cycles after, against limits of 24 and 28 cycles.
   localparam int WINDOW = 6;
 
+  // The last triplet is known late, from the port's tag compare. Terms that
+  // depend on it are formed for a cycle without (bit 0) and with (bit 1) a
+  // last triplet taken, and it selects in an AND-OR form that synthesis does
+  // not fold back into the chain.
+  function automatic logic pick(input logic late, input logic [1:0] value);
+    return (late & value[1]) | (~late & value[0]);
+  endfunction
+
   logic in_idle;
   logic in_density;
   logic in_force;
@@ -126,6 +134,30 @@ module lane_dispatch #(
   assign beat_live = (beat_kind == 2'd0) & pass_phase & (beat_pass == in_force) & (beat_step == step);
   assign beat_command = beat_kind == 2'd1;
 
+  // BEAT SEEN IN THE PREVIOUS CYCLE
+  // In a pass pair_ready rises only for a beat that waited a cycle at the
+  // port, and the source holds it, so a beat taken in a pass is decoded from
+  // these registers instead of the port.
+  logic [1:0]  seen_kind;
+  logic [71:0] seen_d;
+  logic [6:0]  seen_home;
+  logic        seen_pass;
+  logic        seen_none;
+  logic [3:0]  seen_step;
+  logic        seen_known;
+  logic        seen_live;
+
+  always_ff @(posedge clk) begin
+    seen_kind <= beat_kind;
+    seen_d <= beat_d;
+    seen_home <= beat_home;
+    seen_pass <= beat_pass;
+    seen_none <= beat_none;
+    seen_step <= beat_step;
+  end
+
+  assign seen_live = (seen_kind == 2'd0) & pass_phase & (seen_pass == in_force) & (seen_step == step);
+
   // PAIR PORT
   // A command beat is taken once its phase takes it. Ops 2 and 3 are also
   // taken in IDLE and discarded there, and other ops are discarded at once.
@@ -142,12 +174,20 @@ module lane_dispatch #(
   assign beat_acts = beat_command & ((beat_op == 4'd1) | ((beat_op == 4'd2) & in_density) | ((beat_op == 4'd3) & in_force));
   assign pair_take = pair_valid & pair_ready;
   assign beat_known = pair_valid & ~pair_ready;
-  assign take_live = pair_take & beat_live;
-  assign take_none = take_live & beat_none;
-  assign take_pair = take_live & ~beat_none;
+  assign take_live = pair_take & seen_live;
+  assign take_none = take_live & seen_none;
+  assign take_pair = take_live & ~seen_none;
   assign take_command = pair_take & beat_acts;
   assign take_discard = pair_take & ~beat_live & ~beat_acts;
   assign command_busy = take_command | cmd_fire;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seen_known <= 1'b0;
+    end else begin
+      seen_known <= beat_known;
+    end
+  end
 
   // QUEUE, SCREENING AND WAITING STATE
   // The oldest queued pair is held in the head registers, so screening takes
@@ -212,6 +252,8 @@ module lane_dispatch #(
   logic       head_sel;
   logic       beat_hit;
   logic       beat_sel;
+  logic       seen_hit;
+  logic       seen_sel;
   logic [2:0] due_next [2];
   logic [2:0] due_soon [2];
 
@@ -219,6 +261,8 @@ module lane_dispatch #(
   assign head_sel = coef_have[1] & (coef_atom[1] == head_home);
   assign beat_hit = (coef_have[0] & (coef_atom[0] == beat_home)) | (coef_have[1] & (coef_atom[1] == beat_home));
   assign beat_sel = coef_have[1] & (coef_atom[1] == beat_home);
+  assign seen_hit = (coef_have[0] & (coef_atom[0] == seen_home)) | (coef_have[1] & (coef_atom[1] == seen_home));
+  assign seen_sel = coef_have[1] & (coef_atom[1] == seen_home);
 
   // TRIPLET BEAT DECODE
   logic [7:0] trip_tag;
@@ -240,9 +284,7 @@ module lane_dispatch #(
   logic       body_empty;
   logic       head_go;
   logic       beat_go;
-  logic       screen_free;
-  logic       load_head;
-  logic       load_beat;
+  logic       seen_go;
   logic       load_queue;
   logic       push_queue;
   logic       screen_next_valid;
@@ -252,12 +294,24 @@ module lane_dispatch #(
   assign body_empty = ~|body_used;
   assign head_go = pass_phase & head_valid & (in_density | head_hit);
   assign beat_go = in_density | beat_hit;
-  assign screen_free = ~screen_valid | last_taken;
-  assign load_head = head_go & screen_free;
-  assign load_beat = pass_phase & screen_free & ~head_valid & take_pair & beat_go;
-  assign load_queue = load_head | load_beat;
-  assign push_queue = take_pair & ~load_beat;
-  assign screen_next_valid = load_queue | (screen_valid & ~last_taken);
+  assign seen_go = in_density | seen_hit;
+  logic [1:0] load_head_by;
+  logic [1:0] load_beat_by;
+  logic [1:0] push_queue_by;
+  logic [1:0] screen_next_by;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      load_head_by[c] = head_go & (~screen_valid | c[0]);
+      load_beat_by[c] = pass_phase & (~screen_valid | c[0]) & ~head_valid & take_pair & seen_go;
+      push_queue_by[c] = take_pair & ~load_beat_by[c];
+      screen_next_by[c] = load_head_by[c] | load_beat_by[c] | (screen_valid & ~c[0]);
+    end
+  end
+
+  assign load_queue = pick(last_taken, load_head_by | load_beat_by);
+  assign push_queue = pick(last_taken, push_queue_by);
+  assign screen_next_valid = pick(last_taken, screen_next_by);
   assign frame_next = frame + 2'd1;
 
   // LANE WAITING LISTS
@@ -267,17 +321,26 @@ module lane_dispatch #(
   logic [L-1:0] complete;
   logic [1:0]   wait_count_next [L];
   logic [L-1:0] start_next;
+  logic [1:0]   wait_count_by [2][L];
+  logic [1:0]   start_by [L];
+  logic [1:0]   wait_full_by [L];
   logic [6:0]   incoming_home;
   logic         incoming_coef;
 
-  assign incoming_home = screen_empty ? beat_home : screen_home;
-  assign incoming_coef = screen_empty ? beat_sel : screen_coef;
+  assign incoming_home = screen_empty ? seen_home : screen_home;
+  assign incoming_coef = screen_empty ? seen_sel : screen_coef;
 
   always_comb begin
     for (int n = 0; n < L; n++) begin
       complete[n] = (last_taken & (screen_lane == n[1:0])) | (take_none & (lane_next == n[1:0]));
-      wait_count_next[n] = wait_count[n] - {1'b0, prep_start[n]} + {1'b0, complete[n]};
-      start_next[n] = pass_phase & (wait_count_next[n] != 2'd0) & (frame_next == n[1:0]);
+      for (int c = 0; c < 2; c++) begin
+        wait_count_by[c][n] = wait_count[n] - {1'b0, prep_start[n]} +
+                              {1'b0, (c[0] & (screen_lane == n[1:0])) | (take_none & (lane_next == n[1:0]))};
+        start_by[n][c] = pass_phase & (wait_count_by[c][n] != 2'd0) & (frame_next == n[1:0]);
+        wait_full_by[n][c] = wait_count_by[c][n] == 2'd2;
+      end
+      wait_count_next[n] = ({2{last_taken}} & wait_count_by[1][n]) | ({2{~last_taken}} & wait_count_by[0][n]);
+      start_next[n] = pick(last_taken, start_by[n]);
     end
   end
 
@@ -381,6 +444,7 @@ module lane_dispatch #(
   logic [L-1:0] screen_fits;
   logic [L-1:0] head_fits [2];
   logic [L-1:0] beat_fits [2];
+  logic [L-1:0] seen_fits [2];
 
   always_comb begin
     for (int n = 0; n < L; n++) begin
@@ -391,6 +455,8 @@ module lane_dispatch #(
       head_fits[1][n] = lane_fits[1][n] & lane_due_ok[1][head_sel][n] & (lane_free[1][n] | (head_home == screen_home));
       beat_fits[0][n] = lane_fits[0][n] & lane_due_ok[0][beat_sel][n] & (lane_free[0][n] | (beat_home == assign_home[n]));
       beat_fits[1][n] = lane_fits[1][n] & lane_due_ok[1][beat_sel][n] & (lane_free[1][n] | (beat_home == screen_home));
+      seen_fits[0][n] = lane_fits[0][n] & lane_due_ok[0][seen_sel][n] & (lane_free[0][n] | (seen_home == assign_home[n]));
+      seen_fits[1][n] = lane_fits[1][n] & lane_due_ok[1][seen_sel][n] & (lane_free[1][n] | (seen_home == screen_home));
     end
   end
 
@@ -399,6 +465,8 @@ module lane_dispatch #(
   logic head_after_ok;
   logic beat_alone_ok;
   logic beat_after_ok;
+  logic seen_alone_ok;
+  logic seen_after_ok;
 
   always_comb begin
     screen_stays_ok = 1'b0;
@@ -406,6 +474,8 @@ module lane_dispatch #(
     head_after_ok = 1'b0;
     beat_alone_ok = 1'b0;
     beat_after_ok = 1'b0;
+    seen_alone_ok = 1'b0;
+    seen_after_ok = 1'b0;
     for (int n = 0; n < L; n++) begin
       if (screen_lane == n[1:0]) begin
         screen_stays_ok = screen_fits[n];
@@ -417,53 +487,59 @@ module lane_dispatch #(
       if (lane_next == n[1:0]) begin
         beat_alone_ok = beat_fits[0][n];
         beat_after_ok = (screen_lane == n[1:0]) ? beat_fits[1][n] : beat_fits[0][n];
+        seen_alone_ok = seen_fits[0][n];
+        seen_after_ok = (screen_lane == n[1:0]) ? seen_fits[1][n] : seen_fits[0][n];
       end
     end
   end
 
   // A pair without third atoms is complete when it is taken, so nothing may
   // be queued or screening ahead of it and its lane must start it in time.
-  logic none_ok;
-  logic queue_ok;
-  logic beat_ok;
+  logic [1:0] none_ok;
+  logic [1:0] queue_ok;
+  logic [1:0] beat_ok;
 
-  assign none_ok = ~head_valid & beat_go & (screen_valid ? (last_taken & beat_after_ok) : beat_alone_ok);
-  assign queue_ok = ~queue_full | load_head;
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      none_ok[c] = ~head_valid & beat_go & (screen_valid ? (c[0] & beat_after_ok) : beat_alone_ok);
+      queue_ok[c] = ~queue_full | load_head_by[c];
+    end
+  end
 
   // A pass judges each beat once it has seen it, so an unseen beat is taken
   // only in IDLE without hold. The queue runs ahead of screening, so this
   // costs no rate.
   always_comb begin
-    beat_ok = 1'b1;
+    beat_ok = 2'b11;
     if (beat_kind == 2'd0) begin
       if (beat_live) begin
         beat_ok = beat_none ? none_ok : queue_ok;
       end
     end else if (beat_command) begin
       case (beat_op)
-        4'd1: beat_ok = (in_idle | in_done) & ~hold;
-        4'd2: beat_ok = in_idle | atom_ok;
-        4'd3: beat_ok = in_idle | drain_ok;
-        default: beat_ok = 1'b1;
+        4'd1: beat_ok = {2{(in_idle | in_done) & ~hold}};
+        4'd2: beat_ok = {2{in_idle | atom_ok}};
+        4'd3: beat_ok = {2{in_idle | drain_ok}};
+        default: beat_ok = 2'b11;
       endcase
     end
   end
 
   // PORT READY REGISTERS
   // A beat known at the port is not taken in this cycle.
-  logic pair_ready_next;
-  logic trip_ready_next;
-  logic step_ready_next;
-  logic trip_seen_early;
-  logic screen_next_fits;
+  logic [1:0] pair_ready_next;
+  logic [1:0] trip_ready_next;
+  logic       step_ready_next;
+  logic       trip_seen_early;
+  logic [1:0] screen_next_fits;
 
   always_comb begin
     if (blocked_phase | cmd_fire) begin
-      pair_ready_next = 1'b0;
+      pair_ready_next = 2'b00;
     end else if (beat_known) begin
       pair_ready_next = beat_ok;
     end else begin
-      pair_ready_next = in_idle & ~hold & ~take_command;
+      pair_ready_next = {2{in_idle & ~hold & ~take_command}};
     end
   end
 
@@ -473,17 +549,19 @@ module lane_dispatch #(
   // A triplet that could be the last is taken only when its pair would start
   // in time. One seen at the port without the last flag is always taken.
   always_comb begin
-    if (~screen_valid) begin
-      screen_next_fits = (head_go & head_alone_ok) | (load_beat & beat_alone_ok);
-    end else if (last_taken) begin
-      screen_next_fits = (head_go & head_after_ok) | (load_beat & beat_after_ok);
-    end else begin
-      screen_next_fits = screen_stays_ok;
+    for (int c = 0; c < 2; c++) begin
+      if (~screen_valid) begin
+        screen_next_fits[c] = (head_go & head_alone_ok) | (load_beat_by[c] & seen_alone_ok);
+      end else if (c[0]) begin
+        screen_next_fits[c] = (head_go & head_after_ok) | (load_beat_by[c] & seen_after_ok);
+      end else begin
+        screen_next_fits[c] = screen_stays_ok;
+      end
     end
   end
 
   assign trip_seen_early = trip_valid & ~trip_ready & ~trip_data[32];
-  assign trip_ready_next = ~command_busy & pass_phase & ((screen_next_valid & trip_seen_early) | screen_next_fits);
+  assign trip_ready_next = {2{~command_busy & pass_phase}} & (({2{trip_seen_early}} & screen_next_by) | screen_next_fits);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -491,8 +569,8 @@ module lane_dispatch #(
       trip_ready <= 1'b0;
       step_ready <= 1'b0;
     end else begin
-      pair_ready <= pair_ready_next;
-      trip_ready <= trip_ready_next;
+      pair_ready <= pick(last_taken, pair_ready_next);
+      trip_ready <= pick(last_taken, trip_ready_next);
       step_ready <= step_ready_next;
     end
   end
@@ -504,17 +582,39 @@ module lane_dispatch #(
   // selects depend on registers only, since a place that takes a new pair
   // without a move has no used place behind it.
   logic                  head_take;
-  logic                  body_push;
-  logic                  body_pop;
   logic [BODY_DEPTH-1:0] body_free_first;
   logic [BODY_DEPTH-1:0] body_take;
   logic [BODY_DEPTH-1:0] body_used_next;
   logic                  head_valid_next;
 
-  assign head_take = load_head | (~head_valid & push_queue);
-  assign body_push = push_queue & head_valid & ~(load_head & body_empty);
-  assign body_pop = load_head & ~body_empty;
-  assign head_valid_next = load_head ? (~body_empty | push_queue) : (head_valid | push_queue);
+
+  logic [1:0]            head_valid_by;
+  logic [1:0]            head_take_by;
+  logic [BODY_DEPTH-1:0] body_used_by [2];
+  logic [BODY_DEPTH-1:0] body_take_by [2];
+
+  always_comb begin
+    logic push;
+    logic pop;
+    for (int c = 0; c < 2; c++) begin
+      push = push_queue_by[c] & head_valid & ~(load_head_by[c] & body_empty);
+      pop = load_head_by[c] & ~body_empty;
+      head_take_by[c] = load_head_by[c] | (~head_valid & push_queue_by[c]);
+      body_take_by[c] = ({BODY_DEPTH{pop}} & body_used) | ({BODY_DEPTH{push & ~pop}} & body_free_first);
+      head_valid_by[c] = load_head_by[c] ? (~body_empty | push_queue_by[c]) : (head_valid | push_queue_by[c]);
+      if (pop & ~push) begin
+        body_used_by[c] = body_used >> 1;
+      end else if (push & ~pop) begin
+        body_used_by[c] = body_used | body_free_first;
+      end else begin
+        body_used_by[c] = body_used;
+      end
+    end
+  end
+
+  assign head_take = pick(last_taken, head_take_by);
+  assign head_valid_next = pick(last_taken, head_valid_by);
+  assign body_used_next = ({BODY_DEPTH{last_taken}} & body_used_by[1]) | ({BODY_DEPTH{~last_taken}} & body_used_by[0]);
 
   always_comb begin
     for (int k = 0; k < BODY_DEPTH; k++) begin
@@ -524,14 +624,7 @@ module lane_dispatch #(
         body_free_first[k] = ~body_used[k] & body_used[k - 1];
       end
     end
-    body_take = ({BODY_DEPTH{body_pop}} & body_used) | ({BODY_DEPTH{body_push & ~body_pop}} & body_free_first);
-    if (body_pop & ~body_push) begin
-      body_used_next = body_used >> 1;
-    end else if (body_push & ~body_pop) begin
-      body_used_next = body_used | body_free_first;
-    end else begin
-      body_used_next = body_used;
-    end
+    body_take = ({BODY_DEPTH{last_taken}} & body_take_by[1]) | ({BODY_DEPTH{~last_taken}} & body_take_by[0]);
   end
 
   always_ff @(posedge clk) begin
@@ -550,26 +643,26 @@ module lane_dispatch #(
 
   always_ff @(posedge clk) begin
     if (head_take) begin
-      head_d[35:0] <= body_used[0] ? body_d[0][35:0] : beat_d[35:0];
-      head_d[71:36] <= body_free[0] ? beat_d[71:36] : body_d[0][71:36];
-      head_home <= body_free[0] ? beat_home : body_home[0];
+      head_d[35:0] <= body_used[0] ? body_d[0][35:0] : seen_d[35:0];
+      head_d[71:36] <= body_free[0] ? seen_d[71:36] : body_d[0][71:36];
+      head_home <= body_free[0] ? seen_home : body_home[0];
       head_nbr <= body_free[0] ? beat_nbr : body_nbr[0];
       head_tag <= body_free[0] ? beat_tag : body_tag[0];
       head_lane <= body_free[0] ? lane_next : body_lane[0];
     end
     for (int k = 0; k < BODY_DEPTH - 1; k++) begin
       if (body_take[k]) begin
-        body_d[k][35:0] <= body_used[k + 1] ? body_d[k + 1][35:0] : beat_d[35:0];
-        body_d[k][71:36] <= body_free[k + 1] ? beat_d[71:36] : body_d[k + 1][71:36];
-        body_home[k] <= body_free[k + 1] ? beat_home : body_home[k + 1];
+        body_d[k][35:0] <= body_used[k + 1] ? body_d[k + 1][35:0] : seen_d[35:0];
+        body_d[k][71:36] <= body_free[k + 1] ? seen_d[71:36] : body_d[k + 1][71:36];
+        body_home[k] <= body_free[k + 1] ? seen_home : body_home[k + 1];
         body_nbr[k] <= body_free[k + 1] ? beat_nbr : body_nbr[k + 1];
         body_tag[k] <= body_free[k + 1] ? beat_tag : body_tag[k + 1];
         body_lane[k] <= body_free[k + 1] ? lane_next : body_lane[k + 1];
       end
     end
     if (body_take[BODY_DEPTH-1]) begin
-      body_d[BODY_DEPTH-1] <= beat_d;
-      body_home[BODY_DEPTH-1] <= beat_home;
+      body_d[BODY_DEPTH-1] <= seen_d;
+      body_home[BODY_DEPTH-1] <= seen_home;
       body_nbr[BODY_DEPTH-1] <= beat_nbr;
       body_tag[BODY_DEPTH-1] <= beat_tag;
       body_lane[BODY_DEPTH-1] <= lane_next;
@@ -598,7 +691,7 @@ module lane_dispatch #(
   logic [7:0] load_nbr;
   logic [7:0] load_tag;
 
-  assign load_home = head_empty ? beat_home : head_home;
+  assign load_home = head_empty ? seen_home : head_home;
   assign load_nbr = head_empty ? beat_nbr : head_nbr;
   assign load_tag = head_empty ? beat_tag : head_tag;
 
@@ -609,10 +702,10 @@ module lane_dispatch #(
       screen_nbr <= load_nbr;
       screen_tag <= load_tag;
       screen_lane <= scr_pair_lane;
-      screen_coef <= head_empty ? beat_sel : head_sel;
+      screen_coef <= head_empty ? seen_sel : head_sel;
     end
     if (take_live) begin
-      last_home <= beat_home;
+      last_home <= seen_home;
     end
   end
 
@@ -622,8 +715,8 @@ module lane_dispatch #(
   logic [71:0] incoming_d;
   logic [7:0]  incoming_nbr;
 
-  assign incoming_d[35:0] = screen_valid ? screen_d[35:0] : beat_d[35:0];
-  assign incoming_d[71:36] = screen_empty ? beat_d[71:36] : screen_d[71:36];
+  assign incoming_d[35:0] = screen_valid ? screen_d[35:0] : seen_d[35:0];
+  assign incoming_d[71:36] = screen_empty ? seen_d[71:36] : screen_d[71:36];
   assign incoming_nbr = screen_empty ? beat_nbr : screen_nbr;
 
   always_ff @(posedge clk) begin
@@ -636,8 +729,8 @@ module lane_dispatch #(
     end else begin
       for (int n = 0; n < L; n++) begin
         wait_count[n] <= wait_count_next[n];
-        wait_full[n] <= wait_count_next[n] == 2'd2;
-        wait_room[n] <= wait_count_next[n] != 2'd2;
+        wait_full[n] <= pick(last_taken, wait_full_by[n]);
+        wait_room[n] <= pick(last_taken, ~wait_full_by[n]);
       end
     end
   end
@@ -683,8 +776,8 @@ module lane_dispatch #(
 
   // SCREENING UNIT
   assign scr_pair_load = load_queue | take_none;
-  assign scr_pair_d[35:0] = head_valid ? head_d[35:0] : beat_d[35:0];
-  assign scr_pair_d[71:36] = head_empty ? beat_d[71:36] : head_d[71:36];
+  assign scr_pair_d[35:0] = head_valid ? head_d[35:0] : seen_d[35:0];
+  assign scr_pair_d[71:36] = head_empty ? seen_d[71:36] : head_d[71:36];
   assign scr_pair_none = take_none;
   assign scr_pair_lane = head_empty ? lane_next : head_lane;
   assign scr_trip_valid = trip_take & trip_match;
@@ -702,13 +795,17 @@ module lane_dispatch #(
   assign lane_factor = factor;
 
   // COEFFICIENT FETCH
-  // A buffer is refilled once no pair at the port, queued, screening or
+  // A buffer is refilled once no pair seen at the port, queued, screening or
   // waiting uses its atom, and new rows can only land 12 cycles or more after
   // its last pair started. With no pair to serve, the atom after the newest
   // one is fetched ahead, since home atoms usually follow one another.
   logic [1:0] coef_in_use;
-  logic       fetch_want;
-  logic       fetch_guess;
+  logic       queue_want;
+  logic [6:0] queue_home;
+  logic       guess_ok;
+  logic [6:0] guess_home;
+  logic       port_want;
+  logic [1:0] fetch_start_by;
   logic [6:0] fetch_home;
   logic       fetch_target;
   logic       fetch_start;
@@ -722,7 +819,7 @@ module lane_dispatch #(
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       coef_in_use[b] = (screen_valid & (screen_home == coef_atom[b])) |
-                       (pair_valid & beat_live & (beat_home == coef_atom[b]));
+                       (seen_known & seen_live & (seen_home == coef_atom[b]));
       for (int n = 0; n < L; n++) begin
         for (int e = 0; e < 2; e++) begin
           coef_in_use[b] = coef_in_use[b] |
@@ -752,31 +849,35 @@ module lane_dispatch #(
 
   always_comb begin
     logic covered;
-    fetch_want = 1'b0;
-    fetch_home = beat_home;
+    queue_want = 1'b0;
+    queue_home = seen_home;
     for (int k = QUEUE_DEPTH - 1; k >= 0; k--) begin
       covered = (coef_have[0] & (coef_atom[0] == order_home[k])) | (coef_have[1] & (coef_atom[1] == order_home[k]));
       if (order_used[k] & ~covered) begin
-        fetch_want = 1'b1;
-        fetch_home = order_home[k];
+        queue_want = 1'b1;
+        queue_home = order_home[k];
       end
     end
-    covered = (coef_have[0] & (coef_atom[0] == beat_home)) | (coef_have[1] & (coef_atom[1] == beat_home));
-    if (!fetch_want && beat_known && beat_live && !covered) begin
-      fetch_want = 1'b1;
+    covered = (coef_have[0] & (coef_atom[0] == seen_home)) | (coef_have[1] & (coef_atom[1] == seen_home));
+    if (!queue_want && seen_known && seen_live && !covered) begin
+      queue_want = 1'b1;
     end
     if (coef_have == 2'b00) begin
-      fetch_guess = ~fetch_want;
-      fetch_home = fetch_want ? fetch_home : 7'd0;
+      guess_ok = 1'b1;
+      guess_home = 7'd0;
     end else begin
-      fetch_guess = ~fetch_want & coef_have[coef_newest] & (coef_atom[coef_newest] != 7'd127);
-      if (fetch_guess) begin
-        fetch_home = coef_atom[coef_newest] + 7'd1;
-        covered = (coef_have[0] & (coef_atom[0] == fetch_home)) | (coef_have[1] & (coef_atom[1] == fetch_home));
-        fetch_guess = ~covered;
-      end
+      guess_home = coef_atom[coef_newest] + 7'd1;
+      covered = (coef_have[0] & (coef_atom[0] == guess_home)) | (coef_have[1] & (coef_atom[1] == guess_home));
+      guess_ok = coef_have[coef_newest] & (coef_atom[coef_newest] != 7'd127) & ~covered;
     end
   end
+
+  // A beat in its first cycle at the port is known only from the port, so its
+  // fetch request comes late and selects between starts formed without and
+  // with it.
+  assign port_want = beat_known & beat_live &
+                     ~((coef_have[0] & (coef_atom[0] == beat_home)) | (coef_have[1] & (coef_atom[1] == beat_home)));
+  assign fetch_home = queue_want ? queue_home : (port_want ? beat_home : guess_home);
 
   always_comb begin
     if (~coef_have[0]) begin
@@ -791,8 +892,10 @@ module lane_dispatch #(
   end
 
   // A guessed atom is only fetched into the buffer that is not the newest.
-  assign fetch_start = in_force & ~fetch_busy & ~coef_in_use[fetch_target] &
-                       (fetch_want | (fetch_guess & (fetch_target != coef_newest)));
+  assign fetch_start_by[1] = in_force & ~fetch_busy & ~coef_in_use[fetch_target];
+  assign fetch_start_by[0] = in_force & ~fetch_busy & ~coef_in_use[fetch_target] &
+                             (queue_want | (guess_ok & (fetch_target != coef_newest)));
+  assign fetch_start = pick(port_want, fetch_start_by);
 
   always_ff @(posedge clk) begin
     if (rst | ~in_force) begin

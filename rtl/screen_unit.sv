@@ -216,13 +216,13 @@ module screen_unit (
     end
   end
 
+  // The entry is loaded in every cycle, so the late triplet valid from the
+  // port's tag compare reaches only s0_valid. Stage 1 reads it under s0_valid.
   always_ff @(posedge clk) begin
-    if (entry_valid) begin
-      s0_entry.first <= pair_first | none_entry;
-      s0_entry.last <= trip_last | none_entry;
-      s0_entry.none <= none_entry;
-      s0_entry.lane <= none_entry ? pair_lane : pair_lane_held;
-    end
+    s0_entry.first <= pair_first | none_entry;
+    s0_entry.last <= trip_last | none_entry;
+    s0_entry.none <= none_entry;
+    s0_entry.lane <= none_entry ? pair_lane : pair_lane_held;
     if (trip_valid) begin
       s0_diff <= $signed({1'b0, trip_rik2}) - $signed({1'b0, trip_rjk2});
       s0_total <= {1'b0, trip_rik2} + {1'b0, trip_rjk2};

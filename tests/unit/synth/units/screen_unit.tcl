@@ -7,10 +7,16 @@ set mapping speed
 set keep_wires {p1_* p2_* p3_* p4_* s0_* s1_* s2_* s3_* s4_* s5_* s6_* s7_* s8_* s9_* s10_* s11_* s12_* s13_*}
 
 # CONSTRAINTS
-# The inputs come from registers and a short mux in lane_dispatch, and the
-# factor goes to a register in the lanes.
+# The pair inputs come from registers and a short mux in lane_dispatch, and the
+# factor goes to a register in the lanes. The triplet fields come straight from
+# the west port with its 355 ps budget, and trip_valid also passes the
+# dispatch's tag compare (about 170 ps).
 set input_delay 150
 set output_delay 100
+set port_delays {
+  input  355  {trip_rik2* trip_rjk2* trip_last}
+  input  525  trip_valid
+}
 
 # STAGES
 # A register is found from the stage wire on its output, under any other name
