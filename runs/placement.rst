@@ -153,4 +153,20 @@ after resizing, before timing repair, at SS with ideal clocks:
    u_dispatch.wait_full$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  826.23 1163.25 -337.01 (VIOLATED)
    u_screen.s0_entry[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  838.89 1131.26 -292.37 (VIOLATED)
 
+A setup repair of that last placement (``repair_timing -setup`` with sizing,
+buffering and cloning, 816 s, the script that ``flow/place_repair.tcl`` now
+runs in the flow) gave:
+
+.. code-block:: text
+
+   worst slack max -157.92
+   tns max -7575.51
+   u_dispatch.coef_newest$_SDFFE_PP1P_/D (SDFHx1_ASAP7_75t_L)  833.29  991.21 -157.92 (VIOLATED)
+   u_dispatch.coef_due[0][2]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  833.81  991.47 -157.67 (VIOLATED)
+   u_screen.s0_entry[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  838.81  919.44  -80.63 (VIOLATED)
+
+All endpoints under -80 ps were then in the dispatch and the screening entry,
+on paths from the west pair and triplet ports (355 ps of the period already
+spent outside), which commit 6cf22b7 moves onto registers.
+
 Not run here: clock tree, routing and hold repair.

@@ -2,8 +2,7 @@ Runs
 ====
 
 Each row is one run that decided something. Slack is at the slow corner with
-ideal clocks and estimated parasitics unless noted; area is the die. No run
-has reached routing, so overflow and DRC counts do not exist yet.
+ideal clocks and estimated parasitics unless noted; area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +73,36 @@ has reached routing, so overflow and DRC counts do not exist yet.
      - not measured
      -
      -
+     - not routed
+     - not routed
+     - as above
+     - Placement runs
+   * - placement ``meam_tile``, buffer trees
+     - b14fdb4 (flow of 9803fd7)
+     - detailed placement, before timing repair
+     - -688
+     - -639
+     - not repaired
+     - not routed
+     - not routed
+     - core 280.4 x 186.8
+     - Placement runs
+   * - placement ``meam_tile2``
+     - 1b00de3
+     - resizing, before timing repair
+     - -357
+     - -55
+     - not repaired
+     - not routed
+     - not routed
+     - core 52,379 (280.4 x 186.8) at about 55%
+     - Placement runs
+   * - timing repair trial on ``meam_tile2``
+     - 1b00de3
+     - placement with ``repair_timing -setup`` (816 s)
+     - -158
+     - -7.6
+     - not repaired
      - not routed
      - not routed
      - as above
