@@ -193,6 +193,19 @@ opens a set take zero in place of the words held, so a set is complete only
 after the additions of its first pair. The frame spacing of starts and the
 ``flush`` rule above ensure that no set closes earlier.
 
+Several selects are registered a cycle before they are used, with one copy per
+multiplier or row: the coefficient buffer of the pair in the next slot, the
+operand flags of the B multipliers and the clearing of the G and B sums. They
+are formed from ``phase_next``, the coefficient-select shift register and the
+stage valids, so they rely on that register advancing every cycle and on the
+fixed offsets above. The displacement is scaled and clamped as it is captured
+at the start, and the unit vector leaves a register at offset 1. Each 32-bit
+half channel of the table row has its own copy of the pair's range flag, taken
+at offset 5 for the row of offset 6. In the force pass the two multipliers of V
+recode the pair's factor and take the halves of V as multiplicands, and A is
+rounded in its own multiply cycle, so that V is resolved in the cycle that
+loads it.
+
 radial_table
 ~~~~~~~~~~~~
 

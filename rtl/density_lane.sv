@@ -48,6 +48,8 @@ module density_lane #(
   logic [15:0]       s4_fr;
   logic [6:0][15:0]  quad_next;
   logic [6:0][15:0]  s4_quad;
+  logic [15:0]       t2_value;
+  logic              t2_over;
   logic [9:0][15:0]  cube_next;
   logic [9:0][15:0]  s6_cube;
   logic [2:0][15:0]  trace_next;
@@ -60,7 +62,7 @@ module density_lane #(
   logic [27:0]       s9_q3y;
   logic [27:0]       s10_q3z;
   logic [6:0][23:0]  s12_phi_q;
-  logic [23:0]       p3_next;
+  logic [27:0]       p3_total;
   logic [23:0]       h_next;
   logic [3:0][23:0]  s12_phi;
   logic [3:0][23:0]  s13_phi;
@@ -108,25 +110,28 @@ module density_lane #(
   );
 
   lane_monomial u_monomial (
-    .clk         (clk),
-    .stage_valid (stage_valid),
-    .phase_next  (phase_next),
-    .coef_sel    (coef_sel),
-    .coef0       (coef0),
-    .coef1       (coef1),
-    .e_next      (e_next),
-    .s4_in_range (s4_in_range),
-    .s4_idx      (tbl_idx),
-    .s4_fr       (s4_fr),
-    .quad_next   (quad_next),
-    .s4_quad     (s4_quad),
-    .cube_next   (cube_next),
-    .s6_cube     (s6_cube),
-    .trace_next  (trace_next),
-    .s7_trace    (s7_trace),
-    .s5_p1       (s5_p1),
-    .s6_q2       (s6_q2),
-    .s7_t3e      (s7_t3e)
+    .clk           (clk),
+    .stage_valid   (stage_valid),
+    .phase_next    (phase_next),
+    .prep_coef_sel (prep_coef_sel),
+    .coef_sel      (coef_sel),
+    .coef0         (coef0),
+    .coef1         (coef1),
+    .e_next        (e_next),
+    .s4_in_range   (s4_in_range),
+    .s4_idx        (tbl_idx),
+    .s4_fr         (s4_fr),
+    .quad_next     (quad_next),
+    .t2_value      (t2_value),
+    .t2_over       (t2_over),
+    .s4_quad       (s4_quad),
+    .cube_next     (cube_next),
+    .s6_cube       (s6_cube),
+    .trace_next    (trace_next),
+    .s7_trace      (s7_trace),
+    .s5_p1         (s5_p1),
+    .s6_q2         (s6_q2),
+    .s7_t3e        (s7_t3e)
   );
 
   // The table is read four cycles after the start, in the lane's own frame slot.
@@ -158,6 +163,8 @@ module density_lane #(
     .coef0       (coef0),
     .coef1       (coef1),
     .quad_next   (quad_next),
+    .t2_value    (t2_value),
+    .t2_over     (t2_over),
     .s4_quad     (s4_quad),
     .h2_next     (h_next),
     .s7_t3e      (s7_t3e),
@@ -185,7 +192,7 @@ module density_lane #(
     .s9_h3       (s9_h3),
     .s11_h1      (s11_h1),
     .word23_rows (word23_rows),
-    .p3_next     (p3_next),
+    .p3_total    (p3_total),
     .s12_phi     (s12_phi),
     .s13_phi     (s13_phi),
     .s14_phi     (s14_phi),
@@ -203,7 +210,7 @@ module density_lane #(
     .s7_row      (s7_row),
     .s5_p1       (s5_p1),
     .s8_p2       (s8_p2),
-    .p3_next     (p3_next),
+    .p3_total    (p3_total),
     .s10_e       (s10_e),
     .s14_e       (s14_e),
     .s14_bx      (s14_bx),

@@ -16,7 +16,7 @@ module lane_cubic (
   input  logic [23:0]       s9_h3,
   input  logic [23:0]       s11_h1,
   input  logic [2:0][27:0]  word23_rows, // force product of word 23, rounded, in slot 0
-  output logic [23:0]       p3_next,     // saturated, at offset 10
+  output logic [27:0]       p3_total,    // at offset 10, saturated by the gradient
   output logic [3:0][23:0]  s12_phi,     // words 11 to 14
   output logic [3:0][23:0]  s13_phi,     // words 15 to 18
   output logic [3:0][23:0]  s14_phi,     // words 19 to 22
@@ -26,7 +26,7 @@ module lane_cubic (
   localparam int COUNT = 4;
 
   logic                        force_pass;
-  logic [3:0]                  slot;
+  logic [2:0]                  word23_slot;     // slot 0, one copy per row
   logic [12:0][15:0]           cube_operand;
   logic [COUNT-1:0][42:0]      product_sum;
   logic [COUNT-1:0][42:0]      product_carry;
@@ -36,13 +36,11 @@ module lane_cubic (
   logic [27:0]                 p3_carry;
   logic [27:0]                 p3_next_sum;
   logic [27:0]                 p3_next_carry;
-  logic [27:0]                 p3_total;
 
   (* keep *) always_ff @(posedge clk) begin
     if (prep_start) begin
       force_pass <= prep_pass;
     end
-    slot <= 4'b0001 << phase_next;
   end
 
   // MONOMIAL REGISTERS
@@ -69,6 +67,9 @@ module lane_cubic (
     logic [15:0] first;
     logic [15:0] late;
     logic [15:0] monomial;
+    logic [3:0]  slot_load;
+    logic [3:0]  slot_after;
+    logic        word_sel;
     logic [23:0] force_word;
     logic [23:0] density_word;
     logic [23:0] mcand;
@@ -117,9 +118,22 @@ module lane_cubic (
     // force pass multiplier j takes word 19 + j, 11 + j and 15 + j in slots 0,
     // 2 and 3, and word 23 goes to a scale multiplier. In slot 1 of the density
     // pass multiplier 0 takes word 23 and the others take e.
-    assign force_word = ({24{slot_next[0]}} & (coef_sel[7] ? coef1[24*(19+j) +: 24] : coef0[24*(19+j) +: 24]))
-                      | ({24{slot_next[2]}} & (coef_sel[5] ? coef1[24*(11+j) +: 24] : coef0[24*(11+j) +: 24]))
-                      | ({24{slot_next[3]}} & (coef_sel[6] ? coef1[24*(15+j) +: 24] : coef0[24*(15+j) +: 24]));
+    // The buffer select is picked a cycle early, one register per multiplier.
+    assign slot_load = 4'b0001 << phase_next;
+    assign slot_after = {slot_load[2:0], slot_load[3]};
+
+    (* keep *) always_ff @(posedge clk) begin
+      word_sel <= (slot_after[0] & coef_sel[6])
+                | (slot_after[2] & coef_sel[4])
+                | (slot_after[3] & coef_sel[5]);
+    end
+
+    assign force_word = word_sel ? (({24{slot_next[0]}} & coef1[24*(19+j) +: 24])
+                                  | ({24{slot_next[2]}} & coef1[24*(11+j) +: 24])
+                                  | ({24{slot_next[3]}} & coef1[24*(15+j) +: 24]))
+                                 : (({24{slot_next[0]}} & coef0[24*(19+j) +: 24])
+                                  | ({24{slot_next[2]}} & coef0[24*(11+j) +: 24])
+                                  | ({24{slot_next[3]}} & coef0[24*(15+j) +: 24]));
 
     assign density_word = (slot_next[1] & (j != 0)) ? s11_h1 : s9_h3;
 
@@ -213,10 +227,16 @@ module lane_cubic (
 
   // P3 ACCUMULATION
   // Three steps of four products, the middle one with word 23 as well, stay in
-  // carry-save form; the gradient resolves and saturates the sum as it takes it.
+  // carry-save form; the sum is resolved here and saturated by the gradient.
   logic [2:0][27:0] word23_pick;
 
-  assign word23_pick = {84{slot[0]}} & word23_rows;
+  for (genvar row = 0; row < 3; row++) begin : g_word23
+    (* keep *) always_ff @(posedge clk) begin
+      word23_slot[row] <= (phase_next == 2'd0);
+    end
+
+    assign word23_pick[row] = {28{word23_slot[row]}} & word23_rows[row];
+  end
 
   lane_compress #(
     .ROWS(17),
@@ -235,9 +255,5 @@ module lane_cubic (
       p3_carry <= p3_next_carry;
     end
   end
-
-  assign p3_next = (signed'(p3_total) > 28'sd8388607) ? 24'h7FFFFF
-                 : (signed'(p3_total) < -28'sd8388608) ? 24'h800000
-                 : p3_total[23:0];
 
 endmodule

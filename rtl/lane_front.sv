@@ -8,30 +8,35 @@ module lane_front (
   output logic [47:0] s14_e
 );
 
-  logic [71:0] s1_d;
+  logic [47:0] e_start;
+  logic [47:0] s1_e;
   logic [47:0] s2_e;
   logic [47:0] s6_e;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[0]) begin
-      s1_d <= prep_d;
-    end
-  end
-
   // SCALE AND CLAMP
+  // The displacement is scaled as it arrives, so that the unit vector leaves
+  // a register and its Booth recoding starts at the clock edge.
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
     logic signed [23:0] d;
     logic signed [20:0] rounded;
     logic               round_up;
 
-    assign d = s1_d[24*axis +: 24];
+    assign d = prep_d[24*axis +: 24];
     assign round_up = d[3] & ((|d[2:0]) | d[4]);
     assign rounded = 21'(d >>> 4) + 21'(round_up);
 
-    assign e_next[16*axis +: 16] = (rounded > 21'sd32767) ? 16'sd32767
-                                 : (rounded < -21'sd32767) ? -16'sd32767
-                                 : rounded[15:0];
+    assign e_start[16*axis +: 16] = (rounded > 21'sd32767) ? 16'sd32767
+                                  : (rounded < -21'sd32767) ? -16'sd32767
+                                  : rounded[15:0];
   end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[0]) begin
+      s1_e <= e_start;
+    end
+  end
+
+  assign e_next = s1_e;
 
   // COPIES FOR LATER OFFSETS
   always_ff @(posedge clk) begin

@@ -9,7 +9,7 @@ module lane_gradient (
   input  logic [255:0]      s7_row,
   input  logic [23:0]       s5_p1,
   input  logic [23:0]       s8_p2,
-  input  logic [23:0]       p3_next,        // P3, saturated at offset 10
+  input  logic [27:0]       p3_total,       // P3 at offset 10, before saturation
   input  logic [47:0]       s10_e,
   input  logic [47:0]       s14_e,
   input  logic [1:0][39:0]  s14_bx,         // angular force B in carry-save form
@@ -20,7 +20,21 @@ module lane_gradient (
 
   logic [3:0]  slot_next;
   logic [3:0]  slot;
-  logic [23:0] p_next;
+  logic [3:0]  p_slot;
+  logic [1:0][3:0] b_slot;
+  logic [23:0] p_early;
+  logic [11:0] early_one;
+  logic [11:0] early_two;
+  logic [11:0] early_negative;
+  logic        p3_high;
+  logic        p3_low;
+  logic [23:0] p3_clamp;
+  logic [11:0] clamp_one;
+  logic [11:0] clamp_two;
+  logic [11:0] clamp_negative;
+  logic [11:0] p3_one;
+  logic [11:0] p3_two;
+  logic [11:0] p3_negative;
   logic [11:0] p_one_next;
   logic [11:0] p_two_next;
   logic [11:0] p_negative_next;
@@ -33,6 +47,7 @@ module lane_gradient (
   logic [57:0] s9_g_sum;
   logic [57:0] s9_g_carry;
   logic [2:0][37:0] g_rows;
+  logic [1:0]  g_first;
   logic [75:0] g_base;
   logic [37:0] g_next_sum;
   logic [37:0] g_next_carry;
@@ -49,13 +64,17 @@ module lane_gradient (
   logic [7:0]  e_negative;
   logic [46:0] a_product_sum;
   logic [46:0] a_product_carry;
-  logic [46:0] s14_a_sum;
-  logic [46:0] s14_a_carry;
+  logic [2:0][39:0] a_rows_next;
+  logic [1:0][39:0] s14_a_rows;
+  logic [1:0]  s14_a_low;
   logic [2:0][39:0] a_rows;
   logic [1:0][39:0] b_part;
 
+  // The P multiplexer and each row of B have their own slot copies.
   (* keep *) always_ff @(posedge clk) begin
     slot <= 4'b0001 << phase_next;
+    p_slot <= 4'b0001 << phase_next;
+    b_slot <= {2{4'b0001 << phase_next}};
   end
 
   assign slot_next = {slot[2:0], slot[3]};
@@ -75,19 +94,58 @@ module lane_gradient (
     end
   end
 
-  assign p_next = ({24{slot_next[0]}} & s5_p1)
-                | ({24{slot_next[1]}} & (coef_sel[8] ? coef1[23:0] : coef0[23:0]))
-                | ({24{slot_next[2]}} & s8_p2)
-                | ({24{slot_next[3]}} & p3_next);
+  assign p_early = ({24{p_slot[3]}} & s5_p1)
+                 | ({24{p_slot[0]}} & (coef_sel[8] ? coef1[23:0] : coef0[23:0]))
+                 | ({24{p_slot[1]}} & s8_p2);
 
   lane_recode #(
     .BOOTH(24)
   ) u_p_recode (
-    .multiplier (p_next),
-    .one        (p_one_next),
-    .two        (p_two_next),
-    .negative   (p_negative_next)
+    .multiplier (p_early),
+    .one        (early_one),
+    .two        (early_two),
+    .negative   (early_negative)
   );
+
+  // P3 is resolved late in its cycle. It is recoded before saturation, and the
+  // recoded limit is picked in place of it where the sum is out of range.
+  assign p3_high = signed'(p3_total) > 28'sd8388607;
+  assign p3_low = signed'(p3_total) < -28'sd8388608;
+  assign p3_clamp = p3_high ? 24'h7FFFFF : 24'h800000;
+
+  lane_recode #(
+    .BOOTH(24)
+  ) u_p3_recode (
+    .multiplier (p3_total[23:0]),
+    .one        (p3_one),
+    .two        (p3_two),
+    .negative   (p3_negative)
+  );
+
+  lane_recode #(
+    .BOOTH(24)
+  ) u_clamp_recode (
+    .multiplier (p3_clamp),
+    .one        (clamp_one),
+    .two        (clamp_two),
+    .negative   (clamp_negative)
+  );
+
+  always_comb begin
+    if (~p_slot[2]) begin
+      p_one_next = early_one;
+      p_two_next = early_two;
+      p_negative_next = early_negative;
+    end else if (p3_high | p3_low) begin
+      p_one_next = clamp_one;
+      p_two_next = clamp_two;
+      p_negative_next = clamp_negative;
+    end else begin
+      p_one_next = p3_one;
+      p_two_next = p3_two;
+      p_negative_next = p3_negative;
+    end
+  end
 
   always_ff @(posedge clk) begin
     p_one <= p_one_next;
@@ -139,7 +197,15 @@ module lane_gradient (
 
   // The sum stays in carry-save form over the four products and is resolved
   // and saturated in a cycle of its own.
-  assign g_base = stage_valid[9] ? 76'd0 : {s10_g_sum, s10_g_carry};
+  // Each row has its own copy of the flag that clears the sum.
+  for (genvar row = 0; row < 2; row++) begin : g_g_row
+    (* keep *) always_ff @(posedge clk) begin
+      g_first[row] <= stage_valid[8];
+    end
+  end
+
+  assign g_base[75:38] = g_first[1] ? 38'd0 : s10_g_sum;
+  assign g_base[37:0] = g_first[0] ? 38'd0 : s10_g_carry;
 
   lane_compress #(
     .ROWS(5),
@@ -205,19 +271,16 @@ module lane_gradient (
     .carry      (a_product_carry)
   );
 
-  always_ff @(posedge clk) begin
-    s14_a_sum <= a_product_sum;
-    s14_a_carry <= a_product_carry;
-  end
-
+  // A is rounded in its multiply cycle, so that the next cycle has only the
+  // sum with B ahead of the scale multipliers. The third row holds two bits.
   logic a_carry_in;
   logic a_tie;
 
   lane_rne_low #(
     .SHIFT(7)
   ) u_a_low (
-    .sum       (s14_a_sum[6:0]),
-    .carry     (s14_a_carry[6:0]),
+    .sum       (a_product_sum[6:0]),
+    .carry     (a_product_carry[6:0]),
     .carry_out (a_carry_in),
     .tie       (a_tie)
   );
@@ -225,16 +288,27 @@ module lane_gradient (
   lane_round #(
     .OUT(40)
   ) u_a_round (
-    .sum      (s14_a_sum[46:7]),
-    .carry    (s14_a_carry[46:7]),
+    .sum      (a_product_sum[46:7]),
+    .carry    (a_product_carry[46:7]),
     .carry_in (a_carry_in),
     .tie      (a_tie),
-    .rows     (a_rows)
+    .rows     (a_rows_next)
   );
 
-  // RADIAL PLUS ANGULAR
   always_ff @(posedge clk) begin
-    b_part <= ({80{slot_next[3]}} & s14_bx) | ({80{slot_next[0]}} & s14_by) | ({80{slot_next[1]}} & s16_bz);
+    s14_a_rows <= a_rows_next[1:0];
+    s14_a_low <= a_rows_next[2][1:0];
+  end
+
+  assign a_rows = {38'd0, s14_a_low, s14_a_rows};
+
+  // RADIAL PLUS ANGULAR
+  for (genvar row = 0; row < 2; row++) begin : g_b_row
+    always_ff @(posedge clk) begin
+      b_part[row] <= ({40{b_slot[row][2]}} & s14_bx[row])
+                   | ({40{b_slot[row][3]}} & s14_by[row])
+                   | ({40{b_slot[row][0]}} & s16_bz[row]);
+    end
   end
 
   lane_sum #(

@@ -3,6 +3,7 @@ module lane_monomial (
   input  logic              clk,
   input  logic [20:0]       stage_valid,
   input  logic [1:0]        phase_next,
+  input  logic              prep_coef_sel,
   input  logic [11:1]       coef_sel,
   input  logic [575:0]      coef0,
   input  logic [575:0]      coef1,
@@ -11,6 +12,8 @@ module lane_monomial (
   output logic [5:0]        s4_idx,
   output logic [15:0]       s4_fr,
   output logic [6:0][15:0]  quad_next,   // xx yy zz xy xz yz t2, words 4 to 10
+  output logic [15:0]       t2_value,    // t2 before saturation, with the flag that saturates it
+  output logic              t2_over,
   output logic [6:0][15:0]  s4_quad,
   output logic [9:0][15:0]  cube_next,   // words 11 to 20
   output logic [9:0][15:0]  s6_cube,
@@ -102,6 +105,9 @@ module lane_monomial (
 
     logic [3:0]  slot;
     logic [3:0]  slot_next;
+    logic [3:0]  slot_load;
+    logic [3:0]  slot_after;
+    logic        word_sel;
     logic [23:0] source_first;
     logic [23:0] source_word3;
     logic [23:0] source_quad;
@@ -116,13 +122,22 @@ module lane_monomial (
     assign slot_next = {slot[2:0], slot[3]};
 
     // MULTIPLICAND FOR THE NEXT SLOT
+    // The buffer select of the pair in slot 2 or 3 is picked a cycle early,
+    // one register per multiplier.
+    assign slot_load = 4'b0001 << phase_next;
+    assign slot_after = {slot_load[2:0], slot_load[3]};
+
+    (* keep *) always_ff @(posedge clk) begin
+      word_sel <= (slot_after[2] & prep_coef_sel) | (slot_after[3] & coef_sel[1]);
+    end
+
     if (WORD2 == 0) begin : g_e_first
       assign source_first = 24'(signed'(e_next[16*AXIS2 +: 16]));
     end else begin : g_word_first
-      assign source_first = coef_sel[1] ? coef1[24*WORD2 +: 24] : coef0[24*WORD2 +: 24];
+      assign source_first = word_sel ? coef1[24*WORD2 +: 24] : coef0[24*WORD2 +: 24];
     end
 
-    assign source_word3 = coef_sel[2] ? coef1[24*WORD3 +: 24] : coef0[24*WORD3 +: 24];
+    assign source_word3 = word_sel ? coef1[24*WORD3 +: 24] : coef0[24*WORD3 +: 24];
 
     if (QUAD0 == NONE) begin : g_no_quad
       assign source_quad = '0;
@@ -255,29 +270,27 @@ module lane_monomial (
     .carry (t2_carry)
   );
 
-  logic t2_carry_in;
-  logic t2_tie;
+  // The force pass recodes t2 in this cycle, so the two rows are resolved in
+  // one adder over all bits rather than the low carry first.
+  logic        t2_low_carry;
+  logic        t2_tie;
+  logic [32:0] t2_total;
 
   lane_rne_low #(
     .SHIFT(15)
   ) u_t2_low (
     .sum       (t2_sum[14:0]),
     .carry     (t2_carry[14:0]),
-    .carry_out (t2_carry_in),
+    .carry_out (t2_low_carry),
     .tie       (t2_tie)
   );
 
-  lane_rne #(
-    .OUT(18)
-  ) u_t2 (
-    .sum      (t2_sum[32:15]),
-    .carry    (t2_carry[32:15]),
-    .carry_in (t2_carry_in),
-    .tie      (t2_tie),
-    .value    (t2_rounded)
-  );
+  assign t2_total = t2_sum + t2_carry;
+  assign t2_rounded = {t2_total[32:16], t2_total[15] & ~t2_tie};
 
-  assign t2_next = (t2_rounded[17:15] != 3'd0) ? 16'd32767 : t2_rounded[15:0];
+  assign t2_value = t2_rounded[15:0];
+  assign t2_over = (t2_rounded[17:15] != 3'd0);
+  assign t2_next = t2_over ? 16'd32767 : t2_value;
 
   // QUADRATIC MONOMIALS
   assign quad_next = {t2_next, rounded[5][15:0], rounded[9][15:0], rounded[1][15:0],

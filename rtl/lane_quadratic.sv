@@ -9,6 +9,8 @@ module lane_quadratic (
   input  logic [575:0]      coef0,
   input  logic [575:0]      coef1,
   input  logic [6:0][15:0]  quad_next,
+  input  logic [15:0]       t2_value,
+  input  logic              t2_over,
   input  logic [6:0][15:0]  s4_quad,
   input  logic [23:0]       h2_next,     // h2, formed at offset 9
   input  logic [2:0][23:0]  s7_t3e,
@@ -74,6 +76,9 @@ module lane_quadratic (
     logic        force_copy;
     logic [3:0]  slot_copy;
     logic [3:0]  copy_next;
+    logic [3:0]  copy_load;
+    logic [3:0]  copy_after;
+    logic        word_sel;
     logic [23:0] force_word;
     logic [23:0] mcand;
     logic [15:0] monomial;
@@ -96,16 +101,75 @@ module lane_quadratic (
 
     // Force pairs take their monomial as it is formed, density pairs four
     // cycles later, when h2 is near.
-    assign monomial = force_copy ? quad_next[i] : s4_quad[i];
+    if (i < COUNT - 1) begin : g_product
+      assign monomial = force_copy ? quad_next[i] : s4_quad[i];
 
-    lane_recode #(
-      .BOOTH(16)
-    ) u_recode (
-      .multiplier (monomial),
-      .one        (one_next),
-      .two        (two_next),
-      .negative   (negative_next)
-    );
+      lane_recode #(
+        .BOOTH(16)
+      ) u_recode (
+        .multiplier (monomial),
+        .one        (one_next),
+        .two        (two_next),
+        .negative   (negative_next)
+      );
+    end else begin : g_trace
+      // t2 is resolved late in its cycle. It is recoded before saturation, and
+      // the recoded limit is picked in its place when it saturates.
+      logic [7:0] held_one;
+      logic [7:0] held_two;
+      logic [7:0] held_negative;
+      logic [7:0] fresh_one;
+      logic [7:0] fresh_two;
+      logic [7:0] fresh_negative;
+      logic [7:0] limit_one;
+      logic [7:0] limit_two;
+      logic [7:0] limit_negative;
+
+      assign monomial = s4_quad[i];
+
+      lane_recode #(
+        .BOOTH(16)
+      ) u_recode (
+        .multiplier (monomial),
+        .one        (held_one),
+        .two        (held_two),
+        .negative   (held_negative)
+      );
+
+      lane_recode #(
+        .BOOTH(16)
+      ) u_fresh_recode (
+        .multiplier (t2_value),
+        .one        (fresh_one),
+        .two        (fresh_two),
+        .negative   (fresh_negative)
+      );
+
+      lane_recode #(
+        .BOOTH(16)
+      ) u_limit_recode (
+        .multiplier (16'd32767),
+        .one        (limit_one),
+        .two        (limit_two),
+        .negative   (limit_negative)
+      );
+
+      always_comb begin
+        if (~force_copy) begin
+          one_next = held_one;
+          two_next = held_two;
+          negative_next = held_negative;
+        end else if (t2_over) begin
+          one_next = limit_one;
+          two_next = limit_two;
+          negative_next = limit_negative;
+        end else begin
+          one_next = fresh_one;
+          two_next = fresh_two;
+          negative_next = fresh_negative;
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if ((force_copy & stage_valid[3]) | (~force_copy & stage_valid[7])) begin
@@ -116,10 +180,26 @@ module lane_quadratic (
     end
 
     // Multiplicand for the next slot: the coefficient of the force pass, or h2.
-    assign force_word = ({24{copy_next[0]}} & (coef_sel[3] ? coef1[24*WORDS[4:0] +: 24] : coef0[24*WORDS[4:0] +: 24]))
-                      | ({24{copy_next[1]}} & (coef_sel[4] ? coef1[24*WORDS[9:5] +: 24] : coef0[24*WORDS[9:5] +: 24]))
-                      | ({24{copy_next[2]}} & (coef_sel[5] ? coef1[24*WORDS[14:10] +: 24] : coef0[24*WORDS[14:10] +: 24]))
-                      | ({24{copy_next[3]}} & (coef_sel[6] ? coef1[24*WORDS[19:15] +: 24] : coef0[24*WORDS[19:15] +: 24]));
+    // The buffer select of the pair in that slot is picked a cycle early, so
+    // that each multiplier has its own select register.
+    assign copy_load = 4'b0001 << phase_next;
+    assign copy_after = {copy_load[2:0], copy_load[3]};
+
+    (* keep *) always_ff @(posedge clk) begin
+      word_sel <= (copy_after[0] & coef_sel[2])
+                | (copy_after[1] & coef_sel[3])
+                | (copy_after[2] & coef_sel[4])
+                | (copy_after[3] & coef_sel[5]);
+    end
+
+    assign force_word = word_sel ? (({24{copy_next[0]}} & coef1[24*WORDS[4:0] +: 24])
+                                  | ({24{copy_next[1]}} & coef1[24*WORDS[9:5] +: 24])
+                                  | ({24{copy_next[2]}} & coef1[24*WORDS[14:10] +: 24])
+                                  | ({24{copy_next[3]}} & coef1[24*WORDS[19:15] +: 24]))
+                                 : (({24{copy_next[0]}} & coef0[24*WORDS[4:0] +: 24])
+                                  | ({24{copy_next[1]}} & coef0[24*WORDS[9:5] +: 24])
+                                  | ({24{copy_next[2]}} & coef0[24*WORDS[14:10] +: 24])
+                                  | ({24{copy_next[3]}} & coef0[24*WORDS[19:15] +: 24]));
 
     always_ff @(posedge clk) begin
       mcand <= force_copy ? force_word : h2_next;

@@ -20,6 +20,7 @@ module lane_radial (
   logic [8:0]  one;
   logic [8:0]  two;
   logic [8:0]  negative;
+  logic [7:0]  in_range;
   logic [255:0] row_next;
   logic [3:0]  slot_next;
   logic [3:0]  pick_table;
@@ -42,7 +43,8 @@ module lane_radial (
   assign slot_next = {slot[2:0], slot[3]};
 
   // OPERANDS
-  // A pair outside the table reads as a zero row.
+  // A pair outside the table reads as a zero row. The row is read two cycles
+  // after the range is known, and each half channel has its own copy of the flag.
   lane_recode #(
     .BOOTH(18)
   ) u_recode (
@@ -52,7 +54,13 @@ module lane_radial (
     .negative   (negative_next)
   );
 
-  assign row_next = s4_in_range ? tbl_rdata : 256'd0;
+  for (genvar half = 0; half < 8; half++) begin : g_half
+    (* keep *) always_ff @(posedge clk) begin
+      in_range[half] <= s4_in_range;
+    end
+
+    assign row_next[32*half +: 32] = in_range[half] ? tbl_rdata[32*half +: 32] : 32'd0;
+  end
 
   always_ff @(posedge clk) begin
     if (stage_valid[5]) begin

@@ -45,8 +45,8 @@ module lane_scale (
 
   logic                        force_pass;
   logic [23:0]                 s14_factor;
-  logic [COUNT-1:0][25:0]      booth_next;
-  logic [COUNT-1:0]            booth_load;
+  logic [COUNT-1:0][25:0]      booth_force;
+  logic [COUNT-1:0]            load_force;
   logic [COUNT-1:0][62:0]      product_sum;
   logic [COUNT-1:0][62:0]      product_carry;
   logic [COUNT-1:0][62:0]      s10_s_sum;
@@ -88,7 +88,6 @@ module lane_scale (
   // Every multiplier takes the factor in the density pass.
   logic [2:0][23:0] q3_saturated;
   logic [2:0][23:0] q2_saturated;
-  logic [2:0][23:0] word_linear;
   logic [23:0]      word23;
 
   assign q3_saturated[0] = saturate(s8_q3x);
@@ -97,29 +96,38 @@ module lane_scale (
 
   for (genvar c = 0; c < 3; c++) begin : g_q2
     assign q2_saturated[c] = saturate(28'(signed'(s6_q2[c])));
-    assign word_linear[c] = coef_sel[11] ? coef1[24*(c+1) +: 24] : coef0[24*(c+1) +: 24];
   end
 
   assign word23 = coef_sel[6] ? coef1[24*23 +: 24] : coef0[24*23 +: 24];
 
-  assign booth_next[0] = force_pass ? 26'(signed'(v_next[39:20])) : {2'b00, factor_head};
-  assign booth_next[1] = force_pass ? {6'd0, v_next[19:0]} : {2'b00, factor_head};
+  // In the force pass multipliers 0 and 1 recode the factor and take the
+  // halves of V as multiplicands, since V is resolved late in its cycle.
+  assign booth_force[0] = {2'b00, s14_factor};
+  assign booth_force[1] = booth_force[0];
 
+  // Each B multiplier picks its operand by its own flags, registered a cycle
+  // early. The last two also select the coefficient buffer of word c + 1.
   for (genvar c = 0; c < 3; c++) begin : g_linear
-    assign booth_next[c+2] = force_pass ? 26'(signed'(({24{stage_valid[9]}} & q2_saturated[c])
-                                                     | ({24{stage_valid[10]}} & q3_saturated[c])
-                                                     | ({24{stage_valid[11]}} & word_linear[c])))
-                                        : {2'b00, factor_head};
+    logic [3:0] pick;
+
+    (* keep *) always_ff @(posedge clk) begin
+      pick <= {stage_valid[10] & coef_sel[10], stage_valid[10] & ~coef_sel[10], stage_valid[9], stage_valid[8]};
+    end
+
+    assign booth_force[c+2] = 26'(signed'(({24{pick[0]}} & q2_saturated[c])
+                                        | ({24{pick[1]}} & q3_saturated[c])
+                                        | ({24{pick[2]}} & coef0[24*(c+1) +: 24])
+                                        | ({24{pick[3]}} & coef1[24*(c+1) +: 24])));
   end
 
-  assign booth_next[5] = force_pass ? 26'(signed'(word23)) : {2'b00, factor_head};
+  assign booth_force[5] = 26'(signed'(word23));
 
-  assign booth_load[0] = force_pass ? (stage_valid[15] | stage_valid[16] | stage_valid[17]) : stage_valid[13];
-  assign booth_load[1] = booth_load[0];
-  assign booth_load[2] = force_pass ? (stage_valid[9] | stage_valid[10] | stage_valid[11]) : stage_valid[13];
-  assign booth_load[3] = booth_load[2];
-  assign booth_load[4] = booth_load[2];
-  assign booth_load[5] = force_pass ? stage_valid[6] : stage_valid[13];
+  assign load_force[0] = stage_valid[15] | stage_valid[16] | stage_valid[17];
+  assign load_force[1] = load_force[0];
+  assign load_force[2] = stage_valid[9] | stage_valid[10] | stage_valid[11];
+  assign load_force[3] = load_force[2];
+  assign load_force[4] = load_force[2];
+  assign load_force[5] = stage_valid[6];
 
   // MULTIPLIERS
   for (genvar j = 0; j < COUNT; j++) begin : g_mul
@@ -152,8 +160,10 @@ module lane_scale (
     // Force pass: multipliers 0 and 1 scale the two halves of V, multipliers
     // 2 to 4 form B of x, y and z from h2, h3 and h1 in slots 2, 3 and 0, and
     // multiplier 5 forms the P3 product of word 23 in slot 3.
-    if (j < 2) begin : g_vector
-      assign force_pick = s14_factor;
+    if (j == 0) begin : g_vector_high
+      assign force_pick = 24'(signed'(v_next[39:20]));
+    end else if (j == 1) begin : g_vector_low
+      assign force_pick = {4'd0, v_next[19:0]};
     end else if (j < 5) begin : g_b
       assign force_pick = ({24{slot_next[2]}} & h_next)
                         | ({24{slot_next[3]}} & s9_h3)
@@ -162,30 +172,36 @@ module lane_scale (
       assign force_pick = {24{slot_next[3]}} & 24'(signed'(t3z_next));
     end
 
-    // The factor is unsigned, every other multiplicand is signed.
     always_ff @(posedge clk) begin
       if (force_copy) begin
-        mcand <= (j < 2) ? {1'b0, force_pick} : 25'(signed'(force_pick));
+        mcand <= 25'(signed'(force_pick));
       end else begin
         mcand <= 25'(signed'(phi_pick));
       end
     end
 
+    logic [25:0] booth_next;
+    logic        booth_load;
     logic [12:0] one_next;
     logic [12:0] two_next;
     logic [12:0] negative_next;
 
+    assign booth_next = force_copy ? booth_force[j] : {2'b00, factor_head};
+    assign booth_load = force_copy ? load_force[j] : stage_valid[13];
+
     lane_recode #(
       .BOOTH(26)
     ) u_recode (
-      .multiplier (booth_next[j]),
+      .multiplier (booth_next),
       .one        (one_next),
       .two        (two_next),
       .negative   (negative_next)
     );
 
-    always_ff @(posedge clk) begin
-      if (booth_load[j]) begin
+    // Multipliers 0 and 1 recode the same factor; keep stops synthesis from
+    // merging their digit registers.
+    (* keep *) always_ff @(posedge clk) begin
+      if (booth_load) begin
         one <= one_next;
         two <= two_next;
         negative <= negative_next;
@@ -293,12 +309,25 @@ module lane_scale (
       .rows     (rounded_rows)
     );
 
+    // The first product of B clears the sum. Each row has its own copy of
+    // the stage flag, so that no flag drives more than 40 bits.
+    logic [1:0]       b_first;
+    logic [1:0][39:0] b_base;
+
+    for (genvar row = 0; row < 2; row++) begin : g_row
+      (* keep *) always_ff @(posedge clk) begin
+        b_first[row] <= stage_valid[10];
+      end
+
+      assign b_base[row] = b_first[row] ? 40'd0 : b_acc[c][row];
+    end
+
     // B stays in carry-save form; the radial stage adds it to A.
     lane_compress #(
       .ROWS(5),
       .WIDTH(40)
     ) u_b_step (
-      .rows  ({stage_valid[11] ? 80'd0 : b_acc[c], rounded_rows}),
+      .rows  ({b_base, rounded_rows}),
       .sum   (b_next[c][0]),
       .carry (b_next[c][1])
     );
@@ -378,13 +407,15 @@ module lane_scale (
   logic         home_open;
   logic [6:0]   home_atom;
   logic [119:0] home_acc;
-  logic         home_same;
+  logic [2:0]   home_same;                   // one copy per component
 
-  always_ff @(posedge clk) begin
-    home_same <= home_open & (home_atom == s17_home);
+  for (genvar c = 0; c < 3; c++) begin : g_same
+    (* keep *) always_ff @(posedge clk) begin
+      home_same[c] <= home_open & (home_atom == s17_home);
+    end
   end
 
-  assign home_valid = home_open & ((frc_valid & ~home_same) | flush);
+  assign home_valid = home_open & ((frc_valid & ~home_same[0]) | flush);
   assign home_idx = home_atom;
   assign home_data = home_acc;
 
@@ -402,7 +433,7 @@ module lane_scale (
     if (frc_valid) begin
       home_atom <= s17_home;
       for (int c = 0; c < 3; c++) begin
-        home_acc[40*c +: 40] <= home_same ? home_acc[40*c +: 40] - frc_data[40*c +: 40]
+        home_acc[40*c +: 40] <= home_same[c] ? home_acc[40*c +: 40] - frc_data[40*c +: 40]
                                           : 40'd0 - frc_data[40*c +: 40];
       end
     end
