@@ -157,7 +157,7 @@ In the workload the largest values reach these fractions of their formats.
      - 2^39
 
 Densities and forces of real atoms sit far below their accumulator limits, as
-the formats intend. Only ``small_atoms`` reaches those limits.
+the formats intend. Only ``small_atoms`` and ``saturation`` reach those limits.
 
 
 Cases
@@ -206,6 +206,13 @@ Cases
      - 278
      - 1
      - 262
+     - 0
+     - 256
+   * - ``saturation``
+     - 143
+     - 68
+     - 1
+     - 140
      - 0
      - 256
 
@@ -322,4 +329,33 @@ force pass and the saturation of the scaled displacement.
 
 The edge pairs lie past the radial table, so they add nothing to densities or
 forces. Their screening runs as usual.
+
+saturation
+~~~~~~~~~~
+
+One step (12) with its own radial rows, embedding row 127 and weights, which
+drives the per-atom unit and the force pass to limits that no potential
+reaches. Every weight is 32767 except ``WEIGHT4`` (-32768), and embedding row
+127 has ``Fs = -2^31``, so every written atom gets saturated coefficients.
+
+- Atoms 20 and 21 have ``rb`` of exactly ``2^32 - 1`` and ``2^32``. Their pairs
+  lie on the x axis and read rows that hold only ``v_0`` (``rho0``) or only
+  ``v_1`` (``rho1 x``), with zero slopes and ``S = 1``, so the two words are
+  sums of table values. The generator searches the values that give these
+  sums exactly.
+- Atom 22 has 20 pairs of ``h_0 = 2^23 - 1``, so ``r16`` of ``rho0``
+  saturates and ``rb`` is 8589670400.
+- Atom 40 has 22 pairs near the unit vector (1, 1, 1)/sqrt(6), all reading row
+  61 (``h_0`` to ``h_2`` of ``2^23 - 1``, ``v_3 = 2^22``, ``s_3 = 2^20`` and the
+  other slopes zero), with third atoms outside the screening region. Two of
+  them point the opposite way. In the force pass ``P_3`` sits at its upper
+  bound in 20 pairs and at its lower bound in the other two. Since ``Gs``
+  equals ``P_3`` in that row, the generator checks that ``P_3`` one step
+  inside its bound would change the force of every one of them. ``rb`` of the
+  atom is 13078829990.
+- Two more pairs of atom 40 have ``|e|`` above one, which clamps ``t2``. They
+  lie past the table and add nothing.
+
+All four atoms end with ``rb2 = 2^32 - 1``, which the bench reads from the
+derivative bank.
 

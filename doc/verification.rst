@@ -96,7 +96,9 @@ bench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
        without pairs) with every command at exactly 24 and 28 cycles. Then the
        same case again with every command sent early and both sources idle 15%
        of the time. Each timed command prints the cycles at which it was
-       offered and taken.
+       offered and taken. Then the saturation case (``rb`` of ``2^32`` and
+       more, both bounds of ``P_3``) with its own tables and weights, commands
+       at 24 and 28 cycles, bit-exact.
    * - ``collisions``
      - The collisions case, sources never idle, bit-exact. Then the sparse case
        with commands at 24 and 28 cycles, passes gated, bit-exact. Its force
@@ -345,13 +347,20 @@ four cores).
    * - the same with ``meam_tile_reset_tb`` and the exclusion below
      - 99.66% (1744 of 1750)
      - 99.62% (788 of 791)
+   * - both benches, commit b16cde2
+     - 99.75% (1980 of 1985)
+     - 99.54% (859 of 863)
+   * - both benches, b16cde2 with the saturation case in the ``small`` run
+     - 99.85% (1982 of 1985)
+     - 99.77% (861 of 863)
 
-Both rows come from that command run on commit 44e1401, the second with this
-section's bench and exclusion added. ``meam_tile_tb`` alone, which is what
-binds at a release, gives 99.4% of lines and 99.2% of branches with the
-exclusion. The reset bench covers the crossing's dropped request
-(``cdc_ahb``, a request withdrawn while the core serves it) and the
-``test_mode`` select of ``reset_sync``.
+The first two rows come from that command run on commit 44e1401, the second
+with this section's bench and exclusion added. The last two come from
+``signoff run signoff/meam_tile.toml --only design,bench,coverage``, and
+``meam_tile_tb`` alone, which is what binds at a release, gives 99.6% of lines
+and 99.4% of branches in the last one. The reset bench covers the crossing's
+dropped request (``cdc_ahb``, a request withdrawn while the core serves it)
+and the ``test_mode`` select of ``reset_sync``.
 
 One point is excluded.
 
@@ -365,18 +374,52 @@ One point is excluded.
      - ``ahb_slave`` answers every address outside the register, table and
        bank spaces with ERROR itself, so no such address reaches the core.
 
-Three branches are still not reached.
+Two branches are still not reached.
 
-- ``atom_unit``, the clamp of ``rb`` at 2^32 - 1 (specification, section
-  Per-atom unit). The cases reach the clamp of ``rbc`` at 2^22 - 1, but no
-  ``rb`` of 2^32 or more.
-- ``lane_cubic``, the upper bound of ``SAT_s24`` in ``P_3`` (specification,
-  section Force pass). The cases reach only the lower bound.
 - ``lane_control``, a factor that arrives while two factors wait and the head
   is taken in the same cycle. No run produces it, and it is not shown
   whether the dispatch can let two factors wait.
+- ``lane_dispatch``, the ``else`` arm of the select of ``head_after_ok`` by
+  ``screen_lane``. At L = 1 the pair in screening always belongs to lane 0.
 
-The first two need test data beyond the extremes of the small_atoms case.
+The saturation case reaches the clamp of ``rb`` at 2^32 - 1 in ``atom_unit``
+and the upper bound of ``P_3`` in the lane (specification, sections Per-atom
+unit and Force pass), which no earlier case reached. The lane unit test
+(``tests/unit/density_lane/run``) also drives both bounds of ``P_3`` and the
+clamp of ``t2``, in a density pass and a force pass added to every seed's
+vectors, with coefficients of plus and minus full scale and a radial row in
+which ``Gs`` follows ``P_3``.
+
+The clamp of ``t2`` cannot be seen at the lane's ports. ``t2`` is clamped only
+for ``r2n`` of about 2^30 and more, which lies past the radial table, so every
+product that uses it is multiplied by a zero ``h_l`` or ``s_l``. A wrong clamp
+value of 16384 or more gives the same densities and forces for every input,
+since ``t2`` is at most 16384 inside the table. The lane unit test passes all
+nine runs with the clamp value of ``lane_quadratic`` changed to 32766, as it
+must.
+
+We saw both checks fail on a bad saturation limit. With ``P_3`` clamped to
+``2^23 - 2`` (``tests/cases/checks/lane_gradient_p3_limit.sv`` in place of
+``rtl/lane_gradient.sv``), the lane unit test fails in its first run (lane 0,
+seed 1) and the ``small`` run of the bench fails with 21 failures:
+
+.. code-block:: text
+
+   density_lane_tb: force 360 nbr 203 00360f4b2d00360247ed00360f4b2d, expected nbr 203 00360f4b94003602485400360f4b94
+   FAIL core cycle 236717 (210441.858 ns): force beat of atom 200: got x 003c967599 y 003ccbbd98 z 003c7d459a (atom 200), expected x 003c967600 y 003ccbbdff z 003c7d4600 (atom 200)
+
+The lane unit test with the vectors of commit b16cde2 passes all nine runs
+with that module. With ``rb`` clamped to ``2^32 - 2``
+(``tests/cases/checks/atom_unit_rb_limit.sv`` in place of
+``rtl/atom_unit.sv``), the ``small`` run fails on the derivative bank words of
+atoms 21, 22 and 40, and atom 20 (``rb = 2^32 - 1``, not clamped) still
+matches:
+
+.. code-block:: text
+
+   FAIL core cycle 249174 (221515.643 ns): saturation: derivative bank address 43 reads 00000000fffffffe, expected 00000000ffffffff
+
+The other nine runs of ``meam_tile_tb`` were not run with either module.
 
 
 Unit synthesis

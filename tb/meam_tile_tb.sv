@@ -1485,6 +1485,12 @@ module meam_tile_tb;
       pair_idle_pct = 0;
       trip_idle_pct = 0;
       finish_case(768, 1'b1, "small atoms");
+
+      load_case("saturation");
+      check_plan_against_counts();
+      run_case(1'b1, 1'b1, PHASE_DONE, 1'b1, 1'b1);
+      wait_drained(case_timeout, "saturation");
+      finish_case(768, 1'b1, "saturation");
     endtask
 
     // RUN: COLLISIONS

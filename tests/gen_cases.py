@@ -600,6 +600,105 @@ def sparse(tables):
     print(f"  {len({r['home'] for r in records})} home atoms, {single} with a single pair")
 
 
+def saturation():
+    rng = random.Random(59)
+    top = (1 << 23) - 1
+    weights = [32767] * 9
+    weights[4] = -32768
+    radial = radial_rows()
+    embed = embed_rows()
+    embed[127] = [0x1234567, -(1 << 31)]
+
+    def row_of(d):
+        return arith.table_index(arith.front_end(*d)[1])[1]
+
+    def on_axis(row):
+        return (16 * math.isqrt(row * (1 << 23) + (1 << 22)), 0, 0)
+
+    def set_row(row, values, slopes=(0, 0, 0, 0)):
+        radial[row] = [word for pair in zip(values, slopes) for word in pair]
+
+    def term(weight, r16):
+        return arith.rne(arith.rne(weight * r16, 12) * r16, 16)
+
+    records = []
+
+    # rb of exactly 2^32 - 1 and 2^32, from rho0 and a small rho1 x
+    big = on_axis(10)
+    set_row(10, (top, 0, 0, 0))
+    for n, (home, target) in enumerate(((20, (1 << 32) - 1), (21, 1 << 32))):
+        r16 = min(top, math.isqrt((target << 28) // weights[0]) + 4)
+        while term(weights[0], r16) > target:
+            r16 -= 1
+        while True:
+            rest = target - term(weights[0], r16)
+            fine = [r for r in range(1 << 13) if term(weights[1], r) == rest]
+            if fine:
+                break
+            r16 -= 1
+        count, trim = divmod(16 * r16, top)
+        records += [{"home": home, "nbr": 128 + k, "d": big, "triplets": []} for k in range(count)]
+        set_row(11 + n, (trim, 0, 0, 0))
+        records.append({"home": home, "nbr": 160 + n, "d": on_axis(11 + n), "triplets": []})
+        fine_d = on_axis(33 + n)
+        e_x = fine_d[0] // 16
+        h1 = next(h for h in range(16 * fine[0] * 32768 // e_x - 4, 16 * fine[0] * 32768 // e_x + 5)
+                  if arith.rne(h * e_x, 15) == 16 * fine[0])
+        set_row(33 + n, (0, h1, 0, 0))
+        records.append({"home": home, "nbr": 170 + n, "d": fine_d, "triplets": []})
+
+    # rb far above 2^32
+    records += [{"home": 22, "nbr": 180 + k, "d": big, "triplets": []} for k in range(20)]
+
+    # P_3 at both bounds: unit vectors near (1, 1, 1) / sqrt(6) and two against them
+    set_row(61, (top, top, top, 1 << 22), (0, 0, 0, 1 << 20))
+    outside = [(0xFFFF, 0)]
+    for k in range(22):
+        sign = -1 if k in (7, 15) else 1
+        d = tuple(sign * (16 * rng.randrange(13070, 13160) + rng.randrange(-8, 8)) for _ in range(3))
+        assert row_of(d) == 61
+        records.append({"home": 40, "nbr": 200 + k, "d": d, "triplets": outside * (1 + k % 2)})
+
+    # t2 clamped, past the table
+    records.append({"home": 40, "nbr": 230, "d": (top, top, -top), "triplets": outside})
+    records.append({"home": 40, "nbr": 231, "d": (-top, 16 * 300, 0), "triplets": []})
+
+    stream = Stream()
+    stream.full_step(records, 12)
+    cmin, crange, _ = config_values()
+    tile = write_case("saturation", stream, radial, embed, (cmin, crange, weights))
+
+    results = tile.atom_results
+    for home in (20, 21, 22, 40):
+        print(f"  atom {home}: rb = {results[home]['rb']}, rb2 = {results[home]['rb2']}")
+    assert results[20]["rb"] == (1 << 32) - 1 and results[21]["rb"] == 1 << 32
+    assert results[22]["rb"] > 1 << 32 and results[40]["rb"] > 1 << 32
+
+    # P_3 of every force pair of atom 40, and a force that changes with P_3 one step inside its bound
+    a = [arith.wrap(word, 24) for word in tile.density_words(40)]
+    assert all(r["S"] == arith.FACTOR_ONE for r in tile.trace if r["home"] == 40)
+    bounds = {"high": 0, "low": 0}
+    for record in records:
+        if record["home"] != 40:
+            continue
+        e, r2n = arith.front_end(*record["d"])
+        in_range, idx, fr = arith.table_index(r2n)
+        h, s = arith.interpolate(tile.radial[idx], fr, in_range)
+        m = arith.monomials(e, r2n)
+        S = arith.FACTOR_ONE
+        result = arith.force(a, e, r2n, h, s, m, S)
+        P3 = result["P"][3]
+        if not in_range or abs(P3) < top:
+            continue
+        bounds["high" if P3 > 0 else "low"] += 1
+        P = result["P"][:3] + [P3 - 1 if P3 > 0 else P3 + 1]
+        Gs = arith.sat(sum(arith.rne(s[l] * P[l], 20) for l in range(4)), 32)
+        V = [arith.wrap(arith.rne(Gs * e[c], 7) + result["B"][c], 40) for c in range(3)]
+        assert [arith.wrap(arith.rne(S * V[c], 23), 40) for c in range(3)] != result["f"], record
+    print(f"  atom 40: P_3 at its upper bound in {bounds['high']} force pairs, at its lower bound in {bounds['low']}")
+    assert bounds["high"] >= 20 and bounds["low"] == 2
+
+
 def main():
     cmin, crange, weights = config_values()
     print(f"amplitudes {[round(a, 4) for a in AMPLITUDE]}, density scale {density_scale():.4f}")
@@ -610,6 +709,7 @@ def main():
     collisions(tables)
     stale(tables)
     sparse(tables)
+    saturation()
     return 0
 
 

@@ -100,6 +100,52 @@ def pair_terms(rows, d):
     return e, r2n, h, s, m
 
 
+# SATURATION
+
+# Row 61 holds the unit-vector pairs of the saturation passes. A slope of one in channel 3 makes Gs follow P_3,
+# and the small slopes of channels 0 to 2 keep Gs clear of its own limits, so a wrong P_3 bound changes the force.
+SATURATION_ROW = 61
+SATURATION_WORDS = [1 << 20, 1 << 10, 3 << 20, -(1 << 10), -(1 << 21), 1 << 10, 1 << 22, 1 << 20]
+SATURATION_COEFFICIENTS = {17: [(1 << 23) - 1] * 24, 18: [-(1 << 23)] * 24}
+FULL_SCALE = (1 << 23) - 1
+
+
+def saturation_pairs(rng):
+    pairs = []
+    for home in SATURATION_COEFFICIENTS:
+        # unit vectors near (1, 1, 1) / sqrt(6): every cubic monomial has the sign of the octant
+        for sign in (1, -1, 1, -1):
+            e = [rng.randrange(13070, 13160) for _ in range(3)]
+            pairs.append((home, tuple(sign * 16 * value + rng.randrange(-8, 8) for value in e)))
+        # |e| of about one and more: t2 at its limit and clamped, past the table
+        pairs.append((home, (FULL_SCALE, FULL_SCALE, -FULL_SCALE)))
+        pairs.append((home, (-FULL_SCALE, 16 * 300, 0)))
+        pairs.append((home, (16 * 32767, 16 * 182, 16 * 10)))
+        pairs.append((home, (0, -(1 << 23), 16 * 23170)))
+    return pairs
+
+
+def bounds_reached(rows, coef, d, bounds):
+    e, r2n, h, s, m = pair_terms(rows, d)
+    if arith.rne(r2n, 15) > 32767:
+        bounds["t2"] += 1
+    if r2n >= arith.TABLE_LIMIT:
+        return
+    result = arith.force(coef, e, r2n, h, s, m, ONE)
+    P3 = result["P"][3]
+    if abs(P3) < (1 << 23) - 1:
+        return
+    bounds["P3 high" if P3 > 0 else "P3 low"] += 1
+
+    # the force must change with P_3 one step inside its bound
+    inside = P3 - 1 if P3 > 0 else P3 + 1
+    P = result["P"][:3] + [inside]
+    Gs = arith.sat(sum(arith.rne(s[l] * P[l], 20) for l in range(4)), 32)
+    A = [arith.rne(Gs * ec, 7) for ec in e]
+    f = [arith.wrap(arith.rne(ONE * arith.wrap(A[c] + result["B"][c], 40), 23), 40) for c in range(3)]
+    assert f != result["f"], d
+
+
 # SCENARIO
 
 def main():
@@ -112,6 +158,7 @@ def main():
 
     rng = random.Random(args.seed)
     rows = table_rows(rng)
+    rows[SATURATION_ROW] = sum((word & 0xFFFFFFFF) << (32 * w) for w, word in enumerate(SATURATION_WORDS))
     os.makedirs(args.out, exist_ok=True)
 
     with open(os.path.join(args.out, "table.hex"), "w") as table:
@@ -124,13 +171,40 @@ def main():
     homes = []
     counts = {"density": 0, "force": 0}
 
+    state = {"home": None, "words": None, "force": None}
+
+    def close_run(force_pass):
+        if state["home"] is None:
+            return
+        if force_pass:
+            homes.append((state["home"], state["force"]))
+        else:
+            sets.append((state["home"], state["words"]))
+        state["home"] = None
+
+    def add_pair(force_pass, home, d, S, nbr, delay, gap):
+        e, r2n, h, s, m = pair_terms(rows, d)
+        if state["home"] != home:
+            close_run(force_pass)
+            state["home"] = home
+            state["words"] = [0] * 24
+            state["force"] = [0, 0, 0]
+        if force_pass:
+            f = arith.force(coef[home], e, r2n, h, s, m, S)["f"]
+            forces.append((nbr, f))
+            state["force"] = [arith.wrap(state["force"][c] - f[c], 40) for c in range(3)]
+            counts["force"] += 1
+        else:
+            phi = arith.density_terms(h, m)
+            add = arith.density_contrib(S, phi)
+            state["words"] = [arith.wrap(state["words"][k] + add[k], 32) for k in range(24)]
+            counts["density"] += 1
+        items.append((0, force_pass, home, nbr, d, S, delay, gap, coef[home] if force_pass else None))
+
     for number in range(args.passes):
         force_pass = number % 2
         coef = {}
         home = rng.randrange(128)
-        run_home = None
-        run_words = None
-        run_force = None
         remaining = args.pairs
         while remaining > 0:
             run = min(remaining, rng.choice([1, 1, 2, 3, 4, 6]))
@@ -144,32 +218,23 @@ def main():
                 delay = rng.choice([10, 13, 10, 11, 12, 13])
                 gap = 0 if rng.random() < 0.75 else rng.randrange(1, 4)
                 nbr = rng.randrange(256)
-                e, r2n, h, s, m = pair_terms(rows, d)
-                if run_home != home:
-                    if run_home is not None:
-                        if force_pass:
-                            homes.append((run_home, run_force))
-                        else:
-                            sets.append((run_home, run_words))
-                    run_home = home
-                    run_words = [0] * 24
-                    run_force = [0, 0, 0]
-                if force_pass:
-                    f = arith.force(coef[home], e, r2n, h, s, m, S)["f"]
-                    forces.append((nbr, f))
-                    run_force = [arith.wrap(run_force[c] - f[c], 40) for c in range(3)]
-                    counts["force"] += 1
-                else:
-                    phi = arith.density_terms(h, m)
-                    add = arith.density_contrib(S, phi)
-                    run_words = [arith.wrap(run_words[k] + add[k], 32) for k in range(24)]
-                    counts["density"] += 1
-                items.append((0, force_pass, home, nbr, d, S, delay, gap, coef[home] if force_pass else None))
-        if force_pass:
-            homes.append((run_home, run_force))
-        else:
-            sets.append((run_home, run_words))
+                add_pair(force_pass, home, d, S, nbr, delay, gap)
+        close_run(force_pass)
         items.append((1,))
+
+    # saturation of t2 and both bounds of P_3, in a density pass and a force pass
+    coef = dict(SATURATION_COEFFICIENTS)
+    pairs = saturation_pairs(rng)
+    bounds = {"t2": 0, "P3 high": 0, "P3 low": 0}
+    for force_pass in (0, 1):
+        for home, d in pairs:
+            add_pair(force_pass, home, d, ONE, rng.randrange(256), rng.choice([10, 13]), 0)
+            if force_pass:
+                bounds_reached(rows, coef[home], d, bounds)
+        close_run(force_pass)
+        items.append((1,))
+    print(f"saturation pairs: t2 {bounds['t2']}, P3 high {bounds['P3 high']}, P3 low {bounds['P3 low']}")
+    assert min(bounds.values()) >= 4, bounds
 
     with open(os.path.join(args.out, "pairs.txt"), "w") as out:
         for item in items:
