@@ -350,7 +350,7 @@ four cores).
    * - both benches, commit b16cde2
      - 99.75% (1980 of 1985)
      - 99.54% (859 of 863)
-   * - both benches, b16cde2 with the saturation case in the ``small`` run
+   * - both benches, f3c765c in the ``small`` run
      - 99.85% (1982 of 1985)
      - 99.77% (861 of 863)
 
