@@ -21,7 +21,7 @@ RTL = $(shell sed -e 's://.*::' rtl/files.f)
 SDC = $(wildcard constraints/*.sdc)
 SYNTH_INPUTS = rtl/files.f $(RTL) flow/config.mk flow/synth.tcl $(SDC)
 FLOORPLAN_INPUTS = flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SDC)
-PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/fanout_tree.tcl flow/supplies.tcl $(SDC)
+PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/fanout_tree.tcl flow/place_repair.tcl flow/supplies.tcl $(SDC)
 
 define digest
 	@mkdir -p $(@D)

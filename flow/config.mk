@@ -50,4 +50,26 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 # Nets of large fanout get buffer trees by location before the resizer sees them (see the script).
 export POST_GLOBAL_PLACE_TCL = flow/fanout_tree.tcl
+export POST_RESIZE_TCL = flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
+
+# CLOCK TREE
+# clock_tree.tcl sets the clock wire RC, puts the unit gates at the root and takes the macro clock pins off.
+# clock_tree_repair.tcl hangs the macros on the register tree, reads the SDC again with the tree built and repairs.
+# The stock repair after the tree is skipped: it would run with the budgets written at placement, against ideal clocks.
+export PRE_CTS_TCL = flow/clock_tree.tcl
+export POST_CTS_TCL = flow/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC = $(SDC_FILE)
+
+# A buffer tree in LVT, with BUFx12 at the root and on the trunk.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -root_buf BUFx12_ASAP7_75t_L \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Sign-off times hold on the extracted layout at each corner alone; 5 ps covers the difference from the estimate.
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING AND FINISH
+# The platform lets the fakeram macros go without a layout. The fakeregfiles have none either, and without this the
+# GDS merge stops on them.
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,175 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers 0
+
+# MACRO CLOCK PINS
+# Each macro clock pin taken off before the tree goes on the leaf net of its own clock's register tree whose buffer
+# stands nearest to the pin, so that the SRAM is clocked with the flops around it. The walk stops at the next clock
+# gate, whose registers are a branch of their own.
+proc leaf_nets {net} {
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr registers
+            }
+        }
+        if {$registers} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach entry $::macro_clock_pins {
+    lassign $entry iterm net_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "clock net $net_name of [[$iterm getInst] getName] is gone after the tree"
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+        lassign [center_of [$iterm getInst]] pin_x pin_y
+    }
+    set nearest $net
+    set distance inf
+    foreach leaf [leaf_nets $net] {
+        foreach driver [$leaf getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            lassign [center_of [$driver getInst]] x y
+            set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$d < $distance} {
+                set distance $d
+                set nearest $leaf
+                set nearest_x $x
+                set nearest_y $y
+            }
+        }
+    }
+    puts [format "Macro clock %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$nearest getName] [expr {$distance / double($dbu)}]]
+
+    # A macro far from every register of its clock gets a buffer halfway along the wire, which keeps its clock slew
+    # near that of the flops. The radial table and the density banks stand apart from their gates' registers.
+    if {$distance > 40 * $dbu} {
+        set name "clkbuf_macro_$macro_buffers"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+        set branch [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
+        incr macro_buffers
+        $branch setSigType CLOCK
+        $buffer setLocation [expr {($nearest_x + $pin_x) / 2}] [expr {($nearest_y + $pin_y) / 2}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $nearest
+        [$buffer findITerm Y] connect $branch
+        set nearest $branch
+        puts "  buffered by $name"
+    }
+    $iterm connect $nearest
+}
+
+# Each root gate's enable register goes on the net of the gate's own clock pin (see clock_tree.tcl).
+foreach entry $::enable_clock_pins {
+    lassign $entry pin gate_name
+    set gate [$block findInst $gate_name]
+    set net [[$gate findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        error "root gate $gate_name has no clock net after the tree"
+    }
+    $pin connect $net
+    puts "Enable register [[$pin getInst] getName] clocked from [$net getName], beside its gate $gate_name"
+}
+
+# The new buffers join the supply nets.
+global_connect
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the mean clock arrival at the registers, which only exists now. The written SDC of the
+# placement still holds them against ideal clocks, so the project's SDC is read again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+estimate_parasitics -placement
+
+# TREE REPORT
+# Insertion delay, its spread and the clock-pin slew of registers and macros at each corner. Sign-off holds clock
+# pins to 60 ps at the typical corner on ASAP7, and the pins over that figure are counted here at the flow's corners.
+proc clock_pin_slews {scene} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set pin_worst 0.0
+        foreach edge {rise fall} {
+            set slew [sta::Vertex_slew_scenes_string $vertex $edge [list [sta::find_scene $scene]] max 0 1]
+            set pin_worst [expr {max($pin_worst, $slew)}]
+        }
+        if {$pin_worst > 60} {
+            incr over
+        }
+        if {$pin_worst > $worst} {
+            set worst $pin_worst
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    return [list $worst $worst_pin $over]
+}
+
+set report [open $::env(REPORTS_DIR)/4_clock_tree.rpt w]
+foreach scene [sta::scenes] {
+    foreach clock [all_clocks] {
+        tee -variable latency -quiet [list report_clock_latency -clocks [get_name $clock] -scenes $scene]
+        puts $report "CLOCK [get_name $clock], CORNER $scene\n$latency"
+    }
+    lassign [clock_pin_slews $scene] slew pin over
+    puts $report "Clock-pin slew at $scene: worst $slew ps at $pin, $over pins over 60 ps\n"
+}
+tee -variable skew -quiet [list report_clock_skew -setup]
+puts $report "$skew"
+tee -variable skew -quiet [list report_clock_skew -hold]
+puts $report "$skew"
+close $report
+puts [exec cat $::env(REPORTS_DIR)/4_clock_tree.rpt]
+
+# TIMING REPAIR
+# Setup first, then hold at both corners with HOLD_SLACK_MARGIN to spare for the routed parasitics.
+proc slack_summary {} {
+    set lines ""
+    foreach side {max min} {
+        tee -variable slack -quiet [list report_worst_slack -$side]
+        tee -variable total -quiet [list report_tns -$side]
+        append lines $slack $total
+    }
+    return $lines
+}
+
+set before [slack_summary]
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set report [open $::env(REPORTS_DIR)/4_clock_tree_slack.rpt w]
+puts $report "BEFORE REPAIR\n$before\nAFTER REPAIR\n[slack_summary]"
+close $report
+puts [exec cat $::env(REPORTS_DIR)/4_clock_tree_slack.rpt]
