@@ -169,4 +169,33 @@ All endpoints under -80 ps were then in the dispatch and the screening entry,
 on paths from the west pair and triplet ports (355 ps of the period already
 spent outside), which commit 6cf22b7 moves onto registers.
 
+Second RTL round and placement repair in the flow
+-------------------------------------------------
+
+Commits 42f264d, 6cf22b7 and b16cde2 took the remaining long paths: the atom
+unit's next slot as a register, the control's enables clear of
+``force_ready``, the dispatch reading a pass's pair beat from registers loaded
+while it waits at the port, and the lane's selects registered a cycle early
+with the V multipliers recoding the factor. ``flow/place_repair.tcl`` now runs
+the setup repair of the trial above inside the flow, after resizing and
+before detailed placement.
+
+Run ``meam_tile3``, RTL of b16cde2 with the flow files of commit 21f3b04: synthesis 136,216 cells (26,878 um2 with the macros),
+die 283.3 x 190.2 um (53,904 um2), core 279.3 x 186.0 um, 52% from synthesis
+and 57% after placement, 150,162 instances placed. The placement repair took
+379 s (474 failing endpoints at its start, 142 buffers, 518 cells resized, 171
+of them to another Vt, 7 clones). After detailed placement, at SS with ideal
+clocks, 5% derates and scan flops:
+
+.. code-block:: text
+
+   worst slack max -2.54
+   tns max -6.49
+   worst slack min -3.77
+   g_lane[0].u_lane.acc_data[758]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  833.16  835.71   -2.54 (VIOLATED)
+   g_lane[0].u_lane.acc_data[756]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  833.13  835.03   -1.90 (VIOLATED)
+
+Four endpoints fail, by at most 2.5 ps, against the aim of about -45 ps
+(5% of the period). Hold is not repaired before the clock tree.
+
 Not run here: clock tree, routing and hold repair.

@@ -107,3 +107,13 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - as above
      - Placement runs
+   * - placement ``meam_tile3``, repair in the flow
+     - b16cde2
+     - detailed placement
+     - -2.5
+     - -0.006
+     - -3.8 (ideal clocks, not repaired)
+     - not routed
+     - not routed
+     - die 53,904 (283.3 x 190.2)
+     - Placement runs
