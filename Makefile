@@ -8,10 +8,11 @@ endif
 
 # Runs repeat exactly only at a fixed thread count. DFFHQx4 has no scan twin, and the platform would overwrite the
 # list if it were set in flow/config.mk.
+NUM_CORES = 8
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
-	NUM_CORES=8 DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*'
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*'
 
-.PHONY: all test unit synth floorplan place early check-floorplan ci signoff clean
+.PHONY: all test unit synth floorplan place cts route finish early check-floorplan ci signoff clean
 all: signoff
 
 # INPUT DIGESTS
@@ -22,6 +23,9 @@ SDC = $(wildcard constraints/*.sdc)
 SYNTH_INPUTS = rtl/files.f $(RTL) flow/config.mk flow/synth.tcl $(SDC)
 FLOORPLAN_INPUTS = flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SDC)
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/fanout_tree.tcl flow/place_repair.tcl flow/supplies.tcl $(SDC)
+CTS_INPUTS = flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl $(SDC)
+ROUTE_INPUTS = flow/config.mk $(SDC)
+FINISH_INPUTS = flow/config.mk $(SDC)
 
 define digest
 	@mkdir -p $(@D)
@@ -35,6 +39,12 @@ $(WORK)/digest/floorplan: FORCE
 	$(call digest,$(FLOORPLAN_INPUTS))
 $(WORK)/digest/place: FORCE
 	$(call digest,$(PLACE_INPUTS))
+$(WORK)/digest/cts: FORCE
+	$(call digest,$(CTS_INPUTS))
+$(WORK)/digest/route: FORCE
+	$(call digest,$(ROUTE_INPUTS))
+$(WORK)/digest/finish: FORCE
+	$(call digest,$(FINISH_INPUTS))
 FORCE:
 
 # FLOW STAGES
@@ -50,9 +60,22 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(WORK)/digest/place
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(WORK)/digest/cts
+	$(FLOW) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(WORK)/digest/route
+	$(FLOW) do-route
+
+# The final report writes 6_final.odb, its DEF, netlist and SPEF; the GDS is streamed from that DEF.
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(WORK)/digest/finish
+	$(FLOW) do-finish do-gds
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.gds
 
 # CHECKS ON THE LAYOUT
 early: $(RESULTS)/3_place.odb
@@ -76,9 +99,17 @@ ci: test $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/meam_tile.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff_early
 	$(FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECKED_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECKED_STAGE=global
 
-# The flow stops after placement for now: clock tree, routing and the full sign-off run come next.
-signoff: early check-floorplan
-	@echo "make signoff: placement and its checks only; routing and the full sign-off run are not in the flow yet"
+# SIGN-OFF
+# Every check runs even after one fails, so that each leaves its report, and the target fails at the end if any did.
+# signoff empties build/signoff at the start of its own run only.
+ROUTED_CHECKS = stage_slack fanout slvt_share utilization clock_slew idle_power scan_shift
+signoff: $(RESULTS)/6_final.gds
+	@failed=""; \
+	signoff run signoff/meam_tile.toml -D results=$(RESULTS) --out build/signoff || failed="$$failed signoff"; \
+	FLOW_RESULTS=$(RESULTS) python3 scripts/checks/run.py $(ROUTED_CHECKS) || failed="$$failed checks"; \
+	$(FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		CHECKED_DATABASE=$(RESULTS)/3_place.odb CHECKED_STAGE=detailed || failed="$$failed check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed (reports in build/signoff and build/checks)"; exit 1; fi
 
 clean:
 	rm -rf $(WORK)
