@@ -117,3 +117,23 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - die 53,904 (283.3 x 190.2)
      - Placement runs
+   * - clock tree ``meam_tile2``
+     - 1b00de3
+     - clock tree with repair
+     - -276 (propagated clocks)
+     - -64.9
+     - -68 (TNS -5.8 ns)
+     - not routed
+     - not routed
+     - as ``meam_tile2``
+     - Clock-tree runs
+   * - clock tree ``meam_tile3``
+     - b16cde2
+     - clock tree with repair
+     - -181 (propagated clocks)
+     - -2.5
+     - -207 (TNS -10.9 ns)
+     - not routed
+     - not routed
+     - as ``meam_tile3``
+     - Clock-tree runs

@@ -1,0 +1,69 @@
+Clock-tree runs
+===============
+
+Two runs of the clock-tree stage (``flow/clock_tree.tcl`` before the tree,
+``flow/clock_tree_repair.tcl`` after it, at eight threads), on the placements
+``meam_tile2`` (RTL of 1b00de3, placed without the flow's placement repair)
+and ``meam_tile3`` (RTL of b16cde2, placed with it). Both put the unit root
+gates in a row beside the ``clk_core`` pin, take the macro clock pins off
+before the tree and hang them on the nearest leaf of their own gate's
+register tree after it, estimate clock wires on M5, read the constraints
+again with propagated clocks and repair setup, then hold with a 5 ps margin.
+The second run also clocks each root gate's enable register from its gate's
+own clock net (commit 21f3b04). Figures from the stage's own reports
+(``4_clock_tree.rpt``, ``4_clock_tree_slack.rpt``) and a timing session on
+``meam_tile3``'s ``4_cts.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``meam_tile2``
+     - ``meam_tile3``
+   * - clk_core insertion at SS (min to max)
+     - 406 to 693 ps (skew 286)
+     - 195 to 744 ps (skew 549; the minimum is an enable register at its gate)
+   * - clk_core insertion at FF
+     - 234 to 408 ps
+     - 121 to 439 ps
+   * - clk_fab insertion at SS
+     - 208 to 276 ps
+     - 194 to 253 ps
+   * - worst clock-pin slew at SS, pins over 60 ps
+     - 162 ps, 434 pins
+     - 215 ps, 234 pins
+   * - setup before / after repair
+     - -615 / -276 ps, TNS -141.9 / -64.9 ns
+     - -565 / -181 ps, TNS -31.6 / -2.5 ns
+   * - hold before / after repair
+     - -134 / -68 ps, TNS -197.3 / -5.8 ns
+     - -285 / -207 ps, TNS -164.3 / -10.9 ns
+   * - hold buffers
+     - 162
+     - 18,640
+   * - stage time
+     - 1,700 s
+     - 1,481 s (repair 939 s)
+
+Causes read from the paths:
+
+- In ``meam_tile2`` the worst setup paths end on the root gates' enable pins:
+  the gate sits about 150 ps into the tree, its enable register about 640 ps
+  (``u_ctrl.enable_lane`` to ``g_lane[0].u_gate.u_cell``, 534 ps of setup
+  skew). Clocking the enable registers from the gates' own nets
+  (``meam_tile3``) gives those paths about +200 ps, but moves the miss to
+  the enable registers' inputs (``u_ctrl.enable_radial``, -181 ps after
+  repair), which now capture early.
+- The register tree itself spreads over about 300 ps at SS. The gated
+  branches each start at the south edge, reach registers over the whole
+  core and are not balanced against each other or against the free tree.
+- Hold: the worst misses are scan links between flops of different
+  branches, chained by location only (``u_ctrl.enable_lane`` to
+  ``u_screen.s12_mantissa_in``, SI, -213 ps at SS). Repair stopped with
+  RSZ-0064 in both runs.
+
+Next: chain scan flops by clock branch before location, or put a lockup
+latch where a chain crosses branches; balance the gated branches against the
+free tree (or give the enable registers a register stage on the free tree
+ahead of them); and bring the clock-pin slew under the sign-off's 60 ps on the
+upper-level buffers that drive scattered registers directly.
