@@ -579,3 +579,25 @@ register, about 200 ps, and the clock-to-output delay, which leaves about
 250 ps on the west and 160 ps on the east for the wire to the pin at SS with
 5% OCV. On inputs the capture register's insertion delay adds to the share.
 ``force_ready`` reaches only the enables of the two-entry output stage.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b16cde2, the last commit that changed ``rtl/``.
+From then on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The tests that held at the freeze: the
+ten runs of the main bench and the two of the reset bench pass bit-exact
+against the model, the latency test gives 24 and 28 cycles, line and branch
+coverage are 99.85% and 99.77%, and the mutant bars pass.
+
+The outline is frozen with it: the die is 283.348 x 190.241 um
+(53,904 um2), with the core at 2.052, 2.160 to 281.340, 188.190 um. Run
+``meam_tile3`` set it, from 52% utilization of that commit's synthesis at
+1.5:1, and ``flow/config.mk`` now fixes it. Placed at SS with ideal clocks
+that run met the period within 2.5 ps (Placement runs, record of the second
+RTL round).
+
+Known reasons for change at the freeze: the root gates' enable registers and
+the register tree's spread after the clock tree (Clock-tree runs), and the
+workload pass rate (design review DR-25).

@@ -29,9 +29,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 2
+# The outline is frozen with the RTL: the die that 52% utilization from the synthesis of commit b16cde2 gave at an
+# aspect ratio of 1.5:1 and a 2 um core margin (run meam_tile3), so that later netlists keep the outline that chip
+# integration plans with.
+export DIE_AREA = 0 0 283.348 190.241
+export CORE_AREA = 2.052 2.160 281.340 188.190
 # The stock floorplan step repairs timing before placement: with no wires and the large-fanout nets not yet buffered
 # it read -3.2 ns, ran for over ten minutes and could only size up and swap to SLVT. Placement repair takes timing
 # instead, so that step only removes synthesis buffers here.
