@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pdn.tc
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/fanout_tree.tcl flow/place_repair.tcl flow/supplies.tcl $(SDC)
 CTS_INPUTS = flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl $(SDC)
 ROUTE_INPUTS = flow/config.mk $(SDC)
-FINISH_INPUTS = flow/config.mk $(SDC)
+FINISH_INPUTS = flow/config.mk flow/netlist_names.tcl $(SDC)
 
 define digest
 	@mkdir -p $(@D)

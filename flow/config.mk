@@ -75,3 +75,6 @@ export HOLD_SLACK_MARGIN = 5
 # The platform lets the fakeram macros go without a layout. The fakeregfiles have none either, and without this the
 # GDS merge stops on them.
 export GDS_ALLOW_EMPTY = fake.*
+
+# No instance may share a net's name in the written netlist.
+export PRE_FINAL_REPORT_TCL = flow/netlist_names.tcl

@@ -65,7 +65,7 @@ proc fanout_tree_build {net_name buffer_name max_fanout} {
             set name "${net_name}_tree_${level}_${index}"
             set branch [odb::dbNet_create $block $name]
             $branch setSigType SIGNAL
-            set buffer [odb::dbInst_create $block $master $name]
+            set buffer [odb::dbInst_create $block $master "${name}_buf"]
             lassign [fanout_tree_center $group] x y
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED

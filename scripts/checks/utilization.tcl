@@ -1,9 +1,22 @@
+# The core comes from the floorplan. The cells come from the synthesized netlist when CHECK_CELL_DB names it, since
+# the target is the starting utilization from synthesis and the floorplan step already swaps flops for larger scan
+# flops; without it, from the floorplan's own cells.
 read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+if {[info exists ::env(CHECK_CELL_DB)] && $::env(CHECK_CELL_DB) ne ""} {
+    if {![file exists $::env(CHECK_CELL_DB)]} {
+        puts "utilization: no database $::env(CHECK_CELL_DB)"
+        exit 1
+    }
+    set cell_db [odb::dbDatabase_create]
+    odb::read_db $cell_db $::env(CHECK_CELL_DB)
+    set block [[$cell_db getChip] getBlock]
+    set micron [$block getDbUnitsPerMicron]
+}
 
 # AREAS BY KIND
 set cell_area 0.0
