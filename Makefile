@@ -12,7 +12,7 @@ NUM_CORES = 8
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*'
 
-.PHONY: all test unit synth floorplan place cts route finish early check-floorplan ci signoff clean
+.PHONY: all test unit synth floorplan place cts route finish early check-floorplan activity ci signoff clean
 all: signoff
 
 # INPUT DIGESTS
@@ -84,6 +84,15 @@ early: $(RESULTS)/3_place.odb
 check-floorplan: $(RESULTS)/3_place.odb
 	$(FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECKED_DATABASE=$< CHECKED_STAGE=detailed
 
+# ACTIVITY
+# The netlist of the final layout, or of ACTIVITY_DB, runs the workload case and an idle window under Verilator and
+# leaves workload.vcd and idle.vcd for the idle_power check. The final database comes with the GDS.
+ACTIVITY_DB = $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds ;
+
+activity: $(ACTIVITY_DB)
+	python3 scripts/activity/activity.py $(ACTIVITY_DB) --build build/checks/activity
+
 # TESTS
 unit:
 	python3 tests/test_model.py
@@ -101,11 +110,13 @@ ci: test $(RESULTS)/3_3_place_gp.odb
 
 # SIGN-OFF
 # Every check runs even after one fails, so that each leaves its report, and the target fails at the end if any did.
+# The activity runs ahead of the routed checks, and idle_power fails without it.
 # signoff empties build/signoff at the start of its own run only.
 ROUTED_CHECKS = stage_slack fanout slvt_share utilization clock_slew idle_power scan_shift
 signoff: $(RESULTS)/6_final.gds
 	@failed=""; \
 	signoff run signoff/meam_tile.toml -D results=$(RESULTS) --out build/signoff || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory activity || failed="$$failed activity"; \
 	FLOW_RESULTS=$(RESULTS) python3 scripts/checks/run.py $(ROUTED_CHECKS) || failed="$$failed checks"; \
 	$(FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		CHECKED_DATABASE=$(RESULTS)/3_place.odb CHECKED_STAGE=detailed || failed="$$failed check-floorplan"; \

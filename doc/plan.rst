@@ -528,8 +528,33 @@ The SRAM power figures for the IR analysis are estimates on abstract models.
      -
      - 24.5 mW
 
-The standard-cell power comes from the full-load run of the testbench, and its
-figure is in the run record.
+Idle and full load
+~~~~~~~~~~~~~~~~~~
+
+Standard-cell power is compared between two windows of one simulation of the
+final netlist, run by ``make activity`` with the kit's cell models and the
+macros' simulation models. The idle window must take at most 15% of the
+standard-cell power of the full-load window. Macro power is reported but not
+compared, since it rests on the abstract SRAM models.
+
+- Full load is the workload case as the testbench's ``workload`` run plays it:
+  two full steps, passes gated, the atom-phase and drain commands 24 and 28
+  clk_core cycles after the last beat of their pass, ``force_ready`` always
+  high. The window opens when the hold is cleared after the tables and
+  configuration are loaded, and closes at the last force beat of the second
+  drain.
+- Idle follows in the same run. The tables are loaded, both streams are empty
+  (``pair_valid`` and ``trip_valid`` low), ``force_ready`` is high, the AHB bus
+  carries only IDLE transfers, and both clocks run. The tile is in DONE, in
+  which every root gate enable is low, as in IDLE (IDLE itself is reached only
+  by a core reset). The window opens 64 clk_core cycles after ``STATUS`` shows
+  DONE, well past the 15 cycles for which an enable stays high after its unit's
+  last work, and lasts 4,000 clk_core cycles (3.56 us).
+
+The simulation fails if the tile does not take every beat of the case or does
+not return every force beat of it. The comparison fails if either activity file
+is missing or empty, or if under 95% of the netlist's pins are annotated from
+it.
 
 
 Port timing budgets

@@ -13,9 +13,9 @@ parser.add_argument("--sdc", required=True)
 parser.add_argument("--spef", default="")
 parser.add_argument("--corner", default="TT")
 parser.add_argument("--scope", required=True)
-# Both activity files come from simulations of the final netlist, each dumping a VCD or SAIF
-# of the design under --scope: the testbench's sustained workload, and an idle run in which
-# the tables are loaded, both streams stay empty and both clocks run.
+# Both activity files come from simulations of the final netlist by make activity, each a VCD
+# or SAIF of the design under --scope: the workload case, and an idle window in which the
+# tables are loaded, both streams stay empty and both clocks run.
 parser.add_argument("--workload", required=True)
 parser.add_argument("--idle", required=True)
 parser.add_argument("--limit", type=float, default=15.0, help="idle as a percentage of full load")
@@ -28,6 +28,8 @@ session = os.path.join(os.path.dirname(os.path.abspath(__file__)), "idle_power.t
 def power(activity):
     if not os.path.isfile(activity):
         sys.exit(f"idle_power: no activity file {activity}")
+    if os.path.getsize(activity) == 0:
+        sys.exit(f"idle_power: the activity file {activity} is empty")
     with tempfile.NamedTemporaryFile(suffix=".json") as result:
         environment = dict(os.environ, CHECK_DB=arguments.db, CHECK_SDC=arguments.sdc,
                            CHECK_SPEF=arguments.spef, CHECK_CORNER=arguments.corner,

@@ -35,7 +35,7 @@ checks = {
                              "--corner", f"SS={parasitics}", "--corner", f"FF={parasitics}"], {}),
     "idle_power": (python + ["scripts/checks/idle_power.py", "--db", database, "--sdc", "constraints/func.sdc",
                              "--spef", parasitics,
-                             "--scope", environment.get("ACTIVITY_SCOPE", "meam_tile_tb/dut"),
+                             "--scope", environment.get("ACTIVITY_SCOPE", "activity_tb/dut"),
                              "--workload", environment.get("WORKLOAD_ACTIVITY", "build/checks/activity/workload.vcd"),
                              "--idle", environment.get("IDLE_ACTIVITY", "build/checks/activity/idle.vcd")], {}),
     "reset_x": (python + ["scripts/checks/reset_x.py", "rtl/files.f", os.path.join(logs, "reset_x")], {}),

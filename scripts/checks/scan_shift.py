@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import glob
 import os
 import re
 import subprocess
 import sys
+
+import netlist_models
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
@@ -18,16 +19,11 @@ def fail(message):
 
 
 # NETLIST
-# A database is written out as Verilog first.
-netlist = arguments.netlist
 os.makedirs(arguments.build, exist_ok=True)
-if netlist.endswith(".odb"):
-    netlist = os.path.join(arguments.build, "netlist.v")
-    script = os.path.join(arguments.build, "write_netlist.tcl")
-    with open(script, "w") as output:
-        output.write(f"read_db {arguments.netlist}\nwrite_verilog {netlist}\n")
-    if subprocess.run(["openroad", "-no_init", "-exit", script], capture_output=True).returncode != 0:
-        fail(f"no netlist from {arguments.netlist}")
+try:
+    netlist = netlist_models.netlist_from(arguments.netlist, arguments.build)
+except RuntimeError as error:
+    fail(error)
 
 try:
     text = open(netlist).read()
@@ -150,30 +146,11 @@ for chain in range(chains):
 off_chains = sorted(name for name, (master, _) in instances.items() if flop.match(master) and name not in on_chains)
 
 # MODELS
-# Cell models come from the kit's Liberty through Yosys: the kit's Verilog models update
-# flops in the active region, so a zero-delay simulation races through a deep clock tree.
-library = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM")
-cells = os.path.join(arguments.build, "cells.v")
-if not os.path.exists(cells):
-    liberty = sorted(glob.glob(f"{library}/asap7sc7p5t_*_[RLS]*VT_TT_nldm_2*"))
-    synthesis = subprocess.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {' '.join(liberty)}; write_verilog -noattr {cells}"],
-                               capture_output=True, text=True, env=dict(os.environ, TMPDIR="/tmp"))
-    if synthesis.returncode != 0:
-        fail(f"no cell models from Liberty: {synthesis.stderr[-500:]}")
-
-# The clock gate has no function in Liberty, and physical cells have none at all.
 masters = {master for master, _ in instances.values()}
-extra = []
-gate_model = open("tests/models/ICGx1_ASAP7_75t_R.sv").read()
-for flavor in ("L", "SL"):
-    extra.append(gate_model.replace("ICGx1_ASAP7_75t_R", f"ICGx1_ASAP7_75t_{flavor}"))
-for master in sorted(masters):
-    if re.match(r"(TAPCELL|FILLER|DECAP)", master):
-        extra.append(f"module {master};\nendmodule\n")
-extra_models = os.path.join(arguments.build, "extra_cells.sv")
-with open(extra_models, "w") as output:
-    output.write("\n".join(extra))
-macros = sorted(glob.glob("rtl/macros/*.sv")) if any(master.startswith("fake") for master in masters) else []
+try:
+    models = netlist_models.cell_models(masters, arguments.build)
+except RuntimeError as error:
+    fail(error)
 
 # BENCH
 # Both clocks run together at 100 MHz; no chain leaves its clock domain.
@@ -237,8 +214,7 @@ endmodule
 
 # SIMULATION
 image = os.path.join(arguments.build, "scan_shift.vvp")
-compile_run = subprocess.run(["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", bench, netlist,
-                              cells, extra_models, "tests/models/ICGx1_ASAP7_75t_R.sv"] + macros,
+compile_run = subprocess.run(["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", bench, netlist] + models,
                              capture_output=True, text=True)
 if compile_run.returncode != 0:
     print("\n".join((compile_run.stdout + compile_run.stderr).splitlines()[:30]))
