@@ -67,3 +67,32 @@ latch where a chain crosses branches; balance the gated branches against the
 free tree (or give the enable registers a register stage on the free tree
 ahead of them); and bring the clock-pin slew under the sign-off's 60 ps on the
 upper-level buffers that drive scattered registers directly.
+
+The project's own checks on the clock-tree database
+---------------------------------------------------
+
+``scripts/checks/run.py`` with ``CHECK_LAYOUT=placed`` on ``meam_tile3``'s
+``4_cts.odb`` (placement parasitics, so these are estimates of the routed
+figures). For the scan-shift check the database was first passed through
+``flow/netlist_names.tcl``, as the final report now does, since 4,936 tree
+buffers shared their net's name and Icarus could not read the netlist.
+
+.. code-block:: text
+
+   slvt_share: 0.8% of standard cells are SLVT against at most 25% (ok)
+   fanout: 12112 datapath registers, worst 24 sinks, 569 over the limit of 16
+   g_lane[0].u_lane     s1            15      488.1      150  MISS
+   g_lane[0].u_lane     s2            48      546.5      150  MISS
+   g_lane[0].u_lane     s11           24      168.3      150  MISS
+   g_lane[0].u_lane     s16           78      645.3      150  MISS
+   g_lane[0].u_lane     s17            7      733.5      150  MISS
+   scan_shift: 4 chains, 18184 flops shifted in meam_tile (ok)
+       chains 0 to 2 of 6,029, 6,029 and 6,027 flops on clk_core, chain 3 of 99 on clk_fab, 128 bits each, 0 mismatches
+   utilization: 52.1% of the core against 52% +- 1 (ok)
+
+The lane stages s4 to s15 are within 150 ps of slack; s1, s2 (the
+displacement capture) and s16, s17 (the last stages before the commit) have
+much more, and s11 too little logic for its neighbours. The registers over 16
+sinks are mostly the screening unit's index and sum registers (up to 24);
+the check's limit applies after routing, where clones from timing repair may
+still change it. The scan-shift simulation took 32 minutes in Icarus.
