@@ -1,0 +1,41 @@
+Routing runs
+============
+
+``meam_tile2`` (RTL of 1b00de3), eight threads
+----------------------------------------------
+
+Global routing after the clock tree passed without overflow. Detailed
+routing, without the flow's incremental repair after global routing
+(``SKIP_INCREMENTAL_REPAIR = 1``, since setup and hold were still far from
+met), was killed by the kernel's out-of-memory handler 36 minutes in, during
+its first iteration:
+
+.. code-block:: text
+
+       Completing 80% with 27034 violations.
+       elapsed time = 00:26:02, memory = 44112.48 (MB).
+   Command terminated by signal 9
+   Elapsed time: 35:53.42[h:]min:sec. CPU time: user 15723.74 sys 461.13 (751%). Peak memory: 45523656KB.
+
+The machine has 48 GB. The router alone peaked at 45.5 GB at eight threads.
+
+``meam_tile3`` (RTL of b16cde2), four threads
+---------------------------------------------
+
+Global routing after the clock tree of this run, in 10 min 27 s:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1168735        549249           47.00%             0 /  0 /  0
+   M3             1584809        626628           39.54%             0 /  0 /  0
+   M4             1223181        384354           31.42%             0 /  0 /  0
+   M5             1256003        206647           16.45%             0 /  0 /  0
+   M6              876140        199542           22.78%             0 /  0 /  0
+   M7              885057         49300            5.57%             0 /  0 /  0
+   Total          6993925       2015720           28.82%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1452155 um
+
+Detailed routing then ran at four threads, ending after its second
+iteration (``DETAILED_ROUTE_END_ITERATION = 2``) so that a first full pass
+could reach the GDS in the time left; its result is recorded below.

@@ -24,41 +24,49 @@ and are estimates.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| results bit-exact against the reference model | all ten testbench runs pass; the four cases also at L = 2 and 3 | `signoff run --only design,bench` PASS, e329283 |
-| last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28 | `tests/latency/run`, e329283 |
-| L pairs every 4 cycles (pass rate at least 99%) | 92.93% at L = 1 | bench workload run, e329283 (open, DR-25) |
+| results bit-exact against the reference model | all ten runs of the main bench and both runs of the reset bench pass; the saturation case reaches the rb clamp and both P_3 bounds | `signoff run --only design,bench,coverage` PASS, f3c765c |
+| last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28 | `tests/latency/run`, b16cde2 |
+| L pairs every 4 cycles (pass rate at least 99%) | 92.93% at L = 1 | bench workload run, b16cde2 (open, DR-25) |
 | about 50,000 cells | 136,216 synthesized at L = 1 (first synthesis 147,978; L = 2 gave 300,323) | placement run `meam_tile3`, b16cde2; runs/first_synthesis.rst (open, DR-24) |
-| 1.5:1 outline at 52% starting utilization | die 283.3 x 190.2 um (53,904 um2), 52% from synthesis, 57% placed | placement run `meam_tile3`, b16cde2, runs/placement.rst |
-| setup and hold met at SS with 5% OCV, hold also at FF | placed at SS with ideal clocks, after the flow's placement repair: WNS -2.5 ps, TNS -6.5 ps (aim for placement: about -45 ps); after the clock tree, routing and at FF: see the full run below | placement run `meam_tile3`, RTL of b16cde2, runs/placement.rst |
-| each lane stage under 150 ps of slack after routing | not routed; the lane alone after placement has stages from 0 to +366 ps | runs/placement.rst (open) |
-| no datapath register drives more than 16 sinks after routing | not routed; not measured | (open) |
-| SLVT at most 25% of cells | synthesis maps no SLVT; repair not run on the tile | (open) |
-| idle standard-cell power at most 15% of full load | not measured | (open) |
-| static IR drop within 3% per rail | not measured | (open) |
-| mutants caught (sign-off bars) | passed: 27 of 30 and 18 of 20 in control logic, five survivors listed in the review notes | `signoff run --only mutants` on each unit change of 8ee1ac3, bd8856f and 1b00de3 |
+| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), 52.1% from synthesis, 57% placed; now fixed in the flow | run `meam_tile3`, b16cde2, runs/placement.rst |
+| setup met at SS with 5% OCV (placement) | ideal clocks, after the flow's placement repair: WNS -2.5 ps, TNS -6.5 ps | run `meam_tile3`, b16cde2, runs/placement.rst |
+| setup and hold met at SS and FF (layout) | after the clock tree and its repair, placement parasitics: setup -181 ps (TNS -2.5 ns), hold -207 ps (TNS -10.9 ns); insertion 195 to 744 ps at SS | run `meam_tile3`, b16cde2, runs/clock_tree.rst (open) |
+| clock-pin slew within the sign-off's 60 ps | 234 pins over 60 ps at SS, worst 215 ps | run `meam_tile3`, runs/clock_tree.rst (open) |
+| each lane stage under 150 ps of slack after routing | after the clock tree (estimate): s4 to s15 within, s1, s2, s11, s16, s17 over | run `meam_tile3`, runs/clock_tree.rst (open) |
+| no datapath register drives more than 16 sinks after routing | after the clock tree (estimate): 569 of 12,112 over, worst 24 | run `meam_tile3`, runs/clock_tree.rst (open) |
+| SLVT at most 25% of cells | 0.8% after the clock tree and its repair | run `meam_tile3`, runs/clock_tree.rst |
+| scan chains shift every flop | 4 chains, 18,184 flops, 128 bits each, no mismatch (netlist of the clock-tree database, Icarus) | run `meam_tile3`, runs/clock_tree.rst |
+| routing on M1 to M7 without overflow | global route: no overflow, 1.45 m of wire, M2 47% | run `meam_tile3`, runs/routing.rst |
+| idle standard-cell power at most 15% of full load | not measured: the activity harness runs, but its dump annotates 0.1% of pins | (open) |
+| static IR drop within 3% per rail | not measured on a routed layout | (open) |
+| mutants caught (sign-off bars) | passed: 27 of 30 and 18 of 20 in control logic, survivors listed in the review notes | `signoff run --only mutants` in CI dry run, b16cde2 |
 | 90% of lines and branches covered | lines 99.85%, branches 99.77% (the main bench alone 99.6% and 99.4%) | `signoff run --only coverage`, f3c765c |
-| CI through global placement | passes in 27 min: model, unit, latency and reset tests, bench and mutants, 139,841 synthesized cells, core 280.4 x 186.8 um at 51.7% (55.0% after global placement), `signoff --early` PASS on sdc, constrained, exceptions and taps, floorplan check passed | `.ci/run` on a clean clone with an empty HOME, b14fdb4 |
+| CI through global placement | passes in 24.5 min: model, unit, latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check | `.ci/run` on a clean clone with an empty HOME, b16cde2 |
 
 ## Closed and open
 
 Closed: the specification with its arithmetic, beats and unit contracts; the
-bit-exact reference model and test cases; the full-size RTL of every unit, at
-L = 1 chosen from the first synthesis; the testbench, written from the
-specification, with ten runs that all pass; the latency test; the constraints
-by mode with a reason for every exception; the flow through detailed placement
-with the project's own synthesis, floorplan, macro, pin, power-grid and scan
-scripts; `signoff run --early` and the floorplan check on the placed database;
-CI; coverage of lines and branches (99.85% and 99.77%, in CI); placed timing
-at SS within 2.5 ps of the period (runs/placement.rst).
+bit-exact reference model and test cases; the full-size RTL of every unit at
+L = 1; the main bench written from the specification (ten runs) and a reset
+bench (two runs); the latency test; coverage of lines and branches in CI;
+constraints by mode with a reason for every exception; the flow with the
+project's own synthesis, floorplan, macro, pin, power-grid, scan, fanout-tree,
+placement-repair and clock-tree scripts; placed timing at SS within 2.5 ps of
+the period; CI.
 
-Open: the workload pass rate (92.93% against 99%); the cell
-count (about three times the plan, because the force kernel needs about 100
-products per pair); clock tree, routing and the full sign-off run;
-the own checks that need a routed layout or netlist activity (stage slack,
-fanout, SLVT share, idle power, scan shift). The four-state reset simulation
-(Icarus) runs in `make test` and finds no unknown control output. The design is one flat block, so the
-flat timing across a hierarchy that the requirements ask of partitioned
-designs does not apply.
+RTL freeze: the RTL is frozen at commit b16cde2, and the outline with it
+(die 283.348 x 190.241 um, 53,904 um2, from run `meam_tile3`; Plan, section
+RTL freeze). From then on an RTL change needs a reason from a report, a
+review or a failing test.
+
+Open: the clock tree (the root gates' enable paths, about 300 ps of spread on
+the register tree, clock-pin slew, hold on scan links between branches; see
+runs/clock_tree.rst); detailed routing and everything that follows it (fill,
+GDS, the full sign-off run, the own checks on the routed layout; see
+runs/routing.rst); idle power (activity not yet annotated); the workload pass
+rate (92.93% against 99%, DR-25); the cell count (about 2.7 times the plan,
+DR-24). The design is one flat block, so the flat timing across a hierarchy
+that the requirements ask of partitioned designs does not apply.
 
 The design is not signed off: `signoff run` has not given SIGNOFF PASS. Every
 miss stands in `signoff/pending` with its figure.
@@ -76,7 +84,9 @@ and installs the few Debian packages it needs.
 | `make test` | the tests without the flow |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage; a stage reruns only when the digest of its inputs changes |
 | `make early`, `make check-floorplan` | constraint and tap checks, and the floorplan and scan-target check, on the placed database |
-| `make signoff` | for now stops after placement and its checks; the clock tree, routing and the full sign-off run are not in the flow yet |
+| `make cts`, `make route`, `make finish` | the clock tree with its repair, routing, fill, the final report and the GDS |
+| `make signoff` | rebuilds to the GDS, then runs `signoff run` in full, the netlist activity and the project's own checks on the routed layout; each leaves its report even when another fails |
+| `make activity` | the netlist simulations whose dumps the idle-power check reads |
 
 Build output goes to `build/`. Flow runs use eight threads (`NUM_CORES=8`),
 since results repeat exactly only at a fixed thread count.
