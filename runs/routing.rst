@@ -39,3 +39,11 @@ Global routing after the clock tree of this run, in 10 min 27 s:
 Detailed routing then ran at four threads, ending after its second
 iteration (``DETAILED_ROUTE_END_ITERATION = 2``) so that a first full pass
 could reach the GDS in the time left; its result is recorded below.
+
+First iteration, in 1 h 14 min at four threads (peak 44.7 GB): 50,516
+violations left, mostly on M2 and M3 (eolKeepOut 13,551 on M2, shorts 5,244 on
+M2), 1.17 m of wire, 1,834,106 vias. The second iteration was still running
+(20% after 19 minutes) when the session's time ran out, so this pass reached
+no routed database, GDS or full sign-off run. Next: fewer M2 loads near the
+macros and in the dense lane, and a router run with the whole night or a
+machine with more memory.
