@@ -8,9 +8,12 @@ endif
 
 # Runs repeat exactly only at a fixed thread count. DFFHQx4 has no scan twin, and the platform would overwrite the
 # list if it were set in flow/config.mk.
+# The detailed router runs alone, at 12 threads, and needs about 46 GB at any thread count.
 NUM_CORES = 8
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*'
+ROUTE_CORES = 12
+FLOW_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
+	NUM_CORES=$(1) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*'
+FLOW = $(call FLOW_AT,$(NUM_CORES))
 
 .PHONY: all test unit synth floorplan place cts route finish early check-floorplan activity ci signoff clean
 all: signoff
@@ -64,7 +67,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(WORK)/digest/cts
 	$(FLOW) do-cts
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(WORK)/digest/route
-	$(FLOW) do-route
+	$(call FLOW_AT,$(ROUTE_CORES)) do-route
 
 # The final report writes 6_final.odb, its DEF, netlist and SPEF; the GDS is streamed from that DEF.
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(WORK)/digest/finish

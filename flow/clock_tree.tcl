@@ -108,29 +108,11 @@ foreach gate $root_gates {
 }
 
 # ENABLE REGISTERS OF THE ROOT GATES
-# A root gate's clock pin sits near the root, about 130 ps into the tree at SS, while the register tree reaches its
-# flops 400 to 600 ps in; a gate enable launched from a register of that tree loses the difference (the first tree
-# of this flow missed the lane gate's enable setup by 277 ps so). The enable registers' clock pins come off here and
-# go back on the net of their own gate's clock pin after the tree (clock_tree_repair.tcl), so that register and gate
-# see one clock. Their inputs, from the control's state, are then captured early, which the repair after the tree
-# sees and times.
-set ::enable_clock_pins {}
-set taken {}
-foreach gate $root_gates {
-    set cells [enable_cells $gate]
-    if {![llength $cells]} {
-        continue
-    }
-    set register [lindex $cells 0]
-    set pin [$register findITerm CLK]
-    if {$pin eq "NULL" || [dict exists $taken [$register getName]]} {
-        continue
-    }
-    dict set taken [$register getName] 1
-    lappend ::enable_clock_pins [list $pin [$gate getName]]
-    $pin disconnect
-}
-puts "Enable register clock pins taken off before the tree: [llength $::enable_clock_pins]"
+# The enable registers stay on the register tree, where they reach their clock with the other flops (about 610 ps at
+# SS), while the root gate sits about 150 ps into the tree. An enable launched beside its gate then has the period
+# less that difference: about 280 ps are left after clock-to-output and the gate's setup, by that arithmetic. A run that instead clocked each
+# enable register from its own gate's clock net (meam_tile3) met the enable paths but captured the registers' inputs
+# from the control's state about 400 ps early, and missed setup there by 181 ps after repair.
 
 # Detailed placement makes room for the gates before the tree is built on their final sites.
 detailed_placement

@@ -88,18 +88,6 @@ foreach entry $::macro_clock_pins {
     $iterm connect $nearest
 }
 
-# Each root gate's enable register goes on the net of the gate's own clock pin (see clock_tree.tcl).
-foreach entry $::enable_clock_pins {
-    lassign $entry pin gate_name
-    set gate [$block findInst $gate_name]
-    set net [[$gate findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-        error "root gate $gate_name has no clock net after the tree"
-    }
-    $pin connect $net
-    puts "Enable register [[$pin getInst] getName] clocked from [$net getName], beside its gate $gate_name"
-}
-
 # The new buffers join the supply nets.
 global_connect
 

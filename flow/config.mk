@@ -72,6 +72,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ro
 export HOLD_SLACK_MARGIN = 5
 
 # ROUTING AND FINISH
+# At about 160,000 cells each of the router's first three iterations takes 4 to 6 CPU hours here, and the later ones
+# work only where violations remain. The router stops after iteration 14, or earlier once it is clean, so that a
+# run ends in bounded time; what it leaves stands in its DRC report and in sign-off's routing check.
+export DETAILED_ROUTE_END_ITERATION = 14
 # The platform lets the fakeram macros go without a layout. The fakeregfiles have none either, and without this the
 # GDS merge stops on them.
 export GDS_ALLOW_EMPTY = fake.*

@@ -71,9 +71,7 @@ foreach inst [$block getInsts] {
 
 # ORDER BY LOCATION
 # Bands of flops 10 um high, walked east and west in turn, so that each link is short.
-proc by_location {a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
+proc location_order {ax ay bx by} {
     set band [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set arow [expr {$ay / $band}]
     set brow [expr {$by / $band}]
@@ -83,9 +81,44 @@ proc by_location {a b} {
     return [expr {$arow % 2 ? $bx - $ax : $ax - $bx}]
 }
 
+proc by_location {a b} {
+    return [location_order {*}[$a getLocation] {*}[$b getLocation]]
+}
+
+# ORDER BY CLOCK BRANCH
+# Each clock gate's registers get a tree of their own, and two branches can reach their registers a few hundred ps
+# apart. A link between branches is a hold path across that difference, and the first tree of this flow took 10,674
+# hold buffers on scan inputs, most of them on such links. The flops of one branch (one clock net before the tree)
+# therefore stay together, each branch ordered by location, and the branches follow one another by the location of
+# their centres, so that a chain crosses from one branch to the next only once.
+proc by_branch {flops} {
+    set members [dict create]
+    foreach inst $flops {
+        dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set centres {}
+    dict for {net insts} $members {
+        set sx 0
+        set sy 0
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        set n [llength $insts]
+        lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}] $net]
+    }
+    set ordered {}
+    foreach centre [lsort -command {apply {{a b} {location_order {*}[lrange $a 0 1] {*}[lrange $b 0 1]}}} $centres] {
+        lappend ordered {*}[lsort -command by_location [dict get $members [lindex $centre 2]]]
+    }
+    puts "Scan flops in [dict size $members] clock branches"
+    return $ordered
+}
+
 # STITCH
 dict for {clock chains} $chains_of {
-    set flops [lsort -command by_location [dict get $flops_of $clock]]
+    set flops [by_branch [dict get $flops_of $clock]]
     set length [expr {([llength $flops] + [llength $chains] - 1) / [llength $chains]}]
     foreach chain $chains {
         set members [lrange $flops 0 [expr {$length - 1}]]
