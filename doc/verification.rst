@@ -7,7 +7,8 @@ takes its expected values from the test cases that the reference model
 computes (see the note MEAM tile test cases). Every run ends with ``BENCH PASS``
 or ``BENCH FAIL`` on its last line, and a failure is also raised with
 ``$error``. A latency test of the project's own, ``latency_tb``, probes inside the design
-and is not part of sign-off.
+and is not part of sign-off. A probe bench adds checks on the root clock gates
+and the radial table's macro to the main bench (section Probe bench).
 
 
 Testbench
@@ -306,6 +307,91 @@ request that a fabric reset has dropped, the runs report:
 The ten runs of ``meam_tile_tb`` all pass with that crossing.
 
 
+Probe bench
+-----------
+
+Two properties of the plan do not show at the ports, because the results stay
+exact when they fail. The probe bench checks them. It is the main bench with
+probes added by ``bind`` (``tb/meam_tile_probes.sv``), and the sign-off
+configuration lists it as an extra bench.
+
+- No root-gated clock runs while the tile is idle (plan, sections Clocks and
+  Idle and full load). The tile counts as idle in IDLE or DONE once, for 64
+  clk_core cycles, both streams and the force output have been empty, no
+  memory-window transfer has been in flight and neither reset has been low.
+  Register transfers are allowed, since they are served by the ungated
+  control.
+- The radial table's macro is enabled only for a lane read or a host transfer
+  of the table (units, sections Frame and slots and radial_table). Outside the
+  density and force passes every enable must fall inside a radial-window
+  transfer, and that transfer must see exactly one enable for a read, two for
+  a write (the read and the write-back) and none for an ERROR.
+
+The probes sit on the pins of the kit's clock-gate cell
+(``ICGx1_ASAP7_75t_R``) and of the radial table's macro
+(``fakeram7_64x256``). These instances keep their pins both in the RTL and in
+the flattened design that the sign-off mutant runs simulate, whereas the
+names of RTL signals do not survive the flattening. A monitor bound to
+``meam_tile_tb`` follows the phase from the commands taken at the pair port,
+as the drain monitor does, and the transfers at the AHB port. A run fails on
+the first probe error, and also when it ends without having judged an idle
+window or a radial-window transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run
+     - judged
+   * - ``+test=ahb +seed=21 +lanes=1``
+     - four idle windows (678, 118, 117 and 293 cycles, the first after
+       power-on) and 2,607 radial-window transfers
+   * - ``+test=collisions +seed=22 +lanes=1``
+     - one idle window of 95 cycles and 512 radial-window transfers
+
+Each run takes 2 to 3 s on the RTL. We saw both runs fail with each of these
+bad inputs in place of its RTL file:
+
+- ``tests/cases/checks/radial_table_idle_enable.sv``, whose macro is enabled in
+  every free slot 3,
+- ``tests/cases/checks/meam_tile_commit_gate_open.sv``, whose commit clock gate
+  never closes.
+
+.. code-block:: text
+
+   %Error: tile_probe_monitor.sv:146: Assertion failed in meam_tile_tb.u_probe_monitor.unnamedblk2: radial table macro enabled 4 times for a transfer (write 1, response 0), expected 2
+   %Error: gate_probe.sv:8: Assertion failed in meam_tile_tb.dut.u_gate_commit.u_cell.u_probe: root-gated clock edge while the tile is idle
+
+These are the faults of the two mutants that survived every run of
+``meam_tile_tb`` and ``meam_tile_reset_tb`` in the default draw of the sign-off
+mutant check at commit ff3906a, where the benches caught 28 of 30. With the
+probe bench added, ``signoff run signoff/meam_tile.toml --only
+bench,coverage,mutants`` on that commit caught all 30 mutants of the draw and
+all 20 in control logic, and coverage stayed at 99.85% of lines and 99.77% of
+branches.
+
+The lane unit test checks the front end in the same spirit. One cycle after
+each start it compares the lane's unit-vector register
+(``u_front.e_next``) with ``SATSYM_s16(RNE(d, 4))``, and its vectors hold
+scaled components at and next to -32768 and -32736 on every axis. A pair with
+such a component lies past the radial table (``r2n`` is 2^30 or more), so
+every value that it adds is zero and no bench sees a wrong clamp at the ports.
+The flattened design of the mutant runs has no cell in the lane to probe, so
+a mutant of that clamp stays a survivor of the sign-off check when the draw
+picks it. With ``tests/cases/checks/lane_front_clamp_bit.sv`` in place of
+``rtl/lane_front.sv`` (bit 5 of the rounded y component inverted in the lower
+clamp) the lane unit test fails on 16 unit vectors of lane 0, seed 1, while
+every set, force and home sum still matches:
+
+.. code-block:: text
+
+   density_lane_tb: unit vector axis 1 is 8000 for displacement f80000, expected 8001
+   density_lane_tb: unit vector axis 1 is 8001 for displacement f80200, expected 8020
+
+With ``rtl/lane_front.sv`` all nine runs pass, each checking the unit vector of
+812 pairs, of which 140 to 156 axes are clamped at the lower bound.
+
+
 Latency test
 ------------
 
@@ -455,4 +541,8 @@ Not checked
 - The length of the atom phase.
 - Unknown values: Verilator is two-state. The four-state reset simulation is a
   separate script.
+- The coefficient-fetch decisions of ``lane_dispatch`` beyond the sparse
+  case's cycle limit. A wrong guess of the next atom, or a beat that is not
+  live counted as using a buffer, changes only the cycle in which some pair
+  beats are taken, and the results stay exact.
 - Power, timing and the netlists, which sign-off runs with this bench.

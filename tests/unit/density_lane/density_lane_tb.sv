@@ -177,6 +177,10 @@ module density_lane_tb;
   bit           acc_taken = 0;
   int           density_worst = 0;
   int           force_worst = 0;
+  logic [71:0]  front_d = '0;
+  bit           front_check = 0;
+  int           fronts_checked = 0;
+  int           clamps_checked = 0;
   int           sets_checked = 0;
   int           forces_checked = 0;
   int           homes_checked = 0;
@@ -316,9 +320,46 @@ module density_lane_tb;
     end
   endtask
 
+  // e = SATSYM_s16(RNE(d, 4)), for pairs past the table too, whose results are zero
+  function automatic logic [15:0] front_scale(logic [23:0] d);
+    int value;
+    int rounded;
+    int rest;
+    value = int'($signed(d));
+    rounded = value >>> 4;
+    rest = value & 15;
+    if (rest > 8 || (rest == 8 && (rounded & 1) != 0)) begin
+      rounded++;
+    end
+    if (rounded > 32767) begin
+      rounded = 32767;
+    end
+    if (rounded < -32767) begin
+      rounded = -32767;
+    end
+    return 16'(rounded);
+  endfunction
+
   // CHECK ON THE RISING EDGE
   always @(posedge clk) begin
     if (!rst) begin
+      // the unit vector leaves its register one cycle after the start
+      if (front_check) begin
+        for (int axis = 0; axis < 3; axis++) begin
+          if (dut.u_front.e_next[16*axis +: 16] != front_scale(front_d[24*axis +: 24])) begin
+            errors++;
+            $display("density_lane_tb: unit vector axis %0d is %h for displacement %h, expected %h", axis,
+                     dut.u_front.e_next[16*axis +: 16], front_d[24*axis +: 24], front_scale(front_d[24*axis +: 24]));
+          end
+          if ($signed(front_d[24*axis +: 24]) <= -24'sd524280) begin
+            clamps_checked++;
+          end
+        end
+        fronts_checked++;
+      end
+      front_check <= prep_start;
+      front_d <= prep_d;
+
       if (tbl_req) begin
         if (table_start_q.size() == 0 || table_start_q[0] + TABLE_OFFSET != cycle - 1 || ((cycle - 1) % 4) != LANE) begin
           errors++;
@@ -431,6 +472,10 @@ module density_lane_tb;
     end
     $display("density_lane_tb: latency acc_done %0d (limit %0d), frc_valid %0d (limit %0d)",
              density_worst, DENSITY_LIMIT, force_worst, FORCE_LIMIT);
+    $display("density_lane_tb: unit vector of %0d pairs checked, %0d axes clamped at the lower bound", fronts_checked, clamps_checked);
+    if (clamps_checked == 0) begin
+      errors++;
+    end
     if (errors != 0) begin
       $fatal(1, "density_lane_tb: FAIL, %0d errors", errors);
     end

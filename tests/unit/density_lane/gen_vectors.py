@@ -122,6 +122,12 @@ def saturation_pairs(rng):
         pairs.append((home, (-FULL_SCALE, 16 * 300, 0)))
         pairs.append((home, (16 * 32767, 16 * 182, 16 * 10)))
         pairs.append((home, (0, -(1 << 23), 16 * 23170)))
+        # scaled displacement at and next to the lower clamp, on every axis
+        for axis in range(3):
+            for value in (-16 * 32768, -16 * 32768 + 8, -16 * 32767 - 8, -16 * 32736, -16 * 32767):
+                d = [16 * 100, -16 * 100, 16 * 50]
+                d[axis] = value
+                pairs.append((home, tuple(d)))
     return pairs
 
 
