@@ -89,7 +89,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 # ACTIVITY
 # The netlist of the final layout, or of ACTIVITY_DB, runs the workload case and an idle window under Verilator and
-# leaves workload.vcd and idle.vcd for the idle_power check. The final database comes with the GDS.
+# leaves workload.saif and idle.saif for the idle_power check. The final database comes with the GDS.
 ACTIVITY_DB = $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds ;
 

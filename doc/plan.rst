@@ -531,11 +531,18 @@ The SRAM power figures for the IR analysis are estimates on abstract models.
 Idle and full load
 ~~~~~~~~~~~~~~~~~~
 
-Standard-cell power is compared between two windows of one simulation of the
-final netlist, run by ``make activity`` with the kit's cell models and the
-macros' simulation models. The idle window must take at most 15% of the
-standard-cell power of the full-load window. Macro power is reported but not
+Standard-cell power is compared between two windows of a simulation of the
+final netlist, run by ``make activity`` under Verilator with cell models made
+from the kit's Liberty and the macros' simulation models. The idle window must
+take at most 15% of the standard-cell power of the full-load window, at the
+typical corner with the routed parasitics. Macro power is reported but not
 compared, since it rests on the abstract SRAM models.
+
+The activity is recorded in SAIF at every pin of every cell and macro, as the
+ports of its model, under the instance names of the layout. Verilator's SAIF
+counts from time zero, so the same stimulus is run four times, each run
+stopping at one end of a window. A window's toggle counts and high times are
+the differences between the two runs that stop at its ends.
 
 - Full load is the workload case as the testbench's ``workload`` run plays it:
   two full steps, passes gated, the atom-phase and drain commands 24 and 28

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Drives the workload case and then an idle window into the tile, and dumps the activity of one of them.
+// Drives the workload case and then an idle window into the tile, and dumps its activity up to one mark.
 module activity_tb;
 
   // PHASES, COMMANDS AND REGISTERS
@@ -26,7 +26,6 @@ module activity_tb;
 
   localparam int MAX_PAIRS = 16384;
   localparam int MAX_TRIPS = 65536;
-  localparam int MAX_FORCES = 4096;
 
   // PORTS
   logic clk_core = 1'b0;
@@ -111,7 +110,6 @@ module activity_tb;
   logic [255:0] radial [64];
   logic [63:0] embed [128];
   logic [31:0] config_words [11];
-  logic [127:0] forces [MAX_FORCES];
   logic [31:0] counts [6];
   int pair_count;
   int trip_count;
@@ -183,13 +181,11 @@ module activity_tb;
   bit pair_taking = 1'b0;
   bit trip_taking = 1'b0;
   bit force_taking = 1'b0;
-  logic [127:0] force_taken_data = '0;
 
   always @(negedge clk_core) begin
     pair_taking = pair_valid && pair_ready;
     trip_taking = trip_valid && trip_ready;
     force_taking = force_valid && force_ready;
-    force_taken_data = force_data;
   end
 
   always @(posedge clk_core) begin : pair_source
@@ -225,14 +221,13 @@ module activity_tb;
   end
 
   // FORCE SINK
+  // Beats are only counted. The testbench compares their contents.
   int forces_taken = 0;
-  int force_mismatches = 0;
   longint force_last_accept = 0;
 
   always @(posedge clk_core) begin : force_sink
     if (force_taking) begin
       force_taking = 1'b0;
-      if (forces_taken >= force_count || force_taken_data != forces[forces_taken]) force_mismatches++;
       forces_taken++;
       force_last_accept = core_cycle;
       progress_cycle = core_cycle;
@@ -294,45 +289,42 @@ module activity_tb;
     end
   endtask
 
-  // ACTIVITY WINDOWS
-  string window = "workload";
+  // ACTIVITY MARKS
+  // The dump always starts at time zero and the run ends at the mark named by +stop.
+  // A window is the difference of two runs, because Verilator's SAIF counts from time
+  // zero and has no $dumpoff.
+  string stop = "";
   string dump_file = "";
   int idle_cycles = 4000;
   int idle_settle_cycles = 64;
 
-  task automatic dump_start(string name);
-    if (window != name) return;
-    $dumpfile(dump_file);
-    $dumpvars(0, dut);
-    $display("WINDOW %s start_ns %0.3f core_cycle %0d", name, $realtime, core_cycle);
-  endtask
-
-  // A window ends the run, because $dumpoff has no effect under Verilator.
-  task automatic dump_end(string name);
-    if (window != name) return;
-    $dumpflush;
-    $display("WINDOW %s end_ns %0.3f core_cycle %0d", name, $realtime, core_cycle);
-    $finish;
+  task automatic mark(string name);
+    $display("MARK %s ns %0.3f core_cycle %0d", name, $realtime, core_cycle);
+    if (stop == name) begin
+      $dumpflush;
+      $finish;
+    end
   endtask
 
   // MAIN
   initial begin : main
-      void'($value$plusargs("window=%s", window));
+    void'($value$plusargs("stop=%s", stop));
     void'($value$plusargs("dump=%s", dump_file));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
-    if (window != "workload" && window != "idle") $fatal(1, "activity: no window named %s", window);
+    if (!(stop inside {"workload_start", "workload_end", "idle_start", "idle_end"})) $fatal(1, "activity: no mark named %s", stop);
     if (dump_file == "") $fatal(1, "activity: +dump=FILE names the activity file");
+    $dumpfile(dump_file);
+    $dumpvars(0, dut);
 
     $readmemh({folder, "counts.hex"}, counts);
     pair_count = int'(counts[0]);
     trip_count = int'(counts[1]);
     force_count = int'(counts[2]);
-    if (pair_count == 0 || pair_count > MAX_PAIRS || trip_count > MAX_TRIPS || force_count > MAX_FORCES)
+    if (pair_count == 0 || pair_count > MAX_PAIRS || trip_count > MAX_TRIPS || force_count == 0)
       $fatal(1, "activity: counts of %s out of range (%0d pairs, %0d triplets, %0d forces)", folder, pair_count, trip_count, force_count);
     if (counts[5] != 0) $fatal(1, "activity: %s discards beats, which this harness does not follow", folder);
     $readmemh({folder, "pairs.hex"}, pairs, 0, pair_count - 1);
     $readmemh({folder, "trips.hex"}, trips, 0, trip_count - 1);
-    $readmemh({folder, "forces.hex"}, forces, 0, force_count - 1);
     $readmemh({folder, "radial.hex"}, radial);
     $readmemh({folder, "embed.hex"}, embed);
     $readmemh({folder, "config.hex"}, config_words);
@@ -360,7 +352,7 @@ module activity_tb;
     // workload
     // A command that opens a pass gates the beats behind it, as in the testbench.
     // The beats after a drain queue at once.
-    dump_start("workload");
+    mark("workload_start");
     ahb_write(ADDR_CTRL, 32'd0);
     for (int p = 0; p < pair_count; p++) begin
       if (pairs[p][127:126] == 2'd0) continue;
@@ -374,19 +366,17 @@ module activity_tb;
     pair_open = pair_count;
     trip_open = trip_count;
     wait ((pair_next == pair_count && trip_next == trip_count && forces_taken >= force_count) || core_cycle - progress_cycle > 60000);
-    if (forces_taken < force_count)
+    if (pair_next < pair_count || trip_next < trip_count || forces_taken < force_count)
       $fatal(1, "activity: the tile did not finish its steps: %0d of %0d pair beats, %0d of %0d triplets and %0d of %0d force beats taken",
              pair_next, pair_count, trip_next, trip_count, forces_taken, force_count);
-    $display("FIGURE workload_cycles %0d", core_cycle);
-    $display("FIGURE force_mismatches %0d", force_mismatches);
-    dump_end("workload");
+    mark("workload_end");
 
     // idle
     wait_status(PHASE_DONE, -1, 0, "end of the workload");
     repeat (idle_settle_cycles) @(posedge clk_core);
-    dump_start("idle");
+    mark("idle_start");
     repeat (idle_cycles) @(posedge clk_core);
-    dump_end("idle");
+    mark("idle_end");
   end
 
 endmodule

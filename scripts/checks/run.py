@@ -36,8 +36,8 @@ checks = {
     "idle_power": (python + ["scripts/checks/idle_power.py", "--db", database, "--sdc", "constraints/func.sdc",
                              "--spef", parasitics,
                              "--scope", environment.get("ACTIVITY_SCOPE", "activity_tb/dut"),
-                             "--workload", environment.get("WORKLOAD_ACTIVITY", "build/checks/activity/workload.vcd"),
-                             "--idle", environment.get("IDLE_ACTIVITY", "build/checks/activity/idle.vcd")], {}),
+                             "--workload", environment.get("WORKLOAD_ACTIVITY", "build/checks/activity/workload.saif"),
+                             "--idle", environment.get("IDLE_ACTIVITY", "build/checks/activity/idle.saif")], {}),
     "reset_x": (python + ["scripts/checks/reset_x.py", "rtl/files.f", os.path.join(logs, "reset_x")], {}),
     "scan_shift": (python + ["scripts/checks/scan_shift.py", database, "--build", os.path.join(logs, "scan_shift")], {}),
 }
