@@ -141,6 +141,40 @@ scheme = "qualified"
 from = ["u_cdc.cross_rdata*", "u_cdc.response_err"]
 reason = "the response is held in clk_core registers while the acknowledge is high, and the slave copies it once the synchronized acknowledge rises"
 
+# UNREAD INPUTS
+# The beats carry fields in fixed places, and the specification (Beats) says that bits not listed are ignored.
+[[allow]]
+what = "unread_input"
+names = ["pair_data[101]", "pair_data[102]", "pair_data[103]", "pair_data[104]", "pair_data[105]", "pair_data[106]",
+         "pair_data[107]", "pair_data[108]", "pair_data[109]", "pair_data[110]", "pair_data[111]", "pair_data[112]",
+         "pair_data[113]", "pair_data[114]", "pair_data[115]", "pair_data[116]", "pair_data[117]", "pair_data[118]",
+         "pair_data[119]", "pair_data[120]", "pair_data[121]", "pair_data[122]", "pair_data[123]", "pair_data[124]",
+         "pair_data[125]"]
+reason = "bits 125:101 of a pair or command beat hold no field (specification, Beats: pair and command beats)"
+
+[[allow]]
+what = "unread_input"
+names = ["trip_data[45]", "trip_data[46]", "trip_data[47]", "trip_data[48]", "trip_data[49]", "trip_data[50]",
+         "trip_data[51]", "trip_data[52]", "trip_data[53]", "trip_data[54]", "trip_data[55]", "trip_data[56]",
+         "trip_data[57]", "trip_data[58]", "trip_data[59]", "trip_data[60]", "trip_data[61]", "trip_data[62]",
+         "trip_data[63]", "trip_data[64]", "trip_data[65]", "trip_data[66]", "trip_data[67]", "trip_data[68]",
+         "trip_data[69]", "trip_data[70]", "trip_data[71]", "trip_data[72]", "trip_data[73]", "trip_data[74]",
+         "trip_data[75]", "trip_data[76]", "trip_data[77]", "trip_data[78]", "trip_data[79]", "trip_data[80]",
+         "trip_data[81]", "trip_data[82]", "trip_data[83]", "trip_data[84]", "trip_data[85]", "trip_data[86]",
+         "trip_data[87]", "trip_data[88]", "trip_data[89]", "trip_data[90]", "trip_data[91]", "trip_data[92]",
+         "trip_data[93]", "trip_data[94]", "trip_data[95]", "trip_data[96]", "trip_data[97]", "trip_data[98]",
+         "trip_data[99]", "trip_data[100]", "trip_data[101]", "trip_data[102]", "trip_data[103]", "trip_data[104]",
+         "trip_data[105]", "trip_data[106]", "trip_data[107]", "trip_data[108]", "trip_data[109]", "trip_data[110]",
+         "trip_data[111]", "trip_data[112]", "trip_data[113]", "trip_data[114]", "trip_data[115]", "trip_data[116]",
+         "trip_data[117]", "trip_data[118]", "trip_data[119]", "trip_data[120]", "trip_data[121]", "trip_data[122]",
+         "trip_data[123]", "trip_data[124]", "trip_data[125]", "trip_data[126]", "trip_data[127]"]
+reason = "bits 127:45 of a triplet beat hold no field (specification, Beats: triplet beat)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike and answers IDLE and BUSY alike, so only HTRANS[1] is read (interface, AHB slave)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
