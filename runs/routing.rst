@@ -42,8 +42,26 @@ could reach the GDS in the time left; its result is recorded below.
 
 First iteration, in 1 h 14 min at four threads (peak 44.7 GB): 50,516
 violations left, mostly on M2 and M3 (eolKeepOut 13,551 on M2, shorts 5,244 on
-M2), 1.17 m of wire, 1,834,106 vias. The second iteration was still running
-(20% after 19 minutes) when the session's time ran out, so this pass reached
-no routed database, GDS or full sign-off run. Next: fewer M2 loads near the
-macros and in the dense lane, and a router run with the whole night or a
-machine with more memory.
+M2), 1.17 m of wire, 1,834,106 vias. The run went on after the record above
+was first written: the second iteration took 1 h 28 min (8,472 violations
+left) and the third 57 min (6,175 left), 3 h 57 min for the step in all at a
+peak of 46.5 GB; fill, the final report and the GDS followed (about 10
+minutes). The router's report of that database:
+
+.. code-block:: text
+
+   violation type            count
+   Lef58EolKeepOut           2,646
+   Metal Spacing             1,287
+   Short                       742
+   Recheck                     616
+   Lef58SpacingEndOfLine       587
+   Lef58CutSpacingTable        276
+   Cut Short                    21
+   by layer: M2 2,655, M3 1,963, M4 1,033, M5 151, V3 180, V4 87, others 106
+
+1,212 of the 6,175 markers name VDD or VSS: signal wires against the M2-to-M5
+via stacks of the power grid (every M2 rail under every M5 strap, 5.4 um
+apart). The full sign-off run on this layout is recorded in Sign-off runs.
+The database converged at every iteration; the time went into the first three
+iterations at four threads, which the next run gives twelve.
