@@ -118,7 +118,7 @@ ci: test $(RESULTS)/3_3_place_gp.odb
 ROUTED_CHECKS = stage_slack fanout slvt_share utilization clock_slew idle_power scan_shift
 signoff: $(RESULTS)/6_final.gds
 	@failed=""; \
-	signoff run signoff/meam_tile.toml -D results=$(RESULTS) --out build/signoff || failed="$$failed signoff"; \
+	signoff run signoff/meam_tile.toml -D results=$(RESULTS) --record --out build/signoff || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory activity || failed="$$failed activity"; \
 	FLOW_RESULTS=$(RESULTS) python3 scripts/checks/run.py $(ROUTED_CHECKS) || failed="$$failed checks"; \
 	$(FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \

@@ -88,5 +88,8 @@ and installs the few Debian packages it needs.
 | `make signoff` | rebuilds to the GDS, then runs `signoff run` in full, the netlist activity and the project's own checks on the routed layout; each leaves its report even when another fails |
 | `make activity` | the netlist simulations whose dumps the idle-power check reads |
 
-Build output goes to `build/`. Flow runs use eight threads (`NUM_CORES=8`),
-since results repeat exactly only at a fixed thread count.
+Build output goes to `build/`. Flow runs use eight threads (`NUM_CORES=8`)
+and the detailed router twelve (`ROUTE_CORES=12`), since results repeat
+exactly only at a fixed thread count. The router needs about 46 GB at any
+thread count; on a 48 GB machine give it swap and run nothing else beside it.
+`make signoff` writes its figures to `runs/signoff.csv` (`--record`).
