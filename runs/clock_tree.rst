@@ -96,3 +96,64 @@ much more, and s11 too little logic for its neighbours. The registers over 16
 sinks are mostly the screening unit's index and sum registers (up to 24);
 the check's limit applies after routing, where clones from timing repair may
 still change it. The scan-shift simulation took 32 minutes in Icarus.
+
+
+``meam_tile4``: scan chains by clock branch, enable registers on the tree
+-------------------------------------------------------------------------
+
+The run of commit ff3906a in the default build folder (``build/meam_tile``),
+rebuilt from synthesis: scan chains keep each clock branch together
+(``flow/scan_stitch.tcl``: 188 branches on clk_core in three chains of
+6,029, 6,029 and 6,027 flops, 4 on clk_fab in one of 99), and the root gates'
+enable registers stay on the register tree, beside their gates. Figures from
+the stage's reports and from a timing session on ``4_cts.odb`` with the
+project's SDC read with the tree built (placement parasitics, SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``meam_tile3``
+     - ``meam_tile4``
+   * - clk_core insertion at SS (min to max)
+     - 195 to 744 ps
+     - 517 to 813 ps (the maximum is an SRAM clock pin; the register arrivals
+       lie within about 60 ps of 610 ps for 80% of the flops)
+   * - clk_core insertion at FF
+     - 121 to 439 ps
+     - 303 to 494 ps
+   * - worst clock-pin slew, pins over 60 ps
+     - 215 ps at SS, 234 pins
+     - 164 ps at SS (133 pins), 155 ps at FF (53 pins), at
+       ``u_ctrl.enable_lane``, beside its gate at the south edge
+   * - setup before / after repair
+     - -565 / -181 ps
+     - -390 / -221 ps (TNS -11.4 ns, 47 endpoints)
+   * - hold before / after repair
+     - -285 / -207 ps
+     - -138 / -1.6 ps (TNS -2.7 ps)
+   * - hold buffers
+     - 18,640
+     - 7,850
+   * - stage time
+     - 1,481 s
+     - 1,389 s (repair 801 s)
+
+The enable paths of the root gates now pass (+55 to +70 ps). All 47 setup
+misses start at the input port ``force_ready`` (input budget 445 ps) and end
+at ``u_bank.outstanding[1:0]`` and ``u_ctrl.drain_count[7:0]``, worst -197 ps
+in the timing session:
+
+.. code-block:: text
+
+   force_ready (in)              1124.4   input delay 445 ps after the mean latency of 640 ps
+   input541/Y BUFx12f              1152.0
+   _122288_/Y AND2x6               1187.9   force_take = force_valid & force_ready
+   wire1226/Y BUFx16f              1366.8   (179 ps: the wire from the east edge)
+   ...                             1629.0   u_bank.outstanding[1]/D
+   required                        1431.9   slack -197.1
+
+The plan's port budgets assume that ``force_ready`` reaches only the output
+stage at the pin; the RTL of the freeze lets it reach the force bank's
+outstanding count and the control's drain count across the die. This is the
+report that calls for the RTL change of the east stage.
