@@ -349,11 +349,12 @@ window or a radial-window transfer.
    * - ``+test=collisions +seed=22 +lanes=1``
      - one idle window of 95 cycles and 512 radial-window transfers
 
-Each run takes 2 to 3 s on the RTL. We saw both runs fail with each of these
-bad inputs in place of its RTL file:
+Each run takes 2 to 3 s on the RTL. Both runs failed with each of these bad
+inputs in place of its RTL file (the patches apply to a scratch copy of the
+repository with ``patch -p1``):
 
-- ``tests/cases/checks/radial_table_idle_enable.sv``, whose macro is enabled in
-  every free slot 3,
+- ``tests/cases/checks/radial_table_idle_enable.patch``, whose macro is enabled
+  in every free slot 3,
 - ``tests/cases/checks/meam_tile_commit_gate_open.sv``, whose commit clock gate
   never closes.
 
@@ -378,7 +379,7 @@ such a component lies past the radial table (``r2n`` is 2^30 or more), so
 every value that it adds is zero and no bench sees a wrong clamp at the ports.
 The flattened design of the mutant runs has no cell in the lane to probe, so
 a mutant of that clamp stays a survivor of the sign-off check when the draw
-picks it. With ``tests/cases/checks/lane_front_clamp_bit.sv`` in place of
+picks it. With ``tests/cases/checks/lane_front_clamp_bit.patch`` applied to
 ``rtl/lane_front.sv`` (bit 5 of the rounded y component inverted in the lower
 clamp) the lane unit test fails on 16 unit vectors of lane 0, seed 1, while
 every set, force and home sum still matches:
