@@ -295,7 +295,7 @@ clk_core edge of a core reset, ``pair_ready`` must be high at the third edge
 after the release, and ``ahb_hreadyout`` must be high and ``ahb_hresp`` low
 from the third clk_fab edge of a fabric reset.
 
-We saw the bench fail on a bad crossing. With ``rtl/cdc_ahb.sv`` replaced by
+The bench failed on a bad crossing. With ``rtl/cdc_ahb.sv`` replaced by
 ``tests/cases/checks/cdc_ahb_withdrawn_acknowledged.sv``, which acknowledges a
 request that a fabric reset has dropped, the runs report:
 
@@ -485,7 +485,7 @@ since ``t2`` is at most 16384 inside the table. The lane unit test passes all
 nine runs with the clamp value of ``lane_quadratic`` changed to 32766, as it
 must.
 
-We saw both checks fail on a bad saturation limit. With ``P_3`` clamped to
+Both checks failed on a bad saturation limit. With ``P_3`` clamped to
 ``2^23 - 2`` (``tests/cases/checks/lane_gradient_p3_limit.sv`` in place of
 ``rtl/lane_gradient.sv``), the lane unit test fails in its first run (lane 0,
 seed 1) and the ``small`` run of the bench fails with 21 failures:
