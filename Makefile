@@ -66,8 +66,11 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(WORK)/digest/cts
 	$(FLOW) do-cts
 
+# The stock repair after global routing is skipped. On the run of commit ff3906a its setup pass took 28 minutes and
+# left -110 ps; its hold pass then met 3,514 endpoints at up to -201 ps (TNS -118 ns) and fixed about 17 of them a
+# minute, several hours in all. Timing and electrical misses after routing stand in sign-off's report instead.
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(WORK)/digest/route
-	$(call FLOW_AT,$(ROUTE_CORES)) do-route
+	$(call FLOW_AT,$(ROUTE_CORES)) SKIP_INCREMENTAL_REPAIR=1 do-route
 
 # The final report writes 6_final.odb, its DEF, netlist and SPEF; the GDS is streamed from that DEF.
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(WORK)/digest/finish
