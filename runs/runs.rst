@@ -137,3 +137,23 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - as ``meam_tile3``
      - Clock-tree runs
+   * - routing and sign-off ``meam_tile3``
+     - b16cde2
+     - GDS after three router iterations; full sign-off run
+     - -1,151 (sign-off, SS)
+     - -129.6
+     - -240 (sign-off, every corner)
+     - 0 (global route)
+     - 6,175 router markers
+     - as ``meam_tile3``
+     - Routing runs; Sign-off runs
+   * - clock tree ``meam_tile4``
+     - b16cde2, flow of ff3906a
+     - clock tree with repair
+     - -221 (propagated clocks; all from ``force_ready``)
+     - -11.4
+     - -1.6 (7,850 hold buffers)
+     - not routed
+     - not routed
+     - as ``meam_tile3``
+     - Clock-tree runs
