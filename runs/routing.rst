@@ -65,3 +65,40 @@ via stacks of the power grid (every M2 rail under every M5 strap, 5.4 um
 apart). The full sign-off run on this layout is recorded in Sign-off runs.
 The database converged at every iteration; the time went into the first three
 iterations at four threads, which the next run gives twelve.
+
+``meam_tile4`` (RTL of b16cde2, flow of commit 12b2158), twelve threads
+-----------------------------------------------------------------------
+
+Rebuilt from synthesis in the default build folder, with the scan chains kept
+by clock branch (7,850 hold buffers after the tree instead of 18,640; Clock-tree
+runs) and without the stock repair after global routing (Makefile, route
+stage). Global routing in 24 min 20 s (pin access 5 min 21 s), no overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1168999        542909           46.44%             0 /  0 /  0
+   M3             1584809        656067           41.40%             0 /  0 /  0
+   M4             1223181        369718           30.23%             0 /  0 /  0
+   M5             1256003        255195           20.32%             0 /  0 /  0
+   M6              876140        177852           20.30%             0 /  0 /  0
+   M7              885057         75367            8.52%             0 /  0 /  0
+   Total          6994189       2077108           29.70%             0 /  0 /  0
+
+Detailed routing converged to no violation at its ninth iteration, in 2 h 5 min
+at twelve threads (peak 48.9 GB, of which up to 7 GB in swap):
+
+.. code-block:: text
+
+   iteration   violations left   elapsed
+   0           53,879            28 min 47 s
+   1           10,228            35 min 38 s
+   2            8,179            24 min 58 s
+   3              428            13 min 06 s
+   4               53             3 min 38 s
+   5                7             5 min 48 s
+   6, 7             6             1 min 06 s
+   8                0             3 min 43 s
+   wire 1.20 m, vias 1,810,325
+
+The first three iterations took 16.6 of the 20.3 CPU hours.
