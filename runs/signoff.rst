@@ -66,3 +66,79 @@ routing (it was skipped for that run), so the slew, capacitance and the
 ``u_atom.issue_pick`` setup misses had not been repaired on wires; most hold
 misses are scan links across clock branches; the largest slews sit on nets
 that the router left shorted.
+
+``meam_tile4``: full run on the clean rebuild
+---------------------------------------------
+
+``signoff run signoff/meam_tile.toml -D results=build/meam_tile/results/asap7/meam_tile/base --record -j 10``
+on the layout of run ``meam_tile4`` (RTL b16cde2, flow of commit 12b2158,
+rebuilt from synthesis by ``make finish``; Routing runs), both modes, every
+corner, 49 minutes. Its verdict as run was SIGNOFF FAIL, only because the
+pending list still held the rows of the placed design, which no longer fail
+(routing, drc and lvs among them). With the list rewritten after it, every
+item that fails stands in ``signoff/pending``: rtl, slack, clocks, electrical
+and the pass-rate goal, a verdict of SIGNOFF OPEN. Its figures are in
+``runs/signoff.csv`` (written by ``--record``). The project's own checks ran
+beside it on the same layout (``make activity``, then ``scripts/checks/run.py``
+with the routed checks; the floorplan check on ``3_place.odb``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on ``meam_tile4``
+   * - lock, design, bench, coverage, mutants, size, gatesim, equiv,
+       structure, crossings, placement, macros, grid, antenna, power, ir,
+       drc, lvs, corners, parasitics, sdc, constrained, exceptions
+     - pass, apart from the pending rows of the placed design that no longer
+       fail (removed from ``signoff/pending`` after this run)
+   * - ir
+     - VDD 0.68% (4.73 mV), VSS 0.63% (4.44 mV) against 3% (an estimate: SRAM
+       currents from the abstract models)
+   * - mutants, coverage
+     - 30 of 30 and 20 of 20 in control logic; lines 99.85%, branches 99.77%
+   * - rtl
+     - 2,686 of 18,447 registers and 64 of 1,415 macro inputs not proved equal
+       to the RTL, as on ``meam_tile3``
+   * - slack
+     - setup -1,101 ps at SS (2,098 of 37,663 endpoints, TNS -409 ns,
+       ``u_atom.au_addr[0]`` to ``u_commit.g_bank[2]`` wd_in[104]), -669 ps at
+       TT, -428 ps at FF; hold -251 ps at SS (``u_commit.sum_q[751]`` to
+       ``u_commit.sum_q[365]``/SI, 1,466 endpoints), -236 ps at TT, -233 ps at
+       FF (``u_commit.g_bank[0]``.read_q to ``u_commit.g_word[4]``/SI); shift
+       mode hold the same; minimum pulse width -661 ps at 10 clock pins
+   * - clocks
+     - clock-pin slew 1,036 ps at TT (168 pins over 60 ps); port-register skew
+       193 ps at SS (180 of 476 over 44 ps)
+   * - electrical
+     - slew: 3,725 pins over at SS (worst 1.54 ns); capacitance: 89 pins over
+       (worst 95 fF on ``u_atom.au_we``)
+   * - goals
+     - workload pass rate 92.93% against 99% (DR-25)
+
+The project's own checks on the same layout:
+
+.. code-block:: text
+
+   scan_shift: 4 chains, 18184 flops shifted in meam_tile (ok)          1,921 s, Icarus
+   slvt_share: 0.8% of standard cells are SLVT against at most 25% (ok)
+   utilization: 52.1% of the core against 52% +- 1 (ok)
+   idle_power: standard-cell idle power is 6.7% of full load against at most 15% (ok), TT
+       workload 42.17 mW cells, 21.81 mW macros; idle 2.82 mW cells, 1.29 mW macros; 100% annotated
+   clock_slew: the SDC sets no clock-path slew limit, so there is nothing to hold the tree to; passed
+       worst 1,051 ps at SS on u_commit.g_word[4].word_first/CLK
+   fanout: 12112 datapath registers, worst 24 sinks, 601 over the limit of 16          MISS
+   stage_slack (extracted, SS): s1 578.7, s2 292.4, s16 669.4, s17 408.8 ps           MISS
+       s4 to s15 between -290.9 and 127.2 ps (within 150)
+   check_floorplan: passed
+
+Read from the paths: the repair after global routing was skipped (its hold
+pass would have taken hours), so the routed layout carries the misses that
+global-route parasitics expose. The worst setup paths end at the input pins of
+the density banks of ``u_commit`` and run from the per-atom unit across the die;
+the worst hold paths are scan links into the commit unit and SRAM read
+registers, where the routed clock tree reaches some branches up to 190 ps later
+than the mean; the largest clock-pin slews sit in ``u_commit``'s word
+registers. Next: an ECO stage on the routed database (hold buffers on the
+listed endpoints, clock buffers resized on the slow leaves), and repair at
+global route once the clock tree is balanced on routed wires.

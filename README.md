@@ -7,9 +7,9 @@ times on the die. Pairs and triplets arrive from the neighbor-list engine on
 the west edge, forces leave east toward the reduction ring, and an AHB-Lite
 slave on the fabric clock loads the tables and runs the control.
 
-![placed layout](runs/layout_placed.png)
+![routed layout](runs/layout_routed.png)
 
-Global placement of commit b14fdb4 (CI run), drawn by `scripts/layout_picture.py`: macros dark grey, flops of the lane blue, screening orange, dispatch red, density commit green, per-atom unit purple, force bank teal; grey cells are combinational logic, whose unit names synthesis does not keep.
+Routed layout of run `meam_tile4` (RTL b16cde2, flow of commit 12b2158), from the flow's final report, scaled down: the ten SRAM macros (pale), standard-cell area and routing on M2 to M7. The placed picture of an earlier run with cells coloured by unit is `runs/layout_placed.png`.
 
 The design is described in `doc/`: the specification (arithmetic, beats,
 sequencing), the plan (floorplan, clocking, budgets), the unit contracts, the
@@ -24,52 +24,67 @@ and are estimates.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| results bit-exact against the reference model | all ten runs of the main bench and both runs of the reset bench pass; the saturation case reaches the rb clamp and both P_3 bounds | `signoff run --only design,bench,coverage` PASS, f3c765c |
+| results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass, on the RTL and on the routed netlist | sign-off run on `meam_tile4` (bench, gatesim), 12b2158 |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28 | `tests/latency/run`, b16cde2 |
 | L pairs every 4 cycles (pass rate at least 99%) | 92.93% at L = 1 | bench workload run, b16cde2 (open, DR-25) |
-| about 50,000 cells | 136,216 synthesized at L = 1 (first synthesis 147,978; L = 2 gave 300,323) | placement run `meam_tile3`, b16cde2; runs/first_synthesis.rst (open, DR-24) |
-| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), 52.1% from synthesis, 57% placed; now fixed in the flow | run `meam_tile3`, b16cde2, runs/placement.rst |
-| setup met at SS with 5% OCV (placement) | ideal clocks, after the flow's placement repair: WNS -2.5 ps, TNS -6.5 ps | run `meam_tile3`, b16cde2, runs/placement.rst |
-| setup and hold met at SS and FF (layout) | after the clock tree and its repair, placement parasitics: setup -181 ps (TNS -2.5 ns), hold -207 ps (TNS -10.9 ns); insertion 195 to 744 ps at SS | run `meam_tile3`, b16cde2, runs/clock_tree.rst (open) |
-| clock-pin slew within the sign-off's 60 ps | 234 pins over 60 ps at SS, worst 215 ps | run `meam_tile3`, runs/clock_tree.rst (open) |
-| each lane stage under 150 ps of slack after routing | after the clock tree (estimate): s4 to s15 within, s1, s2, s11, s16, s17 over | run `meam_tile3`, runs/clock_tree.rst (open) |
-| no datapath register drives more than 16 sinks after routing | after the clock tree (estimate): 569 of 12,112 over, worst 24 | run `meam_tile3`, runs/clock_tree.rst (open) |
-| SLVT at most 25% of cells | 0.8% after the clock tree and its repair | run `meam_tile3`, runs/clock_tree.rst |
-| scan chains shift every flop | 4 chains, 18,184 flops, 128 bits each, no mismatch (netlist of the clock-tree database, Icarus) | run `meam_tile3`, runs/clock_tree.rst |
-| routing on M1 to M7 without overflow | global route: no overflow, 1.45 m of wire, M2 47% | run `meam_tile3`, runs/routing.rst |
-| idle standard-cell power at most 15% of full load | not measured: the activity harness runs, but its dump annotates 0.1% of pins | (open) |
-| static IR drop within 3% per rail | not measured on a routed layout | (open) |
-| mutants caught (sign-off bars) | passed: 27 of 30 and 18 of 20 in control logic, survivors listed in the review notes | `signoff run --only mutants` in CI dry run, b16cde2 |
-| 90% of lines and branches covered | lines 99.85%, branches 99.77% (the main bench alone 99.6% and 99.4%) | `signoff run --only coverage`, f3c765c |
-| CI through global placement | passes in 24.5 min: model, unit, latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check | `.ci/run` on a clean clone with an empty HOME, b16cde2 |
+| about 50,000 cells | 136,216 synthesized at L = 1 (within the locked ceiling of 100,000 logic cells that the size check counts) | `meam_tile4`, b16cde2 (open, DR-24) |
+| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), 52.1% from synthesis | runs `meam_tile3` (set) and `meam_tile4` (utilization check), runs/placement.rst |
+| routing on M1 to M7 without overflow, DRC-clean | global route: no overflow; detailed route: 0 violations after nine iterations; sign-off drc and lvs pass | `meam_tile4`, 12b2158, runs/routing.rst |
+| setup and hold met at SS, TT and FF (layout) | extracted: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints) | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst (open) |
+| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476) | sign-off run on `meam_tile4` (open) |
+| slew and capacitance within Liberty | 3,725 pins over the slew limit at SS, 89 over capacitance | sign-off run on `meam_tile4` (open) |
+| each lane stage under 150 ps of slack after routing | s4 to s15 within; s1 (579), s2 (292), s16 (669), s17 (409) over | `scripts/checks/run.py stage_slack` on `meam_tile4` (open) |
+| no datapath register drives more than 16 sinks after routing | 601 of 12,112 over, worst 24 (screening unit) | `fanout` check on `meam_tile4` (open) |
+| SLVT at most 25% of cells | 0.8% | `slvt_share` on `meam_tile4` |
+| idle standard-cell power at most 15% of full load | 6.7% at TT (2.82 of 42.17 mW), every pin annotated; SRAM power an estimate | `make activity` and `idle_power` on `meam_tile4` |
+| static IR drop within 3% per rail | VDD 0.68% (4.73 mV), VSS 0.63% (4.44 mV), an estimate: SRAM currents from the abstract models | sign-off run on `meam_tile4` |
+| scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
+| mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic | sign-off run on `meam_tile4` |
+| 90% of lines and branches covered | lines 99.85%, branches 99.77% | sign-off run on `meam_tile4` |
+| CI through global placement | passes: model, unit, latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check | `.ci/run` on a clean clone with an empty HOME (40 min on three cores), final commit |
 
 ## Closed and open
 
+Figures above come from run `meam_tile4`: RTL b16cde2 and the flow of commit
+12b2158, rebuilt from synthesis to the GDS by the Makefile, then
+`signoff run signoff/meam_tile.toml --record -j 10` and the own checks on that
+layout (runs/signoff.rst). The commits after 12b2158 change only records,
+the README, the pending list and the RTL change below.
+
 Closed: the specification with its arithmetic, beats and unit contracts; the
 bit-exact reference model and test cases; the full-size RTL of every unit at
-L = 1; the main bench written from the specification (ten runs) and a reset
-bench (two runs); the latency test; coverage of lines and branches in CI;
-constraints by mode with a reason for every exception; the flow with the
-project's own synthesis, floorplan, macro, pin, power-grid, scan, fanout-tree,
-placement-repair and clock-tree scripts; placed timing at SS within 2.5 ps of
-the period; CI.
+L = 1; the main bench written from the specification, the probe bench (root
+gates stop when idle, the radial macro only for real accesses) and the reset
+bench; the latency test; coverage of lines and branches in CI; constraints by
+mode with a reason for every exception; the flow with the project's own
+synthesis, floorplan, macro, pin, power-grid, scan, fanout-tree,
+placement-repair and clock-tree scripts, to a DRC-clean routed GDS with no
+global-route overflow; the full sign-off run on that GDS in both modes and at
+every corner; the project's own checks on the routed layout (scan shift,
+SLVT share, utilization, idle power 6.7%, clock-pin slew, stage slack, fanout;
+the four-state reset simulation and latency on the RTL); CI.
 
-RTL freeze: the RTL is frozen at commit b16cde2, and the outline with it
+RTL freeze: the RTL was frozen at commit b16cde2, and the outline with it
 (die 283.348 x 190.241 um, 53,904 um2, from run `meam_tile3`; Plan, section
-RTL freeze). From then on an RTL change needs a reason from a report, a
-review or a failing test.
+RTL freeze). Since then an RTL change needs a reason from a report, a review
+or a failing test. The one change since, in the east output stage
+(`force_ready` now reaches only registers beside its pin), has its reason in
+the clock-tree report of `meam_tile4` (runs/clock_tree.rst: all 47 setup
+misses after the tree started at `force_ready`); it has passed the bench,
+coverage, mutants, latency and unit tests and CI, and has not yet been
+through the layout.
 
-Open: the clock tree (the root gates' enable paths, about 300 ps of spread on
-the register tree, clock-pin slew, hold on scan links between branches; see
-runs/clock_tree.rst); detailed routing and everything that follows it (fill,
-GDS, the full sign-off run, the own checks on the routed layout; see
-runs/routing.rst); idle power (activity not yet annotated); the workload pass
-rate (92.93% against 99%, DR-25); the cell count (about 2.7 times the plan,
-DR-24). The design is one flat block, so the flat timing across a hierarchy
-that the requirements ask of partitioned designs does not apply.
+Open, each with its figure in `signoff/pending`: setup and hold on the routed
+layout (no repair after global routing; hold mostly on scan links and SRAM
+inputs), clock-pin slew and port-register skew of the routed tree, slew and
+capacitance, the formal comparison of the layout with the RTL (register
+arrays are named differently by synthesis), the stage balance and fanout
+limits, the workload pass rate (92.93% against 99%, DR-25) and the cell count
+(about 2.7 times the plan, DR-24). The design is one flat block, so the flat
+timing across a hierarchy that the requirements ask of partitioned designs
+does not apply.
 
-The design is not signed off: `signoff run` has not given SIGNOFF PASS. Every
-miss stands in `signoff/pending` with its figure.
+The design is not signed off: `signoff run` has not given SIGNOFF PASS.
 
 ## Using the repository
 
