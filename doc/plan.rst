@@ -610,7 +610,9 @@ On outputs the share also carries the insertion delay of the launching
 register, about 200 ps, and the clock-to-output delay, which leaves about
 250 ps on the west and 160 ps on the east for the wire to the pin at SS with
 5% OCV. On inputs the capture register's insertion delay adds to the share.
-``force_ready`` reaches only the enables of the two-entry output stage.
+``force_ready`` reaches only the registers of the two-entry output stage
+beside its pin: its enables and a take flag, from which the force bank and
+the control count the beats one cycle later.
 
 
 RTL freeze
@@ -633,3 +635,14 @@ RTL round).
 Known reasons for change at the freeze: the root gates' enable registers and
 the register tree's spread after the clock tree (Clock-tree runs), and the
 workload pass rate (design review DR-25).
+
+Changes since the freeze:
+
+- The east output stage (``force_out``, ``force_bank``, ``tile_ctrl``):
+  ``force_ready`` reaches only registers beside its pin. Reason: the
+  clock-tree report of run ``meam_tile4`` (Clock-tree runs), where all 47
+  setup misses started at ``force_ready`` and crossed the die to the bank's
+  outstanding count and the control's drain count (-197 ps). The phase
+  reaches DONE one cycle later after a drain, and ``COUNT_FORCES`` counts each
+  beat one cycle later; every bench case, the latency test, coverage and the
+  mutant bars pass. The change has not yet been through the layout.

@@ -285,7 +285,12 @@ updates issued just before a read are forwarded to it. Pair forces are served
 in the cycle they arrive, since each lane sends them only in its own slot of the
 frame, and home sums take the other cycles in turn. The drain reads atoms 0 to
 255 in order, passes them to ``force_out`` and clears their valid bits, each in
-the cycle after its read, since no update runs during the drain. Probes:
+the cycle after its read, since no update runs during the drain. A drain read
+is issued only while fewer than two beats are on their way or in
+``force_out``, so that read data never stalls. The bank counts them from its
+own two-cycle return pipeline and from the stage's registered valid and ready
+(``east_valid``, ``east_ready``). Only the read enables depend on that count,
+since the read address follows the drain counter for the whole drain. Probes:
 ``pair_wr`` (a pair's force on j is written into the bank in this cycle) and
 ``pair_wr_lane``.
 
@@ -293,7 +298,10 @@ force_out
 ~~~~~~~~~
 
 Registered 128-bit valid/ready output stage with two entries, next to the east
-pins.
+pins. ``force_ready`` reaches only the stage's own registers. Its ``in_ready``
+is low while both entries are full, and also in the first cycle after a
+reset. ``taken`` is a register that is high for one cycle after each beat the
+ring accepts.
 
 tile_ctrl
 ~~~~~~~~~
@@ -303,10 +311,13 @@ configuration registers, the register part of the host map, the frame counter,
 and the registered enables of the root clock gates. Every root-gate enable is 1
 while ``rst`` is high, so every unit sees clock edges during reset.
 
-``force_take`` comes from the east ``force_ready``, late in the cycle. It only
-counts beats and ends the drain, and it enters the phase register after the
-other phase changes. The root-gate enables are formed without the end of the
-drain, so the force enable stays high one cycle longer after a drain.
+The control learns of accepted force beats from ``taken`` of ``force_out``,
+one cycle after each one. It counts them in ``COUNT_FORCES`` and in the drain,
+so the phase moves to DONE two cycles after the 256th beat is accepted. The end
+of the drain enters the phase register after the other phase changes. The
+root-gate enables are formed without it, to keep the wire from the east edge
+out of their paths, so the force enable stays high one cycle longer after a
+drain.
 
 ahb_slave, cdc_ahb
 ~~~~~~~~~~~~~~~~~~

@@ -355,7 +355,7 @@ repository with ``patch -p1``):
 
 - ``tests/cases/checks/radial_table_idle_enable.patch``, whose macro is enabled
   in every free slot 3,
-- ``tests/cases/checks/meam_tile_commit_gate_open.sv``, whose commit clock gate
+- ``tests/cases/checks/meam_tile_commit_gate_open.patch``, whose commit clock gate
   never closes.
 
 .. code-block:: text

@@ -16,10 +16,11 @@ module force_bank #(
   input  logic [7*L-1:0]   home_idx,
   input  logic [120*L-1:0] home_data,
 
-  // drain, into the east stage without a ready
+  // drain, into the east stage, with the stage's registered valid and ready
   output logic             out_valid,
   output logic [127:0]     out_data,
-  input  logic             east_take,
+  input  logic             east_valid,
+  input  logic             east_ready,
 
   // probes
   output logic             pair_wr,
@@ -240,9 +241,13 @@ module force_bank #(
   // DRAIN
   // Reads go out only against free places in the east stage, so read data
   // never has to stall. The drain then moves two beats every four cycles.
+  // The beats in the stage are counted from its valid and ready registers
+  // instead of from force_ready, which arrives late at the east edge. A full
+  // stage has its ready low. So does an empty stage in the first cycle after
+  // a reset, when no drain runs.
   logic       draining;
   logic [8:0] drain_atom;
-  logic [1:0] outstanding;
+  logic [2:0] outstanding;
   logic       drain_issue;
   logic [1:0] drain_return;
   logic [7:0] drain_atom_d1;
@@ -250,13 +255,13 @@ module force_bank #(
   logic       drain_kept_d1;
   logic       drain_kept_d2;
 
-  assign drain_issue = draining & (outstanding != 2'd2);
+  assign outstanding = {2'd0, east_valid} + {2'd0, ~east_ready} + {2'd0, drain_return[0]} + {2'd0, drain_return[1]};
+  assign drain_issue = draining & (outstanding < 3'd2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       draining <= 1'b0;
       drain_atom <= '0;
-      outstanding <= '0;
       drain_return <= '0;
     end else begin
       if (drain_start) begin
@@ -268,7 +273,6 @@ module force_bank #(
           draining <= 1'b0;
         end
       end
-      outstanding <= outstanding + {1'b0, drain_issue} - {1'b0, east_take};
       drain_return <= {drain_return[0], drain_issue};
     end
   end
@@ -319,8 +323,11 @@ module force_bank #(
 
   // MACROS
   // Word 0 of atom a sits in macro {a[7], 0}, word 1 in {a[7], 1}.
+  // The read address follows draining rather than drain_issue, so that the
+  // east stage's registers reach only the read enables. No update runs
+  // during the drain.
   assign read_enable = s0_valid | drain_issue;
-  assign read_atom = drain_issue ? drain_atom[7:0] : s0_atom;
+  assign read_atom = draining ? drain_atom[7:0] : s0_atom;
 
   always_ff @(posedge clk) begin
     read_half_d1 <= read_atom[7];

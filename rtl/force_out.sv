@@ -5,6 +5,7 @@ module force_out (
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [127:0] in_data,
+  output logic         taken,         // a beat left in the previous cycle
   output logic         force_valid,
   input  logic         force_ready,
   output logic [127:0] force_data
@@ -22,5 +23,16 @@ module force_out (
     .out_ready(force_ready),
     .out_data (force_data)
   );
+
+  // TAKE FLAG
+  // force_ready arrives late from the ring, so the control counts each take
+  // one cycle later from this register next to the pin.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= force_valid & force_ready;
+    end
+  end
 
 endmodule

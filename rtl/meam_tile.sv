@@ -72,7 +72,8 @@ module meam_tile #(
   logic         atom_done;
   logic         commit_empty;
   logic         bank_idle;
-  logic         force_take;
+  logic         force_taken;
+  logic         east_ready;
   logic [11:0]  cmin;
   logic [11:0]  crange;
   logic [143:0] weights;
@@ -233,7 +234,7 @@ module meam_tile #(
     .lane_acc      (acc_valid),
     .commit_empty  (commit_empty),
     .bank_idle     (bank_idle),
-    .force_take    (force_take),
+    .force_taken   (force_taken),
     .flush         (flush),
     .closing       (closing),
     .step_clear    (step_clear),
@@ -491,7 +492,8 @@ module meam_tile #(
     .home_data   (home_data),
     .out_valid   (drain_valid),
     .out_data    (drain_data),
-    .east_take   (force_take),
+    .east_valid  (force_valid),
+    .east_ready  (east_ready),
     .pair_wr     (pair_wr),
     .pair_wr_lane(pair_wr_lane)
   );
@@ -500,14 +502,13 @@ module meam_tile #(
     .clk        (clk_force),
     .rst        (rst),
     .in_valid   (drain_valid),
-    .in_ready   (),
+    .in_ready   (east_ready),
     .in_data    (drain_data),
+    .taken      (force_taken),
     .force_valid(force_valid),
     .force_ready(force_ready),
     .force_data (force_data)
   );
-
-  assign force_take = force_valid & force_ready;
 
   // HOST INTERFACE
   // The slave samples every address phase, and a registered enable could not

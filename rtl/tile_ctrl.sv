@@ -29,7 +29,7 @@ module tile_ctrl #(
   input  logic [L-1:0]   lane_acc,
   input  logic           commit_empty,
   input  logic           bank_idle,
-  input  logic           force_take,
+  input  logic           force_taken,
   output logic           flush,
   output logic           closing,
   output logic           step_clear,
@@ -102,10 +102,11 @@ module tile_ctrl #(
   assign start_atom = cmd_fire & (cmd_op == OP_ATOM) & (phase_q == DENSITY);
   assign start_drain = cmd_fire & (cmd_op == OP_DRAIN) & (phase_q == FORCE);
   assign drain_end = (phase_q == DRAIN) & (drain_count == 8'd255);
-  assign drain_last = drain_end & force_take;
+  assign drain_last = drain_end & force_taken;
 
-  // force_take arrives late from the east port. It only ends the drain, when
-  // no other phase change can happen, and enters the next phase last.
+  // force_taken comes from the output stage at the east edge. It only ends the
+  // drain, when no other phase change can happen, and enters the next phase
+  // last.
   always_comb begin
     phase_planned = phase_q;
     if (start_step) begin
@@ -145,7 +146,7 @@ module tile_ctrl #(
       end
       if (start_drain) begin
         drain_count <= '0;
-      end else if ((phase_q == DRAIN) & force_take) begin
+      end else if ((phase_q == DRAIN) & force_taken) begin
         drain_count <= drain_count + 8'd1;
       end
     end
@@ -455,7 +456,7 @@ module tile_ctrl #(
       count_triplets <= count_triplets + {31'd0, count_triplet};
       count_discards <= count_discards + {30'd0, count_discard};
       count_steps <= count_steps + {31'd0, start_step};
-      if (force_take) begin
+      if (force_taken) begin
         count_forces <= count_forces + 32'd1;
       end
     end
@@ -464,9 +465,9 @@ module tile_ctrl #(
   // ROOT CLOCK-GATE ENABLES
   // Each enable is a register with nothing between it and its gate, so it is
   // computed from next-cycle state. It is held high through reset. The enables
-  // take the phase without the end of the drain, to keep the late force_take
-  // out of them. The force enable then stays high one cycle longer after a
-  // drain.
+  // take the phase without the end of the drain, to keep the wire from the
+  // east edge out of them. The force enable then stays high one cycle longer
+  // after a drain.
   logic       pass_next;
   logic [3:0] linger_pass;
   logic [3:0] linger_radial;

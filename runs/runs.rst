@@ -157,3 +157,13 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - as ``meam_tile3``
      - Clock-tree runs
+   * - routing and sign-off ``meam_tile4``
+     - b16cde2, flow of 12b2158, clean rebuild
+     - DRC-clean GDS; full sign-off run (SIGNOFF OPEN with the rewritten pending list)
+     - -1,101 (sign-off, SS)
+     - -409.1
+     - -251 (sign-off, SS)
+     - 0 (global route)
+     - 0 router violations; drc and lvs pass
+     - die 53,904 (283.3 x 190.2)
+     - Routing runs; Sign-off runs

@@ -3,16 +3,11 @@ set sources {tile_ctrl}
 set parameters {L 1}
 
 # CONSTRAINTS
-# Every input but force_take comes from a register of the host crossing, the
-# dispatch or a unit, and every output goes to a register. force_take is the
-# east force_ready, which arrives 445 ps into the cycle by the specification's
-# budget for the east port, through one AND gate in the tile. The reset has its
+# Every input comes from a register of the host crossing, the dispatch, a unit
+# or the output stage, and every output goes to a register. The reset has its
 # own bound in the tile and is left out here.
 set input_delay 150
 set output_delay 100
-set port_delays {
-  input  500  force_take
-}
 set untimed_inputs {rst}
 
 # REGISTER GROUPS
