@@ -41,7 +41,7 @@ and are estimates.
 | scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
 | mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic | sign-off run on `meam_tile4` |
 | 90% of lines and branches covered | lines 99.85%, branches 99.77% | sign-off run on `meam_tile4` |
-| CI through global placement | passes: model, unit, latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check | `.ci/run` on a clean clone with an empty HOME (40 min on three cores), final commit |
+| CI through global placement | passes: model, unit, latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check | `.ci/run` on a clean clone of 12b2158 with the east-stage RTL change applied, empty HOME, 40 min on three cores |
 
 ## Closed and open
 
