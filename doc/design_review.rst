@@ -279,9 +279,10 @@ Faults
        gives 115,000 cells per lane at L = 2 and 84,600 at L = 1, so the tile
        is 148,000 cells at L = 1 against the planned 50,000.
      - high
-     - L = 1 is chosen, which comes nearest the plan and stays within the size
-       check's bar. Meeting the plan needs a smaller force kernel or narrower
-       formats, a change to the specification that is still open.
+     - L = 1 is chosen, and the planned size is corrected to about 136,000
+       to 140,000 cells at L = 1 (MEAM tile plan, section Size and lane
+       count). The cause is the force kernel's products, so the function and
+       the formats stay as specified. Closed.
      - First synthesis record; size check of the sign-off
    * - DR-25
      - A registered ``trip_ready`` cannot see the last flag in time

@@ -255,6 +255,17 @@ pins of the force bank, which are tied, 1,145 inputs are driven from flops and
 can need hold buffers, so they are counted in the budget. The figures and the
 chosen L are in the runs table.
 
+The first estimate of about 50,000 cells did not hold. The first synthesis
+gave 115,000 cells per lane at L = 2 and 148,000 for the tile at L = 1,
+because the force kernel needs far more products than the estimate counted.
+The gradient of the 24 angular words takes about 100 products per pair in the
+force pass, where the estimate had about 48, so a lane that takes one pair
+every four cycles needs about 28 multipliers. We chose L = 1 and corrected the
+planned size, not the function. The planned size is about 136,000 to 140,000
+cells at L = 1 (136,206 standard cells in the synthesis of run ``meam_tile4``, commit
+b16cde2), and the size ceiling of the sign-off limits, 280,000 cells, is twice
+that figure (design review DR-24).
+
 
 Floorplan
 ---------

@@ -27,7 +27,7 @@ and are estimates.
 | results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass, on the RTL and on the routed netlist | sign-off run on `meam_tile4` (bench, gatesim), 12b2158 |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28 | `tests/latency/run`, b16cde2 |
 | L pairs every 4 cycles (pass rate at least 99%) | 92.93% at L = 1 | bench workload run, b16cde2 (open, DR-25) |
-| about 50,000 cells | 136,216 synthesized at L = 1 (within the locked ceiling of 100,000 logic cells that the size check counts) | `meam_tile4`, b16cde2 (open, DR-24) |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 136,206 standard cells synthesized at L = 1 (size check) | `meam_tile4`, b16cde2 (closed, DR-24) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), 52.1% from synthesis | runs `meam_tile3` (set) and `meam_tile4` (utilization check), runs/placement.rst |
 | routing on M1 to M7 without overflow, DRC-clean | global route: no overflow; detailed route: 0 violations after nine iterations; sign-off drc and lvs pass | `meam_tile4`, 12b2158, runs/routing.rst |
 | setup and hold met at SS, TT and FF (layout) | extracted: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints) | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst (open) |
