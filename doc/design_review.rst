@@ -292,27 +292,45 @@ Faults
        window of four cycles that the first contract gave, the workload ran at
        75.8% of the rate.
      - high
-     - A two-place waiting list per lane and a start window of six cycles,
-       inside the latency limits, raise the workload to 92.93% (bench workload
-       run, 44e1401). The window is set by the datapath. The factor reaches
-       the lane 14 cycles after the last triplet, and the lane adds its last
-       density words 5 cycles after it takes the factor (the force bank writes
-       9 cycles after), so only starts at ``t_last + 1`` to ``t_last + 6``
-       meet 24 and 28 cycles. The 5 cycles are the recoding of the factor and
-       the four slots in which six multipliers form the 24 products. In the
-       screening unit's own synthesis no triplet stage arrives before 577 ps,
-       so no two stages fit in one cycle.
+     - A two-place waiting list per lane and a start window of six cycles
+       raised the workload to 92.93% (bench workload run, 44e1401), and a trial
+       build with an eight-cycle window, which breaks both latency limits, gave
+       96.80%. The window is set by the datapath. The factor reaches the lane
+       14 cycles after the last triplet, and the lane adds its last density
+       words 5 cycles after it takes the factor (the force bank writes 9 cycles
+       after), so only starts at ``t_last + 1`` to ``t_last + 6`` met 24 and 28
+       cycles. No triplet stage of the screening unit arrives before 577 ps in
+       its own synthesis, so the path to the factor cannot be shortened.
 
-       Within this window the rule takes every triplet it safely can. With a
-       pair waiting, a pair that completes in the cycle after the lane's slot
-       would start 7 cycles later, so ``trip_ready`` falls there, and a triplet
-       that turns out not to be the last then costs a cycle. A trial build of
-       44e1401 with an eight-cycle window, which breaks both latency limits,
-       gave 96.80%. 99% needs about five cycles less from the last triplet to
-       the accumulator and to the force bank, together with a third waiting
-       place, or a lane that holds a started pair's partial results until its
-       factor arrives. Open.
-     - Workload run (pass-rate figure), latency test
+       Resolution. The lane starts pairs ahead of their triplets and keeps each
+       started pair's results in one of four result entries until its factor
+       arrives. A back end then applies the factors faster than the lane
+       starts pairs, 3 cycles per pair in the density pass on eight
+       multipliers and 2 cycles per pair in the force pass on four, so the lane
+       catches up after a run of pairs with many triplets. The back end takes
+       the pairs in the order their factors arrive. A pair without triplets
+       carries the factor 1 and may therefore pass older pairs of its own home
+       atom that still wait for their triplets, and it no longer forces the
+       triplet stream to catch up first. A pair is committed (its last triplet
+       or its pair beat taken) only if its first back-end cycle comes within
+       20 cycles (density) or 22 cycles (force), which keeps 24 and 28 cycles
+       in every case. The MEAM tile specification, section Acceptance rule,
+       and MEAM tile units, section Pair life in the lane, give the rule.
+
+       The schedule model (``model/schedule.py``) plays the acceptance rules
+       on the workload case at all four frame phases. It gives 92.91% to 92.99%
+       for the present rule against the bench's 92.93% to 92.99%, and for the
+       chosen design 99.62% in the lowest pass (99.71% to 100.0% in the
+       others). Without the passing of pairs without triplets the same design
+       gives 98.58%, with three entries 99.27%, with a back end of one pair in
+       4 cycles 96.02%, and a path shorter by five cycles with a third waiting
+       place 98.57%. These figures are the model's. The estimate is about
+       12,000 cells more (two multipliers, four entries of 600 bits, the
+       factor order and the dispatch terms), near 148,000 at L = 1.
+     - Workload run (pass-rate figure at least 99%), directed burst run in
+       both passes (pairs of 8 triplets followed by runs of pairs with 0 and 1
+       triplets, and the reverse, against the schedule model's accept cycles),
+       latency test at 24 and 28 cycles on the worst sequences
    * - DR-26
      - The placed lane misses 889 ps
      - Timing after placement of the first lane had its worst paths from the
@@ -387,3 +405,10 @@ Architecture changes
        and the bank ports need no arbitration, and the configuration stays
        fixed for a whole step.
      - AHB run
+   * - AC-10
+     - Lane starts ahead of the triplets, four result entries per lane, a back
+       end of 3 cycles per pair (density) and 2 (force), factors applied in
+       the order they arrive, and pairs without triplets committed at their
+       pair beat with the factor 1. Replaces the factor register of AC-8.
+     - The start window of AC-8 cannot reach the specification's rate (DR-25).
+     - Workload run (pass-rate figure), directed burst run, latency test

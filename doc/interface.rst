@@ -181,7 +181,10 @@ Ports
 
 Streams use valid/ready: a beat moves in a cycle in which both are high. A
 source may raise valid at any time and must hold the beat until it moves. The
-tile's ready outputs and the force output come straight from registers.
+tile's ready outputs and the force output come straight from registers. In a
+pass, the cycles in which ``pair_ready`` and ``trip_ready`` are high follow the
+acceptance rule of the MEAM tile specification, section Latency and
+throughput, which also bounds how long the tile holds an offered beat.
 
 AHB-Lite slave
 --------------
@@ -402,9 +405,25 @@ Streams and commands
      - The beat is discarded and counted in ``COUNT_DISCARD``.
    * - A pair beat and a triplet beat are discarded in the same cycle.
      - Both are counted.
-   * - A pair without third atoms arrives while another pair is in screening.
-     - It waits until no pair is in screening and its lane has no pair waiting
-       to start.
+   * - A pair without third atoms arrives while another pair is in
+       screening, or while a pair of its lane waits to start.
+     - It is taken as soon as the acceptance rule of the specification
+       allows: it must meet its latency limit, no last triplet may be taken
+       or wait at the port in that cycle, and every earlier pair still
+       waiting for triplets must have its home atom. A pair that waits to
+       start does not by itself hold it back. Its result may be added before
+       those of the earlier pairs of its atom, which does not change the
+       sums.
+   * - Triplets arrive for a pair that is already complete (stale triplets).
+     - They carry a tag other than that of the pair in screening, so they are
+       discarded and counted in ``COUNT_DISCARD``, as above.
+   * - A core reset while started pairs hold results in the lane's entries.
+     - The results are dropped and nothing of them is written. The step is
+       aborted as for any core reset, and the first step start after it finds
+       every entry free.
+   * - ``force_ready`` is low during the force pass.
+     - The force pass writes into the force bank only, so the lanes and both
+       ready outputs are not affected. Only the drain waits.
    * - Stale beats remain in the sources after a core reset.
      - Pair beats are discarded in IDLE. Triplets wait until a pair is in
        screening, and stale ones are then discarded by step or tag. All are

@@ -173,15 +173,22 @@ radial-table read therefore falls in a slot of its own, and the lanes share the
 single-port table without arbitration. Slot 3 serves host accesses when no
 pass runs.
 
-Each lane has one factor register. The factor arrives 14 cycles after the last
-triplet and waits up to three cycles for the lane's product slot.
-``trip_ready`` falls only when the lane of the pair in screening already has a
-pair waiting to start, so no queue of screened pairs exists and the wait stays
-within three cycles. The ready outputs come straight from registers.
+A lane splits into a front end and a back end. The front end does everything
+that does not need the screening factor S, at fixed offsets from the start,
+and writes the pair's 24 density words (density pass) or its vector V (force
+pass) into one of four result entries. The back end multiplies an entry by its
+factor and adds the products into the open set, or sends the force to the
+bank. Because the front end needs no factor, a pair may start before its
+triplets have been screened, and the lane keeps starting pairs while the
+triplets of earlier pairs run long. The back end is faster than the front end,
+3 cycles per pair in the density pass and 2 in the force pass against 4, so it
+catches up once the factors come in. A pair without triplets carries the
+factor 1 from its pair beat.
 
-The latency counts from the cycle in which a pair's last triplet is accepted
-(or its pair beat, for a pair without third atoms). The budget below is the
-worst case that the unit contracts allow.
+The dispatch commits a pair (takes its last triplet, or the pair beat of a
+pair without triplets) only when its first back-end cycle X will come in time,
+and the specification, section Acceptance rule, fixes when that is. The ready
+outputs come straight from registers. The worst case that the rule allows:
 
 .. list-table::
    :header-rows: 1
@@ -195,33 +202,39 @@ worst case that the unit contracts allow.
    * - screening (products in ``r^2`` units, logarithms, ``log2 f_c``, exact sum)
      - 11
      - 11
-   * - base-2 exponential, factor into the lane's factor register
+   * - base-2 exponential, factor into the lane's factor order
      - 2
      - 2
-   * - factor waits for the lane's frame slot
-     - up to 3
-     - up to 3
-   * - products with S in the lane's slots, accumulation into the open set
+   * - factor waits for its entry and for the back end (``X - t_last - 14``)
      - up to 6
+     - up to 8
+   * - products with S in the back end, 8 words per cycle, accumulation in the last
+     - 4
      -
-   * - products with S, rounding, force register
+   * - products of S with V, x and y then z, rounding, force register
      -
-     - up to 7
+     - 4
    * - force-bank read, add and write of j, with forwarding
      -
-     - up to 4
+     - 2
    * - worst total
-     - 23
+     - 24
      - 28
    * - limit
      - 24
      - 28
 
-The lane's share follows from MEAM tile units, section Pair life in the front
-end: ``prep_start`` comes at most four cycles after the last triplet,
-``acc_done`` at most 19 cycles after ``prep_start``, and ``frc_valid`` at most
-20. The force pass has no cycle of margin, so the force-bank pipeline must
-write within four cycles of ``frc_valid`` in every case, including forwarding.
+A pair that goes straight through reaches the back end 13 cycles (density) or
+15 cycles (force) after its start, so a pair started after its last triplet
+must start within 7 cycles of it. The entries are the lead: while four entries are in use or
+reserved by pairs still waiting for triplets, the lane stops starting. MEAM
+tile units, section Pair life in the lane, gives the offsets.
+
+The schedule model (``model/schedule.py``) plays the rule on the workload case
+and on burst sequences at every frame phase. It matches the bench's 92.93% to
+92.99% for the present rule within 0.04% and predicts 99.62% in the lowest
+pass of the workload for this design, against the specification's 99%. These
+figures are the model's until the workload run confirms them.
 
 Each arithmetic stage is one register-to-register step of 889 ps with scan
 flops, 5% OCV and 27 ps of uncertainty. Only products of about 10 x 10 bits fit
@@ -265,6 +278,17 @@ planned size, not the function. The planned size is about 136,000 to 140,000
 cells at L = 1 (136,206 standard cells in the synthesis of run ``meam_tile4``, commit
 b16cde2), and the size ceiling of the sign-off limits, 280,000 cells, is twice
 that figure (design review DR-24).
+
+The throughput change of design review DR-25 adds, by estimate, 10,000 to
+12,000 cells at L = 1, near 148,000 in all. Two more multipliers with their
+rounding take about 4,800 (one maps to about 2,400 cells in a trial Yosys
+mapping with the kit's LVT cells, outside the flow), the four result entries
+about 1,800 flops more than the stage registers they replace, with their
+operand selects, and the rest goes to the second force rounding, two more
+accumulator adders, the factor order and the dispatch terms. That is about
+1,900 um2 of cells, 3 to 4 points of utilization at the frozen outline, which
+places the starting utilization near 55.5% against 52%. The first synthesis of
+the change gives the figure.
 
 
 Floorplan

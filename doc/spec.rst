@@ -518,20 +518,74 @@ Clearing ``CTRL.hold`` lets the step start through.
 Latency and throughput
 ----------------------
 
-The latency of a pair counts from the cycle in which its last triplet is
-accepted at the west port, or its pair beat for a pair without third atoms. It
-ends, in the density pass, in the cycle in which the lane's accumulator takes
-the pair's last density words, and in the force pass in the cycle in which the
-pair's force on j is written into the force bank. The limits are 24 and 28
-cycles. A pair starts in its lane up to six cycles after its last triplet,
-from a waiting list of two places per lane, and ``trip_ready`` falls only when
-that list would be full. The unit contracts give the exact rule.
+The latency of a pair counts from the cycle in which it is committed: the
+cycle in which its last triplet is accepted at the west port, or its pair beat
+for a pair without third atoms. It ends, in the density pass, in the cycle in
+which the lane's accumulator takes the pair's last density words, and in the
+force pass in the cycle in which the pair's force on j is written into the
+force bank. The limits are 24 and 28 cycles.
 
 Pair k of a pass goes to lane ``k mod L``. L lanes take L pairs every four
 cycles. With enough triplets, the screening unit takes one triplet per cycle.
+A lane starts pairs ahead of their triplets and keeps their results until the
+factors arrive, so the pass runs at the lane's rate as long as the triplets
+keep up on average.
 
 ``ATOM_PHASE_CYCLES`` is given by the per-atom unit's design; see the unit's
 section.
+
+Acceptance rule
+~~~~~~~~~~~~~~~
+
+The rule below decides in which cycles ``pair_ready`` and ``trip_ready`` are
+high during a pass. The tile takes a beat in every cycle the rule allows and in
+no other, except that a force-pass pair beat may wait up to one cycle more for
+the start of its coefficient fetch. The terms are per lane.
+
+- Start. A lane starts its next pair, in stream order, in a cycle of its own
+  frame slot (``frame == n``) when the pair beat was taken at least one cycle
+  before, in the force pass the pair's coefficient rows have landed, and fewer
+  than four result entries of earlier pairs will be in use 12 cycles later. A
+  pair uses an entry from 12 cycles after its start until its last back-end
+  cycle, and a pair that is not yet committed counts as using its entry for
+  good. A pair need not be committed to start.
+- Back end. The lane applies the factors in the order the pairs are committed,
+  one pair every ``B`` cycles (``B`` = 3 in the density pass, 2 in the force
+  pass). The first back-end cycle of pair k is
+  ``X_k = max(s_k + R, c_k + 14, X_prev + B)``, with ``s_k`` its start,
+  ``c_k`` its commit cycle, ``R`` = 13 (density) or 15 (force) and ``X_prev``
+  the first back-end cycle of the pair committed before it in the lane. The
+  last density words are added at ``X_k + 4`` and the force is written into
+  the bank at ``X_k + 6``.
+- Commit. A pair may be committed in cycle t only if ``X_k <= t + 20``
+  (density) or ``X_k <= t + 22`` (force). For a pair that has not started,
+  ``s_k`` is the start that the start rule gives it if no other pair is
+  committed before it.
+- Triplets. ``trip_ready`` is high in cycle t when a pair is in screening and
+  either the triplet at the port waited in cycle t - 1 without its last flag,
+  or the pair could be committed in cycle t. A triplet without the last flag
+  is therefore taken at most one cycle after it is offered, and a last triplet
+  at most three cycles after it is offered while its pair is in screening.
+- Pairs with triplets. In a pass, ``pair_ready`` is high only for a beat that
+  has waited one cycle at the port, and then when fewer than four pair beats
+  with triplets are taken and not yet in screening.
+- Pairs without triplets. Such a pair beat, once it has waited one cycle, is
+  taken in cycle t when it could be committed in cycle t, no last triplet is
+  taken in cycle t or waits at the port, and every earlier pair of the pass
+  that is not yet committed has the same home atom. Its factor is 1 and
+  reaches the lane 14 cycles later. It may be applied before those earlier
+  pairs, which sum into the same density set and home sum, so the results do
+  not change.
+
+``pair_ready`` and ``trip_ready`` are also low in reset, outside a pass, while
+a command waits or in the cycle after one is taken, and for a triplet while no
+pair is in screening. With the lane idle, a pair without triplets is taken one
+cycle after it is offered in the density pass and at most three cycles after
+in the force pass, where its coefficient rows land five cycles after the fetch
+that starts in its second cycle at the port.
+
+The schedule model (``model/schedule.py``) plays this rule cycle by cycle. On
+the workload case it predicts 99.62% in the lowest pass.
 
 
 Size and lane count

@@ -35,49 +35,79 @@ different for every lane, so the lanes share the single-port table without
 arbitration. The slot ``frame == 3`` is never used by a lane and serves the
 host's table accesses when no pass runs.
 
-Pair life in the front end
---------------------------
+Pair life in the lane
+---------------------
 
 1. A pair beat is accepted and assigned to lane ``k mod L`` (k counts the pairs
-   of the pass from 0). It enters the pair queue of ``lane_dispatch`` (depth 4),
-   or goes straight into screening when the queue is empty and screening is free.
-2. The oldest queued pair whose predecessor has taken its last triplet becomes
-   the pair in screening: ``lane_dispatch`` pulses ``scr_pair_load`` to
-   ``screen_unit`` in that cycle or later, at least one cycle before the pair's
-   first triplet reaches ``screen_unit``.
-3. Triplets are accepted while a pair is in screening. The last one (or the
-   pair beat of a pair without third atoms) marks ``t_last``, and the pair
-   joins its lane's waiting list (two places).
-4. ``lane_dispatch`` starts the waiting pairs of a lane in order, one in each
-   cycle with ``frame == lane``, so a pair with M pairs ahead of it starts at
-   ``t_last + d + 4M``, d (1 to 4) being the distance to the lane's next slot.
-5. ``screen_unit`` delivers ``S`` at exactly ``t_last + 14`` to the pair's lane.
-6. The lane multiplies by ``S`` once its preparation has reached that point and
-   updates its accumulators (density) or emits the pair's force (force pass).
+   of the pass from 0). It enters the pair queue of ``lane_dispatch`` (depth 4
+   for pairs not yet in screening). A pair without triplets is committed in the
+   cycle its beat is taken and never enters screening.
+2. The oldest queued pair with triplets whose predecessor has taken its last
+   triplet becomes the pair in screening, as before. ``lane_dispatch`` pulses
+   ``scr_pair_load`` at least one cycle before the pair's first triplet reaches
+   ``screen_unit``.
+3. Independently of screening, ``lane_dispatch`` starts the lane's pairs in
+   order, one in each cycle with ``frame == lane``, as soon as the start rule
+   of the specification (section Acceptance rule) allows. A pair may start
+   before, during or after its screening.
+4. The front end of the lane works through the pair at fixed offsets from
+   ``prep_start`` and writes its results into a free result entry. In the
+   density pass the 24 words ``phi_k`` (24 bits each) are written at offsets 12
+   to 15; in the force pass the three components of V (40 bits each) at
+   offsets 15 to 17. The entry also keeps the pair's home atom, neighbor and a
+   flag for a pair without triplets.
+5. The last triplet (or the pair beat of a pair without triplets) commits the
+   pair. ``screen_unit`` delivers ``S`` at exactly ``t_last + 14``; for a pair
+   without triplets a 14-cycle delay line in ``lane_dispatch`` delivers the
+   factor 1 (``24'h800000``) at ``c + 14``. Both reach the lane's factor order,
+   a first-in first-out list of up to four factors, each with the index of its
+   entry.
+6. The back end takes the head of the factor order once its entry is complete,
+   at the earliest ``prep_start + 13`` (density) or ``+ 15`` (force), and one
+   pair every 3 cycles (density) or 2 cycles (force). X is its first cycle, in
+   which the factor is recoded. The last density words are added at ``X + 4``;
+   ``frc_valid`` rises at ``X + 4`` and the force bank writes at ``X + 6``. The
+   entry is free from ``X + 3`` (density) or ``X + 2`` (force).
 
-The start window. A pair starts between ``t_last + 1`` and ``t_last + 6``. The
-lane adds its density words 18 cycles after the start and the force bank
-writes its force 22 cycles after, so the latencies stay within 24 and 28
-cycles.
+The commit rule. ``lane_dispatch`` commits a pair in cycle t only when its X
+will be at most ``t + 20`` (density) or ``t + 22`` (force), so the latencies
+stay within 24 and 28 cycles. It keeps, for each lane, the cycle at which the
+back end will have finished every committed pair (a down-counter), the start
+cycle of every started pair not yet through the back end, and the lane's next
+start for a pair not yet started. The ready registers see these terms formed
+for a cycle with and without a last triplet, as before, and the late tag
+compare only selects between them.
 
-The trip_ready rule. ``trip_ready`` (a register) is high in a cycle only when
-the pair in screening would start within the window if the triplet taken in
-that cycle were its last, that is when ``d + 4M <= 6``. A triplet that waits at
-the port with ``trip_ready`` low and has no last flag is taken in the next cycle
-in any case. A pair without third atoms is taken only when nothing is queued or
-in screening and the same rule holds for its lane. In the force pass the pair
-must also find its coefficient buffer ready at the start (see lane_dispatch).
+The trip_ready rule. ``trip_ready`` (a register) is high in a cycle when a pair
+is in screening and it could be committed in that cycle, or when the triplet at
+the port waited a cycle without the last flag. A last triplet waits at most
+three cycles: every earlier pair of the lane is committed, so neither the
+back end's finish nor the pair's start moves later while it waits.
 
 Pair port. ``pair_ready`` (a register) judges each beat of a pass once it has
-waited a cycle at the port, so a pair beat takes two cycles there. The queue
-runs ahead of screening and hides this. A pair that finds the queue empty and
-screening free goes into screening in the cycle it is taken.
+waited a cycle at the port, so a pair beat takes two cycles there. A pair with
+triplets is taken while fewer than four are queued for screening. A pair
+without triplets is taken when it could be committed, no last triplet is taken
+or waits at the port in that cycle (so its factor never meets a screening
+factor at the lane, and it never delays a waiting last triplet), and the
+oldest pair not yet committed, if any, has its home atom. Its factor may then
+reach the lane before those of older pairs of the same atom, which add into
+the same density set and home sum.
+
+Entries. A lane has four result entries. The start rule counts, at 12 cycles
+after the would-be start, the entries of earlier pairs still in use; a pair not
+yet committed counts as in use until its back end is done. So the lane is
+never short of an entry, and at most four pairs can be started ahead of their
+triplets. In the force pass a started pair also needs its coefficient buffer
+for 12 cycles, as before.
 
 Atom changes. With L of 2 or more, a pair that would make its lane close a
 density set completes only when the lane has no closed set and no other such
 pair on its way, so a lane never needs a third set. At L = 3 the force pass
 likewise keeps one home sum per lane on its way, since the force bank has one
-cycle per frame without pair forces.
+cycle per frame without pair forces. These two rules predate the back end of
+design review DR-25, and the schedule model covers L = 1 only, so they must be
+checked again before L is raised.
 
 Units
 -----
@@ -109,7 +139,8 @@ screen_unit
      - its displacement, as in the pair beat, from a register of ``lane_dispatch``
    * - ``pair_none``
      - in
-     - pair without third atoms; its factor is 1.0 and leaves at load + 14
+     - tied low: a pair without third atoms no longer enters screening, and
+       ``lane_dispatch`` delivers its factor 1.0
    * - ``pair_lane[1:0]``
      - in
      - the pair's lane, returned with its factor
@@ -157,9 +188,10 @@ Parameter ``LANE``. Instance ``g_lane[n].u_lane`` in ``meam_tile``.
    * - ``tbl_rdata[255:0]``
      - in
      - row, exactly two cycles after ``tbl_req``
-   * - ``factor_valid, factor[23:0]``
+   * - ``factor_valid, factor[23:0], factor_entry[1:0]``
      - in
-     - ``S`` of the lane's oldest pair without one; the lane keeps up to two
+     - ``S`` of a committed pair and its entry, in commit order; the lane keeps
+       up to four in its factor order
    * - ``flush``
      - in
      - one-cycle pulse after the pass's last pair has finished: close the open set or home sum
@@ -179,19 +211,26 @@ Parameter ``LANE``. Instance ``g_lane[n].u_lane`` in ``meam_tile``.
      - out
      - probe: pulse in the cycle the pair's last density words are added
 
-Latency inside the lane: ``acc_done`` exactly 18 cycles after ``prep_start``,
-``frc_valid`` exactly 20 cycles after ``prep_start``. The start window and the
-force bank's order of service rely on these fixed offsets. A closed set must be
-taken (``acc_ready``) before the lane needs a third set. The commit unit does so
-at L = 1, and the dispatch's rule for atom changes ensures it at larger L.
+Latency inside the lane. The front end runs at fixed offsets from
+``prep_start`` and never waits. The back end's first cycle X for a pair is the
+later of its entry's readiness (``prep_start + 13``, force ``+ 15``), its
+factor's arrival and the end of the previous back-end pair. ``acc_done``
+pulses at ``X + 4`` and ``frc_valid`` rises at ``X + 4``, and ``lane_dispatch``
+keeps X within the limits. A closed set must be taken (``acc_ready``) before
+the lane needs a third set. The commit unit does so at L = 1, and the
+dispatch's rule for atom changes ensures it at larger L.
 
-The lane compares a density pair's atom with the open set at offset 13 and
-registers the result, which is used at offset 14. It relies on starts being at
-least a frame apart, so that neither the open set nor the pair's atom changes in
-between. The accumulators are never cleared. The four additions of a pair that
+The back end compares a density pair's atom with the open set in the cycle
+before X and registers the result, which is used at X. Back-end pairs are at
+least 3 cycles apart, so neither the open set nor the pair's atom changes in
+between. The accumulators are never cleared. The additions of a pair that
 opens a set take zero in place of the words held, so a set is complete only
-after the additions of its first pair. The frame spacing of starts and the
-``flush`` rule above ensure that no set closes earlier.
+after the additions of its first pair. Eight multipliers take eight words each
+in the three back-end cycles of a density pair, and each owns a chain of three
+accumulator words. In the force pass four of them form S times V, x and y in
+the first cycle and z in the second, with two rounding units. The other four
+form B and the word-23 product for the front end at fixed offsets, as the
+multipliers 2 to 5 did before.
 
 Several selects are registered a cycle before they are used, with one copy per
 multiplier or row: the coefficient buffer of the pair in the next slot, the
@@ -217,12 +256,16 @@ lane_dispatch
 ~~~~~~~~~~~~~
 
 Decodes beats, assigns lanes, keeps the pair queue, the pair in screening and
-each lane's two waiting pairs, applies the trip_ready rule, starts pairs in
-their lanes and routes factors from ``screen_unit`` to lanes. In the force pass
-it fetches each home atom's 24 coefficients from the density banks into one of
-two buffers. A pair goes into screening once a buffer holds or fetches its
-atom, and it completes only when its start will find the rows landed, five
-cycles after the fetch starts. A buffer is refilled only after every pair that
+each lane's pairs that are committed but not started, applies the commit rule,
+starts pairs in their lanes by the start rule, and routes factors from
+``screen_unit`` and from its own delay line for pairs without triplets to the
+lanes, with the entry of each. A queue place is kept until its pair has both
+started and entered screening, and the lane start reads the oldest unstarted
+pair from the queue or the waiting places. In the force pass it fetches each
+home atom's 24 coefficients from the density banks into one of two buffers. A
+pair not yet started goes into screening once a buffer holds or fetches its
+atom, and a pair starts only when its rows have landed, five cycles after the
+fetch starts. A buffer is refilled only after every pair that
 uses it has started and 12 cycles have passed, so with two buffers an atom with
 a single pair costs a frame. Command beats go to ``tile_ctrl``, which decides
 when they are taken.
@@ -282,8 +325,10 @@ records read as zero after a step start. Pair forces and home sums are added by
 read, add and write-back: the read is issued when the update arrives, and the
 sum is written two cycles later, in the cycle it is formed. The sums of the two
 updates issued just before a read are forwarded to it. Pair forces are served
-in the cycle they arrive, since each lane sends them only in its own slot of the
-frame, and home sums take the other cycles in turn. The drain reads atoms 0 to
+in the cycle they arrive, and home sums take the other cycles in turn. At L = 1
+a lane sends at most one pair force every two cycles, so every other cycle is
+free for home sums. At larger L pair forces of two lanes can meet in one cycle
+and need a holding register each. The drain reads atoms 0 to
 255 in order, passes them to ``force_out`` and clears their valid bits, each in
 the cycle after its read, since no update runs during the drain. A drain read
 is issued only while fewer than two beats are on their way or in
