@@ -324,8 +324,10 @@ Faults
        others). Without the passing of pairs without triplets the same design
        gives 98.58%, with three entries 99.27%, with a back end of one pair in
        4 cycles 96.02%, and a path shorter by five cycles with a third waiting
-       place 98.57%. These figures are the model's. The estimate is about
-       12,000 cells more (two multipliers, four entries of 600 bits, the
+       place 98.57%. These figures are the model's, for the rule as first
+       written. Restated for registered ready outputs and corrected by DR-27
+       to DR-41, the rule gives 99.38% in the lowest pass. The estimate is
+       about 12,000 cells more (two multipliers, four entries of 600 bits, the
        factor order and the dispatch terms), near 148,000 at L = 1.
      - Workload run (pass-rate figure at least 99%), directed burst run in
        both passes (pairs of 8 triplets followed by runs of pairs with 0 and 1
@@ -341,6 +343,201 @@ Faults
      - Stages rebalanced and select registers duplicated per multiplier group
        in the RTL; see the placement records in the run table.
      - Placed timing at SS, per-stage slack check
+   * - DR-27
+     - A waiting command held ``trip_ready`` low
+     - Density pass. The last pair P (3 triplets) is taken in cycle 100 and
+       the atom-phase command reaches the pair port in 101. The command waits
+       until every pair is through, and ``trip_ready`` was low while a command
+       waited, so none of P's triplets and never the command were taken. The
+       drain command hung the same way.
+     - high
+     - Only ``pair_ready`` is low while a command waits. ``trip_ready``
+       follows the acceptance rule, so the last pairs take their triplets.
+       The schedule model now ends each pass with the command and takes it
+       only when the lane is idle (19 to 29 cycles after the last commit).
+     - Small atoms and command spacing run (command right behind a last pair
+       with three triplets, both passes); schedule model (every pass ends)
+   * - DR-28
+     - A last triplet with no pair in screening blocked pairs without
+       triplets
+     - P0 (home 0, one triplet), N1 (home 0, no triplets), P2 (home 1, one
+       triplet). After P0 commits no pair is in screening, P2's last triplet
+       waits at the port, and N1 was held back by "a last triplet that waits
+       at the port". P2 sat behind N1, so the pass hung. A stale last triplet
+       did the same.
+     - high
+     - Only a triplet that can commit the pair in screening matters. With no
+       pair in screening ``trip_ready`` is low, and a waiting triplet never
+       holds back a pair without triplets (the rule of DR-29).
+     - Collisions run (the sequence above, and a stale last triplet in front
+       of a pair without triplets); schedule model (burst sequences of 0- and
+       1-triplet pairs across atoms)
+   * - DR-29
+     - The exclusion of a pair without triplets against a last triplet
+       cannot come from registered ready outputs
+     - Pair P in screening could commit in t with ``X = t + 20``, and pair N
+       (no triplets) could too. Both ready registers for t are loaded in
+       t - 1, when the triplet of cycle t is not yet at the port. With both
+       high, P's last triplet and N commit together, and the second factor gets
+       ``X = t + 23``, its last words at t + 27. With ``pair_ready`` low, N is
+       not taken although the rule allows it.
+     - high
+     - The rule is stated as what the registers compute in t - 1. N is taken
+       in t when it could commit in t and, unless the triplet at the port in
+       t - 1 waited without the last flag, ``trip_ready`` is low in t (the
+       pair goes first). Two commits never meet. The schedule model forms
+       both ready outputs a cycle ahead and stops on two commits in a cycle.
+       The workload's lowest pass is 99.38% (98.37% if the triplet went
+       first).
+     - Schedule model; bench assertion that at most one pair commits per
+       cycle; directed burst run against the model's accept cycles; latency
+       test at 24 and 28 cycles
+   * - DR-30
+     - Entry writes came later than the back end's first read
+     - Force pass, idle lane. V was written one component a cycle at offsets
+       15 to 17, and the back end read x and y at ``X = s + 15`` and z at
+       ``s + 16``, before y and z were written. Waiting for a complete entry
+       made ``X = s + 18``, and a pair started 7 cycles after its commit had
+       its force written at t + 31. The density words had the same fault.
+     - high
+     - Write and read cycles are given per word group and per component,
+       with no bypass (MEAM tile units, section Pair life in the lane).
+       ``R`` is the first cycle after the last write that the back end needs,
+       14 (density) and 17 (force), so a pair started after its commit must
+       start within 6 or 5 cycles. The model plays these offsets.
+     - Latency test (pairs started at the end of the window in both passes,
+       24 and 28 cycles), workload run bit-exact against the model
+   * - DR-31
+     - The factor order overflowed in the force pass
+     - Force pass, six 8-triplet pairs of one atom then pairs with 0 and 1
+       triplets. At the start of cycle 71 the order held four factors, pair
+       11's factor arrived in 71 while pair 10's left, and a list that refuses
+       a push when full dropped it.
+     - medium
+     - The bound is derived: at most four held factors in the force pass and
+       two in the density pass, plus one arriving in a cycle with a pop. The
+       list has four places and accepts a push into the full list in a cycle
+       with a pop. The model reaches these bounds.
+     - Directed burst run (the sequence above); bench assertion that no
+       factor is pushed into a full order without a pop
+   * - DR-32
+     - The back end learned the next pair's atom only with its factor
+     - Density pass, open set of atom 4, pair B of atom 5 with
+       ``X = c + 14``, the cycle its factor arrives. The atom compare needed
+       B's atom in ``c + 13``, when the factor order was empty.
+     - medium
+     - The dispatch pushes each committed pair's home atom into the lane's
+       atom order at the commit (eight places), and the compare uses its
+       head. A factor that reaches an empty order at X is recoded in that
+       cycle. The factor carries the entry index, chosen at the start.
+     - Small atoms and command spacing run (one-pair atoms without triplets
+       on an idle lane); schedule model (atom order at most 7 and 8)
+   * - DR-33
+     - A set closed before the last add of its last pair
+     - Density pass. Pair A (atom 2) has ``X = 100`` and adds at 102 to 104.
+       Pair B (atom 3) has ``X = 103``. A switch at 103 closed A's set before
+       its last add at 104, and the commit wrote atom 2 without it.
+     - medium
+     - Each add carries its set, taken at X. A set closes no earlier than the
+       cycle after its last add (``X + 5``), and two pairs' adds never overlap.
+       At L = 1 the commit frees the set at ``X + 7``, before the next atom
+       change can need it, so two sets suffice.
+     - Small atoms and command spacing run (atoms of one and two pairs with
+       back-end pairs 3 cycles apart), bit-exact densities
+   * - DR-34
+     - ``flush`` followed the stream's last pair, not the lane's
+     - Last atom 9 with P (2 triplets) then N (no triplets). N committed
+       first, and a flush after N closed atom 9's set before P's words. P
+       reopened a set for atom 9, and either the command waited for ever or
+       atom 9 was written twice.
+     - medium
+     - ``flush`` pulses once a command waits, every taken pair is committed,
+       the atom order, factor order, delay line and entries are empty and
+       the back end is idle.
+     - Small atoms and command spacing run (last atom ending with a pair
+       without triplets behind a pair with triplets, both passes)
+   * - DR-35
+     - The specification let the drain start before the last home sum
+     - One home atom with two pairs. The specification's DRAIN condition
+       asked only for every pair force, so the drain read atom 0 while its
+       home sum was still in the bank's read, add and write, and atom 0 left
+       without its opposite forces.
+     - medium
+     - DRAIN is entered once every pair force and every home sum of the pass
+       is in the force bank, as the interface already said (DR-21).
+     - Small atoms and command spacing run (one-atom force pass, drain right
+       behind the last pair)
+   * - DR-36
+     - The dispatch needs seven pair records, not four
+     - Density pass, a run of 1-triplet pairs, then pairs with 3, 4, 8, 8, 3
+       and 3 triplets. In cycle 31 two committed pairs were not started, one
+       was in screening and not started, and four were waiting for
+       screening.
+     - medium
+     - Seven records at L = 1: four waiting for screening, the pair in
+       screening, and two committed pairs not yet started (a start comes by
+       ``c + 6`` and starts are four cycles apart). The model reaches six.
+     - Directed burst run (the sequence above); schedule model
+   * - DR-37
+     - The listed state did not fix the projected start
+     - The pair in screening can be the third unstarted pair. Its start steps
+       over two starts, each needing the release cycles of the entries, and
+       in the force pass the buffer refills. A cruder bound in the start
+       logic made the start later than the commit check assumed, and X
+       passed ``t + 20`` or ``t + 22``.
+     - medium
+     - The state is listed (per entry its release cycle or held flag, X of
+       the last committed pair, the projected starts, the buffers' atoms,
+       landing cycles and last starts), and the entry is chosen at the start.
+       The start logic and the commit check use one projection. An unstarted
+       pair commits only if it starts within 6 (density) or 5 (force) cycles,
+       so the projection covers at most two starts.
+     - ``tests/unit/synthesize dispatch`` before the RTL is frozen again;
+       latency test; schedule model (stops when a pair misses its limit)
+   * - DR-38
+     - Utilization above 52% at the frozen outline
+     - The frozen core is 279.288 x 186.030 um (51,956 um2). At 52% it holds
+       about 19,060 um2 of cells beside 7,956.5 um2 of macros. The change
+       adds about 1,900 um2, which gives about 55.7%.
+     - medium
+     - The outline frozen at the RTL freeze stands, because the outline never
+       grows and the sign-off holds the die at 53,905 um2. The 52% sized the
+       outline at the freeze (run ``meam_tile3``). The utilization check
+       reports the new figure, an estimate until the change is synthesized,
+       against 52% as a listed miss with this reason (MEAM tile plan, section
+       Size and lane count).
+     - Synthesis of the change (cell area); utilization check of CI
+   * - DR-39
+     - The coefficient buffer hold was ambiguous
+     - Force pass, one-pair atoms A, B and C. A starts at 0, B at 4. If the
+       12 cycles ran to the refetch's start, C's rows landed at 17 and C
+       started at 20, three frames late, with its beat waiting about nine
+       cycles.
+     - medium
+     - The 12 cycles run to the rows landing: a refetch starts 7 cycles after
+       the last start that used the buffer, so C starts at 12 and a one-pair
+       atom costs one frame. A beat with triplets is taken without a buffer,
+       and the fetch is a term of the rule, not an exception to it. The model
+       uses this reading.
+     - Small atoms and command spacing run (one-pair atoms, force pass);
+       workload run
+   * - DR-40
+     - The multiplier count for S times V was unclear
+     - Four multipliers formed "x and y in the first cycle and z in the
+       second", and a later paragraph spoke of "the two multipliers of V".
+     - low
+     - Each component uses two multipliers, one for each half of V.
+     - Workload run, forces bit-exact
+   * - DR-41
+     - The rule did not say when a discarded beat is taken
+     - A pair beat with the wrong step or pass and no triplets could be held
+       by the lane terms, although it never reaches a lane.
+     - low
+     - A beat to be discarded is taken after its waiting cycle, whatever the
+       lane terms. The model plays discarded beats (a burst with one in front
+       of every third pair: 82.00% and 82.05%, against 82.03% and 82.02%
+       without).
+     - Stale beats run; schedule model
 
 Architecture changes
 --------------------

@@ -394,26 +394,33 @@ Streams and commands
        that does not take it.
      - It waits at the head of the pair stream with ``pair_ready`` low, and
        the beats behind it wait too. It is never lost or reordered.
+       ``trip_ready`` keeps following the acceptance rule, so the pairs taken
+       before the command, up to the last pair of the pass, take their
+       triplets.
    * - Triplets arrive before their pair beat, or while no pair is in
        screening, in any phase (IDLE and DONE included).
      - They wait with ``trip_ready`` low. Discarding them instead would lose
        a valid triplet that runs ahead of its pair beat and hang the pass.
+       A waiting triplet, with or without the last flag, does not hold back a
+       pair without triplets.
    * - A triplet's step or tag differs from that of the pair in screening.
      - The triplet is discarded and counted in ``COUNT_DISCARD``.
    * - A pair beat's step differs from the current step, or its pass from the
        current phase.
-     - The beat is discarded and counted in ``COUNT_DISCARD``.
+     - The beat is discarded and counted in ``COUNT_DISCARD``. It is taken
+       after one waiting cycle at the port, whatever the state of the lane.
    * - A pair beat and a triplet beat are discarded in the same cycle.
      - Both are counted.
    * - A pair without third atoms arrives while another pair is in
        screening, or while a pair of its lane waits to start.
      - It is taken as soon as the acceptance rule of the specification
-       allows: it must meet its latency limit, no last triplet may be taken
-       or wait at the port in that cycle, and every earlier pair still
+       allows: it must meet its latency limit, and every earlier pair still
        waiting for triplets must have its home atom. A pair that waits to
-       start does not by itself hold it back. Its result may be added before
-       those of the earlier pairs of its atom, which does not change the
-       sums.
+       start does not by itself hold it back. Unless the triplet at the port
+       waited the cycle before without the last flag, ``trip_ready`` is low in
+       the cycle the pair is taken, so two pairs never complete in one cycle.
+       Its result may be added before those of the earlier pairs of its atom,
+       which does not change the sums.
    * - Triplets arrive for a pair that is already complete (stale triplets).
      - They carry a tag other than that of the pair in screening, so they are
        discarded and counted in ``COUNT_DISCARD``, as above.

@@ -224,17 +224,28 @@ outputs come straight from registers. The worst case that the rule allows:
      - 24
      - 28
 
-A pair that goes straight through reaches the back end 13 cycles (density) or
-15 cycles (force) after its start, so a pair started after its last triplet
-must start within 7 cycles of it. The entries are the lead: while four entries are in use or
-reserved by pairs still waiting for triplets, the lane stops starting. MEAM
-tile units, section Pair life in the lane, gives the offsets.
+A pair that goes straight through reaches the back end 14 cycles (density) or
+17 cycles (force) after its start, the first cycle after the front end has
+written the last item that the back end reads, so a pair started after its
+last triplet must start within 6 (density) or 5 (force) cycles of it. The
+entries are the lead: while four entries are in use or reserved by pairs still
+waiting for triplets, the lane stops starting. MEAM tile units, section Pair
+life in the lane, gives the write and read cycles.
+
+The ready outputs are registers, so the rule is stated as what they compute a
+cycle ahead from the state then. A triplet that first shows up in a cycle
+cannot be seen a cycle before, so a pair without triplets goes ahead of it,
+with ``trip_ready`` low for that cycle, unless the waiting triplet is known to
+be no last one. Letting the triplet go first instead gives 98.37% in the
+lowest pass.
 
 The schedule model (``model/schedule.py``) plays the rule on the workload case
-and on burst sequences at every frame phase. It matches the bench's 92.93% to
-92.99% for the present rule within 0.04% and predicts 99.62% in the lowest
-pass of the workload for this design, against the specification's 99%. These
-figures are the model's until the workload run confirms them.
+and on burst sequences at every frame phase, with the ready outputs formed a
+cycle ahead. It matches the bench's 92.93% to 92.99% for the present rule
+within 0.04% and predicts 99.38% in the lowest pass of the workload for this
+design (99.38%, 99.53%, 99.47% and 99.46% in the four passes), against the
+specification's 99%. These figures are the model's until the workload run
+confirms them.
 
 Each arithmetic stage is one register-to-register step of 889 ps with scan
 flops, 5% OCV and 27 ps of uncertainty. Only products of about 10 x 10 bits fit
@@ -285,10 +296,20 @@ rounding take about 4,800 (one maps to about 2,400 cells in a trial Yosys
 mapping with the kit's LVT cells, outside the flow), the four result entries
 about 1,800 flops more than the stage registers they replace, with their
 operand selects, and the rest goes to the second force rounding, two more
-accumulator adders, the factor order and the dispatch terms. That is about
-1,900 um2 of cells, 3 to 4 points of utilization at the frozen outline, which
-places the starting utilization near 55.5% against 52%. The first synthesis of
-the change gives the figure.
+accumulator adders, the factor and atom orders and the dispatch terms. That is
+about 1,900 um2 of cells. The estimate comes to 0.16 to 0.19 um2 per cell
+against the 0.143 um2 measured, so the first synthesis of the change sets the
+figure.
+
+The outline frozen at the RTL freeze stands. The requirements fix the outline
+at RTL freeze and never let it grow, and the sign-off limits hold the die at
+53,905 um2. The 52% was the starting utilization that sized the outline at the
+freeze (run ``meam_tile3``). With the change, the synthesized cells and the
+macros fill about 55.7% of the fixed core of 51,956 um2 (19,060 um2 of cells
+at 52%, plus about 1,900 um2, plus the 7,956.5 um2 of macros), an estimate
+until the change is synthesized. The utilization check reports the new figure
+against 52% as a listed miss, with this reason, and the outline is not
+resized.
 
 
 Floorplan
@@ -309,7 +330,9 @@ The cell area is an estimate until the first synthesis. The plan takes about
 28,760 um2, or 208 x 138.5 um. The first synthesis at L = 1 gave 19,440 um2
 of cells, so the core is about 52,700 um2 (281.9 x 187.7 um inside a die of
 286.0 x 192.0 um, run record Placement runs). The outline is frozen at RTL
-freeze and never grows.
+freeze and never grows. The throughput change of design review DR-25 raises
+the utilization of the frozen core to about 55.7% (section Size and lane
+count).
 
 Zones follow the data flow from west to east.
 

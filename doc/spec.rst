@@ -468,13 +468,13 @@ Phases
      - step start
      - density pairs of the current step, their triplets, and the atom-phase command
    * - ATOM
-     - atom-phase command, once every density pair has reached its accumulator and the last atom is committed
+     - atom-phase command, once every density pair is committed and through the back end, the lane's last set is closed by the flush and the last atom is committed
      - nothing: ``pair_ready`` stays low until the per-atom unit has finished
    * - FORCE
      - end of the atom phase
      - force pairs of the current step, their triplets, and the drain command
    * - DRAIN
-     - drain command, once every force pair has been written into the force bank
+     - drain command, once every pair force and every home sum of the pass has been written into the force bank
      - nothing until the 256th force beat has been accepted at the east port
    * - DONE
      - end of the drain
@@ -483,7 +483,8 @@ Phases
 Home atoms arrive in ascending order within a pass, and all pairs of one home
 atom are consecutive. A command beat is taken only in a phase that lists it. In any other phase it
 waits at the head of the pair stream with ``pair_ready`` low, so a command that
-comes early is held, never lost or reordered. A step start waits in every phase
+comes early is held, never lost or reordered. ``trip_ready`` keeps following
+the acceptance rule while a command waits. A step start waits in every phase
 but IDLE and DONE. In particular a step start that follows a drain is taken only
 after the drain's last force beat has been accepted, so no undelivered force is
 cleared.
@@ -537,10 +538,12 @@ section.
 Acceptance rule
 ~~~~~~~~~~~~~~~
 
-The rule below decides in which cycles ``pair_ready`` and ``trip_ready`` are
-high during a pass. The tile takes a beat in every cycle the rule allows and in
-no other, except that a force-pass pair beat may wait up to one cycle more for
-the start of its coefficient fetch. The terms are per lane.
+``pair_ready`` and ``trip_ready`` are registers, so the rule below says what
+each of them computes in cycle t - 1 for cycle t. It uses the state of cycle t,
+which cycle t - 1 fixes (the starts, fetches, commits and beats taken in
+t - 1), and the beats at the ports in cycle t - 1. A beat that first shows up
+at a port in cycle t is not seen. The tile takes a beat in every cycle the rule
+allows and in no other. The terms are per lane.
 
 - Start. A lane starts its next pair, in stream order, in a cycle of its own
   frame slot (``frame == n``) when the pair beat was taken at least one cycle
@@ -548,44 +551,71 @@ the start of its coefficient fetch. The terms are per lane.
   than four result entries of earlier pairs will be in use 12 cycles later. A
   pair uses an entry from 12 cycles after its start until its last back-end
   cycle, and a pair that is not yet committed counts as using its entry for
-  good. A pair need not be committed to start.
+  good. The entry is chosen at the start. A pair need not be committed to
+  start.
+- Coefficient buffers (force pass). Each of the two buffers holds the rows of
+  one home atom. A fetch takes five cycles from its start until the rows have
+  landed. A buffer may be refetched once no taken pair that has not started
+  uses it and 7 cycles have passed since the last start that used it, so its
+  new rows land at least 12 cycles after that start. The fetch for a pair beat
+  starts in its second cycle at the port, or later when no buffer is free.
+  When no taken pair needs a fetch, a free buffer that is not the newest
+  fetches the atom after the newest buffer's atom. A pair beat with triplets is
+  taken without a buffer, and its pair enters screening only once it has
+  started or a buffer holds or fetches its atom.
 - Back end. The lane applies the factors in the order the pairs are committed,
   one pair every ``B`` cycles (``B`` = 3 in the density pass, 2 in the force
   pass). The first back-end cycle of pair k is
   ``X_k = max(s_k + R, c_k + 14, X_prev + B)``, with ``s_k`` its start,
-  ``c_k`` its commit cycle, ``R`` = 13 (density) or 15 (force) and ``X_prev``
-  the first back-end cycle of the pair committed before it in the lane. The
+  ``c_k`` its commit cycle, ``R`` = 14 (density) or 17 (force) and ``X_prev``
+  the first back-end cycle of the pair committed before it in the lane. ``R``
+  is the first cycle after the front end has written every entry item that
+  the back end reads (MEAM tile units, section Pair life in the lane). The
   last density words are added at ``X_k + 4`` and the force is written into
   the bank at ``X_k + 6``.
 - Commit. A pair may be committed in cycle t only if ``X_k <= t + 20``
   (density) or ``X_k <= t + 22`` (force). For a pair that has not started,
   ``s_k`` is the start that the start rule gives it if no other pair is
-  committed before it.
-- Triplets. ``trip_ready`` is high in cycle t when a pair is in screening and
-  either the triplet at the port waited in cycle t - 1 without its last flag,
-  or the pair could be committed in cycle t. A triplet without the last flag
-  is therefore taken at most one cycle after it is offered, and a last triplet
-  at most three cycles after it is offered while its pair is in screening.
+  committed before it. The start logic and this check use the same
+  projection.
+- Triplets. ``trip_ready`` is high in cycle t when a pair is in screening in
+  cycle t and either the triplet at the port in cycle t - 1 was not taken and
+  has no last flag, or the pair could be committed in cycle t. It is low in
+  cycle t when a pair without triplets is taken in t under the last term
+  below.
 - Pairs with triplets. In a pass, ``pair_ready`` is high only for a beat that
   has waited one cycle at the port, and then when fewer than four pair beats
   with triplets are taken and not yet in screening.
 - Pairs without triplets. Such a pair beat, once it has waited one cycle, is
-  taken in cycle t when it could be committed in cycle t, no last triplet is
-  taken in cycle t or waits at the port, and every earlier pair of the pass
-  that is not yet committed has the same home atom. Its factor is 1 and
-  reaches the lane 14 cycles later. It may be applied before those earlier
-  pairs, which sum into the same density set and home sum, so the results do
-  not change.
+  taken in cycle t when it could be committed in cycle t and every earlier
+  pair of the pass that is not yet committed has the same home atom. If the
+  triplet at the port in cycle t - 1 was not taken and has no last flag, the
+  triplet is taken in t as well, and it commits nothing. Otherwise the pair
+  goes first and ``trip_ready`` is low in t. Two pairs are therefore never
+  committed in one cycle. The factor of such a pair is 1 and reaches the lane
+  14 cycles later. It may be applied before those earlier pairs, which sum
+  into the same density set and home sum, so the results do not change.
+- Discarded beats. A pair beat that is discarded (step or pass, or kind 2 or
+  3) is taken once it has waited one cycle, whatever the lane terms.
 
-``pair_ready`` and ``trip_ready`` are also low in reset, outside a pass, while
-a command waits or in the cycle after one is taken, and for a triplet while no
-pair is in screening. With the lane idle, a pair without triplets is taken one
-cycle after it is offered in the density pass and at most three cycles after
-in the force pass, where its coefficient rows land five cycles after the fetch
-that starts in its second cycle at the port.
+``pair_ready`` is also low while a command waits at the head of the pair
+stream and in the cycle after a command is taken. ``trip_ready`` does not
+depend on a waiting command, so the pairs taken before the command still take
+their triplets. Both are low in reset and outside a pass, and ``trip_ready``
+is low while no pair is in screening, so a triplet that waits then never holds
+back a pair without triplets.
 
-The schedule model (``model/schedule.py``) plays this rule cycle by cycle. On
-the workload case it predicts 99.62% in the lowest pass.
+With the lane idle, a pair without triplets is taken one cycle after it is
+offered in the density pass and at most four cycles after in the force pass,
+where its coefficient rows land five cycles after the fetch that starts in its
+second cycle at the port. A last triplet waits at most 3 cycles on the
+workload case and 5 cycles in the burst sequences, while its pair is in
+screening (schedule model).
+
+The schedule model (``model/schedule.py``, design "ahead, back end 3 and 2, 4
+entries, pair first") plays this rule cycle by cycle, with the ready outputs
+formed a cycle ahead. On the workload case it predicts 99.38% in the lowest
+pass.
 
 
 Size and lane count

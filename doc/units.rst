@@ -39,60 +39,116 @@ Pair life in the lane
 ---------------------
 
 1. A pair beat is accepted and assigned to lane ``k mod L`` (k counts the pairs
-   of the pass from 0). It enters the pair queue of ``lane_dispatch`` (depth 4
-   for pairs not yet in screening). A pair without triplets is committed in the
-   cycle its beat is taken and never enters screening.
+   of the pass from 0). It gets a record in ``lane_dispatch``. A pair without
+   triplets is committed in the cycle its beat is taken and never enters
+   screening.
 2. The oldest queued pair with triplets whose predecessor has taken its last
    triplet becomes the pair in screening, as before. ``lane_dispatch`` pulses
    ``scr_pair_load`` at least one cycle before the pair's first triplet reaches
    ``screen_unit``.
 3. Independently of screening, ``lane_dispatch`` starts the lane's pairs in
    order, one in each cycle with ``frame == lane``, as soon as the start rule
-   of the specification (section Acceptance rule) allows. A pair may start
-   before, during or after its screening.
+   of the specification (section Acceptance rule) allows, and gives each its
+   result entry at the start. A pair may start before, during or after its
+   screening.
 4. The front end of the lane works through the pair at fixed offsets from
-   ``prep_start`` and writes its results into a free result entry. In the
-   density pass the 24 words ``phi_k`` (24 bits each) are written at offsets 12
-   to 15; in the force pass the three components of V (40 bits each) at
-   offsets 15 to 17. The entry also keeps the pair's home atom, neighbor and a
-   flag for a pair without triplets.
+   ``prep_start`` and writes its results into its entry, as in the table
+   below. The entry also keeps the pair's home atom, neighbor and a flag for
+   a pair without triplets.
 5. The last triplet (or the pair beat of a pair without triplets) commits the
-   pair. ``screen_unit`` delivers ``S`` at exactly ``t_last + 14``; for a pair
-   without triplets a 14-cycle delay line in ``lane_dispatch`` delivers the
-   factor 1 (``24'h800000``) at ``c + 14``. Both reach the lane's factor order,
-   a first-in first-out list of up to four factors, each with the index of its
-   entry.
-6. The back end takes the head of the factor order once its entry is complete,
-   at the earliest ``prep_start + 13`` (density) or ``+ 15`` (force), and one
-   pair every 3 cycles (density) or 2 cycles (force). X is its first cycle, in
-   which the factor is recoded. The last density words are added at ``X + 4``;
-   ``frc_valid`` rises at ``X + 4`` and the force bank writes at ``X + 6``. The
-   entry is free from ``X + 3`` (density) or ``X + 2`` (force).
+   pair. In that cycle ``lane_dispatch`` pushes the pair's home atom into the
+   lane's atom order. ``screen_unit`` delivers ``S`` at exactly
+   ``t_last + 14``, and for a pair without triplets a 14-cycle delay line in
+   ``lane_dispatch`` delivers the factor 1 (``24'h800000``) at ``c + 14``.
+   Both reach the lane's factor order with the index of the pair's entry,
+   which is known by then because a pair starts at most 6 cycles after its
+   commit.
+6. The back end takes the head of the factor order at X, one pair every 3
+   cycles (density) or 2 cycles (force). X is its first cycle, in which the
+   factor is recoded. A factor that reaches an empty factor order in cycle X
+   is recoded in that cycle. The last density words are added at ``X + 4``;
+   ``frc_valid`` rises at ``X + 4`` and the force bank writes at ``X + 6``.
+   The entry is free from ``X + 3`` (density) or ``X + 2`` (force).
+
+.. list-table:: Entry writes and back-end reads, in cycles from ``prep_start`` (s) and X
+   :header-rows: 1
+
+   * - pass
+     - front end writes
+     - back end reads
+     - earliest X
+   * - density
+     - six words a cycle in ascending k, words 0 to 5 in cycle s + 12 up to
+       words 18 to 23 in cycle s + 15
+     - words 0 to 7 at X, 8 to 15 at X + 1, 16 to 23 at X + 2
+     - s + 14
+   * - force
+     - ``V_x`` in cycle s + 15, ``V_y`` in s + 16, ``V_z`` in s + 17
+     - ``V_x`` and ``V_y`` at X, ``V_z`` at X + 1
+     - s + 17
+
+A word written in cycle w can be read from cycle w + 1. There is no bypass
+from the front end's write data to the back end, so X is at least one cycle
+after the write of each item read at X (words 0 to 7 are written by s + 13,
+``V_y`` in s + 16, ``V_z`` in s + 17 for X + 1). This sets ``R`` = 14 and 17 in
+the specification. The front end may write the density words in another order
+if every word read at X + h is written by s + 13 + h.
 
 The commit rule. ``lane_dispatch`` commits a pair in cycle t only when its X
 will be at most ``t + 20`` (density) or ``t + 22`` (force), so the latencies
-stay within 24 and 28 cycles. It keeps, for each lane, the cycle at which the
-back end will have finished every committed pair (a down-counter), the start
-cycle of every started pair not yet through the back end, and the lane's next
-start for a pair not yet started. The ready registers see these terms formed
-for a cycle with and without a last triplet, as before, and the late tag
-compare only selects between them.
+stay within 24 and 28 cycles. A pair committed after its start has
+``X = max(s + R, t + 14, X_prev + B)``. A pair committed before it starts must
+start by ``t + 6`` (density) or ``t + 5`` (force), so at most two committed
+pairs are not yet started at L = 1, since starts are four cycles apart. The
+dispatch keeps, per lane:
+
+- for each of the four entries, its release cycle (``X + 3`` or ``X + 2``), or
+  a flag that it is held by a pair not yet committed;
+- X of the last committed pair;
+- for each committed pair not yet started, its projected start;
+- in the force pass, for each coefficient buffer, its atom, the cycle its rows
+  land and the last start that used it.
+
+From these the start logic and the commit check form the same projection,
+each start in the first frame slot at which an entry is free 12 cycles later
+and the pair's rows have landed. An unstarted candidate can commit only if it
+starts within 6 (density) or 5 (force) cycles, which holds at most two frame
+slots, so the projection covers at most two starts: the candidate and one
+unstarted pair ahead of it. With more unstarted pairs ahead the candidate is
+not committed. The ready registers form the terms of
+cycle t in cycle t - 1, for each outcome of cycle t - 1 (a start, a commit by
+a last triplet, a pair taken), and the beats taken in t - 1 only select among
+them. ``tests/unit/synthesize dispatch`` times this logic before the RTL is
+frozen again.
 
 The trip_ready rule. ``trip_ready`` (a register) is high in a cycle when a pair
-is in screening and it could be committed in that cycle, or when the triplet at
-the port waited a cycle without the last flag. A last triplet waits at most
-three cycles: every earlier pair of the lane is committed, so neither the
-back end's finish nor the pair's start moves later while it waits.
+is in screening and it could be committed in that cycle, or when the triplet
+at the port waited a cycle without the last flag, except in a cycle in which a
+pair without triplets goes first (see below). A waiting command at the pair
+port does not lower it. A last triplet waits at most 3 cycles on the workload
+case and 5 in the schedule model's burst sequences, since every earlier pair
+of the lane is committed and only pairs without triplets of the same atom can
+go ahead of it.
 
 Pair port. ``pair_ready`` (a register) judges each beat of a pass once it has
-waited a cycle at the port, so a pair beat takes two cycles there. A pair with
-triplets is taken while fewer than four are queued for screening. A pair
-without triplets is taken when it could be committed, no last triplet is taken
-or waits at the port in that cycle (so its factor never meets a screening
-factor at the lane, and it never delays a waiting last triplet), and the
-oldest pair not yet committed, if any, has its home atom. Its factor may then
-reach the lane before those of older pairs of the same atom, which add into
-the same density set and home sum.
+waited a cycle at the port, so a pair beat takes two cycles there. A beat to
+be discarded is taken then, whatever the lane terms. A pair with triplets is
+taken while fewer than four are queued for screening. A pair without triplets
+is taken in cycle t when it could be committed in t and the oldest pair not
+yet committed, if any, has its home atom. If the triplet at the port in
+t - 1 was not taken and has no last flag, the triplet is taken in t too.
+Otherwise ``trip_ready`` is held low in t, because a triplet that first shows
+up in t could be the last one of the pair in screening, and a second commit in
+t would give the later of the two factors an X 3 cycles late. A triplet that
+waits while no pair is in screening never holds back a pair without triplets.
+The factor of such a pair may reach the lane before those of older pairs of
+the same atom, which add into the same density set and home sum.
+
+Records. ``lane_dispatch`` keeps a record for each taken pair until the pair
+has both started and entered screening (or, without triplets, started). At
+L = 1 that is at most seven: four pairs with triplets waiting for screening,
+the pair in screening, and two committed pairs not yet started. The schedule
+model reaches six.
 
 Entries. A lane has four result entries. The start rule counts, at 12 cycles
 after the would-be start, the entries of earlier pairs still in use; a pair not
@@ -100,6 +156,21 @@ yet committed counts as in use until its back end is done. So the lane is
 never short of an entry, and at most four pairs can be started ahead of their
 triplets. In the force pass a started pair also needs its coefficient buffer
 for 12 cycles, as before.
+
+Factor and atom orders. Factors reach the lane at ``c + 14``, and commits never
+coincide, so at most one factor arrives in a cycle. A factor waits in the
+order until its X, at most ``c + 20`` (density) or ``c + 22`` (force), and
+back-end pairs are 3 or 2 cycles apart. At the start of a cycle the order
+therefore holds at most two factors in the density pass and four in the force
+pass, one of which leaves in a cycle in which a fifth arrives. The factor order
+has four places and accepts a push into the full list in a cycle with a pop.
+The atom order holds the home atom of every committed pair from its commit to
+its X. In the density pass their X values lie within the next 20 cycles, 3
+apart, which allows seven. In the force pass at most four of them hold an
+entry, and the others started in the last 12 cycles or start within the next
+5, at most four more, which allows eight. The atom order has eight places.
+The schedule model reaches three factors (density) and five (force, with a
+pop), and seven and eight atoms.
 
 Atom changes. With L of 2 or more, a pair that would make its lane close a
 density set completes only when the lane has no closed set and no other such
@@ -188,16 +259,26 @@ Parameter ``LANE``. Instance ``g_lane[n].u_lane`` in ``meam_tile``.
    * - ``tbl_rdata[255:0]``
      - in
      - row, exactly two cycles after ``tbl_req``
+   * - ``commit_valid, commit_home[6:0]``
+     - in
+     - home atom of a pair committed in this cycle, in commit order; the lane keeps
+       up to eight in its atom order
    * - ``factor_valid, factor[23:0], factor_entry[1:0]``
      - in
      - ``S`` of a committed pair and its entry, in commit order; the lane keeps
-       up to four in its factor order
+       up to four in its factor order and accepts a push into the full list in
+       a cycle with a pop
    * - ``flush``
      - in
-     - one-cycle pulse after the pass's last pair has finished: close the open set or home sum
+     - one-cycle pulse that closes the open set or home sum, once a command
+       waits at the head of the pair stream, every taken pair is committed, the
+       atom order, the factor order, the delay line and all four entries are
+       empty and the back end is idle
    * - ``acc_valid, acc_home[6:0], acc_data[767:0], acc_ready``
      - out/in
-     - closed density set, word k at bits 32k+31:32k; the lane has two sets and closes one when a pair of another home atom reaches its accumulators, or on ``flush``
+     - closed density set, word k at bits 32k+31:32k; the lane has two sets,
+       and a set closes in the cycle after the last add of its last pair, when
+       the next back-end pair has another home atom, or after ``flush``
    * - ``open_valid, open_home[6:0], busy``
      - out
      - the open set's atom, and whether any pair is in the lane
@@ -212,18 +293,27 @@ Parameter ``LANE``. Instance ``g_lane[n].u_lane`` in ``meam_tile``.
      - probe: pulse in the cycle the pair's last density words are added
 
 Latency inside the lane. The front end runs at fixed offsets from
-``prep_start`` and never waits. The back end's first cycle X for a pair is the
-later of its entry's readiness (``prep_start + 13``, force ``+ 15``), its
-factor's arrival and the end of the previous back-end pair. ``acc_done``
+``prep_start`` and never waits. The back end's first cycle X for a pair is the later of its entry's
+readiness (``prep_start + 14``, force ``+ 17``), its factor's arrival and the
+end of the previous back-end pair. ``acc_done``
 pulses at ``X + 4`` and ``frc_valid`` rises at ``X + 4``, and ``lane_dispatch``
 keeps X within the limits. A closed set must be taken (``acc_ready``) before
 the lane needs a third set. The commit unit does so at L = 1, and the
 dispatch's rule for atom changes ensures it at larger L.
 
-The back end compares a density pair's atom with the open set in the cycle
-before X and registers the result, which is used at X. Back-end pairs are at
-least 3 cycles apart, so neither the open set nor the pair's atom changes in
-between. The accumulators are never cleared. The additions of a pair that
+The back end compares the head of the atom order with the open set's atom in
+the cycle before X and registers the result, which is used at X. The head is
+pushed at the commit, at least 14 cycles before X, so it is there even when
+the factor arrives only at X. Back-end pairs are at least 3 cycles apart, so
+neither the open set nor the head changes in between. Each add carries the
+set it goes to, taken at X. A pair at X adds its words at ``X + 2`` to
+``X + 4``, and the next pair at ``X + 3`` or later adds from ``X + 5``, so the
+adds of two pairs never overlap. When the next pair has another home atom, its
+adds go to the other set, and the old set closes (``acc_valid``) at
+``X + 5`` of its last pair at the earliest. At L = 1 the commit takes a closed
+set at once and writes it in two cycles, so the set is free again at
+``X + 7``, before the pair after next can need it at ``X + 8`` or later, and
+two sets suffice. In the force pass the home sum closes in the same way. The accumulators are never cleared. The additions of a pair that
 opens a set take zero in place of the words held, so a set is complete only
 after the additions of its first pair. Eight multipliers take eight words each
 in the three back-end cycles of a density pair, and each owns a chain of three
@@ -255,19 +345,27 @@ the macro, so data arrive two cycles after the request.
 lane_dispatch
 ~~~~~~~~~~~~~
 
-Decodes beats, assigns lanes, keeps the pair queue, the pair in screening and
+Decodes beats, assigns lanes, keeps the pair records (seven at L = 1, see
+Pair life in the lane), the pair in screening and
 each lane's pairs that are committed but not started, applies the commit rule,
 starts pairs in their lanes by the start rule, and routes factors from
 ``screen_unit`` and from its own delay line for pairs without triplets to the
-lanes, with the entry of each. A queue place is kept until its pair has both
+lanes, with the entry of each, and pushes each committed pair's home atom to
+its lane. A record is kept until its pair has both
 started and entered screening, and the lane start reads the oldest unstarted
 pair from the queue or the waiting places. In the force pass it fetches each
 home atom's 24 coefficients from the density banks into one of two buffers. A
-pair not yet started goes into screening once a buffer holds or fetches its
-atom, and a pair starts only when its rows have landed, five cycles after the
-fetch starts. A buffer is refilled only after every pair that
-uses it has started and 12 cycles have passed, so with two buffers an atom with
-a single pair costs a frame. Command beats go to ``tile_ctrl``, which decides
+pair beat with triplets is taken without a buffer. A pair not yet started goes
+into screening once a buffer holds or fetches its atom, and a pair starts only
+when its rows have landed, five cycles after the fetch starts. A buffer's
+refetch starts only after every taken pair that uses it has started and 7
+cycles have passed since the last of those starts, so its new rows land 12
+cycles after that start and the buffer stays stable for the 12 cycles in which
+the lane reads it. With two buffers an atom with a single pair then costs a
+frame: with single-pair atoms A, B and C on an idle lane, A starts at s, B at
+s + 4, and C's rows land at s + 12, where C starts. When no taken pair needs a
+fetch, a free buffer that is not the newest prefetches the atom after the
+newest buffer's atom. Command beats go to ``tile_ctrl``, which decides
 when they are taken.
 
 The oldest queued pair is held in registers. In a pass ``pair_ready`` rises

@@ -4,9 +4,9 @@ import sys
 from pathlib import Path
 
 try:
-    from .beats import KIND_PAIR, unpack_pair, unpack_triplet
+    from .beats import KIND_COMMAND, KIND_PAIR, OP_ATOM_PHASE, OP_DRAIN, OP_STEP_START, unpack_pair, unpack_triplet
 except ImportError:
-    from beats import KIND_PAIR, unpack_pair, unpack_triplet
+    from beats import KIND_COMMAND, KIND_PAIR, OP_ATOM_PHASE, OP_DRAIN, OP_STEP_START, unpack_pair, unpack_triplet
 
 ROOT = Path(__file__).resolve().parent.parent
 FRAME = 4
@@ -16,6 +16,7 @@ ROWS_DELAY = 5              # coefficient fetch to rows landed
 REFILL_HOLD = 7             # last start using a coefficient buffer to its refetch
 LOOKAHEAD = 64              # frames a predicted start may lie ahead
 ENTRY_OFFSET = 12           # lane start to the first word written into the pair's entry
+FINISH = {0: 4, 1: 6}       # first back-end cycle to the last density add or the force-bank write
 
 
 class CaseError(Exception):
@@ -48,10 +49,29 @@ def case_passes(folder):
     trips = [unpack_triplet(beat) for beat in read_hex(folder / "trips.hex")]
     passes = []
     current = None
+    step = None
+    phase = None
+    discards = 0
     next_trip = 0
     for beat in pairs:
         if beat["kind"] != KIND_PAIR:
+            if beat["kind"] == KIND_COMMAND and beat["op"] == OP_STEP_START:
+                step = beat["step"]
+                phase = 0
+            elif beat["kind"] == KIND_COMMAND and beat["op"] == OP_ATOM_PHASE:
+                phase = 1
+            elif beat["kind"] == KIND_COMMAND and beat["op"] == OP_DRAIN:
+                phase = None
+            if current is not None:
+                current.discards.append(discards)
+            discards = 0
             current = None
+            continue
+        if step is not None and (beat["step"] != step or phase is None or beat["pass"] != phase):
+            if not beat["none"]:
+                raise CaseError(f"{folder}: a discarded pair beat of tag {beat['tag']} has triplets, "
+                                "and stale triplets are not modeled")
+            discards += 1
             continue
         if current is None:
             current = Pass(f"case pass {len(passes)}", beat["pass"])
@@ -66,6 +86,10 @@ def case_passes(folder):
                 break
         current.counts.append(count)
         current.homes.append(beat["home"])
+        current.discards.append(discards)
+        discards = 0
+    if current is not None:
+        current.discards.append(discards)
     if next_trip != len(trips):
         raise CaseError(f"{folder}: {len(trips) - next_trip} triplet beats belong to no pair")
     if not passes:
@@ -74,11 +98,15 @@ def case_passes(folder):
 
 
 class Pass:
-    def __init__(self, title, force, counts=None, homes=None):
+    """Pairs of one pass. discards[k] counts the discarded beats in front of pair k,
+    and the last item those in front of the command that ends the pass."""
+
+    def __init__(self, title, force, counts=None, homes=None, discards=None):
         self.title = title
         self.force = force
         self.counts = counts or []
         self.homes = homes or []
+        self.discards = discards or []
 
 
 def burst_pass(title, force, light_first, light_counts):
@@ -91,10 +119,17 @@ def burst_pass(title, force, light_first, light_counts):
     return Pass(title, force, counts, [k // 14 for k in range(len(counts))])
 
 
+def discard_pass(title, force):
+    """Light and heavy pairs with a discarded beat in front of every third pair."""
+    one_pass = burst_pass(title, force, False, [0, 1])
+    one_pass.discards = [1 if k % 3 == 0 else 0 for k in range(len(one_pass.counts))] + [1]
+    return one_pass
+
+
 # DESIGNS
 
 class Design:
-    def __init__(self, name, ahead, every, offset, slack, entries=None, overtake=False):
+    def __init__(self, name, ahead, every, offset, slack, entries=None, overtake=False, pair_first=False):
         self.name = name
         self.ahead = ahead          # the lane may start a pair before its last triplet
         self.every = every          # back-end cycles per pair
@@ -103,6 +138,7 @@ class Design:
         self.entries = entries      # result entries of a lane
         self.overtake = overtake    # a pair without triplets may pass waiting pairs of its home atom
         self.queue = 4              # pair beats taken and not yet screened, at most
+        self.pair_first = pair_first  # a pair without triplets goes ahead of a triplet that may be last
 
 
 def designs(force):
@@ -116,9 +152,11 @@ def designs(force):
         Design("shorter path, window 11, 3 places", False, 4, 13, 24),
     ]
     # Ahead starts with result entries. Density: the last words at X + every + 1.
-    # Force: V from offset 15, the force-bank write at X + every + 4. A back end
-    # of 4 cycles keeps the present lane's offsets.
-    offset = 15 if force else 13
+    # Force: the force-bank write at X + every + 4. The back end reads an entry
+    # no earlier than the cycle after the front end writes the words it needs,
+    # from offset 14 (density) or 17 (force, V_z written at 17 and read at X + 1).
+    # A back end of 4 cycles keeps the present lane's offsets.
+    offset = 17 if force else 14
 
     def slack(every):
         return 28 - every - 4 if force else 24 - every - 1
@@ -128,6 +166,10 @@ def designs(force):
     table.append(Design("ahead, back end 3, 4 entries", True, 3, offset, slack(3), 4, True))
     table.append(Design("ahead, back end 3 and 2, 4 entries", True, 2 if force else 3, offset,
                         slack(2 if force else 3), 4, True))
+    # The chosen design. With registered ready outputs a pair without triplets
+    # goes ahead of a triplet that may be the last one.
+    table.append(Design("ahead, back end 3 and 2, 4 entries, pair first", True, 2 if force else 3, offset,
+                        slack(2 if force else 3), 4, True, True))
     table.append(Design("ahead, back end 3 and 2, 3 entries", True, 2 if force else 3, offset,
                         slack(2 if force else 3), 3, True))
     table.append(Design("ahead, back end 2, 4 entries", True, 2, offset, slack(2), 4, True))
@@ -157,13 +199,18 @@ class Schedule:
         self.screen_taken = 0
         self.next_screen = 0
         self.next_start = 0
-        self.waited = False
         self.buffers = []               # coefficient buffers of the force pass: atom, fetch, last start
         self.fetch_at = None
         self.offered = {}               # a pair beat judged in this cycle
         self.entries_most = 0
         self.wait_most = {"last triplet": 0, "other triplet": 0, "pair": 0, "pair without triplets": 0}
         self.trip_offered = 0
+        self.trip_waiting = False       # a triplet offered in the previous cycle and not taken
+        self.trip_waiting_last = False  # and it carries the last flag
+        self.discards = one_pass.discards
+        self.most = {"committed, not started": 0, "dispatch records": 0, "atom order": 0,
+                     "factor order": 0, "held factors": 0}
+        self.command_wait = None
         self.first_beat = None
         self.last_beat = None
 
@@ -286,11 +333,12 @@ class Schedule:
             previous = begin
         return begins[k] <= t + design.slack
 
-    def none_ok(self, k, t, last_now):
+    def none_ok(self, k, t, trip_ready):
+        """pair_ready for a pair without triplets, formed in cycle t - 1 for cycle t.
+        A triplet that first shows up in cycle t cannot be seen, so the pair is
+        judged only when trip_ready is low or the waiting triplet has no last flag."""
         design = self.design
-        if last_now:
-            return False
-        if self.screen is not None and self.screen_taken == self.counts[self.screen] - 1 and self.screen_from <= t:
+        if trip_ready and not (self.trip_waiting and not self.trip_waiting_last):
             return False
         oldest = self.screen if self.screen is not None else (self.next_screen if self.next_screen < k else None)
         if oldest is not None:
@@ -315,12 +363,31 @@ class Schedule:
         while self.next_screen < self.port and self.counts[self.next_screen] == 0:
             self.next_screen += 1
 
+    def lane_idle(self, t):
+        """Every pair committed and through the back end: the command at the port may go."""
+        if self.applied < len(self.counts):
+            return False
+        return not self.commits or t > self.begin[self.commits[-1]] + FINISH[self.force]
+
+    def trip_at_port(self):
+        """The pair and the place of the triplet at the port, the source never running dry."""
+        k = self.screen if self.screen is not None else self.next_screen
+        taken = self.screen_taken if self.screen is not None else 0
+        while k < len(self.counts) and self.counts[k] == 0:
+            k += 1
+            taken = 0
+        if k >= len(self.counts):
+            return None, False
+        return k, taken == self.counts[k] - 1
+
     def run(self):
         design = self.design
         counts = self.counts
         size = len(counts)
+        discards = list(self.discards) if self.discards else [0] * (size + 1)
+        command_taken = None
         t = 0
-        while self.applied < size:
+        while command_taken is None:
             if t > 40 * size + 1000:
                 raise RuntimeError(f"{design.name}: no progress")
             if self.force:
@@ -341,40 +408,69 @@ class Schedule:
             self.entries_most = max(self.entries_most, in_use)
             if design.entries is not None and in_use > design.entries:
                 raise RuntimeError(f"{design.name}: {in_use} entries in use at cycle {t}")
+            self.count_records(t)
 
-            # triplet port
-            last_now = False
+            # READY REGISTERS, formed in t - 1 from the state of cycle t
+
+            trip_ready = False
             if self.screen is not None and self.screen_from <= t:
-                k = self.screen
-                is_last = self.screen_taken == counts[k] - 1
-                taken = self.waited or self.fits(k, t)
-                if taken:
-                    kind = "last triplet" if is_last else "other triplet"
-                    self.wait_most[kind] = max(self.wait_most[kind], t - max(self.trip_offered, self.screen_from))
-                    self.trip_offered = t + 1
-                    self.screen_taken += 1
-                    self.note_beat(t)
-                    if is_last:
-                        last_now = True
-                        self.screen = None
-                        self.next_screen = k + 1
-                        self.commit(k, t)
-                self.waited = not taken and not is_last
-            else:
-                pending = self.next_screen
-                while pending < size and counts[pending] == 0:
-                    pending += 1
-                self.waited = pending < size and counts[pending] > 1
+                trip_ready = (self.trip_waiting and not self.trip_waiting_last) or self.fits(self.screen, t)
 
-            # pair port: a beat is judged once it has waited a cycle
-            if self.port < size and t >= self.port_since + 1:
-                k = self.port
-                if counts[k] == 0:
-                    ok = self.none_ok(k, t, last_now or (not design.overtake and self.screen is not None))
+            pair_ready = False
+            port_item = None
+            if t >= self.port_since + 1:
+                if discards[self.port] > 0:
+                    # a discarded beat never reaches a lane and is taken after its waiting cycle
+                    port_item = "discard"
+                    pair_ready = True
+                elif self.port < size:
+                    k = self.port
+                    port_item = k
+                    if counts[k] == 0:
+                        if design.pair_first and trip_ready and not (self.trip_waiting and not self.trip_waiting_last):
+                            pair_ready = self.none_ok(k, t, False)
+                            if pair_ready:
+                                trip_ready = False
+                        else:
+                            pair_ready = self.none_ok(k, t, trip_ready or (not design.overtake and self.screen is not None))
+                    else:
+                        queued = sum(1 for j in range(self.next_screen, self.port) if counts[j] > 0 and j != self.screen)
+                        pair_ready = queued < design.queue
                 else:
-                    queued = sum(1 for j in range(self.next_screen, self.port) if counts[j] > 0 and j != self.screen)
-                    ok = queued < design.queue
-                if ok:
+                    # the command at the end of the pass; trip_ready does not depend on it
+                    port_item = "command"
+                    pair_ready = self.lane_idle(t)
+
+            # TRANSFERS IN CYCLE t
+
+            commits_now = 0
+            offered, is_last = self.trip_at_port()
+            taken = False
+            if offered is not None and trip_ready:
+                assert offered == self.screen
+                k = self.screen
+                taken = True
+                kind = "last triplet" if is_last else "other triplet"
+                self.wait_most[kind] = max(self.wait_most[kind], t - max(self.trip_offered, self.screen_from))
+                self.trip_offered = t + 1
+                self.screen_taken += 1
+                self.note_beat(t)
+                if is_last:
+                    self.screen = None
+                    self.next_screen = k + 1
+                    self.commit(k, t)
+                    commits_now += 1
+            self.trip_waiting = offered is not None and not taken
+            self.trip_waiting_last = self.trip_waiting and is_last
+
+            if pair_ready:
+                if port_item == "discard":
+                    discards[self.port] -= 1
+                    self.port_since = t + 1
+                elif port_item == "command":
+                    command_taken = t
+                else:
+                    k = port_item
                     kind = "pair" if counts[k] else "pair without triplets"
                     self.wait_most[kind] = max(self.wait_most[kind], t - self.port_since)
                     self.taken[k] = t
@@ -383,6 +479,9 @@ class Schedule:
                     self.port_since = t + 1
                     if counts[k] == 0:
                         self.commit(k, t)
+                        commits_now += 1
+            if commits_now > 1:
+                raise RuntimeError(f"{design.name}: two pairs committed in cycle {t}")
 
             # screening takes the next pair with triplets, in the force pass
             # once it has started or a fetch of its coefficients has
@@ -396,7 +495,26 @@ class Schedule:
                 self.screen_from = t + 1
                 self.screen_taken = 0
             t += 1
+        self.command_wait = command_taken - max(self.last)
         return self
+
+    def count_records(self, t):
+        """Dispatch records, the lane's atom order and its factor order in cycle t."""
+        committed_unstarted = sum(1 for k in range(self.next_start, self.port) if self.last[k] is not None)
+        records = 0
+        for k in range(min(self.next_start, self.next_screen), self.port):
+            screened = k < self.next_screen or k == self.screen
+            if self.start[k] is None or (self.counts[k] > 0 and not screened):
+                records += 1
+        self.most["committed, not started"] = max(self.most["committed, not started"], committed_unstarted)
+        self.most["dispatch records"] = max(self.most["dispatch records"], records)
+        recent = self.commits[max(0, self.applied - 16):]
+        pending = [k for k in recent if self.begin[k] is None or self.begin[k] >= t]
+        self.most["atom order"] = max(self.most["atom order"], sum(1 for k in pending if self.last[k] < t))
+        held = sum(1 for k in pending if self.last[k] + FACTOR_DELAY < t)
+        arriving = sum(1 for k in pending if self.last[k] + FACTOR_DELAY == t)
+        self.most["factor order"] = max(self.most["factor order"], held + arriving)
+        self.most["held factors"] = max(self.most["held factors"], held)
 
     def rate(self):
         cycles = self.last_beat - self.first_beat + 1
@@ -404,9 +522,18 @@ class Schedule:
 
 
 def worst(design, one_pass, phases):
-    """The run of the lowest rate over the given frame phases."""
+    """The run of the lowest rate over the given frame phases, with the largest
+    counts and waits of all of them."""
     runs = [Schedule(design, one_pass, slot).run() for slot in phases]
-    return min(runs, key=lambda run: run.rate()[0])
+    low = min(runs, key=lambda run: run.rate()[0])
+    for run in runs:
+        for name, value in run.most.items():
+            low.most[name] = max(low.most[name], value)
+        for name, value in run.wait_most.items():
+            low.wait_most[name] = max(low.wait_most[name], value)
+        low.entries_most = max(low.entries_most, run.entries_most)
+        low.command_wait = max(low.command_wait, run.command_wait)
+    return low
 
 
 def lone_pair_wait(design, force):
@@ -432,6 +559,7 @@ def main():
         passes.append(burst_pass(f"burst 0 and 1 then 8, {name}", force, True, [0, 1]))
         passes.append(burst_pass(f"burst 8 then 1, {name}", force, False, [1]))
         passes.append(burst_pass(f"burst 1 then 8, {name}", force, True, [1]))
+        passes.append(discard_pass(f"burst 8 then 0 and 1 with discarded beats, {name}", force))
 
     lowest = {}
     for number, one_pass in enumerate(passes):
@@ -444,7 +572,11 @@ def main():
             run = worst(design, one_pass, phases)
             value, cycles = run.rate()
             waits = " ".join(f"{wait}" for wait in run.wait_most.values())
-            print(f"  {design.name:44s} C {cycles:5d} {value:7.2f} %  entries {run.entries_most}  waits {waits}")
+            most = run.most
+            print(f"  {design.name:52s} C {cycles:5d} {value:7.2f} %  entries {run.entries_most}  waits {waits}"
+                  f"  records {most['dispatch records']} unstarted {most['committed, not started']}"
+                  f"  atoms {most['atom order']} factors {most['factor order']} held {most['held factors']}"
+                  f"  command {run.command_wait}")
             if number < case_count:
                 lowest[design.name] = min(lowest.get(design.name, 1000.0), value)
 
@@ -452,7 +584,7 @@ def main():
     for density_design, force_design in zip(designs(0), designs(1)):
         if density_design.name in lowest:
             lone = (lone_pair_wait(density_design, 0), lone_pair_wait(force_design, 1))
-            print(f"  {density_design.name:44s} {lowest[density_design.name]:7.2f} %  {lone[0]} and {lone[1]} cycles")
+            print(f"  {density_design.name:52s} {lowest[density_design.name]:7.2f} %  {lone[0]} and {lone[1]} cycles")
     return 0
 
 
