@@ -191,9 +191,61 @@ AHB-Lite slave
 
 The slave takes NONSEQ and SEQ transfers with ``ahb_hsel`` and ``ahb_hready``
 high. IDLE and BUSY get a zero-wait OKAY. Every transfer that is taken is
-carried to the core clock by a request/acknowledge handshake, so it completes
-with ``ahb_hreadyout`` low for a few cycles (about 4 to 6 clk_fab cycles). An
-ERROR takes the usual two cycles, with ``ahb_hreadyout`` low in the first.
+carried to the core clock by a four-phase request/acknowledge handshake, so it
+completes with ``ahb_hreadyout`` low for 4 to 13 clk_fab cycles, as in the
+table below. An ERROR takes the usual two cycles, with ``ahb_hreadyout`` low in
+the first.
+
+The number of cycles with ``ahb_hreadyout`` low is set by the following.
+
+- The request passes two clk_core flops and the acknowledge two clk_fab flops.
+  Where the clk_core edges fall between the clk_fab edges changes from one
+  transfer to the next (by about 1 ps every 8 ns at the specified periods), and
+  moves a count by up to one cycle.
+- The addressed unit answers in a fixed number of clk_core cycles, except the
+  radial table. Its host accesses wait for slot 3 of the four-cycle frame, and
+  a write waits for it twice, once to read the row and once to write it back.
+- A write starts its request one cycle later than a read, once its data phase
+  has begun.
+- A transfer taken in the cycle in which the previous one completes starts its
+  request only after the previous handshake has returned to idle. This adds 2
+  or 3 cycles to a read and 1 or 2 to a write, and gives the upper end of each
+  OKAY range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address space
+     - read
+     - write
+   * - registers
+     - 4 to 8
+     - 5 to 8
+   * - radial table
+     - 7 to 12
+     - 9 to 13
+   * - embedding table
+     - 7 to 10
+     - 8 to 10
+   * - derivative bank, density banks
+     - 7 to 10
+     - ERROR, 1
+   * - ERROR from the core (a held access while ``STATUS.held`` is 0)
+     - 5 to 6
+     - 6 to 7
+   * - ERROR from the slave (HSIZE, alignment, unmapped, read-only)
+     - 1
+     - 1
+
+The counts are clk_fab cycles at clk_core 889 ps and clk_fab 2 ns, for
+transfers that meet no reset, and include the first cycle of an ERROR. A pass
+never lengthens a memory-window transfer. While a pass or the atom phase runs,
+``STATUS.held`` is 0, so the transfer gets ERROR from the core without reaching
+the memory, and the lane reads, commit writes and coefficient fetches that
+share the memory ports never meet a host access. The counts were measured with
+the main testbench over 80 seeds of its ``ahb`` run and four seeds of each
+other run, and every run holds each transfer to the upper end of its range
+(MEAM tile verification, section Testbench).
 
 A transfer gets ERROR, with no effect, when
 

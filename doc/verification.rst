@@ -65,7 +65,33 @@ Protocol checks run throughout:
 - from the cycle after a drain command is taken in FORCE until the 256th force
   beat is accepted, no pair beat and no triplet beat may be taken. The bench
   follows the phase from the commands taken, and a core reset returns it to
-  IDLE.
+  IDLE,
+- every AHB transfer taken must complete with ``ahb_hreadyout`` low for no
+  more clk_fab cycles than the interface note gives for its address space
+  (section AHB-Lite slave): 8 for the registers, 13 for the radial table, 10
+  for the embedding table, the derivative bank and the density banks, and 1
+  for an address that the slave refuses. Transfers that meet a reset of either
+  domain, or are taken within 8 clk_fab cycles after one, are judged by the
+  reset expectations instead.
+
+At the end of every run the bench prints, for each address space, direction
+and response, the range of cycles with ``ahb_hreadyout`` low that it saw
+(lines ``AHB waits, ...``).
+
+The wait check failed on a slow slave. With
+``tests/cases/checks/density_commit_late_ack.patch`` applied to a scratch
+copy, the density banks answer a host read three clk_core cycles late and the
+``ahb`` run (seed 5) fails on 5,925 of its 6,144 density-bank reads:
+
+.. code-block:: text
+
+   FAIL core cycle 129534 (115155.723 ns): density banks read, OKAY: hreadyout low for 11 clk_fab cycles, more than 10
+   AHB waits, density banks read OKAY: 8 to 11 clk_fab cycles over 6144 transfers
+
+One clk_core cycle of delay is not enough to fail it. The acknowledge is
+sampled on clk_fab, so a density-bank read stays at 7 to 10 cycles with one
+extra clk_core cycle, and the limits of the interface note are exact only at
+the resolution of a clk_fab cycle.
 
 A watchdog ends a run after 1,500,000 clk_core cycles (``+watchdog_cycles``
 changes it), or when no beat and no AHB transfer has moved for 40,000 cycles.
@@ -128,7 +154,8 @@ bench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
        IDLE, BUSY and unselected transfers, every HSIZE but 2, unaligned
        addresses, 20 unmapped addresses, writes to every read-only location,
        held accesses refused without hold (and during a pass) with no effect,
-       configuration writes with random data (unused bits read 0), random
+       configuration writes with random data (unused bits read 0), read back
+       once back to back and once word by word, random
        contents in every table word followed by single-word writes and a full
        readback, a write and a read of the same word back to back, a transfer
        held in its address phase by another slave's HREADY. Then the collisions
@@ -335,7 +362,11 @@ names of RTL signals do not survive the flattening. A monitor bound to
 ``meam_tile_tb`` follows the phase from the commands taken at the pair port,
 as the drain monitor does, and the transfers at the AHB port. A run fails on
 the first probe error, and also when it ends without having judged an idle
-window or a radial-window transfer.
+window or a radial-window transfer. The bench raises ``run_end`` one
+nanosecond before it prints its verdict, and the monitor judges its totals
+then. A run that judged nothing therefore stops with ``$error`` and exit code 1
+before ``BENCH PASS``. An error raised in a final block would come after
+``BENCH PASS``, with exit code 0 under Verilator 5.046.
 
 .. list-table::
    :header-rows: 1
@@ -345,9 +376,10 @@ window or a radial-window transfer.
      - judged
    * - ``+test=ahb +seed=21 +lanes=1``
      - four idle windows (678, 118, 117 and 293 cycles, the first after
-       power-on) and 2,607 radial-window transfers
+       power-on), 1,248 idle cycles in all, and 3,121 radial-window transfers
    * - ``+test=collisions +seed=22 +lanes=1``
-     - one idle window of 95 cycles and 512 radial-window transfers
+     - an idle window of 95 cycles and the end of the run, 171 idle cycles in
+       all, and 1,024 radial-window transfers
 
 Each run takes 2 to 3 s on the RTL. Both runs failed with each of these bad
 inputs in place of its RTL file (the patches apply to a scratch copy of the
@@ -362,6 +394,21 @@ repository with ``patch -p1``):
 
    %Error: tile_probe_monitor.sv:146: Assertion failed in meam_tile_tb.u_probe_monitor.unnamedblk2: radial table macro enabled 4 times for a transfer (write 1, response 0), expected 2
    %Error: gate_probe.sv:8: Assertion failed in meam_tile_tb.dut.u_gate_commit.u_cell.u_probe: root-gated clock edge while the tile is idle
+
+Sign-off's bench check runs only the main bench. The probe bench runs in the
+coverage and mutant checks, and a run that fails there fails the check. With
+``tests/cases/checks/tile_probe_never_idle.patch`` applied to a scratch copy
+(the monitor waits a million cycles before it judges the idle tile, so it
+never does), ``signoff run signoff/meam_tile.toml --only coverage`` fails:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 336 s
+           error run: run test=ahb,seed=21,lanes=1 of meam_tile_tb does not pass: %Error: tile_probe_monitor.sv:172: Assertion failed in meam_tile_tb.u_probe_monitor: probes: the tile was never idle long enough to judge its root clocks
+
+``--only bench`` on the same copy passes all 14 items, since it does not run
+the probe bench. Sign-off reads ``%Error`` anywhere in a run's output, so the
+coverage check also fails this input when the monitor judges in a final block.
 
 These are the faults of the two mutants that survived every run of
 ``meam_tile_tb`` and ``meam_tile_reset_tb`` in the default draw of the sign-off
@@ -507,6 +554,34 @@ matches:
    FAIL core cycle 249174 (221515.643 ns): saturation: derivative bank address 43 reads 00000000fffffffe, expected 00000000ffffffff
 
 The other nine runs of ``meam_tile_tb`` were not run with either module.
+
+
+Control unit test
+-----------------
+
+``tests/unit/ctrl/run`` builds ``meam_tile`` with stand-in lanes, screening
+unit and per-atom unit (``tests/unit/ctrl/stand_in``) around the real control,
+dispatch, commit, force bank, radial table, crossing and AHB slave, and runs
+``tb_stand_in`` at L = 1, 2 and 3 in each of three modes (random gaps, full
+rate, and a core reset in the middle of a step), seeds 1 to 3. The stand-ins
+compute simple exact functions and check their own timing, and the bench
+checks pair starts, latencies of 24 and 28 cycles, every force beat, the
+density banks, the registers and, in modes 0 and 1, the counters. ``make
+unit`` runs it with the other unit tests. All 27 runs pass in about 2 minutes
+with three build jobs (``JOBS=3``).
+
+The test failed on a bad counter. With
+``tests/cases/checks/tile_ctrl_steps_uncounted.patch`` applied to a scratch
+copy, ``COUNT_STEPS`` never counts, and with ``SEEDS=1`` the runs in modes 0
+and 1 fail at every lane count. Mode 2 does not read the counters.
+
+.. code-block:: text
+
+   FAIL cycle 14590: COUNT_STEPS is 0, expected 3
+   ctrl: 3 passed, 6 failed
+
+``tests/unit/ctrl/run_cases.sh`` runs the real units on a case file
+(``run_cases.sh 1 workload``) and is not part of ``make unit``.
 
 
 Unit synthesis

@@ -18,7 +18,8 @@ bind meam_tile_tb tile_probe_monitor u_probe_monitor (
   .ahb_hready   (ahb_hready),
   .ahb_hwrite   (ahb_hwrite),
   .ahb_haddr    (ahb_haddr),
-  .ahb_hresp    (ahb_hresp)
+  .ahb_hresp    (ahb_hresp),
+  .run_end      (run_end)
 );
 
 bind ICGx1_ASAP7_75t_R gate_probe u_probe (

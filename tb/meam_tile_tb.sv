@@ -156,7 +156,16 @@ module meam_tile_tb;
     if (failures == 61) $display("FAIL further failures are counted but not printed");
   endfunction
 
+  // Checkers bound into the bench judge what they gathered when run_end rises,
+  // and get one nanosecond for it before the verdict. A second caller waits
+  // for the first one's verdict.
+  bit run_end = 1'b0;
+
   task automatic finish_run();
+    if (run_end) wait (!run_end);
+    run_end = 1'b1;
+    #1.0;
+    report_waits();
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -498,6 +507,107 @@ module meam_tile_tb;
       ahb_error_first = ahb_hresp && !ahb_hreadyout;
     end
   end
+
+  // AHB WAIT STATES
+  // Each transfer taken is timed from its address phase to the end of its data
+  // phase, in clk_fab cycles with ahb_hreadyout low, by window, direction and
+  // response, and held to the window's maximum. Transfers that meet a reset of
+  // either domain, or follow one within RESET_CLEAR cycles, are left to the
+  // reset runs.
+  localparam int WINDOW_REGISTER = 0;
+  localparam int WINDOW_RADIAL = 1;
+  localparam int WINDOW_EMBED = 2;
+  localparam int WINDOW_DERIV = 3;
+  localparam int WINDOW_DENSITY = 4;
+  localparam int WINDOW_UNMAPPED = 5;
+  localparam int WAIT_LIMIT[6] = '{8, 13, 10, 10, 10, 1};  // interface, AHB-Lite slave
+  localparam int RESET_CLEAR = 8;
+
+  int wait_window = -1;   // window of the transfer in its data phase, -1 for none
+  bit wait_write = 1'b0;
+  bit wait_reset = 1'b0;
+  int wait_cycles = 0;
+  int reset_clear_cycles = 0;
+  int wait_count[6][2][2] = '{default: '{default: '{default: 0}}};  // window, write, ERROR
+  int wait_min[6][2][2] = '{default: '{default: '{default: 0}}};
+  int wait_max[6][2][2] = '{default: '{default: '{default: 0}}};
+
+  function automatic int window_of(logic [15:0] address);
+    case (address[15:12])
+      4'h0: return WINDOW_REGISTER;
+      4'h1: return address[11] ? WINDOW_UNMAPPED : WINDOW_RADIAL;
+      4'h2: return address[11:10] != 2'b00 ? WINDOW_UNMAPPED : WINDOW_EMBED;
+      4'h3: return address[11] ? WINDOW_UNMAPPED : WINDOW_DERIV;
+      4'h4, 4'h5, 4'h6: return WINDOW_DENSITY;
+      default: return WINDOW_UNMAPPED;
+    endcase
+  endfunction
+
+  function automatic string window_name(int window);
+    case (window)
+      WINDOW_REGISTER: return "registers";
+      WINDOW_RADIAL: return "radial table";
+      WINDOW_EMBED: return "embedding table";
+      WINDOW_DERIV: return "derivative bank";
+      WINDOW_DENSITY: return "density banks";
+      default: return "unmapped";
+    endcase
+  endfunction
+
+  function automatic string direction_name(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  always @(posedge clk_fab) begin : ahb_wait_monitor
+    int resp;
+    if (!rst_fab_n || !rst_core_n) begin
+      reset_clear_cycles = 0;
+      wait_reset = 1'b1;
+    end else if (reset_clear_cycles < RESET_CLEAR) begin
+      reset_clear_cycles++;
+    end
+
+    // end of a data phase
+    if (wait_window >= 0 && !rst_fab_n) wait_window = -1;
+    if (wait_window >= 0) begin
+      if (!ahb_hreadyout) wait_cycles++;
+      if (ahb_hready) begin
+        resp = ahb_hresp ? 1 : 0;
+        if (!wait_reset) begin
+          if (wait_count[wait_window][wait_write][resp] == 0 || wait_cycles < wait_min[wait_window][wait_write][resp])
+            wait_min[wait_window][wait_write][resp] = wait_cycles;
+          if (wait_count[wait_window][wait_write][resp] == 0 || wait_cycles > wait_max[wait_window][wait_write][resp])
+            wait_max[wait_window][wait_write][resp] = wait_cycles;
+          wait_count[wait_window][wait_write][resp]++;
+          if (wait_cycles > WAIT_LIMIT[wait_window])
+            fail($sformatf("%s %s, %s: hreadyout low for %0d clk_fab cycles, more than %0d",
+                           window_name(wait_window), direction_name(wait_write), resp_name(resp), wait_cycles, WAIT_LIMIT[wait_window]));
+        end
+        wait_window = -1;
+      end
+    end
+
+    // address phase taken
+    if (rst_fab_n && ahb_hsel && ahb_hready && ahb_htrans[1]) begin
+      wait_window = window_of(ahb_haddr);
+      wait_write = ahb_hwrite;
+      wait_reset = !rst_core_n || reset_clear_cycles < RESET_CLEAR;
+      wait_cycles = 0;
+    end
+  end
+
+  function automatic void report_waits();
+    for (int window = 0; window < 6; window++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int resp = 0; resp < 2; resp++) begin
+          if (wait_count[window][write][resp] > 0)
+            $display("AHB waits, %s %s %s: %0d to %0d clk_fab cycles over %0d transfers", window_name(window), direction_name(write),
+                     resp_name(resp), wait_min[window][write][resp], wait_max[window][write][resp], wait_count[window][write][resp]);
+        end
+      end
+    end
+  endfunction
 
   // AHB MASTER
   typedef struct {
@@ -1721,6 +1831,11 @@ module meam_tile_tb;
       for (int w = 0; w < 9; w++) addresses.push_back(ADDR_WEIGHT + 16'(4 * w));
       foreach (addresses[i]) values.push_back(random_word());
       ahb_write_block(addresses, values);
+      ahb_read_block(addresses, pattern);
+      foreach (addresses[i]) begin
+        data = i < 2 ? 32'h0000_0FFF : 32'h0000_FFFF;
+        if (pattern[i] != (values[i] & data)) fail($sformatf("register %h read back to back: %h, expected %h", addresses[i], pattern[i], values[i] & data));
+      end
       ahb_check(ADDR_CMIN, values[0], 32'h0000_0FFF, "CMIN");
       ahb_check(ADDR_CMIN, 32'd0, 32'hFFFF_F000, "CMIN upper bits");
       ahb_check(ADDR_CRANGE, values[1], 32'h0000_0FFF, "CRANGE");

@@ -16,7 +16,8 @@ module tile_probe_monitor (
   input logic         ahb_hready,
   input logic         ahb_hwrite,
   input logic [15:0]  ahb_haddr,
-  input logic         ahb_hresp
+  input logic         ahb_hresp,
+  input logic         run_end
 );
 
   localparam int PHASE_IDLE = 0;
@@ -163,8 +164,11 @@ module tile_probe_monitor (
     end
   end
 
-  // A check that judged nothing has not run.
-  final begin
+  // A check that judged nothing has not run. It is judged before the bench's
+  // verdict, because an error in a final block comes after BENCH PASS and
+  // leaves the exit code at 0.
+  always @(posedge run_end) begin
+    $display("probes: %0d idle clk_core cycles and %0d radial-table transfers judged", idle_total, radial_judged);
     if (idle_total == 0) $error("probes: the tile was never idle long enough to judge its root clocks");
     if (radial_judged == 0) $error("probes: no host transfer of the radial table was judged");
   end

@@ -3,13 +3,13 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 lanes=${1:-2}
 mode=${2:-0}
-shift 2 || true
+if [ $# -ge 2 ]; then shift 2; else shift $#; fi
 seeds=${*:-1}
 build=$root/build/ctrl/stand_in_L${lanes}_M${mode}
 here=$root/tests/unit/ctrl
 
 mkdir -p "$build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
   -GL=$lanes -GMODE=$mode --top-module tb_stand_in -Mdir "$build" -o sim \
   "$here/stand_in/stand_in_pkg.sv" \
   "$root/tests/models/ICGx1_ASAP7_75t_R.sv" \
@@ -25,7 +25,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 
 status=0
 for seed in $seeds; do
-  "$build/sim" +verilator+seed+$seed +seed=$seed > "$build/run_$seed.log" 2>&1 || true
+  timeout 600 "$build/sim" +verilator+seed+$seed +seed=$seed > "$build/run_$seed.log" 2>&1 || true
   grep -E "^(PASS|FAIL)" "$build/run_$seed.log" | tail -1
   grep -q "^PASS" "$build/run_$seed.log" || status=1
 done

@@ -538,16 +538,8 @@ module tb_stand_in;
       if (dut.u_bank.s2_valid) $display("cycle %0d bank write atom %0d sum %h", cycle, dut.u_bank.s2_atom, dut.u_bank.s2_sum);
       if (dut.u_bank.s0_valid) $display("cycle %0d bank read atom %0d add %h grant %b held %b", cycle, dut.u_bank.s0_atom, dut.u_bank.s0_data, dut.u_bank.grant, dut.u_bank.held_valid);
       if (dut.flush) $display("cycle %0d flush", cycle);
-      if (dut.u_dispatch.scr_pair_load | dut.u_dispatch.scr_trip_valid | (|dut.prep_start) | (dut.u_dispatch.wait_count[0] != 2'd0))
-        $display("cycle %0d load %b none %b trip %b last %b wait %b start %b frame %0d screen %b lane %0d", cycle,
-                 dut.u_dispatch.scr_pair_load, dut.u_dispatch.scr_pair_none, dut.u_dispatch.scr_trip_valid,
-                 dut.u_dispatch.scr_trip_last, dut.u_dispatch.wait_count[0], dut.prep_start, dut.frame,
-                 dut.u_dispatch.screen_valid, dut.u_dispatch.screen_lane);
+      if (|dut.prep_start) $display("cycle %0d start %b frame %0d", cycle, dut.prep_start, dut.frame);
       if (dut.drain_start) $display("cycle %0d drain start", cycle);
-      if (dut.u_dispatch.fetch_start) $display("cycle %0d fetch atom %0d into %0d want %b guess %b hold %0d %0d use %b",
-                                               cycle, dut.u_dispatch.fetch_home, dut.u_dispatch.fetch_target,
-                                               dut.u_dispatch.fetch_want, dut.u_dispatch.fetch_guess,
-                                               dut.u_dispatch.coef_hold[0], dut.u_dispatch.coef_hold[1], dut.u_dispatch.coef_in_use);
       for (int n = 0; n < L; n++) begin
         if (dut.prep_start[n] && dut.phase == 3'd3) $display("cycle %0d start lane %0d home %0d sel %0d", cycle, n,
                                                              dut.prep_home[7*n +: 7], dut.prep_coef_sel[n]);
