@@ -255,11 +255,76 @@ are named ``s1``, ``s2`` and so on so that their slack can be reported per
 stage against the 150 ps balance target. Because the latencies are fixed, a
 long path is cut by moving logic between stages, never by adding one.
 
+The stage check finds a stage by the names of its registers in the netlist.
+Synthesis names a flop after one of the wires on its output, which is often an
+input of the next module, so ``s1_e`` and the ``s3`` registers carry ``keep`` on
+their declarations to keep their own names. A few other stage registers still
+take a wire's name (``s7_i_sum``, ``s9_g_sum``, ``s10_s_sum``, ``s14_a_rows``),
+and their stages are set by other registers with less slack. A port name
+always wins, so ``s4_idx`` is named ``tbl_idx`` and the registers of ``s18`` to
+``s20`` are named ``frc_data``, and the check does not list ``s18`` to ``s20``.
+
+.. list-table:: Lane stages
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - logic ending in them
+   * - ``s1``
+     - ``s1_e``, ``s1_home``, ``s1_nbr``
+     - displacement scaled, rounded and clamped to the unit vector; pair fields
+   * - ``s2``
+     - ``s2_e``
+     - none, a copy of the unit vector for offsets 10 to 15 (see below)
+   * - ``s3``
+     - ``s3_square_sum``, ``s3_square_carry``, ``s3_r2_rows``
+     - squares of the unit vector, their six rows reduced to four for ``r^2``
+   * - ``s4``
+     - ``s4_quad``, ``s4_e_temp``, ``s4_idx``, ``s4_fr``, ``s4_in_range``
+     - rounding of the monomials, ``t2``, ``r^2`` and the table index
+   * - ``s5`` to ``s10``
+     - ``s5_p1`` to ``s10_q3z``
+     - linear force sums, interpolation, slope products, ``P2`` and ``Q3``
+   * - ``s11``, ``s12``
+     - ``s11_h1``, ``s12_h0``, ``s12_phi``
+     - saturation of ``h``, density words 4 to 14
+   * - ``s13`` to ``s15``
+     - ``s13_phi`` to ``s15_phi``, ``s14_gs``, ``s14_a_rows``
+     - density words 15 to 23 and 1 to 3, ``Gs`` and ``A``
+   * - ``s16``
+     - ``s16_bz``
+     - the two rows of ``B`` of z added (see below)
+   * - ``s17``
+     - ``s17_home``, ``s17_nbr``
+     - none, pair fields for the force output and the home sum
+
+Three stages cannot be filled at their fixed latencies.
+
+- ``s2`` holds only the copy of the unit vector. The work of offset 1 is the
+  Booth recoding of the vector and the choice of the slot-2 multiplicand, and
+  both end in the multipliers' own registers. No product can start in offset
+  1, because the multipliers' digit registers hold the previous pair's vector
+  for its last products in slot 1 (its offset 5, this pair's offset 1).
+- ``s16`` holds ``B`` of z from offset 14 to 16. The next pair's ``B`` takes
+  the accumulator at offset 15, and the single ``A`` multiplier forms ``A`` of
+  z only at offset 16, so the sum with ``A`` cannot start earlier. The two rows
+  of ``B`` are added as it is held, which is all the work available to it.
+- ``s17`` holds pair fields for the output and has no arithmetic.
+
 The displacement operands and the pass select fan out to every multiplier of a
-lane, so each lane registers its own copy of them. Placed timing then clones
-any datapath register with more than 16 sinks, and equivalence checks the
-clones. Synthesis uses LVT cells and let placed timing swap to SLVT only
-where a path needs it, to stay within the 25% SLVT share.
+lane, so each lane registers its own copy of them. A datapath register that
+drives more than 16 sinks after routing is copied in the RTL, aiming at 11
+loads and the scan link per copy, and each copy serves one group of sinks that
+sit together in the placed database. The multiplicands of the lane multipliers
+and ``Gs`` have one copy for each half of the Booth digits. In the screening
+unit the index, shift and multiplier registers have one copy for each part of
+the table, shifter or partial products that they select, and the atom unit's
+weight has one for the upper operand bits. Each copy is written in a ``keep``
+process of its own, since Yosys merges a plain register into a kept one with
+the same input, and has a name of its own, so that the formal comparison
+matches it to the RTL. Nets of more than 24 loads get buffer trees after
+placement instead. Synthesis uses LVT cells and let placed timing swap to SLVT
+only where a path needs it, to stay within the 25% SLVT share.
 
 
 Size and lane count

@@ -333,7 +333,11 @@ half channel of the table row has its own copy of the pair's range flag, taken
 at offset 5 for the row of offset 6. In the force pass the two multipliers of V
 recode the pair's factor and take the halves of V as multiplicands, and A is
 rounded in its own multiply cycle, so that V is resolved in the cycle that
-loads it.
+loads it. Each multiplicand register of the monomial, quadratic and cubic
+multipliers, and ``Gs``, has two copies, one for each half of the Booth digits.
+The squares leave their multiply cycle with their six rows reduced to four,
+``B`` of x and y is resolved as it is loaded for the sum with ``A``, and ``B``
+of z is resolved as it is held for offset 16.
 
 radial_table
 ~~~~~~~~~~~~

@@ -593,10 +593,14 @@ neither placed nor buffered, so nets of large fanout look worse than they will
 after placement. The RTL files, parameters, port delays and register groups of
 each unit are set in ``tests/unit/synth/units``, and the report gives the worst
 slack of every register group and of the whole unit, and the nets of more than
-64 loads. Units with macros rest on the abstract SRAM models, so their figures
-are estimates. The tool exits 0 whatever the slack, and fails when a tool or
-file is missing, synthesis fails or the report lacks a section
-(``tests/unit/synthesize tests/cases/unit_synth/missing_module.tcl`` must fail).
+64 loads. The lane's report also has a row per stage, with the registers
+grouped by their ``s<N>_`` name as the stage check groups them on the layout.
+Units with macros rest on the abstract SRAM models, so their figures are
+estimates. The tool exits 0 whatever the slack, and fails when a tool or file
+is missing, synthesis fails, a group or stage row finds no register, or the
+report lacks a section (``tests/unit/synthesize
+tests/cases/unit_synth/missing_module.tcl`` and
+``tests/cases/unit_synth/no_stage_registers.tcl`` must fail).
 
 
 Not checked

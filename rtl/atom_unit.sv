@@ -64,6 +64,8 @@ module atom_unit (
   logic [8:0]         weight_pick;       // one-hot weight class
   logic [15:0]        weight_term [9];
   logic signed [15:0] issue_weight;      // w of the slot's class
+  logic               issue_weight_sign; // copy of the sign for operand bits 27:19
+  logic [15:0]        weight_next;
 
   logic signed [23:0] group_buffer [4];  // r16 of the group's words
   logic               group_read;
@@ -270,12 +272,23 @@ module atom_unit (
     end
   end
 
+  assign weight_next = ((weight_term[0] | weight_term[1]) | (weight_term[2] | weight_term[3])) |
+                       ((weight_term[4] | weight_term[5]) | (weight_term[6] | weight_term[7])) | weight_term[8];
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 24; k++) begin
       issue_pick[k] <= next_slot == 5'(k);
     end
-    issue_weight <= ((weight_term[0] | weight_term[1]) | (weight_term[2] | weight_term[3])) |
-                    ((weight_term[4] | weight_term[5]) | (weight_term[6] | weight_term[7])) | weight_term[8];
+  end
+
+  // The sign of w spreads over the upper operand bits, so those take their
+  // own copy of it.
+  (* keep *) always_ff @(posedge clk) begin
+    issue_weight <= weight_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    issue_weight_sign <= weight_next[15];
   end
 
   // GROUP BUFFER
@@ -373,7 +386,7 @@ module atom_unit (
   // digit selects start the partial products from flops.
   always_comb begin
     case (issue_op)
-      OP_WEIGHT: operand_b = -28'(issue_weight);
+      OP_WEIGHT: operand_b = -{{9{issue_weight_sign}}, {3{issue_weight[15]}}, issue_weight};
       OP_ENERGY: operand_b = {13'd0, fraction};
       default:   operand_b = picked_word;
     endcase

@@ -75,7 +75,7 @@ module density_lane #(
   logic [39:0]       v_next;
   logic [1:0][39:0]  s14_bx;
   logic [1:0][39:0]  s14_by;
-  logic [1:0][39:0]  s16_bz;
+  logic [39:0]       s16_bz;
   logic [2:0][27:0]  word23_rows;
   logic [5:0][2:0][31:0] density_rows;
 

@@ -72,7 +72,8 @@ module lane_cubic (
     logic        word_sel;
     logic [23:0] force_word;
     logic [23:0] density_word;
-    logic [23:0] mcand;
+    logic [23:0] mcand_low;               // digits 0 to 3
+    logic [23:0] mcand_high;              // digits 4 to 7
     logic [7:0]  one_next;
     logic [7:0]  two_next;
     logic [7:0]  negative_next;
@@ -138,20 +139,29 @@ module lane_cubic (
     assign density_word = (slot_next[1] & (j != 0)) ? s11_h1 : s9_h3;
 
     always_ff @(posedge clk) begin
-      mcand <= force_copy ? force_word : density_word;
       one <= one_next;
       two <= two_next;
       negative <= negative_next;
+    end
+
+    // One multiplicand copy for each half of the digits.
+    (* keep *) always_ff @(posedge clk) begin
+      mcand_low <= force_copy ? force_word : density_word;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      mcand_high <= force_copy ? force_word : density_word;
     end
 
     lane_booth_digits #(
       .MCAND(24),
       .BOOTH(16),
       .WIDTH(43),
-      .ROUND(15)
+      .ROUND(15),
+      .COPIES(2)
     ) u_booth (
       .alternate  (1'b0),
-      .mcand      (mcand),
+      .mcand      ({mcand_high, mcand_low}),
       .one        (one),
       .two        (two),
       .negative   (negative),

@@ -9,7 +9,7 @@ module lane_front (
 );
 
   logic [47:0] e_start;
-  logic [47:0] s1_e;
+  (* keep *) logic [47:0] s1_e;         // keep: the flop takes this name, not its load's
   logic [47:0] s2_e;
   logic [47:0] s6_e;
 

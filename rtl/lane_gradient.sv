@@ -14,7 +14,7 @@ module lane_gradient (
   input  logic [47:0]       s14_e,
   input  logic [1:0][39:0]  s14_bx,         // angular force B in carry-save form
   input  logic [1:0][39:0]  s14_by,
-  input  logic [1:0][39:0]  s16_bz,
+  input  logic [39:0]       s16_bz,         // resolved
   output logic [39:0]       v_next          // force before scaling, one component per slot
 );
 
@@ -54,7 +54,9 @@ module lane_gradient (
   logic [37:0] s10_g_sum;
   logic [37:0] s10_g_carry;
   logic [37:0] g_total;
-  logic [31:0] s14_gs;
+  logic [31:0] gs_next;
+  logic [31:0] s14_gs_low;              // digits 0 to 3 of A
+  logic [31:0] s14_gs_high;             // digits 4 to 7
   logic [15:0] e_next;
   logic [7:0]  e_one_next;
   logic [7:0]  e_two_next;
@@ -68,7 +70,8 @@ module lane_gradient (
   logic [1:0][39:0] s14_a_rows;
   logic [1:0]  s14_a_low;
   logic [2:0][39:0] a_rows;
-  logic [1:0][39:0] b_part;
+  logic [1:0][39:0] b_rows;
+  logic [39:0] b_part;
 
   // The P multiplexer and each row of B have their own slot copies.
   (* keep *) always_ff @(posedge clk) begin
@@ -223,14 +226,22 @@ module lane_gradient (
       s10_g_sum <= g_next_sum;
       s10_g_carry <= g_next_carry;
     end
+  end
+
+  assign gs_next = (signed'(g_total) > 38'sd2147483647) ? 32'h7FFFFFFF
+                 : (signed'(g_total) < -38'sd2147483648) ? 32'h80000000
+                 : g_total[31:0];
+
+  // Gs has one copy for each half of the digits of A.
+  (* keep *) always_ff @(posedge clk) begin
     if (stage_valid[13]) begin
-      if (signed'(g_total) > 38'sd2147483647) begin
-        s14_gs <= 32'h7FFFFFFF;
-      end else if (signed'(g_total) < -38'sd2147483648) begin
-        s14_gs <= 32'h80000000;
-      end else begin
-        s14_gs <= g_total[31:0];
-      end
+      s14_gs_low <= gs_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (stage_valid[13]) begin
+      s14_gs_high <= gs_next;
     end
   end
 
@@ -260,10 +271,11 @@ module lane_gradient (
     .MCAND(32),
     .BOOTH(16),
     .WIDTH(47),
-    .ROUND(7)
+    .ROUND(7),
+    .COPIES(2)
   ) u_a_booth (
     .alternate  (1'b0),
-    .mcand      (s14_gs),
+    .mcand      ({s14_gs_high, s14_gs_low}),
     .one        (e_one),
     .two        (e_two),
     .negative   (e_negative),
@@ -303,16 +315,18 @@ module lane_gradient (
   assign a_rows = {38'd0, s14_a_low, s14_a_rows};
 
   // RADIAL PLUS ANGULAR
+  // B of x and y is resolved as it is loaded; B of z comes resolved.
   for (genvar row = 0; row < 2; row++) begin : g_b_row
-    always_ff @(posedge clk) begin
-      b_part[row] <= ({40{b_slot[row][2]}} & s14_bx[row])
-                   | ({40{b_slot[row][3]}} & s14_by[row])
-                   | ({40{b_slot[row][0]}} & s16_bz[row]);
-    end
+    assign b_rows[row] = ({40{b_slot[row][2]}} & s14_bx[row])
+                       | ({40{b_slot[row][3]}} & s14_by[row]);
+  end
+
+  always_ff @(posedge clk) begin
+    b_part <= (b_rows[0] + b_rows[1]) | ({40{b_slot[1][0]}} & s16_bz);
   end
 
   lane_sum #(
-    .ROWS(5),
+    .ROWS(4),
     .WIDTH(40)
   ) u_v (
     .rows  ({b_part, a_rows}),

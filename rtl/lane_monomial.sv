@@ -58,8 +58,10 @@ module lane_monomial (
   logic [23:0]             t3_next;
   logic [COUNT-1:0][39:0]  product_sum;
   logic [COUNT-1:0][39:0]  product_carry;
-  logic [2:0][39:0]        s3_square_sum;
-  logic [2:0][39:0]        s3_square_carry;
+  (* keep *) logic [2:0][39:0] s3_square_sum;   // keep: the flop takes this name, not its load's
+  (* keep *) logic [2:0][39:0] s3_square_carry;
+  logic [3:0][32:0]        r2_rows;
+  (* keep *) logic [3:0][32:0] s3_r2_rows;
   logic [COUNT-1:0][23:0]  rounded;
   logic [COUNT-1:0][23:0]  s4_e_temp;
   logic [32:0]             r2n_sum;
@@ -112,7 +114,9 @@ module lane_monomial (
     logic [23:0] source_word3;
     logic [23:0] source_quad;
     logic [23:0] source_late;
-    logic [23:0] mcand;
+    logic [23:0] mcand_next;
+    logic [23:0] mcand_low;               // digits 0 to 3
+    logic [23:0] mcand_high;              // digits 4 to 7
 
     // Every multiplier keeps its own slot.
     (* keep *) always_ff @(posedge clk) begin
@@ -153,21 +157,30 @@ module lane_monomial (
       assign source_late = '0;
     end
 
-    always_ff @(posedge clk) begin
-      mcand <= ({24{slot_next[2]}} & source_first)
-             | ({24{slot_next[3]}} & source_word3)
-             | ({24{slot_next[0]}} & source_quad)
-             | ({24{slot_next[1]}} & source_late);
+    assign mcand_next = ({24{slot_next[2]}} & source_first)
+                      | ({24{slot_next[3]}} & source_word3)
+                      | ({24{slot_next[0]}} & source_quad)
+                      | ({24{slot_next[1]}} & source_late);
+
+    // Each half of the digits has its own multiplicand copy, so that no bit
+    // drives more than eight partial-product cells.
+    (* keep *) always_ff @(posedge clk) begin
+      mcand_low <= mcand_next;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      mcand_high <= mcand_next;
     end
 
     lane_booth_digits #(
       .MCAND(24),
       .BOOTH(16),
       .WIDTH(40),
-      .ROUND(15)
+      .ROUND(15),
+      .COPIES(2)
     ) u_booth (
       .alternate  (1'b0),
-      .mcand      (mcand),
+      .mcand      ({mcand_high, mcand_low}),
       .one        (one[m/2]),
       .two        (two[m/2]),
       .negative   (negative[m/2]),
@@ -240,17 +253,39 @@ module lane_monomial (
   end
 
   // SQUARED DISTANCE
+  // The squares resolve no rounding carry in their multiply cycle, so that
+  // cycle also reduces their six rows to four.
+  lane_compress #(
+    .ROWS(3),
+    .WIDTH(33)
+  ) u_r2_first (
+    .rows  ({product_sum[0][32:0], product_carry[0][32:0], product_sum[4][32:0]}),
+    .sum   (r2_rows[0]),
+    .carry (r2_rows[1])
+  );
+
+  lane_compress #(
+    .ROWS(3),
+    .WIDTH(33)
+  ) u_r2_second (
+    .rows  ({product_carry[4][32:0], product_sum[8][32:0], product_carry[8][32:0]}),
+    .sum   (r2_rows[2]),
+    .carry (r2_rows[3])
+  );
+
+  always_ff @(posedge clk) begin
+    s3_r2_rows <= r2_rows;
+  end
+
   // Each square carries the rounding half of its own monomial; the three are
   // taken out again here, and one half is put back for t2.
   localparam logic [32:0] HALVES = 33'(-3 * (1 << 14));
 
   lane_compress #(
-    .ROWS(7),
+    .ROWS(5),
     .WIDTH(33)
   ) u_r2n (
-    .rows  ({s3_square_sum[0][32:0], s3_square_carry[0][32:0],
-             s3_square_sum[1][32:0], s3_square_carry[1][32:0],
-             s3_square_sum[2][32:0], s3_square_carry[2][32:0], HALVES}),
+    .rows  ({s3_r2_rows, HALVES}),
     .sum   (r2n_sum),
     .carry (r2n_carry)
   );
@@ -260,12 +295,10 @@ module lane_monomial (
   localparam logic [32:0] T2_HALVES = 33'(-2 * (1 << 14));
 
   lane_compress #(
-    .ROWS(7),
+    .ROWS(5),
     .WIDTH(33)
   ) u_t2_rows (
-    .rows  ({s3_square_sum[0][32:0], s3_square_carry[0][32:0],
-             s3_square_sum[1][32:0], s3_square_carry[1][32:0],
-             s3_square_sum[2][32:0], s3_square_carry[2][32:0], T2_HALVES}),
+    .rows  ({s3_r2_rows, T2_HALVES}),
     .sum   (t2_sum),
     .carry (t2_carry)
   );

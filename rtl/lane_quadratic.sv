@@ -80,7 +80,8 @@ module lane_quadratic (
     logic [3:0]  copy_after;
     logic        word_sel;
     logic [23:0] force_word;
-    logic [23:0] mcand;
+    logic [23:0] mcand_low;               // digits 0 to 3
+    logic [23:0] mcand_high;              // digits 4 to 7
     logic [15:0] monomial;
     logic [7:0]  one_next;
     logic [7:0]  two_next;
@@ -201,18 +202,24 @@ module lane_quadratic (
                                   | ({24{copy_next[2]}} & coef0[24*WORDS[14:10] +: 24])
                                   | ({24{copy_next[3]}} & coef0[24*WORDS[19:15] +: 24]));
 
-    always_ff @(posedge clk) begin
-      mcand <= force_copy ? force_word : h2_next;
+    // One multiplicand copy for each half of the digits.
+    (* keep *) always_ff @(posedge clk) begin
+      mcand_low <= force_copy ? force_word : h2_next;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      mcand_high <= force_copy ? force_word : h2_next;
     end
 
     lane_booth_digits #(
       .MCAND(24),
       .BOOTH(16),
       .WIDTH(40),
-      .ROUND(15)
+      .ROUND(15),
+      .COPIES(2)
     ) u_booth (
       .alternate  (1'b0),
-      .mcand      (mcand),
+      .mcand      ({mcand_high, mcand_low}),
       .one        (one),
       .two        (two),
       .negative   (negative),

@@ -32,7 +32,7 @@ module lane_scale (
   output logic [2:0][27:0]      word23_rows,   // force product of word 23 for P3
   output logic [1:0][39:0]      s14_bx,
   output logic [1:0][39:0]      s14_by,
-  output logic [1:0][39:0]      s16_bz,
+  output logic [39:0]           s16_bz,        // resolved
   output logic                  frc_valid,
   output logic [7:0]            frc_nbr,
   output logic [119:0]          frc_data,
@@ -322,7 +322,7 @@ module lane_scale (
       assign b_base[row] = b_first[row] ? 40'd0 : b_acc[c][row];
     end
 
-    // B stays in carry-save form; the radial stage adds it to A.
+    // B stays in carry-save form while it accumulates.
     lane_compress #(
       .ROWS(5),
       .WIDTH(40)
@@ -339,13 +339,14 @@ module lane_scale (
     end
   end
 
-  // B of z is needed after the next pair has started its own.
+  // B of z is needed after the next pair has started its own, so it is
+  // held, and its two rows are added as it is taken.
   assign s14_bx = b_acc[0];
   assign s14_by = b_acc[1];
 
   always_ff @(posedge clk) begin
     if (stage_valid[15]) begin
-      s16_bz <= b_acc[2];
+      s16_bz <= b_acc[2][0] + b_acc[2][1];
     end
   end
 

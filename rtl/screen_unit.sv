@@ -58,6 +58,7 @@ module screen_unit (
   logic [31:0]        p2_r2n_sum;
   logic [31:0]        p2_r2n_carry;
   logic [17:0]        p3_r_rounded;
+  logic [17:16]       p3_r_over;         // copy of bits 17:16 for bits 15:8 of R
   logic [34:0]        p4_r2_sum;
   logic [34:0]        p4_r2_carry;
 
@@ -157,7 +158,8 @@ module screen_unit (
   // R saturates where it is used, which keeps the rounding stage short.
   logic [15:0] r;
 
-  assign r = (p3_r_rounded[17:16] != 2'b0) ? 16'hFFFF : p3_r_rounded[15:0];
+  assign r[7:0] = (p3_r_rounded[17:16] != 2'b0) ? 8'hFF : p3_r_rounded[7:0];
+  assign r[15:8] = (p3_r_over != 2'b0) ? 8'hFF : p3_r_rounded[15:8];
 
   screen_square #(.BITS(17), .WIDTH(35)) u_r2 (
     .value ({1'b0, r}),
@@ -165,10 +167,19 @@ module screen_unit (
     .carry (r2_carry)
   );
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (p2_load) begin
       p3_r_rounded <= r_rounded;
     end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (p2_load) begin
+      p3_r_over <= r_rounded[17:16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (p3_load) begin
       p4_r2_sum <= r2_sum;
       p4_r2_carry <= r2_carry;
@@ -243,12 +254,33 @@ module screen_unit (
   entry_t      s1_entry;
   logic [31:0] s1_e;
   logic [16:0] s1_total;
+  logic [16:0] s1_total_middle;         // copy for partial-product bits 11:6
+  logic [16:0] s1_total_high;           // copy for partial-product bits 17:12
 
   always_ff @(posedge clk) begin
     if (s0_valid) begin
       s1_entry <= s0_entry;
       s1_e <= e_sum + e_carry;
+    end
+  end
+
+  // Each third of a partial product takes its digit selects from its own copy
+  // of the multiplier.
+  (* keep *) always_ff @(posedge clk) begin
+    if (s0_valid) begin
       s1_total <= s0_total;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s0_valid) begin
+      s1_total_middle <= s0_total;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s0_valid) begin
+      s1_total_high <= s0_total;
     end
   end
 
@@ -256,10 +288,10 @@ module screen_unit (
   logic [33:0] rs_sum;
   logic [33:0] rs_carry;
 
-  lane_booth #(.MCAND(17), .BOOTH(18), .WIDTH(34)) u_rs (
+  lane_booth #(.MCAND(17), .BOOTH(18), .WIDTH(34), .SELECT_COPIES(3)) u_rs (
     .alternate  (1'b0),
     .mcand      ({1'b0, r}),
-    .multiplier ({1'b0, s1_total}),
+    .multiplier ({1'b0, s1_total_high, 1'b0, s1_total_middle, 1'b0, s1_total}),
     .sum        (rs_sum),
     .carry      (rs_carry)
   );
@@ -439,9 +471,15 @@ module screen_unit (
   logic       s6_log;
   logic [5:0] s6_p_position;
   logic [4:0] s6_p_index;
+  logic [1:0] s6_p_base_index;           // copy of bits 1:0 for base bits 11:6
+  logic [1:0] s6_p_step_index;           // copy of bits 1:0 for step bits 3:0
+  logic [1:0] s6_p_step_index_high;      // copy of bits 1:0 for step bits 7:4
   logic [9:0] s6_p_fraction;
   logic [5:0] s6_q_position;
   logic [4:0] s6_q_index;
+  logic [1:0] s6_q_base_index;
+  logic [1:0] s6_q_step_index;
+  logic [1:0] s6_q_step_index_high;
   logic [9:0] s6_q_fraction;
 
   always_ff @(posedge clk) begin
@@ -450,15 +488,57 @@ module screen_unit (
       s6_zero <= ~s5_entry.none & ~s5_outside & screened;
       s6_log <= ~s5_entry.none & ~s5_outside & ~screened & below;
       s6_p_position <= p_position;
-      s6_p_index <= p_index;
       s6_p_fraction <= p_fraction;
       s6_q_position <= q_position;
-      s6_q_index <= q_index;
       s6_q_fraction <= q_fraction;
     end
   end
 
+  // The low index bits select in every bit of both tables of a logarithm, so
+  // each half of each table takes its own copy of them.
+  (* keep *) always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      s6_p_index <= p_index;
+      s6_q_index <= q_index;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      s6_p_step_index <= p_index[1:0];
+      s6_q_step_index <= q_index[1:0];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      s6_p_step_index_high <= p_index[1:0];
+      s6_q_step_index_high <= q_index[1:0];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      s6_p_base_index <= p_index[1:0];
+      s6_q_base_index <= q_index[1:0];
+    end
+  end
+
   // STAGE 7: LOG TABLE AND SLOPES
+  logic [7:0]  p_step;
+  logic [7:0]  q_step;
+  logic [11:0] p_base;
+  logic [11:0] q_base;
+
+  assign p_step[3:0] = log_step[{s6_p_index[4:2], s6_p_step_index}][3:0];
+  assign p_step[7:4] = log_step[{s6_p_index[4:2], s6_p_step_index_high}][7:4];
+  assign q_step[3:0] = log_step[{s6_q_index[4:2], s6_q_step_index}][3:0];
+  assign q_step[7:4] = log_step[{s6_q_index[4:2], s6_q_step_index_high}][7:4];
+  assign p_base[5:0] = log_base[s6_p_index][5:0];
+  assign p_base[11:6] = log_base[{s6_p_index[4:2], s6_p_base_index}][11:6];
+  assign q_base[5:0] = log_base[s6_q_index][5:0];
+  assign q_base[11:6] = log_base[{s6_q_index[4:2], s6_q_base_index}][11:6];
+
   logic [17:0] p_slope_sum;
   logic [17:0] p_slope_carry;
   logic [17:0] q_slope_sum;
@@ -466,7 +546,7 @@ module screen_unit (
 
   lane_booth #(.MCAND(9), .BOOTH(12), .WIDTH(18)) u_p_slope (
     .alternate  (1'b0),
-    .mcand      ({1'b0, log_step[s6_p_index]}),
+    .mcand      ({1'b0, p_step}),
     .multiplier ({2'b0, s6_p_fraction}),
     .sum        (p_slope_sum),
     .carry      (p_slope_carry)
@@ -474,7 +554,7 @@ module screen_unit (
 
   lane_booth #(.MCAND(9), .BOOTH(12), .WIDTH(18)) u_q_slope (
     .alternate  (1'b0),
-    .mcand      ({1'b0, log_step[s6_q_index]}),
+    .mcand      ({1'b0, q_step}),
     .multiplier ({2'b0, s6_q_fraction}),
     .sum        (q_slope_sum),
     .carry      (q_slope_carry)
@@ -502,11 +582,11 @@ module screen_unit (
       s7_zero <= s6_zero;
       s7_log <= s6_log;
       s7_p_position <= s6_p_position;
-      s7_p_log <= log_base[s6_p_index];
+      s7_p_log <= p_base;
       s7_p_slope_sum <= p_slope_sum;
       s7_p_slope_carry <= p_slope_carry;
       s7_q_position <= s6_q_position;
-      s7_q_log <= log_base[s6_q_index];
+      s7_q_log <= q_base;
       s7_q_slope_sum <= q_slope_sum;
       s7_q_slope_carry <= q_slope_carry;
     end
@@ -556,17 +636,62 @@ module screen_unit (
   logic        s9_zero;
   logic        s9_log;
   logic [5:0]  s9_g_index;
+  logic [5:0]  s9_g_index_lower;        // copy for base bits 3:2
+  logic [5:0]  s9_g_index_middle;       // copy for base bits 9:4
+  logic [5:0]  s9_g_index_high;         // copy for base bits 16:10
   logic [11:0] s9_g_step;
   logic [9:0]  s9_g_fraction;
+  logic [9:0]  s9_g_fraction_middle;    // copy for partial-product bits 9:5
+  logic [9:0]  s9_g_fraction_high;      // copy for partial-product bits 13:10
 
   always_ff @(posedge clk) begin
     if (s8_valid) begin
       s9_entry <= s8_entry;
       s9_zero <= s8_zero | (s8_log & u_large);
       s9_log <= g_log;
-      s9_g_index <= u[15:10];
       s9_g_step <= g_log ? screen_step[u[15:10]] : 12'b0;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s8_valid) begin
       s9_g_fraction <= u[9:0];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s8_valid) begin
+      s9_g_fraction_middle <= u[9:0];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s8_valid) begin
+      s9_g_fraction_high <= u[9:0];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s8_valid) begin
+      s9_g_index <= u[15:10];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s8_valid) begin
+      s9_g_index_lower <= u[15:10];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s8_valid) begin
+      s9_g_index_middle <= u[15:10];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s8_valid) begin
+      s9_g_index_high <= u[15:10];
     end
   end
 
@@ -584,10 +709,10 @@ module screen_unit (
 
   // The rows stay 31 bits wide, so that their upper parts are exact modulo
   // the 21-bit sum.
-  lane_booth #(.MCAND(13), .BOOTH(12), .WIDTH(31)) u_g_slope (
+  lane_booth #(.MCAND(13), .BOOTH(12), .WIDTH(31), .SELECT_COPIES(3)) u_g_slope (
     .alternate  (1'b0),
     .mcand      ({1'b0, s9_g_step}),
-    .multiplier ({2'b0, s9_g_fraction}),
+    .multiplier ({2'b0, s9_g_fraction_high, 2'b0, s9_g_fraction_middle, 2'b0, s9_g_fraction}),
     .sum        (g_slope_sum),
     .carry      (g_slope_carry)
   );
@@ -598,7 +723,15 @@ module screen_unit (
 
   assign g_rows[0] = g_slope_sum[30:10];
   assign g_rows[1] = g_slope_carry[30:10];
-  assign g_rows[2] = {4'b0, s9_log ? screen_base[s9_g_index] : 17'b0};
+  // Each part of the base is read with its own copy of the index. The low
+  // bits of the table take more logic, so the parts grow toward the top.
+  logic [16:0] base;
+
+  assign base[1:0] = screen_base[s9_g_index][1:0];
+  assign base[3:2] = screen_base[s9_g_index_lower][3:2];
+  assign base[9:4] = screen_base[s9_g_index_middle][9:4];
+  assign base[16:10] = screen_base[s9_g_index_high][16:10];
+  assign g_rows[2] = {4'b0, s9_log ? base : 17'b0};
   assign g_rows[3] = {20'b0, g_low[10]};
 
   lane_compress #(.ROWS(4), .WIDTH(21)) u_g (
@@ -610,11 +743,12 @@ module screen_unit (
   logic        s10_valid;
   entry_t      s10_entry;
   logic        s10_zero;
+  logic        s10_first_high;          // copy of the first flag for sum bits 19:10
   logic [20:0] s10_g_sum;
   logic [20:0] s10_g_carry;
   logic        s10_g_up;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (s9_valid) begin
       s10_entry <= s9_entry;
       s10_zero <= s9_zero;
@@ -624,12 +758,20 @@ module screen_unit (
     end
   end
 
+  (* keep *) always_ff @(posedge clk) begin
+    if (s9_valid) begin
+      s10_first_high <= s9_entry.first;
+    end
+  end
+
   // STAGE 11: EXACT SUM
   // The sum does not saturate in the loop. A carry out of bit 19 is kept as
   // a flag instead, which gives the same factor of 0 as the saturated sum.
   logic        s11_valid;
   entry_t      s11_entry;
   logic [19:0] s11_sum;
+  logic [3:0]  s11_shift;               // copy of sum bits 16:14 and 12 for bits 18:7 of 2^(n + 6)
+  logic [3:0]  s11_shift_high;          // the same for bits 30:19
   logic        s11_overflow;
   logic        s11_zero;
 
@@ -639,7 +781,8 @@ module screen_unit (
   logic [20:0]      sum_row_carry;
   logic [20:0]      sum_after;
 
-  assign sum_before = s10_entry.first ? 20'b0 : s11_sum;
+  assign sum_before[9:0] = s10_entry.first ? 10'b0 : s11_sum[9:0];
+  assign sum_before[19:10] = s10_first_high ? 10'b0 : s11_sum[19:10];
 
   assign sum_rows[0] = {1'b0, sum_before};
   assign sum_rows[1] = s10_g_sum;
@@ -656,9 +799,26 @@ module screen_unit (
   always_ff @(posedge clk) begin
     if (s10_valid) begin
       s11_entry <= s10_entry;
-      s11_sum <= sum_after[19:0];
       s11_overflow <= (s11_overflow & ~s10_entry.first) | sum_after[20];
       s11_zero <= (s11_zero & ~s10_entry.first) | s10_zero;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s10_valid) begin
+      s11_sum <= sum_after[19:0];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s10_valid) begin
+      s11_shift <= {sum_after[16:14], sum_after[12]};
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s10_valid) begin
+      s11_shift_high <= {sum_after[16:14], sum_after[12]};
     end
   end
 
@@ -668,6 +828,8 @@ module screen_unit (
   // next adder.
   logic [4:0]       power_index;
   logic [4:0]       power_shift;
+  logic [4:0]       half_shift;
+  logic [4:0]       half_shift_high;
   logic [30:0]      power_half;
   logic [30:0]      power_slope_sum;
   logic [30:0]      power_slope_carry;
@@ -678,11 +840,17 @@ module screen_unit (
 
   assign power_index = s11_sum[11:7];
   assign power_shift = s11_sum[16:12];
+  assign half_shift = {s11_shift[3:1], s11_sum[13], s11_shift[0]};
+  assign half_shift_high = {s11_shift_high[3:1], s11_sum[13], s11_shift_high[0]};
 
   // 2^(n + 6), or 0 for n = 0
   always_comb begin
     for (int bit_index = 0; bit_index < 31; bit_index++) begin
-      power_half[bit_index] = (power_shift != 5'd0) && (6'(bit_index) == {1'b0, power_shift} + 6'd6);
+      if (bit_index < 19) begin
+        power_half[bit_index] = (half_shift != 5'd0) && (6'(bit_index) == {1'b0, half_shift} + 6'd6);
+      end else begin
+        power_half[bit_index] = (half_shift_high != 5'd0) && (6'(bit_index) == {1'b0, half_shift_high} + 6'd6);
+      end
     end
   end
 
@@ -708,11 +876,17 @@ module screen_unit (
     .carry (mantissa_carry)
   );
 
+  logic [5:0]  shift_sum;
+
+  assign shift_sum = {1'b0, power_shift} + 6'd7;
+
   logic        s12_valid;
   logic [1:0]  s12_lane;
   logic        s12_over;
   logic        s12_exact;               // shift of zero
   logic [5:0]  s12_shift;               // n + 7
+  logic [5:4]  s12_shift_middle;        // copy of bits 5:4 for result bits 15:8
+  logic [5:4]  s12_shift_high;          // copy of bits 5:4 for result bits 23:16
   logic [30:0] s12_tie_mask;            // bits n + 6 to 7
   logic [30:0] s12_mantissa_sum;
   logic [30:0] s12_mantissa_carry;
@@ -723,7 +897,6 @@ module screen_unit (
       s12_lane <= s11_entry.lane;
       s12_over <= s11_zero | s11_overflow | (s11_sum >= 20'd98304);
       s12_exact <= (power_shift == 5'd0);
-      s12_shift <= {1'b0, power_shift} + 6'd7;
       for (int bit_index = 0; bit_index < 31; bit_index++) begin
         s12_tie_mask[bit_index] <= (bit_index >= 7) && (6'(bit_index) < {1'b0, power_shift} + 6'd7);
       end
@@ -733,19 +906,42 @@ module screen_unit (
     end
   end
 
+  (* keep *) always_ff @(posedge clk) begin
+    if (s11_valid & s11_entry.last) begin
+      s12_shift <= shift_sum;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s11_valid & s11_entry.last) begin
+      s12_shift_middle <= shift_sum[5:4];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (s11_valid & s11_entry.last) begin
+      s12_shift_high <= shift_sum[5:4];
+    end
+  end
+
   // STAGE 13: FACTOR = RNE(m, n)
   // m + 2^(n-1) is shifted down by n, then a tie clears bit 0, which turns
   // rounding half up into rounding half to even. The tie shows as zeros in
   // bits n - 1 to 0 of m + 2^(n-1).
   logic [30:0] rounded_scaled;
   logic [30:0] rounded_shifted;
+  logic [30:0] rounded_shifted_middle;
+  logic [30:0] rounded_shifted_high;
   logic        rounding_tie;
   logic [23:0] rounded_factor;
 
   assign rounded_scaled = s12_mantissa_sum + s12_mantissa_carry + {30'b0, s12_mantissa_in};
   assign rounded_shifted = rounded_scaled >> s12_shift;
+  assign rounded_shifted_middle = rounded_scaled >> {s12_shift_middle, s12_shift[3:0]};
+  assign rounded_shifted_high = rounded_scaled >> {s12_shift_high, s12_shift[3:0]};
   assign rounding_tie = ~s12_exact & ((rounded_scaled & s12_tie_mask) == 31'b0);
-  assign rounded_factor = {rounded_shifted[23:1], rounded_shifted[0] & ~rounding_tie};
+  assign rounded_factor = {rounded_shifted_high[23:16], rounded_shifted_middle[15:8], rounded_shifted[7:1],
+                           rounded_shifted[0] & ~rounding_tie};
 
   logic        s13_valid;
   logic [1:0]  s13_lane;

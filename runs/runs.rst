@@ -167,3 +167,13 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - 0 router violations; drc and lvs pass
      - die 53,904 (283.3 x 190.2)
      - Routing runs; Sign-off runs
+   * - stage balance and register copies
+     - 8178461 with the lane, screening and atom copies
+     - flow synthesis and unit synthesis of the lane
+     - 13 (lane alone, no wires)
+     -
+     -
+     - not placed
+     - not placed
+     - not placed
+     - Lane stage balance and register copies

@@ -13,6 +13,7 @@ set port_delays {}
 set untimed_inputs {}
 set groups {}
 set group_by_register_name 0
+set group_by_stage 0
 source $::env(UNIT_SETTINGS)
 
 # LIBRARIES AND NETLIST
@@ -102,6 +103,34 @@ foreach line [split $groups \n] {
     error "group $label: no timed path"
   }
   lappend rows [row $label [llength $ends] [lindex $paths 0]]
+}
+
+# Endpoints grouped by stage, as the stage check of the layout groups them: the last
+# name of the register starts with s<N>_.
+if {$group_by_stage} {
+  set stage_pin [dict create]
+  set stage_count [dict create]
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "D"} {
+      continue
+    }
+    set inst [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
+    if {![regexp {(?:^|[./])(s[0-9]+)_[^./]*$} $inst -> stage]} {
+      continue
+    }
+    dict incr stage_count $stage
+    if {![dict exists $stage_pin $stage]
+        || [get_property $pin slack_max] < [get_property [dict get $stage_pin $stage] slack_max]} {
+      dict set stage_pin $stage $pin
+    }
+  }
+  if {![dict size $stage_pin]} {
+    error "no stage registers (s<N>_) in $top"
+  }
+  foreach stage [lsort -dictionary [dict keys $stage_pin]] {
+    set path [lindex [find_timing_paths -to [dict get $stage_pin $stage] -path_delay max] 0]
+    lappend rows [row "stage $stage" [dict get $stage_count $stage] $path]
+  }
 }
 
 # Endpoints grouped by register name, without bit index and flop suffix, worst first.

@@ -10,4 +10,5 @@ set input_delay 150
 set output_delay 100
 
 # REGISTER GROUPS
+set group_by_stage 1
 set group_by_register_name 1

@@ -1,0 +1,232 @@
+Lane stage balance and register copies
+======================================
+
+The stage check and the fanout check on the layout of ``meam_tile4`` left the
+lane stages ``s1``, ``s2``, ``s16`` and ``s17`` with far more than 150 ps of
+slack, and 601 datapath registers over 16 sinks. We changed the RTL of the
+lane, the screening unit and the atom unit without changing a latency, and
+checked the result with unit synthesis and the flow's own synthesis step. No
+layout has been run on the changed RTL, so every figure after the change below
+is an estimate.
+
+Stage slack
+-----------
+
+The check groups flops by their names in the netlist, and synthesis names a
+flop after a wire on its output. ``s1_e`` was named ``e_next`` after the input
+of the monomial multipliers, so ``s1`` was measured on the pair fields alone,
+which are plain captures of the dispatch's registers. The same happened to the
+squares of ``s3`` (named after the inputs of their rounding). Both now carry
+``keep`` on their declarations. ``s1_e`` itself is unchanged and had 129 ps
+after placement and 39 ps after routing in ``meam_tile4``.
+
+Two pieces of logic moved into earlier stages.
+
+- The six rows of the three squares are reduced to four in their multiply
+  cycle (``s3_r2_rows``), where the squares have no rounding carry to resolve.
+  The sums for ``r^2`` and ``t2`` in the next cycle take five rows instead of
+  seven. Reducing them to two rows left ``s3`` at -44 ps in unit synthesis,
+  and to three rows at 33 ps, so one level of counters stays (97 ps).
+- ``B`` of z is resolved as it is held in ``s16_bz``, and ``B`` of x and y as
+  it is loaded for the sum with ``A``, so ``V`` adds four rows instead of five.
+  ``s16`` still stays far above the target.
+
+``s2`` and ``s17`` hold only copies (the unit vector, the pair fields), and no
+work can move into them at the fixed offsets. The plan's stage table gives the
+reasons, and ``s17`` belongs to the lane's sequencing, which this change leaves
+alone. The screening stages are reported by the check and not held to the
+target.
+
+The unit figures are from ``tests/unit/synthesize density_lane`` (no wires, no
+buffers), whose stage rows group the registers as the check does. Across the
+arithmetic stages ``s4`` to ``s15`` the placed slack of ``meam_tile4`` was 116
+to 369 ps below the unit figure (median about 220 ps), and the routed slack,
+with no repair after global routing, 191 to 533 ps below it. The estimate
+after the change adds the change in the unit figure to the ``meam_tile4``
+figure of the same stage.
+
+.. list-table:: Worst slack per stage (ps)
+   :header-rows: 1
+
+   * - stage
+     - unit before
+     - placed, ``meam_tile4``
+     - routed, ``meam_tile4``
+     - unit after
+     - placed estimate
+     - routed estimate
+   * - ``s1``
+     - 696 (pair fields)
+     - 626
+     - 579
+     - 287 (``s1_e``)
+     - 129
+     - 39
+   * - ``s2``
+     - 760
+     - 437
+     - 292
+     - 760
+     - 437
+     - 292
+   * - ``s3``
+     - not listed (squares 177)
+     - not listed (squares 215)
+     - not listed (squares 155)
+     - 97
+     - 80 to 135
+     - 30 to 75
+   * - ``s4``
+     - 156
+     - 40
+     - -35 (``s4_e_temp``)
+     - 229
+     - 113
+     - -35
+   * - ``s5`` to ``s13``, ``s15``
+     - unchanged
+     - 5 to 167
+     - -291 to 127
+     - unchanged
+     - unchanged
+     - unchanged
+   * - ``s14``
+     - 268
+     - 54
+     - 31
+     - 264
+     - 54
+     - 31
+   * - ``s16``
+     - 773
+     - 737
+     - 669
+     - 522
+     - 485
+     - 417
+   * - ``s17``
+     - 773
+     - 469
+     - 409
+     - 773
+     - 469
+     - 409
+
+The paths of the third cycle that load the quadratic multipliers' digit
+registers from ``t2``, which were the worst of the lane after routing (-132 ps),
+gain 80 ps in unit synthesis. The ``s3`` estimate spans the two offsets seen on
+the multiply cycle in ``meam_tile4``: the other products' rounding registers
+(-15 ps placed against unit) and the squares (+39 ps). The routed misses of
+``s4`` to ``s12`` come from the missing repair after global routing and are
+not changed here.
+
+The placed figures of ``meam_tile4`` come from the stage check's script on
+``3_place.odb`` (placement parasitics, ideal clocks), and the same script on
+``4_cts.odb`` gave figures within 60 ps of them. The routed figures are the
+check's own output on ``6_final.odb``.
+
+Register copies
+---------------
+
+The fanout check's full list on the routed ``meam_tile4`` had 578 lane
+registers over 16 sinks, all multiplicands of Booth multipliers with eight
+digits (``mcand`` of the monomial, quadratic and cubic multipliers and
+``s14_gs``): two partial-product cells per digit and the scan link, 17 sinks.
+The other 23 were in the screening unit (table indices, the factor shift, the
+first flag of the sum, the multipliers of two Booth products, the saturation
+bits of ``R``) and the atom unit's weight.
+
+In ``3_place.odb`` the sinks of one half of the digits sit closer together
+than all of them: over the 579 multiplicand bits, the median half-perimeter of
+the sinks' box is 20.8 um for all sinks, 12.0 um for digits 0 to 3 and 13.7 um
+for digits 4 to 7, with the two centres 7.5 um apart. Each such register now
+has two copies, ``mcand_low`` and ``mcand_high`` (``s14_gs_low`` and
+``s14_gs_high``), one per half of the digits. The screening unit's registers
+have one copy per third or half of the table, shifter or partial products that
+they select, and the weight's sign one for the upper operand bits.
+
+Every copy is in a ``keep`` process of its own. Yosys merges equal registers
+otherwise, including a plain register into a kept one (``s2_e`` is merged in
+this way into a copy of the monomial multipliers' sign digits). A one-bit wire
+that aliases a flop's output names the flop after the wire, so the partial
+products are written without one.
+
+The flow's synthesis step (``make synth``) was run on the changed RTL. Its
+netlist counts the loads of each flop before scan, and the prediction is a
+datapath register with 16 to 23 loads, since scan adds one sink and nets of
+more than 24 loads get buffer trees after placement. On the ``meam_tile4``
+netlist this gives 624 registers against the 601 that the layout check found.
+
+.. list-table:: Flow synthesis, datapath registers
+   :header-rows: 1
+
+   * - netlist
+     - flops
+     - 16 to 23 loads
+     - 12 to 15 loads
+   * - ``meam_tile4``
+     - 18,193
+     - 624
+     - see the check's list
+   * - this change
+     - 18,926
+     - 15
+     - 17, at most 14 loads
+
+Every lane copy drives 8 or 9 loads. The 15 registers left in the band are the
+sign digits 0 and 7 of the quadratic multipliers (23 loads, 13 to 14 sinks
+after repair in ``meam_tile4``) and bit 111 of ``s4_quad`` (21 loads, not over
+16 sinks in ``meam_tile4``), all as before the change. The 17 registers with 12
+to 15 loads are in the screening unit (index, slope and step registers), the
+atom unit and the force bank.
+
+.. list-table:: Flip-flops added (flow synthesis)
+   :header-rows: 1
+
+   * - unit
+     - before
+     - after
+     - what
+   * - lane
+     - 8,721
+     - 9,354
+     - 584 multiplicand and ``Gs`` copies, 125 ``s3_r2_rows``; ``s16_bz`` and
+       ``b_part`` each 40 fewer
+   * - screening unit
+     - 1,224
+     - 1,323
+     - 99 copies of index, shift, multiplier and flag registers
+   * - atom unit
+     - 1,442
+     - 1,443
+     - the weight's sign
+
+Tests
+-----
+
+The lane, screening-unit and peripheral unit tests, the latency test (24 and
+28 cycles), the four-state reset simulation, and ``signoff run`` with bench,
+coverage and mutants pass on the changed RTL:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 195 s
+   PASS  coverage     4 of 4 items passed, 205 s
+   PASS  mutants      2 of 2 items passed, 543 s
+   figures: bench_pass_rate_pct=92.93 bench_cycles=54352
+
+The mutants caught are 29 of 30 and 20 of 20. The survivor inverts a recoding
+term of the screening unit's cmin multiplier (``u_screen.u_cmin``), whose
+operand was not changed here.
+
+Not run
+-------
+
+- No placement or routing of the changed RTL, so the stage and fanout checks
+  have not run on it.
+- The formal comparison of the copies with the RTL (it is open on the whole
+  design, see the pending list).
+- The screening unit's load counts depend on how ABC maps its tables. Four
+  splits of the screening table's index were tried before this one, and a
+  two-level read of the table (entries by bits 5:2, then bits 1:0) gave more
+  loads, not fewer.

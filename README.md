@@ -67,12 +67,16 @@ the four-state reset simulation and latency on the RTL); CI.
 RTL freeze: the RTL was frozen at commit b16cde2, and the outline with it
 (die 283.348 x 190.241 um, 53,904 um2, from run `meam_tile3`; Plan, section
 RTL freeze). Since then an RTL change needs a reason from a report, a review
-or a failing test. The one change since, in the east output stage
+or a failing test. The first change since, in the east output stage
 (`force_ready` now reaches only registers beside its pin), has its reason in
 the clock-tree report of `meam_tile4` (runs/clock_tree.rst: all 47 setup
 misses after the tree started at `force_ready`); it has passed the bench,
 coverage, mutants, latency and unit tests and CI, and has not yet been
-through the layout.
+through the layout. The second balances the lane stages and copies the
+datapath registers that drove more than 16 sinks, with its reason in the stage
+and fanout checks on `meam_tile4` (run record Lane stage balance and register
+copies); it has passed the unit, latency and reset tests, the bench, coverage
+and mutants (29 of 30 and 20 of 20), and has not yet been through the layout.
 
 Open, each with its figure in `signoff/pending`: setup and hold on the routed
 layout (no repair after global routing; hold mostly on scan links and SRAM
