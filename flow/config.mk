@@ -13,9 +13,8 @@ export CORNER = WC
 # LVT gives the flops and clock buffers. SLVT is left to repair, where placed timing needs it.
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# The kit's adder map and Yosys's own early ABC pass both give slower arithmetic than ABC alone at the end.
+# The kit's adder map gives slower arithmetic than ABC alone at the end.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
 
 # MACROS
 MACROS = fakeram7_64x256 fakeram_256x128 fakeram7_128x64 fakeram_256x64 fakeregfile_128x64

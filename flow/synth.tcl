@@ -7,20 +7,48 @@ hierarchy -check -top $::env(DESIGN_NAME)
 set units {stream_skid lane_dispatch screen_unit density_lane radial_table density_commit atom_unit force_bank force_out tile_ctrl ahb_slave cdc_ahb}
 setattr -mod -set keep_hierarchy 1 {*}[lmap unit $units {string cat $unit *}]
 
-# COARSE AND FINE
-set synth_args [list {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+# COARSE
+# Every register of the RTL stays a flip-flop of its own, so that the formal comparison with the RTL pairs each one
+# by name. With -keepdc, opt_merge does not join equal flip-flops (the lane's fanout copies among them) and opt_dff
+# and wreduce do not turn one into a constant. Yosys's FSM recoding is left out for the same reason.
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+
+# REGISTER ARRAYS
+# The front end passes unpacked arrays on as memories. They are mapped to one register per word, without widening
+# (memory_share joined neighbouring words, so that bank_delay[1] became bank_delay[0][3:2]) and without moving
+# output registers into the read ports.
+memory -nomap -nowiden -nordff
+memory_map
+
+# FINE
+opt -fast -full -keepdc
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
 chformal -remove
 delete t:\$print
-opt -purge
+
+# FLIP-FLOP NAMES
+# Each flip-flop is named after the register it was written as before the first purge. The purge lets an equal net
+# of another name take over the output (q_full for the low bits of s4_crange_sum).
+yosys rename -wire t:\$_*DFF*
+opt -purge -keepdc
 
 # CLOCK GATES
 # Yosys ties the test enable of its own gates low. scan_swap.tcl moves them onto scan_en with the flops.
 clockgate -pos ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG) ENA:CLK:GCLK -tie_lo SE
 
 # FLIP-FLOPS
-yosys rename -wire t:\$_*DFF*
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero

@@ -177,3 +177,13 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not placed
      - not placed
      - Lane stage balance and register copies
+   * - synthesis for the RTL comparison
+     - 8178461
+     - synthesis; sign-off's ``rtl`` check on its netlist
+     -
+     -
+     -
+     -
+     -
+     - 27,174 of cells and macros (138,207 cells)
+     - Sign-off runs (RTL comparison)

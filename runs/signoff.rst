@@ -99,7 +99,7 @@ with the routed checks; the floorplan check on ``3_place.odb``).
      - 30 of 30 and 20 of 20 in control logic; lines 99.85%, branches 99.77%
    * - rtl
      - 2,686 of 18,447 registers and 64 of 1,415 macro inputs not proved equal
-       to the RTL, as on ``meam_tile3``
+       to the RTL, as on ``meam_tile3`` (cause and fix under RTL comparison below)
    * - slack
      - setup -1,101 ps at SS (2,098 of 37,663 endpoints, TNS -409 ns,
        ``u_atom.au_addr[0]`` to ``u_commit.g_bank[2]`` wd_in[104]), -669 ps at
@@ -142,3 +142,166 @@ than the mean; the largest clock-pin slews sit in ``u_commit``'s word
 registers. Next: an ECO stage on the routed database (hold buffers on the
 listed endpoints, clock buffers resized on the slow leaves), and repair at
 global route once the clock tree is balanced on routed wires.
+
+RTL comparison
+--------------
+
+Sign-off's ``rtl`` check failed on the routed layout of ``meam_tile4``:
+
+.. code-block:: text
+
+   fail registers: 2686 of 18447 registers' next states differ from the RTL: u_atom.group_buffer[0][0], ...
+   fail macros: 64 of 1415 macro inputs differ from the RTL: u_commit.g_bank[2].u_bank.u_macro/wd_in[64], ...
+   note: 72 registers of the RTL have no partner: u_atom.bank_delay[1][0], ...
+   note: 24 registers of the final netlist have no partner: _194418_, _194419_, _223293_, u_dispatch.coef_due[0][0], ...
+
+We ran the check alone on the synthesized netlist of the current RTL (commit
+8178461), with a copy of the configuration whose database is ``1_synth.odb``.
+It gave the same points as the routed layout, apart from the numbers of the
+unnamed flip-flops, in 8 minutes instead of 25, so every experiment below was
+made that way. The check pairs registers by name. A register without a partner
+is free on its side, so a register whose next state reads one cannot be
+proved, and the check lists it as unmatched. We traced 1,499 of the 2,636
+unmatched registers to an RTL register without a partner one cycle back. The
+AHB and dispatch registers that we looked at among the rest read the netlist's
+unnamed flip-flops instead. None is left after the fix.
+
+Causes
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - RTL registers
+     - what the netlist had
+     - cause in synthesis
+   * - register arrays
+     - ``u_atom.bank_delay[1]``, ``u_dispatch.coef_due[1]``,
+       ``u_control.factor_queue[1]``
+     - ``bank_delay[0][3:2]``, ``coef_due[0][5:3]``,
+       ``factor_queue[0][47:24]``
+     - The front end passes unpacked arrays on as memories, and
+       ``memory_share`` joined neighbouring words into one wide word before
+       ``memory_map`` named the registers. The check maps every word alone.
+   * - names of equal nets
+     - ``u_screen.s4_crange_sum[3:0]``, ``s7_p_slope_sum[3:0]``,
+       ``s7_q_slope_sum[3:0]``, three bits of ``p2_r2n_sum``
+     - ``q_full[3:0]``, ``p_slope[3:0]``, ``q_slope[3:0]``, ``half_sum``
+     - The low carry bits are zero, so the sum's low bits are the register
+       itself. ``opt -purge`` ran before ``rename -wire`` and let the other
+       name take over the flip-flop's output.
+   * - recoded state
+     - ``u_ahb.state``
+     - a recoded three-bit ``state`` and two unnamed flip-flops
+       (``_194418_``, ``_194419_``)
+     - Yosys's FSM recoding. One more unnamed flip-flop in ``u_dispatch``
+       (``_223293_``, before ``fetch_home``) came from ``memory_dff``, which
+       moved the address register of the ``coef_atom[coef_newest]`` read
+       into the read port.
+   * - merged registers
+     - the second Booth copy of each axis in ``u_monomial`` (``g_mul[2]``,
+       ``g_mul[6]``, ``g_mul[10]``), ``u_scale`` ``mcand[24]``,
+       ``u_atom.row_select[5]``, the banks' ``read_q``, ``enable_screen`` and
+       others
+     - one flip-flop for both, under the other's name (for example
+       ``u_front.s2_e``, ``mcand[23]``, ``au_addr[0]``)
+     - ``opt_merge`` joins flip-flops with the same inputs.
+   * - constant registers
+     - ``u_screen.s10_g_sum[20:18]``
+     - the constant 1
+     - They load the constant 1 of the Booth sign correction and have no
+       reset, so ``opt_dff`` and ``wreduce`` replaced them.
+
+The 50 registers reported as different (``u_atom.group_buffer[1:0]``,
+``bank_delay[0]`` and ``coef_due[0]``) sat beside the joined words. They were
+not a fault of the design or of synthesis. With the names kept, the check
+proves every one of them. Before the fix, the next states of
+``group_buffer[0][0]``, ``[1][5]`` and ``[3][0]`` computed from the RTL and
+from the old flow's generic netlist (ahead of cell mapping) agreed in 2,000
+random states with registers paired by name.
+
+Fix
+~~~
+
+``flow/synth.tcl`` now writes out the coarse and fine steps of ``synth``
+itself, so that every register of the RTL stays a flip-flop of its own under
+its RTL name:
+
+- the arrays are mapped by ``memory -nomap -nowiden -nordff`` and
+  ``memory_map``, one register per word
+- ``rename -wire`` runs before the first purge
+- every ``opt``, ``opt_expr`` and ``wreduce`` runs with ``-keepdc``, which
+  keeps flip-flops from being merged or replaced by constants
+- the FSM pass is left out.
+
+The RTL is unchanged. We tried the steps one at a time. With merging allowed
+and everything else as above, the check passed apart from the constant
+registers (``3 of 18623 registers' next states differ``:
+``u_screen.s11_overflow`` and ``s11_sum[19:18]``), at 136,417 cells.
+``-keepdc`` on the ``opt_dff`` passes alone still lost two of the three
+bits and cost 1,100 cells. Mapping the arrays straight after reading, without
+Yosys's other memory passes, cost about 1,200 more cells in the per-atom unit.
+
+Results
+~~~~~~~
+
+Both runs are on the synthesized netlist of commit 8178461.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow of 8178461
+     - with the fix
+   * - registers
+     - 2,686 of 18,446 not proved (50 differ, 2,636 unmatched)
+     - 18,520 of 18,520 proved equal
+   * - macro inputs
+     - 64 of 1,415 not proved
+     - 1,415 of 1,415 proved equal
+   * - outputs, clocks, resets
+     - pass
+     - pass
+   * - RTL registers without a partner
+     - 72
+     - 1 (``u_bank.last_grant``, which steers nothing at L = 1)
+   * - netlist registers without a partner
+     - 24
+     - 0
+   * - check time
+     - 485 s at three threads
+     - 163 s at one thread
+   * - cells
+     - 136,209
+     - 138,207
+   * - area of cells and macros
+     - 26,876.8 um2
+     - 27,174.2 um2
+   * - flip-flops
+     - 18,192
+     - 18,525
+
+The 333 added flip-flops are registers that the old flow merged or replaced by
+constants, the groups above among them, and the logic that reads them is no
+longer shared or folded. Cells and macros over the frozen core (51,956 um2)
+go from 51.7% to 52.3%, our own estimate from the synthesis report before the
+floorplan removes the synthesis buffers.
+
+On the same netlist sign-off's ``gatesim`` passes (20 of 20 items, every
+bench run from three random starts and from all ones) and ``size`` passes
+(137,967 cells against the locked ceiling). The bench (14 of 14 runs) and
+``make unit`` pass as before, since the RTL is unchanged. The routed layout
+has not been rebuilt with this synthesis, so the check on the layout, timing
+and fanout of the new netlist have not been run. Until then
+``meam_tile4`` keeps its row in ``signoff/pending``.
+
+Left in the design
+~~~~~~~~~~~~~~~~~~
+
+- ``u_monomial`` keeps a second copy of each axis's Booth digits for fanout.
+  The old flow merged the second copy's sign digits into ``u_front.s2_e``,
+  whose bits they equal. They are kept now.
+- ``u_screen.s10_g_sum[20:18]`` always hold 1 after the first load. Dropping
+  them from the register would save three flip-flops and the logic behind them.
+- ``u_bank.last_grant`` only matters for more than one lane.

@@ -49,7 +49,9 @@ Figures above come from run `meam_tile4`: RTL b16cde2 and the flow of commit
 12b2158, rebuilt from synthesis to the GDS by the Makefile, then
 `signoff run signoff/meam_tile.toml --record -j 10` and the own checks on that
 layout (runs/signoff.rst). The commits after 12b2158 change only records,
-the README, the pending list and the RTL change below.
+the README, the pending list, the RTL change below and the synthesis script,
+which now keeps every register of the RTL under its own name (Sign-off runs,
+RTL comparison: 138,207 cells against 136,209, not yet through the layout).
 
 Closed: the specification with its arithmetic, beats and unit contracts; the
 bit-exact reference model and test cases; the full-size RTL of every unit at
@@ -81,8 +83,9 @@ and mutants (29 of 30 and 20 of 20), and has not yet been through the layout.
 Open, each with its figure in `signoff/pending`: setup and hold on the routed
 layout (no repair after global routing; hold mostly on scan links and SRAM
 inputs), clock-pin slew and port-register skew of the routed tree, slew and
-capacitance, the formal comparison of the layout with the RTL (register
-arrays are named differently by synthesis), the stage balance and fanout
+capacitance, the formal comparison of the layout with the RTL (synthesis now
+keeps every register under its RTL name and its netlist passes, but the layout
+is not yet rebuilt), the stage balance and fanout
 limits, the workload pass rate (92.93% against 99%, DR-25) and the cell count
 (about 2.7 times the plan, DR-24). The design is one flat block, so the flat
 timing across a hierarchy that the requirements ask of partitioned designs
