@@ -87,7 +87,8 @@
       "+test=reset_core +seed=6 +lanes=1",
       "+test=reset_fab +seed=7 +lanes=1",
       "+test=reset_both +seed=8 +lanes=1",
-      "+test=reset_min +seed=9 +lanes=1 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=reset_min +seed=9 +lanes=1 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=burst +seed=10 +lanes=1"
     ]
   },
   "spec": "doc/spec.rst",

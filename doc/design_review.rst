@@ -329,6 +329,21 @@ Faults
        to DR-41, the rule gives 99.38% in the lowest pass. The estimate is
        about 12,000 cells more (two multipliers, four entries of 600 bits, the
        factor order and the dispatch terms), near 148,000 at L = 1.
+
+       As built, three points of the design changed. An entry is read
+       straight from its registers, so the back end starts at offset 14
+       (density) or 17 (force), one cycle after the entry's last write; the
+       offsets 13 and 15 would need the last density words and z of V before
+       the front end forms them. A pair that has not started is committed only
+       as its lane's next pair to start, in the lane's next slot, so the
+       dispatch knows every committed pair's X in its commit cycle. A pair
+       without triplets is judged before the triplet of its cycle is known,
+       so it must also fit behind a last triplet taken in the same cycle, and
+       when both come its factor follows one cycle later. The model plays
+       these rules as the design "next slot": 99.45% in the lowest workload
+       pass, and the bench's workload run gives 99.42% (per pass 99.71%,
+       99.68%, 99.53% and 99.42%), with every pair and triplet taken in the
+       model's cycle in three of the four passes.
      - Workload run (pass-rate figure at least 99%), directed burst run in
        both passes (pairs of 8 triplets followed by runs of pairs with 0 and 1
        triplets, and the reverse, against the schedule model's accept cycles),
@@ -355,6 +370,8 @@ Faults
        follows the acceptance rule, so the last pairs take their triplets.
        The schedule model now ends each pass with the command and takes it
        only when the lane is idle (19 to 29 cycles after the last commit).
+       The RTL follows this: ``trip_ready`` is low only in the cycle a
+       command is taken and the next.
      - Small atoms and command spacing run (command right behind a last pair
        with three triplets, both passes); schedule model (every pass ends)
    * - DR-28
@@ -368,7 +385,8 @@ Faults
      - high
      - Only a triplet that can commit the pair in screening matters. With no
        pair in screening ``trip_ready`` is low, and a waiting triplet never
-       holds back a pair without triplets (the rule of DR-29).
+       holds back a pair without triplets (the rule of DR-29). The RTL
+       follows this.
      - Collisions run (the sequence above, and a stale last triplet in front
        of a pair without triplets); schedule model (burst sequences of 0- and
        1-triplet pairs across atoms)
@@ -385,10 +403,19 @@ Faults
      - The rule is stated as what the registers compute in t - 1. N is taken
        in t when it could commit in t and, unless the triplet at the port in
        t - 1 waited without the last flag, ``trip_ready`` is low in t (the
-       pair goes first). Two commits never meet. The schedule model forms
-       both ready outputs a cycle ahead and stops on two commits in a cycle.
-       The workload's lowest pass is 99.38% (98.37% if the triplet went
-       first).
+       pair goes first). The model of that rule gave 99.38% in the lowest
+       workload pass (98.37% if the triplet went first).
+
+       As built, the RTL takes a different rule for the same fault, because
+       the commit terms of N are formed before it is known whether N goes
+       first. While a last triplet may come in t, N is taken only if it also
+       fits behind P committed in t. When both commit, P goes first, N's
+       factor enters the factor line at t + 15, and ``trip_ready`` is low in
+       t + 1 unless a triplet waited without the last flag. Two commits can
+       meet, and neither factor is late. The schedule model plays this rule
+       (design "next slot", 99.45% in the lowest workload pass). The bench
+       assertion on one commit per cycle no longer applies and was not
+       written.
      - Schedule model; bench assertion that at most one pair commits per
        cycle; directed burst run against the model's accept cycles; latency
        test at 24 and 28 cycles
@@ -404,7 +431,12 @@ Faults
        with no bypass (MEAM tile units, section Pair life in the lane).
        ``R`` is the first cycle after the last write that the back end needs,
        14 (density) and 17 (force), so a pair started after its commit must
-       start within 6 or 5 cycles. The model plays these offsets.
+       start within 6 or 5 cycles. The model plays these offsets. The RTL
+       follows the offsets and commits a pair that has not started only when
+       it starts in its lane's next slot, within 4 cycles. Its density words
+       are written at s + 12 to s + 15 in another order, and every word read
+       at X + h is written by s + 13 + h (MEAM tile units, section Pair life
+       in the lane).
      - Latency test (pairs started at the end of the window in both passes,
        24 and 28 cycles), workload run bit-exact against the model
    * - DR-31
@@ -417,7 +449,8 @@ Faults
      - The bound is derived: at most four held factors in the force pass and
        two in the density pass, plus one arriving in a cycle with a pop. The
        list has four places and accepts a push into the full list in a cycle
-       with a pop. The model reaches these bounds.
+       with a pop. The model reaches these bounds. The RTL's factor order
+       follows this. The bench assertion is not written (open).
      - Directed burst run (the sequence above); bench assertion that no
        factor is pushed into a full order without a pop
    * - DR-32
@@ -430,6 +463,12 @@ Faults
        atom order at the commit (eight places), and the compare uses its
        head. A factor that reaches an empty order at X is recoded in that
        cycle. The factor carries the entry index, chosen at the start.
+
+       As built, the lane reads the pair's home atom from its entry, written
+       at offset 12, and the factor line announces the entry a cycle ahead,
+       so the compare at X has the atom without an atom order. It closes the
+       open set at X + 1. A factor reaching an empty order at X is recoded
+       in that cycle.
      - Small atoms and command spacing run (one-pair atoms without triplets
        on an idle lane); schedule model (atom order at most 7 and 8)
    * - DR-33
@@ -442,6 +481,11 @@ Faults
        cycle after its last add (``X + 5``), and two pairs' adds never overlap.
        At L = 1 the commit frees the set at ``X + 7``, before the next atom
        change can need it, so two sets suffice.
+
+       As built, the set closes at X + 1 of B and takes the chain as it is
+       after that cycle's add, which is A's last add at the latest. B's adds
+       start at X + 2 with zero in place of the held words. In the case
+       above the set closes at 104 with A's last add.
      - Small atoms and command spacing run (atoms of one and two pairs with
        back-end pairs 3 cycles apart), bit-exact densities
    * - DR-34
@@ -453,7 +497,9 @@ Faults
      - medium
      - ``flush`` pulses once a command waits, every taken pair is committed,
        the atom order, factor order, delay line and entries are empty and
-       the back end is idle.
+       the back end is idle. The RTL follows this, with no atom order: no
+       pair is queued, in screening or pending, the factor line is empty and
+       every lane is idle.
      - Small atoms and command spacing run (last atom ending with a pair
        without triplets behind a pair with triplets, both passes)
    * - DR-35
@@ -464,7 +510,8 @@ Faults
        without its opposite forces.
      - medium
      - DRAIN is entered once every pair force and every home sum of the pass
-       is in the force bank, as the interface already said (DR-21).
+       is in the force bank, as the interface already said (DR-21). The RTL
+       follows this.
      - Small atoms and command spacing run (one-atom force pass, drain right
        behind the last pair)
    * - DR-36
@@ -477,6 +524,12 @@ Faults
      - Seven records at L = 1: four waiting for screening, the pair in
        screening, and two committed pairs not yet started (a start comes by
        ``c + 6`` and starts are four cycles apart). The model reaches six.
+
+       As built, a pair that has not started commits only as its lane's next
+       pair to start, so at most one committed pair of a lane is not started.
+       The dispatch keeps four queued pairs, the pair in screening and one
+       pending pair at L = 1, six records, and the model of this rule
+       reaches six.
      - Directed burst run (the sequence above); schedule model
    * - DR-37
      - The listed state did not fix the projected start
@@ -492,6 +545,13 @@ Faults
        The start logic and the commit check use one projection. An unstarted
        pair commits only if it starts within 6 (density) or 5 (force) cycles,
        so the projection covers at most two starts.
+
+       As built, a pair that has not started commits only when it starts in
+       its lane's next slot, so the projection covers one start, and the
+       start and commit terms use the same entry terms. The logic misses the
+       clock: ``tests/unit/synthesize dispatch`` on this commit gives 10,327
+       cells and -6,319 ps (``q_used[0]`` to ``pair_ready``), unplaced. Its
+       pipelining is open.
      - ``tests/unit/synthesize dispatch`` before the RTL is frozen again;
        latency test; schedule model (stops when a pair misses its limit)
    * - DR-38
@@ -505,7 +565,9 @@ Faults
        outline at the freeze (run ``meam_tile3``). The utilization check
        reports the new figure, an estimate until the change is synthesized,
        against 52% as a listed miss with this reason (MEAM tile plan, section
-       Size and lane count).
+       Size and lane count). The flow's synthesis of the change gives
+       157,333 cells and 29,926 um2 with the macros, 57.6% of the core
+       before placement, and the layout is not yet rebuilt (open).
      - Synthesis of the change (cell area); utilization check of CI
    * - DR-39
      - The coefficient buffer hold was ambiguous
@@ -519,6 +581,13 @@ Faults
        atom costs one frame. A beat with triplets is taken without a buffer,
        and the fetch is a term of the rule, not an exception to it. The model
        uses this reading.
+
+       As built, the refetch starts 8 cycles after the last start, since the
+       lane reads words 1 to 3 of the buffer at offset 11 and the first new
+       row is written 4 cycles after the fetch starts. With 7 it would be
+       overwritten in the cycle it is read. C then starts at 16, two frames
+       late instead of three, and the model uses 8. Beats with triplets are
+       taken without a buffer, and the next atom is prefetched.
      - Small atoms and command spacing run (one-pair atoms, force pass);
        workload run
    * - DR-40
@@ -526,7 +595,8 @@ Faults
      - Four multipliers formed "x and y in the first cycle and z in the
        second", and a later paragraph spoke of "the two multipliers of V".
      - low
-     - Each component uses two multipliers, one for each half of V.
+     - Each component uses two multipliers, one for each half of V. The RTL
+       follows this.
      - Workload run, forces bit-exact
    * - DR-41
      - The rule did not say when a discarded beat is taken
@@ -536,7 +606,7 @@ Faults
      - A beat to be discarded is taken after its waiting cycle, whatever the
        lane terms. The model plays discarded beats (a burst with one in front
        of every third pair: 82.00% and 82.05%, against 82.03% and 82.02%
-       without).
+       without). The RTL follows this.
      - Stale beats run; schedule model
 
 Architecture changes

@@ -466,11 +466,13 @@ Streams and commands
    * - A pair without third atoms arrives while another pair is in
        screening, or while a pair of its lane waits to start.
      - It is taken as soon as the acceptance rule of the specification
-       allows: it must meet its latency limit, and every earlier pair still
-       waiting for triplets must have its home atom. A pair that waits to
-       start does not by itself hold it back. Unless the triplet at the port
-       waited the cycle before without the last flag, ``trip_ready`` is low in
-       the cycle the pair is taken, so two pairs never complete in one cycle.
+       allows: it must meet its latency limit and start in its lane's next
+       slot, every earlier pair of its lane must have started, and every
+       earlier pair still waiting for triplets must have its home atom. If a
+       last triplet may be taken in the same cycle, the pair must also meet
+       its limit behind the pair in screening. When both are taken in one
+       cycle, the pair in screening is committed first, the pair's factor
+       comes one cycle later and no last triplet is taken in the next cycle.
        Its result may be added before those of the earlier pairs of its atom,
        which does not change the sums.
    * - Triplets arrive for a pair that is already complete (stale triplets).

@@ -226,26 +226,36 @@ outputs come straight from registers. The worst case that the rule allows:
 
 A pair that goes straight through reaches the back end 14 cycles (density) or
 17 cycles (force) after its start, the first cycle after the front end has
-written the last item that the back end reads, so a pair started after its
-last triplet must start within 6 (density) or 5 (force) cycles of it. The
-entries are the lead: while four entries are in use or reserved by pairs still
-waiting for triplets, the lane stops starting. MEAM tile units, section Pair
-life in the lane, gives the write and read cycles.
+written the last item that the back end reads. A pair that has not started
+when its last triplet comes is committed only as the lane's next pair to
+start, in the lane's next slot, so it starts within 4 cycles and every commit
+knows its X at once. The entries are the lead: while four entries are in use
+or reserved by pairs still waiting for triplets, the lane stops starting.
+MEAM tile units, section Pair life in the lane, gives the write and read
+cycles.
 
 The ready outputs are registers, so the rule is stated as what they compute a
 cycle ahead from the state then. A triplet that first shows up in a cycle
-cannot be seen a cycle before, so a pair without triplets goes ahead of it,
-with ``trip_ready`` low for that cycle, unless the waiting triplet is known to
-be no last one. Letting the triplet go first instead gives 98.37% in the
-lowest pass.
+cannot be seen a cycle before, so a pair without triplets taken while a last
+triplet may come must also fit behind that triplet's pair, and when both come
+its factor follows one cycle later.
 
 The schedule model (``model/schedule.py``) plays the rule on the workload case
 and on burst sequences at every frame phase, with the ready outputs formed a
-cycle ahead. It matches the bench's 92.93% to 92.99% for the present rule
-within 0.04% and predicts 99.38% in the lowest pass of the workload for this
-design (99.38%, 99.53%, 99.47% and 99.46% in the four passes), against the
-specification's 99%. These figures are the model's until the workload run
-confirms them.
+cycle ahead. For the design as built (design "next slot") it predicts 99.45%
+in the lowest pass of the workload (99.68%, 99.68%, 99.50% and 99.45% in the
+four passes, each the lowest of the four frame phases), against the
+specification's 99%, and 82.5% to 83.7% on the burst sequences. The bench's
+workload run on the RTL as built gives 99.71%, 99.68%, 99.53% and 99.42% in
+the four passes (7,189, 7,191, 7,202 and 7,210 cycles, sign-off bench run of
+this commit), against the model's 7,191, 7,191, 7,204 and 7,208 cycles at its
+worst frame phase. Only the second force pass ends later than the model, by
+two cycles. The tile prefetches atoms 0 and 1 at the start of the force pass
+and the model does not, which may account for it; this is not shown.
+
+The model checks its input. On a case whose pair's only triplet has no last
+flag (``tests/cases/checks/schedule_unfinished_pair``) it stops with
+``triplet 2 does not follow the pair of tag 2`` and exits with 1.
 
 Each arithmetic stage is one register-to-register step of 889 ps with scan
 flops, 5% OCV and 27 ps of uncertainty. Only products of about 10 x 10 bits fit
@@ -361,10 +371,9 @@ rounding take about 4,800 (one maps to about 2,400 cells in a trial Yosys
 mapping with the kit's LVT cells, outside the flow), the four result entries
 about 1,800 flops more than the stage registers they replace, with their
 operand selects, and the rest goes to the second force rounding, two more
-accumulator adders, the factor and atom orders and the dispatch terms. That is
-about 1,900 um2 of cells. The estimate comes to 0.16 to 0.19 um2 per cell
-against the 0.143 um2 measured, so the first synthesis of the change sets the
-figure.
+accumulator adders, the factor order and the dispatch terms. That is about
+1,900 um2 of cells. The estimate comes to 0.16 to 0.19 um2 per cell against
+the 0.143 um2 measured, so the synthesis of the change sets the figure.
 
 The outline frozen at the RTL freeze stands. The requirements fix the outline
 at RTL freeze and never let it grow, and the sign-off limits hold the die at
@@ -372,9 +381,41 @@ at RTL freeze and never let it grow, and the sign-off limits hold the die at
 freeze (run ``meam_tile3``). With the change, the synthesized cells and the
 macros fill about 55.7% of the fixed core of 51,956 um2 (19,060 um2 of cells
 at 52%, plus about 1,900 um2, plus the 7,956.5 um2 of macros), an estimate
-until the change is synthesized. The utilization check reports the new figure
+until the change is placed. The utilization check reports the new figure
 against 52% as a listed miss, with this reason, and the outline is not
 resized.
+
+The synthesis of the change gives these figures. The units alone come from
+``tests/unit/synthesize`` (SS, unplaced and unbuffered), the tile from the
+flow's synthesis (``make synth``), all on the RTL of this commit with the
+lane stage balance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - cells
+     - worst slack
+   * - ``density_lane``
+     - 87,229 (75,262 before the change)
+     - 13 ps (front end, ``u_monomial`` rounding); back end 148 ps
+       (density rounding) and more
+   * - ``lane_dispatch``
+     - 10,327 (5,405 before the change)
+     - -6,319 ps (``q_used[0]`` to ``pair_ready``)
+   * - ``meam_tile``
+     - 157,333, chip area 29,926 um2 with the macros
+     - not timed here
+
+The tile grows by about 19,000 cells over the 138,207 of the synthesis that
+keeps every register, more than the estimate of 12,000, and its area fills
+57.6% of the fixed core before placement buffers, against the estimate of
+55.7%. The dispatch does not meet the clock: its next-cycle terms (queue,
+screening, pending pair, entries, start, then the commit terms) form one long
+chain, doubled for the late last triplet, with nets of up to 444 loads in the
+unbuffered estimate. Its pipelining is open (the commit terms can be formed
+from the entries' state a cycle ahead, since a commit frees no entry within
+the start rule's 12 cycles).
 
 
 Floorplan

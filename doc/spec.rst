@@ -556,45 +556,54 @@ allows and in no other. The terms are per lane.
 - Coefficient buffers (force pass). Each of the two buffers holds the rows of
   one home atom. A fetch takes five cycles from its start until the rows have
   landed. A buffer may be refetched once no taken pair that has not started
-  uses it and 7 cycles have passed since the last start that used it, so its
-  new rows land at least 12 cycles after that start. The fetch for a pair beat
-  starts in its second cycle at the port, or later when no buffer is free.
-  When no taken pair needs a fetch, a free buffer that is not the newest
-  fetches the atom after the newest buffer's atom. A pair beat with triplets is
+  uses it and 8 cycles have passed since the last start that used it, so its
+  first new row is in place 12 cycles after that start, after the lane's last
+  read of the buffer at offset 11. The fetch for a pair beat starts in its
+  second cycle at the port, or later when no buffer is free. When no taken
+  pair needs a fetch, a free buffer that is not the newest fetches the atom
+  after the newest buffer's atom, and at the start of the force pass the
+  empty buffers fetch atoms 0 and 1. A pair beat with triplets is
   taken without a buffer, and its pair enters screening only once it has
   started or a buffer holds or fetches its atom.
 - Back end. The lane applies the factors in the order the pairs are committed,
   one pair every ``B`` cycles (``B`` = 3 in the density pass, 2 in the force
   pass). The first back-end cycle of pair k is
-  ``X_k = max(s_k + R, c_k + 14, X_prev + B)``, with ``s_k`` its start,
-  ``c_k`` its commit cycle, ``R`` = 14 (density) or 17 (force) and ``X_prev``
-  the first back-end cycle of the pair committed before it in the lane. ``R``
-  is the first cycle after the front end has written every entry item that
-  the back end reads (MEAM tile units, section Pair life in the lane). The
-  last density words are added at ``X_k + 4`` and the force is written into
-  the bank at ``X_k + 6``.
+  ``X_k = max(s_k + R, f_k, X_prev + B)``, with ``s_k`` its start, ``f_k``
+  the arrival of its factor at ``c_k + 14`` (``c_k`` its commit cycle, and
+  ``c_k + 15`` in the case given under pairs without triplets), ``R`` = 14
+  (density) or 17 (force) and ``X_prev`` the first back-end cycle of the pair
+  committed before it in the lane. ``R`` is the first cycle after the front
+  end has written every entry item that the back end reads (MEAM tile units,
+  section Pair life in the lane). The last density words are added at
+  ``X_k + 4`` and the force is written into the bank at ``X_k + 6``.
 - Commit. A pair may be committed in cycle t only if ``X_k <= t + 20``
-  (density) or ``X_k <= t + 22`` (force). For a pair that has not started,
-  ``s_k`` is the start that the start rule gives it if no other pair is
-  committed before it. The start logic and this check use the same
-  projection.
-- Triplets. ``trip_ready`` is high in cycle t when a pair is in screening in
-  cycle t and either the triplet at the port in cycle t - 1 was not taken and
-  has no last flag, or the pair could be committed in cycle t. It is low in
-  cycle t when a pair without triplets is taken in t under the last term
-  below.
+  (density) or ``X_k <= t + 22`` (force). A pair that has not started may be
+  committed only as its lane's next pair to start, when the start rule lets
+  it start in the lane's first slot after t, and ``s_k`` is that slot. The
+  start logic and this check use the same terms.
+- Triplets. ``trip_ready`` is high in cycle t when a pair is in screening and
+  either the triplet at the port waited in cycle t - 1 without its last flag,
+  or the pair could be committed in cycle t and cycle t - 1 did not commit
+  both a pair in screening and a pair without triplets. A triplet without the
+  last flag is therefore taken at most one cycle after it is offered, and a
+  last triplet at most three cycles after it is offered while its pair is in
+  screening.
 - Pairs with triplets. In a pass, ``pair_ready`` is high only for a beat that
   has waited one cycle at the port, and then when fewer than four pair beats
   with triplets are taken and not yet in screening.
 - Pairs without triplets. Such a pair beat, once it has waited one cycle, is
-  taken in cycle t when it could be committed in cycle t and every earlier
-  pair of the pass that is not yet committed has the same home atom. If the
-  triplet at the port in cycle t - 1 was not taken and has no last flag, the
-  triplet is taken in t as well, and it commits nothing. Otherwise the pair
-  goes first and ``trip_ready`` is low in t. Two pairs are therefore never
-  committed in one cycle. The factor of such a pair is 1 and reaches the lane
-  14 cycles later. It may be applied before those earlier pairs, which sum
-  into the same density set and home sum, so the results do not change.
+  taken in cycle t when it could be committed in cycle t, every earlier pair
+  of its lane has started, and every earlier pair of the pass that is not yet
+  committed has its home atom. Its factor is 1. The beat is judged before the
+  triplet of cycle t is known. While a triplet that may be the last can be
+  taken in t (``trip_ready`` is high and the triplet at the port did not wait
+  in t - 1 without the last flag), the pair must also fit behind the pair in
+  screening committed in t, with its own factor at ``c_k + 15``, and the
+  start rule still counts the entry of the pair in screening as in use. When
+  both are committed in t, the pair in screening comes first and the factor
+  of the pair without triplets reaches the lane at ``c_k + 15``. A pair
+  without triplets may be applied before earlier pairs of its atom, which
+  sum into the same density set and home sum, so the results do not change.
 - Discarded beats. A pair beat that is discarded (step or pass, or kind 2 or
   3) is taken once it has waited one cycle, whatever the lane terms.
 
@@ -606,16 +615,17 @@ is low while no pair is in screening, so a triplet that waits then never holds
 back a pair without triplets.
 
 With the lane idle, a pair without triplets is taken one cycle after it is
-offered in the density pass and at most four cycles after in the force pass,
-where its coefficient rows land five cycles after the fetch that starts in its
-second cycle at the port. A last triplet waits at most 3 cycles on the
-workload case and 5 cycles in the burst sequences, while its pair is in
-screening (schedule model).
+offered in the density pass and at most five cycles after in the force pass.
+There no buffer may hold its atom yet: its coefficient rows land five cycles
+after the fetch that starts in its second cycle at the port, and the pair may
+be committed only when they land by the lane's next slot. A last triplet waits
+at most 3 cycles on the workload case and in the burst sequences, while its
+pair is in screening (schedule model).
 
-The schedule model (``model/schedule.py``, design "ahead, back end 3 and 2, 4
-entries, pair first") plays this rule cycle by cycle, with the ready outputs
-formed a cycle ahead. On the workload case it predicts 99.38% in the lowest
-pass.
+The schedule model (``model/schedule.py``, design "ahead, back end 3 and 2,
+4 entries, next slot") plays this rule cycle by cycle, with the ready outputs
+formed a cycle ahead. On the workload case it predicts 99.45% in the lowest
+pass over the four frame phases.
 
 
 Size and lane count

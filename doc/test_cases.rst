@@ -215,6 +215,13 @@ Cases
      - 140
      - 0
      - 256
+   * - ``burst``
+     - 579
+     - 1728
+     - 1
+     - 576
+     - 0
+     - 256
 
 workload
 ~~~~~~~~
@@ -359,3 +366,12 @@ reaches. Every weight is 32767 except ``WEIGHT4`` (-32768), and embedding row
 All four atoms end with ``rb2 = 2^32 - 1``, which the bench reads from the
 derivative bank.
 
+burst
+~~~~~
+
+One step (5) of 288 pairs on the lattice of the workload, with its tables, for
+the acceptance rule. Home atoms 0 to 19 take 14 pairs each and atom 20 takes
+8, on their own neighbors. The pairs come in six runs of eight pairs with 8
+triplets followed by sixteen pairs with 0 and 1 triplets in turn, then six
+runs with the light pairs first. The triplets are random squared distances, as
+in the other directed cases.

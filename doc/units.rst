@@ -39,9 +39,10 @@ Pair life in the lane
 ---------------------
 
 1. A pair beat is accepted and assigned to lane ``k mod L`` (k counts the pairs
-   of the pass from 0). It gets a record in ``lane_dispatch``. A pair without
-   triplets is committed in the cycle its beat is taken and never enters
-   screening.
+   of the pass from 0). A pair with triplets enters the pair queue of
+   ``lane_dispatch`` (depth 4 for pairs not yet in screening). A pair without
+   triplets is committed in the cycle its beat is taken, never enters
+   screening and waits in its lane's pending registers until it starts.
 2. The oldest queued pair with triplets whose predecessor has taken its last
    triplet becomes the pair in screening, as before. ``lane_dispatch`` pulses
    ``scr_pair_load`` at least one cycle before the pair's first triplet reaches
@@ -52,21 +53,26 @@ Pair life in the lane
    result entry at the start. A pair may start before, during or after its
    screening.
 4. The front end of the lane works through the pair at fixed offsets from
-   ``prep_start`` and writes its results into its entry, as in the table
-   below. The entry also keeps the pair's home atom, neighbor and a flag for
-   a pair without triplets.
+   ``prep_start`` and writes its results into the result entry that
+   ``lane_dispatch`` gives with the start (``prep_entry``), as in the table
+   below. The entry also keeps the pair's home atom and neighbor, written at
+   offset 12.
 5. The last triplet (or the pair beat of a pair without triplets) commits the
-   pair. In that cycle ``lane_dispatch`` pushes the pair's home atom into the
-   lane's atom order. ``screen_unit`` delivers ``S`` at exactly
-   ``t_last + 14``, and for a pair without triplets a 14-cycle delay line in
-   ``lane_dispatch`` delivers the factor 1 (``24'h800000``) at ``c + 14``.
-   Both reach the lane's factor order with the index of the pair's entry,
-   which is known by then because a pair starts at most 6 cycles after its
-   commit.
+   pair. ``screen_unit`` delivers ``S`` at exactly ``t_last + 14``. A 14-stage
+   line in ``lane_dispatch`` carries every commit's lane, kind and entry to the
+   same cycle and gives the factor 1 (``24'h800000``) for a pair without
+   triplets. A pair committed before its start gets its entry in the line
+   when it starts, in its lane's next slot. A pair without triplets committed
+   in the same cycle as a last triplet enters the line a cycle later, at
+   ``c + 15``. The line announces each factor and its entry to the lane a
+   cycle ahead (``factor_next``). The factors reach the lane's factor order, a
+   first-in first-out list of up to four factors, each with the index of its
+   entry.
 6. The back end takes the head of the factor order at X, one pair every 3
-   cycles (density) or 2 cycles (force). X is its first cycle, in which the
-   factor is recoded. A factor that reaches an empty factor order in cycle X
-   is recoded in that cycle. The last density words are added at ``X + 4``;
+   cycles (density) or 2 cycles (force), once its entry is complete. X is its
+   first cycle, in which the factor is recoded and the first operands are
+   loaded. A factor that reaches an empty factor order in cycle X is recoded
+   in that cycle. The last density words are added at ``X + 4``;
    ``frc_valid`` rises at ``X + 4`` and the force bank writes at ``X + 6``.
    The entry is free from ``X + 3`` (density) or ``X + 2`` (force).
 
@@ -78,9 +84,10 @@ Pair life in the lane
      - back end reads
      - earliest X
    * - density
-     - six words a cycle in ascending k, words 0 to 5 in cycle s + 12 up to
-       words 18 to 23 in cycle s + 15
-     - words 0 to 7 at X, 8 to 15 at X + 1, 16 to 23 at X + 2
+     - words 0 and 4 to 14 in cycle s + 12, 15 to 18 in s + 13, 19 to 22 in
+       s + 14, 23 and 1 to 3 in s + 15
+     - words 0 and 4 to 10 at X, 11 to 18 at X + 1, 19 to 23 and 1 to 3 at
+       X + 2
      - s + 14
    * - force
      - ``V_x`` in cycle s + 15, ``V_y`` in s + 16, ``V_z`` in s + 17
@@ -89,96 +96,87 @@ Pair life in the lane
 
 A word written in cycle w can be read from cycle w + 1. There is no bypass
 from the front end's write data to the back end, so X is at least one cycle
-after the write of each item read at X (words 0 to 7 are written by s + 13,
-``V_y`` in s + 16, ``V_z`` in s + 17 for X + 1). This sets ``R`` = 14 and 17 in
-the specification. The front end may write the density words in another order
-if every word read at X + h is written by s + 13 + h.
+after the write of each item read at X (the words of s + 15 are read at
+X + 2, ``V_y`` at X and ``V_z`` at X + 1). This sets ``R`` = 14 and 17 in the
+specification. ``lane_control`` marks an entry complete at these offsets and
+the back end waits for it.
 
 The commit rule. ``lane_dispatch`` commits a pair in cycle t only when its X
 will be at most ``t + 20`` (density) or ``t + 22`` (force), so the latencies
-stay within 24 and 28 cycles. A pair committed after its start has
-``X = max(s + R, t + 14, X_prev + B)``. A pair committed before it starts must
-start by ``t + 6`` (density) or ``t + 5`` (force), so at most two committed
-pairs are not yet started at L = 1, since starts are four cycles apart. The
-dispatch keeps, per lane:
-
-- for each of the four entries, its release cycle (``X + 3`` or ``X + 2``), or
-  a flag that it is held by a pair not yet committed;
-- X of the last committed pair;
-- for each committed pair not yet started, its projected start;
-- in the force pass, for each coefficient buffer, its atom, the cycle its rows
-  land and the last start that used it.
-
-From these the start logic and the commit check form the same projection,
-each start in the first frame slot at which an entry is free 12 cycles later
-and the pair's rows have landed. An unstarted candidate can commit only if it
-starts within 6 (density) or 5 (force) cycles, which holds at most two frame
-slots, so the projection covers at most two starts: the candidate and one
-unstarted pair ahead of it. With more unstarted pairs ahead the candidate is
-not committed. The ready registers form the terms of
-cycle t in cycle t - 1, for each outcome of cycle t - 1 (a start, a commit by
-a last triplet, a pair taken), and the beats taken in t - 1 only select among
-them. ``tests/unit/synthesize dispatch`` times this logic before the RTL is
-frozen again.
+stay within 24 and 28 cycles. A pair that has not started is committed only
+as its lane's next pair to start, in the lane's next slot, so every committed
+pair's X is known in the cycle of its commit, and at most one committed pair
+of a lane is not yet started. For each lane the dispatch keeps ``X + B`` of
+the last committed pair (``back_free``, a down-counter), for each entry
+whether its pair is committed and its ``X + B`` (down-counters), the age and
+entry of the last start, and the pending pair with its ``X + B``. Since
+``s + R`` is then at most ``t + 18`` (density) or ``t + 21`` (force) and the
+factor comes at ``t + 14``, the rule reduces to ``back_free <= 20`` (density)
+or ``22`` (force) at t. The start logic and the commit terms use the same
+entry terms. The next-cycle terms are formed for a cycle with and without a
+last triplet, and the late tag compare only selects between them. The start
+is taken from the terms without one: a commit frees no entry within the 12
+cycles that the start rule looks ahead, and the pair that starts is the same
+in both. ``tests/unit/synthesize dispatch`` times this logic.
 
 The trip_ready rule. ``trip_ready`` (a register) is high in a cycle when a pair
-is in screening and it could be committed in that cycle, or when the triplet
-at the port waited a cycle without the last flag, except in a cycle in which a
-pair without triplets goes first (see below). A waiting command at the pair
-port does not lower it. A last triplet waits at most 3 cycles on the workload
-case and 5 in the schedule model's burst sequences, since every earlier pair
-of the lane is committed and only pairs without triplets of the same atom can
-go ahead of it.
+is in screening and it could be committed in that cycle, or when the triplet at
+the port waited a cycle without the last flag. It is low after a cycle that
+committed both a last triplet and a pair without triplets, since the factor
+line takes the second commit in that next cycle. A waiting command at the pair
+port does not lower it. A last triplet waits at most three cycles: every
+earlier pair of the lane is committed, so neither the back end's finish nor
+the pair's start moves later while it waits.
 
 Pair port. ``pair_ready`` (a register) judges each beat of a pass once it has
 waited a cycle at the port, so a pair beat takes two cycles there. A beat to
 be discarded is taken then, whatever the lane terms. A pair with triplets is
 taken while fewer than four are queued for screening. A pair without triplets
-is taken in cycle t when it could be committed in t and the oldest pair not
-yet committed, if any, has its home atom. If the triplet at the port in
-t - 1 was not taken and has no last flag, the triplet is taken in t too.
-Otherwise ``trip_ready`` is held low in t, because a triplet that first shows
-up in t could be the last one of the pair in screening, and a second commit in
-t would give the later of the two factors an X 3 cycles late. A triplet that
-waits while no pair is in screening never holds back a pair without triplets.
-The factor of such a pair may reach the lane before those of older pairs of
-the same atom, which add into the same density set and home sum.
+is taken when it could be committed, every earlier pair of its lane has
+started, and every pair not yet committed has its home atom. The register is
+formed before the triplet of the same cycle is known. While ``trip_ready``
+will be high and the triplet at the port has not waited without the last
+flag, a last triplet may come in that cycle, so the pair must then also fit
+behind the pair in screening committed first, with its factor at ``c + 15``.
+The start term keeps counting the entry of the pair in screening as in use,
+since its last triplet may not come. A triplet that waits while no pair is in
+screening never holds back a pair without triplets. The factor of a pair
+without triplets may reach the lane before those of older pairs of the same
+atom, which add into the same density set and home sum.
 
-Records. ``lane_dispatch`` keeps a record for each taken pair until the pair
-has both started and entered screening (or, without triplets, started). At
-L = 1 that is at most seven: four pairs with triplets waiting for screening,
-the pair in screening, and two committed pairs not yet started. The schedule
-model reaches six.
+Records. ``lane_dispatch`` keeps a pair with triplets in its queue until it
+enters screening and in the screen registers until its last triplet, and a
+committed pair that has not started in its lane's pending registers. At L = 1
+that is at most six: four queued, the pair in screening and the pending pair.
+The schedule model reaches six.
 
 Entries. A lane has four result entries. The start rule counts, at 12 cycles
 after the would-be start, the entries of earlier pairs still in use; a pair not
-yet committed counts as in use until its back end is done. So the lane is
-never short of an entry, and at most four pairs can be started ahead of their
-triplets. In the force pass a started pair also needs its coefficient buffer
-for 12 cycles, as before.
+yet committed counts as in use until its back end is done. The dispatch gives
+the start the first entry that is free by then, so the lane is never short of
+an entry, and at most four pairs can be started ahead of their triplets. In
+the force pass a started pair also needs its coefficient buffer for 12 cycles,
+from its start cycle on.
 
-Factor and atom orders. Factors reach the lane at ``c + 14``, and commits never
-coincide, so at most one factor arrives in a cycle. A factor waits in the
-order until its X, at most ``c + 20`` (density) or ``c + 22`` (force), and
-back-end pairs are 3 or 2 cycles apart. At the start of a cycle the order
-therefore holds at most two factors in the density pass and four in the force
-pass, one of which leaves in a cycle in which a fifth arrives. The factor order
-has four places and accepts a push into the full list in a cycle with a pop.
-The atom order holds the home atom of every committed pair from its commit to
-its X. In the density pass their X values lie within the next 20 cycles, 3
-apart, which allows seven. In the force pass at most four of them hold an
-entry, and the others started in the last 12 cycles or start within the next
-5, at most four more, which allows eight. The atom order has eight places.
-The schedule model reaches three factors (density) and five (force, with a
-pop), and seven and eight atoms.
+Factor order. Factors reach the lane at ``c + 14``, or at ``c + 15`` for a
+pair without triplets committed in the same cycle as a last triplet, whose
+factor takes the line's next cycle, so at most one factor arrives in a cycle.
+A factor waits in the order until its X, at most ``c + 20`` (density) or
+``c + 22`` (force), and back-end pairs are 3 or 2 cycles apart. At the start
+of a cycle the order therefore holds at most two factors in the density pass
+and four in the force pass, one of which leaves in a cycle in which a fifth
+arrives. The factor order has four places and accepts a push into the full
+list in a cycle with a pop. The schedule model reaches three factors (two
+held) in the density pass and four held in the force pass.
 
 Atom changes. With L of 2 or more, a pair that would make its lane close a
-density set completes only when the lane has no closed set and no other such
-pair on its way, so a lane never needs a third set. At L = 3 the force pass
-likewise keeps one home sum per lane on its way, since the force bank has one
-cycle per frame without pair forces. These two rules predate the back end of
-design review DR-25, and the schedule model covers L = 1 only, so they must be
-checked again before L is raised.
+density set would have to commit only when the lane has no closed set and no
+other such pair on its way, so that a lane never needs a third set, and at
+L = 3 the force pass would keep one home sum per lane on its way. The dispatch
+of design review DR-25 does not hold these rules (they belonged to the start
+window it replaces), and the schedule model covers L = 1 only. The dispatch
+therefore serves L = 1, and the rules must be put back and checked before L is
+raised.
 
 Units
 -----
@@ -210,8 +208,8 @@ screen_unit
      - its displacement, as in the pair beat, from a register of ``lane_dispatch``
    * - ``pair_none``
      - in
-     - tied low: a pair without third atoms no longer enters screening, and
-       ``lane_dispatch`` delivers its factor 1.0
+     - tied low in ``meam_tile``: a pair without third atoms no longer enters
+       screening, and ``lane_dispatch`` delivers its factor 1.0
    * - ``pair_lane[1:0]``
      - in
      - the pair's lane, returned with its factor
@@ -223,7 +221,8 @@ screen_unit
      - its fields
    * - ``factor_valid``
      - out
-     - exactly 14 cycles after the last triplet (or the load of a pair without third atoms)
+     - exactly 14 cycles after the last triplet; ``lane_dispatch`` times the
+       lanes' factors from its own line and takes only ``factor`` from here
    * - ``factor[23:0], factor_lane[1:0]``
      - out
      - ``S`` and the lane
@@ -250,6 +249,9 @@ Parameter ``LANE``. Instance ``g_lane[n].u_lane`` in ``meam_tile``.
    * - ``prep_d[71:0], prep_pass, prep_home[6:0], prep_nbr[7:0], prep_coef_sel``
      - in
      - the pair's fields and the coefficient buffer of its home atom (force pass)
+   * - ``prep_entry[1:0]``
+     - in
+     - the result entry of the pair, free from 12 cycles after the start
    * - ``coef0[575:0], coef1[575:0]``
      - in
      - the two coefficient buffers of ``lane_dispatch``, 24 words of s24, word k at bits 24k+23:24k; the selected one is stable from ``prep_start`` for 12 cycles
@@ -259,26 +261,27 @@ Parameter ``LANE``. Instance ``g_lane[n].u_lane`` in ``meam_tile``.
    * - ``tbl_rdata[255:0]``
      - in
      - row, exactly two cycles after ``tbl_req``
-   * - ``commit_valid, commit_home[6:0]``
+   * - ``factor_next, factor_next_entry[1:0]``
      - in
-     - home atom of a pair committed in this cycle, in commit order; the lane keeps
-       up to eight in its atom order
-   * - ``factor_valid, factor[23:0], factor_entry[1:0]``
+     - a factor of a committed pair comes in the next cycle, for this entry;
+       factors come in commit order, and the lane keeps up to four in its
+       factor order and accepts a push into the full list in a cycle with a
+       pop
+   * - ``factor[23:0]``
      - in
-     - ``S`` of a committed pair and its entry, in commit order; the lane keeps
-       up to four in its factor order and accepts a push into the full list in
-       a cycle with a pop
+     - ``S`` in the cycle after ``factor_next``
    * - ``flush``
      - in
      - one-cycle pulse that closes the open set or home sum, once a command
-       waits at the head of the pair stream, every taken pair is committed, the
-       atom order, the factor order, the delay line and all four entries are
-       empty and the back end is idle
+       waits at the head of the pair stream, no taken pair is queued, in
+       screening or pending, no start or factor is on its way, and every lane
+       is idle (no front-end stage, complete entry, held factor or back-end
+       pair)
    * - ``acc_valid, acc_home[6:0], acc_data[767:0], acc_ready``
      - out/in
-     - closed density set, word k at bits 32k+31:32k; the lane has two sets,
-       and a set closes in the cycle after the last add of its last pair, when
-       the next back-end pair has another home atom, or after ``flush``
+     - closed density set, word k at bits 32k+31:32k; the lane has an open
+       set and a closed one, and the open set closes at ``X + 1`` of the next
+       back-end pair of another home atom, or at ``flush``
    * - ``open_valid, open_home[6:0], busy``
      - out
      - the open set's atom, and whether any pair is in the lane
@@ -293,34 +296,37 @@ Parameter ``LANE``. Instance ``g_lane[n].u_lane`` in ``meam_tile``.
      - probe: pulse in the cycle the pair's last density words are added
 
 Latency inside the lane. The front end runs at fixed offsets from
-``prep_start`` and never waits. The back end's first cycle X for a pair is the later of its entry's
-readiness (``prep_start + 14``, force ``+ 17``), its factor's arrival and the
-end of the previous back-end pair. ``acc_done``
+``prep_start`` and never waits. The back end's first cycle X for a pair is the
+later of its entry's readiness (``prep_start + 14``, force ``+ 17``), its
+factor's arrival and the end of the previous back-end pair. ``acc_done``
 pulses at ``X + 4`` and ``frc_valid`` rises at ``X + 4``, and ``lane_dispatch``
 keeps X within the limits. A closed set must be taken (``acc_ready``) before
 the lane needs a third set. The commit unit does so at L = 1, and the
 dispatch's rule for atom changes ensures it at larger L.
 
-The back end compares the head of the atom order with the open set's atom in
-the cycle before X and registers the result, which is used at X. The head is
-pushed at the commit, at least 14 cycles before X, so it is there even when
-the factor arrives only at X. Back-end pairs are at least 3 cycles apart, so
-neither the open set nor the head changes in between. Each add carries the
-set it goes to, taken at X. A pair at X adds its words at ``X + 2`` to
-``X + 4``, and the next pair at ``X + 3`` or later adds from ``X + 5``, so the
-adds of two pairs never overlap. When the next pair has another home atom, its
-adds go to the other set, and the old set closes (``acc_valid``) at
-``X + 5`` of its last pair at the earliest. At L = 1 the commit takes a closed
-set at once and writes it in two cycles, so the set is free again at
-``X + 7``, before the pair after next can need it at ``X + 8`` or later, and
-two sets suffice. In the force pass the home sum closes in the same way. The accumulators are never cleared. The additions of a pair that
+The back end compares a density pair's atom, read from its entry, with the
+open set at X and registers the result, which closes the open set at
+``X + 1``. The closed set takes the chain as it is after that cycle's
+addition, which is the previous pair's last addition at the latest, since
+back-end pairs are at least 3 cycles apart. The additions of a pair that
+opens a set start at ``X + 2``, so the adds of two pairs never overlap and no
+add is lost at a close. The home atom comes from the entry, written at offset
+12, so the lane needs no separate atom order even when the factor arrives
+only at X. The accumulators are never cleared. The additions of a pair that
 opens a set take zero in place of the words held, so a set is complete only
 after the additions of its first pair. Eight multipliers take eight words each
-in the three back-end cycles of a density pair, and each owns a chain of three
-accumulator words. In the force pass four of them form S times V, x and y in
-the first cycle and z in the second, with two rounding units. The other four
-form B and the word-23 product for the front end at fixed offsets, as the
-multipliers 2 to 5 did before.
+in the three back-end cycles of a density pair (words 0 and 4 to 10, then 11
+to 18, then 19 to 23 and 1 to 3), and each owns a chain of three accumulator
+words added at ``X + 2`` to ``X + 4``. In the force pass each component of
+S times V uses two multipliers, one for each half of V: multipliers 0 and 1
+form x at X and z at ``X + 1``, multipliers 6 and 7 form y at X, and two
+rounding units give the force at ``X + 2`` and ``X + 3``. The home sum closes
+when a force of another home atom comes, or at ``flush``. Multipliers 2 to 5
+form B and the word-23 product for the front end at fixed offsets, as before.
+Since factors are announced a cycle ahead, ``lane_control`` decides X and the
+head's entry in the cycle before X and registers them. Each multiplier keeps
+its own registered copies of the back-end selects (the entry, one-hot, and the
+back-end cycle), so no select drives more than one multiplier's operands.
 
 Several selects are registered a cycle before they are used, with one copy per
 multiplier or row: the coefficient buffer of the pair in the next slot, the
@@ -349,49 +355,42 @@ the macro, so data arrive two cycles after the request.
 lane_dispatch
 ~~~~~~~~~~~~~
 
-Decodes beats, assigns lanes, keeps the pair records (seven at L = 1, see
-Pair life in the lane), the pair in screening and
-each lane's pairs that are committed but not started, applies the commit rule,
-starts pairs in their lanes by the start rule, and routes factors from
-``screen_unit`` and from its own delay line for pairs without triplets to the
-lanes, with the entry of each, and pushes each committed pair's home atom to
-its lane. A record is kept until its pair has both
-started and entered screening, and the lane start reads the oldest unstarted
-pair from the queue or the waiting places. In the force pass it fetches each
-home atom's 24 coefficients from the density banks into one of two buffers. A
-pair beat with triplets is taken without a buffer. A pair not yet started goes
-into screening once a buffer holds or fetches its atom, and a pair starts only
-when its rows have landed, five cycles after the fetch starts. A buffer's
-refetch starts only after every taken pair that uses it has started and 7
-cycles have passed since the last of those starts, so its new rows land 12
-cycles after that start and the buffer stays stable for the 12 cycles in which
-the lane reads it. With two buffers an atom with a single pair then costs a
-frame: with single-pair atoms A, B and C on an idle lane, A starts at s, B at
-s + 4, and C's rows land at s + 12, where C starts. When no taken pair needs a
-fetch, a free buffer that is not the newest prefetches the atom after the
-newest buffer's atom. Command beats go to ``tile_ctrl``, which decides
-when they are taken.
+Decodes beats, assigns lanes, keeps the pair queue, the pair in screening and
+each lane's pending pair (committed but not started), applies the commit rule,
+starts pairs in their lanes by the start rule with an entry each, and times the
+factors of the lanes, with the entry of each, from its own 14-stage line. The
+queue holds pairs with triplets until they enter screening, whether they have
+started or not, and each place records whether its pair has started and in
+which entry. A lane starts its oldest pair that has not started: the pending
+pair, else the pair in screening, else the first such queue place. In the force
+pass it fetches each home atom's 24 coefficients from the density banks into
+one of two buffers. A pair beat with triplets is taken without a buffer. A
+pair not yet started goes into screening once a buffer holds or fetches its
+atom, and a pair starts only when its rows have landed, five cycles after the
+fetch starts. A buffer's refetch starts only after every taken pair that uses
+it has started and 8 cycles have passed since the last of those starts. Its
+first new row is then written 12 cycles after that start, after the lane's
+last read of the buffer at offset 11. With two buffers and single-pair atoms
+A, B and C on an idle lane, A starts at s, B at s + 4, C's fetch starts at
+s + 8 and C starts at s + 16. When no taken pair needs a fetch, a free buffer
+that is not the newest prefetches the atom after the newest buffer's atom, and
+at the start of the force pass the empty buffers fetch atoms 0 and 1. Command
+beats go to ``tile_ctrl``, which decides when they are taken.
 
-The oldest queued pair is held in registers. In a pass ``pair_ready`` rises
-only for a beat that has waited a cycle at the port, and the source holds a
-beat until it moves, so a beat taken in a pass is decoded from registers loaded
-in its waiting cycle (displacement, home atom, kind, pass, step and the flag for
-no third atoms). ``scr_pair_d`` is either the queue head or that copy, selected
-by a register. The port's data bits thus reach the queue, screening and fetch
-state only through those registers, while ``pair_ready``, ``step_ready`` and the
-command and count outputs still decode the port. A beat that needs coefficients
-starts its fetch in its second cycle at the port. The later queued pairs and
-each lane's waiting pairs are kept in order of arrival, with place 0 next to
-leave, so no read pointer selects data. The ready registers see lane
-terms formed from registers for a lane with and without a completion in the
-current cycle, and the triplet and pair taken in that cycle only select among
-them. The queue, screening, waiting and ready registers and the queue's load
-enables are likewise formed for a cycle with and without a last triplet, and
-the port's tag compare, which decides the last triplet, only selects between
-the two. Wide data selects are split between a state register and an inverted
-copy of it, to keep their fanout near 64. ``tests/unit/synthesize dispatch``
-synthesizes the unit alone with the flow's mapping and reports its slack by
-path group and the nets of more than 64 loads.
+In a pass ``pair_ready`` rises only for a beat that has waited a cycle at the
+port, and the source holds a beat until it moves, so a beat taken in a pass is
+decoded from registers loaded in its waiting cycle (displacement, home atom,
+kind, pass, step and the flag for no third atoms). A beat that needs
+coefficients starts its fetch in its second cycle at the port. The queue, the
+screening and pending registers, the entries' state and the ready registers
+are formed for a cycle with and without a last triplet taken, and the port's
+tag compare, which decides the last triplet, only selects between the two.
+The start and the start registers (``prep_*``) come from the terms without a
+last triplet, loaded from the place the pair will hold in the next cycle. The
+dispatch serves L = 1 (section Atom changes above).
+``tests/unit/synthesize dispatch`` synthesizes the unit alone with the flow's
+mapping and reports its slack by path group and the nets of more than 64
+loads.
 
 density_commit
 ~~~~~~~~~~~~~~

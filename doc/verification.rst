@@ -186,8 +186,21 @@ bench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
        4-cycle fabric reset swept over a read. An 8-cycle core reset, then both
        resets at their minimum lengths, at random cycles of traffic, each
        followed by a step.
+   * - ``burst``
+     - The burst case (``tests/cases/burst``, 288 pairs on 21 home atoms, 14
+       pairs each): six runs of eight pairs of 8 triplets followed by sixteen
+       pairs of 0 and 1 triplets in turn, then six runs in the reverse order,
+       in both passes, passes gated, commands at 24 and 28 cycles, bit-exact.
+       The bench holds the ports to the acceptance rule of the specification:
+       every triplet after its pair's first (so its pair is in screening)
+       waits at most one cycle at the port without the last flag and three
+       with it, and every pair beat of a pass waits at least one. Each pass
+       may take at most 1,399 cycles, the schedule model's 1,395 for the case
+       at its worst frame phase and one frame for the start of the force
+       pass, whose coefficient fetch the model plays in a simpler form. The
+       run prints the waits and each pass's cycles.
 
-The sign-off configuration runs these ten with these plusargs:
+The sign-off configuration runs these eleven with these plusargs:
 
 .. code-block:: text
 
@@ -201,9 +214,22 @@ The sign-off configuration runs these ten with these plusargs:
    +test=reset_fab +seed=7 +lanes=1
    +test=reset_both +seed=8 +lanes=1
    +test=reset_min +seed=9 +lanes=1 +verilator+rand+reset+2 +verilator+seed+9
+   +test=burst +seed=10 +lanes=1
 
-The last line starts ``reset_min`` from random contents in every flop of the
+The ``reset_min`` line starts that run from random contents in every flop of the
 design. Without those two Verilator options the design starts from zeros.
+
+The ``burst`` run failed once on a bad input, the commit rule made stricter
+by six cycles (``tests/cases/checks/lane_dispatch_commit_late.patch``, applied
+with ``patch -p1`` to a scratch copy of the repository). Its waits stay within
+the bounds, and its passes take too long:
+
+.. code-block:: text
+
+   burst: 1344 triplets of pairs in screening, most cycles waited 1 without and 3 with the last flag; 576 pair beats, fewest cycles waited 1
+   burst density pass: P 288 T 864 C 1633 (limit 1399)
+   FAIL core cycle 35361 (31436.374 ns): burst: pass of 1633 cycles
+   burst   force pass: P 288 T 864 C 1479 (limit 1399)
 
 
 Reset expectations
@@ -416,7 +442,17 @@ mutant check at commit ff3906a, where the benches caught 28 of 30. With the
 probe bench added, ``signoff run signoff/meam_tile.toml --only
 bench,coverage,mutants`` on that commit caught all 30 mutants of the draw and
 all 20 in control logic, and coverage stayed at 99.85% of lines and 99.77% of
-branches.
+branches. On the RTL of design review DR-25 the same command caught all 50
+(14 of them in ``lane_dispatch``, ``lane_control``, ``lane_scale`` and
+``lane_density_sets``). ``meam_tile_tb`` alone caught 93.3% of the draw over
+all modules and all 20 in control logic. On the RTL of this commit, with
+the stage balance and register copies, the command caught 29 of 30 and 20 of
+20 in control logic, and ``meam_tile_tb`` alone 90.0% of the draw. The
+survivor is a Booth digit select of the ``cmin`` product in one copy of the
+screening unit's recoder (``rtl/lane_recode.sv`` line 17, ``two`` held high
+when the digit's two upper bits are set, in
+``u_screen.u_cmin.g_copy[0]``). No case has a ``cmin`` with that digit
+pattern in that half, and a case that has one is still to be written.
 
 The lane unit test checks the front end in the same spirit. One cycle after
 each start it compares the lane's unit-vector register
@@ -447,7 +483,11 @@ Latency test
 (1 by default, the design's own value) and runs it. It measures, for every pair, the clk_core cycles
 from ``t_last`` to the pulse of ``g_lane[n].u_lane.acc_done`` (density pass) and
 of ``u_bank.pair_wr`` with ``pair_wr_lane`` (force pass). Pair k of a pass runs in
-lane ``k mod L``, and each lane's probes are matched to its pairs in order.
+lane ``k mod L``. A lane applies its pairs in the order they are committed, and
+a pair without triplets may pass older pairs of its atom, so each probe is
+matched to the lane's committed pair without a probe whose ``t_last`` is the
+earliest, the pair with triplets first when a pair without triplets was
+committed in the same cycle.
 
 One step holds, in both passes, six lone pairs with one triplet, six with none
 and six with three (each on idle lanes), a burst of 24 one-triplet pairs, a
@@ -457,6 +497,16 @@ test prints the largest latency of each group and pass, then
 ``latency density max`` and ``latency force max``. It fails, and the runner
 exits nonzero, when these exceed 24 and 28, when a pair gets no probe, or when
 a probe comes for no pair.
+
+The lone pairs without triplets also hold the tile to the specification's
+figure for a pair without triplets on an idle lane. They take every other
+home atom, so that no coefficient buffer holds the atom ahead (the fetch
+guesses the atom after the newest), and the gap before each is one cycle
+longer than before the last, so the offers fall in every frame phase. The
+test prints ``lone pair without triplets taken after density D, force F
+cycles``, the most cycles from a beat's first cycle at the port to its take,
+and fails unless D is 1 and F is 5, so a change that makes the pair wait
+longer, or shorter, is caught.
 
 
 Coverage
@@ -496,7 +546,8 @@ and 99.4% of branches in the last one. The reset bench covers the crossing's
 dropped request (``cdc_ahb``, a request withdrawn while the core serves it)
 and the ``test_mode`` select of ``reset_sync``.
 
-One point is excluded.
+Three points are excluded, each in ``signoff/meam_tile.toml`` with its
+reason.
 
 .. list-table::
    :header-rows: 1
@@ -507,14 +558,25 @@ One point is excluded.
    * - ``tile_ctrl``, last ``else`` of ``access_error``
      - ``ahb_slave`` answers every address outside the register, table and
        bank spaces with ERROR itself, so no such address reaches the core.
+   * - ``lane_dispatch``, start registers, a pair that starts in the cycle it
+       enters screening from the queue
+     - Screening stays empty with a queued pair only in the force pass while
+       no buffer holds or fetches the pair's atom, and the pair then enters
+       screening five cycles before its rows land, so a pair that starts as it
+       enters screening is always the beat taken in that cycle.
+   * - ``lane_dispatch``, start registers, a queue place that starts while the
+       queue head enters screening without a last triplet
+     - That head waited for its coefficient fetch, so it has not started and
+       is its lane's pair to start itself.
 
-Two branches are still not reached.
-
-- ``lane_control``, a factor that arrives while two factors wait and the head
-  is taken in the same cycle. No run produces it, and it is not shown
-  whether the dispatch can let two factors wait.
-- ``lane_dispatch``, the ``else`` arm of the select of ``head_after_ok`` by
-  ``screen_lane``. At L = 1 the pair in screening always belongs to lane 0.
+With the throughput change of design review DR-25, the command
+``signoff run signoff/meam_tile.toml --only bench,coverage,mutants`` reaches
+every other line and branch of the RTL with both benches (2,308 lines and 996
+branches on the RTL of this commit), and
+``meam_tile_tb`` alone reaches 99.8% of the lines and 99.7% of the branches.
+The two branches that the earlier RTL never reached (a factor arriving while
+two wait in ``lane_control``, and a select of ``head_after_ok`` in
+``lane_dispatch``) are gone with the logic they were in.
 
 The saturation case reaches the clamp of ``rb`` at 2^32 - 1 in ``atom_unit``
 and the upper bound of ``P_3`` in the lane (specification, sections Per-atom
@@ -564,11 +626,22 @@ unit and per-atom unit (``tests/unit/ctrl/stand_in``) around the real control,
 dispatch, commit, force bank, radial table, crossing and AHB slave, and runs
 ``tb_stand_in`` at L = 1, 2 and 3 in each of three modes (random gaps, full
 rate, and a core reset in the middle of a step), seeds 1 to 3. The stand-ins
-compute simple exact functions and check their own timing, and the bench
-checks pair starts, latencies of 24 and 28 cycles, every force beat, the
-density banks, the registers and, in modes 0 and 1, the counters. ``make
-unit`` runs it with the other unit tests. All 27 runs pass in about 2 minutes
-with three build jobs (``JOBS=3``).
+compute simple exact functions and check their own timing. The stand-in lane
+keeps the lane's contract of the throughput change: an entry with each start,
+factors announced a cycle ahead with their entries in commit order, and a
+back-end pair once its entry is complete, every 3 (density) or 2 (force)
+cycles. It gives its results at X + 1, three cycles before the lane, so the
+latencies that the bench prints are three cycles short. The bench checks that
+each lane starts its pairs in the order they are taken and a pair committed
+before its start within 4 cycles, latencies of 24 and 28 cycles, every force
+beat, the density banks, the registers and, in modes 0 and 1, the counters.
+``make unit`` runs it with the other unit tests. The 18 runs at L = 1 and 2
+pass. The nine runs at L = 3 fail (home-sum force beats), since the dispatch
+serves L = 1 only and the atom-change rule for more lanes is not built
+(design review DR-25). They stay in as listed misses: the script prints each
+as ``MISS ... listed`` with its reason, fails if a listed run passes, and ends
+with ``ctrl: 6 passed, 0 failed, 3 listed misses``. The bad counter below was
+not run again on this stand-in.
 
 The test failed on a bad counter. With
 ``tests/cases/checks/tile_ctrl_steps_uncounted.patch`` applied to a scratch
@@ -626,3 +699,19 @@ Not checked
   live counted as using a buffer, changes only the cycle in which some pair
   beats are taken, and the results stay exact.
 - Power, timing and the netlists, which sign-off runs with this bench.
+
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a placed database and the flow's
+settings to the floorplan and scan targets (``make check-floorplan``, and in
+CI on the globally placed database). The die must be the frozen outline,
+283.348 x 190.241 um. The starting utilization, the synthesized cells and
+macros against the core, must lie within 50% to 54% while the outline is
+being sized. With the frozen outline a figure outside that band is printed as
+a listed miss (design review DR-38) and does not fail the check. The check
+failed on a grown die: ``tests/cases/checks/floorplan_die_grown.tcl`` writes
+the placed database of ``meam_tile4`` with its die 1 um wider, and the check
+then reports ``FAIL the die is 284.348 x 190.241 um, not the frozen 283.348 x
+190.241 um``.

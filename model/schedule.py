@@ -13,7 +13,7 @@ FRAME = 4
 SLOT = 3                    # default frame phase: the lane slot at cycle 3 mod 4, the first beat at cycle 1
 FACTOR_DELAY = 14           # last triplet taken to the factor at the lane
 ROWS_DELAY = 5              # coefficient fetch to rows landed
-REFILL_HOLD = 7             # last start using a coefficient buffer to its refetch
+REFILL_HOLD = 8             # last start using a coefficient buffer to its refetch
 LOOKAHEAD = 64              # frames a predicted start may lie ahead
 ENTRY_OFFSET = 12           # lane start to the first word written into the pair's entry
 FINISH = {0: 4, 1: 6}       # first back-end cycle to the last density add or the force-bank write
@@ -129,7 +129,7 @@ def discard_pass(title, force):
 # DESIGNS
 
 class Design:
-    def __init__(self, name, ahead, every, offset, slack, entries=None, overtake=False, pair_first=False):
+    def __init__(self, name, ahead, every, offset, slack, entries=None, overtake=False, next_slot=False):
         self.name = name
         self.ahead = ahead          # the lane may start a pair before its last triplet
         self.every = every          # back-end cycles per pair
@@ -138,7 +138,10 @@ class Design:
         self.entries = entries      # result entries of a lane
         self.overtake = overtake    # a pair without triplets may pass waiting pairs of its home atom
         self.queue = 4              # pair beats taken and not yet screened, at most
-        self.pair_first = pair_first  # a pair without triplets goes ahead of a triplet that may be last
+        # A pair that has not started is committed only as its lane's next pair
+        # to start, in the lane's next slot. A pair without triplets judged while
+        # a last triplet may come must fit behind that triplet's pair.
+        self.next_slot = next_slot
 
 
 def designs(force):
@@ -166,13 +169,12 @@ def designs(force):
     table.append(Design("ahead, back end 3, 4 entries", True, 3, offset, slack(3), 4, True))
     table.append(Design("ahead, back end 3 and 2, 4 entries", True, 2 if force else 3, offset,
                         slack(2 if force else 3), 4, True))
-    # The chosen design. With registered ready outputs a pair without triplets
-    # goes ahead of a triplet that may be the last one.
-    table.append(Design("ahead, back end 3 and 2, 4 entries, pair first", True, 2 if force else 3, offset,
-                        slack(2 if force else 3), 4, True, True))
     table.append(Design("ahead, back end 3 and 2, 3 entries", True, 2 if force else 3, offset,
                         slack(2 if force else 3), 3, True))
     table.append(Design("ahead, back end 2, 4 entries", True, 2, offset, slack(2), 4, True))
+    # The chosen design, as the RTL builds it.
+    table.append(Design("ahead, back end 3 and 2, 4 entries, next slot", True, 2 if force else 3, offset,
+                        slack(2 if force else 3), 4, True, True))
     return table
 
 
@@ -199,6 +201,9 @@ class Schedule:
         self.screen_taken = 0
         self.next_screen = 0
         self.next_start = 0
+        self.late = {}                  # pairs whose factor comes a cycle late
+        self.double = False             # the last cycle committed a last triplet's pair and a pair without triplets
+        self.hide = None                # a pair whose entry counts as in use for good
         self.buffers = []               # coefficient buffers of the force pass: atom, fetch, last start
         self.fetch_at = None
         self.offered = {}               # a pair beat judged in this cycle
@@ -216,7 +221,7 @@ class Schedule:
 
     # BACK END, in the order of the factors
     def ready_at(self, k, start, last):
-        return max(start + self.design.offset, last + FACTOR_DELAY)
+        return max(start + self.design.offset, last + FACTOR_DELAY + self.late.get(k, 0))
 
     def back_end(self):
         while self.applied < len(self.commits):
@@ -235,7 +240,7 @@ class Schedule:
     def in_use_at(self, t, begins, started):
         count = 0
         for j in range(max(0, self.next_start - 16), started):
-            begin = self.begin[j] if self.begin[j] is not None else begins.get(j)
+            begin = self.begin[j] if self.begin[j] is not None and j != self.hide else begins.get(j)
             if begin is None or begin + self.design.every > t:
                 count += 1
         return count
@@ -303,7 +308,7 @@ class Schedule:
         return design.entries is None or self.entries_at(t, begins, started) < design.entries
 
     # A pair is committed at t only if its first back-end cycle will come in time.
-    def fits(self, k, t):
+    def fits(self, k, t, late=0):
         design = self.design
         starts = {}
         begins = {}
@@ -312,10 +317,14 @@ class Schedule:
         while slot % FRAME != self.slot:
             slot += 1
         final = max([k] + [j for j in self.commits[self.applied:]])
+        if design.next_slot and self.start[k] is None and k != self.next_start:
+            return False
         for j in range(self.next_start, final + 1):
             last = t if j == k else self.last[j]
             guard = 0
             while not self.start_ok(j, slot, last, begins, started):
+                if design.next_slot and j == k:
+                    return False
                 slot += FRAME
                 guard += 1
                 if guard > LOOKAHEAD:
@@ -326,7 +335,7 @@ class Schedule:
         previous = self.begin[self.commits[self.applied - 1]] if self.applied else None
         for j in self.commits[self.applied:] + [k]:
             start = self.start[j] if self.start[j] is not None else starts[j]
-            begin = self.ready_at(j, start, t if j == k else self.last[j])
+            begin = self.ready_at(j, start, t if j == k else self.last[j]) + (late if j == k else 0)
             if previous is not None:
                 begin = max(begin, previous + design.every)
             begins[j] = begin
@@ -335,18 +344,35 @@ class Schedule:
 
     def none_ok(self, k, t, trip_ready):
         """pair_ready for a pair without triplets, formed in cycle t - 1 for cycle t.
-        A triplet that first shows up in cycle t cannot be seen, so the pair is
-        judged only when trip_ready is low or the waiting triplet has no last flag."""
+        A triplet that first shows up in cycle t cannot be seen. While a triplet
+        that may be the last can be taken in t, the pair must fit behind the pair
+        in screening committed in t, with its own factor a cycle later, and the
+        entry of the pair in screening still counts as in use."""
         design = self.design
-        if trip_ready and not (self.trip_waiting and not self.trip_waiting_last):
+        may_last = trip_ready and not (self.trip_waiting and not self.trip_waiting_last)
+        if may_last and not design.next_slot:
             return False
         oldest = self.screen if self.screen is not None else (self.next_screen if self.next_screen < k else None)
         if oldest is not None:
             if not design.overtake or self.homes[oldest] != self.homes[k]:
                 return False
+        late = 0
+        saved = None
+        if may_last:
+            late = 1
+            saved = (self.applied, list(self.begin))
+            self.last[self.screen] = t
+            self.commits.append(self.screen)
+            self.back_end()
+            self.hide = self.screen
         self.offered = {k: t}
-        ok = self.fits(k, t)
+        ok = self.fits(k, t, late)
         self.offered = {}
+        self.hide = None
+        if saved is not None:
+            self.commits.pop()
+            self.last[self.screen] = None
+            self.applied, self.begin = saved
         return ok
 
     def note_beat(self, t):
@@ -414,7 +440,9 @@ class Schedule:
 
             trip_ready = False
             if self.screen is not None and self.screen_from <= t:
-                trip_ready = (self.trip_waiting and not self.trip_waiting_last) or self.fits(self.screen, t)
+                # after a cycle that committed two pairs the factor line takes the second
+                trip_ready = (self.trip_waiting and not self.trip_waiting_last) or \
+                    (not self.double and self.fits(self.screen, t))
 
             pair_ready = False
             port_item = None
@@ -427,12 +455,7 @@ class Schedule:
                     k = self.port
                     port_item = k
                     if counts[k] == 0:
-                        if design.pair_first and trip_ready and not (self.trip_waiting and not self.trip_waiting_last):
-                            pair_ready = self.none_ok(k, t, False)
-                            if pair_ready:
-                                trip_ready = False
-                        else:
-                            pair_ready = self.none_ok(k, t, trip_ready or (not design.overtake and self.screen is not None))
+                        pair_ready = self.none_ok(k, t, trip_ready or (not design.overtake and self.screen is not None))
                     else:
                         queued = sum(1 for j in range(self.next_screen, self.port) if counts[j] > 0 and j != self.screen)
                         pair_ready = queued < design.queue
@@ -444,6 +467,7 @@ class Schedule:
             # TRANSFERS IN CYCLE t
 
             commits_now = 0
+            self.double = False
             offered, is_last = self.trip_at_port()
             taken = False
             if offered is not None and trip_ready:
@@ -478,9 +502,13 @@ class Schedule:
                     self.port += 1
                     self.port_since = t + 1
                     if counts[k] == 0:
+                        if commits_now:
+                            # behind the last triplet's pair, its factor a cycle later
+                            self.late[k] = 1
+                            self.double = True
                         self.commit(k, t)
                         commits_now += 1
-            if commits_now > 1:
+            if commits_now > 1 and not design.next_slot:
                 raise RuntimeError(f"{design.name}: two pairs committed in cycle {t}")
 
             # screening takes the next pair with triplets, in the force pass

@@ -10,12 +10,14 @@ module density_lane #(
   input  logic [6:0]   prep_home,
   input  logic [7:0]   prep_nbr,
   input  logic         prep_coef_sel,
+  input  logic [1:0]   prep_entry,
   input  logic [575:0] coef0,
   input  logic [575:0] coef1,
   output logic         tbl_req,
   output logic [5:0]   tbl_idx,
   input  logic [255:0] tbl_rdata,
-  input  logic         factor_valid,
+  input  logic         factor_next,
+  input  logic [1:0]   factor_next_entry,
   input  logic [23:0]  factor,
   input  logic         flush,
   output logic         acc_valid,
@@ -34,13 +36,21 @@ module density_lane #(
   output logic         acc_done
 );
 
-  logic [20:0]       stage_valid;
+  logic [17:0]       stage_valid;
   logic [1:0]        phase_next;
   logic [11:1]       coef_sel;
-  logic [6:0]        s13_home;
-  logic [6:0]        s17_home;
-  logic [7:0]        s17_nbr;
+  logic              force_pass;
+  logic [1:0]        s9_entry;
+  logic [1:0]        s13_entry;
+  logic [1:0]        s17_entry;
+  logic              back_start;
+  logic              back_start_next;
   logic [23:0]       factor_head;
+  logic [1:0]        head_entry_next;
+  logic [6:0]        head_home;
+  logic [4:1]        back_valid;
+  logic [6:0]        back_home;
+  logic [7:0]        back_nbr;
   logic [47:0]       e_next;
   logic [47:0]       s10_e;
   logic [47:0]       s14_e;
@@ -77,25 +87,36 @@ module density_lane #(
   logic [1:0][39:0]  s14_by;
   logic [39:0]       s16_bz;
   logic [2:0][27:0]  word23_rows;
-  logic [5:0][2:0][31:0] density_rows;
+  logic [7:0][2:0][31:0] density_rows;
 
   // SEQUENCING
   lane_control u_control (
     .clk           (clk),
     .rst           (rst),
     .prep_start    (prep_start),
+    .prep_pass     (prep_pass),
+    .prep_entry    (prep_entry),
     .prep_home     (prep_home),
     .prep_nbr      (prep_nbr),
     .prep_coef_sel (prep_coef_sel),
-    .factor_valid  (factor_valid),
+    .factor_next       (factor_next),
+    .factor_next_entry (factor_next_entry),
     .factor        (factor),
     .stage_valid   (stage_valid),
     .phase_next    (phase_next),
     .coef_sel      (coef_sel),
-    .s13_home      (s13_home),
-    .s17_home      (s17_home),
-    .s17_nbr       (s17_nbr),
+    .force_pass    (force_pass),
+    .s9_entry      (s9_entry),
+    .s13_entry     (s13_entry),
+    .s17_entry     (s17_entry),
+    .back_start    (back_start),
+    .back_start_next (back_start_next),
     .factor_head   (factor_head),
+    .head_entry_next (head_entry_next),
+    .head_home     (head_home),
+    .back_valid    (back_valid),
+    .back_home     (back_home),
+    .back_nbr      (back_nbr),
     .busy          (busy)
   );
 
@@ -230,7 +251,15 @@ module density_lane #(
     .prep_pass         (prep_pass),
     .coef0             (coef0),
     .coef1             (coef1),
+    .s9_entry          (s9_entry),
+    .s13_entry         (s13_entry),
+    .s17_entry         (s17_entry),
+    .back_start_next   (back_start_next),
     .factor_head       (factor_head),
+    .head_entry_next   (head_entry_next),
+    .back_valid        (back_valid),
+    .back_home         (back_home),
+    .back_nbr          (back_nbr),
     .s12_h0            (s12_h0),
     .s12_phi_q         (s12_phi_q),
     .s12_phi           (s12_phi),
@@ -246,8 +275,6 @@ module density_lane #(
     .s9_q3y            (s9_q3y),
     .s10_q3z           (s10_q3z),
     .v_next            (v_next),
-    .s17_home          (s17_home),
-    .s17_nbr           (s17_nbr),
     .flush             (flush),
     .density_rows      (density_rows),
     .word23_rows       (word23_rows),
@@ -266,10 +293,11 @@ module density_lane #(
   lane_density_sets u_sets (
     .clk               (clk),
     .rst               (rst),
-    .stage_valid       (stage_valid),
-    .prep_start        (prep_start),
-    .prep_pass         (prep_pass),
-    .s13_home          (s13_home),
+    .force_pass        (force_pass),
+    .back_start        (back_start),
+    .back_valid        (back_valid),
+    .head_home         (head_home),
+    .back_home         (back_home),
     .flush             (flush),
     .density_rows      (density_rows),
     .acc_valid         (acc_valid),

@@ -1,7 +1,7 @@
 // Cubic-monomial multipliers of a density lane: P3 and density words 1 to 3 and 11 to 23.
 module lane_cubic (
   input  logic              clk,
-  input  logic [20:0]       stage_valid,
+  input  logic [17:0]       stage_valid,
   input  logic [1:0]        phase_next,
   input  logic [11:1]       coef_sel,
   input  logic              prep_start,

@@ -1,4 +1,4 @@
-// West-port beat decode, pair queue, screening order and lane starts.
+// West-port beat decode, pair queue, screening order, lane starts and the commit rule.
 module lane_dispatch #(
   parameter int L = 2
 ) (
@@ -34,7 +34,6 @@ module lane_dispatch #(
   // screening
   output logic            scr_pair_load,
   output logic [71:0]     scr_pair_d,
-  output logic            scr_pair_none,
   output logic [1:0]      scr_pair_lane,
   output logic            scr_trip_valid,
   output logic [15:0]     scr_trip_rik2,
@@ -51,11 +50,12 @@ module lane_dispatch #(
   output logic [7*L-1:0]  prep_home,
   output logic [8*L-1:0]  prep_nbr,
   output logic [L-1:0]    prep_coef_sel,
+  output logic [2*L-1:0]  prep_entry,
   output logic [575:0]    coef0,
   output logic [575:0]    coef1,
-  output logic [L-1:0]    lane_factor_valid,
+  output logic [L-1:0]    lane_factor_next,     // a factor reaches the lane in the next cycle
+  output logic [1:0]      lane_factor_next_entry,
   output logic [23:0]     lane_factor,
-  input  logic [L-1:0]    lane_closed,
 
   // coefficient fetch
   output logic            fetch_req,
@@ -78,11 +78,6 @@ module lane_dispatch #(
 
   localparam int QUEUE_DEPTH = 4;
   localparam logic [3:0] REFILL_HOLD = 4'd5;  // rows land four cycles after the fetch starts
-
-  // A pair may start at most WINDOW cycles after its last triplet. The lane
-  // adds its densities 18 cycles after the start and the force bank writes
-  // its force 22 cycles after, against limits of 24 and 28 cycles.
-  localparam int WINDOW = 6;
 
   // The last triplet is known late, from the port's tag compare. Terms that
   // depend on it are formed for a cycle without (bit 0) and with (bit 1) a
@@ -189,54 +184,6 @@ module lane_dispatch #(
     end
   end
 
-  // QUEUE, SCREENING AND WAITING STATE
-  // The oldest queued pair is held in the head registers, so screening takes
-  // it without a read select. The later pairs wait in the body in order of
-  // arrival, the oldest in place 0.
-  localparam int BODY_DEPTH = QUEUE_DEPTH - 1;
-
-  logic        head_valid;
-  // Each wide data select is split between a state register and an inverted
-  // copy of it, which synthesis cannot merge back.
-  logic        head_empty;              // inverted copy of head_valid
-  logic [71:0] head_d;
-  logic [6:0]  head_home;
-  logic [7:0]  head_nbr;
-  logic [7:0]  head_tag;
-  logic [1:0]  head_lane;
-
-  logic [71:0] body_d    [BODY_DEPTH];
-  logic [6:0]  body_home [BODY_DEPTH];
-  logic [7:0]  body_nbr  [BODY_DEPTH];
-  logic [7:0]  body_tag  [BODY_DEPTH];
-  logic [1:0]  body_lane [BODY_DEPTH];
-  logic [BODY_DEPTH-1:0] body_used;
-  logic [BODY_DEPTH-1:0] body_free;    // inverted copy of body_used
-
-  logic        screen_valid;
-  logic        screen_empty;            // inverted copy of screen_valid
-  logic [6:0]  screen_home;
-  logic [7:0]  screen_nbr;
-  logic [7:0]  screen_tag;
-  logic [71:0] screen_d;
-  logic [1:0]  screen_lane;
-  logic        screen_coef;
-
-  // Two waiting pairs per lane, the next to start in place 0.
-  logic [71:0]  wait_d    [L][2];
-  logic [6:0]   wait_home [L][2];
-  logic [7:0]   wait_nbr  [L][2];
-  logic         wait_coef [L][2];
-  logic         wait_close [L][2];
-  logic [1:0]   wait_count [L];
-  logic [L-1:0] wait_full;              // wait_count == 2
-  logic [L-1:0] wait_room;              // inverted copy of wait_full
-
-  logic [1:0]   lane_next;
-  logic [1:0]   lane_after;
-
-  assign lane_after = (lane_next == 2'(L - 1)) ? 2'd0 : lane_next + 2'd1;
-
   // COEFFICIENT BUFFERS
   logic [575:0] coef_word [2];
   logic [6:0]   coef_atom [2];
@@ -244,25 +191,35 @@ module lane_dispatch #(
   logic [2:0]   coef_due [2];           // cycles until the buffer is ready
   logic [3:0]   coef_hold [2];
   logic         coef_newest;
+  logic [2:0]   due_next [2];
+  logic         fetch_start;
+  logic         fetch_target;
+  logic [6:0]   fetch_home;
 
-  // COEFFICIENT LOOKUP
-  // A pair of the force pass goes ahead once a buffer holds or fetches its
-  // atom. It completes only when its start will find the buffer ready.
-  logic       head_hit;
-  logic       head_sel;
-  logic       beat_hit;
-  logic       beat_sel;
-  logic       seen_hit;
-  logic       seen_sel;
-  logic [2:0] due_next [2];
-  logic [2:0] due_soon [2];
+  // Buffers as they will be in the next cycle, for the start and commit terms.
+  logic [1:0]   have_next;
+  logic [6:0]   atom_next [2];
 
-  assign head_hit = (coef_have[0] & (coef_atom[0] == head_home)) | (coef_have[1] & (coef_atom[1] == head_home));
-  assign head_sel = coef_have[1] & (coef_atom[1] == head_home);
-  assign beat_hit = (coef_have[0] & (coef_atom[0] == beat_home)) | (coef_have[1] & (coef_atom[1] == beat_home));
-  assign beat_sel = coef_have[1] & (coef_atom[1] == beat_home);
-  assign seen_hit = (coef_have[0] & (coef_atom[0] == seen_home)) | (coef_have[1] & (coef_atom[1] == seen_home));
-  assign seen_sel = coef_have[1] & (coef_atom[1] == seen_home);
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      have_next[b] = coef_have[b] | (fetch_start & (fetch_target == b[0]));
+      atom_next[b] = (fetch_start & (fetch_target == b[0])) ? fetch_home : coef_atom[b];
+    end
+  end
+
+  // A pair of the force pass goes into screening once a buffer holds or
+  // fetches its atom.
+  function automatic logic holds(input logic [6:0] home, input logic [1:0] have, input logic [6:0] atom0,
+                                 input logic [6:0] atom1);
+    return (have[0] & (atom0 == home)) | (have[1] & (atom1 == home));
+  endfunction
+
+  // Rows of the pair's atom have landed by the cycle `distance` cycles after the next one.
+  function automatic logic rows_by(input logic [6:0] home, input logic [2:0] distance, input logic [1:0] have,
+                                   input logic [6:0] atom0, input logic [6:0] atom1, input logic [2:0] due0,
+                                   input logic [2:0] due1);
+    return (have[0] & (atom0 == home) & (due0 <= distance)) | (have[1] & (atom1 == home) & (due1 <= distance));
+  endfunction
 
   // TRIPLET BEAT DECODE
   logic [7:0] trip_tag;
@@ -270,6 +227,8 @@ module lane_dispatch #(
   logic       trip_take;
   logic       trip_match;
   logic       last_taken;
+  logic       screen_valid;
+  logic [7:0] screen_tag;
 
   assign trip_tag = trip_data[40:33];
   assign trip_step = trip_data[44:41];
@@ -277,243 +236,487 @@ module lane_dispatch #(
   assign trip_match = screen_valid & pass_phase & (trip_tag == screen_tag) & (trip_step == step);
   assign last_taken = trip_take & trip_match & trip_data[32];
 
-  // SCREENING ORDER
-  // A pair beat taken while the queue is empty goes straight into screening
-  // when the screening stage is free in the same cycle.
-  logic       queue_full;
-  logic       body_empty;
-  logic       head_go;
-  logic       beat_go;
-  logic       seen_go;
-  logic       load_queue;
-  logic       push_queue;
-  logic       screen_next_valid;
-  logic [1:0] frame_next;
+  // LANE TIMING
+  // The back end's first cycle X for a pair comes at the earliest
+  // ready_offset cycles after its start and FACTOR_DELAY cycles after its
+  // commit, and every cycles after the previous pair's. A pair may be
+  // committed in cycle t only if its X is at most t + limit.
+  logic [4:0] ready_offset;
+  logic [4:0] limit;
+  logic [4:0] every;
 
-  assign queue_full = head_valid & (&body_used);
-  assign body_empty = ~|body_used;
-  assign head_go = pass_phase & head_valid & (in_density | head_hit);
-  assign beat_go = in_density | beat_hit;
-  assign seen_go = in_density | seen_hit;
-  logic [1:0] load_head_by;
-  logic [1:0] load_beat_by;
-  logic [1:0] push_queue_by;
-  logic [1:0] screen_next_by;
+  assign ready_offset = in_force ? 5'd17 : 5'd14;
+  assign limit = in_force ? 5'd22 : 5'd20;
+  assign every = in_force ? 5'd2 : 5'd3;
 
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      load_head_by[c] = head_go & (~screen_valid | c[0]);
-      load_beat_by[c] = pass_phase & (~screen_valid | c[0]) & ~head_valid & take_pair & seen_go;
-      push_queue_by[c] = take_pair & ~load_beat_by[c];
-      screen_next_by[c] = load_head_by[c] | load_beat_by[c] | (screen_valid & ~c[0]);
-    end
-  end
+  localparam logic [4:0] FACTOR_DELAY = 5'd14;
 
-  assign load_queue = pick(last_taken, load_head_by | load_beat_by);
-  assign push_queue = pick(last_taken, push_queue_by);
-  assign screen_next_valid = pick(last_taken, screen_next_by);
+  // PAIR STATE
+  // Pairs with triplets wait in the queue for screening, in order of arrival
+  // with place 0 next to leave. A pair in screening is held in the screen
+  // registers. A committed pair that has not started waits in its lane's
+  // pending registers, and it always starts in the lane's next slot. A pair
+  // may start from any of these places, and the flags record that it has,
+  // with the entry that the lane writes its results into.
+  logic             q_used    [QUEUE_DEPTH];
+  logic             q_started [QUEUE_DEPTH];
+  logic [1:0]       q_entry   [QUEUE_DEPTH];
+  logic [1:0]       q_lane    [QUEUE_DEPTH];
+  logic [6:0]       q_home    [QUEUE_DEPTH];
+  logic [71:0]      q_d       [QUEUE_DEPTH];
+  logic [7:0]       q_nbr     [QUEUE_DEPTH];
+  logic [7:0]       q_tag     [QUEUE_DEPTH];
+
+  logic             screen_started;
+  logic [1:0]       screen_entry;
+  logic [1:0]       screen_lane;
+  logic [6:0]       screen_home;
+  logic [71:0]      screen_d;
+  logic [7:0]       screen_nbr;
+
+  logic [L-1:0]     pend_valid;
+  logic [6:0]       pend_home [L];
+  logic [71:0]      pend_d    [L];
+  logic [7:0]       pend_nbr  [L];
+  logic [4:0]       pend_free [L];        // its X + EVERY, counted down
+
+  // Per lane: the entries, the back end's next free cycle and the last start.
+  logic [3:0]       entry_busy   [L];     // started and not known to be through the back end
+  logic [3:0]       entry_commit [L];
+  logic [4:0]       entry_free   [L][4];  // X + EVERY of a committed pair, counted down
+  logic [4:0]       back_free    [L];     // X + EVERY of the last committed pair, counted down
+  logic [4:0]       start_age    [L];     // cycles since the last start, up to READY
+  logic [1:0]       start_entry  [L];
+
+  logic [1:0]       lane_next;
+  logic [1:0]       lane_after;
+
+  // Start of the next cycle and the port's waiting triplet, used before they are formed.
+  logic             trip_seen_early;
+  logic [L-1:0]     start_next;
+  logic [1:0]       alloc [L];
+  int               source [L];
+  logic [6:0]       source_home_picked [L];
+
+  assign lane_after = (lane_next == 2'(L - 1)) ? 2'd0 : lane_next + 2'd1;
+
+  // NEXT STATE
+  // Everything below is formed for a cycle without (index 0) and with
+  // (index 1) a last triplet taken, and the late tag compare only selects
+  // between them.
+  logic [1:0]  frame_next;
+  logic [2:0]  slot_in [L];               // cycles from the next cycle to the lane's slot after it
+  logic [1:0]  slot_at [L];               // cycles from the next cycle to the lane's slot at or after it
+
   assign frame_next = frame + 2'd1;
 
-  // LANE WAITING LISTS
-  // A pair completes from screening (its last triplet) or at the port (a
-  // pair without third atoms, taken only while screening is empty), so the
-  // screening register tells the two apart.
-  logic [L-1:0] complete;
-  logic [1:0]   wait_count_next [L];
-  logic [L-1:0] start_next;
-  logic [1:0]   wait_count_by [2][L];
-  logic [1:0]   start_by [L];
-  logic [1:0]   wait_full_by [L];
-  logic [6:0]   incoming_home;
-  logic         incoming_coef;
-
-  assign incoming_home = screen_empty ? seen_home : screen_home;
-  assign incoming_coef = screen_empty ? seen_sel : screen_coef;
-
   always_comb begin
     for (int n = 0; n < L; n++) begin
-      complete[n] = (last_taken & (screen_lane == n[1:0])) | (take_none & (lane_next == n[1:0]));
-      for (int c = 0; c < 2; c++) begin
-        wait_count_by[c][n] = wait_count[n] - {1'b0, prep_start[n]} +
-                              {1'b0, (c[0] & (screen_lane == n[1:0])) | (take_none & (lane_next == n[1:0]))};
-        start_by[n][c] = pass_phase & (wait_count_by[c][n] != 2'd0) & (frame_next == n[1:0]);
-        wait_full_by[n][c] = wait_count_by[c][n] == 2'd2;
-      end
-      wait_count_next[n] = ({2{last_taken}} & wait_count_by[1][n]) | ({2{~last_taken}} & wait_count_by[0][n]);
-      start_next[n] = pick(last_taken, start_by[n]);
+      slot_in[n] = {1'b0, 2'(n[1:0] - frame_next - 2'd1)} + 3'd1;
+      slot_at[n] = 2'(n[1:0] - frame_next);
     end
   end
 
-  // A pair that completes in the next cycle starts at the (M+1)-th slot of
-  // its lane after it, M being the pairs still waiting then, so it fits the
-  // window when d + 4M <= WINDOW for the distance d to the lane's next slot.
-  // The terms are formed from registers for a lane that completes no pair in
-  // this cycle (index 0) and for one that completes a pair (index 1), and the
-  // late completion only selects between them.
-  logic [L-1:0] lane_fits [2];
-  logic [L-1:0] lane_due_ok [2][2];     // start no earlier than the buffer's rows
+  // screening
+  logic       cand_valid;                 // queue head, or the beat taken now with the queue empty
+  logic       cand_from_beat;
+  logic [6:0] cand_home;
+  logic       cand_go;
 
-  always_comb begin
-    logic [1:0] count;
-    logic       start;
-    logic [1:0] later;
-    logic [2:0] distance;
-    logic [3:0] start_in;
-    for (int n = 0; n < L; n++) begin
-      for (int c = 0; c < 2; c++) begin
-        count = wait_count[n] - {1'b0, prep_start[n]} + 2'(c);
-        start = pass_phase & (count != 2'd0) & (frame_next == n[1:0]);
-        later = count - {1'b0, start};
-        distance = {1'b0, 2'(n[1:0] - frame_next - 2'd1)} + 3'd1;
-        start_in = {1'b0, distance} + ((later == 2'd0) ? 4'd0 : 4'd4);
-        lane_fits[c][n] = (later == 2'd0) | ((later == 2'd1) & (int'(start_in) <= WINDOW));
-        for (int b = 0; b < 2; b++) begin
-          lane_due_ok[c][b][n] = start_in >= {1'b0, due_soon[b]};
-        end
-      end
-    end
-  end
+  assign cand_from_beat = ~q_used[0];
+  assign cand_valid = q_used[0] | take_pair;
+  assign cand_home = q_used[0] ? q_home[0] : seen_home;
+  assign cand_go = in_density | (q_used[0] & q_started[0]) | holds(cand_home, coef_have, coef_atom[0], coef_atom[1]);
 
-  // ATOM CHANGES IN A LANE
-  // A lane closes its density set in stage 14 of a pair of another atom, and
-  // holds one closed set. With several lanes the commit may wait for another
-  // lane's set, so such a pair completes only when the lane has no closed set
-  // and no such pair on its way. At L = 1 the commit always takes the closed
-  // set before the next close. In the force pass the same pair sends the
-  // lane's home sum, which needs a cycle without pair forces. At L = 3 there
-  // is one such cycle per frame, so each lane keeps one home sum on its way.
-  logic         guard;
-  logic [4:0]   close_hold;
-  logic [L-1:0] assign_valid;
-  logic [6:0]   assign_home [L];
-  logic [L-1:0] close_wait;
-  logic [4:0]   close_count [L];
-  logic [L-1:0] closing_now;
-  logic [L-1:0] assign_valid_next;
-  logic [6:0]   assign_home_next [L];
-
-  assign guard = in_density ? (L > 1) : (L > 2);
-  assign close_hold = in_density ? 5'd14 : 5'd24;
-
-  always_comb begin
-    for (int n = 0; n < L; n++) begin
-      closing_now[n] = complete[n] & assign_valid[n] & (incoming_home != assign_home[n]);
-      assign_valid_next[n] = assign_valid[n] | complete[n];
-      assign_home_next[n] = complete[n] ? incoming_home : assign_home[n];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst | ~pass_phase) begin
-      assign_valid <= '0;
-      close_wait <= '0;
-      for (int n = 0; n < L; n++) begin
-        close_count[n] <= '0;
-      end
-    end else begin
-      assign_valid <= assign_valid_next;
-      for (int n = 0; n < L; n++) begin
-        if (prep_start[n] & wait_close[n][0]) begin
-          close_count[n] <= close_hold;
-        end else if (close_count[n] != 5'd0) begin
-          close_count[n] <= close_count[n] - 5'd1;
-        end
-        if (closing_now[n]) begin
-          close_wait[n] <= 1'b1;
-        end else if (close_count[n] == 5'd1) begin
-          close_wait[n] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < L; n++) begin
-      assign_home[n] <= assign_home_next[n];
-    end
-  end
-
-  // NEXT-CYCLE ADMISSION
-  // A pair that may complete in the next cycle is the one in screening, the
-  // queue head or the beat at the port. Its lane completes a pair in this
-  // cycle only if that pair takes its last triplet now, so each candidate has
-  // a term for a lane without a completion (0) and one for the lane of the
-  // pair in screening when it completes (1). A buffer that a candidate uses
-  // is never refetched, so its due count only falls.
-  logic [L-1:0] lane_free [2];          // no closed set in the way
-  logic [L-1:0] screen_fits;
-  logic [L-1:0] head_fits [2];
-  logic [L-1:0] beat_fits [2];
-  logic [L-1:0] seen_fits [2];
-
-  always_comb begin
-    for (int n = 0; n < L; n++) begin
-      lane_free[0][n] = ~guard | (~lane_closed[n] & ~close_wait[n]) | ~assign_valid[n];
-      lane_free[1][n] = ~guard | (~lane_closed[n] & ~close_wait[n] & ~(assign_valid[n] & (screen_home != assign_home[n])));
-      screen_fits[n] = lane_fits[0][n] & lane_due_ok[0][screen_coef][n] & (lane_free[0][n] | (screen_home == assign_home[n]));
-      head_fits[0][n] = lane_fits[0][n] & lane_due_ok[0][head_sel][n] & (lane_free[0][n] | (head_home == assign_home[n]));
-      head_fits[1][n] = lane_fits[1][n] & lane_due_ok[1][head_sel][n] & (lane_free[1][n] | (head_home == screen_home));
-      beat_fits[0][n] = lane_fits[0][n] & lane_due_ok[0][beat_sel][n] & (lane_free[0][n] | (beat_home == assign_home[n]));
-      beat_fits[1][n] = lane_fits[1][n] & lane_due_ok[1][beat_sel][n] & (lane_free[1][n] | (beat_home == screen_home));
-      seen_fits[0][n] = lane_fits[0][n] & lane_due_ok[0][seen_sel][n] & (lane_free[0][n] | (seen_home == assign_home[n]));
-      seen_fits[1][n] = lane_fits[1][n] & lane_due_ok[1][seen_sel][n] & (lane_free[1][n] | (seen_home == screen_home));
-    end
-  end
-
-  logic screen_stays_ok;
-  logic head_alone_ok;
-  logic head_after_ok;
-  logic beat_alone_ok;
-  logic beat_after_ok;
-  logic seen_alone_ok;
-  logic seen_after_ok;
-
-  always_comb begin
-    screen_stays_ok = 1'b0;
-    head_alone_ok = 1'b0;
-    head_after_ok = 1'b0;
-    beat_alone_ok = 1'b0;
-    beat_after_ok = 1'b0;
-    seen_alone_ok = 1'b0;
-    seen_after_ok = 1'b0;
-    for (int n = 0; n < L; n++) begin
-      if (screen_lane == n[1:0]) begin
-        screen_stays_ok = screen_fits[n];
-      end
-      if (head_lane == n[1:0]) begin
-        head_alone_ok = head_fits[0][n];
-        head_after_ok = (screen_lane == n[1:0]) ? head_fits[1][n] : head_fits[0][n];
-      end
-      if (lane_next == n[1:0]) begin
-        beat_alone_ok = beat_fits[0][n];
-        beat_after_ok = (screen_lane == n[1:0]) ? beat_fits[1][n] : beat_fits[0][n];
-        seen_alone_ok = seen_fits[0][n];
-        seen_after_ok = (screen_lane == n[1:0]) ? seen_fits[1][n] : seen_fits[0][n];
-      end
-    end
-  end
-
-  // A pair without third atoms is complete when it is taken, so nothing may
-  // be queued or screening ahead of it and its lane must start it in time.
-  logic [1:0] none_ok;
-  logic [1:0] queue_ok;
-  logic [1:0] beat_ok;
+  logic [1:0] load_by;
+  logic [1:0] pop_by;
+  logic [1:0] push_by;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      none_ok[c] = ~head_valid & beat_go & (screen_valid ? (c[0] & beat_after_ok) : beat_alone_ok);
-      queue_ok[c] = ~queue_full | load_head_by[c];
+      load_by[c] = pass_phase & (~screen_valid | c[0]) & cand_valid & cand_go;
+      pop_by[c] = load_by[c] & q_used[0];
+      push_by[c] = take_pair & ~(load_by[c] & cand_from_beat);
+    end
+  end
+
+  // Control state of the next cycle before its start is applied.
+  logic             nq_used    [2][QUEUE_DEPTH];
+  logic             nq_started [2][QUEUE_DEPTH];
+  logic [1:0]       nq_entry   [2][QUEUE_DEPTH];
+  logic [1:0]       nq_lane    [2][QUEUE_DEPTH];
+  logic [6:0]       nq_home    [2][QUEUE_DEPTH];
+  logic [1:0]       n_screen_valid;
+  logic [1:0]       n_screen_started;
+  logic [1:0]       n_screen_entry [2];
+  logic [1:0]       n_screen_lane  [2];
+  logic [6:0]       n_screen_home  [2];
+  logic [L-1:0]     n_pend_valid [2];
+  logic [6:0]       n_pend_home  [2][L];
+  logic [4:0]       n_pend_free  [2][L];
+  logic [3:0]       n_entry_busy   [2][L];
+  logic [3:0]       n_entry_commit [2][L];
+  logic [4:0]       n_entry_free   [2][L][4];
+  logic [4:0]       n_back_free    [2][L];
+  logic [1:0]       n_pend_from_screen;   // the committed pair that moves to pending is the screen pair
+  logic [1:0]       n_line_known;
+  logic [1:0]       n_line_entry [2];
+  logic [1:0]       n_line_lane  [2];
+
+  function automatic logic [4:0] later(input logic [4:0] a, input logic [4:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic logic [4:0] count_down(input logic [4:0] value);
+    return (value == 5'd0) ? 5'd0 : value - 5'd1;
+  endfunction
+
+  always_comb begin
+    logic       commit_started;
+    logic [4:0] back_at;
+    logic [1:0] commit_entry;
+    logic [4:0] x_at;                     // X of the committed pair, from this cycle
+    logic [4:0] ready_at;
+    int         fill;
+
+    ready_at = '0;
+    x_at = '0;
+    commit_started = 1'b0;
+    back_at = '0;
+    for (int c = 0; c < 2; c++) begin
+      // queue: the head leaves for screening, and a pair taken now joins
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        if (pop_by[c] & (p < QUEUE_DEPTH - 1)) begin
+          nq_used[c][p] = q_used[(p + 1) % QUEUE_DEPTH];
+          nq_started[c][p] = q_started[(p + 1) % QUEUE_DEPTH];
+          nq_entry[c][p] = q_entry[(p + 1) % QUEUE_DEPTH];
+          nq_lane[c][p] = q_lane[(p + 1) % QUEUE_DEPTH];
+          nq_home[c][p] = q_home[(p + 1) % QUEUE_DEPTH];
+        end else if (pop_by[c]) begin
+          nq_used[c][p] = 1'b0;
+          nq_started[c][p] = 1'b0;
+          nq_entry[c][p] = q_entry[p];
+          nq_lane[c][p] = q_lane[p];
+          nq_home[c][p] = q_home[p];
+        end else begin
+          nq_used[c][p] = q_used[p];
+          nq_started[c][p] = q_started[p];
+          nq_entry[c][p] = q_entry[p];
+          nq_lane[c][p] = q_lane[p];
+          nq_home[c][p] = q_home[p];
+        end
+      end
+      fill = QUEUE_DEPTH;
+      for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
+        if (~nq_used[c][p]) begin
+          fill = p;
+        end
+      end
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        if (push_by[c] & (fill == p)) begin
+          nq_used[c][p] = 1'b1;
+          nq_started[c][p] = 1'b0;
+          nq_lane[c][p] = lane_next;
+          nq_home[c][p] = seen_home;
+        end
+      end
+
+      // the commits of this cycle: the pair in screening, then a pair without
+      // triplets, whose factor comes a cycle late behind a last triplet
+      commit_started = c[0] & screen_started;
+      commit_entry = screen_entry;
+
+      // screening
+      if (load_by[c]) begin
+        n_screen_valid[c] = 1'b1;
+        n_screen_started[c] = q_used[0] & q_started[0];
+        n_screen_entry[c] = q_entry[0];
+        n_screen_lane[c] = q_used[0] ? q_lane[0] : lane_next;
+        n_screen_home[c] = cand_home;
+      end else begin
+        n_screen_valid[c] = screen_valid & ~c[0];
+        n_screen_started[c] = screen_started;
+        n_screen_entry[c] = screen_entry;
+        n_screen_lane[c] = screen_lane;
+        n_screen_home[c] = screen_home;
+      end
+
+      n_pend_from_screen[c] = c[0] & ~screen_started;
+      n_line_known[c] = commit_started;
+      n_line_entry[c] = commit_entry;
+      n_line_lane[c] = c[0] ? screen_lane : lane_next;
+
+      for (int n = 0; n < L; n++) begin
+        n_back_free[c][n] = count_down(back_free[n]);
+        n_pend_valid[c][n] = pend_valid[n];
+        n_pend_home[c][n] = pend_home[n];
+        n_pend_free[c][n] = count_down(pend_free[n]);
+        n_entry_busy[c][n] = entry_busy[n];
+        n_entry_commit[c][n] = entry_commit[n];
+        for (int e = 0; e < 4; e++) begin
+          n_entry_free[c][n][e] = count_down(entry_free[n][e]);
+        end
+        back_at = back_free[n];
+
+        // X of a pair committed now: its start plus READY (a pair that has
+        // not started starts in the lane's next slot after this cycle), the
+        // factor's arrival, and the back end's previous pair
+        if (c[0] & (screen_lane == n[1:0])) begin
+          if (commit_started) begin
+            ready_at = (start_entry[n] == commit_entry) & (start_age[n] < ready_offset) ? ready_offset - start_age[n] : 5'd0;
+          end else begin
+            ready_at = {3'b000, slot_at[n]} + 5'd1 + ready_offset;
+          end
+          x_at = later(later(ready_at, FACTOR_DELAY), back_at);
+          back_at = x_at + every;
+          n_back_free[c][n] = back_at - 5'd1;
+          if (commit_started) begin
+            n_entry_commit[c][n][commit_entry] = 1'b1;
+            n_entry_free[c][n][commit_entry] = back_at - 5'd1;
+          end else begin
+            n_pend_valid[c][n] = 1'b1;
+            n_pend_home[c][n] = screen_home;
+            n_pend_free[c][n] = back_at - 5'd1;
+          end
+        end
+        if (take_none & (lane_next == n[1:0])) begin
+          ready_at = {3'b000, slot_at[n]} + 5'd1 + ready_offset;
+          x_at = later(later(ready_at, FACTOR_DELAY + {4'd0, c[0]}), back_at);
+          back_at = x_at + every;
+          n_back_free[c][n] = back_at - 5'd1;
+          n_pend_valid[c][n] = 1'b1;
+          n_pend_home[c][n] = seen_home;
+          n_pend_free[c][n] = back_at - 5'd1;
+        end
+
+        for (int e = 0; e < 4; e++) begin
+          if (n_entry_commit[c][n][e] & (n_entry_free[c][n][e] == 5'd0)) begin
+            n_entry_busy[c][n][e] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // LANE STARTS
+  // A lane starts its oldest pair that has not started in a cycle of its
+  // slot, once the beat was taken a cycle before, the rows of its atom have
+  // landed (force pass) and fewer than four entries of earlier pairs will be
+  // in use 12 cycles later. The pending pair is the oldest, then the pair in
+  // screening, then the queue in order.
+  localparam int SOURCE_PEND = QUEUE_DEPTH + 1;
+  localparam int SOURCE_SCREEN = QUEUE_DEPTH;
+
+  // Entries of lane n in use `ahead` cycles after the next cycle.
+  function automatic logic [3:0] in_use(input logic [3:0] busy, input logic [3:0] committed,
+                                        input logic [4:0] free0, input logic [4:0] free1,
+                                        input logic [4:0] free2, input logic [4:0] free3, input logic [4:0] ahead);
+    logic [4:0] free [4];
+    free[0] = free0;
+    free[1] = free1;
+    free[2] = free2;
+    free[3] = free3;
+    for (int e = 0; e < 4; e++) begin
+      in_use[e] = busy[e] & (~committed[e] | (free[e] > ahead));
+    end
+  endfunction
+
+  function automatic logic room(input logic [3:0] used);
+    return ~&used;
+  endfunction
+
+  logic [L-1:0] start_by [2];
+  int           source_by [2][L];
+  logic [1:0]   alloc_by  [2][L];
+  logic [6:0]   source_home [2][L];
+
+  always_comb begin
+    logic [3:0] used;
+    for (int c = 0; c < 2; c++) begin
+      for (int n = 0; n < L; n++) begin
+        source_by[c][n] = -1;
+        source_home[c][n] = n_screen_home[c];
+        for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
+          if (nq_used[c][p] & ~nq_started[c][p] & (nq_lane[c][p] == n[1:0])) begin
+            source_by[c][n] = p;
+            source_home[c][n] = nq_home[c][p];
+          end
+        end
+        if (n_screen_valid[c] & ~n_screen_started[c] & (n_screen_lane[c] == n[1:0])) begin
+          source_by[c][n] = SOURCE_SCREEN;
+          source_home[c][n] = n_screen_home[c];
+        end
+        if (n_pend_valid[c][n]) begin
+          source_by[c][n] = SOURCE_PEND;
+          source_home[c][n] = n_pend_home[c][n];
+        end
+        used = in_use(n_entry_busy[c][n], n_entry_commit[c][n], n_entry_free[c][n][0], n_entry_free[c][n][1],
+                      n_entry_free[c][n][2], n_entry_free[c][n][3], 5'd12);
+        alloc_by[c][n] = ~used[0] ? 2'd0 : (~used[1] ? 2'd1 : (~used[2] ? 2'd2 : 2'd3));
+        start_by[c][n] = pass_phase & (frame_next == n[1:0]) & (source_by[c][n] >= 0) & room(used) &
+                         (in_density | rows_by(source_home[c][n], 3'd0, have_next, atom_next[0], atom_next[1],
+                                               due_next[0], due_next[1]));
+      end
+    end
+  end
+
+  // Control state of the next cycle with its start applied.
+  logic             sq_started [2][QUEUE_DEPTH];
+  logic [1:0]       sq_entry   [2][QUEUE_DEPTH];
+  logic [1:0]       s_screen_started;
+  logic [1:0]       s_screen_entry [2];
+  logic [L-1:0]     s_pend_valid [2];
+  logic [3:0]       s_entry_busy   [2][L];
+  logic [3:0]       s_entry_commit [2][L];
+  logic [4:0]       s_entry_free   [2][L][4];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        sq_started[c][p] = nq_started[c][p];
+        sq_entry[c][p] = nq_entry[c][p];
+      end
+      s_screen_started[c] = n_screen_started[c];
+      s_screen_entry[c] = n_screen_entry[c];
+      s_pend_valid[c] = n_pend_valid[c];
+      for (int n = 0; n < L; n++) begin
+        s_entry_busy[c][n] = n_entry_busy[c][n];
+        s_entry_commit[c][n] = n_entry_commit[c][n];
+        for (int e = 0; e < 4; e++) begin
+          s_entry_free[c][n][e] = n_entry_free[c][n][e];
+        end
+        if (start_by[c][n]) begin
+          s_entry_busy[c][n][alloc_by[c][n]] = 1'b1;
+          s_entry_commit[c][n][alloc_by[c][n]] = source_by[c][n] == SOURCE_PEND;
+          s_entry_free[c][n][alloc_by[c][n]] = n_pend_free[c][n];
+          if (source_by[c][n] == SOURCE_PEND) begin
+            s_pend_valid[c][n] = 1'b0;
+          end else if (source_by[c][n] == SOURCE_SCREEN) begin
+            s_screen_started[c] = 1'b1;
+            s_screen_entry[c] = alloc_by[c][n];
+          end else begin
+            for (int p = 0; p < QUEUE_DEPTH; p++) begin
+              if (source_by[c][n] == p) begin
+                sq_started[c][p] = 1'b1;
+                sq_entry[c][p] = alloc_by[c][n];
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // COMMIT TERMS OF THE NEXT CYCLE
+  // A pair may be committed when its X will come in time: it has started,
+  // or it is its lane's oldest pair not started and will start in the lane's
+  // next slot, and the back end's previous pair leaves room. The term of a
+  // pair that has not started checks the start rule at that slot.
+  logic [L-1:0] next_slot_ok [2];         // the lane's oldest pair not started would start in its next slot
+  logic [L-1:0] back_ok [2];
+  logic [L-1:0] lane_all_started [2];
+  logic [1:0]   screen_commit_ok;
+  logic [1:0]   none_commit_ok;
+  logic [1:0]   homes_same;               // every pair not yet committed has the home of the beat
+  logic [1:0]   queued_ok;
+  logic [1:0]   may_last;
+  logic [L-1:0] behind_ok [2];            // the pair fits behind the pair in screening committed in the next cycle
+
+  always_comb begin
+    logic [3:0] used;
+    int         count;
+    logic [4:0] start_age_next;
+    logic [1:0] start_entry_next;
+    logic [4:0] screen_ready;
+    for (int c = 0; c < 2; c++) begin
+      for (int n = 0; n < L; n++) begin
+        used = in_use(s_entry_busy[c][n], s_entry_commit[c][n], s_entry_free[c][n][0], s_entry_free[c][n][1],
+                      s_entry_free[c][n][2], s_entry_free[c][n][3], {2'b00, slot_in[n]} + 5'd12);
+        next_slot_ok[c][n] = room(used);
+        back_ok[c][n] = n_back_free[c][n] <= limit;
+        lane_all_started[c][n] = ~s_pend_valid[c][n] &
+                                 ~(n_screen_valid[c] & ~s_screen_started[c] & (n_screen_lane[c] == n[1:0]));
+        for (int p = 0; p < QUEUE_DEPTH; p++) begin
+          if (nq_used[c][p] & ~sq_started[c][p] & (nq_lane[c][p] == n[1:0])) begin
+            lane_all_started[c][n] = 1'b0;
+          end
+        end
+      end
+
+      // the pair in screening, from its lane's terms
+      screen_commit_ok[c] = 1'b0;
+      none_commit_ok[c] = 1'b0;
+      for (int n = 0; n < L; n++) begin
+        if (n_screen_lane[c] == n[1:0]) begin
+          screen_commit_ok[c] = n_screen_valid[c] & back_ok[c][n] &
+                                (s_screen_started[c] |
+                                 (~s_pend_valid[c][n] & next_slot_ok[c][n] &
+                                  (in_density | rows_by(n_screen_home[c], slot_in[n], have_next, atom_next[0],
+                                                        atom_next[1], due_next[0], due_next[1]))));
+        end
+      end
+
+      // the beat at the port without triplets, in the lane after this cycle's take
+      homes_same[c] = ~(n_screen_valid[c] & (n_screen_home[c] != beat_home));
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        if (nq_used[c][p] & (nq_home[c][p] != beat_home)) begin
+          homes_same[c] = 1'b0;
+        end
+      end
+      // While a triplet that may be the last can be taken in the next cycle,
+      // the pair must also fit behind the pair in screening committed then.
+      may_last[c] = ~command_busy & pass_phase & n_screen_valid[c] & screen_commit_ok[c] & ~(c[0] & take_none) &
+                    ~trip_seen_early;
+      for (int n = 0; n < L; n++) begin
+        start_age_next = start_by[c][n] ? 5'd0 : ((start_age[n] == 5'd31) ? 5'd31 : start_age[n] + 5'd1);
+        start_entry_next = start_by[c][n] ? alloc_by[c][n] : start_entry[n];
+        screen_ready = (start_entry_next == s_screen_entry[c]) & (start_age_next < ready_offset) ?
+                       ready_offset - start_age_next : 5'd0;
+        behind_ok[c][n] = (n_screen_lane[c] != n[1:0]) ? back_ok[c][n] :
+                          (later(later(screen_ready, FACTOR_DELAY), n_back_free[c][n]) + every <= limit);
+        if ((take_live ? lane_after : lane_next) == n[1:0]) begin
+          none_commit_ok[c] = (may_last[c] ? behind_ok[c][n] : back_ok[c][n]) & lane_all_started[c][n] &
+                              next_slot_ok[c][n] & homes_same[c] &
+                              (in_density | rows_by(beat_home, slot_in[n], have_next, atom_next[0], atom_next[1],
+                                                    due_next[0], due_next[1]));
+        end
+      end
+
+      count = 0;
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        count += int'(nq_used[c][p]);
+      end
+      queued_ok[c] = count < QUEUE_DEPTH;
+    end
+  end
+
+  // PORT READY REGISTERS
+  // A beat known at the port is not taken in this cycle. After a cycle that
+  // committed a pair in screening and a pair without triplets, the factor
+  // line is busy in the next cycle, so no last triplet is taken then.
+  logic [1:0] trip_ready_next;
+  logic [1:0] pair_ready_next;
+  logic [1:0] none_ok;
+  logic [1:0] beat_ok;
+  logic       step_ready_next;
+
+  assign trip_seen_early = trip_valid & ~trip_ready & ~trip_data[32];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      trip_ready_next[c] = ~command_busy & pass_phase & n_screen_valid[c] &
+                           (trip_seen_early | (screen_commit_ok[c] & ~(c[0] & take_none)));
+      none_ok[c] = none_commit_ok[c];
     end
   end
 
   // A pass judges each beat once it has seen it, so an unseen beat is taken
-  // only in IDLE without hold. The queue runs ahead of screening, so this
-  // costs no rate.
+  // only in IDLE without hold.
   always_comb begin
     beat_ok = 2'b11;
     if (beat_kind == 2'd0) begin
       if (beat_live) begin
-        beat_ok = beat_none ? none_ok : queue_ok;
+        beat_ok = beat_none ? none_ok : queued_ok;
       end
     end else if (beat_command) begin
       case (beat_op)
@@ -524,14 +727,6 @@ module lane_dispatch #(
       endcase
     end
   end
-
-  // PORT READY REGISTERS
-  // A beat known at the port is not taken in this cycle.
-  logic [1:0] pair_ready_next;
-  logic [1:0] trip_ready_next;
-  logic       step_ready_next;
-  logic       trip_seen_early;
-  logic [1:0] screen_next_fits;
 
   always_comb begin
     if (blocked_phase | cmd_fire) begin
@@ -546,23 +741,6 @@ module lane_dispatch #(
   assign step_ready_next = (in_idle | in_done) & ~cmd_fire & ~hold &
                            (beat_known ? (beat_command & (beat_op == 4'd1)) : (in_idle & ~take_command));
 
-  // A triplet that could be the last is taken only when its pair would start
-  // in time. One seen at the port without the last flag is always taken.
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      if (~screen_valid) begin
-        screen_next_fits[c] = (head_go & head_alone_ok) | (load_beat_by[c] & seen_alone_ok);
-      end else if (c[0]) begin
-        screen_next_fits[c] = (head_go & head_after_ok) | (load_beat_by[c] & seen_after_ok);
-      end else begin
-        screen_next_fits[c] = screen_stays_ok;
-      end
-    end
-  end
-
-  assign trip_seen_early = trip_valid & ~trip_ready & ~trip_data[32];
-  assign trip_ready_next = {2{~command_busy & pass_phase}} & (({2{trip_seen_early}} & screen_next_by) | screen_next_fits);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_ready <= 1'b0;
@@ -575,187 +753,143 @@ module lane_dispatch #(
     end
   end
 
-  // QUEUE
-  // A pair enters the head when the queue is empty or the head leaves with
-  // nothing behind it. Otherwise it enters the first free place of the body.
-  // A leaving head takes body place 0 and the body moves forward. The data
-  // selects depend on registers only, since a place that takes a new pair
-  // without a move has no used place behind it.
-  logic                  head_take;
-  logic [BODY_DEPTH-1:0] body_free_first;
-  logic [BODY_DEPTH-1:0] body_take;
-  logic [BODY_DEPTH-1:0] body_used_next;
-  logic                  head_valid_next;
+  // STATE REGISTERS
+  logic pop;
+  logic push;
+  logic load_screen;
+  logic pend_from_screen;
+  int   fill;
 
-
-  logic [1:0]            head_valid_by;
-  logic [1:0]            head_take_by;
-  logic [BODY_DEPTH-1:0] body_used_by [2];
-  logic [BODY_DEPTH-1:0] body_take_by [2];
+  assign pop = pick(last_taken, pop_by);
+  assign push = pick(last_taken, push_by);
+  assign load_screen = pick(last_taken, load_by);
+  assign pend_from_screen = pick(last_taken, n_pend_from_screen);
 
   always_comb begin
-    logic push;
-    logic pop;
-    for (int c = 0; c < 2; c++) begin
-      push = push_queue_by[c] & head_valid & ~(load_head_by[c] & body_empty);
-      pop = load_head_by[c] & ~body_empty;
-      head_take_by[c] = load_head_by[c] | (~head_valid & push_queue_by[c]);
-      body_take_by[c] = ({BODY_DEPTH{pop}} & body_used) | ({BODY_DEPTH{push & ~pop}} & body_free_first);
-      head_valid_by[c] = load_head_by[c] ? (~body_empty | push_queue_by[c]) : (head_valid | push_queue_by[c]);
-      if (pop & ~push) begin
-        body_used_by[c] = body_used >> 1;
-      end else if (push & ~pop) begin
-        body_used_by[c] = body_used | body_free_first;
-      end else begin
-        body_used_by[c] = body_used;
+    fill = QUEUE_DEPTH;
+    for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
+      if (~(pop ? ((p < QUEUE_DEPTH - 1) & q_used[(p + 1) % QUEUE_DEPTH]) : q_used[p])) begin
+        fill = p;
       end
     end
-  end
-
-  assign head_take = pick(last_taken, head_take_by);
-  assign head_valid_next = pick(last_taken, head_valid_by);
-  assign body_used_next = ({BODY_DEPTH{last_taken}} & body_used_by[1]) | ({BODY_DEPTH{~last_taken}} & body_used_by[0]);
-
-  always_comb begin
-    for (int k = 0; k < BODY_DEPTH; k++) begin
-      if (k == 0) begin
-        body_free_first[k] = ~body_used[k];
-      end else begin
-        body_free_first[k] = ~body_used[k] & body_used[k - 1];
-      end
-    end
-    body_take = ({BODY_DEPTH{last_taken}} & body_take_by[1]) | ({BODY_DEPTH{~last_taken}} & body_take_by[0]);
   end
 
   always_ff @(posedge clk) begin
     if (rst | ~pass_phase) begin
-      head_valid <= 1'b0;
-      head_empty <= 1'b1;
-      body_used <= '0;
-      body_free <= '1;
-    end else begin
-      head_valid <= head_valid_next;
-      head_empty <= ~head_valid_next;
-      body_used <= body_used_next;
-      body_free <= ~body_used_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      head_d[35:0] <= body_used[0] ? body_d[0][35:0] : seen_d[35:0];
-      head_d[71:36] <= body_free[0] ? seen_d[71:36] : body_d[0][71:36];
-      head_home <= body_free[0] ? seen_home : body_home[0];
-      head_nbr <= body_free[0] ? beat_nbr : body_nbr[0];
-      head_tag <= body_free[0] ? beat_tag : body_tag[0];
-      head_lane <= body_free[0] ? lane_next : body_lane[0];
-    end
-    for (int k = 0; k < BODY_DEPTH - 1; k++) begin
-      if (body_take[k]) begin
-        body_d[k][35:0] <= body_used[k + 1] ? body_d[k + 1][35:0] : seen_d[35:0];
-        body_d[k][71:36] <= body_free[k + 1] ? seen_d[71:36] : body_d[k + 1][71:36];
-        body_home[k] <= body_free[k + 1] ? seen_home : body_home[k + 1];
-        body_nbr[k] <= body_free[k + 1] ? beat_nbr : body_nbr[k + 1];
-        body_tag[k] <= body_free[k + 1] ? beat_tag : body_tag[k + 1];
-        body_lane[k] <= body_free[k + 1] ? lane_next : body_lane[k + 1];
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        q_used[p] <= 1'b0;
+        q_started[p] <= 1'b0;
       end
-    end
-    if (body_take[BODY_DEPTH-1]) begin
-      body_d[BODY_DEPTH-1] <= seen_d;
-      body_home[BODY_DEPTH-1] <= seen_home;
-      body_nbr[BODY_DEPTH-1] <= beat_nbr;
-      body_tag[BODY_DEPTH-1] <= beat_tag;
-      body_lane[BODY_DEPTH-1] <= lane_next;
-    end
-  end
-
-  // SCREENING
-  always_ff @(posedge clk) begin
-    if (rst | ~pass_phase) begin
       screen_valid <= 1'b0;
-      screen_empty <= 1'b1;
+      screen_started <= 1'b0;
       lane_next <= '0;
       last_valid <= 1'b0;
+      for (int n = 0; n < L; n++) begin
+        pend_valid[n] <= 1'b0;
+        entry_busy[n] <= '0;
+        entry_commit[n] <= '0;
+        back_free[n] <= '0;
+        start_age[n] <= 5'd31;
+      end
     end else begin
-      screen_valid <= screen_next_valid;
-      screen_empty <= ~screen_next_valid;
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        q_used[p] <= last_taken ? nq_used[1][p] : nq_used[0][p];
+        q_started[p] <= last_taken ? sq_started[1][p] : sq_started[0][p];
+      end
+      screen_valid <= pick(last_taken, n_screen_valid);
+      screen_started <= pick(last_taken, s_screen_started);
       if (take_live) begin
         lane_next <= lane_after;
         last_valid <= 1'b1;
       end
+      for (int n = 0; n < L; n++) begin
+        pend_valid[n] <= last_taken ? s_pend_valid[1][n] : s_pend_valid[0][n];
+        entry_busy[n] <= last_taken ? s_entry_busy[1][n] : s_entry_busy[0][n];
+        entry_commit[n] <= last_taken ? s_entry_commit[1][n] : s_entry_commit[0][n];
+        back_free[n] <= last_taken ? n_back_free[1][n] : n_back_free[0][n];
+        if (start_next[n]) begin
+          start_age[n] <= 5'd0;
+        end else if (start_age[n] != 5'd31) begin
+          start_age[n] <= start_age[n] + 5'd1;
+        end
+      end
     end
   end
 
-  // A loading pair is the head when the queue holds one, else the beat.
-  logic [6:0] load_home;
-  logic [7:0] load_nbr;
-  logic [7:0] load_tag;
-
-  assign load_home = head_empty ? seen_home : head_home;
-  assign load_nbr = head_empty ? beat_nbr : head_nbr;
-  assign load_tag = head_empty ? beat_tag : head_tag;
-
   always_ff @(posedge clk) begin
-    if (load_queue) begin
+    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+      q_entry[p] <= last_taken ? sq_entry[1][p] : sq_entry[0][p];
+      q_lane[p] <= last_taken ? nq_lane[1][p] : nq_lane[0][p];
+      q_home[p] <= last_taken ? nq_home[1][p] : nq_home[0][p];
+      if (push & (fill == p)) begin
+        q_d[p] <= seen_d;
+        q_nbr[p] <= beat_nbr;
+        q_tag[p] <= beat_tag;
+      end else if (pop & (p < QUEUE_DEPTH - 1)) begin
+        q_d[p] <= q_d[(p + 1) % QUEUE_DEPTH];
+        q_nbr[p] <= q_nbr[(p + 1) % QUEUE_DEPTH];
+        q_tag[p] <= q_tag[(p + 1) % QUEUE_DEPTH];
+      end
+    end
+    screen_entry <= pick2(last_taken, s_screen_entry[1], s_screen_entry[0]);
+    screen_lane <= pick2(last_taken, n_screen_lane[1], n_screen_lane[0]);
+    screen_home <= last_taken ? n_screen_home[1] : n_screen_home[0];
+    if (load_screen) begin
       screen_d <= scr_pair_d;
-      screen_home <= load_home;
-      screen_nbr <= load_nbr;
-      screen_tag <= load_tag;
-      screen_lane <= scr_pair_lane;
-      screen_coef <= head_empty ? seen_sel : head_sel;
+      screen_nbr <= q_used[0] ? q_nbr[0] : beat_nbr;
+      screen_tag <= q_used[0] ? q_tag[0] : beat_tag;
+    end
+    for (int n = 0; n < L; n++) begin
+      pend_home[n] <= last_taken ? n_pend_home[1][n] : n_pend_home[0][n];
+      pend_free[n] <= last_taken ? n_pend_free[1][n] : n_pend_free[0][n];
+      for (int e = 0; e < 4; e++) begin
+        entry_free[n][e] <= last_taken ? s_entry_free[1][n][e] : s_entry_free[0][n][e];
+      end
+      if (pend_from_screen & (screen_lane == n[1:0])) begin
+        pend_d[n] <= screen_d;
+        pend_nbr[n] <= screen_nbr;
+      end else if (take_none & (lane_next == n[1:0])) begin
+        pend_d[n] <= seen_d;
+        pend_nbr[n] <= beat_nbr;
+      end
+      if (start_next[n]) begin
+        start_entry[n] <= alloc[n];
+      end
     end
     if (take_live) begin
       last_home <= seen_home;
     end
   end
 
-  // WAITING PAIRS
-  // A completing pair enters place 0 when the lane's list is empty or its
-  // only pair starts, and place 1 otherwise. A start moves place 1 forward.
-  logic [71:0] incoming_d;
-  logic [7:0]  incoming_nbr;
-
-  assign incoming_d[35:0] = screen_valid ? screen_d[35:0] : seen_d[35:0];
-  assign incoming_d[71:36] = screen_empty ? seen_d[71:36] : screen_d[71:36];
-  assign incoming_nbr = screen_empty ? beat_nbr : screen_nbr;
-
-  always_ff @(posedge clk) begin
-    if (rst | ~pass_phase) begin
-      for (int n = 0; n < L; n++) begin
-        wait_count[n] <= '0;
-        wait_full[n] <= 1'b0;
-        wait_room[n] <= 1'b1;
-      end
-    end else begin
-      for (int n = 0; n < L; n++) begin
-        wait_count[n] <= wait_count_next[n];
-        wait_full[n] <= pick(last_taken, wait_full_by[n]);
-        wait_room[n] <= pick(last_taken, ~wait_full_by[n]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < L; n++) begin
-      if (prep_start[n] | (complete[n] & (wait_count[n] == 2'd0))) begin
-        wait_d[n][0][35:0] <= wait_full[n] ? wait_d[n][1][35:0] : incoming_d[35:0];
-        wait_d[n][0][71:36] <= wait_room[n] ? incoming_d[71:36] : wait_d[n][1][71:36];
-        wait_home[n][0] <= wait_room[n] ? incoming_home : wait_home[n][1];
-        wait_nbr[n][0] <= wait_room[n] ? incoming_nbr : wait_nbr[n][1];
-        wait_coef[n][0] <= wait_room[n] ? incoming_coef : wait_coef[n][1];
-        wait_close[n][0] <= wait_room[n] ? closing_now[n] : wait_close[n][1];
-      end
-      if (complete[n] & (wait_count[n] == {1'b0, ~prep_start[n]})) begin
-        wait_d[n][1] <= incoming_d;
-        wait_home[n][1] <= incoming_home;
-        wait_nbr[n][1] <= incoming_nbr;
-        wait_coef[n][1] <= incoming_coef;
-        wait_close[n][1] <= closing_now[n];
-      end
-    end
-  end
+  function automatic logic [1:0] pick2(input logic late, input logic [1:0] one, input logic [1:0] zero);
+    return ({2{late}} & one) | ({2{~late}} & zero);
+  endfunction
 
   // LANE STARTS
+  // A commit in this cycle frees no entry within the 12 cycles that the start
+  // rule looks ahead, and the pair that starts is the same with or without a
+  // last triplet, so the start is taken from the terms without one. Only the
+  // place that it leaves differs: a pair in screening committed before its
+  // start moves to the pending registers. The start registers are loaded from
+  // the pair's place as it will be in the next cycle without a last triplet.
+  int fill_early;
+  int source_early [L];
+
+  always_comb begin
+    fill_early = QUEUE_DEPTH;
+    for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
+      if (~(pop_by[0] ? ((p < QUEUE_DEPTH - 1) & q_used[(p + 1) % QUEUE_DEPTH]) : q_used[p])) begin
+        fill_early = p;
+      end
+    end
+    for (int n = 0; n < L; n++) begin
+      start_next[n] = start_by[0][n];
+      alloc[n] = alloc_by[0][n];
+      source_early[n] = source_by[0][n];
+      source[n] = last_taken ? source_by[1][n] : source_by[0][n];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       prep_start <= '0;
@@ -764,35 +898,153 @@ module lane_dispatch #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      if (start_next[n]) begin
+        prep_entry[2*n +: 2] <= alloc[n];
+        prep_coef_sel[n] <= have_next[1] & (atom_next[1] == source_home_picked[n]);
+        prep_home[7*n +: 7] <= source_home_picked[n];
+        if (source_early[n] == SOURCE_PEND) begin
+          if (take_none & (lane_next == n[1:0])) begin
+            prep_d[72*n +: 72] <= seen_d;
+            prep_nbr[8*n +: 8] <= beat_nbr;
+          end else begin
+            prep_d[72*n +: 72] <= pend_d[n];
+            prep_nbr[8*n +: 8] <= pend_nbr[n];
+          end
+        end else if (source_early[n] == SOURCE_SCREEN) begin
+          if (load_by[0]) begin
+            prep_d[72*n +: 72] <= scr_pair_d;
+            prep_nbr[8*n +: 8] <= q_used[0] ? q_nbr[0] : beat_nbr;
+          end else begin
+            prep_d[72*n +: 72] <= screen_d;
+            prep_nbr[8*n +: 8] <= screen_nbr;
+          end
+        end else begin
+          for (int p = 0; p < QUEUE_DEPTH; p++) begin
+            if (source_early[n] == p) begin
+              if (push_by[0] & (fill_early == p)) begin
+                prep_d[72*n +: 72] <= seen_d;
+                prep_nbr[8*n +: 8] <= beat_nbr;
+              end else if (pop_by[0] & (p < QUEUE_DEPTH - 1)) begin
+                prep_d[72*n +: 72] <= q_d[(p + 1) % QUEUE_DEPTH];
+                prep_nbr[8*n +: 8] <= q_nbr[(p + 1) % QUEUE_DEPTH];
+              end else begin
+                prep_d[72*n +: 72] <= q_d[p];
+                prep_nbr[8*n +: 8] <= q_nbr[p];
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int n = 0; n < L; n++) begin
-      prep_d[72*n +: 72] = wait_d[n][0];
-      prep_home[7*n +: 7] = wait_home[n][0];
-      prep_nbr[8*n +: 8] = wait_nbr[n][0];
-      prep_coef_sel[n] = wait_coef[n][0];
+      source_home_picked[n] = source_home[0][n];
       prep_pass[n] = in_force;
     end
   end
 
   // SCREENING UNIT
-  assign scr_pair_load = load_queue | take_none;
-  assign scr_pair_d[35:0] = head_valid ? head_d[35:0] : seen_d[35:0];
-  assign scr_pair_d[71:36] = head_empty ? seen_d[71:36] : head_d[71:36];
-  assign scr_pair_none = take_none;
-  assign scr_pair_lane = head_empty ? lane_next : head_lane;
+  // The pair loaded into screening is the queue head, or the beat taken now.
+  assign scr_pair_load = load_screen;
+  assign scr_pair_d = q_used[0] ? q_d[0] : seen_d;
+  assign scr_pair_lane = q_used[0] ? q_lane[0] : lane_next;
   assign scr_trip_valid = trip_take & trip_match;
   assign scr_trip_rik2 = trip_data[15:0];
   assign scr_trip_rjk2 = trip_data[31:16];
   assign scr_trip_last = trip_data[32];
 
-  // FACTOR ROUTING
-  always_comb begin
-    for (int n = 0; n < L; n++) begin
-      lane_factor_valid[n] = factor_valid & (factor_lane == n[1:0]);
+  // FACTORS
+  // The factor of a committed pair reaches its lane 14 cycles after the
+  // commit, from screening or as 1.0 for a pair without triplets. This line
+  // carries the lane, the kind and the entry. A pair committed before its
+  // start gets its entry when it starts, in its lane's next slot.
+  localparam int LINE = 14;
+
+  logic [LINE-1:0] line_valid;
+  logic [LINE-1:0] line_none;
+  logic [LINE-1:0] line_known;
+  logic [1:0]      line_entry [LINE];
+  logic [1:0]      line_lane  [LINE];
+
+  // A pair without triplets committed with a last triplet enters the line a
+  // cycle later, from these registers.
+  logic       late_valid;
+  logic       late_known;
+  logic [1:0] late_entry;
+  logic [1:0] late_lane;
+  logic       line_in_known;
+  logic [1:0] line_in_entry;
+  logic [1:0] line_in_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst | ~pass_phase) begin
+      line_valid <= '0;
+      late_valid <= 1'b0;
+    end else begin
+      line_valid <= {line_valid[LINE-2:0], last_taken | take_none | late_valid};
+      late_valid <= last_taken & take_none;
     end
   end
 
-  assign lane_factor = factor;
+  // A pending pair that starts now is the one in the line with no entry yet.
+  always_comb begin
+    line_in_known = late_valid ? late_known : pick(last_taken, n_line_known);
+    line_in_entry = late_valid ? late_entry : pick2(last_taken, n_line_entry[1], n_line_entry[0]);
+    line_in_lane = late_valid ? late_lane : pick2(last_taken, n_line_lane[1], n_line_lane[0]);
+    for (int n = 0; n < L; n++) begin
+      if (start_next[n] & (source[n] == SOURCE_PEND) & ~line_in_known & (line_in_lane == n[1:0]) &
+          (late_valid | pend_from_screen | (take_none & ~last_taken))) begin
+        line_in_known = 1'b1;
+        line_in_entry = alloc[n];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_known <= 1'b0;
+    late_lane <= lane_next;
+    for (int n = 0; n < L; n++) begin
+      if (start_next[n] & (source[n] == SOURCE_PEND) & (lane_next == n[1:0])) begin
+        late_known <= 1'b1;
+        late_entry <= alloc[n];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_none <= {line_none[LINE-2:0], late_valid | ~last_taken};
+    line_known[0] <= line_in_known;
+    line_entry[0] <= line_in_entry;
+    line_lane[0] <= line_in_lane;
+    for (int k = 1; k < LINE; k++) begin
+      line_known[k] <= line_known[k - 1];
+      line_entry[k] <= line_entry[k - 1];
+      line_lane[k] <= line_lane[k - 1];
+      for (int n = 0; n < L; n++) begin
+        if (start_next[n] & (source[n] == SOURCE_PEND) & line_valid[k - 1] & ~line_known[k - 1] &
+            (line_lane[k - 1] == n[1:0])) begin
+          line_known[k] <= 1'b1;
+          line_entry[k] <= alloc[n];
+        end
+      end
+    end
+  end
+
+  // The lanes learn of a factor a cycle ahead, from the line's last stage but
+  // one. An entry that a pending pair gets at its start is in the line by
+  // then, since the pair starts at most 4 cycles after its commit.
+  always_comb begin
+    for (int n = 0; n < L; n++) begin
+      lane_factor_next[n] = line_valid[LINE-2] & (line_lane[LINE-2] == n[1:0]);
+    end
+  end
+
+  assign lane_factor_next_entry = line_entry[LINE-2];
+  assign lane_factor = line_none[LINE-1] ? 24'h800000 : factor;
 
   // COEFFICIENT FETCH
   // A buffer is refilled once no pair seen at the port, queued, screening or
@@ -806,9 +1058,6 @@ module lane_dispatch #(
   logic [6:0] guess_home;
   logic       port_want;
   logic [1:0] fetch_start_by;
-  logic [6:0] fetch_home;
-  logic       fetch_target;
-  logic       fetch_start;
   logic [1:0] fetch_issue;
   logic       fetch_buffer;
   logic [6:0] fetch_atom;
@@ -816,34 +1065,35 @@ module lane_dispatch #(
   logic [1:0] land_valid;
   logic [1:0] land_row;
 
+  // Pairs that have not started, oldest first: pending, screening, queue.
+  localparam int ORDER = L + 1 + QUEUE_DEPTH;
+
+  logic       order_used [ORDER];
+  logic [6:0] order_home [ORDER];
+
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      coef_in_use[b] = (screen_valid & (screen_home == coef_atom[b])) |
-                       (seen_known & seen_live & (seen_home == coef_atom[b]));
-      for (int n = 0; n < L; n++) begin
-        for (int e = 0; e < 2; e++) begin
-          coef_in_use[b] = coef_in_use[b] |
-                           ((wait_count[n] > 2'(e)) & (wait_home[n][e] == coef_atom[b]));
-        end
-      end
-      coef_in_use[b] = coef_in_use[b] | (head_valid & (head_home == coef_atom[b]));
-      for (int k = 0; k < BODY_DEPTH; k++) begin
-        coef_in_use[b] = coef_in_use[b] | (body_used[k] & (body_home[k] == coef_atom[b]));
-      end
-      coef_in_use[b] = coef_have[b] & (coef_in_use[b] | (coef_hold[b] > REFILL_HOLD));
+    for (int n = 0; n < L; n++) begin
+      order_used[n] = pend_valid[n];
+      order_home[n] = pend_home[n];
+    end
+    order_used[L] = screen_valid & ~screen_started;
+    order_home[L] = screen_home;
+    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+      order_used[L + 1 + p] = q_used[p] & ~q_started[p];
+      order_home[L + 1 + p] = q_home[p];
     end
   end
 
-  // Queued pairs in order of arrival, the head first.
-  logic       order_used [QUEUE_DEPTH];
-  logic [6:0] order_home [QUEUE_DEPTH];
-
   always_comb begin
-    order_used[0] = head_valid;
-    order_home[0] = head_home;
-    for (int k = 0; k < BODY_DEPTH; k++) begin
-      order_used[k + 1] = body_used[k];
-      order_home[k + 1] = body_home[k];
+    for (int b = 0; b < 2; b++) begin
+      coef_in_use[b] = seen_known & seen_live & (seen_home == coef_atom[b]);
+      for (int n = 0; n < L; n++) begin
+        coef_in_use[b] = coef_in_use[b] | (prep_start[n] & (prep_coef_sel[n] == b[0]));
+      end
+      for (int k = 0; k < ORDER; k++) begin
+        coef_in_use[b] = coef_in_use[b] | (order_used[k] & (order_home[k] == coef_atom[b]));
+      end
+      coef_in_use[b] = coef_have[b] & (coef_in_use[b] | (coef_hold[b] > REFILL_HOLD));
     end
   end
 
@@ -851,7 +1101,7 @@ module lane_dispatch #(
     logic covered;
     queue_want = 1'b0;
     queue_home = seen_home;
-    for (int k = QUEUE_DEPTH - 1; k >= 0; k--) begin
+    for (int k = ORDER - 1; k >= 0; k--) begin
       covered = (coef_have[0] & (coef_atom[0] == order_home[k])) | (coef_have[1] & (coef_atom[1] == order_home[k]));
       if (order_used[k] & ~covered) begin
         queue_want = 1'b1;
@@ -959,12 +1209,6 @@ module lane_dispatch #(
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      due_soon[b] = (coef_due[b] != 3'd0) ? coef_due[b] - 3'd1 : 3'd0;
-    end
-  end
-
   assign fetch_req = |fetch_issue;
   assign fetch_addr = {fetch_atom, fetch_issue[1]};
 
@@ -1024,9 +1268,9 @@ module lane_dispatch #(
     front_min = 7'h7f;
     waiting_any = 1'b0;
     for (int n = 0; n < L; n++) begin
-      waiting_any = waiting_any | (wait_count[n] != 2'd0);
-      if ((wait_count[n] != 2'd0) & (wait_home[n][0] <= front_min)) begin
-        front_min = wait_home[n][0];
+      waiting_any = waiting_any | pend_valid[n];
+      if (pend_valid[n] & (pend_home[n] <= front_min)) begin
+        front_min = pend_home[n];
         front_any = 1'b1;
       end
     end
@@ -1034,13 +1278,16 @@ module lane_dispatch #(
       front_min = screen_home;
       front_any = 1'b1;
     end
-    if (head_valid & (head_home <= front_min)) begin
-      front_min = head_home;
-      front_any = 1'b1;
+    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+      waiting_any = waiting_any | q_used[p];
+      if (q_used[p] & (q_home[p] <= front_min)) begin
+        front_min = q_home[p];
+        front_any = 1'b1;
+      end
     end
   end
 
-  assign front_now = ~head_valid & ~screen_valid & ~waiting_any & ~|prep_start;
+  assign front_now = ~screen_valid & ~waiting_any & ~|prep_start & ~|line_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,7 +1,7 @@
 // Displacement scaling to the normalized unit and the lane's unit-vector copies.
 module lane_front (
   input  logic        clk,
-  input  logic [20:0] stage_valid,
+  input  logic [17:0] stage_valid,
   input  logic [71:0] prep_d,
   output logic [47:0] e_next,
   output logic [47:0] s10_e,

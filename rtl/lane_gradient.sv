@@ -1,7 +1,7 @@
 // Radial gradient of a density lane: Gs from the slopes, then the radial force A plus B.
 module lane_gradient (
   input  logic              clk,
-  input  logic [20:0]       stage_valid,
+  input  logic [17:0]       stage_valid,
   input  logic [1:0]        phase_next,
   input  logic [11:1]       coef_sel,
   input  logic [575:0]      coef0,

@@ -1,7 +1,7 @@
 // Unit-vector multipliers of a density lane: table index, monomials and linear force terms.
 module lane_monomial (
   input  logic              clk,
-  input  logic [20:0]       stage_valid,
+  input  logic [17:0]       stage_valid,
   input  logic [1:0]        phase_next,
   input  logic              prep_coef_sel,
   input  logic [11:1]       coef_sel,

@@ -1,7 +1,7 @@
 // Quadratic-monomial multipliers of a density lane: P2, the third-order force sums and density words 4 to 10.
 module lane_quadratic (
   input  logic              clk,
-  input  logic [20:0]       stage_valid,
+  input  logic [17:0]       stage_valid,
   input  logic [1:0]        phase_next,
   input  logic [11:1]       coef_sel,
   input  logic              prep_start,

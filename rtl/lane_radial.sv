@@ -1,7 +1,7 @@
 // Radial-table interpolation of a density lane, one channel per slot.
 module lane_radial (
   input  logic         clk,
-  input  logic [20:0]  stage_valid,
+  input  logic [17:0]  stage_valid,
   input  logic [1:0]   phase_next,
   input  logic         s4_in_range,
   input  logic [15:0]  s4_fr,

@@ -114,7 +114,6 @@ module meam_tile #(
   // SCREENING SIGNALS
   logic         scr_pair_load;
   logic [71:0]  scr_pair_d;
-  logic         scr_pair_none;
   logic [1:0]   scr_pair_lane;
   logic         scr_trip_valid;
   logic [15:0]  scr_trip_rik2;
@@ -131,9 +130,11 @@ module meam_tile #(
   logic [7*L-1:0]   prep_home;
   logic [8*L-1:0]   prep_nbr;
   logic [L-1:0]     prep_coef_sel;
+  logic [2*L-1:0]   prep_entry;
   logic [575:0]     coef0;
   logic [575:0]     coef1;
-  logic [L-1:0]     lane_factor_valid;
+  logic [L-1:0]     lane_factor_next;
+  logic [1:0]       lane_factor_next_entry;
   logic [23:0]      lane_factor;
   logic [L-1:0]     tbl_req;
   logic [6*L-1:0]   tbl_idx;
@@ -301,7 +302,6 @@ module meam_tile #(
     .count_discard    (count_discard),
     .scr_pair_load    (scr_pair_load),
     .scr_pair_d       (scr_pair_d),
-    .scr_pair_none    (scr_pair_none),
     .scr_pair_lane    (scr_pair_lane),
     .scr_trip_valid   (scr_trip_valid),
     .scr_trip_rik2    (scr_trip_rik2),
@@ -316,11 +316,12 @@ module meam_tile #(
     .prep_home        (prep_home),
     .prep_nbr         (prep_nbr),
     .prep_coef_sel    (prep_coef_sel),
+    .prep_entry       (prep_entry),
     .coef0            (coef0),
     .coef1            (coef1),
-    .lane_factor_valid(lane_factor_valid),
+    .lane_factor_next (lane_factor_next),
+    .lane_factor_next_entry(lane_factor_next_entry),
     .lane_factor      (lane_factor),
-    .lane_closed      (acc_valid),
     .fetch_req        (fetch_req),
     .fetch_addr       (fetch_addr),
     .fetch_data       (fetch_data),
@@ -338,7 +339,7 @@ module meam_tile #(
     .crange      (crange),
     .pair_load   (scr_pair_load),
     .pair_d      (scr_pair_d),
-    .pair_none   (scr_pair_none),
+    .pair_none   (1'b0),
     .pair_lane   (scr_pair_lane),
     .trip_valid  (scr_trip_valid),
     .trip_rik2   (scr_trip_rik2),
@@ -371,12 +372,14 @@ module meam_tile #(
       .prep_home    (prep_home[7*n +: 7]),
       .prep_nbr     (prep_nbr[8*n +: 8]),
       .prep_coef_sel(prep_coef_sel[n]),
+      .prep_entry   (prep_entry[2*n +: 2]),
       .coef0        (coef0),
       .coef1        (coef1),
       .tbl_req      (tbl_req[n]),
       .tbl_idx      (tbl_idx[6*n +: 6]),
       .tbl_rdata    (tbl_rdata),
-      .factor_valid (lane_factor_valid[n]),
+      .factor_next  (lane_factor_next[n]),
+      .factor_next_entry(lane_factor_next_entry),
       .factor       (lane_factor),
       .flush        (flush),
       .acc_valid    (acc_valid[n]),

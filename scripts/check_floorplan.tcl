@@ -28,8 +28,21 @@ set report [open $::env(REPORTS_DIR)/synth_stat.txt]
 regexp {Chip area for module '\\meam_tile': ([0-9.]+)} [read $report] -> synthesized_area
 close $report
 set starting [expr {100 * $synthesized_area / $core_area}]
+
+# The outline was sized for 52% at the RTL freeze and is frozen at 283.348 x 190.241 um. A later netlist that fills
+# more of it stands as a listed miss (design review DR-38); any other outline fails.
+set die [$block getDieArea]
+set frozen [expr {[$die dx] == round(283.348 * $dbu) && [$die dy] == round(190.241 * $dbu)}]
+if {!$frozen} {
+    fail [format "the die is %.3f x %.3f um, not the frozen 283.348 x 190.241 um" [um [$die dx]] [um [$die dy]]]
+}
 if {$starting < 50 || $starting > 54} {
-    fail [format "starting utilization %.1f%% is outside 50%% to 54%%" $starting]
+    if {$frozen} {
+        puts [format "MISS starting utilization %.1f%% is outside 50%% to 54%%, listed: the outline is frozen and the\
+            RTL grew after the freeze (design review DR-38)" $starting]
+    } else {
+        fail [format "starting utilization %.1f%% is outside 50%% to 54%%" $starting]
+    }
 }
 set placed_area 0
 foreach inst [$block getInsts] {

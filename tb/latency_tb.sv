@@ -97,6 +97,10 @@ module latency_tb;
   int density_limit = 24;
   int force_limit = 28;
 
+  // Offer to take of a lone pair without triplets, from the specification.
+  localparam int LONE_DENSITY = 1;
+  localparam int LONE_FORCE = 5;
+
   function automatic void fail(string message);
     failures++;
     if (failures <= 40) $display("FAIL core cycle %0d: %s", core_cycle, message);
@@ -130,8 +134,11 @@ module latency_tb;
 
   // RECORDS
   // One record per pair of a pass, in stream order; pair k runs in lane k mod L.
+  // A lane's probes come in the order its pairs are committed, and a pair
+  // without triplets committed in the cycle of a last triplet follows it.
   typedef struct {
     string group;
+    bit none;
     longint t_last;
     longint done;
   } record_t;
@@ -145,16 +152,19 @@ module latency_tb;
   int group_max[string];
 
   function automatic void note_latency(bit force_pass, int lane, ref record_t records[$], ref int pulses[LANES]);
-    int k = lane + LANES * pulses[lane];
+    int k = -1;
     int latency;
     string key;
     pulses[lane]++;
-    if (k >= records.size()) begin
-      fail($sformatf("%s probe of lane %0d with no pair %0d", force_pass ? "force" : "density", lane, k));
-      return;
+    for (int j = lane; j < records.size(); j += LANES) begin
+      if (records[j].t_last >= 0 && records[j].done < 0) begin
+        if (k < 0 || records[j].t_last < records[k].t_last || (records[j].t_last == records[k].t_last && records[k].none && !records[j].none)) begin
+          k = j;
+        end
+      end
     end
-    if (records[k].t_last < 0) begin
-      fail($sformatf("%s probe of lane %0d before the last beat of pair %0d", force_pass ? "force" : "density", lane, k));
+    if (k < 0) begin
+      fail($sformatf("%s probe of lane %0d with no committed pair waiting", force_pass ? "force" : "density", lane));
       return;
     end
     records[k].done = core_cycle;
@@ -181,6 +191,7 @@ module latency_tb;
     logic [127:0] data;
     bit force_pass;
     int record;  // -1 for a command or a pair with triplets
+    bit lone;    // a pair without triplets offered with the lane idle
   } pair_item_t;
 
   typedef struct {
@@ -193,9 +204,19 @@ module latency_tb;
   trip_item_t trip_queue[$];
   int force_beats = 0;
 
+  // Cycles from the first cycle a lone pair without triplets is at the port
+  // to the cycle it is taken, the most in each pass.
+  longint offered_at = 0;
+  int lone_wait[2] = '{-1, -1};
+
   always @(posedge clk_core) begin : pair_source
     bit accepted;
     accepted = pair_valid && pair_ready;
+    if (accepted && pair_queue[0].lone) begin
+      if (int'(core_cycle - offered_at) > lone_wait[pair_queue[0].force_pass]) begin
+        lone_wait[pair_queue[0].force_pass] = int'(core_cycle - offered_at);
+      end
+    end
     if (accepted) begin
       if (pair_queue[0].record >= 0) begin
         if (pair_queue[0].force_pass) force_records[pair_queue[0].record].t_last = core_cycle;
@@ -207,6 +228,7 @@ module latency_tb;
     if (!pair_valid || accepted) begin
       pair_valid = pair_queue.size() > 0;
       if (pair_queue.size() > 0) pair_data = pair_queue[0].data;
+      offered_at = core_cycle;
     end
   end
 
@@ -261,6 +283,7 @@ module latency_tb;
     beat[96:89] = 8'(tag);
     beat[100:97] = 4'(current_step);
     record.group = group;
+    record.none = triplets == 0;
     record.t_last = -1;
     record.done = -1;
     if (force_pass) force_records.push_back(record);
@@ -268,6 +291,7 @@ module latency_tb;
     item.data = beat;
     item.force_pass = force_pass;
     item.record = triplets == 0 ? (force_pass ? force_records.size() : density_records.size()) - 1 : -1;
+    item.lone = group == "lone, no triplet";
     pair_queue.push_back(item);
     for (int t = 0; t < triplets; t++) begin
       triplet.data = work_trips[(7 * tag + t) % work_trips.size()];
@@ -286,6 +310,7 @@ module latency_tb;
     item.data = command_beat(op, current_step);
     item.force_pass = 1'b0;
     item.record = -1;
+    item.lone = 1'b0;
     pair_queue.push_back(item);
   endfunction
 
@@ -341,9 +366,13 @@ module latency_tb;
       push_pair(work_pairs[1 + model++], home++, 1, force_pass, "lone, one triplet");
       wait_quiet(60);
     end
+    // Every other atom, so that no buffer holds it ahead (the fetch guesses
+    // the atom after the newest), and a gap that moves the offer through the
+    // frame, so that the most is the specified figure.
     for (int n = 0; n < 6; n++) begin
-      push_pair(work_pairs[1 + model++], home++, 0, force_pass, "lone, no triplet");
-      wait_quiet(60);
+      push_pair(work_pairs[1 + model++], home, 0, force_pass, "lone, no triplet");
+      home += 2;
+      wait_quiet(60 + n);
     end
     for (int n = 0; n < 6; n++) begin
       push_pair(work_pairs[1 + model++], home++, 3, force_pass, "lone, three triplets");
@@ -402,6 +431,7 @@ module latency_tb;
       end else begin
         beat[100:97] = 4'(current_step);
         record.group = "workload";
+        record.none = beat[88];
         record.t_last = -1;
         record.done = -1;
         if (beat[87]) force_records.push_back(record);
@@ -409,6 +439,7 @@ module latency_tb;
         item.data = beat;
         item.force_pass = beat[87];
         item.record = beat[88] ? (beat[87] ? force_records.size() : density_records.size()) - 1 : -1;
+        item.lone = 1'b0;
         pair_queue.push_back(item);
         if (!beat[88]) begin
           do begin
@@ -500,6 +531,11 @@ module latency_tb;
     if (density_max > density_limit) fail($sformatf("density latency %0d above %0d", density_max, density_limit));
     if (force_max > force_limit) fail($sformatf("force latency %0d above %0d", force_max, force_limit));
     if (density_max < 0 || force_max < 0) fail("no latency measured");
+    $display("lone pair without triplets taken after density %0d, force %0d cycles", lone_wait[0], lone_wait[1]);
+    if (lone_wait[0] != LONE_DENSITY || lone_wait[1] != LONE_FORCE) begin
+      fail($sformatf("lone pair without triplets taken after %0d and %0d cycles, specified %0d and %0d",
+                     lone_wait[0], lone_wait[1], LONE_DENSITY, LONE_FORCE));
+    end
     if (failures == 0) begin
       $display("LATENCY PASS");
       $finish;

@@ -4,6 +4,10 @@ module meam_tile_tb;
 
   // PHASES, COMMANDS AND RESPONSES
   localparam int PHASE_IDLE = 0;
+  // The schedule model's 1,395 cycles for a pass of the burst case, at its
+  // worst frame phase, and one frame for the start of the force pass, whose
+  // coefficient fetch the model plays in a simpler form.
+  localparam int BURST_PASS_CYCLES = 1399;
   localparam int PHASE_DENSITY = 1;
   localparam int PHASE_ATOM = 2;
   localparam int PHASE_FORCE = 3;
@@ -280,6 +284,10 @@ module meam_tile_tb;
   longint pair_offered_at = 0;
   longint trip_total = 0;
   longint trip_accept_at[longint];
+  longint trip_offer_at[longint];        // cycle before the first cycle at the port
+  logic   trip_last_flag[longint];
+  longint pair_wait_least = -1;          // fewest cycles a pass pair beat waited at the port before its take
+  longint pair_wait_count = 0;
   longint segment_first[int];
   longint segment_last[int];
   longint segment_accepts[int];
@@ -341,6 +349,10 @@ module meam_tile_tb;
           $display("command %0d offered %0d cycles after the last beat of its pass, taken %0d cycles later",
                    pair_queue[0].data[3:0], pair_offered_at - base, core_cycle - pair_offered_at);
         end
+        if (pair_queue[0].data[127:126] == 2'd0 && (pair_wait_least < 0 || core_cycle - pair_offered_at + 1 < pair_wait_least)) begin
+          pair_wait_least = core_cycle - pair_offered_at + 1;
+        end
+        if (pair_queue[0].data[127:126] == 2'd0) pair_wait_count++;
         note_segment(pair_queue[0].segment);
         void'(pair_queue.pop_front());
       end
@@ -382,6 +394,7 @@ module meam_tile_tb;
         fail("triplet source: a beat moved with nothing queued");
       end else begin
         trip_accept_at[trip_queue[0].index] = core_cycle;
+        trip_last_flag[trip_queue[0].index] = trip_queue[0].data[32];
         note_segment(trip_queue[0].segment);
         void'(trip_queue.pop_front());
       end
@@ -394,6 +407,7 @@ module meam_tile_tb;
       if (trip_queue.size() > 0 && random_below(100) >= trip_idle_pct) begin
         trip_valid = 1'b1;
         trip_data = trip_queue[0].data;
+        trip_offer_at[trip_queue[0].index] = core_cycle;
       end else begin
         trip_valid = 1'b0;
       end
@@ -1580,6 +1594,61 @@ module meam_tile_tb;
       finish_case(768, 1'b1, "workload");
     endtask
 
+    // RUN: BURST
+    // Pairs of 8 triplets ahead of and behind runs of pairs with 0 and 1
+    // triplets. The acceptance rule of the specification bounds the waits at
+    // the ports: a pair beat of a pass waits at least a cycle, and a triplet
+    // whose pair is in screening (every triplet after its pair's first) waits
+    // at most one cycle without the last flag and three with it. A beat taken
+    // in its first cycle at the port has waited no cycle. Each pass must also
+    // keep within the cycles that the schedule model gives it.
+    static task automatic test_burst();
+      longint first_trip;
+      longint wait_other = 0;
+      longint wait_last = 0;
+      longint checked = 0;
+      longint cycles;
+      int pass_segment;
+
+      load_case("burst");
+      check_plan_against_counts();
+      power_on_reset(16, 8);
+      pair_wait_least = -1;
+      pair_wait_count = 0;
+      first_trip = trip_total;
+      run_case(1'b1, 1'b1, PHASE_IDLE, 1'b1, 1'b1);
+      wait_drained(case_timeout, "burst");
+
+      for (longint i = first_trip + 1; i < trip_total; i++) begin
+        if (!trip_accept_at.exists(i) || !trip_offer_at.exists(i) || !trip_last_flag.exists(i - 1)) begin
+          fail($sformatf("burst: triplet %0d not seen at the port", i - first_trip));
+          continue;
+        end
+        if (trip_last_flag[i - 1]) continue;
+        checked++;
+        if (trip_last_flag[i] && trip_accept_at[i] - trip_offer_at[i] > wait_last) wait_last = trip_accept_at[i] - trip_offer_at[i];
+        if (!trip_last_flag[i] && trip_accept_at[i] - trip_offer_at[i] > wait_other) wait_other = trip_accept_at[i] - trip_offer_at[i];
+      end
+      $display("burst: %0d triplets of pairs in screening, most cycles waited %0d without and %0d with the last flag; %0d pair beats, fewest cycles waited %0d",
+               checked, wait_other, wait_last, pair_wait_count, pair_wait_least);
+      if (checked == 0 || wait_other > 1 || wait_last > 3) fail("burst: a triplet waited longer than the acceptance rule allows");
+      if (pair_wait_count == 0 || pair_wait_least < 1) fail("burst: a pair beat was taken without waiting a cycle");
+
+      foreach (plan_segment_pass[s]) begin
+        if (plan_segment_pass[s] < 0) continue;
+        pass_segment = case_segment_base + s;
+        if (!segment_first.exists(pass_segment)) begin
+          fail($sformatf("burst segment %0d: no beat accepted", s));
+          continue;
+        end
+        cycles = segment_last[pass_segment] - segment_first[pass_segment] + 1;
+        $display("burst %s pass: P %0d T %0d C %0d (limit %0d)", plan_segment_pass[s] ? "force" : "density",
+                 plan_segment_pairs[s], plan_segment_trips[s], cycles, BURST_PASS_CYCLES);
+        if (cycles > BURST_PASS_CYCLES) fail($sformatf("burst: pass of %0d cycles", cycles));
+      end
+      finish_case(768, 1'b1, "burst");
+    endtask
+
     // RUN: SMALL ATOMS
     static task automatic test_small();
       load_case("small_atoms");
@@ -2357,6 +2426,7 @@ module meam_tile_tb;
       "reset_fab": tile_sequences::test_reset_fab();
       "reset_both": tile_sequences::test_reset_both();
       "reset_min": tile_sequences::test_reset_min();
+      "burst": tile_sequences::test_burst();
       default: abort_run($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -600,6 +600,31 @@ def sparse(tables):
     print(f"  {len({r['home'] for r in records})} home atoms, {single} with a single pair")
 
 
+def burst(tables):
+    lattice = Lattice(seed=59)
+    rng = random.Random(61)
+    counts = []
+
+    # runs of eight pairs of 8 triplets and of sixteen pairs of 0 and 1 triplets, then the reverse
+    for _ in range(6):
+        counts += [8] * 8 + [n % 2 for n in range(16)]
+    for _ in range(6):
+        counts += [n % 2 for n in range(16)] + [8] * 8
+
+    # 14 pairs per home atom, on real neighbors
+    records = []
+    for k, count in enumerate(counts):
+        i = k // 14
+        neighbors = sorted(lattice.neighbors(i))
+        record = lattice.pair(i, neighbors[k % 14 % len(neighbors)])
+        record["triplets"] = random_triplets(rng, count)
+        records.append(record)
+    stream = Stream()
+    stream.full_step(records, 5)
+    write_case("burst", stream, *tables)
+    print(f"  {len(records)} pairs on {len({r['home'] for r in records})} home atoms")
+
+
 def saturation():
     rng = random.Random(59)
     top = (1 << 23) - 1
@@ -710,6 +735,7 @@ def main():
     stale(tables)
     sparse(tables)
     saturation()
+    burst(tables)
     return 0
 
 

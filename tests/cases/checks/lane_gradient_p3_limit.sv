@@ -1,7 +1,7 @@
 // Lane gradient stage whose upper bound of P_3 is one below the specification's, for the saturation checks.
 module lane_gradient (
   input  logic              clk,
-  input  logic [20:0]       stage_valid,
+  input  logic [17:0]       stage_valid,
   input  logic [1:0]        phase_next,
   input  logic [11:1]       coef_sel,
   input  logic [575:0]      coef0,

@@ -416,6 +416,7 @@ module tb_stand_in;
           pass_first[pass_id] = cycle;
         end
         pass_last[pass_id] = cycle;
+        lane_waiting.push_back(pair_beats[pair_index].pair);
         if (pair_beats[pair_index].none) begin
           complete_pair(pair_beats[pair_index].pair);
         end
@@ -462,6 +463,8 @@ module tb_stand_in;
   end
 
   // LATENCY MONITORS
+  // A lane starts its pairs in the order they are taken, and may start a pair
+  // before its last triplet. The back end applies them in commit order.
   int     lane_waiting [$];
   int     lane_running [$];
   int     worst_density = 0;
@@ -471,7 +474,7 @@ module tb_stand_in;
   function automatic void complete_pair(int id);
     pairs[id].t_last = cycle;
     if ($test$plusargs("trace")) $display("cycle %0d complete pair %0d lane %0d", cycle, id, pairs[id].lane);
-    lane_waiting.push_back(id);
+    lane_running.push_back(id);
   endfunction
 
   // Oldest pair of a lane in a list, removed from it; -1 when there is none.
@@ -495,17 +498,19 @@ module tb_stand_in;
           id = take_lane(lane_waiting, n);
           if (id < 0) begin
             fail($sformatf("lane %0d started with no pair waiting", n));
-          end else begin
+          end else if (pairs[id].t_last >= 0) begin
+            // a pair committed before its start starts in its lane's next slot
             int wait_cycles;
             wait_cycles = int'(cycle - pairs[id].t_last);
-            if (wait_cycles < 1 || wait_cycles > 6) begin
-              fail($sformatf("pair %0d started %0d cycles after its last triplet", id, wait_cycles));
+            if (wait_cycles < 1 || wait_cycles > 4) begin
+              fail($sformatf("pair %0d started %0d cycles after its commit", id, wait_cycles));
             end
             if (wait_cycles > worst_start) worst_start = wait_cycles;
+          end
+          if (id >= 0) begin
             if (dut.prep_home[7*n +: 7] != pairs[id].home || dut.prep_nbr[8*n +: 8] != pairs[id].nbr) begin
               fail($sformatf("lane %0d started the wrong pair for %0d", n, id));
             end
-            lane_running.push_back(id);
           end
         end
         if (dut.acc_done[n]) begin

@@ -2,9 +2,12 @@ module density_lane_tb;
 
   parameter int LANE = 1;
 
-  localparam int DENSITY_LIMIT = 19;
-  localparam int FORCE_LIMIT = 20;
   localparam int TABLE_OFFSET = 4;
+  localparam int DENSITY_READY = 14;     // start to the earliest back-end cycle X
+  localparam int FORCE_READY = 17;
+  localparam int DENSITY_EVERY = 3;      // back-end cycles of a pair
+  localparam int FORCE_EVERY = 2;
+  localparam int RESULT_OFFSET = 4;      // X to acc_done and frc_valid
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
@@ -14,11 +17,13 @@ module density_lane_tb;
   logic [6:0]   prep_home = '0;
   logic [7:0]   prep_nbr = '0;
   logic         prep_coef_sel = 1'b0;
+  logic [1:0]   prep_entry = '0;
   logic [575:0] coef [2];
   logic         tbl_req;
   logic [5:0]   tbl_idx;
   logic [255:0] tbl_rdata = '0;
-  logic         factor_valid = 1'b0;
+  logic         factor_next = 1'b0;
+  logic [1:0]   factor_next_entry = '0;
   logic [23:0]  factor = '0;
   logic         flush = 1'b0;
   logic         acc_valid;
@@ -47,12 +52,14 @@ module density_lane_tb;
     .prep_home     (prep_home),
     .prep_nbr      (prep_nbr),
     .prep_coef_sel (prep_coef_sel),
+    .prep_entry    (prep_entry),
     .coef0         (coef[0]),
     .coef1         (coef[1]),
     .tbl_req       (tbl_req),
     .tbl_idx       (tbl_idx),
     .tbl_rdata     (tbl_rdata),
-    .factor_valid  (factor_valid),
+    .factor_next   (factor_next),
+    .factor_next_entry (factor_next_entry),
     .factor        (factor),
     .flush         (flush),
     .acc_valid     (acc_valid),
@@ -167,16 +174,20 @@ module density_lane_tb;
   int           coef_busy_until = 0;
   int           factor_cycle_q [$];
   logic [23:0]  factor_value_q [$];
+  logic [1:0]   factor_entry_q [$];
+  int           entry_free_at [4] = '{0, 0, 0, 0};
+  int           next_entry = 0;
+  int           last_x = -100;
+  int           last_factor = -100;
+  int           density_x_q [$];
+  int           force_x_q [$];
   int           row_cycle_q [$];
   logic [255:0] row_value_q [$];
   int           table_start_q [$];
-  int           density_start_q [$];
   logic [6:0]   density_home_q [$];
-  int           force_start_q [$];
   int           acc_wait = 0;
   bit           acc_taken = 0;
-  int           density_worst = 0;
-  int           force_worst = 0;
+  int           results_timed = 0;
   logic [71:0]  front_d = '0;
   bit           front_check = 0;
   int           fronts_checked = 0;
@@ -203,8 +214,9 @@ module density_lane_tb;
     cycle <= cycle + 1;
     prep_start <= 1'b0;
     flush <= 1'b0;
-    factor_valid <= 1'b0;
+    factor_next <= 1'b0;
     factor <= 24'($urandom);
+    factor_next_entry <= 2'($urandom);
     tbl_rdata <= noise256();
 
     if (cycle == 6) begin
@@ -219,11 +231,18 @@ module density_lane_tb;
       buf_atom[1] <= -1;
     end
 
+    // a factor is announced with its entry a cycle before its value comes
+    foreach (factor_cycle_q[k]) begin
+      if (k < 2 && factor_cycle_q[k] == cycle + 1) begin
+        factor_next <= 1'b1;
+        factor_next_entry <= factor_entry_q[k];
+      end
+    end
     if (factor_cycle_q.size() != 0 && factor_cycle_q[0] == cycle) begin
-      factor_valid <= 1'b1;
       factor <= factor_value_q[0];
       void'(factor_cycle_q.pop_front());
       void'(factor_value_q.pop_front());
+      void'(factor_entry_q.pop_front());
     end
 
     if (row_cycle_q.size() != 0 && row_cycle_q[0] == cycle) begin
@@ -275,11 +294,17 @@ module density_lane_tb;
     end
   end
 
+  // Entries are used in turn and factors come in start order, so a pair
+  // starts only when the entry of the pair four back is free 12 cycles later.
+  // The back end then starts at X = max(s + ready, factor, previous X + every).
   task automatic start_pair();
     int  sel;
     bit  ready;
+    int  x;
+    int  every;
+    int  arrival;
 
-    ready = 1;
+    ready = cycle + 12 >= entry_free_at[next_entry];
     sel = 0;
     if (pass_q[item]) begin
       if (buf_atom[0] == int'(home_q[item])) begin
@@ -304,16 +329,34 @@ module density_lane_tb;
       prep_home <= home_q[item];
       prep_nbr <= nbr_q[item];
       prep_coef_sel <= sel[0];
+      prep_entry <= 2'(next_entry);
+      every = pass_q[item] ? FORCE_EVERY : DENSITY_EVERY;
+      arrival = cycle + delay_q[item];
+      if (arrival <= last_factor) begin
+        arrival = last_factor + 1;
+      end
+      last_factor = arrival;
+      x = cycle + (pass_q[item] ? FORCE_READY : DENSITY_READY);
+      if (arrival > x) begin
+        x = arrival;
+      end
+      if (last_x + every > x) begin
+        x = last_x + every;
+      end
+      last_x = x;
+      entry_free_at[next_entry] = x + every;
+      factor_entry_q.push_back(2'(next_entry));
+      next_entry = (next_entry + 1) % 4;
       if (pass_q[item]) begin
         buf_last[sel] <= cycle;
         coef_busy_until <= cycle + 12;
-        force_start_q.push_back(cycle);
+        force_x_q.push_back(x);
       end else begin
-        density_start_q.push_back(cycle);
+        density_x_q.push_back(x);
         density_home_q.push_back(home_q[item]);
       end
       table_start_q.push_back(cycle);
-      factor_cycle_q.push_back(cycle + delay_q[item]);
+      factor_cycle_q.push_back(arrival);
       factor_value_q.push_back(s_q[item]);
       gap_left <= -1;
       item <= item + 1;
@@ -373,18 +416,21 @@ module density_lane_tb;
       end
 
       if (acc_done) begin
-        if (density_start_q.size() == 0) begin
+        if (density_x_q.size() == 0) begin
           errors++;
           $display("density_lane_tb: acc_done with no density pair");
         end else begin
-          if (cycle - 1 - density_start_q[0] > density_worst) begin
-            density_worst = cycle - 1 - density_start_q[0];
+          if (cycle - 1 != density_x_q[0] + RESULT_OFFSET) begin
+            errors++;
+            $display("density_lane_tb: acc_done in cycle %0d, expected X + %0d = %0d", cycle - 1, RESULT_OFFSET,
+                     density_x_q[0] + RESULT_OFFSET);
           end
+          results_timed++;
           if (!open_valid || open_home != density_home_q[0]) begin
             errors++;
             $display("density_lane_tb: open set %0d/%0d while adding atom %0d", open_valid, open_home, density_home_q[0]);
           end
-          void'(density_start_q.pop_front());
+          void'(density_x_q.pop_front());
           void'(density_home_q.pop_front());
         end
       end
@@ -414,11 +460,17 @@ module density_lane_tb;
       acc_taken <= acc_valid && acc_ready;
 
       if (frc_valid) begin
-        if (force_start_q.size() != 0) begin
-          if (cycle - 1 - force_start_q[0] > force_worst) begin
-            force_worst = cycle - 1 - force_start_q[0];
+        if (force_x_q.size() == 0) begin
+          errors++;
+          $display("density_lane_tb: frc_valid with no force pair");
+        end else begin
+          if (cycle - 1 != force_x_q[0] + RESULT_OFFSET) begin
+            errors++;
+            $display("density_lane_tb: frc_valid in cycle %0d, expected X + %0d = %0d", cycle - 1, RESULT_OFFSET,
+                     force_x_q[0] + RESULT_OFFSET);
           end
-          void'(force_start_q.pop_front());
+          results_timed++;
+          void'(force_x_q.pop_front());
         end
         if (force_data_q.size() == 0) begin
           errors++;
@@ -467,11 +519,8 @@ module density_lane_tb;
       $display("density_lane_tb: %0d sets, %0d forces, %0d home sums never seen",
                set_data_q.size(), force_data_q.size(), home_data_q.size());
     end
-    if (density_worst > DENSITY_LIMIT || force_worst > FORCE_LIMIT) begin
-      errors++;
-    end
-    $display("density_lane_tb: latency acc_done %0d (limit %0d), frc_valid %0d (limit %0d)",
-             density_worst, DENSITY_LIMIT, force_worst, FORCE_LIMIT);
+    $display("density_lane_tb: %0d results at X + %0d, X = max(start + %0d or %0d, factor, previous X + %0d or %0d)",
+             results_timed, RESULT_OFFSET, DENSITY_READY, FORCE_READY, DENSITY_EVERY, FORCE_EVERY);
     $display("density_lane_tb: unit vector of %0d pairs checked, %0d axes clamped at the lower bound", fronts_checked, clamps_checked);
     if (clamps_checked == 0) begin
       errors++;

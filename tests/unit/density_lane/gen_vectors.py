@@ -221,7 +221,7 @@ def main():
             for _ in range(run):
                 d = displacement(rng)
                 S = factor(rng)
-                delay = rng.choice([10, 13, 10, 11, 12, 13])
+                delay = rng.choice([10, 13, 10, 11, 12, 13, 14, 17, 22, 30])
                 gap = 0 if rng.random() < 0.75 else rng.randrange(1, 4)
                 nbr = rng.randrange(256)
                 add_pair(force_pass, home, d, S, nbr, delay, gap)

@@ -12,12 +12,14 @@ module density_lane
   input  logic [6:0]   prep_home,
   input  logic [7:0]   prep_nbr,
   input  logic         prep_coef_sel,
+  input  logic [1:0]   prep_entry,
   input  logic [575:0] coef0,
   input  logic [575:0] coef1,
   output logic         tbl_req,
   output logic [5:0]   tbl_idx,
   input  logic [255:0] tbl_rdata,
-  input  logic         factor_valid,
+  input  logic         factor_next,
+  input  logic [1:0]   factor_next_entry,
   input  logic [23:0]  factor,
   input  logic         flush,
   output logic         acc_valid,
@@ -48,10 +50,18 @@ module density_lane
     bit          has_s;
     longint      s_time;
     logic [575:0] coef;
+    logic [1:0]  entry;
   } pair_t;
 
   pair_t  pairs [$];
   longint cycle;
+
+  // Factors in arrival order, each with its entry.
+  logic [1:0]  factor_entry [$];
+  logic [23:0] factor_value [$];
+  logic        factor_here;
+  logic [1:0]  here_entry;
+  longint      back_last;
 
   logic [767:0] open_set;
   logic [767:0] closed_data [$];
@@ -66,6 +76,10 @@ module density_lane
       closed_data.delete();
       closed_home.delete();
       cycle <= 0;
+      factor_entry.delete();
+      factor_value.delete();
+      factor_here <= 1'b0;
+      back_last <= -100;
       tbl_req <= 1'b0;
       open_valid <= 1'b0;
       home_open <= 1'b0;
@@ -96,6 +110,7 @@ module density_lane
         p.start = cycle;
         p.has_s = 0;
         p.coef = prep_coef_sel ? coef1 : coef0;
+        p.entry = prep_entry;
         if (pairs.size() != 0 && pairs[$].start > cycle - 4) begin
           $error("stand-in lane %0d: two starts in one frame", LANE);
         end
@@ -116,82 +131,88 @@ module density_lane
         end
       end
 
-      if (factor_valid) begin
+      // A factor is announced a cycle ahead with its entry.
+      factor_here <= factor_next;
+      here_entry <= factor_next_entry;
+      if (factor_here) begin
+        factor_entry.push_back(here_entry);
+        factor_value.push_back(factor);
+      end
+
+      // Back end: the head factor at X once its entry is complete, one pair
+      // every 3 cycles (density) or 2 (force). The results leave at X + 1,
+      // three cycles before the lane's, so the latencies that this bench
+      // prints are three cycles short; the latency test measures the lane's.
+      if (factor_entry.size() != 0) begin
         int index;
         index = -1;
         foreach (pairs[i]) begin
-          if (index < 0 && !pairs[i].has_s) begin
+          if (index < 0 && pairs[i].entry == factor_entry[0]) begin
             index = i;
           end
         end
         if (index < 0) begin
-          $error("stand-in lane %0d: factor without a pair", LANE);
-        end else begin
-          pairs[index].s = factor;
-          pairs[index].has_s = 1;
-          pairs[index].s_time = cycle;
-          if (cycle - pairs[index].start < 8 || cycle - pairs[index].start > 13) begin
-            $error("stand-in lane %0d: factor %0d cycles after the start", LANE, cycle - pairs[index].start);
+          $error("stand-in lane %0d: factor for entry %0d without a pair", LANE, factor_entry[0]);
+          void'(factor_entry.pop_front());
+          void'(factor_value.pop_front());
+        end else if (cycle >= pairs[index].start + (pairs[index].pass ? 17 : 14) &&
+                     cycle >= back_last + (pairs[index].pass ? 2 : 3)) begin
+          pair_t p;
+          p = pairs[index];
+          pairs.delete(index);
+          p.s = factor_value.pop_front();
+          void'(factor_entry.pop_front());
+          back_last <= cycle;
+          if (!p.pass) begin
+            if (open_valid && open_home != p.home) begin
+              if (closed_data.size() != 0) begin
+                $error("stand-in lane %0d: a third accumulator set is needed", LANE);
+              end
+              closed_data.push_back(open_set);
+              closed_home.push_back(open_home);
+            end
+            if (!open_valid || open_home != p.home) begin
+              for (int k = 0; k < 24; k++) begin
+                open_set[32*k +: 32] <= density_word(p.s, p.h, p.nbr, p.d, k);
+              end
+            end else begin
+              for (int k = 0; k < 24; k++) begin
+                open_set[32*k +: 32] <= open_set[32*k +: 32] + density_word(p.s, p.h, p.nbr, p.d, k);
+              end
+            end
+            open_valid <= 1'b1;
+            open_home <= p.home;
+            acc_done <= 1'b1;
+            if ($test$plusargs("trace")) begin
+              $display("lane %0d density home %0d nbr %0d s %h h %h", LANE, p.home, p.nbr, p.s, p.h);
+            end
+          end else begin
+            logic [119:0] f;
+            f = pair_force(p.s, p.h, p.d, p.coef[71:0]);
+            if ($test$plusargs("trace")) begin
+              $display("lane %0d force home %0d nbr %0d s %h h %h coef %h", LANE, p.home, p.nbr, p.s, p.h, p.coef[71:0]);
+            end
+            frc_valid <= 1'b1;
+            frc_nbr <= p.nbr;
+            frc_data <= f;
+            if (home_open && home_atom != p.home) begin
+              home_valid <= 1'b1;
+              home_idx <= home_atom;
+              home_data <= home_sum;
+            end
+            if (!home_open || home_atom != p.home) begin
+              home_sum <= {40'd0 - f[119:80], 40'd0 - f[79:40], 40'd0 - f[39:0]};
+            end else begin
+              home_sum <= {home_sum[119:80] - f[119:80], home_sum[79:40] - f[79:40], home_sum[39:0] - f[39:0]};
+            end
+            home_open <= 1'b1;
+            home_atom <= p.home;
           end
         end
-      end
-
-      // Density words 18 cycles after the start, the pair force 20, as in the lane.
-      if (pairs.size() != 0 && cycle == pairs[0].start + 13 && !pairs[0].has_s) begin
-        $error("stand-in lane %0d: no factor 13 cycles after the start", LANE);
-      end
-      if (pairs.size() != 0 && !pairs[0].pass && cycle == pairs[0].start + 17) begin
-        pair_t p;
-        p = pairs.pop_front();
-        if (open_valid && open_home != p.home) begin
-          if (closed_data.size() != 0) begin
-            $error("stand-in lane %0d: a third accumulator set is needed", LANE);
-          end
-          closed_data.push_back(open_set);
-          closed_home.push_back(open_home);
-        end
-        if (!open_valid || open_home != p.home) begin
-          for (int k = 0; k < 24; k++) begin
-            open_set[32*k +: 32] <= density_word(p.s, p.h, p.nbr, p.d, k);
-          end
-        end else begin
-          for (int k = 0; k < 24; k++) begin
-            open_set[32*k +: 32] <= open_set[32*k +: 32] + density_word(p.s, p.h, p.nbr, p.d, k);
-          end
-        end
-        open_valid <= 1'b1;
-        open_home <= p.home;
-        acc_done <= 1'b1;
-        if ($test$plusargs("trace")) begin
-          $display("lane %0d density home %0d nbr %0d s %h h %h", LANE, p.home, p.nbr, p.s, p.h);
-        end
-      end else if (pairs.size() != 0 && pairs[0].pass && cycle == pairs[0].start + 19) begin
-        pair_t p;
-        logic [119:0] f;
-        p = pairs.pop_front();
-        f = pair_force(p.s, p.h, p.d, p.coef[71:0]);
-        if ($test$plusargs("trace")) begin
-          $display("lane %0d force home %0d nbr %0d s %h h %h coef %h", LANE, p.home, p.nbr, p.s, p.h, p.coef[71:0]);
-        end
-        frc_valid <= 1'b1;
-        frc_nbr <= p.nbr;
-        frc_data <= f;
-        if (home_open && home_atom != p.home) begin
-          home_valid <= 1'b1;
-          home_idx <= home_atom;
-          home_data <= home_sum;
-        end
-        if (!home_open || home_atom != p.home) begin
-          home_sum <= {40'd0 - f[119:80], 40'd0 - f[79:40], 40'd0 - f[39:0]};
-        end else begin
-          home_sum <= {home_sum[119:80] - f[119:80], home_sum[79:40] - f[79:40], home_sum[39:0] - f[39:0]};
-        end
-        home_open <= 1'b1;
-        home_atom <= p.home;
       end
 
       if (flush) begin
-        if (pairs.size() != 0) begin
+        if (pairs.size() != 0 || factor_entry.size() != 0 || factor_here) begin
           $error("stand-in lane %0d: flush with pairs in flight", LANE);
         end
         if (open_valid) begin
@@ -211,7 +232,7 @@ module density_lane
       end
 
       // Outputs change only at the edge, as from registers.
-      busy <= pairs.size() != 0;
+      busy <= pairs.size() != 0 || factor_entry.size() != 0 || factor_here || factor_next;
       acc_valid <= closed_data.size() != 0;
       if (closed_data.size() != 0) begin
         acc_home <= closed_home[0];
