@@ -15,7 +15,7 @@ FLOW_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=fl
 	NUM_CORES=$(1) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*'
 FLOW = $(call FLOW_AT,$(NUM_CORES))
 
-.PHONY: all test unit synth floorplan place cts route finish early check-floorplan activity ci signoff clean
+.PHONY: all test unit synth floorplan place cts grt route finish early check-floorplan activity ci signoff clean
 all: signoff
 
 # INPUT DIGESTS
@@ -66,11 +66,30 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(WORK)/digest/cts
 	$(FLOW) do-cts
 
-# The stock repair after global routing is skipped. On the run of commit ff3906a its setup pass took 28 minutes and
-# left -110 ps; its hold pass then met 3,514 endpoints at up to -201 ps (TNS -118 ns) and fixed about 17 of them a
-# minute, several hours in all. Timing and electrical misses after routing stand in sign-off's report instead.
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(WORK)/digest/route
-	$(call FLOW_AT,$(ROUTE_CORES)) SKIP_INCREMENTAL_REPAIR=1 do-route
+# Global routing repairs electrical rules, setup and hold on its own parasitics.
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(WORK)/digest/route
+	$(call FLOW_AT,$(ROUTE_CORES)) do-5_1_grt
+
+# The detailed router's memory follows the routed wiring that it holds: about 5 GB before its first pass and 45 to
+# 49 GB once every net is routed (run meam_tile4, 12 threads); an ECO on the routed database reached 32 GB a tenth of
+# the way into its first pass at 8 threads. scripts/memory.sh adds a swap file under build/ where the machine has
+# less than ROUTE_MEMORY_GB of memory and swap together, and stops with the reason where it cannot.
+ROUTE_MEMORY_GB = 56
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	scripts/memory.sh $(ROUTE_MEMORY_GB) build/swapfile
+	$(call FLOW_AT,$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell
+
+# ECO on the routed database: extraction, port registers moved to leaves near the mean clock arrival, electrical,
+# setup and hold repair, incremental global and detailed routing (flow/eco.tcl).
+ECO_INPUTS = flow/config.mk flow/eco.tcl flow/port_clock.tcl $(SDC)
+$(WORK)/digest/eco: FORCE
+	$(call digest,$(ECO_INPUTS))
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(WORK)/digest/eco
+	scripts/memory.sh $(ROUTE_MEMORY_GB) build/swapfile
+	$(call FLOW_AT,$(ROUTE_CORES)) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_route
+	$(FLOW) do-5_route.sdc
 
 # The final report writes 6_final.odb, its DEF, netlist and SPEF; the GDS is streamed from that DEF.
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(WORK)/digest/finish
@@ -80,6 +99,7 @@ synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.gds
 

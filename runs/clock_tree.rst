@@ -157,3 +157,90 @@ The plan's port budgets assume that ``force_ready`` reaches only the output
 stage at the pin; the RTL of the freeze lets it reach the force bank's
 outstanding count and the control's drain count across the die. This is the
 report that calls for the RTL change of the east stage.
+
+
+Tree estimate against the routed tree (run meam_tile4)
+------------------------------------------------------
+
+``scripts/clock_arrivals.tcl`` reads one database at SS with the
+parasitics of one stage and reports the clock arrival at every register
+clock pin. We ran it on ``4_cts.odb`` (placement estimate, clock wires on
+M5), ``5_1_grt.odb`` (global-route estimate) and ``6_final.odb`` with
+sign-off's extracted SPEF of meam_tile4. Clocks must be propagated before
+the estimate, or the clock nets take no clock wire RC: the first reading,
+which set them after it, gave a mean of 446 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core at SS
+     - after the tree
+     - global route
+     - extracted
+   * - registers (18,095), min / mean / max
+     - 596 / 666 / 814 ps
+     - 647 / 766 / 1,070 ps
+     - 592 / 731 / 1,011 ps
+   * - registers on port paths (1,223), min / mean / max
+     - 663 / 709 / 769 ps
+     - 690 / 739 / 784 ps
+     - 626 / 690 / 729 ps
+   * - worst clock-pin slew
+     - 164 ps
+     - 939 ps
+     - 1,051 ps
+
+Per pin, the extracted arrival minus the estimate after the tree has a
+median of +69 ps, a 5th percentile of -37 ps and a 95th of +226 ps; 1,062
+pins are more than 200 ps late. The global-route estimate is 15 to 61 ps
+above the extracted figure (5th to 95th percentile), so it tracks the
+routed tree and the estimate after the tree does not.
+
+The late pins sit in 301 leaf nets, nearly all in the commit's channels
+between the density banks (x 122 to 199 um, y 154 to 177 um). Two causes
+show in the paths:
+
+- Leaf nets that span a bank. ``clknet_4_14__leaf_clk_commit_regs`` drives
+  12 registers from x 129 to 223 um, across the three banks, which block M1
+  to M4. Its estimate is 21 fF; routed it is 522 um long (108 um of it on
+  M3 over a 94 x 16 um span) with 103 fF, and the slew at
+  ``u_commit.g_word[4].word_first`` reaches 1,051 ps. This is the 1,036 ps
+  clock-pin slew and the 661 ps pulse-width miss of sign-off.
+- Nets above the root gates. The tree builder moved each root gate to the
+  middle of its registers: ``u_gate_atom.u_cell``, put at 124, 2.7 um by
+  ``flow/clock_tree.tcl``, stands at 200, 157 um in ``4_1_cts.odb``. The net
+  from its delay buffers (``delaynet_154``, 138 to 201 um) is estimated at
+  11 fF and routed at 81 fF, and the gate's delay grows from 49 to 197 ps.
+  A lane register shows the same on ``clkbuf_leaf_7_clk_core``, the net that
+  feeds the lane's gate (48 ps estimated, 118 ps extracted).
+
+The trunk of the register trees agrees within a few ps; the difference is in
+the nets that cross the bank row and the long nets above the gates. This is
+what sets the hold misses after routing (branches up to 190 ps late) and the
+port-register skew (the port registers sit where the estimate is good, the
+mean moves with the late commit branches).
+
+Runs on the placement of meam_tile4 (same RTL) to test causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - ``cts_firm``
+     - root gates and enable cells held firm in the row beside the clock pin
+     - insertion 647 to 982 ps at SS (517 to 813 in meam_tile4), 8,370 hold
+       buffers, hold repair left -108.7 ps at
+       ``u_commit.g_bank[2].u_bank.u_macro/wd_in[47]``; the stage then stopped
+       in detailed placement on enable registers resized beside firm cells
+   * - ``cts_enable``
+     - gates left to the builder; each enable register moved beside its gate
+       after the tree
+     - the nearest leaf of the enable registers' own tree was 72 to 256 um
+       away, so the move was dropped (stopped by a full disk before repair)
+   * - ``place_td``
+     - ``GPL_TIMING_DRIVEN = 1`` from the floorplan of meam_tile4, 4 threads
+     - the first timing-driven iteration (overflow 0.63) started
+       ``repair_design`` on 137,997 nets and reported no progress in 43
+       minutes; stopped. Placement stays routability-driven (20 minutes).

@@ -102,3 +102,26 @@ at twelve threads (peak 48.9 GB, of which up to 7 GB in swap):
    wire 1.20 m, vias 1,810,325
 
 The first three iterations took 16.6 of the 20.3 CPU hours.
+
+
+Router memory
+-------------
+
+The detailed router's log of meam_tile4 gives its memory at each tenth of the
+first iteration (12 threads): 5.0 GB after track assignment, then 18.1, 29.4,
+34.8, 34.9, 38.3, 39.7, 40.4, 45.5, 45.9 and 45.5 GB, and 43 to 47.7 GB through
+every later iteration, with 54,000 violations at most. An ECO trial on the
+routed database of meam_tile4 (``flow/eco.tcl``, repair_design only, 8
+threads) began its first iteration at 10.5 GB and stood at 31.8 GB after a
+tenth of it, when it was stopped. So the memory follows the routed wiring that
+the router holds, not the thread count and not the violations: 1.2 m of wire
+and 1.8 million vias cost it about 40 GB. We found no setting that reduces it.
+The Makefile therefore states the need (``ROUTE_MEMORY_GB = 56``, RAM and swap
+together) and ``scripts/memory.sh`` adds a swap file under ``build/`` on a
+machine that has less, or stops with the reason where it cannot (no root, or
+less than the swap and 10 GB free on disk). It was seen to pass when asked for 40 GB
+on this 47 GB machine and to stop when asked for 200 GB.
+
+The ECO trial's incremental global route (``global_route -start_incremental``
+on the database read afresh) ran for about 35 minutes on one thread before
+detailed routing began.

@@ -1,0 +1,128 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival, which the project's SDC takes from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# EXTRACTION
+# The routed wires give the parasitics for both corners, as in the final report.
+proc extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+proc slack_summary {title} {
+    puts "ECO $title"
+    foreach side {max min} {
+        report_worst_slack -$side -digits 1
+        report_tns -$side -digits 1
+    }
+    report_check_types -max_slew -max_capacitance
+}
+
+extract 5_4_eco_before
+slack_summary "before repair"
+
+# NETLIST SNAPSHOT
+# Each net whose connections, or whose cells' masters or locations, change gets new wires. The rest keep theirs.
+proc net_signature {net} {
+    set terms {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $terms]
+}
+
+proc signatures {} {
+    set result {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        dict set result [$net getName] [net_signature $net]
+    }
+    return $result
+}
+
+# REPAIR
+remove_fillers
+set before [signatures]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Without the global routes in memory, the incremental global route starts with a full one on a single thread (35
+# minutes in a trial on the routed database of meam_tile4). The stage's guides give it the routes instead.
+read_guides $::env(RESULTS_DIR)/route.guide
+global_route -start_incremental
+
+# Electrical first, then setup, then hold with the flow's margin. Only new and resized cells may move.
+set steps [expr {[env_var_exists_and_non_empty ECO_STEPS] ? $::env(ECO_STEPS) : "ports design setup hold"}]
+if {"ports" in $steps} {
+    source [file dirname [info script]]/port_clock.tcl
+}
+if {"design" in $steps} {
+    repair_design -verbose
+}
+if {"setup" in $steps} {
+    repair_timing -setup -setup_margin 0 -verbose
+}
+if {"hold" in $steps} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set after [signatures]
+set touched 0
+dict for {name signature} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $signature} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+}
+puts "ECO: $touched nets get new wires"
+global_route -end_incremental
+
+# DETAILED ROUTING
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract 5_4_eco
+slack_summary "after repair"
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -1,0 +1,153 @@
+# Clock arrival at the register clock pins of each clock at one corner, with the parasitics of one stage:
+# CHECK_PARASITICS is placement, global (a database with its global routes) or the path of a SPEF.
+source [file dirname [info script]]/checks/corner.tcl
+
+read_db $::env(CHECK_DB)
+read_corner $::env(CHECK_CORNER)
+read_sdc $::env(CHECK_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {[info exists ::env(CHECK_CLOCK_LAYER)]} {
+    set_wire_rc -clock -layer $::env(CHECK_CLOCK_LAYER)
+}
+# Clock nets take the clock wire RC only once the clocks are propagated.
+set_propagated_clock [all_clocks]
+set parasitics $::env(CHECK_PARASITICS)
+switch -- $parasitics {
+    placement {
+        estimate_parasitics -placement
+    }
+    global {
+        estimate_parasitics -global_routing
+    }
+    default {
+        read_spef $parasitics
+    }
+}
+
+# PORT REGISTERS
+# Registers that take a data input or drive a data output through logic alone, found by walking the netlist from the
+# stream and host ports: forward from inputs to register data pins, backward from outputs to register outputs.
+set block [ord::get_db_block]
+proc is_register {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}]
+}
+set port_pins {}
+set seen {}
+set forward {}
+set backward {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(pair|trip|force|ahb)_} [$bterm getName]]} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        lappend forward [$bterm getNet]
+    } else {
+        lappend backward [$bterm getNet]
+    }
+}
+while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[is_register $inst]} {
+            dict set port_pins [string map {\\ {}} "[$inst getName]/CLK"] 1
+            continue
+        }
+        if {[dict exists $seen f[$inst getName]]} {
+            continue
+        }
+        dict set seen f[$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend forward [$output getNet]
+            }
+        }
+    }
+}
+while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[is_register $inst]} {
+            dict set port_pins [string map {\\ {}} "[$inst getName]/CLK"] 1
+            continue
+        }
+        if {[dict exists $seen b[$inst getName]]} {
+            continue
+        }
+        dict set seen b[$inst getName] 1
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+                lappend backward [$input getNet]
+            }
+        }
+    }
+}
+
+# ARRIVALS
+proc stats {values} {
+    set n [llength $values]
+    if {!$n} {
+        return "none"
+    }
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    return [format "%5d pins, min %6.1f mean %6.1f max %6.1f ps" $n [tcl::mathfunc::min {*}$values] \
+        [expr {$sum / $n}] [tcl::mathfunc::max {*}$values]]
+}
+
+set dump [expr {[info exists ::env(CHECK_DUMP)] ? [open $::env(CHECK_DUMP) w] : ""}]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set all {}
+    set ports {}
+    set worst_slew 0.0
+    set worst_pin ""
+    set late {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} {
+            continue
+        }
+        lappend all $arrival
+        set full [get_full_name $pin]
+        if {[dict exists $port_pins [string map {\\ {}} $full]] || [dict exists $port_pins $full]} {
+            lappend ports [list $arrival $full]
+        }
+        set slew [get_property $pin slew_max_rise]
+        if {$dump ne ""} {
+            puts $dump "$full $arrival $slew"
+        }
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin $full
+        }
+    }
+    puts "$name $::env(CHECK_CORNER) $parasitics"
+    puts "  registers       [stats $all]"
+    puts "  port registers  [stats [lmap entry $ports {lindex $entry 0}]]"
+    puts [format "  clock-pin slew  worst %.1f ps at %s" $worst_slew $worst_pin]
+    set ports [lsort -real -index 0 $ports]
+    foreach entry [concat [lrange $ports 0 2] [lrange $ports end-2 end]] {
+        puts [format "    port register %6.1f ps %s" {*}$entry]
+    }
+}
+if {$dump ne ""} {
+    close $dump
+}

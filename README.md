@@ -116,12 +116,20 @@ and installs the few Debian packages it needs.
 | `make test` | the tests without the flow |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage; a stage reruns only when the digest of its inputs changes |
 | `make early`, `make check-floorplan` | constraint and tap checks, and the floorplan and scan-target check, on the placed database |
-| `make cts`, `make route`, `make finish` | the clock tree with its repair, routing, fill, the final report and the GDS |
+| `make cts`, `make grt`, `make route`, `make finish` | the clock tree with its repair; global routing with electrical, setup and hold repair; detailed routing, fill and the ECO stage on the routed database (`flow/eco.tcl`); the final report and the GDS |
 | `make signoff` | rebuilds to the GDS, then runs `signoff run` in full, the netlist activity and the project's own checks on the routed layout; each leaves its report even when another fails |
 | `make activity` | the netlist simulations whose dumps the idle-power check reads |
 
 Build output goes to `build/`. Flow runs use eight threads (`NUM_CORES=8`)
-and the detailed router twelve (`ROUTE_CORES=12`), since results repeat
-exactly only at a fixed thread count. The router needs about 46 GB at any
-thread count; on a 48 GB machine give it swap and run nothing else beside it.
+and global and detailed routing twelve (`ROUTE_CORES=12`), since results
+repeat exactly only at a fixed thread count. `make signoff` needs about 50 GB
+of memory: the detailed router holds 45 to 49 GB once the design is routed
+(runs/routing.rst, Router memory). Before each routing step the Makefile runs
+`scripts/memory.sh`, which adds a swap file under `build/` where memory and
+swap together are under 56 GB (`ROUTE_MEMORY_GB`), and stops with the reason
+where it cannot (it needs root and the swap size plus 10 GB free on disk).
+One rebuild with its sign-off writes about 8 GB under `build/`. By the stage
+times of meam_tile4 and the trials since, it takes about seven hours on 15
+cores, most of it in detailed routing and the ECO stage (an estimate: the ECO
+stage has not yet run to its end).
 `make signoff` writes its figures to `runs/signoff.csv` (`--record`).
