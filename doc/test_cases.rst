@@ -222,6 +222,13 @@ Cases
      - 576
      - 0
      - 256
+   * - ``screen_digits/0`` to ``/7``, each
+     - 27
+     - 32
+     - 1
+     - 24
+     - 0
+     - 256
 
 workload
 ~~~~~~~~
@@ -375,3 +382,85 @@ the acceptance rule. Home atoms 0 to 19 take 14 pairs each and atom 20 takes
 triplets followed by sixteen pairs with 0 and 1 triplets in turn, then six
 runs with the light pairs first. The triplets are random squared distances, as
 in the other directed cases.
+
+screen_digits
+~~~~~~~~~~~~~
+
+Eight cases of one step each (``screen_digits/0`` to ``screen_digits/7``) that
+differ in ``CMIN`` and ``CRANGE``. The screening unit multiplies ``D`` by each
+register with a radix-4 Booth recoder of seven digits, and digit ``d`` reads
+bits ``2d+1``, ``2d`` and ``2d-1`` of the register (bit -1 and bits 12 and 13
+are zero). Every other case has ``CMIN`` 512 and ``CRANGE`` 205, whose digits
+take only a few of the eight patterns. A wrong digit select for any other
+pattern therefore never showed at the ports.
+
+Case ``k`` builds ``CMIN`` from the bits of ``k``: bit 0 of ``k`` goes into
+register bits 1, 5 and 9, bit 1 into bits 3, 7 and 11, and bit 2 into every
+even bit. Digits 1 to 5 each read two different bits of ``k`` in their odd
+places and bit 2 of ``k`` in the middle, so over the eight cases each of them
+takes all eight patterns. Digit 0 takes the four patterns with a zero low bit
+and digit 6 the two it can have, 46 patterns in all. ``CRANGE`` is ``CMIN``
+with bits 7:4 inverted, which covers the same patterns and is never zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``CMIN``
+     - ``CRANGE``
+     - ``CMIN`` digits 6 to 0
+     - ``CRANGE`` digits 6 to 0
+   * - 0
+     - 0x000
+     - 0x0F0
+     - 000 000 000 000 000 000 000
+     - 000 000 001 111 110 000 000
+   * - 1
+     - 0x222
+     - 0x2D2
+     - 000 001 100 001 100 001 100
+     - 000 001 101 110 010 001 100
+   * - 2
+     - 0x888
+     - 0x878
+     - 001 100 001 100 001 100 000
+     - 001 100 000 011 111 100 000
+   * - 3
+     - 0xAAA
+     - 0xA5A
+     - 001 101 101 101 101 101 100
+     - 001 101 100 010 011 101 100
+   * - 4
+     - 0x555
+     - 0x5A5
+     - 000 010 010 010 010 010 010
+     - 000 010 011 101 100 010 010
+   * - 5
+     - 0x777
+     - 0x787
+     - 000 011 110 011 110 011 110
+     - 000 011 111 100 000 011 110
+   * - 6
+     - 0xDDD
+     - 0xD2D
+     - 001 110 011 110 011 110 010
+     - 001 110 010 001 101 110 010
+   * - 7
+     - 0xFFF
+     - 0xF0F
+     - 001 111 111 111 111 111 110
+     - 001 111 110 000 001 111 110
+
+Case ``k`` runs step ``(14 + 2k) mod 16`` on the lattice of the workload (seed
+67) with its tables and weights. Home atoms ``8k`` to ``8k+3`` each take their
+three nearest neighbors, with one, two and one third atoms, so a pass has 12
+pairs and 16 triplets. The third atoms are constructed values, not lattice
+atoms. For the pair's own ``R`` the generator picks ``A`` and ``B`` so that
+``P / Q`` is ``2^-u`` with ``u`` from 2 to 5, where the factor falls steeply
+with ``u``, and checks with the model that every triplet is partly screening
+and that every factor lies strictly between 0 and 1. With ``P`` at most a
+quarter of ``Q``, and so at most ``1024 D``, a partial-product row that is off
+by ``D`` changes ``P`` by at least 1/1024 of itself, about six units of ``u``.
+The generator also checks that the eight cases together give each product all
+46 digit patterns.
+

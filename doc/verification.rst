@@ -125,7 +125,12 @@ bench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
        of the time. Each timed command prints the cycles at which it was
        offered and taken. Then the saturation case (``rb`` of ``2^32`` and
        more, both bounds of ``P_3``) with its own tables and weights, commands
-       at 24 and 28 cycles, bit-exact.
+       at 24 and 28 cycles, bit-exact. Last the eight screen_digits cases,
+       which give every Booth digit of the ``CMIN`` and ``CRANGE`` products
+       each pattern it can take. The tables are loaded with the first of them
+       only. Forces and the derivative bank are compared in full, and the
+       density banks in 96 random rows after each of the first seven and in
+       full after the last.
    * - ``collisions``
      - The collisions case, sources never idle, bit-exact. Then the sparse case
        with commands at 24 and 28 cycles, passes gated, bit-exact. Its force
@@ -445,14 +450,44 @@ all 20 in control logic, and coverage stayed at 99.85% of lines and 99.77% of
 branches. On the RTL of design review DR-25 the same command caught all 50
 (14 of them in ``lane_dispatch``, ``lane_control``, ``lane_scale`` and
 ``lane_density_sets``). ``meam_tile_tb`` alone caught 93.3% of the draw over
-all modules and all 20 in control logic. On the RTL of this commit, with
-the stage balance and register copies, the command caught 29 of 30 and 20 of
-20 in control logic, and ``meam_tile_tb`` alone 90.0% of the draw. The
-survivor is a Booth digit select of the ``cmin`` product in one copy of the
-screening unit's recoder (``rtl/lane_recode.sv`` line 17, ``two`` held high
-when the digit's two upper bits are set, in
-``u_screen.u_cmin.g_copy[0]``). No case has a ``cmin`` with that digit
-pattern in that half, and a case that has one is still to be written.
+all modules and all 20 in control logic. On the RTL with the stage balance
+and register copies and the throughput change, the command caught 29 of 30
+and 20 of 20 in control logic, and ``meam_tile_tb`` alone 90.0% of the draw.
+
+The survivor was a Booth digit select of the ``CMIN`` product in the
+screening unit (``rtl/lane_recode.sv`` line 17, ``~recoded[2*digit+1]`` stuck
+at 1 in the first term of ``two``, in ``u_screen.u_cmin.g_copy[0]``). That
+product has a single recoder copy, which serves all seven digits. The fault
+turns a digit of pattern 110 (-1) into ``-(D | 2D)``, and every case then had
+``CMIN`` 512, whose digits are 000, 010 and 001 only. The screen_digits cases
+(note MEAM tile test cases, section screen_digits) now give every digit of
+both products each pattern it can take, and the ``small`` run plays them.
+With ``tests/cases/checks/screen_cmin_recode_two_stuck.patch`` applied to a
+scratch copy (the same fault, placed in ``u_cmin`` alone by a parameter of
+``lane_booth`` and ``lane_recode``), the ``small`` run fails with 66
+failures. Cases ``screen_digits/0`` to ``/4``, whose ``CMIN`` has no digit
+110, pass, and the first failure comes in ``screen_digits/5``:
+
+.. code-block:: text
+
+   FAIL core cycle 595570 (529462.175 ns): force beat of atom 20: got x 0000642669 y 00005da435 z 0000772923 (atom 20), expected x 0001b79938 y 0001aefbf5 z 0001fa314e (atom 20)
+   FAIL core cycle 608391 (540859.643 ns): screen_digits/5: derivative bank address 80 reads fe3748bee54b09c1, expected e99036ecff64587d
+
+Case ``screen_digits/7``, whose only digit 110 is digit 0, also fails on its
+forces. Without the patch the run passes, and the bench and cases of commit
+62d8dc6 pass the ``small`` run with the patch. The same
+fault moved to ``u_crange`` in the scratch copy fails the ``small`` run
+already in the small_atoms case, since ``CRANGE`` 205 has a digit 110 in
+digits 1 and 3. Only the ``small`` run was run on these inputs.
+
+``signoff run signoff/meam_tile.toml --only design,bench,coverage,mutants -j
+3`` with the screen_digits cases caught all 30 mutants of the draw, the
+survivor above in the ``small`` run, and all 20 in control logic.
+``meam_tile_tb`` alone caught 93.3% of the draw. Coverage stayed at all
+2,308 lines and 996 branches with both benches (99.8% and 99.7% with
+``meam_tile_tb`` alone). Sign-off's RTL simulation time went from 25.2 s on
+commit 62d8dc6 to 27.9 s, and the ``small`` run took 9.6 s of it (4.9 s
+before).
 
 The lane unit test checks the front end in the same spirit. One cycle after
 each start it compares the lane's unit-vector register

@@ -1670,6 +1670,17 @@ module meam_tile_tb;
       run_case(1'b1, 1'b1, PHASE_DONE, 1'b1, 1'b1);
       wait_drained(case_timeout, "saturation");
       finish_case(768, 1'b1, "saturation");
+
+      // Booth digit patterns of CMIN and CRANGE
+      // Every pair is partly screened, so its forces carry the factor. The
+      // derivative bank and 96 density rows close each case but the last.
+      for (int k = 0; k < 8; k++) begin
+        load_case($sformatf("screen_digits/%0d", k));
+        check_plan_against_counts();
+        run_case(k == 0, 1'b1, PHASE_DONE, 1'b1, 1'b1);
+        wait_drained(case_timeout, case_name);
+        finish_case(k == 7 ? 768 : 96, 1'b1, case_name);
+      end
     endtask
 
     // RUN: COLLISIONS

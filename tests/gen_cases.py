@@ -724,6 +724,74 @@ def saturation():
     assert bounds["high"] >= 20 and bounds["low"] == 2
 
 
+# Each config gives every Booth digit of both screening products one pattern.
+# CMIN takes bit 0 of k in bits 1, 5 and 9, bit 1 in bits 3, 7 and 11 and bit 2
+# in the even bits, so digits 1 to 5 see all eight patterns over k = 0 to 7.
+# CRANGE flips bits 7:4 of it, which keeps that and is never zero.
+def screen_digit_configs():
+    configs = []
+    for k in range(8):
+        cmin = (0x222 if k & 1 else 0) | (0x888 if k & 2 else 0) | (0x555 if k & 4 else 0)
+        configs.append((cmin, cmin ^ 0x0F0))
+    return configs
+
+
+def booth_patterns(value):
+    recoded = value << 1
+    return [(recoded >> (2 * digit)) & 7 for digit in range(7)]
+
+
+# A and B with P / Q = 2^-u for u of 2 to 5, where the factor's slope in u is
+# steep, so a product off by its multiplicand moves the factor.
+def screening_triplet(rng, R, cmin, crange):
+    while True:
+        x = 2.0 ** -rng.uniform(2.0, 5.0)
+        ellipse = (cmin + x * crange) / 256
+        diff = rng.uniform(-0.6, 0.6) * R
+        total = (ellipse * (R * R - diff * diff) + diff * diff + R * R) / (2 * R)
+        a = round((total + diff) / 2)
+        b = round((total - diff) / 2)
+        if not (0 <= a <= 0xFFFF and 0 <= b <= 0xFFFF):
+            continue
+        step = arith.screen_triplet(R, a, b, cmin, crange)
+        if step["action"] == "log" and 2 * 4096 <= step["u"] < 5 * 4096:
+            return a, b
+
+
+def screen_digits():
+    lattice = Lattice(seed=67)
+    rng = random.Random(71)
+    cmin_seen = set()
+    crange_seen = set()
+    for k, (cmin, crange) in enumerate(screen_digit_configs()):
+        records = []
+        for i in range(8 * k, 8 * k + 4):
+            neighbors = sorted(lattice.neighbors(i), key=lambda j: norm(lattice.vector(i, j)))
+            for n, j in enumerate(neighbors[:3]):
+                record = lattice.pair(i, j)
+                R = arith.screen_R(arith.front_end(*record["d"])[1])
+                record["triplets"] = [screening_triplet(rng, R, cmin, crange) for _ in range(1 + n % 2)]
+                records.append(record)
+        stream = Stream()
+        stream.full_step(records, (14 + 2 * k) % 16)
+        _, _, weights = config_values()
+        tile = write_case(f"screen_digits/{k}", stream, radial_rows(), embed_rows(), (cmin, crange, weights))
+
+        actions = [a for record in tile.trace for a in record["actions"]]
+        assert actions and all(a == "log" for a in actions), actions
+        assert all(0 < record["S"] < arith.FACTOR_ONE for record in tile.trace)
+        cmin_seen |= set(enumerate(booth_patterns(cmin)))
+        crange_seen |= set(enumerate(booth_patterns(crange)))
+        print(f"  CMIN {cmin:03x}, CRANGE {crange:03x}, digits 6 to 0: "
+              f"{' '.join(f'{p:03b}' for p in reversed(booth_patterns(cmin)))} and "
+              f"{' '.join(f'{p:03b}' for p in reversed(booth_patterns(crange)))}")
+
+    # digit 0 has a zero below it and digit 6 two zeros above it
+    possible = {(0, p) for p in range(0, 8, 2)} | {(d, p) for d in range(1, 6) for p in range(8)} | {(6, 0), (6, 1)}
+    assert cmin_seen == possible and crange_seen == possible
+    print(f"  {len(possible)} digit patterns of each product, each in partly screening third atoms")
+
+
 def main():
     cmin, crange, weights = config_values()
     print(f"amplitudes {[round(a, 4) for a in AMPLITUDE]}, density scale {density_scale():.4f}")
@@ -736,6 +804,7 @@ def main():
     sparse(tables)
     saturation()
     burst(tables)
+    screen_digits()
     return 0
 
 
