@@ -549,9 +549,10 @@ Faults
        As built, a pair that has not started commits only when it starts in
        its lane's next slot, so the projection covers one start, and the
        start and commit terms use the same entry terms. The logic misses the
-       clock: ``tests/unit/synthesize dispatch`` on this commit gives 10,327
-       cells and -6,319 ps (``q_used[0]`` to ``pair_ready``), unplaced. Its
-       pipelining is open.
+       clock: ``tests/unit/synthesize dispatch`` gave 10,327 cells and
+       -6,319 ps (``q_used[0]`` to ``pair_ready``), unplaced, and 9,354 cells
+       and -1,675 ps (``phase[0]`` to ``pair_ready``) once the displacements
+       were kept apart from the control terms. Its pipelining is open.
      - ``tests/unit/synthesize dispatch`` before the RTL is frozen again;
        latency test; schedule model (stops when a pair misses its limit)
    * - DR-38

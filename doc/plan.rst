@@ -401,8 +401,9 @@ lane stage balance:
      - 13 ps (front end, ``u_monomial`` rounding); back end 148 ps
        (density rounding) and more
    * - ``lane_dispatch``
-     - 10,327 (5,405 before the change)
-     - -6,319 ps (``q_used[0]`` to ``pair_ready``)
+     - 10,327 (5,405 before the change); 9,354 with the payload rework
+     - -6,319 ps (``q_used[0]`` to ``pair_ready``); -1,675 ps with the
+       payload rework (``phase[0]`` to ``pair_ready``)
    * - ``meam_tile``
      - 157,333, chip area 29,926 um2 with the macros
      - not timed here
@@ -412,10 +413,12 @@ keeps every register, more than the estimate of 12,000, and its area fills
 57.6% of the fixed core before placement buffers, against the estimate of
 55.7%. The dispatch does not meet the clock: its next-cycle terms (queue,
 screening, pending pair, entries, start, then the commit terms) form one long
-chain, doubled for the late last triplet, with nets of up to 444 loads in the
-unbuffered estimate. Its pipelining is open (the commit terms can be formed
-from the entries' state a cycle ahead, since a commit frees no entry within
-the start rule's 12 cycles).
+chain, doubled for the late last triplet. The nets of up to 444 loads came
+from the displacement selects and the last-triplet compare, and the payload
+rework (run record Lane dispatch timing) took them out without changing the
+acceptance. The chain itself still misses by 1,675 ps. Its pipelining is open
+(the commit terms can be formed from the entries' state a cycle ahead, since
+a commit frees no entry within the start rule's 12 cycles).
 
 
 Floorplan
@@ -447,9 +450,17 @@ Zones follow the data flow from west to east.
 - Centre: the L lanes as horizontal bands running east. The radial table
   stands flush with the south edge at the west end of the lanes, with its pins
   facing east into the lanes.
-- North centre: the three density banks flush with the north edge, pins facing
-  west. The commit logic sits in the channels in front of the pins, directly
-  above the lanes' accumulators.
+- North centre: the three density banks 20 um below the north edge of the
+  core, pins facing west. The commit logic sits in the channels in front of
+  the pins, directly above the lanes' accumulators. The banks block M1 to M4,
+  so over their 84 um of height only M6 runs east and west. With the banks
+  flush with the edge (run meam_tile4), global routing took nets round the
+  row's south end, and a commit clock net of 94 um span was routed 522 um
+  long. The corridor above the banks gives those nets every layer. On the
+  same netlist (run ``corridor``) it cut the global-route wire demand by 5%,
+  the slew repairs at global route from 751 to 379 nets, and the clock pins
+  that global routing puts more than 200 ps after the tree's estimate from
+  2,423 to 27.
 - North east: the derivative bank and the embedding table along the north
   edge, pins facing west toward the per-atom unit.
 - East: the four force-bank macros in two columns, pins facing west toward the

@@ -385,9 +385,22 @@ coefficients starts its fetch in its second cycle at the port. The queue, the
 screening and pending registers, the entries' state and the ready registers
 are formed for a cycle with and without a last triplet taken, and the port's
 tag compare, which decides the last triplet, only selects between the two.
-The start and the start registers (``prep_*``) come from the terms without a
-last triplet, loaded from the place the pair will hold in the next cycle. The
-dispatch serves L = 1 (section Atom changes above).
+That compare is built seven times, one for each group of registers it
+selects, each from its own copies of the pair's tag and of ``trip_ready``,
+since a single compare drove about 250 loads. The start comes from the terms
+without a last triplet.
+
+The displacements and neighbors are kept apart from the control terms. A lane
+starts its pairs in stream order, so every pair taken is also written into its
+lane's start-order list of six places (four queued, the pair in screening and
+the pending pair). A start loads the start registers (``prep_d``,
+``prep_nbr``) from the head of the list, or from the beat taken in the same
+cycle when the list is empty. The queue places move their displacements in
+the same way: a place that moves takes the beat when the place behind it is
+empty, and the pair behind it otherwise. These selects therefore come from
+copies of the list's and queue's own flags, one per 12 bits, and the late
+start, pop and push terms only enable the registers, which synthesis turns
+into clock gates. The dispatch serves L = 1 (section Atom changes above).
 ``tests/unit/synthesize dispatch`` synthesizes the unit alone with the flow's
 mapping and reports its slack by path group and the nets of more than 64
 loads.

@@ -581,8 +581,7 @@ and 99.4% of branches in the last one. The reset bench covers the crossing's
 dropped request (``cdc_ahb``, a request withdrawn while the core serves it)
 and the ``test_mode`` select of ``reset_sync``.
 
-Three points are excluded, each in ``signoff/meam_tile.toml`` with its
-reason.
+One point is excluded, in ``signoff/meam_tile.toml`` with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -593,16 +592,6 @@ reason.
    * - ``tile_ctrl``, last ``else`` of ``access_error``
      - ``ahb_slave`` answers every address outside the register, table and
        bank spaces with ERROR itself, so no such address reaches the core.
-   * - ``lane_dispatch``, start registers, a pair that starts in the cycle it
-       enters screening from the queue
-     - Screening stays empty with a queued pair only in the force pass while
-       no buffer holds or fetches the pair's atom, and the pair then enters
-       screening five cycles before its rows land, so a pair that starts as it
-       enters screening is always the beat taken in that cycle.
-   * - ``lane_dispatch``, start registers, a queue place that starts while the
-       queue head enters screening without a last triplet
-     - That head waited for its coefficient fetch, so it has not started and
-       is its lane's pair to start itself.
 
 With the throughput change of design review DR-25, the command
 ``signoff run signoff/meam_tile.toml --only bench,coverage,mutants`` reaches
@@ -612,6 +601,9 @@ branches on the RTL of this commit), and
 The two branches that the earlier RTL never reached (a factor arriving while
 two wait in ``lane_control``, and a select of ``head_after_ok`` in
 ``lane_dispatch``) are gone with the logic they were in.
+The dispatch's start registers now load from the lane's start-order list
+(MEAM tile units, section lane_dispatch), so the two excluded selects of
+the earlier start registers are gone with their exclusions.
 
 The saturation case reaches the clamp of ``rb`` at 2^32 - 1 in ``atom_unit``
 and the upper bound of ``P_3`` in the lane (specification, sections Per-atom

@@ -56,9 +56,14 @@ set embedding [lindex [macros_of fakeram7_128x64] 0]
 set x [expr {$x - $channel - [width_of $embedding]}]
 put $embedding $x [inward $core_y1 [height_of $embedding] down] R0
 
+# The density banks block M1 to M4 over 84 um of height, which leaves M6 alone to carry the nets that cross the bank
+# row from west to east. In run meam_tile4 global routing sent clock and signal nets round the row's south end instead
+# (a commit leaf net of 94 um span was routed 522 um long), so the banks stand a corridor below the north edge of the
+# core, where every layer passes above them.
+set corridor 20.0
 foreach bank [lreverse [macros_of fakeram_256x128]] {
     set x [expr {$x - $channel - [width_of $bank]}]
-    put $bank $x [inward $core_y1 [height_of $bank] down] R0
+    put $bank $x [inward [expr {$core_y1 - $corridor}] [height_of $bank] down] R0
 }
 set first_bank_x $x
 

@@ -226,7 +226,6 @@ module lane_dispatch #(
   logic [3:0] trip_step;
   logic       trip_take;
   logic       trip_match;
-  logic       last_taken;
   logic       screen_valid;
   logic [7:0] screen_tag;
 
@@ -234,7 +233,29 @@ module lane_dispatch #(
   assign trip_step = trip_data[44:41];
   assign trip_take = trip_valid & trip_ready;
   assign trip_match = screen_valid & pass_phase & (trip_tag == screen_tag) & (trip_step == step);
-  assign last_taken = trip_take & trip_match & trip_data[32];
+
+  // LAST TRIPLET COPIES
+  // The last triplet selects between the two next states of nearly every
+  // control register. One compare drove about 250 loads, so each group of
+  // registers below has a compare of its own, fed by its own copy of the
+  // tag and of trip_ready.
+  localparam int LATE_COPIES = 7;
+  localparam int LATE_READY  = 0;         // the ready registers
+  localparam int LATE_QUEUE  = 1;         // queue flags, moves and screen load
+  localparam int LATE_PLACE  = 2;         // queue start flags, entries, lanes and homes
+  localparam int LATE_SCREEN = 3;         // screen registers
+  localparam int LATE_ENTRY  = 4;         // entry flags and counters
+  localparam int LATE_PEND   = 5;         // pending pair and back end
+  localparam int LATE_LINE   = 6;         // factor line
+
+  logic [8*LATE_COPIES-1:0] tag_copy;
+  logic [LATE_COPIES-1:0]   trip_ready_copy;
+  logic [LATE_COPIES-1:0]   late;
+
+  for (genvar k = 0; k < LATE_COPIES; k++) begin : g_late
+    assign late[k] = trip_valid & trip_ready_copy[k] & screen_valid & pass_phase & (trip_tag == tag_copy[8*k +: 8]) &
+                     (trip_step == step) & trip_data[32];
+  end
 
   // LANE TIMING
   // The back end's first cycle X for a pair comes at the earliest
@@ -271,13 +292,9 @@ module lane_dispatch #(
   logic [1:0]       screen_entry;
   logic [1:0]       screen_lane;
   logic [6:0]       screen_home;
-  logic [71:0]      screen_d;
-  logic [7:0]       screen_nbr;
 
   logic [L-1:0]     pend_valid;
   logic [6:0]       pend_home [L];
-  logic [71:0]      pend_d    [L];
-  logic [7:0]       pend_nbr  [L];
   logic [4:0]       pend_free [L];        // its X + EVERY, counted down
 
   // Per lane: the entries, the back end's next free cycle and the last start.
@@ -747,8 +764,8 @@ module lane_dispatch #(
       trip_ready <= 1'b0;
       step_ready <= 1'b0;
     end else begin
-      pair_ready <= pick(last_taken, pair_ready_next);
-      trip_ready <= pick(last_taken, trip_ready_next);
+      pair_ready <= pick(late[LATE_READY], pair_ready_next);
+      trip_ready <= pick(late[LATE_READY], trip_ready_next);
       step_ready <= step_ready_next;
     end
   end
@@ -760,10 +777,10 @@ module lane_dispatch #(
   logic pend_from_screen;
   int   fill;
 
-  assign pop = pick(last_taken, pop_by);
-  assign push = pick(last_taken, push_by);
-  assign load_screen = pick(last_taken, load_by);
-  assign pend_from_screen = pick(last_taken, n_pend_from_screen);
+  assign pop = pick(late[LATE_QUEUE], pop_by);
+  assign push = pick(late[LATE_QUEUE], push_by);
+  assign load_screen = pick(late[LATE_QUEUE], load_by);
+  assign pend_from_screen = pick(late[LATE_SCREEN], n_pend_from_screen);
 
   always_comb begin
     fill = QUEUE_DEPTH;
@@ -773,6 +790,50 @@ module lane_dispatch #(
       end
     end
   end
+
+  // QUEUE PAYLOAD SELECTS
+  // A queue place that moves takes the beat when the place behind it is
+  // empty, and the pair behind it otherwise, so the payload muxes select on
+  // copies of q_used instead of the late pop and push terms. Each copy
+  // serves about 12 payload bits and is kept in a process of its own.
+  localparam int SELECT_COPIES = 8;
+
+  logic [QUEUE_DEPTH-1:0] used_next;
+  logic [QUEUE_DEPTH*SELECT_COPIES-1:0] used_copy;
+  logic [SELECT_COPIES-1:0] head_copy;
+
+  always_comb begin
+    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+      used_next[p] = ~rst & pass_phase & (late[LATE_QUEUE] ? nq_used[1][p] : nq_used[0][p]);
+    end
+  end
+
+  for (genvar k = 0; k < SELECT_COPIES; k++) begin : g_used_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      used_copy[QUEUE_DEPTH*k +: QUEUE_DEPTH] <= used_next;
+    end
+
+    assign head_copy[k] = used_copy[QUEUE_DEPTH*k];
+  end
+
+  logic [SELECT_COPIES-1:0] queue_take_beat [QUEUE_DEPTH];
+
+  always_comb begin
+    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+      for (int k = 0; k < SELECT_COPIES; k++) begin
+        queue_take_beat[p][k] = (p == QUEUE_DEPTH - 1) | ~used_copy[QUEUE_DEPTH*k + (p + 1) % QUEUE_DEPTH];
+      end
+    end
+  end
+
+  // Bits 12k to 12k + 11 of a displacement take select copy k.
+  function automatic logic [71:0] payload_d(input logic [SELECT_COPIES-1:0] take_first, input logic [71:0] first,
+                                            input logic [71:0] second);
+    for (int i = 0; i < 72; i++) begin
+      payload_d[i] = take_first[i / 12] ? first[i] : second[i];
+    end
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst | ~pass_phase) begin
@@ -793,20 +854,20 @@ module lane_dispatch #(
       end
     end else begin
       for (int p = 0; p < QUEUE_DEPTH; p++) begin
-        q_used[p] <= last_taken ? nq_used[1][p] : nq_used[0][p];
-        q_started[p] <= last_taken ? sq_started[1][p] : sq_started[0][p];
+        q_used[p] <= used_next[p];
+        q_started[p] <= late[LATE_PLACE] ? sq_started[1][p] : sq_started[0][p];
       end
-      screen_valid <= pick(last_taken, n_screen_valid);
-      screen_started <= pick(last_taken, s_screen_started);
+      screen_valid <= pick(late[LATE_SCREEN], n_screen_valid);
+      screen_started <= pick(late[LATE_SCREEN], s_screen_started);
       if (take_live) begin
         lane_next <= lane_after;
         last_valid <= 1'b1;
       end
       for (int n = 0; n < L; n++) begin
-        pend_valid[n] <= last_taken ? s_pend_valid[1][n] : s_pend_valid[0][n];
-        entry_busy[n] <= last_taken ? s_entry_busy[1][n] : s_entry_busy[0][n];
-        entry_commit[n] <= last_taken ? s_entry_commit[1][n] : s_entry_commit[0][n];
-        back_free[n] <= last_taken ? n_back_free[1][n] : n_back_free[0][n];
+        pend_valid[n] <= late[LATE_PEND] ? s_pend_valid[1][n] : s_pend_valid[0][n];
+        entry_busy[n] <= late[LATE_ENTRY] ? s_entry_busy[1][n] : s_entry_busy[0][n];
+        entry_commit[n] <= late[LATE_ENTRY] ? s_entry_commit[1][n] : s_entry_commit[0][n];
+        back_free[n] <= late[LATE_PEND] ? n_back_free[1][n] : n_back_free[0][n];
         if (start_next[n]) begin
           start_age[n] <= 5'd0;
         end else if (start_age[n] != 5'd31) begin
@@ -818,39 +879,26 @@ module lane_dispatch #(
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
-      q_entry[p] <= last_taken ? sq_entry[1][p] : sq_entry[0][p];
-      q_lane[p] <= last_taken ? nq_lane[1][p] : nq_lane[0][p];
-      q_home[p] <= last_taken ? nq_home[1][p] : nq_home[0][p];
-      if (push & (fill == p)) begin
-        q_d[p] <= seen_d;
-        q_nbr[p] <= beat_nbr;
-        q_tag[p] <= beat_tag;
-      end else if (pop & (p < QUEUE_DEPTH - 1)) begin
-        q_d[p] <= q_d[(p + 1) % QUEUE_DEPTH];
-        q_nbr[p] <= q_nbr[(p + 1) % QUEUE_DEPTH];
-        q_tag[p] <= q_tag[(p + 1) % QUEUE_DEPTH];
+      q_entry[p] <= late[LATE_PLACE] ? sq_entry[1][p] : sq_entry[0][p];
+      q_lane[p] <= late[LATE_PLACE] ? nq_lane[1][p] : nq_lane[0][p];
+      q_home[p] <= late[LATE_PLACE] ? nq_home[1][p] : nq_home[0][p];
+      if ((push & (fill == p)) | (pop & (p < QUEUE_DEPTH - 1))) begin
+        q_d[p] <= payload_d(queue_take_beat[p], seen_d, q_d[(p + 1) % QUEUE_DEPTH]);
+        q_nbr[p] <= queue_take_beat[p][SELECT_COPIES - 2] ? beat_nbr : q_nbr[(p + 1) % QUEUE_DEPTH];
+        q_tag[p] <= queue_take_beat[p][SELECT_COPIES - 1] ? beat_tag : q_tag[(p + 1) % QUEUE_DEPTH];
       end
     end
-    screen_entry <= pick2(last_taken, s_screen_entry[1], s_screen_entry[0]);
-    screen_lane <= pick2(last_taken, n_screen_lane[1], n_screen_lane[0]);
-    screen_home <= last_taken ? n_screen_home[1] : n_screen_home[0];
+    screen_entry <= pick2(late[LATE_SCREEN], s_screen_entry[1], s_screen_entry[0]);
+    screen_lane <= pick2(late[LATE_SCREEN], n_screen_lane[1], n_screen_lane[0]);
+    screen_home <= late[LATE_SCREEN] ? n_screen_home[1] : n_screen_home[0];
     if (load_screen) begin
-      screen_d <= scr_pair_d;
-      screen_nbr <= q_used[0] ? q_nbr[0] : beat_nbr;
-      screen_tag <= q_used[0] ? q_tag[0] : beat_tag;
+      screen_tag <= head_copy[SELECT_COPIES - 1] ? q_tag[0] : beat_tag;
     end
     for (int n = 0; n < L; n++) begin
-      pend_home[n] <= last_taken ? n_pend_home[1][n] : n_pend_home[0][n];
-      pend_free[n] <= last_taken ? n_pend_free[1][n] : n_pend_free[0][n];
+      pend_home[n] <= late[LATE_PEND] ? n_pend_home[1][n] : n_pend_home[0][n];
+      pend_free[n] <= late[LATE_PEND] ? n_pend_free[1][n] : n_pend_free[0][n];
       for (int e = 0; e < 4; e++) begin
-        entry_free[n][e] <= last_taken ? s_entry_free[1][n][e] : s_entry_free[0][n][e];
-      end
-      if (pend_from_screen & (screen_lane == n[1:0])) begin
-        pend_d[n] <= screen_d;
-        pend_nbr[n] <= screen_nbr;
-      end else if (take_none & (lane_next == n[1:0])) begin
-        pend_d[n] <= seen_d;
-        pend_nbr[n] <= beat_nbr;
+        entry_free[n][e] <= late[LATE_ENTRY] ? s_entry_free[1][n][e] : s_entry_free[0][n][e];
       end
       if (start_next[n]) begin
         start_entry[n] <= alloc[n];
@@ -858,6 +906,24 @@ module lane_dispatch #(
     end
     if (take_live) begin
       last_home <= seen_home;
+    end
+  end
+
+  for (genvar k = 0; k < LATE_COPIES; k++) begin : g_late_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (load_screen) begin
+        tag_copy[8*k +: 8] <= head_copy[SELECT_COPIES - 1] ? q_tag[0] : beat_tag;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        trip_ready_copy[k] <= 1'b0;
+      end else begin
+        trip_ready_copy[k] <= pick(late[LATE_READY], trip_ready_next);
+      end
     end
   end
 
@@ -870,23 +936,86 @@ module lane_dispatch #(
   // rule looks ahead, and the pair that starts is the same with or without a
   // last triplet, so the start is taken from the terms without one. Only the
   // place that it leaves differs: a pair in screening committed before its
-  // start moves to the pending registers. The start registers are loaded from
-  // the pair's place as it will be in the next cycle without a last triplet.
-  int fill_early;
-  int source_early [L];
-
+  // start moves to the pending registers.
   always_comb begin
-    fill_early = QUEUE_DEPTH;
-    for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
-      if (~(pop_by[0] ? ((p < QUEUE_DEPTH - 1) & q_used[(p + 1) % QUEUE_DEPTH]) : q_used[p])) begin
-        fill_early = p;
-      end
-    end
     for (int n = 0; n < L; n++) begin
       start_next[n] = start_by[0][n];
       alloc[n] = alloc_by[0][n];
-      source_early[n] = source_by[0][n];
-      source[n] = last_taken ? source_by[1][n] : source_by[0][n];
+      source[n] = late[LATE_LINE] ? source_by[1][n] : source_by[0][n];
+    end
+  end
+
+  // START ORDER
+  // A lane starts its pairs in stream order, so the displacement and
+  // neighbor of each pair taken also wait in a list per lane in that order.
+  // A start takes the head of the list, or the beat taken in the same cycle
+  // when the list is empty, and the list then does not keep that beat. The
+  // start registers select on copies of the list's own flags, not on the
+  // place that the start term picks, which comes late and drove 80 selects.
+  // The list holds the lane's pairs that have not started, at most the
+  // queue, the pair in screening and the pending pair.
+  localparam int WAIT_DEPTH = QUEUE_DEPTH + 2;
+
+  logic [71:0]            wait_d    [L][WAIT_DEPTH];
+  logic [7:0]             wait_nbr  [L][WAIT_DEPTH];
+  logic [WAIT_DEPTH-1:0]  wait_used [L];
+  logic [WAIT_DEPTH-1:0]  wait_used_next [L];
+  logic [L-1:0]           wait_push;
+  int                     wait_fill [L];
+  logic [SELECT_COPIES-1:0] wait_head_copy [L];
+  logic [SELECT_COPIES-1:0] wait_take_beat [L][WAIT_DEPTH];
+
+  always_comb begin
+    for (int n = 0; n < L; n++) begin
+      wait_push[n] = take_live & (lane_next == n[1:0]) & ~(start_next[n] & ~wait_used[n][0]);
+      wait_fill[n] = WAIT_DEPTH;
+      for (int p = WAIT_DEPTH - 1; p >= 0; p--) begin
+        if (~(start_next[n] ? ((p < WAIT_DEPTH - 1) & wait_used[n][(p + 1) % WAIT_DEPTH]) : wait_used[n][p])) begin
+          wait_fill[n] = p;
+        end
+      end
+      for (int p = 0; p < WAIT_DEPTH; p++) begin
+        if (start_next[n] & (p < WAIT_DEPTH - 1)) begin
+          wait_used_next[n][p] = wait_used[n][(p + 1) % WAIT_DEPTH];
+        end else if (start_next[n]) begin
+          wait_used_next[n][p] = 1'b0;
+        end else begin
+          wait_used_next[n][p] = wait_used[n][p];
+        end
+        if (wait_push[n] & (wait_fill[n] == p)) begin
+          wait_used_next[n][p] = 1'b1;
+        end
+        wait_used_next[n][p] = wait_used_next[n][p] & ~rst & pass_phase;
+      end
+    end
+  end
+
+  for (genvar n = 0; n < L; n++) begin : g_wait
+    logic [WAIT_DEPTH*SELECT_COPIES-1:0] list_copy;
+
+    always_ff @(posedge clk) begin
+      wait_used[n] <= wait_used_next[n];
+    end
+
+    for (genvar k = 0; k < SELECT_COPIES; k++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        list_copy[WAIT_DEPTH*k +: WAIT_DEPTH] <= wait_used_next[n];
+      end
+
+      assign wait_head_copy[n][k] = list_copy[WAIT_DEPTH*k];
+      for (genvar p = 0; p < WAIT_DEPTH; p++) begin : g_place
+        assign wait_take_beat[n][p][k] = (p == WAIT_DEPTH - 1) | ~list_copy[WAIT_DEPTH*k + (p + 1) % WAIT_DEPTH];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < WAIT_DEPTH; p++) begin
+        if ((wait_push[n] & (wait_fill[n] == p)) | (start_next[n] & (p < WAIT_DEPTH - 1))) begin
+          wait_d[n][p] <= payload_d(wait_take_beat[n][p], seen_d, wait_d[n][(p + 1) % WAIT_DEPTH]);
+          wait_nbr[n][p] <= wait_take_beat[n][p][SELECT_COPIES - 2] ? beat_nbr : wait_nbr[n][(p + 1) % WAIT_DEPTH];
+        end
+      end
     end
   end
 
@@ -904,38 +1033,8 @@ module lane_dispatch #(
         prep_entry[2*n +: 2] <= alloc[n];
         prep_coef_sel[n] <= have_next[1] & (atom_next[1] == source_home_picked[n]);
         prep_home[7*n +: 7] <= source_home_picked[n];
-        if (source_early[n] == SOURCE_PEND) begin
-          if (take_none & (lane_next == n[1:0])) begin
-            prep_d[72*n +: 72] <= seen_d;
-            prep_nbr[8*n +: 8] <= beat_nbr;
-          end else begin
-            prep_d[72*n +: 72] <= pend_d[n];
-            prep_nbr[8*n +: 8] <= pend_nbr[n];
-          end
-        end else if (source_early[n] == SOURCE_SCREEN) begin
-          if (load_by[0]) begin
-            prep_d[72*n +: 72] <= scr_pair_d;
-            prep_nbr[8*n +: 8] <= q_used[0] ? q_nbr[0] : beat_nbr;
-          end else begin
-            prep_d[72*n +: 72] <= screen_d;
-            prep_nbr[8*n +: 8] <= screen_nbr;
-          end
-        end else begin
-          for (int p = 0; p < QUEUE_DEPTH; p++) begin
-            if (source_early[n] == p) begin
-              if (push_by[0] & (fill_early == p)) begin
-                prep_d[72*n +: 72] <= seen_d;
-                prep_nbr[8*n +: 8] <= beat_nbr;
-              end else if (pop_by[0] & (p < QUEUE_DEPTH - 1)) begin
-                prep_d[72*n +: 72] <= q_d[(p + 1) % QUEUE_DEPTH];
-                prep_nbr[8*n +: 8] <= q_nbr[(p + 1) % QUEUE_DEPTH];
-              end else begin
-                prep_d[72*n +: 72] <= q_d[p];
-                prep_nbr[8*n +: 8] <= q_nbr[p];
-              end
-            end
-          end
-        end
+        prep_d[72*n +: 72] <= payload_d(wait_head_copy[n], wait_d[n][0], seen_d);
+        prep_nbr[8*n +: 8] <= wait_head_copy[n][SELECT_COPIES - 2] ? wait_nbr[n][0] : beat_nbr;
       end
     end
   end
@@ -950,7 +1049,7 @@ module lane_dispatch #(
   // SCREENING UNIT
   // The pair loaded into screening is the queue head, or the beat taken now.
   assign scr_pair_load = load_screen;
-  assign scr_pair_d = q_used[0] ? q_d[0] : seen_d;
+  assign scr_pair_d = payload_d(~head_copy, seen_d, q_d[0]);
   assign scr_pair_lane = q_used[0] ? q_lane[0] : lane_next;
   assign scr_trip_valid = trip_take & trip_match;
   assign scr_trip_rik2 = trip_data[15:0];
@@ -985,19 +1084,19 @@ module lane_dispatch #(
       line_valid <= '0;
       late_valid <= 1'b0;
     end else begin
-      line_valid <= {line_valid[LINE-2:0], last_taken | take_none | late_valid};
-      late_valid <= last_taken & take_none;
+      line_valid <= {line_valid[LINE-2:0], late[LATE_LINE] | take_none | late_valid};
+      late_valid <= late[LATE_LINE] & take_none;
     end
   end
 
   // A pending pair that starts now is the one in the line with no entry yet.
   always_comb begin
-    line_in_known = late_valid ? late_known : pick(last_taken, n_line_known);
-    line_in_entry = late_valid ? late_entry : pick2(last_taken, n_line_entry[1], n_line_entry[0]);
-    line_in_lane = late_valid ? late_lane : pick2(last_taken, n_line_lane[1], n_line_lane[0]);
+    line_in_known = late_valid ? late_known : pick(late[LATE_LINE], n_line_known);
+    line_in_entry = late_valid ? late_entry : pick2(late[LATE_LINE], n_line_entry[1], n_line_entry[0]);
+    line_in_lane = late_valid ? late_lane : pick2(late[LATE_LINE], n_line_lane[1], n_line_lane[0]);
     for (int n = 0; n < L; n++) begin
       if (start_next[n] & (source[n] == SOURCE_PEND) & ~line_in_known & (line_in_lane == n[1:0]) &
-          (late_valid | pend_from_screen | (take_none & ~last_taken))) begin
+          (late_valid | pend_from_screen | (take_none & ~late[LATE_LINE]))) begin
         line_in_known = 1'b1;
         line_in_entry = alloc[n];
       end
@@ -1016,7 +1115,7 @@ module lane_dispatch #(
   end
 
   always_ff @(posedge clk) begin
-    line_none <= {line_none[LINE-2:0], late_valid | ~last_taken};
+    line_none <= {line_none[LINE-2:0], late_valid | ~late[LATE_LINE]};
     line_known[0] <= line_in_known;
     line_entry[0] <= line_in_entry;
     line_lane[0] <= line_in_lane;

@@ -244,3 +244,51 @@ Runs on the placement of meam_tile4 (same RTL) to test causes:
      - the first timing-driven iteration (overflow 0.63) started
        ``repair_design`` on 137,997 nets and reported no progress in 43
        minutes; stopped. Placement stays routability-driven (20 minutes).
+
+Two more runs on the netlist of meam_tile4 decided the flow and the
+floorplan. ``cts_free`` is the clock-tree stage as committed: no gate or
+enable register moved before the tree. ``corridor`` adds the 20 um corridor
+above the density banks (``flow/macros.tcl``) and runs from the floorplan. The
+global-route figures are before any repair; hold after the tree is with its
+repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS)
+     - meam_tile4
+     - cts_free
+     - corridor
+   * - insertion after the tree, register mean (min to max)
+     - 666 (596 to 814) ps
+     - 657 (549 to 809) ps
+     - 634 (543 to 719) ps
+   * - setup / hold after the tree's repair (old east stage RTL)
+     - -221 / -1.6 ps
+     - -218 / -34.8 ps
+     - -128 / -27.5 ps
+   * - global route: wire demand, slew repairs
+     - 2,077,108, not repaired
+     - 2,027,900, 751 nets
+     - 1,917,870, 379 nets
+   * - global-route arrival minus the tree's estimate, median (5th to 95th
+       percentile)
+     - +94 (+15 to +262) ps
+     - not measured
+     - +69 (+11 to +147) ps
+   * - clock pins more than 200 ps later at global route than estimated
+     - 2,423
+     - not measured
+     - 27
+   * - hold endpoints at global route
+     - 3,514
+     - not measured
+     - 2,044
+
+In ``corridor`` the repair after global routing took 8 minutes for the
+electrical rules; its setup pass could not close the old RTL's
+``force_ready`` paths, and its hold pass had brought -58.8 ps (TNS -9.6 ns)
+down from 2,044 endpoints when this record was written. The spread of the
+global-route arrival against the estimate (a 5th-to-95th band of 136 ps) is
+still far from the few ps that hold repair after the tree can trust; the
+remaining late pins are not yet diagnosed.

@@ -187,3 +187,53 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      -
      - 27,174 of cells and macros (138,207 cells)
      - Sign-off runs (RTL comparison)
+   * - lane dispatch payload and last-triplet copies
+     - 62d8dc6 with the dispatch change
+     - unit synthesis of ``lane_dispatch``
+     - -1,675 (-6,319 before; dispatch alone, no wires)
+     -
+     -
+     - not placed
+     - not placed
+     - 9,354 cells (10,327 before)
+     - Lane dispatch timing
+   * - clock tree ``cts_firm``
+     - b16cde2 (placement of meam_tile4)
+     - clock tree, stopped in its last detailed placement
+     - -203
+     - -130.5
+     - -108.7
+     - not routed
+     - not routed
+     - 53,904
+     - Clock-tree runs
+   * - clock tree ``cts_free``, global route
+     - b16cde2 (placement of meam_tile4)
+     - global route with repair, stopped in setup repair
+     - -218 (tree)
+     - -11.6 (tree)
+     - -34.8 (tree)
+     - 0
+     - not routed
+     - 53,904
+     - Clock-tree runs
+   * - placement ``place_td``
+     - b16cde2 (floorplan of meam_tile4)
+     - global placement, stopped after 43 min in its first timing-driven pass
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - 53,904
+     - Clock-tree runs
+   * - floorplan ``corridor``
+     - b16cde2 (synthesis of meam_tile4)
+     - global route with repair (hold pass running)
+     - -128 (tree)
+     - -4.4 (tree)
+     - -27.5 (tree)
+     - 0
+     - not routed
+     - 53,904
+     - Clock-tree runs

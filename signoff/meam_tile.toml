@@ -203,12 +203,3 @@ module = "tile_ctrl"
 text = ["end else if (space_deriv | space_bank)"]
 reason = "ahb_slave answers an address outside the register, table and bank spaces with ERROR itself, so no such address crosses to the core and the last else of access_error is never taken"
 
-[[coverage.exclude]]
-module = "lane_dispatch"
-text = ["prep_nbr[8*n +: 8] <= q_used[0] ? q_nbr[0] : beat_nbr;"]
-reason = "screening stays empty with a queued pair only in the force pass while no buffer holds or fetches the pair's atom, and the pair enters screening in the cycle after its fetch starts, five cycles before its rows land, so a pair that starts in the cycle it enters screening is always the beat taken in that cycle"
-
-[[coverage.exclude]]
-module = "lane_dispatch"
-text = ["end else if (pop_by[0] & (p < QUEUE_DEPTH - 1)) begin"]
-reason = "without a last triplet the queue head enters screening only after waiting for its coefficient fetch, so it has not started and is its lane's pair to start itself; no later queue place starts in that cycle"

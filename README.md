@@ -27,7 +27,7 @@ and are estimates.
 | results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass, on the RTL and on the routed netlist | sign-off run on `meam_tile4` (bench, gatesim), 12b2158 |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28 | `tests/latency/run`, this commit |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants`, this commit |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,333 cells synthesized at L = 1 with the throughput change (size check 1.572e+05, buffers and ties aside), above the planned size and the review's estimate of 148,000 | `make synth` and `signoff run --only rtl,size` on its netlist, this commit (open, DR-38) |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,333 cells synthesized at L = 1 with the throughput change (size check 1.572e+05, buffers and ties aside), above the planned size and the review's estimate of 148,000 | `make synth` and `signoff run --only rtl,size` on its netlist, 62d8dc6, before the dispatch's payload rework (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), 52.1% from synthesis | runs `meam_tile3` (set) and `meam_tile4` (utilization check), runs/placement.rst |
 | routing on M1 to M7 without overflow, DRC-clean | global route: no overflow; detailed route: 0 violations after nine iterations; sign-off drc and lvs pass | `meam_tile4`, 12b2158, runs/routing.rst |
 | setup and hold met at SS, TT and FF (layout) | extracted: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints) | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst (open) |
@@ -86,8 +86,9 @@ and mutants (29 of 30 and 20 of 20), the latency test (24 and 28 cycles), the
 model and the lane, screening, peripheral and reset tests, and the control
 unit test at L = 1 and 2. The control unit test fails at L = 3, since the
 dispatch serves L = 1 only and the atom-change rule for more lanes is not
-built. The dispatch misses the clock by 6,319 ps unplaced, and the
-change has not been through the layout.
+built. The dispatch misses the clock by 1,675 ps unplaced (6,319 ps before
+its displacements were kept apart from its control terms), and the change
+has not been through the layout.
 
 Open, each with its figure in `signoff/pending`: setup and hold on the routed
 layout (no repair after global routing; hold mostly on scan links and SRAM
@@ -95,7 +96,7 @@ inputs), clock-pin slew and port-register skew of the routed tree, slew and
 capacitance, the formal comparison of the layout with the RTL (synthesis now
 keeps every register under its RTL name and its netlist passes, but the layout
 is not yet rebuilt), the stage balance and fanout limits, the timing of the
-lane dispatch of the throughput change (-6,319 ps unplaced, design review
+lane dispatch of the throughput change (-1,675 ps unplaced, design review
 DR-37) and the cell count
 (about 2.7 times the plan, DR-24). The design is one flat block, so the flat
 timing across a hierarchy that the requirements ask of partitioned designs
