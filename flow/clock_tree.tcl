@@ -1,3 +1,4 @@
+source [file dirname [info script]]/clock_walk.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -21,15 +22,6 @@ proc clock_port_net {net} {
         }
     }
     return 0
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
 }
 
 # ROOT GATES

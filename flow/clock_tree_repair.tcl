@@ -1,3 +1,4 @@
+source [file dirname [info script]]/clock_walk.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffers 0
@@ -8,46 +9,15 @@ set macro_buffers 0
 # gate, whose registers are a branch of their own.
 proc leaf_nets {net} {
     set leaves {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
+    foreach branch [branch_nets $net] {
+        foreach iterm [$branch getITerms] {
+            if {[$iterm isInputSignal] && [is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend leaves $branch
+                break
             }
-            set master [[$iterm getInst] getMaster]
-            if {[string match BUF* [$master getName]]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            } elseif {![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-                incr registers
-            }
-        }
-        if {$registers} {
-            lappend leaves $net
         }
     }
     return $leaves
-}
-
-proc branch_root {net} {
-    while 1 {
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            return $net
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
-
-proc center_of {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 foreach entry $::macro_clock_pins {

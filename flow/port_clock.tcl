@@ -8,114 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set port_tolerance 15.0
 set port_reach [expr {40 * $dbu}]
 
-proc is_register {inst} {
-    return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}]
-}
-
-proc port_registers {} {
-    set block [ord::get_db_block]
-    set found {}
-    set seen {}
-    set forward {}
-    set backward {}
-    foreach bterm [$block getBTerms] {
-        if {![regexp {^(pair|trip|force|ahb)_|^scan_out} [$bterm getName]]} {
-            continue
-        }
-        if {[$bterm getIoType] eq "INPUT"} {
-            lappend forward [$bterm getNet]
-        } else {
-            lappend backward [$bterm getNet]
-        }
-    }
-    while {[llength $forward]} {
-        set net [lindex $forward end]
-        set forward [lrange $forward 0 end-1]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [dict exists $seen f[$inst getName]]} {
-                continue
-            }
-            dict set seen f[$inst getName] 1
-            if {[is_register $inst]} {
-                dict set found [$inst getName] $inst
-                continue
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend forward [$output getNet]
-                }
-            }
-        }
-    }
-    while {[llength $backward]} {
-        set net [lindex $backward end]
-        set backward [lrange $backward 0 end-1]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [dict exists $seen b[$inst getName]]} {
-                continue
-            }
-            dict set seen b[$inst getName] 1
-            if {[is_register $inst]} {
-                dict set found [$inst getName] $inst
-                continue
-            }
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
-                    lappend backward [$input getNet]
-                }
-            }
-        }
-    }
-    return [dict values $found]
-}
-
-# The branch of a clock net: up through tree buffers to the clock gate or the port, then every net below through
-# tree buffers.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc center_of {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc branch_root {net} {
-    while 1 {
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            return $net
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
-
-proc branch_nets {root} {
-    set nets {}
-    set queue [list $root]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-                set output [$inst findITerm Y]
-                if {[$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        }
-    }
-    return $nets
-}
+source [file dirname [info script]]/clock_walk.tcl
 
 foreach clock [all_clocks] {
     set arrivals {}
@@ -125,7 +18,11 @@ foreach clock [all_clocks] {
             lappend arrivals $arrival
         }
     }
-    set mean [expr {[tcl::mathfunc::sum {*}$arrivals] / [llength $arrivals]}]
+    set total 0.0
+    foreach arrival $arrivals {
+        set total [expr {$total + $arrival}]
+    }
+    set mean [expr {$total / [llength $arrivals]}]
     set ::clock_mean([get_name $clock]) $mean
 }
 
@@ -144,7 +41,7 @@ foreach clock [all_clocks] {
 
 set moved 0
 set outside 0
-foreach inst [port_registers] {
+foreach inst [port_registers {^(pair|trip|force|ahb)_|^scan_out}] {
     set iterm [$inst findITerm CLK]
     set net [$iterm getNet]
     set pin [get_pins -quiet "[$inst getName]/CLK"]

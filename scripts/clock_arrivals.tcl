@@ -25,77 +25,11 @@ switch -- $parasitics {
 }
 
 # PORT REGISTERS
-# Registers that take a data input or drive a data output through logic alone, found by walking the netlist from the
-# stream and host ports: forward from inputs to register data pins, backward from outputs to register outputs.
-set block [ord::get_db_block]
-proc is_register {inst} {
-    return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}]
-}
+# Registers that take a data input or drive a data output through logic alone, as the port budgets see them.
+source [file dirname [info script]]/../flow/clock_walk.tcl
 set port_pins {}
-set seen {}
-set forward {}
-set backward {}
-foreach bterm [$block getBTerms] {
-    if {![regexp {^(pair|trip|force|ahb)_} [$bterm getName]]} {
-        continue
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-        lappend forward [$bterm getNet]
-    } else {
-        lappend backward [$bterm getNet]
-    }
-}
-while {[llength $forward]} {
-    set net [lindex $forward end]
-    set forward [lrange $forward 0 end-1]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        if {[is_register $inst]} {
-            dict set port_pins [string map {\\ {}} "[$inst getName]/CLK"] 1
-            continue
-        }
-        if {[dict exists $seen f[$inst getName]]} {
-            continue
-        }
-        dict set seen f[$inst getName] 1
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend forward [$output getNet]
-            }
-        }
-    }
-}
-while {[llength $backward]} {
-    set net [lindex $backward end]
-    set backward [lrange $backward 0 end-1]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        if {[is_register $inst]} {
-            dict set port_pins [string map {\\ {}} "[$inst getName]/CLK"] 1
-            continue
-        }
-        if {[dict exists $seen b[$inst getName]]} {
-            continue
-        }
-        dict set seen b[$inst getName] 1
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
-                lappend backward [$input getNet]
-            }
-        }
-    }
+foreach inst [port_registers {^(pair|trip|force|ahb)_|^scan_out}] {
+    dict set port_pins [string map {\\ {}} "[$inst getName]/CLK"] 1
 }
 
 # ARRIVALS
