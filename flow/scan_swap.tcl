@@ -46,3 +46,40 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Opened $opened clock gates to scan_en"
+
+# ALWAYS-ENABLED CLOCK GATES
+# Where logic optimisation leaves a gate's enable tied high, the gate only passes the clock, and OpenSTA sends no edge
+# through an ICG held enabled, which leaves its registers untimed in the flow. Its registers take the gate's clock
+# instead, and the gate and its tie go.
+set bypassed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set enable [[$inst findITerm ENA] getNet]
+    set tie NULL
+    foreach iterm [$enable getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+            set tie [$iterm getInst]
+        }
+    }
+    if {$tie eq "NULL"} {
+        continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    set gated [[$inst findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $clock
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $gated
+    if {[llength [$enable getITerms]] == 1 && ![llength [$enable getBTerms]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $enable
+    }
+    incr bypassed
+}
+puts "Bypassed $bypassed clock gates with a tied-high enable"

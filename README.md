@@ -24,11 +24,11 @@ and are estimates.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass, on the RTL and on the routed netlist | sign-off run on `meam_tile4` (bench, gatesim), 12b2158 |
-| last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28 | `tests/latency/run`, this commit |
+| results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; on the routed netlist of the earlier RTL too | `signoff run --only design,bench,coverage,mutants`, this commit; gatesim on `meam_tile4`, 12b2158 |
+| last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass) | `tests/latency/run`, this commit |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants`, this commit |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,333 cells synthesized at L = 1 with the throughput change (size check 1.572e+05, buffers and ties aside), above the planned size and the review's estimate of 148,000 | `make synth` and `signoff run --only rtl,size` on its netlist, 62d8dc6, before the dispatch's payload rework (open, DR-38) |
-| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), 52.1% from synthesis | runs `meam_tile3` (set) and `meam_tile4` (utilization check), runs/placement.rst |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 156,393 standard cells synthesized with the throughput change (DR-25), above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile5`, this commit's RTL (open, DR-38) |
+| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.6% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan of `meam_tile5`, this commit |
 | routing on M1 to M7 without overflow, DRC-clean | global route: no overflow; detailed route: 0 violations after nine iterations; sign-off drc and lvs pass | `meam_tile4`, 12b2158, runs/routing.rst |
 | setup and hold met at SS, TT and FF (layout) | extracted: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints) | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst (open) |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476) | sign-off run on `meam_tile4` (open) |
@@ -39,70 +39,68 @@ and are estimates.
 | idle standard-cell power at most 15% of full load | 6.7% at TT (2.82 of 42.17 mW), every pin annotated; SRAM power an estimate | `make activity` and `idle_power` on `meam_tile4` |
 | static IR drop within 3% per rail | VDD 0.68% (4.73 mV), VSS 0.63% (4.44 mV), an estimate: SRAM currents from the abstract models | sign-off run on `meam_tile4` |
 | scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
-| mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic | sign-off run on `meam_tile4` |
-| 90% of lines and branches covered | lines 99.85%, branches 99.77% | sign-off run on `meam_tile4` |
+| mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic | `signoff run --only mutants` in the CI dry run of this commit's RTL |
+| 90% of lines and branches covered | lines 99.8%, branches 99.7% by the main bench alone; 2 of 1,446 points left out with a written reason | `signoff run --only coverage` in the CI dry run of this commit's RTL |
 | CI through global placement | passes: model, unit, latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check | `.ci/run` on a clean clone of 12b2158 with the east-stage RTL change applied, empty HOME, 40 min on three cores |
 
 ## Closed and open
 
-Figures above come from run `meam_tile4`: RTL b16cde2 and the flow of commit
-12b2158, rebuilt from synthesis to the GDS by the Makefile, then
+The layout figures above come from run `meam_tile4`: RTL b16cde2 and the flow
+of commit 12b2158, rebuilt from synthesis to the GDS by the Makefile, then
 `signoff run signoff/meam_tile.toml --record -j 10` and the own checks on that
-layout (runs/signoff.rst). The commits after 12b2158 change only records,
-the README, the pending list, the RTL change below and the synthesis script,
-which now keeps every register of the RTL under its own name (Sign-off runs,
-RTL comparison: 138,207 cells against 136,209, not yet through the layout).
+layout (runs/signoff.rst). The RTL, the synthesis script and the flow have
+changed since, and no layout of this commit has been routed yet; rows marked
+"this commit" were measured on it.
 
-Closed: the specification with its arithmetic, beats and unit contracts; the
-bit-exact reference model and test cases; the full-size RTL of every unit at
-L = 1; the main bench written from the specification, the probe bench (root
-gates stop when idle, the radial macro only for real accesses) and the reset
-bench; the latency test; coverage of lines and branches in CI; constraints by
-mode with a reason for every exception; the flow with the project's own
-synthesis, floorplan, macro, pin, power-grid, scan, fanout-tree,
-placement-repair and clock-tree scripts, to a DRC-clean routed GDS with no
-global-route overflow; the full sign-off run on that GDS in both modes and at
-every corner; the project's own checks on the routed layout (scan shift,
-SLVT share, utilization, idle power 6.7%, clock-pin slew, stage slack, fanout;
-the four-state reset simulation and latency on the RTL); CI.
+Closed: the specification with its arithmetic, beats, unit contracts and the
+acceptance rule of the throughput change; the bit-exact reference model, the
+schedule model and the test cases; the full-size RTL of every unit at L = 1,
+with the workload at 99.42% of the rate; the main bench written from the
+specification, the probe bench and the reset bench; the latency test; the
+burst run; coverage and mutants; constraints by mode with a reason for every
+exception; synthesis that keeps every register of the RTL under its own name
+(sign-off's rtl check proves all registers and macro inputs on the synthesized
+netlist); the flow to a DRC-clean routed GDS with no global-route overflow
+(run `meam_tile4`); the full sign-off run on that GDS; the project's own checks
+on the routed layout; CI. The cell count is closed as DR-24 (planned size
+corrected).
 
 RTL freeze: the RTL was frozen at commit b16cde2, and the outline with it
-(die 283.348 x 190.241 um, 53,904 um2, from run `meam_tile3`; Plan, section
-RTL freeze). Since then an RTL change needs a reason from a report, a review
-or a failing test. The first change since, in the east output stage
-(`force_ready` now reaches only registers beside its pin), has its reason in
-the clock-tree report of `meam_tile4` (runs/clock_tree.rst: all 47 setup
-misses after the tree started at `force_ready`); it has passed the bench,
-coverage, mutants, latency and unit tests and CI, and has not yet been
-through the layout. The second balances the lane stages and copies the
-datapath registers that drove more than 16 sinks, with its reason in the stage
-and fanout checks on `meam_tile4` (run record Lane stage balance and register
-copies); it has passed the unit, latency and reset tests, the bench, coverage
-and mutants (29 of 30 and 20 of 20), and has not yet been through the layout.
-The third is the throughput design of design review DR-25, with the review's
-findings DR-27 to DR-41 (MEAM tile design review), which lifts the workload
-pass rate from 92.93% to 99.42%. On this commit it passes the bench, coverage
-and mutants (29 of 30 and 20 of 20), the latency test (24 and 28 cycles), the
-model and the lane, screening, peripheral and reset tests, and the control
-unit test at L = 1 and 2. The control unit test fails at L = 3, since the
-dispatch serves L = 1 only and the atom-change rule for more lanes is not
-built. The dispatch misses the clock by 1,675 ps unplaced (6,319 ps before
-its displacements were kept apart from its control terms), and the change
-has not been through the layout.
+(die 283.348 x 190.241 um, 53,904 um2, run `meam_tile3`; Plan, section RTL
+freeze). Each change since has its reason in its commit: the east output
+stage (`force_ready` only beside its pin, from the clock-tree report of
+`meam_tile4`), the lane stage balance and register copies (stage and fanout
+checks of `meam_tile4`), the throughput change (DR-25 and its review, DR-27 to
+DR-41) and the dispatch timing (unit synthesis, DR-37). None of them has been
+through the layout.
 
-Open, each with its figure in `signoff/pending`: setup and hold on the routed
-layout (no repair after global routing; hold mostly on scan links and SRAM
-inputs), clock-pin slew and port-register skew of the routed tree, slew and
-capacitance, the formal comparison of the layout with the RTL (synthesis now
-keeps every register under its RTL name and its netlist passes, but the layout
-is not yet rebuilt), the stage balance and fanout limits, the timing of the
-lane dispatch of the throughput change (-1,675 ps unplaced, design review
-DR-37) and the cell count
-(about 2.7 times the plan, DR-24). The design is one flat block, so the flat
-timing across a hierarchy that the requirements ask of partitioned designs
-does not apply.
+Open:
 
-The design is not signed off: `signoff run` has not given SIGNOFF PASS.
+- The lane dispatch misses 889 ps by 1,675 ps in unit synthesis (unplaced):
+  the commit rule's arithmetic and the next cycle's start are formed in one
+  cycle (runs/dispatch_timing.rst, DR-37). The rule must be pipelined before
+  the layout of this RTL can meet timing.
+- Starting utilization 57.6% against 52% at the frozen outline (DR-38), a
+  listed miss of the floorplan check.
+- The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
+  a listed miss.
+- Layout, each with its figure of `meam_tile4` in `signoff/pending`: setup and
+  hold, clock-pin slew and port-register skew, slew and capacitance, and the
+  rtl comparison on that layout. The flow now repairs after global routing,
+  keeps a 20 um corridor above the density banks (which removed nearly all of
+  the clock detours at global route in run `corridor`), and has an ECO stage
+  on the routed database; neither has yet been run to a routed layout. Moving
+  port registers to other leaves leaves most of them off the mean on the
+  layout of `meam_tile4`; early ones need delay.
+- The own checks of stage balance and fanout on a routed layout of the
+  current RTL (the RTL changes that address them are in; estimates only).
+- The spread between the clock tree's estimate and global routing (5th to
+  95th percentile 136 ps in run `corridor`), which hold repair after the tree
+  cannot yet trust.
+
+The design is one flat block, so the flat timing across a hierarchy that the
+requirements ask of partitioned designs does not apply. The design is not
+signed off: `signoff run` has not given SIGNOFF PASS.
 
 ## Using the repository
 
