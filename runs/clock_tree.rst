@@ -286,9 +286,14 @@ repair.
      - 2,044
 
 In ``corridor`` the repair after global routing took 8 minutes for the
-electrical rules; its setup pass could not close the old RTL's
-``force_ready`` paths, and its hold pass had brought -58.8 ps (TNS -9.6 ns)
-down from 2,044 endpoints when this record was written. The spread of the
+electrical rules (379 nets). Its setup and hold passes took 85 minutes
+together: setup could not close the old RTL's ``force_ready`` paths, and hold
+went from 2,044 endpoints to +5.0 ps with 1,365 buffers. The incremental global
+route after that stopped with ``GRT-0116 Global routing finished with
+congestion``, so the stage did not complete. Its congestion report names one
+global-routing cell with an overflow of 1 (capacity 25, usage 26), at 143.1,
+82.7 um beside the south-west corner of the first density bank, crossed by
+24 nets among them two clock nets. The spread of the
 global-route arrival against the estimate (a 5th-to-95th band of 136 ps) is
 still far from the few ps that hold repair after the tree can trust; the
 remaining late pins are not yet diagnosed.

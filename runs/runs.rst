@@ -229,7 +229,8 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - Clock-tree runs
    * - floorplan ``corridor``
      - b16cde2 (synthesis of meam_tile4)
-     - global route with repair (hold pass running)
+     - global route with repair; hold repaired to +5.0 ps, then GRT-0116
+       (congestion) in the incremental route
      - -128 (tree)
      - -4.4 (tree)
      - -27.5 (tree)

@@ -94,6 +94,9 @@ Open:
   layout of `meam_tile4`; early ones need delay.
 - The own checks of stage balance and fanout on a routed layout of the
   current RTL (the RTL changes that address them are in; estimates only).
+- Repair after global routing on run `corridor` (old RTL) closed hold with
+  1,365 buffers in 85 minutes (setup and hold together) and then stopped on
+  one cell of overflow in its incremental route (GRT-0116).
 - The spread between the clock tree's estimate and global routing (5th to
   95th percentile 136 ps in run `corridor`), which hold repair after the tree
   cannot yet trust.
