@@ -64,9 +64,8 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Without the global routes in memory, the incremental global route starts with a full one on a single thread (35
-# minutes in a trial on the routed database of meam_tile4). The stage's guides give it the routes instead.
-read_guides $::env(RESULTS_DIR)/route.guide
+# Without the global routes in memory, the incremental global route starts with a full one on a single thread: 35
+# minutes in a trial on the routed database of meam_tile4, and 30 with the stage's guides read first.
 global_route -start_incremental
 
 # Electrical first, then setup, then hold with the flow's margin. Only new and resized cells may move.

@@ -125,3 +125,31 @@ on this 47 GB machine and to stop when asked for 200 GB.
 The ECO trial's incremental global route (``global_route -start_incremental``
 on the database read afresh) ran for about 35 minutes on one thread before
 detailed routing began.
+
+
+ECO stage trial
+---------------
+
+``flow/eco.tcl`` ran on the routed database of meam_tile4 (``5_3_fillcell.odb``,
+8 threads) with the port-register step and ``repair_design`` only, to try its
+mechanics; setup and hold repair were left out of the trial. Its extraction
+gave the sign-off figures of that layout to the tenth of a ps:
+
+.. code-block:: text
+
+   ECO before repair
+   worst slack max -1100.9
+   worst slack min -250.6
+   _194433_/A                            320.00 1541.06 -1221.06 (VIOLATED)
+   u_atom.au_we$_SDFF_PP0_/QN             46.08   95.22  -49.14 (VIOLATED)
+
+The port-register step moved 117 registers to other leaves and left 450 more
+than 15 ps off the mean arrival, since most port registers arrive early and
+no nearby leaf of their branch is late enough. ``repair_design`` fixed 1,099
+slew and 13 capacitance violations with 437 buffers and 618 resized cells,
+and 2,471 nets lost their wires. The incremental global route took about 30
+minutes on one thread even with the stage's guides read first
+(``read_guides``, which allows no parasitics from them), and the first one,
+without the guides, 35 minutes. Detailed routing had started (10.9 GB after
+track assignment) when this record was written; the trial did not reach its
+end in this session.
