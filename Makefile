@@ -72,9 +72,10 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(WORK)/digest/route
 
 # The detailed router's memory follows the routed wiring that it holds: about 5 GB before its first pass and 45 to
 # 49 GB once every net is routed (run meam_tile4, 12 threads); an ECO on the routed database reached 32 GB a tenth of
-# the way into its first pass at 8 threads. scripts/memory.sh adds a swap file under build/ where the machine has
-# less than ROUTE_MEMORY_GB of memory and swap together, and stops with the reason where it cannot.
-ROUTE_MEMORY_GB = 56
+# the way into its first pass at 8 threads and was killed at 46 GB with 57 GB of memory and swap and two other runs
+# beside it. scripts/memory.sh adds a swap file under build/ where the machine has less than ROUTE_MEMORY_GB of
+# memory and swap together, and stops with the reason where it cannot. Run nothing else beside the router.
+ROUTE_MEMORY_GB = 64
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	scripts/memory.sh $(ROUTE_MEMORY_GB) build/swapfile
 	$(call FLOW_AT,$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell

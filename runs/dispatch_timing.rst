@@ -148,3 +148,12 @@ rule's 12 cycles) and comparing against each term of the ``max`` instead of
 its result are the next steps.
 
 Not run: the flow's synthesis, placement and routing of the changed RTL.
+
+Run ``meam_tile5`` took this RTL (commit 8c12bc9) through the flow as
+committed to the clock tree: 156,393 standard cells synthesized, 57.6% of the
+core from synthesis and 62.1% after global placement. After the tree and its
+repair the worst setup path still ends at ``u_dispatch.pair_ready`` (-1,066
+ps at SS, TNS -212.7 ns over 1,798 endpoints), hold is -1.4 ps with 4,546
+hold buffers, insertion 536 to 823 ps, and 120 clock pins have more than 60
+ps of slew at SS (worst 216.5 ps, ``u_commit.g_word[18].word_valid``).
+

@@ -116,8 +116,8 @@ threads) began its first iteration at 10.5 GB and stood at 31.8 GB after a
 tenth of it, when it was stopped. So the memory follows the routed wiring that
 the router holds, not the thread count and not the violations: 1.2 m of wire
 and 1.8 million vias cost it about 40 GB. We found no setting that reduces it.
-The Makefile therefore states the need (``ROUTE_MEMORY_GB = 56``, RAM and swap
-together) and ``scripts/memory.sh`` adds a swap file under ``build/`` on a
+The Makefile therefore states the need (``ROUTE_MEMORY_GB``, RAM and swap
+together, first 56 and now 64 GB after the ECO trial below) and ``scripts/memory.sh`` adds a swap file under ``build/`` on a
 machine that has less, or stops with the reason where it cannot (no root, or
 less than the swap and 10 GB free on disk). It was seen to pass when asked for 40 GB
 on this 47 GB machine and to stop when asked for 200 GB.
@@ -150,6 +150,9 @@ slew and 13 capacitance violations with 437 buffers and 618 resized cells,
 and 2,471 nets lost their wires. The incremental global route took about 30
 minutes on one thread even with the stage's guides read first
 (``read_guides``, which allows no parasitics from them), and the first one,
-without the guides, 35 minutes. Detailed routing had started (10.9 GB after
-track assignment) when this record was written; the trial did not reach its
-end in this session.
+without the guides, 35 minutes. Detailed routing started at 10.9 GB after
+track assignment and was killed by the kernel at 46.3 GB of resident memory,
+with 47 GB of memory and 10 GB of swap and two other flow runs beside it
+(``Out of memory: Killed process ... openroad.bin ... anon-rss:46276816kB``).
+So the stage has not been seen to finish, and the router needs the machine to
+itself; ``ROUTE_MEMORY_GB`` is now 64.

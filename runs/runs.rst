@@ -238,3 +238,13 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - 53,904
      - Clock-tree runs
+   * - ``meam_tile5``
+     - 8c12bc9 (throughput change, dispatch rework)
+     - clock tree with its repair
+     - -1,066 (tree, ``u_dispatch.pair_ready``)
+     - -212.7 (tree)
+     - -1.4 (tree, 4,546 hold buffers)
+     - not routed
+     - not routed
+     - 53,904 (synthesis 57.6% of the core, placed 62.1%)
+     - Dispatch timing

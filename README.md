@@ -125,10 +125,11 @@ and installs the few Debian packages it needs.
 Build output goes to `build/`. Flow runs use eight threads (`NUM_CORES=8`)
 and global and detailed routing twelve (`ROUTE_CORES=12`), since results
 repeat exactly only at a fixed thread count. `make signoff` needs about 50 GB
-of memory: the detailed router holds 45 to 49 GB once the design is routed
-(runs/routing.rst, Router memory). Before each routing step the Makefile runs
+of memory for the router alone: it holds 45 to 49 GB once the design is
+routed (runs/routing.rst, Router memory), so nothing else should run beside
+it. Before each routing step the Makefile runs
 `scripts/memory.sh`, which adds a swap file under `build/` where memory and
-swap together are under 56 GB (`ROUTE_MEMORY_GB`), and stops with the reason
+swap together are under 64 GB (`ROUTE_MEMORY_GB`), and stops with the reason
 where it cannot (it needs root and the swap size plus 10 GB free on disk).
 One rebuild with its sign-off writes about 8 GB under `build/`. By the stage
 times of meam_tile4 and the trials since, it takes about seven hours on 15
