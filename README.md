@@ -41,7 +41,7 @@ and are estimates.
 | scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
 | mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic | `signoff run --only mutants` in the CI dry run of this commit's RTL |
 | 90% of lines and branches covered | lines 99.8%, branches 99.7% by the main bench alone; 2 of 1,446 points left out with a written reason | `signoff run --only coverage` in the CI dry run of this commit's RTL |
-| CI through global placement | passes: model, unit, latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check | `.ci/run` on a clean clone of 12b2158 with the east-stage RTL change applied, empty HOME, 40 min on three cores |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.6% as a listed miss, DR-38) | `.ci/run` on a clean clone of 4ea19f4, empty HOME, 38 min on six cores; the commits after it change records, the README, the ECO script and the router's memory setting only |
 
 ## Closed and open
 
