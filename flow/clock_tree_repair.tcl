@@ -3,6 +3,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffers 0
 
+# FAR REGISTERS
+# Registers more than 30 um from their tree buffer get a buffer of their own (clock_walk.tcl, buffer_far_sinks). On
+# the tree of run meam_tile5, with the macro buffers below, 71 buffers left no register clock pin over 60 ps at SS in
+# the placement estimate (worst 53.9 ps, against 216.5 ps with 121 pins over before).
+puts "Buffers for registers far from their tree buffer: [buffer_far_sinks 30 15]"
+
 # MACRO CLOCK PINS
 # Each macro clock pin taken off before the tree goes on the leaf net of its own clock's register tree whose buffer
 # stands nearest to the pin, so that the SRAM is clocked with the flops around it. The walk stops at the next clock
@@ -50,21 +56,25 @@ foreach entry $::macro_clock_pins {
     puts [format "Macro clock %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$nearest getName] [expr {$distance / double($dbu)}]]
 
-    # A macro far from every register of its clock gets a buffer halfway along the wire, which keeps its clock slew
-    # near that of the flops. The radial table and the density banks stand apart from their gates' registers.
+    # Every macro clock pin gets a buffer of its own. The SRAM views give each clock pin 25 fF, and hung straight on a
+    # leaf, one or two of them took that leaf's flops to 70 to 216 ps of clock slew at SS in run meam_tile5, where a
+    # leaf of flops alone stays near 20 ps. The buffer stands beside the pin, or halfway along the wire where the
+    # nearest leaf buffer is more than 40 um away, which keeps the SRAM's own clock slew near that of the flops.
+    set name "clkbuf_macro_$macro_buffers"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+    set branch [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
+    incr macro_buffers
+    $branch setSigType CLOCK
     if {$distance > 40 * $dbu} {
-        set name "clkbuf_macro_$macro_buffers"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-        set branch [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
-        incr macro_buffers
-        $branch setSigType CLOCK
         $buffer setLocation [expr {($nearest_x + $pin_x) / 2}] [expr {($nearest_y + $pin_y) / 2}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $nearest
-        [$buffer findITerm Y] connect $branch
-        set nearest $branch
-        puts "  buffered by $name"
+    } else {
+        $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
     }
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm Y] connect $branch
+    set nearest $branch
+    puts "  buffered by $name"
     $iterm connect $nearest
 }
 

@@ -98,3 +98,76 @@ proc branch_nets {root} {
     }
     return $nets
 }
+
+# Registers that hang on a tree net far from its driver get a buffer of their own near them. The tree builder hangs
+# some registers of sparse regions straight on a net of its upper levels: in run meam_tile5 a level-3 buffer drove 19
+# registers 57 um away, and a level-4 buffer of the commit unit registers 70 um away, with 75 to 216 ps of clock
+# slew at SS against some 20 ps on a leaf. Each register farther than limit um from the driver joins a group of far
+# registers within radius um of the farthest one left; the group gets a buffer at its centre, driven by the net.
+# Returns the number of buffers.
+proc buffer_far_sinks {limit radius} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {$limit * $dbu}]
+    set radius [expr {$radius * $dbu}]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [center_of [$driver getInst]] driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_register $inst] || [[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            lassign [center_of $inst] x y
+            set d [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$d > $limit} {
+                lappend far [list $d $x $y $iterm]
+            }
+        }
+        set far [lsort -real -decreasing -index 0 $far]
+        while {[llength $far]} {
+            lassign [lindex $far 0] d seed_x seed_y
+            set group {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry d x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+                    lappend group $entry
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set far $rest
+            set sum_x 0
+            set sum_y 0
+            foreach entry $group {
+                set sum_x [expr {$sum_x + [lindex $entry 1]}]
+                set sum_y [expr {$sum_y + [lindex $entry 2]}]
+            }
+            set n [llength $group]
+            set master [expr {$n > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_far_$count"]
+            set branch [odb::dbNet_create $block "clknet_far_$count"]
+            incr count
+            $branch setSigType CLOCK
+            $buffer setLocation [expr {$sum_x / $n}] [expr {$sum_y / $n}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $branch
+            foreach entry $group {
+                set iterm [lindex $entry 3]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+        }
+    }
+    return $count
+}
