@@ -27,7 +27,7 @@ SYNTH_INPUTS = rtl/files.f $(RTL) flow/config.mk flow/synth.tcl $(SDC)
 FLOORPLAN_INPUTS = flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SDC)
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/fanout_tree.tcl flow/place_repair.tcl flow/supplies.tcl $(SDC)
 CTS_INPUTS = flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl $(SDC)
-ROUTE_INPUTS = flow/config.mk $(SDC)
+ROUTE_INPUTS = flow/config.mk flow/global_route.tcl $(SDC)
 FINISH_INPUTS = flow/config.mk flow/netlist_names.tcl $(SDC)
 
 define digest
@@ -66,9 +66,10 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(WORK)/digest/cts
 	$(FLOW) do-cts
 
-# Global routing repairs electrical rules, setup and hold on its own parasitics.
+# Global routing repairs electrical rules, setup and hold on its own parasitics, and routes every net again where
+# an incremental route after a repair ends in overflow (flow/global_route.tcl).
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(WORK)/digest/route
-	$(call FLOW_AT,$(ROUTE_CORES)) do-5_1_grt
+	$(call FLOW_AT,$(ROUTE_CORES)) run RUN_SCRIPT=flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # The detailed router's memory follows the routed wiring that it holds: about 5 GB before its first pass and 45 to
 # 49 GB once every net is routed (run meam_tile4, 12 threads); an ECO on the routed database reached 32 GB a tenth of
@@ -130,8 +131,10 @@ unit:
 test: unit
 	signoff run signoff/meam_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
-# CI takes the flow through global placement only.
-ci: test $(RESULTS)/3_3_place_gp.odb
+# CI takes the flow through global placement only. The tests and the flow run side by side, each with its output
+# held until it ends; the checks on the placed database follow.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse test $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/meam_tile.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff_early
 	$(FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECKED_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECKED_STAGE=global
 

@@ -116,8 +116,84 @@ puts "ECO: $touched nets get new wires"
 global_route -end_incremental
 
 # DETAILED ROUTING
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+# The router can stop with DRT-1231 (a pin without an access point) on nets that the ECO did not touch. Each such
+# stop destroys the wires of every net on the named pins' instances and routes again, three times at most. The
+# router's messages are copied to a file of their own, since the error that Tcl sees holds only the message number.
+proc pin_nets {line} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach token [regexp -all -inline {[^\s(),]+/[^\s(),.]+} $line] {
+        set split [string last / $token]
+        set owner [string range $token 0 [expr {$split - 1}]]
+        set inst [$block findInst $owner]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $owner]]
+        }
+        if {$inst ne "NULL"} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        } elseif {$owner eq "PIN"} {
+            set bterm [$block findBTerm [string range $token [expr {$split + 1}] end]]
+            if {$bterm ne "NULL"} {
+                dict set nets [[$bterm getNet] getName] [$bterm getNet]
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+proc eco_route {attempt} {
+    set messages $::env(REPORTS_DIR)/5_4_eco_route_$attempt.log
+    utl::teeFileBegin $messages
+    set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+        -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt} message]
+    utl::teeFileEnd
+    if {!$failed} {
+        return 1
+    }
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set file [open $messages]
+    set nets {}
+    foreach line [split [read $file] \n] {
+        if {[string match *DRT-1231* $line]} {
+            lappend nets {*}[pin_nets $line]
+        }
+    }
+    close $file
+    if {![llength $nets]} {
+        error "DRT-1231 named no instance pin that this script can find ($messages)"
+    }
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO: detailed route attempt $attempt stopped with DRT-1231; [llength $nets] nets on its pins get new wires"
+    return 0
+}
+
+set attempt 1
+while {![eco_route $attempt]} {
+    if {$attempt == 3} {
+        error "ECO: detailed routing stopped with DRT-1231 three times"
+    }
+    incr attempt
+}
+
+# Rerouted long nets can break the antenna rules again: repair and route again, as the flow's routing stage does.
+set antenna_rounds [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? \
+    $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 0}]
+for {set round 0} {$round < $antenna_rounds && [repair_antennas]} {incr round} {
+    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+        -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -1,46 +1,70 @@
 # Port budgets count from the mean clock arrival, so a register on a port path must be clocked near that mean (within
-# 5% of the period at every corner). Each one that the tree clocks more than port_tolerance off the mean moves to the
-# leaf of its own branch (the same clock gate) near it whose registers arrive closest to the mean. Registers are found
-# by walking the netlist from the stream, host and scan-out ports through logic alone. Run with extracted parasitics:
-# the placement estimate misplaces whole regions of the tree against each other (Clock-tree runs).
+# 5% of the period at every corner). Registers are found by walking the netlist from the stream, host and scan-out
+# ports through logic alone. Run with extracted parasitics: the placement estimate misplaces whole regions of the tree
+# against each other (Clock-tree runs).
+#
+# Arrivals and means are those that the port budgets use (the SDC sources the sign-off's clock-arrival procedures):
+# the latency of each register's clock pin midway between early and late, per corner, and their mean over the clock's
+# registers. The late arrival alone, which this script first used, put the mean 46 ps above the budgets' reference
+# on the routed layout of meam_tile4.
+#
+# 1. A register more than port_tolerance off the mean at the slow corner moves to the leaf of its own branch (the same
+#    clock gate) within port_reach of it whose registers arrive closest to the mean.
+# 2. A register still early after that gets a chain of buffers on its clock pin, one buffer at a time while the
+#    register stays more than half a buffer's delay early. Its new nets carry no extracted parasitics until the next
+#    extraction; the buffers stand beside the register, so their wires are short. On the routed layout of meam_tile4
+#    (trial, eight buffers at most) a BUFx2 added 23 to 26 ps at SS, the leaf moves took 114 registers, and 443 of the
+#    473 port registers were more than 15 ps early (mean 685.3 ps, as the budgets' reference).
+# A register that is late after step 1 stays as it is, and is counted.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_tolerance 15.0
 set port_reach [expr {40 * $dbu}]
+# The flow's slow corner, or the only corner of a session that loads one.
+set port_corner_names [dict keys [lindex [::clock_arrival::measure [get_name [lindex [all_clocks] 0]]] 2]]
+set port_corner [expr {"slow" in $port_corner_names ? "slow" : [lindex $port_corner_names 0]}]
+set port_chain_limit 8
 
 source [file dirname [info script]]/clock_walk.tcl
 
-foreach clock [all_clocks] {
-    set arrivals {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "" && $arrival ne "INF"} {
-            lappend arrivals $arrival
-        }
+# Latency of a register clock pin at one corner, in ps; empty where the clock does not reach it.
+proc port_latency {pin clock} {
+    # The path tags stand only once timing is brought up to date after a netlist change.
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    if {![dict exists $found $clock $::port_corner]} {
+        return ""
     }
-    set total 0.0
-    foreach arrival $arrivals {
-        set total [expr {$total + $arrival}]
-    }
-    set mean [expr {$total / [llength $arrivals]}]
-    set ::clock_mean([get_name $clock]) $mean
+    return [sta::time_sta_ui [dict get $found $clock $::port_corner]]
 }
 
-# Leaf arrival: the earliest register arrival on each clock net that drives registers.
+set means {}
+foreach clock [all_clocks] {
+    dict set means [get_name $clock] [mean_clock_arrival [get_name $clock] $port_corner]
+}
+
+# Leaf arrival: the earliest register latency on each clock net that drives registers.
 set leaf_arrival {}
 foreach clock [all_clocks] {
+    set name [get_name $clock]
     foreach pin [all_registers -clock $clock -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
+        set latency [port_latency $pin $name]
+        if {$latency eq ""} {
+            continue
+        }
         set net [[sta::sta_to_db_pin $pin] getNet]
-        set name [$net getName]
-        if {![dict exists $leaf_arrival $name] || $arrival < [dict get $leaf_arrival $name]} {
-            dict set leaf_arrival $name $arrival
+        set net_name [$net getName]
+        if {![dict exists $leaf_arrival $net_name] || $latency < [dict get $leaf_arrival $net_name]} {
+            dict set leaf_arrival $net_name $latency
         }
     }
 }
 
+# STEP 1: leaves
 set moved 0
-set outside 0
+set early {}
+set late 0
 foreach inst [port_registers {^(pair|trip|force|ahb)_|^scan_out}] {
     set iterm [$inst findITerm CLK]
     set net [$iterm getNet]
@@ -49,14 +73,15 @@ foreach inst [port_registers {^(pair|trip|force|ahb)_|^scan_out}] {
     if {![llength $clocks]} {
         continue
     }
-    set mean $::clock_mean([get_name [lindex $clocks 0]])
-    set arrival [get_property $pin arrival_max_rise]
-    if {abs($arrival - $mean) <= $port_tolerance} {
+    set clock [get_name [lindex $clocks 0]]
+    set mean [dict get $means $clock]
+    set latency [port_latency $pin $clock]
+    if {$latency eq "" || abs($latency - $mean) <= $port_tolerance} {
         continue
     }
     lassign [center_of $inst] x y
     set best $net
-    set best_error [expr {abs($arrival - $mean)}]
+    set best_latency $latency
     foreach candidate [branch_nets [branch_root $net]] {
         set name [$candidate getName]
         if {![dict exists $leaf_arrival $name]} {
@@ -70,10 +95,10 @@ foreach inst [port_registers {^(pair|trip|force|ahb)_|^scan_out}] {
         if {abs($dx - $x) + abs($dy - $y) > $port_reach} {
             continue
         }
-        set error [expr {abs([dict get $leaf_arrival $name] - $mean)}]
-        if {$error < $best_error - 5.0} {
+        set candidate_latency [dict get $leaf_arrival $name]
+        if {abs($candidate_latency - $mean) < abs($best_latency - $mean) - 5.0} {
             set best $candidate
-            set best_error $error
+            set best_latency $candidate_latency
         }
     }
     if {$best ne $net} {
@@ -81,8 +106,47 @@ foreach inst [port_registers {^(pair|trip|force|ahb)_|^scan_out}] {
         $iterm connect $best
         incr moved
     }
-    if {$best_error > $port_tolerance} {
-        incr outside
+    if {$best_latency < $mean - $port_tolerance} {
+        lappend early [list $inst $clock [expr {$mean - $best_latency}]]
+    } elseif {$best_latency > $mean + $port_tolerance} {
+        incr late
     }
 }
-puts "Port registers moved to other leaves: $moved; still more than $port_tolerance ps off the mean: $outside"
+puts "Port registers moved to other leaves: $moved; still early: [llength $early]; still late: $late"
+
+# STEP 2: delay on the clock pins of early registers
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffers 0
+set short 0
+foreach entry $early {
+    lassign $entry inst clock need
+    set iterm [$inst findITerm CLK]
+    set location [$inst getLocation]
+    set pin [get_pins "[$inst getName]/CLK"]
+    set added 0
+    while {$added < $port_chain_limit} {
+        set before [port_latency $pin $clock]
+        set net [$iterm getNet]
+        set buffer [odb::dbInst_create $block $port_buffer_master "clkbuf_port_$port_buffers"]
+        set branch [odb::dbNet_create $block "clknet_port_$port_buffers"]
+        incr port_buffers
+        incr added
+        $branch setSigType CLOCK
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $iterm connect $branch
+        set after [port_latency $pin $clock]
+        set need [expr {$need - ($after - $before)}]
+        if {$need < ($after - $before) / 2.0} {
+            break
+        }
+    }
+    if {$need > $port_tolerance} {
+        incr short
+    }
+}
+puts "Port registers given clock delay: [llength $early], with $port_buffers buffers; still more than\
+    $port_tolerance ps early: $short"
