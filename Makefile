@@ -15,7 +15,8 @@ FLOW_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=fl
 	NUM_CORES=$(1) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*'
 FLOW = $(call FLOW_AT,$(NUM_CORES))
 
-.PHONY: all test unit synth floorplan place cts grt route finish early check-floorplan activity ci signoff clean
+.PHONY: all test unit synth floorplan place cts grt route finish early check-floorplan activity integration power ci \
+	signoff clean
 all: signoff
 
 # INPUT DIGESTS
@@ -116,10 +117,43 @@ check-floorplan: $(RESULTS)/3_place.odb
 # The netlist of the final layout, or of ACTIVITY_DB, runs the workload case and an idle window under Verilator and
 # leaves workload.saif and idle.saif for the idle_power check. The final database comes with the GDS.
 ACTIVITY_DB = $(RESULTS)/6_final.odb
+ACTIVITY_OUT = build/checks/activity
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds ;
 
 activity: $(ACTIVITY_DB)
-	python3 scripts/activity/activity.py $(ACTIVITY_DB) --build build/checks/activity
+	python3 scripts/activity/activity.py $(ACTIVITY_DB) --build $(ACTIVITY_OUT)
+
+# INTEGRATION
+# The pin table, the scan chains, the clock latency at each corner and the power of the final layout, for the
+# integration notes. These targets build nothing: they read a finished layout, sign-off's extracted parasitics, the
+# scan_shift log and the activity, and stop where one is missing. RUN names the run in the generated files.
+RUN ?= $(notdir $(WORK))
+SIGNOFF_PARASITICS ?= build/signoff/meam_tile/parasitics
+CHECK_LOGS ?= build/checks
+INTEGRATION_OUT = $(WORK)/integration
+
+define need
+	@for file in $(1); do \
+		if [ ! -f $$file ]; then echo "make $@: no $$file ($(2))"; exit 1; fi; \
+	done
+endef
+
+integration:
+	$(call need,$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.sdc,make finish writes the layout)
+	$(call need,$(foreach corner,SS TT FF,$(SIGNOFF_PARASITICS)/$(corner).spef),make signoff extracts them)
+	$(call need,$(CHECK_LOGS)/scan_shift.log,the scan_shift check of make signoff writes it)
+	python3 scripts/integration/pins.py --def $(RESULTS)/6_final.def --sdc $(RESULTS)/6_final.sdc --run $(RUN) \
+		--pins doc/integration_pins.inc --supply doc/integration_supply.inc
+	python3 scripts/integration/scan.py --log $(CHECK_LOGS)/scan_shift.log --run $(RUN) --include doc/integration_scan.inc
+	python3 scripts/integration/clocks.py --db $(RESULTS)/6_final.odb --parasitics $(SIGNOFF_PARASITICS) --run $(RUN) \
+		--out $(INTEGRATION_OUT) --include doc/integration_clocks.inc
+
+power:
+	$(call need,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.v,make finish writes the layout)
+	$(call need,$(ACTIVITY_OUT)/workload.saif $(ACTIVITY_OUT)/idle.saif,make activity writes them)
+	python3 scripts/integration/power.py --db $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+		--netlist $(RESULTS)/6_final.v --workload $(ACTIVITY_OUT)/workload.saif --idle $(ACTIVITY_OUT)/idle.saif \
+		--run $(RUN) --report $(INTEGRATION_OUT)/power.rpt --include doc/integration_power.inc
 
 # TESTS
 unit:

@@ -6,71 +6,54 @@ interaction tile. Its neighbor-list engine abuts it on the west, the
 force-reduction ring is reached on the east, the fabric's AHB-Lite bus on the
 north, and clocks, resets and scan on the south. The block routes signals on
 M1 to M7 and brings its supplies out as M7 straps, so M8 and M9 above it
-belong to the chip. The outline is a rectangle 1.5 times as wide as high, about
-208 x 138.5 um at the planning estimate, and it is frozen at RTL freeze. The
-LEF view gives the exact figure.
+belong to the chip. The die is 283.348 x 190.241 um, frozen with the RTL (MEAM
+tile plan, section RTL freeze). The core lies 2.052 um inside the west edge,
+2.008 um inside the east edge, 2.160 um inside the south edge and 2.051 um
+inside the north edge.
+
+The figures below come from the routed layout of run ``meam_tile4``, which was
+built from an older RTL than the present one. They are trial figures, to be
+replaced by those of the final run of the present RTL. The tables are written
+by ``make integration`` and ``make power`` from the final database, so they
+change with the run, and each names the run it came from. Every figure that
+includes the SRAM macros rests on their abstract models and is an estimate.
 
 
-Edges and pin groups
---------------------
+Pins
+----
 
-.. list-table::
-   :header-rows: 1
+Each interface keeps its own edge: the pair and triplet streams on the west,
+the force output on the east, the AHB-Lite slave on the north and the clocks,
+resets and scan on the south. Stream pins are on M4 and the others on M5.
+Every pin is a rectangle at the die edge, given below as its width along the
+edge and its depth into the die.
 
-   * - edge
-     - group
-     - ports
-     - pins
-     - layer
-     - clock
-   * - west
-     - pair stream
-     - ``pair_valid``, ``pair_ready``, ``pair_data[127:0]``
-     - 130
-     - M4
-     - clk_core
-   * - west
-     - triplet stream
-     - ``trip_valid``, ``trip_ready``, ``trip_data[127:0]``
-     - 130
-     - M4
-     - clk_core
-   * - east
-     - force output
-     - ``force_valid``, ``force_ready``, ``force_data[127:0]``
-     - 130
-     - M4
-     - clk_core
-   * - north
-     - host
-     - ``ahb_*``
-     - 90
-     - M5
-     - clk_fab
-   * - south
-     - clocks and resets
-     - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n``
-     - 4
-     - M5
-     -
-   * - south
-     - test
-     - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 10
-     - M5
-     -
+Within its edge, the flow's pin placer puts each pin where its wire is
+shortest, so the bits of different buses are interleaved. A row of the table
+below is a run of neighboring pins of one bus, in one direction and on one
+layer, so a bus that is interleaved with another takes several rows. The bits
+of a row need not be in index order along the edge. Each pin's exact position
+is in the LEF view, and the neighbor's pins must match it bit for bit.
 
-The west pins are grouped by stream and centred on the stream registers, the
-east pins on the output stage, and the north pins lie in the western part of
-the edge. The clock pins are at mid-south, next to the clock root. The LEF view
-gives every pin position.
+The delays are the port budgets as the layout's SDC states them, checked by
+the generator against the locked limits of the sign-off configuration. They
+count from the mean clock latency of the tile's registers (section Clocks).
+
+.. include:: integration_pins.inc
+
+In ``meam_tile4`` the 260 west pins lie between 5.1 and 189.4 um above the
+south die edge, most of them between 39.9 and 72.4 um. ``trip_data[31:0]``
+sits near the south corner, and the bits that carry no field
+(``trip_data[127:45]`` and ``pair_data[125:101]``, MEAM tile specification,
+section Beats) near the north corner. The AHB pins take 119.1 to 127.7 um of
+the north edge, west of the density banks, and the force pins take 2.5 to
+60.0 um of the east edge.
 
 
 Port timing
 -----------
 
-Every budget is measured from the edge of the clock at the tile's own clock
-pin. Every output of the tile comes from a register next to its pin, and every
+Every output of the tile comes from a register next to its pin, and every
 input goes to a register next to its pin.
 
 .. list-table::
@@ -107,9 +90,16 @@ input goes to a register next to its pin.
 The share left for the tile is the period less the external delay and the
 setup uncertainty (27 ps on clk_core, 60 ps on clk_fab). The tile also carries
 5% OCV on its own paths. ``rst_fab_n`` is timed as an AHB input with the host
-group. ``rst_core_n`` is asynchronous and needs no timing from the chip. The budgets assume that
-the chip's clock tree keeps the skew between the tile's ``clk_core`` pin and the
-neighbor's small, and any skew between them comes out of the neighbor's share.
+group. ``rst_core_n`` is asynchronous and needs no timing from the chip.
+Inside the tile its paths are bounded to one clk_core period.
+
+The budgets do not count from the tile's clock pin. The constraints place each
+input and output delay against the register whose clock latency is nearest the
+mean latency of all registers of that clock, at every corner. The chip's clock
+tree must therefore deliver the clock to the neighbor's and the ring's port
+registers at the time it reaches the tile's registers on average, which is the
+tile's mean latency after its clock pin (section Clocks). Any skew between the
+two sides comes out of the other side's share.
 
 .. list-table:: Drivers and loads assumed at the pins
    :header-rows: 1
@@ -127,7 +117,7 @@ neighbor's small, and any skew between them comes out of the neighbor's share.
    * - north outputs
      - 5 fF
    * - ``scan_out[3:0]``
-     - 5 fF, timed in shift mode only
+     - 5 fF
 
 The 10 fF on the east outputs stands for a short wire. A longer route to the
 ring needs a repeater or a pipeline register on the chip, and the ring's share
@@ -142,11 +132,50 @@ The block treats them as asynchronous, even if the chip derives both from one
 source, and every signal between them passes a two-flop synchronizer or a held
 register guarded by a handshake. The chip therefore needs no timing between
 the two clocks at the block's pins. In scan shift both clocks run at 10 ns.
+``clk_core`` must run during a core reset and ``clk_fab`` during a fabric
+reset, because both resets act on clock edges.
 
-The block builds its own clock tree from the south pins, with a root clock gate
-per large unit. Its insertion delay is reported with the sign-off and is part
-of the Liberty view. ``clk_core`` must run during a core reset and ``clk_fab``
-during a fabric reset, because both resets act on clock edges.
+The block builds its own clock tree from the south pins, with a root clock
+gate per large unit. The tables below give the clock latency from the clock
+pin to the register clock pins and to the SRAM clock pins, measured by
+``make integration`` in one OpenROAD timing session per corner, each with
+the parasitics that sign-off extracted for that corner and the functional
+constraints. A pin's latency is the mean of its early and late arrival, as
+sign-off counts it, so the 5% OCV derates cancel. Clock gates are not
+counted as registers.
+
+The second table holds the port registers, those that take an input or drive
+an output through logic alone, found by the netlist walk that the flow and
+sign-off use (``port_registers`` in ``flow/clock_walk.tcl``). Each is compared
+with the mean latency of its clock's registers, from which the port budgets
+count. A register on the paths of two interfaces counts once in the row
+``all``. The scan rows are the last flops of the chains, which drive
+``scan_out``.
+
+.. include:: integration_clocks.inc
+
+Sign-off holds every port register within 5% of the period of that mean,
+which is 44 ps on clk_core and 100 ps on clk_fab. On ``meam_tile4`` the host
+registers meet it with room at every corner, and the stream and force
+registers do not. At SS 179 of the 474 clk_core port registers are off by more
+than 44 ps (116 at TT, 44 at FF). The triplet registers arrive up to 101 ps
+early, the pair registers up to 68 ps early and the force registers up to
+50 ps early, and the last flop of one scan chain arrives 193 ps late.
+Sign-off's clocks check gives the same worst offset (193 ps at SS) and counts
+180 of its 476 port registers over the limit. Its walk finds two registers
+more than this one, and the difference was not traced.
+
+Timing on the chip that models the tile's clock by its mean latency alone is
+wrong by these offsets at these registers. The ECO stage of the present flow
+moves port registers to leaves near the mean latency, but it has not yet run
+to a routed layout, so no better figure exists. The chip must not rely on the
+44 ps limit until the final run meets it.
+
+The tree of ``meam_tile4`` is not the planned one. The plan aims at about
+200 ps of latency at SS (MEAM tile plan, section Clocks), and the run gives a
+mean of 685 ps on clk_core, with registers from 552 to 947 ps. Its tree was
+neither rebuilt nor repaired after routing, which sign-off lists as an open
+item. The chip should plan with the final run's figures.
 
 
 Resets
@@ -161,28 +190,41 @@ Resets
      - minimum length
    * - ``rst_core_n``
      - at any time
-     - at any time, synchronized inside the tile
-     - 8 clk_core cycles with clk_core running
+     - at any time, synchronized inside the tile by two flops
+     - 8 clk_core cycles (7.1 ns) with clk_core running
    * - ``rst_fab_n``
      - at any time
      - in step with clk_fab, within the 900 ps input budget
-     - 4 clk_fab cycles with clk_fab running
+     - 4 clk_fab cycles (8 ns) with clk_fab running
 
-The reasons for the lengths and what each side sees during and after a reset
-of one domain, or of both, are in MEAM tile interface, sections Resets and
-Collisions and ordering. Four points matter for the chip.
+The lengths come from MEAM tile interface, section Resets, and the reasons for
+them and what each side sees during and after a reset of one domain, or of
+both, are in MEAM tile interface, section Reset cases. When both resets are
+asserted together, each must last its own length. The points that matter for
+the chip are these.
 
-- While the core is in reset the streams hold their ready outputs low, and
-  ``force_valid`` is low, even in the middle of a drain. The ring then sees
-  fewer than 256 force beats, and the next drain starts again at atom 0.
-- After a core reset the tile discards pair and triplet beats until a step
-  start, and the scheduler must give that step start a step number other than
-  the aborted step's.
-- The scheduler offers a step's triplets only after the cycle in which its
-  step start was accepted, because triplets that reach the tile in IDLE are
-  discarded.
+- A reset of one domain leaves the other running.
+- While the core is in reset, ``pair_ready``, ``trip_ready`` and
+  ``force_valid`` are low, even in the middle of a drain. The ring then sees
+  fewer than 256 force beats, and the next drain starts again at atom 0. AHB
+  transfers that reach the core side get an ERROR response.
+- The ready outputs rise within four clk_core cycles after ``rst_core_n``
+  rises. An AHB transfer taken in the first five clk_fab cycles after
+  ``rst_core_n`` rises may get ERROR, with no effect, and later transfers
+  complete normally.
+- After a core reset the tile is in IDLE (MEAM tile specification, section
+  Phases). It takes command beats and discards pair beats until a step start,
+  and triplet beats wait until a pair is in screening, where stale ones are
+  discarded by step or tag. This holds only if the first step start after the
+  reset carries a step number other than the aborted step's (MEAM tile
+  interface, section Collisions and ordering).
 - A core reset clears ``CTRL.hold`` and the configuration registers, so the
-  host loads them again. The tables keep their contents.
+  host loads them again. The tables and banks keep their contents.
+- A fabric reset returns the AHB slave to idle with ``ahb_hreadyout`` high and
+  ``ahb_hresp`` OKAY. A transfer in progress gets no response, and a transfer
+  in the first cycle after ``rst_fab_n`` rises is taken normally.
+- With ``test_mode`` at 1 both resets come straight from their pins, so the
+  tester holds them steady while the chains shift.
 
 
 Scan
@@ -198,57 +240,165 @@ Scan
    * - ``test_mode``
      - 1 in scan test, when both resets come straight from their pins
    * - ``scan_in[2:0]``, ``scan_out[2:0]``
-     - chains 0 to 2, on clk_core
+     - chains 0 to 2, shifted by clk_core
    * - ``scan_in[3]``, ``scan_out[3]``
-     - chain 3, on clk_fab
+     - chain 3, shifted by clk_fab
 
-Every flop is on a chain. A chain inverts the data at each flop, because the
-ASAP7 scan flop has an inverting output, so the pattern seen at ``scan_out``
-is the input pattern inverted once per flop. The chain lengths are given with
-the netlist. In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
+Every flop is on a chain, and no chain crosses a clock domain. The chains are
+stitched by location after global placement, each clock branch kept
+together, and the flops of each clock are shared evenly among its chains
+(``flow/scan_stitch.tcl``). The lengths follow the netlist, so the table
+below is written by ``make integration`` from the ``scan_shift`` check of the
+final layout, an Icarus simulation of the routed netlist that shifts 128
+pattern bits through every chain and compares them at ``scan_out``. In
+``meam_tile4`` every chain shifted with no mismatch.
+
+.. include:: integration_scan.inc
+
+A chain inverts the data at each flop, because the ASAP7 scan flop has an
+inverting output, so the pattern at ``scan_out`` is the input pattern or its
+inverse by the parity of the chain, as the table gives.
+
+Shift runs at 100 MHz on both clocks (mode ``shift``, 10 ns). The tester gets
+a quarter of the period on each side of the scan pins (2.5 ns in and out), and
+the longest chain sets the time of one load. In shift mode ``scan_en`` and
+``test_mode`` are both 1, which opens every clock gate and takes the resets
+from their pins. Capture at speed is not a sign-off mode, and no figure for it
+exists.
 
 ``scan_en`` and ``test_mode`` are static pins: the tester changes them only
 with both clocks stopped for at least one shift period (10 ns), between shift
 and capture, and the chip holds them at 0 in function. No sign-off mode times
-a change on them at speed; each mode holds them by case analysis. The block
-bounds their paths to 2.5 ns, a quarter of the shift period, so that their
-buffer trees settle well inside the time the tester leaves.
+a change on them at speed, since each mode holds them by case analysis. The
+block bounds their paths to 2.5 ns, a quarter of the shift period, so that
+their buffer trees settle well inside the time the tester leaves.
 
 
 Power feed
 ----------
 
 The block's supply pins are its M7 straps, which run north to south over the
-full height at about 10.8 um pitch per net. The chip's M8 straps run east to
-west across them, and the vias where they cross are the only feeds of the
-block.
+core height. VDD and VSS alternate 5.4 um apart, so each net has a strap every
+10.8 um. The chip's M8 straps run east to west across them, and the vias where
+they cross are the only feeds of the block. Below M7 the block's own grid has
+M6 and M5 straps at 5.4 um pitch and M1 and M2 rails on every row
+(``flow/pdn.tcl``).
 
-The block assumes M8 straps at 20 um pitch per net, with VDD and VSS alternating every
-10 um. Over the block's height that gives about seven feeds of each net on
-every M7 strap, and no point of a strap lies more than 10 um from a feed. The
-drop then stays in the block's own lower layers, where the block controls it.
-A coarser chip grid moves drop into the block's M7 straps, and the block's IR
-analysis must then be repeated with the chip's pitch. The block's IR analysis
-places its sources at these crossings.
+.. include:: integration_supply.inc
 
-The specification allows 3% static IR drop per rail. The block holds this
-figure from ideal sources at the crossings to every cell pin, and the sign-off
-reports its worst drop on VDD and VSS. The drops of the two levels add, so the
-chip's own drop from its bumps through M9 and M8 to the crossings must be
-budgeted on top of the block's figure, within whatever limit the die sets.
-The SRAM power used in the analysis (3.5 mW per 256x128 macro and 2.0 mW for
-each other macro) is an estimate on abstract models.
+The specification allows 3% static IR drop per rail, 21 mV of the 0.7 V
+supply at TT, for the block and the chip's grid together, since their drops
+add. Sign-off's IR analysis feeds each net over the whole of its M7 pins, so
+every point of every M7 strap is an ideal source. The block's figure thus
+assumes no particular M8 pitch, and it covers the drop from the M7 straps down
+to the cell pins only.
+
+Sign-off took the drop at the power of its own workload simulation at TT,
+53.6 mW in ``meam_tile4``: 16.1 mW of standard cells, 13.0 mW of macros by
+their Liberty view, and the macro allowance of the sign-off limits added to
+each macro (3.5 mW for each 256x128 macro and 2.0 mW for each other one,
+24.5 mW in all). The full load of section Power is higher, 42.2 mW of standard
+cells and 21.8 mW of macros at TT, or 88.5 mW with the allowances. Static drop
+follows the current about linearly, so the second column below scales the
+measured drop to that power by hand. It is not a run, and the spread of the
+current over the block differs between the two workloads.
+
+.. list-table:: Static IR drop of the block, run ``meam_tile4`` (estimates)
+   :header-rows: 1
+
+   * - rail
+     - measured at 53.6 mW
+     - scaled to 88.5 mW
+     - left for the chip at full load
+   * - VDD
+     - 4.73 mV (0.68%)
+     - 7.8 mV (1.12%)
+     - 13.2 mV (1.88%)
+   * - VSS
+     - 4.44 mV (0.63%)
+     - 7.3 mV (1.05%)
+     - 13.7 mV (1.95%)
+
+All of these are estimates, because the macro figures rest on the abstract
+models. The chip's grid may take the rest of the 3%, from its bumps through
+M9, M8 and the vias to the M7 straps, including the drop along each M7 strap
+between two M8 crossings, which the block's analysis does not see. Until the
+final run measures the block's drop at full load, we ask the chip to hold its
+own share to 1.8% (12.6 mV) on each rail.
+
+The drop along the M7 straps depends on the chip's M8 pitch and was not
+measured. As a hand estimate, the 88.5 mW of ``meam_tile4`` at full load
+spread evenly over the 26 straps of a net is about 26 uA per um of strap. An
+M7 strap 0.544 um wide has about 0.74 ohm per um at the kit's 0.401 ohm per
+square, and between two feeds p um apart it drops at most
+26 uA x 0.74 ohm x p^2 / 8. M8 straps of each net every 20 um keep this part
+near 1.0 mV (0.14%), and every 40 um near 3.8 mV (0.55%).
+We ask for M8 straps of each net at 20 um pitch or less across the whole
+block, crossing every M7 strap, and for the chip's IR analysis to include the
+M7 straps.
 
 
-Abutment with the neighbor-list engine
---------------------------------------
+Power
+-----
+
+``make power`` takes the power of the final layout at TT and at SS from the
+two windows that ``make activity`` simulates on its netlist: full load, the
+workload case of the testbench, and idle, with the tables loaded, both streams
+empty and both clocks running (MEAM tile plan, section Idle and full load).
+Each session is the one of the ``idle_power`` check, with the layout's
+parasitics and the functional constraints, and every pin is annotated from the
+activity. The SRAM macros have a typical view only, which serves both corners,
+so their figures are estimates. Standard cells and macros are given apart, per
+tile and for the 32 tiles of the die.
+
+.. include:: integration_power.inc
+
+Idle standard-cell power must stay within 15% of full load at TT (MEAM tile
+plan, section Idle and full load). In ``meam_tile4`` it is 6.7% at TT and
+13.5% at SS, where leakage, which clock gating does not remove, is about nine
+times higher. A tile at full load draws 64.0 mW at TT, 42.2 mW of it in
+standard cells and 21.8 mW in the macros, so 32 tiles draw about 2.05 W. Idle,
+32 tiles draw about 0.13 W at TT and 0.20 W at SS. The totals are estimates,
+because they include the macros.
+
+The macro figures come from the macros' Liberty view at the activity of the
+two windows. Sign-off's IR analysis adds the allowance of the sign-off limits
+on top of them (section Power feed), 24.5 mW per tile and 784 mW for 32
+tiles. The chip's power budget should carry that allowance as well until the
+real memories replace the abstract models, which gives 88.5 mW per tile and
+2.8 W for 32 tiles at full load and TT, an estimate.
+
+
+West edge and abutment
+----------------------
 
 The west edge of the tile touches the east edge of its neighbor-list engine,
-with no channel between them. The stream pins are on M4 at the edge, and the
-neighbor must place its matching pins at the same heights, which the LEF view
-gives. The 3 fF load of the west outputs and the 355 ps budgets assume this
-direct abutment. The neighbor drives both streams under valid/ready rules and
-holds a beat until it moves, as MEAM tile interface, section Ports, states.
+with no channel between them. The 3 fF load of the west outputs and the 355 ps
+budgets assume this direct abutment.
+
+- The stream pins are on M4 at the die edge, each 0.024 um wide and 0.084 um
+  deep. The neighbor places its matching pins at the same heights, which the
+  LEF view gives for each bit.
+- Nothing else of the block's interface is on the west edge. The supply
+  straps run north to south, and the westmost one (VSS) has its centre
+  4.052 um from the die edge.
+- The rows start 2.052 um inside the die edge, so no cell of the tile lies
+  nearer the edge than that. The neighbor may place its cells up to its own
+  edge.
+- The tile's wiring on M1 to M7 may reach its die edge. The chip routes
+  nothing on those layers over the tile, and only M8 and M9 cross the
+  boundary.
+- No macro stands near the west edge. Macros stand flush with a core edge or
+  at least 14 um from it, every macro edge with pins faces a 14 um channel, and
+  the power grid keeps a 2 um halo round each macro (``flow/macros.tcl``,
+  ``flow/pdn.tcl``). The nearest macro to the west edge is the radial table on
+  the south edge, whose west side stood 57.9 um from the die edge in
+  ``meam_tile4``, with its pins facing east.
+- The west strip holds the stream registers, the dispatch and the screening
+  unit (MEAM tile plan, section Floorplan).
+
+The neighbor drives both streams under valid/ready rules and holds a beat until
+it moves, as MEAM tile interface, section Ports, states.
 
 
 Hand-off views

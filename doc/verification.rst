@@ -742,3 +742,31 @@ failed on a grown die: ``tests/cases/checks/floorplan_die_grown.tcl`` writes
 the placed database of ``meam_tile4`` with its die 1 um wider, and the check
 then reports ``FAIL the die is 284.348 x 190.241 um, not the frozen 283.348 x
 190.241 um``.
+
+
+Integration tables
+------------------
+
+``make integration`` and ``make power`` write the tables of MEAM tile
+integration notes from a finished layout, and stop with the missing file's
+name where the layout, sign-off's extracted parasitics, the ``scan_shift``
+log or the activity are absent.
+
+- ``scripts/integration/pins.py`` holds the delay, driver and load of every
+  port in the layout's SDC to the locked limits and the sign-off
+  configuration, and fails on a port outside its limit, a pin off the die edge
+  or a port with neither a clock nor a delay bound. It failed on
+  ``tests/cases/checks/integration_pins.def`` with
+  ``tests/cases/checks/integration_pins_short_budget.sdc``, which gives
+  ``pair_valid`` a maximum input delay of 300 ps: ``FAIL pair_valid input
+  delay on clk_core is 0 to 300, outside the limit 0 to 355``.
+- ``scripts/integration/scan.py`` takes the chain table only from a passing
+  ``scan_shift`` log. It failed on
+  ``tests/cases/checks/integration_scan_mismatch.log``, a log with three
+  mismatches on chain 0.
+- ``scripts/integration/power.py`` runs the session of the ``idle_power``
+  check and fails, as that check does, where under 95% of the pins are
+  annotated or the idle standard-cell power exceeds 15% of full load at TT.
+  On the layout of ``meam_tile4`` with
+  ``tests/cases/checks/activity_clocks_only.saif`` as the idle window it
+  reported ``0.0% of pins annotated at TT in the idle window, under 95%``.

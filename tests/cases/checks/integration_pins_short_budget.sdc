@@ -1,0 +1,8 @@
+create_clock -name clk_core -period 889.0000 [get_ports {clk_core}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {pair_valid}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {pair_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {pair_ready}]
+set_output_delay 355.0000 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {pair_ready}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {pair_valid}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {clk_core}]
+set_load -pin_load 3.0000 [get_ports {pair_ready}]

@@ -121,6 +121,7 @@ and installs the few Debian packages it needs.
 | `make cts`, `make grt`, `make route`, `make finish` | the clock tree with its repair; global routing with electrical, setup and hold repair; detailed routing, fill and the ECO stage on the routed database (`flow/eco.tcl`); the final report and the GDS |
 | `make signoff` | rebuilds to the GDS, then runs `signoff run` in full, the netlist activity and the project's own checks on the routed layout; each leaves its report even when another fails |
 | `make activity` | the netlist simulations whose dumps the idle-power check reads |
+| `make integration`, `make power` | the pin table, clock latency and port-register skew at each corner, and the idle and full-load power at TT and SS, from an existing final layout, for the integration notes |
 
 Build output goes to `build/`. Flow runs use eight threads (`NUM_CORES=8`)
 and global and detailed routing twelve (`ROUTE_CORES=12`), since results
