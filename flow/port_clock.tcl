@@ -10,16 +10,19 @@
 #
 # 1. A register more than port_tolerance off the mean at the slow corner moves to the leaf of its own branch (the same
 #    clock gate) within port_reach of it whose registers arrive closest to the mean.
-# 2. A register still early after that gets a chain of buffers on its clock pin, one buffer at a time while the
+# 2. A register still late after that takes its clock from higher up its own branch (never above its clock gate),
+#    through a BUFx4 beside it: from the net nearest the register whose arrival leaves it no more than
+#    port_tolerance late. Where a caller sets ::port_estimate to a command, that command then estimates the new wires.
+# 3. A register early after that gets a chain of buffers on its clock pin, one buffer at a time while the
 #    register stays more than half a buffer's delay early. Its new nets carry no extracted parasitics until the next
 #    extraction; the buffers stand beside the register, so their wires are short. On the routed layout of meam_tile4
 #    (trial, eight buffers at most) a BUFx2 added 23 to 26 ps at SS, the leaf moves took 114 registers, and 443 of the
 #    473 port registers were more than 15 ps early (mean 685.3 ps, as the budgets' reference).
-# A register that is late after step 1 stays as it is, and is counted.
+# A register that no step brings within port_tolerance is counted.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_tolerance 15.0
-set port_reach [expr {40 * $dbu}]
+set port_reach [expr {20 * $dbu}]
 # The flow's slow corner, or the only corner of a session that loads one.
 set port_corner_names [dict keys [lindex [::clock_arrival::measure [get_name [lindex [all_clocks] 0]]] 2]]
 set port_corner [expr {"slow" in $port_corner_names ? "slow" : [lindex $port_corner_names 0]}]
@@ -27,12 +30,35 @@ set port_chain_limit 8
 
 source [file dirname [info script]]/clock_walk.tcl
 
+# A buffer and its net under names that no instance or net has yet, since the script runs after the tree and again
+# in the ECO.
+proc port_buffer {master prefix} {
+    set block [ord::get_db_block]
+    while {[$block findInst "${prefix}_$::port_buffer_index"] ne "NULL"
+           || [$block findNet "${prefix}_net_$::port_buffer_index"] ne "NULL"} {
+        incr ::port_buffer_index
+    }
+    set buffer [odb::dbInst_create $block $master "${prefix}_$::port_buffer_index"]
+    set net [odb::dbNet_create $block "${prefix}_net_$::port_buffer_index"]
+    $net setSigType CLOCK
+    incr ::port_buffer_index
+    return [list $buffer $net]
+}
+set ::port_buffer_index 0
+
 # Latency of a register clock pin at one corner, in ps; empty where the clock does not reach it.
-proc port_latency {pin clock} {
+# A pin inside the tree takes the rising edge, which its buffers pass as it is.
+proc port_latency {pin clock {edge ""}} {
     # The path tags stand only once timing is brought up to date after a netlist change.
     sta::worst_slack_cmd max
     set vertex [lindex [$pin vertices] 0]
-    set found [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    if {$edge eq ""} {
+        set edge [::clock_arrival::active_edge $vertex]
+    }
+    if {$edge eq ""} {
+        return ""
+    }
+    set found [::clock_arrival::at_vertex $vertex $edge]
     if {![dict exists $found $clock $::port_corner]} {
         return ""
     }
@@ -63,8 +89,7 @@ foreach clock [all_clocks] {
 
 # STEP 1: leaves
 set moved 0
-set early {}
-set late 0
+set late {}
 foreach inst [port_registers {^(pair|trip|force|ahb)_|^scan_out}] {
     set iterm [$inst findITerm CLK]
     set net [$iterm getNet]
@@ -106,15 +131,90 @@ foreach inst [port_registers {^(pair|trip|force|ahb)_|^scan_out}] {
         $iterm connect $best
         incr moved
     }
-    if {$best_latency < $mean - $port_tolerance} {
-        lappend early [list $inst $clock [expr {$mean - $best_latency}]]
-    } elseif {$best_latency > $mean + $port_tolerance} {
+    if {$best_latency > $mean + $port_tolerance} {
+        lappend late [list $inst $clock]
+    }
+}
+puts "Port registers moved to other leaves: $moved; still late: [llength $late]"
+
+# STEP 2: taps higher up the branch for late registers
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set taps 0
+foreach entry $late {
+    lassign $entry inst clock
+    set mean [dict get $means $clock]
+    set iterm [$inst findITerm CLK]
+    set tap ""
+    set net [$iterm getNet]
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        set arrival [port_latency [get_pins "[[$driver getInst] getName]/A"] $clock rise]
+        set net [$input getNet]
+        if {$arrival eq ""} {
+            break
+        }
+        # Only a net whose driver stands within port_reach of the register: a tap on a trunk net far away adds a
+        # long wire, and in a trial on the tree of run meam_tile5 such taps left registers up to 394 ps late.
+        set up_driver [driver_of $net]
+        if {$up_driver eq "NULL"} {
+            break
+        }
+        lassign [center_of [$up_driver getInst]] dx dy
+        lassign [center_of $inst] rx ry
+        if {abs($dx - $rx) + abs($dy - $ry) > $port_reach} {
+            break
+        }
+        # A buffer and its wire take about 20 ps at SS.
+        set tap $net
+        if {$arrival + 20.0 <= $mean + $port_tolerance} {
+            break
+        }
+    }
+    if {$tap eq ""} {
+        continue
+    }
+    lassign [port_buffer $tap_master clkbuf_port_tap] buffer branch
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $branch
+    $iterm connect $branch
+    incr taps
+}
+puts "Port registers given a tap higher up their branch: $taps"
+if {[info exists ::port_estimate] && $::port_estimate ne ""} {
+    {*}$::port_estimate
+}
+
+# Early registers after steps 1 and 2.
+set early {}
+set late 0
+foreach inst [port_registers {^(pair|trip|force|ahb)_|^scan_out}] {
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} {
+        continue
+    }
+    set clock [get_name [lindex $clocks 0]]
+    set mean [dict get $means $clock]
+    set latency [port_latency $pin $clock]
+    if {$latency eq ""} {
+        continue
+    }
+    if {$latency < $mean - $port_tolerance} {
+        lappend early [list $inst $clock [expr {$mean - $latency}]]
+    } elseif {$latency > $mean + $port_tolerance} {
         incr late
     }
 }
-puts "Port registers moved to other leaves: $moved; still early: [llength $early]; still late: $late"
+puts "Port registers still early: [llength $early]; still late: $late"
 
-# STEP 2: delay on the clock pins of early registers
+# STEP 3: delay on the clock pins of early registers
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set port_buffers 0
 set short 0
@@ -127,11 +227,9 @@ foreach entry $early {
     while {$added < $port_chain_limit} {
         set before [port_latency $pin $clock]
         set net [$iterm getNet]
-        set buffer [odb::dbInst_create $block $port_buffer_master "clkbuf_port_$port_buffers"]
-        set branch [odb::dbNet_create $block "clknet_port_$port_buffers"]
+        lassign [port_buffer $port_buffer_master clkbuf_port_delay] buffer branch
         incr port_buffers
         incr added
-        $branch setSigType CLOCK
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
         $iterm disconnect

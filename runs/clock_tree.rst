@@ -297,3 +297,39 @@ global-routing cell with an overflow of 1 (capacity 25, usage 26), at 143.1,
 global-route arrival against the estimate (a 5th-to-95th band of 136 ps) is
 still far from the few ps that hold repair after the tree can trust; the
 remaining late pins are not yet diagnosed.
+
+Clock-pin slew after the tree (run meam_tile5 and trial cts6)
+-------------------------------------------------------------
+
+After the tree of ``meam_tile5`` (commit 8c12bc9) 121 register clock pins had
+more than 60 ps of slew at SS in the placement estimate (91 at TT), worst
+216.5 ps at ``u_commit.g_word[18].word_valid``. Listing the nets of those pins
+with their driver, load and extent (a script in the run folder, not kept)
+gave two causes:
+
+.. code-block:: text
+
+    clknet_4_11_0_clk_commit_regs  over 11  worst 216.5  fanout 12  bbox 71.5 x 81.4  BUFx12
+      u_commit.g_bank[1] and [2] clk (fakeram_256x128), 25.00 fF each; 9 flops 70 um from the buffer
+    clknet_leaf_20_clk_force_regs  over  7  worst 108.7  fanout  9  bbox 14.6 x 39.6  BUFx8
+      u_bank.g_macro[1] rclk and wclk (fakeregfile_128x64), 25.00 fF each; 6 flops
+    clknet_3_2_0__087390_          over 18  worst  78.1  fanout 19  bbox 35.7 x 26.7  BUFx12
+      19 flops of g_lane[0].u_lane.u_front 35 to 57 um from a level-3 buffer
+
+- The SRAM views give every clock pin 25 fF. The script that hangs the macro
+  clock pins on the register tree after it is built put one or two of them
+  straight on a leaf, which then carried 50 to 55 fF of pins instead of 5.
+- The tree builder hangs some registers of sparse regions on a net of its
+  upper levels, whose buffer stands where the tree branches, up to 70 um
+  away.
+
+Fix (commit 1d26625): each macro clock pin gets a BUFx8 of its own beside it,
+and registers more than 30 um from their tree buffer get a BUFx4 or BUFx8 at
+the centre of each group of them within 15 um (``buffer_far_sinks`` in
+``flow/clock_walk.tcl``). Applied to the tree of ``meam_tile5`` in a scratch
+session, that gave 71 buffers and no register clock pin over 60 ps at SS
+(worst 53.9 ps). Trial ``cts6`` runs the tree stage with the change on the
+placement of ``meam_tile5``: 71 buffers, 14 macro buffers, and after the tree
+no clock pin over 60 ps at either flow corner (worst 53.9 ps at SS, 38.5 ps at
+FF, ``u_dispatch.prep_nbr[2]``). The routed figure at TT, which sign-off
+judges, waits for a routed run.
