@@ -15,8 +15,8 @@ FLOW_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=fl
 	NUM_CORES=$(1) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*'
 FLOW = $(call FLOW_AT,$(NUM_CORES))
 
-.PHONY: all test unit synth floorplan place cts grt route finish early check-floorplan activity integration power ci \
-	signoff clean
+.PHONY: all test unit synth floorplan place cts grt route finish early check-floorplan activity integration power views \
+	ci signoff clean
 all: signoff
 
 # INPUT DIGESTS
@@ -128,7 +128,7 @@ activity: $(ACTIVITY_DB)
 # integration notes. These targets build nothing: they read a finished layout, sign-off's extracted parasitics, the
 # scan_shift log and the activity, and stop where one is missing. RUN names the run in the generated files.
 RUN ?= $(notdir $(WORK))
-SIGNOFF_PARASITICS ?= build/signoff/meam_tile/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/parasitics
 CHECK_LOGS ?= build/checks
 INTEGRATION_OUT = $(WORK)/integration
 
@@ -154,6 +154,32 @@ power:
 	python3 scripts/integration/power.py --db $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
 		--netlist $(RESULTS)/6_final.v --workload $(ACTIVITY_OUT)/workload.saif --idle $(ACTIVITY_OUT)/idle.saif \
 		--run $(RUN) --report $(INTEGRATION_OUT)/power.rpt --include doc/integration_power.inc
+
+# HAND-OFF VIEWS
+# GDS, LEF, a timing model at each corner, the netlists, SPEF and the SDC of each mode, from the final database.
+# The models and their check read sign-off's extraction of each corner, so sign-off runs first. Each OpenROAD
+# session holds about 3 GB, and the check runs two at a time.
+VIEWS = $(WORK)/views
+VIEWS_CORNERS = SS TT FF
+VIEWS_PARASITICS = build/signoff/parasitics
+VIEWS_CORES = 4
+VIEWS_FLOW = $(call FLOW_AT,$(VIEWS_CORES)) run VIEWS_DIR=$(VIEWS)
+views: $(RESULTS)/6_final.odb
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/check
+	python3 scripts/views/flatten_sdc.py constraints/func.sdc $(VIEWS)/meam_tile_func.sdc --title "meam_tile, functional mode"
+	python3 scripts/views/flatten_sdc.py constraints/shift.sdc $(VIEWS)/meam_tile_shift.sdc --title "meam_tile, scan shift mode"
+	python3 scripts/views/flatten_sdc.py constraints/func.sdc $(VIEWS)/meam_tile_liberty.sdc --no-clock-driver \
+		--title "meam_tile, functional mode for write_timing_model"
+	$(VIEWS_FLOW) RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views
+	for corner in $(VIEWS_CORNERS); do \
+		$(VIEWS_FLOW) RUN_SCRIPT=flow/views_liberty.tcl RUN_LOG_NAME_STEM=views_$$corner VIEWS_CORNER=$$corner \
+			VIEWS_SPEF=$(VIEWS_PARASITICS)/$$corner.spef VIEWS_SDC=$(VIEWS)/meam_tile_liberty.sdc || exit 1; \
+	done
+	python3 scripts/views/package.py --results $(RESULTS) --parasitics $(VIEWS_PARASITICS) --views $(VIEWS) $(VIEWS_CORNERS)
+	python3 scripts/checks/lef_view.py $(VIEWS)
+	python3 scripts/checks/liberty_views.py --views $(VIEWS) --db $(RESULTS)/6_final.odb --sdc $(VIEWS)/meam_tile_liberty.sdc \
+		$(foreach corner,$(VIEWS_CORNERS),--corner $(corner)=$(VIEWS_PARASITICS)/$(corner).spef) --report $(VIEWS)/check/liberty_views.txt
 
 # TESTS
 unit:
@@ -184,6 +210,9 @@ signoff: $(RESULTS)/6_final.gds
 	FLOW_RESULTS=$(RESULTS) python3 scripts/checks/run.py $(ROUTED_CHECKS) || failed="$$failed checks"; \
 	$(FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		CHECKED_DATABASE=$(RESULTS)/3_place.odb CHECKED_STAGE=detailed || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory integration || failed="$$failed integration"; \
+	$(MAKE) --no-print-directory power || failed="$$failed power"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed (reports in build/signoff and build/checks)"; exit 1; fi
 
 clean:

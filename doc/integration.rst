@@ -401,38 +401,168 @@ The neighbor drives both streams under valid/ready rules and holds a beat until
 it moves, as MEAM tile interface, section Ports, states.
 
 
-Hand-off views
---------------
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into ``views/``
+in the build folder, from the final database after the ECO stage and from
+sign-off's extraction of each corner. Nothing in that folder is committed.
+The target runs at the end of ``make signoff``, and it can run alone once
+sign-off has extracted the layout (``VIEWS_PARASITICS`` names the folder of
+the extraction). A ``README.txt`` in the folder carries the notes below for
+the reader of the views.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
-     - estimate
+     - files
+     - made from
+     - made by
    * - GDS
-     - routed layout of the block
-     - The ten SRAM macros are abstract references with no layout inside, to
-       be replaced by the chip's memories.
+     - ``meam_tile.gds``
+     - the flow's final GDS, linked
+     - the flow's GDS merge
    * - LEF
-     - outline, pins, M7 supply pins, obstructions on M1 to M7
-     -
+     - ``meam_tile.lef``
+     - final database
+     - ``write_abstract_lef -bloat_occupied_layers``
    * - Liberty
-     - timing model of the block at SS, FF and TT, from the routed design
-     - Arcs that pass a macro rest on the macros' typical-only Liberty with a
-       10% derate.
+     - ``meam_tile_SS.lib``, ``meam_tile_TT.lib``, ``meam_tile_FF.lib``
+     - final database, the corner's cells and SPEF, ``meam_tile_liberty.sdc``
+     - ``write_timing_model``, one OpenROAD session a corner
    * - netlist
-     - final Verilog netlist, scan stitched
-     -
+     - ``meam_tile.v``, ``meam_tile_pg.v``
+     - final database
+     - ``write_verilog`` without fill, tap and decap cells, the second with
+       the supply connections
    * - SPEF
-     - extracted parasitics at each corner
-     -
+     - ``meam_tile.spef``
+     - sign-off's extraction
+     - copied once, since every corner has the same extraction
    * - SDC
-     - constraints for the func and shift modes
-     -
-   * - power and IR figures
-     - idle and full-load power, static IR drop per rail
-     - Every figure that includes the macros rests on their abstract models.
+     - ``meam_tile_func.sdc``, ``meam_tile_shift.sdc``
+     - the constraints of each mode
+     - ``scripts/views/flatten_sdc.py``
+
+The ten SRAM macros are empty cells in the GDS (four ``fakeregfile_128x64``,
+three ``fakeram_256x128`` and one each of ``fakeram7_64x256``,
+``fakeram7_128x64`` and ``fakeram_256x64``). The kit ships no layout for
+them, and the flow lets them go empty (``GDS_ALLOW_EMPTY``). The chip's
+memories replace them.
+
+The LEF has the outline, every signal pin on the edge and layer where pin
+placement put it (M4 on the west and east, M5 on the north and south), VDD
+and VSS as the M7 straps, and one obstruction over the whole outline on M1 to
+M7. It also blocks the threshold-voltage implant layers, which the chip's
+router does not read.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own. With several corners loaded,
+the fast model gets the slow corner's clock-to-output, which would hide hold
+misses at the chip. The models come from ``meam_tile_liberty.sdc``, the
+functional constraints without the driving cell on ``clk_core`` and
+``clk_fab``, because ``write_timing_model`` adds the clock driver's delay to
+every arc and the chip drives these pins from its own tree.
+
+A model holds the setup and hold of every input against its clock pin, the
+clock-to-output of every output as a table over the load on the net, and the
+least and greatest insertion delay of each clock. An output pin's capacitance
+is the block's own wiring to the pin, which the chip's timer adds to the load
+of the net.
+
+- ``write_timing_model`` leaves out the SDC's derates and clock uncertainty.
+  The chip adds its own uncertainty and derates the clock-to-output arcs as
+  it derates any cell delay, but the setup and hold arcs carry no OCV of the
+  paths inside the block. The chip must leave that share at the tile's pins.
+  The Liberty check prints it for each interface (column OCV).
+- ``rst_core_n`` has setup arcs in the model, but the block bounds its paths
+  by a ``set_max_delay`` that ignores clock latency, and the chip gives it no
+  timing (section Port timing).
+- Scan shift has no model. Its budgets stand in ``meam_tile_shift.sdc``. The
+  functional model's clock-to-output of ``scan_out`` is up to 15 ps under
+  the block's own figure, because the table leaves out the resistance of the
+  long wire to each pin. Those pins are timed in shift mode only.
+- Every arc through an SRAM macro rests on the macros' typical-only abstract
+  views and is an estimate.
+
+SPEF and SDC
+~~~~~~~~~~~~
+
+The kit has one set of extraction rules, with no minimum or maximum RC
+corner. Sign-off extracts the layout once for each of SS, TT and FF, and on
+``meam_tile4`` the three files were the same apart from their date line, and
+the same as the flow's own final SPEF. The views keep that extraction once,
+for every corner. ``scripts/views/package.py`` compares the files and keeps one
+a corner if they ever differ.
+
+``flatten_sdc.py`` copies the files that a mode sources into one file, puts
+the values in place of the variables and keeps every comment, so each
+exception keeps its reason. It stops on a line that it does not know. The
+port delays are written against the clock (``-clock clk_core``), the form
+the constraints take before the clock tree is built. Sign-off measures them
+from the mean clock arrival at the registers with a reference pin on the
+routed layout, which means nothing outside the block.
+
+Checks
+~~~~~~
+
+- ``scripts/checks/lef_view.py`` holds the LEF to the database. Every signal
+  port must be a pin of the LEF with the same layer, edge and rectangle, VDD
+  and VSS must lie on M7 only, and the obstructions must cover M1 to M7 and
+  nothing above.
+- ``scripts/checks/liberty_views.py`` holds each model to the block's own
+  timing at its corner (MEAM tile verification, section Liberty views
+  check).
+
+Trial on ``meam_tile4``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``make views`` on the routed database of run ``meam_tile4`` and its
+sign-off extraction. That run predates the current RTL, so the figures below
+are trial figures only. The run record is Hand-off views trial on
+``meam_tile4``.
+
+.. list-table:: Trial figures, run ``meam_tile4``
+   :header-rows: 1
+
+   * - corner
+     - clk_core insertion (ps)
+     - clk_fab insertion (ps)
+     - arcs held to the block
+     - worst difference, setup and hold (ps)
+     - worst difference, clock to output (ps)
+     - OCV left out, setup and hold (ps)
+   * - SS
+     - 519 to 940
+     - 162 to 191
+     - 1,174
+     - 0.001
+     - 2.8 (``force_valid``)
+     - 56 and 48
+   * - TT
+     - 387 to 764
+     - 130 to 151
+     - 1,174
+     - 0.001
+     - 2.5 (``force_valid``)
+     - 43 and 35
+   * - FF
+     - 314 to 678
+     - 112 to 128
+     - 1,174
+     - 0.001
+     - 2.3 (``force_valid``)
+     - 36 and 27
+
+The insertion delays are the models' rising-edge figures. The spread of
+``clk_core`` is that of the clock tree of ``meam_tile4``, whose clock-pin slew
+and port-register skew are still open. The LEF check found all 494 signal
+ports with their layer, edge and rectangle, and 26 straps each of VDD and VSS.
 
 Until the sign-off passes at the frozen outline, the views come from the best
 routed database, and the hand-off states that the block is not signed off.
+The idle and full-load power and the IR drop figures come from the checks of
+``make signoff`` (section Power feed).

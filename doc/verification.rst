@@ -770,3 +770,93 @@ log or the activity are absent.
   On the layout of ``meam_tile4`` with
   ``tests/cases/checks/activity_clocks_only.saif`` as the idle window it
   reported ``0.0% of pins annotated at TT in the idle window, under 95%``.
+
+
+LEF view check
+--------------
+
+``scripts/checks/lef_view.py`` holds the LEF abstract of ``make views`` to the
+routed database, whose pin shapes the views session writes to
+``check/pins.tsv``. Every signal port must be a pin of the LEF with the same
+layer, edge and rectangle, VDD and VSS must have the same number of shapes, on
+M7 only, and the obstructions must cover M1 to M7 and nothing above. It
+failed on a bad LEF. ``tests/cases/checks/lef_view_pin_layer.sed`` moves the
+pin of ``pair_valid`` to M5, and the check, given the edited copy with
+``--lef``, reports:
+
+.. code-block:: text
+
+   FAIL pair_valid: LEF [('M5', 'west', (0.0, 64.512, 0.084, 64.536))], database [('M4', 'west', (0.0, 64.512, 0.084, 64.536))]
+   lef_view: 1 failures
+
+
+Liberty views check
+-------------------
+
+``scripts/checks/liberty_views.py`` holds each timing model of ``make views``
+to the block's own timing at its corner, and ``make views`` runs it last. For
+each corner it opens one OpenROAD session on the routed database, with the
+flow's cell libraries of that corner, the macros' views, sign-off's SPEF of
+that corner and ``meam_tile_liberty.sdc``, from which the model was written.
+The session reads the worst setup and hold slack at every port and turns it
+into the model's terms, all from the clock edge at the clock pin:
+
+- setup is the period less the input delay less the setup slack,
+- hold is the input delay less the hold slack,
+- clock to output is the period less the output delay less the setup slack.
+
+``write_timing_model`` writes its arcs without the SDC's derates and clock
+uncertainty, so the session measures three times (as constrained, without
+the uncertainty, then without the derates too) and the last figures are
+compared. The difference between the second and the last is the OCV that the
+model leaves out, which the check prints for each interface. A
+clock-to-output table is read at the SDC's load plus the output pin's own
+capacitance, as the chip's timer reads it.
+
+Every setup, hold and clock-to-output arc of the model must agree with the
+block within the tolerance, every port that the block times must have its
+arcs in the model, and a session that fails, a file or line that the check
+cannot read, or a corner with no arc compared fails the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - arcs
+     - tolerance
+     - reason
+   * - setup and hold
+     - 1 ps
+     - The same timer computes both from the same netlist, parasitics and
+       constraints, and the model's scalars differ from the block's figures
+       by rounding only (0.001 ps on ``meam_tile4``).
+   * - clock to output
+     - 3 ps
+     - The table takes the output net's wiring as a load at the pin and leaves
+       out its resistance. For outputs that leave a buffer near the pin this
+       was worth 2.8 ps at most (``force_valid`` at SS, 49 um from its buffer
+       to the pin).
+
+Three kinds of port are printed and not held to the tolerance: ports that no
+cell reads or drives (109 on ``meam_tile4``, the unread beat bits and
+``ahb_htrans[0]``), which must have no arcs, ``rst_core_n``, whose paths the
+block bounds by a ``set_max_delay`` that ignores clock latency, and
+``scan_out``, which is timed in shift mode only and whose long wires put the
+model up to 15 ps under the block.
+
+The check failed on a bad model. ``tests/cases/checks/liberty_views_setup_edited.sed``
+sets the setup arc of ``pair_valid`` (data rising) to 100 ps. Applied to the
+SS model of a views folder, and with ``--measured`` so that the check reuses
+that folder's measurements instead of opening a session:
+
+.. code-block:: text
+
+   sed -f tests/cases/checks/liberty_views_setup_edited.sed VIEWS/meam_tile_SS.lib > /tmp/edited.lib
+   python3 scripts/checks/liberty_views.py --views VIEWS --corner SS --liberty SS=/tmp/edited.lib --measured
+
+   pair stream     setup              +187.577 pair_valid       rise    100.000   -87.577  +55.9
+   FAIL SS: pair_valid setup rise: model 100.000 ps, block -87.577 ps (+187.577)
+   liberty_views: 1 failures over corners SS, tolerance 1.0 ps on setup and hold and 3.0 ps on clock to output
+
+It exits 1 and flags that arc alone. A model cut off in the middle fails with
+``unparsed text``, and a missing model or measurement fails as well.

@@ -1,0 +1,100 @@
+Hand-off views trial on meam_tile4
+==================================
+
+We ran the new ``make views`` target on the routed database of run
+``meam_tile4`` (RTL b16cde2, flow of commit 12b2158) and on sign-off's
+extraction of it. That database predates the current RTL, so every figure
+here is a trial figure. The build folder linked the run's results and no
+stage was rebuilt:
+
+.. code-block:: text
+
+   make views WORK=build/trial -o build/trial/results/asap7/meam_tile/base/6_final.gds \
+       VIEWS_PARASITICS=<sign-off folder of meam_tile4>/parasitics
+
+The machine was shared with two other flow runs, so the times of the last
+whole run, 8 min 28 s in all, are upper bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - SDC of both modes and the Liberty variant
+     - under 1 s
+   * - LEF, both netlists and the pin table (one session)
+     - 20 s
+   * - Liberty at SS, TT and FF (one session each)
+     - 85 s, 77 s, 83 s
+   * - GDS link, SPEF comparison and copy, README
+     - 9 s
+   * - LEF check
+     - under 1 s
+   * - Liberty check (three sessions, two at a time)
+     - 3 min 53 s
+
+The first whole run stopped in the Liberty check with 1,343 failures. The
+unread beat bits have no path, but the timer gives their ports a slack, and
+``rst_core_n`` has no input delay. The check now leaves out ports that no
+cell reads or drives, and prints ``rst_core_n`` and ``scan_out`` without
+holding them to the tolerance. The next whole run passed (lines from the
+check's report):
+
+.. code-block:: text
+
+   == SS: 1174 arcs of meam_tile_SS.lib compared
+   interface       arc              worst diff port             edge      model     block    OCV
+   force stream    clock_to_output      -2.763 force_valid      rise    837.985   840.748  +42.0
+   force stream    setup                +0.000 force_ready      fall    -78.113   -78.113  +55.5
+   pair stream     hold                 +0.001 pair_data[94]    rise    386.818   386.817  +48.2
+   pair stream     setup                +0.001 pair_data[51]    rise   -353.899  -353.900  +55.9
+   not compared: rst_core_n setup rise: model -409.3 ps; the block bounds the port by set_max_delay
+   not compared: scan_out[1] clock_to_output fall: model 833.5 ps, block 846.8 ps (-13.3), shift mode only
+   == FF: 1174 arcs of meam_tile_FF.lib compared
+   force stream    clock_to_output      -2.319 force_valid      rise    499.420   501.739  +25.1
+   force stream    hold                 +0.000 force_ready      rise    343.701   343.701  +25.3
+   liberty_views: 0 failures over corners SS, TT, FF, tolerance 1.0 ps on setup and hold and 3.0 ps on clock to output
+
+   lef_view: 494 signal ports, outline 283.348 x 190.241 um, pins by layer and edge: M4 east 130, M4 west 260, M5 north 90, M5 south 14
+   lef_view: VDD 26 and VSS 26 shapes, obstructions on LVTN, LVTP, M1, M2, M3, M4, M5, M6, M7, RVTN, RVTP, SLVTN, SLVTP
+   lef_view: 0 failures
+
+With the setup arc of ``pair_valid`` edited
+(``tests/cases/checks/liberty_views_setup_edited.sed``), the check failed on
+that arc alone:
+
+.. code-block:: text
+
+   FAIL SS: pair_valid setup rise: model 100.000 ps, block -87.577 ps (+187.577)
+   liberty_views: 1 failures over corners SS, tolerance 1.0 ps on setup and hold and 3.0 ps on clock to output
+
+With the pin of ``pair_valid`` moved to M5 in a copy of the LEF
+(``tests/cases/checks/lef_view_pin_layer.sed``), the LEF check failed on that
+pin alone (``FAIL pair_valid: LEF [('M5', 'west', ...)], database [('M4',
+'west', ...)]``).
+
+What the trial decided:
+
+- ``write_timing_model`` leaves out the derates and the clock uncertainty.
+  With the SDC as written, the block's setup at ``pair_valid`` is -18.3 ps at
+  SS against the model's -87.6. Without uncertainty and derates the two agree
+  to 0.001 ps on every setup and hold arc, so the check compares those figures
+  and prints the OCV share that the chip must allow for (up to 56 ps of setup
+  and 48 ps of hold at SS).
+- The models are written from the flattened SDC, whose port delays have no
+  reference pin. With the mode SDC as sign-off reads it (reference pins after
+  the tree), setup and hold came out the same, but the clock-to-output tables
+  of ``pair_ready`` and ``trip_ready`` moved by 7 to 9 ps.
+- The three SPEF files of sign-off are one extraction (the same apart from
+  the date line, and the same as the flow's final SPEF), so the views keep
+  one file for every corner.
+- The first version of the check measured every port by path queries. On the
+  shared machine it had done a fifth of its first pass after 5 minutes, and
+  it was stopped. It now reads each port's worst slack, which takes seconds after the timing update, and the figures equal
+  those of the path queries on the ports compared both ways (``pair_valid``,
+  ``ahb_haddr[0]``, ``force_ready`` and ``force_valid``).
+
+Not checked: the clock insertion arcs of the models (519 to 940 ps on
+``clk_core`` at SS), the models' transition tables, and the GDS beyond the
+link to the flow's own file. The ``make signoff`` recipe now ends with
+``make views``; that recipe has not been run with it.

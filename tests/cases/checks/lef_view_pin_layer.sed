@@ -1,0 +1,1 @@
+/^  PIN pair_valid$/,/^  END pair_valid$/s/LAYER M4 ;/LAYER M5 ;/
