@@ -552,7 +552,11 @@ Faults
        clock: ``tests/unit/synthesize dispatch`` gave 10,327 cells and
        -6,319 ps (``q_used[0]`` to ``pair_ready``), unplaced, and 9,354 cells
        and -1,675 ps (``phase[0]`` to ``pair_ready``) once the displacements
-       were kept apart from the control terms. Its pipelining is open.
+       were kept apart from the control terms. With the commit terms formed
+       from the registers for each outcome of the cycle, and each term of
+       the commit arithmetic compared on its own, it gives 9,342 cells and
+       -144 ps, the acceptance unchanged. The margin of 150 ps for the
+       layout is open.
      - ``tests/unit/synthesize dispatch`` before the RTL is frozen again;
        latency test; schedule model (stops when a pair misses its limit)
    * - DR-38

@@ -401,9 +401,12 @@ lane stage balance:
      - 13 ps (front end, ``u_monomial`` rounding); back end 148 ps
        (density rounding) and more
    * - ``lane_dispatch``
-     - 10,327 (5,405 before the change); 9,354 with the payload rework
+     - 10,327 (5,405 before the change); 9,354 with the payload rework;
+       9,342 with the commit terms from the registers
      - -6,319 ps (``q_used[0]`` to ``pair_ready``); -1,675 ps with the
-       payload rework (``phase[0]`` to ``pair_ready``)
+       payload rework (``phase[0]`` to ``pair_ready``); -144 ps with the
+       commit terms from the registers (the start to a clock gate of the
+       start-order list), -81 ps at ``pair_ready``
    * - ``meam_tile``
      - 157,333, chip area 29,926 um2 with the macros
      - not timed here
@@ -416,9 +419,11 @@ screening, pending pair, entries, start, then the commit terms) form one long
 chain, doubled for the late last triplet. The nets of up to 444 loads came
 from the displacement selects and the last-triplet compare, and the payload
 rework (run record Lane dispatch timing) took them out without changing the
-acceptance. The chain itself still misses by 1,675 ps. Its pipelining is open
-(the commit terms can be formed from the entries' state a cycle ahead, since
-a commit frees no entry within the start rule's 12 cycles).
+acceptance. A second rework forms the commit terms from the registers for
+each outcome of the cycle and compares each term of the commit arithmetic on
+its own, again without changing the acceptance. The dispatch then misses by
+144 ps, and about 270 endpoints stay below the 150 ps that placement and
+wires need (open).
 
 
 Floorplan

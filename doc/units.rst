@@ -405,6 +405,19 @@ into clock gates. The dispatch serves L = 1 (section Atom changes above).
 mapping and reports its slack by path group and the nets of more than 64
 loads.
 
+The commit terms of the next cycle are formed from registers only, once for
+each outcome of the present cycle (with and without a last triplet taken,
+with and without a live pair beat taken), and the ready registers take a sum
+over the outcomes. Each term of ``max(s + R, c + 14, X_prev + B)`` is
+compared with the limit on its own, with R, B and the limit as constants of
+each pass. The terms read copies of the control flags, of the entries' state
+and of the take. Two facts of the tile are used here. The pass is taken from
+a register of ``phase`` a cycle late, which holds because the dispatch state
+is cleared outside a pass and a pass always follows a phase without one, so
+nothing is committed or taken in the first cycle of a pass. The next cycle's
+frame is taken from registers loaded with ``frame + 2`` (1 in reset), which
+holds because ``frame`` runs freely from 0 after a core reset.
+
 density_commit
 ~~~~~~~~~~~~~~
 

@@ -159,9 +159,6 @@ module lane_dispatch #(
   logic beat_acts;
   logic pair_take;
   logic beat_known;
-  logic take_live;
-  logic take_none;
-  logic take_pair;
   logic take_command;
   logic take_discard;
   logic command_busy;
@@ -169,9 +166,25 @@ module lane_dispatch #(
   assign beat_acts = beat_command & ((beat_op == 4'd1) | ((beat_op == 4'd2) & in_density) | ((beat_op == 4'd3) & in_force));
   assign pair_take = pair_valid & pair_ready;
   assign beat_known = pair_valid & ~pair_ready;
-  assign take_live = pair_take & seen_live;
-  assign take_none = take_live & seen_none;
-  assign take_pair = take_live & ~seen_none;
+
+  // TAKE COPIES
+  // A live beat taken now loads about 200 inputs, so each group of them
+  // forms the take from its own copy of pair_ready.
+  localparam int TAKE_COPIES = 5;
+  localparam int TAKE_QUEUE  = 0;         // queue and screen load
+  localparam int TAKE_PEND   = 1;         // pending pair and back end
+  localparam int TAKE_START  = 2;         // lane start and start-order list
+  localparam int TAKE_TERMS  = 3;         // commit terms
+  localparam int TAKE_LINE   = 4;         // factor line, lane and counters
+
+  logic [TAKE_COPIES-1:0] pair_ready_copy;
+  logic [TAKE_COPIES-1:0] live_copy;
+  logic [TAKE_COPIES-1:0] none_copy;
+  logic [TAKE_COPIES-1:0] pair_copy;
+
+  assign live_copy = {TAKE_COPIES{pair_valid & seen_live}} & pair_ready_copy;
+  assign none_copy = live_copy & {TAKE_COPIES{seen_none}};
+  assign pair_copy = live_copy & {TAKE_COPIES{~seen_none}};
   assign take_command = pair_take & beat_acts;
   assign take_discard = pair_take & ~beat_live & ~beat_acts;
   assign command_busy = take_command | cmd_fire;
@@ -195,8 +208,12 @@ module lane_dispatch #(
   logic         fetch_start;
   logic         fetch_target;
   logic [6:0]   fetch_home;
+  logic         queue_want;             // a pair not started needs a fetch
+  logic [6:0]   queue_home;
+  logic         port_want;              // the beat at the port does
+  logic [6:0]   guess_home;
 
-  // Buffers as they will be in the next cycle, for the start and commit terms.
+  // Buffers as they will be in the next cycle, for the buffer select of a start.
   logic [1:0]   have_next;
   logic [6:0]   atom_next [2];
 
@@ -258,17 +275,31 @@ module lane_dispatch #(
   end
 
   // LANE TIMING
-  // The back end's first cycle X for a pair comes at the earliest
-  // ready_offset cycles after its start and FACTOR_DELAY cycles after its
-  // commit, and every cycles after the previous pair's. A pair may be
-  // committed in cycle t only if its X is at most t + limit.
-  logic [4:0] ready_offset;
-  logic [4:0] limit;
-  logic [4:0] every;
+  // The back end's first cycle X for a pair comes at the earliest R cycles
+  // after its start (14 in the density pass, 17 in the force pass) and
+  // FACTOR_DELAY cycles after its commit, and B cycles after the previous
+  // pair's (3 and 2). A pair may be committed in cycle t only if its X is at
+  // most t + 20 (density) or t + 22 (force). The sums and compares below are
+  // formed with the figures of both passes as constants, and the pass
+  // selects.
+  //
+  // The pass comes from registers of the phase, a cycle late, one for the
+  // next-state sums and one for the commit terms. The dispatch state is
+  // cleared outside a pass and a pass always follows a phase without one, so
+  // nothing is committed or taken in the first cycle of a pass and no term
+  // of that cycle depends on the pass.
+  logic timing_force;
+  logic rule_force;
 
-  assign ready_offset = in_force ? 5'd17 : 5'd14;
-  assign limit = in_force ? 5'd22 : 5'd20;
-  assign every = in_force ? 5'd2 : 5'd3;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    timing_force <= in_force;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rule_force <= in_force;
+  end
 
   localparam logic [4:0] FACTOR_DELAY = 5'd14;
 
@@ -297,6 +328,22 @@ module lane_dispatch #(
   logic [6:0]       pend_home [L];
   logic [4:0]       pend_free [L];        // its X + EVERY, counted down
 
+  // Copies of the flags above for the start and commit terms, which would
+  // otherwise share them with the next-state and payload logic.
+  logic [QUEUE_DEPTH-1:0] rule_used;
+  logic [QUEUE_DEPTH-1:0] rule_started;
+  logic                   rule_screen_valid;
+  logic                   rule_screen_started;
+  logic [L-1:0]           rule_pend_valid;
+  logic                   rule_cand_go;
+  logic                   timing_started;       // screen_started for the back-end sums
+  logic [4*L-1:0]         rule_entry_busy;          // bit 4n + e for entry e of lane n
+  logic [4*L-1:0]         rule_entry_commit;
+  logic [20*L-1:0]        rule_entry_free;          // bits 5(4n + e) up
+  logic [5*L-1:0]         rule_back_free;
+  logic [5*L-1:0]         rule_pend_free;
+  logic [6:0]             rule_cand_home;
+
   // Per lane: the entries, the back end's next free cycle and the last start.
   logic [3:0]       entry_busy   [L];     // started and not known to be through the back end
   logic [3:0]       entry_commit [L];
@@ -312,25 +359,52 @@ module lane_dispatch #(
   logic             trip_seen_early;
   logic [L-1:0]     start_next;
   logic [1:0]       alloc [L];
-  int               source [L];
+  logic [L-1:0]     start_pend;            // the pair that starts is the pending pair
   logic [6:0]       source_home_picked [L];
 
-  assign lane_after = (lane_next == 2'(L - 1)) ? 2'd0 : lane_next + 2'd1;
+  // With one lane every lane register holds 0, and its D input is tied to
+  // 0 so that synthesis drops it instead of decoding it everywhere.
+  localparam bit ONE_LANE = L == 1;
+
+  assign lane_after = (ONE_LANE || (lane_next == 2'(L - 1))) ? 2'd0 : lane_next + 2'd1;
 
   // NEXT STATE
   // Everything below is formed for a cycle without (index 0) and with
   // (index 1) a last triplet taken, and the late tag compare only selects
   // between them.
+  //
+  // The frame counter runs freely from 0 after a core reset, so the next
+  // cycle's frame is kept in registers: one for the next-state logic, one
+  // for the commit terms and one for their start and the beat's rows.
   logic [1:0]  frame_next;
-  logic [2:0]  slot_in [L];               // cycles from the next cycle to the lane's slot after it
+  logic [1:0]  rule_frame;
+  logic [1:0]  start_frame;
+  logic [2:0]  start_slot_in [L];
   logic [1:0]  slot_at [L];               // cycles from the next cycle to the lane's slot at or after it
+  logic [2:0]  rule_slot_in [L];          // cycles from the next cycle to the lane's slot after it
+  logic [1:0]  rule_slot_at [L];
 
-  assign frame_next = frame + 2'd1;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    frame_next <= rst ? 2'd1 : frame + 2'd2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rule_frame <= rst ? 2'd1 : frame + 2'd2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    start_frame <= rst ? 2'd1 : frame + 2'd2;
+  end
 
   always_comb begin
     for (int n = 0; n < L; n++) begin
-      slot_in[n] = {1'b0, 2'(n[1:0] - frame_next - 2'd1)} + 3'd1;
       slot_at[n] = 2'(n[1:0] - frame_next);
+      rule_slot_in[n] = {1'b0, 2'(n[1:0] - rule_frame - 2'd1)} + 3'd1;
+      rule_slot_at[n] = 2'(n[1:0] - rule_frame);
+      start_slot_in[n] = {1'b0, 2'(n[1:0] - start_frame - 2'd1)} + 3'd1;
     end
   end
 
@@ -341,9 +415,12 @@ module lane_dispatch #(
   logic       cand_go;
 
   assign cand_from_beat = ~q_used[0];
-  assign cand_valid = q_used[0] | take_pair;
+  assign cand_valid = q_used[0] | pair_copy[TAKE_QUEUE];
   assign cand_home = q_used[0] ? q_home[0] : seen_home;
   assign cand_go = in_density | (q_used[0] & q_started[0]) | holds(cand_home, coef_have, coef_atom[0], coef_atom[1]);
+  assign rule_cand_home = rule_used[0] ? q_home[0] : seen_home;
+  assign rule_cand_go = in_density | (rule_used[0] & rule_started[0]) |
+                        holds(rule_cand_home, coef_have, coef_atom[0], coef_atom[1]);
 
   logic [1:0] load_by;
   logic [1:0] pop_by;
@@ -353,19 +430,15 @@ module lane_dispatch #(
     for (int c = 0; c < 2; c++) begin
       load_by[c] = pass_phase & (~screen_valid | c[0]) & cand_valid & cand_go;
       pop_by[c] = load_by[c] & q_used[0];
-      push_by[c] = take_pair & ~(load_by[c] & cand_from_beat);
+      push_by[c] = pair_copy[TAKE_QUEUE] & ~(load_by[c] & cand_from_beat);
     end
   end
 
   // Control state of the next cycle before its start is applied.
   logic             nq_used    [2][QUEUE_DEPTH];
-  logic             nq_started [2][QUEUE_DEPTH];
-  logic [1:0]       nq_entry   [2][QUEUE_DEPTH];
   logic [1:0]       nq_lane    [2][QUEUE_DEPTH];
   logic [6:0]       nq_home    [2][QUEUE_DEPTH];
   logic [1:0]       n_screen_valid;
-  logic [1:0]       n_screen_started;
-  logic [1:0]       n_screen_entry [2];
   logic [1:0]       n_screen_lane  [2];
   logic [6:0]       n_screen_home  [2];
   logic [L-1:0]     n_pend_valid [2];
@@ -390,35 +463,32 @@ module lane_dispatch #(
 
   always_comb begin
     logic       commit_started;
-    logic [4:0] back_at;
+    logic [4:0] slot_ready;               // X + B - 1 of a pair that starts in the lane's next slot
+    logic [4:0] screen_back;              // X + B - 1 of the pair in screening committed now
+    logic [4:0] none_back;                // of a pair without triplets committed now
+    logic [4:0] screen_by [2];            // the same, with the figures of the density and the force pass
+    logic [4:0] none_by [2];
+    logic [4:0] pass_offset;
+    logic [4:0] pass_every;
     logic [1:0] commit_entry;
-    logic [4:0] x_at;                     // X of the committed pair, from this cycle
     logic [4:0] ready_at;
     int         fill;
 
     ready_at = '0;
-    x_at = '0;
     commit_started = 1'b0;
-    back_at = '0;
     for (int c = 0; c < 2; c++) begin
       // queue: the head leaves for screening, and a pair taken now joins
       for (int p = 0; p < QUEUE_DEPTH; p++) begin
         if (pop_by[c] & (p < QUEUE_DEPTH - 1)) begin
           nq_used[c][p] = q_used[(p + 1) % QUEUE_DEPTH];
-          nq_started[c][p] = q_started[(p + 1) % QUEUE_DEPTH];
-          nq_entry[c][p] = q_entry[(p + 1) % QUEUE_DEPTH];
           nq_lane[c][p] = q_lane[(p + 1) % QUEUE_DEPTH];
           nq_home[c][p] = q_home[(p + 1) % QUEUE_DEPTH];
         end else if (pop_by[c]) begin
           nq_used[c][p] = 1'b0;
-          nq_started[c][p] = 1'b0;
-          nq_entry[c][p] = q_entry[p];
           nq_lane[c][p] = q_lane[p];
           nq_home[c][p] = q_home[p];
         end else begin
           nq_used[c][p] = q_used[p];
-          nq_started[c][p] = q_started[p];
-          nq_entry[c][p] = q_entry[p];
           nq_lane[c][p] = q_lane[p];
           nq_home[c][p] = q_home[p];
         end
@@ -432,7 +502,6 @@ module lane_dispatch #(
       for (int p = 0; p < QUEUE_DEPTH; p++) begin
         if (push_by[c] & (fill == p)) begin
           nq_used[c][p] = 1'b1;
-          nq_started[c][p] = 1'b0;
           nq_lane[c][p] = lane_next;
           nq_home[c][p] = seen_home;
         end
@@ -446,14 +515,10 @@ module lane_dispatch #(
       // screening
       if (load_by[c]) begin
         n_screen_valid[c] = 1'b1;
-        n_screen_started[c] = q_used[0] & q_started[0];
-        n_screen_entry[c] = q_entry[0];
         n_screen_lane[c] = q_used[0] ? q_lane[0] : lane_next;
         n_screen_home[c] = cand_home;
       end else begin
         n_screen_valid[c] = screen_valid & ~c[0];
-        n_screen_started[c] = screen_started;
-        n_screen_entry[c] = screen_entry;
         n_screen_lane[c] = screen_lane;
         n_screen_home[c] = screen_home;
       end
@@ -473,37 +538,52 @@ module lane_dispatch #(
         for (int e = 0; e < 4; e++) begin
           n_entry_free[c][n][e] = count_down(entry_free[n][e]);
         end
-        back_at = back_free[n];
 
-        // X of a pair committed now: its start plus READY (a pair that has
-        // not started starts in the lane's next slot after this cycle), the
-        // factor's arrival, and the back end's previous pair
-        if (c[0] & (screen_lane == n[1:0])) begin
-          if (commit_started) begin
-            ready_at = (start_entry[n] == commit_entry) & (start_age[n] < ready_offset) ? ready_offset - start_age[n] : 5'd0;
+        // X of a pair committed now is the latest of its start plus R (a
+        // pair that has not started starts in the lane's next slot after
+        // this cycle), the factor's arrival and the back end's previous pair.
+        // The sums below are X + B - 1, each term formed before the latest is
+        // taken, and for a pair without triplets behind the pair in
+        // screening from the terms of both.
+        for (int f = 0; f < 2; f++) begin
+          pass_offset = f ? 5'd17 : 5'd14;
+          pass_every = f ? 5'd2 : 5'd3;
+          if (timing_started) begin
+            ready_at = (start_entry[n] == commit_entry) & (start_age[n] < pass_offset) ?
+                       pass_offset - start_age[n] : 5'd0;
           end else begin
-            ready_at = {3'b000, slot_at[n]} + 5'd1 + ready_offset;
+            ready_at = {3'b000, slot_at[n]} + 5'd1 + pass_offset;
           end
-          x_at = later(later(ready_at, FACTOR_DELAY), back_at);
-          back_at = x_at + every;
-          n_back_free[c][n] = back_at - 5'd1;
-          if (commit_started) begin
+          slot_ready = {3'b000, slot_at[n]} + pass_offset + pass_every;
+          screen_by[f] = later(later(ready_at + pass_every - 5'd1, FACTOR_DELAY + pass_every - 5'd1),
+                               back_free[n] + pass_every - 5'd1);
+          if (c[0] & (screen_lane == n[1:0])) begin
+            none_by[f] = later(later(slot_ready, FACTOR_DELAY + pass_every),
+                               later(later(ready_at + 2 * pass_every - 5'd1, FACTOR_DELAY + 2 * pass_every - 5'd1),
+                                     back_free[n] + 2 * pass_every - 5'd1));
+          end else begin
+            none_by[f] = later(later(slot_ready, FACTOR_DELAY + pass_every - 5'd1 + {4'd0, c[0]}),
+                               back_free[n] + pass_every - 5'd1);
+          end
+        end
+        screen_back = timing_force ? screen_by[1] : screen_by[0];
+        none_back = timing_force ? none_by[1] : none_by[0];
+        if (c[0] & (screen_lane == n[1:0])) begin
+          n_back_free[c][n] = screen_back;
+          if (screen_started) begin
             n_entry_commit[c][n][commit_entry] = 1'b1;
-            n_entry_free[c][n][commit_entry] = back_at - 5'd1;
+            n_entry_free[c][n][commit_entry] = screen_back;
           end else begin
             n_pend_valid[c][n] = 1'b1;
             n_pend_home[c][n] = screen_home;
-            n_pend_free[c][n] = back_at - 5'd1;
+            n_pend_free[c][n] = screen_back;
           end
         end
-        if (take_none & (lane_next == n[1:0])) begin
-          ready_at = {3'b000, slot_at[n]} + 5'd1 + ready_offset;
-          x_at = later(later(ready_at, FACTOR_DELAY + {4'd0, c[0]}), back_at);
-          back_at = x_at + every;
-          n_back_free[c][n] = back_at - 5'd1;
+        if (none_copy[TAKE_PEND] & (lane_next == n[1:0])) begin
+          n_back_free[c][n] = none_back;
           n_pend_valid[c][n] = 1'b1;
           n_pend_home[c][n] = seen_home;
-          n_pend_free[c][n] = back_at - 5'd1;
+          n_pend_free[c][n] = none_back;
         end
 
         for (int e = 0; e < 4; e++) begin
@@ -521,60 +601,143 @@ module lane_dispatch #(
   // landed (force pass) and fewer than four entries of earlier pairs will be
   // in use 12 cycles later. The pending pair is the oldest, then the pair in
   // screening, then the queue in order.
-  localparam int SOURCE_PEND = QUEUE_DEPTH + 1;
-  localparam int SOURCE_SCREEN = QUEUE_DEPTH;
-
-  // Entries of lane n in use `ahead` cycles after the next cycle.
-  function automatic logic [3:0] in_use(input logic [3:0] busy, input logic [3:0] committed,
-                                        input logic [4:0] free0, input logic [4:0] free1,
-                                        input logic [4:0] free2, input logic [4:0] free3, input logic [4:0] ahead);
-    logic [4:0] free [4];
-    free[0] = free0;
-    free[1] = free1;
-    free[2] = free2;
-    free[3] = free3;
-    for (int e = 0; e < 4; e++) begin
-      in_use[e] = busy[e] & (~committed[e] | (free[e] > ahead));
-    end
-  endfunction
-
   function automatic logic room(input logic [3:0] used);
     return ~&used;
   endfunction
 
-  logic [L-1:0] start_by [2];
-  int           source_by [2][L];
-  logic [1:0]   alloc_by  [2][L];
-  logic [6:0]   source_home [2][L];
+  logic [L-1:0]           start_go;
+  logic [1:0]             alloc_go [L];
+  logic [3:0]             used_soon [L];      // entries in use 12 cycles after the next cycle
+  logic [L-1:0]           rows_pend;          // rows of each place's atom land by the next cycle
+  logic                   rows_screen;
+  logic [QUEUE_DEPTH-1:0] rows_queue;
+  logic                   rows_seen;
+  logic [L-1:0]           waiting_one;        // the lane has a registered pair that has not started
+  logic [L-1:0]           waiting_more;       // and more than one
+  logic [L-1:0]           taken_here;         // the beat taken now goes to the lane
+  logic [L-1:0]           oldest_rows;
+  logic [L-1:0]           start_base;
+  logic [6:0]             oldest_home [L];
+
+  // Whether a lane starts and its entry come from the registered state: a
+  // pair committed now frees no entry within 12 cycles, and the moves of
+  // this cycle keep the lane's pairs that have not started and their order.
+  // The place that starts is likewise found among the registered places,
+  // and the moves of this cycle then carry its mark along.
+  logic [L-1:0]           first_screen;                 // the lane's oldest pair not started is in screening
+  logic [QUEUE_DEPTH-1:0] first_queue [L];              // in this queue place
+  logic [L-1:0]           first_beat;                   // it is the beat taken now
+  logic [QUEUE_DEPTH-1:0] start_place;                  // the queue place that starts
+  logic [L-1:0]           start_screen;
+  logic [L-1:0]           start_beat;
+  logic [L-1:0]           start_base_state;
+  logic [L-1:0]           start_queue;                  // that pair is queued and its rows land
+  logic [1:0]             alloc_of_place [QUEUE_DEPTH];
+  logic [1:0]             alloc_beat;                   // the entry of the beat's lane
 
   always_comb begin
-    logic [3:0] used;
-    for (int c = 0; c < 2; c++) begin
+    logic older;
+    for (int n = 0; n < L; n++) begin
+      older = pend_valid[n];
+      first_screen[n] = ~older & screen_valid & ~screen_started & (screen_lane == n[1:0]);
+      older = older | first_screen[n];
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        first_queue[n][p] = ~older & q_used[p] & ~q_started[p] & (q_lane[p] == n[1:0]);
+        older = older | first_queue[n][p];
+      end
+      first_beat[n] = ~older;
+
+      // The start for the registers, from the flags themselves. Only the
+      // start of a beat taken now depends on the take.
+      start_base_state[n] = pass_phase & (frame_next == n[1:0]) & room(used_soon[n]);
+      start_queue[n] = 1'b0;
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        start_queue[n] = start_queue[n] | (first_queue[n][p] & rows_queue[p]);
+      end
+      start_screen[n] = start_base_state[n] & first_screen[n] & rows_screen;
+      start_beat[n] = start_base_state[n] & first_beat[n] & rows_seen & taken_here[n];
+      start_go[n] = start_base_state[n] & ((pend_valid[n] & rows_pend[n]) | (first_screen[n] & rows_screen) |
+                                           start_queue[n] | (first_beat[n] & taken_here[n] & rows_seen));
+    end
+    alloc_beat = '0;
+    for (int n = 0; n < L; n++) begin
+      alloc_beat = alloc_beat | ({2{lane_next == n[1:0]}} & alloc_go[n]);
+    end
+    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+      start_place[p] = 1'b0;
+      alloc_of_place[p] = alloc_go[0];
       for (int n = 0; n < L; n++) begin
-        source_by[c][n] = -1;
-        source_home[c][n] = n_screen_home[c];
-        for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
-          if (nq_used[c][p] & ~nq_started[c][p] & (nq_lane[c][p] == n[1:0])) begin
-            source_by[c][n] = p;
-            source_home[c][n] = nq_home[c][p];
-          end
+        start_place[p] = start_place[p] | (start_base_state[n] & first_queue[n][p] & rows_queue[p]);
+        if (q_lane[p] == n[1:0]) begin
+          alloc_of_place[p] = alloc_go[n];
         end
-        if (n_screen_valid[c] & ~n_screen_started[c] & (n_screen_lane[c] == n[1:0])) begin
-          source_by[c][n] = SOURCE_SCREEN;
-          source_home[c][n] = n_screen_home[c];
-        end
-        if (n_pend_valid[c][n]) begin
-          source_by[c][n] = SOURCE_PEND;
-          source_home[c][n] = n_pend_home[c][n];
-        end
-        used = in_use(n_entry_busy[c][n], n_entry_commit[c][n], n_entry_free[c][n][0], n_entry_free[c][n][1],
-                      n_entry_free[c][n][2], n_entry_free[c][n][3], 5'd12);
-        alloc_by[c][n] = ~used[0] ? 2'd0 : (~used[1] ? 2'd1 : (~used[2] ? 2'd2 : 2'd3));
-        start_by[c][n] = pass_phase & (frame_next == n[1:0]) & (source_by[c][n] >= 0) & room(used) &
-                         (in_density | rows_by(source_home[c][n], 3'd0, have_next, atom_next[0], atom_next[1],
-                                               due_next[0], due_next[1]));
       end
     end
+  end
+
+  always_comb begin
+    for (int n = 0; n < L; n++) begin
+      for (int e = 0; e < 4; e++) begin
+        used_soon[n][e] = entry_busy[n][e] & (~entry_commit[n][e] | (entry_free[n][e] > 5'd13));
+      end
+      alloc_go[n] = ~used_soon[n][0] ? 2'd0 : (~used_soon[n][1] ? 2'd1 : (~used_soon[n][2] ? 2'd2 : 2'd3));
+
+      // oldest first: pending, screening, queue, and last the beat taken now,
+      // which is known late and only adds to the registered count
+      waiting_one[n] = 1'b0;
+      waiting_more[n] = 1'b0;
+      oldest_home[n] = seen_home;
+      for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
+        if (rule_used[p] & ~rule_started[p] & (q_lane[p] == n[1:0])) begin
+          waiting_more[n] = waiting_more[n] | waiting_one[n];
+          waiting_one[n] = 1'b1;
+          oldest_home[n] = q_home[p];
+        end
+      end
+      if (rule_screen_valid & ~rule_screen_started & (screen_lane == n[1:0])) begin
+        waiting_more[n] = waiting_more[n] | waiting_one[n];
+        waiting_one[n] = 1'b1;
+        oldest_home[n] = screen_home;
+      end
+      if (rule_pend_valid[n]) begin
+        waiting_more[n] = waiting_more[n] | waiting_one[n];
+        waiting_one[n] = 1'b1;
+        oldest_home[n] = pend_home[n];
+      end
+      taken_here[n] = live_copy[TAKE_START] & (lane_next == n[1:0]);
+
+      // the same order for the rows of each place, compared beforehand
+      oldest_rows[n] = rows_seen;
+      for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
+        if (rule_used[p] & ~rule_started[p] & (q_lane[p] == n[1:0])) begin
+          oldest_rows[n] = rows_queue[p];
+        end
+      end
+      if (rule_screen_valid & ~rule_screen_started & (screen_lane == n[1:0])) begin
+        oldest_rows[n] = rows_screen;
+      end
+      if (rule_pend_valid[n]) begin
+        oldest_rows[n] = rows_pend[n];
+      end
+      start_base[n] = pass_phase & (start_frame == n[1:0]) & room(used_soon[n]);
+    end
+  end
+
+  // Rows of each place's atom have landed by the next cycle. A buffer
+  // refetched now serves no pair that has not started.
+  always_comb begin
+    for (int n = 0; n < L; n++) begin
+      rows_pend[n] = in_density | rows_by(pend_home[n], 3'd1, coef_have, coef_atom[0], coef_atom[1], coef_due[0],
+                                          coef_due[1]);
+    end
+    rows_screen = in_density | rows_by(screen_home, 3'd1, coef_have, coef_atom[0], coef_atom[1], coef_due[0],
+                                       coef_due[1]);
+    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+      rows_queue[p] = in_density | rows_by(q_home[p], 3'd1, coef_have, coef_atom[0], coef_atom[1], coef_due[0],
+                                           coef_due[1]);
+    end
+    rows_seen = in_density | rows_by(seen_home, 3'd1, coef_have, coef_atom[0], coef_atom[1], coef_due[0],
+                                     coef_due[1]);
   end
 
   // Control state of the next cycle with its start applied.
@@ -588,37 +751,80 @@ module lane_dispatch #(
   logic [4:0]       s_entry_free   [2][L][4];
 
   always_comb begin
+    logic       mark;
+    logic [1:0] lane;
+    int         fill;
     for (int c = 0; c < 2; c++) begin
+      // queue places after the pop, then the push
+      fill = 0;
       for (int p = 0; p < QUEUE_DEPTH; p++) begin
-        sq_started[c][p] = nq_started[c][p];
-        sq_entry[c][p] = nq_entry[c][p];
+        fill += int'(q_used[p]);
       end
-      s_screen_started[c] = n_screen_started[c];
-      s_screen_entry[c] = n_screen_entry[c];
-      s_pend_valid[c] = n_pend_valid[c];
+      fill -= int'(pop_by[c]);
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        if (pop_by[c] & (p < QUEUE_DEPTH - 1)) begin
+          sq_started[c][p] = q_started[(p + 1) % QUEUE_DEPTH] | start_place[(p + 1) % QUEUE_DEPTH];
+          sq_entry[c][p] = start_place[(p + 1) % QUEUE_DEPTH] ? alloc_of_place[(p + 1) % QUEUE_DEPTH] :
+                                                                q_entry[(p + 1) % QUEUE_DEPTH];
+        end else if (pop_by[c]) begin
+          sq_started[c][p] = 1'b0;
+          sq_entry[c][p] = q_entry[p];
+        end else begin
+          sq_started[c][p] = q_started[p] | start_place[p];
+          sq_entry[c][p] = start_place[p] ? alloc_of_place[p] : q_entry[p];
+        end
+      end
+      mark = 1'b0;
       for (int n = 0; n < L; n++) begin
+        mark = mark | (start_beat[n] & (lane_next == n[1:0]));
+      end
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        if (push_by[c] & (fill == p)) begin
+          sq_started[c][p] = mark;
+          if (mark) begin
+            sq_entry[c][p] = alloc_beat;
+          end
+        end
+      end
+
+      // screening
+      if (load_by[c]) begin
+        mark = q_used[0] ? start_place[0] : 1'b0;
+        lane = q_used[0] ? q_lane[0] : lane_next;
+        for (int n = 0; n < L; n++) begin
+          if (~q_used[0] & (lane_next == n[1:0])) begin
+            mark = start_beat[n];
+          end
+        end
+        s_screen_started[c] = (q_used[0] & q_started[0]) | mark;
+        s_screen_entry[c] = q_entry[0];
+      end else begin
+        mark = 1'b0;
+        lane = screen_lane;
+        for (int n = 0; n < L; n++) begin
+          mark = mark | (~c[0] & start_screen[n]);
+        end
+        s_screen_started[c] = screen_started | mark;
+        s_screen_entry[c] = screen_entry;
+      end
+      for (int n = 0; n < L; n++) begin
+        if (mark & (lane == n[1:0])) begin
+          s_screen_entry[c] = alloc_go[n];
+        end
+      end
+
+      // pending pair and entries
+      for (int n = 0; n < L; n++) begin
+        s_pend_valid[c][n] = n_pend_valid[c][n] & ~start_go[n];
         s_entry_busy[c][n] = n_entry_busy[c][n];
         s_entry_commit[c][n] = n_entry_commit[c][n];
         for (int e = 0; e < 4; e++) begin
           s_entry_free[c][n][e] = n_entry_free[c][n][e];
         end
-        if (start_by[c][n]) begin
-          s_entry_busy[c][n][alloc_by[c][n]] = 1'b1;
-          s_entry_commit[c][n][alloc_by[c][n]] = source_by[c][n] == SOURCE_PEND;
-          s_entry_free[c][n][alloc_by[c][n]] = n_pend_free[c][n];
-          if (source_by[c][n] == SOURCE_PEND) begin
-            s_pend_valid[c][n] = 1'b0;
-          end else if (source_by[c][n] == SOURCE_SCREEN) begin
-            s_screen_started[c] = 1'b1;
-            s_screen_entry[c] = alloc_by[c][n];
-          end else begin
-            for (int p = 0; p < QUEUE_DEPTH; p++) begin
-              if (source_by[c][n] == p) begin
-                sq_started[c][p] = 1'b1;
-                sq_entry[c][p] = alloc_by[c][n];
-              end
-            end
-          end
+        if (start_go[n]) begin
+          s_entry_busy[c][n][alloc_go[n]] = 1'b1;
+          s_entry_commit[c][n][alloc_go[n]] = n_pend_valid[c][n];
+          s_entry_free[c][n][alloc_go[n]] = n_pend_free[c][n];
         end
       end
     end
@@ -629,129 +835,336 @@ module lane_dispatch #(
   // or it is its lane's oldest pair not started and will start in the lane's
   // next slot, and the back end's previous pair leaves room. The term of a
   // pair that has not started checks the start rule at that slot.
-  logic [L-1:0] next_slot_ok [2];         // the lane's oldest pair not started would start in its next slot
-  logic [L-1:0] back_ok [2];
-  logic [L-1:0] lane_all_started [2];
-  logic [1:0]   screen_commit_ok;
-  logic [1:0]   none_commit_ok;
-  logic [1:0]   homes_same;               // every pair not yet committed has the home of the beat
-  logic [1:0]   queued_ok;
-  logic [1:0]   may_last;
-  logic [L-1:0] behind_ok [2];            // the pair fits behind the pair in screening committed in the next cycle
+  //
+  // The terms are formed from the registers alone for each outcome of this
+  // cycle, without and with a last triplet taken (index c) and without and
+  // with a live pair beat taken (index k), and the port's signals only
+  // select among them. A commit in this cycle sets
+  // X = max(ready, FACTOR_DELAY, back_free) and the next cycle compares
+  // X + every with a bound, so each term of the max is compared with the
+  // bound on its own and the max is never formed.
+  logic [L-1:0] start_if [2];
+  logic [L-1:0] all_started_if [2];       // every pair of the lane has started by the next cycle
+  logic [L-1:0] pend_after_if [2][2];     // a pending pair after this cycle
+  logic         load_if [2][2];
+  logic         screen_valid_if [2][2];
+  logic         screen_started_if [2][2];
+  logic [1:0]   screen_lane_if [2][2];
+  logic [6:0]   screen_home_if [2][2];
+  logic         screen_commit_if [2][2];
+  logic         queued_ok_if [2][2];
+  logic         last_may_if [2][2];       // a last triplet could be taken in the next cycle, port aside
+  logic         none_back_if [2][2];      // a pair without triplets could be committed, alone
+  logic         none_behind_if [2][2];    // and behind the pair in screening
+  logic         homes_same_if [2][2];     // every pair not yet committed has the home of the beat
+  logic [L-1:0] back_ok_by [2][2][2];     // index: the pass, then as above
+  logic [L-1:0] behind_ok_by [2][2][2];   // the pair fits behind the pair in screening committed in the next cycle
+  logic [L-1:0] next_slot_ok_by [2][2][2];  // the lane's oldest pair not started would start in its next slot
+  logic         screen_commit_by [2][2][2];
+  logic         last_may_by [2][2][2];
+  logic         none_back_by [2][2][2];
+  logic         none_behind_by [2][2][2];
+  logic [1:0]   rows_beat;                // the beat's rows land in time, without and with a beat taken
+  logic [2:0]   due_soon [2];
+
+  // ready, FACTOR_DELAY and back_free all at most bound
+  function automatic logic no_later(input logic [4:0] ready, input logic [4:0] factor, input logic [4:0] back,
+                                    input logic [5:0] bound);
+    return ({1'b0, ready} <= bound) & ({1'b0, factor} <= bound) & ({1'b0, back} <= bound);
+  endfunction
+
+  // value at most base + d, where the lane's next slot is d cycles after
+  // the next one (slot, one-hot for d = 1 to 4)
+  function automatic logic at_most_slot(input logic [4:0] value, input logic [5:0] base, input logic [3:0] slot);
+    logic result;
+    result = 1'b0;
+    for (int d = 1; d <= 4; d++) begin
+      result = result | (slot[d - 1] & ({1'b0, value} <= base + 6'(d)));
+    end
+    return result;
+  endfunction
+
+  function automatic logic no_later_slot(input logic [4:0] ready, input logic [4:0] factor, input logic [4:0] back,
+                                         input logic [5:0] base, input logic [3:0] slot);
+    return at_most_slot(ready, base, slot) & at_most_slot(factor, base, slot) & at_most_slot(back, base, slot);
+  endfunction
+
+  logic [3:0] slot_hot [L];
 
   always_comb begin
+    for (int n = 0; n < L; n++) begin
+      for (int d = 1; d <= 4; d++) begin
+        slot_hot[n][d - 1] = rule_slot_in[n] == 3'(d);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      due_soon[b] = (coef_due[b] == 3'd0) ? 3'd0 : coef_due[b] - 3'd1;
+    end
+  end
+
+  always_comb begin
+    logic       taken_pair;
+    logic       taken_none;
+    logic       here;
+    logic       commit_screen;
+    logic       commit_none;
+    logic [4:0] ready_screen;             // ready cycle of the pair in screening if committed now
+    logic [4:0] ready_none;               // of a pair without triplets committed now
+    logic [5:0] bound_back;
+    logic [5:0] bound_behind;
+    logic       pend_late;
     logic [3:0] used;
-    int         count;
-    logic [4:0] start_age_next;
-    logic [1:0] start_entry_next;
-    logic [4:0] screen_ready;
-    for (int c = 0; c < 2; c++) begin
+    logic [2:0] count;
+    logic [1:0] none_lane;
+    logic [4:0] pass_offset;
+    logic [4:0] pass_limit;
+    logic [4:0] pass_every;
+    for (int k = 0; k < 2; k++) begin
+      taken_pair = k[0] & ~seen_none;
+      taken_none = k[0] & seen_none;
+      none_lane = k[0] ? lane_after : lane_next;
       for (int n = 0; n < L; n++) begin
-        used = in_use(s_entry_busy[c][n], s_entry_commit[c][n], s_entry_free[c][n][0], s_entry_free[c][n][1],
-                      s_entry_free[c][n][2], s_entry_free[c][n][3], {2'b00, slot_in[n]} + 5'd12);
-        next_slot_ok[c][n] = room(used);
-        back_ok[c][n] = n_back_free[c][n] <= limit;
-        lane_all_started[c][n] = ~s_pend_valid[c][n] &
-                                 ~(n_screen_valid[c] & ~s_screen_started[c] & (n_screen_lane[c] == n[1:0]));
+        here = k[0] & (lane_next == n[1:0]);
+        start_if[k][n] = start_base[n] & oldest_rows[n] & (waiting_one[n] | here);
+        all_started_if[k][n] = ~(waiting_one[n] & here) & ~waiting_more[n] &
+                               ~((waiting_one[n] | here) & ~start_if[k][n]);
+      end
+      for (int c = 0; c < 2; c++) begin
+        // screening and queue
+        load_if[c][k] = pass_phase & (~rule_screen_valid | c[0]) & (rule_used[0] | taken_pair) & rule_cand_go;
+        if (load_if[c][k]) begin
+          screen_valid_if[c][k] = 1'b1;
+          screen_started_if[c][k] = rule_used[0] & rule_started[0];
+          screen_lane_if[c][k] = rule_used[0] ? q_lane[0] : lane_next;
+          screen_home_if[c][k] = rule_cand_home;
+        end else begin
+          screen_valid_if[c][k] = rule_screen_valid & ~c[0];
+          screen_started_if[c][k] = rule_screen_started;
+          screen_lane_if[c][k] = screen_lane;
+          screen_home_if[c][k] = screen_home;
+        end
+        count = 3'd0;
         for (int p = 0; p < QUEUE_DEPTH; p++) begin
-          if (nq_used[c][p] & ~sq_started[c][p] & (nq_lane[c][p] == n[1:0])) begin
-            lane_all_started[c][n] = 1'b0;
+          count = count + {2'b00, rule_used[p]};
+        end
+        count = count - {2'b00, load_if[c][k] & rule_used[0]} +
+                {2'b00, taken_pair & ~(load_if[c][k] & ~rule_used[0])};
+        queued_ok_if[c][k] = count < 3'(QUEUE_DEPTH);
+
+        // the figures of each pass as constants, and the pass selects below
+        for (int f = 0; f < 2; f++) begin
+          pass_offset = f ? 5'd17 : 5'd14;
+          pass_limit = f ? 5'd22 : 5'd20;
+          pass_every = f ? 5'd2 : 5'd3;
+          for (int n = 0; n < L; n++) begin
+            commit_screen = c[0] & (screen_lane == n[1:0]);
+            commit_none = taken_none & (lane_next == n[1:0]);
+            if (rule_screen_started) begin
+              ready_screen = (start_entry[n] == screen_entry) & (start_age[n] < pass_offset) ?
+                             pass_offset - start_age[n] : 5'd0;
+            end else begin
+              ready_screen = {3'b000, rule_slot_at[n]} + 5'd1 + pass_offset;
+            end
+            ready_none = {3'b000, rule_slot_at[n]} + 5'd1 + pass_offset;
+            pend_after_if[c][k][n] = rule_pend_valid[n] | (commit_screen & ~rule_screen_started) | commit_none;
+
+            // back end
+            bound_back = {1'b0, pass_limit};
+            bound_behind = {1'b0, pass_limit} - {1'b0, pass_every};
+            if (commit_screen & commit_none) begin
+              back_ok_by[f][c][k][n] =
+                no_later(ready_none, FACTOR_DELAY + 5'd1, 5'd0, bound_back - pass_every + 6'd1) &
+                no_later(ready_screen, FACTOR_DELAY, rule_back_free[5*n +: 5], bound_back - 2 * pass_every + 6'd1);
+              behind_ok_by[f][c][k][n] =
+                no_later(ready_none, FACTOR_DELAY + 5'd1, 5'd0, bound_behind - pass_every + 6'd1) &
+                no_later(ready_screen, FACTOR_DELAY, rule_back_free[5*n +: 5], bound_behind - 2 * pass_every + 6'd1);
+            end else if (commit_screen) begin
+              back_ok_by[f][c][k][n] = no_later(ready_screen, FACTOR_DELAY, rule_back_free[5*n +: 5],
+                                                bound_back - pass_every + 6'd1);
+              behind_ok_by[f][c][k][n] = no_later(ready_screen, FACTOR_DELAY, rule_back_free[5*n +: 5],
+                                                  bound_behind - pass_every + 6'd1);
+            end else if (commit_none) begin
+              back_ok_by[f][c][k][n] = no_later(ready_none, FACTOR_DELAY + {4'd0, c[0]}, rule_back_free[5*n +: 5],
+                                                bound_back - pass_every + 6'd1);
+              behind_ok_by[f][c][k][n] = no_later(ready_none, FACTOR_DELAY + {4'd0, c[0]}, rule_back_free[5*n +: 5],
+                                                  bound_behind - pass_every + 6'd1);
+            end else begin
+              back_ok_by[f][c][k][n] = {1'b0, rule_back_free[5*n +: 5]} <= bound_back + 6'd1;
+              behind_ok_by[f][c][k][n] = {1'b0, rule_back_free[5*n +: 5]} <= bound_behind + 6'd1;
+            end
+            if (screen_lane_if[c][k] != n[1:0]) begin
+              behind_ok_by[f][c][k][n] = back_ok_by[f][c][k][n];
+            end
+
+            // entries in use at the lane's next slot plus 12, with the start of the next cycle
+            for (int e = 0; e < 4; e++) begin
+              used[e] = rule_entry_busy[4*n + e] &
+                        (~rule_entry_commit[4*n + e] |
+                         ~at_most_slot(rule_entry_free[5*(4*n + e) +: 5], 6'd13, slot_hot[n]));
+              if (commit_screen & rule_screen_started & (screen_entry == e[1:0])) begin
+                used[e] = rule_entry_busy[4*n + e] &
+                          ~no_later_slot(ready_screen, FACTOR_DELAY, rule_back_free[5*n +: 5], 6'd13 - pass_every,
+                                         slot_hot[n]);
+              end
+            end
+            if (commit_none) begin
+              pend_late = ~(at_most_slot(ready_none, 6'd13 - pass_every, slot_hot[n]) &
+                            at_most_slot(FACTOR_DELAY + {4'd0, c[0]}, 6'd13 - pass_every, slot_hot[n]) &
+                            (commit_screen ?
+                             no_later_slot(ready_screen, FACTOR_DELAY, rule_back_free[5*n +: 5], 6'd13 - 2 * pass_every,
+                                           slot_hot[n]) :
+                             at_most_slot(rule_back_free[5*n +: 5], 6'd13 - pass_every, slot_hot[n])));
+            end else if (commit_screen & ~rule_screen_started) begin
+              pend_late = ~no_later_slot(ready_screen, FACTOR_DELAY, rule_back_free[5*n +: 5], 6'd13 - pass_every,
+                                         slot_hot[n]);
+            end else begin
+              pend_late = ~at_most_slot(rule_pend_free[5*n +: 5], 6'd13, slot_hot[n]);
+            end
+            if (start_if[k][n]) begin
+              used[alloc_go[n]] = ~pend_after_if[c][k][n] | pend_late;
+            end
+            next_slot_ok_by[f][c][k][n] = room(used);
+          end
+
+          // the pair in screening, from its lane's terms. Its atom is held by
+          // a buffer that is not refetched while the pair has not started.
+          screen_commit_by[f][c][k] = 1'b0;
+          for (int n = 0; n < L; n++) begin
+            if (screen_lane_if[c][k] == n[1:0]) begin
+              screen_commit_by[f][c][k] =
+                screen_valid_if[c][k] & back_ok_by[f][c][k][n] &
+                (screen_started_if[c][k] | (~pend_after_if[c][k][n] & start_if[k][n]) |
+                 (~(pend_after_if[c][k][n] & ~start_if[k][n]) & next_slot_ok_by[f][c][k][n] &
+                  (in_density | rows_by(screen_home_if[c][k], rule_slot_in[n], coef_have, coef_atom[0],
+                                        coef_atom[1], due_soon[0], due_soon[1]))));
+            end
+          end
+          last_may_by[f][c][k] = pass_phase & screen_valid_if[c][k] & screen_commit_by[f][c][k] &
+                                 ~(c[0] & taken_none);
+
+          // the beat at the port without triplets, in the lane after this cycle's take
+          none_back_by[f][c][k] = 1'b0;
+          none_behind_by[f][c][k] = 1'b0;
+          for (int n = 0; n < L; n++) begin
+            if (none_lane == n[1:0]) begin
+              none_back_by[f][c][k] = back_ok_by[f][c][k][n] & all_started_if[k][n] &
+                                      next_slot_ok_by[f][c][k][n];
+              none_behind_by[f][c][k] = behind_ok_by[f][c][k][n] & all_started_if[k][n] &
+                                        next_slot_ok_by[f][c][k][n];
+            end
+          end
+        end
+
+        homes_same_if[c][k] = ~(rule_screen_valid & ~c[0] & (screen_home != beat_home)) &
+                              ~(taken_pair & (seen_home != beat_home));
+        for (int p = 0; p < QUEUE_DEPTH; p++) begin
+          if (rule_used[p] & (q_home[p] != beat_home)) begin
+            homes_same_if[c][k] = 1'b0;
           end
         end
       end
+    end
+  end
 
-      // the pair in screening, from its lane's terms
-      screen_commit_ok[c] = 1'b0;
-      none_commit_ok[c] = 1'b0;
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        screen_commit_if[c][k] = rule_force ? screen_commit_by[1][c][k] : screen_commit_by[0][c][k];
+        last_may_if[c][k] = rule_force ? last_may_by[1][c][k] : last_may_by[0][c][k];
+        none_back_if[c][k] = rule_force ? none_back_by[1][c][k] : none_back_by[0][c][k];
+        none_behind_if[c][k] = rule_force ? none_behind_by[1][c][k] : none_behind_by[0][c][k];
+      end
+    end
+  end
+
+  // The beat's rows, from the buffers as they are and from a fetch that
+  // starts now: the fetch replaces the buffer that it targets, and its rows
+  // land by the slot only if the slot is four cycles away.
+  logic [1:0] beat_held [L];
+  logic [L-1:0] beat_fetched;
+
+  always_comb begin
+    for (int n = 0; n < L; n++) begin
+      for (int b = 0; b < 2; b++) begin
+        beat_held[n][b] = coef_have[b] & (coef_atom[b] == beat_home) & (due_soon[b] <= start_slot_in[n]);
+      end
+      beat_fetched[n] = (start_slot_in[n] == 3'd4) & (queue_want ? (queue_home == beat_home) :
+                                               (port_want | (guess_home == beat_home)));
+    end
+    for (int k = 0; k < 2; k++) begin
+      rows_beat[k] = 1'b0;
       for (int n = 0; n < L; n++) begin
-        if (n_screen_lane[c] == n[1:0]) begin
-          screen_commit_ok[c] = n_screen_valid[c] & back_ok[c][n] &
-                                (s_screen_started[c] |
-                                 (~s_pend_valid[c][n] & next_slot_ok[c][n] &
-                                  (in_density | rows_by(n_screen_home[c], slot_in[n], have_next, atom_next[0],
-                                                        atom_next[1], due_next[0], due_next[1]))));
+        if ((k[0] ? lane_after : lane_next) == n[1:0]) begin
+          rows_beat[k] = in_density | (fetch_start ? (beat_held[n][~fetch_target] | beat_fetched[n]) :
+                                                     (beat_held[n][0] | beat_held[n][1]));
         end
       end
-
-      // the beat at the port without triplets, in the lane after this cycle's take
-      homes_same[c] = ~(n_screen_valid[c] & (n_screen_home[c] != beat_home));
-      for (int p = 0; p < QUEUE_DEPTH; p++) begin
-        if (nq_used[c][p] & (nq_home[c][p] != beat_home)) begin
-          homes_same[c] = 1'b0;
-        end
-      end
-      // While a triplet that may be the last can be taken in the next cycle,
-      // the pair must also fit behind the pair in screening committed then.
-      may_last[c] = ~command_busy & pass_phase & n_screen_valid[c] & screen_commit_ok[c] & ~(c[0] & take_none) &
-                    ~trip_seen_early;
-      for (int n = 0; n < L; n++) begin
-        start_age_next = start_by[c][n] ? 5'd0 : ((start_age[n] == 5'd31) ? 5'd31 : start_age[n] + 5'd1);
-        start_entry_next = start_by[c][n] ? alloc_by[c][n] : start_entry[n];
-        screen_ready = (start_entry_next == s_screen_entry[c]) & (start_age_next < ready_offset) ?
-                       ready_offset - start_age_next : 5'd0;
-        behind_ok[c][n] = (n_screen_lane[c] != n[1:0]) ? back_ok[c][n] :
-                          (later(later(screen_ready, FACTOR_DELAY), n_back_free[c][n]) + every <= limit);
-        if ((take_live ? lane_after : lane_next) == n[1:0]) begin
-          none_commit_ok[c] = (may_last[c] ? behind_ok[c][n] : back_ok[c][n]) & lane_all_started[c][n] &
-                              next_slot_ok[c][n] & homes_same[c] &
-                              (in_density | rows_by(beat_home, slot_in[n], have_next, atom_next[0], atom_next[1],
-                                                    due_next[0], due_next[1]));
-        end
-      end
-
-      count = 0;
-      for (int p = 0; p < QUEUE_DEPTH; p++) begin
-        count += int'(nq_used[c][p]);
-      end
-      queued_ok[c] = count < QUEUE_DEPTH;
     end
   end
 
   // PORT READY REGISTERS
-  // A beat known at the port is not taken in this cycle. After a cycle that
-  // committed a pair in screening and a pair without triplets, the factor
-  // line is busy in the next cycle, so no last triplet is taken then.
-  logic [1:0] trip_ready_next;
-  logic [1:0] pair_ready_next;
-  logic [1:0] none_ok;
-  logic [1:0] beat_ok;
-  logic       step_ready_next;
+  // A beat known at the port is not taken in this cycle, and a pass judges
+  // each beat once it has seen it, so an unseen beat is taken only in IDLE
+  // without hold. After a cycle that committed a pair in screening and a
+  // pair without triplets, the factor line is busy in the next cycle, so no
+  // last triplet is taken then.
+  //
+  // The ready registers take sums over the outcomes of this cycle (a last
+  // triplet taken, a live beat taken), so that the terms formed from the
+  // registers meet only two levels of logic on their way.
+  logic step_ready_next;
+  logic pair_ready_d;
+  logic trip_ready_d;
+  logic other_ok;                         // pair_ready for a beat that is not a live pair
+  logic live_none_known;
+  logic live_pair_known;
+  logic may_port;                         // a last triplet may come, as far as the ports tell
 
   assign trip_seen_early = trip_valid & ~trip_ready & ~trip_data[32];
 
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      trip_ready_next[c] = ~command_busy & pass_phase & n_screen_valid[c] &
-                           (trip_seen_early | (screen_commit_ok[c] & ~(c[0] & take_none)));
-      none_ok[c] = none_commit_ok[c];
-    end
-  end
+  // While a triplet that may be the last can be taken in the next cycle, a
+  // pair without triplets must also fit behind the pair in screening
+  // committed then.
 
-  // A pass judges each beat once it has seen it, so an unseen beat is taken
-  // only in IDLE without hold.
   always_comb begin
-    beat_ok = 2'b11;
-    if (beat_kind == 2'd0) begin
-      if (beat_live) begin
-        beat_ok = beat_none ? none_ok : queued_ok;
-      end
+    logic outcome;
+    logic open_port;
+    open_port = ~(blocked_phase | cmd_fire);
+    if (~beat_known) begin
+      other_ok = in_idle & ~hold & ~take_command;
+    end else if (beat_kind == 2'd0) begin
+      other_ok = ~beat_live;
     end else if (beat_command) begin
       case (beat_op)
-        4'd1: beat_ok = {2{(in_idle | in_done) & ~hold}};
-        4'd2: beat_ok = {2{in_idle | atom_ok}};
-        4'd3: beat_ok = {2{in_idle | drain_ok}};
-        default: beat_ok = 2'b11;
+        4'd1: other_ok = (in_idle | in_done) & ~hold;
+        4'd2: other_ok = in_idle | atom_ok;
+        4'd3: other_ok = in_idle | drain_ok;
+        default: other_ok = 1'b1;
       endcase
-    end
-  end
-
-  always_comb begin
-    if (blocked_phase | cmd_fire) begin
-      pair_ready_next = 2'b00;
-    end else if (beat_known) begin
-      pair_ready_next = beat_ok;
     end else begin
-      pair_ready_next = {2{in_idle & ~hold & ~take_command}};
+      other_ok = 1'b1;
+    end
+    other_ok = open_port & other_ok;
+    live_none_known = open_port & beat_known & (beat_kind == 2'd0) & beat_live & beat_none;
+    live_pair_known = open_port & beat_known & (beat_kind == 2'd0) & beat_live & ~beat_none;
+    may_port = ~command_busy & ~trip_seen_early;
+    pair_ready_d = other_ok;
+    trip_ready_d = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        outcome = (late[LATE_READY] == c[0]) & (live_copy[TAKE_TERMS] == k[0]);
+        pair_ready_d = pair_ready_d |
+                       (outcome & live_none_known & homes_same_if[c][k] & rows_beat[k] &
+                        ((may_port & last_may_if[c][k] & none_behind_if[c][k]) |
+                         (~last_may_if[c][k] & none_back_if[c][k]) | (~may_port & none_back_if[c][k]))) |
+                       (outcome & live_pair_known & queued_ok_if[c][k]);
+        trip_ready_d = trip_ready_d |
+                       (outcome & ~command_busy & pass_phase & screen_valid_if[c][k] &
+                        (trip_seen_early | (screen_commit_if[c][k] & ~(c[0] & k[0] & seen_none))));
+      end
     end
   end
 
@@ -764,9 +1177,20 @@ module lane_dispatch #(
       trip_ready <= 1'b0;
       step_ready <= 1'b0;
     end else begin
-      pair_ready <= pick(late[LATE_READY], pair_ready_next);
-      trip_ready <= pick(late[LATE_READY], trip_ready_next);
+      pair_ready <= pair_ready_d;
+      trip_ready <= trip_ready_d;
       step_ready <= step_ready_next;
+    end
+  end
+
+  for (genvar k = 0; k < TAKE_COPIES; k++) begin : g_take_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pair_ready_copy[k] <= 1'b0;
+      end else begin
+        pair_ready_copy[k] <= pair_ready_d;
+      end
     end
   end
 
@@ -859,8 +1283,10 @@ module lane_dispatch #(
       end
       screen_valid <= pick(late[LATE_SCREEN], n_screen_valid);
       screen_started <= pick(late[LATE_SCREEN], s_screen_started);
-      if (take_live) begin
+      if (live_copy[TAKE_LINE] | ONE_LANE) begin
         lane_next <= lane_after;
+      end
+      if (live_copy[TAKE_LINE]) begin
         last_valid <= 1'b1;
       end
       for (int n = 0; n < L; n++) begin
@@ -877,10 +1303,88 @@ module lane_dispatch #(
     end
   end
 
+  // RULE COPIES
+  // These copies are cleared outside a pass, unlike entry_free and
+  // pend_free, whose values are not read while their flags are clear. Unit
+  // synthesis would otherwise join them with the registers they copy.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      rule_entry_busy[4*n +: 4] <= {4{~rst & pass_phase}} &
+                                   (late[LATE_ENTRY] ? s_entry_busy[1][n] : s_entry_busy[0][n]);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      rule_entry_commit[4*n +: 4] <= {4{~rst & pass_phase}} &
+                                     (late[LATE_ENTRY] ? s_entry_commit[1][n] : s_entry_commit[0][n]);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      rule_back_free[5*n +: 5] <= {5{~rst & pass_phase}} & (late[LATE_PEND] ? n_back_free[1][n] : n_back_free[0][n]);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      rule_pend_free[5*n +: 5] <= {5{~rst & pass_phase}} & (late[LATE_PEND] ? n_pend_free[1][n] : n_pend_free[0][n]);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      for (int e = 0; e < 4; e++) begin
+        rule_entry_free[5*(4*n + e) +: 5] <= {5{~rst & pass_phase}} &
+                                             (late[LATE_ENTRY] ? s_entry_free[1][n][e] : s_entry_free[0][n][e]);
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    timing_started <= ~rst & pass_phase & pick(late[LATE_SCREEN], s_screen_started);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rule_used <= used_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+      rule_started[p] <= ~rst & pass_phase & (late[LATE_PLACE] ? sq_started[1][p] : sq_started[0][p]);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rule_screen_valid <= ~rst & pass_phase & pick(late[LATE_SCREEN], n_screen_valid);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rule_screen_started <= ~rst & pass_phase & pick(late[LATE_SCREEN], s_screen_started);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      rule_pend_valid[n] <= ~rst & pass_phase & (late[LATE_PEND] ? s_pend_valid[1][n] : s_pend_valid[0][n]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
       q_entry[p] <= late[LATE_PLACE] ? sq_entry[1][p] : sq_entry[0][p];
-      q_lane[p] <= late[LATE_PLACE] ? nq_lane[1][p] : nq_lane[0][p];
+      q_lane[p] <= ONE_LANE ? 2'd0 : (late[LATE_PLACE] ? nq_lane[1][p] : nq_lane[0][p]);
       q_home[p] <= late[LATE_PLACE] ? nq_home[1][p] : nq_home[0][p];
       if ((push & (fill == p)) | (pop & (p < QUEUE_DEPTH - 1))) begin
         q_d[p] <= payload_d(queue_take_beat[p], seen_d, q_d[(p + 1) % QUEUE_DEPTH]);
@@ -889,7 +1393,7 @@ module lane_dispatch #(
       end
     end
     screen_entry <= pick2(late[LATE_SCREEN], s_screen_entry[1], s_screen_entry[0]);
-    screen_lane <= pick2(late[LATE_SCREEN], n_screen_lane[1], n_screen_lane[0]);
+    screen_lane <= ONE_LANE ? 2'd0 : pick2(late[LATE_SCREEN], n_screen_lane[1], n_screen_lane[0]);
     screen_home <= late[LATE_SCREEN] ? n_screen_home[1] : n_screen_home[0];
     if (load_screen) begin
       screen_tag <= head_copy[SELECT_COPIES - 1] ? q_tag[0] : beat_tag;
@@ -904,7 +1408,7 @@ module lane_dispatch #(
         start_entry[n] <= alloc[n];
       end
     end
-    if (take_live) begin
+    if (live_copy[TAKE_LINE]) begin
       last_home <= seen_home;
     end
   end
@@ -922,7 +1426,7 @@ module lane_dispatch #(
       if (rst) begin
         trip_ready_copy[k] <= 1'b0;
       end else begin
-        trip_ready_copy[k] <= pick(late[LATE_READY], trip_ready_next);
+        trip_ready_copy[k] <= trip_ready_d;
       end
     end
   end
@@ -934,14 +1438,16 @@ module lane_dispatch #(
   // LANE STARTS
   // A commit in this cycle frees no entry within the 12 cycles that the start
   // rule looks ahead, and the pair that starts is the same with or without a
-  // last triplet, so the start is taken from the terms without one. Only the
-  // place that it leaves differs: a pair in screening committed before its
-  // start moves to the pending registers.
+  // last triplet. Only the place that it leaves differs: a pair in screening
+  // committed before its start moves to the pending registers. The start
+  // loads about 150 inputs, so the entry and place registers take start_go,
+  // formed from the flags, and the start-order list, the start registers and
+  // the factor line take start_next, the same term formed from the copies.
   always_comb begin
     for (int n = 0; n < L; n++) begin
-      start_next[n] = start_by[0][n];
-      alloc[n] = alloc_by[0][n];
-      source[n] = late[LATE_LINE] ? source_by[1][n] : source_by[0][n];
+      start_next[n] = live_copy[TAKE_START] ? start_if[1][n] : start_if[0][n];
+      alloc[n] = alloc_go[n];
+      start_pend[n] = late[LATE_LINE] ? n_pend_valid[1][n] : n_pend_valid[0][n];
     end
   end
 
@@ -966,27 +1472,40 @@ module lane_dispatch #(
   logic [SELECT_COPIES-1:0] wait_take_beat [L][WAIT_DEPTH];
 
   always_comb begin
+    logic [WAIT_DEPTH-1:0] flags [2];
+    int                    fill;
     for (int n = 0; n < L; n++) begin
-      wait_push[n] = take_live & (lane_next == n[1:0]) & ~(start_next[n] & ~wait_used[n][0]);
+      wait_push[n] = live_copy[TAKE_START] & (lane_next == n[1:0]) & ~(start_next[n] & ~wait_used[n][0]);
       wait_fill[n] = WAIT_DEPTH;
       for (int p = WAIT_DEPTH - 1; p >= 0; p--) begin
         if (~(start_next[n] ? ((p < WAIT_DEPTH - 1) & wait_used[n][(p + 1) % WAIT_DEPTH]) : wait_used[n][p])) begin
           wait_fill[n] = p;
         end
       end
-      for (int p = 0; p < WAIT_DEPTH; p++) begin
-        if (start_next[n] & (p < WAIT_DEPTH - 1)) begin
-          wait_used_next[n][p] = wait_used[n][(p + 1) % WAIT_DEPTH];
-        end else if (start_next[n]) begin
-          wait_used_next[n][p] = 1'b0;
-        end else begin
-          wait_used_next[n][p] = wait_used[n][p];
+
+      // The flags are formed without and with a start, which comes late,
+      // and the start selects.
+      for (int g = 0; g < 2; g++) begin
+        fill = WAIT_DEPTH;
+        for (int p = WAIT_DEPTH - 1; p >= 0; p--) begin
+          if (~(g ? ((p < WAIT_DEPTH - 1) & wait_used[n][(p + 1) % WAIT_DEPTH]) : wait_used[n][p])) begin
+            fill = p;
+          end
         end
-        if (wait_push[n] & (wait_fill[n] == p)) begin
-          wait_used_next[n][p] = 1'b1;
+        for (int p = 0; p < WAIT_DEPTH; p++) begin
+          if (g & (p < WAIT_DEPTH - 1)) begin
+            flags[g][p] = wait_used[n][(p + 1) % WAIT_DEPTH];
+          end else if (g) begin
+            flags[g][p] = 1'b0;
+          end else begin
+            flags[g][p] = wait_used[n][p];
+          end
+          if (live_copy[TAKE_START] & (lane_next == n[1:0]) & ~(g[0] & ~wait_used[n][0]) & (fill == p)) begin
+            flags[g][p] = 1'b1;
+          end
         end
-        wait_used_next[n][p] = wait_used_next[n][p] & ~rst & pass_phase;
       end
+      wait_used_next[n] = (start_next[n] ? flags[1] : flags[0]) & {WAIT_DEPTH{~rst & pass_phase}};
     end
   end
 
@@ -1041,7 +1560,7 @@ module lane_dispatch #(
 
   always_comb begin
     for (int n = 0; n < L; n++) begin
-      source_home_picked[n] = source_home[0][n];
+      source_home_picked[n] = oldest_home[n];
       prep_pass[n] = in_force;
     end
   end
@@ -1084,8 +1603,8 @@ module lane_dispatch #(
       line_valid <= '0;
       late_valid <= 1'b0;
     end else begin
-      line_valid <= {line_valid[LINE-2:0], late[LATE_LINE] | take_none | late_valid};
-      late_valid <= late[LATE_LINE] & take_none;
+      line_valid <= {line_valid[LINE-2:0], late[LATE_LINE] | none_copy[TAKE_LINE] | late_valid};
+      late_valid <= late[LATE_LINE] & none_copy[TAKE_LINE];
     end
   end
 
@@ -1095,8 +1614,8 @@ module lane_dispatch #(
     line_in_entry = late_valid ? late_entry : pick2(late[LATE_LINE], n_line_entry[1], n_line_entry[0]);
     line_in_lane = late_valid ? late_lane : pick2(late[LATE_LINE], n_line_lane[1], n_line_lane[0]);
     for (int n = 0; n < L; n++) begin
-      if (start_next[n] & (source[n] == SOURCE_PEND) & ~line_in_known & (line_in_lane == n[1:0]) &
-          (late_valid | pend_from_screen | (take_none & ~late[LATE_LINE]))) begin
+      if (start_next[n] & start_pend[n] & ~line_in_known & (line_in_lane == n[1:0]) &
+          (late_valid | pend_from_screen | (none_copy[TAKE_LINE] & ~late[LATE_LINE]))) begin
         line_in_known = 1'b1;
         line_in_entry = alloc[n];
       end
@@ -1107,7 +1626,7 @@ module lane_dispatch #(
     late_known <= 1'b0;
     late_lane <= lane_next;
     for (int n = 0; n < L; n++) begin
-      if (start_next[n] & (source[n] == SOURCE_PEND) & (lane_next == n[1:0])) begin
+      if (start_next[n] & start_pend[n] & (lane_next == n[1:0])) begin
         late_known <= 1'b1;
         late_entry <= alloc[n];
       end
@@ -1124,7 +1643,7 @@ module lane_dispatch #(
       line_entry[k] <= line_entry[k - 1];
       line_lane[k] <= line_lane[k - 1];
       for (int n = 0; n < L; n++) begin
-        if (start_next[n] & (source[n] == SOURCE_PEND) & line_valid[k - 1] & ~line_known[k - 1] &
+        if (start_next[n] & start_pend[n] & line_valid[k - 1] & ~line_known[k - 1] &
             (line_lane[k - 1] == n[1:0])) begin
           line_known[k] <= 1'b1;
           line_entry[k] <= alloc[n];
@@ -1151,11 +1670,7 @@ module lane_dispatch #(
   // its last pair started. With no pair to serve, the atom after the newest
   // one is fetched ahead, since home atoms usually follow one another.
   logic [1:0] coef_in_use;
-  logic       queue_want;
-  logic [6:0] queue_home;
   logic       guess_ok;
-  logic [6:0] guess_home;
-  logic       port_want;
   logic [1:0] fetch_start_by;
   logic [1:0] fetch_issue;
   logic       fetch_buffer;
@@ -1342,7 +1857,7 @@ module lane_dispatch #(
       cmd_fire <= take_command;
       cmd_wait_atom <= beat_known & beat_command & (beat_op == 4'd2);
       cmd_wait_drain <= beat_known & beat_command & (beat_op == 4'd3);
-      count_pair <= take_live;
+      count_pair <= live_copy[TAKE_LINE];
       count_triplet <= trip_take & trip_match;
       count_discard <= {1'b0, take_discard} + {1'b0, trip_take & ~trip_match};
     end
@@ -1362,28 +1877,40 @@ module lane_dispatch #(
   logic       front_before;
   logic       waiting_any;
 
+  // The smallest home of the pairs not yet committed. All places are
+  // compared at once, and each place that is used and not above any other
+  // used place passes its home; equal homes pass the same value.
+  localparam int FRONT = L + 1 + QUEUE_DEPTH;
+
+  logic             front_used [FRONT];
+  logic [6:0]       front_item [FRONT];
+  logic [FRONT-1:0] front_least;
+
   always_comb begin
-    front_any = 1'b0;
-    front_min = 7'h7f;
     waiting_any = 1'b0;
     for (int n = 0; n < L; n++) begin
       waiting_any = waiting_any | pend_valid[n];
-      if (pend_valid[n] & (pend_home[n] <= front_min)) begin
-        front_min = pend_home[n];
-        front_any = 1'b1;
-      end
+      front_used[n] = pend_valid[n];
+      front_item[n] = pend_home[n];
     end
-    if (screen_valid & (screen_home <= front_min)) begin
-      front_min = screen_home;
-      front_any = 1'b1;
-    end
+    front_used[L] = screen_valid;
+    front_item[L] = screen_home;
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
       waiting_any = waiting_any | q_used[p];
-      if (q_used[p] & (q_home[p] <= front_min)) begin
-        front_min = q_home[p];
-        front_any = 1'b1;
-      end
+      front_used[L + 1 + p] = q_used[p];
+      front_item[L + 1 + p] = q_home[p];
     end
+    front_any = 1'b0;
+    front_min = 7'h00;
+    for (int k = 0; k < FRONT; k++) begin
+      front_least[k] = front_used[k];
+      for (int j = 0; j < FRONT; j++) begin
+        front_least[k] = front_least[k] & ((j == k) | ~front_used[j] | (front_item[k] <= front_item[j]));
+      end
+      front_any = front_any | front_used[k];
+      front_min = front_min | ({7{front_least[k]}} & front_item[k]);
+    end
+    front_min = front_min | {7{~front_any}};
   end
 
   assign front_now = ~screen_valid & ~waiting_any & ~|prep_start & ~|line_valid;
@@ -1403,5 +1930,6 @@ module lane_dispatch #(
   always_ff @(posedge clk) begin
     front_home <= front_min;
   end
+
 
 endmodule

@@ -157,3 +157,167 @@ ps at SS, TNS -212.7 ns over 1,798 endpoints), hold is -1.4 ps with 4,546
 hold buffers, insertion 536 to 823 ps, and 120 clock pins have more than 60
 ps of slew at SS (worst 216.5 ps, ``u_commit.g_word[18].word_valid``).
 
+
+Commit terms from the registers
+-------------------------------
+
+The second rework takes the rule's next-state chain apart without changing
+what the dispatch accepts or when. Worst slack in unit synthesis goes from
+-1,675 ps to -144 ps, and the ready registers from -1,675 ps to -81 ps. The
+goal of +150 ps at every endpoint, which leaves room for placement and wires,
+is not reached. Every figure is again from ``tests/unit/synthesize dispatch``
+(SS, LVT, unplaced and unbuffered, 889 ps) on the RTL of this change, with
+3b5732e as the base.
+
+Changes
+~~~~~~~
+
+- Commit terms per outcome. The terms of the next cycle are formed from the
+  registers alone, once for each outcome of the present cycle: without and
+  with a last triplet taken, and without and with a live pair beat taken. The
+  ready registers take a sum of products over the four outcomes, so the port's
+  tag compare, the take and the beat's own compares meet the terms only in
+  the last two levels.
+- No max. A commit sets ``X = max(ready, t + 14, X_prev + B)`` and the next
+  cycle compares ``X + B`` with a bound. Each term of the max is now compared
+  with the bound on its own, and a pair without triplets committed behind the
+  pair in screening is compared term by term with both pairs' terms. The
+  back-end sums that the registers keep are formed the same way, each term
+  with ``B - 1`` added before the latest is taken.
+- Figures as constants. The sums and compares are formed with the density and
+  the force figures (R, B and the limit) as constants, and the pass selects.
+  The pass and the next cycle's frame come from registers a cycle ahead. This
+  holds because the state is cleared outside a pass, a pass always follows a
+  phase without one, and the frame counter of ``tile_ctrl`` runs freely from 0
+  after a core reset (MEAM tile units, section lane_dispatch).
+- Start from the registered places. A commit frees no entry within the start
+  rule's 12 cycles and the cycle's moves keep the order of the pairs that have
+  not started, so the start, its entry and the place that starts are found
+  among the registered places, and the queue and screening moves carry the
+  mark along. The rows of each place's atom are compared before the oldest
+  place is picked. The beat's own rows take a fetch that starts in the same
+  cycle as a final select.
+- Copies. The start and commit terms read their own copies of the queue,
+  screening and pending flags, of the entries' state, of the pass and of the
+  frame, and five groups of take loads each form the take from their own copy
+  of ``pair_ready``. Unit synthesis joins equal flip-flops, so the copies of
+  registers without a reset are cleared outside a pass. The flow's synthesis
+  keeps equal flip-flops apart in any case (``opt -keepdc``).
+- Smaller items. The start-order list flags are formed with and without a
+  start, at L = 1 the lane registers are tied to 0, and the smallest home atom
+  for the density commit compares all places at once.
+
+.. list-table:: ``tests/unit/synthesize dispatch``, before and after
+   :header-rows: 1
+
+   * - figure
+     - 3b5732e
+     - this change
+   * - cells
+     - 9,354
+     - 9,342
+   * - flip-flops and clock gates
+     - 2,564 and 24
+     - 2,584 and 30
+   * - worst slack
+     - -1,675 ps (``phase[0]`` to ``pair_ready``)
+     - -144 ps (``coef_atom[1][3]`` to a clock gate of ``wait_d``)
+   * - register group
+     - -1,486 ps
+     - -81 ps (``rule_screen_started`` to ``pair_ready``)
+   * - west ports to registers
+     - -1,619 ps
+     - -55 ps (``pair_valid`` to ``q_used[2]``)
+   * - ready registers
+     - -1,675 ps
+     - -81 ps
+   * - screening outputs
+     - -90 ps
+     - +109 ps
+   * - register endpoints below 0 ps
+     - 272 of 2,564
+     - 131 of 2,584
+   * - register endpoints below 150 ps
+     - 291
+     - 273
+
+The endpoint counts come from OpenSTA on the unit's netlist with the unit's
+constraints, counting clock-gate enables as register endpoints. The worst
+path now runs from a coefficient buffer's atom through the rows compare of
+the oldest place, the start and the start-order list's write enable:
+
+.. code-block:: text
+
+     17  119.7  119.7 v coef_atom[1][3]$_DFF_P_/QN (DFFHQNx1_ASAP7_75t_L)
+     38  131.1  557.3 ^ _10404_/Y (AOI21x1_ASAP7_75t_L)
+     22   97.8  762.2 ^ _10414_/Y (INVx1_ASAP7_75t_L)
+          0.0  963.9 ^ _14541_/ENA (ICGx1_ASAP7_75t_L)
+               963.9   data arrival time
+              -143.9   slack (VIOLATED)
+
+Behaviour
+~~~~~~~~~
+
+All eleven runs of the sign-off bench print the same lines as on 3b5732e
+(logs compared line by line, Verilator lines left out). The workload's passes
+stay at 99.71%, 99.68%, 99.53% and 99.42%, and the burst passes at 1,395 and
+1,398 cycles. While the change was made, the old commit terms were kept
+beside the new ones in simulation and compared in every cycle of a pass for
+the outcome that the ports gave, in the eleven runs and in the control unit
+test at L = 1 to 3, with no difference; that compare is not part of the RTL.
+``make unit`` passes, with the latency test at 24 and 28 cycles and a lone
+pair taken after 1 and 5 cycles, and the control unit test gives the same
+result per seed as before (three listed misses at L = 3).
+
+``signoff run signoff/meam_tile.toml --only design,bench,coverage,mutants
+-j 4`` on this RTL passes design, bench, coverage and mutants (SIGNOFF
+PARTIAL, as the other checks were not run). Coverage is 99.8% of lines and
+99.7% of branches by the main bench, with nothing uncovered beyond the two
+points left out in ``tile_ctrl`` (1,568 points). The mutants draw now falls
+on the new terms, and 27 of 30 and 18 of 20 are caught, against 30 and 20
+before:
+
+.. code-block:: text
+
+   survivor 2 (all): rtl/lane_dispatch.sv:712: '~rule_started[p]' inverted in
+     'rule_used[p] & ~rule_started[p]', in the logic of u_dispatch.oldest_rows
+   survivor 103 (control): rtl/lane_dispatch.sv:238: (the rows compare) inverted,
+     in the logic of u_dispatch.rows_queue
+   survivor 104 (control): rtl/lane_dispatch.sv:238: 'due0 <= distance' stuck at 1,
+     in the logic of u_dispatch.screen_commit_by
+
+All three sit in the force pass's rows terms. Survivor 103 makes a queued
+pair that is its lane's oldest not started wait for screening when its rows
+have landed, and start when they have not. Survivor 104 lets the pair in
+screening commit before its start while buffer 0 is still being filled.
+Survivor 2 takes the rows of a started queue place for the start term. The
+bench runs do not reach a force-pass queue start before the rows land, nor a
+last triplet while the screened pair's rows are in flight, and the pass
+cycles stay within the burst limit. A directed force-pass sequence for these
+cases is not yet written (open).
+
+What is left
+~~~~~~~~~~~~
+
+About 270 endpoints sit between -144 ps and +150 ps. The first three items
+below are where they lie, and the fourth bears on the flow's figures.
+
+- The start. The rows compare of the oldest place and the start feed about
+  150 inputs (the entries, the queue and screening marks, the start-order list
+  and its clock gates, the start registers). The next step is the start as a
+  register formed a cycle ahead, with the rows of each place kept as flags.
+- The ready registers. The terms per outcome come from about 15 levels of
+  logic on the copies, whose head is the entries' and the start's terms.
+- The west ports. With 355 ps of input delay, a path from ``pair_valid`` or
+  the triplet tag has about 340 ps to a register with the margin, and the
+  take and the last-triplet selects still drive several levels of next-state
+  logic (queue flags, screening, entries).
+- The lane registers. At L = 1 the lane registers are tied to 0, and unit
+  synthesis drops them with their compares. The flow's synthesis keeps every
+  register and does not turn one into a constant (``opt -keepdc``), so there
+  the compares stay. Unit synthesis with the tie left out gives -188 ps
+  (``screen_started`` to ``entry_commit``) and -121 ps at ``pair_ready``,
+  which is closer to what the flow will see.
+
+Not run: the flow's synthesis, placement and routing of this RTL, so the
+layout figures of ``meam_tile5`` above still stand for the earlier RTL.

@@ -197,6 +197,16 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not placed
      - 9,354 cells (10,327 before)
      - Lane dispatch timing
+   * - lane dispatch commit terms from the registers
+     - 3b5732e with the rule rework
+     - unit synthesis of ``lane_dispatch``
+     - -144 (dispatch alone, no wires; -81 at ``pair_ready``)
+     -
+     -
+     - not placed
+     - not placed
+     - 9,342 cells
+     - Lane dispatch timing
    * - clock tree ``cts_firm``
      - b16cde2 (placement of meam_tile4)
      - clock tree, stopped in its last detailed placement
@@ -248,3 +258,14 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - 53,904 (synthesis 57.6% of the core, placed 62.1%)
      - Dispatch timing
+   * - hand-off views on ``meam_tile4``
+     - b16cde2, flow of 12b2158 (routed database of ``meam_tile4``)
+     - ``make views``: LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC;
+       LEF and Liberty checks pass
+     -
+     -
+     -
+     -
+     -
+     - die 53,904
+     - Hand-off views trial

@@ -27,8 +27,8 @@ and are estimates.
 | results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; on the routed netlist of the earlier RTL too | `signoff run --only design,bench,coverage,mutants`, this commit; gatesim on `meam_tile4`, 12b2158 |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass) | `tests/latency/run`, this commit |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants`, this commit |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 156,393 standard cells synthesized with the throughput change (DR-25), above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile5`, this commit's RTL (open, DR-38) |
-| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.6% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan of `meam_tile5`, this commit |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 156,393 standard cells synthesized with the throughput change (DR-25), above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile5`, RTL of 8c12bc9 before the dispatch rework (open, DR-38) |
+| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.6% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan of `meam_tile5`, RTL of 8c12bc9 |
 | routing on M1 to M7 without overflow, DRC-clean | global route: no overflow; detailed route: 0 violations after nine iterations; sign-off drc and lvs pass | `meam_tile4`, 12b2158, runs/routing.rst |
 | setup and hold met at SS, TT and FF (layout) | extracted: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints) | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst (open) |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476) | sign-off run on `meam_tile4` (open) |
@@ -39,9 +39,9 @@ and are estimates.
 | idle standard-cell power at most 15% of full load | 6.7% at TT (2.82 of 42.17 mW), every pin annotated; SRAM power an estimate | `make activity` and `idle_power` on `meam_tile4` |
 | static IR drop within 3% per rail | VDD 0.68% (4.73 mV), VSS 0.63% (4.44 mV), an estimate: SRAM currents from the abstract models | sign-off run on `meam_tile4` |
 | scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
-| mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic | `signoff run --only mutants` in the CI dry run of this commit's RTL |
-| 90% of lines and branches covered | lines 99.8%, branches 99.7% by the main bench alone; 2 of 1,446 points left out with a written reason | `signoff run --only coverage` in the CI dry run of this commit's RTL |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.6% as a listed miss, DR-38) | `.ci/run` on a clean clone of 4ea19f4, empty HOME, 38 min on six cores; the commits after it change records, the README, the ECO script and the router's memory setting only |
+| mutants caught (sign-off bars) | 27 of 30 and 18 of 20 in control logic; the three survivors are in the dispatch's force-pass rows terms (open, run record Lane dispatch timing) | `signoff run --only design,bench,coverage,mutants`, this commit |
+| 90% of lines and branches covered | lines 99.8%, branches 99.7% by the main bench alone; 2 of 1,568 points left out with a written reason | `signoff run --only design,bench,coverage,mutants`, this commit |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.6% as a listed miss, DR-38) | `.ci/run` on a clean clone of 4ea19f4, empty HOME, 38 min on six cores; the commits after it change records, the README, the ECO script and the router's memory setting, and this one the dispatch RTL, whose unit, latency and reset tests, bench, coverage and mutants were run but not CI's flow to global placement |
 
 ## Closed and open
 
@@ -76,10 +76,13 @@ through the layout.
 
 Open:
 
-- The lane dispatch misses 889 ps by 1,675 ps in unit synthesis (unplaced):
-  the commit rule's arithmetic and the next cycle's start are formed in one
-  cycle (runs/dispatch_timing.rst, DR-37). The rule must be pipelined before
-  the layout of this RTL can meet timing.
+- The lane dispatch misses 889 ps by 144 ps in unit synthesis (unplaced),
+  down from 1,675 ps, with the commit terms formed from the registers and the
+  acceptance unchanged. About 270 endpoints stay below the 150 ps that
+  placement and wires need, mainly the start and its loads, the ready
+  registers and the west-port paths (run record Lane dispatch timing, DR-37).
+  No layout of this RTL has been run. Three mutants in the dispatch's
+  force-pass rows terms survive the bench and wait for a directed test.
 - Starting utilization 57.6% against 52% at the frozen outline (DR-38), a
   listed miss of the floorplan check.
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
@@ -119,7 +122,8 @@ and installs the few Debian packages it needs.
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage; a stage reruns only when the digest of its inputs changes |
 | `make early`, `make check-floorplan` | constraint and tap checks, and the floorplan and scan-target check, on the placed database |
 | `make cts`, `make grt`, `make route`, `make finish` | the clock tree with its repair; global routing with electrical, setup and hold repair; detailed routing, fill and the ECO stage on the routed database (`flow/eco.tcl`); the final report and the GDS |
-| `make signoff` | rebuilds to the GDS, then runs `signoff run` in full, the netlist activity and the project's own checks on the routed layout; each leaves its report even when another fails |
+| `make signoff` | rebuilds to the GDS, then runs `signoff run` in full, the netlist activity, the project's own checks on the routed layout and `make views`; each leaves its report even when another fails |
+| `make views` | the hand-off views in `build/meam_tile/views`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode, then the LEF and Liberty checks (reads sign-off's extraction; MEAM tile integration notes, section Views) |
 | `make activity` | the netlist simulations whose dumps the idle-power check reads |
 | `make integration`, `make power` | the pin table, clock latency and port-register skew at each corner, and the idle and full-load power at TT and SS, from an existing final layout, for the integration notes |
 
