@@ -4,8 +4,17 @@ suppress_message STA 1212
 # The macros have a typical view only, which the SDC derates.
 proc read_corner {corner} {
     set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-    foreach file [glob $library/asap7sc7p5t_*_{R,L,SL}VT_${corner}_nldm_*] {
-        read_liberty $file
+    # The five families that the platform lists for its corners, in each flavor. A glob over the folder would also
+    # read the platform's FAKE flip-flop views and, at FF, a second SIMPLE_RVT view of another date.
+    foreach vt {R L SL} {
+        foreach family {AO_%s_nldm_211120.lib.gz INVBUF_%s_nldm_220122.lib.gz OA_%s_nldm_211120.lib.gz
+                        SEQ_%s_nldm_220123.lib SIMPLE_%s_nldm_211120.lib.gz} {
+            set file $library/asap7sc7p5t_[format $family ${vt}VT_$corner]
+            if {![file exists $file]} {
+                error "no Liberty view $file"
+            }
+            read_liberty $file
+        }
     }
 
     set macros {}
