@@ -288,10 +288,16 @@ M6 and M5 straps at 5.4 um pitch and M1 and M2 rails on every row
 
 The specification allows 3% static IR drop per rail, 21 mV of the 0.7 V
 supply at TT, for the block and the chip's grid together, since their drops
-add. Sign-off's IR analysis feeds each net over the whole of its M7 pins, so
-every point of every M7 strap is an ideal source. The block's figure thus
-assumes no particular M8 pitch, and it covers the drop from the M7 straps down
-to the cell pins only.
+add. The block's IR analysis feeds each net where the chip's M8 straps cross
+its M7 pins (architecture, Power grid), with M8 straps of each net assumed
+every 20 um: VDD at y = 10, 30, ... 170 um and VSS at y = 20, 40, ... 180 um
+from the die's south edge, 234 feed points a net. The feed points stand in
+the sign-off configuration, written by ``scripts/power_sources.py`` from the
+DEF of the layout (the outline and the grid are frozen). The block's figure
+thus covers the drop along each M7 strap between two crossings and from there
+down to the cell pins. An M8 pitch wider than 20 um, or straps offset from
+these positions by more than a few um, needs the block's analysis to be run
+again with them.
 
 Sign-off took the drop at the power of its own workload simulation at TT,
 53.6 mW in ``meam_tile4``: 16.1 mW of standard cells, 13.0 mW of macros by
@@ -303,7 +309,7 @@ follows the current about linearly, so the second column below scales the
 measured drop to that power by hand. It is not a run, and the spread of the
 current over the block differs between the two workloads.
 
-.. list-table:: Static IR drop of the block, run ``meam_tile4`` (estimates)
+.. list-table:: Static IR drop of the block fed at the M8 crossings, run ``meam_tile4`` (estimates; ``signoff run --only power,ir`` on that layout)
    :header-rows: 1
 
    * - rail
@@ -311,31 +317,23 @@ current over the block differs between the two workloads.
      - scaled to 88.5 mW
      - left for the chip at full load
    * - VDD
-     - 4.73 mV (0.68%)
-     - 7.8 mV (1.12%)
-     - 13.2 mV (1.88%)
+     - 6.10 mV (0.87%)
+     - 10.1 mV (1.44%)
+     - 10.9 mV (1.56%)
    * - VSS
-     - 4.44 mV (0.63%)
-     - 7.3 mV (1.05%)
-     - 13.7 mV (1.95%)
+     - 5.55 mV (0.79%)
+     - 9.2 mV (1.31%)
+     - 11.8 mV (1.69%)
 
 All of these are estimates, because the macro figures rest on the abstract
-models. The chip's grid may take the rest of the 3%, from its bumps through
-M9, M8 and the vias to the M7 straps, including the drop along each M7 strap
-between two M8 crossings, which the block's analysis does not see. Until the
-final run measures the block's drop at full load, we ask the chip to hold its
-own share to 1.8% (12.6 mV) on each rail.
-
-The drop along the M7 straps depends on the chip's M8 pitch and was not
-measured. As a hand estimate, the 88.5 mW of ``meam_tile4`` at full load
-spread evenly over the 26 straps of a net is about 26 uA per um of strap. An
-M7 strap 0.544 um wide has about 0.74 ohm per um at the kit's 0.401 ohm per
-square, and between two feeds p um apart it drops at most
-26 uA x 0.74 ohm x p^2 / 8. M8 straps of each net every 20 um keep this part
-near 1.0 mV (0.14%), and every 40 um near 3.8 mV (0.55%).
-We ask for M8 straps of each net at 20 um pitch or less across the whole
-block, crossing every M7 strap, and for the chip's IR analysis to include the
-M7 straps.
+models. Fed over the whole of its M7 pins instead, the same layout dropped
+4.73 mV (0.68%) on VDD and 4.44 mV (0.63%) on VSS, so the M7 straps between
+crossings 20 um apart take about 1.4 mV. The chip's grid may take the rest of
+the 3%, from its bumps through M9 and M8 to the vias on the M7 straps. Until
+the final run measures the block's drop at full load, we ask the chip to hold
+its own share to 1.5% (10.5 mV) on each rail, with M8 straps of each net at
+20 um pitch or less across the whole block, crossing every M7 strap at the
+positions above.
 
 
 Power

@@ -37,7 +37,7 @@ and are estimates.
 | no datapath register drives more than 16 sinks after routing | 601 of 12,112 over, worst 24 (screening unit) | `fanout` check on `meam_tile4` (open) |
 | SLVT at most 25% of cells | 0.8% | `slvt_share` on `meam_tile4` |
 | idle standard-cell power at most 15% of full load | 6.7% at TT (2.82 of 42.17 mW), every pin annotated; SRAM power an estimate | `make activity` and `idle_power` on `meam_tile4` |
-| static IR drop within 3% per rail | VDD 0.68% (4.73 mV), VSS 0.63% (4.44 mV), an estimate: SRAM currents from the abstract models | sign-off run on `meam_tile4` |
+| static IR drop within 3% per rail | fed at the chip's M8 crossings every 20 um (MEAM tile integration notes, Power feed): VDD 0.87% (6.10 mV), VSS 0.79% (5.55 mV), an estimate: SRAM currents from the abstract models | `signoff run --only power,ir` on the layout of `meam_tile4` with this commit's feed points |
 | scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
 | mutants caught (sign-off bars) | 27 of 30 and 18 of 20 in control logic; the three survivors are in the dispatch's force-pass rows terms (open, run record Lane dispatch timing) | `signoff run --only design,bench,coverage,mutants`, this commit |
 | 90% of lines and branches covered | lines 99.8%, branches 99.7% by the main bench alone; 2 of 1,568 points left out with a written reason | `signoff run --only design,bench,coverage,mutants`, this commit |
