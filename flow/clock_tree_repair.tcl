@@ -88,6 +88,19 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 estimate_parasitics -placement
 
+# BRANCH MEANS AND PORT REGISTERS
+# The builder balances its subtrees by delay chains, and in trial cts6 (the placement of meam_tile5) the subtree of
+# the ungated core registers, which holds 352 of the dispatch's port registers, arrived 84 ps after the mean, and
+# others from -41 to +80 ps. Each chain is shortened or lengthened so that its subtree's mean comes within half a
+# buffer of the clock's mean (trim_delay_chains in clock_walk.tcl; in that trial 29 buffers out and 19 in, and the
+# dispatch's port registers at +1.2 ps on average, -36.8 to +10.4 ps). Early port registers then get delay on their
+# clock pins (port_clock.tcl). The port budgets' reference register was chosen when the SDC was read above.
+lassign [trim_delay_chains] chain_out chain_in
+puts "Delay chains: $chain_out buffers taken out, $chain_in added"
+estimate_parasitics -placement
+source [file dirname [info script]]/port_clock.tcl
+estimate_parasitics -placement
+
 # TREE REPORT
 # Insertion delay, its spread and the clock-pin slew of registers and macros at each corner. Sign-off holds clock
 # pins to 60 ps at the typical corner on ASAP7, and the pins over that figure are counted here at the flow's corners.

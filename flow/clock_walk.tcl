@@ -171,3 +171,189 @@ proc buffer_far_sinks {limit radius} {
     }
     return $count
 }
+
+# Registers in the fanout of a clock net, through tree buffers and clock gates.
+proc registers_below {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set next [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                set next [[$inst findITerm GCLK] getNet]
+            } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found $iterm
+                continue
+            } else {
+                continue
+            }
+            if {$next ne "NULL"} {
+                lappend queue $next
+            }
+        }
+    }
+    return $found
+}
+
+# Delay chains of the tree: runs of buffers each of which drives one buffer and nothing else, top first.
+proc delay_chains {} {
+    set block [ord::get_db_block]
+    set member {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0
+            && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            dict set member [$inst getName] [[lindex $loads 0] getInst]
+        }
+    }
+    set chains {}
+    dict for {name next} $member {
+        set inst [$block findInst $name]
+        set driver [driver_of [[$inst findITerm A] getNet]]
+        if {$driver ne "NULL" && [dict exists $member [[$driver getInst] getName]]} {
+            continue
+        }
+        set chain [list $inst]
+        while {[dict exists $member [[lindex $chain end] getName]]} {
+            set following [dict get $member [[lindex $chain end] getName]]
+            if {![dict exists $member [$following getName]]} {
+                break
+            }
+            lappend chain $following
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+
+# Takes one buffer of a delay chain out: its one load moves to the buffer's input net.
+proc remove_chain_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# The latency of a clock pin at one corner in ps, midway between early and late, as the port budgets measure it
+# (the SDC sources the sign-off's clock-arrival procedures); empty where the clock does not reach it. A pin inside the
+# tree takes the rising edge, which its buffers pass as it is. Timing must be up to date (sta::worst_slack_cmd).
+proc pin_latency {pin clock corner {edge ""}} {
+    set vertex [lindex [$pin vertices] 0]
+    if {$edge eq ""} {
+        set edge [::clock_arrival::active_edge $vertex]
+    }
+    if {$edge eq ""} {
+        return ""
+    }
+    set found [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $found $clock $corner]} {
+        return ""
+    }
+    return [sta::time_sta_ui [dict get $found $clock $corner]]
+}
+
+# The flow's slow corner, or the only corner of a session that loads one.
+proc latency_corner {} {
+    set names [dict keys [lindex [::clock_arrival::measure [get_name [lindex [all_clocks] 0]]] 2]]
+    return [expr {"slow" in $names ? "slow" : [lindex $names 0]}]
+}
+
+# Delay chains above a subtree whose registers arrive late on average lose buffers, and those above an early subtree
+# gain buffers of the chain's own master, so that the subtree's mean comes within half a buffer's delay of its
+# clock's mean. Returns the numbers of buffers taken out and added.
+proc trim_delay_chains {} {
+    set corner [latency_corner]
+    sta::worst_slack_cmd max
+    set means {}
+    foreach clock [all_clocks] {
+        dict set means [get_name $clock] [mean_clock_arrival [get_name $clock] $corner]
+    }
+    set removed 0
+    set added 0
+    foreach chain [delay_chains] {
+        set top [lindex $chain 0]
+        set last [lindex $chain end]
+        set sum 0.0
+        set count 0
+        set clock ""
+        foreach iterm [registers_below [[$last findITerm Y] getNet]] {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+            set clocks [get_property $pin clocks]
+            if {![llength $clocks]} {
+                continue
+            }
+            set clock [get_name [lindex $clocks 0]]
+            set latency [pin_latency $pin $clock $corner]
+            if {$latency ne ""} {
+                set sum [expr {$sum + $latency}]
+                incr count
+            }
+        }
+        if {!$count} {
+            continue
+        }
+        set offset [expr {$sum / $count - [dict get $means $clock]}]
+        set start [pin_latency [get_pins "[$top getName]/A"] $clock $corner rise]
+        set end [pin_latency [get_pins "[$last getName]/Y"] $clock $corner rise]
+        set step [expr {($end - $start) / [llength $chain]}]
+        set take [expr {min([llength $chain], int(floor($offset / $step + 0.5)))}]
+        puts [format "Delay chain %s to %s: %d buffers of %.1f ps, %d registers %+.1f ps off the mean, %+d buffers" \
+            [$top getName] [$last getName] [llength $chain] $step $count $offset [expr {-$take}]]
+        for {set i 0} {$i < $take} {incr i} {
+            remove_chain_buffer [lindex $chain end-$i]
+            incr removed
+        }
+        for {set i 0} {$i < -$take} {incr i} {
+            add_chain_buffer $last
+            incr added
+        }
+    }
+    return [list $removed $added]
+}
+
+# Puts one more buffer of the same master after the last buffer of a delay chain.
+proc add_chain_buffer {last} {
+    set block [ord::get_db_block]
+    while {[$block findInst "clkbuf_balance_$::chain_buffer_index"] ne "NULL"
+           || [$block findNet "clknet_balance_$::chain_buffer_index"] ne "NULL"} {
+        incr ::chain_buffer_index
+    }
+    set buffer [odb::dbInst_create $block [$last getMaster] "clkbuf_balance_$::chain_buffer_index"]
+    set net [odb::dbNet_create $block "clknet_balance_$::chain_buffer_index"]
+    incr ::chain_buffer_index
+    $net setSigType CLOCK
+    set output [[$last findITerm Y] getNet]
+    [$last findITerm Y] disconnect
+    [$last findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+}
+set ::chain_buffer_index 0
