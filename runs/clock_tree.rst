@@ -333,3 +333,53 @@ placement of ``meam_tile5``: 71 buffers, 14 macro buffers, and after the tree
 no clock pin over 60 ps at either flow corner (worst 53.9 ps at SS, 38.5 ps at
 FF, ``u_dispatch.prep_nbr[2]``). The routed figure at TT, which sign-off
 judges, waits for a routed run.
+
+Port registers and subtree means (trial cts6)
+---------------------------------------------
+
+On the tree of trial ``cts6`` (placement estimate, SS), 399 of the 709
+clk_core port registers stood more than 44 ps off the clock's mean (645.7 ps),
+worst +93.5 ps. Grouped by the clock gate above them (a script in the run
+folder, not kept), the late ones were one group:
+
+.. code-block:: text
+
+    branch of the register   unit          registers  mean     min      max
+    clk_core (ungated)       u_dispatch    352        +84.3    +46.3    +93.5
+    clk_force                u_force_out     4        +75.6    +75.3    +76.3
+    _124143_ (a gate)        u_force_out   128        +29.7    +27.6    +30.9
+    _141101_ (a gate)        u_screen       34        -45.0    -45.5    -44.5
+
+The ungated core registers hang below a chain of 21 delay buffers that the
+builder put at the root to match the gated subtrees, and the chain overshot
+by some 84 ps. Of the 47 delay chains of that tree, the subtrees below 19
+arrived more than half a buffer (23 to 32 ps at SS) off the mean, from
+-40.7 ps (3,412 registers) to +79.9 ps (864 registers).
+
+Three ways were tried on that tree in scratch sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - port registers over 44 ps
+     - worst
+   * - none
+     - 399 of 709
+     - +93.5 ps
+   * - move late registers to leaves within 20 um that arrive nearer the
+       mean, take the rest from higher up their branch, delay the early
+       ones
+     - 492
+     - +194.9 ps
+   * - shorten or lengthen each delay chain so that its subtree's mean
+       comes within half a buffer of the clock's mean (29 buffers out, 19
+       in), then delay the early port registers (1 register, 2 buffers)
+     - 2
+     - +52.8 ps
+
+The leaf arrival and the upper nets' arrival do not include the wire to a
+register that stands away from them, so the moves made registers later once
+the new wires were estimated. The third way went into the tree stage
+(commit cfc2df0). Its effect on hold repair after the tree, and the routed
+figures, wait for run ``meam_tile6``.

@@ -269,3 +269,27 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      -
      - die 53,904
      - Hand-off views trial
+   * - ``meam_tile5``, global route (trial of the stage's own script)
+     - 8c12bc9 (tree of ``meam_tile5``)
+     - global route (no overflow, 29.6% of the capacity used); setup repair
+       held at -1,102 ps (``u_dispatch.pair_ready``) for about 80 minutes,
+       hold repair at -68.7 ps with 4,362 buffers when stopped by hand
+     - -1,102 (global route)
+     - -338.6 (global route)
+     - -68.7 (in repair)
+     - 0
+     - not routed
+     - 53,904
+     - this table; the stage did not finish
+   * - tree trial ``cts6``
+     - 8c12bc9 (placement of ``meam_tile5``)
+     - clock tree with macro and far-register buffers (commit 1d26625) and
+       its repair
+     - -1,058 (tree)
+     - -205.7 (tree)
+     - -71.3 (tree, 35 hold buffers; hold repair stopped on the dispatch's
+       late port registers)
+     - not routed
+     - not routed
+     - 53,904
+     - Clock-tree runs
