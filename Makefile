@@ -16,7 +16,7 @@ FLOW_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=fl
 FLOW = $(call FLOW_AT,$(NUM_CORES))
 
 .PHONY: all test unit synth floorplan place cts grt route finish early check-floorplan activity integration power views \
-	ci signoff clean
+	picture ci signoff clean
 all: signoff
 
 # INPUT DIGESTS
@@ -155,6 +155,12 @@ power:
 		--netlist $(RESULTS)/6_final.v --workload $(ACTIVITY_OUT)/workload.saif --idle $(ACTIVITY_OUT)/idle.saif \
 		--run $(RUN) --report $(INTEGRATION_OUT)/power.rpt --include doc/integration_power.inc
 
+# LAYOUT PICTURE
+# The README's picture, drawn from an existing final layout: cells coloured by unit, macros named, the die size.
+picture:
+	$(call need,$(RESULTS)/6_final.odb,make finish writes the layout)
+	python3 scripts/layout_picture.py $(RESULTS)/6_final.odb runs/layout.png --run $(RUN)
+
 # HAND-OFF VIEWS
 # GDS, LEF, a timing model at each corner, the netlists, SPEF and the SDC of each mode, from the final database.
 # The models and their check read sign-off's extraction of each corner, so sign-off runs first. Each OpenROAD
@@ -186,6 +192,7 @@ unit:
 	python3 tests/test_model.py
 	for run in $(wildcard tests/unit/*/run); do $$run || exit 1; done
 	tests/latency/run
+	tests/picture/run
 	python3 scripts/checks/run.py reset_x
 
 test: unit

@@ -117,7 +117,7 @@ and installs the few Debian packages it needs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, unit tests, latency test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database and the floorplan check |
+| `make ci` | the test command: model self-tests, unit tests, latency test, the picture script's test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database and the floorplan check |
 | `make test` | the tests without the flow |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage; a stage reruns only when the digest of its inputs changes |
 | `make early`, `make check-floorplan` | constraint and tap checks, and the floorplan and scan-target check, on the placed database |
@@ -126,6 +126,7 @@ and installs the few Debian packages it needs.
 | `make views` | the hand-off views in `build/meam_tile/views`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode, then the LEF and Liberty checks (reads sign-off's extraction; MEAM tile integration notes, section Views) |
 | `make activity` | the netlist simulations whose dumps the idle-power check reads |
 | `make integration`, `make power` | the pin table, clock latency and port-register skew at each corner, and the idle and full-load power at TT and SS, from an existing final layout, for the integration notes |
+| `make picture` | `runs/layout.png` from an existing final layout: cells coloured by unit, macros named, a legend, a scale bar and the die size, with the run named by `RUN` in its caption |
 
 Build output goes to `build/`. Flow runs use eight threads (`NUM_CORES=8`)
 and global and detailed routing twelve (`ROUTE_CORES=12`), since results
