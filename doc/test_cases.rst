@@ -59,6 +59,10 @@ file is a ``//`` comment naming the generator.
      - 6
      - 8
      - see below
+   * - ``offers.hex``
+     - one per pair beat
+     - 2
+     - how the bench offers each beat of the force pass (fetch case only, section fetch)
 
 .. list-table:: Lines of counts.hex
    :header-rows: 1
@@ -222,6 +226,13 @@ Cases
      - 576
      - 0
      - 256
+   * - ``fetch``
+     - 99
+     - 392
+     - 1
+     - 96
+     - 0
+     - 256
    * - ``screen_digits/0`` to ``/7``, each
      - 27
      - 32
@@ -382,6 +393,46 @@ the acceptance rule. Home atoms 0 to 19 take 14 pairs each and atom 20 takes
 triplets followed by sixteen pairs with 0 and 1 triplets in turn, then six
 runs with the light pairs first. The triplets are random squared distances, as
 in the other directed cases.
+
+fetch
+~~~~~
+
+One step (13) of 48 pairs on the lattice of the workload, with its tables,
+whose force pass meets the coefficient fetch while rows are on their way. The
+bench offers the force pass in groups, each after an idle gap and at a given
+offset from the lane's slot, as ``offers.hex`` says (note MEAM tile
+verification, section Fetch timing). Every home atom of a group is at least
+two above the atom before it, so that the prefetch of the atom after the
+newest never fetches it ahead of its beat, and the first pair of each atom
+needs a fetch of its own.
+
+- Four lone pairs without triplets (atoms 3, 24, 33 and 58), which fix the
+  lane's slot cycles for the bench.
+- Four groups, one at each slot offset, of a pair with 20 triplets, then a
+  second pair of its atom and pairs of two more atoms, with one triplet each.
+  The first pair stays in screening while the next two start from the queue,
+  and the fourth waits in queue place 2 until a buffer is free for its atom.
+- At each slot offset a pair with one triplet alone, and a pair with one
+  triplet followed by a second pair of its atom.
+- At each slot offset a pair with 10, and one with 11, triplets, followed by
+  a pair of another atom with one triplet that is offered 9 cycles after the
+  first pair beat is taken. Its rows are then on their way when the first
+  pair's last triplet comes.
+
+.. list-table:: ``offers.hex``
+   :header-rows: 1
+
+   * - value
+     - beat
+   * - 0
+     - offered right behind the beat before it (every beat of the density pass)
+   * - 1
+     - a lone pair that starts a group, offered after the idle gap
+   * - 2 to 5
+     - a group start, offered after the idle gap in a cycle ``value - 2``
+       cycles after a slot cycle
+   * - 16 and up
+     - offered ``value - 16`` cycles after the beat before it is taken
 
 screen_digits
 ~~~~~~~~~~~~~

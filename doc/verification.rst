@@ -203,7 +203,11 @@ bench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
        may take at most 1,399 cycles, the schedule model's 1,395 for the case
        at its worst frame phase and one frame for the start of the force
        pass, whose coefficient fetch the model plays in a simpler form. The
-       run prints the waits and each pass's cycles.
+       run prints the waits and each pass's cycles. Then the fetch case,
+       passes gated, commands at 24 and 28 cycles, forces bit-exact, with its
+       force pass offered in groups after idle gaps. No pair that needs a
+       fetch of its own may be committed before its rows can be in place at
+       the lane's slot (section Fetch timing).
 
 The sign-off configuration runs these eleven with these plusargs:
 
@@ -235,6 +239,130 @@ the bounds, and its passes take too long:
    burst density pass: P 288 T 864 C 1633 (limit 1399)
    FAIL core cycle 35361 (31436.374 ns): burst: pass of 1633 cycles
    burst   force pass: P 288 T 864 C 1479 (limit 1399)
+
+
+Fetch timing
+------------
+
+The second case of the ``burst`` run is the fetch case (note MEAM tile test
+cases, section fetch). Its force pass is offered in groups, and the bench
+judges when a pair is committed while the coefficient rows of its atom are
+still on their way. At L = 1 we read the acceptance rule of the
+specification as follows, with o the first cycle in which a pair beat is at
+the port.
+
+- A pair whose home atom no buffer holds has its fetch started in the beat's
+  second cycle at the port, o + 1, when a buffer is free, and its rows are in
+  place at the earliest in the fifth cycle of the fetch, o + 5.
+- A pair that has not started is committed only when it can start in the
+  lane's first slot after that cycle with its rows in place. It is therefore
+  committed at the earliest in the last slot cycle at or before o + 4. The
+  commit is the take of its last triplet, or of its pair beat for a pair
+  without triplets.
+- A lone pair without triplets on an idle lane is taken in the first cycle in
+  which it could be committed. That cycle is a slot cycle, and at most five
+  cycles after o.
+
+The first lone pair of the case fixes the slot cycles for the bench. Each
+group then starts 800 cycles after the last beat before it, pair or triplet,
+was taken, in a
+cycle 0 to 3 cycles after a slot cycle, as ``offers.hex`` gives. While the
+tile is idle, the prefetch walks from the newest atom up to atom 127, one
+fetch after another, and 800 cycles hold the 124 fetches of five cycles from
+atom 3 with room to spare. After the gap no buffer holds an atom below 126.
+The atoms of a group are at least two apart, so the prefetch of the atom
+after the newest never fetches one of them ahead of its beat. The bench
+judges the first pair of each atom of a group. Every later lone pair must be
+taken in a slot cycle, and no judged pair may be committed before the bound
+above.
+
+The specification gives the fetch as five cycles from its start until the
+rows have landed. We count the start cycle as the first of the five, which is
+the earlier of the two readings and what the design does, so the bound holds
+under both. The derivative bank and the density banks are not read at the end
+of the case, since its density pass adds nothing that the other cases leave
+out. With seed 10 the run prints:
+
+.. code-block:: text
+
+   fetch: 4 lone pairs taken in slot cycles, 40 pairs with a fetch of their own, 14 of them committed in the earliest cycle
+
+The run failed on two bad inputs, each applied with ``patch -p1`` to a scratch
+copy of the repository. They carry the faults of two mutants of the sign-off
+draw that survived every run before the fetch case was added (section
+Mutants below).
+
+- ``tests/cases/checks/lane_dispatch_screen_rows_due_stuck.patch`` takes the
+  rows of buffer 0 as landed by the slot in the commit term of the pair in
+  screening, for a cycle that took a last triplet and a pair beat. The pair
+  of atom 42, offered 9 cycles after a pair with ten triplets was taken, gets
+  its triplet in the cycle after that pair's last one:
+
+  .. code-block:: text
+
+     FAIL core cycle 164485 (146227.610 ns): fetch: pair of atom 42 committed 2 cycles after its first cycle at the port, before its rows can be in place at the lane's next slot (4)
+
+- ``tests/cases/checks/lane_dispatch_rows_queue_inverted.patch`` inverts the
+  rows term of queue place 2. The fourth pair of each long group then starts
+  from that place before a buffer holds its atom and reads the rows of
+  another atom, and its forces are wrong (eight failures):
+
+  .. code-block:: text
+
+     FAIL core cycle 163988 (145785.777 ns): force beat of atom 7: got x ffff36fb2d y ffff6b5372 z 00009f82a2 (atom 7), expected x ffff497444 y ffff49cd86 z 0000c2c314 (atom 7)
+
+With each patch the ``burst`` run also fails with seeds 1 to 5, and without
+them it passes with seeds 1 to 5 and 10. Only the ``burst`` run was run on
+the patched copies. The fetch case adds about 0.7 s to the ``burst`` run on
+the design of the mutant check and about 1 s on the RTL (run record Lane
+dispatch timing, section Fetch case).
+
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic (``signoff help function``). With the commit terms of the
+dispatch formed from the registers, three force-pass mutants of
+``lane_dispatch`` survived every run of the benches, one in the draw over all
+modules and two in the control draw, so 29 of 30 and 18 of 20 were caught.
+The fetch case catches the two in control logic, in the mutant check and in
+the tool's own replay (``+signoff_mutant=N`` on its mutated design), and the
+patches above carry the same faults. ``signoff run signoff/meam_tile.toml
+--only design,bench,coverage,mutants -j 4`` then catches 29 of 30 and 20 of
+20, and coverage stays at 99.8% of lines and 99.7% of branches by the main
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - mutant
+     - change
+     - outcome
+   * - 103
+     - line 238, the rows compare of queue place 2 inverted
+     - caught by the ``burst`` run, wrong forces in the long groups
+   * - 104
+     - line 238, ``due0 <= distance`` stuck at 1 in the commit term of the
+       pair in screening
+     - caught by the ``burst`` run, pair of atom 42
+   * - 2
+     - line 712, ``~rule_started[p]`` inverted for queue place 3 in the rows
+       of the oldest pair not started
+     - survives
+
+Mutant 2 changes the start term only while queue places 0 to 2 have started
+and place 3 holds a pair, with no pending pair and no pair in screening that
+has not started. Pairs start in stream order, and a started pair at the head
+of the queue enters screening as soon as the screen is free, so the pair in
+screening has then started as well. Those are four started pairs that are not
+committed, one in each result entry, and the start rule finds no entry free
+12 cycles ahead, so the start term is 0 with and without the mutant. At L = 1
+no input leads to a state in which it changes an output, and no test can
+catch it. The check's proof did not finish within its time, which leaves it a
+survivor. The mutant of queue place 2 is reachable because three started
+pairs leave the fourth entry free.
 
 
 Reset expectations
@@ -722,9 +850,13 @@ Not checked
 - Unknown values: Verilator is two-state. The four-state reset simulation is a
   separate script.
 - The coefficient-fetch decisions of ``lane_dispatch`` beyond the sparse
-  case's cycle limit. A wrong guess of the next atom, or a beat that is not
-  live counted as using a buffer, changes only the cycle in which some pair
-  beats are taken, and the results stay exact.
+  case's cycle limit and the fetch case's bound. A wrong guess of the next
+  atom, or a beat that is not live counted as using a buffer, changes only
+  the cycle in which some pair beats are taken, and the results stay exact.
+  The fetch case bounds a commit from below only, and only for the first
+  pair of an atom after an idle gap, so a fetch or a commit that comes later
+  than the rule allows shows only through the cycle limits of the sparse and
+  burst cases.
 - Power, timing and the netlists, which sign-off runs with this bench.
 
 

@@ -293,8 +293,84 @@ screening commit before its start while buffer 0 is still being filled.
 Survivor 2 takes the rows of a started queue place for the start term. The
 bench runs do not reach a force-pass queue start before the rows land, nor a
 last triplet while the screened pair's rows are in flight, and the pass
-cycles stay within the burst limit. A directed force-pass sequence for these
-cases is not yet written (open).
+cycles stay within the burst limit.
+
+The counts above are wrong. Survivor 2 belongs to the draw over all modules
+and survivors 103 and 104 to the control draw, so the check caught 29 of 30
+and 18 of 20. ``signoff run signoff/meam_tile.toml --only mutants -j 3`` on
+commit 3004b2e (the RTL of this commit, the bench before it) gives the same
+three survivors and those counts.
+
+Fetch case
+~~~~~~~~~~
+
+The ``burst`` run now plays the fetch case after the burst case (this
+commit). Its force pass comes in groups after idle gaps of 800 cycles, each
+at a chosen offset from the lane's slot, and the bench holds every pair that
+needs a fetch of its own to the earliest commit that its rows allow (MEAM
+tile verification, section Fetch timing). The groups put a third queued
+pair in queue place 2 behind two started ones while no buffer is free for its
+atom, and a pair with one triplet behind a pair with 10 or 11 triplets, so
+that its rows are on their way when that pair's last triplet comes.
+
+``signoff run signoff/meam_tile.toml --only design,bench,coverage,mutants -j
+4`` on this commit passes the four checks (SIGNOFF PARTIAL) and catches 103
+and 104 in the ``burst`` run. The printed lines, and the two items of the
+mutant check in its ``report.json``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 763 s
+           note: survivor 2 (all): rtl/lane_dispatch.sv:712: '~rule_started[p]' inverted in 'rule_used[p] & ~rule_started[p]', in the logic of u_dispatch.oldest_rows
+
+   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+.. list-table:: Mutants and bench time, before and after
+   :header-rows: 1
+
+   * - figure
+     - 3004b2e
+     - this commit
+   * - mutants caught, all modules
+     - 29 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 18 of 20
+     - 20 of 20
+   * - ``burst`` run on the mutant check's design, no mutant
+     - 1.2 to 1.3 s
+     - 1.8 to 2.0 s
+   * - ``burst`` run on the RTL
+     - 1.6 to 1.7 s
+     - 2.5 to 3.0 s
+
+The run times are Verilator's wall times of single runs, three of each on an
+otherwise idle machine. Coverage by the main bench stays at 99.8% of lines
+and 99.7% of branches, the figures of 74bbdb4, and all benches together reach
+all 2,554 lines and 1,058 branches that are counted.
+
+The tool's replay of each mutant on its mutated design
+(``+signoff_mutant=N``) gives the same failures as the patches
+``tests/cases/checks/lane_dispatch_rows_queue_inverted.patch`` (103, wrong
+forces of the fourth pair of each long group) and
+``tests/cases/checks/lane_dispatch_screen_rows_due_stuck.patch`` (104):
+
+.. code-block:: text
+
+   FAIL core cycle 163988 (145785.777 ns): force beat of atom 7: got x ffff36fb2d y ffff6b5372 z 00009f82a2 (atom 7), expected x ffff497444 y ffff49cd86 z 0000c2c314 (atom 7)
+   FAIL core cycle 164485 (146227.610 ns): fetch: pair of atom 42 committed 2 cycles after its first cycle at the port, before its rows can be in place at the lane's next slot (4)
+
+Survivor 104 sits in the commit term formed for a cycle that took a last
+triplet and a live pair beat. The same fault in the terms of the other three
+outcomes, applied by hand to a copy, was caught by the fetch case as well.
+
+Survivor 2 stays, and no test can catch it at L = 1. It changes the start
+term only while queue places 0 to 2 have started and place 3 holds a pair,
+and then the pair in screening has started too. Four started pairs that are
+not committed hold all four entries, so the start rule finds no room and the
+term is 0 with and without the fault. The check's proof did not finish within
+its time, which leaves the mutant a survivor.
 
 What is left
 ~~~~~~~~~~~~

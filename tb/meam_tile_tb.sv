@@ -20,6 +20,13 @@ module meam_tile_tb;
 
   localparam int ATOM_COMMAND_DELAY = 24;
   localparam int DRAIN_COMMAND_DELAY = 28;
+
+  // Codes of offers.hex, and the idle cycles before a group, enough for the
+  // prefetch to walk from atom 3 up to atom 127 at five cycles a fetch.
+  localparam int FETCH_PROBE = 1;        // a lone pair without triplets
+  localparam int FETCH_GROUP = 2;        // a group start at slot offset 0 to 3
+  localparam int FETCH_AFTER = 16;       // offered code - 16 cycles after the beat before it is taken
+  localparam int FETCH_GAP = 800;
   localparam real CORE_SKEW_NS = 0.15;
   localparam real FAB_SKEW_NS = 0.3;
 
@@ -264,6 +271,9 @@ module meam_tile_tb;
     int segment;       // -1 for command beats
     longint mark;      // triplets to be accepted before the beat, -1 for none
     int delay;         // cycles after the last of those triplets and the last pair beat
+    int pace;          // offers.hex code of a paced force-pass beat, 0 for none
+    int record;        // index whose port cycles are kept, -1 for none
+    longint pushed_at;  // cycle in which it was queued
   } pair_item_t;
 
   typedef struct {
@@ -288,6 +298,10 @@ module meam_tile_tb;
   logic   trip_last_flag[longint];
   longint pair_wait_least = -1;          // fewest cycles a pass pair beat waited at the port before its take
   longint pair_wait_count = 0;
+  longint pair_first_edge[int];          // by record index, clk_core edges
+  longint pair_take_edge[int];
+  bit     slot_known = 1'b0;             // the lane's slot cycles, from the first lone pair
+  longint slot_edge = 0;
   longint segment_first[int];
   longint segment_last[int];
   longint segment_accepts[int];
@@ -303,15 +317,20 @@ module meam_tile_tb;
     segment_accepts[segment]++;
   endfunction
 
+  // A paced beat also waits its delay after it was queued, and a group start
+  // is offered only at its offset from the lane's slot.
   function automatic bit pair_item_due(pair_item_t item);
     longint base;
     if (item.mark < 0) return 1;
     base = pair_last_accept;
+    if (item.pace > 0 && item.pushed_at > base) base = item.pushed_at;
     if (item.mark > 0) begin
       if (!trip_accept_at.exists(item.mark - 1)) return 0;
       if (trip_accept_at[item.mark - 1] > base) base = trip_accept_at[item.mark - 1];
     end
-    return core_cycle + 1 >= base + item.delay;
+    if (core_cycle + 1 < base + item.delay) return 0;
+    if (item.pace >= FETCH_GROUP && item.pace < FETCH_GROUP + 4 && slot_known) return (core_cycle + 1 - slot_edge) % 4 == item.pace - FETCH_GROUP;
+    return 1;
   endfunction
 
   function automatic void push_pair(logic [127:0] data, int segment, longint mark, int delay);
@@ -320,6 +339,9 @@ module meam_tile_tb;
     item.segment = segment;
     item.mark = mark;
     item.delay = delay;
+    item.pace = 0;
+    item.record = -1;
+    item.pushed_at = core_cycle;
     pair_queue.push_back(item);
   endfunction
 
@@ -343,7 +365,7 @@ module meam_tile_tb;
       if (pair_queue.size() == 0) begin
         fail("pair source: a beat moved with nothing queued");
       end else begin
-        if (pair_queue[0].mark >= 0) begin
+        if (pair_queue[0].mark >= 0 && pair_queue[0].pace == 0) begin
           base = pair_last_accept;
           if (pair_queue[0].mark > 0 && trip_accept_at[pair_queue[0].mark - 1] > base) base = trip_accept_at[pair_queue[0].mark - 1];
           $display("command %0d offered %0d cycles after the last beat of its pass, taken %0d cycles later",
@@ -353,6 +375,14 @@ module meam_tile_tb;
           pair_wait_least = core_cycle - pair_offered_at + 1;
         end
         if (pair_queue[0].data[127:126] == 2'd0) pair_wait_count++;
+        if (pair_queue[0].record >= 0) begin
+          pair_first_edge[pair_queue[0].record] = pair_offered_at;
+          pair_take_edge[pair_queue[0].record] = core_cycle + 1;
+        end
+        if (pair_queue[0].pace == FETCH_PROBE && !slot_known) begin
+          slot_known = 1'b1;
+          slot_edge = core_cycle + 1;
+        end
         note_segment(pair_queue[0].segment);
         void'(pair_queue.pop_front());
       end
@@ -758,6 +788,7 @@ module meam_tile_tb;
   bit case_gate_passes = 1'b1;
   bit case_holding = 1'b0;
   longint case_timeout = 60000;
+  int case_offers[$];                    // offers.hex of the case, empty for none
 
   // PIN DRIVERS
   // The sequence class writes these copies, and module processes pass them on to
@@ -815,6 +846,7 @@ module meam_tile_tb;
       case_deriv.delete();
       case_banks.delete();
       case_counts.delete();
+      case_offers.delete();
 
       read_hex({folder, "pairs.hex"}, 0);
       for (int i = 0; i < hex_lines.num(); i++) case_pairs.push_back(hex_lines[i][127:0]);
@@ -1325,8 +1357,17 @@ module meam_tile_tb;
       for (int t = trip_first; t < plan_segment_trip_end[segment]; t++) push_trip(stream_trips[t], global_segment);
       for (int p = pair_first; p < plan_segment_pair_end[segment]; p++) begin
         beat = stream_pairs[p];
-        if (beat[127:126] != 2'd1) begin
+        if (beat[127:126] != 2'd1 && p < case_offers.size() && case_offers[p] >= FETCH_AFTER) begin
+          push_pair(beat, global_segment, 0, case_offers[p] - FETCH_AFTER + 1);
+          pair_queue[pair_queue.size() - 1].pace = case_offers[p];
+          pair_queue[pair_queue.size() - 1].record = p;
+        end else if (beat[127:126] != 2'd1 && p < case_offers.size() && case_offers[p] != 0) begin
+          push_pair(beat, global_segment, case_trip_base + plan_pair_mark[p], FETCH_GAP);
+          pair_queue[pair_queue.size() - 1].pace = case_offers[p];
+          pair_queue[pair_queue.size() - 1].record = p;
+        end else if (beat[127:126] != 2'd1) begin
           push_pair(beat, global_segment, -1, 0);
+          if (case_offers.size() > 0) pair_queue[pair_queue.size() - 1].record = p;
         end else if (case_scheduler_timing && is_command(beat, OP_ATOM_PHASE)) begin
           push_pair(beat, -1, case_trip_base + plan_pair_mark[p], ATOM_COMMAND_DELAY);
         end else if (case_scheduler_timing && is_command(beat, OP_DRAIN)) begin
@@ -1647,6 +1688,91 @@ module meam_tile_tb;
         if (cycles > BURST_PASS_CYCLES) fail($sformatf("burst: pass of %0d cycles", cycles));
       end
       finish_case(768, 1'b1, "burst");
+
+      // force-pass groups with coefficient rows in flight
+      load_case("fetch");
+      check_plan_against_counts();
+      read_hex({"tests/cases/", case_name, "/offers.hex"}, case_pairs.size());
+      for (int i = 0; i < case_pairs.size(); i++) case_offers.push_back(int'(hex_lines[i][7:0]));
+      pair_first_edge.delete();
+      pair_take_edge.delete();
+      slot_known = 1'b0;
+      run_case(1'b0, 1'b0, PHASE_DONE, 1'b1, 1'b1);
+      wait_drained(case_timeout, "fetch");
+      check_fetch_timing("fetch");
+      finish_case(0, 1'b0, "fetch");
+    endtask
+
+    // Largest slot cycle of the lane at or before an edge.
+    static function automatic longint last_slot(longint cycle);
+      return cycle - ((cycle - slot_edge) % 4 + 4) % 4;
+    endfunction
+
+    // A pair whose atom no buffer holds gets a fetch that starts in the beat's
+    // second cycle at the port (o + 1, with o its first cycle there), and its
+    // rows are in place at the earliest in the fifth cycle of the fetch,
+    // o + 5. A pair that has not started is committed only when it can start
+    // in the lane's first slot after that cycle, so it is committed at the
+    // earliest in the last slot cycle at or before o + 4. A lone pair without
+    // triplets on an idle lane is taken in the first cycle in which it could
+    // be committed, which is a slot cycle, at most five cycles after o, so the
+    // first of them fixes the slot cycles. A group starts after an idle gap
+    // that lets the prefetch walk up to atom 127, and its atoms are two or
+    // more apart, so the first pair of each of them gets a fetch of its own.
+    static task automatic check_fetch_timing(string what);
+      int force_segment = case_pass_segment(1, 0);
+      int in_group[int];
+      int home;
+      bit fresh;                         // the first pair of its atom, which no buffer holds ahead
+      int probes = 0;
+      int checked = 0;
+      int at_bound = 0;
+      longint first_edge;
+      longint bound;
+      longint taken;
+      longint last_trip;
+
+      if (force_segment < 0) abort_run({what, ": no force pass in the case"});
+      if (!slot_known) begin
+        fail({what, ": no lone pair was taken, so the slot cycles are not known"});
+        return;
+      end
+      for (int p = (force_segment > 0 ? plan_segment_pair_end[force_segment - 1] : 0); p < plan_segment_pair_end[force_segment]; p++) begin
+        if (stream_pairs[p][127:126] != 2'd0) continue;
+        if (!pair_first_edge.exists(p)) begin
+          fail($sformatf("%s: pair beat %0d not seen at the port", what, p));
+          continue;
+        end
+        if (case_offers[p] != 0 && case_offers[p] < FETCH_AFTER) in_group.delete();
+        home = int'(stream_pairs[p][78:72]);
+        first_edge = pair_first_edge[p];
+        bound = last_slot(first_edge + 4);
+        taken = -1;
+        fresh = !in_group.exists(home) && !in_group.exists(home - 1) && home < 126;
+        if (fresh && stream_pairs[p][88]) begin
+          taken = pair_take_edge[p];
+          if (case_offers[p] == FETCH_PROBE) begin
+            probes++;
+            if (last_slot(taken) != taken || taken - first_edge > 5)
+              fail($sformatf("%s: lone pair of atom %0d taken %0d cycles after its first cycle at the port, %0d cycles after a slot cycle",
+                             what, home, taken - first_edge, taken - last_slot(taken)));
+          end
+        end else if (fresh) begin
+          last_trip = case_trip_base + plan_pair_mark[p + 1] - 1;
+          if (trip_accept_at.exists(last_trip)) taken = trip_accept_at[last_trip] + 1;
+          else fail($sformatf("%s: last triplet of the pair of atom %0d not taken", what, home));
+        end
+        if (taken >= 0) begin
+          checked++;
+          if (taken == bound) at_bound++;
+          if (taken < bound)
+            fail($sformatf("%s: pair of atom %0d committed %0d cycles after its first cycle at the port, before its rows can be in place at the lane's next slot (%0d)",
+                           what, home, taken - first_edge, bound - first_edge));
+        end
+        in_group[home] = 1;
+      end
+      $display("%s: %0d lone pairs taken in slot cycles, %0d pairs with a fetch of their own, %0d of them committed in the earliest cycle", what, probes, checked, at_bound);
+      if (probes == 0 || checked == 0) fail({what, ": nothing judged"});
     endtask
 
     // RUN: SMALL ATOMS

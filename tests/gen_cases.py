@@ -625,6 +625,78 @@ def burst(tables):
     print(f"  {len(records)} pairs on {len({r['home'] for r in records})} home atoms")
 
 
+# Force-pass groups that meet the coefficient fetch in flight. Each group
+# starts after an idle gap, at a given offset from the lane's slot, and every
+# home atom of a group is at least two above the one before it, so no buffer
+# holds or prefetches it before its first pair beat.
+FETCH_PROBE = 1                         # a lone pair without triplets, taken in a slot cycle
+FETCH_GROUP = 2                         # a group start at slot offset 0 to 3 (values 2 to 5)
+FETCH_AFTER = 16                        # offered value - 16 cycles after the beat before it is taken
+
+
+def fetch(tables):
+    lattice = Lattice(seed=73)
+    rng = random.Random(79)
+    records = []
+    offers = []
+    atom = 3
+
+    def add(home, count, offer=0):
+        neighbors = sorted(lattice.neighbors(home), key=lambda j: norm(lattice.vector(home, j)))
+        record = lattice.pair(home, neighbors[sum(r["home"] == home for r in records)])
+        record["triplets"] = random_triplets(rng, count)
+        records.append(record)
+        offers.append(offer)
+
+    def probe():
+        nonlocal atom
+        add(atom, 0, FETCH_PROBE)
+        atom += 1
+
+    probe()
+
+    # a long pair in screening, started, two started queue places and a
+    # third place whose atom no buffer can take until the first buffer is free
+    for offset in range(4):
+        add(atom, 20, FETCH_GROUP + offset)
+        add(atom, 1)
+        add(atom + 2, 1)
+        add(atom + 4, 1)
+        atom += 5
+    probe()
+
+    # a pair alone and with a pair of its atom behind it, at every slot offset
+    for offset in range(4):
+        add(atom, 1, FETCH_GROUP + offset)
+        add(atom + 1, 1, FETCH_GROUP + offset)
+        add(atom + 1, 1)
+        atom += 2
+    probe()
+
+    # a pair offered while the pair before it takes its triplets, so that its
+    # rows are in flight when that pair's last triplet comes
+    for count in (10, 11):
+        for offset in range(4):
+            add(atom, count, FETCH_GROUP + offset)
+            add(atom + 2, 1, FETCH_AFTER + 9)
+            atom += 3
+    probe()
+    assert atom <= 126
+
+    stream = Stream()
+    stream.full_step(records, 13)
+    write_case("fetch", stream, *tables)
+
+    # one line per pair beat, commands included
+    force_start = len(records) + 2
+    lines = [0] * len(stream.pairs)
+    for k, offer in enumerate(offers):
+        lines[force_start + k] = offer
+    write_hex(ROOT / "tests" / "cases" / "fetch" / "offers.hex", lines, 2)
+    groups = sum(1 for offer in offers if FETCH_GROUP <= offer < FETCH_GROUP + 4)
+    print(f"  {len(records)} pairs, {groups} groups and {offers.count(FETCH_PROBE)} lone pairs in the force pass")
+
+
 def saturation():
     rng = random.Random(59)
     top = (1 << 23) - 1
@@ -804,6 +876,7 @@ def main():
     sparse(tables)
     saturation()
     burst(tables)
+    fetch(tables)
     screen_digits()
     return 0
 
