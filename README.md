@@ -27,11 +27,11 @@ and are estimates.
 | results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; on the routed netlist of the earlier RTL too | `signoff run --only design,bench,coverage,mutants`, this commit; gatesim on `meam_tile4`, 12b2158 |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass) | `tests/latency/run`, this commit |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants`, this commit |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 156,393 standard cells synthesized with the throughput change (DR-25), above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile5`, RTL of 8c12bc9 before the dispatch rework (open, DR-38) |
-| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.6% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan of `meam_tile5`, RTL of 8c12bc9 |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 156,635 standard cells synthesized with the throughput change (DR-25) and the dispatch rework, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile6`, RTL of 3004b2e (open, DR-38) |
+| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 58.0% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan of `meam_tile6`, RTL of 3004b2e |
 | routing on M1 to M7 without overflow, DRC-clean | global route: no overflow; detailed route: 0 violations after nine iterations; sign-off drc and lvs pass | `meam_tile4`, 12b2158, runs/routing.rst |
-| setup and hold met at SS, TT and FF (layout) | extracted: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints) | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst (open) |
-| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476) | sign-off run on `meam_tile4` (open) |
+| setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). Present RTL after the clock tree and its repair (placement estimate): setup -130.6 ps at SS (TNS -33.8 ns; dispatch clock-gate enables and `pair_ready`), hold +0.09 ps with 4,470 hold buffers | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; tree of `meam_tile6`, RTL of 3004b2e, flow of this commit (open) |
+| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, old RTL: slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476). Present RTL after the tree (placement estimate): clock-pin slew at most 45.3 ps at SS, none over 60 ps; port registers of the ungated core subtree at +2.6 ps mean, but 7 small gated groups of the dispatch 44 to 81 ps late | sign-off run on `meam_tile4`; tree of `meam_tile6`, runs/clock_tree.rst (open) |
 | slew and capacitance within Liberty | 3,725 pins over the slew limit at SS, 89 over capacitance | sign-off run on `meam_tile4` (open) |
 | each lane stage under 150 ps of slack after routing | s4 to s15 within; s1 (579), s2 (292), s16 (669), s17 (409) over | `scripts/checks/run.py stage_slack` on `meam_tile4` (open) |
 | no datapath register drives more than 16 sinks after routing | 601 of 12,112 over, worst 24 (screening unit) | `fanout` check on `meam_tile4` (open) |
@@ -45,25 +45,32 @@ and are estimates.
 
 ## Closed and open
 
-The layout figures above come from run `meam_tile4`: RTL b16cde2 and the flow
-of commit 12b2158, rebuilt from synthesis to the GDS by the Makefile, then
-`signoff run signoff/meam_tile.toml --record -j 10` and the own checks on that
-layout (runs/signoff.rst). The RTL, the synthesis script and the flow have
-changed since, and no layout of this commit has been routed yet; rows marked
-"this commit" were measured on it.
+The routed layout figures above come from run `meam_tile4`: RTL b16cde2 and
+the flow of commit 12b2158, rebuilt from synthesis to the GDS by the Makefile,
+then `signoff run signoff/meam_tile.toml --record -j 10` and the own checks on
+that layout (runs/signoff.rst). Run `meam_tile6` takes the RTL of commit
+3004b2e through the flow of commit cfc2df0 (the flow of this commit from
+synthesis to the clock tree): its figures after the tree are in the rows above,
+and it has not been routed. Rows marked "this commit" were measured on this
+commit.
 
 Closed: the specification with its arithmetic, beats, unit contracts and the
 acceptance rule of the throughput change; the bit-exact reference model, the
 schedule model and the test cases; the full-size RTL of every unit at L = 1,
 with the workload at 99.42% of the rate; the main bench written from the
 specification, the probe bench and the reset bench; the latency test; the
-burst run; coverage and mutants; constraints by mode with a reason for every
-exception; synthesis that keeps every register of the RTL under its own name
-(sign-off's rtl check proves all registers and macro inputs on the synthesized
-netlist); the flow to a DRC-clean routed GDS with no global-route overflow
-(run `meam_tile4`); the full sign-off run on that GDS; the project's own checks
-on the routed layout; CI. The cell count is closed as DR-24 (planned size
-corrected).
+burst run with its fetch case; coverage and mutants (one survivor that changes
+no output at L = 1); constraints by mode with a reason for every exception;
+synthesis that keeps every register of the RTL under its own name (sign-off's
+rtl check proves all registers and macro inputs on the synthesized netlist);
+the flow to a DRC-clean routed GDS with no global-route overflow (run
+`meam_tile4`); the full sign-off run on that GDS; the project's own checks on
+the routed layout; CI. The cell count is closed as DR-24 (planned size
+corrected). The IR analysis is fed where the chip's M8 straps cross the M7
+pins, as the plan states. Written and tried on the routed layout of
+`meam_tile4`: the hand-off views with their LEF and Liberty checks, the
+integration notes' tables and the power report (`make views`, `make
+integration`, `make power`), and the layout picture (`make picture`).
 
 RTL freeze: the RTL was frozen at commit b16cde2, and the outline with it
 (die 283.348 x 190.241 um, 53,904 um2, run `meam_tile3`; Plan, section RTL
@@ -72,36 +79,41 @@ stage (`force_ready` only beside its pin, from the clock-tree report of
 `meam_tile4`), the lane stage balance and register copies (stage and fanout
 checks of `meam_tile4`), the throughput change (DR-25 and its review, DR-27 to
 DR-41) and the dispatch timing (unit synthesis, DR-37). None of them has been
-through the layout.
+routed.
 
 Open:
 
 - The lane dispatch misses 889 ps by 144 ps in unit synthesis (unplaced),
   down from 1,675 ps, with the commit terms formed from the registers and the
-  acceptance unchanged. About 270 endpoints stay below the 150 ps that
-  placement and wires need, mainly the start and its loads, the ready
-  registers and the west-port paths (run record Lane dispatch timing, DR-37).
-  No layout of this RTL has been run.
-- Starting utilization 57.6% against 52% at the frozen outline (DR-38), a
+  acceptance unchanged; after the clock tree of `meam_tile6` its clock-gate
+  enables and `pair_ready` miss by about 130 ps (run record Lane dispatch
+  timing, DR-37).
+- Starting utilization 58.0% against 52% at the frozen outline (DR-38), a
   listed miss of the floorplan check.
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
   a listed miss.
 - Layout, each with its figure of `meam_tile4` in `signoff/pending`: setup and
   hold, clock-pin slew and port-register skew, slew and capacitance, and the
-  rtl comparison on that layout. The flow now repairs after global routing,
-  keeps a 20 um corridor above the density banks (which removed nearly all of
-  the clock detours at global route in run `corridor`), and has an ECO stage
-  on the routed database; neither has yet been run to a routed layout. Moving
-  port registers to other leaves leaves most of them off the mean on the
-  layout of `meam_tile4`; early ones need delay.
+  rtl comparison on that layout. Since that run the flow buffers every macro
+  clock pin and the registers far from their tree buffer (clock-pin slew at
+  most 45.3 ps at SS after the tree of `meam_tile6`), balances the tree's
+  delay chains against the clock's mean and delays early port registers,
+  repairs after global routing with a full reroute where an incremental one
+  ends in overflow, keeps a 20 um corridor above the density banks, and has an
+  ECO stage on the routed database (extraction, port-register delay, repair,
+  incremental routing with a DRT-1231 recovery, antenna repair). None of these
+  has yet been run to a routed layout.
+- Port registers behind the dispatch's own clock gates arrive 25 to 81 ps
+  after the mean after the tree of `meam_tile6` (7 groups over 44 ps); delay
+  can only help early registers (runs/clock_tree.rst).
 - The own checks of stage balance and fanout on a routed layout of the
   current RTL (the RTL changes that address them are in; estimates only).
-- Repair after global routing on run `corridor` (old RTL) closed hold with
-  1,365 buffers in 85 minutes (setup and hold together) and then stopped on
-  one cell of overflow in its incremental route (GRT-0116).
 - The spread between the clock tree's estimate and global routing (5th to
   95th percentile 136 ps in run `corridor`), which hold repair after the tree
   cannot yet trust.
+- The bad input of the burst run's cycle bound
+  (`tests/cases/checks/lane_dispatch_commit_late.patch`) was written for the
+  dispatch before its rework and no longer applies to the present RTL.
 
 The design is one flat block, so the flat timing across a hierarchy that the
 requirements ask of partitioned designs does not apply. The design is not
