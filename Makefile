@@ -27,7 +27,7 @@ SDC = $(wildcard constraints/*.sdc)
 SYNTH_INPUTS = rtl/files.f $(RTL) flow/config.mk flow/synth.tcl $(SDC)
 FLOORPLAN_INPUTS = flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SDC)
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/fanout_tree.tcl flow/place_repair.tcl flow/supplies.tcl $(SDC)
-CTS_INPUTS = flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl $(SDC)
+CTS_INPUTS = flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_walk.tcl flow/port_clock.tcl $(SDC)
 ROUTE_INPUTS = flow/config.mk flow/global_route.tcl $(SDC)
 FINISH_INPUTS = flow/config.mk flow/netlist_names.tcl $(SDC)
 
@@ -84,7 +84,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 
 # ECO on the routed database: extraction, port registers moved to leaves near the mean clock arrival, electrical,
 # setup and hold repair, incremental global and detailed routing (flow/eco.tcl).
-ECO_INPUTS = flow/config.mk flow/eco.tcl flow/port_clock.tcl $(SDC)
+ECO_INPUTS = flow/config.mk flow/eco.tcl flow/port_clock.tcl flow/clock_walk.tcl $(SDC)
 $(WORK)/digest/eco: FORCE
 	$(call digest,$(ECO_INPUTS))
 
