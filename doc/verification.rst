@@ -228,16 +228,20 @@ The sign-off configuration runs these eleven with these plusargs:
 The ``reset_min`` line starts that run from random contents in every flop of the
 design. Without those two Verilator options the design starts from zeros.
 
-The ``burst`` run failed once on a bad input, the commit rule made stricter
-by six cycles (``tests/cases/checks/lane_dispatch_commit_late.patch``, applied
-with ``patch -p1`` to a scratch copy of the repository). Its waits stay within
-the bounds, and its passes take too long:
+The ``burst`` run failed once on a bad input, the commit rule's back-end
+bound made stricter by six cycles in each pass
+(``tests/cases/checks/lane_dispatch_commit_late.patch``, applied with
+``patch -p1`` to a scratch copy of the repository and run with
+``signoff run --only bench``). Its waits stay within the bounds, and both
+passes take too long:
 
 .. code-block:: text
 
    burst: 1344 triplets of pairs in screening, most cycles waited 1 without and 3 with the last flag; 576 pair beats, fewest cycles waited 1
-   burst density pass: P 288 T 864 C 1633 (limit 1399)
-   FAIL core cycle 35361 (31436.374 ns): burst: pass of 1633 cycles
+   burst density pass: P 288 T 864 C 1593 (limit 1399)
+   FAIL core cycle 35325 (31404.370 ns): burst: pass of 1593 cycles
+   burst   force pass: P 288 T 864 C 1479 (limit 1399)
+   FAIL core cycle 35325 (31404.370 ns): burst: pass of 1479 cycles
    burst   force pass: P 288 T 864 C 1479 (limit 1399)
 
 

@@ -111,10 +111,6 @@ Open:
 - The spread between the clock tree's estimate and global routing (5th to
   95th percentile 136 ps in run `corridor`), which hold repair after the tree
   cannot yet trust.
-- The bad input of the burst run's cycle bound
-  (`tests/cases/checks/lane_dispatch_commit_late.patch`) was written for the
-  dispatch before its rework and no longer applies to the present RTL.
-
 The design is one flat block, so the flat timing across a hierarchy that the
 requirements ask of partitioned designs does not apply. The design is not
 signed off: `signoff run` has not given SIGNOFF PASS.
