@@ -22,7 +22,7 @@ includes the SRAM macros rests on their abstract models and is an estimate.
 Pins
 ----
 
-Each interface keeps its own edge: the pair and triplet streams on the west,
+Each interface is on one edge: the pair and triplet streams on the west,
 the force output on the east, the AHB-Lite slave on the north and the clocks,
 resets and scan on the south. Stream pins are on M4 and the others on M5.
 Every pin is a rectangle at the die edge, given below as its width along the
@@ -64,7 +64,7 @@ input goes to a register next to its pin.
      - input delay
      - output delay
      - left for the tile
-     - assumes of the other side
+     - assumed of the other side
    * - pair and triplet streams
      - clk_core, 889 ps
      - 355 ps
@@ -89,7 +89,7 @@ input goes to a register next to its pin.
 
 The share left for the tile is the period less the external delay and the
 setup uncertainty (27 ps on clk_core, 60 ps on clk_fab). The tile also carries
-5% OCV on its own paths. ``rst_fab_n`` is timed as an AHB input with the host
+5% OCV on its internal paths. ``rst_fab_n`` is timed as an AHB input with the host
 group. ``rst_core_n`` is asynchronous and needs no timing from the chip.
 Inside the tile its paths are bounded to one clk_core period.
 
@@ -135,7 +135,7 @@ the two clocks at the block's pins. In scan shift both clocks run at 10 ns.
 ``clk_core`` must run during a core reset and ``clk_fab`` during a fabric
 reset, because both resets act on clock edges.
 
-The block builds its own clock tree from the south pins, with a root clock
+The block builds its clock tree from the south pins, with a root clock
 gate per large unit. The tables below give the clock latency from the clock
 pin to the register clock pins and to the SRAM clock pins, measured by
 ``make integration`` in one OpenROAD timing session per corner, each with
@@ -166,10 +166,13 @@ Sign-off's clocks check gives the same worst offset (193 ps at SS) and counts
 more than this one, and the difference was not traced.
 
 Timing on the chip that models the tile's clock by its mean latency alone is
-wrong by these offsets at these registers. The ECO stage of the present flow
-moves port registers to leaves near the mean latency, but it has not yet run
-to a routed layout, so no better figure exists. The chip must not rely on the
-44 ps limit until the final run meets it.
+wrong by these offsets at these registers. The present flow balances the
+tree's delay chains against the clock's mean after the tree and delays early
+port registers, after the tree and again in the ECO stage. After the tree of
+run ``meam_tile6`` (placement estimate) the port registers of the ungated
+core subtree stand within 33 ps of the mean, but those behind the dispatch's
+own clock gates arrive up to 81 ps late. No routed layout of it exists yet,
+so the chip must not rely on the 44 ps limit until the final run meets it.
 
 The tree of ``meam_tile4`` is not the planned one. The plan aims at about
 200 ps of latency at SS (MEAM tile plan, section Clocks), and the run gives a
@@ -200,7 +203,7 @@ Resets
 The lengths come from MEAM tile interface, section Resets, and the reasons for
 them and what each side sees during and after a reset of one domain, or of
 both, are in MEAM tile interface, section Reset cases. When both resets are
-asserted together, each must last its own length. The points that matter for
+asserted together, each must last its minimum length. The points that matter for
 the chip are these.
 
 - A reset of one domain leaves the other running.
@@ -246,7 +249,7 @@ Scan
 
 Every flop is on a chain, and no chain crosses a clock domain. The chains are
 stitched by location after global placement, each clock branch kept
-together, and the flops of each clock are shared evenly among its chains
+together, and the flops of each clock are divided evenly among its chains
 (``flow/scan_stitch.tcl``). The lengths follow the netlist, so the table
 below is written by ``make integration`` from the ``scan_shift`` check of the
 final layout, an Icarus simulation of the routed netlist that shifts 128
@@ -266,7 +269,7 @@ the longest chain sets the time of one load. In shift mode ``scan_en`` and
 from their pins. Capture at speed is not a sign-off mode, and no figure for it
 exists.
 
-``scan_en`` and ``test_mode`` are static pins: the tester changes them only
+``scan_en`` and ``test_mode`` are static pins. The tester changes them only
 with both clocks stopped for at least one shift period (10 ns), between shift
 and capture, and the chip holds them at 0 in function. No sign-off mode times
 a change on them at speed, since each mode holds them by case analysis. The
@@ -280,7 +283,7 @@ Power feed
 The block's supply pins are its M7 straps, which run north to south over the
 core height. VDD and VSS alternate 5.4 um apart, so each net has a strap every
 10.8 um. The chip's M8 straps run east to west across them, and the vias where
-they cross are the only feeds of the block. Below M7 the block's own grid has
+they cross are the only feeds of the block. Below M7 the block's grid has
 M6 and M5 straps at 5.4 um pitch and M1 and M2 rails on every row
 (``flow/pdn.tcl``).
 
@@ -289,17 +292,17 @@ M6 and M5 straps at 5.4 um pitch and M1 and M2 rails on every row
 The specification allows 3% static IR drop per rail, 21 mV of the 0.7 V
 supply at TT, for the block and the chip's grid together, since their drops
 add. The block's IR analysis feeds each net where the chip's M8 straps cross
-its M7 pins (architecture, Power grid), with M8 straps of each net assumed
-every 20 um: VDD at y = 10, 30, ... 170 um and VSS at y = 20, 40, ... 180 um
-from the die's south edge, 234 feed points a net. The feed points stand in
-the sign-off configuration, written by ``scripts/power_sources.py`` from the
-DEF of the layout (the outline and the grid are frozen). The block's figure
-thus covers the drop along each M7 strap between two crossings and from there
-down to the cell pins. An M8 pitch wider than 20 um, or straps offset from
-these positions by more than a few um, needs the block's analysis to be run
-again with them.
+its M7 pins (MEAM tile plan, section Power). We assume M8 straps of each net
+every 20 um, VDD at y = 10, 30, ... 170 um and VSS at y = 20, 40, ... 180 um
+from the die's south edge, which gives 234 feed points a net. The feed points
+stand in the sign-off configuration, written by ``scripts/power_sources.py``
+from the DEF of the layout (the outline and the grid are frozen). The block's
+figure therefore covers the drop along each M7 strap between two crossings
+and from there down to the cell pins. An M8 pitch wider than 20 um, or
+straps offset from these positions by more than a few um, needs the block's
+analysis to be run again with them.
 
-Sign-off took the drop at the power of its own workload simulation at TT,
+Sign-off took the drop at the power of its workload simulation at TT,
 53.6 mW in ``meam_tile4``: 16.1 mW of standard cells, 13.0 mW of macros by
 their Liberty view, and the macro allowance of the sign-off limits added to
 each macro (3.5 mW for each 256x128 macro and 2.0 mW for each other one,
@@ -309,7 +312,7 @@ follows the current about linearly, so the second column below scales the
 measured drop to that power by hand. It is not a run, and the spread of the
 current over the block differs between the two workloads.
 
-.. list-table:: Static IR drop of the block fed at the M8 crossings, run ``meam_tile4`` (estimates; ``signoff run --only power,ir`` on that layout)
+.. list-table:: Static IR drop of the block fed at the M8 crossings, run ``meam_tile4`` (estimates, from ``signoff run --only power,ir`` on that layout)
    :header-rows: 1
 
    * - rail
@@ -458,17 +461,17 @@ router does not read.
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written in a session of its own. With several corners loaded,
+Each model is written in a separate session. With several corners loaded,
 the fast model gets the slow corner's clock-to-output, which would hide hold
 misses at the chip. The models come from ``meam_tile_liberty.sdc``, the
 functional constraints without the driving cell on ``clk_core`` and
 ``clk_fab``, because ``write_timing_model`` adds the clock driver's delay to
-every arc and the chip drives these pins from its own tree.
+every arc and the chip drives these pins from its clock tree.
 
 A model holds the setup and hold of every input against its clock pin, the
 clock-to-output of every output as a table over the load on the net, and the
 least and greatest insertion delay of each clock. An output pin's capacitance
-is the block's own wiring to the pin, which the chip's timer adds to the load
+is the block's wiring to the pin, which the chip's timer adds to the load
 of the net.
 
 - ``write_timing_model`` leaves out the SDC's derates and clock uncertainty.
@@ -481,7 +484,7 @@ of the net.
   timing (section Port timing).
 - Scan shift has no model. Its budgets stand in ``meam_tile_shift.sdc``. The
   functional model's clock-to-output of ``scan_out`` is up to 15 ps under
-  the block's own figure, because the table leaves out the resistance of the
+  the block's figure, because the table leaves out the resistance of the
   long wire to each pin. Those pins are timed in shift mode only.
 - Every arc through an SRAM macro rests on the macros' typical-only abstract
   views and is an estimate.
@@ -492,7 +495,7 @@ SPEF and SDC
 The kit has one set of extraction rules, with no minimum or maximum RC
 corner. Sign-off extracts the layout once for each of SS, TT and FF, and on
 ``meam_tile4`` the three files were the same apart from their date line, and
-the same as the flow's own final SPEF. The views keep that extraction once,
+the same as the flow's final SPEF. The views keep that extraction once,
 for every corner. ``scripts/views/package.py`` compares the files and keeps one
 a corner if they ever differ.
 
@@ -511,7 +514,7 @@ Checks
   port must be a pin of the LEF with the same layer, edge and rectangle, VDD
   and VSS must lie on M7 only, and the obstructions must cover M1 to M7 and
   nothing above.
-- ``scripts/checks/liberty_views.py`` holds each model to the block's own
+- ``scripts/checks/liberty_views.py`` holds each model to the block's
   timing at its corner (MEAM tile verification, section Liberty views
   check).
 

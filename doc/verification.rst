@@ -269,11 +269,11 @@ the port.
 
 The first lone pair of the case fixes the slot cycles for the bench. Each
 group then starts 800 cycles after the last beat before it, pair or triplet,
-was taken, in a
-cycle 0 to 3 cycles after a slot cycle, as ``offers.hex`` gives. While the
-tile is idle, the prefetch walks from the newest atom up to atom 127, one
-fetch after another, and 800 cycles hold the 124 fetches of five cycles from
-atom 3 with room to spare. After the gap no buffer holds an atom below 126.
+was taken, in a cycle 0 to 3 cycles after a slot cycle, as ``offers.hex``
+gives. While the tile is idle, the prefetch walks from the newest atom up to
+atom 127, one fetch after another, and 800 cycles hold the 124 fetches of
+five cycles from atom 3 with room to spare. After the gap no buffer holds an
+atom below 126.
 The atoms of a group are at least two apart, so the prefetch of the atom
 after the newest never fetches one of them ahead of its beat. The bench
 judges the first pair of each atom of a group. Every later lone pair must be
@@ -973,17 +973,20 @@ cannot read, or a corner with no arc compared fails the check.
        was worth 2.8 ps at most (``force_valid`` at SS, 49 um from its buffer
        to the pin).
 
-Three kinds of port are printed and not held to the tolerance: ports that no
-cell reads or drives (109 on ``meam_tile4``, the unread beat bits and
-``ahb_htrans[0]``), which must have no arcs, ``rst_core_n``, whose paths the
-block bounds by a ``set_max_delay`` that ignores clock latency, and
-``scan_out``, which is timed in shift mode only and whose long wires put the
-model up to 15 ps under the block.
+Three kinds of port are printed and not held to the tolerance:
 
-The check failed on a bad model. ``tests/cases/checks/liberty_views_setup_edited.sed``
-sets the setup arc of ``pair_valid`` (data rising) to 100 ps. Applied to the
-SS model of a views folder, and with ``--measured`` so that the check reuses
-that folder's measurements instead of opening a session:
+- ports that no cell reads or drives, which must have no arcs (109 on
+  ``meam_tile4``, the unread beat bits and ``ahb_htrans[0]``),
+- ``rst_core_n``, whose paths the block bounds by a ``set_max_delay`` that
+  ignores clock latency,
+- ``scan_out``, which is timed in shift mode only, and whose long wires put
+  the model up to 15 ps under the block.
+
+The check failed on a bad model.
+``tests/cases/checks/liberty_views_setup_edited.sed`` sets the setup arc of
+``pair_valid`` (data rising) to 100 ps. We applied it to the SS model of a
+views folder and ran the check with ``--measured``, so that it reuses that
+folder's measurements instead of opening a session:
 
 .. code-block:: text
 

@@ -1,19 +1,18 @@
+# FINAL DATABASE
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set views $::env(VIEWS_DIR)
 
 # LEF ABSTRACT
-# Each routing layer that the block uses is one obstruction over the whole outline, so the chip routes over the
-# block on M8 and M9 only.
+# Each routing layer that the block uses becomes one obstruction over the whole outline, so the chip can route over
+# the block on M8 and M9 only.
 write_abstract_lef -bloat_occupied_layers $views/meam_tile.lef
 
 # NETLISTS
-# Fill, tap and decap cells have no function and are left out of both, as in the flow's own final netlist.
 write_verilog -remove_cells [find_physical_only_masters] $views/meam_tile.v
 write_verilog -include_pwr_gnd -remove_cells [find_physical_only_masters] $views/meam_tile_pg.v
 
-# PINS OF THE DATABASE
-# One line a pin shape, for the LEF check: port, signal type, layer, edge and box in microns.
+# PIN TABLE FOR THE LEF CHECK
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -42,7 +41,6 @@ foreach bterm [$block getBTerms] {
 close $table
 
 # MACROS
-# GDS_ALLOW_EMPTY names the masters that the GDS merge may leave without a layout.
 set table [open $views/check/macros.tsv w]
 puts $table "instance\tmaster\tempty_in_gds"
 foreach inst [$block getInsts] {

@@ -1,5 +1,5 @@
 # ONE CORNER A SESSION
-# With several corners loaded, write_timing_model gives the fast model the slow corner's clock-to-output.
+# Only one corner is loaded. With several, write_timing_model gives the fast model the slow corner's clock-to-output.
 set corner $::env(VIEWS_CORNER)
 set libraries [dict create SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES]
 if {![dict exists $libraries $corner]} {
@@ -9,6 +9,7 @@ foreach file [concat $::env([dict get $libraries $corner]) $::env(ADDITIONAL_LIB
     read_liberty $file
 }
 
+# DESIGN
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(VIEWS_SDC)
 read_spef $::env(VIEWS_SPEF)
@@ -17,7 +18,7 @@ read_spef $::env(VIEWS_SPEF)
 set model $::env(VIEWS_DIR)/meam_tile_$corner.lib
 write_timing_model -library_name meam_tile_$corner -cell_name meam_tile $model
 
-# The SRAM macros have a typical view only, so every arc that passes one is an estimate.
+# COMMENT OF THE MODEL
 set note "meam_tile at $corner, functional mode, written by write_timing_model from\
 [file normalize $::env(RESULTS_DIR)/6_final.odb] with [file normalize $::env(VIEWS_SPEF)] and\
 [file normalize $::env(VIEWS_SDC)]. The arcs carry none of that SDC's derates and clock uncertainty.\

@@ -301,11 +301,11 @@ remaining late pins are not yet diagnosed.
 Clock-pin slew after the tree (run meam_tile5 and trial cts6)
 -------------------------------------------------------------
 
-After the tree of ``meam_tile5`` (commit 8c12bc9) 121 register clock pins had
-more than 60 ps of slew at SS in the placement estimate (91 at TT), worst
-216.5 ps at ``u_commit.g_word[18].word_valid``. Listing the nets of those pins
-with their driver, load and extent (a script in the run folder, not kept)
-gave two causes:
+After the tree of ``meam_tile5`` (commit 8c12bc9), 121 register clock pins
+had more than 60 ps of slew at SS in the placement estimate (91 at TT), worst
+216.5 ps at ``u_commit.g_word[18].word_valid``. We listed the nets of those
+pins with their driver, load and extent (a script in the run folder, not
+kept), which showed two causes:
 
 .. code-block:: text
 
@@ -316,31 +316,46 @@ gave two causes:
     clknet_3_2_0__087390_          over 18  worst  78.1  fanout 19  bbox 35.7 x 26.7  BUFx12
       19 flops of g_lane[0].u_lane.u_front 35 to 57 um from a level-3 buffer
 
-- The SRAM views give every clock pin 25 fF. The script that hangs the macro
-  clock pins on the register tree after it is built put one or two of them
-  straight on a leaf, which then carried 50 to 55 fF of pins instead of 5.
-- The tree builder hangs some registers of sparse regions on a net of its
+- The SRAM views give every clock pin 25 fF. The script that connects the
+  macro clock pins to the register tree after it is built put one or two of
+  them straight on a leaf, which then carried 50 to 55 fF of pins instead
+  of 5.
+- The tree builder connects some registers of sparse regions to a net of its
   upper levels, whose buffer stands where the tree branches, up to 70 um
   away.
 
-Fix (commit 1d26625): each macro clock pin gets a BUFx8 of its own beside it,
-and registers more than 30 um from their tree buffer get a BUFx4 or BUFx8 at
+The fix (commit 1d26625) gives each macro clock pin a BUFx8 of its own beside
+it. Registers more than 30 um from their tree buffer get a BUFx4 or BUFx8 at
 the centre of each group of them within 15 um (``buffer_far_sinks`` in
 ``flow/clock_walk.tcl``). Applied to the tree of ``meam_tile5`` in a scratch
-session, that gave 71 buffers and no register clock pin over 60 ps at SS
-(worst 53.9 ps). Trial ``cts6`` runs the tree stage with the change on the
-placement of ``meam_tile5``: 71 buffers, 14 macro buffers, and after the tree
-no clock pin over 60 ps at either flow corner (worst 53.9 ps at SS, 38.5 ps at
-FF, ``u_dispatch.prep_nbr[2]``). The routed figure at TT, which sign-off
-judges, waits for a routed run.
+session, the fix added 71 buffers and left no register clock pin over 60 ps
+at SS (worst 53.9 ps). Trial ``cts6`` runs the tree stage with the change on
+the placement of ``meam_tile5`` (71 buffers, 14 macro buffers). After its
+tree no clock pin is over 60 ps at either flow corner (worst 53.9 ps at SS
+and 38.5 ps at FF, ``u_dispatch.prep_nbr[2]``).
+
+.. list-table:: Clock-pin slew after the tree at SS, placement estimate
+   :header-rows: 1
+
+   * - figure
+     - ``meam_tile5``
+     - trial ``cts6``
+   * - clock pins over 60 ps
+     - 121 register clock pins
+     - none
+   * - worst slew
+     - 216.5 ps
+     - 53.9 ps
+
+The routed figure at TT, which sign-off judges, waits for a routed run.
 
 Port registers and subtree means (trial cts6)
 ---------------------------------------------
 
 On the tree of trial ``cts6`` (placement estimate, SS), 399 of the 709
 clk_core port registers stood more than 44 ps off the clock's mean (645.7 ps),
-worst +93.5 ps. Grouped by the clock gate above them (a script in the run
-folder, not kept), the late ones were one group:
+worst +93.5 ps. We grouped them by the clock gate above them (a script in the
+run folder, not kept), and the late ones formed one group:
 
 .. code-block:: text
 
@@ -352,11 +367,11 @@ folder, not kept), the late ones were one group:
 
 The ungated core registers hang below a chain of 21 delay buffers that the
 builder put at the root to match the gated subtrees, and the chain overshot
-by some 84 ps. Of the 47 delay chains of that tree, the subtrees below 19
+by about 84 ps. Of the 47 delay chains of that tree, the subtrees below 19
 arrived more than half a buffer (23 to 32 ps at SS) off the mean, from
 -40.7 ps (3,412 registers) to +79.9 ps (864 registers).
 
-Three ways were tried on that tree in scratch sessions:
+We tried three changes on that tree in scratch sessions:
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +395,33 @@ Three ways were tried on that tree in scratch sessions:
 
 The leaf arrival and the upper nets' arrival do not include the wire to a
 register that stands away from them, so the moves made registers later once
-the new wires were estimated. The third way went into the tree stage
+the new wires were estimated. The third change went into the tree stage
 (commit cfc2df0). Its effect on hold repair after the tree, and the routed
 figures, wait for run ``meam_tile6``.
+
+Run meam_tile6 after the tree
+-----------------------------
+
+Run ``meam_tile6`` (RTL of 3004b2e, flow of cfc2df0) built the tree with all
+of the changes above. The stage buffered 106 groups of far registers and the
+14 macro clock pins, took 24 buffers out of the delay chains and added 10,
+and delayed 139 early port registers with 140 buffers. Its report:
+
+.. code-block:: text
+
+   Clock-pin slew at slow: worst 45.3 ps at g_lane[0].u_lane.u_cubic.g_mul[3].high_carry[23]$_DFF_P_/CLK, 0 pins over 60 ps
+   Clock-pin slew at fast: worst 36.9 ps at g_lane[0].u_lane.u_scale.entry[0][20]$_DFFE_PP_/CLK, 0 pins over 60 ps
+   AFTER REPAIR
+   worst slack max -130.63
+   worst slack min 0.09
+
+Hold repair after the tree closed with 4,470 buffers. Grouped as above in a
+placement-estimate session of the tree database (clock mean 615.0 ps at SS),
+the 359 port registers of the ungated core subtree sit at +2.6 ps on average
+(-6.8 to +32.3 ps). The dispatch's own clock gates hold 7 groups of 5 to 9
+port registers each whose worst register arrives 44 to 81 ps after the mean,
+because each gate and its small tree add 25 to 75 ps below the leaf where the
+gate sits. Delay cannot help a late register, and tapping the gate higher up
+its branch would take from the gate's enable path, which is already the worst
+setup path of the tree (-130.6 ps). The routed figures wait for the routed
+layout.

@@ -274,8 +274,10 @@ result per seed as before (three listed misses at L = 3).
 PARTIAL, as the other checks were not run). Coverage is 99.8% of lines and
 99.7% of branches by the main bench, with nothing uncovered beyond the two
 points left out in ``tile_ctrl`` (1,568 points). The mutants draw now falls
-on the new terms, and 27 of 30 and 18 of 20 are caught, against 30 and 20
-before:
+on the new terms, and 29 of 30 and 18 of 20 are caught, against 30 and 20
+before. Survivor 2 belongs to the draw over all modules and survivors 103
+and 104 to the control draw (``signoff run signoff/meam_tile.toml --only
+mutants -j 3`` on commit 3004b2e gives the same three):
 
 .. code-block:: text
 
@@ -295,12 +297,6 @@ bench runs do not reach a force-pass queue start before the rows land, nor a
 last triplet while the screened pair's rows are in flight, and the pass
 cycles stay within the burst limit.
 
-The counts above are wrong. Survivor 2 belongs to the draw over all modules
-and survivors 103 and 104 to the control draw, so the check caught 29 of 30
-and 18 of 20. ``signoff run signoff/meam_tile.toml --only mutants -j 3`` on
-commit 3004b2e (the RTL of this commit, the bench before it) gives the same
-three survivors and those counts.
-
 Fetch case
 ~~~~~~~~~~
 
@@ -315,8 +311,8 @@ that its rows are on their way when that pair's last triplet comes.
 
 ``signoff run signoff/meam_tile.toml --only design,bench,coverage,mutants -j
 4`` on this commit passes the four checks (SIGNOFF PARTIAL) and catches 103
-and 104 in the ``burst`` run. The printed lines, and the two items of the
-mutant check in its ``report.json``:
+and 104 in the ``burst`` run. It printed the first lines below, and the last
+two are the items of the mutant check in its ``report.json``.
 
 .. code-block:: text
 
@@ -361,7 +357,7 @@ forces of the fourth pair of each long group) and
    FAIL core cycle 163988 (145785.777 ns): force beat of atom 7: got x ffff36fb2d y ffff6b5372 z 00009f82a2 (atom 7), expected x ffff497444 y ffff49cd86 z 0000c2c314 (atom 7)
    FAIL core cycle 164485 (146227.610 ns): fetch: pair of atom 42 committed 2 cycles after its first cycle at the port, before its rows can be in place at the lane's next slot (4)
 
-Survivor 104 sits in the commit term formed for a cycle that took a last
+Mutant 104 sits in the commit term formed for a cycle that took a last
 triplet and a live pair beat. The same fault in the terms of the other three
 outcomes, applied by hand to a copy, was caught by the fetch case as well.
 
@@ -375,25 +371,33 @@ its time, which leaves the mutant a survivor.
 What is left
 ~~~~~~~~~~~~
 
-About 270 endpoints sit between -144 ps and +150 ps. The first three items
-below are where they lie, and the fourth bears on the flow's figures.
+About 270 endpoints sit between -144 ps and +150 ps, in three places:
 
 - The start. The rows compare of the oldest place and the start feed about
   150 inputs (the entries, the queue and screening marks, the start-order list
-  and its clock gates, the start registers). The next step is the start as a
-  register formed a cycle ahead, with the rows of each place kept as flags.
+  and its clock gates, the start registers). The next step is to form the
+  start as a register a cycle ahead, with the rows of each place kept as
+  flags.
 - The ready registers. The terms per outcome come from about 15 levels of
-  logic on the copies, whose head is the entries' and the start's terms.
+  logic on the copies, headed by the terms of the entries and the start.
 - The west ports. With 355 ps of input delay, a path from ``pair_valid`` or
   the triplet tag has about 340 ps to a register with the margin, and the
   take and the last-triplet selects still drive several levels of next-state
   logic (queue flags, screening, entries).
-- The lane registers. At L = 1 the lane registers are tied to 0, and unit
-  synthesis drops them with their compares. The flow's synthesis keeps every
-  register and does not turn one into a constant (``opt -keepdc``), so there
-  the compares stay. Unit synthesis with the tie left out gives -188 ps
-  (``screen_started`` to ``entry_commit``) and -121 ps at ``pair_ready``,
-  which is closer to what the flow will see.
 
-Not run: the flow's synthesis, placement and routing of this RTL, so the
-layout figures of ``meam_tile5`` above still stand for the earlier RTL.
+The lane registers bear on the flow's figures. At L = 1 they are tied to 0,
+and unit synthesis drops them with their compares. The flow's synthesis keeps
+every register and does not turn one into a constant (``opt -keepdc``), so
+the compares stay there. Unit synthesis with the tie left out gives -188 ps
+(``screen_started`` to ``entry_commit``) and -121 ps at ``pair_ready``, which
+is closer to what the flow will see.
+
+Run ``meam_tile6`` took this RTL (commit 3004b2e) through the flow to the
+clock tree. After placement and its repair the worst setup path ended at
+``u_dispatch.pair_ready_copy[3]`` (-125.1 ps at SS, TNS -49.3 ns). After the
+tree and its repair setup is -130.6 ps (TNS -33.8 ns) and hold +0.09 ps. The
+worst endpoints are the enables of the dispatch's own clock gates, reached
+from ``pair_valid`` through some 14 levels while the gate's clock pin arrives
+about 186 ps before the register that the port budgets count from, and
+``pair_ready`` and its copies (-152 ps in a placement-estimate session of
+that database). It has not been routed.

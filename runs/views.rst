@@ -1,19 +1,18 @@
 Hand-off views trial on meam_tile4
 ==================================
 
-We ran the new ``make views`` target on the routed database of run
-``meam_tile4`` (RTL b16cde2, flow of commit 12b2158) and on sign-off's
-extraction of it. That database predates the current RTL, so every figure
-here is a trial figure. The build folder linked the run's results and no
-stage was rebuilt:
+We ran ``make views`` on the routed database of run ``meam_tile4`` (RTL
+b16cde2, flow of commit 12b2158) and on sign-off's extraction of it. That
+database predates the current RTL, so every figure here is a trial figure.
+The build folder linked the run's results, and no stage was rebuilt:
 
 .. code-block:: text
 
    make views WORK=build/trial -o build/trial/results/asap7/meam_tile/base/6_final.gds \
        VIEWS_PARASITICS=<sign-off folder of meam_tile4>/parasitics
 
-The machine was shared with two other flow runs, so the times of the last
-whole run, 8 min 28 s in all, are upper bounds.
+Two other flow runs were on the machine at the same time, so the times of the
+last whole run, 8 min 28 s in all, are upper bounds.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +72,7 @@ With the pin of ``pair_valid`` moved to M5 in a copy of the LEF
 pin alone (``FAIL pair_valid: LEF [('M5', 'west', ...)], database [('M4',
 'west', ...)]``).
 
-What the trial decided:
+The trial settled these points:
 
 - ``write_timing_model`` leaves out the derates and the clock uncertainty.
   With the SDC as written, the block's setup at ``pair_valid`` is -18.3 ps at
@@ -88,13 +87,14 @@ What the trial decided:
 - The three SPEF files of sign-off are one extraction (the same apart from
   the date line, and the same as the flow's final SPEF), so the views keep
   one file for every corner.
-- The first version of the check measured every port by path queries. On the
-  shared machine it had done a fifth of its first pass after 5 minutes, and
-  it was stopped. It now reads each port's worst slack, which takes seconds after the timing update, and the figures equal
-  those of the path queries on the ports compared both ways (``pair_valid``,
-  ``ahb_haddr[0]``, ``force_ready`` and ``force_valid``).
+- The first version of the check measured every port by path queries. With
+  the other runs on the machine it had done a fifth of its first pass after
+  5 minutes, and it was stopped. It now reads each port's worst slack, which
+  takes seconds after the timing update. The figures equal those of the path
+  queries on the ports compared both ways (``pair_valid``, ``ahb_haddr[0]``,
+  ``force_ready`` and ``force_valid``).
 
-Not checked: the clock insertion arcs of the models (519 to 940 ps on
-``clk_core`` at SS), the models' transition tables, and the GDS beyond the
+We did not check the clock insertion arcs of the models (519 to 940 ps on
+``clk_core`` at SS), the models' transition tables, or the GDS beyond the
 link to the flow's own file. The ``make signoff`` recipe now ends with
-``make views``; that recipe has not been run with it.
+``make views``, and that recipe has not been run with it.

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Render a placed database to a small PNG with the cells coloured by unit and the macros named."""
-
 import argparse
 import collections
 import os
@@ -12,7 +10,8 @@ import tempfile
 import klayout.db as db
 import klayout.lay as lay
 
-# The session reads its paths from the environment, so the script needs no quoting of Tcl.
+# LISTING OF THE DATABASE
+# The session reads its paths from the environment, so that no path has to be quoted for Tcl.
 DUMP = """
 read_db $::env(PICTURE_DB)
 set out [open $::env(PICTURE_LISTING) w]
@@ -114,8 +113,8 @@ def fail(message):
     sys.exit(f"layout_picture: {message}")
 
 
+# Unit of a hierarchical name, None outside every unit and '' for a unit without a colour
 def unit_of_name(name):
-    """Return the unit of a hierarchical name, None for a name outside every unit, '' for an unknown unit."""
     if "." not in name:
         return None
     first = name.split(".", 1)[0].split("[", 1)[0]
@@ -154,8 +153,8 @@ def read_listing(odb):
     return lines
 
 
+# UNIT OF EACH CELL
 def attribute(cells):
-    """Give every logic cell a unit: by its own name, else by its nets' names, else by its neighbours."""
     for cell in cells:
         if cell["unit"] is None:
             votes = collections.Counter(unit for unit in map(unit_of_name, cell["nets"]) if unit)
@@ -239,8 +238,9 @@ def pale(color, share=0.8):
     return sum(round(value + (255 - value) * share) << shift for value, shift in zip(channels, (16, 8, 0)))
 
 
+# DRAWING
+# Shapes are in database units and sizes in pixels, converted by the scale of the picture.
 class Picture:
-    """Geometry in database units, sized in pixels through the scale of the picture."""
 
     def __init__(self, per_micron, scale):
         self.per_micron = per_micron
@@ -287,8 +287,10 @@ class Picture:
         return height
 
 
+# MACRO LABELS
+# A name stands inside its macro on one line, on two or turned, where it fits. Otherwise it goes to a band off the
+# die, and the macro keeps its index inside where that fits.
 def place_labels(picture, die, macros, ink):
-    """Write each name inside its macro where it fits, else its index inside and the name in a band off the die."""
     height = picture.px(LABEL_TEXT)
     pad = picture.px(LABEL_PAD)
     gap = picture.px(LABEL_TEXT * 0.5)
@@ -363,7 +365,8 @@ def write_lines(picture, layer, lines, center, vertical):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Render a placed database to a small PNG with the cells coloured by unit and the macros named.")
     parser.add_argument("database", help="placed or routed OpenROAD database")
     parser.add_argument("png", help="picture to write")
     parser.add_argument("--run", default="", help="run named in the caption, else the database's file name")

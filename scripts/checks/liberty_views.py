@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 parser = argparse.ArgumentParser(
     formatter_class=argparse.RawDescriptionHelpFormatter,
@@ -48,7 +49,6 @@ def tokens(text):
             yield (symbol, symbol)
         elif word is not None:
             yield ("word", word)
-    return
 
 
 class Group:
@@ -79,19 +79,19 @@ def parse_group(stream, group):
             continue
         if kind != "(":
             raise ValueError(f"unexpected {value!r} after {name}")
-        arguments_ = []
+        names = []
         kind, value = next(stream)
         while kind != ")":
             if kind not in (",",):
-                arguments_.append(value)
+                names.append(value)
             kind, value = next(stream)
         kind, value = next(stream)
         if kind == ";":
-            group.attributes.setdefault(name, arguments_)
+            group.attributes.setdefault(name, names)
             continue
         if kind != "{":
             raise ValueError(f"unexpected {value!r} after {name}(...)")
-        group.groups.append(parse_group(stream, Group(name, arguments_)))
+        group.groups.append(parse_group(stream, Group(name, names)))
 
 
 def read_liberty(path):
@@ -124,8 +124,8 @@ def interpolate(index, values, load):
     return values[low] + fraction * (values[low + 1] - values[low])
 
 
+# Arcs keyed by port, arc, edge and clock, in ps
 def model_arcs(path, loads):
-    """{(port, arc, edge, clock): ps} from the cell's pins, clock_to_output at the port's SDC load."""
     library = read_liberty(path)
     if library.attributes.get("time_unit") != "1ps":
         raise ValueError(f"time unit {library.attributes.get('time_unit')}, expected 1ps")
@@ -257,9 +257,7 @@ def say(line):
 
 
 if not arguments.measured:
-    from concurrent.futures import ThreadPoolExecutor
-    # Two sessions at a time, each a few GB.
-    with ThreadPoolExecutor(max_workers=2) as pool:
+    with ThreadPoolExecutor(max_workers=2) as pool:  # a few GB a session
         results = pool.map(lambda corner: measure(corner[0], corner[1],
                                                   os.path.join(check_folder, f"measured_{corner[0]}.tsv")), corners)
         failures.extend(result for result in results if result)
@@ -283,7 +281,7 @@ for corner, _ in corners:
     for key, value in sorted(arcs.items()):
         port, arc, edge, clock = key
         if left_out.get(port) == "bound":
-            # rst_core_n: a set_max_delay -ignore_clock_latency bound, which a clocked Liberty arc cannot express.
+            # rst_core_n is bounded by set_max_delay -ignore_clock_latency, which no clocked Liberty arc can express.
             notes.append(f"{port} {arc} {edge}: model {value:.1f} ps; the block bounds the port by set_max_delay")
             continue
         if key not in nominal:
@@ -292,7 +290,7 @@ for corner, _ in corners:
         measured = nominal[key]
         difference = value - measured
         if port.startswith("scan_out"):
-            # Timed in shift mode only, at 10 ns, where the functional model is not used.
+            # scan_out is timed in shift mode only, at 10 ns, where the functional model is not used.
             notes.append(f"{port} {arc} {edge}: model {value:.1f} ps, block {measured:.1f} ps ({difference:+.1f}), "
                          f"shift mode only")
             continue

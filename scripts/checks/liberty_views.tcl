@@ -1,3 +1,4 @@
+# DESIGN AND PARASITICS
 foreach file $::env(CHECK_LIBS) {
     read_liberty $file
 }
@@ -6,8 +7,6 @@ read_sdc $::env(CHECK_SDC)
 read_spef $::env(CHECK_SPEF)
 
 # CONSTRAINTS AS THE TIMER HOLDS THEM
-# Port delays, setup uncertainties, the ports that a set_max_delay starts from and those held by case analysis,
-# read back from write_sdc.
 set written $::env(CHECK_OUT).sdc
 write_sdc -no_timestamp -digits 6 $written
 set file [open $written]
@@ -47,9 +46,9 @@ proc connected {port} {
 }
 
 # PORT FIGURES
-# From the worst slack at each port. Setup and hold count from the clock edge at the clock pin, with the data at the
-# port at its input delay: setup = period - input delay - setup slack, hold = input delay - hold slack. Clock to
-# output counts from the launching edge at time 0: period - setup uncertainty - output delay - setup slack.
+# Each figure comes from the worst slack at the port. Setup is the period less the input delay and the setup slack,
+# and hold is the input delay less the hold slack, both from the clock edge at the clock pin. Clock to output is the
+# period less the setup uncertainty, the output delay and the setup slack, from the launching edge at time 0.
 proc measure {conditions} {
     global delays uncertainty bounded constant out
     foreach port [concat [all_inputs] [all_outputs]] {
@@ -90,7 +89,7 @@ proc measure {conditions} {
 measure sdc
 
 # WITHOUT UNCERTAINTY, THEN WITHOUT DERATES
-# write_timing_model leaves both out of the arcs that it writes, so the last are the figures that its model must give.
+# write_timing_model leaves both out of its arcs, so the last figures are the ones its model must give.
 set_clock_uncertainty 0 [all_clocks]
 measure derated
 unset_timing_derate
@@ -107,10 +106,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 
 # OUTPUT LOADS
-# The load on each output net besides its own wiring, in fF.
 foreach port [all_outputs] {
     set net [get_nets [get_full_name $port]]
-    set load [expr {[$net pin_capacitance [sta::cmd_scene] max] * 1e15}]
+    set load [expr {[$net pin_capacitance [sta::cmd_scene] max] * 1e15}]  ;# pins only, in fF
     puts $out [format "%s\tsdc\tload\t-\t-\t%.4f" [get_full_name $port] $load]
 }
 

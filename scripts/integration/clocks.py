@@ -19,15 +19,14 @@ parser.add_argument("--config", default="signoff/meam_tile.toml")
 parser.add_argument("--mode", default="func")
 arguments = parser.parse_args()
 
-# Sign-off's clocks check holds every port register within 5% of the period of the mean latency of its clock.
-PORT_SKEW_PCT = 5.0
+PORT_SKEW_PCT = 5.0  # sign-off's limit against the clock's mean latency
 
 
 def stop(message):
     sys.exit(f"clocks: {message}")
 
 
-# Functional periods from the locked limits
+# PERIODS FROM THE LIMITS
 try:
     config = tomllib.load(open(arguments.config, "rb"))
     clocks = tomllib.load(open(config["include"], "rb"))["timing"]["clock"]
@@ -40,7 +39,7 @@ for clock in clocks:
 if not PERIOD_PS:
     stop(f"no clock of mode {arguments.mode} in the limits")
 
-
+# INPUTS
 corners = arguments.corners.split(",")
 spefs = [os.path.join(arguments.parasitics, f"{corner}.spef") for corner in corners]
 for path in [arguments.db, arguments.sdc] + spefs:
@@ -163,6 +162,7 @@ with open(report, "w") as output:
     output.write("sessions: " + ", ".join(f"{corner} {finished[corner][3]:.0f} s" for corner in corners) + "\n")
 
 
+# INCLUDE
 def table(title, heading, body):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [heading] + body:

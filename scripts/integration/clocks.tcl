@@ -1,9 +1,8 @@
-# The session of scripts/clock_arrivals.tcl reads the layout, the corner, the SDC and the parasitics, and prints its own
-# summary first.
+# LAYOUT, CONSTRAINTS AND PARASITICS
 source [file dirname [info script]]/../clock_arrivals.tcl
 
-# A clock pin's latency is the mean of its early and late arrival, as sign-off counts it, so the 5% derates of the
-# constraints cancel.
+# A clock pin's latency is the mean of its early and late arrival, as sign-off counts it. The 5% derates of the
+# constraints cancel in that mean.
 proc pin_latency {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -15,24 +14,24 @@ proc pin_latency {pin} {
 
 proc summary {values} {
     set values [lsort -real $values]
-    set n [llength $values]
-    if {!$n} {
+    set count [llength $values]
+    if {!$count} {
         return "0 - - - -"
     }
-    set middle [expr {$n / 2}]
+    set middle [expr {$count / 2}]
     set median [lindex $values $middle]
-    if {$n % 2 == 0} {
+    if {$count % 2 == 0} {
         set median [expr {([lindex $values $middle-1] + $median) / 2.0}]
     }
-    set mean [expr {[tcl::mathop::+ {*}$values] / $n}]
-    return [format "%d %.1f %.1f %.1f %.1f" $n [lindex $values 0] $median [lindex $values end] $mean]
+    set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+    return [format "%d %.1f %.1f %.1f %.1f" $count [lindex $values 0] $median [lindex $values end] $mean]
 }
 
 set out [open $::env(CHECK_REPORT) w]
 puts $out "corner $::env(CHECK_CORNER) parasitics $parasitics"
 
 # REGISTERS
-# Clock gates are left out, since they are no sinks of the tree.
+# Clock gates are left out because they are not sinks of the tree.
 set latency_of {}
 set mean_of {}
 foreach clock [all_clocks] {
@@ -85,8 +84,8 @@ foreach clock [all_clocks] {
 }
 
 # PORT REGISTERS BY INTERFACE
-# The walk of flow/clock_walk.tcl with the pattern of scripts/clock_arrivals.tcl, split by interface. Each register
-# is measured against the mean latency of its clock's registers, from which the port budgets count.
+# Each register is measured against the mean latency of its clock's registers, since the port budgets count from
+# that mean.
 foreach {interface pattern} {pair ^pair_ triplet ^trip_ force ^force_ host ^ahb_ scan ^scan_out} {
     set by_clock {}
     foreach inst [port_registers $pattern] {

@@ -29,7 +29,7 @@ def stop(message):
 
 
 # LAYOUT PINS
-# Only the outline and the PINS section of the DEF are read. A pin's position is the centre of its first shape.
+# A pin's position is the centre of its first shape.
 if not os.path.isfile(arguments.def_file):
     stop(f"no DEF {arguments.def_file}")
 header = []
@@ -69,7 +69,7 @@ for entry in "".join(section[1:-1]).split(";"):
     if place.group(3) != "N":
         stop(f"pin {name.group(1)} has orientation {place.group(3)}; only N is read")
     x, y = int(place.group(1)), int(place.group(2))
-    boxes = [(layer, x + int(a), y + int(b), x + int(c), y + int(d)) for layer, a, b, c, d in shapes]
+    boxes = [(layer, x + int(xl), y + int(yl), x + int(xh), y + int(yh)) for layer, xl, yl, xh, yh in shapes]
     kind = use.group(1) if use else "SIGNAL"
     if kind in ("POWER", "GROUND"):
         supplies[name.group(1)] = (kind, boxes)
@@ -93,7 +93,7 @@ if not pins:
     stop(f"no signal pins in {arguments.def_file}")
 
 # CONSTRAINTS AS WRITTEN
-# The flow writes its SDC in the session's time unit with one port for each command.
+# The flow writes its SDC in the session's time unit, with one port to a command.
 if not os.path.isfile(arguments.sdc):
     stop(f"no SDC {arguments.sdc}")
 sdc = re.sub(r"\\\n\s*", " ", open(arguments.sdc).read())
@@ -113,7 +113,7 @@ bound = r"^set_max_delay (?:-ignore_clock_latency )?-from \[get_ports \{(\S+)\}\
 bounds = {port: float(value) for port, value in re.findall(bound, sdc, re.M)}
 
 # LIMITS
-# The configuration includes the locked limits. An entry without modes binds every mode.
+# An entry without modes binds every mode.
 try:
     config = tomllib.load(open(arguments.config, "rb"))
     entries = []
@@ -130,9 +130,10 @@ for clock in clock_limits:
         periods_ns.setdefault(clock["name"], clock["period_ns"])
 if "clk_core" not in periods_ns or "clk_core" not in periods:
     stop("no functional period of clk_core in the limits or the SDC")
-per_ns = periods["clk_core"] / periods_ns["clk_core"]
+units_per_ns = periods["clk_core"] / periods_ns["clk_core"]
 
 
+# PORTS AGAINST THE LIMITS
 def matching(port):
     found = []
     for entry in entries:
@@ -156,7 +157,7 @@ for port in sorted(pins):
             fail(f"{port} has an {key} limit and no {key} delay in the SDC")
         for clock, values in timed.items():
             if f"{key}_ns" in entry:
-                window = [value * per_ns for value in entry[f"{key}_ns"]]
+                window = [value * units_per_ns for value in entry[f"{key}_ns"]]
             elif f"{key}_pct" in entry:
                 window = [value / 100 * periods[clock] for value in entry[f"{key}_pct"]]
             else:
@@ -246,7 +247,7 @@ for net, (kind, boxes) in sorted(supplies.items()):
         continue
     centres = sorted((box[1] + box[3]) / 2 / dbu for box in boxes)
     widths = sorted({(box[3] - box[1]) / dbu for box in boxes})
-    steps = sorted({round(b - a, 3) for a, b in zip(centres, centres[1:])})
+    steps = sorted({round(upper - lower, 3) for lower, upper in zip(centres, centres[1:])})
     span = (min(box[2] for box in boxes) / dbu, max(box[4] for box in boxes) / dbu)
     supply_rows.append([net, ", ".join(layers), str(len(boxes)), ", ".join(f"{width:.3f}" for width in widths),
                         ", ".join(f"{step:.3f}" for step in steps), f"{centres[0]:.3f} to {centres[-1]:.3f}",

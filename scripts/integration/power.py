@@ -42,7 +42,8 @@ for path in (arguments.db, arguments.spef, arguments.netlist, arguments.sdc, arg
     if not os.path.isfile(path):
         stop(f"no {path}")
 
-# The allowance for each macro that sign-off's IR analysis adds, from the abstract models.
+# MACRO ALLOWANCE
+# Sign-off's IR analysis adds this power to each macro on top of its Liberty figure.
 try:
     config = tomllib.load(open(arguments.config, "rb"))
     limits = tomllib.load(open(config["include"], "rb"))
@@ -58,8 +59,7 @@ if not masters:
     stop(f"no macro of the allowance list in {arguments.netlist}")
 allowance_tile = sum(number * allowance_mw[master] for master, number in masters.items())
 
-# SESSIONS
-# Each is the idle_power check's session at one corner on one window.
+# IDLE_POWER SESSIONS
 windows = {"full load": arguments.workload, "idle": arguments.idle}
 start = time.time()
 with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
@@ -69,6 +69,7 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
     results = {key: future.result() for key, future in futures.items()}
 seconds = time.time() - start
 
+# FIGURES IN MW
 CELLS = ("Sequential", "Combinational", "Clock")
 figures = {}
 for (corner, window), (groups, share) in results.items():

@@ -12,10 +12,10 @@ parser.add_argument("--no-clock-driver", action="store_true",
                     help="leave out set_driving_cell on the clock ports, for write_timing_model")
 arguments = parser.parse_args()
 
-# Tcl helpers that the constraints use, and what each stands for in a flat file.
-# at_mean_arrival gives '-clock CLOCK' before the clock tree and adds a -reference_pin after it; the flat file takes the
-# first form, so every budget counts from the clock edge at the block's own clock pin.
-HELPER = "/opt/signoff/sdc.tcl"
+# CONSTRAINT PROCS
+# at_mean_arrival gives '-clock CLOCK' before the clock tree and adds a -reference_pin after it. The flat file takes
+# the first form, so that every budget counts from the clock edge at the block's clock pin.
+PROC_FILE = "/opt/signoff/sdc.tcl"
 ARRIVAL = re.compile(r"^\[at_mean_arrival (\w+)\]$")
 EXPRESSION = re.compile(r"^\[expr \{(.*)\}\]$")
 TREE_BUILT = "if {[info exists ::clock_tree_built] && $::clock_tree_built} {"
@@ -30,6 +30,7 @@ written = []
 blank = True
 
 
+# FLATTENING
 def fail(where, message):
     sys.exit(f"flatten_sdc: {where}: {message}")
 
@@ -37,7 +38,7 @@ def fail(where, message):
 def emit(line):
     global blank
     if line == "":
-        # A blank line after a comment is left where the constraints set variables.
+        # A blank line straight after a comment is dropped, so that the comment stays on its command.
         if not blank and not written[-1].startswith("#"):
             written.append("")
         blank = True
@@ -131,7 +132,7 @@ def flatten(path, depth):
             continue
         match = re.fullmatch(r"source (\S+)", text)
         if match:
-            if match.group(1) != HELPER:
+            if match.group(1) != PROC_FILE:
                 emit("")
                 flatten(match.group(1), depth + 1)
             continue
@@ -142,6 +143,7 @@ def flatten(path, depth):
         command(where, text)
 
 
+# FLAT FILE
 flatten(arguments.mode_sdc, 0)
 while written and written[-1] == "":
     written.pop()

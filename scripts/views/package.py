@@ -31,8 +31,8 @@ os.symlink(os.path.abspath(gds), link)
 
 
 # SPEF
-# Sign-off writes one file a corner. The kit has one set of extraction rules, so the files can be one extraction
-# under three names: their contents are compared without the date line, and equal files are kept once.
+# The kit has one set of extraction rules, so sign-off's file of each corner can hold the same extraction. The files
+# are compared without their date line, and equal files are kept once.
 def digest(path):
     hashed = hashlib.sha256()
     with open(path, "rb") as source:
