@@ -555,8 +555,10 @@ Faults
        were kept apart from the control terms. With the commit terms formed
        from the registers for each outcome of the cycle, and each term of
        the commit arithmetic compared on its own, it gives 9,342 cells and
-       -144 ps, the acceptance unchanged. The margin of 150 ps for the
-       layout is open.
+       -144 ps, the acceptance unchanged. With the start, the rows of each
+       place, the entries in use and the take formed a cycle ahead in
+       registers, it gives 9,193 cells and +53 ps. The margin of 150 ps for
+       the layout is open.
      - ``tests/unit/synthesize dispatch`` before the RTL is frozen again;
        latency test; schedule model (stops when a pair misses its limit)
    * - DR-38

@@ -402,11 +402,14 @@ lane stage balance:
        (density rounding) and more
    * - ``lane_dispatch``
      - 10,327 (5,405 before the change); 9,354 with the payload rework;
-       9,342 with the commit terms from the registers
+       9,342 with the commit terms from the registers; 9,193 with the
+       start and take from registers
      - -6,319 ps (``q_used[0]`` to ``pair_ready``); -1,675 ps with the
        payload rework (``phase[0]`` to ``pair_ready``); -144 ps with the
        commit terms from the registers (the start to a clock gate of the
-       start-order list), -81 ps at ``pair_ready``
+       start-order list), -81 ps at ``pair_ready``; +53 ps with the start
+       and take from registers (``pair_data`` at the west port to
+       ``pair_ready``)
    * - ``meam_tile``
      - 157,333, chip area 29,926 um2 with the macros
      - not timed here
@@ -421,9 +424,10 @@ from the displacement selects and the last-triplet compare, and the payload
 rework (run record Lane dispatch timing) took them out without changing the
 acceptance. A second rework forms the commit terms from the registers for
 each outcome of the cycle and compares each term of the commit arithmetic on
-its own, again without changing the acceptance. The dispatch then misses by
-144 ps, and about 270 endpoints stay below the 150 ps that placement and
-wires need (open).
+its own, again without changing the acceptance. A third forms the start, the
+rows of each place, the entries in use and the take a cycle ahead in
+registers. The dispatch then meets the clock with 53 ps to spare, and 182
+endpoints stay below the 150 ps that placement and wires need (open).
 
 
 Floorplan

@@ -385,22 +385,26 @@ coefficients starts its fetch in its second cycle at the port. The queue, the
 screening and pending registers, the entries' state and the ready registers
 are formed for a cycle with and without a last triplet taken, and the port's
 tag compare, which decides the last triplet, only selects between the two.
-That compare is built seven times, one for each group of registers it
-selects, each from its own copies of the pair's tag and of ``trip_ready``,
-since a single compare drove about 250 loads. The start comes from the terms
-without a last triplet.
+That compare is built four times, from copies of the pair's tag, and each of
+21 groups of about a dozen registers takes it with its own copy of
+``trip_ready``, since a single compare drove about 250 loads. The start comes
+from the terms without a last triplet.
 
 The displacements and neighbors are kept apart from the control terms. A lane
 starts its pairs in stream order, so every pair taken is also written into its
-lane's start-order list of six places (four queued, the pair in screening and
-the pending pair). A start loads the start registers (``prep_d``,
-``prep_nbr``) from the head of the list, or from the beat taken in the same
-cycle when the list is empty. The queue places move their displacements in
-the same way: a place that moves takes the beat when the place behind it is
-empty, and the pair behind it otherwise. These selects therefore come from
-copies of the list's and queue's own flags, one per 12 bits, and the late
-start, pop and push terms only enable the registers, which synthesis turns
-into clock gates. The dispatch serves L = 1 (section Atom changes above).
+lane's start-order list, a ring of six places (four queued, the pair in
+screening and the pending pair). A pair taken is written at the tail, and a
+start moves the head and loads the start registers (``prep_d``,
+``prep_nbr``) from it, or from the beat taken in the same cycle when the list
+is empty. The list's writes therefore depend on the take alone. The queue
+places move their displacements in a similar way: a place that moves takes
+the beat when the place behind it is empty, and the pair behind it otherwise.
+These selects come from copies of the list's head and empty flag and of the
+queue's flags, one per 12 bits, and the late start, pop and push terms only
+enable the registers, which synthesis turns into clock gates. The dispatch
+serves L = 1 (section Atom changes above), and at L = 1 the lane fields of the
+queue, the screening registers and the next lane are constants, not
+registers.
 ``tests/unit/synthesize dispatch`` synthesizes the unit alone with the flow's
 mapping and reports its slack by path group and the nets of more than 64
 loads.
@@ -417,6 +421,30 @@ is cleared outside a pass and a pass always follows a phase without one, so
 nothing is committed or taken in the first cycle of a pass. The next cycle's
 frame is taken from registers loaded with ``frame + 2`` (1 in reset), which
 holds because ``frame`` runs freely from 0 after a core reset.
+
+Further terms start from registers formed a cycle ahead, and each gives the
+same result in every cycle as the term it replaces:
+
+- The take. A pass raises ``pair_ready`` only after a cycle in which the beat
+  waited, and the source holds a waiting beat, so the take is formed from the
+  waiting flag and the beat's decode of that cycle instead of ``pair_valid``.
+  The phase and the step change only after a command is taken or outside a
+  pass, and ``pair_ready`` is low in the cycle after either.
+- The rows of each place. Each queue place, the pair in screening, the
+  pending pair and the beat seen keep a flag per buffer: the buffer held the
+  place's atom, its rows were due within two cycles and it was not cleared.
+  The flags move with the places, and a buffer refetched in that cycle is
+  masked out.
+- The entries in use 12 cycles after the next cycle, the entry that a start
+  would take and whether one is free. A pair committed in a cycle has
+  ``X + B - 1`` of at least ``14 + B - 1``, so only the counters that count
+  down are compared.
+- The ready term of a started pair, from a counter per entry loaded with R at
+  the start. Starts of a lane are at least four cycles apart, so only the
+  lane's last start can have a ready term above 14, and the others never
+  bound X.
+- The density pass of the start terms, from a register of ``phase`` a cycle
+  late, for the reason given above for the pass.
 
 density_commit
 ~~~~~~~~~~~~~~

@@ -182,7 +182,24 @@ module lane_dispatch #(
   logic [TAKE_COPIES-1:0] none_copy;
   logic [TAKE_COPIES-1:0] pair_copy;
 
-  assign live_copy = {TAKE_COPIES{pair_valid & seen_live}} & pair_ready_copy;
+  // A pass raises pair_ready only after a cycle in which the beat waited,
+  // and the source holds a waiting beat, so the take is formed from
+  // registers alone: seen_known instead of pair_valid, and the beat's live
+  // decode from the cycle before. The phase and the step change only after
+  // a command is taken or in a phase without a pass, and pair_ready is low
+  // in the cycle after either, so that decode holds whenever pair_ready is
+  // high.
+  logic seen_take_live;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seen_take_live <= 1'b0;
+    end else begin
+      seen_take_live <= beat_known & beat_live;
+    end
+  end
+
+  assign live_copy = {TAKE_COPIES{seen_take_live}} & pair_ready_copy;
   assign none_copy = live_copy & {TAKE_COPIES{seen_none}};
   assign pair_copy = live_copy & {TAKE_COPIES{~seen_none}};
   assign take_command = pair_take & beat_acts;
@@ -202,27 +219,19 @@ module lane_dispatch #(
   logic [6:0]   coef_atom [2];
   logic [1:0]   coef_have;
   logic [2:0]   coef_due [2];           // cycles until the buffer is ready
+  logic [6:0]   place_atom [2];         // copies for the compares with the places' homes
+  logic [1:0]   place_have;
   logic [3:0]   coef_hold [2];
   logic         coef_newest;
   logic [2:0]   due_next [2];
   logic         fetch_start;
+  logic [1:0]   fetch_start_by;         // without and with the port's request
   logic         fetch_target;
   logic [6:0]   fetch_home;
   logic         queue_want;             // a pair not started needs a fetch
   logic [6:0]   queue_home;
   logic         port_want;              // the beat at the port does
   logic [6:0]   guess_home;
-
-  // Buffers as they will be in the next cycle, for the buffer select of a start.
-  logic [1:0]   have_next;
-  logic [6:0]   atom_next [2];
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      have_next[b] = coef_have[b] | (fetch_start & (fetch_target == b[0]));
-      atom_next[b] = (fetch_start & (fetch_target == b[0])) ? fetch_home : coef_atom[b];
-    end
-  end
 
   // A pair of the force pass goes into screening once a buffer holds or
   // fetches its atom.
@@ -253,25 +262,45 @@ module lane_dispatch #(
 
   // LAST TRIPLET COPIES
   // The last triplet selects between the two next states of nearly every
-  // control register. One compare drove about 250 loads, so each group of
-  // registers below has a compare of its own, fed by its own copy of the
-  // tag and of trip_ready.
-  localparam int LATE_COPIES = 7;
-  localparam int LATE_READY  = 0;         // the ready registers
-  localparam int LATE_QUEUE  = 1;         // queue flags, moves and screen load
-  localparam int LATE_PLACE  = 2;         // queue start flags, entries, lanes and homes
-  localparam int LATE_SCREEN = 3;         // screen registers
-  localparam int LATE_ENTRY  = 4;         // entry flags and counters
-  localparam int LATE_PEND   = 5;         // pending pair and back end
-  localparam int LATE_LINE   = 6;         // factor line
+  // control register. One compare drove about 250 loads, so the tag is
+  // compared four times, from copies of the tag, and each group of about a
+  // dozen registers below takes the compare with its own copy of trip_ready.
+  localparam int TAG_COPIES       = 4;
+  localparam int LATE_COPIES      = 21;
+  localparam int LATE_READY       = 0;    // the ready registers
+  localparam int LATE_QUEUE       = 1;    // queue flags
+  localparam int LATE_MOVE        = 2;    // queue moves and screen load
+  localparam int LATE_PLACE       = 3;    // queue start flags
+  localparam int LATE_PLACE_ENTRY = 4;    // queue entries
+  localparam int LATE_HOME        = 5;    // homes of queue places 0 and 1
+  localparam int LATE_HOME_BACK   = 6;    // homes of queue places 2 and 3
+  localparam int LATE_SCREEN      = 7;    // screen flags
+  localparam int LATE_SCREEN_DATA = 8;    // screen entry and home
+  localparam int LATE_ENTRY       = 9;    // entry flags
+  localparam int LATE_ENTRY_RULE  = 10;   // their copies
+  localparam int LATE_FREE        = 11;   // entry counters
+  localparam int LATE_FREE_RULE   = 12;   // their copies
+  localparam int LATE_PEND        = 13;   // pending flag and back end
+  localparam int LATE_PEND_DATA   = 14;   // pending home and counters
+  localparam int LATE_LINE        = 15;   // factor line
+  localparam int LATE_ROWS        = 16;   // rows flags of the places
+  localparam int LATE_SOON        = 17;   // entries in use at the start
+  localparam int LATE_LINE_ENTRY  = 18;   // factor line entries
+  localparam int LATE_LINE_START  = 19;   // factor line entries of a pending pair that starts
+  localparam int LATE_OUTPUT      = 20;   // screen load output
 
-  logic [8*LATE_COPIES-1:0] tag_copy;
-  logic [LATE_COPIES-1:0]   trip_ready_copy;
-  logic [LATE_COPIES-1:0]   late;
+  logic [8*TAG_COPIES-1:0] tag_copy;
+  logic [TAG_COPIES-1:0]   tag_match;
+  logic [LATE_COPIES-1:0]  trip_ready_copy;
+  logic [LATE_COPIES-1:0]  late;
+
+  for (genvar k = 0; k < TAG_COPIES; k++) begin : g_tag
+    assign tag_match[k] = screen_valid & pass_phase & (trip_tag == tag_copy[8*k +: 8]) & (trip_step == step) &
+                          trip_data[32];
+  end
 
   for (genvar k = 0; k < LATE_COPIES; k++) begin : g_late
-    assign late[k] = trip_valid & trip_ready_copy[k] & screen_valid & pass_phase & (trip_tag == tag_copy[8*k +: 8]) &
-                     (trip_step == step) & trip_data[32];
+    assign late[k] = trip_valid & trip_ready_copy[k] & tag_match[k % TAG_COPIES];
   end
 
   // LANE TIMING
@@ -328,29 +357,53 @@ module lane_dispatch #(
   logic [6:0]       pend_home [L];
   logic [4:0]       pend_free [L];        // its X + EVERY, counted down
 
+  // rows of each place's atom, per buffer (section LANE STARTS)
+  logic [1:0]       q_rows [QUEUE_DEPTH];
+  logic [1:0]       screen_rows;
+  logic [1:0]       pend_rows [L];
+  logic [1:0]       seen_rows;
+  logic [1:0]       refetched;            // the buffer was refetched in the previous cycle
+  logic [1:0]       soon_queue [QUEUE_DEPTH];   // the flags of the places as they are, for the next cycle
+  logic [1:0]       soon_screen;
+  logic [1:0]       soon_pend [L];
+  logic [1:0]       soon_seen;
+  logic             start_density;
+
+  // Copies of the flags for the lane start terms.
+  logic [QUEUE_DEPTH-1:0] start_used;
+  logic [QUEUE_DEPTH-1:0] start_started;
+  logic                   start_screen_valid;
+  logic                   start_screen_started;
+  logic [L-1:0]           start_pend_valid;
+
   // Copies of the flags above for the start and commit terms, which would
   // otherwise share them with the next-state and payload logic.
   logic [QUEUE_DEPTH-1:0] rule_used;
-  logic [QUEUE_DEPTH-1:0] rule_started;
+  logic                   rule_head_started;
   logic                   rule_screen_valid;
   logic                   rule_screen_started;
+  logic                   ready_started;        // screen_started for the ready cycle of the pair in screening
+  logic                   order_started;        // screen_started for the coefficient fetch
+  logic                   commit_started_copy;  // screen_started for the entry or pending registers of a commit
+  logic [1:0]             rule_screen_entry;
   logic [L-1:0]           rule_pend_valid;
   logic                   rule_cand_go;
   logic                   timing_started;       // screen_started for the back-end sums
+  logic [1:0]             timing_entry;         // screen_entry for the back-end sums
+  logic [4:0]             timing_ready [L];     // the entry's counter of the pair in screening, for the sums
+  logic [4:0]             rule_ready [L];       // and for the commit terms
   logic [4*L-1:0]         rule_entry_busy;          // bit 4n + e for entry e of lane n
   logic [4*L-1:0]         rule_entry_commit;
   logic [20*L-1:0]        rule_entry_free;          // bits 5(4n + e) up
   logic [5*L-1:0]         rule_back_free;
   logic [5*L-1:0]         rule_pend_free;
-  logic [6:0]             rule_cand_home;
 
   // Per lane: the entries, the back end's next free cycle and the last start.
   logic [3:0]       entry_busy   [L];     // started and not known to be through the back end
   logic [3:0]       entry_commit [L];
   logic [4:0]       entry_free   [L][4];  // X + EVERY of a committed pair, counted down
   logic [4:0]       back_free    [L];     // X + EVERY of the last committed pair, counted down
-  logic [4:0]       start_age    [L];     // cycles since the last start, up to READY
-  logic [1:0]       start_entry  [L];
+  logic [4:0]       entry_ready  [L][4];  // R after the start of the entry's pair, counted down
 
   logic [1:0]       lane_next;
   logic [1:0]       lane_after;
@@ -362,9 +415,12 @@ module lane_dispatch #(
   logic [L-1:0]     start_pend;            // the pair that starts is the pending pair
   logic [6:0]       source_home_picked [L];
 
-  // With one lane every lane register holds 0, and its D input is tied to
-  // 0 so that synthesis drops it instead of decoding it everywhere.
   localparam bit ONE_LANE = L == 1;
+
+  // A lane field names lane n. With one lane every field is lane 0.
+  function automatic logic lane_is(input logic [1:0] lane, input int n);
+    return ONE_LANE || (lane == 2'(n));
+  endfunction
 
   assign lane_after = (ONE_LANE || (lane_next == 2'(L - 1))) ? 2'd0 : lane_next + 2'd1;
 
@@ -414,22 +470,43 @@ module lane_dispatch #(
   logic [6:0] cand_home;
   logic       cand_go;
 
-  assign cand_from_beat = ~q_used[0];
-  assign cand_valid = q_used[0] | pair_copy[TAKE_QUEUE];
-  assign cand_home = q_used[0] ? q_home[0] : seen_home;
-  assign cand_go = in_density | (q_used[0] & q_started[0]) | holds(cand_home, coef_have, coef_atom[0], coef_atom[1]);
-  assign rule_cand_home = rule_used[0] ? q_home[0] : seen_home;
-  assign rule_cand_go = in_density | (rule_used[0] & rule_started[0]) |
-                        holds(rule_cand_home, coef_have, coef_atom[0], coef_atom[1]);
+  // The buffers are compared with both homes before the queue head picks
+  // one, and the head comes from a copy of q_used[0] of its own.
+  logic       cand_used;
+  logic [6:0] head_home;                  // q_home[0] for the buffer compare
+  logic       head_held;
+  logic       seen_held;
+
+  assign head_held = holds(head_home, place_have, place_atom[0], place_atom[1]);
+  assign seen_held = holds(seen_home, place_have, place_atom[0], place_atom[1]);
+  assign cand_from_beat = ~cand_used;
+  assign cand_valid = cand_used | pair_copy[TAKE_QUEUE];
+  assign cand_home = cand_used ? q_home[0] : seen_home;
+  assign cand_go = start_density | (cand_used & q_started[0]) | (cand_used ? head_held : seen_held);
+  assign rule_cand_go = start_density | (rule_used[0] & rule_head_started) | (rule_used[0] ? head_held : seen_held);
 
   logic [1:0] load_by;
   logic [1:0] pop_by;
   logic [1:0] push_by;
 
+  // The used places of the queue run from place 0 without a gap, so the
+  // place that a push fills is the first free one, found without and with
+  // a pop from a copy of the flags.
+  logic [QUEUE_DEPTH-1:0] fill_used;
+  logic [QUEUE_DEPTH-1:0] fill_stay;
+  logic [QUEUE_DEPTH-1:0] fill_pop;
+
+  always_comb begin
+    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+      fill_stay[p] = ((p == 0) | fill_used[(p + QUEUE_DEPTH - 1) % QUEUE_DEPTH]) & ~fill_used[p];
+      fill_pop[p] = fill_used[p] & ~((p < QUEUE_DEPTH - 1) & fill_used[(p + 1) % QUEUE_DEPTH]);
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       load_by[c] = pass_phase & (~screen_valid | c[0]) & cand_valid & cand_go;
-      pop_by[c] = load_by[c] & q_used[0];
+      pop_by[c] = load_by[c] & cand_used;
       push_by[c] = pair_copy[TAKE_QUEUE] & ~(load_by[c] & cand_from_beat);
     end
   end
@@ -443,6 +520,11 @@ module lane_dispatch #(
   logic [6:0]       n_screen_home  [2];
   logic [L-1:0]     n_pend_valid [2];
   logic [6:0]       n_pend_home  [2][L];
+  logic [1:0]       nq_rows      [2][QUEUE_DEPTH];
+  logic [1:0]       n_screen_rows  [2];
+  logic [1:0]       n_pend_rows  [2][L];
+  logic [3:0]       n_entry_late   [2][L];   // entry_free above 13 in the next cycle
+  logic [L-1:0]     n_pend_late  [2];        // pend_free above 13 in the next cycle
   logic [4:0]       n_pend_free  [2][L];
   logic [3:0]       n_entry_busy   [2][L];
   logic [3:0]       n_entry_commit [2][L];
@@ -453,8 +535,23 @@ module lane_dispatch #(
   logic [1:0]       n_line_entry [2];
   logic [1:0]       n_line_lane  [2];
 
-  function automatic logic [4:0] later(input logic [4:0] a, input logic [4:0] b);
-    return (a > b) ? a : b;
+  // The latest of four, from the six compares side by side.
+  function automatic logic [4:0] latest(input logic [4:0] a, input logic [4:0] b, input logic [4:0] c,
+                                        input logic [4:0] d);
+    logic a_b;
+    logic a_c;
+    logic a_d;
+    logic b_c;
+    logic b_d;
+    logic c_d;
+    a_b = a >= b;
+    a_c = a >= c;
+    a_d = a >= d;
+    b_c = b >= c;
+    b_d = b >= d;
+    c_d = c >= d;
+    return ({5{a_b & a_c & a_d}} & a) | ({5{~a_b & b_c & b_d}} & b) | ({5{~a_c & ~b_c & c_d}} & c) |
+           ({5{~a_d & ~b_d & ~c_d}} & d);
   endfunction
 
   function automatic logic [4:0] count_down(input logic [4:0] value);
@@ -472,7 +569,6 @@ module lane_dispatch #(
     logic [4:0] pass_every;
     logic [1:0] commit_entry;
     logic [4:0] ready_at;
-    int         fill;
 
     ready_at = '0;
     commit_started = 1'b0;
@@ -483,60 +579,63 @@ module lane_dispatch #(
           nq_used[c][p] = q_used[(p + 1) % QUEUE_DEPTH];
           nq_lane[c][p] = q_lane[(p + 1) % QUEUE_DEPTH];
           nq_home[c][p] = q_home[(p + 1) % QUEUE_DEPTH];
+          nq_rows[c][p] = soon_queue[(p + 1) % QUEUE_DEPTH];
         end else if (pop_by[c]) begin
           nq_used[c][p] = 1'b0;
           nq_lane[c][p] = q_lane[p];
           nq_home[c][p] = q_home[p];
+          nq_rows[c][p] = soon_queue[p];
         end else begin
           nq_used[c][p] = q_used[p];
           nq_lane[c][p] = q_lane[p];
           nq_home[c][p] = q_home[p];
-        end
-      end
-      fill = QUEUE_DEPTH;
-      for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
-        if (~nq_used[c][p]) begin
-          fill = p;
+          nq_rows[c][p] = soon_queue[p];
         end
       end
       for (int p = 0; p < QUEUE_DEPTH; p++) begin
-        if (push_by[c] & (fill == p)) begin
+        if (push_by[c] & (pop_by[c] ? fill_pop[p] : fill_stay[p])) begin
           nq_used[c][p] = 1'b1;
           nq_lane[c][p] = lane_next;
           nq_home[c][p] = seen_home;
+          nq_rows[c][p] = soon_seen;
         end
       end
 
       // the commits of this cycle: the pair in screening, then a pair without
       // triplets, whose factor comes a cycle late behind a last triplet
       commit_started = c[0] & screen_started;
-      commit_entry = screen_entry;
+      commit_entry = timing_entry;
 
       // screening
       if (load_by[c]) begin
         n_screen_valid[c] = 1'b1;
         n_screen_lane[c] = q_used[0] ? q_lane[0] : lane_next;
         n_screen_home[c] = cand_home;
+        n_screen_rows[c] = q_used[0] ? soon_queue[0] : soon_seen;
       end else begin
         n_screen_valid[c] = screen_valid & ~c[0];
         n_screen_lane[c] = screen_lane;
         n_screen_home[c] = screen_home;
+        n_screen_rows[c] = soon_screen;
       end
 
       n_pend_from_screen[c] = c[0] & ~screen_started;
       n_line_known[c] = commit_started;
-      n_line_entry[c] = commit_entry;
+      n_line_entry[c] = screen_entry;
       n_line_lane[c] = c[0] ? screen_lane : lane_next;
 
       for (int n = 0; n < L; n++) begin
         n_back_free[c][n] = count_down(back_free[n]);
         n_pend_valid[c][n] = pend_valid[n];
         n_pend_home[c][n] = pend_home[n];
+        n_pend_rows[c][n] = soon_pend[n];
         n_pend_free[c][n] = count_down(pend_free[n]);
         n_entry_busy[c][n] = entry_busy[n];
         n_entry_commit[c][n] = entry_commit[n];
+        n_pend_late[c][n] = pend_free[n] > 5'd14;
         for (int e = 0; e < 4; e++) begin
           n_entry_free[c][n][e] = count_down(entry_free[n][e]);
+          n_entry_late[c][n][e] = entry_free[n][e] > 5'd14;
         end
 
         // X of a pair committed now is the latest of its start plus R (a
@@ -549,45 +648,52 @@ module lane_dispatch #(
           pass_offset = f ? 5'd17 : 5'd14;
           pass_every = f ? 5'd2 : 5'd3;
           if (timing_started) begin
-            ready_at = (start_entry[n] == commit_entry) & (start_age[n] < pass_offset) ?
-                       pass_offset - start_age[n] : 5'd0;
+            ready_at = timing_ready[n];
           end else begin
             ready_at = {3'b000, slot_at[n]} + 5'd1 + pass_offset;
           end
           slot_ready = {3'b000, slot_at[n]} + pass_offset + pass_every;
-          screen_by[f] = later(later(ready_at + pass_every - 5'd1, FACTOR_DELAY + pass_every - 5'd1),
-                               back_free[n] + pass_every - 5'd1);
+          screen_by[f] = latest(ready_at + pass_every - 5'd1, FACTOR_DELAY + pass_every - 5'd1,
+                                back_free[n] + pass_every - 5'd1, FACTOR_DELAY + pass_every - 5'd1);
           if (c[0] & (screen_lane == n[1:0])) begin
-            none_by[f] = later(later(slot_ready, FACTOR_DELAY + pass_every),
-                               later(later(ready_at + 2 * pass_every - 5'd1, FACTOR_DELAY + 2 * pass_every - 5'd1),
-                                     back_free[n] + 2 * pass_every - 5'd1));
+            // FACTOR_DELAY + pass_every is below the factor term behind the pair in screening
+            none_by[f] = latest(slot_ready, ready_at + 2 * pass_every - 5'd1, back_free[n] + 2 * pass_every - 5'd1,
+                                FACTOR_DELAY + 2 * pass_every - 5'd1);
           end else begin
-            none_by[f] = later(later(slot_ready, FACTOR_DELAY + pass_every - 5'd1 + {4'd0, c[0]}),
-                               back_free[n] + pass_every - 5'd1);
+            none_by[f] = latest(slot_ready, FACTOR_DELAY + pass_every - 5'd1 + {4'd0, c[0]},
+                                back_free[n] + pass_every - 5'd1, FACTOR_DELAY + pass_every - 5'd1 + {4'd0, c[0]});
           end
         end
         screen_back = timing_force ? screen_by[1] : screen_by[0];
         none_back = timing_force ? none_by[1] : none_by[0];
         if (c[0] & (screen_lane == n[1:0])) begin
           n_back_free[c][n] = screen_back;
-          if (screen_started) begin
+          if (commit_started_copy) begin
             n_entry_commit[c][n][commit_entry] = 1'b1;
             n_entry_free[c][n][commit_entry] = screen_back;
+            n_entry_late[c][n][commit_entry] = 1'b1;
           end else begin
             n_pend_valid[c][n] = 1'b1;
             n_pend_home[c][n] = screen_home;
+            n_pend_rows[c][n] = soon_screen;
             n_pend_free[c][n] = screen_back;
+            n_pend_late[c][n] = 1'b1;
           end
         end
         if (none_copy[TAKE_PEND] & (lane_next == n[1:0])) begin
           n_back_free[c][n] = none_back;
           n_pend_valid[c][n] = 1'b1;
           n_pend_home[c][n] = seen_home;
+          n_pend_rows[c][n] = soon_seen;
           n_pend_free[c][n] = none_back;
+          n_pend_late[c][n] = 1'b1;
         end
 
+        // A pair committed now ends its back end 15 cycles or more later, so
+        // only the counters that count down can clear an entry.
         for (int e = 0; e < 4; e++) begin
-          if (n_entry_commit[c][n][e] & (n_entry_free[c][n][e] == 5'd0)) begin
+          if (entry_commit[n][e] & (entry_free[n][e] <= 5'd1) &
+              ~(c[0] & (screen_lane == n[1:0]) & commit_started_copy & (commit_entry == e[1:0]))) begin
             n_entry_busy[c][n][e] = 1'b0;
           end
         end
@@ -608,6 +714,8 @@ module lane_dispatch #(
   logic [L-1:0]           start_go;
   logic [1:0]             alloc_go [L];
   logic [3:0]             used_soon [L];      // entries in use 12 cycles after the next cycle
+  logic [3:0]             rule_alloc [L];     // the entry that a start takes, one-hot, for the commit terms
+  logic [L-1:0]           start_room;         // an entry is free for a start, for the start terms
   logic [L-1:0]           rows_pend;          // rows of each place's atom land by the next cycle
   logic                   rows_screen;
   logic [QUEUE_DEPTH-1:0] rows_queue;
@@ -668,7 +776,7 @@ module lane_dispatch #(
       alloc_of_place[p] = alloc_go[0];
       for (int n = 0; n < L; n++) begin
         start_place[p] = start_place[p] | (start_base_state[n] & first_queue[n][p] & rows_queue[p]);
-        if (q_lane[p] == n[1:0]) begin
+        if (lane_is(q_lane[p], n)) begin
           alloc_of_place[p] = alloc_go[n];
         end
       end
@@ -676,68 +784,87 @@ module lane_dispatch #(
   end
 
   always_comb begin
+    logic [QUEUE_DEPTH+1:0] waits;        // pending, screening, then the queue places
+    logic [QUEUE_DEPTH+1:0] first;
     for (int n = 0; n < L; n++) begin
-      for (int e = 0; e < 4; e++) begin
-        used_soon[n][e] = entry_busy[n][e] & (~entry_commit[n][e] | (entry_free[n][e] > 5'd13));
-      end
       alloc_go[n] = ~used_soon[n][0] ? 2'd0 : (~used_soon[n][1] ? 2'd1 : (~used_soon[n][2] ? 2'd2 : 2'd3));
 
       // oldest first: pending, screening, queue, and last the beat taken now,
-      // which is known late and only adds to the registered count
-      waiting_one[n] = 1'b0;
-      waiting_more[n] = 1'b0;
-      oldest_home[n] = seen_home;
-      for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
-        if (rule_used[p] & ~rule_started[p] & (q_lane[p] == n[1:0])) begin
-          waiting_more[n] = waiting_more[n] | waiting_one[n];
-          waiting_one[n] = 1'b1;
-          oldest_home[n] = q_home[p];
+      // which is known late and only adds to the registered count. The
+      // places are picked side by side, from their own copies of the flags.
+      waits[0] = start_pend_valid[n];
+      waits[1] = start_screen_valid & ~start_screen_started & (screen_lane == n[1:0]);
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        waits[p + 2] = start_used[p] & ~start_started[p] & (q_lane[p] == n[1:0]);
+      end
+      for (int i = 0; i < QUEUE_DEPTH + 2; i++) begin
+        first[i] = waits[i];
+        for (int j = 0; j < i; j++) begin
+          first[i] = first[i] & ~waits[j];
         end
       end
-      if (rule_screen_valid & ~rule_screen_started & (screen_lane == n[1:0])) begin
-        waiting_more[n] = waiting_more[n] | waiting_one[n];
-        waiting_one[n] = 1'b1;
-        oldest_home[n] = screen_home;
-      end
-      if (rule_pend_valid[n]) begin
-        waiting_more[n] = waiting_more[n] | waiting_one[n];
-        waiting_one[n] = 1'b1;
-        oldest_home[n] = pend_home[n];
-      end
+      waiting_one[n] = |waits;
+      waiting_more[n] = |(waits & ~first);
       taken_here[n] = live_copy[TAKE_START] & (lane_next == n[1:0]);
 
-      // the same order for the rows of each place, compared beforehand
-      oldest_rows[n] = rows_seen;
-      for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
-        if (rule_used[p] & ~rule_started[p] & (q_lane[p] == n[1:0])) begin
-          oldest_rows[n] = rows_queue[p];
-        end
+      oldest_home[n] = ({7{~waiting_one[n]}} & seen_home) | ({7{first[0]}} & pend_home[n]) |
+                       ({7{first[1]}} & screen_home);
+      oldest_rows[n] = (~waiting_one[n] & rows_seen) | (first[0] & rows_pend[n]) | (first[1] & rows_screen);
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        oldest_home[n] = oldest_home[n] | ({7{first[p + 2]}} & q_home[p]);
+        oldest_rows[n] = oldest_rows[n] | (first[p + 2] & rows_queue[p]);
       end
-      if (rule_screen_valid & ~rule_screen_started & (screen_lane == n[1:0])) begin
-        oldest_rows[n] = rows_screen;
-      end
-      if (rule_pend_valid[n]) begin
-        oldest_rows[n] = rows_pend[n];
-      end
-      start_base[n] = pass_phase & (start_frame == n[1:0]) & room(used_soon[n]);
+      start_base[n] = pass_phase & (start_frame == n[1:0]) & start_room[n];
     end
   end
 
-  // Rows of each place's atom have landed by the next cycle. A buffer
-  // refetched now serves no pair that has not started.
+  // Rows of each place's atom have landed by the next cycle. Each place
+  // keeps a flag per buffer, formed a cycle ahead from the buffers as they
+  // were and carried along with the place's home: the buffer held the atom,
+  // its rows were due within two cycles and it was not cleared. A buffer
+  // refetched in that cycle is masked out by refetched, so the flags give
+  // exactly the compare of the place's home with the buffers of this cycle.
+  function automatic logic [1:0] rows_soon(input logic [6:0] home);
+    for (int b = 0; b < 2; b++) begin
+      rows_soon[b] = ~rst & in_force & place_have[b] & (place_atom[b] == home) & (coef_due[b] <= 3'd2);
+    end
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+      soon_queue[p] = rows_soon(q_home[p]);
+    end
+    soon_screen = rows_soon(screen_home);
+    for (int n = 0; n < L; n++) begin
+      soon_pend[n] = rows_soon(pend_home[n]);
+    end
+    soon_seen = rows_soon(seen_home);
+  end
+
+  // The density pass for these terms comes from a register of the phase, a
+  // cycle late, as the pass of the commit terms does. Every term that reads
+  // them also needs pass_phase or a pair started or taken in the pass.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    start_density <= in_density;
+  end
+
+  always_ff @(posedge clk) begin
+    seen_rows <= rows_soon(beat_home);
+    for (int b = 0; b < 2; b++) begin
+      refetched[b] <= fetch_start & (fetch_target == b[0]);
+    end
+  end
+
   always_comb begin
     for (int n = 0; n < L; n++) begin
-      rows_pend[n] = in_density | rows_by(pend_home[n], 3'd1, coef_have, coef_atom[0], coef_atom[1], coef_due[0],
-                                          coef_due[1]);
+      rows_pend[n] = start_density | |(pend_rows[n] & ~refetched);
     end
-    rows_screen = in_density | rows_by(screen_home, 3'd1, coef_have, coef_atom[0], coef_atom[1], coef_due[0],
-                                       coef_due[1]);
+    rows_screen = start_density | |(screen_rows & ~refetched);
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
-      rows_queue[p] = in_density | rows_by(q_home[p], 3'd1, coef_have, coef_atom[0], coef_atom[1], coef_due[0],
-                                           coef_due[1]);
+      rows_queue[p] = start_density | |(q_rows[p] & ~refetched);
     end
-    rows_seen = in_density | rows_by(seen_home, 3'd1, coef_have, coef_atom[0], coef_atom[1], coef_due[0],
-                                     coef_due[1]);
+    rows_seen = start_density | |(seen_rows & ~refetched);
   end
 
   // Control state of the next cycle with its start applied.
@@ -745,22 +872,18 @@ module lane_dispatch #(
   logic [1:0]       sq_entry   [2][QUEUE_DEPTH];
   logic [1:0]       s_screen_started;
   logic [1:0]       s_screen_entry [2];
+  logic [4:0]       s_screen_ready [2][L];
   logic [L-1:0]     s_pend_valid [2];
   logic [3:0]       s_entry_busy   [2][L];
   logic [3:0]       s_entry_commit [2][L];
   logic [4:0]       s_entry_free   [2][L][4];
+  logic [3:0]       s_used_soon    [2][L];
 
   always_comb begin
     logic       mark;
     logic [1:0] lane;
-    int         fill;
     for (int c = 0; c < 2; c++) begin
       // queue places after the pop, then the push
-      fill = 0;
-      for (int p = 0; p < QUEUE_DEPTH; p++) begin
-        fill += int'(q_used[p]);
-      end
-      fill -= int'(pop_by[c]);
       for (int p = 0; p < QUEUE_DEPTH; p++) begin
         if (pop_by[c] & (p < QUEUE_DEPTH - 1)) begin
           sq_started[c][p] = q_started[(p + 1) % QUEUE_DEPTH] | start_place[(p + 1) % QUEUE_DEPTH];
@@ -779,7 +902,7 @@ module lane_dispatch #(
         mark = mark | (start_beat[n] & (lane_next == n[1:0]));
       end
       for (int p = 0; p < QUEUE_DEPTH; p++) begin
-        if (push_by[c] & (fill == p)) begin
+        if (push_by[c] & (pop_by[c] ? fill_pop[p] : fill_stay[p])) begin
           sq_started[c][p] = mark;
           if (mark) begin
             sq_entry[c][p] = alloc_beat;
@@ -812,6 +935,11 @@ module lane_dispatch #(
           s_screen_entry[c] = alloc_go[n];
         end
       end
+      for (int n = 0; n < L; n++) begin
+        s_screen_ready[c][n] = (mark & (lane == n[1:0])) ? (timing_force ? 5'd17 : 5'd14) :
+                               (load_by[c] ? count_down(entry_ready[n][q_entry[0]]) :
+                                             count_down(entry_ready[n][screen_entry]));
+      end
 
       // pending pair and entries
       for (int n = 0; n < L; n++) begin
@@ -825,6 +953,12 @@ module lane_dispatch #(
           s_entry_busy[c][n][alloc_go[n]] = 1'b1;
           s_entry_commit[c][n][alloc_go[n]] = n_pend_valid[c][n];
           s_entry_free[c][n][alloc_go[n]] = n_pend_free[c][n];
+        end
+        s_used_soon[c][n] = n_entry_busy[c][n] & (~n_entry_commit[c][n] | n_entry_late[c][n]);
+        for (int e = 0; e < 4; e++) begin
+          if (start_go[n] & (alloc_go[n] == e[1:0])) begin
+            s_used_soon[c][n][e] = ~n_pend_valid[c][n] | n_pend_late[c][n];
+          end
         end
       end
     end
@@ -844,13 +978,12 @@ module lane_dispatch #(
   // X + every with a bound, so each term of the max is compared with the
   // bound on its own and the max is never formed.
   logic [L-1:0] start_if [2];
-  logic [L-1:0] all_started_if [2];       // every pair of the lane has started by the next cycle
+  logic [1:0]   all_started_if [2][L];    // every pair of the lane has started by the next cycle (index: its start)
   logic [L-1:0] pend_after_if [2][2];     // a pending pair after this cycle
   logic         load_if [2][2];
   logic         screen_valid_if [2][2];
   logic         screen_started_if [2][2];
   logic [1:0]   screen_lane_if [2][2];
-  logic [6:0]   screen_home_if [2][2];
   logic         screen_commit_if [2][2];
   logic         queued_ok_if [2][2];
   logic         last_may_if [2][2];       // a last triplet could be taken in the next cycle, port aside
@@ -859,7 +992,8 @@ module lane_dispatch #(
   logic         homes_same_if [2][2];     // every pair not yet committed has the home of the beat
   logic [L-1:0] back_ok_by [2][2][2];     // index: the pass, then as above
   logic [L-1:0] behind_ok_by [2][2][2];   // the pair fits behind the pair in screening committed in the next cycle
-  logic [L-1:0] next_slot_ok_by [2][2][2];  // the lane's oldest pair not started would start in its next slot
+  logic [1:0]   next_slot_ok_by [2][2][2][L];  // the lane's oldest pair not started would start in its next slot
+                                               // (last index: the lane's start in this cycle)
   logic         screen_commit_by [2][2][2];
   logic         last_may_by [2][2][2];
   logic         none_back_by [2][2][2];
@@ -905,6 +1039,22 @@ module lane_dispatch #(
     end
   end
 
+  // Rows of the queue head, the beat seen and the pair in screening land by
+  // the lane's next slot. The pair that will be in screening selects among
+  // them afterwards.
+  logic [2:0] slot_rows [L];
+
+  always_comb begin
+    for (int n = 0; n < L; n++) begin
+      slot_rows[n][0] = rows_by(q_home[0], rule_slot_in[n], coef_have, coef_atom[0], coef_atom[1], due_soon[0],
+                                due_soon[1]);
+      slot_rows[n][1] = rows_by(seen_home, rule_slot_in[n], coef_have, coef_atom[0], coef_atom[1], due_soon[0],
+                                due_soon[1]);
+      slot_rows[n][2] = rows_by(screen_home, rule_slot_in[n], coef_have, coef_atom[0], coef_atom[1], due_soon[0],
+                                due_soon[1]);
+    end
+  end
+
   always_comb begin
     logic       taken_pair;
     logic       taken_none;
@@ -917,6 +1067,7 @@ module lane_dispatch #(
     logic [5:0] bound_behind;
     logic       pend_late;
     logic [3:0] used;
+    logic [1:0] commit_by;                // without and with the lane's start
     logic [2:0] count;
     logic [1:0] none_lane;
     logic [4:0] pass_offset;
@@ -929,22 +1080,20 @@ module lane_dispatch #(
       for (int n = 0; n < L; n++) begin
         here = k[0] & (lane_next == n[1:0]);
         start_if[k][n] = start_base[n] & oldest_rows[n] & (waiting_one[n] | here);
-        all_started_if[k][n] = ~(waiting_one[n] & here) & ~waiting_more[n] &
-                               ~((waiting_one[n] | here) & ~start_if[k][n]);
+        all_started_if[k][n][0] = ~(waiting_one[n] & here) & ~waiting_more[n] & ~(waiting_one[n] | here);
+        all_started_if[k][n][1] = ~(waiting_one[n] & here) & ~waiting_more[n];
       end
       for (int c = 0; c < 2; c++) begin
         // screening and queue
         load_if[c][k] = pass_phase & (~rule_screen_valid | c[0]) & (rule_used[0] | taken_pair) & rule_cand_go;
         if (load_if[c][k]) begin
           screen_valid_if[c][k] = 1'b1;
-          screen_started_if[c][k] = rule_used[0] & rule_started[0];
+          screen_started_if[c][k] = rule_used[0] & rule_head_started;
           screen_lane_if[c][k] = rule_used[0] ? q_lane[0] : lane_next;
-          screen_home_if[c][k] = rule_cand_home;
         end else begin
           screen_valid_if[c][k] = rule_screen_valid & ~c[0];
           screen_started_if[c][k] = rule_screen_started;
           screen_lane_if[c][k] = screen_lane;
-          screen_home_if[c][k] = screen_home;
         end
         count = 3'd0;
         for (int p = 0; p < QUEUE_DEPTH; p++) begin
@@ -962,9 +1111,8 @@ module lane_dispatch #(
           for (int n = 0; n < L; n++) begin
             commit_screen = c[0] & (screen_lane == n[1:0]);
             commit_none = taken_none & (lane_next == n[1:0]);
-            if (rule_screen_started) begin
-              ready_screen = (start_entry[n] == screen_entry) & (start_age[n] < pass_offset) ?
-                             pass_offset - start_age[n] : 5'd0;
+            if (ready_started) begin
+              ready_screen = rule_ready[n];
             end else begin
               ready_screen = {3'b000, rule_slot_at[n]} + 5'd1 + pass_offset;
             end
@@ -995,7 +1143,7 @@ module lane_dispatch #(
               back_ok_by[f][c][k][n] = {1'b0, rule_back_free[5*n +: 5]} <= bound_back + 6'd1;
               behind_ok_by[f][c][k][n] = {1'b0, rule_back_free[5*n +: 5]} <= bound_behind + 6'd1;
             end
-            if (screen_lane_if[c][k] != n[1:0]) begin
+            if (~lane_is(screen_lane_if[c][k], n)) begin
               behind_ok_by[f][c][k][n] = back_ok_by[f][c][k][n];
             end
 
@@ -1004,7 +1152,7 @@ module lane_dispatch #(
               used[e] = rule_entry_busy[4*n + e] &
                         (~rule_entry_commit[4*n + e] |
                          ~at_most_slot(rule_entry_free[5*(4*n + e) +: 5], 6'd13, slot_hot[n]));
-              if (commit_screen & rule_screen_started & (screen_entry == e[1:0])) begin
+              if (commit_screen & rule_screen_started & (rule_screen_entry == e[1:0])) begin
                 used[e] = rule_entry_busy[4*n + e] &
                           ~no_later_slot(ready_screen, FACTOR_DELAY, rule_back_free[5*n +: 5], 6'd13 - pass_every,
                                          slot_hot[n]);
@@ -1023,23 +1171,32 @@ module lane_dispatch #(
             end else begin
               pend_late = ~at_most_slot(rule_pend_free[5*n +: 5], 6'd13, slot_hot[n]);
             end
-            if (start_if[k][n]) begin
-              used[alloc_go[n]] = ~pend_after_if[c][k][n] | pend_late;
+            next_slot_ok_by[f][c][k][n][0] = room(used);
+            for (int e = 0; e < 4; e++) begin
+              if (rule_alloc[n][e]) begin
+                used[e] = ~pend_after_if[c][k][n] | pend_late;
+              end
             end
-            next_slot_ok_by[f][c][k][n] = room(used);
+            next_slot_ok_by[f][c][k][n][1] = room(used);
           end
 
           // the pair in screening, from its lane's terms. Its atom is held by
           // a buffer that is not refetched while the pair has not started.
+          // Each term is formed without and with the lane's start of this
+          // cycle, which selects last.
           screen_commit_by[f][c][k] = 1'b0;
+          commit_by = '0;
           for (int n = 0; n < L; n++) begin
-            if (screen_lane_if[c][k] == n[1:0]) begin
-              screen_commit_by[f][c][k] =
-                screen_valid_if[c][k] & back_ok_by[f][c][k][n] &
-                (screen_started_if[c][k] | (~pend_after_if[c][k][n] & start_if[k][n]) |
-                 (~(pend_after_if[c][k][n] & ~start_if[k][n]) & next_slot_ok_by[f][c][k][n] &
-                  (in_density | rows_by(screen_home_if[c][k], rule_slot_in[n], coef_have, coef_atom[0],
-                                        coef_atom[1], due_soon[0], due_soon[1]))));
+            if (lane_is(screen_lane_if[c][k], n)) begin
+              for (int g = 0; g < 2; g++) begin
+                commit_by[g] =
+                  screen_valid_if[c][k] & back_ok_by[f][c][k][n] &
+                  (screen_started_if[c][k] | (~pend_after_if[c][k][n] & g[0]) |
+                   (~(pend_after_if[c][k][n] & ~g[0]) & next_slot_ok_by[f][c][k][n][g] &
+                    (in_density | (load_if[c][k] ? (rule_used[0] ? slot_rows[n][0] : slot_rows[n][1]) :
+                                                   slot_rows[n][2]))));
+              end
+              screen_commit_by[f][c][k] = pick(start_if[k][n], commit_by);
             end
           end
           last_may_by[f][c][k] = pass_phase & screen_valid_if[c][k] & screen_commit_by[f][c][k] &
@@ -1049,11 +1206,11 @@ module lane_dispatch #(
           none_back_by[f][c][k] = 1'b0;
           none_behind_by[f][c][k] = 1'b0;
           for (int n = 0; n < L; n++) begin
-            if (none_lane == n[1:0]) begin
-              none_back_by[f][c][k] = back_ok_by[f][c][k][n] & all_started_if[k][n] &
-                                      next_slot_ok_by[f][c][k][n];
-              none_behind_by[f][c][k] = behind_ok_by[f][c][k][n] & all_started_if[k][n] &
-                                        next_slot_ok_by[f][c][k][n];
+            if (lane_is(none_lane, n)) begin
+              none_back_by[f][c][k] = back_ok_by[f][c][k][n] &
+                                      pick(start_if[k][n], all_started_if[k][n] & next_slot_ok_by[f][c][k][n]);
+              none_behind_by[f][c][k] = behind_ok_by[f][c][k][n] &
+                                        pick(start_if[k][n], all_started_if[k][n] & next_slot_ok_by[f][c][k][n]);
             end
           end
         end
@@ -1082,24 +1239,32 @@ module lane_dispatch #(
 
   // The beat's rows, from the buffers as they are and from a fetch that
   // starts now: the fetch replaces the buffer that it targets, and its rows
-  // land by the slot only if the slot is four cycles away.
+  // land by the slot only if the slot is four cycles away. The port's own
+  // fetch request comes late, so both of its values are formed and it
+  // selects.
   logic [1:0] beat_held [L];
-  logic [L-1:0] beat_fetched;
+  logic [1:0] beat_fetched [L];           // without and with the port's request
+  logic [1:0] beat_rows_by [L];
+  logic       queue_is_beat;              // the pair that wants a fetch has the beat's home
+
 
   always_comb begin
     for (int n = 0; n < L; n++) begin
       for (int b = 0; b < 2; b++) begin
         beat_held[n][b] = coef_have[b] & (coef_atom[b] == beat_home) & (due_soon[b] <= start_slot_in[n]);
       end
-      beat_fetched[n] = (start_slot_in[n] == 3'd4) & (queue_want ? (queue_home == beat_home) :
-                                               (port_want | (guess_home == beat_home)));
+      for (int w = 0; w < 2; w++) begin
+        beat_fetched[n][w] = (start_slot_in[n] == 3'd4) & (queue_want ? queue_is_beat :
+                                                          (w[0] | (guess_home == beat_home)));
+        beat_rows_by[n][w] = fetch_start_by[w] ? (beat_held[n][~fetch_target] | beat_fetched[n][w]) :
+                                                 (beat_held[n][0] | beat_held[n][1]);
+      end
     end
     for (int k = 0; k < 2; k++) begin
       rows_beat[k] = 1'b0;
       for (int n = 0; n < L; n++) begin
-        if ((k[0] ? lane_after : lane_next) == n[1:0]) begin
-          rows_beat[k] = in_density | (fetch_start ? (beat_held[n][~fetch_target] | beat_fetched[n]) :
-                                                     (beat_held[n][0] | beat_held[n][1]));
+        if (lane_is(k[0] ? lane_after : lane_next, n)) begin
+          rows_beat[k] = in_density | pick(port_want, beat_rows_by[n]);
         end
       end
     end
@@ -1118,6 +1283,12 @@ module lane_dispatch #(
   logic step_ready_next;
   logic pair_ready_d;
   logic trip_ready_d;
+
+  // The copies of trip_ready are loaded from three trees, each with the
+  // last triplet of another group, since one gate drove all of them.
+  localparam int READY_TREES = 3;
+
+  logic [READY_TREES-1:0] trip_ready_tree;
   logic other_ok;                         // pair_ready for a beat that is not a live pair
   logic live_none_known;
   logic live_pair_known;
@@ -1130,8 +1301,14 @@ module lane_dispatch #(
   // committed then.
 
   always_comb begin
-    logic outcome;
-    logic open_port;
+    logic       open_port;
+    logic       take;
+    logic       last_may;
+    logic       behind;
+    logic       back;
+    logic [1:0] none_ok;                  // without and with a last triplet
+    logic [1:0] pair_ok;
+    logic [1:0] trip_ok;
     open_port = ~(blocked_phase | cmd_fire);
     if (~beat_known) begin
       other_ok = in_idle & ~hold & ~take_command;
@@ -1151,20 +1328,25 @@ module lane_dispatch #(
     live_none_known = open_port & beat_known & (beat_kind == 2'd0) & beat_live & beat_none;
     live_pair_known = open_port & beat_known & (beat_kind == 2'd0) & beat_live & ~beat_none;
     may_port = ~command_busy & ~trip_seen_early;
-    pair_ready_d = other_ok;
-    trip_ready_d = 1'b0;
+    // The take of this cycle comes from registers and selects first, and
+    // the last triplet selects last.
+    take = live_copy[TAKE_TERMS];
     for (int c = 0; c < 2; c++) begin
-      for (int k = 0; k < 2; k++) begin
-        outcome = (late[LATE_READY] == c[0]) & (live_copy[TAKE_TERMS] == k[0]);
-        pair_ready_d = pair_ready_d |
-                       (outcome & live_none_known & homes_same_if[c][k] & rows_beat[k] &
-                        ((may_port & last_may_if[c][k] & none_behind_if[c][k]) |
-                         (~last_may_if[c][k] & none_back_if[c][k]) | (~may_port & none_back_if[c][k]))) |
-                       (outcome & live_pair_known & queued_ok_if[c][k]);
-        trip_ready_d = trip_ready_d |
-                       (outcome & ~command_busy & pass_phase & screen_valid_if[c][k] &
-                        (trip_seen_early | (screen_commit_if[c][k] & ~(c[0] & k[0] & seen_none))));
-      end
+      last_may = take ? last_may_if[c][1] : last_may_if[c][0];
+      behind = take ? none_behind_if[c][1] : none_behind_if[c][0];
+      back = take ? none_back_if[c][1] : none_back_if[c][0];
+      none_ok[c] = (take ? homes_same_if[c][1] : homes_same_if[c][0]) &
+                   (may_port ? (last_may ? behind : back) : back);
+      pair_ok[c] = take ? queued_ok_if[c][1] : queued_ok_if[c][0];
+      trip_ok[c] = (take ? screen_valid_if[c][1] : screen_valid_if[c][0]) &
+                   (trip_seen_early | (take ? screen_commit_if[c][1] & ~(c[0] & seen_none) : screen_commit_if[c][0]));
+    end
+    pair_ready_d = other_ok | (live_pair_known & pick(late[LATE_READY], pair_ok)) |
+                   (live_none_known & (take ? rows_beat[1] : rows_beat[0]) & pick(late[LATE_READY], none_ok));
+    trip_ready_d = ~command_busy & pass_phase & pick(late[LATE_READY], trip_ok);
+    for (int g = 0; g < READY_TREES; g++) begin
+      trip_ready_tree[g] = ~command_busy & pass_phase &
+                           pick(late[(g == 0) ? LATE_SCREEN : ((g == 1) ? LATE_ENTRY : LATE_PEND)], trip_ok);
     end
   end
 
@@ -1199,21 +1381,12 @@ module lane_dispatch #(
   logic push;
   logic load_screen;
   logic pend_from_screen;
-  int   fill;
 
-  assign pop = pick(late[LATE_QUEUE], pop_by);
-  assign push = pick(late[LATE_QUEUE], push_by);
-  assign load_screen = pick(late[LATE_QUEUE], load_by);
+  assign pop = pick(late[LATE_MOVE], pop_by);
+  assign push = pick(late[LATE_MOVE], push_by);
+  assign load_screen = pick(late[LATE_MOVE], load_by);
   assign pend_from_screen = pick(late[LATE_SCREEN], n_pend_from_screen);
 
-  always_comb begin
-    fill = QUEUE_DEPTH;
-    for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
-      if (~(pop ? ((p < QUEUE_DEPTH - 1) & q_used[(p + 1) % QUEUE_DEPTH]) : q_used[p])) begin
-        fill = p;
-      end
-    end
-  end
 
   // QUEUE PAYLOAD SELECTS
   // A queue place that moves takes the beat when the place behind it is
@@ -1267,14 +1440,15 @@ module lane_dispatch #(
       end
       screen_valid <= 1'b0;
       screen_started <= 1'b0;
-      lane_next <= '0;
       last_valid <= 1'b0;
       for (int n = 0; n < L; n++) begin
         pend_valid[n] <= 1'b0;
         entry_busy[n] <= '0;
         entry_commit[n] <= '0;
         back_free[n] <= '0;
-        start_age[n] <= 5'd31;
+        for (int e = 0; e < 4; e++) begin
+          entry_ready[n][e] <= '0;
+        end
       end
     end else begin
       for (int p = 0; p < QUEUE_DEPTH; p++) begin
@@ -1283,9 +1457,6 @@ module lane_dispatch #(
       end
       screen_valid <= pick(late[LATE_SCREEN], n_screen_valid);
       screen_started <= pick(late[LATE_SCREEN], s_screen_started);
-      if (live_copy[TAKE_LINE] | ONE_LANE) begin
-        lane_next <= lane_after;
-      end
       if (live_copy[TAKE_LINE]) begin
         last_valid <= 1'b1;
       end
@@ -1294,12 +1465,45 @@ module lane_dispatch #(
         entry_busy[n] <= late[LATE_ENTRY] ? s_entry_busy[1][n] : s_entry_busy[0][n];
         entry_commit[n] <= late[LATE_ENTRY] ? s_entry_commit[1][n] : s_entry_commit[0][n];
         back_free[n] <= late[LATE_PEND] ? n_back_free[1][n] : n_back_free[0][n];
-        if (start_next[n]) begin
-          start_age[n] <= 5'd0;
-        end else if (start_age[n] != 5'd31) begin
-          start_age[n] <= start_age[n] + 5'd1;
+        // The ready term of a started pair comes from its entry's counter.
+        // Starts of a lane are at least four cycles apart, so only the pair
+        // that started last can have a ready term above FACTOR_DELAY, and the
+        // other counters never bound X.
+        for (int e = 0; e < 4; e++) begin
+          if (start_next[n] & (alloc[n] == e[1:0])) begin
+            entry_ready[n][e] <= timing_force ? 5'd17 : 5'd14;
+          end else begin
+            entry_ready[n][e] <= count_down(entry_ready[n][e]);
+          end
         end
       end
+    end
+  end
+
+  // LANE REGISTERS
+  // With one lane every pair goes to lane 0, so the lane fields are
+  // constants, not registers. The flow's synthesis keeps every register and
+  // would keep their compares.
+  if (ONE_LANE) begin : g_one_lane
+    assign lane_next = 2'd0;
+    assign screen_lane = 2'd0;
+    for (genvar p = 0; p < QUEUE_DEPTH; p++) begin : g_place
+      assign q_lane[p] = 2'd0;
+    end
+  end else begin : g_lanes
+    always_ff @(posedge clk) begin
+      if (rst | ~pass_phase) begin
+        lane_next <= '0;
+      end else if (live_copy[TAKE_LINE]) begin
+        lane_next <= lane_after;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        q_lane[p] <= late[LATE_PLACE] ? nq_lane[1][p] : nq_lane[0][p];
+      end
+      screen_lane <= pick2(late[LATE_SCREEN], n_screen_lane[1], n_screen_lane[0]);
     end
   end
 
@@ -1311,7 +1515,7 @@ module lane_dispatch #(
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
       rule_entry_busy[4*n +: 4] <= {4{~rst & pass_phase}} &
-                                   (late[LATE_ENTRY] ? s_entry_busy[1][n] : s_entry_busy[0][n]);
+                                   (late[LATE_ENTRY_RULE] ? s_entry_busy[1][n] : s_entry_busy[0][n]);
     end
   end
 
@@ -1319,7 +1523,7 @@ module lane_dispatch #(
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
       rule_entry_commit[4*n +: 4] <= {4{~rst & pass_phase}} &
-                                     (late[LATE_ENTRY] ? s_entry_commit[1][n] : s_entry_commit[0][n]);
+                                     (late[LATE_ENTRY_RULE] ? s_entry_commit[1][n] : s_entry_commit[0][n]);
     end
   end
 
@@ -1333,7 +1537,8 @@ module lane_dispatch #(
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_pend_free[5*n +: 5] <= {5{~rst & pass_phase}} & (late[LATE_PEND] ? n_pend_free[1][n] : n_pend_free[0][n]);
+      rule_pend_free[5*n +: 5] <= {5{~rst & pass_phase}} &
+                                  (late[LATE_PEND_DATA] ? n_pend_free[1][n] : n_pend_free[0][n]);
     end
   end
 
@@ -1342,8 +1547,37 @@ module lane_dispatch #(
     for (int n = 0; n < L; n++) begin
       for (int e = 0; e < 4; e++) begin
         rule_entry_free[5*(4*n + e) +: 5] <= {5{~rst & pass_phase}} &
-                                             (late[LATE_ENTRY] ? s_entry_free[1][n][e] : s_entry_free[0][n][e]);
+                                             (late[LATE_FREE_RULE] ? s_entry_free[1][n][e] : s_entry_free[0][n][e]);
       end
+    end
+  end
+
+  // Entries in use 12 cycles after the next cycle, formed a cycle ahead.
+  // A pair committed now has X + B - 1 of at least FACTOR_DELAY + B - 1,
+  // above 13, so only the counters that count down are compared.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      used_soon[n] <= {4{~rst & pass_phase}} & (late[LATE_SOON] ? s_used_soon[1][n] : s_used_soon[0][n]);
+    end
+  end
+
+  // The same, as the entry that a start would take and whether one is free.
+  function automatic logic [3:0] first_free(input logic [3:0] used);
+    return {used[2] & used[1] & used[0] & ~used[3], used[1] & used[0] & ~used[2], used[0] & ~used[1], ~used[0]};
+  endfunction
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      rule_alloc[n] <= (~rst & pass_phase) ? (late[LATE_SOON] ? first_free(s_used_soon[1][n]) :
+                                                                first_free(s_used_soon[0][n])) : 4'b0001;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      start_room[n] <= ~(~rst & pass_phase) | (late[LATE_SOON] ? room(s_used_soon[1][n]) : room(s_used_soon[0][n]));
     end
   end
 
@@ -1359,9 +1593,51 @@ module lane_dispatch #(
 
   (* keep *)
   always_ff @(posedge clk) begin
+    start_used <= used_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    cand_used <= used_next[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    head_home <= late[LATE_HOME] ? nq_home[1][0] : nq_home[0][0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    fill_used <= used_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
-      rule_started[p] <= ~rst & pass_phase & (late[LATE_PLACE] ? sq_started[1][p] : sq_started[0][p]);
+      start_started[p] <= ~rst & pass_phase & (late[LATE_PLACE] ? sq_started[1][p] : sq_started[0][p]);
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    start_screen_valid <= ~rst & pass_phase & pick(late[LATE_SCREEN], n_screen_valid);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    start_screen_started <= ~rst & pass_phase & pick(late[LATE_SCREEN], s_screen_started);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      start_pend_valid[n] <= ~rst & pass_phase & (late[LATE_PEND] ? s_pend_valid[1][n] : s_pend_valid[0][n]);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rule_head_started <= ~rst & pass_phase & (late[LATE_PLACE] ? sq_started[1][0] : sq_started[0][0]);
   end
 
   (* keep *)
@@ -1376,6 +1652,47 @@ module lane_dispatch #(
 
   (* keep *)
   always_ff @(posedge clk) begin
+    commit_started_copy <= ~rst & pass_phase & pick(late[LATE_SCREEN_DATA], s_screen_started);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    order_started <= ~rst & pass_phase & pick(late[LATE_SCREEN_DATA], s_screen_started);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ready_started <= ~rst & pass_phase & pick(late[LATE_SCREEN_DATA], s_screen_started);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      timing_ready[n] <= {5{~rst & pass_phase}} &
+                        (late[LATE_SCREEN_DATA] ? s_screen_ready[1][n] : s_screen_ready[0][n]);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < L; n++) begin
+      rule_ready[n] <= {5{~rst & pass_phase}} &
+                      (late[LATE_SCREEN_DATA] ? s_screen_ready[1][n] : s_screen_ready[0][n]);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    timing_entry <= {2{~rst & pass_phase}} & pick2(late[LATE_SCREEN_DATA], s_screen_entry[1], s_screen_entry[0]);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rule_screen_entry <= {2{~rst & pass_phase}} & pick2(late[LATE_SCREEN_DATA], s_screen_entry[1], s_screen_entry[0]);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
       rule_pend_valid[n] <= ~rst & pass_phase & (late[LATE_PEND] ? s_pend_valid[1][n] : s_pend_valid[0][n]);
     end
@@ -1383,29 +1700,27 @@ module lane_dispatch #(
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
-      q_entry[p] <= late[LATE_PLACE] ? sq_entry[1][p] : sq_entry[0][p];
-      q_lane[p] <= ONE_LANE ? 2'd0 : (late[LATE_PLACE] ? nq_lane[1][p] : nq_lane[0][p]);
-      q_home[p] <= late[LATE_PLACE] ? nq_home[1][p] : nq_home[0][p];
-      if ((push & (fill == p)) | (pop & (p < QUEUE_DEPTH - 1))) begin
+      q_entry[p] <= late[LATE_PLACE_ENTRY] ? sq_entry[1][p] : sq_entry[0][p];
+      q_home[p] <= late[p < 2 ? LATE_HOME : LATE_HOME_BACK] ? nq_home[1][p] : nq_home[0][p];
+      q_rows[p] <= late[LATE_ROWS] ? nq_rows[1][p] : nq_rows[0][p];
+      if ((push & (pop ? fill_pop[p] : fill_stay[p])) | (pop & (p < QUEUE_DEPTH - 1))) begin
         q_d[p] <= payload_d(queue_take_beat[p], seen_d, q_d[(p + 1) % QUEUE_DEPTH]);
         q_nbr[p] <= queue_take_beat[p][SELECT_COPIES - 2] ? beat_nbr : q_nbr[(p + 1) % QUEUE_DEPTH];
         q_tag[p] <= queue_take_beat[p][SELECT_COPIES - 1] ? beat_tag : q_tag[(p + 1) % QUEUE_DEPTH];
       end
     end
-    screen_entry <= pick2(late[LATE_SCREEN], s_screen_entry[1], s_screen_entry[0]);
-    screen_lane <= ONE_LANE ? 2'd0 : pick2(late[LATE_SCREEN], n_screen_lane[1], n_screen_lane[0]);
-    screen_home <= late[LATE_SCREEN] ? n_screen_home[1] : n_screen_home[0];
+    screen_entry <= pick2(late[LATE_SCREEN_DATA], s_screen_entry[1], s_screen_entry[0]);
+    screen_home <= late[LATE_SCREEN_DATA] ? n_screen_home[1] : n_screen_home[0];
+    screen_rows <= late[LATE_ROWS] ? n_screen_rows[1] : n_screen_rows[0];
     if (load_screen) begin
       screen_tag <= head_copy[SELECT_COPIES - 1] ? q_tag[0] : beat_tag;
     end
     for (int n = 0; n < L; n++) begin
-      pend_home[n] <= late[LATE_PEND] ? n_pend_home[1][n] : n_pend_home[0][n];
-      pend_free[n] <= late[LATE_PEND] ? n_pend_free[1][n] : n_pend_free[0][n];
+      pend_home[n] <= late[LATE_PEND_DATA] ? n_pend_home[1][n] : n_pend_home[0][n];
+      pend_rows[n] <= late[LATE_ROWS] ? n_pend_rows[1][n] : n_pend_rows[0][n];
+      pend_free[n] <= late[LATE_PEND_DATA] ? n_pend_free[1][n] : n_pend_free[0][n];
       for (int e = 0; e < 4; e++) begin
-        entry_free[n][e] <= late[LATE_ENTRY] ? s_entry_free[1][n][e] : s_entry_free[0][n][e];
-      end
-      if (start_next[n]) begin
-        start_entry[n] <= alloc[n];
+        entry_free[n][e] <= late[LATE_FREE] ? s_entry_free[1][n][e] : s_entry_free[0][n][e];
       end
     end
     if (live_copy[TAKE_LINE]) begin
@@ -1413,20 +1728,22 @@ module lane_dispatch #(
     end
   end
 
-  for (genvar k = 0; k < LATE_COPIES; k++) begin : g_late_copy
+  for (genvar k = 0; k < TAG_COPIES; k++) begin : g_tag_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (load_screen) begin
         tag_copy[8*k +: 8] <= head_copy[SELECT_COPIES - 1] ? q_tag[0] : beat_tag;
       end
     end
+  end
 
+  for (genvar k = 0; k < LATE_COPIES; k++) begin : g_late_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
         trip_ready_copy[k] <= 1'b0;
       end else begin
-        trip_ready_copy[k] <= trip_ready_d;
+        trip_ready_copy[k] <= trip_ready_tree[k % READY_TREES];
       end
     end
   end
@@ -1447,7 +1764,7 @@ module lane_dispatch #(
     for (int n = 0; n < L; n++) begin
       start_next[n] = live_copy[TAKE_START] ? start_if[1][n] : start_if[0][n];
       alloc[n] = alloc_go[n];
-      start_pend[n] = late[LATE_LINE] ? n_pend_valid[1][n] : n_pend_valid[0][n];
+      start_pend[n] = late[LATE_LINE_START] ? n_pend_valid[1][n] : n_pend_valid[0][n];
     end
   end
 
@@ -1455,86 +1772,100 @@ module lane_dispatch #(
   // A lane starts its pairs in stream order, so the displacement and
   // neighbor of each pair taken also wait in a list per lane in that order.
   // A start takes the head of the list, or the beat taken in the same cycle
-  // when the list is empty, and the list then does not keep that beat. The
-  // start registers select on copies of the list's own flags, not on the
-  // place that the start term picks, which comes late and drove 80 selects.
-  // The list holds the lane's pairs that have not started, at most the
-  // queue, the pair in screening and the pending pair.
+  // when the list is empty. The list is a ring: a pair taken is written at
+  // the tail and a start moves the head, so the late start enables only the
+  // head and the start registers, and the list's writes depend on the take
+  // alone. The start registers select on copies of the head and of the
+  // empty flag, one per 12 bits. The list holds the lane's pairs that have
+  // not started, at most the queue, the pair in screening and the pending
+  // pair.
   localparam int WAIT_DEPTH = QUEUE_DEPTH + 2;
 
-  logic [71:0]            wait_d    [L][WAIT_DEPTH];
-  logic [7:0]             wait_nbr  [L][WAIT_DEPTH];
-  logic [WAIT_DEPTH-1:0]  wait_used [L];
-  logic [WAIT_DEPTH-1:0]  wait_used_next [L];
-  logic [L-1:0]           wait_push;
-  int                     wait_fill [L];
-  logic [SELECT_COPIES-1:0] wait_head_copy [L];
-  logic [SELECT_COPIES-1:0] wait_take_beat [L][WAIT_DEPTH];
+  logic [71:0]           wait_d     [L][WAIT_DEPTH];
+  logic [7:0]            wait_nbr   [L][WAIT_DEPTH];
+  logic [WAIT_DEPTH-1:0] wait_head  [L];          // one-hot
+  logic [WAIT_DEPTH-1:0] wait_tail  [L];          // one-hot
+  logic [2:0]            wait_count [L];
+  logic [L-1:0]          wait_push;
+  logic [WAIT_DEPTH-1:0] wait_head_next [L];
+  logic [2:0]            wait_count_next [L];
+  logic [71:0]           head_d   [L];
+  logic [7:0]            head_nbr [L];
+
+  function automatic logic [WAIT_DEPTH-1:0] ring_step(input logic [WAIT_DEPTH-1:0] place);
+    return {place[WAIT_DEPTH-2:0], place[WAIT_DEPTH-1]};
+  endfunction
 
   always_comb begin
-    logic [WAIT_DEPTH-1:0] flags [2];
-    int                    fill;
     for (int n = 0; n < L; n++) begin
-      wait_push[n] = live_copy[TAKE_START] & (lane_next == n[1:0]) & ~(start_next[n] & ~wait_used[n][0]);
-      wait_fill[n] = WAIT_DEPTH;
-      for (int p = WAIT_DEPTH - 1; p >= 0; p--) begin
-        if (~(start_next[n] ? ((p < WAIT_DEPTH - 1) & wait_used[n][(p + 1) % WAIT_DEPTH]) : wait_used[n][p])) begin
-          wait_fill[n] = p;
-        end
-      end
-
-      // The flags are formed without and with a start, which comes late,
-      // and the start selects.
-      for (int g = 0; g < 2; g++) begin
-        fill = WAIT_DEPTH;
-        for (int p = WAIT_DEPTH - 1; p >= 0; p--) begin
-          if (~(g ? ((p < WAIT_DEPTH - 1) & wait_used[n][(p + 1) % WAIT_DEPTH]) : wait_used[n][p])) begin
-            fill = p;
-          end
-        end
-        for (int p = 0; p < WAIT_DEPTH; p++) begin
-          if (g & (p < WAIT_DEPTH - 1)) begin
-            flags[g][p] = wait_used[n][(p + 1) % WAIT_DEPTH];
-          end else if (g) begin
-            flags[g][p] = 1'b0;
-          end else begin
-            flags[g][p] = wait_used[n][p];
-          end
-          if (live_copy[TAKE_START] & (lane_next == n[1:0]) & ~(g[0] & ~wait_used[n][0]) & (fill == p)) begin
-            flags[g][p] = 1'b1;
-          end
-        end
-      end
-      wait_used_next[n] = (start_next[n] ? flags[1] : flags[0]) & {WAIT_DEPTH{~rst & pass_phase}};
+      wait_push[n] = live_copy[TAKE_START] & (lane_next == n[1:0]);
+      wait_head_next[n] = start_next[n] ? ring_step(wait_head[n]) : wait_head[n];
+      wait_count_next[n] = wait_count[n] + {2'b00, wait_push[n]} - {2'b00, start_next[n]};
     end
   end
 
   for (genvar n = 0; n < L; n++) begin : g_wait
-    logic [WAIT_DEPTH*SELECT_COPIES-1:0] list_copy;
+    logic [(WAIT_DEPTH+1)*SELECT_COPIES-1:0] list_copy;   // per copy: the head, then the empty flag
+    logic [WAIT_DEPTH:0]                     copy_next [2];  // without and with a start
+    logic [WAIT_DEPTH-1:0]                   head_pick [SELECT_COPIES];
+    logic [SELECT_COPIES-1:0]                from_beat;
 
     always_ff @(posedge clk) begin
-      wait_used[n] <= wait_used_next[n];
+      if (rst | ~pass_phase) begin
+        wait_head[n] <= WAIT_DEPTH'(1);
+        wait_tail[n] <= WAIT_DEPTH'(1);
+        wait_count[n] <= 3'd0;
+      end else begin
+        wait_head[n] <= wait_head_next[n];
+        wait_count[n] <= wait_count_next[n];
+        if (wait_push[n]) begin
+          wait_tail[n] <= ring_step(wait_tail[n]);
+        end
+      end
     end
+
+    // The copies are formed without and with a start, which comes late, and the start selects.
+    assign copy_next[0] = {(wait_count[n] == 3'd0) & ~wait_push[n], wait_head[n]};
+    assign copy_next[1] = {wait_count[n] == {2'b00, ~wait_push[n]}, ring_step(wait_head[n])};
 
     for (genvar k = 0; k < SELECT_COPIES; k++) begin : g_copy
       (* keep *)
       always_ff @(posedge clk) begin
-        list_copy[WAIT_DEPTH*k +: WAIT_DEPTH] <= wait_used_next[n];
+        if (rst | ~pass_phase) begin
+          list_copy[(WAIT_DEPTH+1)*k +: WAIT_DEPTH+1] <= {1'b1, WAIT_DEPTH'(1)};
+        end else begin
+          list_copy[(WAIT_DEPTH+1)*k +: WAIT_DEPTH+1] <= start_next[n] ? copy_next[1] : copy_next[0];
+        end
       end
 
-      assign wait_head_copy[n][k] = list_copy[WAIT_DEPTH*k];
-      for (genvar p = 0; p < WAIT_DEPTH; p++) begin : g_place
-        assign wait_take_beat[n][p][k] = (p == WAIT_DEPTH - 1) | ~list_copy[WAIT_DEPTH*k + (p + 1) % WAIT_DEPTH];
-      end
+      assign head_pick[k] = list_copy[(WAIT_DEPTH+1)*k +: WAIT_DEPTH];
+      assign from_beat[k] = list_copy[(WAIT_DEPTH+1)*k + WAIT_DEPTH];
     end
 
     always_ff @(posedge clk) begin
       for (int p = 0; p < WAIT_DEPTH; p++) begin
-        if ((wait_push[n] & (wait_fill[n] == p)) | (start_next[n] & (p < WAIT_DEPTH - 1))) begin
-          wait_d[n][p] <= payload_d(wait_take_beat[n][p], seen_d, wait_d[n][(p + 1) % WAIT_DEPTH]);
-          wait_nbr[n][p] <= wait_take_beat[n][p][SELECT_COPIES - 2] ? beat_nbr : wait_nbr[n][(p + 1) % WAIT_DEPTH];
+        if (wait_push[n] & wait_tail[n][p]) begin
+          wait_d[n][p] <= seen_d;
+          wait_nbr[n][p] <= beat_nbr;
         end
       end
+    end
+
+    // start registers: the head of the list, or the beat when it is empty
+    always_comb begin
+      head_d[n] = '0;
+      head_nbr[n] = '0;
+      for (int i = 0; i < 72; i++) begin
+        head_d[n][i] = 1'b0;
+        for (int p = 0; p < WAIT_DEPTH; p++) begin
+          head_d[n][i] = head_d[n][i] | (head_pick[i / 12][p] & wait_d[n][p][i]);
+        end
+        head_d[n][i] = from_beat[i / 12] ? seen_d[i] : head_d[n][i];
+      end
+      for (int p = 0; p < WAIT_DEPTH; p++) begin
+        head_nbr[n] = head_nbr[n] | ({8{head_pick[SELECT_COPIES - 2][p]}} & wait_nbr[n][p]);
+      end
+      head_nbr[n] = from_beat[SELECT_COPIES - 2] ? beat_nbr : head_nbr[n];
     end
   end
 
@@ -1546,14 +1877,16 @@ module lane_dispatch #(
     end
   end
 
+  // The pair that starts has its rows in a buffer that is not refetched in
+  // this cycle, so the buffer select compares the buffers as they are.
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
       if (start_next[n]) begin
         prep_entry[2*n +: 2] <= alloc[n];
-        prep_coef_sel[n] <= have_next[1] & (atom_next[1] == source_home_picked[n]);
+        prep_coef_sel[n] <= place_have[1] & (place_atom[1] == source_home_picked[n]);
         prep_home[7*n +: 7] <= source_home_picked[n];
-        prep_d[72*n +: 72] <= payload_d(wait_head_copy[n], wait_d[n][0], seen_d);
-        prep_nbr[8*n +: 8] <= wait_head_copy[n][SELECT_COPIES - 2] ? wait_nbr[n][0] : beat_nbr;
+        prep_d[72*n +: 72] <= head_d[n];
+        prep_nbr[8*n +: 8] <= head_nbr[n];
       end
     end
   end
@@ -1567,7 +1900,7 @@ module lane_dispatch #(
 
   // SCREENING UNIT
   // The pair loaded into screening is the queue head, or the beat taken now.
-  assign scr_pair_load = load_screen;
+  assign scr_pair_load = pick(late[LATE_OUTPUT], load_by);
   assign scr_pair_d = payload_d(~head_copy, seen_d, q_d[0]);
   assign scr_pair_lane = q_used[0] ? q_lane[0] : lane_next;
   assign scr_trip_valid = trip_take & trip_match;
@@ -1610,12 +1943,12 @@ module lane_dispatch #(
 
   // A pending pair that starts now is the one in the line with no entry yet.
   always_comb begin
-    line_in_known = late_valid ? late_known : pick(late[LATE_LINE], n_line_known);
-    line_in_entry = late_valid ? late_entry : pick2(late[LATE_LINE], n_line_entry[1], n_line_entry[0]);
-    line_in_lane = late_valid ? late_lane : pick2(late[LATE_LINE], n_line_lane[1], n_line_lane[0]);
+    line_in_known = late_valid ? late_known : pick(late[LATE_LINE_ENTRY], n_line_known);
+    line_in_entry = late_valid ? late_entry : pick2(late[LATE_LINE_ENTRY], n_line_entry[1], n_line_entry[0]);
+    line_in_lane = late_valid ? late_lane : pick2(late[LATE_LINE_ENTRY], n_line_lane[1], n_line_lane[0]);
     for (int n = 0; n < L; n++) begin
       if (start_next[n] & start_pend[n] & ~line_in_known & (line_in_lane == n[1:0]) &
-          (late_valid | pend_from_screen | (none_copy[TAKE_LINE] & ~late[LATE_LINE]))) begin
+          (late_valid | pend_from_screen | (none_copy[TAKE_LINE] & ~late[LATE_LINE_ENTRY]))) begin
         line_in_known = 1'b1;
         line_in_entry = alloc[n];
       end
@@ -1671,7 +2004,6 @@ module lane_dispatch #(
   // one is fetched ahead, since home atoms usually follow one another.
   logic [1:0] coef_in_use;
   logic       guess_ok;
-  logic [1:0] fetch_start_by;
   logic [1:0] fetch_issue;
   logic       fetch_buffer;
   logic [6:0] fetch_atom;
@@ -1690,7 +2022,7 @@ module lane_dispatch #(
       order_used[n] = pend_valid[n];
       order_home[n] = pend_home[n];
     end
-    order_used[L] = screen_valid & ~screen_started;
+    order_used[L] = screen_valid & ~order_started;
     order_home[L] = screen_home;
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
       order_used[L + 1 + p] = q_used[p] & ~q_started[p];
@@ -1711,8 +2043,13 @@ module lane_dispatch #(
     end
   end
 
+  // The pair that wants a fetch is also kept one-hot, so that the beat's
+  // rows term compares the beat with every place side by side.
+  logic [ORDER:0] queue_pick;             // the places in order, then the beat seen
+
   always_comb begin
     logic covered;
+    logic earlier;
     queue_want = 1'b0;
     queue_home = seen_home;
     for (int k = ORDER - 1; k >= 0; k--) begin
@@ -1726,6 +2063,25 @@ module lane_dispatch #(
     if (!queue_want && seen_known && seen_live && !covered) begin
       queue_want = 1'b1;
     end
+    earlier = 1'b0;
+    for (int k = 0; k < ORDER; k++) begin
+      covered = (coef_have[0] & (coef_atom[0] == order_home[k])) | (coef_have[1] & (coef_atom[1] == order_home[k]));
+      queue_pick[k] = ~earlier & order_used[k] & ~covered;
+      earlier = earlier | queue_pick[k];
+    end
+    queue_pick[ORDER] = ~earlier;
+  end
+
+  always_comb begin
+    queue_is_beat = queue_pick[ORDER] & (seen_home == beat_home);
+    for (int k = 0; k < ORDER; k++) begin
+      queue_is_beat = queue_is_beat | (queue_pick[k] & (order_home[k] == beat_home));
+    end
+  end
+
+  always_comb begin
+    logic covered;
+    covered = 1'b0;
     if (coef_have == 2'b00) begin
       guess_ok = 1'b1;
       guess_home = 7'd0;
@@ -1798,6 +2154,22 @@ module lane_dispatch #(
           coef_hold[b] <= coef_hold[b] - 4'd1;
         end
       end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst | ~in_force) begin
+      place_have <= '0;
+    end else if (fetch_start) begin
+      place_have[fetch_target] <= 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (fetch_start) begin
+      place_atom[fetch_target] <= fetch_home;
     end
   end
 

@@ -384,13 +384,12 @@ About 270 endpoints sit between -144 ps and +150 ps, in three places:
   the triplet tag has about 340 ps to a register with the margin, and the
   take and the last-triplet selects still drive several levels of next-state
   logic (queue flags, screening, entries).
-
-The lane registers bear on the flow's figures. At L = 1 they are tied to 0,
-and unit synthesis drops them with their compares. The flow's synthesis keeps
-every register and does not turn one into a constant (``opt -keepdc``), so
-the compares stay there. Unit synthesis with the tie left out gives -188 ps
-(``screen_started`` to ``entry_commit``) and -121 ps at ``pair_ready``, which
-is closer to what the flow will see.
+- The lane registers. At L = 1 the lane registers are tied to 0, and unit
+  synthesis drops them with their compares. The flow's synthesis keeps every
+  register and does not turn one into a constant (``opt -keepdc``), so there
+  the compares stay. Unit synthesis with the tie left out gives -188 ps
+  (``screen_started`` to ``entry_commit``) and -121 ps at ``pair_ready``,
+  which is closer to what the flow will see.
 
 Run ``meam_tile6`` took this RTL (commit 3004b2e) through the flow to the
 clock tree. After placement and its repair the worst setup path ended at
@@ -401,3 +400,186 @@ from ``pair_valid`` through some 14 levels while the gate's clock pin arrives
 about 186 ps before the register that the port budgets count from, and
 ``pair_ready`` and its copies (-152 ps in a placement-estimate session of
 that database). It has not been routed.
+
+
+Start and take from registers
+-----------------------------
+
+The third rework takes the start, the rows of each place, the entries in use
+and the take out of the logic of the cycle and forms them a cycle ahead in
+registers, again without changing what the dispatch accepts or when. Worst
+slack in unit synthesis goes from -144 ps to +53 ps, and no endpoint is
+below 0 ps. The goal of +150 ps at every endpoint is still not reached. Every
+figure is from ``tests/unit/synthesize dispatch`` (SS, LVT, unplaced and
+unbuffered, 889 ps) on the RTL of this change, with 3004b2e as the base,
+unless the row says otherwise.
+
+Changes
+~~~~~~~
+
+- Take. A pass raises ``pair_ready`` only after a cycle in which the beat
+  waited, and the source holds a waiting beat (MEAM tile interface, section
+  Ports), so the take is formed from the waiting flag and the beat's decode
+  of that cycle, both registers, instead of ``pair_valid``. The phase and the
+  step change only after a command is taken or outside a pass, and
+  ``pair_ready`` is low in the cycle after either.
+- Lane fields. At L = 1 the lane of each queue place, of the pair in
+  screening and of the next pair are constants instead of registers tied to
+  0. The flow's synthesis keeps every register, so it kept their compares.
+- Start-order list. The list is a ring. A pair taken is written at the tail,
+  and a start moves the head, so the late start enables only the head and the
+  start registers, and the list's 480 payload bits are written on the take
+  alone. The clock gates of the list were the worst endpoints.
+- Rows flags. Each place keeps a flag per buffer (the buffer held its atom,
+  its rows were due within two cycles and it was not cleared), formed a cycle
+  ahead and moved with the place. A buffer refetched in that cycle is masked
+  out, so the flags equal the compare with the buffers of the cycle. The
+  oldest place is then picked side by side from copies of the flags.
+- Entries. The entries in use 12 cycles after the next cycle, the entry that
+  a start takes and whether one is free are registers formed a cycle ahead. A
+  pair committed in a cycle ends its back end at least 15 cycles later, so
+  only the counters that count down are compared, and only they can free an
+  entry in the next cycle.
+- Ready terms. The ready term of a started pair comes from a counter per
+  entry loaded with R at the start, and the value for the pair in screening is
+  kept in registers. Starts of a lane are at least four cycles apart, so a
+  pair that is not the lane's last start has a ready term of at most R - 4,
+  below 14, where the old form gave 0. Neither value bounds X, so every
+  compare gives the same result.
+- Start last. The commit terms that read the lane's start of the cycle are
+  formed without and with it, and the start selects last. The take selects
+  before the last triplet in the ready registers, and the beat's rows term
+  takes the port's own fetch request last.
+- Fanout. The tag is compared four times and 21 groups of registers take the
+  last triplet with their own copy of ``trip_ready``. The copies of
+  ``trip_ready`` load from three trees. The queue head, the buffers' atoms,
+  the screening flags and entry, the pass of the start terms and the first
+  free queue place have copies of their own. The latest of the back-end terms
+  is taken from six compares side by side.
+
+.. list-table:: ``tests/unit/synthesize dispatch``, before and after
+   :header-rows: 1
+
+   * - figure
+     - 3004b2e
+     - this change
+   * - cells
+     - 9,342
+     - 9,193
+   * - flip-flops and clock gates
+     - 2,584 and 30
+     - 2,666 and 35
+   * - worst slack
+     - -144 ps (``coef_atom[1][3]`` to a clock gate of ``wait_d``)
+     - +53 ps (``pair_data[72]`` at the west port to ``pair_ready``)
+   * - register group
+     - -81 ps (``rule_screen_started`` to ``pair_ready``)
+     - +53 ps (the queue head's buffer compare to ``rule_head_started``)
+   * - west ports to registers
+     - -55 ps (``pair_valid`` to ``q_used[2]``)
+     - +53 ps (``pair_data[72]`` to ``pair_ready``)
+   * - ready registers
+     - -81 ps
+     - +53 ps
+   * - screening outputs
+     - +109 ps
+     - +158 ps
+   * - register endpoints below 0 ps
+     - 131 of 2,584
+     - 0 of 2,666
+   * - register endpoints below 150 ps
+     - 273
+     - 182
+   * - the flow's synthesis steps (every register kept), worst and ready
+     - -244 ps and -140 ps
+     - +54 ps (``pair_data[75]`` to ``coef_due[1][0]``) and +99 ps, 183
+       endpoints below 150 ps
+   * - lane registers kept at L = 1, worst and ready
+     - -188 ps and -121 ps
+     - -112 ps and -48 ps
+
+The row of the flow's synthesis steps comes from the same unit synthesis
+with the coarse and fine steps of ``flow/synth.tcl`` (``opt -keepdc``, no
+join of equal flip-flops and no register turned into a constant) in place of
+the stock ``synth`` script, run on a scratch copy that is not part of the
+repository. The last row is the earlier measure of the lane tie-off, the RTL
+with the lane fields as registers: at L = 1 they are no longer registers, so
+it now stands only for what the lane registers of L > 1 would cost. The
+endpoint counts come from OpenSTA on the unit's netlist with the unit's
+constraints, counting clock-gate enables as register endpoints. The worst
+path now runs from the beat's home at the west port through its compare with
+the places and the buffers to ``pair_ready``:
+
+.. code-block:: text
+
+       13   27.9  382.9 ^ pair_data[72] (in)
+        1   35.8  418.7 v _13589_/Y (XOR2x2_ASAP7_75t_L)
+        2   18.2  454.9 v _13597_/Y (AND4x1_ASAP7_75t_L)
+        1   36.6  566.4 v _13648_/Y (OR4x1_ASAP7_75t_L)
+        5   31.9  801.9 v _13765_/Y (OA21x2_ASAP7_75t_L)
+             0.0  801.9 v pair_ready$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L)
+                  801.9   data arrival time
+                   53.2   slack (MET)
+
+Behaviour
+~~~~~~~~~
+
+All eleven runs of the sign-off bench print the same lines as on 3004b2e
+(logs compared line by line, Verilator lines left out). The workload's passes
+stay at 99.71%, 99.68%, 99.53% and 99.42%, and the burst passes at 1,395 and
+1,398 cycles. While the change was made, a scratch copy of the RTL compared
+in every cycle of the eleven runs the new registers with the terms they
+replace (the rows flags of every place with the compare of its home with the
+buffers, the entries in use, the entry a start takes and whether one is free,
+the take, the first free queue place and the ready counters of the pair in
+screening), with no difference. That compare is not part of the RTL.
+``make unit`` passes, with the latency test at 24 and 28 cycles and a lone
+pair taken after 1 and 5 cycles, and the control unit test gives the same
+result per seed as on 3004b2e (three listed misses at L = 3).
+
+``signoff run signoff/meam_tile.toml --only design,bench,coverage,mutants
+-j 4`` on this RTL passes design, bench, coverage and mutants (SIGNOFF
+PARTIAL, as the other checks were not run). Coverage is 99.8% of lines and
+99.3% of branches by the main bench alone (99.9% and 99.5% with the other
+benches), with 2 of 1,625 points left out in ``tile_ctrl``. The uncovered
+points are five branches of the lane compares in the dispatch, which can no
+longer fail at L = 1 now that the lane fields are constants. The mutants draw
+falls partly on the new code, and 30 of 30 and 19 of 20 are caught, against
+27 of 30 and 18 of 20 on 3004b2e:
+
+.. code-block:: text
+
+   survivor 92 (control): rtl/lane_dispatch.sv:240: 'atom1 == home' stuck at 1,
+     in the logic of u_dispatch.head_held
+
+With it a queued pair of the force pass enters screening while buffer 1 holds
+any atom. Its start still waits for its rows, and the bench runs stay within
+the pass limits, so no run tells the two apart. The three survivors of
+3004b2e are not in this draw, and their lines have changed.
+
+What is left
+~~~~~~~~~~~~
+
+182 endpoints sit between +53 ps and +150 ps. The groups below hold most of
+them.
+
+- The west ports. The beat's home from the port is compared with every place,
+  the buffers and the fetch candidate, and about ten levels of the ready
+  terms follow before ``pair_ready`` (+53 ps). With the 355 ps input delay the
+  margin needs the compares to meet the commit terms within about 340 ps.
+  Forming the common home of the pairs not yet committed a cycle ahead would
+  leave one compare of the beat's home instead of seven.
+- The queue head. Its home is compared with the buffers for the screen load,
+  and the load, the pop and the push then select the next state of every
+  queue field (+53 ps to +102 ps). The head's held flags can be formed a cycle
+  ahead like the rows flags, and the pop split per group of fields.
+- The factor line entries from the triplet tag (+78 ps), the clock gates of
+  the queue payload (+97 ps to +138 ps), the entry counters (+97 ps and
+  +108 ps) and the coefficient fetch from the port's own request (+103 ps to
+  +139 ps).
+- Unit synthesis shows two data nets over 64 loads, a decode of ``phase``
+  (120 loads) and a next-state term (67 loads). Unit synthesis does not
+  buffer them, and neither is on the paths above.
+
+Not run: the flow's synthesis, placement and routing of this RTL. Run
+``meam_tile6`` above stands for the RTL of 3004b2e.

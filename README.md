@@ -39,8 +39,8 @@ and are estimates.
 | idle standard-cell power at most 15% of full load | 6.7% at TT (2.82 of 42.17 mW), every pin annotated; SRAM power an estimate | `make activity` and `idle_power` on `meam_tile4` |
 | static IR drop within 3% per rail | fed at the chip's M8 crossings every 20 um (MEAM tile integration notes, Power feed): VDD 0.87% (6.10 mV), VSS 0.79% (5.55 mV), an estimate: SRAM currents from the abstract models | `signoff run --only power,ir` on the layout of `meam_tile4` with this commit's feed points |
 | scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
-| mutants caught (sign-off bars) | 29 of 30 and 20 of 20 in control logic; the fetch case of the burst run catches the two force-pass rows mutants of the dispatch, and the survivor, in the dispatch's start term, changes no output at L = 1 (run record Lane dispatch timing) | `signoff run --only design,bench,coverage,mutants`, this commit |
-| 90% of lines and branches covered | lines 99.8%, branches 99.7% by the main bench alone; 2 of 1,568 points left out with a written reason | `signoff run --only design,bench,coverage,mutants`, this commit |
+| mutants caught (sign-off bars) | 30 of 30 and 19 of 20 in control logic; the survivor is in the dispatch's compare of the queue head with the buffers (open, run record Lane dispatch timing) | `signoff run --only design,bench,coverage,mutants`, this commit |
+| 90% of lines and branches covered | lines 99.8%, branches 99.3% by the main bench alone; 2 of 1,625 points left out with a written reason; the five uncovered branches are lane compares of the dispatch that cannot fail at L = 1 | `signoff run --only design,bench,coverage,mutants`, this commit |
 | CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.6% as a listed miss, DR-38) | `.ci/run` on a clean clone of 4ea19f4, empty HOME, 38 min on six cores; the commits after it change records, the README, the ECO script and the router's memory setting, 74bbdb4 the dispatch RTL, whose unit, latency and reset tests, bench, coverage and mutants were run but not CI's flow to global placement, 3004b2e the corner script of the checks, and this one the bench and its cases, whose latency test, bench, coverage and mutants were run |
 
 ## Closed and open
@@ -83,11 +83,17 @@ routed.
 
 Open:
 
-- The lane dispatch misses 889 ps by 144 ps in unit synthesis (unplaced),
-  down from 1,675 ps, with the commit terms formed from the registers and the
-  acceptance unchanged; after the clock tree of `meam_tile6` its clock-gate
-  enables and `pair_ready` miss by about 130 ps (run record Lane dispatch
-  timing, DR-37).
+- The lane dispatch meets 889 ps in unit synthesis (unplaced) with 53 ps to
+  spare, up from -144 ps, with the start, the rows of each place, the entries
+  in use and the take formed a cycle ahead in registers and the acceptance
+  unchanged. 182 endpoints stay below the 150 ps that placement and wires
+  need, mainly the west-port paths to `pair_ready`, the queue head's buffer
+  compare and the factor line (run record Lane dispatch timing, DR-37). No
+  layout of this RTL has been run. Run `meam_tile6` took the RTL before this
+  rework through the clock tree, where the dispatch's clock-gate enables and
+  `pair_ready` missed by about 130 ps. One mutant in the dispatch's compare
+  of the queue head with the buffers survives the bench and waits for a
+  directed test.
 - Starting utilization 58.0% against 52% at the frozen outline (DR-38), a
   listed miss of the floorplan check.
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
