@@ -4,9 +4,7 @@ set dbu [$block getDbUnitsPerMicron]
 set macro_buffers 0
 
 # FAR REGISTERS
-# Registers more than 30 um from their tree buffer get a buffer of their own (clock_walk.tcl, buffer_far_sinks). On
-# the tree of run meam_tile5, with the macro buffers below, 71 buffers left no register clock pin over 60 ps at SS in
-# the placement estimate (worst 53.9 ps, against 216.5 ps with 121 pins over before).
+# Registers far from their tree buffer had up to 216 ps of clock slew at SS (runs/clock_tree.rst).
 puts "Buffers for registers far from their tree buffer: [buffer_far_sinks 30 15]"
 
 # MACRO CLOCK PINS
@@ -56,10 +54,8 @@ foreach entry $::macro_clock_pins {
     puts [format "Macro clock %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$nearest getName] [expr {$distance / double($dbu)}]]
 
-    # Every macro clock pin gets a buffer of its own. The SRAM views give each clock pin 25 fF, and hung straight on a
-    # leaf, one or two of them took that leaf's flops to 70 to 216 ps of clock slew at SS in run meam_tile5, where a
-    # leaf of flops alone stays near 20 ps. The buffer stands beside the pin, or halfway along the wire where the
-    # nearest leaf buffer is more than 40 um away, which keeps the SRAM's own clock slew near that of the flops.
+    # Each macro clock pin gets a buffer, since the SRAM views give it 25 fF and two of them on a leaf slow its flops'
+    # clock edge. Beyond 40 um from the leaf buffer it stands halfway along the wire.
     set name "clkbuf_macro_$macro_buffers"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
     set branch [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
@@ -89,12 +85,9 @@ read_sdc $::env(CLOCK_TREE_SDC)
 estimate_parasitics -placement
 
 # BRANCH MEANS AND PORT REGISTERS
-# The builder balances its subtrees by delay chains, and in trial cts6 (the placement of meam_tile5) the subtree of
-# the ungated core registers, which holds 352 of the dispatch's port registers, arrived 84 ps after the mean, and
-# others from -41 to +80 ps. Each chain is shortened or lengthened so that its subtree's mean comes within half a
-# buffer of the clock's mean (trim_delay_chains in clock_walk.tcl; in that trial 29 buffers out and 19 in, and the
-# dispatch's port registers at +1.2 ps on average, -36.8 to +10.4 ps). Early port registers then get delay on their
-# clock pins (port_clock.tcl). The port budgets' reference register was chosen when the SDC was read above.
+# The builder's delay chains left whole subtrees 40 to 84 ps off the clock's mean, among them the one that holds
+# most of the dispatch's port registers (runs/clock_tree.rst). The port budgets' reference register was chosen when
+# the SDC was read above.
 lassign [trim_delay_chains] chain_out chain_in
 puts "Delay chains: $chain_out buffers taken out, $chain_in added"
 estimate_parasitics -placement

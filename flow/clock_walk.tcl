@@ -99,12 +99,9 @@ proc branch_nets {root} {
     return $nets
 }
 
-# Registers that hang on a tree net far from its driver get a buffer of their own near them. The tree builder hangs
-# some registers of sparse regions straight on a net of its upper levels: in run meam_tile5 a level-3 buffer drove 19
-# registers 57 um away, and a level-4 buffer of the commit unit registers 70 um away, with 75 to 216 ps of clock
-# slew at SS against some 20 ps on a leaf. Each register farther than limit um from the driver joins a group of far
-# registers within radius um of the farthest one left; the group gets a buffer at its centre, driven by the net.
-# Returns the number of buffers.
+# FAR REGISTERS
+# The tree builder hangs some registers of sparse regions straight on a net of its upper levels, up to 70 um from
+# its buffer. Each group of them within radius um gets a buffer at its centre.
 proc buffer_far_sinks {limit radius} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -260,9 +257,9 @@ proc remove_chain_buffer {inst} {
     odb::dbNet_destroy $output
 }
 
-# The latency of a clock pin at one corner in ps, midway between early and late, as the port budgets measure it
-# (the SDC sources the sign-off's clock-arrival procedures); empty where the clock does not reach it. A pin inside the
-# tree takes the rising edge, which its buffers pass as it is. Timing must be up to date (sta::worst_slack_cmd).
+# CLOCK LATENCY
+# Midway between early and late at one corner, as the port budgets measure it. A pin inside the tree takes the rising
+# edge, which its buffers pass unchanged.
 proc pin_latency {pin clock corner {edge ""}} {
     set vertex [lindex [$pin vertices] 0]
     if {$edge eq ""} {
@@ -284,9 +281,9 @@ proc latency_corner {} {
     return [expr {"slow" in $names ? "slow" : [lindex $names 0]}]
 }
 
-# Delay chains above a subtree whose registers arrive late on average lose buffers, and those above an early subtree
-# gain buffers of the chain's own master, so that the subtree's mean comes within half a buffer's delay of its
-# clock's mean. Returns the numbers of buffers taken out and added.
+# DELAY CHAIN BALANCE
+# The chain above a subtree that arrives off its clock's mean loses or gains buffers until the subtree's mean is
+# within half a buffer of it.
 proc trim_delay_chains {} {
     set corner [latency_corner]
     sta::worst_slack_cmd max

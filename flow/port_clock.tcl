@@ -1,20 +1,8 @@
-# Port budgets count from the mean clock arrival, so a register on a port path must be clocked near that mean (within
-# 5% of the period at every corner). Registers are found by walking the netlist from the stream, host and scan-out
-# ports through logic alone. Arrivals and means are those that the port budgets use (pin_latency in clock_walk.tcl):
-# the late arrival alone, which this script first used, put the mean 46 ps above the budgets' reference on the
-# routed layout of meam_tile4.
-#
-# Whole subtrees that arrive off the mean are balanced first, on their delay chains (trim_delay_chains). What is left
-# here: a port register more than port_tolerance early at the slow corner gets a chain of BUFx2 on its clock pin,
-# one buffer at a time while it stays more than half a buffer's delay early (23 to 26 ps a buffer at SS on the routed
-# layout of meam_tile4). The new nets carry no parasitics until the caller estimates or extracts again; the buffers
-# stand beside the register, so their wires are short. A late register is only counted.
-#
-# Two more steps were tried on the tree of meam_tile5 with the placement estimate and left out: moving late
-# registers to other leaves within 40 um (then 20 um) whose registers arrive nearer the mean, and taking their clock
-# from higher up their branch through a buffer beside them. Both made registers later once the new wires were
-# estimated (worst +166 ps and +195 ps against +93.5 ps before), since a leaf's or an upper net's arrival does not
-# include the wire to a register that stands away from it.
+# PORT REGISTERS
+# A port register must be clocked within 5% of the period of the clock's mean, as the port budgets measure it
+# (pin_latency). One that is more than port_tolerance early gets BUFx2 on its clock pin, one at a time, while it stays
+# more than half a buffer early. Moving late registers to other leaves, or tapping them higher up their branch, made
+# them later once the new wires were estimated (runs/clock_tree.rst), so a late register is only counted.
 set block [ord::get_db_block]
 set port_tolerance 15.0
 set port_chain_limit 8
@@ -28,6 +16,7 @@ foreach clock [all_clocks] {
     dict set means [get_name $clock] [mean_clock_arrival [get_name $clock] $port_corner]
 }
 
+# EARLY AND LATE
 set early {}
 set late 0
 foreach inst [port_registers {^(pair|trip|force|ahb)_|^scan_out}] {
@@ -49,6 +38,9 @@ foreach inst [port_registers {^(pair|trip|force|ahb)_|^scan_out}] {
     }
 }
 
+# DELAY
+# The new nets carry no parasitics until the caller estimates or extracts again. The buffers stand beside the
+# register, so their wires are short.
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set port_buffers 0
 set short 0
