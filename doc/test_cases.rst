@@ -397,7 +397,7 @@ in the other directed cases.
 fetch
 ~~~~~
 
-One step (13) of 48 pairs on the lattice of the workload, with its tables,
+One step (13) of 61 pairs on the lattice of the workload, with its tables,
 whose force pass meets the coefficient fetch while rows are on their way. The
 bench offers the force pass in groups, each after an idle gap and at a given
 offset from the lane's slot, as ``offers.hex`` says (note MEAM tile
@@ -406,8 +406,8 @@ two above the atom before it, so that the prefetch of the atom after the
 newest never fetches it ahead of its beat, and the first pair of each atom
 needs a fetch of its own.
 
-- Four lone pairs without triplets (atoms 3, 24, 33 and 58), which fix the
-  lane's slot cycles for the bench.
+- Five lone pairs without triplets (atoms 3, 24, 33, 58 and 79), which fix
+  the lane's slot cycles for the bench.
 - Four groups, one at each slot offset, of a pair with 20 triplets, then a
   second pair of its atom and pairs of two more atoms, with one triplet each.
   The first pair stays in screening while the next two start from the queue,
@@ -418,6 +418,10 @@ needs a fetch of its own.
   a pair of another atom with one triplet that is offered 9 cycles after the
   first pair beat is taken. Its rows are then on their way when the first
   pair's last triplet comes.
+- At each slot offset two pairs with one triplet, of atoms two apart, and a
+  pair with four triplets of an atom two above them. The first two hold both
+  buffers, and the third reaches the queue head with the screen free before
+  a buffer may be refetched for its atom.
 
 .. list-table:: ``offers.hex``
    :header-rows: 1

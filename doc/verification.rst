@@ -207,7 +207,8 @@ bench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
        passes gated, commands at 24 and 28 cycles, forces bit-exact, with its
        force pass offered in groups after idle gaps. No pair that needs a
        fetch of its own may be committed before its rows can be in place at
-       the lane's slot (section Fetch timing).
+       the lane's slot, and no pair may take a triplet before a buffer can
+       fetch its atom (section Fetch timing).
 
 The sign-off configuration runs these eleven with these plusargs:
 
@@ -266,6 +267,14 @@ the port.
 - A lone pair without triplets on an idle lane is taken in the first cycle in
   which it could be committed. That cycle is a slot cycle, and at most five
   cycles after o.
+- A pair with triplets enters screening only once it has started or a buffer
+  holds or fetches its atom, and a triplet is taken only while its pair is in
+  screening. A buffer may be refetched only 8 cycles after the last start
+  that used it. The first two atoms of a group take the two buffers, which
+  are free after the gap, and the group's first pair starts at the earliest
+  in the first slot cycle after its o + 4. No triplet of the first pair of a
+  third atom of the group is therefore taken before the cycle 12 cycles after
+  the last slot cycle at or before that o + 4.
 
 The first lone pair of the case fixes the slot cycles for the bench. Each
 group then starts 800 cycles after the last beat before it, pair or triplet,
@@ -273,12 +282,13 @@ was taken, in a cycle 0 to 3 cycles after a slot cycle, as ``offers.hex``
 gives. While the tile is idle, the prefetch walks from the newest atom up to
 atom 127, one fetch after another, and 800 cycles hold the 124 fetches of
 five cycles from atom 3 with room to spare. After the gap no buffer holds an
-atom below 126.
+atom below 126, and neither buffer is in use.
 The atoms of a group are at least two apart, so the prefetch of the atom
 after the newest never fetches one of them ahead of its beat. The bench
 judges the first pair of each atom of a group. Every later lone pair must be
-taken in a slot cycle, and no judged pair may be committed before the bound
-above.
+taken in a slot cycle, no judged pair may be committed before the bound
+above, and no triplet of a third atom's first pair may be taken before the
+screening bound.
 
 The specification gives the fetch as five cycles from its start until the
 rows have landed. We count the start cycle as the first of the five, which is
@@ -289,53 +299,85 @@ out. With seed 10 the run prints:
 
 .. code-block:: text
 
-   fetch: 4 lone pairs taken in slot cycles, 40 pairs with a fetch of their own, 14 of them committed in the earliest cycle
+   fetch: 5 lone pairs taken in slot cycles, 53 pairs with a fetch of their own, 18 of them committed in the earliest cycle
+   fetch: 8 third atoms of a group waited for a buffer, first triplet taken at least 2 cycles after the bound
 
-The run failed on two bad inputs, each applied with ``patch -p1`` to a scratch
-copy of the repository. They carry the faults of two mutants of the sign-off
-draw that survived every run before the fetch case was added (section
-Mutants below).
+The eight third atoms are those of the groups with a long first pair and of
+the groups of two pairs with one triplet followed by a pair with four. In
+the latter the third pair reaches the queue head as soon as the second is
+committed, while both buffers are still in use.
 
-- ``tests/cases/checks/lane_dispatch_screen_rows_due_stuck.patch`` takes the
-  rows of buffer 0 as landed by the slot in the commit term of the pair in
-  screening, for a cycle that took a last triplet and a pair beat. The pair
-  of atom 42, offered 9 cycles after a pair with ten triplets was taken, gets
-  its triplet in the cycle after that pair's last one:
-
-  .. code-block:: text
-
-     FAIL core cycle 164485 (146227.610 ns): fetch: pair of atom 42 committed 2 cycles after its first cycle at the port, before its rows can be in place at the lane's next slot (4)
+The run failed on three bad inputs, each applied with ``patch -p1`` to a
+scratch copy of the repository and run as one ``burst`` run (seed 10) of the
+bench built with Verilator. The first two carry the faults of two mutants
+of the earlier dispatch RTL's draw, written again in the logic that does
+their job now, and the third carries that of survivor 92 of the present
+draw (section Mutants below).
 
 - ``tests/cases/checks/lane_dispatch_rows_queue_inverted.patch`` inverts the
-  rows term of queue place 2. The fourth pair of each long group then starts
-  from that place before a buffer holds its atom and reads the rows of
-  another atom, and its forces are wrong (eight failures):
+  rows term of queue place 2 in the start. The fourth pair of each long group
+  then starts from that place before a buffer holds its atom and reads the
+  rows of another atom, and its forces are wrong (seven failures):
 
   .. code-block:: text
 
-     FAIL core cycle 163988 (145785.777 ns): force beat of atom 7: got x ffff36fb2d y ffff6b5372 z 00009f82a2 (atom 7), expected x ffff497444 y ffff49cd86 z 0000c2c314 (atom 7)
+     FAIL core cycle 168108 (149448.457 ns): force beat of atom 7: got x ffff36fb2d y ffff6b5372 z 00009f82a2 (atom 7), expected x ffff497444 y ffff49cd86 z 0000c2c314 (atom 7)
 
-With each patch the ``burst`` run also fails with seeds 1 to 5, and without
-them it passes with seeds 1 to 5 and 10. Only the ``burst`` run was run on
-the patched copies. The fetch case adds about 0.7 s to the ``burst`` run on
-the design of the mutant check and about 1 s on the RTL (run record Lane
-dispatch timing, section Fetch case).
+- ``tests/cases/checks/lane_dispatch_screen_rows_due_stuck.patch`` takes the
+  rows of buffer 0 as landed by the lane's next slot in the commit term of
+  the pair that will be in screening, for the queue head, the beat seen and
+  the pair already there. Pairs then commit and start before their rows have
+  landed, with wrong forces for six atoms and five commits before the bound
+  (eleven failures), among them:
+
+  .. code-block:: text
+
+     FAIL core cycle 168116 (149455.569 ns): force beat of atom 11: got x 000173eaff y 000162e353 z 00014d9835 (atom 11), expected x 000174302a y 0001632f3f z 00014d5854 (atom 11)
+     FAIL core cycle 168605 (149890.290 ns): fetch: pair of atom 42 committed 2 cycles after its first cycle at the port, before its rows can be in place at the lane's next slot (4)
+
+- ``tests/cases/checks/lane_dispatch_head_held_atom1_stuck.patch`` compares
+  the queue head's atom with itself in place of the atom of buffer 1, so the
+  head enters screening whenever buffer 1 holds an atom. The third pair of
+  each group of the last kind takes its first triplet 2 to 6 cycles before
+  the screening bound. Its start still waits for its rows, and its forces
+  stay exact (four failures):
+
+  .. code-block:: text
+
+     FAIL core cycle 168597 (149883.178 ns): fetch: first triplet of the pair of atom 63 taken 10 cycles after the group's first cycle at the port, before a buffer can fetch its atom (16)
+
+With each patch the ``burst`` run also fails with seeds 1 to 5 (7, 11 and 4
+failures), and without them it passes with seeds 1 to 5 and 10. Only the
+``burst`` run was run on the patched copies. The groups added for the
+screening bound add about 4,100 cycles and about 0.1 s to the ``burst`` run
+(run record Lane dispatch timing, section Fetch case on this RTL).
 
 
 Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic (``signoff help function``). With the commit terms of the
-dispatch formed from the registers, three force-pass mutants of
-``lane_dispatch`` survived every run of the benches, one in the draw over all
-modules and two in the control draw, so 29 of 30 and 18 of 20 were caught.
-The fetch case catches the two in control logic, in the mutant check and in
-the tool's own replay (``+signoff_mutant=N`` on its mutated design), and the
-patches above carry the same faults. ``signoff run signoff/meam_tile.toml
---only design,bench,coverage,mutants -j 4`` then catches 29 of 30 and 20 of
-20, and coverage stays at 99.8% of lines and 99.7% of branches by the main
-bench.
+control logic (``signoff help function``). The draw comes from the text of
+each expression, so it follows the RTL. On the dispatch with the start and
+the take formed from registers (run record Lane dispatch timing), the
+benches caught 30 of 30 and 19 of 20. The survivor was mutant 92 of the
+control draw:
+
+.. code-block:: text
+
+   survivor 92 (control): rtl/lane_dispatch.sv:240: 'atom1 == home' stuck at 1,
+     in the logic of u_dispatch.head_held
+
+It lets a queued pair of the force pass enter screening while buffer 1 holds
+any atom. Its start still waits for its rows, so the results and the pass
+cycles do not change, and no run had a queue head without a buffer for its
+atom while the screen was free. The mutant is not equivalent. The
+specification lets a pair enter screening only once it has started or a
+buffer holds or fetches its atom, and the tile takes a triplet only while
+its pair is in screening. The screening bound of the fetch case (section
+Fetch timing) follows from that rule, and the groups of two one-triplet
+pairs and a four-triplet pair reach the state. The bench catches the mutant
+there, in the mutant check and with the patch above.
 
 .. list-table::
    :header-rows: 1
@@ -344,29 +386,40 @@ bench.
    * - mutant
      - change
      - outcome
-   * - 103
-     - line 238, the rows compare of queue place 2 inverted
-     - caught by the ``burst`` run, wrong forces in the long groups
-   * - 104
-     - line 238, ``due0 <= distance`` stuck at 1 in the commit term of the
-       pair in screening
-     - caught by the ``burst`` run, pair of atom 42
-   * - 2
-     - line 712, ``~rule_started[p]`` inverted for queue place 3 in the rows
-       of the oldest pair not started
-     - survives
+   * - 92 (control)
+     - line 240, ``atom1 == home`` stuck at 1 in the queue head's buffer
+       compare
+     - caught by the ``burst`` run, first triplets of four third atoms
+       before their atom can be fetched
 
-Mutant 2 changes the start term only while queue places 0 to 2 have started
-and place 3 holds a pair, with no pending pair and no pair in screening that
-has not started. Pairs start in stream order, and a started pair at the head
-of the queue enters screening as soon as the screen is free, so the pair in
-screening has then started as well. Those are four started pairs that are not
-committed, one in each result entry, and the start rule finds no entry free
-12 cycles ahead, so the start term is 0 with and without the mutant. At L = 1
-no input leads to a state in which it changes an output, and no test can
-catch it. The check's proof did not finish within its time, which leaves it a
-survivor. The mutant of queue place 2 is reachable because three started
-pairs leave the fourth entry free.
+``signoff run signoff/meam_tile.toml --only design,bench,coverage,mutants -j
+4`` on this commit gives:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 586 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The last two lines are the items of the mutant check in its ``report.json``.
+Mutant 92 is caught in the ``burst`` run, and the log of that run on the
+tool's mutated design (``mutants/runs/92.log``) shows the four failures of
+the patch. Design, bench and coverage pass in the same run
+(SIGNOFF PARTIAL, as the other checks were not run), with coverage at 99.8%
+of lines and 99.3% of branches by the main bench alone.
+
+The mutants of the earlier dispatch RTL are gone from the draw with the
+logic they were in. On that RTL the fetch case caught the two force-pass
+rows mutants of the control draw (103 and 104), and the bad inputs above
+were first written for them. Mutant 2 of the draw over all modules, which
+took the rows of a started queue place for the start term, changed the term
+only while four started pairs held all four entries, so the start rule
+found no room with and without it. It could not change an output at L = 1
+and was listed as a survivor (run record Lane dispatch timing, section Fetch
+case).
 
 
 Reset expectations
@@ -858,7 +911,8 @@ Not checked
   atom, or a beat that is not live counted as using a buffer, changes only
   the cycle in which some pair beats are taken, and the results stay exact.
   The fetch case bounds a commit from below only, and only for the first
-  pair of an atom after an idle gap, so a fetch or a commit that comes later
+  pair of an atom after an idle gap, and the screening of a group's third
+  atom likewise, so a fetch, a screening or a commit that comes later
   than the rule allows shows only through the cycle limits of the sparse and
   burst cases.
 - Power, timing and the netlists, which sign-off runs with this bench.

@@ -557,6 +557,81 @@ any atom. Its start still waits for its rows, and the bench runs stay within
 the pass limits, so no run tells the two apart. The three survivors of
 3004b2e are not in this draw, and their lines have changed.
 
+Fetch case on this RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 92 changes the screening of a queued pair, not its start or its
+commit. It shows only while the queue head has no buffer for its atom,
+buffer 1 holds some other atom and the screen is free. In the long groups of
+the fetch case the pair of the third atom reaches the queue head only after
+the first pair's 20 triplets, by which time a buffer is free for it. The
+mutant is not equivalent: the specification lets a pair enter
+screening only once it has started or a buffer holds or fetches its atom,
+and a triplet is taken only while its pair is in screening.
+
+We added a bound that follows from that rule to the fetch case, and groups
+that reach the state (MEAM tile verification, section Fetch timing). In each
+of four new groups, one per slot offset, two pairs with one triplet take the
+two buffers and a pair of a third atom with four triplets follows. No buffer
+may be refetched until 8 cycles after the first pair's start, so no triplet
+of the third pair may be taken before 12 cycles after the last slot cycle at
+or before the group's o + 4. The RTL meets the bound with at least 2 cycles to
+spare in all eight groups that have a third atom. A copy with the mutant's fault
+(``tests/cases/checks/lane_dispatch_head_held_atom1_stuck.patch``) fails:
+
+.. code-block:: text
+
+   FAIL core cycle 168597 (149883.178 ns): fetch: first triplet of the pair of atom 63 taken 10 cycles after the group's first cycle at the port, before a buffer can fetch its atom (16)
+   fetch: 8 third atoms of a group waited for a buffer, first triplet taken at least -2 cycles after the bound
+
+The two bad inputs of the fetch case were written again for this RTL, since
+the rows terms they changed are gone. The rows term of queue place 2 in the
+start (``rows_queue``) is inverted, and the due count of buffer 0 is taken
+as 0 in the rows terms of the commit of the pair that will be in screening
+(``slot_rows``). The first gives seven wrong forces, the second six wrong
+forces and five commits before the fetch bound, and each fails with seeds 1
+to 5 and 10, as does the mutant's copy. Each was one ``burst`` run of the
+bench built with Verilator on a patched scratch copy.
+
+.. list-table:: Sign-off bench and mutants, before and after
+   :header-rows: 1
+
+   * - figure
+     - 4071d43
+     - this commit
+   * - mutants caught, all modules
+     - 30 of 30
+     - 30 of 30
+   * - mutants caught, control logic
+     - 19 of 20
+     - 20 of 20
+   * - fetch case, pair beats and triplets of the force pass
+     - 48 and 196
+     - 61 and 220
+   * - ``burst`` run on the RTL, Verilator wall time
+     - 2.39 to 2.40 s
+     - 2.50 to 2.54 s
+
+The run times are three single runs of each, on a machine shared with other
+work. ``signoff run signoff/meam_tile.toml --only
+design,bench,coverage,mutants -j 4`` on this commit passes the four checks
+(SIGNOFF PARTIAL) and catches every mutant of both draws, mutant 92 in the
+``burst`` run, whose log on the tool's mutated design shows the four
+failures above:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 339 s
+   PASS  coverage     4 of 4 items passed, 350 s
+   PASS  mutants      2 of 2 items passed, 586 s
+
+   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Coverage by the main bench stays at 99.8% of lines and 99.3% of branches,
+with the same five lane compares uncovered. The RTL is unchanged, so unit
+synthesis and the figures above stand.
+
 What is left
 ~~~~~~~~~~~~
 

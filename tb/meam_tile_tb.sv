@@ -1719,6 +1719,14 @@ module meam_tile_tb;
     // first of them fixes the slot cycles. A group starts after an idle gap
     // that lets the prefetch walk up to atom 127, and its atoms are two or
     // more apart, so the first pair of each of them gets a fetch of its own.
+    //
+    // A pair enters screening only once it has started or a buffer holds or
+    // fetches its atom. The first two atoms of a group take the two free
+    // buffers, and a buffer is refetched only 8 cycles after the last start
+    // that used it. The first pair of the group starts at the earliest in the
+    // first slot cycle after o + 4, so no triplet of a third atom's first
+    // pair is taken before 12 cycles after the last slot cycle at or before
+    // that o + 4.
     static task automatic check_fetch_timing(string what);
       int force_segment = case_pass_segment(1, 0);
       int in_group[int];
@@ -1727,6 +1735,11 @@ module meam_tile_tb;
       int probes = 0;
       int checked = 0;
       int at_bound = 0;
+      int group_fresh = 0;               // first pairs of their atoms in the group so far
+      longint group_edge = 0;            // first cycle at the port of the group's first of them
+      int waited = 0;
+      longint least_ahead = -1;
+      longint first_trip;
       longint first_edge;
       longint bound;
       longint taken;
@@ -1743,12 +1756,32 @@ module meam_tile_tb;
           fail($sformatf("%s: pair beat %0d not seen at the port", what, p));
           continue;
         end
-        if (case_offers[p] != 0 && case_offers[p] < FETCH_AFTER) in_group.delete();
+        if (case_offers[p] != 0 && case_offers[p] < FETCH_AFTER) begin
+          in_group.delete();
+          group_fresh = 0;
+        end
         home = int'(stream_pairs[p][78:72]);
         first_edge = pair_first_edge[p];
-        bound = last_slot(first_edge + 4);
         taken = -1;
         fresh = !in_group.exists(home) && !in_group.exists(home - 1) && home < 126;
+        if (fresh) begin
+          if (group_fresh == 0) group_edge = first_edge;
+          group_fresh++;
+        end
+        if (fresh && !stream_pairs[p][88] && group_fresh >= 3) begin
+          first_trip = case_trip_base + plan_pair_mark[p];
+          if (!trip_accept_at.exists(first_trip)) begin
+            fail($sformatf("%s: first triplet of the pair of atom %0d not taken", what, home));
+          end else begin
+            waited++;
+            bound = last_slot(group_edge + 4) + 12;
+            if (least_ahead < 0 || trip_accept_at[first_trip] + 1 - bound < least_ahead) least_ahead = trip_accept_at[first_trip] + 1 - bound;
+            if (trip_accept_at[first_trip] + 1 < bound)
+              fail($sformatf("%s: first triplet of the pair of atom %0d taken %0d cycles after the group's first cycle at the port, before a buffer can fetch its atom (%0d)",
+                             what, home, trip_accept_at[first_trip] + 1 - group_edge, bound - group_edge));
+          end
+        end
+        bound = last_slot(first_edge + 4);
         if (fresh && stream_pairs[p][88]) begin
           taken = pair_take_edge[p];
           if (case_offers[p] == FETCH_PROBE) begin
@@ -1772,7 +1805,8 @@ module meam_tile_tb;
         in_group[home] = 1;
       end
       $display("%s: %0d lone pairs taken in slot cycles, %0d pairs with a fetch of their own, %0d of them committed in the earliest cycle", what, probes, checked, at_bound);
-      if (probes == 0 || checked == 0) fail({what, ": nothing judged"});
+      $display("%s: %0d third atoms of a group waited for a buffer, first triplet taken at least %0d cycles after the bound", what, waited, least_ahead);
+      if (probes == 0 || checked == 0 || waited == 0) fail({what, ": nothing judged"});
     endtask
 
     // RUN: SMALL ATOMS

@@ -681,6 +681,15 @@ def fetch(tables):
             add(atom + 2, 1, FETCH_AFTER + 9)
             atom += 3
     probe()
+
+    # two pairs with one triplet hold both buffers, so a third atom with
+    # several triplets reaches the queue head before a buffer is free for it
+    for offset in range(4):
+        add(atom, 1, FETCH_GROUP + offset)
+        add(atom + 2, 1)
+        add(atom + 4, 4)
+        atom += 5
+    probe()
     assert atom <= 126
 
     stream = Stream()

@@ -39,9 +39,9 @@ and are estimates.
 | idle standard-cell power at most 15% of full load | 6.7% at TT (2.82 of 42.17 mW), every pin annotated; SRAM power an estimate | `make activity` and `idle_power` on `meam_tile4` |
 | static IR drop within 3% per rail | fed at the chip's M8 crossings every 20 um (MEAM tile integration notes, Power feed): VDD 0.87% (6.10 mV), VSS 0.79% (5.55 mV), an estimate: SRAM currents from the abstract models | `signoff run --only power,ir` on the layout of `meam_tile4` with this commit's feed points |
 | scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
-| mutants caught (sign-off bars) | 30 of 30 and 19 of 20 in control logic; the survivor is in the dispatch's compare of the queue head with the buffers (open, run record Lane dispatch timing) | `signoff run --only design,bench,coverage,mutants`, this commit |
+| mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic (28 of the 30 by the main bench alone); the dispatch's queue-head mutant is caught by the fetch case's screening bound | `signoff run --only design,bench,coverage,mutants`, this commit |
 | 90% of lines and branches covered | lines 99.8%, branches 99.3% by the main bench alone; 2 of 1,625 points left out with a written reason; the five uncovered branches are lane compares of the dispatch that cannot fail at L = 1 | `signoff run --only design,bench,coverage,mutants`, this commit |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.6% as a listed miss, DR-38) | `.ci/run` on a clean clone of 4ea19f4, empty HOME, 38 min on six cores; the commits after it change records, the README, the ECO script and the router's memory setting, 74bbdb4 the dispatch RTL, whose unit, latency and reset tests, bench, coverage and mutants were run but not CI's flow to global placement, 3004b2e the corner script of the checks, and this one the bench and its cases, whose latency test, bench, coverage and mutants were run |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.6% as a listed miss, DR-38) | `.ci/run` on a clean clone of 4ea19f4, empty HOME, 38 min on six cores; the commits after it change records, the README, the ECO script and the router's memory setting, 74bbdb4 the dispatch RTL, whose unit, latency and reset tests, bench, coverage and mutants were run but not CI's flow to global placement, 3004b2e the corner script of the checks, f32ee47 the bench and its fetch case, 4071d43 the dispatch RTL again, whose unit and latency tests, bench, coverage and mutants were run, and this one the bench and its fetch case, whose latency test, bench, coverage and mutants were run |
 
 ## Closed and open
 
@@ -59,8 +59,8 @@ acceptance rule of the throughput change; the bit-exact reference model, the
 schedule model and the test cases; the full-size RTL of every unit at L = 1,
 with the workload at 99.42% of the rate; the main bench written from the
 specification, the probe bench and the reset bench; the latency test; the
-burst run with its fetch case; coverage and mutants (one survivor that changes
-no output at L = 1); constraints by mode with a reason for every exception;
+burst run with its fetch case; coverage and mutants (every mutant of both
+draws caught); constraints by mode with a reason for every exception;
 synthesis that keeps every register of the RTL under its own name (sign-off's
 rtl check proves all registers and macro inputs on the synthesized netlist);
 the flow to a DRC-clean routed GDS with no global-route overflow (run
@@ -91,9 +91,7 @@ Open:
   compare and the factor line (run record Lane dispatch timing, DR-37). No
   layout of this RTL has been run. Run `meam_tile6` took the RTL before this
   rework through the clock tree, where the dispatch's clock-gate enables and
-  `pair_ready` missed by about 130 ps. One mutant in the dispatch's compare
-  of the queue head with the buffers survives the bench and waits for a
-  directed test.
+  `pair_ready` missed by about 130 ps.
 - Starting utilization 58.0% against 52% at the frozen outline (DR-38), a
   listed miss of the floorplan check.
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
