@@ -28,7 +28,7 @@ and are estimates.
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass) | `tests/latency/run`, this commit |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants`, this commit |
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 156,635 standard cells synthesized with the throughput change (DR-25) and the dispatch rework, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile6`, RTL of 3004b2e (open, DR-38) |
-| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 58.0% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan of `meam_tile6`, RTL of 3004b2e |
+| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.7% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of 02efd03 (58.0% in `meam_tile6`, RTL of 3004b2e) |
 | routing on M1 to M7 without overflow, DRC-clean | global route: no overflow; detailed route: 0 violations after nine iterations; sign-off drc and lvs pass | `meam_tile4`, 12b2158, runs/routing.rst |
 | setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). Present RTL after the clock tree and its repair (placement estimate): setup -130.6 ps at SS (TNS -33.8 ns; dispatch clock-gate enables and `pair_ready`), hold +0.09 ps with 4,470 hold buffers | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; tree of `meam_tile6`, RTL of 3004b2e, flow of this commit (open) |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, old RTL: slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476). Present RTL after the tree (placement estimate): clock-pin slew at most 45.3 ps at SS, none over 60 ps; port registers of the ungated core subtree at +2.6 ps mean, but 7 small gated groups of the dispatch 44 to 81 ps late | sign-off run on `meam_tile4`; tree of `meam_tile6`, runs/clock_tree.rst (open) |
@@ -41,7 +41,7 @@ and are estimates.
 | scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
 | mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic (28 of the 30 by the main bench alone); the dispatch's queue-head mutant is caught by the fetch case's screening bound | `signoff run --only design,bench,coverage,mutants`, this commit |
 | 90% of lines and branches covered | lines 99.8%, branches 99.3% by the main bench alone; 2 of 1,625 points left out with a written reason; the five uncovered branches are lane compares of the dispatch that cannot fail at L = 1 | `signoff run --only design,bench,coverage,mutants`, this commit |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.6% as a listed miss, DR-38) | `.ci/run` on a clean clone of 4ea19f4, empty HOME, 38 min on six cores; the commits after it change records, the README, the ECO script and the router's memory setting, 74bbdb4 the dispatch RTL, whose unit, latency and reset tests, bench, coverage and mutants were run but not CI's flow to global placement, 3004b2e the corner script of the checks, f32ee47 the bench and its fetch case, 4071d43 the dispatch RTL again, whose unit and latency tests, bench, coverage and mutants were run, and this one the bench and its fetch case, whose latency test, bench, coverage and mutants were run |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.7% as a listed miss, DR-38); the tests and the flow run side by side | `.ci/run` on a clean clone of 02efd03, empty HOME, 24 min 37 s on six cores with other runs beside it (38 min before, on 4ea19f4); the commits after it change the bench's fetch case, whose sign-off functional checks pass on this commit, and records |
 
 ## Closed and open
 
@@ -92,7 +92,7 @@ Open:
   layout of this RTL has been run. Run `meam_tile6` took the RTL before this
   rework through the clock tree, where the dispatch's clock-gate enables and
   `pair_ready` missed by about 130 ps.
-- Starting utilization 58.0% against 52% at the frozen outline (DR-38), a
+- Starting utilization 57.7% against 52% at the frozen outline (DR-38), a
   listed miss of the floorplan check.
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
   a listed miss.
