@@ -27,7 +27,7 @@ and are estimates.
 | results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; on the routed netlist of the earlier RTL too | `signoff run --only design,bench,coverage,mutants`, this commit; gatesim on `meam_tile4`, 12b2158 |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass) | `tests/latency/run`, this commit |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants`, this commit |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 156,635 standard cells synthesized with the throughput change (DR-25) and the dispatch rework, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile6`, RTL of 3004b2e (open, DR-38) |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 156,467 standard cells synthesized with the throughput change (DR-25) and the dispatch reworks, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile7`, RTL of 4071d43 (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.7% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of 02efd03 (58.0% in `meam_tile6`, RTL of 3004b2e) |
 | routing on M1 to M7 without overflow, DRC-clean | global route: no overflow; detailed route: 0 violations after nine iterations; sign-off drc and lvs pass | `meam_tile4`, 12b2158, runs/routing.rst |
 | setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). Present RTL after the clock tree and its repair (placement estimate): setup -130.6 ps at SS (TNS -33.8 ns; dispatch clock-gate enables and `pair_ready`), hold +0.09 ps with 4,470 hold buffers | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; tree of `meam_tile6`, RTL of 3004b2e, flow of this commit (open) |
