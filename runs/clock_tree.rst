@@ -425,3 +425,36 @@ gate sits. Delay cannot help a late register, and tapping the gate higher up
 its branch would take from the gate's enable path, which is already the worst
 setup path of the tree (-130.6 ps). The routed figures wait for the routed
 layout.
+
+Run meam_tile7 after the tree
+-----------------------------
+
+Run ``meam_tile7`` (RTL of 4071d43, flow of 02efd03) is the first run of the
+dispatch's third rework. Placement and its repair ended at -16.2 ps
+(``u_dispatch.pair_ready``, 6 endpoints). The tree stage buffered 115 groups
+of far registers and the 14 macro clock pins, took 21 buffers out of the
+delay chains and added 21, and delayed 2 early port registers:
+
+.. code-block:: text
+
+   Clock-pin slew at slow: worst 41.9 ps at g_lane[0].u_lane.u_front.e_next[21]$_SDFFCE_PN1P_/CLK, 0 pins over 60 ps
+   Clock-pin slew at fast: worst 33.8 ps at g_lane[0].u_lane.u_scale.entry[1][19]$_DFFE_PP_/CLK, 0 pins over 60 ps
+   AFTER REPAIR
+   worst slack max -102.16
+   tns max -4594.61
+   worst slack min 3.09
+
+Hold repair after the tree took 10,485 buffers (4,470 in ``meam_tile6``).
+In a placement-estimate session of the tree database (SS, clock mean
+597.6 ps), the 385 port registers of the ungated core subtree sit at +23.7 ps
+on average (+6.2 to +40.1 ps), and of the dispatch's gated groups only two
+registers stand more than 44 ps off the mean (-50.5 and -49.9 ps).
+
+The worst setup paths after the tree end on the enables of the dispatch's own
+clock gates, fed from the west ports (``trip_data[42]`` to ``_257219_/ENA``,
+-124 ps in that session). The gate's clock pin arrives at 436 ps, some 160
+ps before its registers, because the builder hangs the gate high up the tree
+and gives its eight registers a subtree of their own, and the port budget
+counts from a register at 689 ps. Clocking each gate of a small group from a
+leaf near its registers, with the registers straight on the gate's output,
+would give those paths back most of the 160 ps. Not yet tried.

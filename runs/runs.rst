@@ -293,3 +293,27 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - 53,904
      - Clock-tree runs
+   * - ``meam_tile6``
+     - 3004b2e (dispatch's second rework), flow of cfc2df0
+     - placement, clock tree with the slew, chain-balance and port-register
+       steps, then global route with repair (see below)
+     - -125 (placement), -130.6 (tree), -275 (global route, after setup
+       repair; ``u_dispatch`` clock-gate enable)
+     - -49.3 (placement), -33.8 (tree), -49.0 (global route)
+     - +0.09 (tree, 4,470 hold buffers); global route found 3,573 hold
+       endpoints, worst -92 ps
+     - 0 (33.1% of the capacity used)
+     - not routed
+     - 53,904 (synthesis 58.0% of the core, 67% before the repair at global
+       route)
+     - Clock-tree runs; Lane dispatch timing
+   * - ``meam_tile7``
+     - 4071d43 (dispatch's third rework), flow of 02efd03
+     - clock tree with its repair; global route started
+     - -16.2 (placement), -102.2 (tree)
+     - -39.3 (placement), -4.6 (tree)
+     - +3.09 (tree, 10,485 hold buffers)
+     - not routed
+     - not routed
+     - 53,904 (synthesis 58.0% of the core)
+     - Clock-tree runs

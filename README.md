@@ -30,8 +30,8 @@ and are estimates.
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 156,467 standard cells synthesized with the throughput change (DR-25) and the dispatch reworks, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile7`, RTL of 4071d43 (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.7% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of 02efd03 (58.0% in `meam_tile6`, RTL of 3004b2e) |
 | routing on M1 to M7 without overflow, DRC-clean | global route: no overflow; detailed route: 0 violations after nine iterations; sign-off drc and lvs pass | `meam_tile4`, 12b2158, runs/routing.rst |
-| setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). Present RTL after the clock tree and its repair (placement estimate): setup -130.6 ps at SS (TNS -33.8 ns; dispatch clock-gate enables and `pair_ready`), hold +0.09 ps with 4,470 hold buffers | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; tree of `meam_tile6`, RTL of 3004b2e, flow of this commit (open) |
-| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, old RTL: slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476). Present RTL after the tree (placement estimate): clock-pin slew at most 45.3 ps at SS, none over 60 ps; port registers of the ungated core subtree at +2.6 ps mean, but 7 small gated groups of the dispatch 44 to 81 ps late | sign-off run on `meam_tile4`; tree of `meam_tile6`, runs/clock_tree.rst (open) |
+| setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). This RTL after the clock tree and its repair (placement estimate): setup -102.2 ps at SS (TNS -4.6 ns; the enables of the dispatch's clock gates fed from the west ports), hold +3.1 ps with 10,485 hold buffers | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; tree of `meam_tile7`, RTL of 4071d43, flow of 02efd03 (open) |
+| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, old RTL: slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476). This RTL after the tree (placement estimate, SS): clock-pin slew at most 41.9 ps, none over 60 ps; port registers of the ungated core subtree +6.2 to +40.1 ps off the mean, two registers of the dispatch's gated groups about 50 ps early | sign-off run on `meam_tile4`; tree of `meam_tile7`, runs/clock_tree.rst (open) |
 | slew and capacitance within Liberty | 3,725 pins over the slew limit at SS, 89 over capacitance | sign-off run on `meam_tile4` (open) |
 | each lane stage under 150 ps of slack after routing | s4 to s15 within; s1 (579), s2 (292), s16 (669), s17 (409) over | `scripts/checks/run.py stage_slack` on `meam_tile4` (open) |
 | no datapath register drives more than 16 sinks after routing | 601 of 12,112 over, worst 24 (screening unit) | `fanout` check on `meam_tile4` (open) |
@@ -48,11 +48,12 @@ and are estimates.
 The routed layout figures above come from run `meam_tile4`: RTL b16cde2 and
 the flow of commit 12b2158, rebuilt from synthesis to the GDS by the Makefile,
 then `signoff run signoff/meam_tile.toml --record -j 10` and the own checks on
-that layout (runs/signoff.rst). Run `meam_tile6` takes the RTL of commit
-3004b2e through the flow of commit cfc2df0 (the flow of this commit from
-synthesis to the clock tree): its figures after the tree are in the rows above,
-and it has not been routed. Rows marked "this commit" were measured on this
-commit.
+that layout (runs/signoff.rst). Run `meam_tile7` takes the RTL of this commit
+(4071d43, unchanged since) through the flow of commit 02efd03 to the clock
+tree; its figures after the tree are in the rows above, and it has not been
+routed. Run `meam_tile6` took the RTL before the dispatch's third rework
+(3004b2e) through the tree and into global routing (runs/runs.rst). Rows
+marked "this commit" were measured on this commit.
 
 Closed: the specification with its arithmetic, beats, unit contracts and the
 acceptance rule of the throughput change; the bit-exact reference model, the
@@ -89,9 +90,8 @@ Open:
   unchanged. 182 endpoints stay below the 150 ps that placement and wires
   need, mainly the west-port paths to `pair_ready`, the queue head's buffer
   compare and the factor line (run record Lane dispatch timing, DR-37). No
-  layout of this RTL has been run. Run `meam_tile6` took the RTL before this
-  rework through the clock tree, where the dispatch's clock-gate enables and
-  `pair_ready` missed by about 130 ps.
+  routed layout of this RTL yet. After placement and its repair its worst
+  path is `pair_ready` at -16.2 ps (run `meam_tile7`).
 - Starting utilization 57.7% against 52% at the frozen outline (DR-38), a
   listed miss of the floorplan check.
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
@@ -100,16 +100,18 @@ Open:
   hold, clock-pin slew and port-register skew, slew and capacitance, and the
   rtl comparison on that layout. Since that run the flow buffers every macro
   clock pin and the registers far from their tree buffer (clock-pin slew at
-  most 45.3 ps at SS after the tree of `meam_tile6`), balances the tree's
+  most 41.9 ps at SS after the tree of `meam_tile7`), balances the tree's
   delay chains against the clock's mean and delays early port registers,
   repairs after global routing with a full reroute where an incremental one
   ends in overflow, keeps a 20 um corridor above the density banks, and has an
   ECO stage on the routed database (extraction, port-register delay, repair,
   incremental routing with a DRT-1231 recovery, antenna repair). None of these
   has yet been run to a routed layout.
-- Port registers behind the dispatch's own clock gates arrive 25 to 81 ps
-  after the mean after the tree of `meam_tile6` (7 groups over 44 ps); delay
-  can only help early registers (runs/clock_tree.rst).
+- The dispatch's own clock gates: fed from the west ports, their enables are
+  the worst setup paths after the tree of `meam_tile7` (-102 ps), since the
+  builder clocks each gate about 160 ps before its registers. In
+  `meam_tile6` the registers of 7 such groups arrived 44 to 81 ps late
+  (runs/clock_tree.rst).
 - The own checks of stage balance and fanout on a routed layout of the
   current RTL (the RTL changes that address them are in; estimates only).
 - The spread between the clock tree's estimate and global routing (5th to
