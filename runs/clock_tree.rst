@@ -458,3 +458,34 @@ and gives its eight registers a subtree of their own, and the port budget
 counts from a register at 689 ps. Clocking each gate of a small group from a
 leaf near its registers, with the registers straight on the gate's output,
 would give those paths back most of the 160 ps. Not yet tried.
+
+A trial on that tree (a scratch session on the tree database of
+``meam_tile7``, placement estimate, SS; not in the flow) gave each clock gate
+of at most 16 registers one BUFx8 at its registers' centre and took the
+gate's clock from the leaf within 30 um whose registers arrive nearest the
+mean less 70 ps. It moved 56 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree of ``meam_tile7``
+     - with the gates moved
+   * - ``_257209_/ENA``, ``_257228_/ENA`` setup slack
+     - -114.8, -107.1 ps
+     - -15.0, -15.4 ps
+   * - worst setup (``_257219_/ENA``, a gate of 80 registers, not moved)
+     - -124.2 ps
+     - -124.2 ps
+   * - worst hold, hold TNS
+     - +5.8 ps
+     - -121.0 ps, -5.4 ns
+   * - port registers of the moved gates off the mean
+     - -36 to +28 ps
+     - +58 to +92 ps
+
+The moved gates' enables gain about 100 ps, but their registers now arrive
+some 60 ps after the mean: the gate and its buffer take about 130 ps, not
+the 70 ps assumed, and the leaf's arrival is read at a register, not at the
+gate's pin. Without that calibration, and with the gates of larger groups
+left as they are, the step is not in the flow.
