@@ -301,7 +301,9 @@ ideal clocks and estimated parasitics unless noted; area is the die.
        repair; ``u_dispatch`` clock-gate enable)
      - -49.3 (placement), -33.8 (tree), -49.0 (global route)
      - +0.09 (tree, 4,470 hold buffers); global route found 3,573 hold
-       endpoints, worst -92 ps
+       endpoints, worst -92 ps, repaired to -9.7 ps (TNS -12 ps; setup and
+       hold repair 2 h 0 min); stopped by hand in the incremental route
+       after it
      - 0 (33.1% of the capacity used)
      - not routed
      - 53,904 (synthesis 58.0% of the core, 67% before the repair at global
@@ -309,11 +311,14 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - Clock-tree runs; Lane dispatch timing
    * - ``meam_tile7``
      - 4071d43 (dispatch's third rework), flow of 02efd03
-     - clock tree with its repair; global route started
-     - -16.2 (placement), -102.2 (tree)
-     - -39.3 (placement), -4.6 (tree)
-     - +3.09 (tree, 10,485 hold buffers)
-     - not routed
+     - clock tree with its repair; global route with repair, stopped by
+       hand in hold repair
+     - -16.2 (placement), -102.2 (tree), -211.1 (global route after setup
+       repair; a clock-gate enable of the dispatch)
+     - -39.3 (placement), -4.6 (tree), -66.1 (global route, endpoints)
+     - +3.09 (tree, 10,485 hold buffers); 2,894 hold endpoints at global
+       route, -75.5 ps worst when stopped
+     - 0 (32.9% of the capacity used)
      - not routed
      - 53,904 (synthesis 58.0% of the core)
      - Clock-tree runs

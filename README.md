@@ -41,7 +41,7 @@ and are estimates.
 | scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
 | mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic (28 of the 30 by the main bench alone); the dispatch's queue-head mutant is caught by the fetch case's screening bound | `signoff run --only design,bench,coverage,mutants`, this commit |
 | 90% of lines and branches covered | lines 99.8%, branches 99.3% by the main bench alone; 2 of 1,625 points left out with a written reason; the five uncovered branches are lane compares of the dispatch that cannot fail at L = 1 | `signoff run --only design,bench,coverage,mutants`, this commit |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.7% as a listed miss, DR-38); the tests and the flow run side by side | `.ci/run` on a clean clone of 02efd03, empty HOME, 24 min 37 s on six cores with other runs beside it (38 min before, on 4ea19f4); the commits after it change the bench's fetch case, whose sign-off functional checks pass on this commit, and records |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.7% as a listed miss, DR-38); the tests and the flow run side by side | `.ci/run` on a clean clone of f8f8ab1 (this commit's code and tests), empty HOME, 22 min 18 s on six cores with two flow runs beside it (38 min before, on 4ea19f4); the commits after it change records and the README |
 
 ## Closed and open
 
