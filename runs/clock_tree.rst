@@ -489,3 +489,100 @@ some 60 ps after the mean: the gate and its buffer take about 130 ps, not
 the 70 ps assumed, and the leaf's arrival is read at a register, not at the
 gate's pin. Without that calibration, and with the gates of larger groups
 left as they are, the step is not in the flow.
+
+A second trial on the same tree database (scratch session, placement
+estimate, SS; script not kept) copied each clock gate whose enable had less
+than 20 ps of setup slack to the leaves: one ICGx2 to ICGx4 at the centre of
+each group of sinks that its subtree's nets drove, clocked from the net of the
+same ungated branch within 30 um whose driver arrives nearest the mean less
+40 ps, with the old gate and its subtree removed. It copied 26 gates into 135:
+
+.. code-block:: text
+
+   Gate _257219_: enable -114.1 ps, clock pin at 464.5 ps, 9 copies at the leaves
+   before: worst slack max -114.12, min +3.09, tns max -5605.16; 19 failing enables
+   after:  worst slack max  -92.38, min -202.38, tns max -8445.19; 59 failing enables
+           (worst clkgate_leaf_6 -66.0 ps); port registers 194 of 752 over 44 ps, up to +76.5 ps
+
+A gate with its sinks on its output takes 100 to 120 ps at SS, not 40, so
+registers arrived about 75 ps late, and each enable now drives up to 16
+gates. The gate's own delay is the cost: a gated register is clocked one gate
+delay after the gate's clock pin wherever the gate stands, and an enable that
+arrives late from a port loses that delay in any placement of the gate. The
+step is not in the flow. What is left is to keep such registers out of the
+gates in synthesis (run ``meam_tile8`` below) or to register the enable
+inside the dispatch.
+
+Tree estimate against global route (run meam_tile7)
+---------------------------------------------------
+
+A scratch session read the tree database of ``meam_tile7``, wrote the
+clock arrival at every clock-net pin at SS with the tree's estimate (clock
+wires at M5's RC), then ran ``pin_access`` and ``global_route`` as the stage
+does and wrote them again with the global-route estimate, before any repair:
+
+.. code-block:: text
+
+   clock pins (CLK) 22702: grt-est median +41.4 p5 +11.8 p95 +107.8 min +6.2 max +224.5
+
+Within one net the pins grow alike (at most 13 ps apart), so the growth
+builds up on the nets above the leaves. The worst pins (``u_atom.bank_pick``,
++224.5 ps) show where, stage by stage:
+
+.. code-block:: text
+
+   net driver                 load est / grt   stage delay est / grt
+   clkbuf_1_1_0_clk_core      19.7 / 40.1 fF   leaf_10:  58.2 / 129.6 ps
+   delaybuf_101_clk_core      17.8 / 53.6 fF   _232205_ (gate): 45.2 / 156.8 ps
+
+``delaynet_101_clk_core`` runs from its buffer at 162.9, 124.5 um (the
+channel between the first two density banks) to gates at 137.6, 116.9 and
+195.8, 138.2 um: 80 um of bounding box, right across the first and second
+banks, which block M1 to M4 from y 84 to 168 um. Global routing takes it
+round through the corridor above the banks (199 guides), so it carries three
+times the estimated capacitance. The net above ``clkbuf_leaf_10`` crosses the
+same row. These are the nets that run meam_tile4's record named, still there
+with the corridor: the builder clusters sinks across the bank row, and the
+placement estimate cannot see the detour. Hold repair after the tree then
+works on a tree that global routing changes by up to 224 ps, and global
+route's hold repair finds 2,894 endpoints. Not yet fixed; the candidates are
+a tree stage that splits the sinks of a net at the bank row, or a repair
+after the tree on global-route parasitics.
+
+Port-fed enables without clock gates (run meam_tile8)
+-----------------------------------------------------
+
+Run ``meam_tile8`` (RTL of 4071d43, flow of 267948b with one change in a
+scratch copy of ``flow/synth.tcl``, not committed) kept out of Yosys's
+``clockgate`` every flip-flop of the dispatch whose enable follows from the
+``pair_*`` and ``trip_*`` input ports through logic alone
+(``lane_dispatch*/i:pair_* lane_dispatch*/i:trip_* %coe* %co1:+[E]``): 399
+flip-flops, 36 of the 252 yosys gates. Those registers take the enable in a
+multiplexer before D instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``meam_tile7``
+     - ``meam_tile8``
+   * - synthesis: cells, area
+     - 156,467, 29,980 um2
+     - 160,739, 30,350 um2
+   * - placement repair, worst setup at its start
+     - -231.1 ps (an SRAM read address)
+     - -443.9 ps (``u_dispatch.coef_atom[0][5]`` D)
+   * - placement repair, end
+     - -16.2 ps, TNS -0.1 ns
+     - -147.2 ps, TNS -63.0 ns
+   * - after the tree, before its repair
+     - -210.4 ps (``_257219_/ENA``), 1,268 endpoints
+     - -220.6 ps (``u_dispatch.line_entry[12][0]`` D), 2,572 endpoints
+
+The enable that a port decides still has to reach some hundreds of
+registers within the cycle; without the gate it does so through a buffer tree
+in the data path, which costs more than the gate's early clock did, and the
+changed mapping moved the lane's paths too. The run was stopped during the
+tree's repair, and the change is not in the flow. The enable paths from the
+ports need the RTL: a registered enable, or less logic between the port and
+the enable.

@@ -322,3 +322,14 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - 53,904 (synthesis 58.0% of the core)
      - Clock-tree runs
+   * - ``meam_tile8``
+     - 4071d43, flow of 267948b with the dispatch's port-fed enables kept
+       out of the clock gates in synthesis (not committed)
+     - placement; stopped in the tree's repair
+     - -147.2 (placement), -220.6 (tree, before repair)
+     - -63.0 (placement)
+     - not repaired
+     - not routed
+     - not routed
+     - 53,904 (160,739 cells)
+     - Clock-tree runs
