@@ -156,3 +156,56 @@ with 47 GB of memory and 10 GB of swap and two other flow runs beside it
 (``Out of memory: Killed process ... openroad.bin ... anon-rss:46276816kB``).
 So the stage has not been seen to finish, and the router needs the machine to
 itself; ``ROUTE_MEMORY_GB`` is now 64.
+
+
+Global route of meam_tile7
+--------------------------
+
+Run ``meam_tile7`` (RTL of 4071d43, flow of 02efd03; ``make WORK=build/meam_tile7
+grt`` resumed from the tree database, 12 threads) went through the whole
+global-route stage (``flow/global_route.tcl``) for the first time, 3 h 38 min
+with scratch sessions and run ``meam_tile8`` beside it for part of the time:
+
+.. code-block:: text
+
+   pin_access 319 s; global_route 1,153 s: no overflow, 32.92% of the capacity
+   repair_design 987 s: 664 slew and 3 capacitance violations; 1,208 buffers, 284 resized
+   setup: 1,436 endpoints, -210.6 ps (_257219_/ENA) -> -211.1 ps; 164 buffers, 969 resized (776 Vt swaps)
+   hold:  2,894 endpoints, -99.3 ps, TNS -72.2 ns -> +5.0 ps; "Inserted 809 hold buffers"
+   Took 8143 seconds: repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
+   [ERROR GRT-0116] Global routing finished with congestion.    (incremental route after the repair)
+   congestion.rpt: Horizontal congestion, capacity:20 usage:21 overflow:1, (142.50, 75.81) - (143.07, 76.38)
+   full route, 100 congestion iterations allowed: 1,447 s, no overflow, 33.59% of the capacity
+
+The incremental route after hold repair ended with one global-routing cell
+over by one track, 8 um below the south-west corner of the first density
+bank, where the nets that pass the bank row on its south side turn north
+into the bank's pin channel. Run ``corridor`` stopped on an overflow of 1 at
+143.1, 82.7 um, the same corner. The stage then routed every net again, as
+written, and the new routes undid much of the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage report, SS setup, FF hold)
+     - after the repair, on the incremental route
+     - after the full route (``5_1_grt.odb``)
+   * - worst setup, endpoints
+     - -211.1 ps, 1,241
+     - -376.6 ps (``u_ctrl.mem_addr[2]`` to ``u_commit.mem_rdata[27]``,
+       a 616 ps slew on a 16-load net), 1,409
+   * - worst hold, endpoints
+     - +5.0 ps, 0
+     - -77.6 ps (``u_radial.s12_h0[20]`` to ``u_scale.entry[2][20]``), 595
+   * - slew, capacitance violations
+     - repaired
+     - 669, 2
+
+So the full route is the wrong answer to one cell of overflow: it trades a
+local overflow that the detailed router would clear for a new set of detours
+that no repair has seen. The layout is not good enough to start detailed
+routing (setup and hold are not within about 20 ps), and it was not routed.
+What the next run needs, at the cause: room at the bank row's south-west
+corner (a partial placement blockage along the bank row's south edge, so that
+the turning nets find tracks), and in the stage a repair on the full route's
+parasitics when the full route cannot be avoided. Neither is in the flow yet.

@@ -311,17 +311,22 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - Clock-tree runs; Lane dispatch timing
    * - ``meam_tile7``
      - 4071d43 (dispatch's third rework), flow of 02efd03
-     - clock tree with its repair; global route with repair, stopped by
-       hand in hold repair
+     - clock tree with its repair; global route with repair (resumed from
+       the tree, 3 h 38 min), then a full route after the incremental one
+       ended on one cell of overflow
      - -16.2 (placement), -102.2 (tree), -211.1 (global route after setup
-       repair; a clock-gate enable of the dispatch)
-     - -39.3 (placement), -4.6 (tree), -66.1 (global route, endpoints)
-     - +3.09 (tree, 10,485 hold buffers); 2,894 hold endpoints at global
-       route, -75.5 ps worst when stopped
-     - 0 (32.9% of the capacity used)
+       repair; a clock-gate enable of the dispatch), -376.6 (after the full
+       route)
+     - -39.3 (placement), -4.6 (tree), -66.1 (global route, endpoints),
+       -91.4 (after the full route)
+     - +3.09 (tree, 10,485 hold buffers); global route 2,894 endpoints,
+       -99.3 ps, repaired to +5.0 ps; -77.6 ps (595 endpoints) after the full
+       route
+     - 0 after the full route (33.6%); 1 cell over by 1 after the
+       incremental route
      - not routed
-     - 53,904 (synthesis 58.0% of the core)
-     - Clock-tree runs
+     - 53,904 (synthesis 58.0% of the core, 68% after the repair)
+     - Clock-tree runs; Routing runs
    * - ``meam_tile8``
      - 4071d43, flow of 267948b with the dispatch's port-fed enables kept
        out of the clock gates in synthesis (not committed)
