@@ -29,8 +29,8 @@ and are estimates.
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants`, this commit |
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 156,467 standard cells synthesized with the throughput change (DR-25) and the dispatch reworks, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile7`, RTL of 4071d43 (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.7% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of 02efd03 (58.0% in `meam_tile6`, RTL of 3004b2e) |
-| routing on M1 to M7 without overflow, DRC-clean | global route: no overflow; detailed route: 0 violations after nine iterations; sign-off drc and lvs pass | `meam_tile4`, 12b2158, runs/routing.rst |
-| setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). This RTL after the clock tree and its repair (placement estimate): setup -102.2 ps at SS (TNS -4.6 ns; the enables of the dispatch's clock gates fed from the west ports), hold +3.1 ps with 10,485 hold buffers | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; tree of `meam_tile7`, RTL of 4071d43, flow of 02efd03 (open) |
+| routing on M1 to M7 without overflow, DRC-clean | old RTL: global route no overflow; detailed route 0 violations after nine iterations; sign-off drc and lvs pass. This RTL: global route no overflow (32.9%); after the repair the incremental route left one cell over by one track, and the full route that followed none (33.6%); not detailed-routed | `meam_tile4`, 12b2158; `meam_tile7`, RTL of 4071d43, flow of 02efd03, runs/routing.rst (open) |
+| setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). This RTL: after the tree and its repair (placement estimate) setup -102.2 ps at SS, hold +3.1 ps with 10,485 hold buffers; at global route after repair setup -211.1 ps (the enables of the dispatch's clock gates fed from the west ports), hold +5.0 ps (2,894 endpoints repaired); after the full route that the stage then ran, setup -376.6 ps, hold -77.6 ps (595 endpoints) | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; `meam_tile7`, RTL of 4071d43, flow of 02efd03, runs/routing.rst (open) |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, old RTL: slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476). This RTL after the tree (placement estimate, SS): clock-pin slew at most 41.9 ps, none over 60 ps; port registers of the ungated core subtree +6.2 to +40.1 ps off the mean, two registers of the dispatch's gated groups about 50 ps early | sign-off run on `meam_tile4`; tree of `meam_tile7`, runs/clock_tree.rst (open) |
 | slew and capacitance within Liberty | 3,725 pins over the slew limit at SS, 89 over capacitance | sign-off run on `meam_tile4` (open) |
 | each lane stage under 150 ps of slack after routing | s4 to s15 within; s1 (579), s2 (292), s16 (669), s17 (409) over | `scripts/checks/run.py stage_slack` on `meam_tile4` (open) |
@@ -49,11 +49,12 @@ The routed layout figures above come from run `meam_tile4`: RTL b16cde2 and
 the flow of commit 12b2158, rebuilt from synthesis to the GDS by the Makefile,
 then `signoff run signoff/meam_tile.toml --record -j 10` and the own checks on
 that layout (runs/signoff.rst). Run `meam_tile7` takes the RTL of this commit
-(4071d43, unchanged since) through the flow of commit 02efd03 to the clock
-tree; its figures after the tree are in the rows above, and it has not been
-routed. Run `meam_tile6` took the RTL before the dispatch's third rework
-(3004b2e) through the tree and into global routing (runs/runs.rst). Rows
-marked "this commit" were measured on this commit.
+(4071d43, unchanged since) through the flow of commit 02efd03 to the end of
+global routing; its figures are in the rows above, and it has not been
+detailed-routed, since setup and hold at global route are far from the 20 ps
+that detailed routing should start from. Run `meam_tile6` took the RTL before
+the dispatch's third rework (3004b2e) through the tree and into global routing
+(runs/runs.rst). Rows marked "this commit" were measured on this commit.
 
 Closed: the specification with its arithmetic, beats, unit contracts and the
 acceptance rule of the throughput change; the bit-exact reference model, the
@@ -105,18 +106,39 @@ Open:
   repairs after global routing with a full reroute where an incremental one
   ends in overflow, keeps a 20 um corridor above the density banks, and has an
   ECO stage on the routed database (extraction, port-register delay, repair,
-  incremental routing with a DRT-1231 recovery, antenna repair). None of these
-  has yet been run to a routed layout.
+  incremental routing with a DRT-1231 recovery, antenna repair). The repair
+  after global routing and its full-route recovery ran in `meam_tile7`
+  (below); none of these has yet been run to a detailed-routed layout, and
+  the ECO stage has not run to its end.
 - The dispatch's own clock gates: fed from the west ports, their enables are
-  the worst setup paths after the tree of `meam_tile7` (-102 ps), since the
-  builder clocks each gate about 160 ps before its registers. In
-  `meam_tile6` the registers of 7 such groups arrived 44 to 81 ps late
-  (runs/clock_tree.rst).
+  the worst setup paths after the tree of `meam_tile7` (-102 ps) and at its
+  global route (-211 ps): a gate is clocked one gate delay and its subtree
+  (115 to 230 ps) before its registers, and the port budget leaves the enable
+  logic no room for that. Two layout-side fixes were tried and dropped: gates
+  copied to the leaves (enables -114 to -92 ps, but hold -202 ps and port
+  registers up to 76 ps late, since the gate's own delay with its load is 100
+  to 120 ps), and the port-fed enables kept out of the gates in synthesis (run
+  `meam_tile8`: the enable's fanout moved into the data path, -147 ps after
+  placement against -16). The fix needs the RTL: the queue's data registers
+  can load on every slot move whether or not a beat is pushed (an empty slot
+  holds nothing), which takes the port out of the four worst gates'
+  enables; the coefficient and fetch registers need their fetch decision
+  registered (runs/clock_tree.rst).
+- Global route after repair: the incremental route ended on one cell over by
+  one track at the first density bank's south-west corner (as in run
+  `corridor`), and the full route that the stage runs then undid the repair
+  (setup -211 to -377 ps, hold +5 to -78 ps, 669 slew violations). The cause
+  to fix is the corner (room for the nets that pass south of the bank row and
+  turn into its pin channel); the stage needs a repair after a full route
+  (runs/routing.rst).
 - The own checks of stage balance and fanout on a routed layout of the
   current RTL (the RTL changes that address them are in; estimates only).
-- The spread between the clock tree's estimate and global routing (5th to
-  95th percentile 136 ps in run `corridor`), which hold repair after the tree
-  cannot yet trust.
+- The spread between the clock tree's estimate and global routing: +41 ps
+  median, +12 to +108 ps from the 5th to the 95th percentile and up to
+  +224 ps in `meam_tile7`, on tree nets that cross the density-bank row
+  (routed round it with up to three times the estimated capacitance). Hold
+  repair after the tree cannot trust it, and global route's hold repair then
+  took 2 h 16 min for 2,894 endpoints (runs/clock_tree.rst).
 The design is one flat block, so the flat timing across a hierarchy that the
 requirements ask of partitioned designs does not apply. The design is not
 signed off: `signoff run` has not given SIGNOFF PASS.
