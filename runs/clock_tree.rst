@@ -584,5 +584,12 @@ registers within the cycle; without the gate it does so through a buffer tree
 in the data path, which costs more than the gate's early clock did, and the
 changed mapping moved the lane's paths too. The run was stopped during the
 tree's repair, and the change is not in the flow. The enable paths from the
-ports need the RTL: a registered enable, or less logic between the port and
-the enable.
+ports need the RTL. In ``rtl/lane_dispatch.sv`` the queue's loads
+(``q_d``, ``q_tag``; the four worst gates) are enabled by ``push`` and
+``pop``, which ``late[LATE_MOVE]`` picks from two candidates computed a cycle
+ahead, and ``late`` is the arriving triplet's tag compare
+(``trip_valid & trip_ready_copy & tag_match``); the coefficient and fetch
+registers hang on the fetch decision, which compares the pair port's home
+atom. Writing an empty queue place speculatively would not help, since
+``pop`` itself is late. A change that registers the compare, or narrows what
+the late selects pick, is not yet designed.

@@ -119,11 +119,12 @@ Open:
   registers up to 76 ps late, since the gate's own delay with its load is 100
   to 120 ps), and the port-fed enables kept out of the gates in synthesis (run
   `meam_tile8`: the enable's fanout moved into the data path, -147 ps after
-  placement against -16). The fix needs the RTL: the queue's data registers
-  can load on every slot move whether or not a beat is pushed (an empty slot
-  holds nothing), which takes the port out of the four worst gates'
-  enables; the coefficient and fetch registers need their fetch decision
-  registered (runs/clock_tree.rst).
+  placement against -16). The fix needs the RTL: these enables follow from
+  the triplet port through the dispatch's late selects (the arriving
+  triplet's tag compare picks one of two next states computed a cycle ahead),
+  so the port's budget, the compare and the fanout to some 400 registers
+  share one cycle. A change that registers the compare, or narrows what the
+  late selects pick, is not yet designed (runs/clock_tree.rst).
 - Global route after repair: the incremental route ended on one cell over by
   one track at the first density bank's south-west corner (as in run
   `corridor`), and the full route that the stage runs then undid the repair
