@@ -599,7 +599,10 @@ cycle ahead, placed beside the gate, with no logic between register and gate.
 Each enable rises from the earliest registered sign of work, at least one cycle
 before the unit's first needed edge. While ``rst`` is high every enable is 1,
 so every unit sees clock edges during reset. Synthesis adds register-level
-gates for groups of registers with a common enable. In scan shift ``scan_en``
+gates for groups of nine or more registers with a common enable. Smaller
+groups keep the enable in a multiplexer, because a gate is clocked 115 to
+230 ps ahead of its registers in the layout and the small groups of the
+dispatch take their enables from the west ports. In scan shift ``scan_en``
 opens both kinds of gate. When idle only the root tree, the input handshakes,
 the control and the AHB address decode toggle, so that idle power can stay
 within 15% of full load.

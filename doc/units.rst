@@ -396,12 +396,16 @@ lane's start-order list, a ring of six places (four queued, the pair in
 screening and the pending pair). A pair taken is written at the tail, and a
 start moves the head and loads the start registers (``prep_d``,
 ``prep_nbr``) from it, or from the beat taken in the same cycle when the list
-is empty. The list's writes therefore depend on the take alone. The queue
-places move their displacements in a similar way: a place that moves takes
-the beat when the place behind it is empty, and the pair behind it otherwise.
-These selects come from copies of the list's head and empty flag and of the
-queue's flags, one per 12 bits, and the late start, pop and push terms only
-enable the registers, which synthesis turns into clock gates. The dispatch
+is empty. The list's writes therefore depend on the take alone. The queue's
+displacements and tags stand in five slots, one more than the places, and
+move up one cycle after a pop, so place p is held in slot p, or p + 1 while a
+pop is still to be applied (``pop_lag``). Every cycle the beat is written into
+the slot after the used places, which is free whether the beat is pushed or
+not. The slots' clock gates are thus enabled from registers, never from the
+last-triplet compare, which arrives from the triplet port too late for a gate
+that is clocked ahead of its registers. These selects come from copies of the list's head and
+empty flag, of the queue's flags and of ``pop_lag``, one per 12 bits. The
+late start only enables the list's registers. The dispatch
 serves L = 1 (section Atom changes above), and at L = 1 the lane fields of the
 queue, the screening registers and the next lane are constants, not
 registers.

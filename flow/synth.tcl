@@ -46,7 +46,10 @@ opt -purge -keepdc
 
 # CLOCK GATES
 # Yosys ties the test enable of its own gates low. scan_swap.tcl moves them onto scan_en with the flops.
-clockgate -pos ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG) ENA:CLK:GCLK -tie_lo SE
+# Groups of eight registers or fewer keep their enable in a multiplexer. A gate hangs 115 to 230 ps up the tree
+# from its registers (run meam_tile7), which the small groups of the dispatch, whose enables follow from the west
+# ports, cannot spare, and a gate of so few registers saves little power.
+clockgate -pos ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG) ENA:CLK:GCLK -tie_lo SE -min_net_size 9
 
 # FLIP-FLOPS
 dfflibmap {*}$lib_args {*}$lib_dont_use_args

@@ -269,7 +269,7 @@ module lane_dispatch #(
   localparam int LATE_COPIES      = 21;
   localparam int LATE_READY       = 0;    // the ready registers
   localparam int LATE_QUEUE       = 1;    // queue flags
-  localparam int LATE_MOVE        = 2;    // queue moves and screen load
+  localparam int LATE_MOVE        = 2;    // queue pop and screen load
   localparam int LATE_PLACE       = 3;    // queue start flags
   localparam int LATE_PLACE_ENTRY = 4;    // queue entries
   localparam int LATE_HOME        = 5;    // homes of queue places 0 and 1
@@ -344,9 +344,6 @@ module lane_dispatch #(
   logic [1:0]       q_entry   [QUEUE_DEPTH];
   logic [1:0]       q_lane    [QUEUE_DEPTH];
   logic [6:0]       q_home    [QUEUE_DEPTH];
-  logic [71:0]      q_d       [QUEUE_DEPTH];
-  logic [7:0]       q_nbr     [QUEUE_DEPTH];
-  logic [7:0]       q_tag     [QUEUE_DEPTH];
 
   logic             screen_started;
   logic [1:0]       screen_entry;
@@ -1378,21 +1375,18 @@ module lane_dispatch #(
 
   // STATE REGISTERS
   logic pop;
-  logic push;
   logic load_screen;
   logic pend_from_screen;
 
   assign pop = pick(late[LATE_MOVE], pop_by);
-  assign push = pick(late[LATE_MOVE], push_by);
   assign load_screen = pick(late[LATE_MOVE], load_by);
   assign pend_from_screen = pick(late[LATE_SCREEN], n_pend_from_screen);
 
 
   // QUEUE PAYLOAD SELECTS
-  // A queue place that moves takes the beat when the place behind it is
-  // empty, and the pair behind it otherwise, so the payload muxes select on
-  // copies of q_used instead of the late pop and push terms. Each copy
-  // serves about 12 payload bits and is kept in a process of its own.
+  // The payload muxes select on copies of q_used instead of the late pop and
+  // push terms. Each copy serves about 12 payload bits and is kept in a
+  // process of its own.
   localparam int SELECT_COPIES = 8;
 
   logic [QUEUE_DEPTH-1:0] used_next;
@@ -1414,15 +1408,49 @@ module lane_dispatch #(
     assign head_copy[k] = used_copy[QUEUE_DEPTH*k];
   end
 
-  logic [SELECT_COPIES-1:0] queue_take_beat [QUEUE_DEPTH];
+  // QUEUE PAYLOAD
+  // The payload of the queue moves up one cycle after a pop, so that the
+  // clock gates of its slots are enabled from registers and never from the
+  // triplet port. Place p is held in slot p + pop_lag, and every cycle the
+  // beat is written into the slot after the used places, which is free
+  // whether the beat is pushed or not. One slot more than places covers a
+  // full queue whose pop is still to be applied.
+  localparam int SLOTS = QUEUE_DEPTH + 1;
+
+  logic [71:0]              slot_d    [SLOTS];
+  logic [7:0]               slot_tag  [SLOTS];
+  logic [SELECT_COPIES-1:0] pop_lag;
+  logic [SELECT_COPIES-1:0] slot_take_beat [SLOTS];
+  logic [71:0]              queue_head_d;
+  logic [7:0]               queue_head_tag;
+
+  for (genvar k = 0; k < SELECT_COPIES; k++) begin : g_pop_lag
+    (* keep *)
+    always_ff @(posedge clk) begin
+      pop_lag[k] <= ~rst & pass_phase & pop;
+    end
+  end
 
   always_comb begin
-    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+    for (int j = 0; j < SLOTS; j++) begin
       for (int k = 0; k < SELECT_COPIES; k++) begin
-        queue_take_beat[p][k] = (p == QUEUE_DEPTH - 1) | ~used_copy[QUEUE_DEPTH*k + (p + 1) % QUEUE_DEPTH];
+        slot_take_beat[j][k] = ((j == 0) | used_copy[QUEUE_DEPTH*k + (j + QUEUE_DEPTH - 1) % QUEUE_DEPTH]) &
+                               ((j == QUEUE_DEPTH) | ~used_copy[QUEUE_DEPTH*k + j % QUEUE_DEPTH]);
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SLOTS; j++) begin
+      if (pop_lag[j % SELECT_COPIES] | slot_take_beat[j][j % SELECT_COPIES]) begin
+        slot_d[j] <= payload_d(slot_take_beat[j], seen_d, slot_d[(j + 1) % SLOTS]);
+        slot_tag[j] <= slot_take_beat[j][SELECT_COPIES - 1] ? beat_tag : slot_tag[(j + 1) % SLOTS];
+      end
+    end
+  end
+
+  assign queue_head_d = payload_d(~pop_lag, slot_d[0], slot_d[1]);
+  assign queue_head_tag = pop_lag[SELECT_COPIES - 1] ? slot_tag[1] : slot_tag[0];
 
   // Bits 12k to 12k + 11 of a displacement take select copy k.
   function automatic logic [71:0] payload_d(input logic [SELECT_COPIES-1:0] take_first, input logic [71:0] first,
@@ -1703,17 +1731,12 @@ module lane_dispatch #(
       q_entry[p] <= late[LATE_PLACE_ENTRY] ? sq_entry[1][p] : sq_entry[0][p];
       q_home[p] <= late[p < 2 ? LATE_HOME : LATE_HOME_BACK] ? nq_home[1][p] : nq_home[0][p];
       q_rows[p] <= late[LATE_ROWS] ? nq_rows[1][p] : nq_rows[0][p];
-      if ((push & (pop ? fill_pop[p] : fill_stay[p])) | (pop & (p < QUEUE_DEPTH - 1))) begin
-        q_d[p] <= payload_d(queue_take_beat[p], seen_d, q_d[(p + 1) % QUEUE_DEPTH]);
-        q_nbr[p] <= queue_take_beat[p][SELECT_COPIES - 2] ? beat_nbr : q_nbr[(p + 1) % QUEUE_DEPTH];
-        q_tag[p] <= queue_take_beat[p][SELECT_COPIES - 1] ? beat_tag : q_tag[(p + 1) % QUEUE_DEPTH];
-      end
     end
     screen_entry <= pick2(late[LATE_SCREEN_DATA], s_screen_entry[1], s_screen_entry[0]);
     screen_home <= late[LATE_SCREEN_DATA] ? n_screen_home[1] : n_screen_home[0];
     screen_rows <= late[LATE_ROWS] ? n_screen_rows[1] : n_screen_rows[0];
     if (load_screen) begin
-      screen_tag <= head_copy[SELECT_COPIES - 1] ? q_tag[0] : beat_tag;
+      screen_tag <= head_copy[SELECT_COPIES - 1] ? queue_head_tag : beat_tag;
     end
     for (int n = 0; n < L; n++) begin
       pend_home[n] <= late[LATE_PEND_DATA] ? n_pend_home[1][n] : n_pend_home[0][n];
@@ -1732,7 +1755,7 @@ module lane_dispatch #(
     (* keep *)
     always_ff @(posedge clk) begin
       if (load_screen) begin
-        tag_copy[8*k +: 8] <= head_copy[SELECT_COPIES - 1] ? q_tag[0] : beat_tag;
+        tag_copy[8*k +: 8] <= head_copy[SELECT_COPIES - 1] ? queue_head_tag : beat_tag;
       end
     end
   end
@@ -1901,7 +1924,7 @@ module lane_dispatch #(
   // SCREENING UNIT
   // The pair loaded into screening is the queue head, or the beat taken now.
   assign scr_pair_load = pick(late[LATE_OUTPUT], load_by);
-  assign scr_pair_d = payload_d(~head_copy, seen_d, q_d[0]);
+  assign scr_pair_d = payload_d(~head_copy, seen_d, queue_head_d);
   assign scr_pair_lane = q_used[0] ? q_lane[0] : lane_next;
   assign scr_trip_valid = trip_take & trip_match;
   assign scr_trip_rik2 = trip_data[15:0];

@@ -658,3 +658,67 @@ them.
 
 Not run: the flow's synthesis, placement and routing of this RTL. Run
 ``meam_tile6`` above stands for the RTL of 3004b2e.
+
+
+Clock-gate enables off the ports
+--------------------------------
+
+After the tree of ``meam_tile7`` the worst setup paths ended on the enables of
+the dispatch's own clock gates (-211 ps at global route, ``_257219_/ENA``, a
+gate of 80 queue registers; runs/clock_tree.rst). A gate is clocked 115 to 230
+ps ahead of its registers, and these enables came from the triplet port's tag
+compare (``late``) through the queue's pop and push, or from the pair port
+through the fetch decision.
+
+Changes:
+
+- Queue slots. The queue's displacements and tags stand in five slots, one
+  more than the places, and move up one cycle after a pop (``pop_lag``).
+  Every cycle the beat is written into the slot after the used places, which
+  is free whether or not the beat is pushed. The slots' gates are enabled from
+  ``pop_lag`` and the copies of ``q_used``, both registers. The head is slot 0,
+  or slot 1 while a pop is still to be applied. The unread neighbor field of
+  the queue places (``q_nbr``) went with the change.
+- Small groups. Yosys's ``clockgate`` gates only groups of nine registers or
+  more (``-min_net_size 9``, flow and unit synthesis alike). This leaves 36
+  gates and 205 flip-flops of the tile ungated, among them the dispatch's
+  queue homes, coefficient atoms, fetch address and factor-line entry, whose
+  enables come from the ports.
+
+``tests/unit/synth/units/dispatch.tcl`` now reports the gate enables as a
+group, timed against a gate clock 160 ps early (the middle of the tree's
+range), with the registers' own clock at 0:
+
+.. list-table:: ``tests/unit/synthesize dispatch``, before and after
+   :header-rows: 1
+
+   * - figure
+     - 8c98c67
+     - this change
+   * - cells, flip-flops, clock gates
+     - 9,193, 2,666, 35
+     - 10,021, 2,753, 17
+   * - gate enables, worst
+     - -63.4 ps (queue homes, 7 registers)
+     - +92.0 ps (``tag_copy`` and ``screen_tag``, 32 registers)
+   * - queue payload gates (80 registers each)
+     - -0.6 to +26.1 ps
+     - +432.0 to +488.2 ps
+   * - registers, worst
+     - +53.3 ps
+     - +96.4 ps
+   * - west ports to registers, worst
+     - +53.2 ps (``pair_data[72]`` to ``pair_ready``)
+     - +26.2 ps (``pair_data[75]`` to ``coef_due[0][0]``)
+   * - ready registers
+     - +53.2 ps
+     - +33.2 ps
+
+The west-port paths lose about 20 ps in this unplaced estimate, and the
+layout decides whether that is real.
+
+The dispatch accepts the same pairs and triplets in the same cycles:
+``signoff run --only design,bench,coverage,mutants`` passes with the workload's
+lowest pass at 99.42% as before, lines at 99.8% and branches at 99.3% by the
+main bench, and every mutant caught. The whole tile synthesizes to 30,251 um2
+(58% of the core) against 29,980 um2 before.

@@ -56,7 +56,8 @@ if {$mapping eq "speed"} {
 opt -purge
 
 # CLOCK GATES
-clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE
+# As in the flow, groups of eight registers or fewer are not gated.
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 9
 
 # FLIP-FLOPS
 set dont_use {-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*}

@@ -14,6 +14,7 @@ set untimed_inputs {}
 set groups {}
 set group_by_register_name 0
 set group_by_stage 0
+set gate_clock_early 0
 source $::env(UNIT_SETTINGS)
 
 # LIBRARIES AND NETLIST
@@ -41,10 +42,18 @@ foreach port $untimed_inputs {
   set_false_path -from [get_ports $port]
 }
 
+# A clock gate hangs higher up the tree than its registers, so its enable is
+# timed against a clock that many picoseconds early.
+set gate_cells [get_cells -quiet -filter "ref_name =~ ICG*"]
+if {$gate_clock_early > 0 && [llength $gate_cells]} {
+  set_clock_latency -[expr {$gate_clock_early}] [get_pins -of_objects $gate_cells -filter "lib_pin_name == CLK"]
+  set_clock_latency 0 [all_registers -clock_pins]
+}
+
 # GROUPS
 # A group line names its endpoints, and optionally after "from" its startpoints, as one of:
 # cells PATTERN... (D pins of flops by cell name), nets PATTERN... (D pins of flops driving the nets),
-# ports PATTERN..., registers, outputs.
+# ports PATTERN..., registers, outputs, gates (enables of the clock gates).
 proc group_pins {kind patterns side} {
   switch $kind {
     cells {
@@ -65,6 +74,9 @@ proc group_pins {kind patterns side} {
     }
     outputs {
       return [all_outputs]
+    }
+    gates {
+      return [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
     }
   }
   error "unknown kind $kind"

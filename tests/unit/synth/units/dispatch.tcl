@@ -28,4 +28,8 @@ set groups {
   ready             cells pair_ready* trip_ready* step_ready*
   screening         ports scr_pair*
   outputs           outputs
+  gate_enables      gates
 }
+
+# The tree of the layout clocks a gate 115 to 230 ps ahead of its registers.
+set gate_clock_early 160
