@@ -13,18 +13,30 @@ set full_route_iterations 100
 proc route_changed {name} {
     global reports full_route_iterations
     if {![catch {global_route -end_incremental -congestion_report_file $reports/congestion_$name.rpt} message]} {
-        return
+        return 0
     }
     puts "Global route: the incremental route after $name ended with: $message"
     puts "Global route: routing every net again, $full_route_iterations congestion iterations"
     log_cmd global_route -congestion_iterations $full_route_iterations -verbose \
         -congestion_report_file $reports/congestion_${name}_full.rpt
+    return 1
 }
 
 proc legalize_and_route {name} {
     log_cmd global_route -start_incremental
     log_cmd detailed_placement
-    route_changed $name
+    return [route_changed $name]
+}
+
+# A full route moves nets that no repair has seen: in run meam_tile7 it took setup from -211 to -377 ps and hold
+# from +5 to -78 ps. So the repair runs again after one, at most three rounds in all.
+proc repair_round {name} {
+    log_cmd estimate_parasitics -global_routing
+    repair_design_helper
+    set full [legalize_and_route ${name}_design]
+    log_cmd estimate_parasitics -global_routing
+    repair_timing_helper
+    return [expr {[legalize_and_route ${name}_timing] || $full}]
 }
 
 # ROUTE
@@ -45,12 +57,13 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # REPAIR
 log_cmd estimate_parasitics -global_routing
 report_metrics 5 "global route pre repair design"
-repair_design_helper
-legalize_and_route post_repair_design
-
-log_cmd estimate_parasitics -global_routing
-repair_timing_helper
-legalize_and_route post_repair_timing
+set round 1
+while {[repair_round post_repair_$round]} {
+    if {[incr round] > 3} {
+        error "Global route: every net was routed again after each of three repair rounds"
+    }
+    puts "Global route: repair round $round on the full route"
+}
 
 # RESULT
 log_cmd estimate_parasitics -global_routing

@@ -67,6 +67,15 @@ foreach bank [lreverse [macros_of fakeram_256x128]] {
 }
 set first_bank_x $x
 
+# The nets that pass south of the bank row turn north into the first bank's pin channel at its south-west corner,
+# where global routing ended one track over in runs corridor and meam_tile7 (142.5, 75.8 um). A soft blockage keeps
+# the placer's cells out of that corner, so that fewer pins compete with those nets for M2 and M4.
+set bank_bottom [inward [expr {$core_y1 - $corridor}] [height_of $bank] down]
+set corner [odb::dbBlockage_create $block [expr {round(($first_bank_x - $channel) * $dbu)}] \
+    [expr {round(($bank_bottom - 12.0) * $dbu)}] [expr {round(($first_bank_x + 20.0) * $dbu)}] \
+    [expr {round($bank_bottom * $dbu)}]]
+$corner setSoft
+
 # RADIAL TABLE
 # It stands on the south edge at the west end of the lane bands, mirrored so that its pins face east along them. The
 # west strip for the stream inputs, dispatch and screening takes a fifth of the core, but the table never reaches the
