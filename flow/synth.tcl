@@ -49,6 +49,10 @@ opt -purge -keepdc
 # Groups of eight registers or fewer keep their enable in a multiplexer. A gate hangs 115 to 230 ps up the tree
 # from its registers (run meam_tile7), which the small groups of the dispatch, whose enables follow from the west
 # ports, cannot spare, and a gate of so few registers saves little power.
+# The dispatch's coefficient and place atoms take the fetch decision on the pair port as their enable, and their two
+# groups of seven share one gate (-78 ps on its enable at global route in run meam_tile9), so they keep the enable in
+# a multiplexer too. clockgate itself skips a module that is only partly selected.
+dffunmap -ce-only {lane_dispatch*/w:coef_atom*} {lane_dispatch*/w:place_atom*} %u %ci1
 clockgate -pos ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG) ENA:CLK:GCLK -tie_lo SE -min_net_size 9
 
 # FLIP-FLOPS

@@ -593,3 +593,82 @@ registers hang on the fetch decision, which compares the pair port's home
 atom. Writing an empty queue place speculatively would not help, since
 ``pop`` itself is late. A change that registers the compare, or narrows what
 the late selects pick, is not yet designed.
+
+
+Queue slots and ungated small groups (run meam_tile9)
+-----------------------------------------------------
+
+Run ``meam_tile9`` takes the RTL of 7a28690 (queue payload in slots enabled
+from registers, no clock gates for groups of eight registers or fewer; Lane
+dispatch timing) through the flow of 44441da to the tree, eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS setup, FF hold, stage reports)
+     - ``meam_tile7``
+     - ``meam_tile9``
+   * - synthesis: area, clock gates
+     - 29,980 um2, 252
+     - 30,251 um2, 217
+   * - placement repair, start and end
+     - -231.1 ps; -16.2 ps, TNS -0.1 ns
+     - -241.0 ps; -50.2 ps (``u_dispatch.start_room``), TNS -6.1 ns
+   * - after the tree, before its repair
+     - -210.4 ps (``_257219_/ENA``, queue payload gate), 1,268 endpoints
+     - -152.5 ps (``_276757_/ENA``, the screening unit's ``p1_scaled``),
+       1,318 endpoints; hold -71.1 ps
+   * - after the tree's repair: setup
+     - -102.2 ps, TNS -4.6 ns
+     - -25.5 ps (``pair_data`` to ``u_dispatch.pair_ready_copy[4]``), TNS
+       -0.4 ns, 51 endpoints
+   * - after the tree's repair: hold
+     - +3.1 ps, 10,485 hold buffers
+     - -21.1 ps (``u_dispatch.seen_step[3]``, from the pair port), TNS
+       -0.3 ns, 254 hold buffers ("Unable to repair all hold checks within
+       margin")
+   * - clock-pin slew at SS, insertion at SS
+     - 41.9 ps; insertion not recorded
+     - 44.2 ps, none over 60 ps; 514 to 819 ps
+
+The queue's gates no longer appear among the failing endpoints. The worst
+enable left is the screening unit's pair load (``pair_load``, 48 registers),
+which the tree's repair took to within the -25.5 ps above by sizing. The tree
+stage took 29 minutes. The port-register step found no early port register
+and 204 more than 15 ps late. Figures after global routing are in the
+routing record.
+
+Tree nets at the bank row's south edge (run meam_tile9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch session read the tree database of ``meam_tile9``, ran
+``pin_access`` and ``global_route`` as the stage does (30 congestion
+iterations, no overflow) and compared each clock net's routed length (its
+guides) with the span of its pins. Of 3,738 clock nets, the worst are routed
+four to five times their span:
+
+.. code-block:: text
+
+   CLKNET clknet_1_0__leaf__087350_   pins 11 hpwl  77.8 grt 364.2
+   CLKNET clknet_3_6__leaf__087339_   pins  8 hpwl  70.8 grt 345.4
+   CLKNET clknet_0__087371_           pins  3 hpwl  60.8 grt 311.8
+   CLKNET clknet_3_6__leaf__087347_   pins  7 hpwl  54.4 grt 303.2
+   CLKNET clknet_leaf_31_clk_commit_regs pins 4 hpwl 70.4 grt 281.6
+   CLKSLEW over 60 ps at SS on global-route parasitics: 24 clock pins, worst
+           256.0 ps (g_lane[0].u_lane.u_scale.entry[3][83])
+
+Every one of these nets has pins on both sides of a density bank within a
+few um of the bank row's south edge (y 84.1 um): ``clknet_3_6__leaf__087339_``
+is driven at 167, 87 um in the channel between the first two banks and
+reaches a buffer at 128, 85 um west of the first bank, and
+``clknet_1_0__leaf__087350_`` runs from 134, 88 um to 170, 86 um. The banks
+block M1 to M4, so the short way is M6 over the bank or M2 and M4 just below
+its edge, where the signal nets that turn into the pin channels already
+crowd (the overflow of ``meam_tile7`` stood there). Global routing takes
+these nets round the bank instead. The tree builder sees neither the bank
+nor the detour, since its clusters and its wire estimate follow distance
+alone. This is where the hold misses at global route come from (the stage's
+worst before repair, -163 ps at ``u_scale.entry[2][21]``, has 129 ps of wire
+delay and 386 ps of slew on ``clknet_1_0__leaf__087350_``). The fix belongs
+in the tree stage: no clock net should have sinks on both sides of a bank
+within the bank row's height. It is not written yet.

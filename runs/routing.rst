@@ -209,3 +209,45 @@ What the next run needs, at the cause: room at the bank row's south-west
 corner (a partial placement blockage along the bank row's south edge, so that
 the turning nets find tracks), and in the stage a repair on the full route's
 parasitics when the full route cannot be avoided. Neither is in the flow yet.
+
+
+Global route of meam_tile9
+--------------------------
+
+Run ``meam_tile9`` (RTL of 7a28690, flow of 44441da: the soft blockage at the
+first bank's south-west corner and the repair rounds) entered the
+global-route stage from its tree (Clock-tree runs), 12 threads:
+
+.. code-block:: text
+
+   pin_access 327 s; global_route 756 s: no overflow, 33.79% of the capacity
+   before repair: setup -339.8 ps (rst_core_n), 1,614 endpoints; hold 1,977 endpoints;
+                  3,251 slew and 32 capacitance violations
+   repair_design 1,391 s: 872 slew and 4 capacitance violations; 1,697 buffers, 356 resized
+   incremental route after it: no overflow
+   setup: 1,214 endpoints, -183.9 ps -> -51.0 ps (u_dispatch.pair_ready_copy[4]) after
+          3,800 moves, then -78.0 ps (_259270_/ENA) at the end of the pass, 248 endpoints,
+          TNS -6.0 ns; 259 buffers, 1,594 resized; about 23 minutes
+   hold:  2,804 endpoints, -168.1 ps, TNS -46.9 ns; after 350 moves (25 minutes)
+          -133.6 ps (g_lane[0].u_lane.u_scale.entry[2][21]), TNS -32.3 ns
+
+The corner that overflowed in ``meam_tile7`` and ``corridor`` routed without
+overflow both in the first route and in the incremental route after the
+electrical repair. Setup at the end of its repair is -78 ps on the enable of
+a clock gate of the dispatch's coefficient and place atoms (``coef_atom[0]``
+and ``place_atom[0]``, 14 registers, enabled by the fetch decision on the pair
+port), against -211 ps on the queue's gates in ``meam_tile7``. The gate holds
+two groups of seven, so ``-min_net_size 9`` left it in place. A first trial
+that kept these registers out of ``clockgate`` by a Yosys selection left the
+whole dispatch ungated, since ``clockgate`` skips a module that is only partly
+selected. ``dffunmap -ce-only`` on the registers alone, ahead of
+``clockgate``, turns their enable into a multiplexer and leaves every other
+gate of the dispatch as it was (synthesis only, checked in the netlist); it
+is in ``flow/synth.tcl`` and has not yet been through placement.
+
+The hold repair moves at about 14 endpoints a minute, so the stage would take
+some three hours more. Its worst endpoint does not move: its clock runs
+through ``clknet_1_0__leaf__087350_``, which global routing takes 364 um
+round the first density bank for a span of 78 um (386 ps of slew, 129 ps of
+wire delay at the far buffer), so the hold miss comes from the clock, not
+from the data path (Clock-tree runs, Tree nets at the bank row's south edge).
