@@ -338,3 +338,17 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - 53,904 (160,739 cells)
      - Clock-tree runs
+   * - ``meam_tile9``
+     - 7a28690 (queue payload in slots, small groups ungated), flow of
+       44441da (corner blockage, repair rounds)
+     - clock tree with its repair; global route, into its hold repair when
+       the session ended
+     - -50.2 (placement), -25.5 (tree), -78.0 (global route after setup
+       repair; the gate of the dispatch's coefficient and place atoms)
+     - -6.1 (placement), -0.4 (tree), -6.0 (global route, endpoints)
+     - -21.1 (tree, 254 hold buffers); global route 2,804 endpoints,
+       -168.1 ps, -133.6 ps after 25 minutes of its repair
+     - 0 (33.8%), also after the electrical repair
+     - not routed
+     - 53,904 (157,519 cells, 58% of the core from synthesis)
+     - Clock-tree runs; Routing runs; Lane dispatch timing

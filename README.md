@@ -27,11 +27,11 @@ and are estimates.
 | results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; on the routed netlist of the earlier RTL too | `signoff run --only design,bench,coverage,mutants`, this commit; gatesim on `meam_tile4`, 12b2158 |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass) | `tests/latency/run`, this commit |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants`, this commit |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 156,467 standard cells synthesized with the throughput change (DR-25) and the dispatch reworks, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile7`, RTL of 4071d43 (open, DR-38) |
-| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.7% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of 02efd03 (58.0% in `meam_tile6`, RTL of 3004b2e) |
-| routing on M1 to M7 without overflow, DRC-clean | old RTL: global route no overflow; detailed route 0 violations after nine iterations; sign-off drc and lvs pass. This RTL: global route no overflow (32.9%); after the repair the incremental route left one cell over by one track, and the full route that followed none (33.6%); not detailed-routed | `meam_tile4`, 12b2158; `meam_tile7`, RTL of 4071d43, flow of 02efd03, runs/routing.rst (open) |
-| setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). This RTL: after the tree and its repair (placement estimate) setup -102.2 ps at SS, hold +3.1 ps with 10,485 hold buffers; at global route after repair setup -211.1 ps (the enables of the dispatch's clock gates fed from the west ports), hold +5.0 ps (2,894 endpoints repaired); after the full route that the stage then ran, setup -376.6 ps, hold -77.6 ps (595 endpoints) | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; `meam_tile7`, RTL of 4071d43, flow of 02efd03, runs/routing.rst (open) |
-| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, old RTL: slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476). This RTL after the tree (placement estimate, SS): clock-pin slew at most 41.9 ps, none over 60 ps; port registers of the ungated core subtree +6.2 to +40.1 ps off the mean, two registers of the dispatch's gated groups about 50 ps early | sign-off run on `meam_tile4`; tree of `meam_tile7`, runs/clock_tree.rst (open) |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,519 cells synthesized with the throughput change (DR-25), the dispatch reworks and the queue slots, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile9`, RTL of 7a28690 (open, DR-38) |
+| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.9% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of 44441da |
+| routing on M1 to M7 without overflow, DRC-clean | old RTL: global route no overflow; detailed route 0 violations after nine iterations; sign-off drc and lvs pass. This RTL: global route no overflow (33.8%), and none in the incremental route after the electrical repair, with the corner that overflowed in `meam_tile7` kept free of cells; not detailed-routed | `meam_tile4`, 12b2158; `meam_tile9`, RTL of 7a28690, flow of 44441da, runs/routing.rst (open) |
+| setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). This RTL: after the tree and its repair (placement estimate) setup -25.5 ps at SS (`pair_data` to `pair_ready`), hold -21.1 ps; at global route setup -78.0 ps after its repair (the clock gate of the dispatch's coefficient and place atoms, since ungated in synthesis), hold -168.1 ps on 2,804 endpoints before its repair, which had reached -133.6 ps when the session ended (clock nets routed round the density banks) | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; `meam_tile9`, RTL of 7a28690, flow of 44441da, runs/clock_tree.rst and runs/routing.rst (open) |
+| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, old RTL: slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476). This RTL after the tree (placement estimate, SS): clock-pin slew at most 44.2 ps, none over 60 ps; on global-route parasitics 24 clock pins over 60 ps, worst 256 ps, behind tree nets routed four to five times their span round the density banks; port registers of the ungated core subtree +6.2 to +40.1 ps off the mean in `meam_tile7` | sign-off run on `meam_tile4`; trees of `meam_tile7` and `meam_tile9`, runs/clock_tree.rst (open) |
 | slew and capacitance within Liberty | 3,725 pins over the slew limit at SS, 89 over capacitance | sign-off run on `meam_tile4` (open) |
 | each lane stage under 150 ps of slack after routing | s4 to s15 within; s1 (579), s2 (292), s16 (669), s17 (409) over | `scripts/checks/run.py stage_slack` on `meam_tile4` (open) |
 | no datapath register drives more than 16 sinks after routing | 601 of 12,112 over, worst 24 (screening unit) | `fanout` check on `meam_tile4` (open) |
@@ -40,21 +40,23 @@ and are estimates.
 | static IR drop within 3% per rail | fed at the chip's M8 crossings every 20 um (MEAM tile integration notes, Power feed): VDD 0.87% (6.10 mV), VSS 0.79% (5.55 mV), an estimate: SRAM currents from the abstract models | `signoff run --only power,ir` on the layout of `meam_tile4` with this commit's feed points |
 | scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
 | mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic (28 of the 30 by the main bench alone); the dispatch's queue-head mutant is caught by the fetch case's screening bound | `signoff run --only design,bench,coverage,mutants`, this commit |
-| 90% of lines and branches covered | lines 99.8%, branches 99.3% by the main bench alone; 2 of 1,625 points left out with a written reason; the five uncovered branches are lane compares of the dispatch that cannot fail at L = 1 | `signoff run --only design,bench,coverage,mutants`, this commit |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.7% as a listed miss, DR-38); the tests and the flow run side by side | `.ci/run` on a clean clone of f8f8ab1 (this commit's code and tests), empty HOME, 22 min 18 s on six cores with two flow runs beside it (38 min before, on 4ea19f4); the commits after it change records and the README |
+| 90% of lines and branches covered | lines 99.8%, branches 99.3% by the main bench alone; 2 of 1,628 points left out with a written reason; the five uncovered branches are lane compares of the dispatch that cannot fail at L = 1 | `signoff run --only design,bench,coverage,mutants`, this commit |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.9% as a listed miss, DR-38); the tests and the flow run side by side | `.ci/run` on a clean clone of 44441da, empty HOME, 26 min 7 s with a global-route run beside it (22 min 18 s on f8f8ab1 with two flow runs beside it, 38 min on 4ea19f4); the commit after it adds `dffunmap` to synthesis, which a synthesis run of its own passed |
 
 ## Closed and open
 
 The routed layout figures above come from run `meam_tile4`: RTL b16cde2 and
 the flow of commit 12b2158, rebuilt from synthesis to the GDS by the Makefile,
 then `signoff run signoff/meam_tile.toml --record -j 10` and the own checks on
-that layout (runs/signoff.rst). Run `meam_tile7` takes the RTL of this commit
-(4071d43, unchanged since) through the flow of commit 02efd03 to the end of
-global routing; its figures are in the rows above, and it has not been
-detailed-routed, since setup and hold at global route are far from the 20 ps
-that detailed routing should start from. Run `meam_tile6` took the RTL before
-the dispatch's third rework (3004b2e) through the tree and into global routing
-(runs/runs.rst). Rows marked "this commit" were measured on this commit.
+that layout (runs/signoff.rst). Run `meam_tile9` takes the RTL of 7a28690
+(queue slots and ungated small groups) through the flow of 44441da to the
+tree and into the repair of global routing, where the session ended; its
+figures are in the rows above. It has not been detailed-routed, since setup
+and hold at global route are far from the 20 ps that detailed routing should
+start from. Run `meam_tile7` took the RTL before (4071d43) through the whole
+global-route stage (runs/runs.rst). Rows marked "this commit" were measured
+on this commit (the bench, coverage and mutants on the RTL of 7a28690, which
+the commits after it leave unchanged).
 
 Closed: the specification with its arithmetic, beats, unit contracts and the
 acceptance rule of the throughput change; the bit-exact reference model, the
@@ -80,66 +82,48 @@ freeze). Each change since has its reason in its commit: the east output
 stage (`force_ready` only beside its pin, from the clock-tree report of
 `meam_tile4`), the lane stage balance and register copies (stage and fanout
 checks of `meam_tile4`), the throughput change (DR-25 and its review, DR-27 to
-DR-41) and the dispatch timing (unit synthesis, DR-37). None of them has been
-routed.
+DR-41), the dispatch timing (unit synthesis, DR-37) and the queue slots (the
+gate enables of `meam_tile7`). None of them has been detailed-routed.
 
 Open:
 
-- The lane dispatch meets 889 ps in unit synthesis (unplaced) with 53 ps to
-  spare, up from -144 ps, with the start, the rows of each place, the entries
-  in use and the take formed a cycle ahead in registers and the acceptance
-  unchanged. 182 endpoints stay below the 150 ps that placement and wires
-  need, mainly the west-port paths to `pair_ready`, the queue head's buffer
-  compare and the factor line (run record Lane dispatch timing, DR-37). No
-  routed layout of this RTL yet. After placement and its repair its worst
-  path is `pair_ready` at -16.2 ps (run `meam_tile7`).
-- Starting utilization 57.7% against 52% at the frozen outline (DR-38), a
+- The lane dispatch meets 889 ps in unit synthesis (unplaced) with 26 ps to
+  spare at the west ports and 96 ps between registers, and its clock-gate
+  enables have 92 ps to spare against a gate clock 160 ps early. The queue's
+  payload now stands in slots whose gates are enabled from registers, and
+  groups of eight registers or fewer are not gated (Lane dispatch timing).
+  After the tree and its repair its worst path is `pair_data` to `pair_ready`
+  at -25.5 ps, and -51 ps during global route's setup repair (run
+  `meam_tile9`).
+- Starting utilization 57.9% against 52% at the frozen outline (DR-38), a
   listed miss of the floorplan check.
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
   a listed miss.
 - Layout, each with its figure of `meam_tile4` in `signoff/pending`: setup and
   hold, clock-pin slew and port-register skew, slew and capacitance, and the
   rtl comparison on that layout. Since that run the flow buffers every macro
-  clock pin and the registers far from their tree buffer (clock-pin slew at
-  most 41.9 ps at SS after the tree of `meam_tile7`), balances the tree's
+  clock pin and the registers far from their tree buffer, balances the tree's
   delay chains against the clock's mean and delays early port registers,
-  repairs after global routing with a full reroute where an incremental one
-  ends in overflow, keeps a 20 um corridor above the density banks, and has an
-  ECO stage on the routed database (extraction, port-register delay, repair,
-  incremental routing with a DRT-1231 recovery, antenna repair). The repair
-  after global routing and its full-route recovery ran in `meam_tile7`
-  (below); none of these has yet been run to a detailed-routed layout, and
-  the ECO stage has not run to its end.
-- The dispatch's own clock gates: fed from the west ports, their enables are
-  the worst setup paths after the tree of `meam_tile7` (-102 ps) and at its
-  global route (-211 ps): a gate is clocked one gate delay and its subtree
-  (115 to 230 ps) before its registers, and the port budget leaves the enable
-  logic no room for that. Two layout-side fixes were tried and dropped: gates
-  copied to the leaves (enables -114 to -92 ps, but hold -202 ps and port
-  registers up to 76 ps late, since the gate's own delay with its load is 100
-  to 120 ps), and the port-fed enables kept out of the gates in synthesis (run
-  `meam_tile8`: the enable's fanout moved into the data path, -147 ps after
-  placement against -16). The fix needs the RTL: these enables follow from
-  the triplet port through the dispatch's late selects (the arriving
-  triplet's tag compare picks one of two next states computed a cycle ahead),
-  so the port's budget, the compare and the fanout to some 400 registers
-  share one cycle. A change that registers the compare, or narrows what the
-  late selects pick, is not yet designed (runs/clock_tree.rst).
-- Global route after repair: the incremental route ended on one cell over by
-  one track at the first density bank's south-west corner (as in run
-  `corridor`), and the full route that the stage runs then undid the repair
-  (setup -211 to -377 ps, hold +5 to -78 ps, 669 slew violations). The cause
-  to fix is the corner (room for the nets that pass south of the bank row and
-  turn into its pin channel); the stage needs a repair after a full route
-  (runs/routing.rst).
+  repairs after global routing (again after a full route, up to three
+  rounds), keeps a 20 um corridor above the density banks and a soft
+  placement blockage at the first bank's south-west corner, and has an ECO
+  stage on the routed database (extraction, port-register delay, repair,
+  incremental routing with a DRT-1231 recovery, antenna repair). None of
+  these has yet been run to a detailed-routed layout, and the ECO stage has
+  not run to its end.
+- The clock gate of the dispatch's coefficient and place atoms, fed from the
+  pair port's fetch decision: -78 ps at global route of `meam_tile9`. These
+  registers are now ungated in synthesis (`dffunmap` ahead of `clockgate`),
+  which no layout run has seen yet (runs/routing.rst).
+- Hold at global route: 2,804 endpoints down to -168 ps in `meam_tile9`,
+  whose repair moves at about 14 endpoints a minute (some three hours). The
+  cause is in the tree: gated and ungated tree nets with pins on both sides of
+  a density bank near the bank row's south edge are routed four to five times
+  their span round the bank (up to 364 um for 78 um, 386 ps of clock slew),
+  which the tree's estimate cannot see. The tree stage needs to keep each
+  clock net to one side of a bank; not yet written (runs/clock_tree.rst).
 - The own checks of stage balance and fanout on a routed layout of the
   current RTL (the RTL changes that address them are in; estimates only).
-- The spread between the clock tree's estimate and global routing: +41 ps
-  median, +12 to +108 ps from the 5th to the 95th percentile and up to
-  +224 ps in `meam_tile7`, on tree nets that cross the density-bank row
-  (routed round it with up to three times the estimated capacitance). Hold
-  repair after the tree cannot trust it, and global route's hold repair then
-  took 2 h 16 min for 2,894 endpoints (runs/clock_tree.rst).
 The design is one flat block, so the flat timing across a hierarchy that the
 requirements ask of partitioned designs does not apply. The design is not
 signed off: `signoff run` has not given SIGNOFF PASS.
