@@ -61,18 +61,21 @@ put $embedding $x [inward $core_y1 [height_of $embedding] down] R0
 # (a commit leaf net of 94 um span was routed 522 um long), so the banks stand a corridor below the north edge of the
 # core, where every layer passes above them.
 set corridor 20.0
+set last_bank_x [expr {$x - $channel}]
 foreach bank [lreverse [macros_of fakeram_256x128]] {
     set x [expr {$x - $channel - [width_of $bank]}]
     put $bank $x [inward [expr {$core_y1 - $corridor}] [height_of $bank] down] R0
 }
 set first_bank_x $x
 
-# The nets that pass south of the bank row turn north into the first bank's pin channel at its south-west corner,
-# where global routing ended one track over in runs corridor and meam_tile7 (142.5, 75.8 um). A soft blockage keeps
-# the placer's cells out of that corner, so that fewer pins compete with those nets for M2 and M4.
+# The nets that pass south of the bank row turn north into the pin channels there, and global routing ended one track
+# over at the first bank's south-west corner in runs corridor and meam_tile7 (142.5, 75.8 um). Clock nets with pins on
+# both sides of a bank near its south edge were routed round the whole row, four to five times their span (run
+# meam_tile9). A soft blockage 12 um tall along the row's south edge keeps the placer's cells out, so that fewer pins
+# compete with those nets for M2 and M4 (run meam_tile10).
 set bank_bottom [inward [expr {$core_y1 - $corridor}] [height_of $bank] down]
 set corner [odb::dbBlockage_create $block [expr {round(($first_bank_x - $channel) * $dbu)}] \
-    [expr {round(($bank_bottom - 12.0) * $dbu)}] [expr {round(($first_bank_x + 20.0) * $dbu)}] \
+    [expr {round(($bank_bottom - 12.0) * $dbu)}] [expr {round(($last_bank_x + $channel) * $dbu)}] \
     [expr {round($bank_bottom * $dbu)}]]
 $corner setSoft
 

@@ -228,8 +228,11 @@ global-route stage from its tree (Clock-tree runs), 12 threads:
    setup: 1,214 endpoints, -183.9 ps -> -51.0 ps (u_dispatch.pair_ready_copy[4]) after
           3,800 moves, then -78.0 ps (_259270_/ENA) at the end of the pass, 248 endpoints,
           TNS -6.0 ns; 259 buffers, 1,594 resized; about 23 minutes
-   hold:  2,804 endpoints, -168.1 ps, TNS -46.9 ns; after 350 moves (25 minutes)
-          -133.6 ps (g_lane[0].u_lane.u_scale.entry[2][21]), TNS -32.3 ns
+   hold:  2,804 endpoints, -168.1 ps, TNS -46.9 ns -> -64.2 ps (a scan input of
+          g_lane[0].u_lane.u_scale.entry[3][78]), TNS -0.2 ns; "Inserted 454 hold buffers"
+   Took 9221 seconds: repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
+   [ERROR GRT-0116] Global routing finished with congestion.    (incremental route after it)
+   Global route: routing every net again, 100 congestion iterations
 
 The corner that overflowed in ``meam_tile7`` and ``corridor`` routed without
 overflow both in the first route and in the incremental route after the
@@ -245,9 +248,57 @@ selected. ``dffunmap -ce-only`` on the registers alone, ahead of
 gate of the dispatch as it was (synthesis only, checked in the netlist); it
 is in ``flow/synth.tcl`` and has not yet been through placement.
 
-The hold repair moves at about 14 endpoints a minute, so the stage would take
-some three hours more. Its worst endpoint does not move: its clock runs
-through ``clknet_1_0__leaf__087350_``, which global routing takes 364 um
-round the first density bank for a span of 78 um (386 ps of slew, 129 ps of
-wire delay at the far buffer), so the hold miss comes from the clock, not
-from the data path (Clock-tree runs, Tree nets at the bank row's south edge).
+The hold repair took 2 h 10 min (the setup repair before it about 23
+minutes). For at least its first half hour its worst endpoint did not move: that
+endpoint's clock runs through ``clknet_1_0__leaf__087350_``, which global
+routing takes 364 um round the first density bank for a span of 78 um (386
+ps of slew, 129 ps of wire delay at the far buffer), so the hold miss comes
+from the clock, not from the data path (Clock-tree runs, Tree nets at the
+bank row's south edge). The incremental route after the hold repair then
+ended in overflow again, and the stage began a full route of every net and a
+second repair round, which the session's end stopped. The stage wrote no
+congestion report for the incremental route, so where the overflow stood is
+not known; the stage should print it before routing again.
+
+
+Bank row's south edge kept free (run meam_tile10)
+-------------------------------------------------
+
+Run ``meam_tile10`` takes the RTL of 7a28690 with the synthesis of 38b098a
+(the dispatch's coefficient and place atoms ungated) and one flow change:
+the soft placement blockage runs along the whole south edge of the
+density-bank row, 12 um tall from 14 um west of the first bank to 14 um east
+of the third (127.7 to 233.9 um), in place of the 34 um at the first bank's
+corner. Global placement left 11.4 um2 of cells in its 1,274 um2. The run went
+to the tree, and the scratch session of the Clock-tree runs then ran
+``pin_access`` and ``global_route`` on its tree database, as it had on
+``meam_tile9``'s (which reproduced that stage's figures before repair
+exactly):
+
+.. list-table:: Global route before repair, SS setup and FF hold
+   :header-rows: 1
+
+   * - figure
+     - ``meam_tile9`` (corner only)
+     - ``meam_tile10`` (whole south edge)
+   * - longest clock net against its span
+     - 364.2 um for 77.8 um
+     - 230.3 um for 126.1 um (``clknet_2_2_0_clk_commit_regs``)
+   * - clock pins over 60 ps, worst
+     - 24, 256.0 ps
+     - 17, 106.1 ps (``u_atom.group_buffer[0][21]``)
+   * - hold: worst, TNS, endpoints
+     - -163.2 ps, -39.3 ns, 1,977
+     - -55.9 ps, -3.4 ns, 396
+   * - setup: worst, TNS, endpoints
+     - -339.8 ps, -112.5 ns, 1,614
+     - -133.5 ps, -52.4 ns, 1,190
+
+So the clock nets at the bank row now cross below the banks, and most of the
+hold misses at global route are gone. The tree stage itself came out worse
+on setup and took more hold buffers (placement estimate): -97.8 ps
+(``u_screen.p1_scaled[16]``, the screening unit's pair load), TNS -11.7 ns,
+against -25.5 ps, and hold met with 2,780 hold buffers against -21.1 ps with
+254. The probe routed with ``-allow_congestion`` and did not print the
+overflow, so whether this placement routes without overflow is not known
+yet, and the global-route stage has not run on it.

@@ -341,14 +341,27 @@ ideal clocks and estimated parasitics unless noted; area is the die.
    * - ``meam_tile9``
      - 7a28690 (queue payload in slots, small groups ungated), flow of
        44441da (corner blockage, repair rounds)
-     - clock tree with its repair; global route, into its hold repair when
-       the session ended
+     - clock tree with its repair; global route with its repair, then a
+       full route after the incremental one ended in overflow; stopped in it
      - -50.2 (placement), -25.5 (tree), -78.0 (global route after setup
        repair; the gate of the dispatch's coefficient and place atoms)
      - -6.1 (placement), -0.4 (tree), -6.0 (global route, endpoints)
      - -21.1 (tree, 254 hold buffers); global route 2,804 endpoints,
-       -168.1 ps, -133.6 ps after 25 minutes of its repair
-     - 0 (33.8%), also after the electrical repair
+       -168.1 ps, repaired to -64.2 ps (454 hold buffers)
+     - 0 (33.8%), also after the electrical repair; overflow after the
+       timing repair (not located)
      - not routed
      - 53,904 (157,519 cells, 58% of the core from synthesis)
      - Clock-tree runs; Routing runs; Lane dispatch timing
+   * - ``meam_tile10``
+     - 7a28690, synthesis of 38b098a, flow with the soft blockage along the
+       bank row's south edge (the commit of this record)
+     - clock tree with its repair; a scratch global route on its tree
+     - -97.8 (tree), -133.5 (scratch global route, before repair)
+     - -11.7 (tree), -52.4 (global route, before repair)
+     - met (tree, 2,780 hold buffers); -55.9 on 396 endpoints at global
+       route before repair
+     - not recorded (the scratch route allowed congestion)
+     - not routed
+     - 53,904
+     - Routing runs
