@@ -41,7 +41,7 @@ and are estimates.
 | scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
 | mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic (28 of the 30 by the main bench alone); the dispatch's queue-head mutant is caught by the fetch case's screening bound | `signoff run --only design,bench,coverage,mutants`, this commit |
 | 90% of lines and branches covered | lines 99.8%, branches 99.3% by the main bench alone; 2 of 1,628 points left out with a written reason; the five uncovered branches are lane compares of the dispatch that cannot fail at L = 1 | `signoff run --only design,bench,coverage,mutants`, this commit |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.9% as a listed miss, DR-38); the tests and the flow run side by side | `.ci/run` on a clean clone of 44441da, empty HOME, 26 min 7 s with a global-route run beside it (22 min 18 s on f8f8ab1 with two flow runs beside it, 38 min on 4ea19f4); the commit after it adds `dffunmap` to synthesis, which a synthesis run of its own passed |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.9% as a listed miss, DR-38); the tests and the flow run side by side | `.ci/run` on a clean clone of b26812f, empty HOME, 27 min 23 s with the machine to itself (26 min 7 s on 44441da beside a global-route run; 22 min 18 s on f8f8ab1 beside two flow runs); over the 20-minute aim (open); the commits after it change records and the README |
 
 ## Closed and open
 
@@ -130,6 +130,8 @@ Open:
   global-route stage and overflow are not yet known (runs/routing.rst).
 - The own checks of stage balance and fanout on a routed layout of the
   current RTL (the RTL changes that address them are in; estimates only).
+- CI takes 27 min 23 s on a clean clone (b26812f) against the 20-minute aim;
+  the tests and the flow to global placement already run side by side.
 The design is one flat block, so the flat timing across a hierarchy that the
 requirements ask of partitioned designs does not apply. The design is not
 signed off: `signoff run` has not given SIGNOFF PASS.
