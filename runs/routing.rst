@@ -256,7 +256,7 @@ ps of slew, 129 ps of wire delay at the far buffer), so the hold miss comes
 from the clock, not from the data path (Clock-tree runs, Tree nets at the
 bank row's south edge). The incremental route after the hold repair then
 ended in overflow again, and the stage began a full route of every net and a
-second repair round, which the session's end stopped. The stage wrote no
+second repair round, which was stopped before it ended. The stage wrote no
 congestion report for the incremental route, so where the overflow stood is
 not known; the stage should print it before routing again.
 

@@ -30,7 +30,7 @@ and are estimates.
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,519 cells synthesized with the throughput change (DR-25), the dispatch reworks and the queue slots, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile9`, RTL of 7a28690 (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.9% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of 44441da |
 | routing on M1 to M7 without overflow, DRC-clean | old RTL: global route no overflow; detailed route 0 violations after nine iterations; sign-off drc and lvs pass. This RTL: global route no overflow (33.8%), and none in the incremental route after the electrical repair, with the corner that overflowed in `meam_tile7` kept free of cells; not detailed-routed | `meam_tile4`, 12b2158; `meam_tile9`, RTL of 7a28690, flow of 44441da, runs/routing.rst (open) |
-| setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). This RTL: after the tree and its repair (placement estimate) setup -25.5 ps at SS (`pair_data` to `pair_ready`), hold -21.1 ps; at global route setup -78.0 ps after its repair (the clock gate of the dispatch's coefficient and place atoms, since ungated in synthesis), hold -168.1 ps on 2,804 endpoints before its repair (clock nets routed round the density banks) and -64.2 ps after it (2 h 10 min); the incremental route after that ended in overflow, and the full route and second repair round that followed were stopped by the session's end | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; `meam_tile9`, RTL of 7a28690, flow of 44441da, runs/clock_tree.rst and runs/routing.rst (open) |
+| setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). This RTL: after the tree and its repair (placement estimate) setup -25.5 ps at SS (`pair_data` to `pair_ready`), hold -21.1 ps; at global route setup -78.0 ps after its repair (the clock gate of the dispatch's coefficient and place atoms, since ungated in synthesis), hold -168.1 ps on 2,804 endpoints before its repair (clock nets routed round the density banks) and -64.2 ps after it (2 h 10 min); the incremental route after that ended in overflow, and the full route and second repair round that followed were stopped before they ended | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; `meam_tile9`, RTL of 7a28690, flow of 44441da, runs/clock_tree.rst and runs/routing.rst (open) |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, old RTL: slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476). This RTL after the tree (placement estimate, SS): clock-pin slew at most 44.2 ps, none over 60 ps; on global-route parasitics 24 clock pins over 60 ps, worst 256 ps, behind tree nets routed four to five times their span round the density banks; port registers of the ungated core subtree +6.2 to +40.1 ps off the mean in `meam_tile7` | sign-off run on `meam_tile4`; trees of `meam_tile7` and `meam_tile9`, runs/clock_tree.rst (open) |
 | slew and capacitance within Liberty | 3,725 pins over the slew limit at SS, 89 over capacitance | sign-off run on `meam_tile4` (open) |
 | each lane stage under 150 ps of slack after routing | s4 to s15 within; s1 (579), s2 (292), s16 (669), s17 (409) over | `scripts/checks/run.py stage_slack` on `meam_tile4` (open) |
@@ -50,7 +50,7 @@ the flow of commit 12b2158, rebuilt from synthesis to the GDS by the Makefile,
 then `signoff run signoff/meam_tile.toml --record -j 10` and the own checks on
 that layout (runs/signoff.rst). Run `meam_tile9` takes the RTL of 7a28690
 (queue slots and ungated small groups) through the flow of 44441da to the
-tree and into the repair of global routing, where the session ended; its
+tree and through the repair of global routing, stopped in the full route after it; its
 figures are in the rows above. It has not been detailed-routed, since setup
 and hold at global route are far from the 20 ps that detailed routing should
 start from. Run `meam_tile7` took the RTL before (4071d43) through the whole
