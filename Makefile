@@ -7,16 +7,17 @@ $(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)
 endif
 
 # Runs repeat exactly only at a fixed thread count. DFFHQx4 has no scan twin, and the platform would overwrite the
-# list if it were set in flow/config.mk.
+# list if it were set in flow/config.mk. The flow's own steps are named in order on one command line and must run one
+# after another, so its make runs with -j1 even where this one runs several jobs.
 # The detailed router runs alone, at 12 threads, and needs about 46 GB at any thread count.
 NUM_CORES = 8
 ROUTE_CORES = 12
-FLOW_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
-	NUM_CORES=$(1) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*'
+FLOW_AT = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
+	NUM_CORES=$(1) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*' $(FLOW_EXTRA)
 FLOW = $(call FLOW_AT,$(NUM_CORES))
 
 .PHONY: all test unit synth floorplan place cts grt route finish early check-floorplan activity integration power views \
-	picture ci signoff clean
+	picture ci ci-early ci-check-floorplan signoff clean
 all: signoff
 
 # INPUT DIGESTS
@@ -188,21 +189,37 @@ views: $(RESULTS)/6_final.odb
 		$(foreach corner,$(VIEWS_CORNERS),--corner $(corner)=$(VIEWS_PARASITICS)/$(corner).spef) --report $(VIEWS)/check/liberty_views.txt
 
 # TESTS
-unit:
+# Each test is a target of its own and writes under its own folder in build/, so that make -j runs them side by side.
+UNIT_RUNS = $(patsubst tests/unit/%/run,test-unit-%,$(wildcard tests/unit/*/run))
+UNIT_TESTS = test-model $(UNIT_RUNS) test-latency test-picture test-reset
+.PHONY: $(UNIT_TESTS) test-signoff
+test-model:
 	python3 tests/test_model.py
-	for run in $(wildcard tests/unit/*/run); do $$run || exit 1; done
+$(UNIT_RUNS): test-unit-%:
+	tests/unit/$*/run
+test-latency:
 	tests/latency/run
+test-picture:
 	tests/picture/run
+test-reset:
 	python3 scripts/checks/run.py reset_x
-
-test: unit
+unit: $(UNIT_TESTS)
+test-signoff:
 	signoff run signoff/meam_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+test: unit test-signoff
 
 # CI takes the flow through global placement only. The tests and the flow run side by side, each with its output
-# held until it ends; the checks on the placed database follow.
+# held until it ends; the two checks on the placed database follow, side by side too. The flow and the sign-off
+# tests, the longest, are named first so that they start first. The flow skips the stock metrics reports here,
+# which no check of CI reads (they take about half a minute a stage).
+CI_JOBS = 4
 ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse test $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=recurse FLOW_EXTRA=SKIP_REPORT_METRICS=1 \
+		$(RESULTS)/3_3_place_gp.odb test-signoff $(UNIT_TESTS)
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-early ci-check-floorplan
+ci-early:
 	signoff run signoff/meam_tile.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff_early
+ci-check-floorplan:
 	$(FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECKED_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECKED_STAGE=global
 
 # SIGN-OFF
