@@ -229,8 +229,12 @@ screen_unit
 
 The unit takes one triplet per cycle with no stall. Its first stage is the
 triplet register. ``trip_valid`` comes late, from the dispatch's compare of the
-beat's tag, so it enables only the triplet fields and ``s0_valid``. The entry
-flags and lane are loaded in every cycle and read under ``s0_valid``.
+beat's tag, so it reaches only ``s0_valid`` and the pair-in-screening flag. The
+entry flags, the lane and the triplet's sum and difference are loaded in every
+cycle and read under ``s0_valid``. ``pair_load`` comes late too: the scaled
+displacement is loaded in every cycle, and the first register of the pair's
+front end takes its square under the registered ``pair_load``, when it holds
+the pair just loaded.
 
 density_lane
 ~~~~~~~~~~~~

@@ -97,10 +97,11 @@ module screen_unit (
       end
     end
 
+    // Loaded in every cycle: only the square reads it, and p2 takes the
+    // square under p1_load, when this register holds the pair just loaded.
+    // So the late pair_load does not reach these 48 registers.
     always_ff @(posedge clk) begin
-      if (pair_load) begin
-        p1_scaled[axis] <= clamped;
-      end
+      p1_scaled[axis] <= clamped;
     end
 
     screen_square #(.BITS(16), .WIDTH(32)) u_square (
@@ -227,17 +228,16 @@ module screen_unit (
     end
   end
 
-  // The entry is loaded in every cycle, so the late triplet valid from the
-  // port's tag compare reaches only s0_valid. Stage 1 reads it under s0_valid.
+  // The entry and the triplet's sums are loaded in every cycle, so the late
+  // triplet valid from the port's tag compare reaches only s0_valid. Stage 1
+  // reads them under s0_valid.
   always_ff @(posedge clk) begin
     s0_entry.first <= pair_first | none_entry;
     s0_entry.last <= trip_last | none_entry;
     s0_entry.none <= none_entry;
     s0_entry.lane <= none_entry ? pair_lane : pair_lane_held;
-    if (trip_valid) begin
-      s0_diff <= $signed({1'b0, trip_rik2}) - $signed({1'b0, trip_rjk2});
-      s0_total <= {1'b0, trip_rik2} + {1'b0, trip_rjk2};
-    end
+    s0_diff <= $signed({1'b0, trip_rik2}) - $signed({1'b0, trip_rjk2});
+    s0_total <= {1'b0, trip_rik2} + {1'b0, trip_rjk2};
   end
 
   // STAGE 1: E = (A - B)^2
