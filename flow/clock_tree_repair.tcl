@@ -94,6 +94,12 @@ estimate_parasitics -placement
 source [file dirname [info script]]/port_clock.tcl
 estimate_parasitics -placement
 
+# The budgets' reference register was chosen before the delay chains and the port registers' buffers moved the clock's
+# mean. In run meam_tile10 it then stood 42 ps after the mean at SS, which took that much from every input budget and
+# gave it to every output budget. Reading the SDC again chooses the register nearest the mean of the finished tree,
+# as sign-off does on the layout.
+read_sdc $::env(CLOCK_TREE_SDC)
+
 # TREE REPORT
 # Insertion delay, its spread and the clock-pin slew of registers and macros at each corner. Sign-off holds clock
 # pins to 60 ps at the typical corner on ASAP7, and the pins over that figure are counted here at the flow's corners.

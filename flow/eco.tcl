@@ -3,10 +3,6 @@ load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CONSTRAINTS
-# The port budgets count from the mean clock arrival, which the project's SDC takes from the built tree.
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
@@ -31,6 +27,12 @@ proc slack_summary {title} {
 }
 
 extract 5_4_eco_before
+
+# CONSTRAINTS
+# The port budgets count from the register nearest the clock's mean arrival, which the project's SDC chooses when it
+# is read: so it is read on the extracted parasitics, as sign-off reads it.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
 slack_summary "before repair"
 
 # NETLIST SNAPSHOT

@@ -54,6 +54,14 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# PORT BUDGETS
+# The budgets count from the register nearest the clock's mean arrival. The written SDC names the register chosen on
+# the tree's estimate, and global routing moves the arrivals, so the project's SDC is read again on the routed
+# estimate, as sign-off reads it on the layout.
+log_cmd estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+
 # REPAIR
 log_cmd estimate_parasitics -global_routing
 report_metrics 5 "global route pre repair design"
