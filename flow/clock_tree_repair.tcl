@@ -77,28 +77,28 @@ foreach entry $::macro_clock_pins {
 # The new buffers join the supply nets.
 global_connect
 
-# CONSTRAINTS WITH THE TREE
-# The port budgets count from the mean clock arrival at the registers, which only exists now. The written SDC of the
-# placement still holds them against ideal clocks, so the project's SDC is read again with the tree marked as built.
+# CLOCKS WITH THE TREE
+# The clocks propagate through the tree from here on. The port budgets wait until the tree is finished (below).
 set ::clock_tree_built 1
-read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BRANCH MEANS AND PORT REGISTERS
 # The builder's delay chains left whole subtrees 40 to 84 ps off the clock's mean, among them the one that holds
-# most of the dispatch's port registers (runs/clock_tree.rst). The port budgets' reference register was chosen when
-# the SDC was read above.
+# most of the dispatch's port registers (runs/clock_tree.rst).
 lassign [trim_delay_chains] chain_out chain_in
 puts "Delay chains: $chain_out buffers taken out, $chain_in added"
 estimate_parasitics -placement
+puts "Early leaves: [delay_early_leaves 20 4] buffers added"
 source [file dirname [info script]]/port_clock.tcl
 estimate_parasitics -placement
 
-# The budgets' reference register was chosen before the delay chains and the port registers' buffers moved the clock's
-# mean. In run meam_tile10 it then stood 42 ps after the mean at SS, which took that much from every input budget and
-# gave it to every output budget. Reading the SDC again chooses the register nearest the mean of the finished tree,
-# as sign-off does on the layout.
-read_sdc $::env(CLOCK_TREE_SDC)
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the register nearest the clock's mean arrival, which exists only now. The stage used to
+# read the project's SDC before the delay chains and the port registers' buffers moved the mean; in run meam_tile10
+# its reference register then stood 42 ps after the mean at SS, which took that much from every input budget and
+# gave it to every output budget. Read on the finished tree, it chooses as sign-off does on the layout.
+read_port_budgets
 
 # TREE REPORT
 # Insertion delay, its spread and the clock-pin slew of registers and macros at each corner. Sign-off holds clock

@@ -1,4 +1,7 @@
 # NETLIST WALKS FOR THE CLOCK SCRIPTS
+# Clock arrivals are measured with the sign-off's SDC helpers (::clock_arrival), which the project's port constraints
+# also source; a stage that has not read those constraints yet needs them here.
+source /opt/signoff/sdc.tcl
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -354,3 +357,125 @@ proc add_chain_buffer {last} {
     $buffer setPlacementStatus PLACED
 }
 set ::chain_buffer_index 0
+
+# EARLY LEAVES
+# The registers of one leaf net arrive within a few ps of each other, but the builder leaves whole leaves up to 75 ps
+# before their clock's mean where no delay chain stands above them: in run meam_tile10, 455 of the 2,621 leaves of
+# clk_core (4,139 of 22,789 registers) were more than 25 ps early at SS, and they held the capture registers of most
+# setup misses after the tree (launch within 30 ps of the mean, capture 65 to 76 ps before it). Each leaf driven by a
+# buffer whose registers' mean arrival is more than tolerance ps before its clock's mean gets buffers of its driver's
+# master after the driver, which then drives only the first of them. The first round adds one to each such leaf;
+# later rounds add as many as the leaf's own gain from the round before says it needs to come within half the
+# tolerance (at least one, at most four), and the arrivals are measured again after each round. With one buffer a
+# round, three rounds left 239 of 468 leaves early.
+proc leaf_offsets {tolerance} {
+    set block [ord::get_db_block]
+    set corner [latency_corner]
+    sta::worst_slack_cmd max
+    set means {}
+    foreach clock [all_clocks] {
+        dict set means [get_name $clock] [mean_clock_arrival [get_name $clock] $corner]
+    }
+    set early {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set sum 0.0
+        set count 0
+        set clock ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_register $inst] || [[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            set pin [get_pins -quiet "[$inst getName]/CLK"]
+            set clocks [get_property $pin clocks]
+            if {![llength $clocks]} {
+                continue
+            }
+            set clock [get_name [lindex $clocks 0]]
+            set latency [pin_latency $pin $clock $corner]
+            if {$latency ne ""} {
+                set sum [expr {$sum + $latency}]
+                incr count
+            }
+        }
+        if {$count} {
+            set offset [expr {$sum / $count - [dict get $means $clock]}]
+            if {$offset < -$tolerance} {
+                dict set early [$net getName] [list $offset $count [$driver getInst]]
+            }
+        }
+    }
+    return $early
+}
+
+proc delay_early_leaves {tolerance rounds} {
+    set added 0
+    set before {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set early [leaf_offsets $tolerance]
+        set registers 0
+        set buffers 0
+        set plan {}
+        dict for {name entry} $early {
+            lassign $entry offset count driver
+            incr registers $count
+            set n 1
+            if {[dict exists $before $name]} {
+                lassign [dict get $before $name] last_offset last_n
+                set gain [expr {($offset - $last_offset) / $last_n}]
+                if {$gain > 1.0} {
+                    set n [expr {max(1, min(4, int(round((-$offset - $tolerance / 2.0) / $gain))))}]
+                }
+            }
+            lappend plan [list $name $driver $offset $n]
+            incr buffers $n
+        }
+        puts [format "Early leaves, round %d: %d leaves, %d registers, over %.0f ps before the mean: %d buffers" \
+            $round [dict size $early] $registers $tolerance $buffers]
+        if {![dict size $early]} {
+            break
+        }
+        set before {}
+        foreach entry $plan {
+            lassign $entry name driver offset n
+            # The driver of the leaf net moves down to the last buffer added.
+            set last $driver
+            for {set i 0} {$i < $n} {incr i} {
+                add_chain_buffer $last
+                set last [driver_of [[ord::get_db_block] findNet $name]]
+                set last [$last getInst]
+                incr added
+            }
+            dict set before $name [list $offset $n]
+        }
+        estimate_parasitics -placement
+    }
+    if {$round > $rounds} {
+        set early [leaf_offsets $tolerance]
+        puts [format "Early leaves after %d rounds: %d leaves more than %.0f ps before their clock's mean" \
+            $rounds [dict size $early] $tolerance]
+    }
+    return $added
+}
+
+# PORT BUDGETS
+# The project's SDC puts each port delay on the register nearest its clock's mean arrival (-reference_pin), chosen
+# when it is read, so a stage reads it once its own parasitics have set the arrivals. Each stage loads its database
+# with the placement's SDC, which has no reference pins: OpenSTA crashed in its next timing update (signal 11 or 6 in
+# enqueueRefPinInputDelays) when the SDC was read over delays on other reference pins, with or without
+# unset_input_delay first, so a session reads the project's SDC with the tree built once only.
+proc read_port_budgets {} {
+    if {[info exists ::port_budgets_read]} {
+        error "read_port_budgets: the port budgets were read once in this session already"
+    }
+    set ::port_budgets_read 1
+    set ::clock_tree_built 1
+    read_sdc $::env(CLOCK_TREE_SDC)
+}

@@ -1,8 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
+source [file dirname [info script]]/clock_walk.tcl
+# The placement's SDC: the port budgets are read on the extracted parasitics below (read_port_budgets).
+load_design $::env(ECO_INPUT).odb 3_place.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
@@ -31,8 +34,7 @@ extract 5_4_eco_before
 # CONSTRAINTS
 # The port budgets count from the register nearest the clock's mean arrival, which the project's SDC chooses when it
 # is read: so it is read on the extracted parasitics, as sign-off reads it.
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_TREE_SDC)
+read_port_budgets
 slack_summary "before repair"
 
 # NETLIST SNAPSHOT

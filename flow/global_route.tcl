@@ -1,7 +1,9 @@
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/clock_walk.tcl
 erase_non_stage_variables grt
-load_design 4_cts.odb 4_cts.sdc
+# The placement's SDC: the port budgets are read on this stage's own parasitics below (read_port_budgets).
+load_design 4_cts.odb 3_place.sdc
 
 set reports $::env(REPORTS_DIR)
 set full_route_iterations 100
@@ -49,18 +51,17 @@ log_cmd global_route -congestion_report_file $::global_route_congestion_report {
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
 # PORT BUDGETS
-# The budgets count from the register nearest the clock's mean arrival. The written SDC names the register chosen on
-# the tree's estimate, and global routing moves the arrivals, so the project's SDC is read again on the routed
-# estimate, as sign-off reads it on the layout.
+# The budgets count from the register nearest the clock's mean arrival, and global routing moves the arrivals, so the
+# project's SDC is read on the routed estimate, as sign-off reads it on the layout.
 log_cmd estimate_parasitics -global_routing
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_TREE_SDC)
+read_port_budgets
 
 # REPAIR
 log_cmd estimate_parasitics -global_routing
