@@ -672,3 +672,73 @@ worst before repair, -163 ps at ``u_scale.entry[2][21]``, has 129 ps of wire
 delay and 386 ps of slew on ``clknet_1_0__leaf__087350_``). The fix belongs
 in the tree stage: no clock net should have sinks on both sides of a bank
 within the bank row's height. It is not written yet.
+
+
+Port budgets' reference and early leaves (scratch sessions on meam_tile10's tree)
+-----------------------------------------------------------------------------------
+
+After the tree of ``meam_tile10`` the setup misses (placement estimate, SS,
+with the tree stage's clock wire RC) had one thing in common: the capture
+register was clocked 65 to 76 ps before the clock's mean (608.1 ps) and the
+launch register within 30 ps of it. ``u_dispatch.pop_lag[2]`` to
+``u_screen.p1_scaled[16]``: launch 659.9 ps, capture 505.5 ps (derated late
+and early by 5%); ``u_ctrl.cmin[7]`` to ``u_screen.s4_cmin_sum[36]``: 649.7
+against 513.8 ps; a lane path into ``u_sets.acc_data``: 658.5 against 511.5 ps.
+
+Two causes, read from the same database:
+
+- The port budgets count from the register nearest the clock's mean, which
+  the project's SDC chooses when it is read. The tree stage read it before
+  trimming the delay chains and buffering early port registers, and its
+  reference register (``g_lane[0].u_lane.u_scale.g_mul[1].force_copy``)
+  ended 650 ps in, 42 ps after the final mean. Every input budget lost 42
+  ps and every output budget gained as much during the tree's repair (the
+  west port's ``pair_data[75]`` to ``pair_ready_copy[4]`` at -87.1 ps).
+  Global routing kept that register, and the ECO stage read the SDC before
+  extraction.
+- Of the 2,621 leaf nets of ``clk_core`` (22,789 registers), 455 (4,139
+  registers) arrived more than 25 ps before the mean and none more than 75 ps;
+  at the other end 42 leaves (515 registers) arrived 50 to 75 ps after it.
+  The delay chains that the stage trims stand above subtrees, and these
+  leaves have none.
+
+Reading the SDC again in the same session crashed OpenSTA in its next timing
+update (signal 11, then signal 6 after ``unset_input_delay`` on every port,
+both in ``enqueueRefPinInputDelays``). The stages now load their database
+with the placement's SDC, which has no reference pins, and read the
+project's SDC once: the tree stage after its own clock changes, global
+routing on its first estimate, the ECO on its extraction
+(``read_port_budgets``, commit 1e3a93e).
+
+``delay_early_leaves`` puts buffers of the leaf driver's master after the
+driver of each leaf more than 20 ps early, one in the first round and then
+as many as the leaf's own gain says it needs, measuring again after each
+round. One scratch session on the tree database measured both changes
+before any repair (the database is after the tree's repair, so the misses are
+those that repair left):
+
+.. list-table:: Tree of ``meam_tile10``, placement estimate, SS setup and FF hold
+   :header-rows: 1
+
+   * - figure
+     - budgets read once, as committed in 1e3a93e, no leaf buffers
+     - budgets and leaf buffers (4 rounds)
+   * - setup: worst, TNS, endpoints
+     - -97.8 ps, -8.6 ns, 329
+     - -63.6 ps, -2.8 ns, 205
+   * - hold: worst, TNS, endpoints
+     - -15.9 ps, -1.5 ns, 206
+     - -36.7 ps, -2.5 ns, 273
+   * - leaves more than 20 ps early
+     - 468
+     - 12 (1,289 buffers added in 7 minutes)
+
+With the stale reference the same database read -97.8 ps and TNS -11.8 ns.
+A first version added one buffer a leaf in each round; three such rounds
+still left 239 of the 468 leaves early (setup -63.7 ps, TNS -3.1 ns), so
+rounds after the first size the step from the leaf's own gain. The worst
+paths left are the screening unit's gate enable from the triplet port (-63.6
+ps, gone with the screening change of 0e0c5c3), the west
+port's ``pair_ready`` registers (-54 ps) and the lane gate enable from
+``u_ctrl.enable_lane`` (-35 ps). The first run with both changes in the flow
+is ``meam_tile11``.
