@@ -302,3 +302,40 @@ against -25.5 ps, and hold met with 2,780 hold buffers against -21.1 ps with
 254. The probe routed with ``-allow_congestion`` and did not print the
 overflow, so whether this placement routes without overflow is not known
 yet, and the global-route stage has not run on it.
+
+The global-route stage of ``meam_tile10`` then ran on its tree database
+(flow of 4783260, 12 threads), 74 minutes in all against about 3 h 30 min for
+``meam_tile9``. Figures from the stage's log and its two reports:
+
+- ``pin_access`` 490 s; global route 263 s, no overflow, 30.30% of the
+  resources (33.79% in ``meam_tile9``), 1,526,840 um of wire.
+- Before repair: setup -133.5 ps, TNS -52.4 ns, 1,190 endpoints; hold -55.9
+  ps on 396 endpoints (the same as the scratch route above).
+- ``repair_design``: 205 slew violations on 205 nets, 367 buffers and 55
+  resized, 295 s (1,391 s for 872 in ``meam_tile9``). The incremental
+  route after it had no overflow.
+- ``repair_timing``: setup from -130.0 ps, endpoint TNS -39.9 ns on 1,117
+  endpoints to -111.2 ps, -9.4 ns on 402 (1,184 resized, 91 buffers, 5
+  clones); the worst stayed on the screening unit's gate ``_276844_/ENA``,
+  whose enable (``scr_pair_load``) comes from the triplet port's tag compare
+  and which sizing cannot reach. Hold: 1,001 endpoints at -16.5 ps, 1,411
+  hold buffers. 2,610 s for both. The incremental route after it had no
+  overflow either, so the stage needed one round.
+- After repair: setup -112.1 ps, TNS -10.0 ns, 423 endpoints; hold -0.16 ps
+  at one endpoint (a density bank's data input); 18 pins over the slew limit
+  (worst 104 ps over 320 ps, the stage's last report, after the hold
+  buffers), no capacitance violation; 67% of the core.
+
+The stage wrote ``5_1_grt.odb`` and its SDC and then stopped with ``invalid
+command name "sign"``: the flow's global-route script had been edited while
+the stage ran, and OpenROAD reads its script as it goes, so after the last
+command of the old text it read a line of the new one. Every repair command
+in the log is from the old text, and the commands logged after the last
+repair (estimate, report, write) are the script's closing block, the same in
+both texts. Scripts are no longer edited while a stage that reads them runs.
+
+The setup misses are the screening unit's late enables and capture
+registers clocked before the clock's mean (Clock-tree runs, Port budgets'
+reference and early leaves), so detailed routing was not started on this
+database: the RTL change of 0e0c5c3 and the flow changes of 1745f9a and
+1e3a93e go into run ``meam_tile11`` instead.

@@ -355,13 +355,15 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - Clock-tree runs; Routing runs; Lane dispatch timing
    * - ``meam_tile10``
      - 7a28690, synthesis of 38b098a, flow with the soft blockage along the
-       bank row's south edge (the commit of this record)
-     - clock tree with its repair; a scratch global route on its tree
-     - -97.8 (tree), -133.5 (scratch global route, before repair)
-     - -11.7 (tree), -52.4 (global route, before repair)
-     - met (tree, 2,780 hold buffers); -55.9 on 396 endpoints at global
-       route before repair
-     - not recorded (the scratch route allowed congestion)
+       bank row's south edge (b26812f)
+     - global route with its repair (the stage wrote its database, then
+       stopped on a script edited while it ran)
+     - -97.8 (tree), -133.5 (global route before repair), -112.1 (after
+       repair; the screening unit's gate enable from the triplet port)
+     - -11.7 (tree), -52.4 and -10.0 (global route before and after repair)
+     - met (tree, 2,780 hold buffers); global route -55.9 on 396 endpoints
+       before repair, -0.16 at 1 after it (1,411 hold buffers)
+     - 0 (30.3%), none after the repairs
      - not routed
      - 53,904
      - Routing runs
