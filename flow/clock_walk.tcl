@@ -284,6 +284,27 @@ proc latency_corner {} {
     return [expr {"slow" in $names ? "slow" : [lindex $names 0]}]
 }
 
+# The clock of a group of register clock pins, their mean arrival at one corner and how many were measured.
+proc registers_mean {iterms corner} {
+    set sum 0.0
+    set count 0
+    set clock ""
+    foreach iterm $iterms {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} {
+            continue
+        }
+        set clock [get_name [lindex $clocks 0]]
+        set latency [pin_latency $pin $clock $corner]
+        if {$latency ne ""} {
+            set sum [expr {$sum + $latency}]
+            incr count
+        }
+    }
+    return [list $clock [expr {$count ? $sum / $count : 0.0}] $count]
+}
+
 # DELAY CHAIN BALANCE
 # The chain above a subtree that arrives off its clock's mean loses or gains buffers until the subtree's mean is
 # within half a buffer of it.
@@ -299,26 +320,11 @@ proc trim_delay_chains {} {
     foreach chain [delay_chains] {
         set top [lindex $chain 0]
         set last [lindex $chain end]
-        set sum 0.0
-        set count 0
-        set clock ""
-        foreach iterm [registers_below [[$last findITerm Y] getNet]] {
-            set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
-            set clocks [get_property $pin clocks]
-            if {![llength $clocks]} {
-                continue
-            }
-            set clock [get_name [lindex $clocks 0]]
-            set latency [pin_latency $pin $clock $corner]
-            if {$latency ne ""} {
-                set sum [expr {$sum + $latency}]
-                incr count
-            }
-        }
+        lassign [registers_mean [registers_below [[$last findITerm Y] getNet]] $corner] clock mean count
         if {!$count} {
             continue
         }
-        set offset [expr {$sum / $count - [dict get $means $clock]}]
+        set offset [expr {$mean - [dict get $means $clock]}]
         set start [pin_latency [get_pins "[$top getName]/A"] $clock $corner rise]
         set end [pin_latency [get_pins "[$last getName]/Y"] $clock $corner rise]
         set step [expr {($end - $start) / [llength $chain]}]
@@ -385,28 +391,15 @@ proc leaf_offsets {tolerance} {
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
-        set sum 0.0
-        set count 0
-        set clock ""
+        set iterms {}
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![is_register $inst] || [[$iterm getMTerm] getName] ne "CLK"} {
-                continue
-            }
-            set pin [get_pins -quiet "[$inst getName]/CLK"]
-            set clocks [get_property $pin clocks]
-            if {![llength $clocks]} {
-                continue
-            }
-            set clock [get_name [lindex $clocks 0]]
-            set latency [pin_latency $pin $clock $corner]
-            if {$latency ne ""} {
-                set sum [expr {$sum + $latency}]
-                incr count
+            if {[$iterm isInputSignal] && [is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend iterms $iterm
             }
         }
+        lassign [registers_mean $iterms $corner] clock mean count
         if {$count} {
-            set offset [expr {$sum / $count - [dict get $means $clock]}]
+            set offset [expr {$mean - [dict get $means $clock]}]
             if {$offset < -$tolerance} {
                 dict set early [$net getName] [list $offset $count [$driver getInst]]
             }
