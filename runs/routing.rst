@@ -339,3 +339,83 @@ registers clocked before the clock's mean (Clock-tree runs, Port budgets'
 reference and early leaves), so detailed routing was not started on this
 database: the RTL change of 0e0c5c3 and the flow changes of 1745f9a and
 1e3a93e go into run ``meam_tile11`` instead.
+
+
+Global route of meam_tile11 and meam_tile12: the tree moves at global route
+-------------------------------------------------------------------------------
+
+``meam_tile11`` (RTL of 0e0c5c3, flow of 1e3a93e: early leaves delayed, port
+budgets read on each stage's parasitics) ended the tree's repair at -57.5 ps,
+TNS -0.96 ns, hold met with 8,089 hold buffers (placement estimate).
+``meam_tile12`` (same RTL and synthesis, flow of 4585f33: input buffers beside
+their pins) met timing after the placement repair (+0.03 ps, against -38.7 ps
+in ``meam_tile11``) and ended the tree's repair at -15.0 ps, TNS -0.17 ns,
+hold met with 2,829 hold buffers; 861 leaf buffers, no early port register,
+136 port registers more than 15 ps after the mean, clock-pin slew at most 60.8
+ps at SS (one SRAM clock pin).
+
+Both routed globally without overflow (32.98% and 33.02% of the resources), but the
+global-route estimate read far worse than the tree's:
+
+.. list-table:: Global route before repair, SS setup and FF hold (stage reports)
+   :header-rows: 1
+
+   * - figure
+     - ``meam_tile10``
+     - ``meam_tile11``
+     - ``meam_tile12``
+   * - setup: worst, TNS, endpoints
+     - -133.5 ps, -52.4 ns, 1,190
+     - -332.5 ps, -98.6 ns, 1,531
+     - -384.2 ps, -84.4 ns, 1,424
+   * - hold endpoints
+     - 396
+     - 1,804
+     - 2,427
+   * - pins over the slew limit, capacitance
+     - 956, 0
+     - 2,729, 8
+     - 2,893, 14
+
+Two scratch sessions read each tree database, took every ``clk_core``
+register's clock arrival at SS on the tree's estimate, routed globally as the
+stage does and took it again:
+
+.. list-table:: Arrival on global-route parasitics minus the tree's estimate (22,799 registers)
+   :header-rows: 1
+
+   * - run
+     - 5th percentile
+     - median
+     - 95th percentile
+     - largest
+     - registers over +100 ps
+   * - ``meam_tile10``
+     - +10.8 ps
+     - +19.6 ps
+     - +77.8 ps
+     - +131.0 ps
+     - 107 (105 in ``u_atom``)
+   * - ``meam_tile11``
+     - +12.6 ps
+     - +59.7 ps
+     - +273.5 ps
+     - +384.6 ps
+     - 3,574 (2,233 in ``u_commit``, 1,218 in the lane)
+   * - ``meam_tile11``, clock nets on M5 to M7 only
+     - +7.2 ps
+     - +64.8 ps
+     - +223.2 ps
+     - +344.3 ps
+     - not counted
+
+The latest registers sit below the commit unit's gated subtrees, whose
+buffers stand in the channels between the density banks and on both sides of
+the first bank (a delay chain of the builder runs 160.6, 138.7, 160.6 and
+138.7 um in x at y 133 to 143 um, across the first bank). Keeping clock nets
+on M5 to M7, where the banks do not block them and whose RC the tree's
+estimate uses, routed without overflow (33.79%) but left the spread almost as
+it was, so the detours are not the whole cause. The repairs at global route
+work against this tree: ``meam_tile11``'s setup repair stopped at -149.4 ps
+(``pair_data`` to ``pair_ready``, 682 endpoints, TNS -28.5 ns) and its hold
+repair started from 2,553 endpoints at -148.6 ps in the commit unit.

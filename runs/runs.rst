@@ -367,3 +367,32 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - 53,904
      - Routing runs
+   * - ``meam_tile11``
+     - 0e0c5c3 (screening registers loaded in every cycle), flow of 1e3a93e
+       (early leaves delayed, port budgets read on each stage's parasitics)
+     - clock tree with its repair; global route with its electrical and
+       setup repair, stopped in its hold repair
+     - -38.7 (placement), -57.5 (tree), -332.5 (global route before repair),
+       -149.4 (after its setup repair)
+     - -2.2 (placement), -0.96 (tree), -98.6 (global route before repair),
+       -28.5 (endpoints, after its setup repair)
+     - met (tree, 8,089 hold buffers); global route 2,553 endpoints from
+       -148.6 ps (commit unit)
+     - 0 (33.0%)
+     - not routed
+     - 53,904
+     - Routing runs; Clock-tree runs
+   * - ``meam_tile12``
+     - 0e0c5c3, synthesis and floorplan of ``meam_tile11``, flow of 4585f33
+       (input buffers beside their pins)
+     - clock tree with its repair; global route with its electrical repair,
+       stopped in its setup repair
+     - +0.03 (placement), -15.0 (tree), -384.2 (global route before repair),
+       -121.7 (during its setup repair)
+     - 0.0 (placement), -0.17 (tree), -84.4 (global route before repair)
+     - met (tree, 2,829 hold buffers); 2,427 endpoints at global route
+       before repair
+     - 0 (33.0%)
+     - not routed
+     - 53,904
+     - Routing runs

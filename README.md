@@ -30,7 +30,7 @@ and are estimates.
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,519 cells synthesized with the throughput change (DR-25), the dispatch reworks and the queue slots, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile9`, RTL of 7a28690 (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.9% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of 44441da |
 | routing on M1 to M7 without overflow, DRC-clean | old RTL: global route no overflow; detailed route 0 violations after nine iterations; sign-off drc and lvs pass. RTL of 7a28690: global route no overflow (30.3%), and none in the incremental routes after the electrical and timing repairs, with the bank row's south edge kept free of cells; not detailed-routed | `meam_tile4`, 12b2158; `meam_tile10`, RTL of 7a28690, flow of b26812f, runs/routing.rst (open) |
-| setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). RTL of 7a28690, after the global-route stage and its repair (estimate): setup -112.1 ps at SS, TNS -10.0 ns, 423 endpoints (the screening unit's gate enable from the triplet port), hold -0.16 ps at one endpoint. This RTL (screening registers loaded in every cycle), after the tree and its repair (placement estimate): setup -57.5 ps (`pair_data` to `pair_ready`), TNS -0.96 ns, hold met with 8,089 hold buffers | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; `meam_tile10`, RTL of 7a28690, flow of b26812f; `meam_tile11`, RTL of 0e0c5c3, flow of 1e3a93e; runs/clock_tree.rst and runs/routing.rst (open) |
+| setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). RTL of 7a28690, after the global-route stage and its repair (estimate): setup -112.1 ps at SS, TNS -10.0 ns, 423 endpoints (the screening unit's gate enable from the triplet port), hold -0.16 ps at one endpoint. This RTL (screening registers loaded in every cycle): after the tree and its repair (placement estimate) setup -15.0 ps, TNS -0.17 ns, hold met; at global route before repair -384.2 ps, TNS -84.4 ns, 2,427 hold endpoints, since the tree's arrivals move by up to 385 ps there (commit unit's subtrees among the density banks) | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; `meam_tile10`, RTL of 7a28690, flow of b26812f; `meam_tile12`, RTL of 0e0c5c3, flow of 4585f33; runs/clock_tree.rst and runs/routing.rst (open) |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, old RTL: slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476). This RTL after the tree (placement estimate): clock-pin slew at most 60.7 ps at SS (one SRAM clock pin) and 46.2 ps at FF; 24 port registers more than 15 ps before the clock's mean got delay buffers, 37 stand more than 15 ps after it (235 in `meam_tile10`); on the global-route parasitics of the RTL before, 17 clock pins over 60 ps at SS (worst 106 ps) with the bank row's south edge kept free, against 24 (256 ps) without | sign-off run on `meam_tile4`; trees of `meam_tile10` and `meam_tile11`, runs/clock_tree.rst and runs/routing.rst (open) |
 | slew and capacitance within Liberty | 3,725 pins over the slew limit at SS, 89 over capacitance | sign-off run on `meam_tile4` (open) |
 | each lane stage under 150 ps of slack after routing | s4 to s15 within; s1 (579), s2 (292), s16 (669), s17 (409) over | `scripts/checks/run.py stage_slack` on `meam_tile4` (open) |
@@ -41,7 +41,7 @@ and are estimates.
 | scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
 | mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic (28 of the 30 by the main bench alone); the dispatch's queue-head mutant is caught by the fetch case's screening bound | `signoff run --only design,bench,coverage,mutants`, this commit |
 | 90% of lines and branches covered | lines 99.8%, branches 99.2% by the main bench alone; 2 of 1,624 points left out with a written reason; the five uncovered branches are lane compares of the dispatch that cannot fail at L = 1 | `signoff run --only design,bench,coverage,mutants`, this commit |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.9% as a listed miss, DR-38); each test is a make target of its own, run four at a time beside the flow, and the two checks on the placed database run side by side | `.ci/run` on a clean clone of 34a14a6, empty HOME, 21 min 25 s beside a global-route run and a placement run (27 min 23 s on b26812f with the machine to itself, tests one after another); over the 20-minute aim (open) |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.9% as a listed miss, DR-38); each test is a make target of its own, run four at a time beside the flow, and the two checks on the placed database run side by side | `.ci/run` on a clean clone of cfb8c71, empty HOME, 18 min 33 s beside two global-route runs and a scratch routing session (21 min 25 s on 34a14a6; 27 min 23 s on b26812f with the tests one after another) |
 
 ## Closed and open
 
@@ -50,14 +50,18 @@ the flow of commit 12b2158, rebuilt from synthesis to the GDS by the Makefile,
 then `signoff run signoff/meam_tile.toml --record -j 10` and the own checks on
 that layout (runs/signoff.rst). Run `meam_tile10` took the RTL of 7a28690
 through the flow of b26812f to the end of the global-route stage with its
-repair, without overflow; run `meam_tile11` takes the present RTL (screening
-registers loaded in every cycle, 0e0c5c3) through the present flow (early
-tree leaves delayed, port budgets read on each stage's own parasitics,
-1e3a93e). Neither has been detailed-routed: setup at global route was -112 ps
-in `meam_tile10`, far from the 20 ps that detailed routing should start from
-(runs/runs.rst). Rows marked "this commit" were measured on this commit (the
-bench, coverage and mutants on the RTL of 0e0c5c3, which the commits after it
-leave unchanged).
+repair, without overflow. Runs `meam_tile11` and `meam_tile12` take the
+present RTL (screening registers loaded in every cycle, 0e0c5c3) through the
+flow of 1e3a93e (early tree leaves delayed, port budgets read on each stage's
+own parasitics) and of 4585f33 (input buffers beside their pins): both met or
+nearly met timing after the tree on the placement estimate and routed
+globally without overflow, but on global-route parasitics the tree's
+arrivals moved by up to 385 ps and their global-route repairs were stopped at
+this commit's landing (runs/routing.rst). None of them has been
+detailed-routed: setup at global route is far from the 20 ps that detailed
+routing should start from. Rows marked "this commit" were measured on this
+commit (the bench, coverage and mutants on the RTL of 0e0c5c3, which the
+commits after it leave unchanged).
 
 Closed: the specification with its arithmetic, beats, unit contracts and the
 acceptance rule of the throughput change; the bit-exact reference model, the
@@ -88,16 +92,22 @@ gate enables of `meam_tile7`). None of them has been detailed-routed.
 
 Open:
 
+- The tree at global route. On the placement estimate the tree of
+  `meam_tile12` ends its repair at -15.0 ps, but on global-route parasitics
+  its registers' arrivals move by +7 to +385 ps (median +60 ps; +11 to +131
+  ps in `meam_tile10`), latest below the commit unit's gated subtrees, whose
+  buffers stand in the channels between the density banks and on both sides
+  of the first bank. Clock nets kept on M5 to M7 left the spread almost as it
+  was (scratch session), so the cause is not yet found; until it is, hold
+  and setup repair at global route work against a different tree than the
+  one the tree stage balanced (runs/routing.rst).
 - Setup at the west port: `pair_data` to the dispatch's `pair_ready`
-  registers is the worst path after the tree of `meam_tile11` (-57.5 ps,
-  placement estimate). The dispatch meets 889 ps in unit synthesis (26 ps to
-  spare at the west ports, unplaced); in the layout the port budget counts
-  from the clock's mean while these registers sit on the tree like any
-  other.
-- Hold buffers: the tree's hold repair in `meam_tile11` inserted 8,089
-  buffers (2,780 in `meam_tile10`), after the early leaves were delayed and
-  the port budgets moved to the mean; what they cost in routing is not known
-  yet.
+  registers is the worst path after global routing's setup repair (-149.4 ps
+  in `meam_tile11`, -121.7 ps during that of `meam_tile12`). Input buffers
+  now stand beside their pins, which took the placement repair of
+  `meam_tile12` to +0.03 ps.
+- Hold buffers: the tree's hold repair inserted 8,089 buffers in
+  `meam_tile11` and 2,829 in `meam_tile12` (2,780 in `meam_tile10`).
 - Starting utilization 57.9% against 52% at the frozen outline (DR-38), a
   listed miss of the floorplan check.
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
@@ -108,22 +118,21 @@ Open:
   clock pin and the registers far from their tree buffer, balances the tree's
   delay chains against the clock's mean, delays early tree leaves and early
   port registers, reads the port budgets on each stage's own parasitics,
-  repairs after global routing (again after a full route, up to three
-  rounds), keeps a 20 um corridor above the density banks and a soft
-  placement blockage along the bank row's south edge, and has an ECO
-  stage on the routed database (extraction, port-register delay, repair,
-  incremental routing with a DRT-1231 recovery, antenna repair). None of
-  these has yet been run to a detailed-routed layout, and the ECO stage has
-  not run to its end. A rebuild to the GDS takes longer than one working
-  stretch on this machine (global route alone 74 minutes in `meam_tile10`,
-  detailed routing about two hours).
+  puts input buffers beside their pins, repairs after global routing (again
+  after a full route, up to three rounds), keeps a 20 um corridor above the
+  density banks and a soft placement blockage along the bank row's south
+  edge, and has an ECO stage on the routed database (extraction,
+  port-register delay, repair, incremental routing with a DRT-1231 recovery,
+  antenna repair). None of these has yet been run to a detailed-routed
+  layout, and the ECO stage has not run to its end. A rebuild to the GDS
+  takes longer than one working stretch on this machine (global route alone
+  74 minutes in `meam_tile10` and over 90 in `meam_tile11`, detailed routing
+  about two hours).
 - The tree's spread: insertion at SS from 570 to 774 ps at the registers of
   `meam_tile11` against the plan's aim of about 200 ps of insertion; the
-  ±5% derate then costs about 60 ps on each path between registers.
+  5% derates then cost about 60 ps on each path between registers.
 - The own checks of stage balance and fanout on a routed layout of the
   current RTL (the RTL changes that address them are in; estimates only).
-- CI takes 21 min 25 s on a clean clone (34a14a6) beside two flow runs,
-  against the 20-minute aim.
 The design is one flat block, so the flat timing across a hierarchy that the
 requirements ask of partitioned designs does not apply. The design is not
 signed off: `signoff run` has not given SIGNOFF PASS.
