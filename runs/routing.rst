@@ -415,7 +415,29 @@ the first bank (a delay chain of the builder runs 160.6, 138.7, 160.6 and
 138.7 um in x at y 133 to 143 um, across the first bank). Keeping clock nets
 on M5 to M7, where the banks do not block them and whose RC the tree's
 estimate uses, routed without overflow (33.79%) but left the spread almost as
-it was, so the detours are not the whole cause. The repairs at global route
+it was, so the routing layers are not the cause.
+
+A third scratch session followed the clock path of one of the latest
+registers (``u_commit.g_bank[1].u_bank.rdata[0]``, FF) on both estimates. The
+commit unit's root gate ``u_gate_commit.u_cell`` (an ``ICGx1``) stands at
+169.3 um in the channel between the first two banks and drives
+``clk_commit`` to the tree's first buffer at 191.3 um, across the second bank
+(172.5 to 189.2 um). On the tree's estimate that net carries 7.4 fF; on
+global-route parasitics 29.6 fF, so the gate's output slew goes from 48.8 to
+199.1 ps and the gate and the next buffer take 149.1 ps instead of 57.6 ps.
+``clkbuf_1_0__f_clk_commit`` drives 27.2 fF instead of 11.0 fF (its leaf
+buffer then takes 59.4 ps instead of 22.4 ps), and ``clkbuf_far_8`` 42.3
+instead of 24.6 ps. The register is clocked 159 ps later at FF on global-route
+parasitics; the long nets are those that cross a density bank, where the
+tree's estimate counts the straight distance. Not fixed yet: a net of the
+tree must not cross a bank (or must be driven to take the crossing), which
+the tree stage does not check. The repairs at global route
 work against this tree: ``meam_tile11``'s setup repair stopped at -149.4 ps
 (``pair_data`` to ``pair_ready``, 682 endpoints, TNS -28.5 ns) and its hold
 repair started from 2,553 endpoints at -148.6 ps in the commit unit.
+``meam_tile12``'s electrical repair took 1,063 s (1,204 buffers on 669 nets)
+and its setup repair stopped at -121.8 ps (``pair_ready_copy[4]``, 331
+endpoints, TNS -14.7 ns); its hold repair started from 2,892 endpoints. Both
+hold repairs were still running when this record was written (worst about
+-57 ps, ``u_commit.stage_data``), and both were stopped at the landing, so
+neither stage wrote its database.

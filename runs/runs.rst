@@ -385,13 +385,14 @@ ideal clocks and estimated parasitics unless noted; area is the die.
    * - ``meam_tile12``
      - 0e0c5c3, synthesis and floorplan of ``meam_tile11``, flow of 4585f33
        (input buffers beside their pins)
-     - clock tree with its repair; global route with its electrical repair,
-       stopped in its setup repair
+     - clock tree with its repair; global route with its electrical and
+       setup repair, stopped in its hold repair
      - +0.03 (placement), -15.0 (tree), -384.2 (global route before repair),
-       -121.7 (during its setup repair)
-     - 0.0 (placement), -0.17 (tree), -84.4 (global route before repair)
-     - met (tree, 2,829 hold buffers); 2,427 endpoints at global route
-       before repair
+       -121.8 (after its setup repair)
+     - 0.0 (placement), -0.17 (tree), -84.4 (global route before repair),
+       -14.7 (endpoints, after its setup repair)
+     - met (tree, 2,829 hold buffers); 2,892 endpoints at global route
+       when its hold repair began
      - 0 (33.0%)
      - not routed
      - 53,904

@@ -98,12 +98,17 @@ Open:
   ps in `meam_tile10`), latest below the commit unit's gated subtrees, whose
   buffers stand in the channels between the density banks and on both sides
   of the first bank. Clock nets kept on M5 to M7 left the spread almost as it
-  was (scratch session), so the cause is not yet found; until it is, hold
-  and setup repair at global route work against a different tree than the
-  one the tree stage balanced (runs/routing.rst).
+  was (scratch session). The cause found on one of the latest registers: the
+  commit unit's root gate (an `ICGx1`) and two tree buffers drive nets that
+  cross a density bank, which carry 7 to 11 fF on the tree's estimate and 27
+  to 30 fF on global-route parasitics (gate output slew 49 to 199 ps, the
+  register 159 ps later at FF). The tree stage does not yet keep its nets
+  off the banks; until it does, hold and setup repair at global route work
+  against a different tree than the one the tree stage balanced
+  (runs/routing.rst).
 - Setup at the west port: `pair_data` to the dispatch's `pair_ready`
   registers is the worst path after global routing's setup repair (-149.4 ps
-  in `meam_tile11`, -121.7 ps during that of `meam_tile12`). Input buffers
+  in `meam_tile11`, -121.8 ps in `meam_tile12`). Input buffers
   now stand beside their pins, which took the placement repair of
   `meam_tile12` to +0.03 ps.
 - Hold buffers: the tree's hold repair inserted 8,089 buffers in
