@@ -134,6 +134,9 @@ foreach scene [sta::scenes] {
     lassign [clock_pin_slews $scene] slew pin over
     puts $report "Clock-pin slew at $scene: worst $slew ps at $pin, $over pins over 60 ps\n"
 }
+# Tree nets across a density bank are routed over or round it, which the estimate above does not see (runs meam_tile11
+# and meam_tile12: up to 385 ps later at global route). They are counted and listed in the log.
+puts $report "Clock nets across a macro: [clock_nets_across_macros]\n"
 tee -variable skew -quiet [list report_clock_skew -setup]
 puts $report "$skew"
 tee -variable skew -quiet [list report_clock_skew -hold]

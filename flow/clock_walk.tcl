@@ -472,3 +472,53 @@ proc read_port_budgets {} {
     set ::clock_tree_built 1
     read_sdc $::env(CLOCK_TREE_SDC)
 }
+
+# TREE NETS ACROSS MACROS
+# The density banks block M1 to M4, and a tree net with pins on both sides of one, within its height or width, is
+# routed over or round it. The tree's estimate counts the straight distance: in run meam_tile11 the commit unit's
+# root gate drove a net across the second bank that carried 7.4 fF on the estimate and 29.6 fF at global route, and
+# the registers below it arrived up to 385 ps later there. Lists each clock net whose pins' box crosses a macro from
+# one side to the other, with the macro; returns how many there are.
+proc clock_nets_across_macros {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set found 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [center_of [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set x0 [tcl::mathfunc::min {*}$xs]
+        set x1 [tcl::mathfunc::max {*}$xs]
+        set y0 [tcl::mathfunc::min {*}$ys]
+        set y1 [tcl::mathfunc::max {*}$ys]
+        foreach macro $macros {
+            set box [$macro getBBox]
+            set across_x [expr {$x0 < [$box xMin] && $x1 > [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax]}]
+            set across_y [expr {$y0 < [$box yMin] && $y1 > [$box yMax] && $x1 > [$box xMin] && $x0 < [$box xMax]}]
+            if {$across_x || $across_y} {
+                incr found
+                puts [format "Clock net across a macro: %s (%d pins, %.1f to %.1f um by %.1f to %.1f um) across %s" \
+                    [$net getName] [llength $xs] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+                    [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}] [$macro getName]]
+                break
+            }
+        }
+    }
+    return $found
+}

@@ -430,8 +430,10 @@ buffer then takes 59.4 ps instead of 22.4 ps), and ``clkbuf_far_8`` 42.3
 instead of 24.6 ps. The register is clocked 159 ps later at FF on global-route
 parasitics; the long nets are those that cross a density bank, where the
 tree's estimate counts the straight distance. Not fixed yet: a net of the
-tree must not cross a bank (or must be driven to take the crossing), which
-the tree stage does not check. The repairs at global route
+tree must not cross a bank (or must be driven to take the crossing). The
+tree stage now counts and lists such nets in its report
+(``clock_nets_across_macros``, commit of this record); on the tree databases
+it finds 112 in ``meam_tile10`` and 264 in ``meam_tile11``. The repairs at global route
 work against this tree: ``meam_tile11``'s setup repair stopped at -149.4 ps
 (``pair_data`` to ``pair_ready``, 682 endpoints, TNS -28.5 ns) and its hold
 repair started from 2,553 endpoints at -148.6 ps in the commit unit.
