@@ -102,9 +102,10 @@ Open:
   commit unit's root gate (an `ICGx1`) and two tree buffers drive nets that
   cross a density bank, which carry 7 to 11 fF on the tree's estimate and 27
   to 30 fF on global-route parasitics (gate output slew 49 to 199 ps, the
-  register 159 ps later at FF). The tree stage does not yet keep its nets
-  off the banks; until it does, hold and setup repair at global route work
-  against a different tree than the one the tree stage balanced
+  register 159 ps later at FF). The tree stage now counts such nets in its
+  report (264 in `meam_tile11`, 112 in `meam_tile10`) but does not yet keep
+  them off the banks; until it does, hold and setup repair at global route
+  work against a different tree than the one the tree stage balanced
   (runs/routing.rst).
 - Setup at the west port: `pair_data` to the dispatch's `pair_ready`
   registers is the worst path after global routing's setup repair (-149.4 ps
