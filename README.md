@@ -27,8 +27,8 @@ and are estimates.
 | results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; on the routed netlist of the earlier RTL too | `signoff run --only design,bench,coverage,mutants`, this commit; gatesim on `meam_tile4`, 12b2158 |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass) | `tests/latency/run`, this commit |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants`, this commit |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,519 cells synthesized with the throughput change (DR-25), the dispatch reworks and the queue slots, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile9`, RTL of 7a28690 (open, DR-38) |
-| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.9% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of 44441da |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,561 cells synthesized with the throughput change (DR-25), the dispatch reworks, the queue slots and the screening registers loaded in every cycle, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile11`, RTL of 0e0c5c3 (open, DR-38) |
+| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.9% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of cfb8c71 |
 | routing on M1 to M7 without overflow, DRC-clean | old RTL: global route no overflow; detailed route 0 violations after nine iterations; sign-off drc and lvs pass. RTL of 7a28690: global route no overflow (30.3%), and none in the incremental routes after the electrical and timing repairs, with the bank row's south edge kept free of cells; not detailed-routed | `meam_tile4`, 12b2158; `meam_tile10`, RTL of 7a28690, flow of b26812f, runs/routing.rst (open) |
 | setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). RTL of 7a28690, after the global-route stage and its repair (estimate): setup -112.1 ps at SS, TNS -10.0 ns, 423 endpoints (the screening unit's gate enable from the triplet port), hold -0.16 ps at one endpoint. This RTL (screening registers loaded in every cycle): after the tree and its repair (placement estimate) setup -15.0 ps, TNS -0.17 ns, hold met; at global route before repair -384.2 ps, TNS -84.4 ns, 2,427 hold endpoints, since the tree's arrivals move by up to 385 ps there (commit unit's subtrees among the density banks) | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; `meam_tile10`, RTL of 7a28690, flow of b26812f; `meam_tile12`, RTL of 0e0c5c3, flow of 4585f33; runs/clock_tree.rst and runs/routing.rst (open) |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, old RTL: slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476). This RTL after the tree (placement estimate): clock-pin slew at most 60.7 ps at SS (one SRAM clock pin) and 46.2 ps at FF; 24 port registers more than 15 ps before the clock's mean got delay buffers, 37 stand more than 15 ps after it (235 in `meam_tile10`); on the global-route parasitics of the RTL before, 17 clock pins over 60 ps at SS (worst 106 ps) with the bank row's south edge kept free, against 24 (256 ps) without | sign-off run on `meam_tile4`; trees of `meam_tile10` and `meam_tile11`, runs/clock_tree.rst and runs/routing.rst (open) |
