@@ -439,7 +439,14 @@ work against this tree: ``meam_tile11``'s setup repair stopped at -149.4 ps
 repair started from 2,553 endpoints at -148.6 ps in the commit unit.
 ``meam_tile12``'s electrical repair took 1,063 s (1,204 buffers on 669 nets)
 and its setup repair stopped at -121.8 ps (``pair_ready_copy[4]``, 331
-endpoints, TNS -14.7 ns); its hold repair started from 2,892 endpoints. Both
-hold repairs were still running when this record was written (worst about
--57 ps, ``u_commit.stage_data``), and both were stopped at the landing, so
-neither stage wrote its database.
+endpoints, TNS -14.7 ns); its hold repair started from 2,892 endpoints and
+was stopped at the landing (worst -56.4 ps at ``u_commit.stage_data[221]``,
+TNS -6.5 ns), so that stage wrote no database.
+
+``meam_tile11``'s stage ran to its end in 3 h 46 min (repair_timing alone 9,452
+s, 885 hold buffers) and wrote its database; the incremental route after the
+repair had no overflow. Its report after repair: setup -149.4 ps, TNS -36.2
+ns, 829 endpoints (``pair_data[75]`` to ``u_dispatch.pair_ready_copy[2]``);
+hold 20 endpoints, worst -40.2 ps (``u_atom.au_addr[1]`` to
+``u_commit.sum_q[511]``); 229 pins over the slew limit, none over
+capacitance; 69% of the core. Detailed routing was not started on it.

@@ -370,15 +370,15 @@ ideal clocks and estimated parasitics unless noted; area is the die.
    * - ``meam_tile11``
      - 0e0c5c3 (screening registers loaded in every cycle), flow of 1e3a93e
        (early leaves delayed, port budgets read on each stage's parasitics)
-     - clock tree with its repair; global route with its electrical and
-       setup repair, stopped in its hold repair
+     - global route with its repair (3 h 46 min)
      - -38.7 (placement), -57.5 (tree), -332.5 (global route before repair),
-       -149.4 (after its setup repair)
-     - -2.2 (placement), -0.96 (tree), -98.6 (global route before repair),
-       -28.5 (endpoints, after its setup repair)
+       -149.4 (after its repair)
+     - -2.2 (placement), -0.96 (tree), -98.6 and -36.2 (global route before
+       and after repair)
      - met (tree, 8,089 hold buffers); global route 2,553 endpoints from
-       -148.6 ps (commit unit)
-     - 0 (33.0%)
+       -148.6 ps (commit unit), 20 after repair, worst -40.2 (885 hold
+       buffers)
+     - 0 (33.0%), none after the repairs
      - not routed
      - 53,904
      - Routing runs; Clock-tree runs

@@ -56,8 +56,10 @@ flow of 1e3a93e (early tree leaves delayed, port budgets read on each stage's
 own parasitics) and of 4585f33 (input buffers beside their pins): both met or
 nearly met timing after the tree on the placement estimate and routed
 globally without overflow, but on global-route parasitics the tree's
-arrivals moved by up to 385 ps and their global-route repairs were stopped at
-this commit's landing (runs/routing.rst). None of them has been
+arrivals moved by up to 385 ps: `meam_tile11`'s global-route stage ended at
+-149.4 ps setup (TNS -36.2 ns) and hold -40.2 ps on 20 endpoints, and
+`meam_tile12`'s was stopped in its hold repair at this commit's landing
+(runs/routing.rst). None of them has been
 detailed-routed: setup at global route is far from the 20 ps that detailed
 routing should start from. Rows marked "this commit" were measured on this
 commit (the bench, coverage and mutants on the RTL of 0e0c5c3, which the
