@@ -81,17 +81,69 @@ global_connect
 # The clocks propagate through the tree from here on. The port budgets wait until the tree is finished (below).
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# CLOCK ROUTES
+# From here the tree is measured on global-route parasitics, since its nets across the density banks are routed round
+# them (clock_walk.tcl, CLOCK PARASITICS). Each edit below is routed incrementally before the next measurement. Pin
+# access and overflow are left to the global-route stage, which routes every net again.
+proc clock_arrival_spread {title} {
+    set corner [latency_corner]
+    sta::worst_slack_cmd max
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set arrivals {}
+        foreach pin [all_registers -clock_pins] {
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] && [get_name [lindex $clocks 0]] eq $name} {
+                set latency [pin_latency $pin $name $corner]
+                if {$latency ne ""} {
+                    lappend arrivals $latency
+                }
+            }
+        }
+        set arrivals [lsort -real $arrivals]
+        set n [llength $arrivals]
+        if {$n} {
+            puts [format "Clock %s arrivals, %s, %s: %d registers, min %.1f, 5th %.1f, median %.1f, 95th %.1f, max %.1f ps" \
+                $name $title $corner $n [lindex $arrivals 0] [lindex $arrivals [expr {$n / 20}]] \
+                [lindex $arrivals [expr {$n / 2}]] [lindex $arrivals [expr {$n * 19 / 20}]] [lindex $arrivals end]]
+        }
+    }
+}
 estimate_parasitics -placement
+clock_arrival_spread "tree estimate"
+# Pin access decides the routes round the banks: without it, clk_commit of meam_tile11's tree was routed straight
+# (8.1 fF), with it 164 um round the second bank (29.7 fF), as in the global-route stage.
+pin_access
+global_route -congestion_iterations 30 -allow_congestion
+set ::clock_parasitics global_routing
+estimate_parasitics -global_routing
+clock_arrival_spread "global route"
+global_route -start_incremental
+
+# CLOCK DRIVERS
+# Slow edges on the routed tree come from drivers too small for the wire round a bank (clock_walk.tcl).
+puts "Clock drivers resized: [size_clock_drivers 50 6]"
+clock_estimate
+clock_arrival_spread "global route, drivers resized"
 
 # BRANCH MEANS AND PORT REGISTERS
 # The builder's delay chains left whole subtrees 40 to 84 ps off the clock's mean, among them the one that holds
 # most of the dispatch's port registers (runs/clock_tree.rst).
 lassign [trim_delay_chains] chain_out chain_in
 puts "Delay chains: $chain_out buffers taken out, $chain_in added"
-estimate_parasitics -placement
+clock_estimate
 puts "Early leaves: [delay_early_leaves 20 4] buffers added"
 source [file dirname [info script]]/port_clock.tcl
-estimate_parasitics -placement
+detailed_placement
+clock_estimate
+if {[catch {global_route -end_incremental} message]} {
+    puts "Tree stage: the incremental route ended with: $message"
+}
+estimate_parasitics -global_routing
+clock_arrival_spread "global route, balanced"
+# The balanced tree before timing repair, for a comparison with the arrivals that a fresh global route gives.
+orfs_write_db $::env(RESULTS_DIR)/4_2_cts_balanced.odb
 
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the register nearest the clock's mean arrival, which exists only now. The stage used to
@@ -145,7 +197,8 @@ close $report
 puts [exec cat $::env(REPORTS_DIR)/4_clock_tree.rpt]
 
 # TIMING REPAIR
-# Setup first, then hold at both corners with HOLD_SLACK_MARGIN to spare for the routed parasitics.
+# Setup first, then hold at both corners with HOLD_SLACK_MARGIN to spare for the routed parasitics, on the global-route
+# parasitics of the balanced tree.
 proc slack_summary {} {
     set lines ""
     foreach side {max min} {
@@ -158,9 +211,14 @@ proc slack_summary {} {
 
 set before [slack_summary]
 repair_timing_helper
+global_route -start_incremental
 detailed_placement
+if {[catch {global_route -end_incremental} message]} {
+    puts "Tree stage: the incremental route ended with: $message"
+}
 check_placement -verbose
-estimate_parasitics -placement
+estimate_parasitics -global_routing
+clock_arrival_spread "after repair"
 
 set report [open $::env(REPORTS_DIR)/4_clock_tree_slack.rpt w]
 puts $report "BEFORE REPAIR\n$before\nAFTER REPAIR\n[slack_summary]"

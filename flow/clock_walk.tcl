@@ -448,7 +448,7 @@ proc delay_early_leaves {tolerance rounds} {
             }
             dict set before $name [list $offset $n]
         }
-        estimate_parasitics -placement
+        clock_estimate
     }
     if {$round > $rounds} {
         set early [leaf_offsets $tolerance]
@@ -456,6 +456,108 @@ proc delay_early_leaves {tolerance rounds} {
             $rounds [dict size $early] $tolerance]
     }
     return $added
+}
+
+# CLOCK PARASITICS
+# The tree's nets that cross a density bank are routed round it at global route, which the placement estimate does not
+# see: in run meam_tile11 the registers' arrivals moved by +13 to +274 ps (5th to 95th percentile, largest +385)
+# between the tree's estimate and global route, and 109 clock nets carried 5 to 38 fF more there (clk_commit: 7.5 fF
+# for 30 um between its pins on the estimate, 29.7 fF and 164 um of wire round the second bank at global route). The
+# tree stage therefore balances and repairs the tree on global-route parasitics (clock_tree_repair.tcl), and each
+# edit of the tree is routed incrementally before the next measurement. With ::clock_parasitics at placement (the
+# default) the estimate is the placement one.
+set ::clock_parasitics placement
+proc clock_estimate {} {
+    if {$::clock_parasitics ne "global_routing"} {
+        estimate_parasitics -placement
+        return
+    }
+    # Overflow is judged at the global-route stage; an incremental route that ends in it keeps its routes here.
+    if {[catch {global_route -end_incremental} message]} {
+        puts "Tree stage: the incremental route ended with: $message"
+    }
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+
+# CLOCK DRIVERS
+# A tree buffer or clock gate whose worst load pin sees more than limit ps of slew at the slow corner takes the next
+# larger master of its kind, at most rounds times. On global-route parasitics the commit unit's root gate (an ICGx1)
+# drove 29.7 fF round a bank with 199 ps of slew, and its registers came 159 ps late at the fast corner (run
+# meam_tile11).
+set ::clock_driver_steps {
+    BUF {x2 x3 x4 x5 x6f x8 x10 x12 x16f x24}
+    ICG {x1 x2 x3 x4 x5}
+}
+proc larger_master {master} {
+    if {![regexp {^(BUF|ICG)(x[0-9a-z]+)_ASAP7_75t_([LRS]+)$} $master -> kind size vt]} {
+        return ""
+    }
+    set steps [dict get $::clock_driver_steps $kind]
+    set at [lsearch -exact $steps $size]
+    if {$at < 0 || $at == [llength $steps] - 1} {
+        return ""
+    }
+    return [[ord::get_db] findMaster ${kind}[lindex $steps [expr {$at + 1}]]_ASAP7_75t_$vt]
+}
+
+proc worst_load_slew {net scene} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+            continue
+        }
+        set vertex [lindex [$pin vertices] 0]
+        foreach edge {rise fall} {
+            set slew [sta::Vertex_slew_scenes_string $vertex $edge [list [sta::find_scene $scene]] max 0 1]
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
+proc size_clock_drivers {limit rounds} {
+    set block [ord::get_db_block]
+    set scene [latency_corner]
+    set resized 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        sta::worst_slack_cmd max
+        set plan {}
+        set worst 0.0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set slew [worst_load_slew $net $scene]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew <= $limit} {
+                continue
+            }
+            set master [larger_master [[[$driver getInst] getMaster] getName]]
+            if {$master ne "" && $master ne "NULL"} {
+                lappend plan [list [$driver getInst] $master]
+            }
+        }
+        puts [format "Clock drivers, round %d: worst load slew %.1f ps at %s, %d drivers over %.0f ps resized" \
+            $round $worst $scene [llength $plan] $limit]
+        if {![llength $plan]} {
+            break
+        }
+        foreach entry $plan {
+            lassign $entry inst master
+            $inst swapMaster $master
+            incr resized
+        }
+    }
+    return $resized
 }
 
 # PORT BUDGETS
