@@ -73,10 +73,12 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(WORK)/digest/cts
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(WORK)/digest/route
 	$(call FLOW_AT,$(ROUTE_CORES)) run RUN_SCRIPT=flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
-# The detailed router's memory follows the routed wiring that it holds: about 5 GB before its first pass and 45 to
-# 49 GB once every net is routed (run meam_tile4, 12 threads); an ECO on the routed database reached 32 GB a tenth of
-# the way into its first pass at 8 threads and was killed at 46 GB with 57 GB of memory and swap and two other runs
-# beside it. scripts/memory.sh adds a swap file under build/ where the machine has less than ROUTE_MEMORY_GB of
+# The detailed router's memory is the working set of its workers: in run meam_tile13 (12 threads) it rose from 5 to 12
+# GB to 36 to 46 GB over each 10 to 12 minutes of its first iterations and fell back as the workers ended, with a peak
+# of 46.7 GB under jemalloc, as meam_tile4 held 45 to 49 GB under the C library's allocator (runs/routing.rst, Router
+# memory); an ECO on the
+# routed database of meam_tile4 reached 32 GB a tenth of the way into its first pass at 8 threads and was killed at
+# 46 GB with 57 GB of memory and swap and two other runs beside it. scripts/memory.sh adds a swap file under build/ where the machine has less than ROUTE_MEMORY_GB of
 # memory and swap together, and stops with the reason where it cannot. Run nothing else beside the router.
 ROUTE_MEMORY_GB = 64
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb

@@ -742,3 +742,114 @@ ps, gone with the screening change of 0e0c5c3), the west
 port's ``pair_ready`` registers (-54 ps) and the lane gate enable from
 ``u_ctrl.enable_lane`` (-35 ps). The first run with both changes in the flow
 is ``meam_tile11``.
+
+
+The tree balanced on global-route parasitics (run meam_tile14)
+---------------------------------------------------------------
+
+A scratch session on ``meam_tile11``'s tree database took the capacitance of
+each of its 4,844 clock nets on the tree's estimate and again after pin
+access and global routing as in the global-route stage: 109 nets carried more
+than 5 fF more at global route and 54 more than 10 fF, up to 37.6 fF more
+(``clknet_0__087400_``: 13.9 fF for 67 um between its pins on the estimate,
+51.4 fF and 292 um of wire on M4 and M5 at global route). ``clk_commit``
+carried 7.5 fF on the estimate for 30 um between its pins and 29.7 fF at global
+route, with 164 um of wire, 128 um of it upright on M5: down the channel
+beside the second bank, under it on M4 and up again. A second scratch session
+routed the same database without pin access first: ``clk_commit`` then
+carried 8.1 fF. So pin access is what sends these nets round the banks, and
+an estimate of the tree must come from a global route with pin access, as
+the global-route stage runs it.
+
+The tree stage now (``flow/clock_tree_repair.tcl``, commit of this record)
+builds the tree as before, then runs pin access and a global route of every
+net, and balances the tree on those parasitics: clock drivers whose loads see
+more than 50 ps of slew at SS take the next larger buffer or clock gate (up to
+six rounds), the builder's delay chains are trimmed to the clock's mean, early
+leaves and early port registers get delay buffers, and each edit is routed
+incrementally before the next measurement. It writes the balanced tree as
+``4_2_cts_balanced.odb`` before the timing repair, which then runs on the
+same parasitics. Run ``meam_tile14`` (RTL of 0e0c5c3, synthesis, floorplan and
+placement of ``meam_tile12``) gave, for the 22,799 registers of ``clk_core``
+at SS (midway between early and late, as the port budgets measure):
+
+.. list-table:: Register clock arrivals in the tree stage of ``meam_tile14``, SS
+   :header-rows: 1
+
+   * - parasitics, step
+     - least
+     - 5th percentile
+     - median
+     - 95th percentile
+     - most
+   * - tree's estimate, as built
+     - 556.7
+     - 563.8
+     - 615.0
+     - 679.0
+     - 708.9
+   * - global route, as built
+     - 602.0
+     - 639.7
+     - 685.0
+     - 789.2
+     - 919.7
+   * - global route, 231 drivers resized
+     - 543.6
+     - 564.5
+     - 613.5
+     - 697.3
+     - 820.7
+   * - global route, balanced (35 chain buffers out, 20 in, 791 leaf buffers,
+       13 port-register buffers)
+     - 596.8
+     - 611.3
+     - 629.3
+     - 679.8
+     - 877.0
+
+   * - fresh global route with pin access of ``4_2_cts_balanced.odb``
+       (scratch session, as the global-route stage starts)
+     - 607.6
+     - 615.1
+     - 688.7
+     - 735.7
+     - 867.4
+
+For comparison, ``meam_tile11``'s tree (balanced on the placement estimate)
+read 609.8 / 618.0 / 631.0 / 663.2 / 725.5 ps on its estimate and 628.3 /
+638.7 / 692.3 / 905.3 / 1,035.3 ps at global route. Balancing on the stage's
+own global route narrowed the spread that the global-route stage starts
+from (5th to 95th percentile 121 ps against 267 ps), but a fresh route of the
+same database does not give the stage's routes back: its median is 59 ps
+later, and the slowest clock nets differ. On the fresh route 23 clock nets (66 over 60 ps)
+have more than 100 ps of slew at their loads at SS, 16 of them driven by
+BUFx24 (the largest buffer), most carrying 30 to 50 fF
+(``clknet_1_0__leaf__087344_``: 267.7 ps, 45.4 fF, 8 pins; the tree stage
+had sized its driver to meet 50 ps on its own route). So the clock nets'
+routes round the banks change from one global route to the next, and the
+tree cannot be balanced for a route that the next stage does not keep. The
+cause to remove next is the routes themselves: tree buffers and registers in
+the bank channels, where M2 to M4 are crowded with the banks' pin wiring, and
+tree nets with pins on both sides of a bank.
+
+A first trial of the stage without pin access (same run folder, stopped in
+its hold repair) saw a smaller shift (median 664.0, 95th percentile 761.4,
+most 876.9 ps as built) and balanced to 622.5 / 639.6 / 679.3 ps.
+
+Left after balancing: one net keeps 420 ps of slew at its loads through every
+sizing round (its driver is at the end of its list or is not a buffer or
+gate), and 48 register clock pins see more than 60 ps at SS (worst 157.8 ps,
+``g_lane[0].u_lane.u_scale.entry[0][531]``); the latest registers stand 248 ps
+after the median. The setup repair on global-route parasitics took 44
+minutes from -465.9 ps (2,183 endpoints, the lane's ``u_scale`` multiplier
+inputs) to -73.7 ps (189 endpoints, TNS -2.8 ns; ``pair_data`` to
+``u_dispatch.pair_ready_copy[4]``, the west port path that the 5% derates on
+about 630 ps of insertion cost some 60 ps). Its hold repair started from
+3,440 endpoints at -117.2 ps (TNS -61.0 ns) and was stopped after 37 minutes
+at -86.3 ps (TNS -37.4 ns, 2,157 hold buffers, ``u_scale`` scan inputs): on
+global-route parasitics each step reroutes what it changed, about a second
+a buffer here, so the stage as committed in e41f0b8 would run for hours.
+That, and routes that do not repeat, are what the next tree stage must
+answer; the hold count itself comes mostly from the derates on the tree's
+long insertion between subtrees that share only the root.

@@ -122,6 +122,21 @@ machine that has less, or stops with the reason where it cannot (no root, or
 less than the swap and 10 GB free on disk). It was seen to pass when asked for 40 GB
 on this 47 GB machine and to stop when asked for 200 GB.
 
+Two allocator trials on the detailed route of ``meam_tile13`` (meam_tile11's
+global-route database, 12 threads) looked for memory that the router frees
+but the C library keeps. With ``MALLOC_ARENA_MAX=2`` the router's pin access
+ran 51 minutes without ending (360 CPU minutes, a fifth of the machine's time
+in the kernel) against 6.5 minutes for the same step in meam_tile11's
+global-route stage, so that run was stopped. With jemalloc preloaded
+(``LD_PRELOAD`` of the distribution's ``libjemalloc.so.2``) pin access took
+4.7 minutes and the resident memory, sampled each minute, rose from 4 to 8 GB
+to 36 to 46 GB over 10 to 12 minutes and fell back to 5 to 12 GB, again and
+again through the first three iterations; the log gives a peak of 45.6 GB in
+iteration 0, as with the C library's allocator. So the memory is the working
+set of the router's workers while they run, given back when they end, and not
+held waste: an allocator does not lower the peak, and the Makefile's need
+stands. The run went on with jemalloc to its end (``meam_tile13`` below).
+
 The ECO trial's incremental global route (``global_route -start_incremental``
 on the database read afresh) ran for about 35 minutes on one thread before
 detailed routing began.
@@ -450,3 +465,27 @@ ns, 829 endpoints (``pair_data[75]`` to ``u_dispatch.pair_ready_copy[2]``);
 hold 20 endpoints, worst -40.2 ps (``u_atom.au_addr[1]`` to
 ``u_commit.sum_q[511]``); 229 pins over the slew limit, none over
 capacitance; 69% of the core. Detailed routing was not started on it.
+
+
+Detailed route of meam_tile11's global-route database (run meam_tile13)
+------------------------------------------------------------------------
+
+``meam_tile11``'s global-route stage ended at -149.4 ps setup and -40.2 ps
+hold (estimate), far from the 20 ps from which detailed routing should
+start. It was routed anyway, as ``meam_tile13``, for the first routed layout
+of the present RTL: to measure every sign-off class on it and to try the
+router's memory (Router memory above). The flow's own ``do-5_2_route`` ran on
+the copied database with 12 threads and jemalloc preloaded, then
+``do-5_3_fillcell``, ``do-5_route`` (the routed database taken as the final
+one: the ECO stage did not run), the final report and the GDS.
+
+.. code-block:: text
+
+   pin access 4 min 42 s; detailed_route 2 h 47 min 58 s (iterations 0 to 12)
+   violations after iterations 0 to 12: 64,032  10,816  8,215  540  149  105  48  32  26  26  22  22  0
+   iteration times (min): 33.2 47.9 38.9 19.9 6.6 4.1 2.8 3.4 1.9 2.0 1.4 1.1 4.5
+   Total wire length = 1373760 um; Total number of vias = 2080661
+   Elapsed time: 2:55:08; Peak memory: 46726812KB
+
+The router ended clean after its twelfth iteration (the first of the
+"stubborn tiles" passes), with no overflow left from global routing.
