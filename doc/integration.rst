@@ -12,8 +12,10 @@ tile plan, section RTL freeze). The core lies 2.052 um inside the west edge,
 inside the north edge.
 
 The figures below come from the routed layout of run ``meam_tile4``, which was
-built from an older RTL than the present one. They are trial figures, to be
-replaced by those of the final run of the present RTL. The tables are written
+built from an older RTL than the present one, apart from the power tables,
+which come from run ``meam_tile13`` (the present RTL, routed without the
+post-route repair). They are trial figures, to be replaced by those of the
+final run of the present RTL. The tables are written
 by ``make integration`` and ``make power`` from the final database, so they
 change with the run, and each names the run it came from. Every figure that
 includes the SRAM macros rests on their abstract models and is an estimate.
@@ -355,11 +357,12 @@ tile and for the 32 tiles of the die.
 .. include:: integration_power.inc
 
 Idle standard-cell power must stay within 15% of full load at TT (MEAM tile
-plan, section Idle and full load). In ``meam_tile4`` it is 6.7% at TT and
-13.5% at SS, where leakage, which clock gating does not remove, is about nine
-times higher. A tile at full load draws 64.0 mW at TT, 42.2 mW of it in
-standard cells and 21.8 mW in the macros, so 32 tiles draw about 2.05 W. Idle,
-32 tiles draw about 0.13 W at TT and 0.20 W at SS. The totals are estimates,
+plan, section Idle and full load). In ``meam_tile13`` (the present RTL, routed
+without the post-route repair) it is 9.5% at TT and 16.6% at SS, where
+leakage, which clock gating does not remove, is higher. A tile at full load
+draws 71.4 mW at TT, 49.7 mW of it in standard cells and 21.7 mW in the
+macros, so 32 tiles draw about 2.28 W. Idle, 32 tiles draw about 0.19 W at TT
+and 0.27 W at SS. The totals are estimates,
 because they include the macros.
 
 The macro figures come from the macros' Liberty view at the activity of the

@@ -397,3 +397,28 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - 53,904
      - Routing runs
+   * - ``meam_tile13``
+     - 0e0c5c3: the global-route database of ``meam_tile11``
+     - detailed route (12 threads, jemalloc preloaded), fill, final report
+       and GDS without the ECO stage; sign-off run
+     - see Sign-off runs
+     - see Sign-off runs
+     - see Sign-off runs
+     - 0 (global route of ``meam_tile11``)
+     - 0 (router, after iteration 12); sign-off drc and lvs pass
+     - 53,904
+     - Routing runs (Router memory); Sign-off runs
+   * - ``meam_tile14``
+     - 0e0c5c3, synthesis, floorplan and placement of ``meam_tile12``, flow
+       of e41f0b8 (tree balanced on its own global route)
+     - clock tree, balanced; setup repair on global-route parasitics; stopped
+       in its hold repair
+     - -465.9 (tree stage's global route before repair), -73.7 (after its
+       setup repair, 189 endpoints, ``pair_ready_copy[4]``)
+     - -163.6 (endpoints) before repair, -2.8 after
+     - 3,440 endpoints from -117.2 (TNS -61.0 ns); -86.3, TNS -37.4 ns
+       when stopped (2,157 hold buffers in 37 minutes)
+     - not judged (the tree stage routes with overflow allowed)
+     - not routed
+     - 53,904
+     - Clock-tree runs

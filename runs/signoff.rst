@@ -305,3 +305,55 @@ Left in the design
 - ``u_screen.s10_g_sum[20:18]`` always hold 1 after the first load. Dropping
   them from the register would save three flip-flops and the logic behind them.
 - ``u_bank.last_grant`` only matters for more than one lane.
+
+
+``meam_tile13``: the present RTL, routed without the ECO stage
+---------------------------------------------------------------
+
+``signoff run signoff/meam_tile.toml -D results=build/meam_tile13/results/asap7/meam_tile/base --out build/signoff13 -j 10``
+on the layout of run ``meam_tile13``: RTL of 0e0c5c3, the tree and global
+route of run ``meam_tile11`` (flow of 1e3a93e), detailed route, fill, final
+report and GDS by the flow's own steps, without the ECO stage (Routing runs).
+Its global-route stage had ended at -149.4 ps, so the layout was not
+expected to meet timing; it was routed to measure every class on the
+present RTL. Not recorded in ``runs/signoff.csv`` (no ``--record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on ``meam_tile13``
+   * - lock, size, design, structure, placement, bench, equiv, coverage,
+       grid, gatesim, mutants, drc, lvs, crossings, power, parasitics,
+       corners
+     - pass
+   * - rtl
+     - every item passes on the layout; it failed only on its pending row,
+       which no longer covers a failure and is removed (the layout of
+       ``meam_tile4`` predated the synthesis that keeps register names)
+   * - drc, lvs
+     - pass: the KLayout deck on 116 of the die's 580 windows (54,045
+       markers in the 17 rules that stock blocks break too, not judged); the
+       GDS's metal and vias traced to the cells' pins (the kit has no LVS
+       deck)
+   * - slack
+     - setup at SS -152 ps (920 of 46,762 endpoints, TNS -32.9 ns;
+       ``u_radial.u_ram.rdata[249]`` to the lane's ``s7_i_sum[28]``), met at
+       TT and FF; hold -17.2 ps at SS (6 endpoints, ``u_atom.au_addr[1]`` to
+       ``u_commit.sum_q[511]/SI``), -13.8 ps at TT (8), -22.7 ps at FF (74,
+       ``u_cubic.g_mul[3].high_sum[0]`` to ``u_cubic.s13_phi[73]``), the
+       same in shift mode
+   * - electrical
+     - slew: 904 pins over at SS (worst 557 ps on ``_177972_/A1`` against
+       320 ps), 125 at TT, 111 at FF; capacitance within the limit
+   * - clocks
+     - clock-pin slew 140.4 ps at TT against 60 (46 of 22,884 pins, the
+       lane's ``u_scale.entry`` registers); port-register skew 81.2 ps at SS,
+       65.4 at TT and 57.0 at FF against 44.45 (607, 524 and 107 of 785 port
+       registers over)
+   * - ir
+     - VDD 0.86% (6.00 mV), VSS 0.79% (5.54 mV), static, at the 234 points
+       of the power sources (an estimate: SRAM currents from the abstract
+       models)
+   * - constrained, sdc, exceptions, macros, structure
+     - pass

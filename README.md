@@ -7,9 +7,9 @@ times on the die. Pairs and triplets arrive from the neighbor-list engine on
 the west edge, forces leave east toward the reduction ring, and an AHB-Lite
 slave on the fabric clock loads the tables and runs the control.
 
-![routed layout](runs/layout_routed.png)
+![routed layout](runs/layout.png)
 
-Routed layout of run `meam_tile4` (RTL b16cde2, flow of commit 12b2158), from the flow's final report, scaled down: the ten SRAM macros (pale), standard-cell area and routing on M2 to M7. The placed picture of an earlier run with cells coloured by unit is `runs/layout_placed.png`.
+Routed layout of run `meam_tile13` (RTL of 0e0c5c3; the tree and global route of run `meam_tile11`, flow of 1e3a93e; detailed route, final report and GDS without the ECO stage), drawn by `make picture`: cells coloured by unit, the ten SRAM macros outlined and named. It is not signed off (section Closed and open).
 
 The design is described in `doc/`: the specification (arithmetic, beats,
 sequencing), the plan (floorplan, clocking, budgets), the unit contracts, the
@@ -29,15 +29,15 @@ and are estimates.
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants`, this commit |
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,561 cells synthesized with the throughput change (DR-25), the dispatch reworks, the queue slots and the screening registers loaded in every cycle, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile11`, RTL of 0e0c5c3 (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.9% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of cfb8c71 |
-| routing on M1 to M7 without overflow, DRC-clean | old RTL: global route no overflow; detailed route 0 violations after nine iterations; sign-off drc and lvs pass. RTL of 7a28690: global route no overflow (30.3%), and none in the incremental routes after the electrical and timing repairs, with the bank row's south edge kept free of cells; not detailed-routed | `meam_tile4`, 12b2158; `meam_tile10`, RTL of 7a28690, flow of b26812f, runs/routing.rst (open) |
-| setup and hold met at SS, TT and FF (layout) | extracted, old RTL: setup -1,101 ps at SS (2,098 endpoints), -669 at TT, -428 at FF; hold -251 ps at SS (1,466 endpoints). RTL of 7a28690, after the global-route stage and its repair (estimate): setup -112.1 ps at SS, TNS -10.0 ns, 423 endpoints (the screening unit's gate enable from the triplet port), hold -0.16 ps at one endpoint. This RTL (screening registers loaded in every cycle): after the tree and its repair (placement estimate) setup -15.0 ps, TNS -0.17 ns, hold met; at global route before repair -384.2 ps, TNS -84.4 ns, 2,427 hold endpoints, since the tree's arrivals move by up to 385 ps there (commit unit's subtrees among the density banks) | sign-off run on `meam_tile4`, 12b2158, runs/signoff.rst; `meam_tile10`, RTL of 7a28690, flow of b26812f; `meam_tile12`, RTL of 0e0c5c3, flow of 4585f33; runs/clock_tree.rst and runs/routing.rst (open) |
-| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, old RTL: slew up to 1,036 ps at TT (168 pins over); port-register skew 193 ps at SS (180 of 476). This RTL after the tree (placement estimate): clock-pin slew at most 60.7 ps at SS (one SRAM clock pin) and 46.2 ps at FF; 24 port registers more than 15 ps before the clock's mean got delay buffers, 37 stand more than 15 ps after it (235 in `meam_tile10`); on the global-route parasitics of the RTL before, 17 clock pins over 60 ps at SS (worst 106 ps) with the bank row's south edge kept free, against 24 (256 ps) without | sign-off run on `meam_tile4`; trees of `meam_tile10` and `meam_tile11`, runs/clock_tree.rst and runs/routing.rst (open) |
-| slew and capacitance within Liberty | 3,725 pins over the slew limit at SS, 89 over capacitance | sign-off run on `meam_tile4` (open) |
-| each lane stage under 150 ps of slack after routing | s4 to s15 within; s1 (579), s2 (292), s16 (669), s17 (409) over | `scripts/checks/run.py stage_slack` on `meam_tile4` (open) |
-| no datapath register drives more than 16 sinks after routing | 601 of 12,112 over, worst 24 (screening unit) | `fanout` check on `meam_tile4` (open) |
-| SLVT at most 25% of cells | 0.8% | `slvt_share` on `meam_tile4` |
-| idle standard-cell power at most 15% of full load | 6.7% at TT (2.82 of 42.17 mW), every pin annotated; SRAM power an estimate | `make activity` and `idle_power` on `meam_tile4` |
-| static IR drop within 3% per rail | fed at the chip's M8 crossings every 20 um (MEAM tile integration notes, Power feed): VDD 0.87% (6.10 mV), VSS 0.79% (5.55 mV), an estimate: SRAM currents from the abstract models | `signoff run --only power,ir` on the layout of `meam_tile4` with this commit's feed points |
+| routing on M1 to M7 without overflow, DRC-clean | present RTL: global route no overflow (33.0%), detailed route 0 violations after its twelfth iteration (2 h 48 min, 1.37 m of wire, 2.08 million vias), sign-off drc and lvs pass; sign-off's routing check had not ended | `meam_tile13` (global route of `meam_tile11`, RTL of 0e0c5c3, flow of 1e3a93e; no ECO stage), runs/routing.rst |
+| setup and hold met at SS, TT and FF (layout) | extracted, present RTL, routed without the ECO stage: setup -152 ps at SS (920 endpoints, TNS -32.9 ns, `u_radial.u_ram.rdata` to the lane's `s7_i_sum`), met at TT and FF; hold -17.2 ps at SS (6 endpoints), -13.8 at TT (8), -22.7 at FF (74, `u_cubic`), the same in shift mode. Old RTL (`meam_tile4`): setup -1,101 ps at SS, hold -251 ps. The tree balanced on its own global route (e41f0b8, `meam_tile14`, estimate): setup -73.7 ps after the tree stage's repair; its hold repair was stopped | sign-off run on `meam_tile13` (runs/signoff.rst); `meam_tile4`, 12b2158; `meam_tile14`, runs/clock_tree.rst (open) |
+| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | present RTL, routed: clock-pin slew 140.4 ps at TT (46 of 22,884 pins, the lane's `u_scale.entry` registers); port-register skew 81.2 ps at SS, 65.4 at TT, 57.0 at FF against 44.45 (607, 524 and 107 of 785 port registers over). Old RTL: slew up to 1,036 ps at TT, skew 193 ps at SS | sign-off run on `meam_tile13`; `meam_tile4` (open) |
+| slew and capacitance within Liberty | present RTL: 904 pins over the slew limit at SS (worst 557 ps), 125 at TT, 111 at FF; capacitance within the limit at every corner | sign-off run on `meam_tile13` (open) |
+| each lane stage under 150 ps of slack after routing | present RTL, extracted at SS: s3 to s10 and s12 to s15 within; s1 (580 ps, 17 registers), s2 (331), s11 (224), s16 (387), s17 (643, 2 registers) over | `scripts/checks/run.py stage_slack` on `meam_tile13` (open) |
+| no datapath register drives more than 16 sinks after routing | present RTL: 3 of 16,058 over, worst 19 (`u_screen.p1_scaled[15]`, `[31]`; 17 on `[47]`) | `fanout` check on `meam_tile13` (open) |
+| SLVT at most 25% of cells | 1.9% (3,593 of 189,228) | `slvt_share` on `meam_tile13` |
+| idle standard-cell power at most 15% of full load | 9.5% at TT (4.73 of 49.68 mW), every pin annotated; SRAM power an estimate (21.67 mW at full load) | `make activity` and `idle_power` on `meam_tile13`; `make power` (doc/integration_power.inc) |
+| static IR drop within 3% per rail | fed at the chip's M8 crossings (MEAM tile integration notes, Power feed): VDD 0.86% (6.00 mV), VSS 0.79% (5.54 mV), an estimate: SRAM currents from the abstract models | sign-off run on `meam_tile13` |
 | scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
 | mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic (28 of the 30 by the main bench alone); the dispatch's queue-head mutant is caught by the fetch case's screening bound | `signoff run --only design,bench,coverage,mutants`, this commit |
 | 90% of lines and branches covered | lines 99.8%, branches 99.2% by the main bench alone; 2 of 1,624 points left out with a written reason; the five uncovered branches are lane compares of the dispatch that cannot fail at L = 1 | `signoff run --only design,bench,coverage,mutants`, this commit |
@@ -45,25 +45,23 @@ and are estimates.
 
 ## Closed and open
 
-The routed layout figures above come from run `meam_tile4`: RTL b16cde2 and
-the flow of commit 12b2158, rebuilt from synthesis to the GDS by the Makefile,
-then `signoff run signoff/meam_tile.toml --record -j 10` and the own checks on
-that layout (runs/signoff.rst). Run `meam_tile10` took the RTL of 7a28690
-through the flow of b26812f to the end of the global-route stage with its
-repair, without overflow. Runs `meam_tile11` and `meam_tile12` take the
-present RTL (screening registers loaded in every cycle, 0e0c5c3) through the
-flow of 1e3a93e (early tree leaves delayed, port budgets read on each stage's
-own parasitics) and of 4585f33 (input buffers beside their pins): both met or
-nearly met timing after the tree on the placement estimate and routed
-globally without overflow, but on global-route parasitics the tree's
-arrivals moved by up to 385 ps: `meam_tile11`'s global-route stage ended at
--149.4 ps setup (TNS -36.2 ns) and hold -40.2 ps on 20 endpoints, and
-`meam_tile12`'s was stopped in its hold repair at this commit's landing
-(runs/routing.rst). None of them has been
-detailed-routed: setup at global route is far from the 20 ps that detailed
-routing should start from. Rows marked "this commit" were measured on this
-commit (the bench, coverage and mutants on the RTL of 0e0c5c3, which the
-commits after it leave unchanged).
+The routed layout figures of the present RTL (0e0c5c3, screening registers
+loaded in every cycle) come from run `meam_tile13`: the global-route database
+of run `meam_tile11` (flow of 1e3a93e: early tree leaves delayed, port
+budgets read on each stage's own parasitics), detailed-routed by the flow's
+own step, filled and taken to the final report and the GDS without the ECO
+stage, then `signoff run signoff/meam_tile.toml -D results=... -j 10` and the
+project's own checks on that layout (runs/signoff.rst, runs/routing.rst). It
+was routed although its global-route stage had ended at -149.4 ps setup,
+far from the 20 ps from which detailed routing should start, to measure
+every class on a layout of the present RTL: drc, lvs, rtl, power, IR and
+the idle share pass there; setup (SS only), hold, slew and clocks do not;
+sign-off's own routing check was still running at this commit (it had
+reached its second region after 75 minutes), so the run has no verdict. Figures of the old RTL come from run `meam_tile4` (RTL b16cde2, flow of
+12b2158). Run `meam_tile14` tried the tree stage of e41f0b8, which balances
+the tree on its own global route (runs/clock_tree.rst). Rows marked "this
+commit" were measured on this commit (the bench, coverage and mutants on the
+RTL of 0e0c5c3, which the commits after it leave unchanged).
 
 Closed: the specification with its arithmetic, beats, unit contracts and the
 acceptance rule of the throughput change; the bit-exact reference model, the
@@ -94,24 +92,29 @@ gate enables of `meam_tile7`). None of them has been detailed-routed.
 
 Open:
 
-- The tree at global route. On the placement estimate the tree of
-  `meam_tile12` ends its repair at -15.0 ps, but on global-route parasitics
-  its registers' arrivals move by +7 to +385 ps (median +60 ps; +11 to +131
-  ps in `meam_tile10`), latest below the commit unit's gated subtrees, whose
-  buffers stand in the channels between the density banks and on both sides
-  of the first bank. Clock nets kept on M5 to M7 left the spread almost as it
-  was (scratch session). The cause found on one of the latest registers: the
-  commit unit's root gate (an `ICGx1`) and two tree buffers drive nets that
-  cross a density bank, which carry 7 to 11 fF on the tree's estimate and 27
-  to 30 fF on global-route parasitics (gate output slew 49 to 199 ps, the
-  register 159 ps later at FF). The tree stage now counts such nets in its
-  report (264 in `meam_tile11`, 112 in `meam_tile10`) but does not yet keep
-  them off the banks; until it does, hold and setup repair at global route
-  work against a different tree than the one the tree stage balanced
-  (runs/routing.rst).
+- The tree at global route. A tree balanced on the placement estimate moved
+  at global route (`meam_tile11`: register arrivals 639 to 905 ps, 5th to
+  95th percentile at SS, against 618 to 663 on the estimate), because pin
+  access sends the tree's nets round the density banks (`clk_commit`: 7.5 fF
+  on the estimate, 29.7 fF and 164 um of wire at global route). Since
+  e41f0b8 the tree stage runs pin access and a global route itself, sizes
+  the clock drivers and balances the tree on those parasitics: `meam_tile14`
+  read 611 to 680 ps there, and 615 to 736 ps (largest 867) on a fresh
+  global route of the balanced database, so the spread that the global-route
+  stage starts from is about half, but the clock nets' routes round the banks
+  change from one global route to the next (the median moved by 59 ps, and 23
+  nets had more than 100 ps of slew at SS on the fresh route). The stage's
+  timing repair now runs on global-route parasitics: setup from -465.9 to
+  -73.7 ps (189 endpoints) in 44 minutes, then hold from 3,440 endpoints at
+  -117.2 ps, 2.7 s a step: stopped after 37 minutes at -86.3 ps (2,157 hold
+  buffers). Next: keep tree buffers and nets
+  out of the bank channels, or off the banks, so that their routes are stable
+  (runs/clock_tree.rst).
 - Setup at the west port: `pair_data` to the dispatch's `pair_ready`
   registers is the worst path after global routing's setup repair (-149.4 ps
-  in `meam_tile11`, -121.8 ps in `meam_tile12`). Input buffers
+  in `meam_tile11`, -121.8 ps in `meam_tile12`, -73.7 ps after the tree
+  stage of `meam_tile14`, where the 5% derates on about 630 ps of insertion
+  cost some 60 ps). Input buffers
   now stand beside their pins, which took the placement repair of
   `meam_tile12` to +0.03 ps.
 - Hold buffers: the tree's hold repair inserted 8,089 buffers in
@@ -120,27 +123,21 @@ Open:
   listed miss of the floorplan check.
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
   a listed miss.
-- Layout, each with its figure of `meam_tile4` in `signoff/pending`: setup and
-  hold, clock-pin slew and port-register skew, slew and capacitance, and the
-  rtl comparison on that layout. Since that run the flow buffers every macro
-  clock pin and the registers far from their tree buffer, balances the tree's
-  delay chains against the clock's mean, delays early tree leaves and early
-  port registers, reads the port budgets on each stage's own parasitics,
-  puts input buffers beside their pins, repairs after global routing (again
-  after a full route, up to three rounds), keeps a 20 um corridor above the
-  density banks and a soft placement blockage along the bank row's south
-  edge, and has an ECO stage on the routed database (extraction,
-  port-register delay, repair, incremental routing with a DRT-1231 recovery,
-  antenna repair). None of these has yet been run to a detailed-routed
-  layout, and the ECO stage has not run to its end. A rebuild to the GDS
-  takes longer than one working stretch on this machine (global route alone
-  74 minutes in `meam_tile10` and over 90 in `meam_tile11`, detailed routing
-  about two hours).
+- Layout, each with its figure of `meam_tile13` in `signoff/pending`: setup
+  at SS (-152 ps) and hold at every corner (-13.8 to -22.7 ps), slew (904
+  pins at SS), clock-pin slew and port-register skew. The ECO stage on the
+  routed database (extraction, port-register delay, repair, incremental
+  routing with a DRT-1231 recovery, antenna repair) has still not run to its
+  end: `meam_tile13` was finished without it. A rebuild to the GDS takes
+  longer than one working stretch on this machine (global route 74 minutes to
+  almost 4 hours, detailed routing 2 h 55 min in `meam_tile13`).
 - The tree's spread: insertion at SS from 570 to 774 ps at the registers of
   `meam_tile11` against the plan's aim of about 200 ps of insertion; the
   5% derates then cost about 60 ps on each path between registers.
-- The own checks of stage balance and fanout on a routed layout of the
-  current RTL (the RTL changes that address them are in; estimates only).
+- Stage balance and fanout on the routed layout of `meam_tile13`: lane stages
+  s1, s2, s11, s16 and s17 end with more than 150 ps of slack, and 3 datapath
+  registers of the screening unit drive 17 to 19 sinks.
+
 The design is one flat block, so the flat timing across a hierarchy that the
 requirements ask of partitioned designs does not apply. The design is not
 signed off: `signoff run` has not given SIGNOFF PASS.
