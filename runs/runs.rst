@@ -405,7 +405,7 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - see Sign-off runs
      - see Sign-off runs
      - 0 (global route of ``meam_tile11``)
-     - 0 (router, after iteration 12); sign-off drc and lvs pass
+     - 0 (router, after iteration 12); sign-off routing, drc and lvs pass
      - 53,904
      - Routing runs (Router memory); Sign-off runs
    * - ``meam_tile14``

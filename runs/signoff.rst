@@ -355,5 +355,25 @@ present RTL. Not recorded in ``runs/signoff.csv`` (no ``--record``).
      - VDD 0.86% (6.00 mV), VSS 0.79% (5.54 mV), static, at the 234 points
        of the power sources (an estimate: SRAM currents from the abstract
        models)
-   * - constrained, sdc, exceptions, macros, structure
-     - pass
+   * - constrained, sdc, exceptions, macros, routing, goals
+     - pass (goals: the workload pass rate 99.42% against 99%)
+   * - record
+     - fails: the run was not recorded, and ``runs/signoff.csv`` still holds
+       the figures of ``meam_tile4`` (setup -1.1009 ns against -0.152 now,
+       and ten more); a run with ``--record`` (as ``make signoff`` runs it)
+       rewrites them
+   * - figures
+     - bench pass rate 99.42%, synthesized cells 157,550, cell area 27,449
+       um2, wire 1.374 m, power 56.7 mW (sign-off's own, at its corner and
+       activity), 93,861 timed endpoints, 2,976 excepted
+
+The run took about 78 minutes beside other work; its routing check, which
+checks the router's rules region by region, ended last (4,644 s). Verdict as run: SIGNOFF FAIL (not signed
+off): failed rtl (only its stale pending row, now removed) and record; open
+slack, clocks and electrical. With the row removed and the figures recorded,
+what fails is what ``signoff/pending`` lists. The project's own checks on the
+same layout: scan_shift passes (4 chains, 22,884 flops, 50 minutes in
+Icarus), idle_power passes (9.5% at TT), slvt_share passes (1.9%),
+stage_slack and fanout miss (README), utilization is the listed miss of
+DR-38 (58.2%); clock_slew passes only because the SDC sets no clock-path
+slew limit for it to hold the tree to, which it states in its report.

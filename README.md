@@ -29,7 +29,7 @@ and are estimates.
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants`, this commit |
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,561 cells synthesized with the throughput change (DR-25), the dispatch reworks, the queue slots and the screening registers loaded in every cycle, above the corrected size and the review's estimate of 148,000 | synthesis of run `meam_tile11`, RTL of 0e0c5c3 (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; with the throughput change 57.9% from synthesis, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of cfb8c71 |
-| routing on M1 to M7 without overflow, DRC-clean | present RTL: global route no overflow (33.0%), detailed route 0 violations after its twelfth iteration (2 h 48 min, 1.37 m of wire, 2.08 million vias), sign-off drc and lvs pass; sign-off's routing check had not ended | `meam_tile13` (global route of `meam_tile11`, RTL of 0e0c5c3, flow of 1e3a93e; no ECO stage), runs/routing.rst |
+| routing on M1 to M7 without overflow, DRC-clean | present RTL: global route no overflow (33.0%), detailed route 0 violations after its twelfth iteration (2 h 48 min, 1.37 m of wire, 2.08 million vias), sign-off routing, drc and lvs pass | `meam_tile13` (global route of `meam_tile11`, RTL of 0e0c5c3, flow of 1e3a93e; no ECO stage), runs/routing.rst |
 | setup and hold met at SS, TT and FF (layout) | extracted, present RTL, routed without the ECO stage: setup -152 ps at SS (920 endpoints, TNS -32.9 ns, `u_radial.u_ram.rdata` to the lane's `s7_i_sum`), met at TT and FF; hold -17.2 ps at SS (6 endpoints), -13.8 at TT (8), -22.7 at FF (74, `u_cubic`), the same in shift mode. Old RTL (`meam_tile4`): setup -1,101 ps at SS, hold -251 ps. The tree balanced on its own global route (e41f0b8, `meam_tile14`, estimate): setup -73.7 ps after the tree stage's repair; its hold repair was stopped | sign-off run on `meam_tile13` (runs/signoff.rst); `meam_tile4`, 12b2158; `meam_tile14`, runs/clock_tree.rst (open) |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | present RTL, routed: clock-pin slew 140.4 ps at TT (46 of 22,884 pins, the lane's `u_scale.entry` registers); port-register skew 81.2 ps at SS, 65.4 at TT, 57.0 at FF against 44.45 (607, 524 and 107 of 785 port registers over). Old RTL: slew up to 1,036 ps at TT, skew 193 ps at SS | sign-off run on `meam_tile13`; `meam_tile4` (open) |
 | slew and capacitance within Liberty | present RTL: 904 pins over the slew limit at SS (worst 557 ps), 125 at TT, 111 at FF; capacitance within the limit at every corner | sign-off run on `meam_tile13` (open) |
@@ -38,7 +38,7 @@ and are estimates.
 | SLVT at most 25% of cells | 1.9% (3,593 of 189,228) | `slvt_share` on `meam_tile13` |
 | idle standard-cell power at most 15% of full load | 9.5% at TT (4.73 of 49.68 mW), every pin annotated; SRAM power an estimate (21.67 mW at full load) | `make activity` and `idle_power` on `meam_tile13`; `make power` (doc/integration_power.inc) |
 | static IR drop within 3% per rail | fed at the chip's M8 crossings (MEAM tile integration notes, Power feed): VDD 0.86% (6.00 mV), VSS 0.79% (5.54 mV), an estimate: SRAM currents from the abstract models | sign-off run on `meam_tile13` |
-| scan chains shift every flop | 4 chains, 18,184 flops, no mismatch (routed netlist, Icarus, 32 min) | `scan_shift` on `meam_tile4` |
+| scan chains shift every flop | present RTL: 4 chains, 22,884 flops, no mismatch (routed netlist, Icarus, 50 min) | `scan_shift` on `meam_tile13` |
 | mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic (28 of the 30 by the main bench alone); the dispatch's queue-head mutant is caught by the fetch case's screening bound | `signoff run --only design,bench,coverage,mutants`, this commit |
 | 90% of lines and branches covered | lines 99.8%, branches 99.2% by the main bench alone; 2 of 1,624 points left out with a written reason; the five uncovered branches are lane compares of the dispatch that cannot fail at L = 1 | `signoff run --only design,bench,coverage,mutants`, this commit |
 | CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.9% as a listed miss, DR-38); each test is a make target of its own, run four at a time beside the flow, and the two checks on the placed database run side by side | `.ci/run` on a clean clone of cfb8c71, empty HOME, 18 min 33 s beside two global-route runs and a scratch routing session (21 min 25 s on 34a14a6; 27 min 23 s on b26812f with the tests one after another) |
@@ -55,9 +55,10 @@ project's own checks on that layout (runs/signoff.rst, runs/routing.rst). It
 was routed although its global-route stage had ended at -149.4 ps setup,
 far from the 20 ps from which detailed routing should start, to measure
 every class on a layout of the present RTL: drc, lvs, rtl, power, IR and
-the idle share pass there; setup (SS only), hold, slew and clocks do not;
-sign-off's own routing check was still running at this commit (it had
-reached its second region after 75 minutes), so the run has no verdict. Figures of the old RTL come from run `meam_tile4` (RTL b16cde2, flow of
+the idle share pass there, and routing and the workload goal too; setup (SS
+only), hold, slew and clocks do not (SIGNOFF FAIL as run, with the rtl
+check's stale pending row and the unrecorded figures the other two fails;
+runs/signoff.rst). Figures of the old RTL come from run `meam_tile4` (RTL b16cde2, flow of
 12b2158). Run `meam_tile14` tried the tree stage of e41f0b8, which balances
 the tree on its own global route (runs/clock_tree.rst). Rows marked "this
 commit" were measured on this commit (the bench, coverage and mutants on the
