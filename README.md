@@ -41,7 +41,7 @@ and are estimates.
 | scan chains shift every flop | present RTL: 4 chains, 22,884 flops, no mismatch (routed netlist, Icarus, 50 min) | `scan_shift` on `meam_tile13` |
 | mutants caught (sign-off bars) | 30 of 30 and 20 of 20 in control logic (28 of the 30 by the main bench alone); the dispatch's queue-head mutant is caught by the fetch case's screening bound | `signoff run --only design,bench,coverage,mutants`, this commit |
 | 90% of lines and branches covered | lines 99.8%, branches 99.2% by the main bench alone; 2 of 1,624 points left out with a written reason; the five uncovered branches are lane compares of the dispatch that cannot fail at L = 1 | `signoff run --only design,bench,coverage,mutants`, this commit |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.9% as a listed miss, DR-38); each test is a make target of its own, run four at a time beside the flow, and the two checks on the placed database run side by side | `.ci/run` on a clean clone of cfb8c71, empty HOME, 18 min 33 s beside two global-route runs and a scratch routing session (21 min 25 s on 34a14a6; 27 min 23 s on b26812f with the tests one after another) |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.9% as a listed miss, DR-38); each test is a make target of its own, run four at a time beside the flow, and the two checks on the placed database run side by side | `.ci/run` on a clean clone of 8a8681d, empty HOME, 23 min 23 s beside a sign-off run and a scan simulation; on cfb8c71 18 min 33 s beside two global-route runs and a scratch routing session (21 min 25 s on 34a14a6; 27 min 23 s on b26812f with the tests one after another) |
 
 ## Closed and open
 
