@@ -72,8 +72,19 @@ foreach inst [$block getInsts] {
 # minutes in a trial on the routed database of meam_tile4, and 30 with the stage's guides read first.
 global_route -start_incremental
 
-# Electrical first, then setup, then hold with the flow's margin. Only new and resized cells may move.
-set steps [expr {[env_var_exists_and_non_empty ECO_STEPS] ? $::env(ECO_STEPS) : "ports design setup hold"}]
+# Clock drivers first, since they move the arrivals that the rest measures; then the port registers, electrical
+# rules, setup, and hold with the flow's margin. Only new and resized cells may move.
+set steps [expr {[env_var_exists_and_non_empty ECO_STEPS] ? $::env(ECO_STEPS) : "clocks ports design setup hold"}]
+
+# CLOCK DRIVERS
+# Sign-off holds register clock pins to 60 ps of slew at TT. On the extraction, a tree buffer or gate whose loads see
+# more than that at SS (the slower corner, so TT follows) takes the next larger master, as the tree stage does on its
+# global route. Where the slew comes from a long wire rather than the driver, a larger driver gains little; those
+# nets are counted after the last round.
+if {"clocks" in $steps} {
+    set resized [size_clock_drivers 60 4]
+    puts "ECO: $resized clock drivers resized"
+}
 if {"ports" in $steps} {
     source [file dirname [info script]]/port_clock.tcl
 }
