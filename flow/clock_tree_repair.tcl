@@ -115,11 +115,11 @@ clock_arrival_spread "tree estimate"
 # Pin access decides the routes round the banks: without it, clk_commit of meam_tile11's tree was routed straight
 # (8.1 fF), with it 164 um round the second bank (29.7 fF), as in the global-route stage.
 pin_access
-global_route -congestion_iterations 30 -allow_congestion
+route_global -congestion_iterations 30 -allow_congestion
 set ::clock_parasitics global_routing
 estimate_parasitics -global_routing
 clock_arrival_spread "global route"
-global_route -start_incremental
+route_global -start_incremental
 
 # CLOCK DRIVERS
 # Slow edges on the routed tree come from drivers too small for the wire round a bank (clock_walk.tcl).
@@ -137,7 +137,7 @@ puts "Early leaves: [delay_early_leaves 20 4] buffers added"
 source [file dirname [info script]]/port_clock.tcl
 detailed_placement
 clock_estimate
-if {[catch {global_route -end_incremental} message]} {
+if {[catch {route_global -end_incremental} message]} {
     puts "Tree stage: the incremental route ended with: $message"
 }
 estimate_parasitics -global_routing
@@ -211,9 +211,9 @@ proc slack_summary {} {
 
 set before [slack_summary]
 repair_timing_helper
-global_route -start_incremental
+route_global -start_incremental
 detailed_placement
-if {[catch {global_route -end_incremental} message]} {
+if {[catch {route_global -end_incremental} message]} {
     puts "Tree stage: the incremental route ended with: $message"
 }
 check_placement -verbose

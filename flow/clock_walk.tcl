@@ -305,6 +305,16 @@ proc registers_mean {iterms corner} {
     return [list $clock [expr {$count ? $sum / $count : 0.0}] $count]
 }
 
+# GLOBAL ROUTING
+# Every global route of the flow weighs each layer's resistance. Without it the router keeps leaf clock nets (those
+# with a register on them) on the signal layers and sends them round the density banks on M2 and M3: on the balanced
+# tree of run meam_tile14 a fresh route gave register clock arrivals of 615 / 689 / 736 ps at SS (5th percentile,
+# median, 95th) and 66 clock nets over 60 ps of slew, and the same route with -resistance_aware 558 / 588 / 622 ps
+# and 4 nets (worst 85 ps; runs/clock_tree.rst). The router takes the flag from each call, the incremental ones too.
+proc route_global {args} {
+    global_route -resistance_aware {*}$args
+}
+
 # DELAY CHAIN BALANCE
 # The chain above a subtree that arrives off its clock's mean loses or gains buffers until the subtree's mean is
 # within half a buffer of it.
@@ -473,11 +483,11 @@ proc clock_estimate {} {
         return
     }
     # Overflow is judged at the global-route stage; an incremental route that ends in it keeps its routes here.
-    if {[catch {global_route -end_incremental} message]} {
+    if {[catch {route_global -end_incremental} message]} {
         puts "Tree stage: the incremental route ended with: $message"
     }
     estimate_parasitics -global_routing
-    global_route -start_incremental
+    route_global -start_incremental
 }
 
 # CLOCK DRIVERS

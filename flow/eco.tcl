@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
 
 # Without the global routes in memory, the incremental global route starts with a full one on a single thread: 35
 # minutes in a trial on the routed database of meam_tile4, and 30 with the stage's guides read first.
-global_route -start_incremental
+route_global -start_incremental
 
 # Clock drivers first, since they move the arrivals that the rest measures; then the port registers, electrical
 # rules, setup, and hold with the flow's margin. Only new and resized cells may move.
@@ -128,7 +128,7 @@ dict for {name signature} $after {
     incr touched
 }
 puts "ECO: $touched nets get new wires"
-global_route -end_incremental
+route_global -end_incremental
 
 # DETAILED ROUTING
 # The router can stop with DRT-1231 (a pin without an access point) on nets that the ECO did not touch. Each such

@@ -14,18 +14,18 @@ set full_route_iterations 100
 # the stock stage wrote no database. Overflow left after the full route still stops the stage.
 proc route_changed {name} {
     global reports full_route_iterations
-    if {![catch {global_route -end_incremental -congestion_report_file $reports/congestion_$name.rpt} message]} {
+    if {![catch {route_global -end_incremental -congestion_report_file $reports/congestion_$name.rpt} message]} {
         return 0
     }
     puts "Global route: the incremental route after $name ended with: $message"
     puts "Global route: routing every net again, $full_route_iterations congestion iterations"
-    log_cmd global_route -congestion_iterations $full_route_iterations -verbose \
+    log_cmd route_global -congestion_iterations $full_route_iterations -verbose \
         -congestion_report_file $reports/congestion_${name}_full.rpt
     return 1
 }
 
 proc legalize_and_route {name} {
-    log_cmd global_route -start_incremental
+    log_cmd route_global -start_incremental
     log_cmd detailed_placement
     return [route_changed $name]
 }
@@ -46,7 +46,7 @@ source_step_tcl PRE GLOBAL_ROUTE
 set pin_access_args ""
 append_env_var pin_access_args dbProcessNode -db_process_node 1
 log_cmd pin_access {*}$pin_access_args
-log_cmd global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+log_cmd route_global -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
