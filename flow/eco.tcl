@@ -61,8 +61,11 @@ proc signatures {} {
 }
 
 # REPAIR
+# The snapshot's name is the ECO's own: the scripts that the steps source run at the top level too, and one that set
+# a variable of the same name (port_clock.tcl did before this change) made every net of the block look touched
+# (191,232 nets in run meam_tile15, whose detailed route would have been a full one).
 remove_fillers
-set before [signatures]
+set ::eco_wires_before [signatures]
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -115,19 +118,31 @@ foreach inst $held {
 }
 check_placement -verbose
 
-set after [signatures]
-set touched 0
-dict for {name signature} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $signature} {
+set ::eco_wires_after [signatures]
+set touched {}
+dict for {name signature} $::eco_wires_after {
+    if {[dict exists $::eco_wires_before $name] && [dict get $::eco_wires_before $name] eq $signature} {
         continue
     }
+    lappend touched $name
+}
+set total [dict size $::eco_wires_after]
+puts "ECO: [llength $touched] of $total nets get new wires"
+foreach name [lrange $touched 0 2] {
+    puts "  $name\n    before: [expr {[dict exists $::eco_wires_before $name] ? [dict get $::eco_wires_before $name] : {(new)}}]\n\
+    after: [dict get $::eco_wires_after $name]"
+}
+# An ECO reroutes what it changed. More than a fifth of the block means that the snapshot above is wrong or that the
+# repair went far beyond an ECO, and either way the detailed route would be a full one of several hours: stop.
+if {[llength $touched] > $total / 5} {
+    error "ECO: [llength $touched] of $total nets would get new wires, more than a fifth of the block"
+}
+foreach name $touched {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    incr touched
 }
-puts "ECO: $touched nets get new wires"
 route_global -end_incremental
 
 # DETAILED ROUTING

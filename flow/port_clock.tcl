@@ -53,7 +53,7 @@ foreach entry $early {
     set pin [get_pins "[$inst getName]/CLK"]
     set added 0
     while {$added < $port_chain_limit} {
-        set before [pin_latency $pin $clock $port_corner]
+        set latency_before [pin_latency $pin $clock $port_corner]
         while {[$block findInst "clkbuf_port_$::port_buffer_index"] ne "NULL"
                || [$block findNet "clknet_port_$::port_buffer_index"] ne "NULL"} {
             incr ::port_buffer_index
@@ -71,9 +71,9 @@ foreach entry $early {
         incr port_buffers
         incr added
         sta::worst_slack_cmd max
-        set after [pin_latency $pin $clock $port_corner]
-        set need [expr {$need - ($after - $before)}]
-        if {$need < ($after - $before) / 2.0} {
+        set latency_after [pin_latency $pin $clock $port_corner]
+        set need [expr {$need - ($latency_after - $latency_before)}]
+        if {$need < ($latency_after - $latency_before) / 2.0} {
             break
         }
     }
