@@ -328,8 +328,10 @@ loads and the scan link per copy, and each copy serves one group of sinks that
 sit together in the placed database. The multiplicands of the lane multipliers
 and ``Gs`` have one copy for each half of the Booth digits. In the screening
 unit the index, shift and multiplier registers have one copy for each part of
-the table, shifter or partial products that they select, and the atom unit's
-weight has one for the upper operand bits. Each copy is written in a ``keep``
+the table, shifter or partial products that they select, the sign bit of each
+axis of the scaled displacement has one for the upper half of its square's
+fold and the ``2v + 1`` row (``p1_negative``), and the atom unit's weight has
+one for the upper operand bits. Each copy is written in a ``keep``
 process of its own, since Yosys merges a plain register into a kept one with
 the same input, and has a name of its own, so that the formal comparison
 matches it to the RTL. Nets of more than 24 loads get buffer trees after

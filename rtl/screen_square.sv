@@ -4,6 +4,7 @@ module screen_square #(
   parameter int WIDTH = 32            // result modulo 2^WIDTH
 ) (
   input  logic signed [BITS-1:0] value,
+  input  logic                   negative_copy,  // the sign of value again, from a copy or the same bit
   output logic [WIDTH-1:0]       sum,
   output logic [WIDTH-1:0]       carry
 );
@@ -18,7 +19,17 @@ module screen_square #(
   logic [ROWS-1:0][WIDTH-1:0] rows;
 
   assign negative = value[BITS-1];
-  assign folded = value[MAGNITUDE-1:0] ^ {MAGNITUDE{negative}};
+
+  // The upper half of the fold and the 2v + 1 row read the sign from
+  // negative_copy, so that a caller can give it a register copy and halve the
+  // sign register's loads; it must equal value[BITS-1].
+  for (genvar bit_index = 0; bit_index < MAGNITUDE; bit_index++) begin : g_fold
+    if (bit_index < MAGNITUDE / 2) begin : g_low
+      assign folded[bit_index] = value[bit_index] ^ negative;
+    end else begin : g_high
+      assign folded[bit_index] = value[bit_index] ^ negative_copy;
+    end
+  end
 
   // PARTIAL PRODUCTS BY COLUMN
   // Column c holds v[c/2] for even c and v[i] v[c-1-i] for every i < c-1-i.
@@ -42,9 +53,9 @@ module screen_square #(
 
     // 2v + 1 of a negative value
     if (column == 0) begin : g_one
-      assign rows[ROWS-1][column] = negative;
+      assign rows[ROWS-1][column] = negative_copy;
     end else if (column <= MAGNITUDE) begin : g_double
-      assign rows[ROWS-1][column] = negative & folded[column - 1];
+      assign rows[ROWS-1][column] = negative_copy & folded[column - 1];
     end else begin : g_none
       assign rows[ROWS-1][column] = 1'b0;
     end

@@ -55,6 +55,7 @@ module screen_unit (
   logic               p2_load;
   logic               p3_load;
   logic [2:0][15:0]   p1_scaled;
+  logic [2:0]         p1_negative;       // copy of each axis's sign bit for half of its square
   logic [31:0]        p2_r2n_sum;
   logic [31:0]        p2_r2n_carry;
   logic [17:0]        p3_r_rounded;
@@ -104,8 +105,16 @@ module screen_unit (
       p1_scaled[axis] <= clamped;
     end
 
+    // The sign bit drives the folding of every magnitude bit and the 2v + 1
+    // row: 17 to 19 sinks after routing in run meam_tile13, against 16. The
+    // upper half of the fold and the row take this copy instead.
+    (* keep *) always_ff @(posedge clk) begin
+      p1_negative[axis] <= clamped[15];
+    end
+
     screen_square #(.BITS(16), .WIDTH(32)) u_square (
       .value (p1_scaled[axis]),
+      .negative_copy (p1_negative[axis]),
       .sum   (square_rows[2*axis]),
       .carry (square_rows[2*axis + 1])
     );
@@ -164,6 +173,7 @@ module screen_unit (
 
   screen_square #(.BITS(17), .WIDTH(35)) u_r2 (
     .value ({1'b0, r}),
+    .negative_copy (1'b0),
     .sum   (r2_sum),
     .carry (r2_carry)
   );
@@ -246,6 +256,7 @@ module screen_unit (
 
   screen_square #(.BITS(17), .WIDTH(32)) u_e (
     .value (s0_diff),
+    .negative_copy (s0_diff[16]),
     .sum   (e_sum),
     .carry (e_carry)
   );

@@ -230,3 +230,29 @@ Not run
   splits of the screening table's index were tried before this one, and a
   two-level read of the table (entries by bits 5:2, then bits 1:0) gave more
   loads, not fewer.
+
+
+Sign bits of the scaled displacement (run meam_tile13)
+------------------------------------------------------
+
+The fanout check on the routed layout of ``meam_tile13`` left three datapath
+registers over 16 sinks, all in the screening unit:
+
+.. code-block:: text
+
+   u_screen.p1_scaled[15]$_SDFF_PN0_                                19
+   u_screen.p1_scaled[31]$_SDFF_PN0_                                19
+   u_screen.p1_scaled[47]$_SDFF_PN0_                                17
+   fanout: 16058 datapath registers, worst 19 sinks, 3 over the limit of 16
+
+These are the sign bits of the three axes. Each squares its axis through the
+one's complement, so the sign drives the fold of all 15 magnitude bits and
+the ``2v + 1`` row. ``screen_square`` now takes the sign a second time
+(``negative_copy``) for the upper half of the fold and for that row, and the
+screening unit gives it a kept register copy of each axis's sign
+(``p1_negative``); the other two squares pass their own sign bit or zero. In
+the flow's synthesis step the three sign registers now have 9 loads each and
+the copies 12 to 13, against 18, 18 and 16 loads for the sign registers in
+the synthesis of ``meam_tile13``. No layout has been run on it. The screening unit test, the
+latency test and ``signoff run --only design,bench,coverage,mutants`` pass on
+the change.
