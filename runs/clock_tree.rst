@@ -853,3 +853,70 @@ a buffer here, so the stage as committed in e41f0b8 would run for hours.
 That, and routes that do not repeat, are what the next tree stage must
 answer; the hold count itself comes mostly from the derates on the tree's
 long insertion between subtrees that share only the root.
+
+
+Leaf clock nets on the signal layers, and a resistance-aware global route (scratch sessions on meam_tile14's tree)
+-----------------------------------------------------------------------------------------------------------------
+
+The database keeps the clock layer range that the platform sets at the
+floorplan (M4 to M7 for clock nets, M2 to M7 for the rest; read back from
+``4_2_cts_balanced.odb`` of ``meam_tile14``). But the global router gives that
+range only to clock nets that drive no register (``grt::GlobalRouter::
+isNonLeafClock``); a clock net with a register on it is routed as a signal.
+On the fresh route of that database the slowest clock nets were such nets,
+mostly on M2 and M3: ``clknet_2_1__leaf__087370_`` had 54.7 um of M2 and
+115.1 um of M3 in 229.1 um, ``clknet_1_1_0_clk_core`` 106.6 um of M3 in
+215.5 um. Their drivers sit in the channel between the first two density
+banks and their loads on both sides of the banks (``clknet_1_0__leaf__087344_``:
+driver at 160.6, 116.1 um, loads from 113.8 to 194.6 um in x).
+
+Four scratch sessions read the same database, ran ``pin_access`` and a global
+route of every net (30 congestion iterations), and measured on its
+parasitics. Arrivals are those of the 22,799 registers of ``clk_core`` at SS,
+midway between early and late, in ps:
+
+.. list-table:: Fresh global routes of ``meam_tile14``'s balanced tree
+   :header-rows: 1
+
+   * - route
+     - least
+     - 5th percentile
+     - median
+     - 95th percentile
+     - most
+     - clock nets over 60 ps of slew at SS (over 100)
+   * - as the stages route (``base``)
+     - 607.6
+     - 615.1
+     - 688.7
+     - 735.7
+     - 867.4
+     - 66 (23), worst 267.7 ps
+   * - ``-resistance_aware``
+     - 496.4
+     - 558.4
+     - 588.2
+     - 622.4
+     - 666.9
+     - 4 (0), worst 85.0 ps
+   * - leaf nets over a macro split first: their registers moved to 299
+       local buffers, so that 166 nets drive buffers only
+     - 608.2
+     - 615.8
+     - 674.5
+     - 740.3
+     - 873.6
+     - 95 (34), worst 270.4 ps
+
+So moving the registers off the nets that cross a bank does not help: the
+nets that then drive buffers only were still routed round the banks. The
+resistance-aware route takes the clock nets to the lower-resistance upper
+layers and gives a tree that arrives earlier than the tree's own estimate
+(median 615.0 ps as built in ``meam_tile14``) with a 5th-to-95th spread of
+64 ps. The same route read setup at -419.7 ps on that unrepaired database
+against -565.7 ps (the placement's SDC, without the port budgets), so signal
+nets gain from it too. Every global route of the flow now passes the flag
+(``route_global`` in ``flow/clock_walk.tcl``, commit 8a29996); the router
+takes it from each call, so the incremental calls pass it as well. A fourth
+session with lower capacity on M2 to M4 (adjustments 0.5, 0.4, 0.3) had not
+ended its global route after two hours of CPU time and is not counted.
