@@ -918,5 +918,6 @@ against -565.7 ps (the placement's SDC, without the port budgets), so signal
 nets gain from it too. Every global route of the flow now passes the flag
 (``route_global`` in ``flow/clock_walk.tcl``, commit 8a29996); the router
 takes it from each call, so the incremental calls pass it as well. A fourth
-session with lower capacity on M2 to M4 (adjustments 0.5, 0.4, 0.3) had not
-ended its global route after two hours of CPU time and is not counted.
+session with lower capacity on M2 to M4 (adjustments 0.5, 0.4 and 0.3 in place
+of the platform's 0.25) had not ended its global route an hour after pin
+access and was stopped, so it gives no figures.
