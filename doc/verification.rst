@@ -676,7 +676,7 @@ before).
 
 The lane unit test checks the front end in the same spirit. One cycle after
 each start it compares the lane's unit-vector register
-(``u_front.e_next``) with ``SATSYM_s16(RNE(d, 4))``, and its vectors hold
+(``u_front.s1_e``) with ``SATSYM_s16(RNE(d, 4))``, and its vectors hold
 scaled components at and next to -32768 and -32736 on every axis. A pair with
 such a component lies past the radial table (``r2n`` is 2^30 or more), so
 every value that it adds is zero and no bench sees a wrong clamp at the ports.

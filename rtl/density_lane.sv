@@ -51,7 +51,7 @@ module density_lane #(
   logic [4:1]        back_valid;
   logic [6:0]        back_home;
   logic [7:0]        back_nbr;
-  logic [47:0]       e_next;
+  logic [47:0]       s1_e;
   logic [47:0]       s10_e;
   logic [47:0]       s14_e;
   logic              s4_in_range;
@@ -125,7 +125,7 @@ module density_lane #(
     .clk         (clk),
     .stage_valid (stage_valid),
     .prep_d      (prep_d),
-    .e_next      (e_next),
+    .s1_e        (s1_e),
     .s10_e       (s10_e),
     .s14_e       (s14_e)
   );
@@ -138,7 +138,7 @@ module density_lane #(
     .coef_sel      (coef_sel),
     .coef0         (coef0),
     .coef1         (coef1),
-    .e_next        (e_next),
+    .s1_e          (s1_e),
     .s4_in_range   (s4_in_range),
     .s4_idx        (tbl_idx),
     .s4_fr         (s4_fr),

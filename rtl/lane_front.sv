@@ -3,13 +3,12 @@ module lane_front (
   input  logic        clk,
   input  logic [17:0] stage_valid,
   input  logic [71:0] prep_d,
-  output logic [47:0] e_next,
+  output logic [47:0] s1_e,
   output logic [47:0] s10_e,
   output logic [47:0] s14_e
 );
 
   logic [47:0] e_start;
-  (* keep *) logic [47:0] s1_e;         // keep: the flop takes this name, not its load's
   logic [47:0] s2_e;
   logic [47:0] s6_e;
 
@@ -36,12 +35,10 @@ module lane_front (
     end
   end
 
-  assign e_next = s1_e;
-
   // COPIES FOR LATER OFFSETS
   always_ff @(posedge clk) begin
     if (stage_valid[1]) begin
-      s2_e <= e_next;
+      s2_e <= s1_e;
     end
     if (stage_valid[5]) begin
       s6_e <= s2_e;

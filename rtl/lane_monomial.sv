@@ -7,7 +7,7 @@ module lane_monomial (
   input  logic [11:1]       coef_sel,
   input  logic [575:0]      coef0,
   input  logic [575:0]      coef1,
-  input  logic [47:0]       e_next,      // unit vector, formed at offset 1
+  input  logic [47:0]       s1_e,        // unit vector, formed at offset 1
   output logic              s4_in_range,
   output logic [5:0]        s4_idx,
   output logic [15:0]       s4_fr,
@@ -79,7 +79,7 @@ module lane_monomial (
     lane_recode #(
       .BOOTH(16)
     ) u_recode (
-      .multiplier (e_next[16*axis +: 16]),
+      .multiplier (s1_e[16*axis +: 16]),
       .one        (one_next[axis]),
       .two        (two_next[axis]),
       .negative   (negative_next[axis])
@@ -136,7 +136,7 @@ module lane_monomial (
     end
 
     if (WORD2 == 0) begin : g_e_first
-      assign source_first = 24'(signed'(e_next[16*AXIS2 +: 16]));
+      assign source_first = 24'(signed'(s1_e[16*AXIS2 +: 16]));
     end else begin : g_word_first
       assign source_first = word_sel ? coef1[24*WORD2 +: 24] : coef0[24*WORD2 +: 24];
     end

@@ -389,10 +389,10 @@ module density_lane_tb;
       // the unit vector leaves its register one cycle after the start
       if (front_check) begin
         for (int axis = 0; axis < 3; axis++) begin
-          if (dut.u_front.e_next[16*axis +: 16] != front_scale(front_d[24*axis +: 24])) begin
+          if (dut.u_front.s1_e[16*axis +: 16] != front_scale(front_d[24*axis +: 24])) begin
             errors++;
             $display("density_lane_tb: unit vector axis %0d is %h for displacement %h, expected %h", axis,
-                     dut.u_front.e_next[16*axis +: 16], front_d[24*axis +: 24], front_scale(front_d[24*axis +: 24]));
+                     dut.u_front.s1_e[16*axis +: 16], front_d[24*axis +: 24], front_scale(front_d[24*axis +: 24]));
           end
           if ($signed(front_d[24*axis +: 24]) <= -24'sd524280) begin
             clamps_checked++;
