@@ -31,6 +31,7 @@ module lane_radial (
   logic [48:0] product_carry;
   logic [48:0] s7_i_sum;
   logic [48:0] s7_i_carry;
+  logic [31:0] s7_i_top;
   logic [2:0][32:0] rounded_rows;
   logic [31:0] value;
   logic [32:0] total;
@@ -45,10 +46,17 @@ module lane_radial (
   // OPERANDS
   // A pair outside the table reads as a zero row. The row is read two cycles
   // after the range is known, and each half channel has its own copy of the flag.
+  // The fraction of such a pair is cleared as well, so every product is zero
+  // and the first slope can enter the multiplier straight from the macro
+  // register without the flag.
+  logic [15:0] fraction;
+
+  assign fraction = s4_in_range ? s4_fr : 16'd0;
+
   lane_recode #(
     .BOOTH(18)
   ) u_recode (
-    .multiplier ({2'b00, s4_fr}),
+    .multiplier ({2'b00, fraction}),
     .one        (one_next),
     .two        (two_next),
     .negative   (negative_next)
@@ -75,7 +83,7 @@ module lane_radial (
 
   // Channels go in the order 3, 2, 1, 0. The first slope comes straight from
   // the table, the others are loaded a cycle ahead.
-  assign slope_now = row_next[64*3+32 +: 32];
+  assign slope_now = tbl_rdata[64*3+32 +: 32];
 
   always_ff @(posedge clk) begin
     if (slot_next[3]) begin
@@ -97,17 +105,20 @@ module lane_radial (
   end
 
   // MULTIPLIER
+  // Digit 8 of the fraction is 0 or +1, so its row is the slope itself at
+  // bit 16. It is registered apart and added in the rounding stage, which
+  // leaves nine rows and one counter level fewer in the multiply cycle.
   lane_booth_digits #(
     .MCAND(32),
-    .BOOTH(18),
+    .BOOTH(16),
     .WIDTH(49),
     .ROUND(16)
   ) u_booth (
     .alternate  (1'b0),
     .mcand      (mcand),
-    .one        (one),
-    .two        (two),
-    .negative   (negative),
+    .one        (one[7:0]),
+    .two        (two[7:0]),
+    .negative   (negative[7:0]),
     .sum        (product_sum),
     .carry      (product_carry)
   );
@@ -115,6 +126,7 @@ module lane_radial (
   always_ff @(posedge clk) begin
     s7_i_sum <= product_sum;
     s7_i_carry <= product_carry;
+    s7_i_top <= {32{one[8]}} & mcand;
   end
 
   // ROUNDING STAGE
@@ -130,11 +142,24 @@ module lane_radial (
     .tie       (tie)
   );
 
+  // The top row has no bits below 16, so it joins the kept bits ahead of the rounding.
+  logic [32:0] high_sum;
+  logic [32:0] high_carry;
+
+  lane_compress #(
+    .ROWS(3),
+    .WIDTH(33)
+  ) u_top (
+    .rows  ({33'(signed'(s7_i_top)), s7_i_sum[48:16], s7_i_carry[48:16]}),
+    .sum   (high_sum),
+    .carry (high_carry)
+  );
+
   lane_round #(
     .OUT(33)
   ) u_round (
-    .sum      (s7_i_sum[48:16]),
-    .carry    (s7_i_carry[48:16]),
+    .sum      (high_sum),
+    .carry    (high_carry),
     .carry_in (carry_in),
     .tie      (tie),
     .rows     (rounded_rows)
