@@ -267,12 +267,18 @@ long path is cut by moving logic between stages, never by adding one.
 
 The stage check finds a stage by the names of its registers in the netlist.
 Synthesis names a flop after one of the wires on its output, which is often an
-input of the next module, so ``s1_e`` and the ``s3`` registers carry ``keep`` on
-their declarations to keep their own names. A few other stage registers still
-take a wire's name (``s7_i_sum``, ``s9_g_sum``, ``s10_s_sum``, ``s14_a_rows``),
-and their stages are set by other registers with less slack. A port name
-always wins, so ``s4_idx`` is named ``tbl_idx`` and the registers of ``s18`` to
-``s20`` are named ``frc_data``, and the check does not list ``s18`` to ``s20``.
+input of the next module, so the ``s3`` registers carry ``keep`` on their
+declarations to keep their own names. ``keep`` was not enough for ``s1_e``,
+which the flow's synthesis named after the front end's output ``e_next`` (run
+``meam_tile13``), so every net of the unit vector between the front end and
+the monomial multipliers is now named ``s1_e``. A few other stage registers
+still take a wire's name. Unit synthesis names ``s10_s_sum`` and part of
+``s9_g_sum`` after wires of the rounding that they feed, so its rows for
+``s9`` and ``s10`` leave them out. Both syntheses name ``s14_a_rows`` after
+``a_rows``, and its stage is set by other registers with less slack. A port
+name always wins, so ``s4_idx`` is named ``tbl_idx`` and the registers of
+``s18`` to ``s20`` are named ``frc_data``, and the check does not list ``s18``
+to ``s20``.
 
 .. list-table:: Lane stages
    :header-rows: 1
@@ -281,7 +287,7 @@ always wins, so ``s4_idx`` is named ``tbl_idx`` and the registers of ``s18`` to
      - registers
      - logic ending in them
    * - ``s1``
-     - ``s1_e``, ``s1_home``, ``s1_nbr``
+     - ``s1_e``, ``s1_entry``, ``s1_home``, ``s1_nbr``
      - displacement scaled, rounded and clamped to the unit vector; pair fields
    * - ``s2``
      - ``s2_e``
@@ -295,9 +301,12 @@ always wins, so ``s4_idx`` is named ``tbl_idx`` and the registers of ``s18`` to
    * - ``s5`` to ``s10``
      - ``s5_p1`` to ``s10_q3z``
      - linear force sums, interpolation, slope products, ``P2`` and ``Q3``
-   * - ``s11``, ``s12``
-     - ``s11_h1``, ``s12_h0``, ``s12_phi``
-     - saturation of ``h``, density words 4 to 14
+   * - ``s11``
+     - ``s11_h1``
+     - saturation of ``h1`` (see below)
+   * - ``s12``
+     - ``s12_h0``, ``s12_phi``
+     - saturation of ``h0``, density words 4 to 14
    * - ``s13`` to ``s15``
      - ``s13_phi`` to ``s15_phi``, ``s14_gs``, ``s14_a_rows``
      - density words 15 to 23 and 1 to 3, ``Gs`` and ``A``
@@ -305,21 +314,43 @@ always wins, so ``s4_idx`` is named ``tbl_idx`` and the registers of ``s18`` to
      - ``s16_bz``
      - the two rows of ``B`` of z added (see below)
    * - ``s17``
-     - ``s17_home``, ``s17_nbr``
-     - none, pair fields for the force output and the home sum
+     - ``s17_entry``
+     - none, the result entry that takes z of ``V``
 
-Three stages cannot be filled at their fixed latencies.
+Four stages cannot be filled at their fixed latencies.
 
 - ``s2`` holds only the copy of the unit vector. The work of offset 1 is the
   Booth recoding of the vector and the choice of the slot-2 multiplicand, and
   both end in the multipliers' own registers. No product can start in offset
   1, because the multipliers' digit registers hold the previous pair's vector
   for its last products in slot 1 (its offset 5, this pair's offset 1).
+- ``s11`` holds ``h1``. The radial multiplier gives ``h3``, ``h2``, ``h1``
+  and ``h0`` one per cycle at offsets 8 to 11, and the logic ending in
+  ``s11_h1`` is the saturation of the radial sum, which all four channels
+  share. The same logic carries ``h2`` straight into the multiplicands of the
+  quadratic multipliers at offset 9, and those paths had -52.2 ps after
+  routing in run ``meam_tile13`` (``s12_h0`` 148.9 ps), so it cannot take more
+  work. ``h1``
+  is not known before offset 10, and it must be held until the ``B``
+  multipliers take it at offset 11 (force pass) and the cubic multipliers at
+  offset 12 (density pass). Each of them picks its multiplicand from several
+  held channels in one AND-OR level, which cannot move ahead of the holding
+  register.
 - ``s16`` holds ``B`` of z from offset 14 to 16. The next pair's ``B`` takes
   the accumulator at offset 15, and the single ``A`` multiplier forms ``A`` of
   z only at offset 16, so the sum with ``A`` cannot start earlier. The two rows
   of ``B`` are added as it is held, which is all the work available to it.
-- ``s17`` holds pair fields for the output and has no arithmetic.
+- ``s17`` holds the entry number of the pair for the write of z of ``V`` and
+  has no arithmetic.
+
+The radial multiply cycle (offset 6 for ``h3``) starts at the output register
+of the table macro, and it ended with the worst slack of the tile after
+routing (-152.0 ps in run ``meam_tile13``). Digit 8 of the fraction is 0 or
++1, so its row is the slope itself. That row is registered apart
+(``s7_i_top``) and added to the kept bits in the rounding cycle, which leaves
+nine rows and one counter level fewer in the multiply cycle. A pair outside
+the table has its fraction cleared as well as its row, so the first slope
+needs no range gate on its way from the macro.
 
 The displacement operands and the pass select fan out to every multiplier of a
 lane, so each lane registers its own copy of them. A datapath register that
