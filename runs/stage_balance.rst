@@ -230,3 +230,173 @@ Not run
   splits of the screening table's index were tried before this one, and a
   two-level read of the table (entries by bits 5:2, then bits 1:0) gave more
   loads, not fewer.
+
+Second pass on ``meam_tile13``
+------------------------------
+
+The stage check on the routed layout of ``meam_tile13`` left ``s1`` at
+580.0 ps over 17 registers and ``s11`` at 224.0 ps over 24 registers. We read
+the routed netlist (``6_final.v``) for the registers that the check counted,
+and timed the routed database with the check's corner, constraints and
+extracted parasitics (SS, ``constraints/func.sdc``, ``6_final.spef``) for the
+registers that it missed.
+
+``s1`` was measured on the pair fields of the lane control alone:
+``s1_entry[1:0]``, ``s1_home[6:0]`` and ``s1_nbr[7:0]``, plain captures of the
+dispatch's registers. The 48 flops of ``s1_e`` were there, but named after the
+front end's output, and an inverter on their ``QN`` drove the net ``s1_e``:
+
+.. code-block:: text
+
+   SDFHx1_ASAP7_75t_L \g_lane[0].u_lane.u_front.e_next[0]$_SDFFCE_PP1P_
+   Startpoint: u_dispatch.prep_d[36]$_DFFE_PP_
+   Endpoint: g_lane[0].u_lane.u_front.e_next[17]$_SDFFCE_PN1P_
+           108.4   slack (MET)
+
+The ``keep`` on ``s1_e`` held in unit synthesis, which flattens before it
+names flops, but not in the flow's synthesis. The 580.0 ps is real for the
+pair fields, but the stage's own arithmetic had 108.4 ps, inside the target.
+The unit vector now has the name ``s1_e`` on every net between the front end
+and the monomial multipliers, and the flow's synthesis (``make synth``) names
+all 48 flops ``u_front.s1_e``, so the check will count 65 registers in ``s1``.
+The cell count does not change (157,551).
+
+``s11`` holds ``s11_h1[23:0]`` of the radial unit and nothing else. It is
+loaded from the saturation of ``s8_i_total`` at offset 10, and its worst path
+is the 33-bit range test and the select of ``h``. That logic also feeds ``h2``
+to the quadratic multipliers, ``s9_h3`` and ``s12_h0``, so it cannot grow:
+
+.. code-block:: text
+
+   from s8_i_total to u_quadratic.g_mul.mcand_high   -52.2
+   from s8_i_total to u_quadratic.g_mul.mcand_low    -44.1
+   from s8_i_total to u_scale.g_mul.mcand            137.1
+   from s8_i_total to u_radial.s12_h0                148.9
+   from s8_i_total to u_radial.s9_h3                 210.5
+   from s8_i_total to u_radial.s11_h1                224.0
+
+The plan's stage table gives the reason in full. ``s11`` stays over the target.
+
+The radial multiply cycle held the worst path of the tile (-152.0 ps, from
+the table's output register ``u_radial.u_ram.rdata`` through a range gate and
+five counter levels to ``s7_i_sum``). The top Booth row, the slope times digit
+8 of the fraction, is now registered apart (``s7_i_top``) and added in the
+rounding cycle. The nine rows left need one counter level fewer, and a pair
+outside the table has its fraction cleared, so the gate on the slope is gone.
+The top row joins the kept bits beside the 16-bit carry of the dropped bits,
+so the rounding cycle does not lengthen.
+
+.. list-table:: Worst slack per stage, before and after (ps)
+   :header-rows: 1
+
+   * - stage
+     - unit before
+     - unit after
+     - routed, ``meam_tile13``
+     - routed estimate
+   * - ``s1``
+     - 287.0
+     - 287.0
+     - 580.0 (pair fields), 108.4 (``s1_e``)
+     - 108.4
+   * - ``s2``
+     - 760.4
+     - 760.4
+     - 331.1
+     - 331.1
+   * - ``s3``
+     - 97.1
+     - 97.1
+     - -90.2
+     - -90.2
+   * - ``s4``
+     - 228.8
+     - 228.8
+     - 46.4
+     - 46.4
+   * - ``s5``
+     - 246.6
+     - 246.6
+     - 17.0
+     - 17.0
+   * - ``s6``
+     - 313.5
+     - 315.5
+     - -23.4
+     - -23.4
+   * - ``s7``
+     - 195.5 (``s7_i_sum`` under wire names)
+     - 248.1
+     - -152.0
+     - -99.4
+   * - ``s8``
+     - 259.6 (``s8_i_total`` 263.3)
+     - 259.6 (``s8_i_total`` 292.3)
+     - -33.0 (``s8_i_total`` 59.7)
+     - -33.0 (``s8_i_total`` 88.7)
+   * - ``s9`` to ``s10``
+     - 188.1 to 259.6
+     - unchanged
+     - -38.9 to -22.6
+     - unchanged
+   * - ``s11``
+     - 487.2
+     - 487.2
+     - 224.0
+     - 224.0
+   * - ``s12`` to ``s15``
+     - 264.0 to 395.9
+     - unchanged
+     - -30.8 to 2.1
+     - unchanged
+   * - ``s16``
+     - 521.5
+     - 521.5
+     - 387.3
+     - 387.3
+   * - ``s17``
+     - 728.6
+     - 728.6
+     - 643.4
+     - 643.4
+
+The unit figures come from ``tests/unit/synthesize density_lane``. The
+estimate adds the change of the unit figure to the routed one, and keeps the
+routed figure where the logic did not change (the 2 ps of ``s6`` is mapping
+noise). ``s7`` then stays below zero, set by the same path, with
+``u_quadratic.s7_p2_total`` next at -45.9 ps. The lane grows by 50 cells and
+32 flops in unit synthesis (87,301 cells), and the tile by 15 cells and 30
+flops in the flow's synthesis (157,566 cells, 22,964 flops), where the two
+digit registers of digit 8 that no longer have loads are dropped.
+
+Two other findings were left as they are:
+
+- ``s3`` ends at -90.2 ps on ``s3_r2_rows``, and the rounding registers of the
+  monomial multipliers in the same cycle at -102.8 ps. On the worst of them
+  the launch clock arrives at 791.1 ps and the capture clock at 615.1 ps, so
+  the miss is the tree's skew, not the logic.
+- The ``h2`` multiplicand paths of the quadratic multipliers (-52.2 ps above)
+  end in registers without an ``s<N>_`` name, so the stage check does not
+  report them.
+
+The lane unit test (three lanes, three seeds), the screening-unit test, the
+latency test (24 and 28 cycles), the model's tests (14 of 14) and
+``signoff run`` with design, bench, coverage and mutants pass on the changed
+RTL:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        15 of 15 items passed, 284 s
+   PASS  coverage     4 of 4 items passed, 310 s
+   PASS  mutants      2 of 2 items passed, 804 s
+   figures: bench_pass_rate_pct=99.42 bench_cycles=52299
+
+The mutants caught are 30 of 30 and 20 of 20. With the top row selected by
+digit 7 instead of digit 8, or with the fraction of an outside pair not
+cleared, the lane unit test fails on lane 0, seed 1 (274 and 159 errors).
+
+No layout was run on these changes. Every figure after the change is an
+estimate from unit synthesis, and the stage check has not counted the renamed
+``s1_e`` on a placed or routed database. The formal comparison of the netlist
+with the RTL was not run.
