@@ -85,8 +85,10 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	scripts/memory.sh $(ROUTE_MEMORY_GB) build/swapfile
 	$(call FLOW_AT,$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell
 
-# ECO on the routed database: extraction, port registers moved to leaves near the mean clock arrival, electrical,
-# setup and hold repair, incremental global and detailed routing (flow/eco.tcl).
+# ECO on the routed database: extraction, clock drivers sized, early port registers delayed, electrical, setup and hold
+# repair, incremental global and detailed routing (flow/eco.tcl). Its detailed route holds the whole routed layout as
+# the full route does: in run meam_tile15 it stood at 39.2 GB three minutes into its first iteration and was killed at
+# 45.2 GB with a tree stage beside it. It too needs the machine alone.
 ECO_INPUTS = flow/config.mk flow/eco.tcl flow/port_clock.tcl flow/clock_walk.tcl $(SDC)
 $(WORK)/digest/eco: FORCE
 	$(call digest,$(ECO_INPUTS))

@@ -489,3 +489,68 @@ one: the ECO stage did not run), the final report and the GDS.
 
 The router ended clean after its twelfth iteration (the first of the
 "stubborn tiles" passes), with no overflow left from global routing.
+
+
+ECO stage on meam_tile13's routed database (run meam_tile15)
+-------------------------------------------------------------
+
+``flow/eco.tcl`` ran on ``meam_tile13``'s routed and filled database
+(``5_3_fillcell.odb``) as the Makefile's ``5_route.odb`` recipe runs it, with
+12 threads. The stage now first resizes tree buffers and gates whose loads see
+more than 60 ps of slew at SS on the extraction (commit c9cf36d). The first
+attempt ended at the close of its repair, when ``eco.tcl`` was edited on disk
+during the run; the flow's OpenROAD reads a script as it goes. Its last lines
+also showed a fault of the stage itself:
+
+.. code-block:: text
+
+   ECO: 191232 nets get new wires
+
+``port_clock.tcl``, which the stage sources at the top level, set a variable
+named ``before``, the stage's own wiring snapshot, so every net looked
+touched and the detailed route would have been a full one. The snapshot now
+has a name of its own, and the stage prints the first touched nets and stops
+when more than a fifth of the block would get new wires (commit 4dd54cd).
+The second attempt, on that commit:
+
+.. list-table:: ECO stage of ``meam_tile15``, slow corner unless noted (stage's own reports)
+   :header-rows: 1
+
+   * - step
+     - result
+   * - extraction, before repair
+     - setup -152.0 ps (TNS -33.1 ns), hold -25.3 ps (TNS -0.44 ns), worst
+       slew 557 ps, as sign-off read ``meam_tile13``
+   * - clock drivers
+     - 190 resized in four rounds; worst load slew 300.0 to 246.7 ps, six
+       drivers at the end of their list
+   * - port registers
+     - 756 more than 15 ps early, 1,809 BUFx2 on their clock pins, none still
+       early, none late
+   * - electrical
+     - 202 slew violations: 30 cells resized, 136 buffers
+   * - setup
+     - 776 endpoints from -138.9 ps to -71.9 ps (120 left, TNS -2.3 ns), the
+       enable of a clock gate in the force unit (``_259811_/ENA``); 746 cells
+       resized (556 of them to a faster Vt), 188 pin swaps, 7 clones
+   * - hold (5 ps margin)
+     - 572 endpoints to +5.0 ps, 777 buffers
+   * - detailed placement
+     - 3,463 cells moved, at most 28.7 um
+   * - nets given new wires
+     - 5,791 of 191,232
+
+Its detailed route did not end. Pin access took 7 min 44 s, and the router
+stood at 39.2 GB three minutes into its first iteration, when the kernel's
+out-of-memory killer stopped it at 45.2 GB (the tree stage of
+``meam_tile16``, 7 GB, and a sign-off test run were on the machine beside it).
+So the ECO's detailed route holds the whole routed layout, as the full route
+does, and needs the machine alone (Router memory above). The stage writes no
+database before its detailed route, so a rerun starts again from the
+extraction; the repair up to the route took about 50 minutes. The figures
+above are the stage's own, on the extraction with new nets unannotated (the
+resizer warns EST-0027 and uses no wire for them), and were not confirmed
+by a route or by sign-off. Each early port register took one timing update
+for each buffer in this run. That step now adds the buffers in two rounds
+(commit 2d3544a): on the same extraction it took 52 s for 732 registers and
+2,450 buffers.
