@@ -98,3 +98,27 @@ We did not check the clock insertion arcs of the models (519 to 940 ps on
 ``clk_core`` at SS), the models' transition tables, or the GDS beyond the
 link to the flow's own file. The ``make signoff`` recipe now ends with
 ``make views``, and that recipe has not been run with it.
+
+
+Views of the present RTL (run meam_tile13)
+------------------------------------------
+
+``make views`` ran on the routed database of ``meam_tile13`` (RTL of 0e0c5c3,
+no ECO stage) with sign-off's extraction of that layout, as above
+(``-o`` on ``6_final.odb`` so that no stage was rebuilt). It took 10 min 12 s
+beside a tree stage and a sign-off test run, and wrote every view. Both
+checks passed:
+
+.. code-block:: text
+
+   lef_view: 494 signal ports, outline 283.348 x 190.241 um, pins by layer and edge: M4 east 130, M4 west 260, M5 north 90, M5 south 14
+   lef_view: 0 failures
+   == SS: 1174 arcs of meam_tile_SS.lib compared
+   force stream    clock_to_output      -2.985 force_valid      rise    820.401   823.386  +41.2
+   pair stream     setup                +0.001 pair_data[97]    fall   -185.961  -185.962  +50.7
+   liberty_views: 0 failures over corners SS, TT, FF, tolerance 1.0 ps on setup and hold and 3.0 ps on clock to output
+
+The scan outputs, compared in shift mode only, differ by 4.0 to 6.3 ps at SS
+(the model earlier), as on ``meam_tile4``. These views come from a layout
+that is not signed off (setup, hold, slew and clock misses in its sign-off
+run), so they serve to try the hand-off, not to hand off.
