@@ -11,11 +11,11 @@ tile plan, section RTL freeze). The core lies 2.052 um inside the west edge,
 2.008 um inside the east edge, 2.160 um inside the south edge and 2.051 um
 inside the north edge.
 
-The figures below come from the routed layout of run ``meam_tile4``, which was
-built from an older RTL than the present one, apart from the power tables,
-which come from run ``meam_tile13`` (the present RTL, routed without the
-post-route repair). They are trial figures, to be replaced by those of the
-final run of the present RTL. The tables are written
+The figures below come from the routed layout of run ``meam_tile13`` (RTL of
+0e0c5c3, routed without the post-route repair), unless they name another run.
+That layout is not signed off, and the RTL has changed since in the lane and
+the screening unit, so they are trial figures, to be replaced by those of the
+final run. The tables are written
 by ``make integration`` and ``make power`` from the final database, so they
 change with the run, and each names the run it came from. Every figure that
 includes the SRAM macros rests on their abstract models and is an estimate.
@@ -43,13 +43,12 @@ count from the mean clock latency of the tile's registers (section Clocks).
 
 .. include:: integration_pins.inc
 
-In ``meam_tile4`` the 260 west pins lie between 5.1 and 189.4 um above the
-south die edge, most of them between 39.9 and 72.4 um. ``trip_data[31:0]``
-sits near the south corner, and the bits that carry no field
-(``trip_data[127:45]`` and ``pair_data[125:101]``, MEAM tile specification,
-section Beats) near the north corner. The AHB pins take 119.1 to 127.7 um of
-the north edge, west of the density banks, and the force pins take 2.5 to
-60.0 um of the east edge.
+In ``meam_tile13`` the 260 west pins lie between 92.7 and 189.4 um above the
+south die edge. ``trip_data[31:0]`` sits at 145.5 to 150.3 um, and the bits
+that carry no field (``trip_data[127:45]`` and ``pair_data[125:101]``, MEAM
+tile specification, section Beats) near the north corner. The AHB pins take
+59.7 to 127.7 um of the north edge, west of the density banks, and the force
+pins take 2.2 to 46.1 um of the east edge.
 
 
 Port timing
@@ -157,30 +156,31 @@ count. A register on the paths of two interfaces counts once in the row
 .. include:: integration_clocks.inc
 
 Sign-off holds every port register within 5% of the period of that mean,
-which is 44 ps on clk_core and 100 ps on clk_fab. On ``meam_tile4`` the host
-registers meet it with room at every corner, and the stream and force
-registers do not. At SS 179 of the 474 clk_core port registers are off by more
-than 44 ps (116 at TT, 44 at FF). The triplet registers arrive up to 101 ps
-early, the pair registers up to 68 ps early and the force registers up to
-50 ps early, and the last flop of one scan chain arrives 193 ps late.
-Sign-off's clocks check gives the same worst offset (193 ps at SS) and counts
-180 of its 476 port registers over the limit. Its walk finds two registers
+which is 44 ps on clk_core and 100 ps on clk_fab. On ``meam_tile13`` the host
+and force registers meet it at every corner (the force registers at most
+30 ps early at SS), and the stream registers do not. At SS 607 of the 784
+clk_core port registers are more than 44 ps off (527 at TT, 108 at FF), every
+one of them early. The pair registers arrive up to 81 ps early and the triplet
+registers up to 79 ps early, and the last flop of one scan chain 48 ps early.
+Sign-off's clocks check gives the same worst offset (81.2 ps at SS) and counts
+607 of its 785 port registers over the limit. Its walk finds one register
 more than this one, and the difference was not traced.
 
 Timing on the chip that models the tile's clock by its mean latency alone is
-wrong by these offsets at these registers. The present flow balances the
-tree's delay chains against the clock's mean after the tree and delays early
-port registers, after the tree and again in the ECO stage. After the tree of
-run ``meam_tile6`` (placement estimate) the port registers of the ungated
-core subtree stand within 33 ps of the mean, but those behind the dispatch's
-own clock gates arrive up to 81 ps late. No routed layout of it exists yet,
-so the chip must not rely on the 44 ps limit until the final run meets it.
+wrong by these offsets at these registers. The flow balances the tree against
+the clock's mean and delays early port registers in the tree stage, on its
+own global route, and again in the ECO stage, on the extraction. The ECO stage
+on this layout (run ``meam_tile15``) gave 756 early port registers 1,809
+delay buffers, but its detailed route did not end, so no routed layout has
+them yet. The chip must not rely on the 44 ps limit until the final run meets
+it.
 
-The tree of ``meam_tile4`` is not the planned one. The plan aims at about
+The tree of ``meam_tile13`` is not the planned one. The plan aims at about
 200 ps of latency at SS (MEAM tile plan, section Clocks), and the run gives a
-mean of 685 ps on clk_core, with registers from 552 to 947 ps. Its tree was
-neither rebuilt nor repaired after routing, which sign-off lists as an open
-item. The chip should plan with the final run's figures.
+mean of 673 ps on clk_core, with registers from 586 to 929 ps. The tree stage
+now balances the tree on a global route that weighs layer resistance, which
+gave 567 to 667 ps at SS on that route in run ``meam_tile16`` (not yet
+routed). The chip should plan with the final run's figures.
 
 
 Resets
@@ -256,7 +256,7 @@ together, and the flops of each clock are divided evenly among its chains
 below is written by ``make integration`` from the ``scan_shift`` check of the
 final layout, an Icarus simulation of the routed netlist that shifts 128
 pattern bits through every chain and compares them at ``scan_out``. In
-``meam_tile4`` every chain shifted with no mismatch.
+``meam_tile13`` every chain shifted with no mismatch.
 
 .. include:: integration_scan.inc
 
@@ -305,33 +305,34 @@ straps offset from these positions by more than a few um, needs the block's
 analysis to be run again with them.
 
 Sign-off took the drop at the power of its workload simulation at TT,
-53.6 mW in ``meam_tile4``: 16.1 mW of standard cells, 13.0 mW of macros by
-their Liberty view, and the macro allowance of the sign-off limits added to
-each macro (3.5 mW for each 256x128 macro and 2.0 mW for each other one,
-24.5 mW in all). The full load of section Power is higher, 42.2 mW of standard
-cells and 21.8 mW of macros at TT, or 88.5 mW with the allowances. Static drop
-follows the current about linearly, so the second column below scales the
-measured drop to that power by hand. It is not a run, and the spread of the
-current over the block differs between the two workloads.
+56.7 mW in ``meam_tile13``: 19.3 mW of standard cells and 37.3 mW of macros,
+which is their Liberty view plus the macro allowance of the sign-off limits
+(3.5 mW for each 256x128 macro and 2.0 mW for each other one, 24.5 mW in
+all). The full load of section Power is higher, 49.7 mW of standard cells and
+21.7 mW of macros at TT, or 95.9 mW with the allowances. Static drop follows
+the current about linearly, so the second column below scales the measured
+drop to that power by hand. It is not a run, and the spread of the current
+over the block differs between the two workloads.
 
-.. list-table:: Static IR drop of the block fed at the M8 crossings, run ``meam_tile4`` (estimates, from ``signoff run --only power,ir`` on that layout)
+.. list-table:: Static IR drop of the block fed at the M8 crossings, run ``meam_tile13`` (estimates, from its sign-off run)
    :header-rows: 1
 
    * - rail
-     - measured at 53.6 mW
-     - scaled to 88.5 mW
+     - measured at 56.7 mW
+     - scaled to 95.9 mW
      - left for the chip at full load
    * - VDD
-     - 6.10 mV (0.87%)
-     - 10.1 mV (1.44%)
-     - 10.9 mV (1.56%)
+     - 6.00 mV (0.86%)
+     - 10.2 mV (1.45%)
+     - 10.8 mV (1.55%)
    * - VSS
-     - 5.55 mV (0.79%)
-     - 9.2 mV (1.31%)
-     - 11.8 mV (1.69%)
+     - 5.54 mV (0.79%)
+     - 9.4 mV (1.34%)
+     - 11.6 mV (1.66%)
 
 All of these are estimates, because the macro figures rest on the abstract
-models. Fed over the whole of its M7 pins instead, the same layout dropped
+models. Fed over the whole of its M7 pins instead, the layout of run
+``meam_tile4`` dropped
 4.73 mV (0.68%) on VDD and 4.44 mV (0.63%) on VSS, so the M7 straps between
 crossings 20 um apart take about 1.4 mV. The chip's grid may take the rest of
 the 3%, from its bumps through M9 and M8 to the vias on the M7 straps. Until
@@ -369,8 +370,8 @@ The macro figures come from the macros' Liberty view at the activity of the
 two windows. Sign-off's IR analysis adds the allowance of the sign-off limits
 on top of them (section Power feed), 24.5 mW per tile and 784 mW for 32
 tiles. The chip's power budget should carry that allowance as well until the
-real memories replace the abstract models, which gives 88.5 mW per tile and
-2.8 W for 32 tiles at full load and TT, an estimate.
+real memories replace the abstract models, which gives 95.9 mW per tile and
+3.1 W for 32 tiles at full load and TT, an estimate.
 
 
 West edge and abutment
@@ -396,8 +397,8 @@ budgets assume this direct abutment.
   at least 14 um from it, every macro edge with pins faces a 14 um channel, and
   the power grid keeps a 2 um halo round each macro (``flow/macros.tcl``,
   ``flow/pdn.tcl``). The nearest macro to the west edge is the radial table on
-  the south edge, whose west side stood 57.9 um from the die edge in
-  ``meam_tile4``, with its pins facing east.
+  the south edge, whose west side stands 57.9 um from the die edge, with its
+  pins facing east.
 - The west strip holds the stream registers, the dispatch and the screening
   unit (MEAM tile plan, section Floorplan).
 
@@ -565,6 +566,12 @@ The insertion delays are the models' rising-edge figures. The spread of
 ``clk_core`` is that of the clock tree of ``meam_tile4``, whose clock-pin slew
 and port-register skew are still open. The LEF check found all 494 signal
 ports with their layer, edge and rectangle, and 26 straps each of VDD and VSS.
+
+A second trial ran on the routed database of ``meam_tile13`` (RTL of
+0e0c5c3) and its sign-off extraction. Both checks passed there too: 1,174 arcs
+at each corner, setup and hold within 0.001 ps of the block and clock to
+output within 3.0 ps (``force_valid``, 2.985 ps at SS). The run record is
+Views of the present RTL.
 
 Until the sign-off passes at the frozen outline, the views come from the best
 routed database, and the hand-off states that the block is not signed off.
