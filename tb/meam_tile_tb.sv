@@ -1841,6 +1841,15 @@ module meam_tile_tb;
         wait_drained(case_timeout, case_name);
         finish_case(k == 7 ? 768 : 96, 1'b1, case_name);
       end
+
+      // Bit 14 of the pair squares
+      // Its pairs lie between 4 A and the table end, so the case brings its
+      // own radial table with the cutoff out there.
+      load_case("screen_square");
+      check_plan_against_counts();
+      run_case(1'b1, 1'b1, PHASE_DONE, 1'b1, 1'b1);
+      wait_drained(case_timeout, case_name);
+      finish_case(768, 1'b1, case_name);
     endtask
 
     // RUN: COLLISIONS

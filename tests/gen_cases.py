@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import contextlib
 import math
 import pathlib
 import random
@@ -40,17 +41,17 @@ def fraction_cutoff(x):
     return (1.0 - (1.0 - x) ** 4) ** 2
 
 
-def channel_shape(l, r):
+def channel_shape(l, r, cut=R_CUT):
     r = max(r, R_INNER)
-    radial = math.exp(-BETA[l] * (r / RE - 1.0)) * fraction_cutoff((R_CUT - r) / CUT_WIDTH)
+    radial = math.exp(-BETA[l] * (r / RE - 1.0)) * fraction_cutoff((cut - r) / CUT_WIDTH)
     return radial / (r / 8.0) ** l
 
 
 AMPLITUDE = [H_PEAK / channel_shape(l, R_INNER) for l in range(4)]
 
 
-def channel(l, r):
-    return AMPLITUDE[l] * channel_shape(l, r)
+def channel(l, r, cut=R_CUT):
+    return AMPLITUDE[l] * channel_shape(l, r, cut)
 
 
 def density_scale():
@@ -80,15 +81,15 @@ def to_word(value, bits=32):
     return value
 
 
-def radial_rows():
+def radial_rows(cut=R_CUT):
     rows = []
     for n in range(64):
         r_start = 8.0 * math.sqrt(n / 128)
         r_end = 8.0 * math.sqrt((n + 1) / 128)
         words = []
         for l in range(4):
-            start = round(channel(l, r_start) * 2 ** 20)
-            end = round(channel(l, r_end) * 2 ** 20)
+            start = round(channel(l, r_start, cut) * 2 ** 20)
+            end = round(channel(l, r_end, cut) * 2 ** 20)
             words += [to_word(start), to_word(end - start)]
         rows.append(words)
     return rows
@@ -271,13 +272,18 @@ def write_hex(path, values, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_case(name, stream, radial, embed, config):
+def run_model(stream, radial, embed, config):
     cmin, crange, weights = config
     tile = Tile()
     tile.load_radial(radial)
     tile.load_embed(embed)
     tile.set_config(cmin, crange, weights)
-    result = tile.run(stream.pairs, stream.trips)
+    return tile, tile.run(stream.pairs, stream.trips)
+
+
+def write_case(name, stream, radial, embed, config):
+    cmin, crange, weights = config
+    tile, result = run_model(stream, radial, embed, config)
     assert result["trip_left"] == 0, f"{name}: {result['trip_left']} triplet beats never taken"
 
     folder = ROOT / "tests" / "cases" / name
@@ -873,6 +879,98 @@ def screen_digits():
     print(f"  {len(possible)} digit patterns of each product, each in partly screening third atoms")
 
 
+# A component of half the normalized unit or more (4 A) sets bit 14 of its
+# folded magnitude in the screening unit's square. Such a pair reaches a result
+# only between 4 A and the table end, where the potential of the other cases
+# is already zero, so this case carries the cutoff out to the table end.
+SQUARE_CUT = 5.6
+
+
+def folded_magnitude(e):
+    return (~e if e < 0 else e) & 0x7FFF
+
+
+# The model with the partial product of bits low and 14 of one axis's folded
+# magnitude dropped from the screening unit's r2n. The lanes keep the true r2n.
+@contextlib.contextmanager
+def square_product_lost(axis, low):
+    front_end, screen_R = arith.front_end, arith.screen_R
+    lost = [0]
+
+    def lossy_front_end(dx, dy, dz):
+        e, r2n = front_end(dx, dy, dz)
+        folded = folded_magnitude(e[axis])
+        lost[0] = 1 << (low + 15) if (folded >> low) & (folded >> 14) & 1 else 0
+        return e, r2n
+
+    def lossy_screen_R(r2n):
+        return screen_R((r2n - lost[0]) % (1 << 32))
+
+    arith.front_end, arith.screen_R = lossy_front_end, lossy_screen_R
+    try:
+        yield
+    finally:
+        arith.front_end, arith.screen_R = front_end, screen_R
+
+
+# Bit 14 and bit low set in the folded magnitude, and r at most 5.25 A.
+def square_displacement(rng, axis, low, negative):
+    while True:
+        folded = 16384 | (1 << low) | rng.randrange(1 << 13)
+        if folded > 21000:
+            continue
+        e = [0, 0, 0]
+        e[axis] = -(folded + 1) if negative else folded
+        room = math.isqrt(((1 << 30) * 43 // 100 - folded * folded) // 2)
+        for other in range(3):
+            if other != axis:
+                e[other] = rng.randrange(-room, room + 1)
+        d = tuple(16 * c + rng.randrange(-7, 8) for c in e)
+        check, r2n = arith.front_end(*d)
+        assert check == tuple(e) and r2n < arith.TABLE_LIMIT
+        return d
+
+
+def screen_square():
+    rng = random.Random(73)
+    cmin, crange, weights = config_values()
+    radial = radial_rows(SQUARE_CUT)
+    records = []
+    for low in range(13):
+        for negative in (0, 1):
+            home = 2 * low + negative
+            for axis in range(3):
+                d = square_displacement(rng, axis, low, negative)
+                R = arith.screen_R(arith.front_end(*d)[1])
+                triplets = [screening_triplet(rng, R, cmin, crange) for _ in range(1 + (home + axis) % 2)]
+                records.append({"home": home, "nbr": 128 + 3 * home + axis, "d": d, "triplets": triplets})
+    stream = Stream()
+    stream.full_step(records, 14)
+    tables = (radial, embed_rows(), (cmin, crange, weights))
+    tile = write_case("screen_square", stream, *tables)
+
+    actions = [a for record in tile.trace for a in record["actions"]]
+    assert actions and all(a == "log" for a in actions), actions
+    assert all(0 < record["S"] < arith.FACTOR_ONE for record in tile.trace)
+    for record in tile.trace:
+        in_range, idx, fr = arith.table_index(record["r2n"])
+        assert in_range and arith.interpolate(tile.radial[idx], fr)[0][0] > 0, record
+
+    # every product of bit 14 that a pair inside the table can have must show
+    # (bits 13 and 14 together need a component of 24576, past the table)
+    assert 24576 ** 2 >= arith.TABLE_LIMIT
+    changed = []
+    for axis in range(3):
+        for low in range(13):
+            with square_product_lost(axis, low):
+                _, result = run_model(stream, *tables)
+            count = sum(a != b for a, b in zip(result["force_beats"], tile.force_beats))
+            assert count > 0, (axis, low)
+            changed.append(count)
+    print(f"  each of the 39 products of bit 14 that a pair inside the table can set, dropped, "
+          f"changes {min(changed)} to {max(changed)} force beats")
+
+
 def main():
     cmin, crange, weights = config_values()
     print(f"amplitudes {[round(a, 4) for a in AMPLITUDE]}, density scale {density_scale():.4f}")
@@ -887,6 +985,7 @@ def main():
     burst(tables)
     fetch(tables)
     screen_digits()
+    screen_square()
     return 0
 
 
