@@ -240,6 +240,13 @@ Cases
      - 24
      - 0
      - 256
+   * - ``screen_square``
+     - 159
+     - 234
+     - 1
+     - 156
+     - 0
+     - 256
 
 workload
 ~~~~~~~~
@@ -519,3 +526,34 @@ by ``D`` changes ``P`` by at least 1/1024 of itself, about six units of ``u``.
 The generator also checks that the eight cases together give each product all
 46 digit patterns.
 
+screen_square
+~~~~~~~~~~~~~
+
+One step (14) of 78 pairs for the squares of the screening unit's front end.
+The unit squares each scaled component through its folded magnitude, which is
+the component itself or, for a negative one, its one's complement. Bit 14 of
+that magnitude is set only for a component of half the normalized unit (4 A)
+or more. Such a pair reaches the ports only inside the radial table and where
+the table is not zero, and the potential of the other cases ends at 3.6 A, so
+no other case shows a partial product of bit 14.
+
+The case uses the potential of the workload with its cutoff moved out to
+5.6 A, which fills rows 26 to 62 of the radial table, and the workload's
+embedding table, weights, ``CMIN`` and ``CRANGE``.
+
+- Home atom ``2b + s``, for ``b`` from 0 to 12 and ``s`` of 0 and 1, has
+  three pairs, one for each axis. The folded magnitude of that axis has bits
+  14 and ``b`` set, random lower bits, and a value of at most 21000. The
+  component is negative for ``s = 1``. The other two components are random,
+  with ``r`` at most 5.25 A.
+- Every pair has one or two third atoms built as in screen_digits, with
+  ``P / Q`` of ``2^-u`` for ``u`` from 2 to 5. Every neighbor (atoms 128 to
+  205) takes a single pair.
+
+The generator checks that every third atom is partly screening, that every
+factor lies strictly between 0 and 1 and that every pair reads a row with a
+nonzero ``h_0``. It then runs the model 39 times, each time with the product
+of bit 14 and bit ``b`` (0 to 12) of one axis dropped from the screening
+unit's ``r2n``, which lowers ``R`` by ``2^(b+1)``, and checks that the force
+beats change (16 to 96 of them). Bits 13 and 14 together need a component of
+24576 or more, which lies past the table.

@@ -125,12 +125,14 @@ bench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
        of the time. Each timed command prints the cycles at which it was
        offered and taken. Then the saturation case (``rb`` of ``2^32`` and
        more, both bounds of ``P_3``) with its own tables and weights, commands
-       at 24 and 28 cycles, bit-exact. Last the eight screen_digits cases,
+       at 24 and 28 cycles, bit-exact. Then the eight screen_digits cases,
        which give every Booth digit of the ``CMIN`` and ``CRANGE`` products
        each pattern it can take. The tables are loaded with the first of them
        only. Forces and the derivative bank are compared in full, and the
        density banks in 96 random rows after each of the first seven and in
-       full after the last.
+       full after the last. Last the screen_square case with its own tables,
+       whose pairs between 4 and 5.25 A set bit 14 of a component in the
+       screening unit's squares, bit-exact.
    * - ``collisions``
      - The collisions case, sources never idle, bit-exact. Then the sparse case
        with commands at 24 and 28 cycles, passes gated, bit-exact. Its force
@@ -420,6 +422,112 @@ only while four started pairs held all four entries, so the start rule
 found no room with and without it. It could not change an output at L = 1
 and was listed as a survivor (run record Lane dispatch timing, section Fetch
 case).
+
+On commit d38cd89 the same command caught 29 of 30 of the draw over all
+modules and 20 of 20 in control logic. The survivor was mutant 19:
+
+.. code-block:: text
+
+   survivor 19 (all): rtl/screen_square.sv:48: u_screen.g_axis[1].u_square.u_compress.rows[28]
+     stuck at 0 in 'folded[PAIR] & folded[column - 1 - PAIR]', in the logic of
+     u_screen.g_axis[1].u_square.u_compress.rows
+
+The square of e_y in the screening unit has 15 magnitude bits and nine rows
+of 32 bits. Yosys flattens the packed ``rows`` to 288 bits with row r and
+column c at bit 32r + c, so bit 28 is row 0 of column 28. That is the
+diagonal term of column 28, and the net is ``folded[14]`` itself. The check
+names a net by its deepest name, so the mutant sits on an input that reads
+``folded[14]`` in one product of line 48, not on the row. In the check's
+design (``mutants/mutated.json``) its switch is on pin B of
+``folded[10] & folded[14]``, which fills row 0 of column 25. The mutant
+therefore drops 2^25 from e_y^2 whenever bits 10 and 14 of the folded
+magnitude of e_y are both set. That magnitude is e_y itself for e_y of 0 or
+more, and its one's complement (-e_y - 1) for a negative e_y.
+
+We worked out when this reaches the ports as follows.
+
+- The unit's r2n drops by 2^25 and ``R`` by exactly 2048 (2 square
+  angstroms). A multiple of 2^15 leaves alone the bits that decide the
+  rounding. Only the screening of the pair's own triplets reads this r2n,
+  because the lanes form their own, so the table row and the monomials
+  keep their true values.
+- Bit 14 needs a component of 16384 or more (4 A). Inside the table
+  (``r2n < 2^29``) the component is at most 23170, so the product is set for
+  magnitudes of 17408 to 18431, 19456 to 20479 and 21504 to 22527 (``|d_y|``
+  of about 4.25 to 4.5, 4.75 to 5.0 and 5.25 to 5.5 A).
+- A pair past the table adds nothing, whatever its factor. A pair inside the
+  table shows the fault when one of its third atoms is partly screening (or
+  changes outcome with ``R``) and its row of the radial table is not zero.
+- The potential of the earlier cases is zero from 3.6 A on (row 26 and up).
+  The pairs of small_atoms in rows 62 and 63 carry stress values but have no
+  third atoms, and the edge pairs of sparse and saturation lie past the
+  table. No case could show the fault, but the host may load a potential
+  that reaches past 4.25 A, so the mutant is not equivalent.
+
+The screen_square case (note MEAM tile test cases, section screen_square)
+now gives every product of bit 14 that a pair inside the table can set, on
+each axis and with both signs, in pairs with partly screening third atoms
+and a potential cut off at 5.6 A. The ``small`` run plays it last. The
+products of bits 13 and 14 need a component of 24576 or more, which lies
+past the table, so a fault in one of those three products cannot change a
+port value. No case tests them.
+
+With ``tests/cases/checks/screen_square_product_lost.patch`` applied to a
+scratch copy (the same product held at 0 in ``g_axis[1]`` alone, by a
+parameter of ``screen_square``), ``signoff run signoff/meam_tile.toml --only
+design,bench`` fails the ``small`` run with 49 failures. Every earlier case
+of the run passes. The failures are 40 force beats, 8 derivative-bank
+addresses and the density-bank total of screen_square, and they come from
+the 10 pairs of the case whose e_y carries the product:
+
+.. code-block:: text
+
+   FAIL core cycle 817870 (727086.875 ns): force beat of atom 0: got x 0000008161 y 000024f747 z fffff670ee (atom 0), expected x 0000007201 y fffffff0a8 z ffffffeb9f (atom 0)
+   FAIL core cycle 830726 (738515.643 ns): screen_square: derivative bank address 25 reads 0000000000000663, expected 0000000000000109
+   FAIL core cycle 904454 (804059.643 ns): screen_square: 80 bank words differ in all
+
+The model, with the same product dropped, changes the same 40 force beats.
+Without the patch all 15 items of the bench pass, and the ``small`` run
+takes 10.5 s when run alone.
+
+``signoff run signoff/meam_tile.toml --only design,bench,coverage,mutants -j
+4`` on commit 9917da0, which adds the case, the bench lines and the patch,
+gives:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 355 s
+   PASS  coverage     4 of 4 items passed, 363 s
+   PASS  mutants      2 of 2 items passed, 735 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Mutant 19 is caught in the ``small`` run, and its log
+(``mutants/runs/19.log``) holds the 49 failures of the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - mutants caught
+     - d38cd89
+     - 9917da0
+   * - all
+     - 29 of 30
+     - 30 of 30
+   * - control
+     - 20 of 20
+     - 20 of 20
+
+Coverage in that run is 2,685 of 2,687 lines and 1,060 of 1,065 branches
+with both benches. What is left lies in ``lane_dispatch`` (lines 1143 and
+1144, and the branches at lines 776, 1143, 1187, 1206 and 1263, all lane
+compares), and we did not look into it. Only
+these four checks were run on the new case, not the gate-level simulation
+or the layout.
 
 
 Reset expectations
