@@ -24,7 +24,7 @@ and are estimates.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; on the routed netlist of RTL 0e0c5c3 too (gatesim) | `signoff run --only design,bench,coverage,mutants` on 8ae4439; gatesim in the sign-off run on `meam_tile13` |
+| results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; on the routed netlist of RTL 0e0c5c3 too (gatesim) | `signoff run --only design,bench,coverage,mutants` on f4ced25 (merged as 2f4c58b); gatesim in the sign-off run on `meam_tile13` |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass) | `tests/latency/run` on 8ae4439 |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants` on 8ae4439 |
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,603 cells synthesized, above the corrected size and the review's estimate of 148,000 | `make synth` of 8ae4439 (open, DR-38) |
@@ -40,8 +40,8 @@ and are estimates.
 | static IR drop within 3% per rail | fed at the chip's M8 crossings (MEAM tile integration notes, Power feed): VDD 0.86% (6.00 mV), VSS 0.79% (5.54 mV), an estimate: SRAM currents from the abstract models | sign-off run on `meam_tile13` |
 | scan chains shift every flop | RTL of 0e0c5c3: 4 chains, 22,884 flops, no mismatch (routed netlist, Icarus, 50 min) | `scan_shift` on `meam_tile13` |
 | hand-off views and their checks | every view written; LEF check and Liberty check pass (1,174 arcs at each corner) | `make views` on `meam_tile13` (runs/views.rst) |
-| mutants caught (sign-off bars) | 29 of 30 (27 by the main bench alone; the bar is 85%) and 20 of 20 in control logic; the survivor, a partial-product bit of the screening unit's square of y, is listed below | `signoff run --only design,bench,coverage,mutants` on 8ae4439 |
-| 90% of lines and branches covered | lines 99.9% and branches 99.5% (99.8% and 99.2% by the main bench alone, which binds at a release); 2 of 1,627 points left out with a written reason | `signoff run --only design,bench,coverage,mutants` on 8ae4439 |
+| mutants caught (sign-off bars) | 30 of 30 (28 by the main bench alone; the bar is 85%) and 20 of 20 in control logic. The draw of 8ae4439 left one survivor in the screening unit's square of y (29 of 30); the `screen_square` case now catches it (MEAM tile verification, section Mutants) | `signoff run --only design,bench,coverage,mutants` on f4ced25 (merged as 2f4c58b); 29 of 30 on 8ae4439 |
+| 90% of lines and branches covered | lines 99.9% and branches 99.5% (99.8% and 99.2% by the main bench alone, which binds at a release); 2 of 1,627 points left out with a written reason | `signoff run --only design,bench,coverage,mutants` on f4ced25 (merged as 2f4c58b) |
 | CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.9% as a listed miss, DR-38) | `.ci/run` on a clean clone of 8a8681d, empty HOME, 23 min 23 s beside a sign-off run and a scan simulation |
 
 ## Closed and open
@@ -55,8 +55,9 @@ gave SIGNOFF FAIL: drc, lvs, rtl, power, IR, routing and the workload goal
 pass, and setup (SS only), hold, slew and clocks do not. The RTL has changed
 since in the lane (the unit vector's name, the radial top row) and the
 screening unit (sign copies), each with its reason in its commit, and no
-layout has been run on it. Rows marked with 8ae4439 were measured on that
-commit, whose RTL the commits after it leave unchanged.
+layout has been run on it. Rows marked with 8ae4439 or f4ced25 were measured
+on that commit, whose RTL the commits after it leave unchanged (f4ced25 adds a
+test case, merged as 2f4c58b).
 
 Closed: the specification with its arithmetic, beats, unit contracts and the
 acceptance rule of the throughput change; the bit-exact reference model, the
@@ -102,8 +103,6 @@ Open:
   a listed miss.
 - Stage balance: s2, s11, s16 and s17 cannot take work at their fixed offsets
   and stay over 150 ps; s1, s7 and the fanout change await a routed layout.
-- One mutant of the screening unit's square survives the sign-off bench (29 of
-  30 caught, the bar is 85%); it gets a better test or a proof next.
 - `runs/signoff.csv` still holds the figures of `meam_tile4`, since no recorded
   sign-off run has been made since (the record check fails until one is).
 
