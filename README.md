@@ -64,7 +64,7 @@ acceptance rule of the throughput change; the bit-exact reference model, the
 schedule model and the test cases; the full-size RTL of every unit at L = 1,
 with the workload at 99.42% of the rate; the main bench written from the
 specification, the probe bench and the reset bench; the latency test; the
-burst run with its fetch case; coverage; constraints by mode with a reason for
+burst run with its fetch case; coverage and mutants (every mutant of both draws caught); constraints by mode with a reason for
 every exception; synthesis that keeps every register of the RTL under its own
 name; a DRC- and LVS-clean routed GDS of the present RTL's predecessor with no
 global-route overflow (`meam_tile13`) and the full sign-off run on it; the
