@@ -137,7 +137,7 @@ puts "Early leaves: [delay_early_leaves 20 4] buffers added"
 source [file dirname [info script]]/port_clock.tcl
 detailed_placement
 clock_estimate
-if {[catch {route_global -end_incremental} message]} {
+if {[catch {route_global -end_incremental -allow_congestion} message]} {
     puts "Tree stage: the incremental route ended with: $message"
 }
 estimate_parasitics -global_routing
@@ -213,7 +213,10 @@ set before [slack_summary]
 repair_timing_helper
 route_global -start_incremental
 detailed_placement
-if {[catch {route_global -end_incremental} message]} {
+# The repair takes hours on global-route parasitics (2 h 16 min in run meam_tile16), so its result is kept before
+# anything else can stop the stage.
+orfs_write_db $::env(RESULTS_DIR)/4_3_cts_repaired.odb
+if {[catch {route_global -end_incremental -allow_congestion} message]} {
     puts "Tree stage: the incremental route ended with: $message"
 }
 check_placement -verbose

@@ -482,8 +482,10 @@ proc clock_estimate {} {
         estimate_parasitics -placement
         return
     }
-    # Overflow is judged at the global-route stage; an incremental route that ends in it keeps its routes here.
-    if {[catch {route_global -end_incremental} message]} {
+    # Overflow is judged at the global-route stage, so the tree stage keeps routes that end in it. Without
+    # -allow_congestion an incremental route with overflow leaves no routes: in run meam_tile16 the route after the
+    # hold repair ended so (GRT-0116), and the next estimate stopped the stage after 3 h 7 min (EST-0005).
+    if {[catch {route_global -end_incremental -allow_congestion} message]} {
         puts "Tree stage: the incremental route ended with: $message"
     }
     estimate_parasitics -global_routing
