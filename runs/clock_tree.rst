@@ -921,3 +921,88 @@ takes it from each call, so the incremental calls pass it as well. A fourth
 session with lower capacity on M2 to M4 (adjustments 0.5, 0.4 and 0.3 in place
 of the platform's 0.25) had not ended its global route an hour after pin
 access and was stopped, so it gives no figures.
+
+
+The tree stage with resistance-aware routing (run meam_tile16)
+---------------------------------------------------------------
+
+Run ``meam_tile16`` ran the tree stage of commit 8a29996 (every global route
+weighs layer resistance) on the placement of ``meam_tile14`` (RTL of 0e0c5c3),
+at eight threads. The tree is the same as ``meam_tile14``'s as built, since
+its inputs are. Register arrivals of ``clk_core`` at SS, in ps:
+
+.. list-table:: Tree stage of ``meam_tile16``
+   :header-rows: 1
+
+   * - parasitics, step
+     - least
+     - 5th percentile
+     - median
+     - 95th percentile
+     - most
+   * - tree's estimate, as built
+     - 556.7
+     - 563.8
+     - 615.0
+     - 679.0
+     - 708.9
+   * - global route, as built
+     - 525.0
+     - 532.8
+     - 589.8
+     - 674.6
+     - 699.4
+   * - global route, 32 drivers resized
+     - 503.8
+     - 516.1
+     - 571.2
+     - 673.7
+     - 700.3
+   * - global route, balanced (43 chain buffers out, 15 in, 1,277 leaf
+       buffers, 20 port-register buffers)
+     - 566.9
+     - 572.2
+     - 586.3
+     - 618.2
+     - 667.0
+
+Against ``meam_tile14`` (balanced at 596.8 / 611.3 / 629.3 / 679.8 / 877.0 ps
+on its own route), the balanced tree is 43 ps earlier at the median and its
+spread from the 5th to the 95th percentile is 46 ps instead of 69. The stage's
+report has no clock pin over 60 ps of slew at either corner (worst 48.7 ps at
+SS, the radial table's clock pin), against 48 pins and 157.8 ps in
+``meam_tile14``. Only 32 drivers needed a larger size, against 231. The tree
+builder's own skew report still reads 184.5 ps at SS between the extremes
+(527.7 and 712.3 ps).
+
+The timing repair then ran on the same parasitics. Setup went from -107.3 ps
+(1,301 endpoints, ``pair_data`` to ``u_dispatch.pair_ready_copy[4]``) to
+-54.7 ps (33 endpoints, TNS -1.5 ns) in about 23 minutes. Hold began at
+-65.0 ps on 3,003 endpoints (TNS -39.3 ns), most of them the density banks'
+and the tables' write inputs (``wd_in``) and the dispatch's ``seen_d``, and
+ended at +5.0 ps after 3,940 steps and about 7,000 buffers (+1.5% of cell
+area), in 1 h 53 min. The whole repair took 8,168 s.
+
+The stage then stopped without a database:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Tree stage: the incremental route ended with: GRT-0116
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+   Elapsed time: 3:07:31[h:]min:sec. CPU time: user 20282.58 sys 1054.44 (189%). Peak memory: 7184996KB.
+
+The router takes ``-allow_congestion`` from each call, and the incremental
+calls of the stage did not pass it, so the route after the repair, with its
+7,000 new buffers, ended in overflow with no routes kept. The stage's
+incremental routes now pass the flag, as its first route did, since overflow
+is judged in the global-route stage, and the stage writes its repaired
+database (``4_3_cts_repaired.odb``) before that route (commit d474ae2). This
+has not yet been run. So ``meam_tile16`` left only its balanced tree
+(``4_2_cts_balanced.odb``), and its global-route stage did not run.
+
+The tree itself is what the resistance-aware route was meant to give. The
+stage's run time is not: the hold repair on global-route parasitics takes
+about two seconds a step, and the banks' write inputs need about 50 ps of
+hold each. Doing the repair once, here or in the global-route stage, and
+reaching it with fewer hold endpoints, is the next change to judge.
