@@ -422,3 +422,27 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - 53,904
      - Clock-tree runs
+   * - ``meam_tile15``
+     - 0e0c5c3: the routed and filled database of ``meam_tile13``
+     - ECO stage (flow of 4dd54cd, 12 threads) to its detailed route, which
+       was killed for memory at 45.2 GB
+     - -152.0 (extraction) to -71.9 (stage's repair, unrouted)
+     - -33.1 to -2.3 (endpoints)
+     - -25.3 to +5.0 (777 buffers)
+     - not judged
+     - not routed
+     - 53,904
+     - Routing runs (ECO stage)
+   * - ``meam_tile16``
+     - 0e0c5c3, placement of ``meam_tile14``, flow of 8a29996
+       (resistance-aware global routes)
+     - clock tree, balanced on its global route, repaired; the stage then
+       stopped (incremental route with overflow) without a database
+     - -107.3 (tree stage's global route before repair), -54.7 after it
+       (33 endpoints, ``pair_ready_copy[4]``)
+     - -1.5 (endpoints) after repair
+     - 3,003 endpoints from -65.0; +5.0 after about 7,000 buffers
+     - overflow after the repair's incremental route
+     - not routed
+     - 53,904
+     - Clock-tree runs
