@@ -81,14 +81,17 @@ Open:
   of the flow now weighs layer resistance (8a29996). On the tree stage of
   `meam_tile16` (placement of `meam_tile14`, RTL of 0e0c5c3) the tree then
   arrives at 567 to 667 ps at SS on its global route, with no clock pin over
-  60 ps of slew, against 611 to 877 ps and 48 pins in `meam_tile14`. It has not
-  been routed, so the routed clock-pin slew and port-register skew stay open
-  (runs/clock_tree.rst).
+  60 ps of slew, against 611 to 877 ps and 48 pins in `meam_tile14`. No
+  layout of it exists, so the routed clock-pin slew and port-register skew
+  stay open (runs/clock_tree.rst).
 - Timing at layout. The tree stage's repair on its global route ended at
   -54.7 ps of setup (the west port's `pair_data` to the dispatch's
-  `pair_ready` registers, as in every run since `meam_tile11`), and its hold
-  repair at global route takes about an hour (3,003 endpoints, many at the
-  density banks' write inputs). The ECO stage ran its repair on the routed
+  `pair_ready` registers, as in every run since `meam_tile11`) and +5.0 ps of
+  hold, but the hold repair took 1 h 53 min (3,003 endpoints, many at the
+  density banks' write inputs, about 7,000 buffers), and the stage then
+  stopped on an incremental route that ended in overflow, without a database.
+  The stage now keeps such routes and writes its repaired database first
+  (d474ae2, not yet run). The ECO stage ran its repair on the routed
   layout of `meam_tile13` (setup -152.0 to -71.9 ps, hold to +5.0 ps, 5,791
   nets rerouted), but its detailed route was killed by the kernel at 45.2 GB
   with a tree stage beside it: it needs the machine alone, as the full route
