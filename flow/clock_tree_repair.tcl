@@ -197,8 +197,10 @@ close $report
 puts [exec cat $::env(REPORTS_DIR)/4_clock_tree.rpt]
 
 # TIMING REPAIR
-# Setup first, then hold at both corners with HOLD_SLACK_MARGIN to spare for the routed parasitics, on the global-route
-# parasitics of the balanced tree.
+# Setup first, then hold at both corners with HOLD_SLACK_MARGIN to spare for the routed parasitics. The tree is
+# balanced on its global route, but the repair runs on the placement estimate, since on global-route parasitics each
+# step reroutes what it changed: 8,168 s in run meam_tile16, against 15 minutes on the estimate of the same tree, after
+# which a fresh global route read -32.2 ps of setup and -16.0 ps of hold (runs/clock_tree.rst).
 proc slack_summary {} {
     set lines ""
     foreach side {max min} {
@@ -210,20 +212,15 @@ proc slack_summary {} {
 }
 
 set before [slack_summary]
+estimate_parasitics -placement
+set ::clock_parasitics placement
 repair_timing_helper
-route_global -start_incremental
 detailed_placement
-# The repair takes hours on global-route parasitics (2 h 16 min in run meam_tile16), so its result is kept before
-# anything else can stop the stage.
-orfs_write_db $::env(RESULTS_DIR)/4_3_cts_repaired.odb
-if {[catch {route_global -end_incremental -allow_congestion} message]} {
-    puts "Tree stage: the incremental route ended with: $message"
-}
 check_placement -verbose
-estimate_parasitics -global_routing
-clock_arrival_spread "after repair"
+estimate_parasitics -placement
+clock_arrival_spread "after repair, placement estimate"
 
 set report [open $::env(REPORTS_DIR)/4_clock_tree_slack.rpt w]
-puts $report "BEFORE REPAIR\n$before\nAFTER REPAIR\n[slack_summary]"
+puts $report "BEFORE REPAIR, GLOBAL ROUTE\n$before\nAFTER REPAIR, PLACEMENT ESTIMATE\n[slack_summary]"
 close $report
 puts [exec cat $::env(REPORTS_DIR)/4_clock_tree_slack.rpt]

@@ -996,13 +996,53 @@ The router takes ``-allow_congestion`` from each call, and the incremental
 calls of the stage did not pass it, so the route after the repair, with its
 7,000 new buffers, ended in overflow with no routes kept. The stage's
 incremental routes now pass the flag, as its first route did, since overflow
-is judged in the global-route stage, and the stage writes its repaired
-database (``4_3_cts_repaired.odb``) before that route (commit d474ae2). This
-has not yet been run. So ``meam_tile16`` left only its balanced tree
+is judged in the global-route stage (commit d474ae2). This has not yet been
+run. So ``meam_tile16`` left only its balanced tree
 (``4_2_cts_balanced.odb``), and its global-route stage did not run.
 
 The tree itself is what the resistance-aware route was meant to give. The
 stage's run time is not: the hold repair on global-route parasitics takes
 about two seconds a step, and the banks' write inputs need about 50 ps of
-hold each. Doing the repair once, here or in the global-route stage, and
-reaching it with fewer hold endpoints, is the next change to judge.
+hold each.
+
+A scratch session repaired the same balanced tree (``4_2_cts_balanced.odb``)
+on the placement estimate instead, with the stage's clock wire RC (M5), then
+ran pin access and a fresh resistance-aware global route of every net:
+
+.. list-table:: Repair of ``meam_tile16``'s balanced tree on the placement estimate
+   :header-rows: 1
+
+   * - parasitics, step
+     - setup (ps), TNS (ns)
+     - hold (ps), TNS (ns)
+     - time
+   * - estimate, before repair
+     - -95.0, -31.7
+     - -62.4, -42.9
+     -
+   * - estimate, after setup and hold repair and detailed placement
+     - -41.3, -0.32
+     - +0.5, 0.0
+     - 708 s and 201 s (1,058 setup endpoints; 3,264 hold endpoints,
+       4,963 buffers)
+   * - fresh global route of the repaired database
+     - -32.2, -4.7
+     - -16.0, -0.23
+     - 1,475 s (pin access and route)
+
+So the estimate of the balanced tree reads within a few ps of its global
+route before repair, and the repair on it leaves little hold for the
+global-route stage, in a quarter of an hour against 2 h 16 min. That fresh
+route also showed one scan input at 1,146 ps of slew and one output over its
+capacitance limit, which the global-route stage's electrical repair takes.
+The tree stage now repairs on the estimate (commit of this record). It has not
+run as a stage yet.
+
+Run ``meam_tile17`` started the whole flow on the RTL and flow of 7481158 (the
+sign copies, ``s1_e`` and the radial top row; resistance-aware routes, before
+d474ae2) at six threads. Its tree balanced to 572.9 / 578.2 / 590.2 / 625.6 /
+688.6 ps at SS on its global route, with no clock pin over 60 ps (worst
+44.3 ps), and the setup repair on that route reached -25.5 ps (6 endpoints,
+``u_dispatch.pair_ready``). It was in its hold repair on global-route
+parasitics (2,580 endpoints) when the machine was released, so it left no
+database.
