@@ -1043,6 +1043,6 @@ sign copies, ``s1_e`` and the radial top row; resistance-aware routes, before
 d474ae2) at six threads. Its tree balanced to 572.9 / 578.2 / 590.2 / 625.6 /
 688.6 ps at SS on its global route, with no clock pin over 60 ps (worst
 44.3 ps), and the setup repair on that route reached -25.5 ps (6 endpoints,
-``u_dispatch.pair_ready``). It was in its hold repair on global-route
-parasitics (2,580 endpoints) when the machine was released, so it left no
-database.
+``u_dispatch.pair_ready``). It was still in its hold repair on global-route
+parasitics (2,580 endpoints) when this record was written, and was stopped
+there, so it left no database.
