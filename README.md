@@ -30,7 +30,7 @@ and are estimates.
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,603 cells synthesized, above the corrected size and the review's estimate of 148,000 | `make synth` of 8ae4439 (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 57.9% from synthesis since the throughput change, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of cfb8c71 |
 | routing on M1 to M7 without overflow, DRC-clean | RTL of 0e0c5c3: global route without overflow, detailed route 0 violations after its twelfth iteration (2 h 48 min, 1.37 m of wire, 2.08 million vias), sign-off routing, drc and lvs pass | `meam_tile13` (global route of `meam_tile11`, flow of 1e3a93e; no ECO stage), runs/routing.rst |
-| setup and hold met at SS, TT and FF (layout) | routed and extracted, RTL of 0e0c5c3, without the ECO stage: setup -152 ps at SS (920 endpoints), met at TT and FF; hold -17.2 ps at SS, -13.8 at TT, -22.7 at FF. The ECO stage's repair on that layout reached setup -71.9 ps and hold +5.0 ps by its own reports, but its detailed route was stopped for memory. The tree stage with resistance-aware routing reached setup -54.7 ps (33 endpoints, west port) after its repair, on its global route | sign-off run on `meam_tile13`; ECO stage of `meam_tile15` (2d4ed23 records it); tree stage of `meam_tile16`, flow of 8a29996 (open) |
+| setup and hold met at SS, TT and FF (layout) | routed and extracted, RTL of 0e0c5c3, without the ECO stage: setup -152 ps at SS (920 endpoints), met at TT and FF; hold -17.2 ps at SS, -13.8 at TT, -22.7 at FF. The ECO stage's repair on that layout reached setup -71.9 ps and hold +5.0 ps by its own reports, but its detailed route was stopped for memory. The tree stage with resistance-aware routing reached setup -54.7 ps (33 endpoints, west port) after its repair, on its global route | sign-off run on `meam_tile13`; ECO stage of `meam_tile15` (2d4ed23 records it); tree stage of `meam_tile16`, flow of 8a29996; tree stage of `meam_tile17` (-25.5 ps after its setup repair, RTL and flow of 7481158) (open) |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, RTL of 0e0c5c3: clock-pin slew 140.4 ps at TT (46 of 22,884 pins); port-register skew 81.2 ps at SS, 65.4 at TT, 57.0 at FF against 44.45 (607, 524 and 107 of 785 registers over, all early). Tree stage on a resistance-aware global route: no clock pin over 60 ps at SS (worst 48.7 ps), register arrivals 567 to 667 ps at SS (5th to 95th percentile 572 to 618) | sign-off run on `meam_tile13`; tree stage of `meam_tile16` (open) |
 | slew and capacitance within Liberty | RTL of 0e0c5c3: 904 pins over the slew limit at SS (worst 557 ps), 125 at TT, 111 at FF; capacitance within the limit at every corner | sign-off run on `meam_tile13` (open) |
 | each lane stage under 150 ps of slack after routing | RTL of 0e0c5c3, extracted at SS: s3 to s10 and s12 to s15 within; s1 measured on its 17 pair fields (580 ps) while its unit vector had 108.4 ps; s2 (331), s11 (224), s16 (387) and s17 (643) over, and those four cannot take work at their fixed offsets (plan, section Pipeline and latency). Since 8ae4439 the unit vector is named `s1_e` and the radial top row is registered apart (s7 estimated -152 to -99 ps) | `stage_slack` on `meam_tile13`; runs/stage_balance.rst (open) |
@@ -90,8 +90,12 @@ Open:
   hold, but the hold repair took 1 h 53 min (3,003 endpoints, many at the
   density banks' write inputs, about 7,000 buffers), and the stage then
   stopped on an incremental route that ended in overflow, without a database.
-  The stage now keeps such routes and writes its repaired database first
-  (d474ae2, not yet run). The ECO stage ran its repair on the routed
+  The stage now keeps such routes (d474ae2) and repairs on the placement
+  estimate (e9c9906): on the same balanced tree that took 15 minutes, and a
+  fresh global route then read -32.2 ps of setup and -16.0 ps of hold (TNS
+  -0.23 ns), for the global-route stage to finish. Neither change has run as
+  a stage yet. The tree stage of `meam_tile17` (RTL of 7481158) reached
+  -25.5 ps of setup after its repair, and was stopped in its hold repair. The ECO stage ran its repair on the routed
   layout of `meam_tile13` (setup -152.0 to -71.9 ps, hold to +5.0 ps, 5,791
   nets rerouted), but its detailed route was killed by the kernel at 45.2 GB
   with a tree stage beside it: it needs the machine alone, as the full route
