@@ -101,9 +101,11 @@ Open:
   with a tree stage beside it: it needs the machine alone, as the full route
   does (runs/routing.rst).
 - Run time. A rebuild to the GDS takes longer than one working stretch on this
-  machine: the tree stage about two hours, global routing one to four hours,
-  detailed routing 2 h 55 min (`meam_tile13`), the ECO stage about two hours
-  and sign-off 78 minutes. No `make signoff` from a clean build has run.
+  machine: the tree stage 3 h 7 min with its repair on global-route parasitics
+  (`meam_tile16`; about an hour expected with the repair on the estimate),
+  global routing one to four hours, detailed routing 2 h 55 min
+  (`meam_tile13`), the ECO stage about two hours and sign-off 78 minutes. No
+  `make signoff` from a clean build has run.
 - Starting utilization 57.9% against 52% at the frozen outline (DR-38), a
   listed miss of the floorplan check.
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
@@ -148,8 +150,8 @@ swap together are under 64 GB (`ROUTE_MEMORY_GB`), and stops with the reason
 where it cannot (it needs root and the swap size plus 10 GB free on disk).
 One rebuild with its sign-off writes about 8 GB under `build/`. By the stage
 times of `meam_tile11` to `meam_tile16` it takes ten hours or more on 15 cores
-(the tree stage about two hours, global routing one to four, detailed routing
-three, the ECO stage about two, sign-off 78 minutes), an estimate, since the
-ECO stage has not yet run to its end. The ECO stage's detailed route needs as
+(the tree stage one to three hours, global routing one to four, detailed
+routing three, the ECO stage about two, sign-off 78 minutes), an estimate,
+since the ECO stage has not yet run to its end. The ECO stage's detailed route needs as
 much memory as the full route.
 `make signoff` writes its figures to `runs/signoff.csv` (`--record`).
