@@ -55,7 +55,7 @@ gave SIGNOFF FAIL: drc, lvs, rtl, power, IR, routing and the workload goal
 pass, and setup (SS only), hold, slew and clocks do not. The RTL has changed
 since in the lane (the unit vector's name, the radial top row) and the
 screening unit (sign copies), each with its reason in its commit, and no
-layout has been run on it. Rows marked with 8ae4439 or f4ced25 were measured
+layout of it has been routed (run `meam_tile17` stopped in its tree stage). Rows marked with 8ae4439 or f4ced25 were measured
 on that commit, whose RTL the commits after it leave unchanged (f4ced25 adds a
 test case, merged as 2f4c58b).
 
