@@ -446,3 +446,16 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - 53,904
      - Clock-tree runs
+   * - ``meam_tile17``
+     - 7481158 (sign copies, ``s1_e``, the radial top row), flow of 7481158,
+       six threads
+     - synthesis to the tree stage's hold repair on global-route
+       parasitics, stopped there
+     - -25.5 after the tree stage's setup repair (6 endpoints,
+       ``u_dispatch.pair_ready``)
+     - -0.14 (endpoints)
+     - 2,580 endpoints, -53.6 when stopped
+     - not judged
+     - not routed
+     - 53,904
+     - Clock-tree runs
