@@ -42,7 +42,7 @@ and are estimates.
 | hand-off views and their checks | every view written; LEF check and Liberty check pass (1,174 arcs at each corner) | `make views` on `meam_tile13` (runs/views.rst) |
 | mutants caught (sign-off bars) | 30 of 30 (28 by the main bench alone; the bar is 85%) and 20 of 20 in control logic. The draw of 8ae4439 left one survivor in the screening unit's square of y (29 of 30); the `screen_square` case now catches it (MEAM tile verification, section Mutants) | `signoff run --only design,bench,coverage,mutants` on f4ced25 (merged as 2f4c58b); 29 of 30 on 8ae4439 |
 | 90% of lines and branches covered | lines 99.9% and branches 99.5% (99.8% and 99.2% by the main bench alone, which binds at a release); 2 of 1,627 points left out with a written reason | `signoff run --only design,bench,coverage,mutants` on f4ced25 (merged as 2f4c58b) |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.9% as a listed miss, DR-38) | `.ci/run` on a clean clone of 63b8bb7, empty HOME, 20 min 18 s beside a scratch session (21 min 41 s on 7c88070 beside two tree stages) |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.9% as a listed miss, DR-38) | `.ci/run` on a clean clone of 63b8bb7, empty HOME, 20 min 18 s, alone but for a tree stage in its first minutes (21 min 41 s on 7c88070 beside two tree stages) |
 
 ## Closed and open
 
