@@ -51,8 +51,12 @@ opt -purge -keepdc
 # ports, cannot spare, and a gate of so few registers saves little power.
 # The dispatch's coefficient and place atoms take the fetch decision on the pair port as their enable, and their two
 # groups of seven share one gate (-78 ps on its enable at global route in run meam_tile9), so they keep the enable in
-# a multiplexer too. clockgate itself skips a module that is only partly selected.
-dffunmap -ce-only {lane_dispatch*/w:coef_atom*} {lane_dispatch*/w:place_atom*} %u %ci1
+# a multiplexer too. So do the prepared pair (prep_d, prep_nbr, prep_home and the rest) and the screened tag with its
+# copies (screen_tag, tag_copy), whose enables follow from the pending pair and the triplet port: on the balanced tree
+# of run meam_tile17 their gates missed by 70.5 and 43.4 ps on the enable, with clock pins 180 ps ahead of their
+# registers and a gate setup of 51 to 61 ps. clockgate itself skips a module that is only partly selected.
+dffunmap -ce-only {lane_dispatch*/w:coef_atom*} {lane_dispatch*/w:place_atom*} {lane_dispatch*/w:prep_*} \
+    {lane_dispatch*/w:screen_tag*} {lane_dispatch*/w:tag_copy*} %u %u %u %u %ci1
 clockgate -pos ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG) ENA:CLK:GCLK -tie_lo SE -min_net_size 9
 
 # FLIP-FLOPS
