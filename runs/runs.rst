@@ -459,3 +459,15 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - 53,904
      - Clock-tree runs
+   * - ``meam_tile18``
+     - 7481158 (as ``meam_tile17``), flow of ac1289b
+     - placement and balanced tree of ``meam_tile17``; tree-stage repair on
+       the estimate (scratch script running the stage's text); global-route
+       stage by ``make``
+     - -23.9 at global route (14 endpoints, ``u_dispatch.pair_ready``)
+     - -0.14
+     - met at global route
+     - 0
+     - see Routing runs
+     - 53,904
+     - Clock-tree runs
