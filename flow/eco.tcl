@@ -145,6 +145,10 @@ foreach name $touched {
 }
 route_global -end_incremental
 
+# The repaired database with its guides, before the router, which needs the machine alone: a detailed route killed for
+# memory (run meam_tile15) lost 50 minutes of extraction and repair with it.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+
 # DETAILED ROUTING
 # The router can stop with DRT-1231 (a pin without an access point) on nets that the ECO did not touch. Each such
 # stop destroys the wires of every net on the named pins' instances and routes again, three times at most. The
