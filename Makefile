@@ -78,9 +78,11 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(WORK)/digest/route
 # of 46.7 GB under jemalloc, as meam_tile4 held 45 to 49 GB under the C library's allocator (runs/routing.rst, Router
 # memory); an ECO on the
 # routed database of meam_tile4 reached 32 GB a tenth of the way into its first pass at 8 threads and was killed at
-# 46 GB with 57 GB of memory and swap and two other runs beside it. scripts/memory.sh adds a swap file under build/ where the machine has less than ROUTE_MEMORY_GB of
-# memory and swap together, and stops with the reason where it cannot. Run nothing else beside the router.
-ROUTE_MEMORY_GB = 64
+# 46 GB with 57 GB of memory and swap and two other runs beside it. In run meam_tile18 (12 threads, 180,883
+# placed instances) it held up to 48.5 GB resident and 60.1 GB with its pages in swap. scripts/memory.sh
+# adds a swap file under build/ where the machine has less than ROUTE_MEMORY_GB of memory and swap together, and
+# stops with the reason where it cannot. Run nothing else beside the router.
+ROUTE_MEMORY_GB = 80
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	scripts/memory.sh $(ROUTE_MEMORY_GB) build/swapfile
 	$(call FLOW_AT,$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell

@@ -17,9 +17,14 @@ if [ "$have_gb" -ge "$need_gb" ]; then
   exit 0
 fi
 
+# A swap file of an earlier step that is now too small is taken out and made again at the size needed.
 if swapon --show=NAME --noheadings | grep -qxF "$file"; then
-  echo "memory: $have_gb GB with $file already in use, $need_gb GB needed" >&2
-  exit 1
+  if ! swapoff "$file"; then
+    echo "memory: $have_gb GB with $file in use and not released, $need_gb GB needed" >&2
+    exit 1
+  fi
+  swap_kb=$(awk '/^SwapTotal:/ {print $2}' /proc/meminfo)
+  have_gb=$(( (memory_kb + swap_kb) / 1048576 ))
 fi
 add_gb=$(( need_gb - have_gb + 1 ))
 mkdir -p "$(dirname "$file")"
