@@ -27,11 +27,11 @@ and are estimates.
 | results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; on the routed netlist of RTL 0e0c5c3 too (gatesim) | `signoff run --only design,bench,coverage,mutants` on f4ced25 (merged as 2f4c58b); gatesim in the sign-off run on `meam_tile13` |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass) | `tests/latency/run` on 8ae4439 |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants` on 8ae4439 |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,603 cells synthesized, above the corrected size and the review's estimate of 148,000 | `make synth` of 8ae4439 (open, DR-38) |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,819 cells synthesized (157,603 before the dispatch's prepared pair and screened tag kept their enables in multiplexers, c3469b6), above the corrected size and the review's estimate of 148,000 | synthesis in the CI flow steps of 6019dd6 (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 57.9% from synthesis since the throughput change, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of cfb8c71 |
 | routing on M1 to M7 without overflow, DRC-clean | RTL of 0e0c5c3: global route without overflow, detailed route 0 violations after its twelfth iteration (2 h 48 min, 1.37 m of wire, 2.08 million vias), sign-off routing, drc and lvs pass | `meam_tile13` (global route of `meam_tile11`, flow of 1e3a93e; no ECO stage), runs/routing.rst |
-| setup and hold met at SS, TT and FF (layout) | routed and extracted, RTL of 0e0c5c3, without the ECO stage: setup -152 ps at SS (920 endpoints), met at TT and FF; hold -17.2 ps at SS, -13.8 at TT, -22.7 at FF. The ECO stage's repair on that layout reached setup -71.9 ps and hold +5.0 ps by its own reports, but its detailed route was stopped for memory. The tree stage with resistance-aware routing reached setup -54.7 ps (33 endpoints, west port) after its repair, on its global route | sign-off run on `meam_tile13`; ECO stage of `meam_tile15` (2d4ed23 records it); tree stage of `meam_tile16`, flow of 8a29996; tree stage of `meam_tile17` (-25.5 ps after its setup repair, RTL and flow of 7481158) (open) |
-| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, RTL of 0e0c5c3: clock-pin slew 140.4 ps at TT (46 of 22,884 pins); port-register skew 81.2 ps at SS, 65.4 at TT, 57.0 at FF against 44.45 (607, 524 and 107 of 785 registers over, all early). Tree stage on a resistance-aware global route: no clock pin over 60 ps at SS (worst 48.7 ps), register arrivals 567 to 667 ps at SS (5th to 95th percentile 572 to 618) | sign-off run on `meam_tile13`; tree stage of `meam_tile16` (open) |
+| setup and hold met at SS, TT and FF (layout) | routed and extracted, RTL of 0e0c5c3, without the ECO stage: setup -152 ps at SS (920 endpoints), met at TT and FF; hold -17.2 ps at SS, -13.8 at TT, -22.7 at FF. The ECO stage's repair on that layout reached setup -71.9 ps and hold +5.0 ps by its own reports, but its detailed route was stopped for memory. RTL of 7481158 with the tree stage's repair on the estimate and the global-route stage's repair: setup -23.9 ps at global route (14 endpoints, the west port's `pair_data` into `u_dispatch.pair_ready`), hold met, no overflow | sign-off run on `meam_tile13`; ECO stage of `meam_tile15` (2d4ed23 records it); `meam_tile18`, flow of ac1289b (open) |
+| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, RTL of 0e0c5c3: clock-pin slew 140.4 ps at TT (46 of 22,884 pins); port-register skew 81.2 ps at SS, 65.4 at TT, 57.0 at FF against 44.45 (607, 524 and 107 of 785 registers over, all early). Balanced tree on a fresh resistance-aware global route: no clock pin over 60 ps at SS (worst 42.6 ps), register arrivals 574.5 to 688.2 ps at SS (5th to 95th percentile 579.0 to 626.6) | sign-off run on `meam_tile13`; tree of `meam_tile18` (open) |
 | slew and capacitance within Liberty | RTL of 0e0c5c3: 904 pins over the slew limit at SS (worst 557 ps), 125 at TT, 111 at FF; capacitance within the limit at every corner | sign-off run on `meam_tile13` (open) |
 | each lane stage under 150 ps of slack after routing | RTL of 0e0c5c3, extracted at SS: s3 to s10 and s12 to s15 within; s1 measured on its 17 pair fields (580 ps) while its unit vector had 108.4 ps; s2 (331), s11 (224), s16 (387) and s17 (643) over, and those four cannot take work at their fixed offsets (plan, section Pipeline and latency). Since 8ae4439 the unit vector is named `s1_e` and the radial top row is registered apart (s7 estimated -152 to -99 ps) | `stage_slack` on `meam_tile13`; runs/stage_balance.rst (open) |
 | no datapath register drives more than 16 sinks after routing | RTL of 0e0c5c3: 3 of 16,058 over, worst 19 (`u_screen.p1_scaled[15]`, `[31]`; 17 on `[47]`). With the sign copies of 682ad0c, synthesis gives those registers 9 loads and the copies 12 to 13 | `fanout` check on `meam_tile13`; `make synth` of 8ae4439 (open until a routed layout) |
@@ -54,8 +54,11 @@ checks on that layout (runs/signoff.rst, runs/routing.rst). Its sign-off run
 gave SIGNOFF FAIL: drc, lvs, rtl, power, IR, routing and the workload goal
 pass, and setup (SS only), hold, slew and clocks do not. The RTL has changed
 since in the lane (the unit vector's name, the radial top row) and the
-screening unit (sign copies), each with its reason in its commit, and no
-layout of it has been routed (run `meam_tile17` stopped in its tree stage). Rows marked with 8ae4439 or f4ced25 were measured
+screening unit (sign copies), each with its reason in its commit. Its
+layout, run `meam_tile18`, has passed the tree and global-route stages
+(figures above) and was in detailed routing when these figures were written;
+since then synthesis keeps the enables of two dispatch groups in
+multiplexers (c3469b6), which no layout has yet. Rows marked with 8ae4439 or f4ced25 were measured
 on that commit, whose RTL the commits after it leave unchanged (f4ced25 adds a
 test case, merged as 2f4c58b).
 
@@ -78,34 +81,33 @@ Open:
 - Clock tree. Global routing gave leaf clock nets (those with a register on
   them) the signal layers and sent them round the density banks on M2 and M3,
   so a tree balanced on any estimate moved at global route. Every global route
-  of the flow now weighs layer resistance (8a29996). On the tree stage of
-  `meam_tile16` (placement of `meam_tile14`, RTL of 0e0c5c3) the tree then
-  arrives at 567 to 667 ps at SS on its global route, with no clock pin over
-  60 ps of slew, against 611 to 877 ps and 48 pins in `meam_tile14`. No
-  layout of it exists, so the routed clock-pin slew and port-register skew
-  stay open (runs/clock_tree.rst).
-- Timing at layout. The tree stage's repair on its global route ended at
-  -54.7 ps of setup (the west port's `pair_data` to the dispatch's
-  `pair_ready` registers, as in every run since `meam_tile11`) and +5.0 ps of
-  hold, but the hold repair took 1 h 53 min (3,003 endpoints, many at the
-  density banks' write inputs, about 7,000 buffers), and the stage then
-  stopped on an incremental route that ended in overflow, without a database.
-  The stage now keeps such routes (d474ae2) and repairs on the placement
-  estimate (e9c9906): on the same balanced tree that took 15 minutes, and a
-  fresh global route then read -32.2 ps of setup and -16.0 ps of hold (TNS
-  -0.23 ns), for the global-route stage to finish. Neither change has run as
-  a stage yet. The tree stage of `meam_tile17` (RTL of 7481158) reached
-  -25.5 ps of setup after its repair, and was stopped in its hold repair. The ECO stage ran its repair on the routed
-  layout of `meam_tile13` (setup -152.0 to -71.9 ps, hold to +5.0 ps, 5,791
-  nets rerouted), but its detailed route was killed by the kernel at 45.2 GB
-  with a tree stage beside it: it needs the machine alone, as the full route
-  does (runs/routing.rst).
-- Run time. A rebuild to the GDS takes longer than one working stretch on this
-  machine: the tree stage 3 h 7 min with its repair on global-route parasitics
-  (`meam_tile16`; about an hour expected with the repair on the estimate),
-  global routing one to four hours, detailed routing 2 h 55 min
-  (`meam_tile13`), the ECO stage about two hours and sign-off 78 minutes. No
-  `make signoff` from a clean build has run.
+  of the flow now weighs layer resistance (8a29996). The balanced tree of
+  `meam_tile18` arrives at 574.5 to 688.2 ps at SS on a fresh global route,
+  with no clock pin over 60 ps of slew. It has not been extracted, so the
+  routed clock-pin slew and port-register skew stay open
+  (runs/clock_tree.rst).
+- Timing at layout. The tree stage now repairs on the placement estimate and
+  the global-route stage on its own route. In `meam_tile18` the first took
+  41 minutes (setup -46.4 ps, hold +3.0 ps, 8,116 hold buffers) and the second
+  71 minutes, leaving setup at -23.9 ps (14 endpoints, TNS -0.14 ns) and hold
+  met with no overflow. Every endpoint left is the west port's `pair_data`
+  into the dispatch's `pair_ready`, fourteen gate levels after a 355 ps input
+  budget, as in every run since `meam_tile11`; a restructured ready logic
+  that selects with the port's decode last is being worked on and has not
+  landed. Two dispatch clock gates whose enables missed by 70.5 and 43.4 ps
+  on the balanced tree are gone since c3469b6. The ECO stage has repaired a
+  routed layout once (`meam_tile13`: setup -152.0 to -71.9 ps, hold to
+  +5.0 ps) but its detailed route was killed for memory with a tree stage
+  beside it; it now writes its repaired database before routing (6019dd6).
+- Run time and memory. A rebuild to the GDS takes longer than one working
+  stretch on this machine: synthesis to placement about 45 minutes, the tree
+  stage about 1 h 40 min (`meam_tile17`'s tree and `meam_tile18`'s repair),
+  global routing 71 minutes, detailed routing about three hours, the ECO stage
+  about two hours and sign-off 78 minutes. The detailed route of
+  `meam_tile18` held 46 to 48 GB resident with up to 16 GB in swap, more than
+  the 64 GB of memory and swap that the Makefile asks for, and a second swap
+  file was added by hand during the run. No `make signoff` from a clean build
+  has run.
 - Starting utilization 57.9% against 52% at the frozen outline (DR-38), a
   listed miss of the floorplan check.
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
@@ -141,12 +143,13 @@ and installs the few Debian packages it needs.
 
 Build output goes to `build/`. Flow runs use eight threads (`NUM_CORES=8`)
 and global and detailed routing twelve (`ROUTE_CORES=12`), since results
-repeat exactly only at a fixed thread count. `make signoff` needs about 50 GB
-of memory for the router alone: it holds 45 to 49 GB once the design is
-routed (runs/routing.rst, Router memory), so nothing else should run beside
+repeat exactly only at a fixed thread count. `make signoff` needs about 60 GB
+of memory and swap for the router alone: it held 45 to 49 GB once the design
+was routed (runs/routing.rst, Router memory), and in `meam_tile18` 48.5 GB
+resident with 60.1 GB in all, so nothing else should run beside
 it. Before each routing step the Makefile runs
 `scripts/memory.sh`, which adds a swap file under `build/` where memory and
-swap together are under 64 GB (`ROUTE_MEMORY_GB`), and stops with the reason
+swap together are under 80 GB (`ROUTE_MEMORY_GB`), and stops with the reason
 where it cannot (it needs root and the swap size plus 10 GB free on disk).
 One rebuild with its sign-off writes about 8 GB under `build/`. By the stage
 times of `meam_tile11` to `meam_tile16` it takes ten hours or more on 15 cores
