@@ -161,7 +161,6 @@ module lane_dispatch #(
   logic beat_known;
   logic take_command;
   logic take_discard;
-  logic command_busy;
 
   assign beat_acts = beat_command & ((beat_op == 4'd1) | ((beat_op == 4'd2) & in_density) | ((beat_op == 4'd3) & in_force));
   assign pair_take = pair_valid & pair_ready;
@@ -204,7 +203,6 @@ module lane_dispatch #(
   assign pair_copy = live_copy & {TAKE_COPIES{~seen_none}};
   assign take_command = pair_take & beat_acts;
   assign take_discard = pair_take & ~beat_live & ~beat_acts;
-  assign command_busy = take_command | cmd_fire;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -986,7 +984,6 @@ module lane_dispatch #(
   logic         last_may_if [2][2];       // a last triplet could be taken in the next cycle, port aside
   logic         none_back_if [2][2];      // a pair without triplets could be committed, alone
   logic         none_behind_if [2][2];    // and behind the pair in screening
-  logic         homes_same_if [2][2];     // every pair not yet committed has the home of the beat
   logic [L-1:0] back_ok_by [2][2][2];     // index: the pass, then as above
   logic [L-1:0] behind_ok_by [2][2][2];   // the pair fits behind the pair in screening committed in the next cycle
   logic [1:0]   next_slot_ok_by [2][2][2][L];  // the lane's oldest pair not started would start in its next slot
@@ -995,7 +992,6 @@ module lane_dispatch #(
   logic         last_may_by [2][2][2];
   logic         none_back_by [2][2][2];
   logic         none_behind_by [2][2][2];
-  logic [1:0]   rows_beat;                // the beat's rows land in time, without and with a beat taken
   logic [2:0]   due_soon [2];
 
   // ready, FACTOR_DELAY and back_free all at most bound
@@ -1211,14 +1207,6 @@ module lane_dispatch #(
             end
           end
         end
-
-        homes_same_if[c][k] = ~(rule_screen_valid & ~c[0] & (screen_home != beat_home)) &
-                              ~(taken_pair & (seen_home != beat_home));
-        for (int p = 0; p < QUEUE_DEPTH; p++) begin
-          if (rule_used[p] & (q_home[p] != beat_home)) begin
-            homes_same_if[c][k] = 1'b0;
-          end
-        end
       end
     end
   end
@@ -1234,49 +1222,107 @@ module lane_dispatch #(
     end
   end
 
-  // The beat's rows, from the buffers as they are and from a fetch that
-  // starts now: the fetch replaces the buffer that it targets, and its rows
-  // land by the slot only if the slot is four cycles away. The port's own
-  // fetch request comes late, so both of its values are formed and it
-  // selects.
-  logic [1:0] beat_held [L];
-  logic [1:0] beat_fetched [L];           // without and with the port's request
-  logic [1:0] beat_rows_by [L];
-  logic       queue_is_beat;              // the pair that wants a fetch has the beat's home
+  // BEAT HOME TERMS
+  // A pair without triplets at the port may be taken only if its rows land
+  // in time and every pair not yet committed has its home. The beat's home
+  // enters both only through compares with five register homes, so both are
+  // formed from the registers for the home equal to each of them and to
+  // none, and the port's compares select among them.
+  localparam int HOMES      = 5;
+  localparam int HOME_GUESS = 2;          // homes 0 and 1 are the buffers' atoms
+  localparam int HOME_QUEUE = 3;          // the pair that wants a fetch
+  localparam int HOME_WAIT  = 4;          // the pairs not yet committed
 
+  logic [6:0]       home_of [HOMES];
+  logic [HOMES-1:0] home_match;           // the beat's home is home_of[i]
+  logic [HOMES-1:0] home_same [HOMES+1];  // home_match as it would be for each home, then for none
+  logic [1:0]       ready_lane;           // the lane of a beat taken in the next cycle
+  logic [6:0]       uncommitted_home;
+  logic [1:0]       uncommitted_any;      // without and with a last triplet
+  logic [1:0]       uncommitted_same;
 
+  assign ready_lane = live_copy[TAKE_TERMS] ? lane_after : lane_next;
+
+  // The pairs not yet committed in the next cycle are the queue, the beat
+  // taken now and the pair in screening unless a last triplet commits it.
+  // Their home is taken from the first of them, the pair in screening last,
+  // so that it serves with and without a last triplet.
   always_comb begin
-    for (int n = 0; n < L; n++) begin
-      for (int b = 0; b < 2; b++) begin
-        beat_held[n][b] = coef_have[b] & (coef_atom[b] == beat_home) & (due_soon[b] <= start_slot_in[n]);
-      end
-      for (int w = 0; w < 2; w++) begin
-        beat_fetched[n][w] = (start_slot_in[n] == 3'd4) & (queue_want ? queue_is_beat :
-                                                          (w[0] | (guess_home == beat_home)));
-        beat_rows_by[n][w] = fetch_start_by[w] ? (beat_held[n][~fetch_target] | beat_fetched[n][w]) :
-                                                 (beat_held[n][0] | beat_held[n][1]);
+    logic taken_pair;
+    taken_pair = live_copy[TAKE_TERMS] & ~seen_none;
+    uncommitted_home = taken_pair ? seen_home : screen_home;
+    for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
+      if (rule_used[p]) begin
+        uncommitted_home = q_home[p];
       end
     end
-    for (int k = 0; k < 2; k++) begin
-      rows_beat[k] = 1'b0;
-      for (int n = 0; n < L; n++) begin
-        if (lane_is(k[0] ? lane_after : lane_next, n)) begin
-          rows_beat[k] = in_density | pick(port_want, beat_rows_by[n]);
+    for (int c = 0; c < 2; c++) begin
+      uncommitted_any[c] = |rule_used | taken_pair | (rule_screen_valid & ~c[0]);
+      uncommitted_same[c] = ~(taken_pair & (seen_home != uncommitted_home)) &
+                            ~(rule_screen_valid & ~c[0] & (screen_home != uncommitted_home));
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        if (rule_used[p] & (q_home[p] != uncommitted_home)) begin
+          uncommitted_same[c] = 1'b0;
         end
       end
     end
   end
+
+  always_comb begin
+    home_of[0] = coef_atom[0];
+    home_of[1] = coef_atom[1];
+    home_of[HOME_GUESS] = guess_home;
+    home_of[HOME_QUEUE] = queue_home;
+    home_of[HOME_WAIT] = uncommitted_home;
+    for (int i = 0; i < HOMES; i++) begin
+      home_match[i] = beat_home == home_of[i];
+      for (int j = 0; j < HOMES; j++) begin
+        home_same[i][j] = home_of[i] == home_of[j];
+      end
+    end
+    home_same[HOMES] = '0;
+  end
+
+  // The beat's rows land by its lane's next slot, from the buffers as they
+  // are or from a fetch that starts now. The fetch replaces the buffer that
+  // it targets, and its rows land by the slot only if the slot is four
+  // cycles away. The beat asks for its own fetch when no buffer has its atom.
+  function automatic logic rows_at(input logic [HOMES-1:0] same);
+    logic       covered;
+    logic [1:0] held;
+    logic       fetched;
+    rows_at = 1'b0;
+    covered = (coef_have[0] & same[0]) | (coef_have[1] & same[1]);
+    for (int n = 0; n < L; n++) begin
+      if (lane_is(ready_lane, n)) begin
+        for (int b = 0; b < 2; b++) begin
+          held[b] = coef_have[b] & same[b] & (due_soon[b] <= start_slot_in[n]);
+        end
+        fetched = (start_slot_in[n] == 3'd4) & (queue_want ? same[HOME_QUEUE] : (~covered | same[HOME_GUESS]));
+        rows_at = in_density | ((covered ? fetch_start_by[0] : fetch_start_by[1]) ? (held[~fetch_target] | fetched) :
+                                                                                     (held[0] | held[1]));
+      end
+    end
+  endfunction
+
+  // one of the terms by the beat's home
+  function automatic logic pick_home(input logic [HOMES-1:0] match, input logic [HOMES:0] value);
+    return |(match & value[HOMES-1:0]) | (~|match & value[HOMES]);
+  endfunction
 
   // PORT READY REGISTERS
   // A beat known at the port is not taken in this cycle, and a pass judges
   // each beat once it has seen it, so an unseen beat is taken only in IDLE
   // without hold. After a cycle that committed a pair in screening and a
   // pair without triplets, the factor line is busy in the next cycle, so no
-  // last triplet is taken then.
+  // last triplet is taken then. While a triplet that may be the last can be
+  // taken in the next cycle, a pair without triplets must also fit behind
+  // the pair in screening committed then.
   //
-  // The ready registers take sums over the outcomes of this cycle (a last
-  // triplet taken, a live beat taken), so that the terms formed from the
-  // registers meet only two levels of logic on their way.
+  // Each term is formed from the registers alone for every class of the beat
+  // at the port and every outcome of the triplet port, and the port's decode
+  // selects among them in the last levels before the registers. The take of
+  // this cycle comes from registers and selects first.
   logic step_ready_next;
   logic pair_ready_d;
   logic trip_ready_d;
@@ -1286,69 +1332,80 @@ module lane_dispatch #(
   localparam int READY_TREES = 3;
 
   logic [READY_TREES-1:0] trip_ready_tree;
-  logic other_ok;                         // pair_ready for a beat that is not a live pair
-  logic live_none_known;
-  logic live_pair_known;
-  logic may_port;                         // a last triplet may come, as far as the ports tell
 
   assign trip_seen_early = trip_valid & ~trip_ready & ~trip_data[32];
 
-  // While a triplet that may be the last can be taken in the next cycle, a
-  // pair without triplets must also fit behind the pair in screening
-  // committed then.
+  // beat classes
+  logic       beat_free;                  // no beat known, and no command taken
+  logic       beat_open;                  // taken whenever the port is open
+  logic [3:1] beat_op_known;              // a command known, by op
+  logic       beat_pair_known;            // a live pair with triplets
+  logic       beat_none_known;            // a live pair without triplets
+
+  assign beat_free = ~pair_valid | (pair_ready & ~beat_acts);
+  assign beat_open = beat_known & (((beat_kind == 2'd0) & ~beat_live) | beat_kind[1] |
+                                   (beat_command & ((beat_op == 4'd0) | (beat_op > 4'd3))));
+  assign beat_op_known[1] = beat_known & beat_command & (beat_op == 4'd1);
+  assign beat_op_known[2] = beat_known & beat_command & (beat_op == 4'd2);
+  assign beat_op_known[3] = beat_known & beat_command & (beat_op == 4'd3);
+  assign beat_pair_known = beat_known & beat_live & ~beat_none;
+  assign beat_none_known = beat_known & beat_live & beat_none;
+
+  // terms by class
+  logic           open_port;
+  logic           free_ok;
+  logic [3:1]     op_ok;
+  logic [1:0]     pair_ok;                // without and with a last triplet
+  logic [HOMES:0] none_ok [2];            // by last triplet, then by the beat's home
+  logic [1:0]     none_fits [2];          // by last triplet, then by a triplet seen early
+  logic [1:0]     trip_ok [2];
+
+  assign open_port = ~(blocked_phase | cmd_fire);
+  assign free_ok = open_port & in_idle & ~hold;
+  assign op_ok[1] = open_port & (in_idle | in_done) & ~hold;
+  assign op_ok[2] = open_port & (in_idle | atom_ok);
+  assign op_ok[3] = open_port & (in_idle | drain_ok);
 
   always_comb begin
-    logic       open_port;
-    logic       take;
-    logic       last_may;
-    logic       behind;
-    logic       back;
-    logic [1:0] none_ok;                  // without and with a last triplet
-    logic [1:0] pair_ok;
-    logic [1:0] trip_ok;
-    open_port = ~(blocked_phase | cmd_fire);
-    if (~beat_known) begin
-      other_ok = in_idle & ~hold & ~take_command;
-    end else if (beat_kind == 2'd0) begin
-      other_ok = ~beat_live;
-    end else if (beat_command) begin
-      case (beat_op)
-        4'd1: other_ok = (in_idle | in_done) & ~hold;
-        4'd2: other_ok = in_idle | atom_ok;
-        4'd3: other_ok = in_idle | drain_ok;
-        default: other_ok = 1'b1;
-      endcase
-    end else begin
-      other_ok = 1'b1;
-    end
-    other_ok = open_port & other_ok;
-    live_none_known = open_port & beat_known & (beat_kind == 2'd0) & beat_live & beat_none;
-    live_pair_known = open_port & beat_known & (beat_kind == 2'd0) & beat_live & ~beat_none;
-    may_port = ~command_busy & ~trip_seen_early;
-    // The take of this cycle comes from registers and selects first, and
-    // the last triplet selects last.
+    logic take;
+    logic homes;
+    logic screen;
     take = live_copy[TAKE_TERMS];
     for (int c = 0; c < 2; c++) begin
-      last_may = take ? last_may_if[c][1] : last_may_if[c][0];
-      behind = take ? none_behind_if[c][1] : none_behind_if[c][0];
-      back = take ? none_back_if[c][1] : none_back_if[c][0];
-      none_ok[c] = (take ? homes_same_if[c][1] : homes_same_if[c][0]) &
-                   (may_port ? (last_may ? behind : back) : back);
-      pair_ok[c] = take ? queued_ok_if[c][1] : queued_ok_if[c][0];
-      trip_ok[c] = (take ? screen_valid_if[c][1] : screen_valid_if[c][0]) &
-                   (trip_seen_early | (take ? screen_commit_if[c][1] & ~(c[0] & seen_none) : screen_commit_if[c][0]));
-    end
-    pair_ready_d = other_ok | (live_pair_known & pick(late[LATE_READY], pair_ok)) |
-                   (live_none_known & (take ? rows_beat[1] : rows_beat[0]) & pick(late[LATE_READY], none_ok));
-    trip_ready_d = ~command_busy & pass_phase & pick(late[LATE_READY], trip_ok);
-    for (int g = 0; g < READY_TREES; g++) begin
-      trip_ready_tree[g] = ~command_busy & pass_phase &
-                           pick(late[(g == 0) ? LATE_SCREEN : ((g == 1) ? LATE_ENTRY : LATE_PEND)], trip_ok);
+      pair_ok[c] = open_port & (take ? queued_ok_if[c][1] : queued_ok_if[c][0]);
+
+      for (int i = 0; i <= HOMES; i++) begin
+        homes = ~uncommitted_any[c] | (uncommitted_same[c] & home_same[i][HOME_WAIT]);
+        none_ok[c][i] = open_port & rows_at(home_same[i]) & homes;
+      end
+      none_fits[c][1] = take ? none_back_if[c][1] : none_back_if[c][0];
+      none_fits[c][0] = (take ? last_may_if[c][1] : last_may_if[c][0]) ?
+                        (take ? none_behind_if[c][1] : none_behind_if[c][0]) : none_fits[c][1];
+
+      screen = ~cmd_fire & pass_phase & (take ? screen_valid_if[c][1] : screen_valid_if[c][0]);
+      trip_ok[c][0] = screen & (take ? screen_commit_if[c][1] & ~(c[0] & seen_none) : screen_commit_if[c][0]);
+      trip_ok[c][1] = screen;
     end
   end
 
-  assign step_ready_next = (in_idle | in_done) & ~cmd_fire & ~hold &
-                           (beat_known ? (beat_command & (beat_op == 4'd1)) : (in_idle & ~take_command));
+  // port decode last, the last triplet after all
+  always_comb begin
+    logic [1:0] live_now;
+    logic [1:0] trip_now;
+    for (int c = 0; c < 2; c++) begin
+      live_now[c] = (beat_pair_known & pair_ok[c]) |
+                    (beat_none_known & pick_home(home_match, none_ok[c]) & pick(trip_seen_early, none_fits[c]));
+      trip_now[c] = pick(trip_seen_early, trip_ok[c]);
+    end
+    pair_ready_d = (beat_free & free_ok) | (beat_open & open_port) | |(beat_op_known & op_ok) |
+                   pick(late[LATE_READY], live_now);
+    trip_ready_d = ~take_command & pick(late[LATE_READY], trip_now);
+    trip_ready_tree[0] = ~take_command & pick(late[LATE_SCREEN], trip_now);
+    trip_ready_tree[1] = ~take_command & pick(late[LATE_ENTRY], trip_now);
+    trip_ready_tree[2] = ~take_command & pick(late[LATE_PEND], trip_now);
+  end
+
+  assign step_ready_next = (in_idle | in_done) & ~cmd_fire & ~hold & (beat_op_known[1] | (beat_free & in_idle));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2066,13 +2123,8 @@ module lane_dispatch #(
     end
   end
 
-  // The pair that wants a fetch is also kept one-hot, so that the beat's
-  // rows term compares the beat with every place side by side.
-  logic [ORDER:0] queue_pick;             // the places in order, then the beat seen
-
   always_comb begin
     logic covered;
-    logic earlier;
     queue_want = 1'b0;
     queue_home = seen_home;
     for (int k = ORDER - 1; k >= 0; k--) begin
@@ -2085,20 +2137,6 @@ module lane_dispatch #(
     covered = (coef_have[0] & (coef_atom[0] == seen_home)) | (coef_have[1] & (coef_atom[1] == seen_home));
     if (!queue_want && seen_known && seen_live && !covered) begin
       queue_want = 1'b1;
-    end
-    earlier = 1'b0;
-    for (int k = 0; k < ORDER; k++) begin
-      covered = (coef_have[0] & (coef_atom[0] == order_home[k])) | (coef_have[1] & (coef_atom[1] == order_home[k]));
-      queue_pick[k] = ~earlier & order_used[k] & ~covered;
-      earlier = earlier | queue_pick[k];
-    end
-    queue_pick[ORDER] = ~earlier;
-  end
-
-  always_comb begin
-    queue_is_beat = queue_pick[ORDER] & (seen_home == beat_home);
-    for (int k = 0; k < ORDER; k++) begin
-      queue_is_beat = queue_is_beat | (queue_pick[k] & (order_home[k] == beat_home));
     end
   end
 
