@@ -87,11 +87,28 @@ module lane_dispatch #(
     return (late & value[1]) | (~late & value[0]);
   endfunction
 
+  function automatic logic [1:0] pick2(input logic late, input logic [1:0] one, input logic [1:0] zero);
+    return ({2{late}} & one) | ({2{~late}} & zero);
+  endfunction
+
+  function automatic logic [3:0] pick4(input logic late, input logic [3:0] one, input logic [3:0] zero);
+    return ({4{late}} & one) | ({4{~late}} & zero);
+  endfunction
+
+  function automatic logic [4:0] pick5(input logic late, input logic [4:0] one, input logic [4:0] zero);
+    return ({5{late}} & one) | ({5{~late}} & zero);
+  endfunction
+
+  function automatic logic [6:0] pick7(input logic late, input logic [6:0] one, input logic [6:0] zero);
+    return ({7{late}} & one) | ({7{~late}} & zero);
+  endfunction
+
   logic in_idle;
   logic in_density;
   logic in_force;
   logic in_done;
   logic pass_phase;
+  logic in_pass;                          // pass_phase and not in reset
   logic blocked_phase;
 
   assign in_idle = phase == IDLE;
@@ -99,6 +116,7 @@ module lane_dispatch #(
   assign in_force = phase == FORCE;
   assign in_done = phase == DONE;
   assign pass_phase = in_density | in_force;
+  assign in_pass = ~rst & pass_phase;
   assign blocked_phase = (phase == ATOM) | (phase == DRAIN);
 
   // PAIR BEAT DECODE
@@ -1431,14 +1449,11 @@ module lane_dispatch #(
   end
 
   // STATE REGISTERS
-  logic pop;
   logic load_screen;
   logic pend_from_screen;
 
-  assign pop = pick(late[LATE_MOVE], pop_by);
   assign load_screen = pick(late[LATE_MOVE], load_by);
   assign pend_from_screen = pick(late[LATE_SCREEN], n_pend_from_screen);
-
 
   // QUEUE PAYLOAD SELECTS
   // The payload muxes select on copies of q_used instead of the late pop and
@@ -1452,7 +1467,7 @@ module lane_dispatch #(
 
   always_comb begin
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
-      used_next[p] = ~rst & pass_phase & (late[LATE_QUEUE] ? nq_used[1][p] : nq_used[0][p]);
+      used_next[p] = pick(late[LATE_QUEUE], {in_pass & nq_used[1][p], in_pass & nq_used[0][p]});
     end
   end
 
@@ -1484,7 +1499,7 @@ module lane_dispatch #(
   for (genvar k = 0; k < SELECT_COPIES; k++) begin : g_pop_lag
     (* keep *)
     always_ff @(posedge clk) begin
-      pop_lag[k] <= ~rst & pass_phase & pop;
+      pop_lag[k] <= pick(late[LATE_MOVE], {2{in_pass}} & pop_by);
     end
   end
 
@@ -1517,39 +1532,37 @@ module lane_dispatch #(
     end
   endfunction
 
+  // The flags are cleared outside a pass inside both terms, so that the late
+  // compare meets one gate before them.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < QUEUE_DEPTH; p++) begin
+      q_used[p] <= used_next[p];
+      q_started[p] <= pick(late[LATE_PLACE], {in_pass & sq_started[1][p], in_pass & sq_started[0][p]});
+    end
+    screen_valid <= pick(late[LATE_SCREEN], {2{in_pass}} & n_screen_valid);
+    screen_started <= pick(late[LATE_SCREEN], {2{in_pass}} & s_screen_started);
+    for (int n = 0; n < L; n++) begin
+      pend_valid[n] <= pick(late[LATE_PEND], {in_pass & s_pend_valid[1][n], in_pass & s_pend_valid[0][n]});
+      entry_busy[n] <= pick4(late[LATE_ENTRY], {4{in_pass}} & s_entry_busy[1][n], {4{in_pass}} & s_entry_busy[0][n]);
+      entry_commit[n] <= pick4(late[LATE_ENTRY], {4{in_pass}} & s_entry_commit[1][n],
+                               {4{in_pass}} & s_entry_commit[0][n]);
+      back_free[n] <= pick5(late[LATE_PEND], {5{in_pass}} & n_back_free[1][n], {5{in_pass}} & n_back_free[0][n]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | ~pass_phase) begin
-      for (int p = 0; p < QUEUE_DEPTH; p++) begin
-        q_used[p] <= 1'b0;
-        q_started[p] <= 1'b0;
-      end
-      screen_valid <= 1'b0;
-      screen_started <= 1'b0;
       last_valid <= 1'b0;
       for (int n = 0; n < L; n++) begin
-        pend_valid[n] <= 1'b0;
-        entry_busy[n] <= '0;
-        entry_commit[n] <= '0;
-        back_free[n] <= '0;
         for (int e = 0; e < 4; e++) begin
           entry_ready[n][e] <= '0;
         end
       end
     end else begin
-      for (int p = 0; p < QUEUE_DEPTH; p++) begin
-        q_used[p] <= used_next[p];
-        q_started[p] <= late[LATE_PLACE] ? sq_started[1][p] : sq_started[0][p];
-      end
-      screen_valid <= pick(late[LATE_SCREEN], n_screen_valid);
-      screen_started <= pick(late[LATE_SCREEN], s_screen_started);
       if (live_copy[TAKE_LINE]) begin
         last_valid <= 1'b1;
       end
       for (int n = 0; n < L; n++) begin
-        pend_valid[n] <= late[LATE_PEND] ? s_pend_valid[1][n] : s_pend_valid[0][n];
-        entry_busy[n] <= late[LATE_ENTRY] ? s_entry_busy[1][n] : s_entry_busy[0][n];
-        entry_commit[n] <= late[LATE_ENTRY] ? s_entry_commit[1][n] : s_entry_commit[0][n];
-        back_free[n] <= late[LATE_PEND] ? n_back_free[1][n] : n_back_free[0][n];
         // The ready term of a started pair comes from its entry's counter.
         // Starts of a lane are at least four cycles apart, so only the pair
         // that started last can have a ready term above FACTOR_DELAY, and the
@@ -1586,7 +1599,7 @@ module lane_dispatch #(
 
     always_ff @(posedge clk) begin
       for (int p = 0; p < QUEUE_DEPTH; p++) begin
-        q_lane[p] <= late[LATE_PLACE] ? nq_lane[1][p] : nq_lane[0][p];
+        q_lane[p] <= pick2(late[LATE_PLACE], nq_lane[1][p], nq_lane[0][p]);
       end
       screen_lane <= pick2(late[LATE_SCREEN], n_screen_lane[1], n_screen_lane[0]);
     end
@@ -1599,31 +1612,32 @@ module lane_dispatch #(
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_entry_busy[4*n +: 4] <= {4{~rst & pass_phase}} &
-                                   (late[LATE_ENTRY_RULE] ? s_entry_busy[1][n] : s_entry_busy[0][n]);
+      rule_entry_busy[4*n +: 4] <= pick4(late[LATE_ENTRY_RULE], {4{in_pass}} & s_entry_busy[1][n],
+                                         {4{in_pass}} & s_entry_busy[0][n]);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_entry_commit[4*n +: 4] <= {4{~rst & pass_phase}} &
-                                     (late[LATE_ENTRY_RULE] ? s_entry_commit[1][n] : s_entry_commit[0][n]);
+      rule_entry_commit[4*n +: 4] <= pick4(late[LATE_ENTRY_RULE], {4{in_pass}} & s_entry_commit[1][n],
+                                           {4{in_pass}} & s_entry_commit[0][n]);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_back_free[5*n +: 5] <= {5{~rst & pass_phase}} & (late[LATE_PEND] ? n_back_free[1][n] : n_back_free[0][n]);
+      rule_back_free[5*n +: 5] <= pick5(late[LATE_PEND], {5{in_pass}} & n_back_free[1][n],
+                                        {5{in_pass}} & n_back_free[0][n]);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_pend_free[5*n +: 5] <= {5{~rst & pass_phase}} &
-                                  (late[LATE_PEND_DATA] ? n_pend_free[1][n] : n_pend_free[0][n]);
+      rule_pend_free[5*n +: 5] <= pick5(late[LATE_PEND_DATA], {5{in_pass}} & n_pend_free[1][n],
+                                        {5{in_pass}} & n_pend_free[0][n]);
     end
   end
 
@@ -1631,8 +1645,8 @@ module lane_dispatch #(
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
       for (int e = 0; e < 4; e++) begin
-        rule_entry_free[5*(4*n + e) +: 5] <= {5{~rst & pass_phase}} &
-                                             (late[LATE_FREE_RULE] ? s_entry_free[1][n][e] : s_entry_free[0][n][e]);
+        rule_entry_free[5*(4*n + e) +: 5] <= pick5(late[LATE_FREE_RULE], {5{in_pass}} & s_entry_free[1][n][e],
+                                                   {5{in_pass}} & s_entry_free[0][n][e]);
       end
     end
   end
@@ -1642,7 +1656,7 @@ module lane_dispatch #(
   // above 13, so only the counters that count down are compared.
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      used_soon[n] <= {4{~rst & pass_phase}} & (late[LATE_SOON] ? s_used_soon[1][n] : s_used_soon[0][n]);
+      used_soon[n] <= pick4(late[LATE_SOON], {4{in_pass}} & s_used_soon[1][n], {4{in_pass}} & s_used_soon[0][n]);
     end
   end
 
@@ -1654,21 +1668,21 @@ module lane_dispatch #(
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_alloc[n] <= (~rst & pass_phase) ? (late[LATE_SOON] ? first_free(s_used_soon[1][n]) :
-                                                                first_free(s_used_soon[0][n])) : 4'b0001;
+      rule_alloc[n] <= pick4(late[LATE_SOON], in_pass ? first_free(s_used_soon[1][n]) : 4'b0001,
+                             in_pass ? first_free(s_used_soon[0][n]) : 4'b0001);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      start_room[n] <= ~(~rst & pass_phase) | (late[LATE_SOON] ? room(s_used_soon[1][n]) : room(s_used_soon[0][n]));
+      start_room[n] <= pick(late[LATE_SOON], {~in_pass | room(s_used_soon[1][n]), ~in_pass | room(s_used_soon[0][n])});
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    timing_started <= ~rst & pass_phase & pick(late[LATE_SCREEN], s_screen_started);
+    timing_started <= pick(late[LATE_SCREEN], {2{in_pass}} & s_screen_started);
   end
 
   (* keep *)
@@ -1688,7 +1702,7 @@ module lane_dispatch #(
 
   (* keep *)
   always_ff @(posedge clk) begin
-    head_home <= late[LATE_HOME] ? nq_home[1][0] : nq_home[0][0];
+    head_home <= pick7(late[LATE_HOME], nq_home[1][0], nq_home[0][0]);
   end
 
   (* keep *)
@@ -1699,108 +1713,109 @@ module lane_dispatch #(
   (* keep *)
   always_ff @(posedge clk) begin
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
-      start_started[p] <= ~rst & pass_phase & (late[LATE_PLACE] ? sq_started[1][p] : sq_started[0][p]);
+      start_started[p] <= pick(late[LATE_PLACE], {in_pass & sq_started[1][p], in_pass & sq_started[0][p]});
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    start_screen_valid <= ~rst & pass_phase & pick(late[LATE_SCREEN], n_screen_valid);
+    start_screen_valid <= pick(late[LATE_SCREEN], {2{in_pass}} & n_screen_valid);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    start_screen_started <= ~rst & pass_phase & pick(late[LATE_SCREEN], s_screen_started);
+    start_screen_started <= pick(late[LATE_SCREEN], {2{in_pass}} & s_screen_started);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      start_pend_valid[n] <= ~rst & pass_phase & (late[LATE_PEND] ? s_pend_valid[1][n] : s_pend_valid[0][n]);
+      start_pend_valid[n] <= pick(late[LATE_PEND], {in_pass & s_pend_valid[1][n], in_pass & s_pend_valid[0][n]});
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    rule_head_started <= ~rst & pass_phase & (late[LATE_PLACE] ? sq_started[1][0] : sq_started[0][0]);
+    rule_head_started <= pick(late[LATE_PLACE], {in_pass & sq_started[1][0], in_pass & sq_started[0][0]});
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    rule_screen_valid <= ~rst & pass_phase & pick(late[LATE_SCREEN], n_screen_valid);
+    rule_screen_valid <= pick(late[LATE_SCREEN], {2{in_pass}} & n_screen_valid);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    rule_screen_started <= ~rst & pass_phase & pick(late[LATE_SCREEN], s_screen_started);
+    rule_screen_started <= pick(late[LATE_SCREEN], {2{in_pass}} & s_screen_started);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    commit_started_copy <= ~rst & pass_phase & pick(late[LATE_SCREEN_DATA], s_screen_started);
+    commit_started_copy <= pick(late[LATE_SCREEN_DATA], {2{in_pass}} & s_screen_started);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    order_started <= ~rst & pass_phase & pick(late[LATE_SCREEN_DATA], s_screen_started);
+    order_started <= pick(late[LATE_SCREEN_DATA], {2{in_pass}} & s_screen_started);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    ready_started <= ~rst & pass_phase & pick(late[LATE_SCREEN_DATA], s_screen_started);
+    ready_started <= pick(late[LATE_SCREEN_DATA], {2{in_pass}} & s_screen_started);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      timing_ready[n] <= {5{~rst & pass_phase}} &
-                        (late[LATE_SCREEN_DATA] ? s_screen_ready[1][n] : s_screen_ready[0][n]);
+      timing_ready[n] <= pick5(late[LATE_SCREEN_DATA], {5{in_pass}} & s_screen_ready[1][n],
+                               {5{in_pass}} & s_screen_ready[0][n]);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_ready[n] <= {5{~rst & pass_phase}} &
-                      (late[LATE_SCREEN_DATA] ? s_screen_ready[1][n] : s_screen_ready[0][n]);
+      rule_ready[n] <= pick5(late[LATE_SCREEN_DATA], {5{in_pass}} & s_screen_ready[1][n],
+                             {5{in_pass}} & s_screen_ready[0][n]);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    timing_entry <= {2{~rst & pass_phase}} & pick2(late[LATE_SCREEN_DATA], s_screen_entry[1], s_screen_entry[0]);
+    timing_entry <= pick2(late[LATE_SCREEN_DATA], {2{in_pass}} & s_screen_entry[1], {2{in_pass}} & s_screen_entry[0]);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    rule_screen_entry <= {2{~rst & pass_phase}} & pick2(late[LATE_SCREEN_DATA], s_screen_entry[1], s_screen_entry[0]);
+    rule_screen_entry <= pick2(late[LATE_SCREEN_DATA], {2{in_pass}} & s_screen_entry[1],
+                               {2{in_pass}} & s_screen_entry[0]);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_pend_valid[n] <= ~rst & pass_phase & (late[LATE_PEND] ? s_pend_valid[1][n] : s_pend_valid[0][n]);
+      rule_pend_valid[n] <= pick(late[LATE_PEND], {in_pass & s_pend_valid[1][n], in_pass & s_pend_valid[0][n]});
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
-      q_entry[p] <= late[LATE_PLACE_ENTRY] ? sq_entry[1][p] : sq_entry[0][p];
-      q_home[p] <= late[p < 2 ? LATE_HOME : LATE_HOME_BACK] ? nq_home[1][p] : nq_home[0][p];
-      q_rows[p] <= late[LATE_ROWS] ? nq_rows[1][p] : nq_rows[0][p];
+      q_entry[p] <= pick2(late[LATE_PLACE_ENTRY], sq_entry[1][p], sq_entry[0][p]);
+      q_home[p] <= pick7(late[p < 2 ? LATE_HOME : LATE_HOME_BACK], nq_home[1][p], nq_home[0][p]);
+      q_rows[p] <= pick2(late[LATE_ROWS], nq_rows[1][p], nq_rows[0][p]);
     end
     screen_entry <= pick2(late[LATE_SCREEN_DATA], s_screen_entry[1], s_screen_entry[0]);
-    screen_home <= late[LATE_SCREEN_DATA] ? n_screen_home[1] : n_screen_home[0];
-    screen_rows <= late[LATE_ROWS] ? n_screen_rows[1] : n_screen_rows[0];
+    screen_home <= pick7(late[LATE_SCREEN_DATA], n_screen_home[1], n_screen_home[0]);
+    screen_rows <= pick2(late[LATE_ROWS], n_screen_rows[1], n_screen_rows[0]);
     if (load_screen) begin
       screen_tag <= head_copy[SELECT_COPIES - 1] ? queue_head_tag : beat_tag;
     end
     for (int n = 0; n < L; n++) begin
-      pend_home[n] <= late[LATE_PEND_DATA] ? n_pend_home[1][n] : n_pend_home[0][n];
-      pend_rows[n] <= late[LATE_ROWS] ? n_pend_rows[1][n] : n_pend_rows[0][n];
-      pend_free[n] <= late[LATE_PEND_DATA] ? n_pend_free[1][n] : n_pend_free[0][n];
+      pend_home[n] <= pick7(late[LATE_PEND_DATA], n_pend_home[1][n], n_pend_home[0][n]);
+      pend_rows[n] <= pick2(late[LATE_ROWS], n_pend_rows[1][n], n_pend_rows[0][n]);
+      pend_free[n] <= pick5(late[LATE_PEND_DATA], n_pend_free[1][n], n_pend_free[0][n]);
       for (int e = 0; e < 4; e++) begin
-        entry_free[n][e] <= late[LATE_FREE] ? s_entry_free[1][n][e] : s_entry_free[0][n][e];
+        entry_free[n][e] <= pick5(late[LATE_FREE], s_entry_free[1][n][e], s_entry_free[0][n][e]);
       end
     end
     if (live_copy[TAKE_LINE]) begin
@@ -1827,10 +1842,6 @@ module lane_dispatch #(
       end
     end
   end
-
-  function automatic logic [1:0] pick2(input logic late, input logic [1:0] one, input logic [1:0] zero);
-    return ({2{late}} & one) | ({2{~late}} & zero);
-  endfunction
 
   // LANE STARTS
   // A commit in this cycle frees no entry within the 12 cycles that the start
