@@ -239,9 +239,9 @@ module lane_dispatch #(
   logic [1:0]   place_have;
   logic [3:0]   coef_hold [2];
   logic         coef_newest;
-  logic [2:0]   due_next [2];
   logic         fetch_start;
   logic [1:0]   fetch_start_by;         // without and with the port's request
+  logic [1:0]   refill;                 // a fetch starts on the buffer
   logic         fetch_target;
   logic [6:0]   fetch_home;
   logic         queue_want;             // a pair not started needs a fetch
@@ -865,7 +865,7 @@ module lane_dispatch #(
   always_ff @(posedge clk) begin
     seen_rows <= rows_soon(beat_home);
     for (int b = 0; b < 2; b++) begin
-      refetched[b] <= fetch_start & (fetch_target == b[0]);
+      refetched[b] <= refill[b];
     end
   end
 
@@ -2165,11 +2165,10 @@ module lane_dispatch #(
   end
 
   // A beat in its first cycle at the port is known only from the port, so its
-  // fetch request comes late and selects between starts formed without and
-  // with it.
-  assign port_want = beat_known & beat_live &
-                     ~((coef_have[0] & (coef_atom[0] == beat_home)) | (coef_have[1] & (coef_atom[1] == beat_home)));
-  assign fetch_home = queue_want ? queue_home : (port_want ? beat_home : guess_home);
+  // fetch request comes late. The start, the buffer loads and the atom are
+  // formed without and with it, and the request selects in one gate, which
+  // drives the registers' multiplexers directly.
+  assign port_want = beat_known & beat_live & ~((coef_have[0] & home_match[0]) | (coef_have[1] & home_match[1]));
 
   always_comb begin
     if (~coef_have[0]) begin
@@ -2188,6 +2187,9 @@ module lane_dispatch #(
   assign fetch_start_by[0] = in_force & ~fetch_busy & ~coef_in_use[fetch_target] &
                              (queue_want | (guess_ok & (fetch_target != coef_newest)));
   assign fetch_start = pick(port_want, fetch_start_by);
+  assign refill[0] = pick(port_want, fetch_start_by & {2{~fetch_target}});
+  assign refill[1] = pick(port_want, fetch_start_by & {2{fetch_target}});
+  assign fetch_home = pick7(port_want, queue_want ? queue_home : beat_home, queue_want ? queue_home : guess_home);
 
   always_ff @(posedge clk) begin
     if (rst | ~in_force) begin
@@ -2203,16 +2205,17 @@ module lane_dispatch #(
     end else begin
       fetch_issue <= {fetch_issue[0], fetch_start};
       land_valid <= {land_valid[0], fetch_req};
+      coef_have <= coef_have | refill;
       if (fetch_start) begin
-        coef_have[fetch_target] <= 1'b1;
         coef_newest <= fetch_target;
         fetch_busy <= 1'b1;
       end
       if (land_valid[1] & land_row[1]) begin
         fetch_busy <= 1'b0;
       end
+      // Rows land in the fourth and fifth cycles after the fetch starts.
       for (int b = 0; b < 2; b++) begin
-        coef_due[b] <= due_next[b];
+        coef_due[b] <= refill[b] ? 3'd4 : ((coef_due[b] != 3'd0) ? coef_due[b] - 3'd1 : 3'd0);
       end
       for (int b = 0; b < 2; b++) begin
         logic started;
@@ -2233,37 +2236,28 @@ module lane_dispatch #(
   always_ff @(posedge clk) begin
     if (rst | ~in_force) begin
       place_have <= '0;
-    end else if (fetch_start) begin
-      place_have[fetch_target] <= 1'b1;
+    end else begin
+      place_have <= place_have | refill;
     end
   end
 
+  // The loads select in an AND-OR form, which synthesis does not turn into
+  // register enables built from the request.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (fetch_start) begin
-      place_atom[fetch_target] <= fetch_home;
+    for (int b = 0; b < 2; b++) begin
+      place_atom[b] <= pick7(refill[b], fetch_home, place_atom[b]);
     end
   end
 
   always_ff @(posedge clk) begin
     land_row <= {land_row[0], fetch_issue[1]};
+    for (int b = 0; b < 2; b++) begin
+      coef_atom[b] <= pick7(refill[b], fetch_home, coef_atom[b]);
+    end
     if (fetch_start) begin
-      coef_atom[fetch_target] <= fetch_home;
       fetch_buffer <= fetch_target;
       fetch_atom <= fetch_home;
-    end
-  end
-
-  // Rows land in the fourth and fifth cycles after the fetch starts.
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      if (fetch_start & (fetch_target == b[0])) begin
-        due_next[b] = 3'd4;
-      end else if (coef_due[b] != 3'd0) begin
-        due_next[b] = coef_due[b] - 3'd1;
-      end else begin
-        due_next[b] = 3'd0;
-      end
     end
   end
 
