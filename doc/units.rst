@@ -430,6 +430,23 @@ nothing is committed or taken in the first cycle of a pass. The next cycle's
 frame is taken from registers loaded with ``frame + 2`` (1 in reset), which
 holds because ``frame`` runs freely from 0 after a core reset.
 
+The west ports' own signals enter the dispatch only in the last few gates
+before its registers. ``pair_ready`` has a term for each class of the beat at
+the port (no beat, a live pair with triplets, a live pair without triplets, a
+command of op 1, 2 or 3, any other beat), formed from registers, and the
+port's decode of kind, op, pass, step and the flag for no third atoms selects
+among them. The last-triplet compare selects after it. A pair without
+triplets also depends on its home atom, but only through compares with five
+register homes: the two buffers' atoms, the atom after the newest, the atom
+of the pair that wants a fetch and the home of the pairs not yet committed.
+Its term is therefore formed for the home equal to each of these and to none,
+and the port's five compares select. The places, the screening and pending
+registers, the entries and their copies take the last-triplet compare in an
+AND-OR select of two terms that already hold the pass and the reset, and the
+fetch registers take the beat's own fetch request in the same way. Synthesis
+would otherwise turn a held value into a register enable built from the
+compare.
+
 Further terms start from registers formed a cycle ahead, and each gives the
 same result in every cycle as the term it replaces:
 
