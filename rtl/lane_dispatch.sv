@@ -249,6 +249,13 @@ module lane_dispatch #(
   logic         port_want;              // the beat at the port does
   logic [6:0]   guess_home;
 
+  // Pairs that have not started, oldest first: pending, screening, queue.
+  localparam int ORDER = L + 1 + QUEUE_DEPTH;
+
+  logic         order_used [ORDER];
+  logic [6:0]   order_home [ORDER];
+  logic [ORDER:0] queue_pick;           // the places in order, then the beat seen
+
   // A pair of the force pass goes into screening once a buffer holds or
   // fetches its atom.
   function automatic logic holds(input logic [6:0] home, input logic [1:0] have, input logic [6:0] atom0,
@@ -1243,21 +1250,17 @@ module lane_dispatch #(
   // BEAT HOME TERMS
   // A pair without triplets at the port may be taken only if its rows land
   // in time and every pair not yet committed has its home. The beat's home
-  // enters both only through compares with five register homes, so both are
-  // formed from the registers for the home equal to each of them and to
-  // none, and the port's compares select among them.
-  localparam int HOMES      = 5;
-  localparam int HOME_GUESS = 2;          // homes 0 and 1 are the buffers' atoms
-  localparam int HOME_QUEUE = 3;          // the pair that wants a fetch
-  localparam int HOME_WAIT  = 4;          // the pairs not yet committed
-
-  logic [6:0]       home_of [HOMES];
-  logic [HOMES-1:0] home_match;           // the beat's home is home_of[i]
-  logic [HOMES-1:0] home_same [HOMES+1];  // home_match as it would be for each home, then for none
-  logic [1:0]       ready_lane;           // the lane of a beat taken in the next cycle
-  logic [6:0]       uncommitted_home;
-  logic [1:0]       uncommitted_any;      // without and with a last triplet
-  logic [1:0]       uncommitted_same;
+  // enters both only through compares with register homes.
+  logic [1:0]             ready_lane;         // the lane of a beat taken in the next cycle
+  logic [QUEUE_DEPTH-1:0] uncommitted_used;   // q_used and seen_none for the terms below
+  logic                   uncommitted_none;
+  logic [6:0]             uncommitted_home;
+  logic [1:0]             uncommitted_any;    // without and with a last triplet
+  logic [1:0]             uncommitted_same;
+  logic [1:0]             beat_buffered;      // the buffer's atom is the beat's home
+  logic [1:0]             beat_in_buffer;     // and the buffer holds it
+  logic                   beat_queue;         // the beat has the home of the pair that wants a fetch
+  logic                   beat_waiting;       // or of the pairs not yet committed
 
   assign ready_lane = live_copy[TAKE_TERMS] ? lane_after : lane_next;
 
@@ -1267,66 +1270,81 @@ module lane_dispatch #(
   // so that it serves with and without a last triplet.
   always_comb begin
     logic taken_pair;
-    taken_pair = live_copy[TAKE_TERMS] & ~seen_none;
+    taken_pair = live_copy[TAKE_TERMS] & ~uncommitted_none;
     uncommitted_home = taken_pair ? seen_home : screen_home;
     for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
-      if (rule_used[p]) begin
+      if (uncommitted_used[p]) begin
         uncommitted_home = q_home[p];
       end
     end
     for (int c = 0; c < 2; c++) begin
-      uncommitted_any[c] = |rule_used | taken_pair | (rule_screen_valid & ~c[0]);
+      uncommitted_any[c] = |uncommitted_used | taken_pair | (rule_screen_valid & ~c[0]);
       uncommitted_same[c] = ~(taken_pair & (seen_home != uncommitted_home)) &
                             ~(rule_screen_valid & ~c[0] & (screen_home != uncommitted_home));
       for (int p = 0; p < QUEUE_DEPTH; p++) begin
-        if (rule_used[p] & (q_home[p] != uncommitted_home)) begin
+        if (uncommitted_used[p] & (q_home[p] != uncommitted_home)) begin
           uncommitted_same[c] = 1'b0;
         end
       end
     end
   end
 
-  always_comb begin
-    home_of[0] = coef_atom[0];
-    home_of[1] = coef_atom[1];
-    home_of[HOME_GUESS] = guess_home;
-    home_of[HOME_QUEUE] = queue_home;
-    home_of[HOME_WAIT] = uncommitted_home;
-    for (int i = 0; i < HOMES; i++) begin
-      home_match[i] = beat_home == home_of[i];
-      for (int j = 0; j < HOMES; j++) begin
-        home_same[i][j] = home_of[i] == home_of[j];
-      end
-    end
-    home_same[HOMES] = '0;
-  end
+  // A fetch that starts now replaces the buffer that it targets, and its
+  // rows land by the slot only if the slot is four cycles away. A beat whose
+  // atom a buffer holds asks for no fetch, and the pair or the guess that a
+  // fetch then serves never has the beat's atom, so only the buffer's own
+  // term counts for it. A beat that no buffer holds asks for the fetch, which
+  // serves it unless a pair not started wants one for another atom.
+  //
+  // Each compare of the beat's home meets a term formed from the registers
+  // alone, in a sum of products. A beat with the home of the pairs not yet
+  // committed shares that home's compares with the buffers and the queue,
+  // which are made on the register side.
+  logic [1:0] held_ok [2];                // by buffer, then by last triplet
+  logic [1:0] queue_ok;                   // by last triplet
+  logic [1:0] own_ok;                     // by last triplet
+  logic [1:0] waiting_ok;                 // the beat has the home of the pairs not yet committed
+  logic [1:0] density_ok;
 
-  // The beat's rows land by its lane's next slot, from the buffers as they
-  // are or from a fetch that starts now. The fetch replaces the buffer that
-  // it targets, and its rows land by the slot only if the slot is four
-  // cycles away. The beat asks for its own fetch when no buffer has its atom.
-  function automatic logic rows_at(input logic [HOMES-1:0] same);
-    logic       covered;
-    logic [1:0] held;
-    logic       fetched;
-    rows_at = 1'b0;
-    covered = (coef_have[0] & same[0]) | (coef_have[1] & same[1]);
+  always_comb begin
+    logic [1:0] held_rows;
+    logic       fetch_rows;
+    logic [1:0] waiting_held;             // the buffer holds the home of the pairs not yet committed
+    logic       waiting_queue;            // the pair that wants a fetch has that home
+    held_rows = '0;
+    fetch_rows = 1'b0;
     for (int n = 0; n < L; n++) begin
       if (lane_is(ready_lane, n)) begin
         for (int b = 0; b < 2; b++) begin
-          held[b] = coef_have[b] & same[b] & (due_soon[b] <= start_slot_in[n]);
+          held_rows[b] = (due_soon[b] <= start_slot_in[n]) & ~(fetch_start_by[0] & (fetch_target == b[0]));
         end
-        fetched = (start_slot_in[n] == 3'd4) & (queue_want ? same[HOME_QUEUE] : (~covered | same[HOME_GUESS]));
-        rows_at = in_density | ((covered ? fetch_start_by[0] : fetch_start_by[1]) ? (held[~fetch_target] | fetched) :
-                                                                                     (held[0] | held[1]));
+        fetch_rows = fetch_start_by[1] & (start_slot_in[n] == 3'd4);
       end
     end
-  endfunction
+    for (int b = 0; b < 2; b++) begin
+      waiting_held[b] = coef_have[b] & (coef_atom[b] == uncommitted_home);
+    end
+    waiting_queue = queue_home == uncommitted_home;
+    for (int c = 0; c < 2; c++) begin
+      for (int b = 0; b < 2; b++) begin
+        held_ok[b][c] = coef_have[b] & held_rows[b] & (~uncommitted_any[c] | (uncommitted_same[c] & waiting_held[b]));
+      end
+      queue_ok[c] = fetch_rows & queue_want & (~uncommitted_any[c] | (uncommitted_same[c] & waiting_queue));
+      own_ok[c] = fetch_rows & ~queue_want & ~uncommitted_any[c];
+      waiting_ok[c] = uncommitted_same[c] & (in_density | (fetch_rows & ~queue_want & ~|waiting_held));
+      density_ok[c] = in_density & ~uncommitted_any[c];
+    end
+  end
 
-  // one of the terms by the beat's home
-  function automatic logic pick_home(input logic [HOMES-1:0] match, input logic [HOMES:0] value);
-    return |(match & value[HOMES-1:0]) | (~|match & value[HOMES]);
-  endfunction
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      beat_buffered[b] = coef_atom[b] == beat_home;
+      beat_in_buffer[b] = coef_have[b] & beat_buffered[b];
+    end
+  end
+
+  assign beat_queue = queue_home == beat_home;
+  assign beat_waiting = uncommitted_home == beat_home;
 
   // PORT READY REGISTERS
   // A beat known at the port is not taken in this cycle, and a pass judges
@@ -1342,7 +1360,7 @@ module lane_dispatch #(
   // selects among them in the last levels before the registers. The take of
   // this cycle comes from registers and selects first.
   logic step_ready_next;
-  logic pair_ready_d;
+  logic pair_ready_next;                  // low in reset
   logic trip_ready_d;
 
   // The copies of trip_ready are loaded from three trees, each with the
@@ -1374,11 +1392,12 @@ module lane_dispatch #(
   logic           free_ok;
   logic [3:1]     op_ok;
   logic [1:0]     pair_ok;                // without and with a last triplet
-  logic [HOMES:0] none_ok [2];            // by last triplet, then by the beat's home
   logic [1:0]     none_fits [2];          // by last triplet, then by a triplet seen early
   logic [1:0]     trip_ok [2];
 
-  assign open_port = ~(blocked_phase | cmd_fire);
+  // The reset closes the port in every term here rather than at the ready
+  // registers, so that the port's decode meets no gate after its last select.
+  assign open_port = ~rst & ~(blocked_phase | cmd_fire);
   assign free_ok = open_port & in_idle & ~hold;
   assign op_ok[1] = open_port & (in_idle | in_done) & ~hold;
   assign op_ok[2] = open_port & (in_idle | atom_ok);
@@ -1386,19 +1405,15 @@ module lane_dispatch #(
 
   always_comb begin
     logic take;
-    logic homes;
     logic screen;
     take = live_copy[TAKE_TERMS];
     for (int c = 0; c < 2; c++) begin
       pair_ok[c] = open_port & (take ? queued_ok_if[c][1] : queued_ok_if[c][0]);
 
-      for (int i = 0; i <= HOMES; i++) begin
-        homes = ~uncommitted_any[c] | (uncommitted_same[c] & home_same[i][HOME_WAIT]);
-        none_ok[c][i] = open_port & rows_at(home_same[i]) & homes;
-      end
-      none_fits[c][1] = take ? none_back_if[c][1] : none_back_if[c][0];
-      none_fits[c][0] = (take ? last_may_if[c][1] : last_may_if[c][0]) ?
-                        (take ? none_behind_if[c][1] : none_behind_if[c][0]) : none_fits[c][1];
+      none_fits[c][1] = open_port & (take ? none_back_if[c][1] : none_back_if[c][0]);
+      none_fits[c][0] = open_port & ((take ? last_may_if[c][1] : last_may_if[c][0]) ?
+                                     (take ? none_behind_if[c][1] : none_behind_if[c][0]) :
+                                     (take ? none_back_if[c][1] : none_back_if[c][0]));
 
       screen = ~cmd_fire & pass_phase & (take ? screen_valid_if[c][1] : screen_valid_if[c][0]);
       trip_ok[c][0] = screen & (take ? screen_commit_if[c][1] & ~(c[0] & seen_none) : screen_commit_if[c][0]);
@@ -1408,15 +1423,19 @@ module lane_dispatch #(
 
   // port decode last, the last triplet after all
   always_comb begin
-    logic [1:0] live_now;
+    logic [1:0] fits;                     // by last triplet
     logic [1:0] trip_now;
+    logic [1:0] rows;                     // the beat's rows and home suit, by last triplet
+    logic [1:0] live;
     for (int c = 0; c < 2; c++) begin
-      live_now[c] = (beat_pair_known & pair_ok[c]) |
-                    (beat_none_known & pick_home(home_match, none_ok[c]) & pick(trip_seen_early, none_fits[c]));
+      fits[c] = pick(trip_seen_early, none_fits[c]);
       trip_now[c] = pick(trip_seen_early, trip_ok[c]);
+      rows[c] = |{beat_buffered[0] & held_ok[0][c], beat_buffered[1] & held_ok[1][c], beat_queue & queue_ok[c],
+                  ~beat_in_buffer[0] & ~beat_in_buffer[1] & own_ok[c], beat_waiting & waiting_ok[c], density_ok[c]};
+      live[c] = (beat_pair_known & pair_ok[c]) | (beat_none_known & fits[c] & rows[c]);
     end
-    pair_ready_d = (beat_free & free_ok) | (beat_open & open_port) | |(beat_op_known & op_ok) |
-                   pick(late[LATE_READY], live_now);
+    pair_ready_next = (beat_free & free_ok) | (beat_open & open_port) | |(beat_op_known & op_ok) |
+                      pick(late[LATE_READY], live);
     trip_ready_d = ~take_command & pick(late[LATE_READY], trip_now);
     trip_ready_tree[0] = ~take_command & pick(late[LATE_SCREEN], trip_now);
     trip_ready_tree[1] = ~take_command & pick(late[LATE_ENTRY], trip_now);
@@ -1426,12 +1445,11 @@ module lane_dispatch #(
   assign step_ready_next = (in_idle | in_done) & ~cmd_fire & ~hold & (beat_op_known[1] | (beat_free & in_idle));
 
   always_ff @(posedge clk) begin
+    pair_ready <= pair_ready_next;
     if (rst) begin
-      pair_ready <= 1'b0;
       trip_ready <= 1'b0;
       step_ready <= 1'b0;
     end else begin
-      pair_ready <= pair_ready_d;
       trip_ready <= trip_ready_d;
       step_ready <= step_ready_next;
     end
@@ -1440,20 +1458,19 @@ module lane_dispatch #(
   for (genvar k = 0; k < TAKE_COPIES; k++) begin : g_take_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      if (rst) begin
-        pair_ready_copy[k] <= 1'b0;
-      end else begin
-        pair_ready_copy[k] <= pair_ready_d;
-      end
+      pair_ready_copy[k] <= pair_ready_next;
     end
   end
 
   // STATE REGISTERS
+  logic pop;
   logic load_screen;
   logic pend_from_screen;
 
+  assign pop = pick(late[LATE_MOVE], pop_by);
   assign load_screen = pick(late[LATE_MOVE], load_by);
   assign pend_from_screen = pick(late[LATE_SCREEN], n_pend_from_screen);
+
 
   // QUEUE PAYLOAD SELECTS
   // The payload muxes select on copies of q_used instead of the late pop and
@@ -1688,6 +1705,12 @@ module lane_dispatch #(
   (* keep *)
   always_ff @(posedge clk) begin
     rule_used <= used_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    uncommitted_used <= used_next;
+    uncommitted_none <= beat_none;
   end
 
   (* keep *)
@@ -2102,12 +2125,6 @@ module lane_dispatch #(
   logic [1:0] land_valid;
   logic [1:0] land_row;
 
-  // Pairs that have not started, oldest first: pending, screening, queue.
-  localparam int ORDER = L + 1 + QUEUE_DEPTH;
-
-  logic       order_used [ORDER];
-  logic [6:0] order_home [ORDER];
-
   always_comb begin
     for (int n = 0; n < L; n++) begin
       order_used[n] = pend_valid[n];
@@ -2134,20 +2151,24 @@ module lane_dispatch #(
     end
   end
 
+  // The pair that wants a fetch is found one-hot, and its home is an AND-OR
+  // of the places' homes, so that the beat's compare with it comes early.
   always_comb begin
-    logic covered;
-    queue_want = 1'b0;
-    queue_home = seen_home;
-    for (int k = ORDER - 1; k >= 0; k--) begin
+    logic [ORDER-1:0] want;
+    logic             covered;
+    for (int k = 0; k < ORDER; k++) begin
       covered = (coef_have[0] & (coef_atom[0] == order_home[k])) | (coef_have[1] & (coef_atom[1] == order_home[k]));
-      if (order_used[k] & ~covered) begin
-        queue_want = 1'b1;
-        queue_home = order_home[k];
-      end
+      want[k] = order_used[k] & ~covered;
     end
+    for (int k = 0; k < ORDER; k++) begin
+      queue_pick[k] = want[k] & ~|(want & ORDER'((1 << k) - 1));
+    end
+    queue_pick[ORDER] = ~|want;
     covered = (coef_have[0] & (coef_atom[0] == seen_home)) | (coef_have[1] & (coef_atom[1] == seen_home));
-    if (!queue_want && seen_known && seen_live && !covered) begin
-      queue_want = 1'b1;
+    queue_want = |want | (seen_known & seen_live & ~covered);
+    queue_home = {7{queue_pick[ORDER]}} & seen_home;
+    for (int k = 0; k < ORDER; k++) begin
+      queue_home = queue_home | ({7{queue_pick[k]}} & order_home[k]);
     end
   end
 
@@ -2168,7 +2189,7 @@ module lane_dispatch #(
   // fetch request comes late. The start, the buffer loads and the atom are
   // formed without and with it, and the request selects in one gate, which
   // drives the registers' multiplexers directly.
-  assign port_want = beat_known & beat_live & ~((coef_have[0] & home_match[0]) | (coef_have[1] & home_match[1]));
+  assign port_want = beat_known & beat_live & ~((coef_have[0] & beat_buffered[0]) | (coef_have[1] & beat_buffered[1]));
 
   always_comb begin
     if (~coef_have[0]) begin
