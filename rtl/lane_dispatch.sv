@@ -91,10 +91,6 @@ module lane_dispatch #(
     return ({2{late}} & one) | ({2{~late}} & zero);
   endfunction
 
-  function automatic logic [3:0] pick4(input logic late, input logic [3:0] one, input logic [3:0] zero);
-    return ({4{late}} & one) | ({4{~late}} & zero);
-  endfunction
-
   function automatic logic [4:0] pick5(input logic late, input logic [4:0] one, input logic [4:0] zero);
     return ({5{late}} & one) | ({5{~late}} & zero);
   endfunction
@@ -108,7 +104,6 @@ module lane_dispatch #(
   logic in_force;
   logic in_done;
   logic pass_phase;
-  logic in_pass;                          // pass_phase and not in reset
   logic blocked_phase;
 
   assign in_idle = phase == IDLE;
@@ -116,7 +111,6 @@ module lane_dispatch #(
   assign in_force = phase == FORCE;
   assign in_done = phase == DONE;
   assign pass_phase = in_density | in_force;
-  assign in_pass = ~rst & pass_phase;
   assign blocked_phase = (phase == ATOM) | (phase == DRAIN);
 
   // PAIR BEAT DECODE
@@ -486,7 +480,6 @@ module lane_dispatch #(
 
   // screening
   logic       cand_valid;                 // queue head, or the beat taken now with the queue empty
-  logic       cand_from_beat;
   logic [6:0] cand_home;
   logic       cand_go;
 
@@ -499,7 +492,6 @@ module lane_dispatch #(
 
   assign head_held = holds(head_home, place_have, place_atom[0], place_atom[1]);
   assign seen_held = holds(seen_home, place_have, place_atom[0], place_atom[1]);
-  assign cand_from_beat = ~cand_used;
   assign cand_valid = cand_used | pair_copy[TAKE_QUEUE];
   assign cand_home = cand_used ? q_home[0] : seen_home;
   assign cand_go = start_density | (cand_used & q_started[0]) | (cand_used ? head_held : seen_held);
@@ -508,6 +500,9 @@ module lane_dispatch #(
   logic [1:0] load_by;
   logic [1:0] pop_by;
   logic [1:0] push_by;
+  logic [1:0] pop_home_by;                // pop_by and push_by for the places' homes and rows
+  logic [1:0] push_home_by;
+  logic       move_used;                  // q_used[0] for those two
 
   // The used places of the queue run from place 0 without a gap, so the
   // place that a push fills is the first free one, found without and with
@@ -523,11 +518,23 @@ module lane_dispatch #(
     end
   end
 
+  // The pop and the push are formed from the head and from the beat apart,
+  // so that the pop does not wait for the take of this cycle. The places'
+  // homes and rows take them from a copy of the head flag of their own,
+  // since with the flags each term loaded about 50 inputs.
   always_comb begin
+    logic head_go;
+    logic beat_go;
+    logic open;                           // screening takes a pair
+    head_go = start_density | q_started[0] | head_held;
+    beat_go = start_density | seen_held;
     for (int c = 0; c < 2; c++) begin
-      load_by[c] = pass_phase & (~screen_valid | c[0]) & cand_valid & cand_go;
-      pop_by[c] = load_by[c] & cand_used;
-      push_by[c] = pair_copy[TAKE_QUEUE] & ~(load_by[c] & cand_from_beat);
+      open = pass_phase & (~screen_valid | c[0]);
+      load_by[c] = open & cand_valid & cand_go;
+      pop_by[c] = open & cand_used & head_go;
+      push_by[c] = pair_copy[TAKE_QUEUE] & (cand_used | ~(open & beat_go));
+      pop_home_by[c] = open & move_used & head_go;
+      push_home_by[c] = pair_copy[TAKE_QUEUE] & (move_used | ~(open & beat_go));
     end
   end
 
@@ -598,16 +605,17 @@ module lane_dispatch #(
         if (pop_by[c] & (p < QUEUE_DEPTH - 1)) begin
           nq_used[c][p] = q_used[(p + 1) % QUEUE_DEPTH];
           nq_lane[c][p] = q_lane[(p + 1) % QUEUE_DEPTH];
-          nq_home[c][p] = q_home[(p + 1) % QUEUE_DEPTH];
-          nq_rows[c][p] = soon_queue[(p + 1) % QUEUE_DEPTH];
         end else if (pop_by[c]) begin
           nq_used[c][p] = 1'b0;
           nq_lane[c][p] = q_lane[p];
-          nq_home[c][p] = q_home[p];
-          nq_rows[c][p] = soon_queue[p];
         end else begin
           nq_used[c][p] = q_used[p];
           nq_lane[c][p] = q_lane[p];
+        end
+        if (pop_home_by[c] & (p < QUEUE_DEPTH - 1)) begin
+          nq_home[c][p] = q_home[(p + 1) % QUEUE_DEPTH];
+          nq_rows[c][p] = soon_queue[(p + 1) % QUEUE_DEPTH];
+        end else begin
           nq_home[c][p] = q_home[p];
           nq_rows[c][p] = soon_queue[p];
         end
@@ -616,6 +624,8 @@ module lane_dispatch #(
         if (push_by[c] & (pop_by[c] ? fill_pop[p] : fill_stay[p])) begin
           nq_used[c][p] = 1'b1;
           nq_lane[c][p] = lane_next;
+        end
+        if (push_home_by[c] & (pop_home_by[c] ? fill_pop[p] : fill_stay[p])) begin
           nq_home[c][p] = seen_home;
           nq_rows[c][p] = soon_seen;
         end
@@ -1484,7 +1494,7 @@ module lane_dispatch #(
 
   always_comb begin
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
-      used_next[p] = pick(late[LATE_QUEUE], {in_pass & nq_used[1][p], in_pass & nq_used[0][p]});
+      used_next[p] = ~rst & pass_phase & (late[LATE_QUEUE] ? nq_used[1][p] : nq_used[0][p]);
     end
   end
 
@@ -1516,7 +1526,7 @@ module lane_dispatch #(
   for (genvar k = 0; k < SELECT_COPIES; k++) begin : g_pop_lag
     (* keep *)
     always_ff @(posedge clk) begin
-      pop_lag[k] <= pick(late[LATE_MOVE], {2{in_pass}} & pop_by);
+      pop_lag[k] <= ~rst & pass_phase & pop;
     end
   end
 
@@ -1549,37 +1559,39 @@ module lane_dispatch #(
     end
   endfunction
 
-  // The flags are cleared outside a pass inside both terms, so that the late
-  // compare meets one gate before them.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < QUEUE_DEPTH; p++) begin
-      q_used[p] <= used_next[p];
-      q_started[p] <= pick(late[LATE_PLACE], {in_pass & sq_started[1][p], in_pass & sq_started[0][p]});
-    end
-    screen_valid <= pick(late[LATE_SCREEN], {2{in_pass}} & n_screen_valid);
-    screen_started <= pick(late[LATE_SCREEN], {2{in_pass}} & s_screen_started);
-    for (int n = 0; n < L; n++) begin
-      pend_valid[n] <= pick(late[LATE_PEND], {in_pass & s_pend_valid[1][n], in_pass & s_pend_valid[0][n]});
-      entry_busy[n] <= pick4(late[LATE_ENTRY], {4{in_pass}} & s_entry_busy[1][n], {4{in_pass}} & s_entry_busy[0][n]);
-      entry_commit[n] <= pick4(late[LATE_ENTRY], {4{in_pass}} & s_entry_commit[1][n],
-                               {4{in_pass}} & s_entry_commit[0][n]);
-      back_free[n] <= pick5(late[LATE_PEND], {5{in_pass}} & n_back_free[1][n], {5{in_pass}} & n_back_free[0][n]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst | ~pass_phase) begin
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        q_used[p] <= 1'b0;
+        q_started[p] <= 1'b0;
+      end
+      screen_valid <= 1'b0;
+      screen_started <= 1'b0;
       last_valid <= 1'b0;
       for (int n = 0; n < L; n++) begin
+        pend_valid[n] <= 1'b0;
+        entry_busy[n] <= '0;
+        entry_commit[n] <= '0;
+        back_free[n] <= '0;
         for (int e = 0; e < 4; e++) begin
           entry_ready[n][e] <= '0;
         end
       end
     end else begin
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        q_used[p] <= used_next[p];
+        q_started[p] <= late[LATE_PLACE] ? sq_started[1][p] : sq_started[0][p];
+      end
+      screen_valid <= pick(late[LATE_SCREEN], n_screen_valid);
+      screen_started <= pick(late[LATE_SCREEN], s_screen_started);
       if (live_copy[TAKE_LINE]) begin
         last_valid <= 1'b1;
       end
       for (int n = 0; n < L; n++) begin
+        pend_valid[n] <= late[LATE_PEND] ? s_pend_valid[1][n] : s_pend_valid[0][n];
+        entry_busy[n] <= late[LATE_ENTRY] ? s_entry_busy[1][n] : s_entry_busy[0][n];
+        entry_commit[n] <= late[LATE_ENTRY] ? s_entry_commit[1][n] : s_entry_commit[0][n];
+        back_free[n] <= late[LATE_PEND] ? n_back_free[1][n] : n_back_free[0][n];
         // The ready term of a started pair comes from its entry's counter.
         // Starts of a lane are at least four cycles apart, so only the pair
         // that started last can have a ready term above FACTOR_DELAY, and the
@@ -1629,32 +1641,31 @@ module lane_dispatch #(
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_entry_busy[4*n +: 4] <= pick4(late[LATE_ENTRY_RULE], {4{in_pass}} & s_entry_busy[1][n],
-                                         {4{in_pass}} & s_entry_busy[0][n]);
+      rule_entry_busy[4*n +: 4] <= {4{~rst & pass_phase}} &
+                                   (late[LATE_ENTRY_RULE] ? s_entry_busy[1][n] : s_entry_busy[0][n]);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_entry_commit[4*n +: 4] <= pick4(late[LATE_ENTRY_RULE], {4{in_pass}} & s_entry_commit[1][n],
-                                           {4{in_pass}} & s_entry_commit[0][n]);
+      rule_entry_commit[4*n +: 4] <= {4{~rst & pass_phase}} &
+                                     (late[LATE_ENTRY_RULE] ? s_entry_commit[1][n] : s_entry_commit[0][n]);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_back_free[5*n +: 5] <= pick5(late[LATE_PEND], {5{in_pass}} & n_back_free[1][n],
-                                        {5{in_pass}} & n_back_free[0][n]);
+      rule_back_free[5*n +: 5] <= {5{~rst & pass_phase}} & (late[LATE_PEND] ? n_back_free[1][n] : n_back_free[0][n]);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_pend_free[5*n +: 5] <= pick5(late[LATE_PEND_DATA], {5{in_pass}} & n_pend_free[1][n],
-                                        {5{in_pass}} & n_pend_free[0][n]);
+      rule_pend_free[5*n +: 5] <= {5{~rst & pass_phase}} &
+                                  (late[LATE_PEND_DATA] ? n_pend_free[1][n] : n_pend_free[0][n]);
     end
   end
 
@@ -1662,8 +1673,8 @@ module lane_dispatch #(
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
       for (int e = 0; e < 4; e++) begin
-        rule_entry_free[5*(4*n + e) +: 5] <= pick5(late[LATE_FREE_RULE], {5{in_pass}} & s_entry_free[1][n][e],
-                                                   {5{in_pass}} & s_entry_free[0][n][e]);
+        rule_entry_free[5*(4*n + e) +: 5] <= {5{~rst & pass_phase}} &
+                                             (late[LATE_FREE_RULE] ? s_entry_free[1][n][e] : s_entry_free[0][n][e]);
       end
     end
   end
@@ -1673,7 +1684,7 @@ module lane_dispatch #(
   // above 13, so only the counters that count down are compared.
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      used_soon[n] <= pick4(late[LATE_SOON], {4{in_pass}} & s_used_soon[1][n], {4{in_pass}} & s_used_soon[0][n]);
+      used_soon[n] <= {4{~rst & pass_phase}} & (late[LATE_SOON] ? s_used_soon[1][n] : s_used_soon[0][n]);
     end
   end
 
@@ -1685,21 +1696,21 @@ module lane_dispatch #(
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_alloc[n] <= pick4(late[LATE_SOON], in_pass ? first_free(s_used_soon[1][n]) : 4'b0001,
-                             in_pass ? first_free(s_used_soon[0][n]) : 4'b0001);
+      rule_alloc[n] <= (~rst & pass_phase) ? (late[LATE_SOON] ? first_free(s_used_soon[1][n]) :
+                                                                first_free(s_used_soon[0][n])) : 4'b0001;
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      start_room[n] <= pick(late[LATE_SOON], {~in_pass | room(s_used_soon[1][n]), ~in_pass | room(s_used_soon[0][n])});
+      start_room[n] <= ~(~rst & pass_phase) | (late[LATE_SOON] ? room(s_used_soon[1][n]) : room(s_used_soon[0][n]));
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    timing_started <= pick(late[LATE_SCREEN], {2{in_pass}} & s_screen_started);
+    timing_started <= ~rst & pass_phase & pick(late[LATE_SCREEN], s_screen_started);
   end
 
   (* keep *)
@@ -1725,6 +1736,11 @@ module lane_dispatch #(
 
   (* keep *)
   always_ff @(posedge clk) begin
+    move_used <= used_next[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     head_home <= pick7(late[LATE_HOME], nq_home[1][0], nq_home[0][0]);
   end
 
@@ -1736,88 +1752,87 @@ module lane_dispatch #(
   (* keep *)
   always_ff @(posedge clk) begin
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
-      start_started[p] <= pick(late[LATE_PLACE], {in_pass & sq_started[1][p], in_pass & sq_started[0][p]});
+      start_started[p] <= ~rst & pass_phase & (late[LATE_PLACE] ? sq_started[1][p] : sq_started[0][p]);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    start_screen_valid <= pick(late[LATE_SCREEN], {2{in_pass}} & n_screen_valid);
+    start_screen_valid <= ~rst & pass_phase & pick(late[LATE_SCREEN], n_screen_valid);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    start_screen_started <= pick(late[LATE_SCREEN], {2{in_pass}} & s_screen_started);
+    start_screen_started <= ~rst & pass_phase & pick(late[LATE_SCREEN], s_screen_started);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      start_pend_valid[n] <= pick(late[LATE_PEND], {in_pass & s_pend_valid[1][n], in_pass & s_pend_valid[0][n]});
+      start_pend_valid[n] <= ~rst & pass_phase & (late[LATE_PEND] ? s_pend_valid[1][n] : s_pend_valid[0][n]);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    rule_head_started <= pick(late[LATE_PLACE], {in_pass & sq_started[1][0], in_pass & sq_started[0][0]});
+    rule_head_started <= ~rst & pass_phase & (late[LATE_PLACE] ? sq_started[1][0] : sq_started[0][0]);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    rule_screen_valid <= pick(late[LATE_SCREEN], {2{in_pass}} & n_screen_valid);
+    rule_screen_valid <= ~rst & pass_phase & pick(late[LATE_SCREEN], n_screen_valid);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    rule_screen_started <= pick(late[LATE_SCREEN], {2{in_pass}} & s_screen_started);
+    rule_screen_started <= ~rst & pass_phase & pick(late[LATE_SCREEN], s_screen_started);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    commit_started_copy <= pick(late[LATE_SCREEN_DATA], {2{in_pass}} & s_screen_started);
+    commit_started_copy <= ~rst & pass_phase & pick(late[LATE_SCREEN_DATA], s_screen_started);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    order_started <= pick(late[LATE_SCREEN_DATA], {2{in_pass}} & s_screen_started);
+    order_started <= ~rst & pass_phase & pick(late[LATE_SCREEN_DATA], s_screen_started);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    ready_started <= pick(late[LATE_SCREEN_DATA], {2{in_pass}} & s_screen_started);
+    ready_started <= ~rst & pass_phase & pick(late[LATE_SCREEN_DATA], s_screen_started);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      timing_ready[n] <= pick5(late[LATE_SCREEN_DATA], {5{in_pass}} & s_screen_ready[1][n],
-                               {5{in_pass}} & s_screen_ready[0][n]);
+      timing_ready[n] <= {5{~rst & pass_phase}} &
+                        (late[LATE_SCREEN_DATA] ? s_screen_ready[1][n] : s_screen_ready[0][n]);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_ready[n] <= pick5(late[LATE_SCREEN_DATA], {5{in_pass}} & s_screen_ready[1][n],
-                             {5{in_pass}} & s_screen_ready[0][n]);
+      rule_ready[n] <= {5{~rst & pass_phase}} &
+                      (late[LATE_SCREEN_DATA] ? s_screen_ready[1][n] : s_screen_ready[0][n]);
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    timing_entry <= pick2(late[LATE_SCREEN_DATA], {2{in_pass}} & s_screen_entry[1], {2{in_pass}} & s_screen_entry[0]);
+    timing_entry <= {2{~rst & pass_phase}} & pick2(late[LATE_SCREEN_DATA], s_screen_entry[1], s_screen_entry[0]);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    rule_screen_entry <= pick2(late[LATE_SCREEN_DATA], {2{in_pass}} & s_screen_entry[1],
-                               {2{in_pass}} & s_screen_entry[0]);
+    rule_screen_entry <= {2{~rst & pass_phase}} & pick2(late[LATE_SCREEN_DATA], s_screen_entry[1], s_screen_entry[0]);
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < L; n++) begin
-      rule_pend_valid[n] <= pick(late[LATE_PEND], {in_pass & s_pend_valid[1][n], in_pass & s_pend_valid[0][n]});
+      rule_pend_valid[n] <= ~rst & pass_phase & (late[LATE_PEND] ? s_pend_valid[1][n] : s_pend_valid[0][n]);
     end
   end
 
