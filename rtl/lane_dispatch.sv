@@ -2071,13 +2071,15 @@ module lane_dispatch #(
   end
 
   // A pending pair that starts now is the one in the line with no entry yet.
+  // Whether the pair that starts is pending follows from the last triplet,
+  // so it comes last in each condition.
   always_comb begin
     line_in_known = late_valid ? late_known : pick(late[LATE_LINE_ENTRY], n_line_known);
     line_in_entry = late_valid ? late_entry : pick2(late[LATE_LINE_ENTRY], n_line_entry[1], n_line_entry[0]);
     line_in_lane = late_valid ? late_lane : pick2(late[LATE_LINE_ENTRY], n_line_lane[1], n_line_lane[0]);
     for (int n = 0; n < L; n++) begin
-      if (start_next[n] & start_pend[n] & ~line_in_known & (line_in_lane == n[1:0]) &
-          (late_valid | pend_from_screen | (none_copy[TAKE_LINE] & ~late[LATE_LINE_ENTRY]))) begin
+      if (start_next[n] & (line_in_lane == n[1:0]) & ~line_in_known &
+          (late_valid | pend_from_screen | (none_copy[TAKE_LINE] & ~late[LATE_LINE_ENTRY])) & start_pend[n]) begin
         line_in_known = 1'b1;
         line_in_entry = alloc[n];
       end
@@ -2088,7 +2090,7 @@ module lane_dispatch #(
     late_known <= 1'b0;
     late_lane <= lane_next;
     for (int n = 0; n < L; n++) begin
-      if (start_next[n] & start_pend[n] & (lane_next == n[1:0])) begin
+      if (start_next[n] & (lane_next == n[1:0]) & start_pend[n]) begin
         late_known <= 1'b1;
         late_entry <= alloc[n];
       end
@@ -2105,8 +2107,8 @@ module lane_dispatch #(
       line_entry[k] <= line_entry[k - 1];
       line_lane[k] <= line_lane[k - 1];
       for (int n = 0; n < L; n++) begin
-        if (start_next[n] & start_pend[n] & line_valid[k - 1] & ~line_known[k - 1] &
-            (line_lane[k - 1] == n[1:0])) begin
+        if (start_next[n] & line_valid[k - 1] & ~line_known[k - 1] & (line_lane[k - 1] == n[1:0]) &
+            start_pend[n]) begin
           line_known[k] <= 1'b1;
           line_entry[k] <= alloc[n];
         end
