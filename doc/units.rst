@@ -435,17 +435,24 @@ before its registers. ``pair_ready`` has a term for each class of the beat at
 the port (no beat, a live pair with triplets, a live pair without triplets, a
 command of op 1, 2 or 3, any other beat), formed from registers, and the
 port's decode of kind, op, pass, step and the flag for no third atoms selects
-among them. The last-triplet compare selects after it. A pair without
-triplets also depends on its home atom, but only through compares with five
-register homes: the two buffers' atoms, the atom after the newest, the atom
-of the pair that wants a fetch and the home of the pairs not yet committed.
-Its term is therefore formed for the home equal to each of these and to none,
-and the port's five compares select. The places, the screening and pending
-registers, the entries and their copies take the last-triplet compare in an
-AND-OR select of two terms that already hold the pass and the reset, and the
+among them. The last-triplet compare selects after it. The reset is held
+inside every term, so no gate follows that select. A pair without triplets
+also depends on its home atom, but only through compares with four register
+homes: the two buffers' atoms, the home of the pair that wants a fetch and the
+home of the pairs not yet committed. Each compare meets a term formed from
+registers. A beat whose atom a buffer holds asks for no fetch, and a fetch
+that starts then serves another atom, so only that buffer's term counts for
+it. The compares of the uncommitted home with the buffers' atoms and the
+fetch home are made on the register side, and the fetch home is an AND-OR of
+the places' homes, picked one-hot.
+
+The places' homes, rows and entries, the screening and pending data and the
+entry counters take the last-triplet compare in an AND-OR select, and the
 fetch registers take the beat's own fetch request in the same way. Synthesis
 would otherwise turn a held value into a register enable built from the
-compare.
+compare. The flags, ``back_free`` and their copies are cleared outside a pass
+after their select, since a pass term inside both inputs of every select
+reached about 150 loads.
 
 Further terms start from registers formed a cycle ahead, and each gives the
 same result in every cycle as the term it replaces:
