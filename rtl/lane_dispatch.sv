@@ -87,6 +87,18 @@ module lane_dispatch #(
     return (late & value[1]) | (~late & value[0]);
   endfunction
 
+  function automatic logic [1:0] pick2(input logic late, input logic [1:0] one, input logic [1:0] zero);
+    return ({2{late}} & one) | ({2{~late}} & zero);
+  endfunction
+
+  function automatic logic [4:0] pick5(input logic late, input logic [4:0] one, input logic [4:0] zero);
+    return ({5{late}} & one) | ({5{~late}} & zero);
+  endfunction
+
+  function automatic logic [6:0] pick7(input logic late, input logic [6:0] one, input logic [6:0] zero);
+    return ({7{late}} & one) | ({7{~late}} & zero);
+  endfunction
+
   logic in_idle;
   logic in_density;
   logic in_force;
@@ -161,7 +173,6 @@ module lane_dispatch #(
   logic beat_known;
   logic take_command;
   logic take_discard;
-  logic command_busy;
 
   assign beat_acts = beat_command & ((beat_op == 4'd1) | ((beat_op == 4'd2) & in_density) | ((beat_op == 4'd3) & in_force));
   assign pair_take = pair_valid & pair_ready;
@@ -204,7 +215,6 @@ module lane_dispatch #(
   assign pair_copy = live_copy & {TAKE_COPIES{~seen_none}};
   assign take_command = pair_take & beat_acts;
   assign take_discard = pair_take & ~beat_live & ~beat_acts;
-  assign command_busy = take_command | cmd_fire;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -223,15 +233,22 @@ module lane_dispatch #(
   logic [1:0]   place_have;
   logic [3:0]   coef_hold [2];
   logic         coef_newest;
-  logic [2:0]   due_next [2];
   logic         fetch_start;
   logic [1:0]   fetch_start_by;         // without and with the port's request
+  logic [1:0]   refill;                 // a fetch starts on the buffer
   logic         fetch_target;
   logic [6:0]   fetch_home;
   logic         queue_want;             // a pair not started needs a fetch
   logic [6:0]   queue_home;
   logic         port_want;              // the beat at the port does
   logic [6:0]   guess_home;
+
+  // Pairs that have not started, oldest first: pending, screening, queue.
+  localparam int ORDER = L + 1 + QUEUE_DEPTH;
+
+  logic         order_used [ORDER];
+  logic [6:0]   order_home [ORDER];
+  logic [ORDER:0] queue_pick;           // the places in order, then the beat seen
 
   // A pair of the force pass goes into screening once a buffer holds or
   // fetches its atom.
@@ -463,7 +480,6 @@ module lane_dispatch #(
 
   // screening
   logic       cand_valid;                 // queue head, or the beat taken now with the queue empty
-  logic       cand_from_beat;
   logic [6:0] cand_home;
   logic       cand_go;
 
@@ -476,7 +492,6 @@ module lane_dispatch #(
 
   assign head_held = holds(head_home, place_have, place_atom[0], place_atom[1]);
   assign seen_held = holds(seen_home, place_have, place_atom[0], place_atom[1]);
-  assign cand_from_beat = ~cand_used;
   assign cand_valid = cand_used | pair_copy[TAKE_QUEUE];
   assign cand_home = cand_used ? q_home[0] : seen_home;
   assign cand_go = start_density | (cand_used & q_started[0]) | (cand_used ? head_held : seen_held);
@@ -485,6 +500,9 @@ module lane_dispatch #(
   logic [1:0] load_by;
   logic [1:0] pop_by;
   logic [1:0] push_by;
+  logic [1:0] pop_home_by;                // pop_by and push_by for the places' homes and rows
+  logic [1:0] push_home_by;
+  logic       move_used;                  // q_used[0] for those two
 
   // The used places of the queue run from place 0 without a gap, so the
   // place that a push fills is the first free one, found without and with
@@ -500,11 +518,23 @@ module lane_dispatch #(
     end
   end
 
+  // The pop and the push are formed from the head and from the beat apart,
+  // so that the pop does not wait for the take of this cycle. The places'
+  // homes and rows take them from a copy of the head flag of their own,
+  // since with the flags each term loaded about 50 inputs.
   always_comb begin
+    logic head_go;
+    logic beat_go;
+    logic open;                           // screening takes a pair
+    head_go = start_density | q_started[0] | head_held;
+    beat_go = start_density | seen_held;
     for (int c = 0; c < 2; c++) begin
-      load_by[c] = pass_phase & (~screen_valid | c[0]) & cand_valid & cand_go;
-      pop_by[c] = load_by[c] & cand_used;
-      push_by[c] = pair_copy[TAKE_QUEUE] & ~(load_by[c] & cand_from_beat);
+      open = pass_phase & (~screen_valid | c[0]);
+      load_by[c] = open & cand_valid & cand_go;
+      pop_by[c] = open & cand_used & head_go;
+      push_by[c] = pair_copy[TAKE_QUEUE] & (cand_used | ~(open & beat_go));
+      pop_home_by[c] = open & move_used & head_go;
+      push_home_by[c] = pair_copy[TAKE_QUEUE] & (move_used | ~(open & beat_go));
     end
   end
 
@@ -575,16 +605,17 @@ module lane_dispatch #(
         if (pop_by[c] & (p < QUEUE_DEPTH - 1)) begin
           nq_used[c][p] = q_used[(p + 1) % QUEUE_DEPTH];
           nq_lane[c][p] = q_lane[(p + 1) % QUEUE_DEPTH];
-          nq_home[c][p] = q_home[(p + 1) % QUEUE_DEPTH];
-          nq_rows[c][p] = soon_queue[(p + 1) % QUEUE_DEPTH];
         end else if (pop_by[c]) begin
           nq_used[c][p] = 1'b0;
           nq_lane[c][p] = q_lane[p];
-          nq_home[c][p] = q_home[p];
-          nq_rows[c][p] = soon_queue[p];
         end else begin
           nq_used[c][p] = q_used[p];
           nq_lane[c][p] = q_lane[p];
+        end
+        if (pop_home_by[c] & (p < QUEUE_DEPTH - 1)) begin
+          nq_home[c][p] = q_home[(p + 1) % QUEUE_DEPTH];
+          nq_rows[c][p] = soon_queue[(p + 1) % QUEUE_DEPTH];
+        end else begin
           nq_home[c][p] = q_home[p];
           nq_rows[c][p] = soon_queue[p];
         end
@@ -593,6 +624,8 @@ module lane_dispatch #(
         if (push_by[c] & (pop_by[c] ? fill_pop[p] : fill_stay[p])) begin
           nq_used[c][p] = 1'b1;
           nq_lane[c][p] = lane_next;
+        end
+        if (push_home_by[c] & (pop_home_by[c] ? fill_pop[p] : fill_stay[p])) begin
           nq_home[c][p] = seen_home;
           nq_rows[c][p] = soon_seen;
         end
@@ -849,7 +882,7 @@ module lane_dispatch #(
   always_ff @(posedge clk) begin
     seen_rows <= rows_soon(beat_home);
     for (int b = 0; b < 2; b++) begin
-      refetched[b] <= fetch_start & (fetch_target == b[0]);
+      refetched[b] <= refill[b];
     end
   end
 
@@ -986,7 +1019,6 @@ module lane_dispatch #(
   logic         last_may_if [2][2];       // a last triplet could be taken in the next cycle, port aside
   logic         none_back_if [2][2];      // a pair without triplets could be committed, alone
   logic         none_behind_if [2][2];    // and behind the pair in screening
-  logic         homes_same_if [2][2];     // every pair not yet committed has the home of the beat
   logic [L-1:0] back_ok_by [2][2][2];     // index: the pass, then as above
   logic [L-1:0] behind_ok_by [2][2][2];   // the pair fits behind the pair in screening committed in the next cycle
   logic [1:0]   next_slot_ok_by [2][2][2][L];  // the lane's oldest pair not started would start in its next slot
@@ -995,7 +1027,6 @@ module lane_dispatch #(
   logic         last_may_by [2][2][2];
   logic         none_back_by [2][2][2];
   logic         none_behind_by [2][2][2];
-  logic [1:0]   rows_beat;                // the beat's rows land in time, without and with a beat taken
   logic [2:0]   due_soon [2];
 
   // ready, FACTOR_DELAY and back_free all at most bound
@@ -1211,14 +1242,6 @@ module lane_dispatch #(
             end
           end
         end
-
-        homes_same_if[c][k] = ~(rule_screen_valid & ~c[0] & (screen_home != beat_home)) &
-                              ~(taken_pair & (seen_home != beat_home));
-        for (int p = 0; p < QUEUE_DEPTH; p++) begin
-          if (rule_used[p] & (q_home[p] != beat_home)) begin
-            homes_same_if[c][k] = 1'b0;
-          end
-        end
       end
     end
   end
@@ -1234,51 +1257,120 @@ module lane_dispatch #(
     end
   end
 
-  // The beat's rows, from the buffers as they are and from a fetch that
-  // starts now: the fetch replaces the buffer that it targets, and its rows
-  // land by the slot only if the slot is four cycles away. The port's own
-  // fetch request comes late, so both of its values are formed and it
-  // selects.
-  logic [1:0] beat_held [L];
-  logic [1:0] beat_fetched [L];           // without and with the port's request
-  logic [1:0] beat_rows_by [L];
-  logic       queue_is_beat;              // the pair that wants a fetch has the beat's home
+  // BEAT HOME TERMS
+  // A pair without triplets at the port may be taken only if its rows land
+  // in time and every pair not yet committed has its home. The beat's home
+  // enters both only through compares with register homes.
+  logic [1:0]             ready_lane;         // the lane of a beat taken in the next cycle
+  logic [QUEUE_DEPTH-1:0] uncommitted_used;   // q_used and seen_none for the terms below
+  logic                   uncommitted_none;
+  logic [6:0]             uncommitted_home;
+  logic [1:0]             uncommitted_any;    // without and with a last triplet
+  logic [1:0]             uncommitted_same;
+  logic [1:0]             beat_buffered;      // the buffer's atom is the beat's home
+  logic [1:0]             beat_in_buffer;     // and the buffer holds it
+  logic                   beat_queue;         // the beat has the home of the pair that wants a fetch
+  logic                   beat_waiting;       // or of the pairs not yet committed
 
+  assign ready_lane = live_copy[TAKE_TERMS] ? lane_after : lane_next;
 
+  // The pairs not yet committed in the next cycle are the queue, the beat
+  // taken now and the pair in screening unless a last triplet commits it.
+  // Their home is taken from the first of them, the pair in screening last,
+  // so that it serves with and without a last triplet.
   always_comb begin
-    for (int n = 0; n < L; n++) begin
-      for (int b = 0; b < 2; b++) begin
-        beat_held[n][b] = coef_have[b] & (coef_atom[b] == beat_home) & (due_soon[b] <= start_slot_in[n]);
-      end
-      for (int w = 0; w < 2; w++) begin
-        beat_fetched[n][w] = (start_slot_in[n] == 3'd4) & (queue_want ? queue_is_beat :
-                                                          (w[0] | (guess_home == beat_home)));
-        beat_rows_by[n][w] = fetch_start_by[w] ? (beat_held[n][~fetch_target] | beat_fetched[n][w]) :
-                                                 (beat_held[n][0] | beat_held[n][1]);
+    logic taken_pair;
+    taken_pair = live_copy[TAKE_TERMS] & ~uncommitted_none;
+    uncommitted_home = taken_pair ? seen_home : screen_home;
+    for (int p = QUEUE_DEPTH - 1; p >= 0; p--) begin
+      if (uncommitted_used[p]) begin
+        uncommitted_home = q_home[p];
       end
     end
-    for (int k = 0; k < 2; k++) begin
-      rows_beat[k] = 1'b0;
-      for (int n = 0; n < L; n++) begin
-        if (lane_is(k[0] ? lane_after : lane_next, n)) begin
-          rows_beat[k] = in_density | pick(port_want, beat_rows_by[n]);
+    for (int c = 0; c < 2; c++) begin
+      uncommitted_any[c] = |uncommitted_used | taken_pair | (rule_screen_valid & ~c[0]);
+      uncommitted_same[c] = ~(taken_pair & (seen_home != uncommitted_home)) &
+                            ~(rule_screen_valid & ~c[0] & (screen_home != uncommitted_home));
+      for (int p = 0; p < QUEUE_DEPTH; p++) begin
+        if (uncommitted_used[p] & (q_home[p] != uncommitted_home)) begin
+          uncommitted_same[c] = 1'b0;
         end
       end
     end
   end
+
+  // A fetch that starts now replaces the buffer that it targets, and its
+  // rows land by the slot only if the slot is four cycles away. A beat whose
+  // atom a buffer holds asks for no fetch, and the pair or the guess that a
+  // fetch then serves never has the beat's atom, so only the buffer's own
+  // term counts for it. A beat that no buffer holds asks for the fetch, which
+  // serves it unless a pair not started wants one for another atom.
+  //
+  // Each compare of the beat's home meets a term formed from the registers
+  // alone, in a sum of products. A beat with the home of the pairs not yet
+  // committed shares that home's compares with the buffers and the queue,
+  // which are made on the register side.
+  logic [1:0] held_ok [2];                // by buffer, then by last triplet
+  logic [1:0] queue_ok;                   // by last triplet
+  logic [1:0] own_ok;                     // by last triplet
+  logic [1:0] waiting_ok;                 // the beat has the home of the pairs not yet committed
+  logic [1:0] density_ok;
+
+  always_comb begin
+    logic [1:0] held_rows;
+    logic       fetch_rows;
+    logic [1:0] waiting_held;             // the buffer holds the home of the pairs not yet committed
+    logic       waiting_queue;            // the pair that wants a fetch has that home
+    held_rows = '0;
+    fetch_rows = 1'b0;
+    for (int n = 0; n < L; n++) begin
+      if (lane_is(ready_lane, n)) begin
+        for (int b = 0; b < 2; b++) begin
+          held_rows[b] = (due_soon[b] <= start_slot_in[n]) & ~(fetch_start_by[0] & (fetch_target == b[0]));
+        end
+        fetch_rows = fetch_start_by[1] & (start_slot_in[n] == 3'd4);
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      waiting_held[b] = coef_have[b] & (coef_atom[b] == uncommitted_home);
+    end
+    waiting_queue = queue_home == uncommitted_home;
+    for (int c = 0; c < 2; c++) begin
+      for (int b = 0; b < 2; b++) begin
+        held_ok[b][c] = coef_have[b] & held_rows[b] & (~uncommitted_any[c] | (uncommitted_same[c] & waiting_held[b]));
+      end
+      queue_ok[c] = fetch_rows & queue_want & (~uncommitted_any[c] | (uncommitted_same[c] & waiting_queue));
+      own_ok[c] = fetch_rows & ~queue_want & ~uncommitted_any[c];
+      waiting_ok[c] = uncommitted_same[c] & (in_density | (fetch_rows & ~queue_want & ~|waiting_held));
+      density_ok[c] = in_density & ~uncommitted_any[c];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      beat_buffered[b] = coef_atom[b] == beat_home;
+      beat_in_buffer[b] = coef_have[b] & beat_buffered[b];
+    end
+  end
+
+  assign beat_queue = queue_home == beat_home;
+  assign beat_waiting = uncommitted_home == beat_home;
 
   // PORT READY REGISTERS
   // A beat known at the port is not taken in this cycle, and a pass judges
   // each beat once it has seen it, so an unseen beat is taken only in IDLE
   // without hold. After a cycle that committed a pair in screening and a
   // pair without triplets, the factor line is busy in the next cycle, so no
-  // last triplet is taken then.
+  // last triplet is taken then. While a triplet that may be the last can be
+  // taken in the next cycle, a pair without triplets must also fit behind
+  // the pair in screening committed then.
   //
-  // The ready registers take sums over the outcomes of this cycle (a last
-  // triplet taken, a live beat taken), so that the terms formed from the
-  // registers meet only two levels of logic on their way.
+  // Each term is formed from the registers alone for every class of the beat
+  // at the port and every outcome of the triplet port, and the port's decode
+  // selects among them in the last levels before the registers. The take of
+  // this cycle comes from registers and selects first.
   logic step_ready_next;
-  logic pair_ready_d;
+  logic pair_ready_next;                  // low in reset
   logic trip_ready_d;
 
   // The copies of trip_ready are loaded from three trees, each with the
@@ -1286,77 +1378,88 @@ module lane_dispatch #(
   localparam int READY_TREES = 3;
 
   logic [READY_TREES-1:0] trip_ready_tree;
-  logic other_ok;                         // pair_ready for a beat that is not a live pair
-  logic live_none_known;
-  logic live_pair_known;
-  logic may_port;                         // a last triplet may come, as far as the ports tell
 
   assign trip_seen_early = trip_valid & ~trip_ready & ~trip_data[32];
 
-  // While a triplet that may be the last can be taken in the next cycle, a
-  // pair without triplets must also fit behind the pair in screening
-  // committed then.
+  // beat classes
+  logic       beat_free;                  // no beat known, and no command taken
+  logic       beat_open;                  // taken whenever the port is open
+  logic [3:1] beat_op_known;              // a command known, by op
+  logic       beat_pair_known;            // a live pair with triplets
+  logic       beat_none_known;            // a live pair without triplets
+
+  assign beat_free = ~pair_valid | (pair_ready & ~beat_acts);
+  assign beat_open = beat_known & (((beat_kind == 2'd0) & ~beat_live) | beat_kind[1] |
+                                   (beat_command & ((beat_op == 4'd0) | (beat_op > 4'd3))));
+  assign beat_op_known[1] = beat_known & beat_command & (beat_op == 4'd1);
+  assign beat_op_known[2] = beat_known & beat_command & (beat_op == 4'd2);
+  assign beat_op_known[3] = beat_known & beat_command & (beat_op == 4'd3);
+  assign beat_pair_known = beat_known & beat_live & ~beat_none;
+  assign beat_none_known = beat_known & beat_live & beat_none;
+
+  // terms by class
+  logic           open_port;
+  logic           free_ok;
+  logic [3:1]     op_ok;
+  logic [1:0]     pair_ok;                // without and with a last triplet
+  logic [1:0]     none_fits [2];          // by last triplet, then by a triplet seen early
+  logic [1:0]     trip_ok [2];
+
+  // The reset closes the port in every term here rather than at the ready
+  // registers, so that the port's decode meets no gate after its last select.
+  assign open_port = ~rst & ~(blocked_phase | cmd_fire);
+  assign free_ok = open_port & in_idle & ~hold;
+  assign op_ok[1] = open_port & (in_idle | in_done) & ~hold;
+  assign op_ok[2] = open_port & (in_idle | atom_ok);
+  assign op_ok[3] = open_port & (in_idle | drain_ok);
 
   always_comb begin
-    logic       open_port;
-    logic       take;
-    logic       last_may;
-    logic       behind;
-    logic       back;
-    logic [1:0] none_ok;                  // without and with a last triplet
-    logic [1:0] pair_ok;
-    logic [1:0] trip_ok;
-    open_port = ~(blocked_phase | cmd_fire);
-    if (~beat_known) begin
-      other_ok = in_idle & ~hold & ~take_command;
-    end else if (beat_kind == 2'd0) begin
-      other_ok = ~beat_live;
-    end else if (beat_command) begin
-      case (beat_op)
-        4'd1: other_ok = (in_idle | in_done) & ~hold;
-        4'd2: other_ok = in_idle | atom_ok;
-        4'd3: other_ok = in_idle | drain_ok;
-        default: other_ok = 1'b1;
-      endcase
-    end else begin
-      other_ok = 1'b1;
-    end
-    other_ok = open_port & other_ok;
-    live_none_known = open_port & beat_known & (beat_kind == 2'd0) & beat_live & beat_none;
-    live_pair_known = open_port & beat_known & (beat_kind == 2'd0) & beat_live & ~beat_none;
-    may_port = ~command_busy & ~trip_seen_early;
-    // The take of this cycle comes from registers and selects first, and
-    // the last triplet selects last.
+    logic take;
+    logic screen;
     take = live_copy[TAKE_TERMS];
     for (int c = 0; c < 2; c++) begin
-      last_may = take ? last_may_if[c][1] : last_may_if[c][0];
-      behind = take ? none_behind_if[c][1] : none_behind_if[c][0];
-      back = take ? none_back_if[c][1] : none_back_if[c][0];
-      none_ok[c] = (take ? homes_same_if[c][1] : homes_same_if[c][0]) &
-                   (may_port ? (last_may ? behind : back) : back);
-      pair_ok[c] = take ? queued_ok_if[c][1] : queued_ok_if[c][0];
-      trip_ok[c] = (take ? screen_valid_if[c][1] : screen_valid_if[c][0]) &
-                   (trip_seen_early | (take ? screen_commit_if[c][1] & ~(c[0] & seen_none) : screen_commit_if[c][0]));
-    end
-    pair_ready_d = other_ok | (live_pair_known & pick(late[LATE_READY], pair_ok)) |
-                   (live_none_known & (take ? rows_beat[1] : rows_beat[0]) & pick(late[LATE_READY], none_ok));
-    trip_ready_d = ~command_busy & pass_phase & pick(late[LATE_READY], trip_ok);
-    for (int g = 0; g < READY_TREES; g++) begin
-      trip_ready_tree[g] = ~command_busy & pass_phase &
-                           pick(late[(g == 0) ? LATE_SCREEN : ((g == 1) ? LATE_ENTRY : LATE_PEND)], trip_ok);
+      pair_ok[c] = open_port & (take ? queued_ok_if[c][1] : queued_ok_if[c][0]);
+
+      none_fits[c][1] = open_port & (take ? none_back_if[c][1] : none_back_if[c][0]);
+      none_fits[c][0] = open_port & ((take ? last_may_if[c][1] : last_may_if[c][0]) ?
+                                     (take ? none_behind_if[c][1] : none_behind_if[c][0]) :
+                                     (take ? none_back_if[c][1] : none_back_if[c][0]));
+
+      screen = ~cmd_fire & pass_phase & (take ? screen_valid_if[c][1] : screen_valid_if[c][0]);
+      trip_ok[c][0] = screen & (take ? screen_commit_if[c][1] & ~(c[0] & seen_none) : screen_commit_if[c][0]);
+      trip_ok[c][1] = screen;
     end
   end
 
-  assign step_ready_next = (in_idle | in_done) & ~cmd_fire & ~hold &
-                           (beat_known ? (beat_command & (beat_op == 4'd1)) : (in_idle & ~take_command));
+  // port decode last, the last triplet after all
+  always_comb begin
+    logic [1:0] fits;                     // by last triplet
+    logic [1:0] trip_now;
+    logic [1:0] rows;                     // the beat's rows and home suit, by last triplet
+    logic [1:0] live;
+    for (int c = 0; c < 2; c++) begin
+      fits[c] = pick(trip_seen_early, none_fits[c]);
+      trip_now[c] = pick(trip_seen_early, trip_ok[c]);
+      rows[c] = |{beat_buffered[0] & held_ok[0][c], beat_buffered[1] & held_ok[1][c], beat_queue & queue_ok[c],
+                  ~beat_in_buffer[0] & ~beat_in_buffer[1] & own_ok[c], beat_waiting & waiting_ok[c], density_ok[c]};
+      live[c] = (beat_pair_known & pair_ok[c]) | (beat_none_known & fits[c] & rows[c]);
+    end
+    pair_ready_next = (beat_free & free_ok) | (beat_open & open_port) | |(beat_op_known & op_ok) |
+                      pick(late[LATE_READY], live);
+    trip_ready_d = ~take_command & pick(late[LATE_READY], trip_now);
+    trip_ready_tree[0] = ~take_command & pick(late[LATE_SCREEN], trip_now);
+    trip_ready_tree[1] = ~take_command & pick(late[LATE_ENTRY], trip_now);
+    trip_ready_tree[2] = ~take_command & pick(late[LATE_PEND], trip_now);
+  end
+
+  assign step_ready_next = (in_idle | in_done) & ~cmd_fire & ~hold & (beat_op_known[1] | (beat_free & in_idle));
 
   always_ff @(posedge clk) begin
+    pair_ready <= pair_ready_next;
     if (rst) begin
-      pair_ready <= 1'b0;
       trip_ready <= 1'b0;
       step_ready <= 1'b0;
     end else begin
-      pair_ready <= pair_ready_d;
       trip_ready <= trip_ready_d;
       step_ready <= step_ready_next;
     end
@@ -1365,11 +1468,7 @@ module lane_dispatch #(
   for (genvar k = 0; k < TAKE_COPIES; k++) begin : g_take_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      if (rst) begin
-        pair_ready_copy[k] <= 1'b0;
-      end else begin
-        pair_ready_copy[k] <= pair_ready_d;
-      end
+      pair_ready_copy[k] <= pair_ready_next;
     end
   end
 
@@ -1529,7 +1628,7 @@ module lane_dispatch #(
 
     always_ff @(posedge clk) begin
       for (int p = 0; p < QUEUE_DEPTH; p++) begin
-        q_lane[p] <= late[LATE_PLACE] ? nq_lane[1][p] : nq_lane[0][p];
+        q_lane[p] <= pick2(late[LATE_PLACE], nq_lane[1][p], nq_lane[0][p]);
       end
       screen_lane <= pick2(late[LATE_SCREEN], n_screen_lane[1], n_screen_lane[0]);
     end
@@ -1621,6 +1720,12 @@ module lane_dispatch #(
 
   (* keep *)
   always_ff @(posedge clk) begin
+    uncommitted_used <= used_next;
+    uncommitted_none <= beat_none;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     start_used <= used_next;
   end
 
@@ -1631,7 +1736,12 @@ module lane_dispatch #(
 
   (* keep *)
   always_ff @(posedge clk) begin
-    head_home <= late[LATE_HOME] ? nq_home[1][0] : nq_home[0][0];
+    move_used <= used_next[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    head_home <= pick7(late[LATE_HOME], nq_home[1][0], nq_home[0][0]);
   end
 
   (* keep *)
@@ -1728,22 +1838,22 @@ module lane_dispatch #(
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < QUEUE_DEPTH; p++) begin
-      q_entry[p] <= late[LATE_PLACE_ENTRY] ? sq_entry[1][p] : sq_entry[0][p];
-      q_home[p] <= late[p < 2 ? LATE_HOME : LATE_HOME_BACK] ? nq_home[1][p] : nq_home[0][p];
-      q_rows[p] <= late[LATE_ROWS] ? nq_rows[1][p] : nq_rows[0][p];
+      q_entry[p] <= pick2(late[LATE_PLACE_ENTRY], sq_entry[1][p], sq_entry[0][p]);
+      q_home[p] <= pick7(late[p < 2 ? LATE_HOME : LATE_HOME_BACK], nq_home[1][p], nq_home[0][p]);
+      q_rows[p] <= pick2(late[LATE_ROWS], nq_rows[1][p], nq_rows[0][p]);
     end
     screen_entry <= pick2(late[LATE_SCREEN_DATA], s_screen_entry[1], s_screen_entry[0]);
-    screen_home <= late[LATE_SCREEN_DATA] ? n_screen_home[1] : n_screen_home[0];
-    screen_rows <= late[LATE_ROWS] ? n_screen_rows[1] : n_screen_rows[0];
+    screen_home <= pick7(late[LATE_SCREEN_DATA], n_screen_home[1], n_screen_home[0]);
+    screen_rows <= pick2(late[LATE_ROWS], n_screen_rows[1], n_screen_rows[0]);
     if (load_screen) begin
       screen_tag <= head_copy[SELECT_COPIES - 1] ? queue_head_tag : beat_tag;
     end
     for (int n = 0; n < L; n++) begin
-      pend_home[n] <= late[LATE_PEND_DATA] ? n_pend_home[1][n] : n_pend_home[0][n];
-      pend_rows[n] <= late[LATE_ROWS] ? n_pend_rows[1][n] : n_pend_rows[0][n];
-      pend_free[n] <= late[LATE_PEND_DATA] ? n_pend_free[1][n] : n_pend_free[0][n];
+      pend_home[n] <= pick7(late[LATE_PEND_DATA], n_pend_home[1][n], n_pend_home[0][n]);
+      pend_rows[n] <= pick2(late[LATE_ROWS], n_pend_rows[1][n], n_pend_rows[0][n]);
+      pend_free[n] <= pick5(late[LATE_PEND_DATA], n_pend_free[1][n], n_pend_free[0][n]);
       for (int e = 0; e < 4; e++) begin
-        entry_free[n][e] <= late[LATE_FREE] ? s_entry_free[1][n][e] : s_entry_free[0][n][e];
+        entry_free[n][e] <= pick5(late[LATE_FREE], s_entry_free[1][n][e], s_entry_free[0][n][e]);
       end
     end
     if (live_copy[TAKE_LINE]) begin
@@ -1770,10 +1880,6 @@ module lane_dispatch #(
       end
     end
   end
-
-  function automatic logic [1:0] pick2(input logic late, input logic [1:0] one, input logic [1:0] zero);
-    return ({2{late}} & one) | ({2{~late}} & zero);
-  endfunction
 
   // LANE STARTS
   // A commit in this cycle frees no entry within the 12 cycles that the start
@@ -1965,13 +2071,15 @@ module lane_dispatch #(
   end
 
   // A pending pair that starts now is the one in the line with no entry yet.
+  // Whether the pair that starts is pending follows from the last triplet,
+  // so it comes last in each condition.
   always_comb begin
     line_in_known = late_valid ? late_known : pick(late[LATE_LINE_ENTRY], n_line_known);
     line_in_entry = late_valid ? late_entry : pick2(late[LATE_LINE_ENTRY], n_line_entry[1], n_line_entry[0]);
     line_in_lane = late_valid ? late_lane : pick2(late[LATE_LINE_ENTRY], n_line_lane[1], n_line_lane[0]);
     for (int n = 0; n < L; n++) begin
-      if (start_next[n] & start_pend[n] & ~line_in_known & (line_in_lane == n[1:0]) &
-          (late_valid | pend_from_screen | (none_copy[TAKE_LINE] & ~late[LATE_LINE_ENTRY]))) begin
+      if (start_next[n] & (line_in_lane == n[1:0]) & ~line_in_known &
+          (late_valid | pend_from_screen | (none_copy[TAKE_LINE] & ~late[LATE_LINE_ENTRY])) & start_pend[n]) begin
         line_in_known = 1'b1;
         line_in_entry = alloc[n];
       end
@@ -1982,7 +2090,7 @@ module lane_dispatch #(
     late_known <= 1'b0;
     late_lane <= lane_next;
     for (int n = 0; n < L; n++) begin
-      if (start_next[n] & start_pend[n] & (lane_next == n[1:0])) begin
+      if (start_next[n] & (lane_next == n[1:0]) & start_pend[n]) begin
         late_known <= 1'b1;
         late_entry <= alloc[n];
       end
@@ -1999,8 +2107,8 @@ module lane_dispatch #(
       line_entry[k] <= line_entry[k - 1];
       line_lane[k] <= line_lane[k - 1];
       for (int n = 0; n < L; n++) begin
-        if (start_next[n] & start_pend[n] & line_valid[k - 1] & ~line_known[k - 1] &
-            (line_lane[k - 1] == n[1:0])) begin
+        if (start_next[n] & line_valid[k - 1] & ~line_known[k - 1] & (line_lane[k - 1] == n[1:0]) &
+            start_pend[n]) begin
           line_known[k] <= 1'b1;
           line_entry[k] <= alloc[n];
         end
@@ -2034,12 +2142,6 @@ module lane_dispatch #(
   logic [1:0] land_valid;
   logic [1:0] land_row;
 
-  // Pairs that have not started, oldest first: pending, screening, queue.
-  localparam int ORDER = L + 1 + QUEUE_DEPTH;
-
-  logic       order_used [ORDER];
-  logic [6:0] order_home [ORDER];
-
   always_comb begin
     for (int n = 0; n < L; n++) begin
       order_used[n] = pend_valid[n];
@@ -2066,39 +2168,24 @@ module lane_dispatch #(
     end
   end
 
-  // The pair that wants a fetch is also kept one-hot, so that the beat's
-  // rows term compares the beat with every place side by side.
-  logic [ORDER:0] queue_pick;             // the places in order, then the beat seen
-
+  // The pair that wants a fetch is found one-hot, and its home is an AND-OR
+  // of the places' homes, so that the beat's compare with it comes early.
   always_comb begin
-    logic covered;
-    logic earlier;
-    queue_want = 1'b0;
-    queue_home = seen_home;
-    for (int k = ORDER - 1; k >= 0; k--) begin
+    logic [ORDER-1:0] want;
+    logic             covered;
+    for (int k = 0; k < ORDER; k++) begin
       covered = (coef_have[0] & (coef_atom[0] == order_home[k])) | (coef_have[1] & (coef_atom[1] == order_home[k]));
-      if (order_used[k] & ~covered) begin
-        queue_want = 1'b1;
-        queue_home = order_home[k];
-      end
+      want[k] = order_used[k] & ~covered;
     end
+    for (int k = 0; k < ORDER; k++) begin
+      queue_pick[k] = want[k] & ~|(want & ORDER'((1 << k) - 1));
+    end
+    queue_pick[ORDER] = ~|want;
     covered = (coef_have[0] & (coef_atom[0] == seen_home)) | (coef_have[1] & (coef_atom[1] == seen_home));
-    if (!queue_want && seen_known && seen_live && !covered) begin
-      queue_want = 1'b1;
-    end
-    earlier = 1'b0;
+    queue_want = |want | (seen_known & seen_live & ~covered);
+    queue_home = {7{queue_pick[ORDER]}} & seen_home;
     for (int k = 0; k < ORDER; k++) begin
-      covered = (coef_have[0] & (coef_atom[0] == order_home[k])) | (coef_have[1] & (coef_atom[1] == order_home[k]));
-      queue_pick[k] = ~earlier & order_used[k] & ~covered;
-      earlier = earlier | queue_pick[k];
-    end
-    queue_pick[ORDER] = ~earlier;
-  end
-
-  always_comb begin
-    queue_is_beat = queue_pick[ORDER] & (seen_home == beat_home);
-    for (int k = 0; k < ORDER; k++) begin
-      queue_is_beat = queue_is_beat | (queue_pick[k] & (order_home[k] == beat_home));
+      queue_home = queue_home | ({7{queue_pick[k]}} & order_home[k]);
     end
   end
 
@@ -2116,11 +2203,10 @@ module lane_dispatch #(
   end
 
   // A beat in its first cycle at the port is known only from the port, so its
-  // fetch request comes late and selects between starts formed without and
-  // with it.
-  assign port_want = beat_known & beat_live &
-                     ~((coef_have[0] & (coef_atom[0] == beat_home)) | (coef_have[1] & (coef_atom[1] == beat_home)));
-  assign fetch_home = queue_want ? queue_home : (port_want ? beat_home : guess_home);
+  // fetch request comes late. The start, the buffer loads and the atom are
+  // formed without and with it, and the request selects in one gate, which
+  // drives the registers' multiplexers directly.
+  assign port_want = beat_known & beat_live & ~((coef_have[0] & beat_buffered[0]) | (coef_have[1] & beat_buffered[1]));
 
   always_comb begin
     if (~coef_have[0]) begin
@@ -2139,6 +2225,9 @@ module lane_dispatch #(
   assign fetch_start_by[0] = in_force & ~fetch_busy & ~coef_in_use[fetch_target] &
                              (queue_want | (guess_ok & (fetch_target != coef_newest)));
   assign fetch_start = pick(port_want, fetch_start_by);
+  assign refill[0] = pick(port_want, fetch_start_by & {2{~fetch_target}});
+  assign refill[1] = pick(port_want, fetch_start_by & {2{fetch_target}});
+  assign fetch_home = pick7(port_want, queue_want ? queue_home : beat_home, queue_want ? queue_home : guess_home);
 
   always_ff @(posedge clk) begin
     if (rst | ~in_force) begin
@@ -2154,16 +2243,17 @@ module lane_dispatch #(
     end else begin
       fetch_issue <= {fetch_issue[0], fetch_start};
       land_valid <= {land_valid[0], fetch_req};
+      coef_have <= coef_have | refill;
       if (fetch_start) begin
-        coef_have[fetch_target] <= 1'b1;
         coef_newest <= fetch_target;
         fetch_busy <= 1'b1;
       end
       if (land_valid[1] & land_row[1]) begin
         fetch_busy <= 1'b0;
       end
+      // Rows land in the fourth and fifth cycles after the fetch starts.
       for (int b = 0; b < 2; b++) begin
-        coef_due[b] <= due_next[b];
+        coef_due[b] <= refill[b] ? 3'd4 : ((coef_due[b] != 3'd0) ? coef_due[b] - 3'd1 : 3'd0);
       end
       for (int b = 0; b < 2; b++) begin
         logic started;
@@ -2184,37 +2274,28 @@ module lane_dispatch #(
   always_ff @(posedge clk) begin
     if (rst | ~in_force) begin
       place_have <= '0;
-    end else if (fetch_start) begin
-      place_have[fetch_target] <= 1'b1;
+    end else begin
+      place_have <= place_have | refill;
     end
   end
 
+  // The loads select in an AND-OR form, which synthesis does not turn into
+  // register enables built from the request.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (fetch_start) begin
-      place_atom[fetch_target] <= fetch_home;
+    for (int b = 0; b < 2; b++) begin
+      place_atom[b] <= pick7(refill[b], fetch_home, place_atom[b]);
     end
   end
 
   always_ff @(posedge clk) begin
     land_row <= {land_row[0], fetch_issue[1]};
+    for (int b = 0; b < 2; b++) begin
+      coef_atom[b] <= pick7(refill[b], fetch_home, coef_atom[b]);
+    end
     if (fetch_start) begin
-      coef_atom[fetch_target] <= fetch_home;
       fetch_buffer <= fetch_target;
       fetch_atom <= fetch_home;
-    end
-  end
-
-  // Rows land in the fourth and fifth cycles after the fetch starts.
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      if (fetch_start & (fetch_target == b[0])) begin
-        due_next[b] = 3'd4;
-      end else if (coef_due[b] != 3'd0) begin
-        due_next[b] = coef_due[b] - 3'd1;
-      end else begin
-        due_next[b] = 3'd0;
-      end
     end
   end
 
