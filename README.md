@@ -27,8 +27,8 @@ and are estimates.
 | results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; on the routed netlist of RTL 0e0c5c3 too (gatesim) | `signoff run --only design,bench,coverage,mutants` on f4ced25 (merged as 2f4c58b); gatesim in the sign-off run on `meam_tile13` |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass) | `tests/latency/run` on 8ae4439 |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants` on 8ae4439 |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,819 cells synthesized (157,603 before the dispatch's prepared pair and screened tag kept their enables in multiplexers, c3469b6), above the corrected size and the review's estimate of 148,000 | synthesis in the CI flow steps of 6019dd6 (open, DR-38) |
-| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 57.9% from synthesis since the throughput change, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of cfb8c71 |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized (157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000 | synthesis in the CI dry run of caa1027 (open, DR-38) |
+| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 58.0% from synthesis since the throughput change, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of caa1027 |
 | routing on M1 to M7 without overflow, DRC-clean | RTL of 0e0c5c3: global route without overflow, detailed route 0 violations after its twelfth iteration (2 h 48 min, 1.37 m of wire, 2.08 million vias), sign-off routing, drc and lvs pass | `meam_tile13` (global route of `meam_tile11`, flow of 1e3a93e; no ECO stage), runs/routing.rst |
 | setup and hold met at SS, TT and FF (layout) | routed and extracted, RTL of 0e0c5c3, without the ECO stage: setup -152 ps at SS (920 endpoints), met at TT and FF; hold -17.2 ps at SS, -13.8 at TT, -22.7 at FF. The ECO stage's repair on that layout reached setup -71.9 ps and hold +5.0 ps by its own reports, but its detailed route was stopped for memory. RTL of 7481158 with the tree stage's repair on the estimate and the global-route stage's repair: setup -23.9 ps at global route (14 endpoints, the west port's `pair_data` into `u_dispatch.pair_ready`), hold met, no overflow | sign-off run on `meam_tile13`; ECO stage of `meam_tile15` (2d4ed23 records it); `meam_tile18`, flow of ac1289b (open) |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, RTL of 0e0c5c3: clock-pin slew 140.4 ps at TT (46 of 22,884 pins); port-register skew 81.2 ps at SS, 65.4 at TT, 57.0 at FF against 44.45 (607, 524 and 107 of 785 registers over, all early). Balanced tree on a fresh resistance-aware global route: no clock pin over 60 ps at SS (worst 42.6 ps), register arrivals 574.5 to 688.2 ps at SS (5th to 95th percentile 579.0 to 626.6) | sign-off run on `meam_tile13`; tree of `meam_tile18` (open) |
@@ -42,7 +42,7 @@ and are estimates.
 | hand-off views and their checks | every view written; LEF check and Liberty check pass (1,174 arcs at each corner) | `make views` on `meam_tile13` (runs/views.rst) |
 | mutants caught (sign-off bars) | 30 of 30 (28 by the main bench alone; the bar is 85%) and 20 of 20 in control logic. The draw of 8ae4439 left one survivor in the screening unit's square of y (29 of 30); the `screen_square` case now catches it (MEAM tile verification, section Mutants) | `signoff run --only design,bench,coverage,mutants` on f4ced25 (merged as 2f4c58b); 29 of 30 on 8ae4439 |
 | 90% of lines and branches covered | lines 99.9% and branches 99.5% (99.8% and 99.2% by the main bench alone, which binds at a release); 2 of 1,627 points left out with a written reason | `signoff run --only design,bench,coverage,mutants` on f4ced25 (merged as 2f4c58b) |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.9% as a listed miss, DR-38) | `.ci/run` on a clean clone of 63b8bb7, empty HOME, 20 min 18 s, alone but for a tree stage in its first minutes (21 min 41 s on 7c88070 beside two tree stages) |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 57.9% as a listed miss, DR-38) | `.ci/run` on a clean clone of caa1027, empty HOME, EXIT 0 in 25 min 12 s beside a detailed route at 12 threads (20 min 18 s on 63b8bb7, alone but for a tree stage in its first minutes) |
 
 ## Closed and open
 
@@ -56,9 +56,10 @@ pass, and setup (SS only), hold, slew and clocks do not. The RTL has changed
 since in the lane (the unit vector's name, the radial top row) and the
 screening unit (sign copies), each with its reason in its commit. Its
 layout, run `meam_tile18`, has passed the tree and global-route stages
-(figures above) and was in detailed routing when these figures were written;
-since then synthesis keeps the enables of two dispatch groups in
-multiplexers (c3469b6), which no layout has yet. Rows marked with 8ae4439 or f4ced25 were measured
+(figures above); its detailed route did not end within this working
+stretch. Since then synthesis keeps the enables of two dispatch groups in
+multiplexers (c3469b6) and the dispatch's ready and select logic was
+restructured (caa1027); no layout has either yet. Rows marked with 8ae4439 or f4ced25 were measured
 on that commit, whose RTL the commits after it leave unchanged (f4ced25 adds a
 test case, merged as 2f4c58b).
 
@@ -92,9 +93,12 @@ Open:
   71 minutes, leaving setup at -23.9 ps (14 endpoints, TNS -0.14 ns) and hold
   met with no overflow. Every endpoint left is the west port's `pair_data`
   into the dispatch's `pair_ready`, fourteen gate levels after a 355 ps input
-  budget, as in every run since `meam_tile11`; a restructured ready logic
-  that selects with the port's decode last is being worked on and has not
-  landed. Two dispatch clock gates whose enables missed by 70.5 and 43.4 ps
+  budget, as in every run since `meam_tile11`. Since caa1027 the port's
+  decode selects last: in the unplaced netlist pair_data to `pair_ready`
+  takes 328.3 ps against 431.6, and the worst west-port path into the
+  dispatch has +83.5 ps against -78.4, with the new dispatch proven
+  sequentially equivalent to the old one at L = 1 and L = 2 (Yosys
+  `equiv_induct`, a scratch proof); not yet laid out. Two dispatch clock gates whose enables missed by 70.5 and 43.4 ps
   on the balanced tree are gone since c3469b6. The ECO stage has repaired a
   routed layout once (`meam_tile13`: setup -152.0 to -71.9 ps, hold to
   +5.0 ps) but its detailed route was killed for memory with a tree stage
@@ -108,7 +112,7 @@ Open:
   the 64 GB of memory and swap that the Makefile asks for, and a second swap
   file was added by hand during the run. No `make signoff` from a clean build
   has run.
-- Starting utilization 57.9% against 52% at the frozen outline (DR-38), a
+- Starting utilization 58.0% against 52% at the frozen outline (DR-38), a
   listed miss of the floorplan check.
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
   a listed miss.
