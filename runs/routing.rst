@@ -554,3 +554,17 @@ by a route or by sign-off. Each early port register took one timing update
 for each buffer in this run. That step now adds the buffers in two rounds
 (commit 2d3544a): on the same extraction it took 52 s for 732 registers and
 2,450 buffers.
+
+Detailed route of meam_tile18
+-----------------------------
+
+The global-route database of ``meam_tile18`` (setup -23.9 ps, hold met, no
+overflow; Clock-tree runs) went to the flow's detailed route by ``make`` at
+12 threads, from 15:06 on the day of the run. Violations after iterations 0
+to 8: 54,687, 9,437, 6,586, 622, 230, 206, 114, 99, 76. The router held up to
+48.5 GB resident and 60.1 GB with its pages in swap (sampled each minute); a
+second swap file was added by hand while it ran, and the Makefile now asks
+for 80 GB of memory and swap before routing. The last part of the run shared
+the machine with a CI dry run. It was stopped in its ninth iteration at the
+end of the working stretch, so it left no routed database; the next route
+starts again from ``5_1_grt.odb``.

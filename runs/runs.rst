@@ -468,6 +468,6 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - -0.14
      - met at global route
      - 0
-     - see Routing runs
+     - 76 after the detailed route's iteration 8, stopped there
      - 53,904
-     - Clock-tree runs
+     - Clock-tree runs, Routing runs
