@@ -9,9 +9,12 @@ endif
 # Runs repeat exactly only at a fixed thread count. DFFHQx4 has no scan twin, and the platform would overwrite the
 # list if it were set in flow/config.mk. The flow's own steps are named in order on one command line and must run one
 # after another, so its make runs with -j1 even where this one runs several jobs.
-# The detailed router runs alone, at 12 threads, and needs about 46 GB at any thread count.
+# Global routing runs at 12 threads. The detailed router and the ECO stage run alone on the machine's 15 cores: their
+# memory is the working set of the workers of a batch, 45 to 49 GB at 8 and 12 threads alike (runs/routing.rst,
+# Router memory), so the three more threads cost little memory and shorten the longest stages.
 NUM_CORES = 8
 ROUTE_CORES = 12
+DRT_CORES = 15
 FLOW_AT = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(1) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*' $(FLOW_EXTRA)
 FLOW = $(call FLOW_AT,$(NUM_CORES))
@@ -85,7 +88,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(WORK)/digest/route
 ROUTE_MEMORY_GB = 80
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	scripts/memory.sh $(ROUTE_MEMORY_GB) build/swapfile
-	$(call FLOW_AT,$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell
+	$(call FLOW_AT,$(DRT_CORES)) do-5_2_route do-5_3_fillcell
 
 # ECO on the routed database: extraction, clock drivers sized, early port registers delayed, electrical, setup and hold
 # repair, incremental global and detailed routing (flow/eco.tcl). Its detailed route holds the whole routed layout as
@@ -97,7 +100,7 @@ $(WORK)/digest/eco: FORCE
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(WORK)/digest/eco
 	scripts/memory.sh $(ROUTE_MEMORY_GB) build/swapfile
-	$(call FLOW_AT,$(ROUTE_CORES)) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(call FLOW_AT,$(DRT_CORES)) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_route
 	$(FLOW) do-5_route.sdc
 

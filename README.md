@@ -109,8 +109,8 @@ Open:
   global routing 71 minutes, detailed routing about three hours, the ECO stage
   about two hours and sign-off 78 minutes. The detailed route of
   `meam_tile18` held 46 to 48 GB resident with up to 16 GB in swap, more than
-  the 64 GB of memory and swap that the Makefile asks for, and a second swap
-  file was added by hand during the run. No `make signoff` from a clean build
+  the 64 GB of memory and swap that the Makefile then asked for, and a second
+  swap file was added by hand during the run; the Makefile now asks for 80 GB. No `make signoff` from a clean build
   has run.
 - Starting utilization 58.0% against 52% at the frozen outline (DR-38), a
   listed miss of the floorplan check.
@@ -145,9 +145,10 @@ and installs the few Debian packages it needs.
 | `make integration`, `make power` | the pin table, clock latency and port-register skew at each corner, and the idle and full-load power at TT and SS, from an existing final layout, for the integration notes |
 | `make picture` | `runs/layout.png` from an existing final layout: cells coloured by unit, macros named, a legend, a scale bar and the die size, with the run named by `RUN` in its caption |
 
-Build output goes to `build/`. Flow runs use eight threads (`NUM_CORES=8`)
-and global and detailed routing twelve (`ROUTE_CORES=12`), since results
-repeat exactly only at a fixed thread count. `make signoff` needs about 60 GB
+Build output goes to `build/`. Flow runs use eight threads (`NUM_CORES=8`),
+global routing twelve (`ROUTE_CORES=12`), and the detailed route and the ECO
+stage, which run alone, fifteen (`DRT_CORES=15`), since results repeat
+exactly only at a fixed thread count. `make signoff` needs about 60 GB
 of memory and swap for the router alone: it held 45 to 49 GB once the design
 was routed (runs/routing.rst, Router memory), and in `meam_tile18` 48.5 GB
 resident with 60.1 GB in all, so nothing else should run beside
