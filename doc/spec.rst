@@ -42,7 +42,7 @@ and 20 fractional bits).
 - Sums are exact unless a step says otherwise. Accumulators wrap.
 
 Every product that feeds a narrower register is rounded half-even with ``RNE``.
-All accumulation is exact, so results do not depend on the order of pairs,
+Because all accumulation is exact, results do not depend on the order of pairs,
 triplets or lanes.
 
 
@@ -198,7 +198,7 @@ change over the whole interval), both s32 in the unit of the value:
 The host loads the channel functions ``h_l = f_l / r^l`` of the potential, in
 normalized units, with 20 fractional bits. Dividing the angular channels by
 ``r^l`` lets the lanes work with monomials of the displacement in place of the
-unit vector, so no square root or division is needed.
+unit vector, and no square root or division is needed.
 
 .. code-block:: text
 
@@ -288,7 +288,7 @@ Density pass, for each pair with screening factor ``S`` (u24 Q1.23, see
    phi_k = RNE(h_l(k) * m_k, 15)              k = 1..23, s24
    rho_k = rho_k + RNE(S * phi_k, 23)         s32 Q12.20, wraps
 
-``rho_k`` starts at zero for every home atom in every step.
+``rho_k`` starts at zero for each home atom in each step.
 
 Screening
 ~~~~~~~~~
@@ -297,7 +297,7 @@ The screening factor of pair (i, j) is the product of the smooth cutoff
 ``f_c`` over its third atoms. To keep the result independent of the order of
 the third atoms, the logarithms of the factors are summed exactly and the
 product is formed once by an exponential. The ellipse parameter
-``C = N / D`` is never divided out. With the pair's own squared distance
+``C = N / D`` is not divided out. With the squared distance of the pair itself
 
 .. code-block:: text
 
@@ -316,10 +316,10 @@ each triplet with ``A = rik2`` and ``B = rjk2`` gives
 ``CMIN`` and ``CRANGE`` (``Cmax - Cmin``) are u12 Q4.8 registers. Each triplet
 then does exactly one of these:
 
-- ``D <= 0``: the third atom lies outside the screening region and adds nothing.
-- ``P <= 0``: the pair is fully screened; the pair's zero flag is set.
-- ``P >= Q``: the third atom does not screen; it adds nothing.
-- otherwise ``x = P / Q`` lies in (0, 1), and
+- If ``D <= 0``, the third atom lies outside the screening region and adds nothing.
+- If ``P <= 0``, the pair is fully screened and its zero flag is set.
+- If ``P >= Q``, the third atom does not screen and adds nothing.
+- Otherwise ``x = P / Q`` lies in (0, 1), and
 
   .. code-block:: text
 
@@ -392,10 +392,11 @@ For each home atom ``i`` from 0 to 127 in order:
 
 The weights carry the channel weights ``t_l`` of the potential together with
 each word's multiplicity in the squared norm and the trace corrections, so that
-``rb`` is ``rho0^2 + t1 rho1^2 + t2 rho2^2 + t3 rho3^2``. The embedding table is
-taken over ``rb2`` in intervals of one half, so no square root is needed either.
-``a_k`` is ``-2 F'(rb2) w_k rho_k`` in the table's units: the derivative of the
-atom's energy by its density word ``k``, with the sign of a force.
+``rb`` is ``rho0^2 + t1 rho1^2 + t2 rho2^2 + t3 rho3^2``. Because the embedding
+table is taken over ``rb2`` in intervals of one half, no square root is needed
+here either. ``a_k`` is ``-2 F'(rb2) w_k rho_k`` in the units of the table. It
+is the derivative of the atom energy by density word ``k``, with the sign of a
+force.
 
 The atom unit writes ``a_k``, sign-extended to 32 bits, over ``rho_k`` in the
 density banks, and the derivative bank gets ``{Fs, E}`` at address ``{i, 0}``
@@ -481,13 +482,13 @@ Phases
      - step start; pair beats are discarded, triplet beats wait
 
 Home atoms arrive in ascending order within a pass, and all pairs of one home
-atom are consecutive. A command beat is taken only in a phase that lists it. In any other phase it
-waits at the head of the pair stream with ``pair_ready`` low, so a command that
-comes early is held, never lost or reordered. ``trip_ready`` keeps following
-the acceptance rule while a command waits. A step start waits in every phase
-but IDLE and DONE. In particular a step start that follows a drain is taken only
-after the drain's last force beat has been accepted, so no undelivered force is
-cleared.
+atom are consecutive. A command beat is taken only in a phase that lists it.
+In any other phase it waits at the head of the pair stream with ``pair_ready``
+low. A command that comes early is therefore held, and it is not lost or
+reordered. ``trip_ready`` keeps following the acceptance rule while a command
+waits. A step start waits in all phases except IDLE and DONE. In particular, a
+step start that follows a drain is taken only after the last force beat of the
+drain has been accepted, so that no undelivered force is cleared.
 
 Step start sets the current step number, clears the written-atom bitmap and the
 force-valid bitmap (all 256 force records read as zero), and enters DENSITY.
@@ -519,12 +520,12 @@ Clearing ``CTRL.hold`` lets the step start through.
 Latency and throughput
 ----------------------
 
-The latency of a pair counts from the cycle in which it is committed: the
-cycle in which its last triplet is accepted at the west port, or its pair beat
-for a pair without third atoms. It ends, in the density pass, in the cycle in
-which the lane's accumulator takes the pair's last density words, and in the
-force pass in the cycle in which the pair's force on j is written into the
-force bank. The limits are 24 and 28 cycles.
+The latency of a pair counts from the cycle in which it is committed. That is
+the cycle in which its last triplet is accepted at the west port, or its pair
+beat for a pair without third atoms. In the density pass the latency ends in
+the cycle in which the lane accumulator takes the last density words of the
+pair. In the force pass it ends in the cycle in which the force of the pair on
+j is written into the force bank. The limits are 24 and 28 cycles.
 
 Pair k of a pass goes to lane ``k mod L``. L lanes take L pairs every four
 cycles. With enough triplets, the screening unit takes one triplet per cycle.
@@ -532,20 +533,20 @@ A lane starts pairs ahead of their triplets and keeps their results until the
 factors arrive, so the pass runs at the lane's rate as long as the triplets
 keep up on average.
 
-``ATOM_PHASE_CYCLES`` is given by the per-atom unit's design; see the unit's
-section.
+``ATOM_PHASE_CYCLES`` is given by the design of the per-atom unit, in the
+section of that unit.
 
 Acceptance rule
 ~~~~~~~~~~~~~~~
 
-``pair_ready`` and ``trip_ready`` are registers, so the rule below says what
-each of them computes in cycle t - 1 for cycle t. It uses the state of cycle t,
-which cycle t - 1 fixes (the starts, fetches, commits and beats taken in
+Because ``pair_ready`` and ``trip_ready`` are registers, the rule below gives
+what each of them computes in cycle t - 1 for cycle t. It uses the state of
+cycle t, which cycle t - 1 fixes (the starts, fetches, commits and beats taken in
 t - 1), and the beats at the ports in cycle t - 1. A beat that first shows up
 at a port in cycle t is not seen. The tile takes a beat in every cycle the rule
 allows and in no other. The terms are per lane.
 
-- Start. A lane starts its next pair, in stream order, in a cycle of its own
+- Start. A lane starts its next pair, in stream order, in a cycle of its
   frame slot (``frame == n``) when the pair beat was taken at least one cycle
   before, in the force pass the pair's coefficient rows have landed, and fewer
   than four result entries of earlier pairs will be in use 12 cycles later. A
@@ -609,18 +610,18 @@ allows and in no other. The terms are per lane.
 
 ``pair_ready`` is also low while a command waits at the head of the pair
 stream and in the cycle after a command is taken. ``trip_ready`` does not
-depend on a waiting command, so the pairs taken before the command still take
-their triplets. Both are low in reset and outside a pass, and ``trip_ready``
-is low while no pair is in screening, so a triplet that waits then never holds
-back a pair without triplets.
+depend on a waiting command, and the pairs taken before the command therefore
+still take their triplets. Both are low in reset and outside a pass. Because
+``trip_ready`` is also low while no pair is in screening, a triplet that waits
+then cannot hold back a pair without triplets.
 
 With the lane idle, a pair without triplets is taken one cycle after it is
 offered in the density pass and at most five cycles after in the force pass.
-There no buffer may hold its atom yet: its coefficient rows land five cycles
-after the fetch that starts in its second cycle at the port, and the pair may
-be committed only when they land by the lane's next slot. A last triplet waits
-at most 3 cycles on the workload case and in the burst sequences, while its
-pair is in screening (schedule model).
+In the force pass no buffer may hold its atom yet. Its coefficient rows land
+five cycles after the fetch that starts in its second cycle at the port, and
+the pair may be committed only when they land by the next slot of the lane. In
+the schedule model a last triplet waits at most 3 cycles on the workload case
+and in the burst sequences while its pair is in screening.
 
 The schedule model (``model/schedule.py``, design "ahead, back end 3 and 2,
 4 entries, next slot") plays this rule cycle by cycle, with the ready outputs
@@ -631,4 +632,4 @@ pass over the four frame phases.
 Size and lane count
 -------------------
 
-L is set from the first synthesis; the figures are in the runs table.
+L is set from the first synthesis. The figures are in the runs table.
