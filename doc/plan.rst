@@ -7,8 +7,8 @@ interaction tile. It is hardened once on ASAP7 for 1.125 GHz, and the die places
 it 32 times. The neighbor-list engine abuts it on the west and the
 force-reduction ring lies farther east. The plan was about 50,000 standard
 cells and ten SRAM macros, with the lane count L (1 to 3) as the sizing
-parameter. The first synthesis chose L = 1, at about 148,000 cells (see the run
-record First synthesis and the lane count, and finding DR-24).
+parameter. The first synthesis chose L = 1, at about 148,000 cells (run record
+First synthesis and the lane count, and MEAM tile design review, DR-24).
 
 A time step has a density pass, an atom phase and a force pass. In the density
 pass the scheduler streams every pair of the tile, sorted by home atom, with
@@ -138,7 +138,7 @@ review.
 
 - The radial table holds the angular channels as ``h_l = f_l / r^l``. The
   product of ``h_l`` with a monomial of the displacement equals ``f_l`` times
-  the same monomial of the unit vector, so the lanes never form ``1/r`` or the
+  the same monomial of the unit vector, so the lanes do not form ``1/r`` or the
   unit vector.
 - The radial table is indexed by ``r^2`` in the normalized unit of 8
   angstroms. The row and the fraction are bit fields of ``r2n``, so no square
@@ -159,7 +159,7 @@ review.
 
 Note that the channel scaling is left to the host. The tables and weights
 have fixed formats (``h_l`` and the weights both within plus and minus 8), and
-a potential must be scaled to fit them. Each channel carries its own scale,
+a potential must be scaled to fit them. Each channel carries a separate scale,
 and the weights carry the inverse squares of the scales times one common
 factor. MEAM tile design review records the case of an unscaled potential.
 
@@ -169,7 +169,7 @@ Pipeline and latency
 
 A lane takes one pair every four cycles, and lane ``n`` starts a pair only in
 cycles with ``frame == n`` of the free-running four-cycle frame. Its
-radial-table read therefore falls in a slot of its own, and the lanes share the
+radial-table read therefore falls in a separate slot, and the lanes share the
 single-port table without arbitration. Slot 3 serves host accesses when no
 pass runs.
 
@@ -180,14 +180,14 @@ pass) into one of four result entries. The back end multiplies an entry by its
 factor and adds the products into the open set, or sends the force to the
 bank. Because the front end needs no factor, a pair may start before its
 triplets have been screened, and the lane keeps starting pairs while the
-triplets of earlier pairs run long. The back end is faster than the front end,
-3 cycles per pair in the density pass and 2 in the force pass against 4, so it
+triplets of earlier pairs run long. The back end takes 3 cycles per pair in
+the density pass and 2 in the force pass, against 4 for the front end, and it
 catches up once the factors come in. A pair without triplets carries the
 factor 1 from its pair beat.
 
 The dispatch commits a pair (takes its last triplet, or the pair beat of a
-pair without triplets) only when its first back-end cycle X will come in time,
-and the specification, section Acceptance rule, fixes when that is. The ready
+pair without triplets) only when its first back-end cycle X will come in time.
+MEAM tile specification, section Acceptance rule, fixes when that is. The ready
 outputs come straight from registers. The worst case that the rule allows:
 
 .. list-table::
@@ -228,30 +228,32 @@ A pair that goes straight through reaches the back end 14 cycles (density) or
 17 cycles (force) after its start, the first cycle after the front end has
 written the last item that the back end reads. A pair that has not started
 when its last triplet comes is committed only as the lane's next pair to
-start, in the lane's next slot, so it starts within 4 cycles and every commit
-knows its X at once. The entries are the lead: while four entries are in use
-or reserved by pairs still waiting for triplets, the lane stops starting.
+start, in the next slot of the lane. It therefore starts within 4 cycles, and
+each commit knows its X at once. The four result entries set how far the lane
+runs ahead. While four entries are in use or reserved by pairs still waiting
+for triplets, the lane stops starting.
 MEAM tile units, section Pair life in the lane, gives the write and read
 cycles.
 
-The ready outputs are registers, so the rule is stated as what they compute a
-cycle ahead from the state then. A triplet that first shows up in a cycle
-cannot be seen a cycle before, so a pair without triplets taken while a last
-triplet may come must also fit behind that triplet's pair, and when both come
-its factor follows one cycle later.
+Because the ready outputs are registers, the rule is stated as what they
+compute a cycle ahead from the state then. A triplet that first shows up in a
+cycle cannot be seen a cycle before. A pair without triplets that is taken
+while a last triplet may come must therefore also fit behind the pair of that
+triplet, and when both come its factor follows one cycle later.
 
 The schedule model (``model/schedule.py``) plays the rule on the workload case
 and on burst sequences at every frame phase, with the ready outputs formed a
 cycle ahead. For the design as built (design "next slot") it predicts 99.45%
 in the lowest pass of the workload (99.68%, 99.68%, 99.50% and 99.45% in the
 four passes, each the lowest of the four frame phases), against the
-specification's 99%, and 82.5% to 83.7% on the burst sequences. The bench's
-workload run on the RTL as built gives 99.71%, 99.68%, 99.53% and 99.42% in
+specification's 99%, and 82.5% to 83.7% on the burst sequences. The workload
+run of the testbench on the RTL as built gives 99.71%, 99.68%, 99.53% and 99.42% in
 the four passes (7,189, 7,191, 7,202 and 7,210 cycles, sign-off bench run of
 this commit), against the model's 7,191, 7,191, 7,204 and 7,208 cycles at its
 worst frame phase. Only the second force pass ends later than the model, by
 two cycles. The tile prefetches atoms 0 and 1 at the start of the force pass
-and the model does not, which may account for it; this is not shown.
+and the model does not. This may account for the difference, but it has not
+been shown.
 
 The model checks its input. On a case whose pair's only triplet has no last
 flag (``tests/cases/checks/schedule_unfinished_pair``) it stops with
@@ -263,12 +265,12 @@ one stage, so wider products are split into partial products and a final
 addition, with rounding and accumulation folded into that addition. Lane stages
 are named ``s1``, ``s2`` and so on so that their slack can be reported per
 stage against the 150 ps balance target. Because the latencies are fixed, a
-long path is cut by moving logic between stages, never by adding one.
+long path is cut by moving logic between stages and not by adding a stage.
 
 The stage check finds a stage by the names of its registers in the netlist.
 Synthesis names a flop after one of the wires on its output, which is often an
-input of the next module, so the ``s3`` registers carry ``keep`` on their
-declarations to keep their own names. ``keep`` was not enough for ``s1_e``,
+input of the next module. The ``s3`` registers therefore carry ``keep`` on
+their declarations to keep their names. ``keep`` was not enough for ``s1_e``,
 which the flow's synthesis named after the front end's output ``e_next`` (run
 ``meam_tile13``), so every net of the unit vector between the front end and
 the monomial multipliers is now named ``s1_e``. A few other stage registers
@@ -276,9 +278,9 @@ still take a wire's name. Unit synthesis names ``s10_s_sum`` and part of
 ``s9_g_sum`` after wires of the rounding that they feed, so its rows for
 ``s9`` and ``s10`` leave them out. Both syntheses name ``s14_a_rows`` after
 ``a_rows``, and its stage is set by other registers with less slack. A port
-name always wins, so ``s4_idx`` is named ``tbl_idx`` and the registers of
-``s18`` to ``s20`` are named ``frc_data``, and the check does not list ``s18``
-to ``s20``.
+name always takes precedence. ``s4_idx`` is therefore named ``tbl_idx``, the
+registers of ``s18`` to ``s20`` are named ``frc_data``, and the check does not
+list ``s18`` to ``s20``.
 
 .. list-table:: Lane stages
    :header-rows: 1
@@ -321,17 +323,16 @@ Four stages cannot be filled at their fixed latencies.
 
 - ``s2`` holds only the copy of the unit vector. The work of offset 1 is the
   Booth recoding of the vector and the choice of the slot-2 multiplicand, and
-  both end in the multipliers' own registers. No product can start in offset
+  both end in registers inside the multipliers. No product can start in offset
   1, because the multipliers' digit registers hold the previous pair's vector
   for its last products in slot 1 (its offset 5, this pair's offset 1).
 - ``s11`` holds ``h1``. The radial multiplier gives ``h3``, ``h2``, ``h1``
   and ``h0`` one per cycle at offsets 8 to 11, and the logic ending in
   ``s11_h1`` is the saturation of the radial sum, which all four channels
   share. The same logic carries ``h2`` straight into the multiplicands of the
-  quadratic multipliers at offset 9, and those paths had -52.2 ps after
-  routing in run ``meam_tile13`` (``s12_h0`` 148.9 ps), so it cannot take more
-  work. ``h1``
-  is not known before offset 10, and it must be held until the ``B``
+  quadratic multipliers at offset 9. Those paths had -52.2 ps after routing
+  in run ``meam_tile13`` (``s12_h0`` 148.9 ps), and the stage cannot take more
+  work. ``h1`` is not known before offset 10, and it must be held until the ``B``
   multipliers take it at offset 11 (force pass) and the cubic multipliers at
   offset 12 (density pass). Each of them picks its multiplicand from several
   held channels in one AND-OR level, which cannot move ahead of the holding
@@ -352,8 +353,8 @@ nine rows and one counter level fewer in the multiply cycle. A pair outside
 the table has its fraction cleared as well as its row, so the first slope
 needs no range gate on its way from the macro.
 
-The displacement operands and the pass select fan out to every multiplier of a
-lane, so each lane registers its own copy of them. A datapath register that
+Because the displacement operands and the pass select fan out to every
+multiplier of a lane, each lane registers a local copy of them. A datapath register that
 drives more than 16 sinks after routing is copied in the RTL, aiming at 11
 loads and the scan link per copy, and each copy serves one group of sinks that
 sit together in the placed database. The multiplicands of the lane multipliers
@@ -362,12 +363,12 @@ unit the index, shift and multiplier registers have one copy for each part of
 the table, shifter or partial products that they select, the sign bit of each
 axis of the scaled displacement has one for the upper half of its square's
 fold and the ``2v + 1`` row (``p1_negative``), and the atom unit's weight has
-one for the upper operand bits. Each copy is written in a ``keep``
-process of its own, since Yosys merges a plain register into a kept one with
-the same input, and has a name of its own, so that the formal comparison
-matches it to the RTL. Nets of more than 24 loads get buffer trees after
-placement instead. Synthesis uses LVT cells and let placed timing swap to SLVT
-only where a path needs it, to stay within the 25% SLVT share.
+one for the upper operand bits. Each copy is written in a separate
+``keep`` process, because Yosys merges a plain register into a kept one with
+the same input. Each copy also has a distinct name, so that the formal
+comparison matches it to the RTL. Nets of more than 24 loads get buffer trees
+after placement instead. Synthesis uses LVT cells and lets placed timing swap
+to SLVT only where a path needs it, to stay within the 25% SLVT share.
 
 
 Size and lane count
@@ -418,10 +419,10 @@ until the change is placed. The utilization check reports the new figure
 against 52% as a listed miss, with this reason, and the outline is not
 resized.
 
-The synthesis of the change gives these figures. The units alone come from
-``tests/unit/synthesize`` (SS, unplaced and unbuffered), the tile from the
-flow's synthesis (``make synth``), all on the RTL of this commit with the
-lane stage balance:
+The synthesis of the change gives the figures below. Those of the units alone
+come from ``tests/unit/synthesize`` (SS, unplaced and unbuffered), and those
+of the tile from the flow's synthesis (``make synth``). All are taken on the
+RTL of this commit with the lane stage balance.
 
 .. list-table::
    :header-rows: 1
@@ -450,9 +451,9 @@ lane stage balance:
 The tile grows by about 19,000 cells over the 138,207 of the synthesis that
 keeps every register, more than the estimate of 12,000, and its area fills
 57.6% of the fixed core before placement buffers, against the estimate of
-55.7%. The dispatch does not meet the clock: its next-cycle terms (queue,
-screening, pending pair, entries, start, then the commit terms) form one long
-chain, doubled for the late last triplet. The nets of up to 444 loads came
+55.7%. The dispatch of the change does not meet the clock. Its next-cycle
+terms (queue, screening, pending pair, entries, start, then the commit terms)
+form one long chain, doubled for the late last triplet. The nets of up to 444 loads came
 from the displacement selects and the last-triplet compare, and the payload
 rework (run record Lane dispatch timing) took them out without changing the
 acceptance. A second rework forms the commit terms from the registers for
@@ -477,7 +478,7 @@ synthesized cells and the macros fill 52% of the core.
 
 The cell area is an estimate until the first synthesis. The plan takes about
 0.14 um2 per cell (one cell in five a scan flop of 0.36 um2, the rest near
-0.09 um2), so about 7,000 um2 for 50,000 cells, which gives a core of about
+0.09 um2). That is about 7,000 um2 for 50,000 cells and gives a core of about
 28,760 um2, or 208 x 138.5 um. The first synthesis at L = 1 gave 19,440 um2
 of cells, so the core is about 52,700 um2 (281.9 x 187.7 um inside a die of
 286.0 x 192.0 um, run record Placement runs). The outline is frozen at RTL
@@ -562,8 +563,8 @@ vertical edge.
   about a third of such a channel along its 46.8 um edge, which leaves room for
   pin access and hold buffers.
 - The other macro edges have a 2 um halo without cells.
-- A macro stands flush with the core edge or at least 14 um from it, so no
-  short row between macro and edge loses its tap cells.
+- A macro is placed flush with the core edge or at least 14 um from it, so
+  that no short row between macro and edge loses its tap cells.
 - The lanes take the band under the density banks, about 74 x 54 um at the
   planning outline, and the west centre above the radial table, about
   40 x 90 um. Together that is about 7,600 um2, enough for lanes that hold
@@ -624,13 +625,13 @@ Clocks
 
 The clocks are asynchronous. Host transfers cross by a request and acknowledge
 handshake with held address and data, and every control bit passes a two-flop
-synchronizer. Both clocks enter at mid-south, where the clock root sits.
+synchronizer. Both clocks enter at mid-south, where the clock root is placed.
 
-A root clock gate serves every large unit, as listed in the unit table, and
-stands near the root. Its enable comes from a register in ``tile_ctrl`` one
+A root clock gate serves each large unit, as listed in the unit table, and is
+placed near the root. Its enable comes from a register in ``tile_ctrl`` one
 cycle ahead, placed beside the gate, with no logic between register and gate.
 Each enable rises from the earliest registered sign of work, at least one cycle
-before the unit's first needed edge. While ``rst`` is high every enable is 1,
+before the unit's first needed edge. While ``rst`` is high all enables are 1,
 so every unit sees clock edges during reset. Synthesis adds register-level
 gates for groups of nine or more registers with a common enable. Smaller
 groups keep the enable in a multiplexer, because a gate is clocked 115 to
@@ -690,9 +691,9 @@ ordering.
 Full scan covers every flop. Chains 0 to 2 run on clk_core and chain 3 on
 clk_fab, so no chain crosses a clock domain. They are stitched by location
 after placement and balanced within their domain. ASAP7 has no scan twin of
-``DFFHQNx1``, so a script swaps the flops to ``SDFHx1`` after synthesis. The
-SDFH output is inverted, so every chain inverts at each flop, and the shift
-simulation expects the pattern's parity to follow the chain length. With
+``DFFHQNx1``, so a script swaps the flops to ``SDFHx1`` after synthesis.
+Because the SDFH output is inverted, each chain inverts at each flop, and the
+shift simulation expects the parity of the pattern to follow the chain length. With
 ``test_mode`` at 1 both resets come straight from their pins.
 
 
@@ -764,10 +765,10 @@ counts from time zero, so the same stimulus is run four times, each run
 stopping at one end of a window. A window's toggle counts and high times are
 the differences between the two runs that stop at its ends.
 
-- Full load is the workload case as the testbench's ``workload`` run plays it:
-  two full steps, passes gated, the atom-phase and drain commands 24 and 28
-  clk_core cycles after the last beat of their pass, ``force_ready`` always
-  high. The window opens when the hold is cleared after the tables and
+- Full load is the workload case as the ``workload`` run of the testbench
+  plays it. The run has two full steps with the passes gated, sends the
+  atom-phase and drain commands 24 and 28 clk_core cycles after the last beat
+  of their pass, and holds ``force_ready`` high. The window opens when the hold is cleared after the tables and
   configuration are loaded, and closes at the last force beat of the second
   drain.
 - Idle follows in the same run. The tables are loaded, both streams are empty
@@ -824,15 +825,16 @@ the pin.
      - 60 ps
      - 1,040 ps
 
-Every output comes from a register next to its pin, and every input goes to a
-register next to its pin, so the tile's share is a wire, a buffer and a flop.
+Each output comes from a register next to its pin, and each input goes to a
+register next to its pin. The share of the tile is therefore a wire, a buffer
+and a flop.
 On outputs the share also carries the insertion delay of the launching
 register, about 200 ps, and the clock-to-output delay, which leaves about
 250 ps on the west and 160 ps on the east for the wire to the pin at SS with
 5% OCV. On inputs the capture register's insertion delay adds to the share.
 ``force_ready`` reaches only the registers of the two-entry output stage
-beside its pin: its enables and a take flag, from which the force bank and
-the control count the beats one cycle later.
+beside its pin (its enables and a take flag). The force bank and the control
+count the beats from these registers one cycle later.
 
 
 RTL freeze
@@ -840,29 +842,30 @@ RTL freeze
 
 The RTL is frozen at commit b16cde2, the last commit that changed ``rtl/``.
 From then on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. The tests that held at the freeze: the
-ten runs of the main bench and the two of the reset bench pass bit-exact
-against the model, the latency test gives 24 and 28 cycles, line and branch
-coverage are 99.85% and 99.77%, and the mutant bars pass.
+failing test, named in its commit. At the freeze, the ten runs of the main
+testbench and the two of the reset testbench passed bit-exact against the
+model, the latency test gave 24 and 28 cycles, line and branch coverage were
+99.85% and 99.77%, and the mutant bars passed.
 
-The outline is frozen with it: the die is 283.348 x 190.241 um
+The outline is frozen with the RTL. The die is 283.348 x 190.241 um
 (53,904 um2), with the core at 2.052, 2.160 to 281.340, 188.190 um. Run
 ``meam_tile3`` set it, from 52% utilization of that commit's synthesis at
-1.5:1, and ``flow/config.mk`` now fixes it. Placed at SS with ideal clocks
-that run met the period within 2.5 ps (Placement runs, record of the second
-RTL round).
+1.5:1, and ``flow/config.mk`` now fixes it. That run, placed at SS with ideal
+clocks, met the period within 2.5 ps (run record Placement runs, second RTL
+round).
 
-Known reasons for change at the freeze: the root gates' enable registers and
-the register tree's spread after the clock tree (Clock-tree runs), and the
-workload pass rate (design review DR-25).
+The reasons for change known at the freeze were the enable registers of the
+root gates and the spread of the register tree after the clock tree (run record
+Clock-tree runs), and the workload pass rate (design review DR-25).
 
 Changes since the freeze:
 
-- The east output stage (``force_out``, ``force_bank``, ``tile_ctrl``):
-  ``force_ready`` reaches only registers beside its pin. Reason: the
-  clock-tree report of run ``meam_tile4`` (Clock-tree runs), where all 47
-  setup misses started at ``force_ready`` and crossed the die to the bank's
-  outstanding count and the control's drain count (-197 ps). The phase
-  reaches DONE one cycle later after a drain, and ``COUNT_FORCES`` counts each
-  beat one cycle later; every bench case, the latency test, coverage and the
-  mutant bars pass. The change has not yet been through the layout.
+- East output stage (``force_out``, ``force_bank``, ``tile_ctrl``).
+  ``force_ready`` reaches only registers beside its pin. The reason is the
+  clock-tree report of run ``meam_tile4`` (run record Clock-tree runs), in
+  which all 47 setup misses started at ``force_ready`` and crossed the die to
+  the outstanding count of the bank and the drain count of the control
+  (-197 ps). After a drain the phase reaches DONE one cycle later, and
+  ``COUNT_FORCES`` counts each beat one cycle later. All testbench cases, the
+  latency test, coverage and the mutant bars pass. The change has not yet been
+  through the layout.
