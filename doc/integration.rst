@@ -14,11 +14,11 @@ inside the north edge.
 The figures below come from the routed layout of run ``meam_tile13`` (RTL of
 0e0c5c3, routed without the post-route repair), unless they name another run.
 That layout is not signed off, and the RTL has changed since in the lane and
-the screening unit, so they are trial figures, to be replaced by those of the
-final run. The tables are written
-by ``make integration`` and ``make power`` from the final database, so they
-change with the run, and each names the run it came from. Every figure that
-includes the SRAM macros rests on their abstract models and is an estimate.
+the screening unit. The figures are therefore trial figures, to be replaced by
+those of the final run. The tables are written by ``make integration`` and
+``make power`` from the final database. They change with the run, and each
+names the run it came from. Every figure that includes the SRAM macros rests on
+their abstract models and is an estimate.
 
 
 Pins
@@ -34,8 +34,8 @@ Within its edge, the flow's pin placer puts each pin where its wire is
 shortest, so the bits of different buses are interleaved. A row of the table
 below is a run of neighboring pins of one bus, in one direction and on one
 layer, so a bus that is interleaved with another takes several rows. The bits
-of a row need not be in index order along the edge. Each pin's exact position
-is in the LEF view, and the neighbor's pins must match it bit for bit.
+of a row need not be in index order along the edge. The LEF view gives the
+position of each pin, and the pins of the neighbor must match it bit for bit.
 
 The delays are the port budgets as the layout's SDC states them, checked by
 the generator against the locked limits of the sign-off configuration. They
@@ -44,9 +44,9 @@ count from the mean clock latency of the tile's registers (section Clocks).
 .. include:: integration_pins.inc
 
 In ``meam_tile13`` the 260 west pins lie between 92.7 and 189.4 um above the
-south die edge. ``trip_data[31:0]`` sits at 145.5 to 150.3 um, and the bits
+south die edge. ``trip_data[31:0]`` lies at 145.5 to 150.3 um, and the bits
 that carry no field (``trip_data[127:45]`` and ``pair_data[125:101]``, MEAM
-tile specification, section Beats) near the north corner. The AHB pins take
+tile specification, section Beats) lie near the north corner. The AHB pins take
 59.7 to 127.7 um of the north edge, west of the density banks, and the force
 pins take 2.2 to 46.1 um of the east edge.
 
@@ -168,11 +168,11 @@ more than this one, and the difference was not traced.
 
 Timing on the chip that models the tile's clock by its mean latency alone is
 wrong by these offsets at these registers. The flow balances the tree against
-the clock's mean and delays early port registers in the tree stage, on its
-own global route, and again in the ECO stage, on the extraction. The ECO stage
-on this layout (run ``meam_tile15``) gave 756 early port registers 1,809
-delay buffers, but its detailed route did not end, so no routed layout has
-them yet. The chip must not rely on the 44 ps limit until the final run meets
+the clock's mean and delays early port registers in the tree stage, on the
+global route of that stage, and again in the ECO stage, on the extraction. The
+ECO stage on this layout (run ``meam_tile15``) gave 756 early port registers
+1,809 delay buffers, but its detailed route did not finish, and no routed
+layout has them yet. The chip must not rely on the 44 ps limit until the final run meets
 it.
 
 The tree of ``meam_tile13`` is not the planned one. The plan aims at about
@@ -202,10 +202,10 @@ Resets
      - in step with clk_fab, within the 900 ps input budget
      - 4 clk_fab cycles (8 ns) with clk_fab running
 
-The lengths come from MEAM tile interface, section Resets, and the reasons for
-them and what each side sees during and after a reset of one domain, or of
-both, are in MEAM tile interface, section Reset cases. When both resets are
-asserted together, each must last its minimum length. The points that matter for
+The lengths come from MEAM tile interface, section Resets. The reasons for
+them, and what each side sees during and after a reset of one domain or of
+both, are given in MEAM tile interface, section Reset cases. When both resets
+are asserted together, each must last its minimum length. The points that matter for
 the chip are these.
 
 - A reset of one domain leaves the other running.
@@ -252,16 +252,16 @@ Scan
 Every flop is on a chain, and no chain crosses a clock domain. The chains are
 stitched by location after global placement, each clock branch kept
 together, and the flops of each clock are divided evenly among its chains
-(``flow/scan_stitch.tcl``). The lengths follow the netlist, so the table
-below is written by ``make integration`` from the ``scan_shift`` check of the
-final layout, an Icarus simulation of the routed netlist that shifts 128
-pattern bits through every chain and compares them at ``scan_out``. In
-``meam_tile13`` every chain shifted with no mismatch.
+(``flow/scan_stitch.tcl``). Because the lengths follow the netlist, the
+table below is written by ``make integration`` from the ``scan_shift`` check
+of the final layout. That check is an Icarus simulation of the routed netlist
+that shifts 128 pattern bits through every chain and compares them at
+``scan_out``. In ``meam_tile13`` all chains shifted with no mismatch.
 
 .. include:: integration_scan.inc
 
-A chain inverts the data at each flop, because the ASAP7 scan flop has an
-inverting output, so the pattern at ``scan_out`` is the input pattern or its
+Because the ASAP7 scan flop has an inverting output, a chain inverts the data
+at each flop. The pattern at ``scan_out`` is therefore the input pattern or its
 inverse by the parity of the chain, as the table gives.
 
 Shift runs at 100 MHz on both clocks (mode ``shift``, 10 ns). The tester gets
@@ -297,22 +297,23 @@ add. The block's IR analysis feeds each net where the chip's M8 straps cross
 its M7 pins (MEAM tile plan, section Power). We assume M8 straps of each net
 every 20 um, VDD at y = 10, 30, ... 170 um and VSS at y = 20, 40, ... 180 um
 from the die's south edge, which gives 234 feed points a net. The feed points
-stand in the sign-off configuration, written by ``scripts/power_sources.py``
+are given in the sign-off configuration, written by ``scripts/power_sources.py``
 from the DEF of the layout (the outline and the grid are frozen). The block's
 figure therefore covers the drop along each M7 strap between two crossings
 and from there down to the cell pins. An M8 pitch wider than 20 um, or
 straps offset from these positions by more than a few um, needs the block's
 analysis to be run again with them.
 
-Sign-off took the drop at the power of its workload simulation at TT,
-56.7 mW in ``meam_tile13``: 19.3 mW of standard cells and 37.3 mW of macros,
-which is their Liberty view plus the macro allowance of the sign-off limits
-(3.5 mW for each 256x128 macro and 2.0 mW for each other one, 24.5 mW in
-all). The full load of section Power is higher, 49.7 mW of standard cells and
-21.7 mW of macros at TT, or 95.9 mW with the allowances. Static drop follows
-the current about linearly, so the second column below scales the measured
-drop to that power by hand. It is not a run, and the spread of the current
-over the block differs between the two workloads.
+Sign-off took the drop at the power of its workload simulation at TT, which
+was 56.7 mW in ``meam_tile13``. That is 19.3 mW of standard cells and 37.3 mW
+of macros, the macro figure being their Liberty view plus the macro allowance
+of the sign-off limits (3.5 mW for each 256x128 macro and 2.0 mW for each
+other one, 24.5 mW in all). The full load of section Power is higher, with
+49.7 mW of standard cells and 21.7 mW of macros at TT, or 95.9 mW with the
+allowances. Because static drop follows the current about linearly, the second
+column below scales the measured drop to that power. It is a calculation and
+not a run, and the spread of the current over the block differs between the
+two workloads.
 
 .. list-table:: Static IR drop of the block fed at the M8 crossings, run ``meam_tile13`` (estimates, from its sign-off run)
    :header-rows: 1
@@ -337,7 +338,7 @@ models. Fed over the whole of its M7 pins instead, the layout of run
 crossings 20 um apart take about 1.4 mV. The chip's grid may take the rest of
 the 3%, from its bumps through M9 and M8 to the vias on the M7 straps. Until
 the final run measures the block's drop at full load, we ask the chip to hold
-its own share to 1.5% (10.5 mV) on each rail, with M8 straps of each net at
+its share to 1.5% (10.5 mV) on each rail, with M8 straps of each net at
 20 um pitch or less across the whole block, crossing every M7 strap at the
 positions above.
 
@@ -346,10 +347,10 @@ Power
 -----
 
 ``make power`` takes the power of the final layout at TT and at SS from the
-two windows that ``make activity`` simulates on its netlist: full load, the
-workload case of the testbench, and idle, with the tables loaded, both streams
-empty and both clocks running (MEAM tile plan, section Idle and full load).
-Each session is the one of the ``idle_power`` check, with the layout's
+two windows that ``make activity`` simulates on its netlist. Full load is the
+workload case of the testbench. Idle has the tables loaded, both streams empty
+and both clocks running (MEAM tile plan, section Idle and full load). Each
+timing session is set up as in the ``idle_power`` check, with the layout's
 parasitics and the functional constraints, and every pin is annotated from the
 activity. The SRAM macros have a typical view only, which serves both corners,
 so their figures are estimates. Standard cells and macros are given apart, per
@@ -388,16 +389,16 @@ budgets assume this direct abutment.
   straps run north to south, and the westmost one (VSS) has its centre
   4.052 um from the die edge.
 - The rows start 2.052 um inside the die edge, so no cell of the tile lies
-  nearer the edge than that. The neighbor may place its cells up to its own
+  nearer the edge than that. The neighbor may place its cells up to its
   edge.
 - The tile's wiring on M1 to M7 may reach its die edge. The chip routes
   nothing on those layers over the tile, and only M8 and M9 cross the
   boundary.
-- No macro stands near the west edge. Macros stand flush with a core edge or
-  at least 14 um from it, every macro edge with pins faces a 14 um channel, and
+- No macro is placed near the west edge. Macros are placed flush with a core
+  edge or at least 14 um from it, every macro edge with pins faces a 14 um channel, and
   the power grid keeps a 2 um halo round each macro (``flow/macros.tcl``,
   ``flow/pdn.tcl``). The nearest macro to the west edge is the radial table on
-  the south edge, whose west side stands 57.9 um from the die edge, with its
+  the south edge, whose west side is 57.9 um from the die edge, with its
   pins facing east.
 - The west strip holds the stream registers, the dispatch and the screening
   unit (MEAM tile plan, section Floorplan).
@@ -479,7 +480,7 @@ is the block's wiring to the pin, which the chip's timer adds to the load
 of the net.
 
 - ``write_timing_model`` leaves out the SDC's derates and clock uncertainty.
-  The chip adds its own uncertainty and derates the clock-to-output arcs as
+  The chip adds its uncertainty and derates the clock-to-output arcs as
   it derates any cell delay, but the setup and hold arcs carry no OCV of the
   paths inside the block. The chip must leave that share at the tile's pins.
   The Liberty check prints it for each interface (column OCV).
@@ -501,7 +502,7 @@ corner. Sign-off extracts the layout once for each of SS, TT and FF, and on
 ``meam_tile4`` the three files were the same apart from their date line, and
 the same as the flow's final SPEF. The views keep that extraction once,
 for every corner. ``scripts/views/package.py`` compares the files and keeps one
-a corner if they ever differ.
+a corner if they differ.
 
 ``flatten_sdc.py`` copies the files that a mode sources into one file, puts
 the values in place of the variables and keeps every comment, so each
@@ -568,9 +569,9 @@ and port-register skew are still open. The LEF check found all 494 signal
 ports with their layer, edge and rectangle, and 26 straps each of VDD and VSS.
 
 A second trial ran on the routed database of ``meam_tile13`` (RTL of
-0e0c5c3) and its sign-off extraction. Both checks passed there too: 1,174 arcs
-at each corner, setup and hold within 0.001 ps of the block and clock to
-output within 3.0 ps (``force_valid``, 2.985 ps at SS). The run record is
+0e0c5c3) and its sign-off extraction. Both checks passed there too, with
+1,174 arcs at each corner, setup and hold within 0.001 ps of the block and
+clock to output within 3.0 ps (``force_valid``, 2.985 ps at SS). The run record is
 Views of the present RTL.
 
 Until the sign-off passes at the frozen outline, the views come from the best
