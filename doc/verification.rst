@@ -2,11 +2,11 @@ MEAM tile verification
 ======================
 
 The top-level testbench ``meam_tile_tb`` drives ``meam_tile`` through its ports
-only. It was written from the specification and the interface note, and it
+only. It was written from the specification and MEAM tile interface, and it
 takes its expected values from the test cases that the reference model
-computes (see the note MEAM tile test cases). Every run ends with ``BENCH PASS``
-or ``BENCH FAIL`` on its last line, and a failure is also raised with
-``$error``. A latency test of the project's own, ``latency_tb``, probes inside the design
+computes (MEAM tile test cases). Every run ends with ``BENCH PASS`` or
+``BENCH FAIL`` on its last line, and a failure is also raised with
+``$error``. A separate latency test, ``latency_tb``, probes inside the design
 and is not part of sign-off. A probe bench adds checks on the root clock gates
 and the radial table's macro to the main bench (section Probe bench).
 
@@ -14,40 +14,40 @@ and the radial table's macro to the main bench (section Probe bench).
 Testbench
 ---------
 
-The bench applies ``clk_core`` at the period given by ``+period_ns`` (0.889 ns
+The testbench applies ``clk_core`` at the period given by ``+period_ns`` (0.889 ns
 by default) and ``clk_fab`` at 2.0 ns, with a phase between them that follows
 from ``+seed``. Both resets are low at time zero. ``scan_en``, ``test_mode`` and
 ``scan_in`` are held at 0.
 
 Every process samples the design's outputs at the clock edge and changes its
-inputs 150 ps (clk_core) or 300 ps (clk_fab) after the edge. Inputs that change
-at the design's own edge were seen to race with the design's flops under
-Verilator.
+inputs 150 ps (clk_core) or 300 ps (clk_fab) after the edge. The delay avoids
+a race with the flops of the design, which was seen under Verilator when inputs
+changed at the clock edge.
 
 The pair source and the triplet source are independent, as the specification
-allows. Each keeps a beat until it is taken. Before it offers a case, the bench
-follows the pair stream through the phases as the tile must, and so knows which
-triplets each pass takes, which beats are discarded and what every counter must
-read. Where the counts of a case file are given, the bench's count must agree
+allows. Each keeps a beat until it is taken. Before it offers a case, the
+testbench follows the pair stream through the phases as the tile must. It
+therefore knows which triplets each pass takes, which beats are discarded and
+what every counter must read. Where the counts of a case file are given, the testbench's count must agree
 with them before the run starts.
 
 A case runs as follows.
 
-- ``CTRL.hold`` is set, the first step start is offered, and the bench waits for
+- ``CTRL.hold`` is set, the first step start is offered, and the testbench waits for
   ``STATUS.held``. It writes ``CMIN``, ``CRANGE``, ``WEIGHT0`` to ``WEIGHT8`` and both
   tables, reads the registers back and clears the hold.
 - With pass gating, the beats after a step start or an atom-phase command are
   held back until ``STATUS`` shows the phase that the command opens (and the
   step number), so that the skid buffers do not take beats of the next pass
   early. Without it, both sources offer their beats at once and the tile must
-  hold them. Within a pass the sources never idle, except in runs that idle
+  hold them. Within a pass the sources do not idle, except in runs that idle
   them on purpose.
 - Commands are either sent early (right behind the last beat before them) or at
   exactly 24 clk_core cycles (atom phase) and 28 cycles (drain) after the last
   beat of their pass was accepted, the earliest that the scheduler may send
   them.
 - Every force beat is compared with the case, all 128 bits, in order.
-- The case closes with a check at the next step start. The bench sets the hold,
+- The case closes with a check at the next step start. The testbench sets the hold,
   offers a step start, an atom-phase command and a drain of a new step number,
   and waits for ``STATUS.held``. It reads the derivative bank and the density
   banks through the memory windows and compares them with the case, reads the
@@ -63,18 +63,18 @@ Protocol checks run throughout:
 - from the fifth clk_fab edge at which ``rst_fab_n`` is low, ``ahb_hreadyout``
   must be high and ``ahb_hresp`` low,
 - from the cycle after a drain command is taken in FORCE until the 256th force
-  beat is accepted, no pair beat and no triplet beat may be taken. The bench
+  beat is accepted, no pair beat and no triplet beat may be taken. The testbench
   follows the phase from the commands taken, and a core reset returns it to
   IDLE,
 - every AHB transfer taken must complete with ``ahb_hreadyout`` low for no
-  more clk_fab cycles than the interface note gives for its address space
-  (section AHB-Lite slave): 8 for the registers, 13 for the radial table, 10
-  for the embedding table, the derivative bank and the density banks, and 1
-  for an address that the slave refuses. Transfers that meet a reset of either
+  more clk_fab cycles than MEAM tile interface, section AHB-Lite slave, gives
+  for its address space. The limits are 8 for the registers, 13 for the radial
+  table, 10 for the embedding table, the derivative bank and the density
+  banks, and 1 for an address that the slave refuses. Transfers that meet a reset of either
   domain, or are taken within 8 clk_fab cycles after one, are judged by the
   reset expectations instead.
 
-At the end of every run the bench prints, for each address space, direction
+At the end of every run the testbench prints, for each address space, direction
 and response, the range of cycles with ``ahb_hreadyout`` low that it saw
 (lines ``AHB waits, ...``).
 
@@ -88,15 +88,15 @@ copy, the density banks answer a host read three clk_core cycles late and the
    FAIL core cycle 129534 (115155.723 ns): density banks read, OKAY: hreadyout low for 11 clk_fab cycles, more than 10
    AHB waits, density banks read OKAY: 8 to 11 clk_fab cycles over 6144 transfers
 
-One clk_core cycle of delay is not enough to fail it. The acknowledge is
-sampled on clk_fab, so a density-bank read stays at 7 to 10 cycles with one
-extra clk_core cycle, and the limits of the interface note are exact only at
-the resolution of a clk_fab cycle.
+One clk_core cycle of delay is not enough to fail it. Because the acknowledge
+is sampled on clk_fab, a density-bank read stays at 7 to 10 cycles with one
+extra clk_core cycle. The limits of MEAM tile interface are exact only at the
+resolution of a clk_fab cycle.
 
 A watchdog ends a run after 1,500,000 clk_core cycles (``+watchdog_cycles``
 changes it), or when no beat and no AHB transfer has moved for 40,000 cycles.
-Every wait for a phase or for the streams to drain has its own limit of 60,000
-cycles.
+Each wait for a phase or for the streams to drain has a separate limit of
+60,000 cycles.
 
 
 Runs
@@ -104,7 +104,7 @@ Runs
 
 A run is chosen with ``+test=NAME``. ``+seed=N`` varies the random choices,
 ``+lanes=N`` gives the lane count for the pass rate (2 by default, since the
-bench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
+testbench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ bench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
        pairs each): six runs of eight pairs of 8 triplets followed by sixteen
        pairs of 0 and 1 triplets in turn, then six runs in the reverse order,
        in both passes, passes gated, commands at 24 and 28 cycles, bit-exact.
-       The bench holds the ports to the acceptance rule of the specification:
+       The testbench holds the ports to the acceptance rule of the specification:
        every triplet after its pair's first (so its pair is in screening)
        waits at most one cycle at the port without the last flag and three
        with it, and every pair beat of a pass waits at least one. Each pass
@@ -231,8 +231,8 @@ The sign-off configuration runs these eleven with these plusargs:
 The ``reset_min`` line starts that run from random contents in every flop of the
 design. Without those two Verilator options the design starts from zeros.
 
-The ``burst`` run failed once on a bad input, the commit rule's back-end
-bound made stricter by six cycles in each pass
+The ``burst`` run failed once on a bad input that makes the back-end bound
+of the commit rule stricter by six cycles in each pass
 (``tests/cases/checks/lane_dispatch_commit_late.patch``, applied with
 ``patch -p1`` to a scratch copy of the repository and run with
 ``signoff run --only bench``). Its waits stay within the bounds, and both
@@ -251,8 +251,8 @@ passes take too long:
 Fetch timing
 ------------
 
-The second case of the ``burst`` run is the fetch case (note MEAM tile test
-cases, section fetch). Its force pass is offered in groups, and the bench
+The second case of the ``burst`` run is the fetch case (MEAM tile test
+cases, section fetch). Its force pass is offered in groups, and the testbench
 judges when a pair is committed while the coefficient rows of its atom are
 still on their way. At L = 1 we read the acceptance rule of the
 specification as follows, with o the first cycle in which a pair beat is at
@@ -278,7 +278,7 @@ the port.
   third atom of the group is therefore taken before the cycle 12 cycles after
   the last slot cycle at or before that o + 4.
 
-The first lone pair of the case fixes the slot cycles for the bench. Each
+The first lone pair of the case fixes the slot cycles for the testbench. Each
 group then starts 800 cycles after the last beat before it, pair or triplet,
 was taken, in a cycle 0 to 3 cycles after a slot cycle, as ``offers.hex``
 gives. While the tile is idle, the prefetch walks from the newest atom up to
@@ -286,15 +286,15 @@ atom 127, one fetch after another, and 800 cycles hold the 124 fetches of
 five cycles from atom 3 with room to spare. After the gap no buffer holds an
 atom below 126, and neither buffer is in use.
 The atoms of a group are at least two apart, so the prefetch of the atom
-after the newest never fetches one of them ahead of its beat. The bench
+after the newest cannot fetch one of them ahead of its beat. The testbench
 judges the first pair of each atom of a group. Every later lone pair must be
 taken in a slot cycle, no judged pair may be committed before the bound
 above, and no triplet of a third atom's first pair may be taken before the
 screening bound.
 
 The specification gives the fetch as five cycles from its start until the
-rows have landed. We count the start cycle as the first of the five, which is
-the earlier of the two readings and what the design does, so the bound holds
+rows have landed. We count the start cycle as the first of the five. This is
+the earlier of the two readings and matches the design, so the bound holds
 under both. The derivative bank and the density banks are not read at the end
 of the case, since its density pass adds nothing that the other cases leave
 out. With seed 10 the run prints:
@@ -311,7 +311,7 @@ committed, while both buffers are still in use.
 
 The run failed on three bad inputs, each applied with ``patch -p1`` to a
 scratch copy of the repository and run as one ``burst`` run (seed 10) of the
-bench built with Verilator. The first two carry the faults of two mutants
+testbench built with Verilator. The first two carry the faults of two mutants
 of the earlier dispatch RTL's draw, written again in the logic that does
 their job now, and the third carries that of survivor 92 of the present
 draw (section Mutants below).
@@ -362,7 +362,7 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic (``signoff help function``). The draw comes from the text of
 each expression, so it follows the RTL. On the dispatch with the start and
 the take formed from registers (run record Lane dispatch timing), the
-benches caught 30 of 30 and 19 of 20. The survivor was mutant 92 of the
+testbenches caught 30 of 30 and 19 of 20. The survivor was mutant 92 of the
 control draw:
 
 .. code-block:: text
@@ -378,7 +378,7 @@ specification lets a pair enter screening only once it has started or a
 buffer holds or fetches its atom, and the tile takes a triplet only while
 its pair is in screening. The screening bound of the fetch case (section
 Fetch timing) follows from that rule, and the groups of two one-triplet
-pairs and a four-triplet pair reach the state. The bench catches the mutant
+pairs and a four-triplet pair reach the state. The testbench catches the mutant
 there, in the mutant check and with the patch above.
 
 .. list-table::
@@ -436,7 +436,7 @@ The square of e_y in the screening unit has 15 magnitude bits and nine rows
 of 32 bits. Yosys flattens the packed ``rows`` to 288 bits with row r and
 column c at bit 32r + c, so bit 28 is row 0 of column 28. That is the
 diagonal term of column 28, and the net is ``folded[14]`` itself. The check
-names a net by its deepest name, so the mutant sits on an input that reads
+names a net by its deepest name, so the mutant lies on an input that reads
 ``folded[14]`` in one product of line 48, not on the row. In the check's
 design (``mutants/mutated.json``) its switch is on pin B of
 ``folded[10] & folded[14]``, which fills row 0 of column 25. The mutant
@@ -448,9 +448,9 @@ We worked out when this reaches the ports as follows.
 
 - The unit's r2n drops by 2^25 and ``R`` by exactly 2048 (2 square
   angstroms). A multiple of 2^15 leaves alone the bits that decide the
-  rounding. Only the screening of the pair's own triplets reads this r2n,
-  because the lanes form their own, so the table row and the monomials
-  keep their true values.
+  rounding. Only the screening of the triplets of the pair reads this r2n.
+  The lanes form a separate r2n, and the table row and the monomials
+  therefore keep their true values.
 - Bit 14 needs a component of 16384 or more (4 A). Inside the table
   (``r2n < 2^29``) the component is at most 23170, so the product is set for
   magnitudes of 17408 to 18431, 19456 to 20479 and 21504 to 22527 (``|d_y|``
@@ -464,7 +464,7 @@ We worked out when this reaches the ports as follows.
   table. No case could show the fault, but the host may load a potential
   that reaches past 4.25 A, so the mutant is not equivalent.
 
-The screen_square case (note MEAM tile test cases, section screen_square)
+The screen_square case (MEAM tile test cases, section screen_square)
 now gives every product of bit 14 that a pair inside the table can set, on
 each axis and with both signs, in pairs with partly screening third atoms
 and a potential cut off at 5.6 A. The ``small`` run plays it last. The
@@ -533,13 +533,13 @@ or the layout.
 Reset expectations
 ------------------
 
-After a core reset the bench expects the following, from the interface note, section
-Resets.
+After a core reset the testbench expects the following, from MEAM tile
+interface, section Resets.
 
 - ``pair_ready`` is high at the fifth clk_core edge after ``rst_core_n`` rises.
   ``trip_ready`` may stay low, because triplets wait for a pair in screening.
 - Pair beats left in the sources from the aborted step are discarded in IDLE
-  within 4,000 cycles. The bench withdraws only the command beats.
+  within 4,000 cycles. The testbench withdraws only the command beats.
   ``COUNT_DISCARD`` must equal the pair beats taken after the release.
 - Triplets left from the aborted step wait, and the first pair of the next step
   discards them by their step number. ``COUNT_DISCARD`` at the end of that step
@@ -568,7 +568,7 @@ address phase was taken.
    * - later
      - OKAY with the value after the reset
 
-A write of ``CTRL.hold`` cut by the reset must never leave the hold set, since a
+A write of ``CTRL.hold`` cut by the reset must not leave the hold set, since a
 write carried out after the release would.
 
 After a fabric reset, a transfer whose address phase is in the first clk_fab
@@ -603,11 +603,11 @@ The ``workload`` run prints:
 Reset testbench
 ---------------
 
-A second bench of the same top, ``meam_tile_reset_tb``, covers what the main
-bench leaves out around the AHB crossing. The sign-off configuration lists it as
+A second testbench of the same top, ``meam_tile_reset_tb``, covers what the
+main testbench leaves out around the AHB crossing. The sign-off configuration lists it as
 an extra bench, so it counts for coverage and mutants but not at a release. It
 drives only the AHB port, the resets and ``test_mode``, and it checks only words
-that it wrote itself or read back twice.
+that it wrote or read back twice.
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +646,7 @@ clk_core edge of a core reset, ``pair_ready`` must be high at the third edge
 after the release, and ``ahb_hreadyout`` must be high and ``ahb_hresp`` low
 from the third clk_fab edge of a fabric reset.
 
-The bench failed on a bad crossing. With ``rtl/cdc_ahb.sv`` replaced by
+The testbench failed on a bad crossing. With ``rtl/cdc_ahb.sv`` replaced by
 ``tests/cases/checks/cdc_ahb_withdrawn_acknowledged.sv``, which acknowledges a
 request that a fabric reset has dropped, the runs report:
 
@@ -662,23 +662,23 @@ Probe bench
 -----------
 
 Two properties of the plan do not show at the ports, because the results stay
-exact when they fail. The probe bench checks them. It is the main bench with
-probes added by ``bind`` (``tb/meam_tile_probes.sv``), and the sign-off
+exact when they fail. The probe bench checks them. It is the main testbench
+with probes added by ``bind`` (``tb/meam_tile_probes.sv``), and the sign-off
 configuration lists it as an extra bench.
 
-- No root-gated clock runs while the tile is idle (plan, sections Clocks and
-  Idle and full load). The tile counts as idle in IDLE or DONE once, for 64
+- No root-gated clock runs while the tile is idle (MEAM tile plan, sections
+  Clocks and Idle and full load). The tile counts as idle in IDLE or DONE once, for 64
   clk_core cycles, both streams and the force output have been empty, no
   memory-window transfer has been in flight and neither reset has been low.
   Register transfers are allowed, since they are served by the ungated
   control.
 - The radial table's macro is enabled only for a lane read or a host transfer
-  of the table (units, sections Frame and slots and radial_table). Outside the
+  of the table (MEAM tile units, sections Frame and slots and radial_table). Outside the
   density and force passes every enable must fall inside a radial-window
   transfer, and that transfer must see exactly one enable for a read, two for
   a write (the read and the write-back) and none for an ERROR.
 
-The probes sit on the pins of the kit's clock-gate cell
+The probes are placed on the pins of the kit's clock-gate cell
 (``ICGx1_ASAP7_75t_R``) and of the radial table's macro
 (``fakeram7_64x256``). These instances keep their pins both in the RTL and in
 the flattened design that the sign-off mutant runs simulate, whereas the
@@ -686,7 +686,7 @@ names of RTL signals do not survive the flattening. A monitor bound to
 ``meam_tile_tb`` follows the phase from the commands taken at the pair port,
 as the drain monitor does, and the transfers at the AHB port. A run fails on
 the first probe error, and also when it ends without having judged an idle
-window or a radial-window transfer. The bench raises ``run_end`` one
+window or a radial-window transfer. The testbench raises ``run_end`` one
 nanosecond before it prints its verdict, and the monitor judges its totals
 then. A run that judged nothing therefore stops with ``$error`` and exit code 1
 before ``BENCH PASS``. An error raised in a final block would come after
@@ -753,7 +753,7 @@ at 1 in the first term of ``two``, in ``u_screen.u_cmin.g_copy[0]``). That
 product has a single recoder copy, which serves all seven digits. The fault
 turns a digit of pattern 110 (-1) into ``-(D | 2D)``, and every case then had
 ``CMIN`` 512, whose digits are 000, 010 and 001 only. The screen_digits cases
-(note MEAM tile test cases, section screen_digits) now give every digit of
+(MEAM tile test cases, section screen_digits) now give every digit of
 both products each pattern it can take, and the ``small`` run plays them.
 With ``tests/cases/checks/screen_cmin_recode_two_stuck.patch`` applied to a
 scratch copy (the same fault, placed in ``u_cmin`` alone by a parameter of
@@ -782,12 +782,13 @@ survivor above in the ``small`` run, and all 20 in control logic.
 commit 62d8dc6 to 27.9 s, and the ``small`` run took 9.6 s of it (4.9 s
 before).
 
-The lane unit test checks the front end in the same spirit. One cycle after
+The lane unit test checks the front end in the same way. One cycle after
 each start it compares the lane's unit-vector register
 (``u_front.s1_e``) with ``SATSYM_s16(RNE(d, 4))``, and its vectors hold
 scaled components at and next to -32768 and -32736 on every axis. A pair with
 such a component lies past the radial table (``r2n`` is 2^30 or more), so
-every value that it adds is zero and no bench sees a wrong clamp at the ports.
+every value that it adds is zero and no testbench sees a wrong clamp at the
+ports.
 The flattened design of the mutant runs has no cell in the lane to probe, so
 a mutant of that clamp stays a survivor of the sign-off check when the draw
 picks it. With ``tests/cases/checks/lane_front_clamp_bit.patch`` applied to
@@ -808,14 +809,14 @@ Latency test
 ------------
 
 ``tests/latency/run [L]`` builds ``latency_tb`` with ``meam_tile`` at ``L`` lanes
-(1 by default, the design's own value) and runs it. It measures, for every pair, the clk_core cycles
-from ``t_last`` to the pulse of ``g_lane[n].u_lane.acc_done`` (density pass) and
+(1 by default, the value of the design) and runs it. It measures, for every
+pair, the clk_core cycles from ``t_last`` to the pulse of ``g_lane[n].u_lane.acc_done`` (density pass) and
 of ``u_bank.pair_wr`` with ``pair_wr_lane`` (force pass). Pair k of a pass runs in
 lane ``k mod L``. A lane applies its pairs in the order they are committed, and
-a pair without triplets may pass older pairs of its atom, so each probe is
-matched to the lane's committed pair without a probe whose ``t_last`` is the
-earliest, the pair with triplets first when a pair without triplets was
-committed in the same cycle.
+a pair without triplets may pass older pairs of its atom. Each probe is
+therefore matched to the committed pair of the lane that has no probe yet
+and the earliest ``t_last``. When a pair without triplets was committed in the
+same cycle as a pair with triplets, the pair with triplets comes first.
 
 One step holds, in both passes, six lone pairs with one triplet, six with none
 and six with three (each on idle lanes), a burst of 24 one-triplet pairs, a
@@ -867,10 +868,10 @@ four cores).
      - 99.77% (861 of 863)
 
 The first two rows come from that command run on commit 44e1401, the second
-with this section's bench and exclusion added. The last two come from
-``signoff run signoff/meam_tile.toml --only design,bench,coverage``, and
-``meam_tile_tb`` alone, which is what binds at a release, gives 99.6% of lines
-and 99.4% of branches in the last one. The reset bench covers the crossing's
+with the reset testbench and the exclusion below added. The last two come from
+``signoff run signoff/meam_tile.toml --only design,bench,coverage``. In the
+last one ``meam_tile_tb`` alone, which is what binds at a release, gives 99.6%
+of lines and 99.4% of branches. The reset testbench covers the crossing's
 dropped request (``cdc_ahb``, a request withdrawn while the core serves it)
 and the ``test_mode`` select of ``reset_sync``.
 
@@ -891,7 +892,7 @@ With the throughput change of design review DR-25, the command
 every other line and branch of the RTL with both benches (2,308 lines and 996
 branches on the RTL of this commit), and
 ``meam_tile_tb`` alone reaches 99.8% of the lines and 99.7% of the branches.
-The two branches that the earlier RTL never reached (a factor arriving while
+The two branches that the earlier RTL did not reach (a factor arriving while
 two wait in ``lane_control``, and a select of ``head_after_ok`` in
 ``lane_dispatch``) are gone with the logic they were in.
 The dispatch's start registers now load from the lane's start-order list
@@ -899,8 +900,8 @@ The dispatch's start registers now load from the lane's start-order list
 the earlier start registers are gone with their exclusions.
 
 The saturation case reaches the clamp of ``rb`` at 2^32 - 1 in ``atom_unit``
-and the upper bound of ``P_3`` in the lane (specification, sections Per-atom
-unit and Force pass), which no earlier case reached. The lane unit test
+and the upper bound of ``P_3`` in the lane (MEAM tile specification, sections
+Per-atom unit and Force pass), which no earlier case reached. The lane unit test
 (``tests/unit/density_lane/run``) also drives both bounds of ``P_3`` and the
 clamp of ``t2``, in a density pass and a force pass added to every seed's
 vectors, with coefficients of plus and minus full scale and a radial row in
@@ -917,7 +918,7 @@ must.
 Both checks failed on a bad saturation limit. With ``P_3`` clamped to
 ``2^23 - 2`` (``tests/cases/checks/lane_gradient_p3_limit.sv`` in place of
 ``rtl/lane_gradient.sv``), the lane unit test fails in its first run (lane 0,
-seed 1) and the ``small`` run of the bench fails with 21 failures:
+seed 1) and the ``small`` run of the testbench fails with 21 failures:
 
 .. code-block:: text
 
@@ -946,19 +947,19 @@ unit and per-atom unit (``tests/unit/ctrl/stand_in``) around the real control,
 dispatch, commit, force bank, radial table, crossing and AHB slave, and runs
 ``tb_stand_in`` at L = 1, 2 and 3 in each of three modes (random gaps, full
 rate, and a core reset in the middle of a step), seeds 1 to 3. The stand-ins
-compute simple exact functions and check their own timing. The stand-in lane
+compute simple exact functions and check their timing. The stand-in lane
 keeps the lane's contract of the throughput change: an entry with each start,
 factors announced a cycle ahead with their entries in commit order, and a
 back-end pair once its entry is complete, every 3 (density) or 2 (force)
 cycles. It gives its results at X + 1, three cycles before the lane, so the
-latencies that the bench prints are three cycles short. The bench checks that
+latencies that the testbench prints are three cycles short. The testbench checks that
 each lane starts its pairs in the order they are taken and a pair committed
 before its start within 4 cycles, latencies of 24 and 28 cycles, every force
 beat, the density banks, the registers and, in modes 0 and 1, the counters.
 ``make unit`` runs it with the other unit tests. The 18 runs at L = 1 and 2
 pass. The nine runs at L = 3 fail (home-sum force beats), since the dispatch
 serves L = 1 only and the atom-change rule for more lanes is not built
-(design review DR-25). They stay in as listed misses: the script prints each
+(design review DR-25). They stay in as listed misses. The script prints each
 as ``MISS ... listed`` with its reason, fails if a listed run passes, and ends
 with ``ctrl: 6 passed, 0 failed, 3 listed misses``. The bad counter below was
 not run again on this stand-in.
@@ -1000,16 +1001,16 @@ Not checked
 -----------
 
 - Scan: ``scan_en`` stays 0 and ``scan_out`` is not read. ``test_mode`` is 1
-  only in the reset bench, which runs no stream traffic.
+  only in the reset testbench, which runs no stream traffic.
 - Counter wrap at 2^32, and reads of the write-only ``STATUS_CLEAR``.
 - Reserved bits of ``STATUS``.
-- The order-free cases of the interface note that need exact cycle alignment:
+- The order-free cases of MEAM tile interface that need exact cycle alignment:
   ``CTRL.hold`` reaching the core in the cycle of a step start, and two lanes
   updating one force record in the same cycle beyond what the collisions case
   produces.
 - A core reset during the atom phase is placed by polling ``STATUS``, so it lands
   within about 100 cycles of the phase's start.
-- ``CTRL.hold`` set in the middle of a step (the bench sets it after the last
+- ``CTRL.hold`` set in the middle of a step (the testbench sets it after the last
   drain).
 - The length of the atom phase.
 - Unknown values: Verilator is two-state. The four-state reset simulation is a
@@ -1019,11 +1020,11 @@ Not checked
   atom, or a beat that is not live counted as using a buffer, changes only
   the cycle in which some pair beats are taken, and the results stay exact.
   The fetch case bounds a commit from below only, and only for the first
-  pair of an atom after an idle gap, and the screening of a group's third
-  atom likewise, so a fetch, a screening or a commit that comes later
-  than the rule allows shows only through the cycle limits of the sparse and
-  burst cases.
-- Power, timing and the netlists, which sign-off runs with this bench.
+  pair of an atom after an idle gap. It bounds the screening of the third
+  atom of a group in the same way. A fetch, a screening or a commit that comes
+  later than the rule allows therefore shows only through the cycle limits of
+  the sparse and burst cases.
+- Power, timing and the netlists, which sign-off runs with this testbench.
 
 
 Floorplan check
@@ -1036,7 +1037,7 @@ CI on the globally placed database). The die must be the frozen outline,
 macros against the core, must lie within 50% to 54% while the outline is
 being sized. With the frozen outline a figure outside that band is printed as
 a listed miss (design review DR-38) and does not fail the check. The check
-failed on a grown die: ``tests/cases/checks/floorplan_die_grown.tcl`` writes
+failed on a grown die. ``tests/cases/checks/floorplan_die_grown.tcl`` writes
 the placed database of ``meam_tile4`` with its die 1 um wider, and the check
 then reports ``FAIL the die is 284.348 x 190.241 um, not the frozen 283.348 x
 190.241 um``.
@@ -1056,13 +1057,13 @@ log or the activity are absent.
   or a port with neither a clock nor a delay bound. It failed on
   ``tests/cases/checks/integration_pins.def`` with
   ``tests/cases/checks/integration_pins_short_budget.sdc``, which gives
-  ``pair_valid`` a maximum input delay of 300 ps: ``FAIL pair_valid input
-  delay on clk_core is 0 to 300, outside the limit 0 to 355``.
+  ``pair_valid`` a maximum input delay of 300 ps. It reported ``FAIL pair_valid
+  input delay on clk_core is 0 to 300, outside the limit 0 to 355``.
 - ``scripts/integration/scan.py`` takes the chain table only from a passing
   ``scan_shift`` log. It failed on
   ``tests/cases/checks/integration_scan_mismatch.log``, a log with three
   mismatches on chain 0.
-- ``scripts/integration/power.py`` runs the session of the ``idle_power``
+- ``scripts/integration/power.py`` runs the timing session of the ``idle_power``
   check and fails, as that check does, where under 95% of the pins are
   annotated or the idle standard-cell power exceeds 15% of full load at TT.
   On the layout of ``meam_tile4`` with
@@ -1092,7 +1093,7 @@ Liberty views check
 -------------------
 
 ``scripts/checks/liberty_views.py`` holds each timing model of ``make views``
-to the block's own timing at its corner, and ``make views`` runs it last. For
+to the timing of the block at its corner, and ``make views`` runs it last. For
 each corner it opens one OpenROAD session on the routed database, with the
 flow's cell libraries of that corner, the macros' views, sign-off's SPEF of
 that corner and ``meam_tile_liberty.sdc``, from which the model was written.
@@ -1108,8 +1109,8 @@ uncertainty, so the session measures three times (as constrained, without
 the uncertainty, then without the derates too) and the last figures are
 compared. The difference between the second and the last is the OCV that the
 model leaves out, which the check prints for each interface. A
-clock-to-output table is read at the SDC's load plus the output pin's own
-capacitance, as the chip's timer reads it.
+clock-to-output table is read at the SDC's load plus the capacitance of the
+output pin, as the chip's timer reads it.
 
 Every setup, hold and clock-to-output arc of the model must agree with the
 block within the tolerance, every port that the block times must have its
