@@ -1,8 +1,10 @@
 MEAM tile interface
 ===================
 
-This note gives what is seen at the ports and registers of ``meam_tile``. Beat
-layouts and arithmetic are in the specification, sections Beats and Arithmetic.
+``meam_tile`` takes the pair and triplet streams on its west edge, sends
+forces east, and is loaded and controlled through an AHB-Lite slave on its
+north edge. Beat layouts and arithmetic are given in MEAM tile specification,
+sections Beats and Arithmetic.
 
 Ports
 -----
@@ -179,8 +181,8 @@ Ports
      - north
      - HRESP, 1 for ERROR
 
-Streams use valid/ready: a beat moves in a cycle in which both are high. A
-source may raise valid at any time and must hold the beat until it moves. The
+Streams use valid/ready, and a beat moves in a cycle in which both are high.
+A source may raise valid at any time and must hold the beat until it moves. The
 tile's ready outputs and the force output come straight from registers. In a
 pass, the cycles in which ``pair_ready`` and ``trip_ready`` are high follow the
 acceptance rule of the MEAM tile specification, section Latency and
@@ -240,9 +242,9 @@ The number of cycles with ``ahb_hreadyout`` low is set by the following.
 The counts are clk_fab cycles at clk_core 889 ps and clk_fab 2 ns, for
 transfers that meet no reset, and include the first cycle of an ERROR. A pass
 never lengthens a memory-window transfer. While a pass or the atom phase runs,
-``STATUS.held`` is 0, so the transfer gets ERROR from the core without reaching
-the memory, and the lane reads, commit writes and coefficient fetches that
-share the memory ports never meet a host access. The counts were measured with
+``STATUS.held`` is 0. The transfer then gets ERROR from the core without
+reaching the memory, and the lane reads, commit writes and coefficient fetches
+that share the memory ports cannot meet a host access. The counts were measured with
 the main testbench over 80 seeds of its ``ahb`` run and four seeds of each
 other run, and every run holds each transfer to the upper end of its range
 (MEAM tile verification, section Testbench).
