@@ -1,10 +1,10 @@
 MEAM tile units
 ===============
 
-This note fixes the units of ``meam_tile``, their ports and the timing that one
-unit may rely on in another. The arithmetic each unit performs is in the
-specification. Every unit is clocked on ``clk_core`` (behind its root clock
-gate) unless stated, and takes a synchronous active-high reset ``rst``.
+``meam_tile`` is split into the units below, with fixed ports and fixed timing
+between them. Each unit is clocked on ``clk_core`` (behind its root clock gate)
+unless stated, and takes a synchronous active-high reset ``rst``. The
+arithmetic of the units is given in MEAM tile specification.
 
 Cycle numbering below counts clk_core cycles. ``t_last`` is the cycle in which
 a pair's last triplet is accepted at the west port, or its pair beat for a pair
@@ -32,7 +32,7 @@ A free-running two-bit counter ``frame`` (in ``tile_ctrl``) divides time into
 four-cycle frames. Lane ``n`` may start a pair only in cycles with
 ``frame == n``. Its radial-table read then falls in a fixed slot of the frame,
 different for every lane, so the lanes share the single-port table without
-arbitration. The slot ``frame == 3`` is never used by a lane and serves the
+arbitration. The slot ``frame == 3`` is not used by any lane and serves the
 host's table accesses when no pass runs.
 
 Pair life in the lane
@@ -72,8 +72,8 @@ Pair life in the lane
    cycles (density) or 2 cycles (force), once its entry is complete. X is its
    first cycle, in which the factor is recoded and the first operands are
    loaded. A factor that reaches an empty factor order in cycle X is recoded
-   in that cycle. The last density words are added at ``X + 4``;
-   ``frc_valid`` rises at ``X + 4`` and the force bank writes at ``X + 6``.
+   in that cycle. The last density words are added at ``X + 4``.
+   ``frc_valid`` rises at ``X + 4``, and the force bank writes at ``X + 6``.
    The entry is free from ``X + 3`` (density) or ``X + 2`` (force).
 
 .. list-table:: Entry writes and back-end reads, in cycles from ``prep_start`` (s) and X
@@ -115,16 +115,16 @@ factor comes at ``t + 14``, the rule reduces to ``back_free <= 20`` (density)
 or ``22`` (force) at t. The start logic and the commit terms use the same
 entry terms. The next-cycle terms are formed for a cycle with and without a
 last triplet, and the late tag compare only selects between them. The start
-is taken from the terms without one: a commit frees no entry within the 12
-cycles that the start rule looks ahead, and the pair that starts is the same
-in both. ``tests/unit/synthesize dispatch`` times this logic.
+is taken from the terms without one, because a commit frees no entry within
+the 12 cycles that the start rule looks ahead and the pair that starts is the
+same in both. ``tests/unit/synthesize dispatch`` times this logic.
 
 The trip_ready rule. ``trip_ready`` (a register) is high in a cycle when a pair
 is in screening and it could be committed in that cycle, or when the triplet at
 the port waited a cycle without the last flag. It is low after a cycle that
 committed both a last triplet and a pair without triplets, since the factor
 line takes the second commit in that next cycle. A waiting command at the pair
-port does not lower it. A last triplet waits at most three cycles: every
+port does not lower it. A last triplet waits at most three cycles. Every
 earlier pair of the lane is committed, so neither the back end's finish nor
 the pair's start moves later while it waits.
 
@@ -140,27 +140,29 @@ flag, a last triplet may come in that cycle, so the pair must then also fit
 behind the pair in screening committed first, with its factor at ``c + 15``.
 The start term keeps counting the entry of the pair in screening as in use,
 since its last triplet may not come. A triplet that waits while no pair is in
-screening never holds back a pair without triplets. The factor of a pair
+screening does not hold back a pair without triplets. The factor of a pair
 without triplets may reach the lane before those of older pairs of the same
 atom, which add into the same density set and home sum.
 
 Records. ``lane_dispatch`` keeps a pair with triplets in its queue until it
 enters screening and in the screen registers until its last triplet, and a
 committed pair that has not started in its lane's pending registers. At L = 1
-that is at most six: four queued, the pair in screening and the pending pair.
+that is at most six (four queued, the pair in screening and the pending pair).
 The schedule model reaches six.
 
 Entries. A lane has four result entries. The start rule counts, at 12 cycles
-after the would-be start, the entries of earlier pairs still in use; a pair not
+after the would-be start, the entries of earlier pairs still in use. A pair not
 yet committed counts as in use until its back end is done. The dispatch gives
-the start the first entry that is free by then, so the lane is never short of
-an entry, and at most four pairs can be started ahead of their triplets. In
+the start the first entry that is free by then. The lane therefore cannot run
+short of an entry, and at most four pairs can be started ahead of their
+triplets. In
 the force pass a started pair also needs its coefficient buffer for 12 cycles,
 from its start cycle on.
 
 Factor order. Factors reach the lane at ``c + 14``, or at ``c + 15`` for a
 pair without triplets committed in the same cycle as a last triplet, whose
-factor takes the line's next cycle, so at most one factor arrives in a cycle.
+factor takes the next cycle of the line. At most one factor therefore arrives
+in a cycle.
 A factor waits in the order until its X, at most ``c + 20`` (density) or
 ``c + 22`` (force), and back-end pairs are 3 or 2 cycles apart. At the start
 of a cycle the order therefore holds at most two factors in the density pass
@@ -300,7 +302,7 @@ Parameter ``LANE``. Instance ``g_lane[n].u_lane`` in ``meam_tile``.
      - probe: pulse in the cycle the pair's last density words are added
 
 Latency inside the lane. The front end runs at fixed offsets from
-``prep_start`` and never waits. The back end's first cycle X for a pair is the
+``prep_start`` and does not wait. The back end's first cycle X for a pair is the
 later of its entry's readiness (``prep_start + 14``, force ``+ 17``), its
 factor's arrival and the end of the previous back-end pair. ``acc_done``
 pulses at ``X + 4`` and ``frc_valid`` rises at ``X + 4``, and ``lane_dispatch``
@@ -313,14 +315,14 @@ open set at X and registers the result, which closes the open set at
 ``X + 1``. The closed set takes the chain as it is after that cycle's
 addition, which is the previous pair's last addition at the latest, since
 back-end pairs are at least 3 cycles apart. The additions of a pair that
-opens a set start at ``X + 2``, so the adds of two pairs never overlap and no
+opens a set start at ``X + 2``, so the adds of two pairs cannot overlap and no
 add is lost at a close. The home atom comes from the entry, written at offset
 12, so the lane needs no separate atom order even when the factor arrives
-only at X. The accumulators are never cleared. The additions of a pair that
+only at X. The accumulators are not cleared. The additions of a pair that
 opens a set take zero in place of the words held, so a set is complete only
 after the additions of its first pair. Eight multipliers take eight words each
 in the three back-end cycles of a density pair (words 0 and 4 to 10, then 11
-to 18, then 19 to 23 and 1 to 3), and each owns a chain of three accumulator
+to 18, then 19 to 23 and 1 to 3), and each has a chain of three accumulator
 words added at ``X + 2`` to ``X + 4``. In the force pass each component of
 S times V uses two multipliers, one for each half of V: multipliers 0 and 1
 form x at X and z at ``X + 1``, multipliers 6 and 7 form y at X, and two
@@ -329,7 +331,7 @@ when a force of another home atom comes, or at ``flush``. Multipliers 2 to 5
 form B and the word-23 product for the front end at fixed offsets, as before.
 Since factors are announced a cycle ahead, ``lane_control`` decides X and the
 head's entry in the cycle before X and registers them. Each multiplier keeps
-its own registered copies of the back-end selects (the entry, one-hot, and the
+separate registered copies of the back-end selects (the entry, one-hot, and the
 back-end cycle), so no select drives more than one multiplier's operands.
 
 Several selects are registered a cycle before they are used, with one copy per
@@ -339,10 +341,10 @@ are formed from ``phase_next``, the coefficient-select shift register and the
 stage valids, so they rely on that register advancing every cycle and on the
 fixed offsets above. The displacement is scaled and clamped as it is captured
 at the start, and the unit vector leaves a register at offset 1. Each 32-bit
-half channel of the table row has its own copy of the pair's range flag, taken
+half channel of the table row has a separate copy of the pair's range flag, taken
 at offset 5 for the row of offset 6. In the force pass the two multipliers of V
 recode the pair's factor and take the halves of V as multiplicands, and A is
-rounded in its own multiply cycle, so that V is resolved in the cycle that
+rounded in a separate multiply cycle, so that V is resolved in the cycle that
 loads it. Each multiplicand register of the monomial, quadratic and cubic
 multipliers, and ``Gs``, has two copies, one for each half of the Booth digits.
 The squares leave their multiply cycle with their six rows reduced to four,
@@ -362,11 +364,11 @@ lane_dispatch
 Decodes beats, assigns lanes, keeps the pair queue, the pair in screening and
 each lane's pending pair (committed but not started), applies the commit rule,
 starts pairs in their lanes by the start rule with an entry each, and times the
-factors of the lanes, with the entry of each, from its own 14-stage line. The
+factors of the lanes, with the entry of each, from its 14-stage line. The
 queue holds pairs with triplets until they enter screening, whether they have
 started or not, and each place records whether its pair has started and in
-which entry. A lane starts its oldest pair that has not started: the pending
-pair, else the pair in screening, else the first such queue place. In the force
+which entry. A lane starts its oldest pair that has not started (the pending
+pair, else the pair in screening, else the first such queue place). In the force
 pass it fetches each home atom's 24 coefficients from the density banks into
 one of two buffers. A pair beat with triplets is taken without a buffer. A
 pair not yet started goes into screening once a buffer holds or fetches its
@@ -390,7 +392,7 @@ screening and pending registers, the entries' state and the ready registers
 are formed for a cycle with and without a last triplet taken, and the port's
 tag compare, which decides the last triplet, only selects between the two.
 That compare is built four times, from copies of the pair's tag, and each of
-21 groups of about a dozen registers takes it with its own copy of
+21 groups of about a dozen registers takes it with a separate copy of
 ``trip_ready``, since a single compare drove about 250 loads. The start comes
 from the terms without a last triplet.
 
@@ -405,10 +407,10 @@ displacements and tags stand in five slots, one more than the places, and
 move up one cycle after a pop, so place p is held in slot p, or p + 1 while a
 pop is still to be applied (``pop_lag``). Every cycle the beat is written into
 the slot after the used places, which is free whether the beat is pushed or
-not. The slots' clock gates are thus enabled from registers, never from the
+not. The slots' clock gates are thus enabled from registers and not from the
 last-triplet compare, which arrives from the triplet port too late for a gate
-that is clocked ahead of its registers. These selects come from copies of the list's head and
-empty flag, of the queue's flags and of ``pop_lag``, one per 12 bits. The
+that is clocked ahead of its registers. These selects come from copies of the
+list's head and empty flag, of the queue's flags and of ``pop_lag``, one per 12 bits. The
 late start only enables the list's registers. The dispatch
 serves L = 1 (section Atom changes above), and at L = 1 the lane fields of the
 queue, the screening registers and the next lane are constants, not
@@ -421,7 +423,7 @@ The commit terms of the next cycle are formed from registers only, once for
 each outcome of the present cycle (with and without a last triplet taken,
 with and without a live pair beat taken), and the ready registers take a sum
 over the outcomes. Each term of ``max(s + R, c + 14, X_prev + B)`` is
-compared with the limit on its own, with R, B and the limit as constants of
+compared with the limit separately, with R, B and the limit as constants of
 each pass. The terms read copies of the control flags, of the entries' state
 and of the take. Two facts of the tile are used here. The pass is taken from
 a register of ``phase`` a cycle late, which holds because the dispatch state
@@ -430,7 +432,7 @@ nothing is committed or taken in the first cycle of a pass. The next cycle's
 frame is taken from registers loaded with ``frame + 2`` (1 in reset), which
 holds because ``frame`` runs freely from 0 after a core reset.
 
-The west ports' own signals enter the dispatch only in the last few gates
+The signals of the west ports enter the dispatch only in the last few gates
 before its registers. ``pair_ready`` has a term for each class of the beat at
 the port (no beat, a live pair with triplets, a live pair without triplets, a
 command of op 1, 2 or 3, any other beat), formed from registers, and the
@@ -448,7 +450,7 @@ the places' homes, picked one-hot.
 
 The places' homes, rows and entries, the screening and pending data and the
 entry counters take the last-triplet compare in an AND-OR select, and the
-fetch registers take the beat's own fetch request in the same way. Synthesis
+fetch registers take the fetch request of the beat in the same way. Synthesis
 would otherwise turn a held value into a register enable built from the
 compare. The flags, ``back_free`` and their copies are cleared outside a pass
 after their select, since a pass term inside both inputs of every select
@@ -473,7 +475,7 @@ same result in every cycle as the term it replaces:
   down are compared.
 - The ready term of a started pair, from a counter per entry loaded with R at
   the start. Starts of a lane are at least four cycles apart, so only the
-  lane's last start can have a ready term above 14, and the others never
+  lane's last start can have a ready term above 14, and the others cannot
   bound X.
 - The density pass of the start terms, from a register of ``phase`` a cycle
   late, for the reason given above for the pass.
@@ -481,7 +483,7 @@ same result in every cycle as the term it replaces:
 density_commit
 ~~~~~~~~~~~~~~
 
-Owns the three density banks. In the density pass it adds the L lanes' closed
+Contains the three density banks. In the density pass it adds the L lanes' closed
 sets of one home atom (a lane with no pair of that atom contributes zero) and
 writes the atom's six rows in two cycles, with no read. An atom is committed
 once no lane can still add to it. It keeps the written-atom bitmap. It serves
@@ -505,11 +507,11 @@ decoded from that register and not from compares on the counter.
 force_bank
 ~~~~~~~~~~
 
-Four 128x64 two-port macros hold 256 records of 120 bits: word 0 of atom a in
-macro ``{a[7], 0}`` and word 1 (bits 119:64, written with a mask) in macro
+Four 128x64 two-port macros hold 256 records of 120 bits. Word 0 of atom a is
+in macro ``{a[7], 0}`` and word 1 (bits 119:64, written with a mask) in macro
 ``{a[7], 1}``, both at address ``a[6:0]``. A 256-bit force-valid bitmap makes
 records read as zero after a step start. Pair forces and home sums are added by
-read, add and write-back: the read is issued when the update arrives, and the
+read, add and write-back. The read is issued when the update arrives, and the
 sum is written two cycles later, in the cycle it is formed. The sums of the two
 updates issued just before a read are forwarded to it. Pair forces are served
 in the cycle they arrive, and home sums take the other cycles in turn. At L = 1
@@ -519,18 +521,18 @@ and need a holding register each. The drain reads atoms 0 to
 255 in order, passes them to ``force_out`` and clears their valid bits, each in
 the cycle after its read, since no update runs during the drain. A drain read
 is issued only while fewer than two beats are on their way or in
-``force_out``, so that read data never stalls. The bank counts them from its
-own two-cycle return pipeline and from the stage's registered valid and ready
+``force_out``, so that read data does not stall. The bank counts them from its
+two-cycle return pipeline and from the stage's registered valid and ready
 (``east_valid``, ``east_ready``). Only the read enables depend on that count,
-since the read address follows the drain counter for the whole drain. Probes:
-``pair_wr`` (a pair's force on j is written into the bank in this cycle) and
-``pair_wr_lane``.
+since the read address follows the drain counter for the whole drain. The
+probes are ``pair_wr`` (a pair's force on j is written into the bank in this
+cycle) and ``pair_wr_lane``.
 
 force_out
 ~~~~~~~~~
 
 Registered 128-bit valid/ready output stage with two entries, next to the east
-pins. ``force_ready`` reaches only the stage's own registers. Its ``in_ready``
+pins. ``force_ready`` reaches only the registers of the stage. Its ``in_ready``
 is low while both entries are full, and also in the first cycle after a
 reset. ``taken`` is a register that is high for one cycle after each beat the
 ring accepts.
@@ -568,7 +570,7 @@ Wrappers
 
 ``clock_gate`` (ICG with ``scan_en`` as test enable), ``sync_2ff``,
 ``reset_sync`` (the raw reset through two flops, so that assertion and
-release both reach the domain on a clock edge; ``test_mode`` selects the pin
-directly), and ``sram_1p`` style wrappers, one per macro type:
+release both reach the domain on a clock edge, and ``test_mode`` selects the
+pin directly), and ``sram_1p`` style wrappers, one per macro type:
 ``sram_64x256``, ``sram_256x128``, ``sram_128x64``, ``sram_256x64``,
 ``sram_rf_128x64``.
