@@ -4,9 +4,10 @@ MEAM tile test cases
 The testbench drives ``meam_tile`` from cases that the reference model computes
 in advance. Each case is a folder under ``tests/cases/`` written by
 ``tests/gen_cases.py`` from fixed seeds, so a new run of the generator gives the
-same files. The model lives in ``model/`` and follows the specification bit for
-bit, sections Beats, Arithmetic and Sequencing. It does not model cycles, so
-every expected value holds for any lane count and any timing of the streams.
+same files. The model is kept in ``model/`` and follows MEAM tile
+specification, sections Beats, Arithmetic and Sequencing, bit for bit. Because
+it does not model cycles, every expected value holds for any lane count and
+any timing of the streams.
 
 
 Files
@@ -160,7 +161,7 @@ In the workload the largest values reach these fractions of their formats.
      - 2^25.4
      - 2^39
 
-Densities and forces of real atoms sit far below their accumulator limits, as
+Densities and forces of real atoms lie far below their accumulator limits, as
 the formats intend. Only ``small_atoms`` and ``saturation`` reach those limits.
 
 
@@ -322,8 +323,8 @@ updates meet on one address:
 - the eight nearest neighbors of atom 37 each have one pair, onto atom 37, in
   consecutive pairs (so consecutive lanes write the same record),
 - a chain of home atoms 64, 65, 66, 67, 71, 75, 79, 90 in which each atom's
-  last pair goes to the next atom and that atom's first pair comes back, so a
-  home atom's own sum follows its writes as a neighbor,
+  last pair goes to the next atom and that atom's first pair comes back, so
+  the home sum of an atom follows its writes as a neighbor,
 - full neighbor lists of atoms 100 to 102,
 - five home atoms in a row with one pair each onto halo atom 223.
 
@@ -365,7 +366,7 @@ forces. Their screening runs as usual.
 saturation
 ~~~~~~~~~~
 
-One step (12) with its own radial rows, embedding row 127 and weights, which
+One step (12) with dedicated radial rows, embedding row 127 and weights, which
 drives the per-atom unit and the force pass to limits that no potential
 reaches. Every weight is 32767 except ``WEIGHT4`` (-32768), and embedding row
 127 has ``Fs = -2^31``, so every written atom gets saturated coefficients.
@@ -388,7 +389,7 @@ reaches. Every weight is 32767 except ``WEIGHT4`` (-32768), and embedding row
 - Two more pairs of atom 40 have ``|e|`` above one, which clamps ``t2``. They
   lie past the table and add nothing.
 
-All four atoms end with ``rb2 = 2^32 - 1``, which the bench reads from the
+All four atoms end with ``rb2 = 2^32 - 1``, which the testbench reads from the
 derivative bank.
 
 burst
@@ -396,7 +397,7 @@ burst
 
 One step (5) of 288 pairs on the lattice of the workload, with its tables, for
 the acceptance rule. Home atoms 0 to 19 take 14 pairs each and atom 20 takes
-8, on their own neighbors. The pairs come in six runs of eight pairs with 8
+8, each with its neighbors. The pairs come in six runs of eight pairs with 8
 triplets followed by sixteen pairs with 0 and 1 triplets in turn, then six
 runs with the light pairs first. The triplets are random squared distances, as
 in the other directed cases.
@@ -406,15 +407,15 @@ fetch
 
 One step (13) of 61 pairs on the lattice of the workload, with its tables,
 whose force pass meets the coefficient fetch while rows are on their way. The
-bench offers the force pass in groups, each after an idle gap and at a given
-offset from the lane's slot, as ``offers.hex`` says (note MEAM tile
+testbench offers the force pass in groups, each after an idle gap and at a
+given offset from the lane's slot, as ``offers.hex`` says (MEAM tile
 verification, section Fetch timing). Every home atom of a group is at least
-two above the atom before it, so that the prefetch of the atom after the
-newest never fetches it ahead of its beat, and the first pair of each atom
-needs a fetch of its own.
+two above the atom before it. The prefetch of the atom after the newest
+therefore cannot fetch it ahead of its beat, and the first pair of each atom
+needs a fetch started by its beat.
 
 - Five lone pairs without triplets (atoms 3, 24, 33, 58 and 79), which fix
-  the lane's slot cycles for the bench.
+  the lane's slot cycles for the testbench.
 - Four groups, one at each slot offset, of a pair with 20 triplets, then a
   second pair of its atom and pairs of two more atoms, with one triplet each.
   The first pair stays in screening while the next two start from the queue,
@@ -454,7 +455,7 @@ register with a radix-4 Booth recoder of seven digits, and digit ``d`` reads
 bits ``2d+1``, ``2d`` and ``2d-1`` of the register (bit -1 and bits 12 and 13
 are zero). Every other case has ``CMIN`` 512 and ``CRANGE`` 205, whose digits
 take only a few of the eight patterns. A wrong digit select for any other
-pattern therefore never showed at the ports.
+pattern therefore did not show at the ports.
 
 Case ``k`` builds ``CMIN`` from the bits of ``k``: bit 0 of ``k`` goes into
 register bits 1, 5 and 9, bit 1 into bits 3, 7 and 11, and bit 2 into every
@@ -462,7 +463,8 @@ even bit. Digits 1 to 5 each read two different bits of ``k`` in their odd
 places and bit 2 of ``k`` in the middle, so over the eight cases each of them
 takes all eight patterns. Digit 0 takes the four patterns with a zero low bit
 and digit 6 the two it can have, 46 patterns in all. ``CRANGE`` is ``CMIN``
-with bits 7:4 inverted, which covers the same patterns and is never zero.
+with bits 7:4 inverted, which covers the same patterns and is not zero in any
+case.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +519,7 @@ Case ``k`` runs step ``(14 + 2k) mod 16`` on the lattice of the workload (seed
 67) with its tables and weights. Home atoms ``8k`` to ``8k+3`` each take their
 three nearest neighbors, with one, two and one third atoms, so a pass has 12
 pairs and 16 triplets. The third atoms are constructed values, not lattice
-atoms. For the pair's own ``R`` the generator picks ``A`` and ``B`` so that
+atoms. For the ``R`` of the pair the generator picks ``A`` and ``B`` so that
 ``P / Q`` is ``2^-u`` with ``u`` from 2 to 5, where the factor falls steeply
 with ``u``, and checks with the model that every triplet is partly screening
 and that every factor lies strictly between 0 and 1. With ``P`` at most a
