@@ -1,15 +1,15 @@
 MEAM tile design review
 =======================
 
-This is the record of the faults found in the plan, each shown by a concrete
-case, with its severity, its fix or the reason for none, and the test or run
-that covers it. No requirement was eased. Changes to the architecture that the
-specification made later are listed after the faults, each with its reason.
+Each fault below was found in the plan and is shown by a concrete case. Its
+row gives the severity, the fix or the reason for none, and the test or run
+that covers it. No requirement was eased. The architecture changes that the
+specification made later follow the faults, each with its reason.
 
-The bench runs named below are the testbench's workload, small atoms and
+The testbench runs named in the tables are the workload, small atoms and
 command spacing, collisions, stale beats, force backpressure, AHB and resets
-runs, and the latency test. The flow runs are the cell count of the first
-synthesis and the placed timing per stage.
+runs, together with the latency test. The flow runs are the cell count of the
+first synthesis and the placed timing per stage.
 
 
 Faults
