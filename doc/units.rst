@@ -94,19 +94,19 @@ Pair life in the lane
      - ``V_x`` and ``V_y`` at X, ``V_z`` at X + 1
      - s + 17
 
-A word written in cycle w can be read from cycle w + 1. There is no bypass
-from the front end's write data to the back end, so X is at least one cycle
+A word written in cycle w can be read from cycle w + 1. Because there is no
+bypass from the front end's write data to the back end, X is at least one cycle
 after the write of each item read at X (the words of s + 15 are read at
 X + 2, ``V_y`` at X and ``V_z`` at X + 1). This sets ``R`` = 14 and 17 in the
 specification. ``lane_control`` marks an entry complete at these offsets and
 the back end waits for it.
 
 The commit rule. ``lane_dispatch`` commits a pair in cycle t only when its X
-will be at most ``t + 20`` (density) or ``t + 22`` (force), so the latencies
-stay within 24 and 28 cycles. A pair that has not started is committed only
-as its lane's next pair to start, in the lane's next slot, so every committed
-pair's X is known in the cycle of its commit, and at most one committed pair
-of a lane is not yet started. For each lane the dispatch keeps ``X + B`` of
+will be at most ``t + 20`` (density) or ``t + 22`` (force), which keeps the
+latencies within 24 and 28 cycles. A pair that has not started is committed
+only as its lane's next pair to start, in the lane's next slot. The X of each
+committed pair is therefore known in the cycle of its commit, and at most one
+committed pair of a lane is not yet started. For each lane the dispatch keeps ``X + B`` of
 the last committed pair (``back_free``, a down-counter), for each entry
 whether its pair is committed and its ``X + B`` (down-counters), the age and
 entry of the last start, and the pending pair with its ``X + B``. Since
@@ -129,7 +129,7 @@ earlier pair of the lane is committed, so neither the back end's finish nor
 the pair's start moves later while it waits.
 
 Pair port. ``pair_ready`` (a register) judges each beat of a pass once it has
-waited a cycle at the port, so a pair beat takes two cycles there. A beat to
+waited a cycle at the port, and a pair beat therefore takes two cycles there. A beat to
 be discarded is taken then, whatever the lane terms. A pair with triplets is
 taken while fewer than four are queued for screening. A pair without triplets
 is taken when it could be committed, every earlier pair of its lane has
@@ -230,8 +230,9 @@ screen_unit
      - ``S`` and the lane
 
 The unit takes one triplet per cycle with no stall. Its first stage is the
-triplet register. ``trip_valid`` comes late, from the dispatch's compare of the
-beat's tag, so it reaches only ``s0_valid`` and the pair-in-screening flag. The
+triplet register. Because ``trip_valid`` comes late, from the dispatch's
+compare of the beat's tag, it reaches only ``s0_valid`` and the
+pair-in-screening flag. The
 entry flags, the lane and the triplet's sum and difference are loaded in every
 cycle and read under ``s0_valid``. ``pair_load`` comes late too: the scaled
 displacement is loaded in every cycle, and the first register of the pair's
@@ -316,8 +317,8 @@ open set at X and registers the result, which closes the open set at
 addition, which is the previous pair's last addition at the latest, since
 back-end pairs are at least 3 cycles apart. The additions of a pair that
 opens a set start at ``X + 2``, so the adds of two pairs cannot overlap and no
-add is lost at a close. The home atom comes from the entry, written at offset
-12, so the lane needs no separate atom order even when the factor arrives
+add is lost at a close. Because the home atom comes from the entry, written at
+offset 12, the lane needs no separate atom order even when the factor arrives
 only at X. The accumulators are not cleared. The additions of a pair that
 opens a set take zero in place of the words held, so a set is complete only
 after the additions of its first pair. Eight multipliers take eight words each
@@ -338,8 +339,8 @@ Several selects are registered a cycle before they are used, with one copy per
 multiplier or row: the coefficient buffer of the pair in the next slot, the
 operand flags of the B multipliers and the clearing of the G and B sums. They
 are formed from ``phase_next``, the coefficient-select shift register and the
-stage valids, so they rely on that register advancing every cycle and on the
-fixed offsets above. The displacement is scaled and clamped as it is captured
+stage valids. They therefore rely on that register advancing every cycle and
+on the fixed offsets above. The displacement is scaled and clamped as it is captured
 at the start, and the unit vector leaves a register at offset 1. Each 32-bit
 half channel of the table row has a separate copy of the pair's range flag, taken
 at offset 5 for the row of offset 6. In the force pass the two multipliers of V
@@ -356,7 +357,7 @@ radial_table
 
 Wraps the 64x256 macro. Serves lane reads in their slots and host read-modify-
 write accesses in slot 3 when no pass runs. Output rows are registered next to
-the macro, so data arrive two cycles after the request.
+the macro, and data arrive two cycles after the request.
 
 lane_dispatch
 ~~~~~~~~~~~~~
@@ -384,8 +385,8 @@ at the start of the force pass the empty buffers fetch atoms 0 and 1. Command
 beats go to ``tile_ctrl``, which decides when they are taken.
 
 In a pass ``pair_ready`` rises only for a beat that has waited a cycle at the
-port, and the source holds a beat until it moves, so a beat taken in a pass is
-decoded from registers loaded in its waiting cycle (displacement, home atom,
+port, and the source holds a beat until it moves. A beat taken in a pass is
+therefore decoded from registers loaded in its waiting cycle (displacement, home atom,
 kind, pass, step and the flag for no third atoms). A beat that needs
 coefficients starts its fetch in its second cycle at the port. The queue, the
 screening and pending registers, the entries' state and the ready registers
@@ -397,7 +398,7 @@ That compare is built four times, from copies of the pair's tag, and each of
 from the terms without a last triplet.
 
 The displacements and neighbors are kept apart from the control terms. A lane
-starts its pairs in stream order, so every pair taken is also written into its
+starts its pairs in stream order, and each pair taken is also written into its
 lane's start-order list, a ring of six places (four queued, the pair in
 screening and the pending pair). A pair taken is written at the tail, and a
 start moves the head and loads the start registers (``prep_d``,
@@ -501,7 +502,7 @@ embedding table and derivative bank macros and serves host accesses to them
 while held.
 
 The word slot of the next multiply is kept in a register that steps with the
-cycle counter, so the word select and the weight of the slot's class are
+cycle counter. The word select and the weight of the slot's class are
 decoded from that register and not from compares on the counter.
 
 force_bank
@@ -515,8 +516,8 @@ read, add and write-back. The read is issued when the update arrives, and the
 sum is written two cycles later, in the cycle it is formed. The sums of the two
 updates issued just before a read are forwarded to it. Pair forces are served
 in the cycle they arrive, and home sums take the other cycles in turn. At L = 1
-a lane sends at most one pair force every two cycles, so every other cycle is
-free for home sums. At larger L pair forces of two lanes can meet in one cycle
+a lane sends at most one pair force every two cycles, which leaves every other
+cycle free for home sums. At larger L pair forces of two lanes can meet in one cycle
 and need a holding register each. The drain reads atoms 0 to
 255 in order, passes them to ``force_out`` and clears their valid bits, each in
 the cycle after its read, since no update runs during the drain. A drain read
