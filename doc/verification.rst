@@ -285,7 +285,7 @@ gives. While the tile is idle, the prefetch walks from the newest atom up to
 atom 127, one fetch after another, and 800 cycles hold the 124 fetches of
 five cycles from atom 3 with room to spare. After the gap no buffer holds an
 atom below 126, and neither buffer is in use.
-The atoms of a group are at least two apart, so the prefetch of the atom
+Because the atoms of a group are at least two apart, the prefetch of the atom
 after the newest cannot fetch one of them ahead of its beat. The testbench
 judges the first pair of each atom of a group. Every later lone pair must be
 taken in a slot cycle, no judged pair may be committed before the bound
@@ -360,7 +360,7 @@ Mutants
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic (``signoff help function``). The draw comes from the text of
-each expression, so it follows the RTL. On the dispatch with the start and
+each expression and follows the RTL. On the dispatch with the start and
 the take formed from registers (run record Lane dispatch timing), the
 testbenches caught 30 of 30 and 19 of 20. The survivor was mutant 92 of the
 control draw:
@@ -371,8 +371,8 @@ control draw:
      in the logic of u_dispatch.head_held
 
 It lets a queued pair of the force pass enter screening while buffer 1 holds
-any atom. Its start still waits for its rows, so the results and the pass
-cycles do not change, and no run had a queue head without a buffer for its
+any atom. Because its start still waits for its rows, the results and the
+pass cycles do not change, and no run had a queue head without a buffer for its
 atom while the screen was free. The mutant is not equivalent. The
 specification lets a pair enter screening only once it has started or a
 buffer holds or fetches its atom, and the tile takes a triplet only while
@@ -639,8 +639,8 @@ The sign-off configuration runs ``+test=windows +seed=11`` and
 watchdog ends a run after 200,000 clk_core cycles, and a transfer fails when
 ``ahb_hreadyout`` stays low for 100 clk_fab cycles.
 
-Both resets come straight from their pins in scan test, so the monitors move
-their limits forward by the two synchronizer cycles when ``test_mode`` is 1.
+Because both resets come straight from their pins in scan test, the monitors
+move their limits forward by the two synchronizer cycles when ``test_mode`` is 1.
 ``pair_ready``, ``trip_ready`` and ``force_valid`` must be low from the third
 clk_core edge of a core reset, ``pair_ready`` must be high at the third edge
 after the release, and ``ahb_hreadyout`` must be high and ``ahb_hresp`` low
@@ -731,8 +731,9 @@ never does), ``signoff run signoff/meam_tile.toml --only coverage`` fails:
            error run: run test=ahb,seed=21,lanes=1 of meam_tile_tb does not pass: %Error: tile_probe_monitor.sv:172: Assertion failed in meam_tile_tb.u_probe_monitor: probes: the tile was never idle long enough to judge its root clocks
 
 ``--only bench`` on the same copy passes all 14 items, since it does not run
-the probe bench. Sign-off reads ``%Error`` anywhere in a run's output, so the
-coverage check also fails this input when the monitor judges in a final block.
+the probe bench. Because sign-off reads ``%Error`` anywhere in a run's output,
+the coverage check also fails this input when the monitor judges in a final
+block.
 
 These are the faults of the two mutants that survived every run of
 ``meam_tile_tb`` and ``meam_tile_reset_tb`` in the default draw of the sign-off
@@ -908,8 +909,8 @@ vectors, with coefficients of plus and minus full scale and a radial row in
 which ``Gs`` follows ``P_3``.
 
 The clamp of ``t2`` cannot be seen at the lane's ports. ``t2`` is clamped only
-for ``r2n`` of about 2^30 and more, which lies past the radial table, so every
-product that uses it is multiplied by a zero ``h_l`` or ``s_l``. A wrong clamp
+for ``r2n`` of about 2^30 and more, which lies past the radial table. Every
+product that uses it is therefore multiplied by a zero ``h_l`` or ``s_l``. A wrong clamp
 value of 16384 or more gives the same densities and forces for every input,
 since ``t2`` is at most 16384 inside the table. The lane unit test passes all
 nine runs with the clamp value of ``lane_quadratic`` changed to 32766, as it
@@ -951,9 +952,9 @@ compute simple exact functions and check their timing. The stand-in lane
 keeps the lane's contract of the throughput change: an entry with each start,
 factors announced a cycle ahead with their entries in commit order, and a
 back-end pair once its entry is complete, every 3 (density) or 2 (force)
-cycles. It gives its results at X + 1, three cycles before the lane, so the
-latencies that the testbench prints are three cycles short. The testbench checks that
-each lane starts its pairs in the order they are taken and a pair committed
+cycles. It gives its results at X + 1, three cycles before the lane, and the
+latencies that the testbench prints are therefore three cycles short. The
+testbench checks that each lane starts its pairs in the order they are taken and a pair committed
 before its start within 4 cycles, latencies of 24 and 28 cycles, every force
 beat, the density banks, the registers and, in modes 0 and 1, the counters.
 ``make unit`` runs it with the other unit tests. The 18 runs at L = 1 and 2
@@ -983,13 +984,13 @@ Unit synthesis
 
 ``tests/unit/synthesize UNIT`` synthesizes one unit alone with Yosys and times
 it with OpenSTA at 889 ps, on the LVT cells at the SS corner. The netlist is
-neither placed nor buffered, so nets of large fanout look worse than they will
-after placement. The RTL files, parameters, port delays and register groups of
+neither placed nor buffered, and nets of large fanout look worse than they
+will after placement. The RTL files, parameters, port delays and register groups of
 each unit are set in ``tests/unit/synth/units``, and the report gives the worst
 slack of every register group and of the whole unit, and the nets of more than
 64 loads. The lane's report also has a row per stage, with the registers
 grouped by their ``s<N>_`` name as the stage check groups them on the layout.
-Units with macros rest on the abstract SRAM models, so their figures are
+The figures of units with macros rest on the abstract SRAM models and are
 estimates. The tool exits 0 whatever the slack, and fails when a tool or file
 is missing, synthesis fails, a group or stage row finds no register, or the
 report lacks a section (``tests/unit/synthesize
@@ -1104,8 +1105,8 @@ into the model's terms, all from the clock edge at the clock pin:
 - hold is the input delay less the hold slack,
 - clock to output is the period less the output delay less the setup slack.
 
-``write_timing_model`` writes its arcs without the SDC's derates and clock
-uncertainty, so the session measures three times (as constrained, without
+Because ``write_timing_model`` writes its arcs without the SDC's derates and
+clock uncertainty, the session measures three times (as constrained, without
 the uncertainty, then without the derates too) and the last figures are
 compared. The difference between the second and the last is the OCV that the
 model leaves out, which the check prints for each interface. A
