@@ -267,7 +267,7 @@ Faults
        the table and carries the inverse squares of the scales, times one
        common factor, in the weights. The embedding table is tabulated over
        the scaled ``rb2``. The test cases' potential does this and reaches at
-       most 6 in ``h_l``. The rule belongs in the specification, section
+       most 6 in ``h_l``. The rule stands in the specification, section
        Radial table.
      - Workload run, with the largest value of every format reported in MEAM
        tile test cases, section Potential
@@ -416,9 +416,8 @@ Faults
        (design "next slot", 99.45% in the lowest workload pass). The bench
        assertion on one commit per cycle no longer applies and was not
        written.
-     - Schedule model; bench assertion that at most one pair commits per
-       cycle; directed burst run against the model's accept cycles; latency
-       test at 24 and 28 cycles
+     - Schedule model; directed burst run against the model's accept
+       cycles; latency test at 24 and 28 cycles
    * - DR-30
      - Entry writes came later than the back end's first read
      - Force pass, idle lane. V was written one component a cycle at offsets
@@ -451,8 +450,8 @@ Faults
        list has four places and accepts a push into the full list in a cycle
        with a pop. The model reaches these bounds. The RTL's factor order
        follows this. The bench assertion is not written (open).
-     - Directed burst run (the sequence above); bench assertion that no
-       factor is pushed into a full order without a pop
+     - Directed burst run (the sequence above). The assertion that no
+       factor is pushed into a full order without a pop is not written
    * - DR-32
      - The back end learned the next pair's atom only with its factor
      - Density pass, open set of atom 4, pair B of atom 5 with

@@ -13,8 +13,8 @@ inside the north edge.
 
 The figures below come from the routed layout of run ``meam_tile13`` (RTL of
 0e0c5c3, routed without the post-route repair), unless they name another run.
-That layout is not signed off, and the RTL has changed since in the lane and
-the screening unit. The figures are therefore trial figures, to be replaced by
+That layout is not signed off, and the RTL has changed since in the lane, the
+screening unit and the dispatch. The figures are therefore trial figures, to be replaced by
 those of the final run. The tables are written by ``make integration`` and
 ``make power`` from the final database. They change with the run, and each
 names the run it came from. Every figure that includes the SRAM macros rests on
@@ -359,7 +359,7 @@ tile and for the 32 tiles of the die.
 .. include:: integration_power.inc
 
 Idle standard-cell power must stay within 15% of full load at TT (MEAM tile
-plan, section Idle and full load). In ``meam_tile13`` (the present RTL, routed
+plan, section Idle and full load). In ``meam_tile13`` (RTL of 0e0c5c3, routed
 without the post-route repair) it is 9.5% at TT and 16.6% at SS, where
 leakage, which clock gating does not remove, is higher. A tile at full load
 draws 71.4 mW at TT, 49.7 mW of it in standard cells and 21.7 mW in the

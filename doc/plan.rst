@@ -558,9 +558,9 @@ positions from the outline by the rules below, so they move with the frozen
 outline. No macro is rotated by 90 degrees, because the M4 pins must stay on a
 vertical edge.
 
-- Every edge that carries pins faces a channel of 10 um. The widest row of
+- Every edge that carries pins faces a channel of 14 um. The widest row of
   read registers (256 scan flops of about 0.36 um2 for the radial table) fills
-  about a third of such a channel along its 46.8 um edge, which leaves room for
+  about a seventh of such a channel along its 46.8 um edge (92 of 655 um2), which leaves room for
   pin access and hold buffers.
 - The other macro edges have a 2 um halo without cells.
 - A macro is placed flush with the core edge or at least 14 um from it, so

@@ -200,6 +200,12 @@ normalized units, with 20 fractional bits. Dividing the angular channels by
 ``r^l`` lets the lanes work with monomials of the displacement in place of the
 unit vector, and no square root or division is needed.
 
+The host must scale each channel so that ``h_l`` stays inside Q4.20 over the
+whole table, because ``SAT_s24`` otherwise clamps it (an unscaled ``h_3`` of a
+nearest neighbor reaches 33). The weights then carry the inverse squares of the
+scales times one common factor, and the embedding table is tabulated over the
+scaled ``rb2``.
+
 .. code-block:: text
 
    h_l  = SAT_s24(v_l + RNE(s_l * fr, 16))     s24 Q4.20
@@ -533,8 +539,8 @@ A lane starts pairs ahead of their triplets and keeps their results until the
 factors arrive, so the pass runs at the lane's rate as long as the triplets
 keep up on average.
 
-``ATOM_PHASE_CYCLES`` is given by the design of the per-atom unit, in the
-section of that unit.
+The per-atom unit spends 87 cycles on each atom, so ``ATOM_PHASE_CYCLES`` is
+128 x 87 + 2 = 11,138 cycles from the cycle in which the command is taken.
 
 Acceptance rule
 ~~~~~~~~~~~~~~~

@@ -957,8 +957,9 @@ latencies that the testbench prints are therefore three cycles short. The
 testbench checks that each lane starts its pairs in the order they are taken and a pair committed
 before its start within 4 cycles, latencies of 24 and 28 cycles, every force
 beat, the density banks, the registers and, in modes 0 and 1, the counters.
-``make unit`` runs it with the other unit tests. The 18 runs at L = 1 and 2
-pass. The nine runs at L = 3 fail (home-sum force beats), since the dispatch
+``make unit`` runs it with the other unit tests. The script counts one result
+for each lane count and mode, over the three seeds. The 18 runs at L = 1 and 2
+(six results) pass. The nine runs at L = 3 (three results) fail (home-sum force beats), since the dispatch
 serves L = 1 only and the atom-change rule for more lanes is not built
 (design review DR-25). They stay in as listed misses. The script prints each
 as ``MISS ... listed`` with its reason, fails if a listed run passes, and ends
