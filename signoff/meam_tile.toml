@@ -189,12 +189,13 @@ top = "meam_tile_reset_tb"
 files = ["tb/meam_tile_reset_tb.sv"]
 plusargs = ["+test=windows +seed=11", "+test=test_mode +seed=12"]
 
-# The main bench with probes bound to the root clock gates and the radial table's macro. No root-gated clock may run
-# while the tile is idle, and the macro may be enabled only for a lane read or a host transfer of the table.
+# The main bench with probes bound to the root clock gates, the radial table's macro and each lane's factor order. No
+# root-gated clock may run while the tile is idle, the macro may be enabled only for a lane read or a host transfer of
+# the table, and no factor may be pushed into a full factor order without a pop.
 [[extra_bench]]
 top = "meam_tile_tb"
 files = ["tb/meam_tile_tb.sv", "tb/tile_probe_pkg.sv", "tb/gate_probe.sv", "tb/radial_macro_probe.sv",
-         "tb/tile_probe_monitor.sv", "tb/meam_tile_probes.sv"]
+         "tb/factor_order_probe.sv", "tb/tile_probe_monitor.sv", "tb/meam_tile_probes.sv"]
 plusargs = ["+test=ahb +seed=21 +lanes=1", "+test=collisions +seed=22 +lanes=1"]
 
 # COVERAGE

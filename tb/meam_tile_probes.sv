@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 
-// The probes sit on kit cells and macros, whose instances keep their pins in
-// the RTL and in the flattened design that the mutant runs simulate.
+// The clock and radial-table probes sit on kit cells and macros, whose
+// instances keep their pins in the RTL and in the flattened design that the
+// mutant runs simulate.
 bind meam_tile_tb tile_probe_monitor u_probe_monitor (
   .clk_core     (clk_core),
   .clk_fab      (clk_fab),
@@ -30,4 +31,17 @@ bind fakeram7_64x256 radial_macro_probe u_probe (
   .clk  (clk),
   .ce_in(ce_in),
   .we_in(we_in)
+);
+
+// The factor order has no cell to probe, so this probe binds to the RTL module
+// and is absent from the flattened design of the mutant runs.
+bind lane_control factor_order_probe #(
+  .DEPTH(FACTOR_DEPTH)
+) u_order_probe (
+  .clk         (clk),
+  .rst         (rst),
+  .force_pass  (force_pass),
+  .factor_here (factor_here),
+  .pop         (pop),
+  .factor_count(factor_count)
 );

@@ -171,6 +171,16 @@ module tile_probe_monitor (
     $display("probes: %0d idle clk_core cycles and %0d radial-table transfers judged", idle_total, radial_judged);
     if (idle_total == 0) $error("probes: the tile was never idle long enough to judge its root clocks");
     if (radial_judged == 0) $error("probes: no host transfer of the radial table was judged");
+
+    // factor order
+    if (tile_probe_pkg::order_probes == 0) begin
+      $display("probes: no lane_control instance, factor order not judged");
+    end else begin
+      $display("probes: factor orders %0d, factors %0d, most held %0d (force pass) and %0d (density pass), pushes into a full order with a pop %0d",
+               tile_probe_pkg::order_probes, tile_probe_pkg::order_factors, tile_probe_pkg::order_force_most,
+               tile_probe_pkg::order_density_most, tile_probe_pkg::order_full_pushes);
+      if (tile_probe_pkg::order_factors == 0) $error("probes: no factor reached a factor order");
+    end
   end
 
 endmodule

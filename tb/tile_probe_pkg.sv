@@ -9,5 +9,10 @@ package tile_probe_pkg;
 
   // kept by the probes
   longint radial_host_enables = 0;
+  int order_probes = 0;           // lane factor orders probed
+  longint order_factors = 0;      // factors that reached a probed order
+  longint order_full_pushes = 0;  // pushes into a full order with a pop
+  int order_force_most = 0;       // most factors held, force pass
+  int order_density_most = 0;     // most factors held, density pass
 
 endpackage
