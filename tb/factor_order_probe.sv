@@ -16,6 +16,7 @@ module factor_order_probe #(
 
   bit reset_seen = 1'b0;
   int held_limit;
+  string pass_name;
 
   initial tile_probe_pkg::order_probes++;
 
@@ -26,6 +27,7 @@ module factor_order_probe #(
       reset_seen = 1'b1;
     end else if (reset_seen) begin
       held_limit = force_pass ? FORCE_HELD : DENSITY_HELD;
+      pass_name = force_pass ? "force" : "density";
 
       // overflow
       if (factor_here && factor_count >= DEPTH && !pop)
@@ -33,7 +35,7 @@ module factor_order_probe #(
 
       // derived bound
       if (factor_count > held_limit)
-        $error("factor order holds %0d factors in the %s pass, more than %0d", factor_count, force_pass ? "force" : "density", held_limit);
+        $error("factor order holds %0d factors in the %s pass, more than %0d", factor_count, pass_name, held_limit);
 
       // totals
       if (factor_here) begin
