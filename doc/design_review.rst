@@ -449,9 +449,16 @@ Faults
        two in the density pass, plus one arriving in a cycle with a pop. The
        list has four places and accepts a push into the full list in a cycle
        with a pop. The model reaches these bounds. The RTL's factor order
-       follows this. The bench assertion is not written (open).
-     - Directed burst run (the sequence above). The assertion that no
-       factor is pushed into a full order without a pop is not written
+       follows this. A probe on every lane raises ``$error`` when a factor is
+       pushed into the full order without a pop, or when more than four
+       (force) or two (density) factors are held (MEAM tile verification,
+       section Probe bench).
+     - Directed burst run (the sequence above). The probe bench passes the
+       eleven testbench runs, and the workload run holds four factors in the
+       force pass. In the burst run the probe fired on a force entry
+       completed one cycle late, with the message
+       ``factor pushed into a full factor order (4 held) without a pop``,
+       and on a density back end of four cycles
    * - DR-32
      - The back end learned the next pair's atom only with its factor
      - Density pass, open set of atom 4, pair B of atom 5 with

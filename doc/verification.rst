@@ -7,8 +7,9 @@ takes its expected values from the test cases that the reference model
 computes (MEAM tile test cases). Every run ends with ``BENCH PASS`` or
 ``BENCH FAIL`` on its last line, and a failure is also raised with
 ``$error``. A separate latency test, ``latency_tb``, probes inside the design
-and is not part of sign-off. A probe bench adds checks on the root clock gates
-and the radial table's macro to the main bench (section Probe bench).
+and is not part of sign-off. A probe bench adds checks on the root clock gates,
+the radial table's macro and the lanes' factor orders to the main bench
+(section Probe bench).
 
 
 Testbench
@@ -662,9 +663,10 @@ Probe bench
 -----------
 
 Two properties of the plan do not show at the ports, because the results stay
-exact when they fail. The probe bench checks them. It is the main testbench
-with probes added by ``bind`` (``tb/meam_tile_probes.sv``), and the sign-off
-configuration lists it as an extra bench.
+exact when they fail. A third shows there only long after the fault. The probe
+bench checks all three. It is the main testbench with probes added by ``bind``
+(``tb/meam_tile_probes.sv``), and the sign-off configuration lists it as an
+extra bench.
 
 - No root-gated clock runs while the tile is idle (MEAM tile plan, sections
   Clocks and Idle and full load). The tile counts as idle in IDLE or DONE once, for 64
@@ -677,6 +679,11 @@ configuration lists it as an extra bench.
   density and force passes every enable must fall inside a radial-window
   transfer, and that transfer must see exactly one enable for a read, two for
   a write (the read and the write-back) and none for an ERROR.
+- No factor is pushed into a lane's factor order while the order holds
+  ``FACTOR_DEPTH`` (4) factors, unless its head leaves in the same cycle. The
+  order must also hold at most four factors in the force pass and two in the
+  density pass, the bound of design review DR-31. Both checks raise
+  ``$error`` in the cycle in which they fail.
 
 The probes are placed on the pins of the kit's clock-gate cell
 (``ICGx1_ASAP7_75t_R``) and of the radial table's macro
@@ -692,6 +699,16 @@ then. A run that judged nothing therefore stops with ``$error`` and exit code 1
 before ``BENCH PASS``. An error raised in a final block would come after
 ``BENCH PASS``, with exit code 0 under Verilator 5.046.
 
+The factor order has no kit cell to probe. Its probe is therefore bound to
+every instance of ``lane_control`` and reads ``factor_here``, ``pop``,
+``factor_count`` and ``force_pass`` there, from the lane's first reset on.
+The flattened design of the mutant runs has no ``lane_control``. Verilator
+5.046 ignores a bind whose module is missing, so the probe is absent there
+and the monitor prints that the order was not judged. The mutant check has
+not been run with this probe. An RTL run in which no factor reaches a probed order fails. The monitor
+prints the factors seen, the most held in each pass and the pushes
+into a full order with a pop.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 66
@@ -700,10 +717,13 @@ before ``BENCH PASS``. An error raised in a final block would come after
      - judged
    * - ``+test=ahb +seed=21 +lanes=1``
      - four idle windows (678, 118, 117 and 293 cycles, the first after
-       power-on), 1,248 idle cycles in all, and 3,121 radial-window transfers
+       power-on), 1,248 idle cycles in all, 3,121 radial-window transfers,
+       and 184 factors with at most 3 held in the force pass and 2 in the
+       density pass
    * - ``+test=collisions +seed=22 +lanes=1``
      - an idle window of 95 cycles and the end of the run, 171 idle cycles in
-       all, and 1,024 radial-window transfers
+       all, 1,024 radial-window transfers, and 446 factors with at most 3 held
+       in the force pass and 2 in the density pass
 
 Each run takes 2 to 3 s on the RTL. Both runs failed with each of these bad
 inputs in place of its RTL file (the patches apply to a scratch copy of the
@@ -718,6 +738,58 @@ repository with ``patch -p1``):
 
    %Error: tile_probe_monitor.sv:146: Assertion failed in meam_tile_tb.u_probe_monitor.unnamedblk2: radial table macro enabled 4 times for a transfer (write 1, response 0), expected 2
    %Error: gate_probe.sv:8: Assertion failed in meam_tile_tb.dut.u_gate_commit.u_cell.u_probe: root-gated clock edge while the tile is idle
+
+We also ran the probe bench, built with Verilator outside sign-off, with the
+eleven runs of the main testbench (section Runs). All eleven pass with no
+probe error, in 2.7 to 14.2 s of processor time each. These are the factor
+order figures of the three runs that fill the order most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - run
+     - factors
+     - most held, force pass
+     - most held, density pass
+   * - ``workload``
+     - 7,168
+     - 4
+     - 2
+   * - ``burst``
+     - 698
+     - 2
+     - 2
+   * - ``collisions``
+     - 446
+     - 3
+     - 2
+
+The other eight runs hold at most 3 factors in the force pass and 2 in the
+density pass. The workload run fills the order in the force pass, but no run
+pushes a factor into a full order with a pop, which is the case of DR-31.
+
+The order probe failed on two bad inputs, each applied to a scratch copy with
+``patch -p1`` and run with ``+test=burst +seed=10 +lanes=1``:
+
+- ``tests/cases/checks/lane_control_force_entry_late.patch``, in which a
+  force-pass entry is complete one cycle late, at offset 18 in place of 17
+  as in the failing case of design review DR-30, while the dispatch still
+  projects 17,
+- ``tests/cases/checks/lane_control_density_back_slow.patch``, which gives a
+  density pair four back-end cycles in place of three.
+
+.. code-block:: text
+
+   [29599000] %Error: factor_order_probe.sv:34: Assertion failed in meam_tile_tb.dut.g_lane[0].u_lane.u_control.u_order_probe: factor pushed into a full factor order (4 held) without a pop
+   [18307000] %Error: factor_order_probe.sv:38: Assertion failed in meam_tile_tb.dut.g_lane[0].u_lane.u_control.u_order_probe: factor order holds 3 factors in the density pass, more than 2
+
+With ``+verilator+error+limit`` raised, both runs go on. The orders reach 7
+factors, and the main testbench fails only when the pass hangs, at 66,227 ns
+(watchdog) and 71,584 ns (the wait for a phase). The first input also fails
+the ``collisions`` run with seed 22 in the probe. It fails the ``ahb`` run
+with seed 21 only by the watchdog, because that order never holds more than
+4 factors. The second input fails all three runs in the probe.
 
 Sign-off's bench check runs only the main bench. The probe bench runs in the
 coverage and mutant checks, and a run that fails there fails the check. With
