@@ -724,9 +724,14 @@ into a full order with a pop.
      - an idle window of 95 cycles and the end of the run, 171 idle cycles in
        all, 1,024 radial-window transfers, and 446 factors with at most 3 held
        in the force pass and 2 in the density pass
+   * - ``+test=burst +seed=23 +lanes=1``
+     - an idle window of 76 cycles and the end of the run, 152 idle cycles in
+       all, 512 radial-window transfers, and 698 factors with at most 2 held
+       in each pass (the sequence of design review DR-31)
 
-Each run takes 2 to 3 s on the RTL. Both runs failed with each of these bad
-inputs in place of its RTL file (the patches apply to a scratch copy of the
+The burst run joined the sign-off configuration after the factor order probe,
+and its figures come from the sign-off coverage check run on the RTL with it.
+The ahb and collisions runs failed with each of these bad inputs in place of its RTL file (the patches apply to a scratch copy of the
 repository with ``patch -p1``):
 
 - ``tests/cases/checks/radial_table_idle_enable.patch``, whose macro is enabled

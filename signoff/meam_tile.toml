@@ -196,7 +196,7 @@ plusargs = ["+test=windows +seed=11", "+test=test_mode +seed=12"]
 top = "meam_tile_tb"
 files = ["tb/meam_tile_tb.sv", "tb/tile_probe_pkg.sv", "tb/gate_probe.sv", "tb/radial_macro_probe.sv",
          "tb/factor_order_probe.sv", "tb/tile_probe_monitor.sv", "tb/meam_tile_probes.sv"]
-plusargs = ["+test=ahb +seed=21 +lanes=1", "+test=collisions +seed=22 +lanes=1"]
+plusargs = ["+test=ahb +seed=21 +lanes=1", "+test=collisions +seed=22 +lanes=1", "+test=burst +seed=23 +lanes=1"]
 
 # COVERAGE
 [[coverage.exclude]]
