@@ -944,6 +944,9 @@ four cores).
    * - both benches, f3c765c in the ``small`` run
      - 99.85% (1982 of 1985)
      - 99.77% (861 of 863)
+   * - all benches with the exclusions below, RTL of caa1027
+     - 100% (2684 of 2684)
+     - 100% (1015 of 1015)
 
 The first two rows come from that command run on commit 44e1401, the second
 with the reset testbench and the exclusion below added. The last two come from
@@ -953,7 +956,14 @@ of lines and 99.4% of branches. The reset testbench covers the crossing's
 dropped request (``cdc_ahb``, a request withdrawn while the core serves it)
 and the ``test_mode`` select of ``reset_sync``.
 
-One point is excluded, in ``signoff/meam_tile.toml`` with its reason.
+The last row comes from ``signoff run signoff/meam_tile.toml --only
+coverage``, with the burst run in the probe bench and the dispatch exclusions
+added (``meam_tile_tb`` alone gives 99.9% of lines and 99.7% of branches).
+Before those exclusions the same RTL reached 2,693 of 2,695 lines and 1,020 of
+1,025 branches, and every point missed was a branch for a lane other than
+lane 0.
+
+Twelve points are excluded, in ``signoff/meam_tile.toml`` with their reasons.
 
 .. list-table::
    :header-rows: 1
@@ -964,6 +974,11 @@ One point is excluded, in ``signoff/meam_tile.toml`` with its reason.
    * - ``tile_ctrl``, last ``else`` of ``access_error``
      - ``ahb_slave`` answers every address outside the register, table and
        bank spaces with ERROR itself, so no such address reaches the core.
+   * - ``lane_dispatch``, the five lane selects ``lane_is(...)`` in the
+       commit, fetch and queue logic (10 points)
+     - ``lane_is`` is constant true with one lane (``ONE_LANE``), the
+       product's lane count. The other arm is taken only with two lanes or
+       more, which the control unit test builds outside the coverage runs.
 
 With the throughput change of design review DR-25, the command
 ``signoff run signoff/meam_tile.toml --only bench,coverage,mutants`` reaches
