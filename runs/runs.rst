@@ -471,3 +471,14 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - 76 after the detailed route's iteration 8, stopped there
      - 53,904
      - Clock-tree runs, Routing runs
+   * - ``meam_tile19``
+     - caa1027, flow of 825a25c (detailed route by the Makefile of 89826ae)
+     - global route by ``make grt`` from an empty build folder; detailed
+       route started from its database
+     - -2.5 at global route (2 endpoints, a monomial-to-quadratic path)
+     - -0.004
+     - met at global route
+     - 0
+     - see Routing runs
+     - 53,904
+     - Clock-tree runs, Routing runs

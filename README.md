@@ -24,14 +24,14 @@ and are estimates.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; on the routed netlist of RTL 0e0c5c3 too (gatesim) | `signoff run --only design,bench,coverage,mutants` on f4ced25 (merged as 2f4c58b); gatesim in the sign-off run on `meam_tile13` |
+| results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; on the synthesized netlist of caa1027 (gatesim, 11 runs) and the routed netlist of 0e0c5c3 | CI dry run of fc33fba and `signoff run --only coverage` after it; gatesim on the synthesis of `meam_tile19` and in the sign-off run on `meam_tile13` |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass) | `tests/latency/run` on 8ae4439 |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants` on 8ae4439 |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized (157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000 | synthesis in the CI dry run of caa1027 (open, DR-38) |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized (157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000; sign-off's size check passes (1.5786e+05 cells without buffers and ties) | synthesis in the CI dry run of caa1027; size check on the synthesis of `meam_tile19` (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 58.0% from synthesis since the throughput change, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of caa1027 |
 | routing on M1 to M7 without overflow, DRC-clean | RTL of 0e0c5c3: global route without overflow, detailed route 0 violations after its twelfth iteration (2 h 48 min, 1.37 m of wire, 2.08 million vias), sign-off routing, drc and lvs pass | `meam_tile13` (global route of `meam_tile11`, flow of 1e3a93e; no ECO stage), runs/routing.rst |
-| setup and hold met at SS, TT and FF (layout) | routed and extracted, RTL of 0e0c5c3, without the ECO stage: setup -152 ps at SS (920 endpoints), met at TT and FF; hold -17.2 ps at SS, -13.8 at TT, -22.7 at FF. The ECO stage's repair on that layout reached setup -71.9 ps and hold +5.0 ps by its own reports, but its detailed route was stopped for memory. RTL of 7481158 with the tree stage's repair on the estimate and the global-route stage's repair: setup -23.9 ps at global route (14 endpoints, the west port's `pair_data` into `u_dispatch.pair_ready`), hold met, no overflow | sign-off run on `meam_tile13`; ECO stage of `meam_tile15` (2d4ed23 records it); `meam_tile18`, flow of ac1289b (open) |
-| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, RTL of 0e0c5c3: clock-pin slew 140.4 ps at TT (46 of 22,884 pins); port-register skew 81.2 ps at SS, 65.4 at TT, 57.0 at FF against 44.45 (607, 524 and 107 of 785 registers over, all early). Balanced tree on a fresh resistance-aware global route: no clock pin over 60 ps at SS (worst 42.6 ps), register arrivals 574.5 to 688.2 ps at SS (5th to 95th percentile 579.0 to 626.6) | sign-off run on `meam_tile13`; tree of `meam_tile18` (open) |
+| setup and hold met at SS, TT and FF (layout) | routed and extracted, RTL of 0e0c5c3, without the ECO stage: setup -152 ps at SS (920 endpoints), met at TT and FF; hold -17.2 ps at SS, -13.8 at TT, -22.7 at FF. The ECO stage's repair on that layout reached setup -71.9 ps and hold +5.0 ps by its own reports, but its detailed route was stopped for memory. Present RTL (caa1027), rebuilt by `make grt`: setup -2.5 ps at global route (2 endpoints, TNS -0.004 ns), hold met, no overflow; not yet routed and extracted | sign-off run on `meam_tile13`; ECO stage of `meam_tile15` (2d4ed23 records it); `meam_tile19`, flow of 825a25c (open) |
+| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, RTL of 0e0c5c3: clock-pin slew 140.4 ps at TT (46 of 22,884 pins); port-register skew 81.2 ps at SS, 65.4 at TT, 57.0 at FF against 44.45 (607, 524 and 107 of 785 registers over, all early). Present RTL, balanced tree on the tree stage's global route: no clock pin over 60 ps (worst 38.9 ps at SS, 27.9 at FF), register arrivals 575.7 to 673.5 ps at SS (5th to 95th percentile 581.2 to 622.0) | sign-off run on `meam_tile13`; tree stage of `meam_tile19` (open) |
 | slew and capacitance within Liberty | RTL of 0e0c5c3: 904 pins over the slew limit at SS (worst 557 ps), 125 at TT, 111 at FF; capacitance within the limit at every corner | sign-off run on `meam_tile13` (open) |
 | each lane stage under 150 ps of slack after routing | RTL of 0e0c5c3, extracted at SS: s3 to s10 and s12 to s15 within; s1 measured on its 17 pair fields (580 ps) while its unit vector had 108.4 ps; s2 (331), s11 (224), s16 (387) and s17 (643) over, and those four cannot take work at their fixed offsets (plan, section Pipeline and latency). Since 8ae4439 the unit vector is named `s1_e` and the radial top row is registered apart (s7 estimated -152 to -99 ps) | `stage_slack` on `meam_tile13`; runs/stage_balance.rst (open) |
 | no datapath register drives more than 16 sinks after routing | RTL of 0e0c5c3: 3 of 16,058 over, worst 19 (`u_screen.p1_scaled[15]`, `[31]`; 17 on `[47]`). With the sign copies of 682ad0c, synthesis gives those registers 9 loads and the copies 12 to 13 | `fanout` check on `meam_tile13`; `make synth` of 8ae4439 (open until a routed layout) |
@@ -53,15 +53,15 @@ and the GDS without the ECO stage, then `signoff run` and the project's own
 checks on that layout (runs/signoff.rst, runs/routing.rst). Its sign-off run
 gave SIGNOFF FAIL: drc, lvs, rtl, power, IR, routing and the workload goal
 pass, and setup (SS only), hold, slew and clocks do not. The RTL has changed
-since in the lane (the unit vector's name, the radial top row) and the
-screening unit (sign copies), each with its reason in its commit. Its
-layout, run `meam_tile18`, has passed the tree and global-route stages
-(figures above); its detailed route did not end within this working
-stretch. Since then synthesis keeps the enables of two dispatch groups in
-multiplexers (c3469b6) and the dispatch's ready and select logic was
-restructured (caa1027); no layout has either yet. Rows marked with 8ae4439 or f4ced25 were measured
-on that commit, whose RTL the commits after it leave unchanged (f4ced25 adds a
-test case, merged as 2f4c58b).
+since in the lane (the unit vector's name, the radial top row), the screening
+unit (sign copies) and the dispatch (ready and select logic, caa1027), each
+with its reason in its commit, and synthesis keeps the enables of two
+dispatch groups in multiplexers (c3469b6). Run `meam_tile19` rebuilds the
+present RTL by make from an empty build folder: it has passed synthesis,
+placement, the tree stage and global routing (figures above), and its
+detailed route had not ended at this commit. Rows marked with 8ae4439 or
+f4ced25 were measured on that commit, whose RTL the commits after it leave
+unchanged (f4ced25 adds a test case, merged as 2f4c58b).
 
 Closed: the specification with its arithmetic, beats, unit contracts and the
 acceptance rule of the throughput change; the bit-exact reference model, the
@@ -79,35 +79,29 @@ IR analysis is fed where the chip's M8 straps cross the M7 pins.
 
 Open:
 
-- Clock tree. Global routing gave leaf clock nets (those with a register on
-  them) the signal layers and sent them round the density banks on M2 and M3,
-  so a tree balanced on any estimate moved at global route. Every global route
-  of the flow now weighs layer resistance (8a29996). The balanced tree of
-  `meam_tile18` arrives at 574.5 to 688.2 ps at SS on a fresh global route,
-  with no clock pin over 60 ps of slew. It has not been extracted, so the
-  routed clock-pin slew and port-register skew stay open
-  (runs/clock_tree.rst).
-- Timing at layout. The tree stage now repairs on the placement estimate and
-  the global-route stage on its own route. In `meam_tile18` the first took
-  41 minutes (setup -46.4 ps, hold +3.0 ps, 8,116 hold buffers) and the second
-  71 minutes, leaving setup at -23.9 ps (14 endpoints, TNS -0.14 ns) and hold
-  met with no overflow. Every endpoint left is the west port's `pair_data`
-  into the dispatch's `pair_ready`, fourteen gate levels after a 355 ps input
-  budget, as in every run since `meam_tile11`. Since caa1027 the port's
-  decode selects last: in the unplaced netlist pair_data to `pair_ready`
-  takes 328.3 ps against 431.6, and the worst west-port path into the
-  dispatch has +83.5 ps against -78.4, with the new dispatch proven
-  sequentially equivalent to the old one at L = 1 and L = 2 (Yosys
-  `equiv_induct`, a scratch proof); not yet laid out. Two dispatch clock gates whose enables missed by 70.5 and 43.4 ps
-  on the balanced tree are gone since c3469b6. The ECO stage has repaired a
-  routed layout once (`meam_tile13`: setup -152.0 to -71.9 ps, hold to
-  +5.0 ps) but its detailed route was killed for memory with a tree stage
-  beside it; it now writes its repaired database before routing (6019dd6).
+- Clock tree. Every global route of the flow weighs layer resistance
+  (8a29996), so that leaf clock nets no longer go round the density banks on
+  M2 and M3. In `meam_tile19` the tree stage balanced the tree on its own
+  global route: register arrivals 575.7 to 673.5 ps at SS, no clock pin over
+  60 ps. It has not been extracted, so the routed clock-pin slew and
+  port-register skew stay open (runs/clock_tree.rst).
+- Timing at layout. The tree stage repairs on the placement estimate and the
+  global-route stage on its own route. In `meam_tile19` the first took 15
+  minutes (setup -154.9 to -1.1 ps, hold -84.4 to +0.7 ps, 9,274 hold
+  buffers, about half of them at SRAM inputs) and the global-route stage 58
+  minutes in all, leaving setup at -2.5 ps (2 endpoints in the lane, TNS
+  -0.004 ns) and hold met with no overflow. The west port's miss into
+  `u_dispatch.pair_ready` (-23.9 ps in `meam_tile18`) is gone with the
+  dispatch restructure of caa1027. 17 pins of the lane's reset net stay over
+  the slew limit (343 ps against 320). The ECO stage has repaired a routed
+  layout once (`meam_tile13`: setup -152.0 to -71.9 ps, hold to +5.0 ps) but
+  its detailed route was killed for memory with a tree stage beside it; it
+  now writes its repaired database before routing (6019dd6) and has not yet
+  run to its end.
 - Run time and memory. A rebuild to the GDS takes longer than one working
-  stretch on this machine: synthesis to placement about 45 minutes, the tree
-  stage about 1 h 40 min (`meam_tile17`'s tree and `meam_tile18`'s repair),
-  global routing 71 minutes, detailed routing about three hours, the ECO stage
-  about two hours and sign-off 78 minutes. The detailed route of
+  stretch on this machine: synthesis to placement 49 minutes, the tree stage
+  1 h 9 min and global routing 58 minutes (`meam_tile19`), detailed routing
+  about three hours, the ECO stage about two hours and sign-off 78 minutes. The detailed route of
   `meam_tile18` held 46 to 48 GB resident with up to 16 GB in swap, more than
   the 64 GB of memory and swap that the Makefile then asked for, and a second
   swap file was added by hand during the run; the Makefile now asks for 80 GB. No `make signoff` from a clean build
