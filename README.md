@@ -41,8 +41,8 @@ and are estimates.
 | scan chains shift every flop | RTL of 0e0c5c3: 4 chains, 22,884 flops, no mismatch (routed netlist, Icarus, 50 min) | `scan_shift` on `meam_tile13` |
 | hand-off views and their checks | every view written; LEF check and Liberty check pass (1,174 arcs at each corner) | `make views` on `meam_tile13` (runs/views.rst) |
 | mutants caught (sign-off bars) | 30 of 30 (28 by the main bench alone; the bar is 85%) and 20 of 20 in control logic. The draw of 8ae4439 left one survivor in the screening unit's square of y (29 of 30); the `screen_square` case now catches it (MEAM tile verification, section Mutants) | CI dry run of fc33fba; 29 of 30 on 8ae4439 |
-| 90% of lines and branches covered | lines 100% and branches 100% (99.9% and 99.7% by the main bench alone, which binds at a release); 12 of 1,596 points left out with a written reason (10 of them branches for a second lane, which L = 1 never takes) | `signoff run --only coverage` on the RTL of caa1027 with the configuration of the commit after fc33fba |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 58.0% as a listed miss, DR-38) | `.ci/run` on a clean clone of fc33fba, empty HOME, EXIT 0 in 22 min 50 s beside a tree stage (20 min 18 s on 63b8bb7, alone but for a tree stage in its first minutes) |
+| 90% of lines and branches covered | lines 100% and branches 100% (99.9% and 99.7% by the main bench alone, which binds at a release); 12 of 1,596 points left out with a written reason (10 of them branches for a second lane, which L = 1 never takes) | CI dry run of 89826ae (RTL of caa1027) |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 58.0% as a listed miss, DR-38) | `.ci/run` on a clean clone of 89826ae, empty HOME, EXIT 0 in 24 min 28 s beside the end of a global-route stage and the start of a detailed route at 15 threads (22 min 50 s on fc33fba beside a tree stage; 20 min 18 s on 63b8bb7, alone but for a tree stage in its first minutes) |
 
 ## Closed and open
 
