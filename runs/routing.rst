@@ -568,3 +568,52 @@ for 80 GB of memory and swap before routing. The last part of the run shared
 the machine with a CI dry run. It was stopped in its ninth iteration at the
 end of the working stretch, so it left no routed database; the next route
 starts again from ``5_1_grt.odb``.
+
+Detailed route of meam_tile19
+-----------------------------
+
+The global-route database of ``meam_tile19`` (present RTL, setup -2.5 ps,
+hold met, no overflow; Clock-tree runs) went to the flow's detailed route and
+fill by ``make`` at 15 threads (``DRT_CORES``), alone on the machine but for
+a CI dry run in its first minutes. It ended clean after iteration 7.
+
+.. list-table:: Detailed route of ``meam_tile19`` against ``meam_tile18``
+   :header-rows: 1
+
+   * - iteration
+     - violations, ``meam_tile19`` (15 threads)
+     - time
+     - violations, ``meam_tile18`` (12 threads)
+     - time
+   * - 0
+     - 52,525
+     - 27 min 25 s
+     - 54,687
+     - 36 min 23 s
+   * - 1
+     - 7,857
+     - 47 min 45 s
+     - 9,437
+     - 54 min 13 s
+   * - 2
+     - 5,219
+     - 29 min 44 s
+     - 6,586
+     - 31 min 27 s
+   * - 3
+     - 215
+     - 13 min 5 s
+     - 622
+     - 27 min 59 s
+   * - 4 to 7
+     - 9, 3, 3, 0
+     - 7 min 19 s
+     - 230, 206, 114, 99
+     - 38 min 49 s
+
+Pin access took 6 min 10 s. The whole step took 2 h 14 min 48 s (2 h 5 min
+28 s in the router's iterations) for 1.23 m of wire and 1.99 million vias,
+with a peak of 47.8 GB by the router's own count. Sampled each minute, the
+router held up to 48.5 GB resident and 59.6 GB with its pages in swap
+(47 GB of memory and 34 GB of swap on the machine). The fill step followed in
+29 s.

@@ -474,11 +474,11 @@ ideal clocks and estimated parasitics unless noted; area is the die.
    * - ``meam_tile19``
      - caa1027, flow of 825a25c (detailed route by the Makefile of 89826ae)
      - global route by ``make grt`` from an empty build folder; detailed
-       route started from its database
+       route and fill by ``make`` (ECO stage not yet run)
      - -2.5 at global route (2 endpoints, a monomial-to-quadratic path)
      - -0.004
      - met at global route
      - 0
-     - see Routing runs
+     - 0 after the detailed route's iteration 7
      - 53,904
      - Clock-tree runs, Routing runs

@@ -29,7 +29,7 @@ and are estimates.
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants` on 8ae4439 |
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized (157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000; sign-off's size check passes (1.5786e+05 cells without buffers and ties) | synthesis in the CI dry run of caa1027; size check on the synthesis of `meam_tile19` (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 58.0% from synthesis since the throughput change, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of caa1027 |
-| routing on M1 to M7 without overflow, DRC-clean | RTL of 0e0c5c3: global route without overflow, detailed route 0 violations after its twelfth iteration (2 h 48 min, 1.37 m of wire, 2.08 million vias), sign-off routing, drc and lvs pass | `meam_tile13` (global route of `meam_tile11`, flow of 1e3a93e; no ECO stage), runs/routing.rst |
+| routing on M1 to M7 without overflow, DRC-clean | RTL of 0e0c5c3: global route without overflow, detailed route 0 violations after its twelfth iteration (2 h 48 min, 1.37 m of wire, 2.08 million vias), sign-off routing, drc and lvs pass. Present RTL: global route without overflow, detailed route 0 violations after its seventh iteration (2 h 15 min at 15 threads, 1.23 m of wire, 1.99 million vias), not yet judged by sign-off | `meam_tile13` (global route of `meam_tile11`, flow of 1e3a93e; no ECO stage); `meam_tile19` (flow of 825a25c, route by the Makefile of 89826ae); runs/routing.rst |
 | setup and hold met at SS, TT and FF (layout) | routed and extracted, RTL of 0e0c5c3, without the ECO stage: setup -152 ps at SS (920 endpoints), met at TT and FF; hold -17.2 ps at SS, -13.8 at TT, -22.7 at FF. The ECO stage's repair on that layout reached setup -71.9 ps and hold +5.0 ps by its own reports, but its detailed route was stopped for memory. Present RTL (caa1027), rebuilt by `make grt`: setup -2.5 ps at global route (2 endpoints, TNS -0.004 ns), hold met, no overflow; not yet routed and extracted | sign-off run on `meam_tile13`; ECO stage of `meam_tile15` (2d4ed23 records it); `meam_tile19`, flow of 825a25c (open) |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, RTL of 0e0c5c3: clock-pin slew 140.4 ps at TT (46 of 22,884 pins); port-register skew 81.2 ps at SS, 65.4 at TT, 57.0 at FF against 44.45 (607, 524 and 107 of 785 registers over, all early). Present RTL, balanced tree on the tree stage's global route: no clock pin over 60 ps (worst 38.9 ps at SS, 27.9 at FF), register arrivals 575.7 to 673.5 ps at SS (5th to 95th percentile 581.2 to 622.0) | sign-off run on `meam_tile13`; tree stage of `meam_tile19` (open) |
 | slew and capacitance within Liberty | RTL of 0e0c5c3: 904 pins over the slew limit at SS (worst 557 ps), 125 at TT, 111 at FF; capacitance within the limit at every corner | sign-off run on `meam_tile13` (open) |
@@ -58,8 +58,9 @@ unit (sign copies) and the dispatch (ready and select logic, caa1027), each
 with its reason in its commit, and synthesis keeps the enables of two
 dispatch groups in multiplexers (c3469b6). Run `meam_tile19` rebuilds the
 present RTL by make from an empty build folder: it has passed synthesis,
-placement, the tree stage and global routing (figures above), and its
-detailed route had not ended at this commit. Rows marked with 8ae4439 or
+placement, the tree stage, global routing (figures above) and detailed
+routing, clean after iteration 7 in 2 h 15 min at 15 threads. Its ECO stage,
+final report and sign-off run had not run at this commit. Rows marked with 8ae4439 or
 f4ced25 were measured on that commit, whose RTL the commits after it leave
 unchanged (f4ced25 adds a test case, merged as 2f4c58b).
 
@@ -100,8 +101,9 @@ Open:
   run to its end.
 - Run time and memory. A rebuild to the GDS takes longer than one working
   stretch on this machine: synthesis to placement 49 minutes, the tree stage
-  1 h 9 min and global routing 58 minutes (`meam_tile19`), detailed routing
-  about three hours, the ECO stage about two hours and sign-off 78 minutes. The detailed route of
+  1 h 9 min, global routing 58 minutes and detailed routing 2 h 15 min at 15
+  threads (`meam_tile19`), the ECO stage about two hours (an estimate, since it has
+  not run to its end) and sign-off 78 minutes. The detailed route of
   `meam_tile18` held 46 to 48 GB resident with up to 16 GB in swap, more than
   the 64 GB of memory and swap that the Makefile then asked for, and a second
   swap file was added by hand during the run; the Makefile now asks for 80 GB. No `make signoff` from a clean build
