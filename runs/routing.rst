@@ -617,3 +617,34 @@ with a peak of 47.8 GB by the router's own count. Sampled each minute, the
 router held up to 48.5 GB resident and 59.6 GB with its pages in swap
 (47 GB of memory and 34 GB of swap on the machine). The fill step followed in
 29 s.
+
+Extracted timing of the routed ``meam_tile19``, before the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch session loaded the filled database as the ECO stage does (the
+placement's SDC, both corners, propagated clocks), extracted it with the
+platform's rules, read the port budgets and reported:
+
+.. code-block:: text
+
+   worst slack max 55.0
+   tns max 0.0
+   worst slack min -117.0
+   tns min -51668.8
+   SLEWCOUNT 0
+   CAPCOUNT 0
+   PATHMIN   -117.0 scan_in[2] -> u_dispatch.wait_d[0][368]$_DFFE_PP_/SI
+   PATHMIN    -88.7 g_lane[0].u_lane.u_scale.s10_s_sum[311]$_DFF_P_/QN -> u_dispatch.coef_word[0][242]$_DFFE_PP_/SI
+   PATHMIN    -85.4 g_lane[0].u_lane.u_monomial.s4_idx[3]$_DFFE_PP_/QN -> u_radial.u_ram.u_macro/addr_in[3]
+   PATHMIN    -81.6 pair_data[2] -> u_dispatch.cmd_wait_atom$_SDFF_PP0_/D
+
+Setup is met with 55.0 ps to spare at the worst corner (global route read
+-2.5 ps), and no pin is over the slew or capacitance limit, so the lane's
+reset net that global routing left at 343 ps came within the limit once
+extracted. Hold is not: -117.0 ps, with a total of -51.7 ns, where global
+routing read it met with the 5 ps margin. The misses include scan links,
+SRAM address inputs and a west-port input. This is the drift from the
+estimate to the routed layout that ``meam_tile13`` showed on a smaller scale
+(-25.3 ps before its ECO repair); its cause (clock or data wires) was not
+found before this record was written. The ECO stage repairs hold on this
+extraction, and sign-off judges each corner alone.
