@@ -645,6 +645,24 @@ extracted. Hold is not: -117.0 ps, with a total of -51.7 ns, where global
 routing read it met with the 5 ps margin. The misses include scan links,
 SRAM address inputs and a west-port input. This is the drift from the
 estimate to the routed layout that ``meam_tile13`` showed on a smaller scale
-(-25.3 ps before its ECO repair); its cause (clock or data wires) was not
-found before this record was written. The ECO stage repairs hold on this
-extraction, and sign-off judges each corner alone.
+(-25.3 ps before its ECO repair). A second scratch session measured the
+register clock arrivals on the same extraction with the tree stage's own
+procedure:
+
+.. code-block:: text
+
+   Clock clk_core arrivals, extracted, slow: 22838 registers, min 355.5, 5th 378.6, median 404.6, 95th 490.5, max 518.8 ps
+
+The tree stage had balanced the same tree on its global-route parasitics to
+575.7 / 581.2 / 595.4 / 622.0 / 673.5 ps. Extracted, the insertion delay is
+about 190 ps shorter and the 5th to 95th percentile spread is 111.9 ps
+against 40.8 ps, so the routed tree is not the tree that was balanced. The
+two worst hold paths that were expanded show branches that moved apart. The
+lane's monomial register arrives at 364.9 ps and the radial table's macro,
+through ``u_gate_radial``, at 531.8 ps, which with the macro's 50 ps hold
+requirement gives -85.4 ps. ``u_dispatch.cmd_wait_atom`` arrives at 520.8 ps
+against 388.1 ps for the lane register that the west port's input budget
+counts from, which gives -81.6 ps. Which of the clock nets' global-route
+estimates moved most, and why, was not measured. The ECO stage repairs hold
+on this extraction, but the cause lies in the clock wires, and sign-off
+judges each corner alone.

@@ -97,8 +97,11 @@ Open:
   the slew limit at global route (343 ps against 320). Detailed-routed and
   extracted, setup has +55.0 ps and no pin is over the slew limit, but hold
   reads -117.0 ps (TNS -51.7 ns) where global routing read it met, on scan
-  links, SRAM address inputs and a west-port input; the cause is not yet
-  found (runs/routing.rst). The ECO stage has repaired a routed
+  links, SRAM address inputs and a west-port input. Extracted, the register
+  clock arrivals are 355.5 to 518.8 ps (5th to 95th percentile 378.6 to
+  490.5) against 575.7 to 673.5 ps on the global-route parasitics that the
+  tree was balanced on, so the routed tree's branches moved apart
+  (runs/routing.rst). The ECO stage has repaired a routed
   layout once (`meam_tile13`: setup -152.0 to -71.9 ps, hold to +5.0 ps) but
   its detailed route was killed for memory with a tree stage beside it; it
   now writes its repaired database before routing (6019dd6) and has not yet
