@@ -90,16 +90,19 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	scripts/memory.sh $(ROUTE_MEMORY_GB) build/swapfile
 	$(call FLOW_AT,$(DRT_CORES)) do-5_2_route do-5_3_fillcell
 
-# ECO on the routed database: extraction, clock drivers sized, early port registers delayed, electrical, setup and hold
-# repair, incremental global and detailed routing (flow/eco.tcl). Its detailed route holds the whole routed layout as
+# ECO on the routed database: extraction (in a session of its own, flow/extract.tcl), clock drivers sized, early port
+# registers delayed, electrical, setup and hold repair, incremental global and detailed routing (flow/eco.tcl), and
+# the repaired layout extracted once its database is written. Its detailed route holds the whole routed layout as
 # the full route does: in run meam_tile15 it stood at 39.2 GB three minutes into its first iteration and was killed at
 # 45.2 GB with a tree stage beside it. It too needs the machine alone.
-ECO_INPUTS = flow/config.mk flow/eco.tcl flow/port_clock.tcl flow/clock_walk.tcl $(SDC)
+ECO_INPUTS = flow/config.mk flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_walk.tcl $(SDC)
 $(WORK)/digest/eco: FORCE
 	$(call digest,$(ECO_INPUTS))
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(WORK)/digest/eco
 	scripts/memory.sh $(ROUTE_MEMORY_GB) build/swapfile
+	$(FLOW) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract EXTRACT_INPUT=5_3_fillcell \
+		EXTRACT_SPEF=5_4_eco_before
 	$(call FLOW_AT,$(DRT_CORES)) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_route
 	$(FLOW) do-5_route.sdc

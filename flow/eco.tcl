@@ -12,7 +12,9 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 # EXTRACTION
-# The routed wires give the parasitics for both corners, as in the final report.
+# The routed wires give the parasitics for both corners, as in the final report. The layout before the repair was
+# extracted in a session of its own (flow/extract.tcl), since extraction rewrites the routed wires in memory and the
+# router below would then read them as broken; the layout after it is extracted only once its database is written.
 proc extract {name} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -29,7 +31,7 @@ proc slack_summary {title} {
     report_check_types -max_slew -max_capacitance
 }
 
-extract 5_4_eco_before
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # CONSTRAINTS
 # The port budgets count from the register nearest the clock's mean arrival, which the project's SDC chooses when it
@@ -232,6 +234,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 extract 5_4_eco
 slack_summary "after repair"
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
