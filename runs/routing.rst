@@ -621,48 +621,82 @@ router held up to 48.5 GB resident and 59.6 GB with its pages in swap
 Extracted timing of the routed ``meam_tile19``, before the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A scratch session loaded the filled database as the ECO stage does (the
-placement's SDC, both corners, propagated clocks), extracted it with the
-platform's rules, read the port budgets and reported:
+The first reading of this layout was wrong, and its figures stood in this
+record and the README at 2e987d9 and 0f510ec. A scratch session loaded the
+filled database, ran the extraction and timed it without writing the
+parasitics out and reading them back, which the ECO stage and the final
+report do. The extraction is not annotated to the timer by itself, so that
+session timed the layout without any wire: setup +55.0 ps, hold -117.0 ps
+(TNS -51.7 ns) and register clock arrivals of 355.5 to 518.8 ps at SS. A
+session that times the same database with no parasitics at all gives the
+same figures to the tenth of a picosecond:
 
 .. code-block:: text
 
    worst slack max 55.0
-   tns max 0.0
    worst slack min -117.0
    tns min -51668.8
-   SLEWCOUNT 0
-   CAPCOUNT 0
-   PATHMIN   -117.0 scan_in[2] -> u_dispatch.wait_d[0][368]$_DFFE_PP_/SI
-   PATHMIN    -88.7 g_lane[0].u_lane.u_scale.s10_s_sum[311]$_DFF_P_/QN -> u_dispatch.coef_word[0][242]$_DFFE_PP_/SI
-   PATHMIN    -85.4 g_lane[0].u_lane.u_monomial.s4_idx[3]$_DFFE_PP_/QN -> u_radial.u_ram.u_macro/addr_in[3]
-   PATHMIN    -81.6 pair_data[2] -> u_dispatch.cmd_wait_atom$_SDFF_PP0_/D
+   NOPAR clk_core 22838 min 355.5 5th 378.6 median 404.6 95th 490.5 max 518.8
 
-Setup is met with 55.0 ps to spare at the worst corner (global route read
--2.5 ps), and no pin is over the slew or capacitance limit, so the lane's
-reset net that global routing left at 343 ps came within the limit once
-extracted. Hold is not: -117.0 ps, with a total of -51.7 ns, where global
-routing read it met with the 5 ps margin. The misses include scan links,
-SRAM address inputs and a west-port input. This is the drift from the
-estimate to the routed layout that ``meam_tile13`` showed on a smaller scale
-(-25.3 ps before its ECO repair). A second scratch session measured the
-register clock arrivals on the same extraction with the tree stage's own
-procedure:
+Extracted and read back (``read_spef``), as the ECO stage reads it, the
+layout gives setup -42.9 ps (83 endpoints, TNS -0.86 ns, the radial table's
+sum into the quadratic unit's multiplier), hold -5.7 ps (TNS -0.04 ns, the
+commit unit's sum into a density bank's write data), and one pin over the
+slew limit (``_171588_/A1``, 401 ps against 320). The register clock
+arrivals at SS, measured with the tree stage's own procedure:
 
 .. code-block:: text
 
-   Clock clk_core arrivals, extracted, slow: 22838 registers, min 355.5, 5th 378.6, median 404.6, 95th 490.5, max 518.8 ps
+   SPEFT clk_core slow 22838 min 550.5 5th 557.7 median 572.5 95th 603.9 max 655.7
+   SPEFT clk_fab slow 95 min 198.2 5th 198.5 median 201.5 95th 203.5 max 203.7
 
-The tree stage had balanced the same tree on its global-route parasitics to
-575.7 / 581.2 / 595.4 / 622.0 / 673.5 ps. Extracted, the insertion delay is
-about 190 ps shorter and the 5th to 95th percentile spread is 111.9 ps
-against 40.8 ps, so the routed tree is not the tree that was balanced. The
-two worst hold paths that were expanded show branches that moved apart. The
-lane's monomial register arrives at 364.9 ps and the radial table's macro,
-through ``u_gate_radial``, at 531.8 ps, which with the macro's 50 ps hold
-requirement gives -85.4 ps. ``u_dispatch.cmd_wait_atom`` arrives at 520.8 ps
-against 388.1 ps for the lane register that the west port's input budget
-counts from, which gives -81.6 ps. Which of the clock nets' global-route
-estimates moved most, and why, was not measured. The ECO stage repairs hold
-on this extraction, but the cause lies in the clock wires, and sign-off
-judges each corner alone.
+The tree stage had balanced the tree on its global-route parasitics to
+575.7 / 581.2 / 595.4 / 622.0 / 673.5 ps. The routed tree arrives 18 to 25 ps
+earlier along the whole distribution, and its 5th to 95th percentile spread
+is 46.2 ps against 40.8. The routed tree is the tree that was balanced,
+within 25 ps of insertion delay and 5.4 ps of spread.
+
+The platform's per-layer resistance and capacitance, applied to the routed
+wires of the clock nets and of every fiftieth signal net (lengths per layer
+and vias read from the routed database; 4,311 of 5,060 clock nets and 3,212
+of 3,527 sampled signal nets matched by name in the SPEF), were set against
+the extraction of the same nets: clock nets 8,962 fF estimated against 8,544
+fF extracted and 2,688 against 2,601 kohm; signal nets 3,410 fF against
+3,527 fF and 1,182 against 1,076 kohm. The global-route estimate uses those
+per-layer values, and the clock nets' wire capacitance is about 5% lower
+extracted, which is in the direction of the 20 ps; the routes' shapes
+(global routing's gcell paths against the router's wires) were not compared.
+
+The ECO stage's detailed route on meam_tile19
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage of 0f510ec extracted the routed layout in its own session
+before its repair. Its repair then took setup from -42.9 to -5.7 ps (34 cells
+resized, 1 cloned) after 117 buffers for slew, sized 2 clock drivers, gave 32
+early port registers a buffer each, and inserted 396 hold buffers; 1,235 of
+182,046 nets were to get new wires. Its router then counted 2,422,911
+violations after 30% of its first pass and 3,858,255 after 70% (41 min), with
+58 GB of memory and swap in use, and the run was stopped. The router's own
+rule check (``drt::check_drc``) on a window of 20 by 20 um at (40, 40) um
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - violations in the window
+   * - the routed, filled database (``5_3_fillcell.odb``)
+     - 32
+   * - the same, extracted in memory
+     - 44,673 (shorts, non-rectangular shapes and minimum area at the check's
+       cap of 10,000 each, then spacing)
+   * - the ECO's repaired database before its router
+     - 43,555
+
+Extraction rewrites each net's routed wire in memory, and a router in the
+same session reads the rewritten wires as broken. The net ``_000651_``, whose
+pins the ECO did not touch, had 120 wire shapes in the routed database and
+122, in another order, in the repaired one. The stock final report writes its
+database before it extracts. Since d8ebc76 the ECO stage reads the
+extraction of a session of its own (``flow/extract.tcl``) and extracts the
+repaired layout only after writing its database.

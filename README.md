@@ -30,8 +30,8 @@ and are estimates.
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized (157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000; sign-off's size check passes (1.5786e+05 cells without buffers and ties) | synthesis in the CI dry run of caa1027; size check on the synthesis of `meam_tile19` (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 58.0% from synthesis since the throughput change, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of caa1027 |
 | routing on M1 to M7 without overflow, DRC-clean | RTL of 0e0c5c3: global route without overflow, detailed route 0 violations after its twelfth iteration (2 h 48 min, 1.37 m of wire, 2.08 million vias), sign-off routing, drc and lvs pass. Present RTL: global route without overflow, detailed route 0 violations after its seventh iteration (2 h 15 min at 15 threads, 1.23 m of wire, 1.99 million vias), not yet judged by sign-off | `meam_tile13` (global route of `meam_tile11`, flow of 1e3a93e; no ECO stage); `meam_tile19` (flow of 825a25c, route by the Makefile of 89826ae); runs/routing.rst |
-| setup and hold met at SS, TT and FF (layout) | routed and extracted, RTL of 0e0c5c3, without the ECO stage: setup -152 ps at SS (920 endpoints), met at TT and FF; hold -17.2 ps at SS, -13.8 at TT, -22.7 at FF. The ECO stage's repair on that layout reached setup -71.9 ps and hold +5.0 ps by its own reports, but its detailed route was stopped for memory. Present RTL (caa1027), rebuilt by make: setup -2.5 ps at global route (2 endpoints, TNS -0.004 ns), hold met, no overflow; detailed-routed and extracted in a scratch session before the ECO stage, setup +55.0 ps and hold -117.0 ps (TNS -51.7 ns), not yet repaired or judged by sign-off | sign-off run on `meam_tile13`; ECO stage of `meam_tile15` (2d4ed23 records it); `meam_tile19`, flow of 825a25c (open) |
-| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, RTL of 0e0c5c3: clock-pin slew 140.4 ps at TT (46 of 22,884 pins); port-register skew 81.2 ps at SS, 65.4 at TT, 57.0 at FF against 44.45 (607, 524 and 107 of 785 registers over, all early). Present RTL, balanced tree on the tree stage's global route: no clock pin over 60 ps (worst 38.9 ps at SS, 27.9 at FF), register arrivals 575.7 to 673.5 ps at SS (5th to 95th percentile 581.2 to 622.0) | sign-off run on `meam_tile13`; tree stage of `meam_tile19` (open) |
+| setup and hold met at SS, TT and FF (layout) | routed and extracted, RTL of 0e0c5c3, without the ECO stage: setup -152 ps at SS (920 endpoints), met at TT and FF; hold -17.2 ps at SS, -13.8 at TT, -22.7 at FF. The ECO stage's repair on that layout reached setup -71.9 ps and hold +5.0 ps by its own reports, but its detailed route was stopped for memory. Present RTL (caa1027), rebuilt by make: setup -2.5 ps at global route (2 endpoints, TNS -0.004 ns), hold met, no overflow; detailed-routed and extracted before the ECO stage, setup -42.9 ps (83 endpoints) and hold -5.7 ps, one pin over the slew limit (the figures of +55.0 and -117.0 ps given at 0f510ec were timed without wire parasitics, runs/routing.rst); not yet repaired or judged by sign-off | sign-off run on `meam_tile13`; ECO stage of `meam_tile15` (2d4ed23 records it); `meam_tile19`, flow of 825a25c (open) |
+| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | routed, RTL of 0e0c5c3: clock-pin slew 140.4 ps at TT (46 of 22,884 pins); port-register skew 81.2 ps at SS, 65.4 at TT, 57.0 at FF against 44.45 (607, 524 and 107 of 785 registers over, all early). Present RTL, balanced tree on the tree stage's global route: no clock pin over 60 ps (worst 38.9 ps at SS, 27.9 at FF), register arrivals 575.7 to 673.5 ps at SS (5th to 95th percentile 581.2 to 622.0); detailed-routed and extracted, 550.5 to 655.7 ps (557.7 to 603.9) | sign-off run on `meam_tile13`; tree stage of `meam_tile19` (open) |
 | slew and capacitance within Liberty | RTL of 0e0c5c3: 904 pins over the slew limit at SS (worst 557 ps), 125 at TT, 111 at FF; capacitance within the limit at every corner | sign-off run on `meam_tile13` (open) |
 | each lane stage under 150 ps of slack after routing | RTL of 0e0c5c3, extracted at SS: s3 to s10 and s12 to s15 within; s1 measured on its 17 pair fields (580 ps) while its unit vector had 108.4 ps; s2 (331), s11 (224), s16 (387) and s17 (643) over, and those four cannot take work at their fixed offsets (plan, section Pipeline and latency). Since 8ae4439 the unit vector is named `s1_e` and the radial top row is registered apart (s7 estimated -152 to -99 ps) | `stage_slack` on `meam_tile13`; runs/stage_balance.rst (open) |
 | no datapath register drives more than 16 sinks after routing | RTL of 0e0c5c3: 3 of 16,058 over, worst 19 (`u_screen.p1_scaled[15]`, `[31]`; 17 on `[47]`). With the sign copies of 682ad0c, synthesis gives those registers 9 loads and the copies 12 to 13 | `fanout` check on `meam_tile13`; `make synth` of 8ae4439 (open until a routed layout) |
@@ -95,13 +95,17 @@ Open:
   `u_dispatch.pair_ready` (-23.9 ps in `meam_tile18`) is gone with the
   dispatch restructure of caa1027. 17 pins of the lane's reset net stay over
   the slew limit at global route (343 ps against 320). Detailed-routed and
-  extracted, setup has +55.0 ps and no pin is over the slew limit, but hold
-  reads -117.0 ps (TNS -51.7 ns) where global routing read it met, on scan
-  links, SRAM address inputs and a west-port input. Extracted, the register
-  clock arrivals are 355.5 to 518.8 ps (5th to 95th percentile 378.6 to
-  490.5) against 575.7 to 673.5 ps on the global-route parasitics that the
-  tree was balanced on, so the routed tree's branches moved apart
-  (runs/routing.rst). The ECO stage has repaired a routed
+  extracted, setup reads -42.9 ps (83 endpoints) and hold -5.7 ps, with one
+  pin over the slew limit; the register clock arrivals are 550.5 to 655.7 ps
+  (5th to 95th percentile 557.7 to 603.9), 18 to 25 ps earlier than on the
+  global-route parasitics that the tree was balanced on and with a spread
+  5.4 ps wider, so the routed tree is the tree that was balanced. The
+  figures given at 0f510ec (setup +55.0 ps, hold -117.0 ps, arrivals 355.5 to
+  518.8 ps) came from a scratch session that timed the layout without its
+  wire parasitics, and are withdrawn (runs/routing.rst). The ECO stage's
+  first run on this layout stopped with millions of router violations,
+  since it extracted in the session that then routed; it extracts in a
+  session of its own since d8ebc76. The ECO stage has repaired a routed
   layout once (`meam_tile13`: setup -152.0 to -71.9 ps, hold to +5.0 ps) but
   its detailed route was killed for memory with a tree stage beside it; it
   now writes its repaired database before routing (6019dd6) and has not yet
