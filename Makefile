@@ -236,16 +236,25 @@ ci-check-floorplan:
 
 # SIGN-OFF
 # Every check runs even after one fails, so that each leaves its report, and the target fails at the end if any did.
-# The activity runs ahead of the routed checks, and idle_power fails without it.
+# The activity runs ahead of the routed checks, and idle_power fails without it. The project's own checks read the
+# final report's SPEF, not sign-off's, so they run beside the sign-off run (about 78 and 60 minutes), their output
+# held in build/checks/routed.log until both end; the views, integration tables and power read both and follow.
 # signoff empties build/signoff at the start of its own run only.
 ROUTED_CHECKS = stage_slack fanout slvt_share utilization clock_slew idle_power scan_shift
 signoff: $(RESULTS)/6_final.gds
-	@failed=""; \
+	@failed=""; mkdir -p build/checks; \
+	( status=0; \
+	  $(MAKE) --no-print-directory activity || status=1; \
+	  FLOW_RESULTS=$(RESULTS) python3 scripts/checks/run.py $(ROUTED_CHECKS) || status=$$((status | 2)); \
+	  $(FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		CHECKED_DATABASE=$(RESULTS)/3_place.odb CHECKED_STAGE=detailed || status=$$((status | 4)); \
+	  exit $$status ) > build/checks/routed.log 2>&1 & \
+	checks=$$!; \
 	signoff run signoff/meam_tile.toml -D results=$(RESULTS) --record --out build/signoff || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory activity || failed="$$failed activity"; \
-	FLOW_RESULTS=$(RESULTS) python3 scripts/checks/run.py $(ROUTED_CHECKS) || failed="$$failed checks"; \
-	$(FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-		CHECKED_DATABASE=$(RESULTS)/3_place.odb CHECKED_STAGE=detailed || failed="$$failed check-floorplan"; \
+	wait $$checks; status=$$?; cat build/checks/routed.log; \
+	[ $$((status & 1)) = 0 ] || failed="$$failed activity"; \
+	[ $$((status & 2)) = 0 ] || failed="$$failed checks"; \
+	[ $$((status & 4)) = 0 ] || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory integration || failed="$$failed integration"; \
 	$(MAKE) --no-print-directory power || failed="$$failed power"; \
