@@ -700,3 +700,49 @@ pins the ECO did not touch, had 120 wire shapes in the routed database and
 database before it extracts. Since d8ebc76 the ECO stage reads the
 extraction of a session of its own (``flow/extract.tcl``) and extracts the
 repaired layout only after writing its database.
+
+The ECO stage of d8ebc76 on meam_tile19
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the extraction in a session of its own the repair was the same as
+before (117 slew buffers, setup -42.9 to -5.7 ps, 32 port-register buffers,
+396 hold buffers, 1,235 nets to reroute), and the router's first pass no
+longer saw millions of violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - violations
+     - time
+   * - first pass, attempt 1
+     - 3,515 after 60%, then DRT-1231 on
+       ``u_dispatch.wait_d[0][209]/D``
+     - 20 min
+   * - first pass, attempt 2 (5 nets on that cell's pins destroyed)
+     - 9,548
+     - 30 min
+   * - iteration 1
+     - 6,419 after 90%
+     - 35 min when stopped
+
+The recovery from DRT-1231 worked as written. The router, however, walks the
+whole layout in each of its first iterations, 30 to 40 minutes each at 15
+threads with 42 to 47 GB resident and up to 21 GB in swap, and removed only a
+third of the violations in its second. Most of them are not the ECO's. The
+router's own check finds 32 in the 20 by 20 um window at (40, 40) um of the
+database that the full detailed route wrote and called clean (``5_2_route.odb``,
+before fill), and the same 32 in the ECO's repaired database before its
+router: end-of-line keep-out and spacing, corner spacing and one minimum
+width, most of them between shapes of one net and many on gcell boundaries
+(55.848 to 55.872 um). Spread over the die that is several thousand. The
+sign-off routing check passed the detailed route of ``meam_tile13``, which
+was routed in the same way.
+
+The run was stopped after 1 h 56 min, since at that rate the
+router would have needed about two more hours, and the remaining time of the
+working stretch went to sign-off of the layout without the ECO stage (run
+``meam_tile20``, below). Not yet tried: routing the ECO in the session of the
+full detailed route, where the router's own view of the wires is still in
+memory, or bounding the router's first passes to the regions that the ECO
+touched.

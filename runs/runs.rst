@@ -474,10 +474,13 @@ ideal clocks and estimated parasitics unless noted; area is the die.
    * - ``meam_tile19``
      - caa1027, flow of 825a25c (detailed route by the Makefile of 89826ae)
      - global route by ``make grt`` from an empty build folder; detailed
-       route and fill by ``make`` (ECO stage not yet run)
-     - -2.5 at global route (2 endpoints, a monomial-to-quadratic path)
-     - -0.004
-     - met at global route
+       route and fill by ``make``; the ECO stage stopped twice in its
+       router (0f510ec: wires rewritten by extraction in the same session;
+       d8ebc76: 6,419 violations in iteration 1 after 1 h 56 min)
+     - -2.5 at global route (2 endpoints, a monomial-to-quadratic path);
+       -42.9 extracted before the ECO stage (83 endpoints)
+     - -0.004; -0.86 extracted
+     - met at global route; -5.7 extracted
      - 0
      - 0 after the detailed route's iteration 7
      - 53,904
