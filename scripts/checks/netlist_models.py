@@ -35,12 +35,15 @@ def cell_models(masters, build):
         if synthesis.returncode != 0:
             raise RuntimeError(f"no cell models from Liberty: {synthesis.stderr[-500:]}")
 
-    # The clock gate has no function in Liberty, and physical cells have none at all.
+    # The clock gate has no function in Liberty, and physical cells have none at all. Every size and flavour of the
+    # gate shares one model, since clock-driver sizing may swap any of them in.
     gate = "tests/models/ICGx1_ASAP7_75t_R.sv"
     extra = []
     gate_model = open(gate).read()
-    for flavor in ("L", "SL"):
-        extra.append(gate_model.replace("ICGx1_ASAP7_75t_R", f"ICGx1_ASAP7_75t_{flavor}"))
+    gates = {f"ICGx1_ASAP7_75t_{flavor}" for flavor in ("L", "SL")}
+    gates |= {master for master in masters if re.fullmatch(r"ICG\w*_ASAP7_75t_\w+", master)}
+    for name in sorted(gates - {"ICGx1_ASAP7_75t_R"}):
+        extra.append(gate_model.replace("ICGx1_ASAP7_75t_R", name))
     for master in sorted(masters):
         if re.match(r"(TAPCELL|FILLER|DECAP)", master):
             extra.append(f"module {master};\nendmodule\n")
