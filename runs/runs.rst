@@ -485,3 +485,14 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - 0 after the detailed route's iteration 7
      - 53,904
      - Clock-tree runs, Routing runs
+   * - ``meam_tile20``
+     - caa1027, flow of 825a25c
+     - the detailed route of ``meam_tile19`` taken to the final report and
+       GDS without the ECO stage; ``make signoff`` (6f5e799)
+     - -42.9 at SS, extracted (95 endpoints)
+     - -0.858
+     - -3.2 at FF (8 endpoints)
+     - 0
+     - sign-off drc and routing pass
+     - 53,904
+     - Sign-off runs, Routing runs

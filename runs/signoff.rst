@@ -377,3 +377,88 @@ Icarus), idle_power passes (9.5% at TT), slvt_share passes (1.9%),
 stage_slack and fanout miss (README), utilization is the listed miss of
 DR-38 (58.2%); clock_slew passes only because the SDC sets no clock-path
 slew limit for it to hold the tree to, which it states in its report.
+
+
+``meam_tile20``: the present RTL by make, routed without the ECO stage
+------------------------------------------------------------------------
+
+``make WORK=build/meam_tile20 signoff`` on the layout of run ``meam_tile20``:
+RTL of caa1027, rebuilt by make from an empty build folder to the detailed
+route and fill as run ``meam_tile19`` (flow of 825a25c), then taken to the
+final report and GDS without the ECO stage (``5_route.odb`` copied from
+``5_3_fillcell.odb`` by the flow's own ``do-5_route``, since the ECO stage
+did not finish, Routing runs). ``signoff run`` with ``--record`` on commit
+6f5e799 of the project, from a clone outside the project's own folder, so
+the lock check read no lock (``N/A``; ``signoff lock`` passes in the
+project). The project's checks ran beside it, as ``make signoff`` now runs
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on ``meam_tile20``
+   * - size, structure, design, bench, crossings, coverage, equiv, grid, lvs,
+       rtl, placement, gatesim, mutants, drc, power, parasitics, corners,
+       macros, exceptions, constrained, sdc, ir, routing, goals
+     - pass (routing ended last, after 5,304 s; the router's rule check,
+       strip by strip)
+   * - rtl
+     - passes (6 of 6 items; compared with ``scan_en`` at 0)
+   * - clocks
+     - 16 of 17 items pass; the one that fails is the pending row
+       ``meam_tile:clocks``, which no longer covers a failure and is removed
+   * - slack
+     - setup -42.9 ps at SS (95 of 46,840 endpoints, TNS -0.858 ns; the
+       radial table's ``s8_i_total[20]`` into the quadratic unit's
+       ``g_mul[2].mcand_low[15]``); hold -3.2 ps at FF (8 of 46,754
+       endpoints, TNS -0.007 ns; ``u_commit.sum_q[310]`` into the second
+       density bank's ``wd_in[54]``), the same in shift mode
+   * - electrical
+     - slew over 320 ps at 469 pins at SS (worst 401.4 ps, ``_171588_/A1``),
+       2 pins at TT and FF; capacitance within the limit
+   * - mutants
+     - 93.3% of all mutants and 100% in control logic by the main bench
+       alone
+   * - record
+     - 17 figures written to ``runs/signoff.csv`` (setup -0.042893 ns, hold
+       -0.003248 ns, 157,987 synthesized cells, cell area 26,861 um2, wire
+       1.231 m, power 56.56 mW at sign-off's own corner and activity,
+       94,017 timed endpoints)
+
+The verdict as run: SIGNOFF FAIL (not signed off), 24 checks passed; failed
+clocks (its stale pending row only); open slack and electrical. IR drop at
+the 234 feed points: VDD 0.86% (6.01 mV), VSS 0.79% (5.55 mV), an estimate.
+The run took 88 minutes beside the project's checks.
+
+The project's own checks on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on ``meam_tile20``
+   * - stage_slack
+     - s3 to s15 within (-20.7 to +42.7 ps); s1 182.2, s2 411.6, s11 192.2,
+       s16 341.1 and s17 518.8 ps over 150
+   * - fanout
+     - 1 of 16,088 datapath registers over 16 sinks
+       (``u_monomial.negative[4]``, 17)
+   * - slvt_share
+     - 1.3% (2,442 of 182,320 cells)
+   * - utilization
+     - 58.3%, the listed miss of DR-38
+   * - clock_slew
+     - worst 77.3 ps at SS on a tree buffer's input; passes only because the
+       SDC sets no clock-path slew limit (sign-off's clocks check holds the
+       register clock pins)
+   * - check-floorplan
+     - passes on the placed database
+   * - activity, idle_power, scan_shift
+     - failed first: Verilator and Icarus had no model of
+       ``ICGx2_ASAP7_75t_R``, which the clock-driver sizing had put in six
+       places. With every clock-gate master modelled (b2243df) they ran
+       again on the same layout: the activity built in 21.6 min and ran in
+       4.4 min; idle_power passes with 10.0% at TT (4.91 of 48.91 mW, every
+       pin annotated; SRAMs 21.67 mW at full load and 1.29 mW idle, an
+       estimate); scan_shift had not ended when this record was written
