@@ -122,3 +122,27 @@ The scan outputs, compared in shift mode only, differ by 4.0 to 6.3 ps at SS
 (the model earlier), as on ``meam_tile4``. These views come from a layout
 that is not signed off (setup, hold, slew and clock misses in its sign-off
 run), so they serve to try the hand-off, not to hand off.
+
+Views of meam_tile20
+--------------------
+
+``make signoff`` ran ``make views`` on the layout of ``meam_tile20`` (RTL of
+caa1027, no ECO stage) after its sign-off run, and every view was written in
+about 11 minutes. The LEF check passed (494 signal ports on M4 east and west and M5 north and
+south as before, 26 shapes each of VDD and VSS, 0 failures). The Liberty check failed
+on one port:
+
+.. code-block:: text
+
+   force stream    clock_to_output      -9.593 force_valid      rise    747.504   757.097  +37.9
+   FAIL SS: force_valid clock_to_output rise: model 747.504 ps, block 757.097 ps (-9.593)
+   FAIL TT: force_valid clock_to_output fall: model 543.167 ps, block 553.390 ps (-10.223)
+   FAIL FF: force_valid clock_to_output fall: model 434.217 ps, block 445.440 ps (-11.223)
+   liberty_views: 6 failures over corners SS, TT, FF, tolerance 1.0 ps on setup and hold and 3.0 ps on clock to output
+
+Every other port agrees within 2.1 ps of clock to output and 0.001 ps of
+setup and hold. The models give ``force_valid`` 9.2 to 11.2 ps less clock to
+output than the block's own timing, against 3.0 ps on ``meam_tile13``, so
+the model is optimistic by up to 11 ps for the chip's setup on that port.
+The cause was not traced in this run. It stays a listed miss of the views,
+and these views come from a layout that is not signed off.

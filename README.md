@@ -39,7 +39,7 @@ and are estimates.
 | idle standard-cell power at most 15% of full load | 10.0% at TT (4.91 of 48.91 mW), every pin annotated; SRAM power an estimate (21.67 mW at full load, 1.29 mW idle) | `make activity` and `idle_power` on `meam_tile20`; `make power` on `meam_tile13` (doc/integration_power.inc) |
 | static IR drop within 3% per rail | fed at the chip's M8 crossings (MEAM tile integration notes, Power feed): VDD 0.86% (6.01 mV), VSS 0.79% (5.55 mV), an estimate: SRAM currents from the abstract models | sign-off run on `meam_tile20` |
 | scan chains shift every flop | RTL of 0e0c5c3: 4 chains, 22,884 flops, no mismatch (routed netlist, Icarus, 50 min) | `scan_shift` on `meam_tile13` |
-| hand-off views and their checks | every view written; LEF check and Liberty check pass (1,174 arcs at each corner) | `make views` on `meam_tile13` (runs/views.rst) |
+| hand-off views and their checks | every view written; LEF check passes; Liberty check fails on `force_valid` alone (clock to output 9.2 to 11.2 ps under the block's own timing against 3 ps allowed; every other port within 2.1 ps), a listed miss (runs/views.rst). On `meam_tile13` both passed | `make views` in `make signoff` on `meam_tile20`; `make views` on `meam_tile13` (runs/views.rst) |
 | mutants caught (sign-off bars) | 30 of 30 (28 by the main bench alone; the bar is 85%) and 20 of 20 in control logic. The draw of 8ae4439 left one survivor in the screening unit's square of y (29 of 30); the `screen_square` case now catches it (MEAM tile verification, section Mutants) | CI dry run of fc33fba; 29 of 30 on 8ae4439 |
 | 90% of lines and branches covered | lines 100% and branches 100% (99.9% and 99.7% by the main bench alone, which binds at a release); 12 of 1,596 points left out with a written reason (10 of them branches for a second lane, which L = 1 never takes) | CI dry run of 89826ae (RTL of caa1027) |
 | CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 58.0% as a listed miss, DR-38) | `.ci/run` on a clean clone of 0a1f641, empty HOME, EXIT 0 in 38 min 21 s beside a sign-off run and the project's routed checks (24 min 28 s on 89826ae beside a detailed route; 20 min 18 s on 63b8bb7, alone but for a tree stage in its first minutes); the 20-minute aim is met only on an idle machine |
@@ -112,6 +112,9 @@ Open:
   a listed miss.
 - Stage balance: s2, s11, s16 and s17 cannot take work at their fixed offsets
   and stay over 150 ps; s1 has 182.2 ps; one register drives 17 sinks.
+- Hand-off views of `meam_tile20`: the Liberty models give `force_valid`
+  9.2 to 11.2 ps less clock to output than the block's own timing (3 ps
+  allowed), a listed miss whose cause was not traced (runs/views.rst).
 
 The design is one flat block, so the flat timing across a hierarchy that the
 requirements ask of partitioned designs does not apply. The design is not
