@@ -11,13 +11,13 @@ tile plan, section RTL freeze). The core lies 2.052 um inside the west edge,
 2.008 um inside the east edge, 2.160 um inside the south edge and 2.051 um
 inside the north edge.
 
-The figures below come from the routed layout of run ``meam_tile13`` (RTL of
-0e0c5c3, routed without the post-route repair), unless they name another run.
-That layout is not signed off, and the RTL has changed since in the lane, the
-screening unit and the dispatch. The figures are therefore trial figures, to be replaced by
-those of the final run. The tables are written by ``make integration`` and
-``make power`` from the final database. They change with the run, and each
-names the run it came from. Every figure that includes the SRAM macros rests on
+The tables are written by ``make integration`` and ``make power`` from the
+final database, and each names the run it came from: at present run
+``meam_tile20`` (RTL of caa1027, routed without the post-route repair) for
+the pins, supplies, scan chains, clock latency and power. Figures in the text name their run, mostly ``meam_tile13`` (RTL
+of 0e0c5c3, also routed without the post-route repair). Neither layout is
+signed off, so every figure here is a trial figure, to be replaced by those
+of the final run. Every figure that includes the SRAM macros rests on
 their abstract models and is an estimate.
 
 

@@ -461,4 +461,7 @@ The project's own checks on the same layout:
        again on the same layout: the activity built in 21.6 min and ran in
        4.4 min; idle_power passes with 10.0% at TT (4.91 of 48.91 mW, every
        pin annotated; SRAMs 21.67 mW at full load and 1.29 mW idle, an
-       estimate); scan_shift had not ended when this record was written
+       estimate); scan_shift passes (4 chains, 22,923 flops, 60 minutes in Icarus
+       beside the other runs). ``make integration`` then wrote its tables
+       from this layout, with no port register over the skew limit at any
+       corner (790 on clk_core, 87 on clk_fab)

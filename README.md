@@ -36,9 +36,9 @@ and are estimates.
 | each lane stage under 150 ps of slack after routing | extracted at SS: s3 to s15 within (-20.7 to +42.7 ps); s1 182.2 ps (65 registers), s2 411.6, s11 192.2, s16 341.1 and s17 518.8 over; s2, s11, s16 and s17 cannot take work at their fixed offsets (plan, section Pipeline and latency) | `stage_slack` on `meam_tile20`; runs/stage_balance.rst (open) |
 | no datapath register drives more than 16 sinks after routing | 1 of 16,088 over: `u_monomial.negative[4]` drives 17 (the screening unit's registers, 19 on the layout of 0e0c5c3, are within since the sign copies of 682ad0c) | `fanout` check on `meam_tile20` (open) |
 | SLVT at most 25% of cells | 1.3% (2,442 of 182,320) | `slvt_share` on `meam_tile20` |
-| idle standard-cell power at most 15% of full load | 10.0% at TT (4.91 of 48.91 mW), every pin annotated; SRAM power an estimate (21.67 mW at full load, 1.29 mW idle) | `make activity` and `idle_power` on `meam_tile20`; `make power` on `meam_tile13` (doc/integration_power.inc) |
+| idle standard-cell power at most 15% of full load | 10.0% at TT (4.91 of 48.91 mW), every pin annotated; SRAM power an estimate (21.67 mW at full load, 1.29 mW idle) | `make activity`, `idle_power` and `make power` on `meam_tile20` (doc/integration_power.inc) |
 | static IR drop within 3% per rail | fed at the chip's M8 crossings (MEAM tile integration notes, Power feed): VDD 0.86% (6.01 mV), VSS 0.79% (5.55 mV), an estimate: SRAM currents from the abstract models | sign-off run on `meam_tile20` |
-| scan chains shift every flop | RTL of 0e0c5c3: 4 chains, 22,884 flops, no mismatch (routed netlist, Icarus, 50 min) | `scan_shift` on `meam_tile13` |
+| scan chains shift every flop | 4 chains, 22,923 flops, no mismatch (routed netlist, Icarus, 60 min) | `scan_shift` on `meam_tile20` |
 | hand-off views and their checks | every view written; LEF check passes; Liberty check fails on `force_valid` alone (clock to output 9.2 to 11.2 ps under the block's own timing against 3 ps allowed; every other port within 2.1 ps), a listed miss (runs/views.rst). On `meam_tile13` both passed | `make views` in `make signoff` on `meam_tile20`; `make views` on `meam_tile13` (runs/views.rst) |
 | mutants caught (sign-off bars) | 30 of 30 (28 by the main bench alone; the bar is 85%) and 20 of 20 in control logic. The draw of 8ae4439 left one survivor in the screening unit's square of y (29 of 30); the `screen_square` case now catches it (MEAM tile verification, section Mutants) | CI dry run of fc33fba; 29 of 30 on 8ae4439 |
 | 90% of lines and branches covered | lines 100% and branches 100% (99.9% and 99.7% by the main bench alone, which binds at a release); 12 of 1,596 points left out with a written reason (10 of them branches for a second lane, which L = 1 never takes) | CI dry run of 89826ae (RTL of caa1027) |
