@@ -72,7 +72,9 @@ formal comparison of the routed netlist with the RTL (sign-off's rtl and
 equiv pass on `meam_tile20`); the clock tree, whose routed clock-pin slew and
 port-register skew pass sign-off's clocks check on `meam_tile20`; a DRC- and
 LVS-clean routed GDS of the present RTL with no global-route overflow; IR,
-grid, power and placement; the layout picture; CI. The cell count is closed
+grid, power and placement; the project's scan-shift, idle-power, SLVT and
+floorplan checks on that layout; the integration notes' tables and the power
+report from it; the layout picture; CI. The cell count is closed
 as DR-24 (planned size corrected). The IR analysis is fed where the chip's
 M8 straps cross the M7 pins.
 
