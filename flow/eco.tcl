@@ -96,8 +96,11 @@ if {"ports" in $steps} {
 if {"design" in $steps} {
     repair_design -verbose
 }
+# Setup is repaired to a margin of 5 ps: the nets that the repair creates or changes have no parasitics in this session
+# (the extraction read above covers the nets as routed), so the repair sees them without wire, and they get their
+# wires only from the router below. In run meam_tile19 the repair ended at +0.007 ps with no margin.
 if {"setup" in $steps} {
-    repair_timing -setup -setup_margin 0 -verbose
+    repair_timing -setup -setup_margin 5 -verbose
 }
 if {"hold" in $steps} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
