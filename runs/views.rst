@@ -144,5 +144,46 @@ Every other port agrees within 2.1 ps of clock to output and 0.001 ps of
 setup and hold. The models give ``force_valid`` 9.2 to 11.2 ps less clock to
 output than the block's own timing, against 3.0 ps on ``meam_tile13``, so
 the model is optimistic by up to 11 ps for the chip's setup on that port.
-The cause was not traced in this run. It stays a listed miss of the views,
-and these views come from a layout that is not signed off.
+It stays a listed miss of the views, and these views come from a layout
+that is not signed off.
+
+Cause of the force_valid miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read the port's path on the final database of ``meam_tile20`` with the
+sign-off run's SS extraction and the SDC that the models are written from,
+without uncertainty and derates (the conditions of the models' arcs), in a
+scratch OpenROAD session, and the placed distance from each port to the cell
+on its net:
+
+.. code-block:: text
+
+   u_force_out.u_buffer.out_valid/QN   72.20  625.40 v   (fanout 4)
+   _260348_/Y (INVx1)                  31.19  656.92 ^   (fanout 4)
+   output1218/Y (BUFx2)                69.35  726.33 ^   22.93 fF, slew 153.2 ps
+   force_valid (out)                   30.76  757.10 ^   slew 176.0 ps
+   Net force_valid: pin 10.00 fF, wire 12.93 fF; driver at (249, 29) um, pin at (283, 46) um
+
+The output buffer stands 51.5 um from its pin, and the wire from it to the
+pin takes 30.8 ps (32.3 ps on the rising path to the port in a second
+reading), the most of any output that the check times: ``pair_ready`` 15.1
+ps, ``trip_ready`` 8.7 ps, every ``force_data`` and ``ahb_hrdata`` bit 6.2
+ps or less. The model carries that wire as the pin's capacitance (12.9 fF in
+the SS model, the port's wire capacitance) in a table indexed by load, and
+the check reads the table at the port load plus that capacitance: 747.5 ps,
+against 757.1 ps through the wire's resistance. On ``pair_ready`` (15.1 ps
+of wire) the same reading is 1.5 ps short, on ``trip_ready`` 2.1 ps. The
+placement hook (``flow/place_repair.tcl``) moves each input buffer beside its
+pin, and leaves output buffers where the placer put them, beside the logic
+that drives them; the out_valid register and its inverter also drive the
+force buffer's own logic, which pulls the buffer inward. The fix at the cause
+is to put output buffers beside their pins as well, so that the long wire is
+inside the model's arcs; it needs a new placement and has not been built.
+The scan outputs' buffers stand 113 to 199 um from their pins, with 19.6 to
+88.0 ps of wire at SS. The check lists them as not compared (they change in
+shift mode only), and its list shows the same direction: ``scan_out[1]``
+(88.0 ps of wire) has a model 13.6 to 14.7 ps early, ``scan_out[2]`` (67.5
+ps) 6.7 to 7.8 ps, ``scan_out[0]`` (19.6 ps) 2.4 to 3.0 ps. The error is
+not proportional to the wire delay (``scan_out[3]``, 51.0 ps, is 3.7 to 4.3
+ps early), but every port with more than 30 ps of wire is off by more than
+3 ps.
