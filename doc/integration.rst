@@ -43,19 +43,31 @@ count from the mean clock latency of the tile's registers (section Clocks).
 
 .. include:: integration_pins.inc
 
-In ``meam_tile13`` the 260 west pins lie between 92.7 and 189.4 um above the
-south die edge. ``trip_data[31:0]`` lies at 145.5 to 150.3 um, and the bits
-that carry no field (``trip_data[127:45]`` and ``pair_data[125:101]``, MEAM
-tile specification, section Beats) lie near the north corner. The AHB pins take
-59.7 to 127.7 um of the north edge, west of the density banks, and the force
-pins take 2.2 to 46.1 um of the east edge.
+In ``meam_tile20`` (whose pins the ECO stage leaves in place) the 260 west
+pins lie between 87.7 and 189.4 um above the south die edge.
+``trip_data[31:0]`` lies at 133.4 to 137.2 um, and the 108 bits that carry no
+field (``trip_data[127:45]`` and ``pair_data[125:101]``, MEAM tile
+specification, section Beats) lie at 176.7 to 189.4 um, near the north
+corner. The 90 AHB pins take 62.4 to 127.7 um of the north edge, west of the
+density banks, the 130 force pins take 2.2 to 47.0 um of the east edge, and
+the 14 south pins 126.7 to 156.6 um of the south edge. These positions were
+read from the LEF view of that run.
 
 
 Port timing
 -----------
 
-Every output of the tile comes from a register next to its pin, and every
-input goes to a register next to its pin.
+Every output of the tile comes from a register, and every input goes to a
+register, with a port buffer between the pin and the logic. The flow puts each input
+buffer beside its pin, and leaves each output buffer where the placer put
+it. In ``meam_tile20`` the output buffers of the data buses stand within
+16.4 um of their pins (Manhattan distance from the pin's center to the cell's
+origin), but those of ``force_valid``, ``pair_ready`` and ``trip_ready``
+stand 51.5, 69.7 and 44.8 um away (their registers also drive logic inside
+the tile), and the wire to the pin takes 32.3, 15.1 and 8.7 ps at SS; those
+of ``scan_out[3:0]`` stand 113 to 199 um away. The Liberty
+models carry that wire only as pin capacitance, which makes the model of
+``force_valid`` 9.2 to 11.2 ps early (section Views).
 
 .. list-table::
    :header-rows: 1
@@ -573,6 +585,14 @@ A second trial ran on the routed database of ``meam_tile13`` (RTL of
 1,174 arcs at each corner, setup and hold within 0.001 ps of the block and
 clock to output within 3.0 ps (``force_valid``, 2.985 ps at SS). The run record is
 Views of the present RTL.
+
+On ``meam_tile20`` the LEF check passed and the Liberty check failed on
+``force_valid`` alone: its models give 9.2 to 11.2 ps less clock to output
+than the block's timing, at every corner, against 3 ps allowed. The port's
+output buffer stands 51.5 um from its pin, and the model carries the 32.3 ps
+wire (at SS) only as pin capacitance (section Port timing; run record Views of
+meam_tile20). Until the output buffers stand beside their pins, the chip
+should add 12 ps to that arc.
 
 Until the sign-off passes at the frozen outline, the views come from the best
 routed database, and the hand-off states that the block is not signed off.

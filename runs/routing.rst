@@ -671,8 +671,9 @@ The ECO stage's detailed route on meam_tile19
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage of 0f510ec extracted the routed layout in its own session
-before its repair. Its repair then took setup from -42.9 to -5.7 ps (34 cells
-resized, 1 cloned) after 117 buffers for slew, sized 2 clock drivers, gave 32
+before its repair. Its repair then took setup from -42.9 to +0.007 ps on the
+session's parasitics (48 cells resized, 1 cloned, 6 pin swaps) after 117
+buffers for slew, sized 2 clock drivers, gave 32
 early port registers a buffer each, and inserted 396 hold buffers; 1,235 of
 182,046 nets were to get new wires. Its router then counted 2,422,911
 violations after 30% of its first pass and 3,858,255 after 70% (41 min), with
@@ -705,7 +706,7 @@ The ECO stage of d8ebc76 on meam_tile19
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the extraction in a session of its own the repair was the same as
-before (117 slew buffers, setup -42.9 to -5.7 ps, 32 port-register buffers,
+before (117 slew buffers, setup -42.9 to +0.007 ps, 32 port-register buffers,
 396 hold buffers, 1,235 nets to reroute), and the router's first pass no
 longer saw millions of violations:
 
