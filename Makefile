@@ -91,10 +91,10 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(call FLOW_AT,$(DRT_CORES)) do-5_2_route do-5_3_fillcell
 
 # ECO on the routed database: extraction (in a session of its own, flow/extract.tcl), clock drivers sized, early port
-# registers delayed, electrical, setup and hold repair, incremental global and detailed routing (flow/eco.tcl), and
-# the repaired layout extracted once its database is written. Its detailed route holds the whole routed layout as
-# the full route does: in run meam_tile15 it stood at 39.2 GB three minutes into its first iteration and was killed at
-# 45.2 GB with a tree stage beside it. It too needs the machine alone.
+# registers delayed, electrical, setup and hold repair, incremental global routing and a detailed route of every net
+# from its guides (flow/eco.tcl), and the repaired layout extracted once its database is written. Its detailed route
+# holds the whole layout as the routing stage's does: in run meam_tile15 it stood at 39.2 GB three minutes into its
+# first iteration and was killed at 45.2 GB with a tree stage beside it. It too needs the machine alone.
 ECO_INPUTS = flow/config.mk flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_walk.tcl $(SDC)
 $(WORK)/digest/eco: FORCE
 	$(call digest,$(ECO_INPUTS))

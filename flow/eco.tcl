@@ -150,6 +150,23 @@ foreach name $touched {
 }
 route_global -end_incremental
 
+# EVERY NET FROM ITS GUIDES
+# The detailed router walks the whole layout in each of its first passes whether it keeps the routed wires or not,
+# and keeping them cost more than it saved: in run meam_tile21 (1,341 nets to reroute) its passes took 30 to 40
+# minutes each, as a full route's do, and it stopped with DRT-1231 on pins of nets that the ECO had not touched,
+# once 13 minutes into its first pass and once in its third pass after 1 h 22 min, and each stop started the router
+# again from its first pass. So every signal net's wire is destroyed here, the guides stay, and the router routes the
+# repaired layout in full, as the routing stage does (2 h 5 min in run meam_tile19, with no DRT-1231). The nets
+# counted above are still the ECO's own measure of what it changed.
+set rerouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "ECO: wires of $rerouted more nets destroyed; the router routes every net from its guides"
+
 # The repaired database with its guides, before the router, which needs the machine alone: a detailed route killed for
 # memory (run meam_tile15) lost 50 minutes of extraction and repair with it.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
