@@ -1,17 +1,21 @@
-# INPUT BUFFERS AT THEIR PINS
+# PORT BUFFERS AT THEIR PINS
 # The flow buffers every port before global placement, and the placer pulls each buffer toward the logic: in run
 # meam_tile11 the buffer of pair_data[75] stood 70 um from its pin, so the budget's driving cell saw 19 fF of wire
 # and the port edge took 80.7 ps (154 ps of slew) before any logic, on the worst path after the tree (pair_data to
-# pair_ready, -57.5 ps). Each buffer that a signal input drives moves beside its pin, at the core's edge, before the
-# repair below and drives the long wire itself; the detailed placer then puts it on the nearest free site. Output
-# buffers stay where they are: beside the logic they drive the wire to the pin, which the flop would drive otherwise.
-proc input_buffers_to_pins {} {
+# pair_ready, -57.5 ps). Output buffers left beside the logic drive the long wire to the pin themselves, and a timing
+# model carries such a wire only as the pin's capacitance: in run meam_tile20 the buffer of force_valid stood 51.5 um
+# from its pin, its wire took 32.3 ps at SS, and the Liberty models gave that port 9.2 to 11.2 ps less clock to
+# output than the block's own timing. So each buffer on a signal port's net moves beside its pin, at the core's edge,
+# before the repair below; the wire between the logic and the buffer is then inside the block, where the repair
+# sizes its driver, and the detailed placer puts the buffer on the nearest free site.
+proc port_buffers_to_pins {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set moved 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+        set direction [$bterm getIoType]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $direction ni {INPUT OUTPUT}} {
             continue
         }
         set pins [$bterm getBPins]
@@ -23,7 +27,8 @@ proc input_buffers_to_pins {} {
         set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![$inst isFixed]} {
+            set side [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+            if {$side && [string match BUF* [[$inst getMaster] getName]] && ![$inst isFixed]} {
                 $inst setLocation $x $y
                 incr moved
             }
@@ -32,7 +37,7 @@ proc input_buffers_to_pins {} {
     return $moved
 }
 
-puts "Input buffers moved beside their pins: [input_buffers_to_pins]"
+puts "Port buffers moved beside their pins: [port_buffers_to_pins]"
 
 # SETUP REPAIR AFTER PLACEMENT
 # The resizer before this hook mends only slew, capacitance and fanout. Timing repair here, with placement parasitics
