@@ -58,9 +58,9 @@ Port timing
 -----------
 
 Every output of the tile comes from a register, and every input goes to a
-register, with a port buffer between the pin and the logic. The flow puts each input
-buffer beside its pin, and leaves each output buffer where the placer put
-it. In ``meam_tile20`` the output buffers of the data buses stand within
+register, with a port buffer between the pin and the logic. The flow puts each
+port buffer beside its pin. The layouts built so far predate that for output
+buffers, which stood where the placer put them: in ``meam_tile20`` the output buffers of the data buses stand within
 16.4 um of their pins (Manhattan distance from the pin's center to the cell's
 origin), but those of ``force_valid``, ``pair_ready`` and ``trip_ready``
 stand 51.5, 69.7 and 44.8 um away (their registers also drive logic inside
@@ -591,8 +591,8 @@ On ``meam_tile20`` the LEF check passed and the Liberty check failed on
 than the block's timing, at every corner, against 3 ps allowed. The port's
 output buffer stands 51.5 um from its pin, and the model carries the 32.3 ps
 wire (at SS) only as pin capacitance (section Port timing; run record Views of
-meam_tile20). Until the output buffers stand beside their pins, the chip
-should add 12 ps to that arc.
+meam_tile20). The flow now puts output buffers beside their pins; until a
+layout built that way is handed off, the chip should add 12 ps to that arc.
 
 Until the sign-off passes at the frozen outline, the views come from the best
 routed database, and the hand-off states that the block is not signed off.
