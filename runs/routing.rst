@@ -747,3 +747,75 @@ working stretch went to sign-off of the layout without the ECO stage (run
 full detailed route, where the router's own view of the wires is still in
 memory, or bounding the router's first passes to the regions that the ECO
 touched.
+
+The ECO stage of 1f336cf on meam_tile19's route (run meam_tile21)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``meam_tile21`` took the detailed route and fill of ``meam_tile19``
+(copied into its own build folder) through the ECO stage by
+``make WORK=build/meam_tile21 route``, with one change: setup is repaired to
+a margin of 5 ps (1f336cf), since the nets that the repair creates or
+changes have no wire parasitics in the session until the router gives them
+wires. The repair read, on the extraction of its own session (one corner's
+parasitics for both of the flow's corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - before repair
+     - setup -42.9 ps (TNS -0.86 ns), hold -5.7 ps (TNS -0.04 ns), one pin
+       over the slew limit at the slow corner (``_171588_/A1``, 401 ps)
+   * - clock drivers, port registers
+     - 2 drivers resized; 32 early port registers given a buffer each
+   * - repair_design
+     - 101 nets over the slew limit, 117 buffers, 7 cells resized
+   * - setup, margin 5 ps
+     - 152 endpoints; +5.000 ps after 84 cells resized (56 of them a Vt
+       swap), 2 cloned and 8 pin swaps
+   * - hold, margin 5 ps
+     - 405 endpoints; +5.0 ps after 397 hold buffers
+   * - nets to reroute
+     - 1,341 of 182,048
+
+The router, keeping every other wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - violations
+     - time
+   * - pin access, attempt 1
+     - 
+     - 7 min
+   * - first pass, attempt 1
+     - 2,254 after 50%, then DRT-1231 on ``u_dispatch.wait_d[0][209]/D`` (as
+       in the run before)
+     - 17 min
+   * - pin access, attempt 2 (5 nets on that cell's pins destroyed)
+     - 
+     - 8 min
+   * - first pass, attempt 2
+     - 10,379
+     - 37 min
+   * - iteration 1
+     - 5,844
+     - 44 min
+   * - iteration 2
+     - DRT-1231 on ``g_lane[0].u_lane.u_scale.g_mul[1].entry_pick[2]/D``
+       after 2 min
+     - 
+
+The recovery destroyed the 10 nets on that cell's pins and started a third
+attempt, which begins again with pin access and the first pass. The run was
+stopped there, 2 h 10 min after the repair. Neither stop was on a net of the
+ECO's. The router kept the ECO's repaired wiring no faster than a full
+route (the routing stage's first three passes took 27, 48 and 30 min on the
+same layout), since each of its passes works over the whole layout, and
+each DRT-1231 cost every pass before it. The ECO stage therefore routes
+every net from its guides since e8b5af0: the guides of the nets it did not
+change stay those of the global route, and the router starts as the routing
+stage's does, which routed this layout to 0 violations in 2 h 5 min with no
+DRT-1231 (run ``meam_tile19``).

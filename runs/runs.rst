@@ -496,3 +496,16 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - sign-off drc and routing pass
      - 53,904
      - Sign-off runs, Routing runs
+   * - ``meam_tile21``
+     - caa1027, flow of 825a25c with the ECO stage of 1f336cf
+     - the detailed route of ``meam_tile19`` through the ECO stage (setup
+       repaired to a 5 ps margin); its router stopped twice with DRT-1231 on
+       untouched pins and the run was stopped in its third attempt
+     - -42.9 extracted before the ECO; +5.0 after its repair, on the
+       session's parasitics (not routed)
+     - -0.86 before
+     - -5.7 before; +5.0 after its repair (397 hold buffers)
+     - 0
+     - 5,844 after the router's iteration 1 (attempt 2)
+     - 53,904
+     - Routing runs
