@@ -52,9 +52,9 @@ module lane_monomial (
   logic [2:0][7:0]         one_next;
   logic [2:0][7:0]         two_next;
   logic [2:0][7:0]         negative_next;
-  logic [5:0][7:0]         one;              // copy for multipliers 2k and 2k + 1
-  logic [5:0][7:0]         two;
-  logic [5:0][7:0]         negative;
+  logic [COUNT-1:0][7:0]   one;              // one copy for each multiplier
+  logic [COUNT-1:0][7:0]   two;
+  logic [COUNT-1:0][7:0]   negative;
   logic [23:0]             t3_next;
   logic [COUNT-1:0][39:0]  product_sum;
   logic [COUNT-1:0][39:0]  product_carry;
@@ -73,7 +73,7 @@ module lane_monomial (
   logic [15:0]             t2_next;
 
   // RECODED UNIT VECTOR
-  // Each pair of multipliers keeps its own copy, so that no register drives
+  // Each multiplier keeps its own copy, so that no register drives
   // all four of an axis; keep stops synthesis from merging the copies.
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
     lane_recode #(
@@ -85,12 +85,12 @@ module lane_monomial (
       .negative   (negative_next[axis])
     );
 
-    for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    for (genvar copy = 0; copy < 4; copy++) begin : g_copy
       (* keep *) always_ff @(posedge clk) begin
         if (stage_valid[1]) begin
-          one[2*axis+copy] <= one_next[axis];
-          two[2*axis+copy] <= two_next[axis];
-          negative[2*axis+copy] <= negative_next[axis];
+          one[4*axis+copy] <= one_next[axis];
+          two[4*axis+copy] <= two_next[axis];
+          negative[4*axis+copy] <= negative_next[axis];
         end
       end
     end
@@ -181,9 +181,9 @@ module lane_monomial (
     ) u_booth (
       .alternate  (1'b0),
       .mcand      ({mcand_high, mcand_low}),
-      .one        (one[m/2]),
-      .two        (two[m/2]),
-      .negative   (negative[m/2]),
+      .one        (one[m]),
+      .two        (two[m]),
+      .negative   (negative[m]),
       .sum        (product_sum[m]),
       .carry      (product_carry[m])
     );

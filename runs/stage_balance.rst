@@ -427,3 +427,29 @@ the copies 12 to 13, against 18, 18 and 16 loads for the sign registers in
 the synthesis of ``meam_tile13``. No layout has been run on it. The screening unit test, the
 latency test and ``signoff run --only design,bench,coverage,mutants`` pass on
 the change.
+
+
+Recoded digits of the unit vector (run meam_tile20)
+---------------------------------------------------
+
+The fanout check on the routed layout of ``meam_tile20`` left one datapath
+register over 16 sinks, and three more at 16:
+
+.. code-block:: text
+
+   g_lane[0].u_lane.u_monomial.negative[4]$_DFFE_PP_                17
+   g_lane[0].u_lane.u_monomial.one[16]$_DFFE_PP_                    16
+   g_lane[0].u_lane.u_monomial.one[17]$_DFFE_PP_                    16
+   g_lane[0].u_lane.u_monomial.one[32]$_DFFE_PP_                    16
+   fanout: 16088 datapath registers, worst 17 sinks, 1 over the limit of 16
+
+These are the Booth digits of the unit vector (``one``, ``two``,
+``negative``), which the monomial unit registered twice per axis, one copy
+for each pair of its four multipliers on that axis. Each multiplier now has
+its own kept copy (``one[m]``, ``two[m]``, ``negative[m]`` for multiplier
+``m``): 288 digit registers in place of 144. In the flow's synthesis step
+(``make synth`` into a scratch build folder) the most loads on one of them
+fell from 50, 48 and 54 (``one``, ``two``, ``negative``, synthesis of
+``meam_tile19``) to 25, 24 and 27, and the design from 157,997 to 158,163
+cells. The lane unit test passes (9 runs). No layout has been run on it, so
+the fanout check after routing has not seen it.
