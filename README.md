@@ -30,16 +30,16 @@ and are estimates.
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized (157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000; sign-off's size check passes (1.5786e+05 cells without buffers and ties) | synthesis in the CI dry run of caa1027; size check on the synthesis of `meam_tile19` (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 58.0% from synthesis since the throughput change, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of caa1027 |
 | routing on M1 to M7 without overflow, DRC-clean | global route without overflow, detailed route 0 violations after its seventh iteration (2 h 15 min at 15 threads, 1.23 m of wire, 1.99 million vias); sign-off drc and lvs pass (routing: see the sign-off row of Closed and open) | `meam_tile19` (flow of 825a25c, route by the Makefile of 89826ae); sign-off run on `meam_tile20` (no ECO stage); runs/routing.rst, runs/signoff.rst |
-| setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -42.9 ps at SS (95 of 46,840 endpoints, TNS -0.86 ns), met at TT and FF; hold -3.2 ps at FF (8 endpoints, TNS -0.007 ns), met at SS and TT; the same in shift mode. Global route had read setup -2.5 ps and hold met. The ECO stage's repair on this layout reached setup -5.7 ps with 396 hold buffers, but its router did not finish (runs/routing.rst) | sign-off run on `meam_tile20` (open); ECO stage of d8ebc76 on `meam_tile19` |
+| setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -42.9 ps at SS (95 of 46,840 endpoints, TNS -0.86 ns), met at TT and FF; hold -3.2 ps at FF (8 endpoints, TNS -0.007 ns), met at SS and TT; the same in shift mode. Global route had read setup -2.5 ps and hold met. The ECO stage's repair on this layout reached setup +0.007 ps and hold +5.0 ps on its own parasitics (396 hold buffers), but its router did not finish (runs/routing.rst) | sign-off run on `meam_tile20` (open); ECO stage of d8ebc76 on `meam_tile19` |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | sign-off's clocks check passes on the routed layout (every item but its stale pending row). Register arrivals 575.7 to 673.5 ps at SS on the tree stage's global route (5th to 95th percentile 581.2 to 622.0), 550.5 to 655.7 ps (557.7 to 603.9) detailed-routed and extracted | sign-off run on `meam_tile20`; tree stage of `meam_tile19`; runs/routing.rst |
 | slew and capacitance within Liberty | 469 pins over the slew limit at SS (worst 401.4 ps against 320), 2 at TT and FF; capacitance within the limit at every corner | sign-off run on `meam_tile20` (open) |
 | each lane stage under 150 ps of slack after routing | extracted at SS: s3 to s15 within (-20.7 to +42.7 ps); s1 182.2 ps (65 registers), s2 411.6, s11 192.2, s16 341.1 and s17 518.8 over; s2, s11, s16 and s17 cannot take work at their fixed offsets (plan, section Pipeline and latency) | `stage_slack` on `meam_tile20`; runs/stage_balance.rst (open) |
-| no datapath register drives more than 16 sinks after routing | 1 of 16,088 over: `u_monomial.negative[4]` drives 17 (the screening unit's registers, 19 on the layout of 0e0c5c3, are within since the sign copies of 682ad0c) | `fanout` check on `meam_tile20` (open) |
+| no datapath register drives more than 16 sinks after routing | 1 of 16,088 over: `u_monomial.negative[4]` drives 17 (the screening unit's registers, 19 on the layout of 0e0c5c3, are within since the sign copies of 682ad0c). Since 055988c each monomial multiplier has its own copy of the Booth digits (most loads in synthesis 54 to 27), not yet in a layout (runs/stage_balance.rst) | `fanout` check on `meam_tile20` (open) |
 | SLVT at most 25% of cells | 1.3% (2,442 of 182,320) | `slvt_share` on `meam_tile20` |
 | idle standard-cell power at most 15% of full load | 10.0% at TT (4.91 of 48.91 mW), every pin annotated; SRAM power an estimate (21.67 mW at full load, 1.29 mW idle) | `make activity`, `idle_power` and `make power` on `meam_tile20` (doc/integration_power.inc) |
 | static IR drop within 3% per rail | fed at the chip's M8 crossings (MEAM tile integration notes, Power feed): VDD 0.86% (6.01 mV), VSS 0.79% (5.55 mV), an estimate: SRAM currents from the abstract models | sign-off run on `meam_tile20` |
 | scan chains shift every flop | 4 chains, 22,923 flops, no mismatch (routed netlist, Icarus, 60 min) | `scan_shift` on `meam_tile20` |
-| hand-off views and their checks | every view written; LEF check passes; Liberty check fails on `force_valid` alone (clock to output 9.2 to 11.2 ps under the block's own timing against 3 ps allowed; every other port within 2.1 ps), a listed miss (runs/views.rst). On `meam_tile13` both passed | `make views` in `make signoff` on `meam_tile20`; `make views` on `meam_tile13` (runs/views.rst) |
+| hand-off views and their checks | every view written; LEF check passes; Liberty check fails on `force_valid` alone (clock to output 9.2 to 11.2 ps under the block's own timing against 3 ps allowed; every other port within 2.1 ps), a listed miss. Cause: its output buffer stood 51.5 um from the pin, and the model carries the 32.3 ps wire only as pin capacitance; the flow puts output buffers beside their pins since 9358068, not yet in a layout (runs/views.rst). On `meam_tile13` both passed | `make views` in `make signoff` on `meam_tile20`; `make views` on `meam_tile13` (runs/views.rst) |
 | mutants caught (sign-off bars) | 30 of 30 (28 by the main bench alone; the bar is 85%) and 20 of 20 in control logic. The draw of 8ae4439 left one survivor in the screening unit's square of y (29 of 30); the `screen_square` case now catches it (MEAM tile verification, section Mutants) | CI dry run of fc33fba; 29 of 30 on 8ae4439 |
 | 90% of lines and branches covered | lines 100% and branches 100% (99.9% and 99.7% by the main bench alone, which binds at a release); 12 of 1,596 points left out with a written reason (10 of them branches for a second lane, which L = 1 never takes) | CI dry run of 89826ae (RTL of caa1027) |
 | CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 58.0% as a listed miss, DR-38) | `.ci/run` on a clean clone of 0a1f641, empty HOME, EXIT 0 in 38 min 21 s beside a sign-off run and the project's routed checks (24 min 28 s on 89826ae beside a detailed route; 20 min 18 s on 63b8bb7, alone but for a tree stage in its first minutes); the 20-minute aim is met only on an idle machine |
@@ -95,7 +95,7 @@ Open:
 - ECO stage. Its first run on `meam_tile19` stopped with millions of router
   violations, since it extracted in the session that then routed; it
   extracts in a session of its own since d8ebc76. The second run repaired
-  setup to -5.7 ps with 396 hold buffers and 117 slew buffers, but its
+  setup to +0.007 ps with 396 hold buffers and 117 slew buffers, but its
   router walks the whole layout in each early iteration (30 to 40 minutes)
   and reads several thousand violations in the clean detailed route itself;
   it was stopped in iteration 1 at 6,419 after 1 h 56 min (runs/routing.rst).
