@@ -819,3 +819,85 @@ every net from its guides since e8b5af0: the guides of the nets it did not
 change stay those of the global route, and the router starts as the routing
 stage's does, which routed this layout to 0 violations in 2 h 5 min with no
 DRT-1231 (run ``meam_tile19``).
+
+The ECO stage of e8b5af0 on meam_tile19's route (run meam_tile22)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``meam_tile22`` took the same detailed route through the ECO stage of
+e8b5af0, which destroys every signal net's wire after the repair and routes
+the repaired layout in full from the guides. The repair was that of
+``meam_tile21`` to the cell (152 setup endpoints, 84 cells resized, 2
+cloned, 397 hold buffers, 1,341 nets changed). The router then ran as the
+routing stage's had on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations, ``meam_tile22`` (ECO)
+     - time
+     - violations, ``meam_tile19`` (routing stage)
+   * - 0
+     - 52,874
+     - 32 min
+     - 52,525
+   * - 1
+     - 7,388
+     - 50 min
+     - 7,857
+   * - 2
+     - 5,181
+     - 27 min
+     - 5,219
+   * - 3
+     - 171
+     - 13 min
+     - 215
+   * - 4 to 7
+     - 3, 2, 2, 0
+     - 5 min
+     - 9, 3, 3, 0
+
+The router took 2 h 7 min with a peak of 47.7 GB (up to 18 GB in swap), no
+DRT-1231, and the antenna check found no violation. The whole stage took 2 h
+33 min. Its extraction of the routed result read, with that one extraction
+for both of the flow's corners:
+
+.. code-block:: text
+
+   ECO after repair
+   worst slack max -10.3
+   tns max -69.8
+   worst slack min -7.5
+   tns min -9.4
+   u_radial.mem_rdata[23]$_DFFE_PP_/D    320.00  386.84  -66.84 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO (``meam_tile19`` route)
+     - after the repair, on the old wires
+     - after the full route
+   * - setup (ps)
+     - -42.9 (TNS -858)
+     - +5.0
+     - -10.3 (TNS -69.8)
+   * - hold (ps)
+     - -5.7 (TNS -40.9)
+     - +5.0
+     - -7.5 (TNS -9.4)
+   * - worst slew (ps, limit 320)
+     - 401.4
+     - 101 nets repaired (117 buffers)
+     - 386.8
+
+Routing every net again moved the slack of paths that the repair had not
+touched by more than its 5 ps margin, in both directions. The setup TNS fell
+to a twelfth, but the stage did not close timing, and the slew of one
+macro output net (``u_radial.mem_rdata[23]``) is still over the limit. The
+final report and sign-off of this layout had not run at the end of this
+working stretch. Next: read the paths of the new misses, then either a
+second ECO round on this route or repair at global route with margins that
+cover the drift to the extraction, so that the routing stage's own route
+needs little ECO.

@@ -27,12 +27,12 @@ and are estimates.
 | results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; gatesim passes on the routed netlist of caa1027 (22 of 22 items) | CI dry run of fc33fba and `signoff run --only coverage` after it; sign-off run on `meam_tile20` |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass) | `tests/latency/run` on 8ae4439 |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%) | bench workload run of `signoff run --only design,bench,coverage,mutants` on 8ae4439 |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized (157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000; sign-off's size check passes (1.5786e+05 cells without buffers and ties) | synthesis in the CI dry run of caa1027; size check on the synthesis of `meam_tile19` (open, DR-38) |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized (158,163 with the digit copies of 055988c, by `make synth` into a scratch build folder; 157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000; sign-off's size check passes (1.5786e+05 cells without buffers and ties) | synthesis in the CI dry run of caa1027; size check on the synthesis of `meam_tile19` (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 58.0% from synthesis since the throughput change, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of caa1027 |
 | routing on M1 to M7 without overflow, DRC-clean | global route without overflow, detailed route 0 violations after its seventh iteration (2 h 15 min at 15 threads, 1.23 m of wire, 1.99 million vias); sign-off drc and lvs pass (routing: see the sign-off row of Closed and open) | `meam_tile19` (flow of 825a25c, route by the Makefile of 89826ae); sign-off run on `meam_tile20` (no ECO stage); runs/routing.rst, runs/signoff.rst |
-| setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -42.9 ps at SS (95 of 46,840 endpoints, TNS -0.86 ns), met at TT and FF; hold -3.2 ps at FF (8 endpoints, TNS -0.007 ns), met at SS and TT; the same in shift mode. Global route had read setup -2.5 ps and hold met. The ECO stage's repair on this layout reached setup +0.007 ps and hold +5.0 ps on its own parasitics (396 hold buffers), but its router did not finish (runs/routing.rst) | sign-off run on `meam_tile20` (open); ECO stage of d8ebc76 on `meam_tile19` |
+| setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -42.9 ps at SS (95 of 46,840 endpoints, TNS -0.86 ns), met at TT and FF; hold -3.2 ps at FF (8 endpoints, TNS -0.007 ns), met at SS and TT; the same in shift mode. Global route had read setup -2.5 ps and hold met. The ECO stage on this route (run `meam_tile22`, stage of e8b5af0) repaired setup and hold to +5.0 ps on the old wires and routed every net again: setup -10.3 ps (TNS -0.070 ns) and hold -7.5 ps on its own extraction (one extraction for both corners); no final report or sign-off of it yet (runs/routing.rst) | sign-off run on `meam_tile20` (open); ECO stage on `meam_tile22` |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | sign-off's clocks check passes on the routed layout (every item but its stale pending row). Register arrivals 575.7 to 673.5 ps at SS on the tree stage's global route (5th to 95th percentile 581.2 to 622.0), 550.5 to 655.7 ps (557.7 to 603.9) detailed-routed and extracted | sign-off run on `meam_tile20`; tree stage of `meam_tile19`; runs/routing.rst |
-| slew and capacitance within Liberty | 469 pins over the slew limit at SS (worst 401.4 ps against 320), 2 at TT and FF; capacitance within the limit at every corner | sign-off run on `meam_tile20` (open) |
+| slew and capacitance within Liberty | 469 pins over the slew limit at SS (worst 401.4 ps against 320), 2 at TT and FF; capacitance within the limit at every corner. After the ECO stage (117 slew buffers) the worst is 386.8 ps on `u_radial.mem_rdata[23]` (the stage's own extraction; pins not counted) | sign-off run on `meam_tile20` (open); ECO stage on `meam_tile22` |
 | each lane stage under 150 ps of slack after routing | extracted at SS: s3 to s15 within (-20.7 to +42.7 ps); s1 182.2 ps (65 registers), s2 411.6, s11 192.2, s16 341.1 and s17 518.8 over; s2, s11, s16 and s17 cannot take work at their fixed offsets (plan, section Pipeline and latency) | `stage_slack` on `meam_tile20`; runs/stage_balance.rst (open) |
 | no datapath register drives more than 16 sinks after routing | 1 of 16,088 over: `u_monomial.negative[4]` drives 17 (the screening unit's registers, 19 on the layout of 0e0c5c3, are within since the sign copies of 682ad0c). Since 055988c each monomial multiplier has its own copy of the Booth digits (most loads in synthesis 54 to 27), not yet in a layout (runs/stage_balance.rst) | `fanout` check on `meam_tile20` (open) |
 | SLVT at most 25% of cells | 1.3% (2,442 of 182,320) | `slvt_share` on `meam_tile20` |
@@ -46,12 +46,16 @@ and are estimates.
 
 ## Closed and open
 
-The routed layout figures come from run `meam_tile20`: the present RTL
-(caa1027) rebuilt by make from an empty build folder with the flow of
-825a25c through synthesis, placement, the tree stage, global routing and
-detailed routing (run `meam_tile19`), then taken to the final report and the
-GDS without the ECO stage, and `make signoff` on that layout (commit 6f5e799
-of the project; runs/signoff.rst, runs/routing.rst). Its sign-off run gave
+The routed layout figures come from run `meam_tile20`: the RTL of caa1027
+rebuilt by make from an empty build folder with the flow of 825a25c through
+synthesis, placement, the tree stage, global routing and detailed routing
+(run `meam_tile19`), then taken to the final report and the GDS without the
+ECO stage, and `make signoff` on that layout (commit 6f5e799 of the project;
+runs/signoff.rst, runs/routing.rst). Run `meam_tile22` took the same route
+through the ECO stage of e8b5af0; its final report and sign-off have not run.
+Since those runs the RTL gives each monomial multiplier its own copy of the
+Booth digits (055988c, fanout) and the placement puts output buffers beside
+their pins (9358068, Liberty views); no layout has both yet. Its sign-off run gave
 SIGNOFF FAIL (not signed off): 24 checks pass, among them
 drc, lvs, routing, rtl, equiv, gatesim, IR and the workload goal; setup,
 hold and slew stay open (slack, electrical), and clocks failed only on its
@@ -92,18 +96,20 @@ Open:
   hold -117.0 ps, arrivals 355.5 to 518.8 ps) came from a scratch session
   that timed the layout without its wire parasitics, and are withdrawn
   (runs/routing.rst).
-- ECO stage. Its first run on `meam_tile19` stopped with millions of router
-  violations, since it extracted in the session that then routed; it
-  extracts in a session of its own since d8ebc76. The second run repaired
-  setup to +0.007 ps with 396 hold buffers and 117 slew buffers, but its
-  router walks the whole layout in each early iteration (30 to 40 minutes)
-  and reads several thousand violations in the clean detailed route itself;
-  it was stopped in iteration 1 at 6,419 after 1 h 56 min (runs/routing.rst).
-  No ECO stage has run to its end.
+- ECO stage. It ran to its end once (`meam_tile22`, stage of e8b5af0, 2 h
+  33 min): repair on the extraction of the routed layout, then a detailed
+  route of every net from its guides, 0 violations after 2 h 7 min. Setup
+  went from -42.9 to -10.3 ps and hold from -5.7 to -7.5 ps on the stage's
+  own extraction, so the repair's 5 ps margin did not cover the change of a
+  full route, and one macro output net is still over the slew limit. The
+  runs before it kept the untouched wires: the router walked the whole layout
+  in every pass all the same, and stopped with DRT-1231 on untouched pins
+  (`meam_tile19`, `meam_tile21`; runs/routing.rst). The final report and
+  sign-off of `meam_tile22` have not run.
 - Run time and memory. A rebuild to the GDS takes longer than one working
   stretch on this machine: synthesis to placement 49 minutes, the tree stage
   1 h 9 min, global routing 58 minutes and detailed routing 2 h 15 min at 15
-  threads (`meam_tile19`), the ECO stage two hours or more, the final report
+  threads (`meam_tile19`), the ECO stage 2 h 33 min (`meam_tile22`), the final report
   and GDS 21 minutes and the sign-off run about 80 minutes (`meam_tile20`).
   The detailed route and the ECO's router hold 45 to 48 GB resident with up
   to 21 GB in swap; the Makefile asks for 80 GB of memory and swap. No
@@ -113,10 +119,14 @@ Open:
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
   a listed miss.
 - Stage balance: s2, s11, s16 and s17 cannot take work at their fixed offsets
-  and stay over 150 ps; s1 has 182.2 ps; one register drives 17 sinks.
+  and stay over 150 ps; s1 has 182.2 ps; one register drives 17 sinks
+  (copies of 055988c, not yet in a layout).
 - Hand-off views of `meam_tile20`: the Liberty models give `force_valid`
   9.2 to 11.2 ps less clock to output than the block's own timing (3 ps
-  allowed), a listed miss whose cause was not traced (runs/views.rst).
+  allowed), a listed miss. Its output buffer stood 51.5 um from the pin and
+  the model carries that 32.3 ps wire only as pin capacitance; the
+  placement now puts output buffers beside their pins (9358068), not yet in
+  a layout (runs/views.rst).
 
 The design is one flat block, so the flat timing across a hierarchy that the
 requirements ask of partitioned designs does not apply. The design is not
@@ -135,7 +145,7 @@ and installs the few Debian packages it needs.
 | `make test` | the tests without the flow |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage; a stage reruns only when the digest of its inputs changes |
 | `make early`, `make check-floorplan` | constraint and tap checks, and the floorplan and scan-target check, on the placed database |
-| `make cts`, `make grt`, `make route`, `make finish` | the clock tree with its repair; global routing with electrical, setup and hold repair; detailed routing, fill and the ECO stage on the routed database (`flow/eco.tcl`); the final report and the GDS |
+| `make cts`, `make grt`, `make route`, `make finish` | the clock tree with its repair; global routing with electrical, setup and hold repair; detailed routing, fill and the ECO stage on the routed database (`flow/eco.tcl`: repair on the extraction, then every net routed again from its guides); the final report and the GDS |
 | `make signoff` | rebuilds to the GDS, then runs `signoff run` in full, the netlist activity, the project's own checks on the routed layout, `make views`, `make integration` and `make power`; each leaves its report even when another fails |
 | `make views` | the hand-off views in `build/meam_tile/views`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode, then the LEF and Liberty checks (reads sign-off's extraction; MEAM tile integration notes, section Views) |
 | `make activity` | the netlist simulations whose dumps the idle-power check reads |
@@ -156,7 +166,7 @@ where it cannot (it needs root and the swap size plus 10 GB free on disk).
 One rebuild with its sign-off writes about 8 GB under `build/`. By the stage
 times of `meam_tile11` to `meam_tile16` it takes ten hours or more on 15 cores
 (the tree stage one to three hours, global routing one to four, detailed
-routing three, the ECO stage about two, sign-off 78 minutes), an estimate,
-since the ECO stage has not yet run to its end. The ECO stage's detailed route needs as
-much memory as the full route.
+routing three, the ECO stage two and a half (`meam_tile22`), sign-off 78
+minutes), an estimate. The ECO stage's detailed route needs as much memory as
+the full route (47.7 GB peak in `meam_tile22`).
 `make signoff` writes its figures to `runs/signoff.csv` (`--record`).
