@@ -892,12 +892,30 @@ for both of the flow's corners:
      - 101 nets repaired (117 buffers)
      - 386.8
 
-Routing every net again moved the slack of paths that the repair had not
-touched by more than its 5 ps margin, in both directions. The setup TNS fell
+The final report (``make finish``, the flow's own report on the same
+extraction) gives the same figures and names the paths:
+
+.. code-block:: text
+
+   wns max -10.30
+   tns max -69.80
+   g_lane[0].u_lane.u_radial.s8_i_total[20] -> g_lane[0].u_lane.u_quadratic.g_mul[2].mcand_high[7]   -10.30 (setup)
+     132.74 1195.45 ^ _165975_/Y (INVx1_ASAP7_75t_SL)
+      97.90 1375.29 ^ _174803_/Y (AO21x1_ASAP7_75t_L)
+   g_lane[0].u_lane.u_sets.acc_data[753] -> u_commit.stage_data[753]                               -7.47 (hold)
+      47.60  351.08 ^ g_lane[0].u_lane.u_sets.acc_data[753]$_DFFE_PP_/QN
+       6.05  357.13 v _145426_/Y (INVx1_ASAP7_75t_L)
+
+The setup miss is on the same radial-to-quadratic path as before the ECO,
+now through single-strength cells that drive long wires (the inverter above
+takes 132.7 ps). The hold miss is a register-to-register path from the
+lane's density sets into the commit unit through one inverter, whose
+capture clock passes two gates. Routing every net again moved the slack of
+paths that the repair had not touched by more than its 5 ps margin, in both
+directions. The setup TNS fell
 to a twelfth, but the stage did not close timing, and the slew of one
-macro output net (``u_radial.mem_rdata[23]``) is still over the limit. The
-final report and sign-off of this layout had not run at the end of this
-working stretch. Next: read the paths of the new misses, then either a
+macro output net (``u_radial.mem_rdata[23]``) is still over the limit. Sign-off of
+this layout had not run at the end of this working stretch. Next: read the paths of the new misses, then either a
 second ECO round on this route or repair at global route with margins that
 cover the drift to the extraction, so that the routing stage's own route
 needs little ECO.

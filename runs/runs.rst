@@ -513,7 +513,7 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - caa1027, flow of 825a25c with the ECO stage of e8b5af0
      - the detailed route of ``meam_tile19`` through the ECO stage, which
        routed every net again from its guides (0 violations after
-       iteration 7, 2 h 7 min); final report and sign-off not yet run
+       iteration 7, 2 h 7 min) and the final report; sign-off not yet run
      - -42.9 before the ECO; -10.3 after it (the stage's own extraction)
      - -0.86 before; -0.070 after
      - -5.7 before; -7.5 after

@@ -30,7 +30,7 @@ and are estimates.
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized (158,163 with the digit copies of 055988c, by `make synth` into a scratch build folder; 157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000; sign-off's size check passes (1.5786e+05 cells without buffers and ties) | synthesis in the CI dry run of caa1027; size check on the synthesis of `meam_tile19` (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 58.0% from synthesis since the throughput change, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of caa1027 |
 | routing on M1 to M7 without overflow, DRC-clean | global route without overflow, detailed route 0 violations after its seventh iteration (2 h 15 min at 15 threads, 1.23 m of wire, 1.99 million vias); sign-off drc and lvs pass (routing: see the sign-off row of Closed and open) | `meam_tile19` (flow of 825a25c, route by the Makefile of 89826ae); sign-off run on `meam_tile20` (no ECO stage); runs/routing.rst, runs/signoff.rst |
-| setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -42.9 ps at SS (95 of 46,840 endpoints, TNS -0.86 ns), met at TT and FF; hold -3.2 ps at FF (8 endpoints, TNS -0.007 ns), met at SS and TT; the same in shift mode. Global route had read setup -2.5 ps and hold met. The ECO stage on this route (run `meam_tile22`, stage of e8b5af0) repaired setup and hold to +5.0 ps on the old wires and routed every net again: setup -10.3 ps (TNS -0.070 ns) and hold -7.5 ps on its own extraction (one extraction for both corners); no final report or sign-off of it yet (runs/routing.rst) | sign-off run on `meam_tile20` (open); ECO stage on `meam_tile22` |
+| setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -42.9 ps at SS (95 of 46,840 endpoints, TNS -0.86 ns), met at TT and FF; hold -3.2 ps at FF (8 endpoints, TNS -0.007 ns), met at SS and TT; the same in shift mode. Global route had read setup -2.5 ps and hold met. The ECO stage on this route (run `meam_tile22`, stage of e8b5af0) repaired setup and hold to +5.0 ps on the old wires and routed every net again: setup -10.3 ps (TNS -0.070 ns) and hold -7.5 ps on its own extraction (one extraction for both corners), the same in the final report; no sign-off of it yet (runs/routing.rst) | sign-off run on `meam_tile20` (open); ECO stage on `meam_tile22` |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | sign-off's clocks check passes on the routed layout (every item but its stale pending row). Register arrivals 575.7 to 673.5 ps at SS on the tree stage's global route (5th to 95th percentile 581.2 to 622.0), 550.5 to 655.7 ps (557.7 to 603.9) detailed-routed and extracted | sign-off run on `meam_tile20`; tree stage of `meam_tile19`; runs/routing.rst |
 | slew and capacitance within Liberty | 469 pins over the slew limit at SS (worst 401.4 ps against 320), 2 at TT and FF; capacitance within the limit at every corner. After the ECO stage (117 slew buffers) the worst is 386.8 ps on `u_radial.mem_rdata[23]` (the stage's own extraction; pins not counted) | sign-off run on `meam_tile20` (open); ECO stage on `meam_tile22` |
 | each lane stage under 150 ps of slack after routing | extracted at SS: s3 to s15 within (-20.7 to +42.7 ps); s1 182.2 ps (65 registers), s2 411.6, s11 192.2, s16 341.1 and s17 518.8 over; s2, s11, s16 and s17 cannot take work at their fixed offsets (plan, section Pipeline and latency) | `stage_slack` on `meam_tile20`; runs/stage_balance.rst (open) |
@@ -52,7 +52,7 @@ synthesis, placement, the tree stage, global routing and detailed routing
 (run `meam_tile19`), then taken to the final report and the GDS without the
 ECO stage, and `make signoff` on that layout (commit 6f5e799 of the project;
 runs/signoff.rst, runs/routing.rst). Run `meam_tile22` took the same route
-through the ECO stage of e8b5af0; its final report and sign-off have not run.
+through the ECO stage of e8b5af0 and the final report; its sign-off has not run.
 Since those runs the RTL gives each monomial multiplier its own copy of the
 Booth digits (055988c, fanout) and the placement puts output buffers beside
 their pins (9358068, Liberty views); no layout has both yet. Its sign-off run gave
@@ -104,8 +104,8 @@ Open:
   full route, and one macro output net is still over the slew limit. The
   runs before it kept the untouched wires: the router walked the whole layout
   in every pass all the same, and stopped with DRT-1231 on untouched pins
-  (`meam_tile19`, `meam_tile21`; runs/routing.rst). The final report and
-  sign-off of `meam_tile22` have not run.
+  (`meam_tile19`, `meam_tile21`; runs/routing.rst). Sign-off of
+  `meam_tile22` has not run.
 - Run time and memory. A rebuild to the GDS takes longer than one working
   stretch on this machine: synthesis to placement 49 minutes, the tree stage
   1 h 9 min, global routing 58 minutes and detailed routing 2 h 15 min at 15
