@@ -37,6 +37,7 @@ module ahb_slave (
   logic        reset_sync_n;
   state_t      state;
   state_t      next_state;
+  logic        bus_transfer;
   logic        transfer;
   logic        mapped;
   logic        read_only;
@@ -92,14 +93,20 @@ module ahb_slave (
   // ADDRESS PHASE
   // The bus master resets as soon as rst_fab_n falls, two cycles before this
   // slave does, so nothing is taken or passed on while the pin is low.
-  assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1] && state == IDLE && rst_fab_n;
+  assign bus_transfer = ahb_hsel && ahb_hready && ahb_htrans[1] && state == IDLE;
+  assign transfer = bus_transfer && rst_fab_n;
   assign rejected = ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0 || !mapped || (ahb_hwrite && read_only);
 
   // A read enters the crossing from its address phase, a write once its data is there.
   assign cross_start = (transfer && !rejected && !ahb_hwrite) || (state == DATA && rst_fab_n);
 
+  // The held registers have no reset and load on every address phase, pin or
+  // not. A pin that falls between the sampling of their enable and of the
+  // request would otherwise send an earlier transfer's address and direction
+  // with this one's request. The flops that do see the pin are all cleared by
+  // fab_rst two edges later.
   always_ff @(posedge clk_fab) begin
-    if (transfer) begin
+    if (bus_transfer) begin
       cross_write <= ahb_hwrite;
       cross_addr <= ahb_haddr;
     end
