@@ -85,6 +85,7 @@
       "+test=backpressure +seed=4 +lanes=1",
       "+test=ahb +seed=5 +lanes=1",
       "+test=reset_core +seed=6 +lanes=1",
+      "+test=reset_ports +seed=12 +lanes=1",
       "+test=reset_fab +seed=7 +lanes=1",
       "+test=reset_both +seed=8 +lanes=1",
       "+test=reset_min +seed=9 +lanes=1 +verilator+rand+reset+2 +verilator+seed+9",

@@ -273,16 +273,26 @@ module meam_tile #(
   );
 
   // DISPATCH
+  // The dispatch takes its reset at the first edge with rst high, and its
+  // ready registers load at the edge before from terms formed while rst was
+  // low. rst therefore also closes both ports after those registers, so that
+  // no beat moves at an edge at which the dispatch is reset.
+  logic dispatch_pair_ready;
+  logic dispatch_trip_ready;
+
+  assign pair_ready = dispatch_pair_ready & ~rst;
+  assign trip_ready = dispatch_trip_ready & ~rst;
+
   lane_dispatch #(
     .L(L)
   ) u_dispatch (
     .clk              (clk_core),
     .rst              (rst),
     .pair_valid       (pair_valid),
-    .pair_ready       (pair_ready),
+    .pair_ready       (dispatch_pair_ready),
     .pair_data        (pair_data),
     .trip_valid       (trip_valid),
-    .trip_ready       (trip_ready),
+    .trip_ready       (dispatch_trip_ready),
     .trip_data        (trip_data),
     .phase            (phase),
     .step             (step),

@@ -174,12 +174,20 @@ module meam_tile_reset_tb;
     return test_mode ? 3 : 5;
   endfunction
 
+  // The dispatch takes its reset at the third edge, or at the first in scan
+  // test, so no beat may move there.
+  function automatic int ready_edge_limit();
+    return test_mode ? 1 : 3;
+  endfunction
+
   always @(posedge clk_core) begin : core_reset_monitor
     if (!rst_core_n) begin
       core_reset_edges++;
       core_release_edges = 0;
-      if (core_reset_edges >= reset_edge_limit() && (pair_ready || trip_ready || force_valid))
-        fail($sformatf("core reset, edge %0d: pair_ready %b trip_ready %b force_valid %b, expected all low", core_reset_edges, pair_ready, trip_ready, force_valid));
+      if (core_reset_edges >= ready_edge_limit() && (pair_ready || trip_ready))
+        fail($sformatf("core reset, edge %0d: pair_ready %b trip_ready %b, expected both low", core_reset_edges, pair_ready, trip_ready));
+      if (core_reset_edges >= reset_edge_limit() && force_valid)
+        fail($sformatf("core reset, edge %0d: force_valid high", core_reset_edges));
     end else begin
       core_reset_edges = 0;
       if (core_release_edges <= 5) core_release_edges++;

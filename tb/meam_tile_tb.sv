@@ -497,8 +497,11 @@ module meam_tile_tb;
     if (!rst_core_n) begin
       core_reset_edges++;
       core_release_edges = 0;
-      if (core_reset_edges >= 5 && (pair_ready || trip_ready || force_valid))
-        fail($sformatf("core reset, edge %0d: pair_ready %b trip_ready %b force_valid %b, expected all low", core_reset_edges, pair_ready, trip_ready, force_valid));
+      // The dispatch takes its reset at the third edge, so no beat may move there.
+      if (core_reset_edges >= 3 && (pair_ready || trip_ready))
+        fail($sformatf("core reset, edge %0d: pair_ready %b trip_ready %b, expected both low", core_reset_edges, pair_ready, trip_ready));
+      if (core_reset_edges >= 5 && force_valid)
+        fail($sformatf("core reset, edge %0d: force_valid high", core_reset_edges));
     end else begin
       core_reset_edges = 0;
       if (core_release_edges <= 5) core_release_edges++;
@@ -815,6 +818,8 @@ module meam_tile_tb;
 
   // Tasks live in a class because class methods are compiled once, while
   // module tasks are inlined at every call and made the bench too large.
+  localparam int RESET_PORT_ROUNDS = 12;   // core resets of the reset_ports run
+
   class tile_sequences;
 
     // CASE FILES
@@ -2258,6 +2263,54 @@ module meam_tile_tb;
       check_ready_after_reset = 1'b0;
     endtask
 
+    // RUN: CORE RESETS AT THE WEST PORTS
+    // Short core resets at random points of density passes, with beats
+    // waiting at both west ports, for the ready outputs at the reset's edges.
+    static task automatic test_reset_ports();
+      int segment;
+      longint base;
+      int length;
+
+      load_case("collisions");
+      power_on_reset(16, 8);
+      run_case(1'b1, 1'b1, PHASE_IDLE, 1'b0, 1'b1);
+      finish_case(768, 1'b1, "port reset run, first step");
+      check_after_power_on_abort();
+
+      check_ready_after_reset = 1'b1;
+      for (int round = 0; round < RESET_PORT_ROUNDS; round++) begin
+        use_case_streams();
+        shift_steps(round + 1);
+        case_start(1'b0, round > 0, round == 0 ? PHASE_DONE : PHASE_IDLE, 1'b0, 1'b1);
+        case_release();
+        case_continue(1);
+        segment = case_segment_base + case_pass_segment(0, 0);
+        base = random_range(1, plan_segment_pairs[case_pass_segment(0, 0)] - 8);
+        while (!segment_accepts.exists(segment) || segment_accepts[segment] < base) @(posedge clk_core);
+        repeat (random_range(0, 3)) @(posedge clk_core);
+
+        length = random_range(8, 12);
+        core_reset_assert();
+        fork
+          begin
+            repeat (5) @(posedge clk_core);
+            withdraw_commands();
+          end
+          core_reset_release_after(length);
+        join
+        check_after_core_reset($sformatf("core reset %0d, after %0d pairs of the density pass", round, base));
+        ahb_write(ADDR_STATUS_CLEAR, 32'h2);
+        expect_abort = 1'b0;
+      end
+      check_ready_after_reset = 1'b0;
+
+      // a clean step at the end
+      use_case_streams();
+      shift_steps(RESET_PORT_ROUNDS + 9);
+      run_case(1'b0, 1'b1, PHASE_IDLE, 1'b0, 1'b1);
+      finish_case(96, 1'b1, "clean step after the port resets");
+    endtask
+
     static task automatic check_after_power_on_abort();
       ahb_write(ADDR_STATUS_CLEAR, 32'h2);
       expect_abort = 1'b0;
@@ -2603,6 +2656,7 @@ module meam_tile_tb;
       "backpressure": tile_sequences::test_backpressure();
       "ahb": tile_sequences::test_ahb();
       "reset_core": tile_sequences::test_reset_core();
+      "reset_ports": tile_sequences::test_reset_ports();
       "reset_fab": tile_sequences::test_reset_fab();
       "reset_both": tile_sequences::test_reset_both();
       "reset_min": tile_sequences::test_reset_min();
