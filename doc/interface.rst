@@ -470,9 +470,9 @@ Streams and commands
      - It is taken as soon as the acceptance rule of the specification
        allows: it must meet its latency limit and start in its lane's next
        slot, every earlier pair of its lane must have started, and every
-       earlier pair still waiting for triplets must have its home atom. If a
-       last triplet may be taken in the same cycle, the pair must also meet
-       its limit behind the pair in screening. When both are taken in one
+       earlier pair still waiting for triplets must belong to the same home
+       atom. If a last triplet may be taken in the same cycle, the pair must
+       also meet its limit behind the pair in screening. When both are taken in one
        cycle, the pair in screening is committed first, the pair's factor
        comes one cycle later and no last triplet is taken in the next cycle.
        Its result may be added before those of the earlier pairs of its atom,

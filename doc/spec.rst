@@ -561,17 +561,24 @@ allows and in no other. The terms are per lane.
   good. The entry is chosen at the start. A pair need not be committed to
   start.
 - Coefficient buffers (force pass). Each of the two buffers holds the rows of
-  one home atom. A fetch takes five cycles from its start until the rows have
-  landed. A buffer may be refetched once no taken pair that has not started
-  uses it and 8 cycles have passed since the last start that used it, so its
-  first new row is in place 12 cycles after that start, after the lane's last
-  read of the buffer at offset 11. The fetch for a pair beat starts in its
-  second cycle at the port, or later when no buffer is free. When no taken
-  pair needs a fetch, a free buffer that is not the newest fetches the atom
-  after the newest buffer's atom, and at the start of the force pass the
-  empty buffers fetch atoms 0 and 1. A pair beat with triplets is
+  one home atom. One fetch runs at a time. A fetch takes five cycles from its
+  start until the rows have landed, and the next fetch starts no earlier than
+  five cycles after it. The fetch for a pair beat starts in the beat's first
+  cycle at the port, or later while a fetch runs or no buffer is free.
+  A fetch takes an empty buffer, else the buffer that is not the newest
+  unless that buffer is in use, else the newest. A buffer is in use from a
+  start that uses it to the seventh cycle after that start, and while a taken
+  or waiting pair that has not started needs its atom. Its first new row is
+  therefore in place 12 cycles after the last start that used it, after the
+  lane's last read of the buffer at offset 11. A pair beat with triplets is
   taken without a buffer, and its pair enters screening only once it has
   started or a buffer holds or fetches its atom.
+- Prefetch (force pass). When no pair needs a fetch, the buffer that is not
+  the newest fetches the atom after the newest buffer's atom (atom 0 when
+  both are empty), whether or not a pair has used the atom it holds. The
+  buffers therefore step through the atoms, up to atom 127, while the lane is
+  idle. At the start of the force pass atom 0 is fetched in the pass's first
+  cycle and atom 1 five cycles later, unless a pair needs another atom first.
 - Back end. The lane applies the factors in the order the pairs are committed,
   one pair every ``B`` cycles (``B`` = 3 in the density pass, 2 in the force
   pass). The first back-end cycle of pair k is
@@ -587,7 +594,8 @@ allows and in no other. The terms are per lane.
   (density) or ``X_k <= t + 22`` (force). A pair that has not started may be
   committed only as its lane's next pair to start, when the start rule lets
   it start in the lane's first slot after t, and ``s_k`` is that slot. The
-  start logic and this check use the same terms.
+  start logic and this check use the same terms. A pair that starts in
+  cycle t counts as started in the checks of cycle t, with ``s_k = t``.
 - Triplets. ``trip_ready`` is high in cycle t when a pair is in screening and
   either the triplet at the port waited in cycle t - 1 without its last flag,
   or the pair could be committed in cycle t and cycle t - 1 did not commit
@@ -601,33 +609,41 @@ allows and in no other. The terms are per lane.
 - Pairs without triplets. Such a pair beat, once it has waited one cycle, is
   taken in cycle t when it could be committed in cycle t, every earlier pair
   of its lane has started, and every earlier pair of the pass that is not yet
-  committed has its home atom. Its factor is 1. The beat is judged before the
-  triplet of cycle t is known. While a triplet that may be the last can be
-  taken in t (``trip_ready`` is high and the triplet at the port did not wait
-  in t - 1 without the last flag), the pair must also fit behind the pair in
-  screening committed in t, with its own factor at ``c_k + 15``, and the
-  start rule still counts the entry of the pair in screening as in use. When
-  both are committed in t, the pair in screening comes first and the factor
-  of the pair without triplets reaches the lane at ``c_k + 15``. A pair
-  without triplets may be applied before earlier pairs of its atom, which
-  sum into the same density set and home sum, so the results do not change.
+  committed belongs to the same home atom. Its factor is 1. The beat is
+  judged before the triplet of cycle t is known. While a triplet that may be
+  the last can be taken in t (``trip_ready`` is high and the triplet at the
+  port did not wait in t - 1 without the last flag), the pair must also fit
+  behind the pair in screening committed in t, with its own factor at
+  ``c_k + 15``, and the start rule still counts the entry of the pair in
+  screening as in use. When both are committed in t, the pair in screening
+  comes first and the factor of the pair without triplets reaches the lane at
+  ``c_k + 15``. A pair without triplets may be applied before earlier pairs
+  of its atom, which sum into the same density set and home sum, so the
+  results do not change.
 - Discarded beats. A pair beat that is discarded (step or pass, or kind 2 or
   3) is taken once it has waited one cycle, whatever the lane terms.
 
 ``pair_ready`` is also low while a command waits at the head of the pair
-stream and in the cycle after a command is taken. ``trip_ready`` does not
+stream and in the two cycles after a command is taken. ``trip_ready`` does not
 depend on a waiting command, and the pairs taken before the command therefore
-still take their triplets. Both are low in reset and outside a pass. Because
-``trip_ready`` is also low while no pair is in screening, a triplet that waits
+still take their triplets. ``trip_ready`` is low in reset and outside a pass.
+Because it is also low while no pair is in screening, a triplet that waits
 then cannot hold back a pair without triplets.
 
+In IDLE ``pair_ready`` is high while no beat waits and ``CTRL.hold`` is 0, so
+a beat is taken in its first cycle at the port. Otherwise, in IDLE and DONE, a
+beat is taken after one waiting cycle, except a step start while
+``CTRL.hold`` is 1 and, in DONE, the atom-phase and drain commands, which
+wait.
+
 With the lane idle, a pair without triplets is taken one cycle after it is
-offered in the density pass and at most five cycles after in the force pass.
-In the force pass no buffer may hold its atom yet. Its coefficient rows land
-five cycles after the fetch that starts in its second cycle at the port, and
-the pair may be committed only when they land by the next slot of the lane. In
-the schedule model a last triplet waits at most 3 cycles on the workload case
-and in the burst sequences while its pair is in screening.
+offered in the density pass and one to eight cycles after in the force pass,
+because its fetch may wait up to four cycles for a prefetch in flight. In the
+force pass no buffer may hold its atom yet. Its coefficient rows land five
+cycles after its fetch starts, and the pair may be committed only when they
+land by the next slot of the lane. In the schedule model a last triplet waits
+at most 3 cycles on the workload case and in the burst sequences while its
+pair is in screening.
 
 The schedule model (``model/schedule.py``, design "ahead, back end 3 and 2,
 4 entries, next slot") plays this rule cycle by cycle, with the ready outputs

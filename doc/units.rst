@@ -133,7 +133,8 @@ waited a cycle at the port, and a pair beat therefore takes two cycles there. A 
 be discarded is taken then, whatever the lane terms. A pair with triplets is
 taken while fewer than four are queued for screening. A pair without triplets
 is taken when it could be committed, every earlier pair of its lane has
-started, and every pair not yet committed has its home atom. The register is
+started, and every pair not yet committed belongs to the same home atom. The
+register is
 formed before the triplet of the same cycle is known. While ``trip_ready``
 will be high and the triplet at the port has not waited without the last
 flag, a last triplet may come in that cycle, so the pair must then also fit
@@ -371,24 +372,31 @@ started or not, and each place records whether its pair has started and in
 which entry. A lane starts its oldest pair that has not started (the pending
 pair, else the pair in screening, else the first such queue place). In the force
 pass it fetches each home atom's 24 coefficients from the density banks into
-one of two buffers. A pair beat with triplets is taken without a buffer. A
-pair not yet started goes into screening once a buffer holds or fetches its
-atom, and a pair starts only when its rows have landed, five cycles after the
-fetch starts. A buffer's refetch starts only after every taken pair that uses
-it has started and 8 cycles have passed since the last of those starts. Its
-first new row is then written 12 cycles after that start, after the lane's
-last read of the buffer at offset 11. With two buffers and single-pair atoms
-A, B and C on an idle lane, A starts at s, B at s + 4, C's fetch starts at
-s + 8 and C starts at s + 16. When no taken pair needs a fetch, a free buffer
-that is not the newest prefetches the atom after the newest buffer's atom, and
-at the start of the force pass the empty buffers fetch atoms 0 and 1. Command
-beats go to ``tile_ctrl``, which decides when they are taken.
+one of two buffers. One fetch runs at a time, and the next starts no earlier
+than five cycles after it. A pair beat with triplets is taken without a
+buffer. A pair not yet started goes into screening once a buffer holds or
+fetches its atom, and a pair starts only when its rows have landed, five
+cycles after the fetch starts. A fetch takes an empty buffer, else the buffer
+that is not the newest unless that buffer is in use, else the newest. A
+buffer is in use from a start that uses it to the seventh cycle after that
+start, and while a taken or waiting pair that has not started needs its atom.
+Its first new row is written 12 cycles after the last start at the earliest,
+after the lane's last read of the buffer at offset 11. With two buffers and
+single-pair atoms A, B and C on an idle lane, A starts at s, B at s + 4, C's
+fetch starts at s + 8 and C starts at s + 16. When no pair needs a fetch, the
+buffer that is not the newest prefetches the atom after the newest buffer's
+atom (atom 0 when both are empty), whether or not a pair has used the atom it
+holds, so the buffers step through the atoms while the lane is idle. At the
+start of the force pass atom 0 is fetched in the pass's first cycle and atom
+1 five cycles later, unless a pair needs another atom first. Command beats go
+to ``tile_ctrl``, which decides when they are taken.
 
 In a pass ``pair_ready`` rises only for a beat that has waited a cycle at the
 port, and the source holds a beat until it moves. A beat taken in a pass is
 therefore decoded from registers loaded in its waiting cycle (displacement, home atom,
 kind, pass, step and the flag for no third atoms). A beat that needs
-coefficients starts its fetch in its second cycle at the port. The queue, the
+coefficients starts its fetch in its first cycle at the port, or later while a
+fetch runs or no buffer is free. The queue, the
 screening and pending registers, the entries' state and the ready registers
 are formed for a cycle with and without a last triplet taken, and the port's
 tag compare, which decides the last triplet, only selects between the two.
@@ -464,7 +472,8 @@ same result in every cycle as the term it replaces:
   waited, and the source holds a waiting beat, so the take is formed from the
   waiting flag and the beat's decode of that cycle instead of ``pair_valid``.
   The phase and the step change only after a command is taken or outside a
-  pass, and ``pair_ready`` is low in the cycle after either.
+  pass, and ``pair_ready`` is low in the two cycles after a command is taken
+  and in the first cycle of a pass.
 - The rows of each place. Each queue place, the pair in screening, the
   pending pair and the beat seen keep a flag per buffer: the buffer held the
   place's atom, its rows were due within two cycles and it was not cleared.
