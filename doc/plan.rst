@@ -171,7 +171,8 @@ A lane takes one pair every four cycles, and lane ``n`` starts a pair only in
 cycles with ``frame == n`` of the free-running four-cycle frame. Its
 radial-table read therefore falls in a separate slot, and the lanes share the
 single-port table without arbitration. Slot 3 serves host accesses when no
-pass runs.
+pass runs. In the force pass at L = 1 the lane keeps this rate only for home
+atoms of about three pairs or more (MEAM tile design review, DR-20).
 
 A lane splits into a front end and a back end. The front end does everything
 that does not need the screening factor S, at fixed offsets from the start,

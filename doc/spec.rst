@@ -534,13 +534,20 @@ pair. In the force pass it ends in the cycle in which the force of the pair on
 j is written into the force bank. The limits are 24 and 28 cycles.
 
 Pair k of a pass goes to lane ``k mod L``. L lanes take L pairs every four
-cycles. With enough triplets, the screening unit takes one triplet per cycle.
+cycles, in the force pass at L = 1 when home atoms have about three pairs or
+more (MEAM tile design review, DR-20). There, atoms of one pair run at one
+pair every 8 cycles and atoms of two at about 80% of the rate. With enough
+triplets, the screening unit takes one triplet per cycle.
 A lane starts pairs ahead of their triplets and keeps their results until the
 factors arrive, so the pass runs at the lane's rate as long as the triplets
 keep up on average.
 
-The per-atom unit spends 87 cycles on each atom, so ``ATOM_PHASE_CYCLES`` is
-128 x 87 + 2 = 11,138 cycles from the cycle in which the command is taken.
+The per-atom unit spends 87 cycles on each atom. It starts two cycles after
+the atom-phase command is taken and runs for 128 x 87 + 2 cycles. FORCE
+follows a cycle after it finishes, and ``pair_ready`` can rise a cycle later.
+``ATOM_PHASE_CYCLES`` is therefore 128 x 87 + 6 = 11,142 cycles from the cycle
+in which the command is taken, and a force pair that waits at the port through
+the atom phase is taken 11,142 cycles after the command.
 
 Acceptance rule
 ~~~~~~~~~~~~~~~
