@@ -84,7 +84,9 @@ field. Bits not listed are ignored.
      - 1 for a pair without third atoms; it sends no triplet beat
    * - 96:89
      - ``tag``
-     - pair tag, repeated by the pair's triplet beats
+     - pair tag, repeated by the pair's triplet beats. Within a step a tag is
+       given to a new pair only once no triplet of an earlier pair with that
+       tag can still wait in the triplet stream.
    * - 100:97
      - ``step``
      - step number of the step start that opened the step
@@ -156,7 +158,9 @@ Force output
      - force z, s40
 
 A drain sends exactly 256 beats, atoms 0 to 255 in order, and leaves every
-force record at zero.
+force record at zero. With ``force_ready`` high a drain sends two beats every
+four cycles (a beat every second cycle on average), the 256th 515 cycles
+after the drain command is taken.
 
 
 Arithmetic
@@ -470,18 +474,20 @@ Phases
      - takes
    * - IDLE
      - core reset
-     - command beats; pair beats are discarded, triplet beats wait
+     - command beats. Atom-phase and drain commands are taken, discarded and
+       counted in ``COUNT_DISCARD``. Pair beats are discarded, and triplet
+       beats wait.
    * - DENSITY
      - step start
      - density pairs of the current step, their triplets, and the atom-phase command
    * - ATOM
-     - atom-phase command, once every density pair is committed and through the back end, the lane's last set is closed by the flush and the last atom is committed
+     - atom-phase command, once every density pair is committed and through the back end, the lane's last set is closed by the flush and the last atom is committed. At L = 1 a waiting command is taken at most 32 cycles after the pass's last commit or after its own first cycle at the port, whichever is later.
      - nothing: ``pair_ready`` stays low until the per-atom unit has finished
    * - FORCE
      - end of the atom phase
      - force pairs of the current step, their triplets, and the drain command
    * - DRAIN
-     - drain command, once every pair force and every home sum of the pass has been written into the force bank
+     - drain command, once every pair force and every home sum of the pass has been written into the force bank. At L = 1 a waiting command is taken at most 36 cycles after the pass's last commit or after its own first cycle at the port, whichever is later.
      - nothing until the 256th force beat has been accepted at the east port
    * - DONE
      - end of the drain
@@ -494,7 +500,9 @@ low. A command that comes early is therefore held, and it is not lost or
 reordered. ``trip_ready`` keeps following the acceptance rule while a command
 waits. A step start waits in all phases except IDLE and DONE. In particular, a
 step start that follows a drain is taken only after the last force beat of the
-drain has been accepted, so that no undelivered force is cleared.
+drain has been accepted, so that no undelivered force is cleared. A step start
+that waits behind a drain is taken three cycles after the 256th force beat is
+accepted.
 
 Step start sets the current step number, clears the written-atom bitmap and the
 force-valid bitmap (all 256 force records read as zero), and enters DENSITY.
