@@ -225,7 +225,7 @@ the chip are these.
   ``force_valid`` are low, even in the middle of a drain. The ring then sees
   fewer than 256 force beats, and the next drain starts again at atom 0. AHB
   transfers that reach the core side get an ERROR response.
-- The ready outputs rise within four clk_core cycles after ``rst_core_n``
+- ``pair_ready`` rises within four clk_core cycles after ``rst_core_n``
   rises. An AHB transfer taken in the first five clk_fab cycles after
   ``rst_core_n`` rises may get ERROR, with no effect, and later transfers
   complete normally.

@@ -196,7 +196,8 @@ high. IDLE and BUSY get a zero-wait OKAY. Every transfer that is taken is
 carried to the core clock by a four-phase request/acknowledge handshake, so it
 completes with ``ahb_hreadyout`` low for 4 to 13 clk_fab cycles, as in the
 table below. An ERROR takes the usual two cycles, with ``ahb_hreadyout`` low in
-the first.
+the first. Outside its data phases the slave drives ``ahb_hreadyout`` high and
+``ahb_hresp`` OKAY.
 
 The number of cycles with ``ahb_hreadyout`` low is set by the following.
 
@@ -211,8 +212,8 @@ The number of cycles with ``ahb_hreadyout`` low is set by the following.
   has begun.
 - A transfer taken in the cycle in which the previous one completes starts its
   request only after the previous handshake has returned to idle. This adds 2
-  or 3 cycles to a read and 1 or 2 to a write, and gives the upper end of each
-  OKAY range.
+  or 3 cycles to a read and 1 or 2 to a write, for errors from the core as for
+  OKAY transfers, and gives the upper end of each range.
 
 .. list-table::
    :header-rows: 1
@@ -233,8 +234,8 @@ The number of cycles with ``ahb_hreadyout`` low is set by the following.
      - 7 to 10
      - ERROR, 1
    * - ERROR from the core (a held access while ``STATUS.held`` is 0)
-     - 5 to 6
-     - 6 to 7
+     - 5 to 9
+     - 6 to 9
    * - ERROR from the slave (HSIZE, alignment, unmapped, read-only)
      - 1
      - 1
@@ -278,7 +279,7 @@ Registers
      - bit 0 ``held``, bit 1 ``abort`` (sticky), bits 4:2 ``phase`` (0 IDLE, 1 DENSITY, 2 ATOM, 3 FORCE, 4 DRAIN, 5 DONE), bits 11:8 ``step``
    * - 0x0008
      - ``STATUS_CLEAR``
-     - wo
+     - wo, reads as 0
      - write 1 to bit 1 to clear ``abort``
    * - 0x0010
      - ``CMIN``
@@ -313,8 +314,9 @@ Registers
      - ro
      - force beats accepted at the east port
 
-Counters are 32 bits, wrap, and clear on a core reset. Configuration registers
-clear to zero on a core reset. ``CTRL.hold`` clears on a core reset.
+Bits not listed read as 0. Counters are 32 bits, wrap, and clear on a core
+reset. Configuration registers clear to zero on a core reset. ``CTRL.hold``
+clears on a core reset.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -356,7 +358,7 @@ Resets
      - effect
    * - ``rst_core_n``
      - 8 clk_core cycles
-     - aborts the step: pipelines, banks' control and counters clear, phase IDLE, ``STATUS.abort`` set; SRAM contents survive
+     - aborts the step: pipelines, banks' control and counters clear, ``STATUS.step`` clears to 0, phase IDLE, ``STATUS.abort`` set; SRAM contents survive
    * - ``rst_fab_n``
      - 4 clk_fab cycles
      - AHB slave and the fabric side of the crossings return to idle; a transfer in progress is dropped
@@ -546,17 +548,19 @@ Reset cases
      - after the release
    * - ``rst_core_n`` alone, at least 8 clk_core cycles
      - The step is aborted. Pipelines, counters, configuration registers and
-       ``CTRL.hold`` clear, the phase is IDLE and ``STATUS.abort`` is set. SRAM
-       contents are kept. ``pair_ready``, ``trip_ready`` and ``force_valid``
-       are low, even in the middle of a drain, so the ring may see fewer than
-       256 force beats. An AHB transfer taken while the core is in reset, or
-       cut by the reset, gets ERROR. A write that the core side carried out
-       before the reset may still have changed its word.
-     - The ready outputs rise within four clk_core cycles after
+       ``CTRL.hold`` clear, ``STATUS.step`` clears to 0, the phase is IDLE and
+       ``STATUS.abort`` is set. SRAM contents are kept. ``pair_ready``,
+       ``trip_ready`` and ``force_valid`` are low, even in the middle of a
+       drain, so the ring may see fewer than 256 force beats. An AHB transfer
+       taken while the core is in reset, or cut by the reset, gets ERROR. A
+       write that the core side carried out before the reset may still have
+       changed its word.
+     - ``pair_ready`` rises within four clk_core cycles after
        ``rst_core_n`` rises. The tile takes command beats and discards pair
-       beats until a step start. Triplets wait for a pair in screening. An AHB transfer taken in the
-       first five clk_fab cycles after ``rst_core_n`` rises may get ERROR,
-       with no effect. Later transfers complete normally.
+       beats until a step start. Triplets wait for a pair in screening, so
+       ``trip_ready`` stays low until then. An AHB transfer taken in the first
+       five clk_fab cycles after ``rst_core_n`` rises may get ERROR, with no
+       effect. Later transfers complete normally.
    * - ``rst_fab_n`` alone, at least 4 clk_fab cycles
      - The AHB slave and the fabric side of the crossing return to idle, with
        ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. A transfer in progress
