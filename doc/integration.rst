@@ -58,7 +58,8 @@ Port timing
 -----------
 
 Every output of the tile comes from a register, and every input goes to a
-register, with a port buffer between the pin and the logic. The flow puts each
+register, with a port buffer between the pin and the logic. ``pair_ready`` and
+``trip_ready`` also pass an AND gate with the synchronized core reset. The flow puts each
 port buffer beside its pin. The layouts built so far predate that for output
 buffers, which stood where the placer put them: in ``meam_tile20`` the output buffers of the data buses stand within
 16.4 um of their pins (Manhattan distance from the pin's center to the cell's

@@ -77,7 +77,7 @@ Ports
      - 1
      - clk_core
      - west
-     - pair stream ready, from a register
+     - pair stream ready, from a register and closed by the core reset
    * - ``pair_data[127:0]``
      - in
      - 128
@@ -95,7 +95,7 @@ Ports
      - 1
      - clk_core
      - west
-     - triplet stream ready, from a register
+     - triplet stream ready, from a register and closed by the core reset
    * - ``trip_data[127:0]``
      - in
      - 128
@@ -549,9 +549,14 @@ Reset cases
    * - ``rst_core_n`` alone, at least 8 clk_core cycles
      - The step is aborted. Pipelines, counters, configuration registers and
        ``CTRL.hold`` clear, ``STATUS.step`` clears to 0, the phase is IDLE and
-       ``STATUS.abort`` is set. SRAM contents are kept. ``pair_ready``,
-       ``trip_ready`` and ``force_valid`` are low, even in the middle of a
-       drain, so the ring may see fewer than 256 force beats. An AHB transfer
+       ``STATUS.abort`` is set. SRAM contents are kept. ``pair_ready`` and
+       ``trip_ready`` are low from the second clk_core edge after
+       ``rst_core_n`` falls, so no beat moves at the third, at which the
+       dispatch takes its reset. ``force_valid`` is low from the fourth edge,
+       at which the output stage takes its reset, even in the middle of a
+       drain, so the ring may see fewer than 256 force beats. In scan test the
+       ready outputs are low as soon as ``rst_core_n`` falls and
+       ``force_valid`` from the second edge. An AHB transfer
        taken while the core is in reset, or cut by the reset, gets ERROR. A
        write that the core side carried out before the reset may still have
        changed its word.
@@ -567,7 +572,8 @@ Reset cases
        gets no response. The core side keeps running, and the streams and the
        step go on. A write whose request had reached the core side is carried
        out, and one whose request had not is dropped. No other word changes,
-       because the held address and data registers have no reset.
+       because a request always carries its own transfer's address, direction
+       and data.
      - A transfer in the first cycle after ``rst_fab_n`` rises is taken
        normally. Its crossing starts once the crossing is idle, so
        ``ahb_hreadyout`` may stay low a few cycles longer than usual.

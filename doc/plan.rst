@@ -828,7 +828,8 @@ the pin.
 
 Each output comes from a register next to its pin, and each input goes to a
 register next to its pin. The share of the tile is therefore a wire, a buffer
-and a flop.
+and a flop. ``pair_ready`` and ``trip_ready`` also pass an AND gate with the
+synchronized core reset.
 On outputs the share also carries the insertion delay of the launching
 register, about 200 ps, and the clock-to-output delay, which leaves about
 250 ps on the west and 160 ps on the east for the wire to the pin at SS with

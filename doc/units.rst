@@ -431,7 +431,9 @@ loads.
 The commit terms of the next cycle are formed from registers only, once for
 each outcome of the present cycle (with and without a last triplet taken,
 with and without a live pair beat taken), and the ready registers take a sum
-over the outcomes. Each term of ``max(s + R, c + 14, X_prev + B)`` is
+over the outcomes. The core reset closes both ports after those registers,
+because the dispatch takes its reset at the edge after they last load from
+terms formed without it. Each term of ``max(s + R, c + 14, X_prev + B)`` is
 compared with the limit separately, with R, B and the limit as constants of
 each pass. The terms read copies of the control flags, of the entries' state
 and of the take. Two facts of the tile are used here. The pass is taken from
@@ -574,6 +576,11 @@ core answers with one-cycle ``host_ack`` with ``host_rdata[31:0], host_err``.
 The fabric side resets while ``rst_fab_n`` and its synchronized copy are both
 low, so a reset takes effect on every flop in the same cycle and its release is
 immediate. The crossing's held address and data registers have no reset.
+They load with every address phase that the slave sees while idle, whatever
+the pin, and the write data in the data phase. Only the request and the
+slave's state and response see ``rst_fab_n``, and the reset clears them two
+edges after a fall, so a request never leaves with another transfer's address
+or direction.
 
 Wrappers
 ~~~~~~~~

@@ -176,6 +176,11 @@ testbench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
        one, the checks of the next section, then the collisions case under a
        new step number without reloading the tables, bit-exact, with
        ``STATUS.abort`` still set.
+   * - ``reset_ports``
+     - Twelve core resets of 8 to 12 cycles at random points of density passes
+       of the collisions case, with beats waiting at both west ports, each
+       followed by the checks of the next section. Then a clean step,
+       bit-exact.
    * - ``reset_fab``
      - With the tile held, ``rst_fab_n`` pulsed for 4 cycles at every cycle of a
        read and of a write, each followed by a read in the first cycle after
@@ -213,7 +218,7 @@ testbench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
        the lane's slot, and no pair may take a triplet before a buffer can
        fetch its atom (section Fetch timing).
 
-The sign-off configuration runs these eleven with these plusargs:
+The sign-off configuration runs these twelve with these plusargs:
 
 .. code-block:: text
 
@@ -224,6 +229,7 @@ The sign-off configuration runs these eleven with these plusargs:
    +test=backpressure +seed=4 +lanes=1
    +test=ahb +seed=5 +lanes=1
    +test=reset_core +seed=6 +lanes=1
+   +test=reset_ports +seed=12 +lanes=1
    +test=reset_fab +seed=7 +lanes=1
    +test=reset_both +seed=8 +lanes=1
    +test=reset_min +seed=9 +lanes=1 +verilator+rand+reset+2 +verilator+seed+9
@@ -534,8 +540,10 @@ or the layout.
 Reset expectations
 ------------------
 
-After a core reset the testbench expects the following, from MEAM tile
-interface, section Resets.
+During a core reset ``pair_ready`` and ``trip_ready`` must be low from the
+third clk_core edge at which ``rst_core_n`` is low, and ``force_valid`` from
+the fifth (MEAM tile interface, section Reset cases). After a core reset the
+testbench expects the following, from MEAM tile interface, section Resets.
 
 - ``pair_ready`` is high at the fifth clk_core edge after ``rst_core_n`` rises.
   ``trip_ready`` may stay low, because triplets wait for a pair in screening.
@@ -642,8 +650,8 @@ watchdog ends a run after 200,000 clk_core cycles, and a transfer fails when
 
 Because both resets come straight from their pins in scan test, the monitors
 move their limits forward by the two synchronizer cycles when ``test_mode`` is 1.
-``pair_ready``, ``trip_ready`` and ``force_valid`` must be low from the third
-clk_core edge of a core reset, ``pair_ready`` must be high at the third edge
+``pair_ready`` and ``trip_ready`` must be low from the first clk_core edge of a
+core reset and ``force_valid`` from the third, ``pair_ready`` must be high at the third edge
 after the release, and ``ahb_hreadyout`` must be high and ``ahb_hresp`` low
 from the third clk_fab edge of a fabric reset.
 
@@ -1070,6 +1078,33 @@ and 1 fail at every lane count. Mode 2 does not read the counters.
 
 ``tests/unit/ctrl/run_cases.sh`` runs the real units on a case file
 (``run_cases.sh 1 workload``) and is not part of ``make unit``.
+
+
+Reset pin check
+---------------
+
+RTL simulation gives every flop the same value of a pin, so it cannot show a
+reset pin that falls between the sampling windows of two flops of one
+decision. ``tests/unit/async_pins/run`` therefore looks at the structure.
+Yosys elaborates and flattens the tile without mapping, so that every register
+keeps its name, and ``tests/unit/async_pins/pin_cone.py`` follows each reset
+pin through the logic to the registers that sample it. The search stops at
+the reset net that the pin drives, since that net rises only once the
+synchronized copy is low. Besides the synchronizer's first stage, the pin may
+reach only registers that its reset clears, because the reset follows two
+edges after a fall and clears whatever that edge left. A register without a
+reset that samples the pin fails the check.
+
+- ``rst_fab_n`` reaches the first stage of the slave's synchronizer and five
+  registers that ``fab_rst`` clears (``state``, ``ahb_hreadyout``,
+  ``ahb_hresp``, and the crossing's ``request`` and ``pending``).
+- ``rst_core_n`` reaches only the first stage of ``reset_sync``.
+- The bad case ``tests/cases/async_pins/held_enable.sv``, a held register
+  loaded under the raw pin, must fail. The RTL before the held registers
+  stopped sampling the pin also fails, on ``cross_addr`` and ``cross_write``.
+
+The check does not look at the bus inputs. A master whose outputs change at
+the fall of the pin, rather than at a clk_fab edge, is outside it.
 
 
 Unit synthesis
