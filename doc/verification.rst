@@ -267,7 +267,9 @@ the port.
 
 - A pair whose home atom no buffer holds has its fetch started in the beat's
   second cycle at the port, o + 1, when a buffer is free, and its rows are in
-  place at the earliest in the fifth cycle of the fetch, o + 5.
+  place at the earliest in the fifth cycle of the fetch, o + 5. The
+  specification starts that fetch in the beat's first cycle, o, when no fetch
+  runs, so the bounds below are one cycle later than the rule allows.
 - A pair that has not started is committed only when it can start in the
   lane's first slot after that cycle with its rows in place. It is therefore
   committed at the earliest in the last slot cycle at or before o + 4. The
@@ -275,7 +277,8 @@ the port.
   without triplets.
 - A lone pair without triplets on an idle lane is taken in the first cycle in
   which it could be committed. That cycle is a slot cycle, and at most five
-  cycles after o.
+  cycles after o. The specification allows up to eight, so this limit is
+  tighter than the rule.
 - A pair with triplets enters screening only once it has started or a buffer
   holds or fetches its atom, and a triplet is taken only while its pair is in
   screening. A buffer may be refetched only 8 cycles after the last start
@@ -913,15 +916,17 @@ test prints the largest latency of each group and pass, then
 exits nonzero, when these exceed 24 and 28, when a pair gets no probe, or when
 a probe comes for no pair.
 
-The lone pairs without triplets also hold the tile to the specification's
-figure for a pair without triplets on an idle lane. They take every other
+The lone pairs without triplets also hold the tile to the figure that it
+gives for a pair without triplets on an idle lane. They take every other
 home atom, so that no coefficient buffer holds the atom ahead (the fetch
 guesses the atom after the newest), and the gap before each is one cycle
 longer than before the last, so the offers fall in every frame phase. The
 test prints ``lone pair without triplets taken after density D, force F
 cycles``, the most cycles from a beat's first cycle at the port to its take,
 and fails unless D is 1 and F is 5, so a change that makes the pair wait
-longer, or shorter, is caught.
+longer, or shorter, is caught. The specification allows F from 1 to 8 (a
+fetch may wait for a prefetch in flight), so F = 5 is the figure of these
+offers on the present RTL, not a limit of the specification.
 
 
 Coverage
