@@ -371,10 +371,13 @@ tile and for the 32 tiles of the die.
 
 .. include:: integration_power.inc
 
-Idle standard-cell power must stay within 15% of full load at TT (MEAM tile
-plan, section Idle and full load). In ``meam_tile13`` (RTL of 0e0c5c3, routed
-without the post-route repair) it is 9.5% at TT and 16.6% at SS, where
-leakage, which clock gating does not remove, is higher. A tile at full load
+Idle standard-cell power must stay within 15% of full load at TT and at SS
+(MEAM tile plan, section Idle and full load). In ``meam_tile20`` it is 10.0%
+at TT and 17.0% at SS, over the limit, where leakage, which clock gating does
+not remove, is higher and the full-load power is lower. On the synthesized
+netlist of run ``meam_tile23`` (no wires) the standard cells leak 1.53 mW at
+SS and 0.16 mW at TT. The SS figure is a listed miss. The table above, from ``meam_tile20``, predates the limit at SS
+and shows its SS row as not judged. A tile at full load
 draws 71.4 mW at TT, 49.7 mW of it in standard cells and 21.7 mW in the
 macros, so 32 tiles draw about 2.28 W. Idle, 32 tiles draw about 0.19 W at TT
 and 0.27 W at SS. The totals are estimates,

@@ -757,7 +757,9 @@ Standard-cell power is compared between two windows of a simulation of the
 final netlist, run by ``make activity`` under Verilator with cell models made
 from the kit's Liberty and the macros' simulation models. The idle window must
 take at most 15% of the standard-cell power of the full-load window, at the
-typical corner with the routed parasitics. Macro power is reported but not
+typical corner and at the slow one (SS, 0.63 V, 100 C, the operating point
+of the requirements, where leakage is highest), with the routed
+parasitics. Macro power is reported but not
 compared, since it rests on the abstract SRAM models.
 
 The activity is recorded in SAIF at every pin of every cell and macro, as the

@@ -1199,7 +1199,8 @@ log or the activity are absent.
   mismatches on chain 0.
 - ``scripts/integration/power.py`` runs the timing session of the ``idle_power``
   check and fails, as that check does, where under 95% of the pins are
-  annotated or the idle standard-cell power exceeds 15% of full load at TT.
+  annotated or the idle standard-cell power exceeds 15% of full load at TT or
+  at SS.
   On the layout of ``meam_tile4`` with
   ``tests/cases/checks/activity_clocks_only.saif`` as the idle window it
   reported ``0.0% of pins annotated at TT in the idle window, under 95%``.

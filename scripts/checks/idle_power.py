@@ -52,7 +52,7 @@ def main():
     parser.add_argument("--db", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--spef", default="")
-    parser.add_argument("--corner", default="TT")
+    parser.add_argument("--corner", action="append", default=[], help="a corner to judge, TT and SS if none")
     parser.add_argument("--scope", required=True)
     # Both activity files come from simulations of the final netlist by make activity, each a VCD
     # or SAIF of the design under --scope: the workload case, and an idle window in which the
@@ -63,21 +63,27 @@ def main():
     parser.add_argument("--annotated", type=float, default=95.0, help="least percentage of annotated pins")
     arguments = parser.parse_args()
 
-    settings = (arguments.db, arguments.sdc, arguments.spef, arguments.corner, arguments.scope)
-    workload_cells, workload_macros, workload_share = power(*settings, arguments.workload)
-    idle_cells, idle_macros, idle_share = power(*settings, arguments.idle)
+    # The requirements name no corner for the target, so it holds at the typical corner and at the slow one,
+    # where leakage is highest.
+    missed = []
+    for corner in arguments.corner or ["TT", "SS"]:
+        settings = (arguments.db, arguments.sdc, arguments.spef, corner, arguments.scope)
+        workload_cells, workload_macros, workload_share = power(*settings, arguments.workload)
+        idle_cells, idle_macros, idle_share = power(*settings, arguments.idle)
 
-    # TABLE
-    print(f"{'run':9} {'cells_mw':>10} {'macros_mw':>10} {'annotated':>10}")
-    print(f"{'workload':9} {1e3 * workload_cells:10.4f} {1e3 * workload_macros:10.4f} {workload_share:9.1f}%")
-    print(f"{'idle':9} {1e3 * idle_cells:10.4f} {1e3 * idle_macros:10.4f} {idle_share:9.1f}%")
+        # TABLE
+        print(f"{'run':9} {'corner':6} {'cells_mw':>10} {'macros_mw':>10} {'annotated':>10}")
+        print(f"{'workload':9} {corner:6} {1e3 * workload_cells:10.4f} {1e3 * workload_macros:10.4f} {workload_share:9.1f}%")
+        print(f"{'idle':9} {corner:6} {1e3 * idle_cells:10.4f} {1e3 * idle_macros:10.4f} {idle_share:9.1f}%")
 
-    if min(workload_share, idle_share) < arguments.annotated:
-        sys.exit(f"idle_power: under {arguments.annotated:g}% of pins annotated; check --scope")
-    ratio = 100.0 * idle_cells / workload_cells
-    verdict = "ok" if ratio <= arguments.limit else "MISS"
-    print(f"idle_power: standard-cell idle power is {ratio:.1f}% of full load against at most {arguments.limit:g}% ({verdict}), {arguments.corner}")
-    sys.exit(0 if verdict == "ok" else 1)
+        if min(workload_share, idle_share) < arguments.annotated:
+            sys.exit(f"idle_power: under {arguments.annotated:g}% of pins annotated at {corner}; check --scope")
+        ratio = 100.0 * idle_cells / workload_cells
+        verdict = "ok" if ratio <= arguments.limit else "MISS"
+        if verdict != "ok":
+            missed.append(corner)
+        print(f"idle_power: standard-cell idle power is {ratio:.1f}% of full load against at most {arguments.limit:g}% ({verdict}), {corner}")
+    sys.exit(1 if missed else 0)
 
 
 if __name__ == "__main__":

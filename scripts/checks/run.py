@@ -34,7 +34,7 @@ checks = {
                              "--mode", "func=constraints/func.sdc", "--mode", "shift=constraints/shift.sdc",
                              "--corner", f"SS={parasitics}", "--corner", f"FF={parasitics}"], {}),
     "idle_power": (python + ["scripts/checks/idle_power.py", "--db", database, "--sdc", "constraints/func.sdc",
-                             "--spef", parasitics,
+                             "--spef", parasitics, "--corner", "TT", "--corner", "SS",
                              "--scope", environment.get("ACTIVITY_SCOPE", "activity_tb/dut"),
                              "--workload", environment.get("WORKLOAD_ACTIVITY", "build/checks/activity/workload.saif"),
                              "--idle", environment.get("IDLE_ACTIVITY", "build/checks/activity/idle.saif")], {}),
