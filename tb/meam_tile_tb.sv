@@ -2183,20 +2183,32 @@ module meam_tile_tb;
       if (pair_valid || trip_valid || force_valid) fail("AHB run: streams not idle at the end");
     endtask
 
+    // The collisions case from power-on, its first step run in full.
+    static task automatic first_collisions_step(string what);
+      load_case("collisions");
+      power_on_reset(16, 8);
+      run_case(1'b1, 1'b1, PHASE_IDLE, 1'b0, 1'b1);
+      finish_case(768, 1'b1, what);
+      check_after_power_on_abort();
+    endtask
+
+    // Wait until a random number of the pairs of a pass have been taken.
+    static task automatic wait_pass_pairs(int pass, output longint base);
+      int segment;
+      segment = case_segment_base + case_pass_segment(pass, 0);
+      base = random_range(1, plan_segment_pairs[case_pass_segment(pass, 0)] - 8);
+      while (!segment_accepts.exists(segment) || segment_accepts[segment] < base) @(posedge clk_core);
+    endtask
+
     // RUN: CORE RESET IN EACH PHASE
     static task automatic test_reset_core();
       int phase_targets[4] = '{PHASE_DENSITY, PHASE_ATOM, PHASE_FORCE, PHASE_DRAIN};
       int target;
-      int segment;
       longint base;
       ahb_op_t result;
       int length;
 
-      load_case("collisions");
-      power_on_reset(16, 8);
-      run_case(1'b1, 1'b1, PHASE_IDLE, 1'b0, 1'b1);
-      finish_case(768, 1'b1, "core reset run, first step");
-      check_after_power_on_abort();
+      first_collisions_step("core reset run, first step");
 
       for (int round = 0; round < 4; round++) begin
         target = phase_targets[round];
@@ -2208,9 +2220,7 @@ module meam_tile_tb;
         case (target)
           PHASE_DENSITY: begin
             case_continue(1);
-            segment = case_segment_base + case_pass_segment(0, 0);
-            base = random_range(1, plan_segment_pairs[case_pass_segment(0, 0)] - 8);
-            while (!segment_accepts.exists(segment) || segment_accepts[segment] < base) @(posedge clk_core);
+            wait_pass_pairs(0, base);
           end
           PHASE_ATOM: begin
             case_continue(-1);
@@ -2219,9 +2229,7 @@ module meam_tile_tb;
           end
           PHASE_FORCE: begin
             case_continue(-1);
-            segment = case_segment_base + case_pass_segment(1, 0);
-            base = random_range(1, plan_segment_pairs[case_pass_segment(1, 0)] - 8);
-            while (!segment_accepts.exists(segment) || segment_accepts[segment] < base) @(posedge clk_core);
+            wait_pass_pairs(1, base);
           end
           default: begin
             case_continue(-1);
@@ -2267,15 +2275,10 @@ module meam_tile_tb;
     // Short core resets at random points of density passes, with beats
     // waiting at both west ports, for the ready outputs at the reset's edges.
     static task automatic test_reset_ports();
-      int segment;
       longint base;
       int length;
 
-      load_case("collisions");
-      power_on_reset(16, 8);
-      run_case(1'b1, 1'b1, PHASE_IDLE, 1'b0, 1'b1);
-      finish_case(768, 1'b1, "port reset run, first step");
-      check_after_power_on_abort();
+      first_collisions_step("port reset run, first step");
 
       check_ready_after_reset = 1'b1;
       for (int round = 0; round < RESET_PORT_ROUNDS; round++) begin
@@ -2284,9 +2287,7 @@ module meam_tile_tb;
         case_start(1'b0, round > 0, round == 0 ? PHASE_DONE : PHASE_IDLE, 1'b0, 1'b1);
         case_release();
         case_continue(1);
-        segment = case_segment_base + case_pass_segment(0, 0);
-        base = random_range(1, plan_segment_pairs[case_pass_segment(0, 0)] - 8);
-        while (!segment_accepts.exists(segment) || segment_accepts[segment] < base) @(posedge clk_core);
+        wait_pass_pairs(0, base);
         repeat (random_range(0, 3)) @(posedge clk_core);
 
         length = random_range(8, 12);
