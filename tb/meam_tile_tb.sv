@@ -1547,6 +1547,18 @@ module meam_tile_tb;
       while (withdraw_request) @(posedge clk_core);
     endtask
 
+    // A core reset of the given length, with the command beats withdrawn while it lasts.
+    static task automatic core_reset_pulse(int cycles);
+      core_reset_assert();
+      fork
+        begin
+          repeat (5) @(posedge clk_core);
+          withdraw_commands();
+        end
+        core_reset_release_after(cycles);
+      join
+    endtask
+
     // state after a core reset
     static task automatic check_after_core_reset(string what);
       longint leftover;
@@ -2291,14 +2303,7 @@ module meam_tile_tb;
         repeat (random_range(0, 3)) @(posedge clk_core);
 
         length = random_range(8, 12);
-        core_reset_assert();
-        fork
-          begin
-            repeat (5) @(posedge clk_core);
-            withdraw_commands();
-          end
-          core_reset_release_after(length);
-        join
+        core_reset_pulse(length);
         check_after_core_reset($sformatf("core reset %0d, after %0d pairs of the density pass", round, base));
         ahb_write(ADDR_STATUS_CLEAR, 32'h2);
         expect_abort = 1'b0;
@@ -2566,14 +2571,7 @@ module meam_tile_tb;
       shift_steps(3);
       run_case(1'b0, 1'b1, PHASE_IDLE, 1'b0, 1'b1);
       repeat (random_range(10, 2500)) @(posedge clk_core);
-      core_reset_assert();
-      fork
-        begin
-          repeat (5) @(posedge clk_core);
-          withdraw_commands();
-        end
-        core_reset_release_after(8);
-      join
+      core_reset_pulse(8);
       repeat (6) @(posedge clk_fab);
       check_after_core_reset("eight-cycle core reset in traffic");
 
