@@ -27,7 +27,7 @@ and are estimates.
 | results bit-exact against the reference model | all runs of the main bench, the probe bench and the reset bench pass on the RTL; gatesim passes on the routed netlist of caa1027 (22 of 22 items) | CI dry run of fc33fba and `signoff run --only coverage` after it; sign-off run on `meam_tile20` |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass, where the specification allows 1 to 8 because its fetch may wait for a prefetch in flight) | `tests/latency/run` on 8ae4439 |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%). By the specification the force pass keeps the rate only for home atoms of about three pairs or more (DR-20), with one-pair atoms at one pair every 8 cycles and two-pair atoms at about 80% | bench workload run of `signoff run --only design,bench,coverage,mutants` on 8ae4439 |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized for the layouts (158,163 with the digit copies of 055988c, in the CI dry run of 5db0b94; 157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000; sign-off's size check passes (1.5786e+05 cells without buffers and ties) | synthesis in the CI dry run of caa1027; size check on the synthesis of `meam_tile19` (open, DR-38) |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized for the layouts (158,171 with the digit copies of 055988c and the reset repairs of 5b51109, in the synthesis of `meam_tile23`; 158,163 in the CI dry run of 5db0b94; 157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000; sign-off's size check passes (1.5786e+05 cells without buffers and ties) | synthesis in the CI dry run of caa1027; size check on the synthesis of `meam_tile19` (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 58.0% from synthesis since the throughput change, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of caa1027 |
 | routing on M1 to M7 without overflow, DRC-clean | global route without overflow, detailed route 0 violations after its seventh iteration (2 h 15 min at 15 threads, 1.23 m of wire, 1.99 million vias); sign-off drc and lvs pass (routing: see the sign-off row of Closed and open) | `meam_tile19` (flow of 825a25c, route by the Makefile of 89826ae); sign-off run on `meam_tile20` (no ECO stage); runs/routing.rst, runs/signoff.rst |
 | setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -42.9 ps at SS (95 of 46,840 endpoints, TNS -0.86 ns), met at TT and FF; hold -3.2 ps at FF (8 endpoints, TNS -0.007 ns), met at SS and TT; the same in shift mode. Global route had read setup -2.5 ps and hold met. The ECO stage on this route (run `meam_tile22`, stage of e8b5af0) repaired setup and hold to +5.0 ps on the old wires and routed every net again: setup -10.3 ps (TNS -0.070 ns) and hold -7.5 ps on its own extraction (one extraction for both corners), the same in the final report; no sign-off of it yet (runs/routing.rst) | sign-off run on `meam_tile20` (open); ECO stage on `meam_tile22` |
@@ -54,11 +54,15 @@ ECO stage, and `make signoff` on that layout (commit 6f5e799 of the project;
 runs/signoff.rst, runs/routing.rst). Run `meam_tile22` took the same route
 through the ECO stage of e8b5af0 and the final report; its sign-off has not run.
 Since those runs the RTL gives each monomial multiplier its own copy of the
-Booth digits (055988c, fanout) and the placement puts output buffers beside
-their pins (9358068, Liberty views); no layout has both yet. Its sign-off run gave
-SIGNOFF FAIL (not signed off): 24 checks pass, among them
+Booth digits (055988c, fanout), the placement puts output buffers beside
+their pins (9358068, Liberty views), the AHB slave's held registers no longer
+sample `rst_fab_n` (3fb2827), and the core reset closes `pair_ready` and
+`trip_ready` after their registers (5b51109); no routed layout has them yet
+(run `meam_tile23` builds them to global routing). The sign-off run of
+`meam_tile20` gave SIGNOFF FAIL (not signed off): 24 checks pass, among them
 drc, lvs, routing, rtl, equiv, gatesim, IR and the workload goal; setup,
-hold and slew stay open (slack, electrical), and clocks failed only on its
+hold and slew stay open (pending rows for setup at SS, hold at FF and slew at
+each corner), and clocks failed only on its
 pending row, which no longer covered a failure and is removed. The figures
 are recorded in `runs/signoff.csv`. Rows marked with 8ae4439 or f4ced25 were measured on that
 commit, whose RTL the commits after it leave unchanged (f4ced25 adds a test
@@ -76,8 +80,8 @@ formal comparison of the routed netlist with the RTL (sign-off's rtl and
 equiv pass on `meam_tile20`); the clock tree, whose routed clock-pin slew and
 port-register skew pass sign-off's clocks check on `meam_tile20`; a DRC- and
 LVS-clean routed GDS of the present RTL with no global-route overflow; IR,
-grid, power and placement; the project's scan-shift, idle-power, SLVT and
-floorplan checks on that layout; the integration notes' tables and the power
+grid, power and placement; the project's scan-shift, SLVT and floorplan
+checks on that layout, and its idle-power check at TT; the integration notes' tables and the power
 report from it; the layout picture; CI. The cell count is closed
 as DR-24 (planned size corrected). The IR analysis is fed where the chip's
 M8 straps cross the M7 pins.
@@ -121,6 +125,9 @@ Open:
 - Stage balance: s2, s11, s16 and s17 cannot take work at their fixed offsets
   and stay over 150 ps; s1 has 182.2 ps; one register drives 17 sinks
   (copies of 055988c, not yet in a layout).
+- Idle power at SS: 17.0% of full load on `meam_tile20` against 15% (10.0%
+  at TT, met). The cells leak about ten times more at SS, and clock gating
+  does not remove it. A listed miss; no design change has been made for it.
 - Hand-off views of `meam_tile20`: the Liberty models give `force_valid`
   9.2 to 11.2 ps less clock to output than the block's own timing (3 ps
   allowed), a listed miss. Its output buffer stood 51.5 um from the pin and
