@@ -196,9 +196,12 @@ Faults
      - high
      - The fabric side resets while ``rst_fab_n`` and its synchronized copy are
        both low, so assertion reaches every flop in the same cycle and release
-       stays immediate. The held address and data registers have no reset.
+       stays immediate. The held address and data registers have no reset,
+       and they load with every address phase whatever the pin, so a request
+       never leaves with another transfer's address or direction.
      - Resets runs (``rst_fab_n`` asserted in each cycle of a crossing
-       transfer), clock-domain crossing check of the sign-off
+       transfer), reset pin check, clock-domain crossing check of the
+       sign-off
    * - DR-18
      - Triplets of a new step lost in IDLE
      - After a core reset the source offers the step start on the pair stream
