@@ -374,9 +374,10 @@ tile and for the 32 tiles of the die.
 Idle standard-cell power must stay within 15% of full load at TT and at SS
 (MEAM tile plan, section Idle and full load). In ``meam_tile20`` it is 10.0%
 at TT and 17.0% at SS, over the limit, where leakage, which clock gating does
-not remove, is higher and the full-load power is lower. On the synthesized
-netlist of run ``meam_tile23`` (no wires) the standard cells leak 1.53 mW at
-SS and 0.16 mW at TT. The SS figure is a listed miss. The table above, from ``meam_tile20``, predates the limit at SS
+not remove, is higher and the full-load power is lower. On the tree stage of
+run ``meam_tile23`` (placement estimate) the share is also 17.0% at SS, and
+the cells leak 3.37 of their 7.19 mW of idle power there, 3.14 mW of it in
+LVT cells, which make up 93% of the cells. The SS figure is a listed miss. The table above, from ``meam_tile20``, predates the limit at SS
 and shows its SS row as not judged. A tile at full load
 draws 71.4 mW at TT, 49.7 mW of it in standard cells and 21.7 mW in the
 macros, so 32 tiles draw about 2.28 W. Idle, 32 tiles draw about 0.19 W at TT

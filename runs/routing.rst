@@ -919,3 +919,114 @@ this layout had not run at the end of this working stretch. Next: read the paths
 second ECO round on this route or repair at global route with margins that
 cover the drift to the extraction, so that the routing stage's own route
 needs little ECO.
+
+
+``meam_tile23``: the present RTL to global routing
+--------------------------------------------------
+
+``make WORK=build/meam_tile23 grt`` from an empty build folder, with the RTL
+and flow of 5b51109: the Booth digit copies of 055988c, the held registers
+of the AHB slave that no longer sample ``rst_fab_n`` (3fb2827), the core
+reset closing both ready outputs (5b51109), and the placement hook of
+9358068 that puts output buffers beside their pins. The run stopped at
+global routing by plan, since a detailed route and the ECO stage take
+longer than the rest of the working stretch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time
+   * - synthesis
+     - 158,171 cells, 30,161 um2 with the macros
+     - 63 min to the end of placement, beside the CI dry run
+   * - placement
+     - 383 port buffers moved beside their pins; setup -3.6 ps (1 endpoint)
+       after the placement repair, -3.7 ps (TNS -29 ps) after detailed
+       placement
+     -
+   * - tree stage
+     - register arrivals 591.7 to 707.7 ps at SS (5th to 95th percentile
+       602.6 to 651.2); no port register more than 15 ps early; setup -0.9
+       ps and hold +2.7 ps after its repair, on the placement estimate
+     - 1 h 23 min
+   * - global route
+     - no overflow, 1,530,636 um of wire on 181,930 nets; one repair round
+       (362 slew buffers, 133 hold buffers), no full route again; setup
+       -0.59 ps (1 endpoint, ``u_cubic.g_mul[1].low_carry[2]`` to
+       ``u_cubic.p3_sum[2]``), hold +2.99 ps at FF, no slew violation
+     - 1 h 3 min
+
+Every output buffer stands within 4.7 um of its pin after detailed
+placement (Manhattan distance from the pin's center to the cell's origin):
+
+.. code-block:: text
+
+   ahb_hrdata[20]       output1068   BUFx2_ASAP7_75t_L   4.7
+   scan_out[0]          output1220   BUFx2_ASAP7_75t_L   4.6
+   pair_ready           output1219   BUFx2_ASAP7_75t_L   3.7
+   force_valid          output1218   BUFx2_ASAP7_75t_L   3.6
+   trip_ready           output1224   BUFx2_ASAP7_75t_L   2.7
+
+In ``meam_tile20`` the buffers of ``force_valid``, ``pair_ready`` and
+``trip_ready`` stood 51.5, 69.7 and 44.8 um away and those of
+``scan_out[3:0]`` 113 to 199 um. The new AND of the ready outputs with the
+core reset did not lengthen their paths at placement (SS, ideal clocks,
+placement estimate): synthesis put it as a NAND2 and an AND3 before the
+output buffer, and the path from the reset synchronizer to ``pair_ready``
+arrives at 219.6 ps against 507.0 ps required (+287.4 ps), the one from the
+dispatch's ready register at 239.9 ps (+267.1 ps).
+
+Idle power, with the two windows of ``make activity`` simulated on the tree
+stage's netlist (``scripts/activity/activity.py`` on ``4_cts.odb``, every
+pin annotated) and the placement estimate for the wires, so the figures are
+estimates. The ``idle_power`` check, which now judges both corners, fails at
+SS:
+
+.. code-block:: text
+
+   run       corner   cells_mw  macros_mw  annotated
+   workload  TT        46.9409    21.6704     100.0%
+   idle      TT         4.6752     1.2890     100.0%
+   idle_power: standard-cell idle power is 10.0% of full load against at most 15% (ok), TT
+   workload  SS        40.6636    21.6704     100.0%
+   idle      SS         6.9225     1.2890     100.0%
+   idle_power: standard-cell idle power is 17.0% of full load against at most 15% (MISS), SS
+
+The same session per instance, with propagated clocks, gives 7.19 mW of idle
+cell power at SS, of which 3.37 mW is leakage (2.33 mW in combinational
+cells, 0.65 mW in registers, 0.39 mW in the tree), 2.67 mW the clock group
+and 1.37 mW the registers' clock pins. By threshold voltage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - leakage at SS (mW)
+     - other idle power at SS (mW)
+   * - LVT
+     - 177,288
+     - 3.136
+     - 3.620
+   * - SLVT
+     - 1,735
+     - 0.212
+     - 0.140
+   * - RVT
+     - 11,393
+     - 0.026
+     - 0.063
+
+The flow synthesizes in LVT (``ASAP7_USE_VT`` lists it first), and an LVT
+cell leaks about eight times as much as an RVT cell here. About 0.85 mW less
+idle power at SS would meet the limit. Non-critical logic in RVT would give
+it, but has not been tried: synthesis, repair and timing closure at 889 ps
+all rest on LVT. A power-recovery pass on the global route database
+(``repair_timing -recover_power 100``, placement estimate, in a scratch
+session) had resized 1,516 cells after 20 minutes and 23,700 of its
+iterations, about a hundred cells a minute against 177,288 LVT cells, and
+was stopped there. No database of it was kept.
+
+Not run: detailed routing, the ECO stage, the final report and sign-off.

@@ -521,3 +521,13 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - 0 after the ECO's router
      - 53,904
      - Routing runs
+   * - ``meam_tile23``
+     - 5b51109 (RTL and flow)
+     - global route, from an empty build folder; stopped there by plan
+     - -0.59 at global route (1 endpoint)
+     - -0.0006
+     - +2.99 at FF, global route
+     - 0
+     - not routed
+     - 53,904
+     - Routing runs
