@@ -1021,12 +1021,38 @@ and 1.37 mW the registers' clock pins. By threshold voltage:
 
 The flow synthesizes in LVT (``ASAP7_USE_VT`` lists it first), and an LVT
 cell leaks about eight times as much as an RVT cell here. About 0.85 mW less
-idle power at SS would meet the limit. Non-critical logic in RVT would give
-it, but has not been tried: synthesis, repair and timing closure at 889 ps
-all rest on LVT. A power-recovery pass on the global route database
+idle power at SS would meet the limit, which non-critical logic in RVT could
+give. A power-recovery pass on the global route database
 (``repair_timing -recover_power 100``, placement estimate, in a scratch
 session) had resized 1,516 cells after 20 minutes and 23,700 of its
 iterations, about a hundred cells a minute against 177,288 LVT cells, and
 was stopped there. No database of it was kept.
+
+A scratch run then synthesized the logic in RVT (the flow's synthesis
+script with LVT kept out of the logic map instead of RVT; flops, clock gates
+and buffers stay LVT) and took it through the placement repair, from the same
+commit. Synthesis gave the same 158,171 cells, 134,728 of them RVT, and the
+combinational cells' leakage at SS on the unplaced netlist fell from 1.03 to
+0.15 mW. Timing did not close:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement, SS, ideal clocks
+     - logic in LVT (``meam_tile23``)
+     - logic in RVT (scratch)
+   * - before the placement repair
+     - -257.3 ps, 1,349 endpoints
+     - -584.2 ps, 5,212 endpoints
+   * - after it
+     - -3.6 ps, 1 endpoint
+     - -292.5 ps (TNS -437.8 ns), 4,597 endpoints; 1,499 cells swapped
+       to another Vt
+   * - cells after it
+     - 93% LVT
+     - 133,738 RVT, 38,057 LVT, 1,521 SLVT
+
+RVT throughout the logic is therefore not a way to the idle limit at 889 ps.
+A selective swap of cells with slack to spare has not been tried.
 
 Not run: detailed routing, the ECO stage, the final report and sign-off.

@@ -128,8 +128,9 @@ Open:
 - Idle power at SS: 17.0% of full load on `meam_tile20` against 15% (10.0%
   at TT, met). Leakage, which clock gating does not remove, is about half of
   the idle power at SS, most of it in LVT cells (runs/routing.rst,
-  `meam_tile23`). A listed miss; non-critical logic in RVT has not been
-  tried.
+  `meam_tile23`). A listed miss. All logic in RVT left setup at -292.5 ps
+  after the placement repair (scratch run); a selective swap of cells with
+  slack has not been tried.
 - Hand-off views of `meam_tile20`: the Liberty models give `force_valid`
   9.2 to 11.2 ps less clock to output than the block's own timing (3 ps
   allowed), a listed miss. Its output buffer stood 51.5 um from the pin and
