@@ -39,6 +39,9 @@ module ahb_slave (
   state_t      next_state;
   logic        bus_transfer;
   logic        transfer;
+  logic        read_taken;
+  logic        write_taken;
+  logic        data_taken;
   logic        mapped;
   logic        read_only;
   logic        rejected;
@@ -92,28 +95,32 @@ module ahb_slave (
 
   // ADDRESS PHASE
   // The bus master resets as soon as rst_fab_n falls, two cycles before this
-  // slave does, so nothing is taken or passed on while the pin is low.
+  // slave does, so the state machine takes nothing while the pin is low.
   assign bus_transfer = ahb_hsel && ahb_hready && ahb_htrans[1] && state == IDLE;
   assign transfer = bus_transfer && rst_fab_n;
   assign rejected = ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0 || !mapped || (ahb_hwrite && read_only);
 
-  // A read enters the crossing from its address phase, a write once its data is there.
-  assign cross_start = (transfer && !rejected && !ahb_hwrite) || (state == DATA && rst_fab_n);
-
-  // The held registers have no reset and load on every address phase, pin or
-  // not. A pin that falls between the sampling of their enable and of the
-  // request would otherwise send an earlier transfer's address and direction
-  // with this one's request. The flops that do see the pin are all cleared by
-  // fab_rst two edges later.
+  // CAPTURE
+  // A master that shares the pin can change its outputs as the pin falls, in
+  // the sampling window of these flops, and leave them split. So they capture
+  // the transfer without the pin, and a request starts one edge later from
+  // them alone. A split capture then meets the pin already low.
   always_ff @(posedge clk_fab) begin
+    read_taken <= bus_transfer && !rejected && !ahb_hwrite;
+    write_taken <= bus_transfer && !rejected && ahb_hwrite;
+    data_taken <= write_taken;
     if (bus_transfer) begin
       cross_write <= ahb_hwrite;
       cross_addr <= ahb_haddr;
     end
-    if (state == DATA) begin
+    if (write_taken) begin
       cross_wdata <= ahb_hwdata;
     end
   end
+
+  // A read starts the edge after its address phase, a write the edge after
+  // its data phase. The crossing's request flop alone takes the pin.
+  assign cross_start = read_taken || data_taken;
 
   // DATA PHASE
   always_comb begin

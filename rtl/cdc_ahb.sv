@@ -2,6 +2,7 @@
 module cdc_ahb (
   // FABRIC SIDE
   input  logic        clk_fab,
+  input  logic        rst_fab_n,
   input  logic        fab_rst,
   input  logic        cross_start,
   input  logic        cross_write,
@@ -70,7 +71,9 @@ module cdc_ahb (
 
   // An acknowledge for a request dropped by a fabric reset can still be on
   // its way back for a few cycles, so no request is raised in the first two
-  // cycles after the reset.
+  // cycles after the reset. Only request takes the raw pin, so one flop
+  // decides whether a transfer leaves when the pin falls. A start that meets
+  // the pin low is dropped, and fab_rst clears pending before the pin rises.
   always_ff @(posedge clk_fab) begin
     if (fab_rst) begin
       request <= 1'b0;
@@ -84,7 +87,7 @@ module cdc_ahb (
         request <= 1'b0;
         pending <= 1'b0;
       end else if (raise) begin
-        request <= 1'b1;
+        request <= rst_fab_n;
         pending <= 1'b0;
       end else if (cross_start) begin
         pending <= 1'b1;

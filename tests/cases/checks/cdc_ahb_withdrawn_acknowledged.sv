@@ -2,6 +2,7 @@
 module cdc_ahb (
   // FABRIC SIDE
   input  logic        clk_fab,
+  input  logic        rst_fab_n,
   input  logic        fab_rst,
   input  logic        cross_start,
   input  logic        cross_write,
@@ -83,7 +84,7 @@ module cdc_ahb (
         request <= 1'b0;
         pending <= 1'b0;
       end else if (raise) begin
-        request <= 1'b1;
+        request <= rst_fab_n;
         pending <= 1'b0;
       end else if (cross_start) begin
         pending <= 1'b1;

@@ -84,6 +84,7 @@ module ahb_tb;
 
   cdc_ahb u_cdc (
     .clk_fab     (clk_fab),
+    .rst_fab_n   (rst_fab_n),
     .fab_rst     (fab_rst),
     .cross_start (cross_start),
     .cross_write (cross_write),
