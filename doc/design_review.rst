@@ -196,12 +196,14 @@ Faults
      - high
      - The fabric side resets while ``rst_fab_n`` and its synchronized copy are
        both low, so assertion reaches every flop in the same cycle and release
-       stays immediate. The held address and data registers have no reset,
-       and they load with every address phase whatever the pin, so a request
-       never leaves with another transfer's address or direction.
+       stays immediate. The slave captures each transfer (its decision,
+       address, direction and write data) without the pin, and the request
+       starts one edge later from those registers. Only the request flop
+       samples the pin, so a transfer leaves whole or not at all, also when
+       the bus master changes its outputs as the pin falls.
      - Resets runs (``rst_fab_n`` asserted in each cycle of a crossing
-       transfer), reset pin check, clock-domain crossing check of the
-       sign-off
+       transfer), reset pin check with its bus input rule, clock-domain
+       crossing check of the sign-off
    * - DR-18
      - Triplets of a new step lost in IDLE
      - After a core reset the source offers the step start on the pair stream

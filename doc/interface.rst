@@ -194,7 +194,7 @@ AHB-Lite slave
 The slave takes NONSEQ and SEQ transfers with ``ahb_hsel`` and ``ahb_hready``
 high. IDLE and BUSY get a zero-wait OKAY. Every transfer that is taken is
 carried to the core clock by a four-phase request/acknowledge handshake, so it
-completes with ``ahb_hreadyout`` low for 4 to 13 clk_fab cycles, as in the
+completes with ``ahb_hreadyout`` low for 5 to 13 clk_fab cycles, as in the
 table below. An ERROR takes the usual two cycles, with ``ahb_hreadyout`` low in
 the first. Outside its data phases the slave drives ``ahb_hreadyout`` high and
 ``ahb_hresp`` OKAY.
@@ -208,12 +208,13 @@ The number of cycles with ``ahb_hreadyout`` low is set by the following.
 - The addressed unit answers in a fixed number of clk_core cycles, except the
   radial table. Its host accesses wait for slot 3 of the four-cycle frame, and
   a write waits for it twice, once to read the row and once to write it back.
-- A write starts its request one cycle later than a read, once its data phase
-  has begun.
+- The slave registers each transfer before its request starts. A read starts
+  its request at the edge after its address phase, and a write at the edge
+  after its data phase, one cycle later than a read.
 - A transfer taken in the cycle in which the previous one completes starts its
-  request only after the previous handshake has returned to idle. This adds 2
-  or 3 cycles to a read and 1 or 2 to a write, for errors from the core as for
-  OKAY transfers, and gives the upper end of each range.
+  request only after the previous handshake has returned to idle. This adds 1
+  or 2 cycles to a read and up to 1 to a write, for errors from the core as
+  for OKAY transfers, and gives the upper end of each range.
 
 .. list-table::
    :header-rows: 1
@@ -222,20 +223,20 @@ The number of cycles with ``ahb_hreadyout`` low is set by the following.
      - read
      - write
    * - registers
-     - 4 to 8
      - 5 to 8
+     - 6 to 8
    * - radial table
-     - 7 to 12
-     - 9 to 13
+     - 8 to 12
+     - 10 to 13
    * - embedding table
-     - 7 to 10
      - 8 to 10
+     - 9 to 10
    * - derivative bank, density banks
-     - 7 to 10
+     - 8 to 10
      - ERROR, 1
    * - ERROR from the core (a held access while ``STATUS.held`` is 0)
-     - 5 to 9
      - 6 to 9
+     - 7 to 9
    * - ERROR from the slave (HSIZE, alignment, unmapped, read-only)
      - 1
      - 1
@@ -247,8 +248,14 @@ never lengthens a memory-window transfer. While a pass or the atom phase runs,
 reaching the memory, and the lane reads, commit writes and coefficient fetches
 that share the memory ports cannot meet a host access. The counts were measured with
 the main testbench over 80 seeds of its ``ahb`` run and four seeds of each
-other run, and every run holds each transfer to the upper end of its range
-(MEAM tile verification, section Testbench).
+other run. Those runs reached both ends of every OKAY range. For ERROR from
+the core they reached 6 and 7 cycles for reads and 7 and 8 for writes, and the
+upper end of 9 follows from the added cycles above. The testbench holds every
+transfer to the largest OKAY count of its address space, whatever the
+response (registers 8, radial table 13, embedding table and banks 10,
+unmapped addresses 1), so it allows a register write that gets ERROR from the
+core 8 cycles, not the 9 of the table (MEAM tile verification, section
+Testbench).
 
 A transfer gets ERROR, with no effect, when
 
@@ -571,9 +578,11 @@ Reset cases
        ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. A transfer in progress
        gets no response. The core side keeps running, and the streams and the
        step go on. A write whose request had reached the core side is carried
-       out, and one whose request had not is dropped. No other word changes,
-       because a request always carries its own transfer's address, direction
-       and data.
+       out, and one whose request had not is dropped. No other word changes.
+       A request starts only from registers that captured its transfer at an
+       earlier edge, and only while the pin is high, so it carries its own
+       transfer's address, direction and data even where the master's
+       outputs change as the pin falls.
      - A transfer in the first cycle after ``rst_fab_n`` rises is taken
        normally. Its crossing starts once the crossing is idle, so
        ``ahb_hreadyout`` may stay low a few cycles longer than usual.

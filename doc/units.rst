@@ -575,12 +575,21 @@ acknowledge back. On the core side the request appears as a one-cycle
 core answers with one-cycle ``host_ack`` with ``host_rdata[31:0], host_err``.
 The fabric side resets while ``rst_fab_n`` and its synchronized copy are both
 low, so a reset takes effect on every flop in the same cycle and its release is
-immediate. The crossing's held address and data registers have no reset.
-They load with every address phase that the slave sees while idle, whatever
-the pin, and the write data in the data phase. Only the request and the
-slave's state and response see ``rst_fab_n``, and the reset clears them two
-edges after a fall, so a request never leaves with another transfer's address
-or direction.
+immediate.
+
+A master on the same ``rst_fab_n`` can change its outputs as the pin falls,
+between clk_fab edges, so the flops that sample the bus can disagree at that
+edge. The slave therefore captures each transfer without the pin. The
+address phase loads ``read_taken`` or ``write_taken`` (a legal transfer) and
+the held ``cross_addr`` and ``cross_write``, and a write's data phase loads
+``cross_wdata``. These registers have no reset. The request starts one edge
+later from them alone: a read at the edge after its address phase, a write at
+the edge after its data phase. Only the crossing's ``request`` flop samples
+the pin, and a start that meets the pin low is dropped. A capture that a
+falling pin has split therefore never leaves, and a request always carries
+its own transfer's address, direction and data. The slave's state and
+response also see the pin, and ``fab_rst`` clears them, with ``request`` and
+``pending``, two or three edges after the fall.
 
 Wrappers
 ~~~~~~~~

@@ -82,15 +82,15 @@ and response, the range of cycles with ``ahb_hreadyout`` low that it saw
 The wait check failed on a slow slave. With
 ``tests/cases/checks/density_commit_late_ack.patch`` applied to a scratch
 copy, the density banks answer a host read three clk_core cycles late and the
-``ahb`` run (seed 5) fails on 5,925 of its 6,144 density-bank reads:
+``ahb`` run (seed 5) fails on 5,924 of its 6,144 density-bank reads:
 
 .. code-block:: text
 
-   FAIL core cycle 129534 (115155.723 ns): density banks read, OKAY: hreadyout low for 11 clk_fab cycles, more than 10
-   AHB waits, density banks read OKAY: 8 to 11 clk_fab cycles over 6144 transfers
+   FAIL core cycle 130094 (115653.723 ns): density banks read, OKAY: hreadyout low for 11 clk_fab cycles, more than 10
+   AHB waits, density banks read OKAY: 9 to 11 clk_fab cycles over 6144 transfers
 
 One clk_core cycle of delay is not enough to fail it. Because the acknowledge
-is sampled on clk_fab, a density-bank read stays at 7 to 10 cycles with one
+is sampled on clk_fab, a density-bank read stays at 8 to 10 cycles with one
 extra clk_core cycle. The limits of MEAM tile interface are exact only at the
 resolution of a clk_fab cycle.
 
@@ -1100,16 +1100,42 @@ reach only registers that its reset clears, because the reset follows two
 edges after a fall and clears whatever that edge left. A register without a
 reset that samples the pin fails the check.
 
-- ``rst_fab_n`` reaches the first stage of the slave's synchronizer and five
+Of the registers that decide whether a request leaves (``--decides``), at
+most one may sample the pin, so that a fall cannot split that decision.
+
+- ``rst_fab_n`` reaches the first stage of the slave's synchronizer and four
   registers that ``fab_rst`` clears (``state``, ``ahb_hreadyout``,
-  ``ahb_hresp``, and the crossing's ``request`` and ``pending``).
+  ``ahb_hresp`` and the crossing's ``request``). Of ``request`` and
+  ``pending`` only ``request`` samples it.
 - ``rst_core_n`` reaches only the first stage of ``reset_sync``.
 - The bad case ``tests/cases/async_pins/held_enable.sv``, a held register
-  loaded under the raw pin, must fail. The RTL before the held registers
-  stopped sampling the pin also fails, on ``cross_addr`` and ``cross_write``.
+  loaded under the raw pin, must fail. So must
+  ``tests/cases/async_pins/bus_request.sv``, where the pin reaches a request
+  flop and a pending flop.
 
-The check does not look at the bus inputs. A master whose outputs change at
-the fall of the pin, rather than at a clk_fab edge, is outside it.
+A master on the same pin can change its outputs as the pin falls, between
+clk_fab edges, so the bus inputs get the same treatment.
+``tests/unit/async_pins/bus_cone.py`` follows each AHB input to the registers
+that sample it in one edge. None of them may be ``request`` or ``pending``,
+because these must decide from values that an earlier edge captured. A
+register that the request carries (``cross_addr``, ``cross_write``,
+``cross_wdata``) must also not load in the edge that starts the request, or
+it could take a changing value while the request leaves. The check fails
+where a register that feeds the load enable of a carried register also feeds
+``request`` or ``pending``.
+
+- On the tile, the seven bus inputs reach neither register, and the carried
+  registers load under ``state`` (address and direction) and ``write_taken``
+  (write data), which the request registers do not read.
+- ``bus_request.sv`` fails on its request input, and
+  ``tests/cases/async_pins/data_phase.sv``, a data register loaded by the
+  register that starts the request, fails on the load.
+- The RTL in which the request started from the address phase fails all
+  three rules.
+
+Both checks look at the structure of the RTL, not at timing. The synthesized
+netlist is not checked, and neither check shows a fault of the bus master
+itself.
 
 
 Unit synthesis
