@@ -583,11 +583,14 @@ allows and in no other. The terms are per lane.
   A fetch takes an empty buffer, else the buffer that is not the newest
   unless that buffer is in use, else the newest. A buffer is in use from a
   start that uses it to the seventh cycle after that start, and while a taken
-  or waiting pair that has not started needs its atom. Its first new row is
-  therefore in place 12 cycles after the last start that used it, after the
-  lane's last read of the buffer at offset 11. A pair beat with triplets is
-  taken without a buffer, and its pair enters screening only once it has
-  started or a buffer holds or fetches its atom.
+  pair that has not started, or a beat that has waited a cycle at the port,
+  needs its atom. A beat in its first cycle at the port does not keep a
+  buffer in use. Its first new row is therefore in place 12 cycles after the
+  last start that used it, after the lane's last read of the buffer at offset
+  11. A pair beat with triplets is taken without a buffer. Its pair is in
+  screening in cycle t only when it started before t, or when it was taken
+  before t and a buffer held its atom before t. A buffer holds an atom from
+  the cycle after its fetch starts.
 - Prefetch (force pass). When no pair needs a fetch, the buffer that is not
   the newest fetches the atom after the newest buffer's atom (atom 0 when
   both are empty), whether or not a pair has used the atom it holds. The

@@ -374,12 +374,15 @@ pair, else the pair in screening, else the first such queue place). In the force
 pass it fetches each home atom's 24 coefficients from the density banks into
 one of two buffers. One fetch runs at a time, and the next starts no earlier
 than five cycles after it. A pair beat with triplets is taken without a
-buffer. A pair not yet started goes into screening once a buffer holds or
-fetches its atom, and a pair starts only when its rows have landed, five
-cycles after the fetch starts. A fetch takes an empty buffer, else the buffer
-that is not the newest unless that buffer is in use, else the newest. A
-buffer is in use from a start that uses it to the seventh cycle after that
-start, and while a taken or waiting pair that has not started needs its atom.
+buffer. A pair not yet started is in screening in cycle t only when it was
+taken before t and a buffer held its atom before t, and a buffer holds an
+atom from the cycle after its fetch starts. A pair starts only when its rows
+have landed, five cycles after the fetch starts. A fetch takes an empty
+buffer, else the buffer that is not the newest unless that buffer is in use,
+else the newest. A buffer is in use from a start that uses it to the seventh
+cycle after that start, and while a taken pair that has not started, or a
+beat that has waited a cycle at the port, needs its atom. A beat in its first
+cycle at the port does not keep a buffer in use.
 Its first new row is written 12 cycles after the last start at the earliest,
 after the lane's last read of the buffer at offset 11. With two buffers and
 single-pair atoms A, B and C on an idle lane, A starts at s, B at s + 4, C's

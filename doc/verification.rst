@@ -279,9 +279,10 @@ the port.
   which it could be committed. That cycle is a slot cycle, and at most five
   cycles after o. The specification allows up to eight, so this limit is
   tighter than the rule.
-- A pair with triplets enters screening only once it has started or a buffer
-  holds or fetches its atom, and a triplet is taken only while its pair is in
-  screening. A buffer may be refetched only 8 cycles after the last start
+- A pair with triplets is in screening in cycle t only when it started
+  before t, or when it was taken before t and a buffer held its atom before t
+  (from the cycle after the fetch started), and a triplet is taken only while
+  its pair is in screening. A buffer may be refetched only 8 cycles after the last start
   that used it. The first two atoms of a group take the two buffers, which
   are free after the gap, and the group's first pair starts at the earliest
   in the first slot cycle after its o + 4. No triplet of the first pair of a
@@ -384,8 +385,8 @@ It lets a queued pair of the force pass enter screening while buffer 1 holds
 any atom. Because its start still waits for its rows, the results and the
 pass cycles do not change, and no run had a queue head without a buffer for its
 atom while the screen was free. The mutant is not equivalent. The
-specification lets a pair enter screening only once it has started or a
-buffer holds or fetches its atom, and the tile takes a triplet only while
+specification lets a pair be in screening only once it has started, or once
+a buffer has held its atom since an earlier cycle, and the tile takes a triplet only while
 its pair is in screening. The screening bound of the fetch case (section
 Fetch timing) follows from that rule, and the groups of two one-triplet
 pairs and a four-triplet pair reach the state. The testbench catches the mutant
