@@ -647,7 +647,7 @@ that it wrote or read back twice.
        fabric resets swept over a table read, each followed by a ``CMIN`` read in the first
        cycle after the release.
 
-The sign-off configuration runs ``+test=windows +seed=11`` and
+The sign-off configuration runs ``+test=windows`` with seeds 11 and 2, and
 ``+test=test_mode +seed=12``. Each takes a few tens of milliseconds. A
 watchdog ends a run after 200,000 clk_core cycles, and a transfer fails when
 ``ahb_hreadyout`` stays low for 100 clk_fab cycles.
@@ -665,10 +665,15 @@ request that a fabric reset has dropped, the runs report:
 
 .. code-block:: text
 
-   fabric reset 2 cycles into a read of 10c4: read of 175c after the release gave 14cace0d, expected db81ab37
+   fabric reset 2 cycles into a read of 12e0: read of 1660 after the release gave 1af6eed6, expected bfc14b95
    test mode, read after a fabric reset 2 cycles into a read: OKAY 67b6e736, expected OKAY 00000123
 
-The ten runs of ``meam_tile_tb`` all pass with that crossing.
+The first line is of seed 2. Whether the late acknowledge meets the transfer
+after the release depends on the phase of the two clocks, which the seed
+sets. The ``windows`` run passes with the bad crossing at seed 11 and at 7
+other seeds of 1 to 40, so the configuration also runs seed 2. The correct
+crossing passes all 40 seeds. The runs of ``meam_tile_tb`` were not repeated
+with that crossing.
 
 
 Probe bench

@@ -183,11 +183,12 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
 
 # BENCHES
-# Fabric resets over every cycle of a memory-window transfer, and both resets in scan test mode.
+# Fabric resets over every cycle of a memory-window transfer, and both resets in scan test mode. The clocks' phase
+# follows the seed, and seed 11 alone misses a crossing that acknowledges a dropped request.
 [[extra_bench]]
 top = "meam_tile_reset_tb"
 files = ["tb/meam_tile_reset_tb.sv"]
-plusargs = ["+test=windows +seed=11", "+test=test_mode +seed=12"]
+plusargs = ["+test=windows +seed=11", "+test=windows +seed=2", "+test=test_mode +seed=12"]
 
 # The main bench with probes bound to the root clock gates, the radial table's macro and each lane's factor order. No
 # root-gated clock may run while the tile is idle, the macro may be enabled only for a lane read or a host transfer of
