@@ -32,7 +32,7 @@ SYNTH_INPUTS = rtl/files.f $(RTL) flow/config.mk flow/synth.tcl $(SDC)
 FLOORPLAN_INPUTS = flow/config.mk flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SDC)
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/fanout_tree.tcl flow/place_repair.tcl flow/supplies.tcl $(SDC)
 CTS_INPUTS = flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_walk.tcl flow/port_clock.tcl $(SDC)
-ROUTE_INPUTS = flow/config.mk flow/global_route.tcl flow/clock_walk.tcl $(SDC)
+ROUTE_INPUTS = flow/config.mk flow/global_route.tcl flow/clock_walk.tcl flow/vt_swap.tcl $(SDC)
 FINISH_INPUTS = flow/config.mk flow/netlist_names.tcl $(SDC)
 
 define digest

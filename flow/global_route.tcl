@@ -63,6 +63,12 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 log_cmd estimate_parasitics -global_routing
 read_port_budgets
 
+# LEAKAGE RECOVERY
+# Before the repair, which mends what the slower cells take. On the global route of meam_tile23 (placement estimate)
+# a third round at 150 ps took setup from -33 to -83 ps, and the two rounds here left it at -33 ps.
+source [file dirname [info script]]/vt_swap.tcl
+swap_to_rvt {300 200} {log_cmd estimate_parasitics -global_routing}
+
 # REPAIR
 log_cmd estimate_parasitics -global_routing
 report_metrics 5 "global route pre repair design"
