@@ -603,9 +603,8 @@ reset must clear.
   reset is answered with ERROR and never carried out after the release. Eight
   clk_core cycles (7.1 ns) also span at least three clk_fab edges, so the
   fabric side sees the reset whatever the phase of the clocks.
-- For ``rst_fab_n``, two clk_fab edges bring the synchronized copy low, one
-  more sets the fabric side's root-gate enable to 1, and one clock edge then
-  resets every fabric flop. The fabric side's request returns to idle with
+- For ``rst_fab_n``, two clk_fab edges bring the synchronized copy low, and
+  the third resets every fabric flop, since the fabric side has no root gate. The fabric side's request returns to idle with
   the reset, and the core side sees it within two clk_core cycles, well inside
   the reset. A late acknowledge of a cut transfer is never taken for a new
   transfer.

@@ -369,7 +369,9 @@ one for the upper operand bits. Each copy is written in a separate
 the same input. Each copy also has a distinct name, so that the formal
 comparison matches it to the RTL. Nets of more than 24 loads get buffer trees
 after placement instead. Synthesis uses LVT cells and lets placed timing swap
-to SLVT only where a path needs it, to stay within the 25% SLVT share.
+to SLVT only where a path needs it, to stay within the 25% SLVT share. The
+global-route stage then moves cells with setup slack to spare to RVT (section
+Idle and full load).
 
 
 Size and lane count
@@ -786,6 +788,17 @@ The simulation fails if the tile does not take every beat of the case or does
 not return every force beat of it. The comparison fails if either activity file
 is missing or empty, or if under 95% of the netlist's pins are annotated from
 it.
+
+Clock gating removes most of the idle switching, but not leakage, which at SS
+is about half of the idle cell power and is ten times its TT value. An LVT
+cell leaks about eight times as much as an RVT one there. Before its repair,
+the global-route stage therefore moves LVT cells outside the clock network to
+RVT in two rounds: first those with at least 300 ps of setup slack, then,
+with the slack read again, those with at least 200 ps. An RVT cell is 24 to
+31% slower than its LVT twin at SS (NAND2x1 and AO21x1 in the kit's
+tables), and a path with 300 ps of slack has at most 589 ps of cells, so the
+first round cannot make a path fail. A third round at 150 ps did, on a
+scratch copy of a global route, which sets the second threshold.
 
 
 Port timing budgets

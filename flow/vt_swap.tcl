@@ -49,8 +49,9 @@ proc swap_to_rvt {thresholds estimate} {
     }
     puts "Leakage recovery: [llength $candidates] LVT cells outside the clock network"
 
-    # A path of slack S holds at most 889 - S ps of cells. Swapped to RVT they would be at most about half as slow
-    # again, so the first threshold cannot make a path fail, and the later ones read the slack that it left.
+    # A path of slack S holds at most 889 - S ps of cells, and an RVT cell is 24 to 31% slower than its LVT twin at SS
+    # (NAND2x1 and AO21x1 in the kit's tables). So a round at 300 ps cannot make a path fail, and each later round
+    # reads the slack that the one before it left.
     foreach threshold $thresholds {
         set chosen {}
         set left {}
