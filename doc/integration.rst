@@ -377,7 +377,10 @@ at TT and 17.0% at SS, over the limit, where leakage, which clock gating does
 not remove, is higher and the full-load power is lower. On the tree stage of
 run ``meam_tile23`` (placement estimate) the share is also 17.0% at SS, and
 the cells leak 3.37 of their 7.19 mW of idle power there, 3.14 mW of it in
-LVT cells, which make up 93% of the cells. The SS figure is a listed miss. The table above, from ``meam_tile20``, predates the limit at SS
+LVT cells, which make up 93% of the cells. The global-route stage now moves
+cells with setup slack to spare to RVT. On a scratch copy of that run's
+global route the swap brought the share at SS to 14.4% (placement estimate),
+and no routed layout has it yet, so the SS figure is still a listed miss. The table above, from ``meam_tile20``, predates the limit at SS
 and shows its SS row as not judged. A tile at full load
 draws 71.4 mW at TT, 49.7 mW of it in standard cells and 21.7 mW in the
 macros, so 32 tiles draw about 2.28 W. Idle, 32 tiles draw about 0.19 W at TT
