@@ -3,7 +3,7 @@ import argparse
 import json
 import sys
 
-from pin_cone import bits_of, index, outputs, register_label, sampled_by, sequential
+from pin_cone import bits_of, index, outputs, register_label, sampled_by, sequential, state_label
 
 
 # Registers whose outputs reach the inputs of the register that drives a net, through logic, in one edge.
@@ -27,7 +27,7 @@ def read_by(module, names, name):
         cell_name = drivers[bit]
         cell = module["cells"][cell_name]
         if sequential(cell):
-            label = register_label_of(names, cell, cell_name)
+            label = state_label(names, outputs(cell), cell_name)
             if label != own:
                 found.add(label)
             continue
@@ -39,10 +39,6 @@ def read_by(module, names, name):
                         seen.add(source)
                         queue.append(source)
     return found
-
-
-def register_label_of(names, cell, cell_name):
-    return next((n for b in outputs(cell) for n in names.get(b, []) if not n.startswith("$")), cell_name)
 
 
 def main():
