@@ -24,10 +24,10 @@ and are estimates.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| results bit-exact against the reference model | all runs of the main bench (twelve with `reset_ports`), the probe bench and the reset bench pass on the RTL; gatesim passes on the routed netlist of caa1027 (22 of 22 items) | CI dry run of 38c50fc; sign-off run on `meam_tile20` |
+| results bit-exact against the reference model | all runs of the main bench (twelve with `reset_ports`), the probe bench and the reset bench pass on the RTL; gatesim passes on the routed netlist of caa1027 (22 of 22 items) | CI dry run of b9946f5; sign-off run on `meam_tile20` |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass, where the specification allows 1 to 8 because its fetch may wait for a prefetch in flight) | `tests/latency/run` on 8ae4439 |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%). By the specification the force pass keeps the rate only for home atoms of about three pairs or more (DR-20), with one-pair atoms at one pair every 8 cycles and two-pair atoms at about 80% | bench workload run of `signoff run --only design,bench,coverage,mutants` on 8ae4439 |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized for the layouts (158,171 with the digit copies of 055988c and the reset repairs of 5b51109, in the synthesis of `meam_tile23`; 158,163 in the CI dry run of 5db0b94; 157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000; sign-off's size check passes (1.5786e+05 cells without buffers and ties) | synthesis in the CI dry run of caa1027; size check on the synthesis of `meam_tile19` (open, DR-38) |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized for the layouts (158,179 with the digit copies of 055988c, the reset repairs of 5b51109 and the AHB capture of 9a78c38, in the synthesis of `meam_tile24`; 158,171 in `meam_tile23`; 158,163 in the CI dry run of 5db0b94; 157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000; sign-off's size check passes (1.5786e+05 cells without buffers and ties) | synthesis in the CI dry run of caa1027; size check on the synthesis of `meam_tile19` (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 58.0% from synthesis since the throughput change, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of caa1027 |
 | routing on M1 to M7 without overflow, DRC-clean | global route without overflow, detailed route 0 violations after its seventh iteration (2 h 15 min at 15 threads, 1.23 m of wire, 1.99 million vias); sign-off drc and lvs pass (routing: see the sign-off row of Closed and open) | `meam_tile19` (flow of 825a25c, route by the Makefile of 89826ae); sign-off run on `meam_tile20` (no ECO stage); runs/routing.rst, runs/signoff.rst |
 | setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -42.9 ps at SS (95 of 46,840 endpoints, TNS -0.86 ns), met at TT and FF; hold -3.2 ps at FF (8 endpoints, TNS -0.007 ns), met at SS and TT; the same in shift mode. Global route had read setup -2.5 ps and hold met. The ECO stage on this route (run `meam_tile22`, stage of e8b5af0) repaired setup and hold to +5.0 ps on the old wires and routed every net again: setup -10.3 ps (TNS -0.070 ns) and hold -7.5 ps on its own extraction (one extraction for both corners), the same in the final report; no sign-off of it yet (runs/routing.rst) | sign-off run on `meam_tile20` (open); ECO stage on `meam_tile22` |
@@ -42,7 +42,7 @@ and are estimates.
 | hand-off views and their checks | every view written; LEF check passes; Liberty check fails on `force_valid` alone (clock to output 9.2 to 11.2 ps under the block's own timing against 3 ps allowed; every other port within 2.1 ps), a listed miss. Cause: its output buffer stood 51.5 um from the pin, and the model carries the 32.3 ps wire only as pin capacitance; the flow puts output buffers beside their pins since 9358068, not yet in a layout (runs/views.rst). On `meam_tile13` both passed | `make views` in `make signoff` on `meam_tile20`; `make views` on `meam_tile13` (runs/views.rst) |
 | mutants caught (sign-off bars) | 30 of 30 (28 by the main bench alone; the bar is 85%) and 20 of 20 in control logic. The draw of 8ae4439 left one survivor in the screening unit's square of y (29 of 30); the `screen_square` case now catches it (MEAM tile verification, section Mutants) | CI dry run of fc33fba; 29 of 30 on 8ae4439 |
 | 90% of lines and branches covered | lines 100% and branches 100% (99.9% and 99.7% by the main bench alone, which binds at a release); 12 of 1,596 points left out with a written reason (10 of them branches for a second lane, which L = 1 never takes) | CI dry run of 89826ae (RTL of caa1027) |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss, reset pin check), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 58.3% as a listed miss, DR-38) | `.ci/run` on a clean clone of 38c50fc (RTL of 5b51109), empty HOME, EXIT 0 in 26 min 49 s beside the placement of `meam_tile23` (25 min 8 s on 5db0b94 beside a final report; 20 min 18 s on 63b8bb7, alone but for a tree stage in its first minutes); 158,171 cells synthesized; mutants 100% (93.3% by the main bench alone), lines and branches 100% (99.9% and 99.7% by the main bench alone); the 20-minute aim is met only on an idle machine |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss, reset pin check with its bus input rules), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 58.1% as a listed miss, DR-38) | `.ci/run` on a clean clone of b9946f5 (RTL of 9a78c38), empty HOME, EXIT 0 in 29 min 42 s beside the tree stage of `meam_tile24` (26 min 49 s on 38c50fc beside a placement; 20 min 18 s on 63b8bb7, alone but for a tree stage in its first minutes); 158,179 cells synthesized; mutants 100% (93.3% by the main bench alone), lines and branches 100% (99.9% and 99.7% by the main bench alone); the 20-minute aim is met only on an idle machine |
 
 ## Closed and open
 
