@@ -41,6 +41,18 @@ proc repair_round {name} {
     return [expr {[legalize_and_route ${name}_timing] || $full}]
 }
 
+# LEAKAGE RECOVERY
+# Ahead of the route and the repair, which mends what the slower cells take, on the placement estimate with the port
+# budgets read. On the global route of meam_tile23 (placement estimate) a third round at 150 ps took setup from -33 to
+# -83 ps, and the two rounds here left it at -33 ps. Made after the route, the swap left the router's nets stale and
+# the repair stopped with EST-0104 (run meam_tile24).
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+log_cmd estimate_parasitics -placement
+read_port_budgets
+source [file dirname [info script]]/vt_swap.tcl
+swap_to_rvt {300 200} {log_cmd estimate_parasitics -placement}
+
 # ROUTE
 source_step_tcl PRE GLOBAL_ROUTE
 set pin_access_args ""
@@ -51,8 +63,6 @@ log_cmd route_global -congestion_report_file $::global_route_congestion_report {
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -62,12 +72,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # project's SDC is read on the routed estimate, as sign-off reads it on the layout.
 log_cmd estimate_parasitics -global_routing
 read_port_budgets
-
-# LEAKAGE RECOVERY
-# Before the repair, which mends what the slower cells take. On the global route of meam_tile23 (placement estimate)
-# a third round at 150 ps took setup from -33 to -83 ps, and the two rounds here left it at -33 ps.
-source [file dirname [info script]]/vt_swap.tcl
-swap_to_rvt {300 200} {log_cmd estimate_parasitics -global_routing}
 
 # REPAIR
 log_cmd estimate_parasitics -global_routing
