@@ -42,14 +42,16 @@ proc repair_round {name} {
 }
 
 # LEAKAGE RECOVERY
-# Ahead of the route and the repair, which mends what the slower cells take, on the placement estimate with the port
-# budgets read. On the global route of meam_tile23 (placement estimate) a third round at 150 ps took setup from -33 to
-# -83 ps, and the two rounds here left it at -33 ps. Made after the route, the swap left the router's nets stale and
-# the repair stopped with EST-0104 (run meam_tile24).
+# Ahead of the route and the repair, which mends what the slower cells take, on the placement estimate. On the global
+# route of meam_tile23 (placement estimate) a third round at 150 ps took setup from -33 to -83 ps, and the two rounds
+# here left it at -33 ps. Made after the route, the swap left the router's nets stale and the repair stopped with
+# EST-0104 (run meam_tile24). The port budgets can be read only once in a session, after the route below, so the swap
+# reads the placement's port delays. They count from the clock's edge at the port: input paths look up to an
+# insertion delay better than they are, and output paths worse, so a few cells of input paths may move that the
+# repair then mends.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -placement
-read_port_budgets
 source [file dirname [info script]]/vt_swap.tcl
 swap_to_rvt {300 200} {log_cmd estimate_parasitics -placement}
 
