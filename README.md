@@ -36,7 +36,7 @@ and are estimates.
 | each lane stage under 150 ps of slack after routing | extracted at SS: s3 to s15 within (-20.7 to +42.7 ps); s1 182.2 ps (65 registers), s2 411.6, s11 192.2, s16 341.1 and s17 518.8 over; s2, s11, s16 and s17 cannot take work at their fixed offsets (plan, section Pipeline and latency) | `stage_slack` on `meam_tile20`; runs/stage_balance.rst (open) |
 | no datapath register drives more than 16 sinks after routing | 1 of 16,088 over: `u_monomial.negative[4]` drives 17 (the screening unit's registers, 19 on the layout of 0e0c5c3, are within since the sign copies of 682ad0c). Since 055988c each monomial multiplier has its own copy of the Booth digits (most loads in synthesis 54 to 27), not yet in a layout (runs/stage_balance.rst) | `fanout` check on `meam_tile20` (open) |
 | SLVT at most 25% of cells | 1.3% (2,442 of 182,320) | `slvt_share` on `meam_tile20` |
-| idle standard-cell power at most 15% of full load, at TT and at SS | 10.0% at TT (4.91 of 48.91 mW); 17.0% at SS (7.20 of 42.30 mW), a listed miss: leakage, about ten times higher at SS, is 3.37 of the 7.19 mW idle at SS on the tree stage of `meam_tile23` (17.0% there too, an estimate), 3.14 mW of it in the LVT cells that make up 93% of the cells; every pin annotated; SRAM power an estimate (21.67 mW at full load, 1.29 mW idle). The global-route stage now moves cells with at least 200 ps of setup slack to RVT (ad0d4b8): 14.4% at SS and 9.8% at TT on a scratch copy of the global route of `meam_tile23` (placement estimate), not yet in a routed layout | `make activity` and `make power` on `meam_tile20` (doc/integration_power.inc); `idle_power` on the swapped scratch database (runs/routing.rst) |
+| idle standard-cell power at most 15% of full load, at TT and at SS | 10.0% at TT (4.91 of 48.91 mW); 17.0% at SS (7.20 of 42.30 mW), a listed miss: leakage, about ten times higher at SS, is 3.37 of the 7.19 mW idle at SS on the tree stage of `meam_tile23` (17.0% there too, an estimate), 3.14 mW of it in the LVT cells that make up 93% of the cells; every pin annotated; SRAM power an estimate (21.67 mW at full load, 1.29 mW idle). The global-route stage now moves cells with at least 200 ps of setup slack to RVT (87693ba): 14.4% at SS and 9.8% at TT on a scratch copy of the global route of `meam_tile23` (placement estimate), not yet in a routed layout | `make activity` and `make power` on `meam_tile20` (doc/integration_power.inc); `idle_power` on the swapped scratch database (runs/routing.rst) |
 | static IR drop within 3% per rail | fed at the chip's M8 crossings (MEAM tile integration notes, Power feed): VDD 0.86% (6.01 mV), VSS 0.79% (5.55 mV), an estimate: SRAM currents from the abstract models | sign-off run on `meam_tile20` |
 | scan chains shift every flop | 4 chains, 22,923 flops, no mismatch (routed netlist, Icarus, 60 min) | `scan_shift` on `meam_tile20` |
 | hand-off views and their checks | every view written; LEF check passes; Liberty check fails on `force_valid` alone (clock to output 9.2 to 11.2 ps under the block's own timing against 3 ps allowed; every other port within 2.1 ps), a listed miss. Cause: its output buffer stood 51.5 um from the pin, and the model carries the 32.3 ps wire only as pin capacitance; the flow puts output buffers beside their pins since 9358068, not yet in a layout (runs/views.rst). On `meam_tile13` both passed | `make views` in `make signoff` on `meam_tile20`; `make views` on `meam_tile13` (runs/views.rst) |
@@ -60,8 +60,8 @@ sample `rst_fab_n` (3fb2827), the core reset closes `pair_ready` and
 `trip_ready` after their registers (5b51109), the AHB slave captures each
 transfer without the pin and starts its request an edge later, with only the
 crossing's request flop sampling the pin (9a78c38), and the global-route
-stage moves cells with setup slack to spare to RVT (ad0d4b8). No routed
-layout has them yet: run `meam_tile24` builds the RTL of 9a78c38 with the flow of ad0d4b8
+stage moves cells with setup slack to spare to RVT (87693ba). No routed
+layout has them yet: run `meam_tile24` builds the RTL of 9a78c38 with the flow of 87693ba
 from an empty build folder (runs/routing.rst). The sign-off run of
 `meam_tile20` gave SIGNOFF FAIL (not signed off): 24 checks pass, among them
 drc, lvs, routing, rtl, equiv, gatesim, IR and the workload goal; setup,
