@@ -531,3 +531,14 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - 53,904
      - Routing runs
+   * - ``meam_tile24``
+     - 9a78c38 (RTL), 87693ba (flow)
+     - global route's setup repair, from an empty build folder; stopped by
+       the end of the working stretch, no database written
+     - -110.9 before the repair, -18.2 in it (global route)
+     - -10.2 before the repair
+     - +2.9 after the tree stage
+     - 0
+     - not routed
+     - 53,904
+     - Routing runs

@@ -61,8 +61,13 @@ sample `rst_fab_n` (3fb2827), the core reset closes `pair_ready` and
 transfer without the pin and starts its request an edge later, with only the
 crossing's request flop sampling the pin (9a78c38), and the global-route
 stage moves cells with setup slack to spare to RVT (87693ba). No routed
-layout has them yet: run `meam_tile24` builds the RTL of 9a78c38 with the flow of 87693ba
-from an empty build folder (runs/routing.rst). The sign-off run of
+layout has them yet. Run `meam_tile24` (RTL of 9a78c38, flow of 87693ba,
+from an empty build folder) reached the setup repair of the global-route
+stage: route without overflow, setup -110.9 ps before the repair against
+-75.7 ps in `meam_tile23` without the swap, -18.2 ps when it was stopped, and
+no database written (runs/routing.rst). Its first two attempts of that stage
+stopped on the swap's placement in the stage (EST-0104 when made after the
+route, then the second reading of the port budgets), which 87693ba mends. The sign-off run of
 `meam_tile20` gave SIGNOFF FAIL (not signed off): 24 checks pass, among them
 drc, lvs, routing, rtl, equiv, gatesim, IR and the workload goal; setup,
 hold and slew stay open (pending rows for setup at SS, hold at FF and slew at
