@@ -533,12 +533,12 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - Routing runs
    * - ``meam_tile24``
      - 9a78c38 (RTL), 87693ba (flow)
-     - global route's setup repair, from an empty build folder; stopped by
-       the end of the working stretch, no database written
-     - -110.9 before the repair, -18.2 in it (global route)
-     - -10.2 before the repair
-     - +2.9 after the tree stage
+     - detailed route and fill, from an empty build folder (global route
+       from ``4_cts.odb`` at its fourth attempt); the ECO stage not run
+     - -0.27 at global route (-110.9 before its repair)
+     - -0.0006 at global route
+     - +5.2 at global route, on the repair's margin
      - 0
-     - not routed
+     - 0 after detailed routing
      - 53,904
      - Routing runs

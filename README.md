@@ -60,14 +60,12 @@ sample `rst_fab_n` (3fb2827), the core reset closes `pair_ready` and
 `trip_ready` after their registers (5b51109), the AHB slave captures each
 transfer without the pin and starts its request an edge later, with only the
 crossing's request flop sampling the pin (9a78c38), and the global-route
-stage moves cells with setup slack to spare to RVT (87693ba). No routed
-layout has them yet. Run `meam_tile24` (RTL of 9a78c38, flow of 87693ba,
-from an empty build folder) reached the setup repair of the global-route
-stage: route without overflow, setup -110.9 ps before the repair against
--75.7 ps in `meam_tile23` without the swap, -18.2 ps when it was stopped, and
-no database written (runs/routing.rst). Its first two attempts of that stage
-stopped on the swap's placement in the stage (EST-0104 when made after the
-route, then the second reading of the port budgets), which 87693ba mends. The sign-off run of
+stage moves cells with setup slack to spare to RVT (87693ba). No extracted and
+signed-off layout has them yet. Run `meam_tile24` (RTL of 9a78c38, flow of 87693ba,
+from an empty build folder) is routed: the global-route stage ended at setup
+-0.27 ps with no overflow (-110.9 ps before its repair, after the swap), and
+detailed routing ended with 0 violations after 3 h 25 min. Its ECO stage,
+final report and sign-off have not run (runs/routing.rst). The sign-off run of
 `meam_tile20` gave SIGNOFF FAIL (not signed off): 24 checks pass, among them
 drc, lvs, routing, rtl, equiv, gatesim, IR and the workload goal; setup,
 hold and slew stay open (pending rows for setup at SS, hold at FF and slew at
@@ -122,7 +120,7 @@ Open:
 - Run time and memory. A rebuild to the GDS takes longer than one working
   stretch on this machine: synthesis to placement 49 minutes, the tree stage
   1 h 9 min, global routing 58 minutes and detailed routing 2 h 15 min at 15
-  threads (`meam_tile19`), the ECO stage 2 h 33 min (`meam_tile22`), the final report
+  threads (`meam_tile19`; 3 h 25 min in `meam_tile24`), the ECO stage 2 h 33 min (`meam_tile22`), the final report
   and GDS 21 minutes and the sign-off run about 80 minutes (`meam_tile20`).
   The detailed route and the ECO's router hold 45 to 48 GB resident with up
   to 21 GB in swap; the Makefile asks for 80 GB of memory and swap. No
