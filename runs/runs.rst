@@ -534,11 +534,13 @@ ideal clocks and estimated parasitics unless noted; area is the die.
    * - ``meam_tile24``
      - 9a78c38 (RTL), 87693ba (flow)
      - detailed route and fill, from an empty build folder (global route
-       from ``4_cts.odb`` at its fourth attempt); the ECO stage not run
-     - -0.27 at global route (-110.9 before its repair)
-     - -0.0006 at global route
-     - +5.2 at global route, on the repair's margin
+       from ``4_cts.odb`` at its fourth attempt); the ECO stage stopped in
+       its router; the route taken to the final report and GDS without it;
+       ``make signoff`` (8146670)
+     - -97.7 at SS, extracted (187 endpoints); -0.27 at global route
+     - -4.437
+     - -3.4 at FF (3 endpoints)
      - 0
-     - 0 after detailed routing
+     - sign-off drc and routing pass
      - 53,904
-     - Routing runs
+     - Sign-off runs, Routing runs

@@ -465,3 +465,107 @@ The project's own checks on the same layout:
        beside the other runs). ``make integration`` then wrote its tables
        from this layout, with no port register over the skew limit at any
        corner (790 on clk_core, 87 on clk_fab)
+
+
+``meam_tile24``: the reset repairs and the swap to RVT, routed without the ECO stage
+-------------------------------------------------------------------------------------
+
+``make WORK=build/meam_tile24 signoff`` on the layout of run ``meam_tile24``:
+RTL of 9a78c38 and flow of 87693ba, rebuilt by make from an empty build folder
+to the detailed route and fill (Routing runs), then taken to the final report
+and GDS without the ECO stage (``5_route.odb`` copied from
+``5_3_fillcell.odb`` by the flow's own ``do-5_route``; the ECO stage was
+stopped, Routing runs). ``signoff run`` with ``--record`` on commit 8146670
+of the project, in the project's own folder. The project's checks ran beside
+it, as ``make signoff`` runs them. The final report of the flow read setup
+-97.67 ps (TNS -4.437 ns), the same as sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on ``meam_tile24``
+   * - lock, size, structure, design, placement, bench, equiv, crossings,
+       coverage, mutants, lvs, rtl, grid, gatesim, drc, power, parasitics,
+       corners, ir, exceptions, constrained, clocks, sdc, macros, routing,
+       goals
+     - pass, 26 checks (routing ended last, after 5,703 s; clocks 16 of 16
+       items, with no pending row)
+   * - slack
+     - setup -97.7 ps at SS (187 of 47,134 endpoints, TNS -4.437 ns; the
+       cubic unit's ``g_mul[1].slot_copy[1]`` into its
+       ``g_mul[1].mcand_low[16]``), +135.3 ps at TT and +198.8 ps at FF;
+       hold -3.4 ps at FF (3 of 47,048 endpoints, TNS -0.006 ns;
+       ``u_screen.s4_crange_sum[18]`` into the scan input of
+       ``u_ctrl.weight_q[1][3]``), the same in shift mode, +10.2 ps at SS and
+       +5.1 ps at TT
+   * - electrical
+     - slew over 320 ps at 647 pins at SS (worst 391.1 ps, the D pin of
+       ``g_lane[0].u_lane.u_quadratic.g_mul[3].negative[4]``), none at TT and
+       FF, so the pending rows for TT and FF failed as stale and are removed;
+       capacitance within the limit
+   * - mutants, coverage
+     - 93.3% of all mutants and 100% in control logic by the main bench
+       alone; lines 99.9% and branches 99.7% by the main bench alone
+   * - record
+     - 17 figures written to ``runs/signoff.csv`` (setup -0.097668 ns, hold
+       -0.003412 ns, 158,169 synthesized cells, cell area 27,013 um2, wire
+       1.222 m, power 56.11 mW at sign-off's own corner and activity,
+       94,605 timed endpoints)
+
+The verdict as run: SIGNOFF FAIL (not signed off), 26 checks passed; failed
+electrical (the slew rows above); open slack. IR drop at the 234 feed points:
+VDD 0.86% (6.00 mV), VSS 0.79% (5.54 mV), an estimate. The run took 95
+minutes beside the project's checks.
+
+The worst setup path runs from a register of the cubic unit through an RVT
+``AO21x1`` that drives 20.6 fF with a 321 ps slew. Global route had read
+setup -0.27 ps on this layout, so setup lost 97 ps from the global route to
+the extraction, against 40 ps in ``meam_tile19`` and ``meam_tile20``, whose
+global-route stage swapped no cell to RVT. The ECO stage's repair on the same
+extraction reached +5.0 ps by resizing 123 cells, 106 of them to a faster Vt,
+before it was stopped (Routing runs). We have not analysed the other failing
+endpoints.
+
+The project's own checks on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on ``meam_tile24``
+   * - stage_slack
+     - s1 and s3 to s15 within (-19.0 to +103.6 ps; s1 103.6, s11 47.2);
+       s2 303.3, s16 219.4 and s17 561.0 ps over 150
+   * - fanout
+     - passes: 16,232 datapath registers, the most sinks 15 (the Booth-digit
+       copies of 055988c)
+   * - slvt_share
+     - 1.1% (2,049 of 184,128 cells); 59.5% RVT, 39.4% LVT
+   * - utilization
+     - 58.4%, the listed miss of DR-38
+   * - clock_slew
+     - passes only because the SDC sets no clock-path slew limit (sign-off's
+       clocks check holds the register clock pins)
+   * - idle_power
+     - passes: 9.9% at TT (4.74 of 47.74 mW) and 14.4% at SS (5.76 of
+       39.84 mW), every pin annotated; SRAMs 21.67 mW at full load and
+       1.29 mW idle, an estimate
+   * - scan_shift
+     - passes: 4 chains, 23,070 flops, 128 bits compared on each chain, no
+       mismatch (52 minutes in Icarus beside the other runs)
+   * - check-floorplan
+     - passes on the placed database
+   * - activity
+     - Verilator build 22.3 min, simulations 5.1 min; the workload and idle
+       dumps annotate every pin
+   * - summary
+     - 5 of the 7 routed checks pass; stage_slack and utilization fail as
+       their listed misses
+   * - ``make views``
+     - every view written; LEF check passes; Liberty check passes at SS, TT
+       and FF (Views of meam_tile24)
+   * - ``make integration``, ``make power``
+     - tables written from this layout; 0 of 791 clk_core and 0 of 87
+       clk_fab port registers over the skew limit at any corner; full load
+       69.41 mW at TT (47.74 mW of standard cells), idle 6.03 mW

@@ -453,3 +453,26 @@ fell from 50, 48 and 54 (``one``, ``two``, ``negative``, synthesis of
 ``meam_tile19``) to 25, 24 and 27, and the design from 157,997 to 158,163
 cells. The lane unit test passes (9 runs). No layout has been run on it, so
 the fanout check after routing has not seen it.
+
+
+Both checks on the layout of ``meam_tile24``
+--------------------------------------------
+
+The routed and extracted layout of ``meam_tile24`` (RTL of 9a78c38, with the
+digit copies above; routed without the ECO stage, Sign-off runs) is the first
+with the copies. The fanout check passes there:
+
+.. code-block:: text
+
+   g_lane[0].u_lane.u_control.s13_entry[0]$_DFFE_PP_                15
+   g_lane[0].u_lane.u_control.s13_entry[1]$_DFFE_PP_                15
+   u_screen.s9_g_index_middle[3]$_DFFE_PP_                          15
+   fanout: 16232 datapath registers, worst 15 sinks, 0 over the limit of 16
+
+The stage check at SS, on the extraction of the final report: ``s1`` 103.6 ps
+(182.2 on ``meam_tile20``) and ``s11`` 47.2 ps (192.2) are now within 150 ps,
+and ``s3`` to ``s15`` lie between -19.0 and +47.2 ps. ``s2`` (303.3 ps),
+``s16`` (219.4 ps) and ``s17`` (561.0 ps) stay over, for the reasons above.
+This layout also differs from ``meam_tile20`` in its global-route stage, which
+moved cells with setup slack to spare to RVT, so the change in ``s1`` and
+``s11`` is not the copies' alone.

@@ -187,3 +187,31 @@ ps) 6.7 to 7.8 ps, ``scan_out[0]`` (19.6 ps) 2.4 to 3.0 ps. The error is
 not proportional to the wire delay (``scan_out[3]``, 51.0 ps, is 3.7 to 4.3
 ps early), but every port with more than 30 ps of wire is off by more than
 3 ps.
+
+Views of meam_tile24
+--------------------
+
+``make views`` on the layout of ``meam_tile24`` (RTL of 9a78c38, flow of
+87693ba, no ECO stage; Sign-off runs), with sign-off's extraction of each
+corner, one OpenROAD session a corner. This is the first layout whose
+placement puts output buffers beside their pins: every one of the 169 output
+buffers stands within 5.0 um of its pin (``force_valid`` 2.8 um, against
+51.5 on ``meam_tile20``). The LEF check passed (494 signal ports: M4 east
+130, M4 west 260, M5 north 90, M5 south 14; 26 shapes each of VDD and VSS;
+0 failures). The Liberty check passed at every corner, 1,174 arcs each:
+
+.. code-block:: text
+
+   == SS: 1174 arcs of meam_tile_SS.lib compared
+   force stream    clock_to_output      -0.736 force_data[102]  rise    693.497   694.233  +37.4
+   pair stream     clock_to_output      -0.263 pair_ready       rise    804.641   804.904  +40.2
+   triplet stream  clock_to_output      -0.172 trip_ready       rise    792.273   792.445  +39.6
+   AHB             clock_to_output      -0.435 ahb_hrdata[24]   rise    386.478   386.913  +20.4
+   liberty_views: 0 failures over corners SS, TT, FF, tolerance 1.0 ps on setup and hold and 3.0 ps on clock to output
+
+Clock to output agrees within 0.75 ps at every corner, and setup and hold
+within 0.001 ps. The scan outputs, not compared (shift mode only), agree
+within 0.4 ps, against 2.4 to 14.7 ps on ``meam_tile20``. So the port wire
+was the cause of the ``force_valid`` miss, and the miss is closed on this
+layout. These views come from a layout that is not signed off (setup, hold
+and slew misses in its sign-off run).
