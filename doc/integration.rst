@@ -13,10 +13,11 @@ inside the north edge.
 
 The tables are written by ``make integration`` and ``make power`` from the
 final database, and each names the run it came from: at present run
-``meam_tile20`` (RTL of caa1027, routed without the post-route repair) for
-the pins, supplies, scan chains, clock latency and power. Figures in the text name their run, mostly ``meam_tile13`` (RTL
-of 0e0c5c3, also routed without the post-route repair). Neither layout is
-signed off, so every figure here is a trial figure, to be replaced by those
+``meam_tile24`` (RTL of 9a78c38, routed without the post-route repair) for
+the pins, supplies, scan chains, clock latency and power. Figures in the
+text name their run: ``meam_tile24`` for the most part, some older ones
+``meam_tile13`` (RTL of 0e0c5c3, also routed without the post-route repair)
+or ``meam_tile20`` (RTL of caa1027). No layout is signed off, so every figure here is a trial figure, to be replaced by those
 of the final run. Every figure that includes the SRAM macros rests on
 their abstract models and is an estimate.
 
@@ -43,15 +44,15 @@ count from the mean clock latency of the tile's registers (section Clocks).
 
 .. include:: integration_pins.inc
 
-In ``meam_tile20`` (whose pins the ECO stage leaves in place) the 260 west
-pins lie between 87.7 and 189.4 um above the south die edge.
-``trip_data[31:0]`` lies at 133.4 to 137.2 um, and the 108 bits that carry no
+In ``meam_tile24`` (whose pins the ECO stage leaves in place) the 260 west
+pins lie between 66.9 and 189.4 um above the south die edge.
+``trip_data[31:0]`` lies at 146.9 to 150.3 um, and the 108 bits that carry no
 field (``trip_data[127:45]`` and ``pair_data[125:101]``, MEAM tile
 specification, section Beats) lie at 176.7 to 189.4 um, near the north
-corner. The 90 AHB pins take 62.4 to 127.7 um of the north edge, west of the
-density banks, the 130 force pins take 2.2 to 47.0 um of the east edge, and
-the 14 south pins 126.7 to 156.6 um of the south edge. These positions were
-read from the LEF view of that run.
+corner. The 90 AHB pins take 56.5 to 127.7 um of the north edge, west of the
+density banks, the 130 force pins take 2.5 to 39.6 um of the east edge, and
+the 14 south pins 126.7 to 156.6 um of the south edge. These positions are
+the pins' centres, read from the final DEF of that run.
 
 
 Port timing
@@ -60,15 +61,17 @@ Port timing
 Every output of the tile comes from a register, and every input goes to a
 register, with a port buffer between the pin and the logic. ``pair_ready`` and
 ``trip_ready`` also pass an AND gate with the synchronized core reset. The flow puts each
-port buffer beside its pin. The layouts built so far predate that for output
-buffers, which stood where the placer put them: in ``meam_tile20`` the output buffers of the data buses stand within
-16.4 um of their pins (Manhattan distance from the pin's center to the cell's
-origin), but those of ``force_valid``, ``pair_ready`` and ``trip_ready``
-stand 51.5, 69.7 and 44.8 um away (their registers also drive logic inside
-the tile), and the wire to the pin takes 32.3, 15.1 and 8.7 ps at SS; those
-of ``scan_out[3:0]`` stand 113 to 199 um away. The Liberty
-models carry that wire only as pin capacitance, which makes the model of
-``force_valid`` 9.2 to 11.2 ps early (section Views).
+port buffer beside its pin. In ``meam_tile24`` every one of the 169 output
+buffers stands within 5.0 um of its pin (Manhattan distance from the pin's
+centre to the cell's origin, read from the final DEF): ``force_valid`` 2.8,
+``pair_ready`` 2.7, ``trip_ready`` 2.5 and ``scan_out[3:0]`` 2.3 to 3.8 um.
+The layouts before it predate this for output buffers, which stood where the
+placer put them: in ``meam_tile20`` those of ``force_valid``, ``pair_ready``
+and ``trip_ready`` stood 51.5, 69.7 and 44.8 um away (their registers also
+drive logic inside the tile), and the wire to the pin took 32.3, 15.1 and
+8.7 ps at SS. The Liberty models carry such a wire only as pin capacitance,
+which made the model of ``force_valid`` 9.2 to 11.2 ps early there (section
+Views).
 
 .. list-table::
    :header-rows: 1
@@ -169,31 +172,21 @@ count. A register on the paths of two interfaces counts once in the row
 .. include:: integration_clocks.inc
 
 Sign-off holds every port register within 5% of the period of that mean,
-which is 44 ps on clk_core and 100 ps on clk_fab. On ``meam_tile13`` the host
-and force registers meet it at every corner (the force registers at most
-30 ps early at SS), and the stream registers do not. At SS 607 of the 784
-clk_core port registers are more than 44 ps off (527 at TT, 108 at FF), every
-one of them early. The pair registers arrive up to 81 ps early and the triplet
-registers up to 79 ps early, and the last flop of one scan chain 48 ps early.
-Sign-off's clocks check gives the same worst offset (81.2 ps at SS) and counts
-607 of its 785 port registers over the limit. Its walk finds one register
-more than this one, and the difference was not traced.
+which is 44 ps on clk_core and 100 ps on clk_fab. On ``meam_tile24`` every
+port register meets it at every corner: the worst offset on clk_core is
+28 ps at SS (a triplet register early; the pair registers up to 26 ps late),
+21 ps at TT and 18 ps at FF, and on clk_fab 3 ps. Sign-off's clocks check
+passes on the same layout. The flow balances the tree against the clock's
+mean and delays early port registers in the tree stage, on the global route
+of that stage; the ECO stage, which would delay them again on the
+extraction, did not run on this layout. On ``meam_tile13``, before these
+steps, 607 of 784 clk_core port registers were more than 44 ps early at SS.
 
-Timing on the chip that models the tile's clock by its mean latency alone is
-wrong by these offsets at these registers. The flow balances the tree against
-the clock's mean and delays early port registers in the tree stage, on the
-global route of that stage, and again in the ECO stage, on the extraction. The
-ECO stage on this layout (run ``meam_tile15``) gave 756 early port registers
-1,809 delay buffers, but its detailed route did not finish, and no routed
-layout has them yet. The chip must not rely on the 44 ps limit until the final run meets
-it.
-
-The tree of ``meam_tile13`` is not the planned one. The plan aims at about
-200 ps of latency at SS (MEAM tile plan, section Clocks), and the run gives a
-mean of 673 ps on clk_core, with registers from 586 to 929 ps. The tree stage
-now balances the tree on a global route that weighs layer resistance, which
-gave 567 to 667 ps at SS on that route in run ``meam_tile16`` (not yet
-routed). The chip should plan with the final run's figures.
+The plan aims at about 200 ps of clock latency at SS (MEAM tile plan,
+section Clocks). The tree of ``meam_tile24`` gives a mean of 594 ps on
+clk_core at SS, with registers from 554 to 672 ps, and 198 ps on clk_fab.
+The chip should plan with the figures of the tables above, which are
+trial figures until a layout passes sign-off.
 
 
 Resets
@@ -318,31 +311,31 @@ straps offset from these positions by more than a few um, needs the block's
 analysis to be run again with them.
 
 Sign-off took the drop at the power of its workload simulation at TT, which
-was 56.7 mW in ``meam_tile13``. That is 19.3 mW of standard cells and 37.3 mW
+was 56.1 mW in ``meam_tile24``. That is 18.8 mW of standard cells and 37.3 mW
 of macros, the macro figure being their Liberty view plus the macro allowance
 of the sign-off limits (3.5 mW for each 256x128 macro and 2.0 mW for each
 other one, 24.5 mW in all). The full load of section Power is higher, with
-49.7 mW of standard cells and 21.7 mW of macros at TT, or 95.9 mW with the
+47.7 mW of standard cells and 21.7 mW of macros at TT, or 93.9 mW with the
 allowances. Because static drop follows the current about linearly, the second
 column below scales the measured drop to that power. It is a calculation and
 not a run, and the spread of the current over the block differs between the
 two workloads.
 
-.. list-table:: Static IR drop of the block fed at the M8 crossings, run ``meam_tile13`` (estimates, from its sign-off run)
+.. list-table:: Static IR drop of the block fed at the M8 crossings, run ``meam_tile24`` (estimates, from its sign-off run)
    :header-rows: 1
 
    * - rail
-     - measured at 56.7 mW
-     - scaled to 95.9 mW
+     - measured at 56.1 mW
+     - scaled to 93.9 mW
      - left for the chip at full load
    * - VDD
      - 6.00 mV (0.86%)
-     - 10.2 mV (1.45%)
-     - 10.8 mV (1.55%)
+     - 10.0 mV (1.43%)
+     - 11.0 mV (1.57%)
    * - VSS
      - 5.54 mV (0.79%)
-     - 9.4 mV (1.34%)
-     - 11.6 mV (1.66%)
+     - 9.3 mV (1.32%)
+     - 11.7 mV (1.68%)
 
 All of these are estimates, because the macro figures rest on the abstract
 models. Fed over the whole of its M7 pins instead, the layout of run
@@ -372,27 +365,22 @@ tile and for the 32 tiles of the die.
 .. include:: integration_power.inc
 
 Idle standard-cell power must stay within 15% of full load at TT and at SS
-(MEAM tile plan, section Idle and full load). In ``meam_tile20`` it is 10.0%
-at TT and 17.0% at SS, over the limit, where leakage, which clock gating does
-not remove, is higher and the full-load power is lower. On the tree stage of
-run ``meam_tile23`` (placement estimate) the share is also 17.0% at SS, and
-the cells leak 3.37 of their 7.19 mW of idle power there, 3.14 mW of it in
-LVT cells, which make up 93% of the cells. The global-route stage now moves
-cells with setup slack to spare to RVT. On a scratch copy of that run's
-global route the swap brought the share at SS to 14.4% (placement estimate),
-and no routed layout has it yet, so the SS figure is still a listed miss. The table above, from ``meam_tile20``, predates the limit at SS
-and shows its SS row as not judged. A tile at full load
-draws 71.4 mW at TT, 49.7 mW of it in standard cells and 21.7 mW in the
-macros, so 32 tiles draw about 2.28 W. Idle, 32 tiles draw about 0.19 W at TT
-and 0.27 W at SS. The totals are estimates,
-because they include the macros.
+(MEAM tile plan, section Idle and full load). In ``meam_tile24`` it is 9.9%
+at TT and 14.4% at SS, both within the limit. SS binds, since leakage, which
+clock gating does not remove, is higher there and the full-load power lower.
+The global-route stage moves cells with setup slack to spare to RVT, which
+took the share at SS from 17.0% on ``meam_tile20`` to 14.4%, so the margin
+is 0.6 points. A tile at full load draws 69.4 mW at TT, 47.7 mW of it in
+standard cells and 21.7 mW in the macros, so 32 tiles draw about 2.22 W.
+Idle, 32 tiles draw about 0.19 W at TT and 0.23 W at SS. The totals are
+estimates, because they include the macros.
 
 The macro figures come from the macros' Liberty view at the activity of the
 two windows. Sign-off's IR analysis adds the allowance of the sign-off limits
 on top of them (section Power feed), 24.5 mW per tile and 784 mW for 32
 tiles. The chip's power budget should carry that allowance as well until the
-real memories replace the abstract models, which gives 95.9 mW per tile and
-3.1 W for 32 tiles at full load and TT, an estimate.
+real memories replace the abstract models, which gives 93.9 mW per tile and
+3.0 W for 32 tiles at full load and TT, an estimate.
 
 
 West edge and abutment
@@ -594,13 +582,13 @@ A second trial ran on the routed database of ``meam_tile13`` (RTL of
 clock to output within 3.0 ps (``force_valid``, 2.985 ps at SS). The run record is
 Views of the present RTL.
 
-On ``meam_tile20`` the LEF check passed and the Liberty check failed on
-``force_valid`` alone: its models give 9.2 to 11.2 ps less clock to output
-than the block's timing, at every corner, against 3 ps allowed. The port's
-output buffer stands 51.5 um from its pin, and the model carries the 32.3 ps
-wire (at SS) only as pin capacitance (section Port timing; run record Views of
-meam_tile20). The flow now puts output buffers beside their pins; until a
-layout built that way is handed off, the chip should add 12 ps to that arc.
+On ``meam_tile24``, the first layout with its output buffers beside their
+pins, both checks passed: 1,174 arcs at each corner, clock to output within
+0.75 ps of the block and setup and hold within 0.001 ps (run record Views of
+meam_tile24). On ``meam_tile20``, whose ``force_valid`` buffer stood 51.5 um
+from its pin, the models gave that port 9.2 to 11.2 ps less clock to output
+than the block's timing (section Port timing; run record Views of
+meam_tile20); views of that layout should not be used.
 
 Until the sign-off passes at the frozen outline, the views come from the best
 routed database, and the hand-off states that the block is not signed off.

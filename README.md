@@ -9,7 +9,7 @@ slave on the fabric clock loads the tables and runs the control.
 
 ![routed layout](runs/layout.png)
 
-Routed layout of run `meam_tile20` (RTL of caa1027, rebuilt by make from an empty build folder with the flow of 825a25c; detailed route, final report and GDS without the ECO stage), drawn by `make picture`: cells coloured by unit, the ten SRAM macros outlined and named. It is not signed off (section Closed and open).
+Routed layout of run `meam_tile24` (RTL of 9a78c38, rebuilt by make from an empty build folder with the flow of 87693ba; detailed route, final report and GDS without the ECO stage), drawn by `make picture`: cells coloured by unit, the ten SRAM macros outlined and named. It is not signed off (section Closed and open).
 
 The design is described in `doc/`: the specification (arithmetic, beats,
 sequencing), the plan (floorplan, clocking, budgets), the unit contracts, the
@@ -24,56 +24,50 @@ and are estimates.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| results bit-exact against the reference model | all runs of the main bench (twelve with `reset_ports`), the probe bench and the reset bench pass on the RTL; gatesim passes on the routed netlist of caa1027 (22 of 22 items) | CI dry run of b9946f5; sign-off run on `meam_tile20` |
+| results bit-exact against the reference model | all runs of the main bench (twelve with `reset_ports`), the probe bench and the reset bench pass on the RTL; gatesim passes on the routed netlist of 9a78c38 (24 of 24 items) | CI dry run of b9946f5; sign-off run on `meam_tile24` |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass, where the specification allows 1 to 8 because its fetch may wait for a prefetch in flight) | `tests/latency/run` on 8ae4439 |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%). By the specification the force pass keeps the rate only for home atoms of about three pairs or more (DR-20), with one-pair atoms at one pair every 8 cycles and two-pair atoms at about 80% | bench workload run of `signoff run --only design,bench,coverage,mutants` on 8ae4439 |
-| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 157,997 cells synthesized for the layouts (158,179 with the digit copies of 055988c, the reset repairs of 5b51109 and the AHB capture of 9a78c38, in the synthesis of `meam_tile24`; 158,171 in `meam_tile23`; 158,163 in the CI dry run of 5db0b94; 157,603 on 8ae4439; since then two dispatch groups keep their enables in multiplexers and the dispatch's ready logic was restructured), above the corrected size and the review's estimate of 148,000; sign-off's size check passes (1.5786e+05 cells without buffers and ties) | synthesis in the CI dry run of caa1027; size check on the synthesis of `meam_tile19` (open, DR-38) |
-| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 58.0% from synthesis since the throughput change, a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of caa1027 |
-| routing on M1 to M7 without overflow, DRC-clean | global route without overflow, detailed route 0 violations after its seventh iteration (2 h 15 min at 15 threads, 1.23 m of wire, 1.99 million vias); sign-off drc and lvs pass (routing: see the sign-off row of Closed and open) | `meam_tile19` (flow of 825a25c, route by the Makefile of 89826ae); sign-off run on `meam_tile20` (no ECO stage); runs/routing.rst, runs/signoff.rst |
-| setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -42.9 ps at SS (95 of 46,840 endpoints, TNS -0.86 ns), met at TT and FF; hold -3.2 ps at FF (8 endpoints, TNS -0.007 ns), met at SS and TT; the same in shift mode. Global route had read setup -2.5 ps and hold met. The ECO stage on this route (run `meam_tile22`, stage of e8b5af0) repaired setup and hold to +5.0 ps on the old wires and routed every net again: setup -10.3 ps (TNS -0.070 ns) and hold -7.5 ps on its own extraction (one extraction for both corners), the same in the final report; no sign-off of it yet (runs/routing.rst) | sign-off run on `meam_tile20` (open); ECO stage on `meam_tile22` |
-| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | sign-off's clocks check passes on the routed layout (every item but its stale pending row). Register arrivals 575.7 to 673.5 ps at SS on the tree stage's global route (5th to 95th percentile 581.2 to 622.0), 550.5 to 655.7 ps (557.7 to 603.9) detailed-routed and extracted | sign-off run on `meam_tile20`; tree stage of `meam_tile19`; runs/routing.rst |
-| slew and capacitance within Liberty | 469 pins over the slew limit at SS (worst 401.4 ps against 320), 2 at TT and FF; capacitance within the limit at every corner. After the ECO stage (117 slew buffers) the worst is 386.8 ps on `u_radial.mem_rdata[23]` (the stage's own extraction; pins not counted) | sign-off run on `meam_tile20` (open); ECO stage on `meam_tile22` |
-| each lane stage under 150 ps of slack after routing | extracted at SS: s3 to s15 within (-20.7 to +42.7 ps); s1 182.2 ps (65 registers), s2 411.6, s11 192.2, s16 341.1 and s17 518.8 over; s2, s11, s16 and s17 cannot take work at their fixed offsets (plan, section Pipeline and latency) | `stage_slack` on `meam_tile20`; runs/stage_balance.rst (open) |
-| no datapath register drives more than 16 sinks after routing | 1 of 16,088 over: `u_monomial.negative[4]` drives 17 (the screening unit's registers, 19 on the layout of 0e0c5c3, are within since the sign copies of 682ad0c). Since 055988c each monomial multiplier has its own copy of the Booth digits (most loads in synthesis 54 to 27), not yet in a layout (runs/stage_balance.rst) | `fanout` check on `meam_tile20` (open) |
-| SLVT at most 25% of cells | 1.3% (2,442 of 182,320) | `slvt_share` on `meam_tile20` |
-| idle standard-cell power at most 15% of full load, at TT and at SS | 10.0% at TT (4.91 of 48.91 mW); 17.0% at SS (7.20 of 42.30 mW), a listed miss: leakage, about ten times higher at SS, is 3.37 of the 7.19 mW idle at SS on the tree stage of `meam_tile23` (17.0% there too, an estimate), 3.14 mW of it in the LVT cells that make up 93% of the cells; every pin annotated; SRAM power an estimate (21.67 mW at full load, 1.29 mW idle). The global-route stage now moves cells with at least 200 ps of setup slack to RVT (87693ba): 14.4% at SS and 9.8% at TT on a scratch copy of the global route of `meam_tile23` (placement estimate), not yet in a routed layout | `make activity` and `make power` on `meam_tile20` (doc/integration_power.inc); `idle_power` on the swapped scratch database (runs/routing.rst) |
-| static IR drop within 3% per rail | fed at the chip's M8 crossings (MEAM tile integration notes, Power feed): VDD 0.86% (6.01 mV), VSS 0.79% (5.55 mV), an estimate: SRAM currents from the abstract models | sign-off run on `meam_tile20` |
-| scan chains shift every flop | 4 chains, 22,923 flops, no mismatch (routed netlist, Icarus, 60 min) | `scan_shift` on `meam_tile20` |
-| hand-off views and their checks | every view written; LEF check passes; Liberty check fails on `force_valid` alone (clock to output 9.2 to 11.2 ps under the block's own timing against 3 ps allowed; every other port within 2.1 ps), a listed miss. Cause: its output buffer stood 51.5 um from the pin, and the model carries the 32.3 ps wire only as pin capacitance; the flow puts output buffers beside their pins since 9358068, not yet in a layout (runs/views.rst). On `meam_tile13` both passed | `make views` in `make signoff` on `meam_tile20`; `make views` on `meam_tile13` (runs/views.rst) |
+| about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 158,179 cells synthesized for the layout of `meam_tile24` (RTL of 9a78c38, with the digit copies of 055988c, the reset repairs of 5b51109 and the AHB capture; 157,997 for `meam_tile19` and `meam_tile20` on caa1027), above the corrected size and the review's estimate of 148,000; sign-off's size check passes | synthesis of `meam_tile24`; sign-off run on `meam_tile24` (open, DR-38) |
+| 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 58.0% from synthesis since the throughput change (58.4% on `meam_tile24`), a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of caa1027; `utilization` on `meam_tile24` |
+| routing on M1 to M7 without overflow, DRC-clean | global route without overflow, detailed route 0 violations after iteration 9 (3 h 25 min at 15 threads, 1.22 m of wire, 2.01 million vias); sign-off drc, routing and lvs pass | `meam_tile24` (flow of 87693ba); sign-off run on `meam_tile24` (no ECO stage); runs/routing.rst, runs/signoff.rst |
+| setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -97.7 ps at SS (187 of 47,134 endpoints, TNS -4.44 ns), met at TT (+135.3 ps) and FF (+198.8 ps); hold -3.4 ps at FF (3 endpoints, TNS -0.006 ns), met at SS and TT; the same in shift mode. Global route had read setup -0.27 ps and hold met. The ECO stage's repair on this layout's extraction reached +5.0 ps for setup and hold before its router was stopped. On `meam_tile20` (RTL of caa1027, no swap to RVT) sign-off read setup -42.9 ps and hold -3.2 ps (runs/signoff.rst, runs/routing.rst) | sign-off run on `meam_tile24` (open); ECO stage on `meam_tile24`, stopped |
+| clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | sign-off's clocks check passes on the routed layout (16 of 16 items). Register arrivals 596.1 to 701.1 ps at SS on the tree stage's estimate (5th to 95th percentile 605.9 to 646.5) | sign-off run on `meam_tile24`; tree stage of `meam_tile24`; runs/routing.rst |
+| slew and capacitance within Liberty | 647 pins over the slew limit at SS (worst 391.1 ps against 320), none at TT and FF; capacitance within the limit at every corner | sign-off run on `meam_tile24` (open) |
+| each lane stage under 150 ps of slack after routing | extracted at SS: s1 and s3 to s15 within (-19.0 to +103.6 ps); s2 303.3, s16 219.4 and s17 561.0 ps over; s2, s16 and s17 cannot take work at their fixed offsets (plan, section Pipeline and latency) | `stage_slack` on `meam_tile24`; runs/stage_balance.rst (open) |
+| no datapath register drives more than 16 sinks after routing | none of 16,232 over; the most is 15 (since the Booth-digit copies of 055988c; on `meam_tile20` one register drove 17) | `fanout` check on `meam_tile24` |
+| SLVT at most 25% of cells | 1.1% (2,049 of 184,128); 59.5% RVT and 39.4% LVT since the swap | `slvt_share` on `meam_tile24` |
+| idle standard-cell power at most 15% of full load, at TT and at SS | 9.9% at TT (4.74 of 47.74 mW) and 14.4% at SS (5.76 of 39.84 mW), every pin annotated; SRAM power an estimate (21.67 mW at full load, 1.29 mW idle). The global-route stage moves cells with at least 200 ps of setup slack to RVT (87693ba); without it `meam_tile20` read 17.0% at SS. The margin at SS is 0.6 points | `idle_power` in `make signoff` on `meam_tile24` |
+| static IR drop within 3% per rail | fed at the chip's M8 crossings (MEAM tile integration notes, Power feed): VDD 0.86% (6.00 mV), VSS 0.79% (5.54 mV), an estimate: SRAM currents from the abstract models | sign-off run on `meam_tile24` |
+| scan chains shift every flop | 4 chains, 23,070 flops, no mismatch (routed netlist, Icarus, 52 min) | `scan_shift` on `meam_tile24` |
+| hand-off views and their checks | every view written; LEF check passes; Liberty check passes at SS, TT and FF (1,174 arcs each; clock to output within 0.75 ps of the block, setup and hold within 0.001 ps). The `force_valid` miss of `meam_tile20` (9.2 to 11.2 ps, its output buffer 51.5 um from the pin) is closed by placing output buffers beside their pins (9358068; 2.8 um on this layout) (runs/views.rst) | `make views` on `meam_tile24` |
 | mutants caught (sign-off bars) | 30 of 30 (28 by the main bench alone; the bar is 85%) and 20 of 20 in control logic. The draw of 8ae4439 left one survivor in the screening unit's square of y (29 of 30); the `screen_square` case now catches it (MEAM tile verification, section Mutants) | CI dry run of fc33fba; 29 of 30 on 8ae4439 |
 | 90% of lines and branches covered | lines 100% and branches 100% (99.9% and 99.7% by the main bench alone, which binds at a release); 12 of 1,596 points left out with a written reason (10 of them branches for a second lane, which L = 1 never takes) | CI dry run of 89826ae (RTL of caa1027) |
 | CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss, reset pin check with its bus input rules), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 58.1% as a listed miss, DR-38) | `.ci/run` on a clean clone of b9946f5 (RTL of 9a78c38), empty HOME, EXIT 0 in 29 min 42 s beside the tree stage of `meam_tile24` (26 min 49 s on 38c50fc beside a placement; 20 min 18 s on 63b8bb7, alone but for a tree stage in its first minutes); 158,179 cells synthesized; mutants 100% (93.3% by the main bench alone), lines and branches 100% (99.9% and 99.7% by the main bench alone); the 20-minute aim is met only on an idle machine |
 
 ## Closed and open
 
-The routed layout figures come from run `meam_tile20`: the RTL of caa1027
-rebuilt by make from an empty build folder with the flow of 825a25c through
-synthesis, placement, the tree stage, global routing and detailed routing
-(run `meam_tile19`), then taken to the final report and the GDS without the
-ECO stage, and `make signoff` on that layout (commit 6f5e799 of the project;
-runs/signoff.rst, runs/routing.rst). Run `meam_tile22` took the same route
-through the ECO stage of e8b5af0 and the final report; its sign-off has not run.
-Since those runs the RTL gives each monomial multiplier its own copy of the
-Booth digits (055988c, fanout), the placement puts output buffers beside
-their pins (9358068, Liberty views), the AHB slave's held registers no longer
-sample `rst_fab_n` (3fb2827), the core reset closes `pair_ready` and
-`trip_ready` after their registers (5b51109), the AHB slave captures each
-transfer without the pin and starts its request an edge later, with only the
-crossing's request flop sampling the pin (9a78c38), and the global-route
-stage moves cells with setup slack to spare to RVT (87693ba). No extracted and
-signed-off layout has them yet. Run `meam_tile24` (RTL of 9a78c38, flow of 87693ba,
-from an empty build folder) is routed: the global-route stage ended at setup
--0.27 ps with no overflow (-110.9 ps before its repair, after the swap), and
-detailed routing ended with 0 violations after 3 h 25 min. Its ECO stage,
-final report and sign-off have not run (runs/routing.rst). The sign-off run of
-`meam_tile20` gave SIGNOFF FAIL (not signed off): 24 checks pass, among them
-drc, lvs, routing, rtl, equiv, gatesim, IR and the workload goal; setup,
-hold and slew stay open (pending rows for setup at SS, hold at FF and slew at
-each corner), and clocks failed only on its
-pending row, which no longer covered a failure and is removed. The figures
-are recorded in `runs/signoff.csv`. Rows marked with 8ae4439 or f4ced25 were measured on that
-commit, whose RTL the commits after it leave unchanged (f4ced25 adds a test
-case, merged as 2f4c58b).
+The routed layout figures come from run `meam_tile24`: the RTL of 9a78c38
+rebuilt by make from an empty build folder with the flow of 87693ba through
+synthesis, placement, the tree stage, global routing and detailed routing,
+then taken to the final report and the GDS without the ECO stage, which was
+stopped in its router for time, and `make signoff` on that layout (commit
+8146670 of the project; runs/signoff.rst, runs/routing.rst). Its RTL has
+every change since the last layout that went through sign-off (`meam_tile20`, RTL of
+caa1027): each monomial multiplier's own copy of the Booth digits (055988c),
+the AHB slave's held registers that no longer sample `rst_fab_n` (3fb2827),
+the core reset that closes `pair_ready` and `trip_ready` after their
+registers (5b51109), and the AHB slave's capture of each transfer without the
+pin, with the request started an edge later and only the crossing's request
+flop sampling the pin (9a78c38). Its flow puts output buffers beside their
+pins (9358068) and moves cells with setup slack to spare to RVT at global
+route (87693ba). The sign-off run gave SIGNOFF FAIL (not signed off): 26
+checks pass, among them drc, lvs, routing, rtl, equiv, gatesim, clocks, IR
+and the workload goal; setup at SS, hold at FF and slew at SS stay open
+(pending rows), and electrical failed also on the pending rows for slew at
+TT and FF, which no longer covered a failure and are removed. The figures
+are recorded in `runs/signoff.csv`. Rows marked with 8ae4439 or f4ced25 were
+measured on that commit, whose RTL the commits after it leave unchanged
+(f4ced25 adds a test case, merged as 2f4c58b).
 
 Closed: the specification with its arithmetic, beats, unit contracts and the
 acceptance rule of the throughput change; the bit-exact reference model, the
@@ -84,69 +78,59 @@ burst run with its fetch case; coverage and mutants (every mutant of both
 draws caught); constraints by mode with a reason for every exception;
 synthesis that keeps every register of the RTL under its own name, and the
 formal comparison of the routed netlist with the RTL (sign-off's rtl and
-equiv pass on `meam_tile20`); the clock tree, whose routed clock-pin slew and
-port-register skew pass sign-off's clocks check on `meam_tile20`; a DRC- and
+equiv pass on `meam_tile24`); the clock tree, whose routed clock-pin slew and
+port-register skew pass sign-off's clocks check on `meam_tile24`; a DRC- and
 LVS-clean routed GDS of the present RTL with no global-route overflow; IR,
-grid, power and placement; the project's scan-shift, SLVT and floorplan
-checks on that layout, and its idle-power check at TT; the integration notes' tables and the power
-report from it; the layout picture; CI. The cell count is closed
+grid, power and placement; the project's scan-shift, SLVT, fanout and
+floorplan checks on that layout, and its idle-power check at TT and SS; the
+integration notes' tables and the power
+report from it; the hand-off views, whose LEF and Liberty checks pass on
+that layout; the layout picture; CI. The cell count is closed
 as DR-24 (planned size corrected). The IR analysis is fed where the chip's
 M8 straps cross the M7 pins.
 
 Open:
 
 - Timing at layout. The tree stage repairs on the placement estimate and the
-  global-route stage on its own route: in `meam_tile19` setup -2.5 ps (2
-  endpoints) and hold met at global route, with no overflow. Routed and
-  extracted, sign-off reads setup -42.9 ps at SS (95 endpoints, a radial to
-  quadratic path in the lane) and hold -3.2 ps at FF (8 endpoints, commit
-  unit to a density bank's write data), and 469 pins over the slew limit at
-  SS. The register clock arrivals moved by 18 to 25 ps from global route to
-  the extraction, with the same spread within 5.4 ps, so the tree is the
-  tree that was balanced. The figures given at 0f510ec (setup +55.0 ps,
-  hold -117.0 ps, arrivals 355.5 to 518.8 ps) came from a scratch session
-  that timed the layout without its wire parasitics, and are withdrawn
-  (runs/routing.rst).
+  global-route stage on its own route: in `meam_tile24` setup -0.27 ps and
+  hold met at global route, with no overflow. Routed and extracted, sign-off
+  reads setup -97.7 ps at SS (187 endpoints; the worst in the cubic unit,
+  through an RVT cell that drives 20.6 fF at a 321 ps slew) and hold -3.4 ps
+  at FF (3 endpoints, into scan inputs), and 647 pins over the slew limit at
+  SS. Setup lost 97 ps from the global route to the extraction, against
+  40 ps in `meam_tile19` and `meam_tile20`, whose global-route stage moved no
+  cell to RVT; the other failing endpoints have not been analysed
+  (runs/signoff.rst).
 - ECO stage. It ran to its end once (`meam_tile22`, stage of e8b5af0, 2 h
   33 min): repair on the extraction of the routed layout, then a detailed
   route of every net from its guides, 0 violations after 2 h 7 min. Setup
   went from -42.9 to -10.3 ps and hold from -5.7 to -7.5 ps on the stage's
   own extraction, so the repair's 5 ps margin did not cover the change of a
-  full route, and one macro output net is still over the slew limit. The
-  runs before it kept the untouched wires: the router walked the whole layout
-  in every pass all the same, and stopped with DRT-1231 on untouched pins
-  (`meam_tile19`, `meam_tile21`; runs/routing.rst). Sign-off of
-  `meam_tile22` has not run.
+  full route. On `meam_tile24` its repair took setup from -97.7 to +5.0 ps
+  (123 cells resized, 106 of them to a faster Vt) and hold to +5.0 ps (160
+  buffers), and its router was stopped in its second iteration, since at the
+  pace of the full route the stage would have left no time for the sign-off
+  run (runs/routing.rst). The runs before `meam_tile22` kept the untouched
+  wires: the router walked the whole layout in every pass all the same, and
+  stopped with DRT-1231 on untouched pins (`meam_tile19`, `meam_tile21`).
 - Run time and memory. A rebuild to the GDS takes longer than one working
   stretch on this machine: synthesis to placement 49 minutes, the tree stage
   1 h 9 min, global routing 58 minutes and detailed routing 2 h 15 min at 15
-  threads (`meam_tile19`; 3 h 25 min in `meam_tile24`), the ECO stage 2 h 33 min (`meam_tile22`), the final report
-  and GDS 21 minutes and the sign-off run about 80 minutes (`meam_tile20`).
-  The detailed route and the ECO's router hold 45 to 48 GB resident with up
-  to 21 GB in swap; the Makefile asks for 80 GB of memory and swap. No
-  `make signoff` from a clean build has run.
+  threads (`meam_tile19`; 3 h 25 min in `meam_tile24`), the ECO stage 2 h 33
+  min (`meam_tile22`; in `meam_tile24` its router's first iteration alone
+  took 52 minutes), the final report and GDS about 20 minutes and the
+  sign-off run 95 minutes (`meam_tile24`). The detailed route and the ECO's
+  router hold 45 to 48 GB resident with up to 21 GB in swap; the Makefile
+  asks for 80 GB of memory and swap. `meam_tile24` was built by make from an
+  empty build folder over three working stretches, with its ECO stage
+  skipped; no single `make signoff` from a clean build has run to its end.
 - Starting utilization 58.0% against 52% at the frozen outline (DR-38), a
-  listed miss of the floorplan check (58.3% on `meam_tile20`).
+  listed miss of the floorplan check (58.4% on `meam_tile24`).
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
   a listed miss.
-- Stage balance: s2, s11, s16 and s17 cannot take work at their fixed offsets
-  and stay over 150 ps; s1 has 182.2 ps; one register drives 17 sinks
-  (copies of 055988c, not yet in a layout).
-- Idle power at SS: 17.0% of full load on `meam_tile20` against 15% (10.0%
-  at TT, met). Leakage, which clock gating does not remove, is about half of
-  the idle power at SS, most of it in LVT cells (runs/routing.rst,
-  `meam_tile23`). A listed miss. All logic in RVT left setup at -292.5 ps
-  after the placement repair (scratch run). The swap of cells with at least
-  200 ps of setup slack, now in the global-route stage, read 14.4% at SS on
-  a scratch copy of `meam_tile23`'s global route with setup unchanged
-  (placement estimate); the margin is small and the routed figure is not
-  known.
-- Hand-off views of `meam_tile20`: the Liberty models give `force_valid`
-  9.2 to 11.2 ps less clock to output than the block's own timing (3 ps
-  allowed), a listed miss. Its output buffer stood 51.5 um from the pin and
-  the model carries that 32.3 ps wire only as pin capacitance; the
-  placement now puts output buffers beside their pins (9358068), not yet in
-  a layout (runs/views.rst).
+- Stage balance: s2, s16 and s17 cannot take work at their fixed offsets
+  and stay over 150 ps on `meam_tile24` (303.3, 219.4 and 561.0 ps); s1 and
+  s11 are now within.
 
 The design is one flat block, so the flat timing across a hierarchy that the
 requirements ask of partitioned designs does not apply. The design is not
@@ -186,7 +170,7 @@ where it cannot (it needs root and the swap size plus 10 GB free on disk).
 One rebuild with its sign-off writes about 8 GB under `build/`. By the stage
 times of `meam_tile11` to `meam_tile16` it takes ten hours or more on 15 cores
 (the tree stage one to three hours, global routing one to four, detailed
-routing three, the ECO stage two and a half (`meam_tile22`), sign-off 78
-minutes), an estimate. The ECO stage's detailed route needs as much memory as
+routing three, the ECO stage two and a half (`meam_tile22`) or more, sign-off
+78 to 95 minutes), an estimate. The ECO stage's detailed route needs as much memory as
 the full route (47.7 GB peak in `meam_tile22`).
 `make signoff` writes its figures to `runs/signoff.csv` (`--record`).
