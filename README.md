@@ -96,7 +96,7 @@ Open:
   hold met at global route, with no overflow. Routed and extracted, sign-off
   reads setup -97.7 ps at SS (187 endpoints; the worst in the cubic unit,
   through an RVT cell that drives 20.6 fF at a 321 ps slew) and hold -3.4 ps
-  at FF (3 endpoints, into scan inputs), and 647 pins over the slew limit at
+  at FF (3 endpoints, the worst into a scan input), and 647 pins over the slew limit at
   SS. Setup lost 97 ps from the global route to the extraction, against
   40 ps in `meam_tile19` and `meam_tile20`, whose global-route stage moved no
   cell to RVT; the other failing endpoints have not been analysed
