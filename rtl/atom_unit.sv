@@ -106,6 +106,7 @@ module atom_unit (
   operation_t         s3_op;
   logic [4:0]         s3_slot;
   logic signed [59:0] s3_sum;
+  logic               s3_value_odd;     // bit 0 of Fv, beside the energy's sum
 
   logic signed [27:0] weighted_negated;
   logic signed [33:0] square_term;
@@ -466,6 +467,7 @@ module atom_unit (
     s3_op <= s2_op;
     s3_slot <= s2_slot;
     s3_sum <= product;
+    s3_value_odd <= value[0];
   end
 
   // ROUNDING
@@ -473,7 +475,13 @@ module atom_unit (
   // rounding to even only clears bit 0.
   assign weighted_negated = {s3_sum[39:13], s3_sum[12] && s3_sum[11:0] != 12'd0};
   assign square_term = {s3_sum[49:17], s3_sum[16] && s3_sum[15:0] != 16'd0};
-  assign energy_next = {s3_sum[46:16], s3_sum[15] && s3_sum[14:0] != 15'd0};
+  // The energy's sum also holds Fv above the rounding point, so the tie is
+  // broken on the product alone: on a tie (bits 14:0 zero) bits 46:15 hold
+  // Fv + q + 1, where Fs * nf = (q + 1/2) * 2^15, and RNE gives Fv + q for q
+  // even and Fv + q + 1 for q odd. q + 1 is odd exactly when bit 15 differs
+  // from bit 0 of Fv, and then one is taken off. Off a tie bits 46:15 are
+  // Fv + RNE(Fs * nf, 15) as they stand.
+  assign energy_next = s3_sum[46:15] - 32'(s3_sum[14:0] == 15'd0 && (s3_sum[15] ^ s3_value_odd));
   assign coefficient_rounded = {s3_sum[59:21], s3_sum[20] && s3_sum[19:0] != 20'd0};
 
   always_comb begin
