@@ -248,6 +248,13 @@ Cases
      - 156
      - 0
      - 256
+   * - ``energy_ties``
+     - 643
+     - 988
+     - 1
+     - 640
+     - 0
+     - 256
 
 workload
 ~~~~~~~~
@@ -559,3 +566,26 @@ of bit 14 and bit ``b`` (0 to 12) of one axis dropped from the screening
 unit's ``r2n``, which lowers ``R`` by ``2^(b+1)``, and checks that the force
 beats change (16 to 96 of them). Bits 13 and 14 together need a component of
 24576 or more, which lies past the table.
+
+energy_ties
+~~~~~~~~~~~
+
+One step (5) for the rounding of the embedding energy
+``E = WRAP_s32(Fv + RNE(Fs * nf, 15))`` on a tie. Every slope ``Fs`` of the
+embedding table is an odd multiple of ``2^12``, ``2^13`` or ``2^14``, chosen at
+random for each row and as close as possible to the workload's slope, so
+``Fs * nf`` ends exactly on a half for every atom whose ``nf`` has the
+matching low bits. Each value ``Fv`` is the workload's with its bit 0 set at
+random. The radial table, weights, ``CMIN`` and ``CRANGE`` are the
+workload's.
+
+- Home atom ``i`` (0 to 127) has its ``1 + i mod 4`` nearest neighbors in a
+  shaken bcc block, with the third atoms that the workload's scheduler sends,
+  so the atoms spread over many rows of the table.
+
+The generator counts the ties by the parity of ``Fv`` and of ``q``, where
+``Fs * nf = (q + 1/2) * 2^15``, and checks that each of the four kinds has at
+least four atoms (7, 8, 10 and 6 with ``Fv`` even and ``q`` even, ``Fv`` even
+and ``q`` odd, ``Fv`` odd and ``q`` even, ``Fv`` odd and ``q`` odd). It also
+checks that breaking the tie on ``Fv + Fs * nf`` instead changes ``E`` for
+every tie with ``Fv`` odd and for no other atom (16 derivative-bank words).

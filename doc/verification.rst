@@ -131,9 +131,11 @@ testbench cannot read the parameter), and ``+case=NAME`` replaces a run's case.
        each pattern it can take. The tables are loaded with the first of them
        only. Forces and the derivative bank are compared in full, and the
        density banks in 96 random rows after each of the first seven and in
-       full after the last. Last the screen_square case with its own tables,
+       full after the last. Then the screen_square case with its own tables,
        whose pairs between 4 and 5.25 A set bit 14 of a component in the
-       screening unit's squares, bit-exact.
+       screening unit's squares, bit-exact. Last the energy_ties case, whose
+       embedding table puts ``Fs * nf`` on a half for about a quarter of the atoms
+       with both parities of ``Fv``, bit-exact.
    * - ``collisions``
      - The collisions case, sources never idle, bit-exact. Then the sparse case
        with commands at 24 and 28 cycles, passes gated, bit-exact. Its force
@@ -1049,6 +1051,17 @@ matches:
    FAIL core cycle 249174 (221515.643 ns): saturation: derivative bank address 43 reads 00000000fffffffe, expected 00000000ffffffff
 
 The other nine runs of ``meam_tile_tb`` were not run with either module.
+
+The energy_ties case fails on the rounding it was written for. With
+``tests/cases/checks/atom_unit_energy_on_sum.patch`` applied to a copy of the
+RTL, which breaks the energy's tie on ``Fv + Fs * nf``, the ``small`` run (seed
+1, Verilator) passes every case before energy_ties and fails on 16 of its
+derivative-bank words, the atoms whose tie has ``Fv`` odd:
+
+.. code-block:: text
+
+   FAIL core cycle 965417 (858255.643 ns): energy_ties: derivative bank address 12 reads 0093a000e4b9ee98, expected 0093a000e4b9ee99
+   FAIL core cycle 1039264 (923905.643 ns): energy_ties: 16 bank words differ in all
 
 
 Control unit test

@@ -1867,6 +1867,14 @@ module meam_tile_tb;
       run_case(1'b1, 1'b1, PHASE_DONE, 1'b1, 1'b1);
       wait_drained(case_timeout, case_name);
       finish_case(768, 1'b1, case_name);
+
+      // Embedding slopes that put Fs * nf on a half
+      // Ties of both parities of Fv and of the product's quotient.
+      load_case("energy_ties");
+      check_plan_against_counts();
+      run_case(1'b1, 1'b1, PHASE_DONE, 1'b1, 1'b1);
+      wait_drained(case_timeout, case_name);
+      finish_case(768, 1'b1, case_name);
     endtask
 
     // RUN: COLLISIONS

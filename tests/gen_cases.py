@@ -971,6 +971,53 @@ def screen_square():
           f"changes {min(changed)} to {max(changed)} force beats")
 
 
+# Every embedding slope is an odd multiple of 2^12, 2^13 or 2^14, so Fs * nf
+# ends exactly on a half for every atom whose nf has the matching low bits.
+# The rows' values take both parities, and the energy of such an atom must
+# come out as Fv + RNE(Fs * nf, 15), with the tie broken on the product alone.
+def tied_embed_rows(rng):
+    rows = []
+    for start, slope in embed_rows():
+        shift = rng.choice((12, 13, 14))
+        multiple = round(slope / (1 << shift))
+        if multiple % 2 == 0:
+            multiple += 1 if slope >= multiple << shift else -1
+        rows.append([to_word((start & ~1) | rng.randrange(2)), to_word(multiple << shift)])
+    return rows
+
+
+def energy_ties():
+    lattice = Lattice(seed=79)
+    rng = random.Random(83)
+    records = []
+    for i in range(128):
+        neighbors = sorted(lattice.neighbors(i), key=lambda j: norm(lattice.vector(i, j)))
+        records += [lattice.pair(i, j) for j in neighbors[:1 + i % 4]]
+    stream = Stream()
+    stream.full_step(records, 5)
+    _, _, weights = config_values()
+    cmin, crange, _ = config_values()
+    tile = write_case("energy_ties", stream, radial_rows(), tied_embed_rows(rng), (cmin, crange, weights))
+
+    # ties by parity of Fv and of q, where Fs * nf = (q + 1/2) * 2^15
+    kinds = {(v, q): 0 for v in range(2) for q in range(2)}
+    rounded_on_sum = 0
+    for result in tile.atom_results:
+        product = result["Fs"] * result["nf"]
+        if product % (1 << 15) != 1 << 14:
+            continue
+        q = (product - (1 << 14)) >> 15
+        kinds[(result["Fv"] & 1, q & 1)] += 1
+        on_sum = (result["Fv"] + q + 1) & ~1
+        if arith.wrap(on_sum, 32) != result["E"]:
+            rounded_on_sum += 1
+    print("  ties by parity of Fv and q: " + ", ".join(f"Fv {'odd' if v else 'even'} q {'odd' if q else 'even'} {n}"
+                                                     for (v, q), n in kinds.items()))
+    print(f"  {rounded_on_sum} energies differ where the tie is broken on Fv + Fs * nf")
+    assert min(kinds.values()) >= 4, kinds
+    assert rounded_on_sum == kinds[(1, 0)] + kinds[(1, 1)]
+
+
 def main():
     cmin, crange, weights = config_values()
     print(f"amplitudes {[round(a, 4) for a in AMPLITUDE]}, density scale {density_scale():.4f}")
@@ -986,6 +1033,7 @@ def main():
     fetch(tables)
     screen_digits()
     screen_square()
+    energy_ties()
     return 0
 
 

@@ -104,6 +104,7 @@ module atom_unit (
   operation_t         s3_op;
   logic [4:0]         s3_slot;
   logic signed [59:0] s3_sum;
+  logic               s3_value_odd;
 
   logic signed [27:0] weighted_negated;
   logic signed [33:0] square_term;
@@ -453,6 +454,7 @@ module atom_unit (
     s3_op <= s2_op;
     s3_slot <= s2_slot;
     s3_sum <= product;
+    s3_value_odd <= value[0];
   end
 
   // ROUNDING
@@ -460,7 +462,7 @@ module atom_unit (
   // rounding to even only clears bit 0.
   assign weighted_negated = {s3_sum[39:13], s3_sum[12] && s3_sum[11:0] != 12'd0};
   assign square_term = {s3_sum[49:17], s3_sum[16] && s3_sum[15:0] != 16'd0};
-  assign energy_next = {s3_sum[46:16], s3_sum[15] && s3_sum[14:0] != 15'd0};
+  assign energy_next = s3_sum[46:15] - 32'(s3_sum[14:0] == 15'd0 && (s3_sum[15] ^ s3_value_odd));
   assign coefficient_rounded = {s3_sum[59:21], s3_sum[20] && s3_sum[19:0] != 20'd0};
 
   always_comb begin
