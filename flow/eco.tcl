@@ -39,6 +39,17 @@ read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 read_port_budgets
 slack_summary "before repair"
 
+# CLEAN LAYOUT
+# A routed layout that meets setup, hold, slew and capacitance on its extraction keeps its wires. Routing it again
+# from the guides would take hours and would only move the slack of paths that already meet.
+set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+                 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+if {$clean} {
+    puts "ECO: the extraction meets setup, hold, slew and capacitance; the routed layout is kept as it is"
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+    exit
+}
+
 # NETLIST SNAPSHOT
 # Each net whose connections, or whose cells' masters or locations, change gets new wires. The rest keep theirs.
 proc net_signature {net} {
