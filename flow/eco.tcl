@@ -38,6 +38,8 @@ read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 # is read: so it is read on the extracted parasitics, as sign-off reads it.
 read_port_budgets
 slack_summary "before repair"
+report_checks -path_delay max -corner slow -slack_max 150 -group_path_count 20000 -endpoint_path_count 1 \
+    -fields {slew cap input_pins} -format json > $::env(REPORTS_DIR)/5_4_eco_before_paths.json
 
 # CLEAN LAYOUT
 # A routed layout that meets setup, hold, slew and capacitance on its extraction keeps its wires. Routing it again

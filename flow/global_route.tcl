@@ -98,6 +98,9 @@ while {[repair_round post_repair_$round]} {
 # RESULT
 log_cmd estimate_parasitics -global_routing
 report_metrics 5 "global route"
+# The worst path to each endpoint within 150 ps at SS, for scripts/timing_drift.py against the extraction.
+report_checks -path_delay max -corner slow -slack_max 150 -group_path_count 20000 -endpoint_path_count 1 \
+    -fields {slew cap input_pins} -format json > $reports/5_1_grt_paths.json
 source_step_tcl POST GLOBAL_ROUTE
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
