@@ -24,7 +24,7 @@ and are estimates.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| results bit-exact against the reference model | all runs of the main bench (twelve with `reset_ports`), the probe bench and the reset bench pass on the RTL; gatesim passes on the routed netlist of 9a78c38 (24 of 24 items) | CI dry run of b9946f5; sign-off run on `meam_tile24` |
+| results bit-exact against the reference model | all runs of the main bench (twelve with `reset_ports`), the probe bench and the reset bench pass on the RTL, among them the energy_ties case (ties of `Fs * nf` with both parities of `Fv`), which fails on the energy rounding before 878c855; gatesim passes on the routed netlist of 9a78c38 (24 of 24 items), which lacks that mend | `signoff run --only lock,design,bench,coverage,mutants` on 4b836ec and CI dry run of 514a7e5; sign-off run on `meam_tile24` |
 | last triplet to accumulator at most 24 cycles, to force bank at most 28 | 24 and 28; a lone pair without triplets taken 1 cycle after it is offered (density pass) and 5 (force pass, where the specification allows 1 to 8 because its fetch may wait for a prefetch in flight) | `tests/latency/run` on 8ae4439 |
 | L pairs every 4 cycles (pass rate at least 99%) | 99.42% at L = 1 in the lowest pass (99.42% to 99.71%). By the specification the force pass keeps the rate only for home atoms of about three pairs or more (DR-20), with one-pair atoms at one pair every 8 cycles and two-pair atoms at about 80% | bench workload run of `signoff run --only design,bench,coverage,mutants` on 8ae4439 |
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 158,179 cells synthesized for the layout of `meam_tile24` (RTL of 9a78c38, with the digit copies of 055988c, the reset repairs of 5b51109 and the AHB capture; 157,997 for `meam_tile19` and `meam_tile20` on caa1027), above the corrected size and the review's estimate of 148,000; sign-off's size check passes | synthesis of `meam_tile24`; sign-off run on `meam_tile24` (open, DR-38) |
@@ -42,7 +42,7 @@ and are estimates.
 | hand-off views and their checks | every view written; LEF check passes; Liberty check passes at SS, TT and FF (1,174 arcs each; clock to output within 0.75 ps of the block, setup and hold within 0.001 ps). The `force_valid` miss of `meam_tile20` (9.2 to 11.2 ps, its output buffer 51.5 um from the pin) is closed by placing output buffers beside their pins (9358068; 2.8 um on this layout) (runs/views.rst) | `make views` on `meam_tile24` |
 | mutants caught (sign-off bars) | 30 of 30 (28 by the main bench alone; the bar is 85%) and 20 of 20 in control logic. The draw of 8ae4439 left one survivor in the screening unit's square of y (29 of 30); the `screen_square` case now catches it (MEAM tile verification, section Mutants) | CI dry run of fc33fba; 29 of 30 on 8ae4439 |
 | 90% of lines and branches covered | lines 100% and branches 100% (99.9% and 99.7% by the main bench alone, which binds at a release); 12 of 1,596 points left out with a written reason (10 of them branches for a second lane, which L = 1 never takes) | CI dry run of 89826ae (RTL of caa1027) |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss, reset pin check with its bus input rules), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 58.1% as a listed miss, DR-38) | `.ci/run` on a clean clone of e7f713d (RTL of 9a78c38), empty HOME, EXIT 0 in 31 min 56 s with no other run on the machine; 29 min 42 s on b9946f5 beside the tree stage of `meam_tile24` (26 min 49 s on 38c50fc beside a placement; 20 min 18 s on 63b8bb7, alone but for a tree stage in its first minutes); 158,179 cells synthesized; mutants 100% (93.3% by the main bench alone), lines and branches 100% (99.9% and 99.7% by the main bench alone); the 20-minute aim is not met: 31 min 56 s on an otherwise idle machine against 20 min 18 s on 63b8bb7, a slowdown whose cause has not been analysed |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss, reset pin check with its bus input rules), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 58.1% as a listed miss, DR-38) | `.ci/run` on a clean clone of 514a7e5 (RTL of 878c855), empty HOME, EXIT 0 in 15 min 46 s beside the placement of `meam_tile25`; 158,330 cells synthesized; mutants 100% (93.3% by the main bench alone), lines and branches 100% (99.9% and 99.7% by the main bench alone). On e7f713d it took 31 min 56 s with no other run on the machine; the cause of that slower run has not been analysed |
 
 ## Closed and open
 
