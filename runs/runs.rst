@@ -544,3 +544,16 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - sign-off drc and routing pass
      - 53,904
      - Sign-off runs, Routing runs
+   * - ``meam_tile25``
+     - 878c855 (RTL), d9cfbec to b39bba9 (flow of the global-route stage)
+     - tree stage, from an empty build folder; the global-route stage's
+       first attempt stopped in its electrical repair with GRT-0183, the
+       second started with the retry of b39bba9
+     - -132.2 before the global-route repair (first attempt); -30.6 after
+       the tree stage, placement estimate
+     - -1.64 after placement
+     - +1.3 after the tree stage
+     - 0 (first attempt)
+     - not routed
+     - 53,904
+     - Routing runs

@@ -46,6 +46,13 @@ and are estimates.
 
 ## Closed and open
 
+The last finished layout is `meam_tile24`, of the RTL of 9a78c38. It lacks
+the mend of the energy rounding (878c855), by which `E` was one LSB off
+whenever `Fs * nf` ended exactly on a half and `Fv` was odd, and the
+global-route stage's repair margins (d9cfbec). A layout of the present RTL
+and flow (`meam_tile25`) has reached the global-route stage and is not routed
+(runs/routing.rst).
+
 The routed layout figures come from run `meam_tile24`: the RTL of 9a78c38
 rebuilt by make from an empty build folder with the flow of 87693ba through
 synthesis, placement, the tree stage, global routing and detailed routing,
@@ -77,10 +84,10 @@ specification, the probe bench and the reset bench; the latency test; the
 burst run with its fetch case; coverage and mutants (every mutant of both
 draws caught); constraints by mode with a reason for every exception;
 synthesis that keeps every register of the RTL under its own name, and the
-formal comparison of the routed netlist with the RTL (sign-off's rtl and
-equiv pass on `meam_tile24`); the clock tree, whose routed clock-pin slew and
+formal comparison of the routed netlist with its RTL (sign-off's rtl and
+equiv pass on `meam_tile24`, RTL of 9a78c38); the clock tree, whose routed clock-pin slew and
 port-register skew pass sign-off's clocks check on `meam_tile24`; a DRC- and
-LVS-clean routed GDS of the present RTL with no global-route overflow; IR,
+LVS-clean routed GDS of the RTL of 9a78c38 with no global-route overflow; IR,
 grid, power and placement; the project's scan-shift, SLVT, fanout and
 floorplan checks on that layout, and its idle-power check at TT and SS; the
 integration notes' tables and the power
@@ -91,6 +98,15 @@ M8 straps cross the M7 pins.
 
 Open:
 
+- Layout of the present RTL. `meam_tile24` lacks the energy mend of 878c855,
+  so its gatesim and equiv results are of the RTL before it. `meam_tile25`
+  carries it, with repair margins at global route (20% of the slew limit,
+  50 ps of setup, 10 ps of hold); it is not yet routed, and whether the
+  margins close the loss from the global route to the extraction is not
+  shown. The cause of the 97 ps lost on `meam_tile24` is not analysed across
+  its failing endpoints: its database was lost with the machine, and the
+  path reports that the global-route and ECO stages now write
+  (`scripts/timing_drift.py`) are for the next routed layout.
 - Timing at layout. The tree stage repairs on the placement estimate and the
   global-route stage on its own route: in `meam_tile24` setup -0.27 ps and
   hold met at global route, with no overflow. Routed and extracted, sign-off
