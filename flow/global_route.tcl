@@ -30,33 +30,11 @@ proc legalize_and_route {name} {
     return [route_changed $name]
 }
 
-# ELECTRICAL REPAIR
-# The repair routes each net that it changes at once. In run meam_tile25 that route stopped on a net of the repair's
-# own buffers (GRT-0183, heap underflow during 3D maze routing), whose cells were not yet legalized. The cells are
-# then legalized, every net is routed again and the repair goes on, three times at most.
-proc repair_design_routed {name} {
-    global reports full_route_iterations
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {repair_design_helper} message]} {
-            return
-        }
-        if {![string match *GRT-0183* $message] || $attempt == 3} {
-            error $message
-        }
-        puts "Global route: repair_design stopped with: $message"
-        puts "Global route: legalizing and routing every net again, attempt $attempt"
-        log_cmd detailed_placement
-        log_cmd route_global -congestion_iterations $full_route_iterations -verbose \
-            -congestion_report_file $reports/congestion_${name}_retry_$attempt.rpt
-        log_cmd estimate_parasitics -global_routing
-    }
-}
-
 # A full route moves nets that no repair has seen: in run meam_tile7 it took setup from -211 to -377 ps and hold
 # from +5 to -78 ps. So the repair runs again after one, at most three rounds in all.
 proc repair_round {name} {
     log_cmd estimate_parasitics -global_routing
-    repair_design_routed $name
+    repair_design_helper
     set full [legalize_and_route ${name}_design]
     log_cmd estimate_parasitics -global_routing
     repair_timing_helper
