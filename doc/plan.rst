@@ -800,13 +800,13 @@ tables), and a path with 300 ps of slack has at most 589 ps of cells, so the
 first round cannot make a path fail. A third round at 150 ps did, on a
 scratch copy of a global route, which sets the second threshold.
 
-The stage's repair then works with 50 ps of setup, 10 ps of hold and 20% of
-the slew limit in hand for the detailed route. Setup fell by 40 ps from the
-global route's estimate to the extraction on the layouts routed without the
-swap and by 97 ps on the first one with it, hold by 8 ps, and slews ended up
-to 22% over the limit. The setup margin covers the first figure only.
-Whether the slew margin removes the rest of the second is shown only by a
-routed layout.
+The stage's repair then works with 50 ps of setup and 10 ps of hold in hand
+for the detailed route. Setup fell by 40 ps from the global route's estimate
+to the extraction on the layouts routed without the swap and by 97 ps on the
+first one with it, and hold by 8 ps. The setup margin covers the first
+figure only. Slews ended up to 22% over the limit, which the ECO stage
+repairs on the extraction. A slew margin at this stage stopped its router
+(GRT-0183, run ``meam_tile25``).
 The RVT cells that the repair needs back move to a faster Vt and cost
 leakage, which the idle-power check reads on the routed layout.
 

@@ -79,8 +79,9 @@ read_port_budgets
 # The routed layouts lost setup from this stage's estimate to the extraction: 40 ps in meam_tile19 and meam_tile20,
 # 97 ps in meam_tile24, where the worst path ran through an RVT cell driving 20.6 fF at a 321 ps slew and 647 pins
 # ended over the 320 ps slew limit (worst 391 ps, 22% over). Hold lost 8 ps (+5 to -3.4 ps at FF). So the repairs
-# here keep 20% of the slew limit, 50 ps of setup and 10 ps of hold in hand for the detailed route.
-set ::env(SLEW_MARGIN) 20
+# here keep 50 ps of setup and 10 ps of hold in hand for the detailed route. A slew margin of 20% is left out: in run
+# meam_tile25 the electrical repair's route of one of its new nets stopped with GRT-0183 (heap underflow in 3D maze
+# routing) at the same net twice, and a full route after legalizing its cells aborted inside the router.
 set ::env(SETUP_SLACK_MARGIN) 50
 set ::env(HOLD_SLACK_MARGIN) 10
 

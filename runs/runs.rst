@@ -545,10 +545,10 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - 53,904
      - Sign-off runs, Routing runs
    * - ``meam_tile25``
-     - 878c855 (RTL), d9cfbec to b39bba9 (flow of the global-route stage)
-     - tree stage, from an empty build folder; the global-route stage's
-       first attempt stopped in its electrical repair with GRT-0183, the
-       second started with the retry of b39bba9
+     - 878c855 (RTL), 514a7e5 and b39bba9 (flow of the global-route stage)
+     - tree stage, from an empty build folder; the global-route stage
+       stopped twice in its electrical repair with GRT-0183 (20% slew
+       margin), the second time after a retry whose full route aborted
      - -132.2 before the global-route repair (first attempt); -30.6 after
        the tree stage, placement estimate
      - -1.64 after placement

@@ -50,8 +50,8 @@ The last finished layout is `meam_tile24`, of the RTL of 9a78c38. It lacks
 the mend of the energy rounding (878c855), by which `E` was one LSB off
 whenever `Fs * nf` ended exactly on a half and `Fv` was odd, and the
 global-route stage's repair margins (d9cfbec). A layout of the present RTL
-and flow (`meam_tile25`) has reached the global-route stage and is not routed
-(runs/routing.rst).
+(`meam_tile25`) reached the tree stage; its global-route stage stopped with a
+router fault and wrote no database (runs/routing.rst).
 
 The routed layout figures come from run `meam_tile24`: the RTL of 9a78c38
 rebuilt by make from an empty build folder with the flow of 87693ba through
@@ -100,10 +100,14 @@ Open:
 
 - Layout of the present RTL. `meam_tile24` lacks the energy mend of 878c855,
   so its gatesim and equiv results are of the RTL before it. `meam_tile25`
-  carries it, with repair margins at global route (20% of the slew limit,
-  50 ps of setup, 10 ps of hold); it is not yet routed, and whether the
-  margins close the loss from the global route to the extraction is not
-  shown. The cause of the 97 ps lost on `meam_tile24` is not analysed across
+  carries it. Its global-route stage, with a repair margin of 20% of the
+  slew limit, stopped twice in its electrical repair with GRT-0183 (heap
+  underflow in the router's 3D maze routing, on the same net of the
+  repair's own buffers), and a full route after legalizing aborted inside
+  the router, so no layout of the present RTL exists. The slew margin is
+  taken out of the flow (the setup and hold margins of 50 and 10 ps stay,
+  not yet run), and whether the margins close the loss from the global route
+  to the extraction is not shown. The cause of the 97 ps lost on `meam_tile24` is not analysed across
   its failing endpoints: its database was lost with the machine, and the
   path reports that the global-route and ECO stages now write
   (`scripts/timing_drift.py`) are for the next routed layout.
@@ -165,7 +169,7 @@ and installs the few Debian packages it needs.
 | `make test` | the tests without the flow |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage; a stage reruns only when the digest of its inputs changes |
 | `make early`, `make check-floorplan` | constraint and tap checks, and the floorplan and scan-target check, on the placed database |
-| `make cts`, `make grt`, `make route`, `make finish` | the clock tree with its repair; global routing with electrical, setup and hold repair (to 20% of the slew limit, 50 ps of setup and 10 ps of hold in hand); detailed routing, fill and the ECO stage on the routed database (`flow/eco.tcl`: repair on the extraction, then every net routed again from its guides; a layout whose extraction meets setup, hold, slew and capacitance keeps its wires); the final report and the GDS |
+| `make cts`, `make grt`, `make route`, `make finish` | the clock tree with its repair; global routing with electrical, setup and hold repair (to 50 ps of setup and 10 ps of hold in hand); detailed routing, fill and the ECO stage on the routed database (`flow/eco.tcl`: repair on the extraction, then every net routed again from its guides; a layout whose extraction meets setup, hold, slew and capacitance keeps its wires); the final report and the GDS |
 | `make signoff` | rebuilds to the GDS, then runs `signoff run` in full, the netlist activity, the project's own checks on the routed layout, `make views`, `make integration` and `make power`; each leaves its report even when another fails |
 | `make views` | the hand-off views in `build/meam_tile/views`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode, then the LEF and Liberty checks (reads sign-off's extraction; MEAM tile integration notes, section Views) |
 | `make activity` | the netlist simulations whose dumps the idle-power check reads |
