@@ -19,7 +19,7 @@ FLOW_AT = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 	NUM_CORES=$(1) DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*' $(FLOW_EXTRA)
 FLOW = $(call FLOW_AT,$(NUM_CORES))
 
-.PHONY: all test unit synth floorplan place cts grt route finish early check-floorplan activity integration power views \
+.PHONY: all test unit synth floorplan place cts grt eco route finish early check-floorplan activity integration power views \
 	picture ci ci-early ci-check-floorplan signoff clean
 all: signoff
 
@@ -95,16 +95,30 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # from its guides (flow/eco.tcl), and the repaired layout extracted once its database is written. Its detailed route
 # holds the whole layout as the routing stage's does: in run meam_tile15 it stood at 39.2 GB three minutes into its
 # first iteration and was killed at 45.2 GB with a tree stage beside it. It too needs the machine alone.
-ECO_INPUTS = flow/config.mk flow/extract.tcl flow/eco.tcl flow/port_clock.tcl flow/clock_walk.tcl $(SDC)
+ECO_INPUTS = flow/config.mk flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/port_clock.tcl flow/clock_walk.tcl $(SDC)
 $(WORK)/digest/eco: FORCE
 	$(call digest,$(ECO_INPUTS))
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(WORK)/digest/eco
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(WORK)/digest/eco
 	scripts/memory.sh $(ROUTE_MEMORY_GB) build/swapfile
 	$(FLOW) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract EXTRACT_INPUT=5_3_fillcell \
 		EXTRACT_SPEF=5_4_eco_before
 	$(call FLOW_AT,$(DRT_CORES)) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_route
+		ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco
+
+# Hold on the layout as routed, at SS, TT and FF: extraction in a session of its own, then hold repair on it and a
+# detailed route of the nets that the repair touched, every other wire kept (flow/hold_eco.tcl; tests/hold_stage).
+# Its router holds the whole layout too.
+HOLD_INPUTS = flow/config.mk flow/extract.tcl flow/hold_eco.tcl flow/eco_route.tcl flow/clock_walk.tcl $(SDC)
+$(WORK)/digest/hold: FORCE
+	$(call digest,$(HOLD_INPUTS))
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb $(WORK)/digest/hold
+	scripts/memory.sh $(ROUTE_MEMORY_GB) build/swapfile
+	$(FLOW) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_5_hold_extract EXTRACT_INPUT=5_4_eco \
+		EXTRACT_SPEF=5_5_hold_before
+	$(call FLOW_AT,$(DRT_CORES)) run RUN_SCRIPT=flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_5_hold \
+		HOLD_INPUT=5_4_eco HOLD_SPEF=5_5_hold_before HOLD_OUTPUT=5_route
 	$(FLOW) do-5_route.sdc
 
 # The final report writes 6_final.odb, its DEF, netlist and SPEF; the GDS is streamed from that DEF.
@@ -116,6 +130,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
+eco: $(RESULTS)/5_4_eco.odb
 route: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.gds
 
@@ -203,7 +218,7 @@ views: $(RESULTS)/6_final.odb
 # TESTS
 # Each test is a target of its own and writes under its own folder in build/, so that make -j runs them side by side.
 UNIT_RUNS = $(patsubst tests/unit/%/run,test-unit-%,$(wildcard tests/unit/*/run))
-UNIT_TESTS = test-model $(UNIT_RUNS) test-latency test-picture test-reset
+UNIT_TESTS = test-model $(UNIT_RUNS) test-latency test-picture test-reset test-hold-stage
 .PHONY: $(UNIT_TESTS) test-signoff
 test-model:
 	python3 tests/test_model.py
@@ -215,6 +230,8 @@ test-picture:
 	tests/picture/run
 test-reset:
 	python3 scripts/checks/run.py reset_x
+test-hold-stage:
+	tests/hold_stage/run
 unit: $(UNIT_TESTS)
 test-signoff:
 	signoff run signoff/meam_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/clock_walk.tcl
+source [file dirname [info script]]/eco_route.tcl
 # The placement's SDC: the port budgets are read on the extracted parasitics below (read_port_budgets).
 load_design $::env(ECO_INPUT).odb 3_place.sdc
 set block [ord::get_db_block]
@@ -14,14 +15,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # EXTRACTION
 # The routed wires give the parasitics for both corners, as in the final report. The layout before the repair was
 # extracted in a session of its own (flow/extract.tcl), since extraction rewrites the routed wires in memory and the
-# router below would then read them as broken; the layout after it is extracted only once its database is written.
-proc extract {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
-    read_spef $::env(RESULTS_DIR)/$name.spef
-}
-
+# router below would then read them as broken; the layout after it is extracted only once its database is written
+# (extract_layout, flow/eco_route.tcl).
 proc slack_summary {title} {
     puts "ECO $title"
     foreach side {max min} {
@@ -31,7 +26,7 @@ proc slack_summary {title} {
     report_check_types -max_slew -max_capacitance
 }
 
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # CONSTRAINTS
 # The port budgets count from the register nearest the clock's mean arrival, which the project's SDC chooses when it
@@ -52,39 +47,13 @@ if {$clean} {
     exit
 }
 
-# NETLIST SNAPSHOT
-# Each net whose connections, or whose cells' masters or locations, change gets new wires. The rest keep theirs.
-proc net_signature {net} {
-    set terms {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-            [$inst getLocation] [$inst getOrient]]
-    }
-    return [lsort $terms]
-}
-
-proc signatures {} {
-    set result {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        dict set result [$net getName] [net_signature $net]
-    }
-    return $result
-}
-
 # REPAIR
 # The snapshot's name is the ECO's own: the scripts that the steps source run at the top level too, and one that set
 # a variable of the same name (port_clock.tcl did before this change) made every net of the block look touched
 # (191,232 nets in run meam_tile15, whose detailed route would have been a full one).
 remove_fillers
 set ::eco_wires_before [signatures]
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [master_names]
 
 # Without the global routes in memory, the incremental global route starts with a full one on a single thread: 35
 # minutes in a trial on the routed database of meam_tile4, and 30 with the stage's guides read first.
@@ -119,31 +88,10 @@ if {"hold" in $steps} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_eco_cells $masters
 
 set ::eco_wires_after [signatures]
-set touched {}
-dict for {name signature} $::eco_wires_after {
-    if {[dict exists $::eco_wires_before $name] && [dict get $::eco_wires_before $name] eq $signature} {
-        continue
-    }
-    lappend touched $name
-}
+set touched [touched_nets $::eco_wires_before $::eco_wires_after]
 set total [dict size $::eco_wires_after]
 puts "ECO: [llength $touched] of $total nets get new wires"
 foreach name [lrange $touched 0 2] {
@@ -185,88 +133,9 @@ puts "ECO: wires of $rerouted more nets destroyed; the router routes every net f
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
 # DETAILED ROUTING
-# The router can stop with DRT-1231 (a pin without an access point) on nets that the ECO did not touch. Each such
-# stop destroys the wires of every net on the named pins' instances and routes again, three times at most. The
-# router's messages are copied to a file of their own, since the error that Tcl sees holds only the message number.
-proc pin_nets {line} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach token [regexp -all -inline {[^\s(),]+/[^\s(),.]+} $line] {
-        set split [string last / $token]
-        set owner [string range $token 0 [expr {$split - 1}]]
-        set inst [$block findInst $owner]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $owner]]
-        }
-        if {$inst ne "NULL"} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        } elseif {$owner eq "PIN"} {
-            set bterm [$block findBTerm [string range $token [expr {$split + 1}] end]]
-            if {$bterm ne "NULL"} {
-                dict set nets [[$bterm getNet] getName] [$bterm getNet]
-            }
-        }
-    }
-    return [dict values $nets]
-}
-
-proc eco_route {attempt} {
-    set messages $::env(REPORTS_DIR)/5_4_eco_route_$attempt.log
-    utl::teeFileBegin $messages
-    set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
-        -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt} message]
-    utl::teeFileEnd
-    if {!$failed} {
-        return 1
-    }
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set file [open $messages]
-    set nets {}
-    foreach line [split [read $file] \n] {
-        if {[string match *DRT-1231* $line]} {
-            lappend nets {*}[pin_nets $line]
-        }
-    }
-    close $file
-    if {![llength $nets]} {
-        error "DRT-1231 named no instance pin that this script can find ($messages)"
-    }
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "ECO: detailed route attempt $attempt stopped with DRT-1231; [llength $nets] nets on its pins get new wires"
-    return 0
-}
-
-set attempt 1
-while {![eco_route $attempt]} {
-    if {$attempt == 3} {
-        error "ECO: detailed routing stopped with DRT-1231 three times"
-    }
-    incr attempt
-}
-
-# Rerouted long nets can break the antenna rules again: repair and route again, as the flow's routing stage does.
-set antenna_rounds [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? \
-    $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 0}]
-for {set round 0} {$round < $antenna_rounds && [repair_antennas]} {incr round} {
-    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
-        -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# With retries on DRT-1231, antenna repair, fill and the supply connections (flow/eco_route.tcl).
+eco_route 5_4_eco
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-extract 5_4_eco
+extract_layout 5_4_eco
 slack_summary "after repair"
