@@ -9,7 +9,7 @@ endif
 # Runs repeat exactly only at a fixed thread count. DFFHQx4 has no scan twin, and the platform would overwrite the
 # list if it were set in flow/config.mk. The flow's own steps are named in order on one command line and must run one
 # after another, so its make runs with -j1 even where this one runs several jobs.
-# Global routing runs at 12 threads. The detailed router and the ECO stage run alone on the machine's 15 cores: their
+# Global routing runs at 12 threads. The detailed router, the ECO and the hold stages run alone on the 15 cores: their
 # memory is the working set of the workers of a batch, 45 to 49 GB at 8 and 12 threads alike (runs/routing.rst,
 # Router memory), so the three more threads cost little memory and shorten the longest stages.
 NUM_CORES = 8

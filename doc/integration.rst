@@ -419,7 +419,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed block into ``views/``
-in the build folder, from the final database after the ECO stage and from
+in the build folder, from the final database after the ECO and hold stages and from
 sign-off's extraction of each corner. Nothing in that folder is committed.
 The target runs at the end of ``make signoff``, and it can run alone once
 sign-off has extracted the layout (``VIEWS_PARASITICS`` names the folder of

@@ -810,6 +810,39 @@ repairs on the extraction. A slew margin at this stage stopped its router
 The RVT cells that the repair needs back move to a faster Vt and cost
 leakage, which the idle-power check reads on the routed layout.
 
+Hold on the routed layout
+-------------------------
+
+Sign-off times hold on the extracted layout at SS, TT and FF, one corner at a
+time. The stages up to the ECO stage load the slow and fast corners only, and
+the ECO stage routes every net again after its repair, so that its hold
+repair is measured on wires that it then replaces. Hold is therefore repaired
+last, in a stage of its own (``flow/hold_eco.tcl``, ``make route``). It
+extracts the layout as it stands, in a session of its own, reads the
+extraction for each of the three corners, and repairs hold to the flow's
+margin of 5 ps with buffers. Only the new cells are legalized, and the
+detailed router routes only the nets that the repair touched, so every other
+wire keeps the parasitics that were measured. A layout that holds the margin
+at every corner keeps its wires as they are.
+
+A scan link, where one flop's QN goes straight to the next flop's scan input,
+has the least data delay to spend on skew. The one failing hold endpoint of the
+``make signoff`` run of 2b9ea0e from a clean checkout, whose flow had no such
+stage, is one: the QN of ``g_lane[0].u_lane.u_front.s1_e[37]`` into the scan
+input of ``s1_e[0]``, at -12.0 ps at SS and -16.7 ps at TT (Sign-off runs).
+On ``meam_tile24`` sign-off, too, read hold 5 ps worse at TT than at SS
+(+5.1 against +10.2 ps).
+
+The stage is tested on the flow's example design gcd, routed by the stock flow
+and given 30 ps of hold uncertainty (``tests/hold_stage``, in ``make ci``).
+Hold went from -41.6, -16.7 and -1.4 ps at slow, typical and fast to +5.4,
++11.8 and +17.3 ps on the stage's own extraction, with 29 buffers; 396 of the
+412 nets that the repair did not touch kept their routing exactly, and the
+router left no violation. The stage has not run on a layout of this design,
+so its run time here is not known; the incremental global route that it
+starts with took 30 to 35 minutes on one thread in the ECO stage trial
+on this design (Routing runs, ECO stage trial).
+
 
 Port timing budgets
 -------------------

@@ -557,3 +557,14 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not routed
      - 53,904
      - Routing runs
+   * - ``make signoff`` of 2b9ea0e, clean checkout
+     - 878c855 (RTL), 2b9ea0e (flow, with the ECO stage and no hold stage)
+     - the whole flow and the sign-off run
+     - not recorded here
+     - not recorded here
+     - -12.0 at SS and -16.7 at TT (1 endpoint, a scan link); FF not
+       recorded here
+     - not recorded here
+     - not recorded here
+     - 53,904
+     - Sign-off runs

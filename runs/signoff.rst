@@ -569,3 +569,47 @@ The project's own checks on the same layout:
      - tables written from this layout; 0 of 791 clk_core and 0 of 87
        clk_fab port registers over the skew limit at any corner; full load
        69.41 mW at TT (47.74 mW of standard cells), idle 6.03 mW
+
+
+2b9ea0e from a clean checkout: hold at SS and TT
+------------------------------------------------
+
+``make signoff`` of commit 2b9ea0e (RTL of 878c855) from a clean checkout
+ran the whole flow, its ECO stage included, and the sign-off run. The lines
+of its summary that no pending row covered were these (copied as printed):
+
+.. code-block:: text
+
+   meam_tile:slack:hold/func/SS: -0.012004 ns (at least 0), g_lane[0].u_lane.u_front.s1_e[37]$_SDFFCE_PN1P_/QN to g_lane[0].u_lane.u_front.s1_e[0]$_SDFFCE_PP1P_/SI; 1 of 47050 endpoints miss, by 0.012 ns in all
+   meam_tile:slack:hold/func/TT: -0.016716 ns (at least 0), g_lane[0].u_lane.u_front.s1_e[37]$_SDFFCE_PN1P_/QN to g_lane[0].u_lane.u_front.s1_e[0]$_SDFFCE_PP1P_/SI; 1 of 47050 endpoints miss, by 0.01672 ns in all
+   meam_tile:slack:hold/shift/SS: -0.012004 ns (at least 0), g_lane[0].u_lane.u_front.s1_e[37]$_SDFFCE_PN1P_/QN to g_lane[0].u_lane.u_front.s1_e[0]$_SDFFCE_PP1P_/SI; 1 of 47049 endpoints miss, by 0.012 ns in all
+   meam_tile:slack: 1 more items fail
+
+Verdict: SIGNOFF FAIL (not signed off). Its other figures (setup, hold at FF,
+slew, stage slack, the project's checks and the views) are not recorded
+here, and its build folder is not on this machine, so the failing path could
+not be read in full. The fourth failing slack item is not named.
+
+The failing endpoint is a scan link: the QN of one flop of the front end's
+``s1_e`` register straight into the scan input of the next flop of its chain.
+What follows is read from the flow scripts of that commit, not measured on its
+layout:
+
+- No stage of that flow loaded the typical corner (``CORNERS = slow fast``),
+  so hold at TT was never repaired. On ``meam_tile24`` sign-off read hold at
+  TT 5 ps worse than at SS (+5.1 against +10.2 ps), as here (-16.7 against
+  -12.0 ps).
+- Unless the extraction of the routed layout already met setup, hold, slew
+  and capacitance, the ECO stage repaired hold to 5 ps at SS and FF on it and
+  then routed every net again from its guides, clock nets included, with no
+  timing after the reroute. Either that reroute took at least 17 ps from the
+  endpoint at SS, or the repair did not reach it; which, is not known without
+  the stage's log.
+- The ECO stage read its extraction with one ``read_spef`` for both corners.
+
+Since fad609b the flow ends with a hold stage (``flow/hold_eco.tcl``; MEAM
+tile plan, section Hold on the routed layout) that repairs hold at SS, TT and
+FF on the extraction of the layout as routed and reroutes only the nets it
+touched, and the ECO stage reads its extraction for each corner. No layout of
+this design has been through it: ``hold/*/SS`` and ``hold/*/TT`` are pending
+rows with the figures above.

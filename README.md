@@ -30,7 +30,7 @@ and are estimates.
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 158,179 cells synthesized for the layout of `meam_tile24` (RTL of 9a78c38, with the digit copies of 055988c, the reset repairs of 5b51109 and the AHB capture; 157,997 for `meam_tile19` and `meam_tile20` on caa1027), above the corrected size and the review's estimate of 148,000; sign-off's size check passes | synthesis of `meam_tile24`; sign-off run on `meam_tile24` (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 58.0% from synthesis since the throughput change (58.4% on `meam_tile24`), a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of caa1027; `utilization` on `meam_tile24` |
 | routing on M1 to M7 without overflow, DRC-clean | global route without overflow, detailed route 0 violations after iteration 9 (3 h 25 min at 15 threads, 1.22 m of wire, 2.01 million vias); sign-off drc, routing and lvs pass | `meam_tile24` (flow of 87693ba); sign-off run on `meam_tile24` (no ECO stage); runs/routing.rst, runs/signoff.rst |
-| setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -97.7 ps at SS (187 of 47,134 endpoints, TNS -4.44 ns), met at TT (+135.3 ps) and FF (+198.8 ps); hold -3.4 ps at FF (3 endpoints, TNS -0.006 ns), met at SS and TT; the same in shift mode. Global route had read setup -0.27 ps and hold met. The ECO stage's repair on this layout's extraction reached +5.0 ps for setup and hold before its router was stopped. On `meam_tile20` (RTL of caa1027, no swap to RVT) sign-off read setup -42.9 ps and hold -3.2 ps (runs/signoff.rst, runs/routing.rst) | sign-off run on `meam_tile24` (open); ECO stage on `meam_tile24`, stopped |
+| setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -97.7 ps at SS (187 of 47,134 endpoints, TNS -4.44 ns), met at TT (+135.3 ps) and FF (+198.8 ps); hold -3.4 ps at FF (3 endpoints, TNS -0.006 ns), met at SS and TT; the same in shift mode. Global route had read setup -0.27 ps and hold met. The ECO stage's repair on this layout's extraction reached +5.0 ps for setup and hold before its router was stopped. On `meam_tile20` (RTL of caa1027, no swap to RVT) sign-off read setup -42.9 ps and hold -3.2 ps (runs/signoff.rst, runs/routing.rst). `make signoff` of 2b9ea0e from a clean checkout (RTL of 878c855, with the ECO stage) missed hold at SS (-12.0 ps) and TT (-16.7 ps) at one scan link, in func and shift mode; its other figures are not recorded here. The hold stage of fad609b repairs hold at SS, TT and FF on the routed layout and has not run on this design | sign-off run on `meam_tile24` (open); ECO stage on `meam_tile24`, stopped; `make signoff` of 2b9ea0e (open) |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | sign-off's clocks check passes on the routed layout (16 of 16 items). Register arrivals 596.1 to 701.1 ps at SS on the tree stage's estimate (5th to 95th percentile 605.9 to 646.5) | sign-off run on `meam_tile24`; tree stage of `meam_tile24`; runs/routing.rst |
 | slew and capacitance within Liberty | 647 pins over the slew limit at SS (worst 391.1 ps against 320), none at TT and FF; capacitance within the limit at every corner | sign-off run on `meam_tile24` (open) |
 | each lane stage under 150 ps of slack after routing | extracted at SS: s1 and s3 to s15 within (-19.0 to +103.6 ps); s2 303.3, s16 219.4 and s17 561.0 ps over; s2, s16 and s17 cannot take work at their fixed offsets (plan, section Pipeline and latency) | `stage_slack` on `meam_tile24`; runs/stage_balance.rst (open) |
@@ -42,7 +42,7 @@ and are estimates.
 | hand-off views and their checks | every view written; LEF check passes; Liberty check passes at SS, TT and FF (1,174 arcs each; clock to output within 0.75 ps of the block, setup and hold within 0.001 ps). The `force_valid` miss of `meam_tile20` (9.2 to 11.2 ps, its output buffer 51.5 um from the pin) is closed by placing output buffers beside their pins (9358068; 2.8 um on this layout) (runs/views.rst) | `make views` on `meam_tile24` |
 | mutants caught (sign-off bars) | 30 of 30 (28 by the main bench alone; the bar is 85%) and 20 of 20 in control logic. The draw of 8ae4439 left one survivor in the screening unit's square of y (29 of 30); the `screen_square` case now catches it (MEAM tile verification, section Mutants) | CI dry run of fc33fba; 29 of 30 on 8ae4439 |
 | 90% of lines and branches covered | lines 100% and branches 100% (99.9% and 99.7% by the main bench alone, which binds at a release); 12 of 1,596 points left out with a written reason (10 of them branches for a second lane, which L = 1 never takes) | CI dry run of 89826ae (RTL of caa1027) |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss, reset pin check with its bus input rules), latency and reset tests, the picture script's test, bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 58.1% as a listed miss, DR-38) | `.ci/run` on a clean clone of 26a3693 (RTL of 878c855), empty HOME, EXIT 0 in 18 min 42 s with no other run on the machine (15 min 46 s on 514a7e5 beside the placement of `meam_tile25`); 158,330 cells synthesized; mutants 100% (93.3% by the main bench alone), lines and branches 100% (99.9% and 99.7% by the main bench alone). On e7f713d it took 31 min 56 s with no other run on the machine; the cause of that slower run has not been analysed |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss, reset pin check with its bus input rules), latency and reset tests, the picture script's test, the hold stage's test (since fad609b), bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 58.1% as a listed miss, DR-38) | `.ci/run` on a clean clone of 26a3693 (RTL of 878c855), empty HOME, EXIT 0 in 18 min 42 s with no other run on the machine (15 min 46 s on 514a7e5 beside the placement of `meam_tile25`); 158,330 cells synthesized; mutants 100% (93.3% by the main bench alone), lines and branches 100% (99.9% and 99.7% by the main bench alone). On e7f713d it took 31 min 56 s with no other run on the machine; the cause of that slower run has not been analysed |
 
 ## Closed and open
 
@@ -51,7 +51,11 @@ the mend of the energy rounding (878c855), by which `E` was one LSB off
 whenever `Fs * nf` ended exactly on a half and `Fv` was odd, and the
 global-route stage's repair margins (d9cfbec). A layout of the present RTL
 (`meam_tile25`) reached the tree stage; its global-route stage stopped with a
-router fault and wrote no database (runs/routing.rst).
+router fault and wrote no database (runs/routing.rst). `make signoff` of
+2b9ea0e from a clean checkout built a layout of the present RTL and ran
+sign-off on it (SIGNOFF FAIL): of its figures only the hold misses at SS and
+TT, which no pending row covered, are recorded here (runs/signoff.rst), so
+the layout figures below are still those of `meam_tile24`.
 
 The routed layout figures come from run `meam_tile24`: the RTL of 9a78c38
 rebuilt by make from an empty build folder with the flow of 87693ba through
@@ -98,6 +102,17 @@ M8 straps cross the M7 pins.
 
 Open:
 
+- Hold at SS and TT. `make signoff` of 2b9ea0e from a clean checkout missed
+  hold by 12.0 ps at SS and 16.7 ps at TT, in func and shift mode, at one
+  endpoint: the QN of `g_lane[0].u_lane.u_front.s1_e[37]` into the scan
+  input of `s1_e[0]`. No stage of that flow loaded TT, and the ECO stage's
+  hold repair preceded its full reroute. The flow now ends with a hold stage
+  (`flow/hold_eco.tcl`, fad609b) that repairs hold at SS, TT and FF on the
+  extraction of the layout as routed and reroutes only the nets it touched;
+  it passes its test on the flow's example design (`tests/hold_stage`) but
+  has not run on this design, so `hold/*/SS` and `hold/*/TT` are pending
+  rows with the figures of that run (MEAM tile plan, section Hold on the
+  routed layout).
 - Layout of the present RTL. `meam_tile24` lacks the energy mend of 878c855,
   so its gatesim and equiv results are of the RTL before it. `meam_tile25`
   carries it. Its global-route stage, with a repair margin of 20% of the
@@ -143,7 +158,11 @@ Open:
   router hold 45 to 48 GB resident with up to 21 GB in swap; the Makefile
   asks for 80 GB of memory and swap. `meam_tile24` was built by make from an
   empty build folder over three working stretches, with its ECO stage
-  skipped; no single `make signoff` from a clean build has run to its end.
+  skipped. `make signoff` of 2b9ea0e from a clean checkout ran to its end;
+  its run time is not recorded here. The hold stage adds an extraction, an
+  incremental global route (30 to 35 minutes on one thread in the ECO stage
+  trial) and a detailed route of the nets it touches, not yet timed on this
+  design.
 - Starting utilization 58.0% against 52% at the frozen outline (DR-38), a
   listed miss of the floorplan check (58.4% on `meam_tile24`).
 - The dispatch serves L = 1 only; the control unit test at L = 3 stays in as
@@ -165,11 +184,11 @@ and installs the few Debian packages it needs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-tests, unit tests, latency test, the picture script's test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database and the floorplan check |
+| `make ci` | the test command: model self-tests, unit tests, latency test, the picture script's test, the hold stage's test on the flow's example design gcd, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on that database and the floorplan check |
 | `make test` | the tests without the flow |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage; a stage reruns only when the digest of its inputs changes |
 | `make early`, `make check-floorplan` | constraint and tap checks, and the floorplan and scan-target check, on the placed database |
-| `make cts`, `make grt`, `make route`, `make finish` | the clock tree with its repair; global routing with electrical, setup and hold repair (to 50 ps of setup and 10 ps of hold in hand); detailed routing, fill and the ECO stage on the routed database (`flow/eco.tcl`: repair on the extraction, then every net routed again from its guides; a layout whose extraction meets setup, hold, slew and capacitance keeps its wires); the final report and the GDS |
+| `make cts`, `make grt`, `make route`, `make finish` | the clock tree with its repair; global routing with electrical, setup and hold repair (to 50 ps of setup and 10 ps of hold in hand); detailed routing, fill, the ECO stage on the routed database (`make eco`, `flow/eco.tcl`: repair on the extraction, then every net routed again from its guides; a layout whose extraction meets setup, hold, slew and capacitance keeps its wires) and the hold stage (`flow/hold_eco.tcl`: hold at SS, TT and FF on the extraction, only the touched nets rerouted; a layout that holds 5 ps at every corner keeps its wires); the final report and the GDS |
 | `make signoff` | rebuilds to the GDS, then runs `signoff run` in full, the netlist activity, the project's own checks on the routed layout, `make views`, `make integration` and `make power`; each leaves its report even when another fails |
 | `make views` | the hand-off views in `build/meam_tile/views`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode, then the LEF and Liberty checks (reads sign-off's extraction; MEAM tile integration notes, section Views) |
 | `make activity` | the netlist simulations whose dumps the idle-power check reads |
@@ -177,8 +196,8 @@ and installs the few Debian packages it needs.
 | `make picture` | `runs/layout.png` from an existing final layout: cells coloured by unit, macros named, a legend, a scale bar and the die size, with the run named by `RUN` in its caption |
 
 Build output goes to `build/`. Flow runs use eight threads (`NUM_CORES=8`),
-global routing twelve (`ROUTE_CORES=12`), and the detailed route and the ECO
-stage, which run alone, fifteen (`DRT_CORES=15`), since results repeat
+global routing twelve (`ROUTE_CORES=12`), and the detailed route, the ECO
+stage and the hold stage, which run alone, fifteen (`DRT_CORES=15`), since results repeat
 exactly only at a fixed thread count. `make signoff` needs about 60 GB
 of memory and swap for the router alone: it held 45 to 49 GB once the design
 was routed (runs/routing.rst, Router memory), and in `meam_tile18` 48.5 GB
