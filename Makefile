@@ -99,12 +99,16 @@ ECO_INPUTS = flow/config.mk flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flo
 $(WORK)/digest/eco: FORCE
 	$(call digest,$(ECO_INPUTS))
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(WORK)/digest/eco
+# $(call on_extraction,INPUT,STEM,SCRIPT,VARIABLES): the routed database INPUT extracted in a session of its own into
+# STEM_before.spef, then the stage's SCRIPT on it, alone on the machine.
+define on_extraction
 	scripts/memory.sh $(ROUTE_MEMORY_GB) build/swapfile
-	$(FLOW) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract EXTRACT_INPUT=5_3_fillcell \
-		EXTRACT_SPEF=5_4_eco_before
-	$(call FLOW_AT,$(DRT_CORES)) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco
+	$(FLOW) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(2)_extract EXTRACT_INPUT=$(1) EXTRACT_SPEF=$(2)_before
+	$(call FLOW_AT,$(DRT_CORES)) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(2) $(4)
+endef
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(WORK)/digest/eco
+	$(call on_extraction,5_3_fillcell,5_4_eco,flow/eco.tcl,ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco)
 
 # Hold on the layout as routed, at SS, TT and FF: extraction in a session of its own, then hold repair on it and a
 # detailed route of the nets that the repair touched, every other wire kept (flow/hold_eco.tcl; tests/hold_stage).
@@ -114,11 +118,7 @@ $(WORK)/digest/hold: FORCE
 	$(call digest,$(HOLD_INPUTS))
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb $(WORK)/digest/hold
-	scripts/memory.sh $(ROUTE_MEMORY_GB) build/swapfile
-	$(FLOW) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_5_hold_extract EXTRACT_INPUT=5_4_eco \
-		EXTRACT_SPEF=5_5_hold_before
-	$(call FLOW_AT,$(DRT_CORES)) run RUN_SCRIPT=flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_5_hold \
-		HOLD_INPUT=5_4_eco HOLD_SPEF=5_5_hold_before HOLD_OUTPUT=5_route
+	$(call on_extraction,5_4_eco,5_5_hold,flow/hold_eco.tcl,HOLD_INPUT=5_4_eco HOLD_SPEF=5_5_hold_before HOLD_OUTPUT=5_route)
 	$(FLOW) do-5_route.sdc
 
 # The final report writes 6_final.odb, its DEF, netlist and SPEF; the GDS is streamed from that DEF.

@@ -103,13 +103,7 @@ foreach name [lrange $touched 0 2] {
 if {[llength $touched] > $total / 5} {
     error "ECO: [llength $touched] of $total nets would get new wires, more than a fifth of the block"
 }
-foreach name $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-route_global -end_incremental
+reroute_nets $touched
 
 # EVERY NET FROM ITS GUIDES
 # The detailed router walks the whole layout in each of its first passes whether it keeps the routed wires or not,

@@ -38,6 +38,18 @@ proc touched_nets {before after} {
     return $touched
 }
 
+# Destroys the wires of the named nets and ends the incremental global route, which gives them new guides.
+proc reroute_nets {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    route_global -end_incremental
+}
+
 # Legalizes the cells that an ECO added or resized; every other placed cell is locked in place meanwhile. masters is a
 # dict of instance name to master name from before the ECO.
 proc legalize_eco_cells {masters} {

@@ -18,7 +18,6 @@ set ::env(FAST_LIB_FILES) [concat $::env(BC_NLDM_LIB_FILES) $macro_libs]
 
 # The placement's SDC: the port budgets are read on the extracted parasitics below (read_port_budgets).
 load_design $::env(HOLD_INPUT).odb 3_place.sdc
-set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -82,13 +81,7 @@ legalize_eco_cells $masters
 set wires_after [signatures]
 set touched [touched_nets $wires_before $wires_after]
 puts "Hold stage: [llength $touched] of [dict size $wires_after] nets get new wires"
-foreach name $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-route_global -end_incremental
+reroute_nets $touched
 
 # DETAILED ROUTING
 # Only the touched nets are routed; every other wire stays (flow/eco_route.tcl).
