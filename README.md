@@ -42,7 +42,7 @@ and are estimates.
 | hand-off views and their checks | every view written; LEF check passes; Liberty check passes at SS, TT and FF (1,174 arcs each; clock to output within 0.75 ps of the block, setup and hold within 0.001 ps). The `force_valid` miss of `meam_tile20` (9.2 to 11.2 ps, its output buffer 51.5 um from the pin) is closed by placing output buffers beside their pins (9358068; 2.8 um on this layout) (runs/views.rst) | `make views` on `meam_tile24` |
 | mutants caught (sign-off bars) | 30 of 30 (28 by the main bench alone; the bar is 85%) and 20 of 20 in control logic. The draw of 8ae4439 left one survivor in the screening unit's square of y (29 of 30); the `screen_square` case now catches it (MEAM tile verification, section Mutants) | CI dry run of fc33fba; 29 of 30 on 8ae4439 |
 | 90% of lines and branches covered | lines 100% and branches 100% (99.9% and 99.7% by the main bench alone, which binds at a release); 12 of 1,596 points left out with a written reason (10 of them branches for a second lane, which L = 1 never takes) | CI dry run of 89826ae (RTL of caa1027) |
-| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss, reset pin check with its bus input rules), latency and reset tests, the picture script's test, the hold stage's test (since fad609b), bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 58.1% as a listed miss, DR-38) | `.ci/run` on a clean clone of 26a3693 (RTL of 878c855), empty HOME, EXIT 0 in 18 min 42 s with no other run on the machine (15 min 46 s on 514a7e5 beside the placement of `meam_tile25`); 158,330 cells synthesized; mutants 100% (93.3% by the main bench alone), lines and branches 100% (99.9% and 99.7% by the main bench alone). On e7f713d it took 31 min 56 s with no other run on the machine; the cause of that slower run has not been analysed |
+| CI through global placement | passes: model, unit (control unit test at L = 3 as a listed miss, reset pin check with its bus input rules), latency and reset tests, the picture script's test, the hold stage's test (since fad609b), bench, coverage and mutants, the flow to global placement, `signoff --early` and the floorplan check (starting utilization 58.1% as a listed miss, DR-38) | `.ci/run` on a clean clone of da86d6f (with the hold stage's test), empty HOME, EXIT 0 in 35 min 58 s beside the placement and tree stage of `meam_tile26`; on a clean clone of 26a3693 (RTL of 878c855), EXIT 0 in 18 min 42 s with no other run on the machine (15 min 46 s on 514a7e5 beside the placement of `meam_tile25`); 158,330 cells synthesized; mutants 100% (93.3% by the main bench alone), lines and branches 100% (99.9% and 99.7% by the main bench alone). On e7f713d it took 31 min 56 s with no other run on the machine; the cause of that slower run has not been analysed |
 
 ## Closed and open
 
