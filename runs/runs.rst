@@ -568,3 +568,16 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - not recorded here
      - 53,904
      - Sign-off runs
+   * - ``meam_tile26``
+     - 878c855 (RTL), da86d6f (flow; the same as 2b9ea0e up to the global
+       route)
+     - tree stage, from an empty build folder; stopped in the global-route
+       stage's electrical repair
+     - -30.6 after the tree stage, placement estimate
+     - not recorded here
+     - +1.3 after the tree stage (stage's log); +7.0 / +7.9 / +1.3 at slow,
+       typical and fast in a three-corner reading of ``4_cts.odb``
+     - not routed
+     - not routed
+     - 53,904
+     - Sign-off runs (2b9ea0e from a clean checkout)

@@ -592,20 +592,59 @@ not be read in full. The fourth failing slack item is not named.
 
 The failing endpoint is a scan link: the QN of one flop of the front end's
 ``s1_e`` register straight into the scan input of the next flop of its chain.
-What follows is read from the flow scripts of that commit, not measured on its
-layout:
+What the flow scripts of that commit show:
 
 - No stage of that flow loaded the typical corner (``CORNERS = slow fast``),
-  so hold at TT was never repaired. On ``meam_tile24`` sign-off read hold at
-  TT 5 ps worse than at SS (+5.1 against +10.2 ps), as here (-16.7 against
-  -12.0 ps).
+  so hold at TT was never repaired.
 - Unless the extraction of the routed layout already met setup, hold, slew
   and capacitance, the ECO stage repaired hold to 5 ps at SS and FF on it and
   then routed every net again from its guides, clock nets included, with no
-  timing after the reroute. Either that reroute took at least 17 ps from the
-  endpoint at SS, or the repair did not reach it; which, is not known without
-  the stage's log.
+  timing after the reroute.
 - The ECO stage read its extraction with one ``read_spef`` for both corners.
+
+The same link at the tree stage, measured on ``meam_tile26``: the flow of
+da86d6f from an empty build folder, whose inputs up to the global route are
+those of 2b9ea0e (the two differ only in the ECO and hold stages), and whose
+chains link ``s1_e[37]`` to ``s1_e[0]`` as well. Its ``4_cts.odb`` was read
+in a session of its own with slow, typical and fast loaded, the tree stage's
+clock wire setting (``set_wire_rc -clock -layer M5``), the placement estimate
+and the flow's SDC. A first reading without the clock wire setting gave
+-50.8 ps at fast and 1,709 failing endpoints, against +1.3 ps in the stage's
+own log, and is discarded. The second reading, whose worst at fast equals
+the stage's own +1.3 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - worst hold, all endpoints
+     - endpoints under 5 ps / under 10 ps
+     - the link ``s1_e[37]`` to ``s1_e[0]``/SI
+   * - slow
+     - +7.0 ps
+     - 0 / 2
+     - +55.8 ps
+   * - typical
+     - +7.9 ps
+     - 0 / 6
+     - +27.5 ps
+   * - fast
+     - +1.3 ps
+     - 23 / 2,175
+     - +10.3 ps
+
+At slow the launch clock reaches ``s1_e[37]`` at 566.4 ps and the capture
+clock reaches ``s1_e[0]`` at 700.5 ps, both below the clock gate ``_226594_``.
+The capture side runs through ``clkbuf_balance_1424`` (BUFx24) and
+``clkbuf_far_30`` (BUFx4, 62.6 ps with its wire). The common path gives back
+72.3 ps, and the QN takes 128.4 ps. Sign-off read -12.0 ps at SS and
+-16.7 ps at TT on the finished layout. So the link lost 67.8 ps at SS and
+44.2 ps at TT after the tree stage. That is in the global route, the detailed
+route or the ECO stage, whose first step resizes tree drivers on the
+extraction. Which of them is not known: ``meam_tile26`` was stopped in its
+global route, and the ECO log of the run of 2b9ea0e is not here. At
+the tree stage, TT was not the tighter corner: +7.9 ps against +7.0 ps at
+slow.
 
 Since fad609b the flow ends with a hold stage (``flow/hold_eco.tcl``; MEAM
 tile plan, section Hold on the routed layout) that repairs hold at SS, TT and

@@ -106,7 +106,12 @@ Open:
   hold by 12.0 ps at SS and 16.7 ps at TT, in func and shift mode, at one
   endpoint: the QN of `g_lane[0].u_lane.u_front.s1_e[37]` into the scan
   input of `s1_e[0]`. No stage of that flow loaded TT, and the ECO stage's
-  hold repair preceded its full reroute. The flow now ends with a hold stage
+  hold repair preceded its full reroute. At the tree stage of `meam_tile26`
+  (the same inputs up to the global route) the link held +55.8 ps at SS and
+  +27.5 ps at TT, so it lost 67.8 ps at SS somewhere between the tree stage
+  and the finished layout. Its capture clock comes through a far-sink
+  buffer with 62.6 ps of its own; where the loss arose is not shown
+  (runs/signoff.rst). The flow now ends with a hold stage
   (`flow/hold_eco.tcl`, fad609b) that repairs hold at SS, TT and FF on the
   extraction of the layout as routed and reroutes only the nets it touched;
   it passes its test on the flow's example design (`tests/hold_stage`) but
