@@ -30,7 +30,7 @@ and are estimates.
 | about 136,000 to 140,000 cells at L = 1 (planned size corrected from 50,000 for the force kernel's products, DR-24; ceiling 280,000) | 158,179 cells synthesized for the layout of `meam_tile24` (RTL of 9a78c38, with the digit copies of 055988c, the reset repairs of 5b51109 and the AHB capture; 157,997 for `meam_tile19` and `meam_tile20` on caa1027), above the corrected size and the review's estimate of 148,000; sign-off's size check passes | synthesis of `meam_tile24`; sign-off run on `meam_tile24` (open, DR-38) |
 | 1.5:1 outline at 52% starting utilization | die 283.348 x 190.241 um (53,904 um2), set at 52% by `meam_tile3` and frozen; 58.0% from synthesis since the throughput change (58.4% on `meam_tile24`), a listed miss of the floorplan check (DR-38) | `meam_tile3`; floorplan check in the CI dry run of caa1027; `utilization` on `meam_tile24` |
 | routing on M1 to M7 without overflow, DRC-clean | global route without overflow, detailed route 0 violations after iteration 9 (3 h 25 min at 15 threads, 1.22 m of wire, 2.01 million vias); sign-off drc, routing and lvs pass | `meam_tile24` (flow of 87693ba); sign-off run on `meam_tile24` (no ECO stage); runs/routing.rst, runs/signoff.rst |
-| setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -97.7 ps at SS (187 of 47,134 endpoints, TNS -4.44 ns), met at TT (+135.3 ps) and FF (+198.8 ps); hold -3.4 ps at FF (3 endpoints, TNS -0.006 ns), met at SS and TT; the same in shift mode. Global route had read setup -0.27 ps and hold met. The ECO stage's repair on this layout's extraction reached +5.0 ps for setup and hold before its router was stopped. On `meam_tile20` (RTL of caa1027, no swap to RVT) sign-off read setup -42.9 ps and hold -3.2 ps (runs/signoff.rst, runs/routing.rst). `make signoff` of 2b9ea0e from a clean checkout (RTL of 878c855, with the ECO stage) missed hold at SS (-12.0 ps) and TT (-16.7 ps) at one scan link, in func and shift mode; its other figures are not recorded here. The hold stage of fad609b repairs hold at SS, TT and FF on the routed layout and has not run on this design | sign-off run on `meam_tile24` (open); ECO stage on `meam_tile24`, stopped; `make signoff` of 2b9ea0e (open) |
+| setup and hold met at SS, TT and FF (layout) | routed and extracted without the ECO stage: setup -97.7 ps at SS (187 of 47,134 endpoints, TNS -4.44 ns), met at TT (+135.3 ps) and FF (+198.8 ps); hold -3.4 ps at FF (3 endpoints, TNS -0.006 ns), met at SS and TT; the same in shift mode. Global route had read setup -0.27 ps and hold met. The ECO stage's repair on this layout's extraction reached +5.0 ps for setup and hold before its router was stopped. On `meam_tile20` (RTL of caa1027, no swap to RVT) sign-off read setup -42.9 ps and hold -3.2 ps (runs/signoff.rst, runs/routing.rst). `make signoff` of 2b9ea0e from a clean checkout (RTL of 878c855, with the ECO stage) missed hold at SS (-12.0 ps) and TT (-16.7 ps) at one scan link (SS in func and shift mode, TT in func mode; one more failing slack item unnamed); its other figures are not recorded here. The hold stage of fad609b repairs hold at SS, TT and FF on the routed layout and has not run on this design | sign-off run on `meam_tile24` (open); ECO stage on `meam_tile24`, stopped; `make signoff` of 2b9ea0e (open) |
 | clock-pin slew within the sign-off's 60 ps; port registers within 5% of the period | sign-off's clocks check passes on the routed layout (16 of 16 items). Register arrivals 596.1 to 701.1 ps at SS on the tree stage's estimate (5th to 95th percentile 605.9 to 646.5) | sign-off run on `meam_tile24`; tree stage of `meam_tile24`; runs/routing.rst |
 | slew and capacitance within Liberty | 647 pins over the slew limit at SS (worst 391.1 ps against 320), none at TT and FF; capacitance within the limit at every corner | sign-off run on `meam_tile24` (open) |
 | each lane stage under 150 ps of slack after routing | extracted at SS: s1 and s3 to s15 within (-19.0 to +103.6 ps); s2 303.3, s16 219.4 and s17 561.0 ps over; s2, s16 and s17 cannot take work at their fixed offsets (plan, section Pipeline and latency) | `stage_slack` on `meam_tile24`; runs/stage_balance.rst (open) |
@@ -103,8 +103,9 @@ M8 straps cross the M7 pins.
 Open:
 
 - Hold at SS and TT. `make signoff` of 2b9ea0e from a clean checkout missed
-  hold by 12.0 ps at SS and 16.7 ps at TT, in func and shift mode, at one
-  endpoint: the QN of `g_lane[0].u_lane.u_front.s1_e[37]` into the scan
+  hold by 12.0 ps at SS (func and shift mode) and 16.7 ps at TT (func
+  mode; its summary named one more failing slack item without a figure), at
+  one endpoint: the QN of `g_lane[0].u_lane.u_front.s1_e[37]` into the scan
   input of `s1_e[0]`. No stage of that flow loaded TT, and the ECO stage's
   hold repair preceded its full reroute. At the tree stage of `meam_tile26`
   (the same inputs up to the global route) the link held +55.8 ps at SS and
