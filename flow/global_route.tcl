@@ -102,6 +102,11 @@ report_metrics 5 "global route"
 # The worst path to each endpoint within 150 ps at SS, for scripts/timing_drift.py against the extraction.
 report_checks -path_delay max -corner slow -slack_max 150 -group_path_count 20000 -endpoint_path_count 1 \
     -fields {slew cap input_pins} -format json > $reports/5_1_grt_paths.json
+# The worst hold path to each endpoint within 30 ps at each corner, to set beside the routed extraction's.
+foreach corner {slow fast} {
+    report_checks -path_delay min -corner $corner -slack_max 30 -group_path_count 20000 -endpoint_path_count 1 \
+        -fields {slew cap input_pins} -format json > $reports/5_1_grt_hold_$corner.json
+}
 source_step_tcl POST GLOBAL_ROUTE
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
