@@ -6,6 +6,7 @@ import json
 import sys
 
 PS = 1e12
+KINDS = {"max": "setup", "min": "hold"}
 FLAVORS = (("SL", "_ASAP7_75t_SL"), ("R", "_ASAP7_75t_R"), ("L", "_ASAP7_75t_L"))
 
 
@@ -47,13 +48,21 @@ def split(check):
     return {"slack": check["slack"], "parts": parts, "cells": cells, "max_slew": max(slews, default=0.0)}
 
 
-def read(path):
+def read(path, kind):
+    # report_checks writes the timer's warnings (STA-1010 on the two clocks, for one) into the same stream ahead of the
+    # JSON. Warning lines there are passed over; any other line before the JSON stops the run.
     with open(path) as file:
-        checks = json.load(file)["checks"]
+        lines = file.read().split("\n")
+    start = 0
+    while start < len(lines) and not lines[start].startswith("{"):
+        if not lines[start].startswith("[WARNING "):
+            raise SystemExit(f"{path}: line {start + 1} is neither a warning nor JSON: {lines[start][:80]}")
+        start += 1
+    checks = json.loads("\n".join(lines[start:]))["checks"]
     paths = {}
     for check in checks:
-        if check.get("path_type") != "max" or "slack" not in check:
-            raise SystemExit(f"{path}: a check without a setup slack: {check.get('endpoint')}")
+        if check.get("path_type") != kind or "slack" not in check:
+            raise SystemExit(f"{path}: a check without a {KINDS[kind]} slack: {check.get('endpoint')}")
         paths[check["endpoint"]] = split(check)
     if not paths:
         raise SystemExit(f"{path}: no paths")
@@ -70,11 +79,20 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--top", type=int, default=15)
+    parser.add_argument("--hold", action="store_true", help="hold paths (report_checks -path_delay min)")
+    parser.add_argument("--endpoint", help="compare this endpoint alone, failing or not")
     args = parser.parse_args()
-    before, after = read(args.before), read(args.after)
+    kind = "min" if args.hold else "max"
+    before, after = read(args.before, kind), read(args.after, kind)
 
     failing = [name for name, path in after.items() if path["slack"] < 0]
     matched = [name for name in failing if name in before]
+    if args.endpoint:
+        for name, paths in ((args.before, before), (args.after, after)):
+            if args.endpoint not in paths:
+                raise SystemExit(f"{name}: no path to {args.endpoint}")
+        matched = [args.endpoint]
+        print(f"endpoint {args.endpoint} alone")
     print(f"endpoints: {len(before)} in {args.before}, {len(after)} in {args.after}, "
           f"{len(failing)} failing in the second, {len(matched)} of them in both")
     if not matched:
@@ -93,20 +111,24 @@ def main():
     print(f"{'worst slew on the path':28} {mean(before[n]['max_slew'] * PS for n in matched):9.1f} "
           f"{mean(after[n]['max_slew'] * PS for n in matched):9.1f}")
 
+    # Setup fails where data cells grow; hold where they shrink.
+    sign = -1 if args.hold else 1
     growth = collections.Counter()
     masters = {}
     for name in matched:
         for instance, (cell, delay) in after[name]["cells"].items():
             if instance in before[name]["cells"]:
-                growth[instance] = max(growth[instance], delay - before[name]["cells"][instance][1])
+                change = sign * (delay - before[name]["cells"][instance][1])
+                growth[instance] = max(growth.get(instance, change), change)
                 masters[instance] = (before[name]["cells"][instance][0], cell)
-    print(f"cells whose delay grew most on failing paths (of {len(growth)} on both readings):")
+    verb = "fell" if args.hold else "grew"
+    print(f"cells whose delay {verb} most on failing paths (of {len(growth)} on both readings):")
     for instance, delta in growth.most_common(args.top):
         first, second = masters[instance]
         change = first if first == second else f"{first} -> {second}"
-        print(f"  {delta * PS:+7.1f} ps  {instance}  {change}")
+        print(f"  {sign * delta * PS:+7.1f} ps  {instance}  {change}")
     by_flavor = collections.Counter(flavor(masters[i][1]) for i, d in growth.items() if d * PS > 5)
-    print("cells that grew by more than 5 ps, by flavor: " +
+    print(f"cells that {verb} by more than 5 ps, by flavor: " +
           ", ".join(f"{name} {count}" for name, count in sorted(by_flavor.items())))
     return 0
 
