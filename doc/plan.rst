@@ -814,10 +814,11 @@ Hold on the routed layout
 -------------------------
 
 Sign-off times hold on the extracted layout at SS, TT and FF, one corner at a
-time. The stages up to the ECO stage load the slow and fast corners only, and
-the ECO stage routes every net again after its repair, so that its hold
-repair is measured on wires that it then replaces. Hold is therefore repaired
-last, in a stage of its own (``flow/hold_eco.tcl``, ``make route``). It
+time. The stages up to the global route load the slow and fast corners only.
+The ECO stage reads its extraction at all three corners, so that its test of a
+clean layout and its hold repair see TT, but it routes every net again after
+its repair, so that its hold repair is measured on wires that it then
+replaces. Hold is therefore repaired last, in a stage of its own (``flow/hold_eco.tcl``, ``make route``). It
 extracts the layout as it stands, in a session of its own, reads the
 extraction for each of the three corners, and repairs hold to the flow's
 margin of 5 ps with buffers. Only the new cells are legalized, and the

@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/clock_walk.tcl
 source [file dirname [info script]]/eco_route.tcl
+# Sign-off's corners, SS, TT and FF, so that the clean test below and the hold repair see TT too (flow/eco_route.tcl).
+use_signoff_corners
 # The placement's SDC: the port budgets are read on the extracted parasitics below (read_port_budgets).
 load_design $::env(ECO_INPUT).odb 3_place.sdc
 set block [ord::get_db_block]
@@ -13,7 +15,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 # EXTRACTION
-# The routed wires give the parasitics for both corners, as in the final report. The layout before the repair was
+# The routed wires give the parasitics for every corner, as in the final report. The layout before the repair was
 # extracted in a session of its own (flow/extract.tcl), since extraction rewrites the routed wires in memory and the
 # router below would then read them as broken; the layout after it is extracted only once its database is written
 # (extract_layout, flow/eco_route.tcl).

@@ -1,7 +1,7 @@
 # ROUTING AFTER AN ECO ON A ROUTED DATABASE
 # Shared by the ECO stage (flow/eco.tcl) and the hold stage (flow/hold_eco.tcl): the snapshot of each net's pins, by
-# which a stage finds the nets that its edits touched, and the detailed route with its retries, antenna repair and
-# fill.
+# which a stage finds the nets that its edits touched, the detailed route with its retries, antenna repair and fill,
+# and the corners and parasitics that both read.
 
 # NETLIST SNAPSHOT
 # Each net whose connections, or whose cells' masters or locations, change gets new wires. The rest keep theirs.
@@ -163,6 +163,17 @@ proc eco_route {stem} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
+}
+
+# CORNERS
+# Sign-off's three, each with the macros' views (which are typical only and serve every corner, flow/config.mk), in
+# place of the flow's slow and fast. Set before load_design, which reads them.
+proc use_signoff_corners {} {
+    set macro_libs [expr {[env_var_exists_and_non_empty ADDITIONAL_LIBS] ? $::env(ADDITIONAL_LIBS) : ""}]
+    set ::env(CORNERS) "slow typical fast"
+    set ::env(SLOW_LIB_FILES) [concat $::env(WC_NLDM_LIB_FILES) $macro_libs]
+    set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $macro_libs]
+    set ::env(FAST_LIB_FILES) [concat $::env(BC_NLDM_LIB_FILES) $macro_libs]
 }
 
 # PARASITICS

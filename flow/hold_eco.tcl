@@ -1,20 +1,14 @@
 # HOLD STAGE ON THE ROUTED LAYOUT
-# The last stage before the final report. Sign-off times hold on the extracted layout at SS, TT and FF, and the stages
-# before this one load the slow and fast corners only; the ECO stage, moreover, routes every net again after its
-# repair, so that its hold repair is measured on wires that it then replaces. This stage times hold on the extraction
+# The last stage before the final report. Sign-off times hold on the extracted layout at SS, TT and FF. The ECO stage
+# before this one repairs at those corners too, but routes every net again after its repair, so that its hold repair
+# is measured on wires that it then replaces. This stage times hold on the extraction
 # of the layout as it stands, at all three corners, repairs it to the flow's hold margin, and routes only the nets
 # that the repair touched, so that every other wire keeps the parasitics that were measured.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/clock_walk.tcl
 source [file dirname [info script]]/eco_route.tcl
 
-# CORNERS
-# Sign-off's three, each with the macros' views (which are typical only and serve every corner, flow/config.mk).
-set macro_libs [expr {[env_var_exists_and_non_empty ADDITIONAL_LIBS] ? $::env(ADDITIONAL_LIBS) : ""}]
-set ::env(CORNERS) "slow typical fast"
-set ::env(SLOW_LIB_FILES) [concat $::env(WC_NLDM_LIB_FILES) $macro_libs]
-set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $macro_libs]
-set ::env(FAST_LIB_FILES) [concat $::env(BC_NLDM_LIB_FILES) $macro_libs]
+use_signoff_corners
 
 # The placement's SDC: the port budgets are read on the extracted parasitics below (read_port_budgets).
 load_design $::env(HOLD_INPUT).odb 3_place.sdc
