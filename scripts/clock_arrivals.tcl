@@ -5,24 +5,7 @@ source [file dirname [info script]]/checks/corner.tcl
 read_db $::env(CHECK_DB)
 read_corner $::env(CHECK_CORNER)
 read_sdc $::env(CHECK_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {[info exists ::env(CHECK_CLOCK_LAYER)]} {
-    set_wire_rc -clock -layer $::env(CHECK_CLOCK_LAYER)
-}
-# Clock nets take the clock wire RC only once the clocks are propagated.
-set_propagated_clock [all_clocks]
-set parasitics $::env(CHECK_PARASITICS)
-switch -- $parasitics {
-    placement {
-        estimate_parasitics -placement
-    }
-    global {
-        estimate_parasitics -global_routing
-    }
-    default {
-        read_spef $parasitics
-    }
-}
+set parasitics [read_stage_parasitics]
 
 # PORT REGISTERS
 # Registers that take a data input or drive a data output through logic alone, as the port budgets see them.

@@ -28,30 +28,7 @@ read_db $::env(CHECK_DB)
 read_corner $::env(CHECK_CORNER)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {[info exists ::env(CHECK_CLOCK_LAYER)] && $::env(CHECK_CLOCK_LAYER) ne ""} {
-    set_wire_rc -clock -layer $::env(CHECK_CLOCK_LAYER)
-}
-# Clock nets take the clock wire RC only once the clocks are propagated.
-set_propagated_clock [all_clocks]
-set parasitics $::env(CHECK_PARASITICS)
-switch -- $parasitics {
-    placement {
-        estimate_parasitics -placement
-    }
-    global {
-        if {![grt::have_routes]} {
-            error "hold_paths: $::env(CHECK_DB) holds no global routes"
-        }
-        estimate_parasitics -global_routing
-    }
-    default {
-        if {![file exists $parasitics]} {
-            error "hold_paths: no $parasitics"
-        }
-        read_spef $parasitics
-    }
-}
+set parasitics [read_stage_parasitics]
 
 set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
 set below_zero [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200000 -endpoint_path_count 1]]

@@ -45,3 +45,33 @@ proc read_parasitics {} {
 proc routed {} {
     return [expr {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""}]
 }
+
+# The parasitics of one stage, named by CHECK_PARASITICS: placement, global (a database with its global routes) or the
+# path of a SPEF. On an estimate, clock nets take the RC of CHECK_CLOCK_LAYER where it is set, as the tree stage sets
+# it. The clocks are propagated first, since clock nets take the clock wire RC only then.
+proc read_stage_parasitics {} {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    if {[info exists ::env(CHECK_CLOCK_LAYER)] && $::env(CHECK_CLOCK_LAYER) ne ""} {
+        set_wire_rc -clock -layer $::env(CHECK_CLOCK_LAYER)
+    }
+    set_propagated_clock [all_clocks]
+    set parasitics $::env(CHECK_PARASITICS)
+    switch -- $parasitics {
+        placement {
+            estimate_parasitics -placement
+        }
+        global {
+            if {![grt::have_routes]} {
+                error "$::env(CHECK_DB) holds no global routes"
+            }
+            estimate_parasitics -global_routing
+        }
+        default {
+            if {![file exists $parasitics]} {
+                error "no $parasitics"
+            }
+            read_spef $parasitics
+        }
+    }
+    return $parasitics
+}
