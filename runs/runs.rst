@@ -569,15 +569,17 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - 53,904
      - Sign-off runs
    * - ``meam_tile26``
-     - 878c855 (RTL), da86d6f (flow; the same as 2b9ea0e up to the global
-       route)
-     - tree stage, from an empty build folder; stopped in the global-route
-       stage's electrical repair
-     - -30.6 after the tree stage, placement estimate
-     - not recorded here
-     - +1.3 after the tree stage (stage's log); +7.0 / +7.9 / +1.3 at slow,
-       typical and fast in a three-corner reading of ``4_cts.odb``
-     - not routed
-     - not routed
+     - 878c855 (RTL), da86d6f (flow up to the tree stage; the same as
+       2b9ea0e), c38903b (global-route stage)
+     - tree stage from an empty build folder; a first global route stopped
+       for time in its setup repair; the second ran to its end (2 h 27 min)
+     - -30.6 after the tree stage, placement estimate; -16.2 at global
+       route (58 endpoints below 0, 1,137 below 50 ps)
+     - -0.315 at global route
+     - +1.3 after the tree stage (stage's log); +4.0 at fast at global
+       route; SS / TT / FF readings of both in Routing runs
+     - 0
+     - detailed route started
      - 53,904
-     - Sign-off runs (2b9ea0e from a clean checkout)
+     - Routing runs (``meam_tile26``: the global route with the repair
+       margins); Sign-off runs (2b9ea0e from a clean checkout)

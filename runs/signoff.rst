@@ -639,12 +639,20 @@ The capture side runs through ``clkbuf_balance_1424`` (BUFx24) and
 ``clkbuf_far_30`` (BUFx4, 62.6 ps with its wire). The common path gives back
 72.3 ps, and the QN takes 128.4 ps. Sign-off read -12.0 ps at SS and
 -16.7 ps at TT on the finished layout. So the link lost 67.8 ps at SS and
-44.2 ps at TT after the tree stage. That is in the global route, the detailed
-route or the ECO stage, whose first step resizes tree drivers on the
-extraction. Which of them is not known: ``meam_tile26`` was stopped in its
-global route, and the ECO log of the run of 2b9ea0e is not here. At
-the tree stage, TT was not the tighter corner: +7.9 ps against +7.0 ps at
-slow.
+44.2 ps at TT after the tree stage. At the tree stage, TT was not the
+tighter corner: +7.9 ps against +7.0 ps at slow.
+
+The global route of ``meam_tile26`` (the same inputs; Routing runs,
+``meam_tile26``: the global route with the repair margins) gave the link
++86.0 ps at SS, +54.4 ps at TT and +28.5 ps at FF on its own estimate, read
+with sign-off's functional constraints, one corner to a session: a gain of
+30.2 ps at SS over the tree stage, mostly from the capture flop's swap to an
+RVT SDFHx2 and its library hold time. So the loss lies after the global
+route, in the detailed route or the ECO stage, whose first step resizes tree
+drivers on the extraction: 98.0 ps at SS if the global route of 2b9ea0e was
+the same, which was not compared. Which of the two is not known yet: the ECO
+log of the run of 2b9ea0e is not here, and the detailed route of
+``meam_tile26`` had not ended when this was written.
 
 Since fad609b the flow ends with a hold stage (``flow/hold_eco.tcl``; MEAM
 tile plan, section Hold on the routed layout) that repairs hold at SS, TT and

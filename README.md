@@ -49,9 +49,10 @@ and are estimates.
 The last finished layout is `meam_tile24`, of the RTL of 9a78c38. It lacks
 the mend of the energy rounding (878c855), by which `E` was one LSB off
 whenever `Fs * nf` ended exactly on a half and `Fv` was odd, and the
-global-route stage's repair margins (d9cfbec). A layout of the present RTL
-(`meam_tile25`) reached the tree stage; its global-route stage stopped with a
-router fault and wrote no database (runs/routing.rst). `make signoff` of
+global-route stage's repair margins (d9cfbec). Of the layouts of the present
+RTL, `meam_tile25` stopped in its global route with a router fault, and
+`meam_tile26` has a global route with the repair margins (global-route stage
+of c38903b) and no finished detailed route (runs/routing.rst). `make signoff` of
 2b9ea0e from a clean checkout built a layout of the present RTL and ran
 sign-off on it (SIGNOFF FAIL): of its figures only the hold misses at SS and
 TT, which no pending row covered, are recorded here (runs/signoff.rst), so
@@ -107,12 +108,13 @@ Open:
   mode; its summary named one more failing slack item without a figure), at
   one endpoint: the QN of `g_lane[0].u_lane.u_front.s1_e[37]` into the scan
   input of `s1_e[0]`. No stage of that flow loaded TT, and the ECO stage's
-  hold repair preceded its full reroute. At the tree stage of `meam_tile26`
-  (the same inputs up to the global route) the link held +55.8 ps at SS and
-  +27.5 ps at TT, so it lost 67.8 ps at SS somewhere between the tree stage
-  and the finished layout. Its capture clock comes through a far-sink
-  buffer with 62.6 ps of its own; where the loss arose is not shown
-  (runs/signoff.rst). The flow now ends with a hold stage
+  hold repair preceded its full reroute. On `meam_tile26` (the same inputs
+  up to the global route) the link held +55.8 ps at SS and +27.5 ps at TT at
+  the tree stage and +86.0 and +54.4 ps at global route, so it lost about
+  98 ps at SS after the global route, in the detailed route or the ECO
+  stage; which of the two is not shown yet (runs/signoff.rst,
+  runs/routing.rst). The ECO stage now loads SS, TT and FF (84adaa7). The
+  flow ends with a hold stage
   (`flow/hold_eco.tcl`, fad609b) that repairs hold at SS, TT and FF on the
   extraction of the layout as routed and reroutes only the nets it touched;
   it passes its test on the flow's example design (`tests/hold_stage`) but
@@ -125,13 +127,18 @@ Open:
   slew limit, stopped twice in its electrical repair with GRT-0183 (heap
   underflow in the router's 3D maze routing, on the same net of the
   repair's own buffers), and a full route after legalizing aborted inside
-  the router, so no layout of the present RTL exists. The slew margin is
-  taken out of the flow (the setup and hold margins of 50 and 10 ps stay,
-  not yet run), and whether the margins close the loss from the global route
-  to the extraction is not shown. The cause of the 97 ps lost on `meam_tile24` is not analysed across
+  the router. `meam_tile26` carries it too, and its global route, with the
+  setup and hold margins of 50 and 10 ps and no slew margin, ran to its end
+  in 2 h 27 min: no overflow, setup -16.2 ps (58 endpoints below 0, 1,137
+  below the 50 ps margin; TNS -0.315 ns), hold +4.0 ps at fast, one pin
+  4.8 ps over the slew limit (runs/routing.rst). Its detailed route has not
+  finished, so no routed layout of the present RTL exists, and whether the
+  margins close the loss from the global route to the extraction is not
+  shown. The cause of the 97 ps lost on `meam_tile24` is not analysed across
   its failing endpoints: its database was lost with the machine, and the
-  path reports that the global-route and ECO stages now write
-  (`scripts/timing_drift.py`) are for the next routed layout.
+  path reports that the global-route and ECO stages write
+  (`scripts/timing_drift.py`, which now also compares hold paths) are for
+  the first routed layout of `meam_tile26`.
 - Timing at layout. The tree stage repairs on the placement estimate and the
   global-route stage on its own route: in `meam_tile24` setup -0.27 ps and
   hold met at global route, with no overflow. Routed and extracted, sign-off
@@ -156,7 +163,8 @@ Open:
   stopped with DRT-1231 on untouched pins (`meam_tile19`, `meam_tile21`).
 - Run time and memory. A rebuild to the GDS takes longer than one working
   stretch on this machine: synthesis to placement 49 minutes, the tree stage
-  1 h 9 min, global routing 58 minutes and detailed routing 2 h 15 min at 15
+  1 h 9 min, global routing 58 minutes (2 h 27 min with the repair
+  margins, `meam_tile26`) and detailed routing 2 h 15 min at 15
   threads (`meam_tile19`; 3 h 25 min in `meam_tile24`), the ECO stage 2 h 33
   min (`meam_tile22`; in `meam_tile24` its router's first iteration alone
   took 52 minutes), the final report and GDS about 20 minutes and the
@@ -194,7 +202,7 @@ and installs the few Debian packages it needs.
 | `make test` | the tests without the flow |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage; a stage reruns only when the digest of its inputs changes |
 | `make early`, `make check-floorplan` | constraint and tap checks, and the floorplan and scan-target check, on the placed database |
-| `make cts`, `make grt`, `make route`, `make finish` | the clock tree with its repair; global routing with electrical, setup and hold repair (to 50 ps of setup and 10 ps of hold in hand); detailed routing, fill, the ECO stage on the routed database (`make eco`, `flow/eco.tcl`: repair on the extraction, then every net routed again from its guides; a layout whose extraction meets setup, hold, slew and capacitance keeps its wires) and the hold stage (`flow/hold_eco.tcl`: hold at SS, TT and FF on the extraction, only the touched nets rerouted; a layout that holds 5 ps at every corner keeps its wires); the final report and the GDS |
+| `make cts`, `make grt`, `make route`, `make finish` | the clock tree with its repair; global routing with electrical, setup and hold repair (to 50 ps of setup and 10 ps of hold in hand); detailed routing, fill, the ECO stage on the routed database (`make eco`, `flow/eco.tcl`: repair on the extraction at SS, TT and FF, then every net routed again from its guides; a layout whose extraction meets setup, hold, slew and capacitance keeps its wires) and the hold stage (`flow/hold_eco.tcl`: hold at SS, TT and FF on the extraction, only the touched nets rerouted; a layout that holds 5 ps at every corner keeps its wires); the final report and the GDS |
 | `make signoff` | rebuilds to the GDS, then runs `signoff run` in full, the netlist activity, the project's own checks on the routed layout, `make views`, `make integration` and `make power`; each leaves its report even when another fails |
 | `make views` | the hand-off views in `build/meam_tile/views`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode, then the LEF and Liberty checks (reads sign-off's extraction; MEAM tile integration notes, section Views) |
 | `make activity` | the netlist simulations whose dumps the idle-power check reads |
