@@ -579,7 +579,7 @@ ideal clocks and estimated parasitics unless noted; area is the die.
      - +1.3 after the tree stage (stage's log); +4.0 at fast at global
        route; SS / TT / FF readings of both in Routing runs
      - 0
-     - detailed route started
+     - detailed route stopped in iteration 2 (4,688 violations)
      - 53,904
      - Routing runs (``meam_tile26``: the global route with the repair
        margins); Sign-off runs (2b9ea0e from a clean checkout)

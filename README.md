@@ -131,8 +131,8 @@ Open:
   setup and hold margins of 50 and 10 ps and no slew margin, ran to its end
   in 2 h 27 min: no overflow, setup -16.2 ps (58 endpoints below 0, 1,137
   below the 50 ps margin; TNS -0.315 ns), hold +4.0 ps at fast, one pin
-  4.8 ps over the slew limit (runs/routing.rst). Its detailed route has not
-  finished, so no routed layout of the present RTL exists, and whether the
+  4.8 ps over the slew limit (runs/routing.rst). Its detailed route was
+  stopped in its third iteration for time, so no routed layout of the present RTL exists, and whether the
   margins close the loss from the global route to the extraction is not
   shown. The cause of the 97 ps lost on `meam_tile24` is not analysed across
   its failing endpoints: its database was lost with the machine, and the
